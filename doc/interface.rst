@@ -78,13 +78,15 @@ Port                   Dir   Clock      Function
 ``scan_ring_out``      out   ring_clk   scan output of the ``ring_clk`` chain
 =====================  ====  =========  ==========================================================
 
-The three resets of the partition come from the top's reset synchronizers. They are asserted asynchronously and
-released synchronously to their clock, so the partition uses them as asynchronous clears.
+``rst_n`` and ``ring_rst_n`` of the partition come from the top's reset synchronizers. They are asserted
+asynchronously and released synchronously to their clock, so the partition uses them as asynchronous clears.
+``cfg_rst_n`` is asserted and released synchronously to ``ring_clk``, and the ring nodes use it as a synchronous
+condition.
 
 Qualification
 -------------
 
-Each partition serves one 64-bit slice with ``UNITS`` qualifier units (12 in this design). Unit ``u`` holds
+Each partition serves one 64-bit slice with ``UNITS`` qualifier units (14 in this design). Unit ``u`` holds
 ``LOW``, ``HIGH`` and ``MASK`` and compares the slice ``x`` as unsigned numbers:
 
 =========  ==============================================
@@ -263,14 +265,16 @@ Frame spacing
 A node is busy from the frame that it accepts until its transfer to the ``clk`` domain has completed, at most
 12 ring cycles after that frame's status byte with both clocks running at their nominal frequencies. The host
 leaves at least 12 ring cycles between the status byte of an accepted frame and the first byte of the next frame
-for the same node. A read-data frame that follows its read request with no gap always gets ``BUSY``. Frames for
-other nodes need no spacing.
+for the same node. A read-data frame that follows any accepted frame of its node with no gap is decided while
+the node is busy and always gets ``BUSY``. A write or read request that follows with no gap is decided at its
+byte 9, ten ring cycles after the previous status byte, and gets ``BUSY`` only if the transfer has not completed
+by then. Frames for other nodes need no spacing.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
 - A write and a read of one register in consecutive frames, spaced as above: the read returns the written value.
-  Without the spacing the second frame gets ``BUSY`` and has no effect.
+  Without the spacing the second frame may get ``BUSY``, and then has no effect.
 - Two writes of one register: the later accepted one stays.
 - A frame while ``cfg_rst_n`` is asserted: ``RESET`` for frames that the node would act on, the rest are forwarded.
 - A frame decided in the 3 ring cycles after ``rst_n`` falls, before ``cfg_rst_n`` reaches the nodes: it may be
