@@ -1,0 +1,143 @@
+// Delay line of 512 words whose tags are written behind their samples.
+module trg_delay_line (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+  input  logic [255:0] sample_in,
+  input  logic         sample_valid_in,
+  input  logic         mark_in,
+  input  logic         store_in,
+  input  logic [8:0]   delay,
+  output logic [255:0] trace_data_out,
+  output logic [28:0]  trace_time_out,
+  output logic         trace_valid_out,
+  output logic         trace_mark_out,
+  output logic         trace_store_out
+);
+
+  localparam logic [8:0] DELAY_MIN = 9'd6;
+
+  logic [255:0]     sample_write_data;
+  logic [8:0]       write_address;
+  logic [8:0]       write_address_next;
+  logic [4:0]       valid_delay;
+  logic             tag_valid;
+  logic             tag_mark;
+  logic             tag_store;
+  logic [28:0]      tag_time;
+  logic [8:0]       delay_effective;
+  logic [9:0]       read_depth;
+  logic [9:0]       fresh_words;  // words taken since reset and after the newest deliverable one
+  logic             deliverable;
+  logic [8:0]       read_address;
+  logic [2:0]       deliverable_delay;
+  logic [8:0][31:0] read_data;
+  logic [8:0][31:0] read_data_stage;
+
+  // SAMPLE WRITE
+  always_ff @(posedge clk) begin
+    sample_write_data <= sample_in;
+  end
+
+  // The address counter starts three words back and the tag timestamp eight, so that the first word
+  // after reset reaches the sample write register and the tag write register with timestamp 0.
+  assign write_address_next = write_address + 9'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_address <= 9'h1fd;
+    end else begin
+      write_address <= write_address_next;
+    end
+  end
+
+  // TAG WRITE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_delay <= '0;
+      tag_valid <= 1'b0;
+      tag_mark <= 1'b0;
+      tag_store <= 1'b0;
+      tag_time <= 29'h1ffffff8;
+    end else begin
+      valid_delay <= {valid_delay[3:0], sample_valid_in};
+      tag_valid <= valid_delay[4];
+      tag_mark <= mark_in;
+      tag_store <= store_in;
+      tag_time <= tag_time + 29'd1;
+    end
+  end
+
+  // READ ISSUE
+  assign delay_effective = (delay < DELAY_MIN) ? DELAY_MIN : delay;
+
+  // The word read now was taken delay + 2 edges ago. It is deliverable if it lies among the words taken
+  // after the newest deliverable one.
+  assign read_depth = {1'b0, delay_effective} + 10'd2;
+  assign deliverable = read_depth <= fresh_words;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh_words <= '0;
+    end else if (deliverable) begin
+      fresh_words <= read_depth;
+    end else if (~&fresh_words) begin
+      fresh_words <= fresh_words + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_address <= '0;
+      deliverable_delay <= '0;
+    end else begin
+      read_address <= write_address_next - delay_effective;
+      deliverable_delay <= {deliverable_delay[1:0], deliverable};
+    end
+  end
+
+  // MACROS
+  for (genvar i = 0; i < 8; i++) begin : sample_bank
+    trg_sram_512x32 u_sram (
+      .clk           (clk),
+      .test_mode     (test_mode),
+      .write_address (write_address),
+      .write_data    (sample_write_data[32*i +: 32]),
+      .read_address  (read_address),
+      .read_data     (read_data[i])
+    );
+  end
+
+  trg_sram_512x32 u_tag_sram (
+    .clk           (clk),
+    .test_mode     (test_mode),
+    .write_address (tag_time[8:0]),
+    .write_data    ({tag_valid, tag_mark, tag_store, tag_time}),
+    .read_address  (read_address),
+    .read_data     (read_data[8])
+  );
+
+  // READ DATA
+  always_ff @(posedge clk) begin
+    read_data_stage <= read_data;
+  end
+
+  // TRACE OUTPUT
+  always_ff @(posedge clk) begin
+    trace_data_out <= read_data_stage[7:0];
+    trace_time_out <= read_data_stage[8][28:0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trace_valid_out <= 1'b0;
+      trace_mark_out <= 1'b0;
+      trace_store_out <= 1'b0;
+    end else begin
+      trace_valid_out <= deliverable_delay[2] & read_data_stage[8][31];
+      trace_mark_out <= deliverable_delay[2] & read_data_stage[8][30];
+      trace_store_out <= deliverable_delay[2] & read_data_stage[8][29];
+    end
+  end
+
+endmodule
