@@ -18,35 +18,35 @@ the input stage samples at edge n.
 Ports of ``marina_trg``
 -----------------------
 
-=====================  ====  =========  ==========================================================
-Port                   Dir   Clock      Function
-=====================  ====  =========  ==========================================================
-``clk``                in               sample clock
-``ring_clk``           in               ring clock
-``rst_n``              in    async      reset of the ``clk`` domain, active low
-``ring_rst_n``         in    async      reset of the ``ring_clk`` domain, active low
-``sample_in[255:0]``   in    clk        state word
-``sample_valid_in``    in    clk        the word is valid
-``capture_in[319:0]``  in    clk        capture bus from the west
-``capture_out[319:0]`` out   clk        capture bus to the east, two cycles later
-``trace_data_out``     out   clk        delayed word, 256 bits
-``trace_time_out``     out   clk        its timestamp, 29 bits
-``trace_valid_out``    out   clk        the delayed word is valid and delivered for the first time
-``trace_mark_out``     out   clk        the delayed word fired the trigger
-``trace_store_out``    out   clk        the delayed word is qualified for storage
-``event_out[15:0]``    out   clk        event register
-``trigger_out``        out   clk        the sequencer has fired and is not re-armed yet
-``ring_in[7:0]``       in    ring_clk   ring byte in
-``ring_in_valid``      in    ring_clk   ring byte in is valid
-``ring_out[7:0]``      out   ring_clk   ring byte out
-``ring_out_valid``     out   ring_clk   ring byte out is valid
-``scan_en``            in               scan shift enable, 0 in functional operation
-``test_mode``          in               test mode, 0 in functional operation
-``scan_in[7:0]``       in    clk        scan inputs of the eight ``clk`` chains
-``scan_out[7:0]``      out   clk        scan outputs of the eight ``clk`` chains
-``scan_ring_in``       in    ring_clk   scan input of the ``ring_clk`` chain
-``scan_ring_out``      out   ring_clk   scan output of the ``ring_clk`` chain
-=====================  ====  =========  ==========================================================
+=======================  ====  =========  ==========================================================
+Port                     Dir   Clock      Function
+=======================  ====  =========  ==========================================================
+``clk``                  in               sample clock
+``ring_clk``             in               ring clock
+``rst_n``                in    async      reset of the ``clk`` domain, active low
+``ring_rst_n``           in    async      reset of the ``ring_clk`` domain, active low
+``sample_in[255:0]``     in    clk        state word
+``sample_valid_in``      in    clk        the word is valid
+``capture_in[319:0]``    in    clk        capture bus from the west
+``capture_out[319:0]``   out   clk        capture bus to the east, two cycles later
+``trace_data_out``       out   clk        delayed word, 256 bits
+``trace_time_out``       out   clk        its timestamp, 29 bits
+``trace_valid_out``      out   clk        the delayed word is valid and delivered for the first time
+``trace_mark_out``       out   clk        the delayed word fired the trigger
+``trace_store_out``      out   clk        the delayed word is qualified for storage
+``event_out[15:0]``      out   clk        event register
+``trigger_out``          out   clk        the sequencer has fired and is not re-armed yet
+``ring_in[7:0]``         in    ring_clk   ring byte in
+``ring_in_valid``        in    ring_clk   ring byte in is valid
+``ring_out[7:0]``        out   ring_clk   ring byte out
+``ring_out_valid``       out   ring_clk   ring byte out is valid
+``scan_en``              in               scan shift enable, 0 in functional operation
+``test_mode``            in               test mode, 0 in functional operation
+``scan_in[7:0]``         in    clk        scan inputs of the eight ``clk`` chains
+``scan_out[7:0]``        out   clk        scan outputs of the eight ``clk`` chains
+``scan_ring_in``         in    ring_clk   scan input of the ``ring_clk`` chain
+``scan_ring_out``        out   ring_clk   scan output of the ``ring_clk`` chain
+=======================  ====  =========  ==========================================================
 
 In functional operation ``scan_en`` and ``test_mode`` are 0. The scan outputs are 0 in the RTL; the scan chains
 are stitched after synthesis.
@@ -54,29 +54,29 @@ are stitched after synthesis.
 Ports of ``trg_group``
 ----------------------
 
-=====================  ====  =========  ==========================================================
-Port                   Dir   Clock      Function
-=====================  ====  =========  ==========================================================
-``clk``                in               sample clock
-``ring_clk``           in               ring clock
-``rst_n``              in    clk        released reset of the ``clk`` domain, active low
-``cfg_rst_n``          in    ring_clk   copy of ``rst_n`` in the ``ring_clk`` domain, active low
-``ring_rst_n``         in    ring_clk   released reset of the ``ring_clk`` domain, active low
-``scan_en``            in               scan shift enable
-``sample_in[63:0]``    in    clk        slice ``64N+63:64N`` of the word, from the input stage
-``sample_valid_in``    in    clk        valid bit, from the input stage
-``sample_out[63:0]``   out   clk        the partition input register, for the delay line
-``sample_valid_out``   out   clk        its valid bit
-``term_out[23:0]``     out   clk        partial terms
-``ring_in[7:0]``       in    ring_clk   ring byte from the previous node
-``ring_in_valid``      in    ring_clk   its valid bit
-``ring_out[7:0]``      out   ring_clk   ring byte to the next node, launched on the falling edge
-``ring_out_valid``     out   ring_clk   its valid bit, launched on the falling edge
-``scan_in[7:0]``       in    clk        scan inputs
-``scan_out[7:0]``      out   clk        scan outputs
-``scan_ring_in``       in    ring_clk   scan input of the ``ring_clk`` chain
-``scan_ring_out``      out   ring_clk   scan output of the ``ring_clk`` chain
-=====================  ====  =========  ==========================================================
+=======================  ====  =========  ==========================================================
+Port                     Dir   Clock      Function
+=======================  ====  =========  ==========================================================
+``clk``                  in               sample clock
+``ring_clk``             in               ring clock
+``rst_n``                in    clk        released reset of the ``clk`` domain, active low
+``cfg_rst_n``            in    ring_clk   copy of ``rst_n`` in the ``ring_clk`` domain, active low
+``ring_rst_n``           in    ring_clk   released reset of the ``ring_clk`` domain, active low
+``scan_en``              in               scan shift enable
+``sample_in[63:0]``      in    clk        slice ``64N+63:64N`` of the word, from the input stage
+``sample_valid_in``      in    clk        valid bit, from the input stage
+``sample_out[63:0]``     out   clk        the partition input register, for the delay line
+``sample_valid_out``     out   clk        its valid bit
+``term_out[23:0]``       out   clk        partial terms
+``ring_in[7:0]``         in    ring_clk   ring byte from the previous node
+``ring_in_valid``        in    ring_clk   its valid bit
+``ring_out[7:0]``        out   ring_clk   ring byte to the next node, launched on the falling edge
+``ring_out_valid``       out   ring_clk   its valid bit, launched on the falling edge
+``scan_in[7:0]``         in    clk        scan inputs
+``scan_out[7:0]``        out   clk        scan outputs
+``scan_ring_in``         in    ring_clk   scan input of the ``ring_clk`` chain
+``scan_ring_out``        out   ring_clk   scan output of the ``ring_clk`` chain
+=======================  ====  =========  ==========================================================
 
 ``rst_n`` and ``ring_rst_n`` of the partition come from the top's reset synchronizers. They are asserted
 asynchronously and released synchronously to their clock, so the partition uses them as asynchronous clears.
@@ -181,7 +181,8 @@ The consequences of rewriting ``D`` while the line runs follow from the rule:
   delivered before, so the output never goes back in time and never repeats a word.
 
 The timestamps of words with ``trace_valid_out`` high therefore strictly increase until the next reset. After a
-``clk``-domain reset the first ``D`` reads are not deliverable.
+``clk``-domain reset, nothing is deliverable until the first word taken after the reset leaves, ``D + 5`` edges
+after it was taken.
 
 ``D`` resets to 256. A scan shift can leave any value in it, so the read address logic uses 6 where ``D`` is
 below 6. Functional operation after scan starts with a reset.
@@ -290,13 +291,13 @@ Requests that meet
 Resets
 ------
 
-=============  ==================  ====================================================================
-Reset          Minimum length      Effect
-=============  ==================  ====================================================================
-``rst_n``      8 ring cycles       ``clk`` domain: configuration, pipeline, sequencer, write pointer,
-                                   timestamp, deliverable tracking; the ring nodes answer ``RESET``
-``ring_rst_n`` 8 ring cycles       ``ring_clk`` domain: frames in flight, requests, held-read flags
-=============  ==================  ====================================================================
+==============  ==================  ====================================================================
+Reset           Minimum length      Effect
+==============  ==================  ====================================================================
+``rst_n``       8 ring cycles       ``clk`` domain: configuration, pipeline, sequencer, write pointer,
+                                    timestamp, deliverable tracking; the ring nodes answer ``RESET``
+``ring_rst_n``  8 ring cycles       ``ring_clk`` domain: frames in flight, requests, held-read flags
+==============  ==================  ====================================================================
 
 The minimum lengths hold with both clocks running, and assume ``clk`` is at least as fast as ``ring_clk``. Both
 resets are asserted asynchronously and released through two-stage synchronizers.

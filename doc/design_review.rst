@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements
+and the plan. They worked concrete cases through it and recomputed its budgets, and reported only faults they
+could show with a failing case (R1 to R13). The revised plan was reviewed again in the same way (S1 to S4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 33 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With ``D`` = 4 and valid words on even cycles, the sample followed the offset but its mark and store bit
+       left at a fixed latency. The mark landed on an invalid word, and only one offset of 511 aligned.
+     - serious
+     - The tag macro holds valid, mark, store-qualify and timestamp and is written a fixed number of cycles after
+       the sample at the same address, so the bits stay with their word at every offset.
+     - ``delay_align``
+   * - R2
+     - After a reset at ``D`` = 3, the three reads already in the read pipeline came from entries written before
+       the reset and left marked valid. Rewriting ``D`` with its own value lost three fresh words.
+     - serious
+     - Validity is decided when the read address is issued and travels with the data.
+     - ``delay_offset``, ``reset_clk``
+   * - R3
+     - A term select mask written before a reset pulse kept its value, because its clock gate was off during the
+       reset. Random power-up values survived into gate-level runs the same way.
+     - serious
+     - Every configuration register has an asynchronous clear.
+     - ``reset_both``, ``reset_clk``
+   * - R4
+     - ``rst_n`` fell just after a write frame was accepted. The ring side still held the request, so the write
+       landed after the reset with old data, or landed twice.
+     - serious
+     - ``cfg_rst_n`` drops every ring node's request and busy state and makes the nodes answer ``RESET``, and it
+       is released after the ``clk`` domain.
+     - ``reset_clk``
+   * - R5
+     - The offset arrives in two bytes, so a write of 0x0200 stored 0. A scan shift can also leave any value.
+     - serious
+     - A write outside the offset's range is refused with ``VALUE``, and the read address logic clamps the
+       offset.
+     - ``delay_offset``
+   * - R6
+     - With a target of 2 and an event every cycle, a flag computed from the current count advanced after three
+       occurrences, and a stale flag on level entry fired the next level on its first event.
+     - serious
+     - The last-occurrence flag is prepared from next-state values, and a target of 0 acts as 1.
+     - ``sequencer``
+   * - R7
+     - In the first floorplan the channels between SRAM rows offered about 122 tracks for 192 bits, met5 over the
+       bank also had to carry the capture bus, and the corridor's west end had 539 signals for 422 tracks.
+     - serious
+     - Partitions stacked in a west column, macros turned to write west and read east, row and column gaps sized
+       for the crossing traffic, and met5 over partitions and bank kept for the capture bus.
+     - global route of the top with its congestion map
+   * - R8
+     - The skew budget alone let the west and east port registers sit on either side of the mean arrival by more
+       than sign-off allows for port-path registers.
+     - serious
+     - Separate port-register budgets for the top and the partition, with equal-depth local trees for those
+       registers.
+     - clock report at ss and ff
+   * - R9
+     - Utilization of 60% taken on the synthesized netlist grew to 72 to 75% once scan, taps, repair and the clock
+       tree were in, above what routed clean on met1 to met4.
+     - serious
+     - 60% is measured at placement on the scan-inserted netlist with taps, and a routed partition above 70% is
+       a floorplan fault.
+     - floorplan check on the placed and routed partition
+   * - R10
+     - A status register behind a write-strobe clock gate was never clocked and read back its reset value.
+     - minor
+     - Status registers are not gated and are captured at the read request.
+     - ``sequencer``
+   * - R11
+     - The macro's read port has pins on three edges, so a plan with read pins on one side could not reach them
+       all.
+     - minor
+     - With the R270 turn, port 0's controls face the row gap above and port 1's the gap below, and clear strips
+       are kept above and below the bank.
+     - pin access at detailed route
+   * - R12
+     - The ring hop from ``u_group2`` to ``u_group3`` had about 0.25 ns of data path at ff, and the ``ring_clk``
+       tree had no spread budget.
+     - minor
+     - Every hop between ring nodes is launched on the falling edge, and the ``ring_clk`` partition pins are
+       balanced.
+     - flat hold at ff on every ring hop
+   * - R13
+     - The ``clk`` chains hold at least 1,584 flops each and the ring chain a few hundred, so a 5% balance across
+       all nine chains cannot hold.
+     - minor
+     - The balance applies to the eight ``clk`` chains, and the check reports the ring chain's length.
+     - scan shift simulation through all nine chains
+   * - S1
+     - ``cfg_rst_n`` asserted asynchronously into running ring logic could corrupt a frame in flight or leave a
+       node stalled.
+     - serious
+     - ``cfg_rst_n`` is asserted and released on ``ring_clk`` edges through a two-flop synchronizer of the
+       released ``clk`` reset, and the minimum length of ``rst_n`` includes that delay.
+     - ``reset_clk`` with the assertion swept across every cycle of a ring write transfer, and the crossing check
+   * - S2
+     - The last-occurrence flag went stale when the sequencer was configured, because it loaded only on advance,
+       restart or occurrence. A target changed while running could hang it.
+     - serious
+     - The sequencer is disarmed after reset. Arming enters level 0, clears the count and loads the flag from
+       level 0's target, and level writes are refused with ``ARMED`` while armed.
+     - ``sequencer``
+   * - S3
+     - Restart on the firing word, and any word after it, had no defined outcome.
+     - minor
+     - Completion beats restart on the same word. Firing freezes level and count and blocks further marks until
+       the sequencer is re-armed, and the last level's store mask stays in use.
+     - ``sequencer``
+   * - S4
+     - When the offset changed twice before the line caught up, the rules for repeated and skipped words
+       conflicted. Old words were marked valid out of order, or new words were discarded.
+     - serious
+     - A read is deliverable only if its word was taken since reset and is newer than the newest word delivered,
+       tracked as a position.
+     - ``delay_offset``

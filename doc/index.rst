@@ -1,0 +1,10 @@
+Marina-TRG
+==========
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   design_review
+   integration

@@ -1,0 +1,699 @@
+Marina-TRG plan
+===============
+
+Marina-TRG is the trigger path of a 256-channel state analyzer, built in sky130hd for a 110 MHz sample clock at
+the slow corner. Every cycle it takes a 256-bit state word and its valid bit at its west edge. Four identical
+partitions each qualify one 64-bit slice with ``UNITS`` qualifier units and reduce the results to 24 partial terms.
+The top ANDs the partials into 24 terms, ORs the terms into 16 events and steps an eight-level sequencer. The word
+goes east through a delay line of nine SRAM macros that carries its timestamp, valid bit, trigger mark and
+store-qualify bit, and leaves for trace memory at a programmable offset. The trace memory controller's 320-bit
+capture bus crosses the block through two register stations. Configuration travels on an 8-bit register ring
+through the top and the four partitions.
+
+Ports, registers, latencies, sequencer and delay-line rules, the ring frame format and the reset behaviour are
+specified in the interface specification (Marina-TRG interface). These notes refer to it by section and give the
+structure, floorplan and clocking behind it.
+
+Levels and names
+----------------
+
+=========  ==============  ==========================  ==========================================
+Level      Module          Instances                   Serves
+=========  ==============  ==========================  ==========================================
+top        ``marina_trg``  one                         input stage, events, sequencer, delay line
+partition  ``trg_group``   ``u_group0`` to             ``u_groupN`` serves sample bits
+                           ``u_group3``                ``64N+63:64N``
+=========  ==============  ==========================  ==========================================
+
+The partition is hardened once and placed four times, all in R0. The sizing parameter ``UNITS`` is the number of
+qualifier units per partition. The estimate planned 12, any value from 6 to 14 is accepted, and the design uses 14
+(see Measured size). The top does not override it,
+so the partition's default value sets it. Fewer units remove comparators and select bits but no pipeline stage, so
+the throughput stays at one word per cycle.
+
+SRAMs, clock gates and synchronizers sit behind wrappers:
+
+=======================  =========================================================
+Wrapper                  Contents
+=======================  =========================================================
+``trg_sram_512x32``      one ``sky130_sram_2kbyte_1rw1r_32x512_8``
+``trg_clock_gate``       one ``sky130_fd_sc_hd__sdlclkp``
+``trg_sync``             two-flop synchronizer with asynchronous clear
+``trg_reset_sync``       reset synchronizer with a ``test_mode`` bypass
+=======================  =========================================================
+
+Pipeline
+--------
+
+Edges in this section count sample-clock edges from the word at the west pins, so the input stage is edge 1. A
+word taken at edge n in the count of the interface specification passes edge k of this table at edge n + k - 1.
+
+====  =================================================  =========  =============================================
+Edge  Register                                           Level      Where
+====  =================================================  =========  =============================================
+1     input stage (``sample_in``, ``sample_valid_in``)   top        west strip, beside the partition it feeds
+2     partition input register, also ``sample_out``      partition  one copy per column of units
+3     unit results (equal, in range)                     partition  unit columns
+3     sample write registers                             top        logic column and column gaps
+4     partial terms                                      partition  behind the east pins
+4     sample macros latch the word                       top        SRAM bank
+5     terms (AND of four partials)                       top        logic column, mid-height
+6     event register, drives ``event_out``               top        logic column
+7     sequencer state, ``trigger_out``, mark, store      top        logic column
+8     tag write register                                 top        logic column, beside the tag macro
+9     tag macro latches the tag                          top        SRAM bank, west column
+====  =================================================  =========  =============================================
+
+Sample to event register takes six edges against a limit of eight. The two spare edges are kept for a fan-out
+stage if placed timing asks for one, and the interface specification records the final count. Every partition
+boundary has a flop on both sides (edges 1 and 2, 2 and 3, 4 and 5), so each crossing gets a whole cycle and the
+flat timing run can judge it alone.
+
+Qualifier units and term plane
+------------------------------
+
+The partition input register is copied four times, once per column of units, so that no input bit drives every
+comparator from one flop. At ``UNITS`` = 14 the copies feed four, three, four and three units. The last copy also drives ``sample_out``.
+
+A unit masks the slice once and feeds the masked value to an equality comparator and two 64-bit magnitude
+comparators against ``LOW`` and ``HIGH``. It registers equal and in range at edge 3. Out of range is the
+complement of in range for unsigned bounds, so it needs no register of its own. The results of all units form a
+vector of ``3 * UNITS`` bits (42 at 14).
+
+The term plane forms each of the 24 partial terms as a wide AND over that vector, with the bits that
+``TERM_SELECT`` leaves out forced to 1. The word's valid bit travels beside it through the input and result
+registers and forces every partial term to 0 for an invalid word. The partial terms are registered behind the east
+pins at edge 4, so the 24-bit boundary path starts at a flop.
+
+Event plane and sequencer
+-------------------------
+
+The terms are registered at edge 5 in the middle of the logic column, where the four 24-bit buses from the
+partitions meet. Each of the 16 events is an AND-OR of the 24 terms with its ``EVENT_MASK``. The event register at
+edge 6 drives ``event_out`` directly and feeds the sequencer.
+
+The sequencer holds ``armed``, ``triggered``, a 3-bit level, a 16-bit count and a registered last-occurrence flag.
+Its per-level masks and targets are selected by the level register. Its rules are given in the interface
+specification, section Sequencer. It registers its state, ``trigger_out``, the mark and the store-qualify bit at
+edge 7.
+
+The state must update every cycle, so the loop from the level register through the mask selection, the advance
+condition and the completion decision back to the level register has to close in one cycle. A 16-bit comparison
+of the count against the level's target would sit in that loop. We therefore register a flag that says "the next
+advance completes this level" and prepare it from next-state values:
+
+===========================================  ================================================
+In this cycle                                The flag loads
+===========================================  ================================================
+arming                                       1 if ``COUNT[0]`` is 0 or 1
+completion of a level other than the last    1 if the next level's ``COUNT`` is 0 or 1
+restart                                      1 if ``COUNT[0]`` is 0 or 1
+advance without completion                   1 if the count equals the level's ``COUNT`` - 2
+anything else                                its own value
+===========================================  ================================================
+
+Completion is then the advance condition ANDed with the flag. Because a level register cannot be written while
+the sequencer is armed, no target changes under a loaded flag. After a reset the sequencer is disarmed, so the
+flag is loaded by the first arming.
+
+Delay line
+----------
+
+Nine ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros behind ``trg_sram_512x32`` hold 512 words of 288 bits. Eight
+sample macros hold the word in 32-bit slices. The ninth, the tag macro, holds:
+
+=====  =============================================
+Bits   Field
+=====  =============================================
+31     valid bit of the word
+30     trigger mark
+29     store-qualify bit
+28:0   timestamp
+=====  =============================================
+
+Port 0 writes every cycle and port 1 reads every cycle. In ``shift`` mode ``test_mode`` holds both chip selects
+inactive, because scan shift drives the addresses at random.
+
+Write side
+~~~~~~~~~~
+
+The sample write registers take ``sample_out`` from the partitions at edge 3, and the sample macros latch the word
+at edge 4 at the write address. The word's mark and store-qualify bit exist only once the sequencer has acted on
+its events, so the tag macro is written later at the same address:
+
+===========================================  ====
+Step                                         Edge
+===========================================  ====
+sample macros latch the word                 4
+sequencer makes the mark and store bit       7
+tag write register                           8
+tag macro latches the tag                    9
+===========================================  ====
+
+The tag is therefore written K = 9 - 4 = 5 cycles after the sample. The tag macro is addressed by the low nine
+bits of the tag's timestamp. The write address counter and the timestamp start from reset so that the first word
+after reset is written at address 0 in both, and the tag address then follows the sample address K cycles later.
+
+Read side
+~~~~~~~~~
+
+The read address is the write address minus the offset ``D``, registered one edge before the macros latch it.
+One copy of the address register serves each column. For a word taken at edge n of the interface specification's
+count, which the sample macros latch at edge n + 3:
+
+==============  ===============================================================  ==================================
+Edge            Step                                                             Where
+==============  ===============================================================  ==================================
+n + D + 2       read address register loads                                      logic column
+n + D + 3       port 1 latches the word's address, data valid after the          SRAM bank
+                falling edge
+n + D + 4       read register beside each macro                                  column gaps, east region
+n + D + 5       trace output registers                                           east region
+==============  ===============================================================  ==================================
+
+The word leaves after edge n + D + 5, so the latency through the line is P = D + 5 cycles.
+
+Range of the offset
+~~~~~~~~~~~~~~~~~~~
+
+The tag of a word is latched at edge n + 8 and read at edge n + D + 3. The read must come strictly after the
+write, which needs D + 3 > 8, so D is at least K + 1 = 6. At D = K the tag macro would read and write one address
+at one edge, and at D = 0 the sample macros would, which the macro leaves undefined. At D from 1 to 4 the read
+would return the tag of the word taken 512 cycles earlier. The upper end is 511, the oldest entry, which the next
+write overwrites. ``D`` is a 9-bit register, so 512 cannot be stored. How a value outside the range is refused,
+or clamped after a scan shift, is given in the interface specification, section Delay line.
+
+``trigger_out`` rises after edge n + 6 for the word that fires, and that word leaves after edge n + D + 5. The
+marked word therefore leaves D - 1 cycles after ``trigger_out`` rises, and trace memory that starts storing on
+``trigger_out`` receives D - 1 words taken before the trigger word. That is the pre-trigger window.
+
+=============  ===============================  ================================================
+``D``          Latency P (cycles)               Marked word after ``trigger_out`` rises (cycles)
+=============  ===============================  ================================================
+6 (minimum)    11                               5
+256 (reset)    261                              255
+511 (maximum)  516                              510
+=============  ===============================  ================================================
+
+Deliverable words
+~~~~~~~~~~~~~~~~~
+
+The rules for which words are delivered are given in the interface specification, section Delay line. They are
+implemented as a position. The read address logic counts the words taken since the newest deliverable word, in a
+10-bit counter that reset clears and that saturates. When a read address is issued, its word is deliverable if it
+lies within that count, that is if it was taken after the reset and after the newest deliverable word. The count
+then restarts from that word. Because the decision compares positions rather than counting reads, two changes of
+``D`` before the line catches up can neither repeat a word nor deliver one out of order. The flag is made at
+address issue, travels with the read through the read pipeline and is ANDed with the stored valid, mark and store
+bits at the trace output registers.
+
+Capture bus
+-----------
+
+The capture bus has two stations of 320 flops, ``u_capture_west`` in the west strip behind the west pins and
+``u_capture_east`` in the east region behind the east pins. The stations have no reset and no enable. Between them
+the bus runs on met5 over the partition column and the SRAM bank, with repeaters only in the logic column and the
+column gaps.
+
+Register ring
+-------------
+
+The ring is 8 data bits and a valid bit on ``ring_clk``, passing these nodes in order:
+
+======  ====================================  ==================================================
+Order   Node                                  Place
+======  ====================================  ==================================================
+0       top node                              logic column, south end
+1 to 4  ``u_group0`` to ``u_group3``          each partition, in at its south edge, out at north
+last    top output stage to ``ring_out``      logic column, south end
+======  ====================================  ==================================================
+
+Each node registers the byte on the rising edge of ``ring_clk`` and launches it to the next node on the falling
+edge. Every hop between nodes therefore has half a ring period of hold margin across the clock trees, and half a
+period (20 ns) for the wire, including the long return from ``u_group3``'s north edge to the output stage. The
+output stage takes the byte on the rising edge and drives ``ring_out``. Each node acts on the frames addressed to
+it by hop count, so the four partitions are identical and need no strap pins. Frame format, operations, status
+codes and frame spacing are given in the interface specification, section Register ring.
+
+Crossing to the clk domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A node that accepts a write or a read request holds its operation, address and data in ``ring_clk`` registers and
+raises a request. The ``clk`` side synchronizes the request through a ``trg_sync``, makes a one-cycle write or read
+strobe and raises an acknowledge, which returns through a second ``trg_sync``. The ring side then drops the
+request, the ``clk`` side drops the acknowledge, and the node is free once it sees the acknowledge low. This is a
+four-phase handshake. The held registers do not change while the request is high, so they cross without
+synchronizers of their own, as a qualified crossing.
+
+A write strobe enables the clock gate of the addressed configuration register. A read strobe captures the
+addressed register into the node's ``clk``-side read holding register. The ring side copies that value when the
+acknowledge arrives, and a read-data frame picks it up there.
+
+Frame spacing
+~~~~~~~~~~~~~
+
+The node is busy from the status byte of an accepted frame until it has seen the acknowledge fall. Counting ring
+edges from the edge at which the node takes the status byte (edge 0), with each synchronizer's first stage waiting
+up to one period of its clock for the change:
+
+=============================================================  ==============  ==============  ==============
+Step                                                           Counted as      clk at 110 MHz  clk at 25 MHz
+=============================================================  ==============  ==============  ==============
+node accepts the frame and sets the request                    1 ring edge     edge 1          edge 1
+request through two ``clk`` stages, strobe and acknowledge     4 clk periods   36.4 ns         160 ns
+acknowledge through two ring stages, request cleared           3 ring edges    edge 4          edge 8
+request low through two ``clk`` stages, acknowledge cleared    3 clk periods   27.3 ns         120 ns
+acknowledge low through two ring stages, busy cleared          3 ring edges    edge 7          edge 14
+=============================================================  ==============  ==============  ==============
+
+At 110 MHz each ``clk`` step fits inside one ring period, so the node is free after edge 7. At 25 MHz a ``clk``
+step can slip by one ring edge against an unfavourable phase, which gives edge 14. With the spacing of the
+interface specification, section Frame spacing, the next frame's header reaches the node at edge 13 at the
+earliest. Its first decision, on the address byte of a read-data frame, is registered at edge 15 and sees the busy
+state as left by edge 14. So 12 cycles of spacing cover the nominal 110 MHz sample clock with 7 edges to spare and
+still hold with ``clk`` slowed to 25 MHz.
+
+Resets
+------
+
+The top makes three released resets and sends them to every level:
+
+================  ==========================================  ==================  ==============================
+Released reset    Made by                                     Assertion           Release
+================  ==========================================  ==================  ==============================
+``clk`` domain    ``trg_reset_sync`` on ``clk``               asynchronous        two ``clk`` stages
+ring domain       ``trg_reset_sync`` on ``ring_clk``          asynchronous        two ring stages
+``cfg_rst_n``     ``trg_sync`` on ``ring_clk``, fed by the    two ring stages     two ring stages after the
+                  released ``clk`` reset                                          ``clk`` domain's release
+================  ==========================================  ==================  ==============================
+
+The partitions use the ``clk`` and ring resets as asynchronous clears. ``cfg_rst_n`` clears the ring nodes'
+request, busy and held-read state on a ring edge and makes the nodes answer ``RESET``. In ``shift`` mode
+``test_mode`` bypasses all three synchronizers.
+
+``cfg_rst_n`` is synchronized on both its edges because the ring keeps running through a ``clk`` reset. Asserted
+asynchronously, it would arrive at an arbitrary point of a ring cycle and could clear a node's request and busy
+state while the same node finishes a frame on that edge. A frame in flight could then be half answered, or a node
+left busy with no request behind it. Asserted on a ring edge it acts on every node at one edge and is timed like
+any other ring path. Its release follows the ``clk`` domain's own release through the synchronizer, so no write
+reaches the ``clk`` domain while it is still in reset.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+``rst_n`` must stay low until every request that the ring side could still present has been cleared, because the
+``clk`` request synchronizers sample again from the third ``clk`` edge after ``rst_n`` rises:
+
+====================================================================================  ==========
+Step after ``rst_n`` falls                                                            Ring edges
+====================================================================================  ==========
+``clk`` side of every crossing cleared (request synchronizer, strobe, acknowledge)    0
+``cfg_rst_n`` asserted by two ring stages, one more if the first resolves late        3
+every node clears request and busy, also for a frame accepted just before             4
+ring-side acknowledge synchronizers read 0                                            3
+====================================================================================  ==========
+
+``rst_n`` therefore needs 4 ring cycles.
+
+``ring_rst_n`` clears the ring side at once. The ``clk`` side must drop its acknowledge before the ring-side
+acknowledge synchronizers sample again, at the third ring edge after ``ring_rst_n`` rises:
+
+==========================================================================  ============================
+Step after ``ring_rst_n`` falls                                             Time
+==========================================================================  ============================
+request, busy, acknowledge synchronizers and frame state cleared            0
+request low by two ``clk`` stages, one more if late, acknowledge cleared    4 ``clk`` periods
+ring side samples the acknowledge again                                     2 ring cycles after release
+==========================================================================  ============================
+
+``ring_rst_n`` therefore needs 4 ``clk`` periods less 2 ring cycles. Four ``clk`` periods are 36.4 ns at 110 MHz,
+so the need is under one ring cycle there. With ``clk`` at 25 MHz it is 2 ring cycles. A write that the ``clk``
+side has already taken completes with its own data, because the holding registers are not reset.
+
+The interface specification, section Resets, sets both minimum lengths to 8 ring cycles. That is twice the
+longest need above, so one length serves both resets, alone and together.
+
+Scan and clock gating
+---------------------
+
+=======  ====================  ======================================  ================================================
+Chains   Clock                 Ports                                   Path
+=======  ====================  ======================================  ================================================
+8        ``clk``               ``scan_in[7:0]``, ``scan_out[7:0]``     top, ``u_group0`` to ``u_group3`` in order, top
+1        ``ring_clk``          ``scan_ring_in``, ``scan_ring_out``     top, ``u_group0`` to ``u_group3`` in order, top
+=======  ====================  ======================================  ================================================
+
+Each chain enters at its scan input pin, passes flops of the top, enters each partition at its south edge and
+leaves at its north edge, and returns through flops of the top to its scan output pin. Every flop is on a chain,
+the reset synchronizers included, and no chain ends on a synchronizer's first stage. The eight ``clk`` chains are
+balanced to within 5%. The ring chain is much shorter, and the scan check reports its length.
+
+Every chain end that leaves a level has a lockup latch, ``sky130_fd_sc_hd__dlxtn``, which is transparent while
+its clock is low. The next level's first flop then sees the shifted bit held for half a shift cycle. The hops
+between neighbouring partitions are short while their clock taps are 575 um apart, and the latch gives them their
+hold margin.
+
+The ring chain contains the falling-edge launch flops of the ring hops. Each is stitched directly behind a
+rising-edge flop. The pair moves a bit one place per shift cycle, since the falling-edge flop takes the rising-edge
+flop's new value half a cycle after it changes. The shift count of the ring chain is therefore its number of
+rising-edge flops. Note that a value captured into the rising-edge flop of a pair is overwritten before it can
+move on, so capture patterns observe a pair through its falling-edge flop.
+
+Every configuration register sits behind its own ``trg_clock_gate`` (``sky130_fd_sc_hd__sdlclkp``), enabled by
+its write strobe, with ``scan_en`` on the test enable so that every gate passes the clock in ``shift``. The gated
+registers have an asynchronous clear from their level's ``clk`` reset, so a reset clears them while their gate is
+off. The status registers (level, count, triggered) and the pipeline are not gated.
+
+Clocking
+--------
+
+============  ==============  =============================  ============================
+Clock         Port            ``func``                       ``shift``
+============  ==============  =============================  ============================
+``clk``       ``clk``         9.09 ns (110 MHz)              ``scan_clk``, 40 ns
+``ring_clk``  ``ring_clk``    40 ns (25 MHz)                 ``ring_clk``, 40 ns
+============  ==============  =============================  ============================
+
+The two clocks are asynchronous to each other in both modes. There is no clock mux. ``scan_en`` and ``test_mode``
+are held at 0 in ``func`` and at 1 in ``shift`` by case analysis. The uncertainty is 0.3 ns for setup and 0.05 ns
+for hold.
+
+Sample clock tree
+~~~~~~~~~~~~~~~~~
+
+The ``clk`` pin sits on the south edge at x = 1515, the centre of the west column gap (x 1439.5 to 1589.5). A
+trunk runs 1165 um up that gap to the root buffer at the die centre (1515, 1165), which lies in the gap beside the
+middle row of macros. From the root a scripted tree of matched segments and equal buffer depth, placed by
+coordinates from the floorplan, feeds the leaf taps.
+
+The branch to the partitions runs 596 um west to the centre line of the logic column (x = 919). It crosses the
+west column's middle macro on met5, the only layer free over the bank, for 416.5 um without a buffer. It then
+splits 575 um north and south to y = 590 and 1740, splits again 287.5 um to the heights of the partition ``clk``
+pins, and runs 104 um west to the pins at x = 815. Every partition ``clk`` pin is thus 1562.5 um of wire from the
+root. The other taps hang off the root at the same buffer depth: the logic column, the column gaps and row gaps for
+the SRAM clock pins, the west strip and the east region. After the turn each macro has ``clk0`` on its north edge
+41.5 um from its west corner and ``clk1`` on its east edge 29 um above its south corner. Each top tap drives a
+local tree from the tree builder, sized to match the partition's internal insertion delay.
+
+==========================================  ======================
+Part of the insertion delay                 Budget at ss
+==========================================  ======================
+trunk and matched tree to the taps          3.0 ns
+local trees (partition and top taps)        2.0 ns
+total                                       5.0 ns, limit 7.0 ns
+==========================================  ======================
+
+==================================================================  ========
+Spread                                                              Budget
+==================================================================  ========
+partition ``clk`` tap arrivals                                      100 ps
+skew at every flop and SRAM clock pin across both levels            0.7 ns
+port-path registers against the top's mean arrival                  0.4 ns
+port-path registers against the partition's mean arrival            0.25 ns
+==================================================================  ========
+
+The local trees of the port-path registers are built to equal depth so that they stay inside the last two budgets.
+
+``ring_clk`` enters under the logic column and has its own small tree up the logic column, with its four partition
+pins within 100 ps of each other.
+
+The SRAM macro has a Liberty model for the typical corner only (1.80 V, 25 C). Timing figures for paths into and
+out of the macros at ss and ff rest on it and are estimates.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The partitions set the height. Four partitions of 545 um with three 30 um channels and 30 um at each end take
+4 x 545 + 5 x 30 = 2330 um. The bank fits in the same height with 3 x 683.1 + 2 x 120 + 2 x 20 = 2329.3 um. At the
+required aspect of about 1.3:1 the width is 1.30 x 2330 = 3029 um, rounded to 3030 um. The trial outline is
+therefore 3030 x 2330 um (7.06 mm2). It is fixed at RTL freeze from the partitions at 60% utilization, measured at
+placement on the scan-inserted netlist with taps. A routed partition above 70% is taken as a floorplan fault.
+
+The estimate of 0.4 mm2 for a partition of 21,000 cells at 60% means about 11.4 um2 of placed cell area per cell.
+With the height of 545 um set by the column, 0.4 mm2 gives a width of 735 um (735 x 545 um = 0.401 mm2).
+
+==================  ================  ==========  ==============================================================
+Region              x (um)            Width (um)  Contents
+==================  ================  ==========  ==============================================================
+west strip          0 to 80           80          input stage and ``u_capture_west``, each flop next to its pin
+partition column    80 to 815         735         ``u_group0`` to ``u_group3``
+logic column        815 to 1023       208         terms, events, sequencer, reset synchronizers, top ring node
+                                                  and output stage, timestamp, tag pipeline, read address,
+                                                  write registers of the west column, partition clock taps
+SRAM bank           1023 to 2572.6    1549.6      nine macros, with write and read registers in the column gaps
+east region         2572.6 to 3030    457.4       read registers of the east column, trace output registers,
+                                                  ``u_capture_east``
+==================  ================  ==========  ==============================================================
+
+The bank is 3 x 416.54 + 2 x 150 = 1549.6 um wide, and the east region takes the rest of the 3030 um. The logic
+column offers 0.485 mm2. The top's 20,000 cells at 11.4 um2 need 0.23 mm2 in all, spread over the
+strip, the column, the gaps and the east region. The east region's width follows from the aspect ratio and is
+mostly free.
+
+Partitions
+~~~~~~~~~~
+
+================  ========  ========  ===========
+Instance          x (um)    y (um)    Orientation
+================  ========  ========  ===========
+``u_group0``      80        30        R0
+``u_group1``      80        605       R0
+``u_group2``      80        1180      R0
+``u_group3``      80        1755      R0
+================  ========  ========  ===========
+
+Each partition is 735 x 545 um, placed at y = 30 + 575N. The plain channels between them are 30 um wide. Ring and
+scan hops cross the channels from one partition's north edge to the next one's south edge.
+
+==============  ================================================================================================
+Partition edge  Pins
+==============  ================================================================================================
+west            ``sample_in[63:0]``, ``sample_valid_in``
+east            ``term_out[23:0]``, ``sample_out[63:0]``, ``sample_valid_out``, ``clk``, ``ring_clk``,
+                ``rst_n``, ``ring_rst_n``, ``cfg_rst_n``, ``scan_en`` (the clocks at its middle)
+south           ``ring_in[7:0]``, ``ring_in_valid``, ``scan_in[7:0]``, ``scan_ring_in``
+north           ``ring_out[7:0]``, ``ring_out_valid``, ``scan_out[7:0]``, ``scan_ring_out``
+==============  ================================================================================================
+
+SRAM bank
+~~~~~~~~~
+
+The LEF gives the macro as 683.1 x 416.54 um with its write data (``din0``) on one long edge and its read data
+(``dout1``) on the other. Turned R270 (DEF orientation E), it is 416.54 um wide and 683.1 um tall, with ``din0``
+facing west and ``dout1`` facing east. Port 0's controls (``addr0[8:2]``, ``csb0``, ``web0``, ``clk0``) then face
+north into the gap above the macro, and port 1's (``addr1[6:2]``, ``csb1``) face south into the gap below.
+``addr1[8:7]`` sit on the west edge and ``addr1[1:0]`` with ``clk1`` on the east edge.
+
+==========  ======================  ======  ======================
+Column      x (um)                  Row     y (um)
+==========  ======================  ======  ======================
+west        1023.0 to 1439.5        south   20.0 to 703.1
+gap         1439.5 to 1589.5        gap     703.1 to 823.1
+middle      1589.5 to 2006.0        middle  823.1 to 1506.2
+gap         2006.0 to 2156.1        gap     1506.2 to 1626.2
+east        2156.1 to 2572.6        north   1626.2 to 2309.3
+==========  ======================  ======  ======================
+
+The column origins are x = 1023, 1589.5 and 2156.1, giving 150 um column gaps. The row origins are y = 20, 823.1
+and 1626.2, giving 120 um row gaps with 20 um clear below the bank and 20.7 um above it for the outer rows'
+control pins. The tag macro is in the west column's middle row, next to the tag pipeline in the logic column.
+Each partition's slice goes to the nearest row:
+
+==========  ====================  ====================  ====================
+Row         West column           Middle column         East column
+==========  ====================  ====================  ====================
+north       sample 191:160        sample 223:192        sample 255:224
+middle      tag                   sample 127:96         sample 159:128
+south       sample 31:0           sample 63:32          sample 95:64
+==========  ====================  ====================  ====================
+
+The write registers of the middle column sit in the west gap and those of the east column in the east gap. The
+read registers of the west column sit in the west gap and those of the middle column in the east gap. The row gaps
+hold no cells and serve as routing channels.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+=======================================  ===================
+Where                                    Layers
+=======================================  ===================
+inside a partition                       met1 to met4
+top, over partitions                     met5 only
+top, over the SRAM macros                met5 only
+top, elsewhere                           met1 to met5
+=======================================  ===================
+
+The capture bus runs east-west on met5. The die height offers 2330 / 3.4 = 685 met5 tracks at the met5 pitch of
+3.4 um, and the bus takes 320 of them (47%). The rest carry the top's met5 straps and the clock branch over the
+west macro.
+
+Crossing the bank
+~~~~~~~~~~~~~~~~~
+
+The write data of the middle and east columns and the read data of the west and middle columns cross the bank in
+the row gaps. Every column is crossed by 192 bits:
+
+===============  ===============================================  =====
+Column crossed   Bits                                             Total
+===============  ===============================================  =====
+west             write data of middle and east columns (96 + 96)  192
+middle           write data of east column, read data of west     192
+                 column (96 + 96)
+east             read data of west and middle columns (96 + 96)   192
+===============  ===============================================  =====
+
+The track pitches of the technology LEF give these tracks:
+
+=======  ==========  ==========  ==========================  ==============================
+Layer    Direction   Pitch (um)  Tracks in a 120 um row gap  Tracks in a 150 um column gap
+=======  ==========  ==========  ==========================  ==============================
+met1     horizontal  0.34        352                         runs across the gap
+met2     vertical    0.46        runs across the gap         326
+met3     horizontal  0.68        176                         runs across the gap
+met4     vertical    0.92        runs across the gap         163, less the top's straps
+=======  ==========  ==========  ==========================  ==============================
+
+A row gap offers 352 + 176 = 528 met1 and met3 tracks, and the two row gaps together 1056. Split over both gaps,
+each carries 96 crossing bits, plus the port 0 controls of the row below (30 pins) and the port 1 controls of the
+row above (18 pins), which is 144 of 528 tracks (27%). In a column gap met1 and met3 run east-west, so they serve
+only the short hops between the gap's registers and the macro pins on either side. A macro's height of 683.1 um
+offers 2009 met1 and 1004 met3 tracks for its 32 data pins on each side. North-south runs in a column gap use
+met2 and met4, 489 tracks before straps. At most 192 bits run north-south at any cut of a gap (96 write bits of
+the column to the east and 96 read bits of the column to the west), which is 39%. The 20 um clear strips above
+and below the bank offer 58 met1 and 29 met3 tracks each, for 30 control pins above the north row and 18 below
+the south row.
+
+Partition budgets
+-----------------
+
+Every partition input is constrained at 5.5 ns after the clock and every output at 5.5 ns before the next edge,
+counted from the mean clock arrival at the registers:
+
+======================================================  ===========
+Item                                                    Value
+======================================================  ===========
+clock period                                            9.09 ns
+setup uncertainty                                       0.30 ns
+usable cycle                                            8.79 ns
+top's share of a crossing (input or output delay)       5.50 ns
+partition's share behind each pin (8.79 - 5.50)         3.29 ns
+======================================================  ===========
+
+A crossing from a top register to a partition register thus has 5.5 ns for the top's launch and wire and 3.3 ns
+inside the partition to the capturing flop, and the reverse crossing has the same split. Since every crossing
+starts and ends at a flop, 3.3 ns holds the partition's clock-to-output or input-to-setup path with room for its
+pin buffering. The ring and scan ports of the partition keep the default of 40% of their 40 ns period each way.
+
+Power
+-----
+
+==========  ======================================================  ========================================
+Level       Grid                                                    Supply pins
+==========  ======================================================  ========================================
+top         met4 vertical and met5 horizontal straps, only met5     met5 straps
+            over partitions and macros
+partition   met1 rails and met4 straps                              met4 straps, reached by the top's met5
+SRAM        its own met4 ring (``vccd1``, ``vssd1``)                ring, reached by met5 straps laid over
+                                                                    its met4 ring segments
+==========  ======================================================  ========================================
+
+The static IR drop limit of 3% per rail is split 2% for the top and 1% inside a partition, because their drops
+add. At the typical corner's 1.80 V, at which the drop is judged, that is 36 mV for the top and 18 mV for a
+partition. Each SRAM is taken at 8 mW.
+
+The logic currents below are estimates, to be replaced by the power of the workload run. They assume 60 fJ per
+cycle for an ungated flop with its share of the clock tree (the Liberty internal energy of a ``dfxtp_1`` plus
+its pin and tree load), about 400 ungated flops in a partition and 2,000 in the top, a quarter of the logic cells
+switching at 15 fJ each, and random data on the top's long buses (capture bus, write and read data) at 0.2 fF per
+um of wire.
+
+============================  ==========  ==================
+Consumer                      Power       Current at 1.80 V
+============================  ==========  ==================
+one SRAM                      8 mW        4.4 mA
+nine SRAMs                    72 mW       40 mA
+one partition                 11 mW       6.1 mA
+four partitions               44 mW       24 mA
+top logic and long buses      55 mW       31 mA
+block                         171 mW      95 mA
+============================  ==========  ==================
+
+A partition may therefore have at most 18 mV / 6.1 mA = 3.0 ohm of lumped resistance from its met4 pins to its
+farthest rail. The top's grid carries 95 mA with 36 mV, or 0.38 ohm from its met5 pins to the partition pins and
+SRAM rings.
+
+Sizing
+------
+
+==========================  ==================================================
+Item                        Estimate
+==========================  ==================================================
+partition                   21,000 cells, about 0.4 mm2 at 60%
+top                         20,000 cells
+SRAM                        about 0.25 mm2 each (0.285 mm2 from the LEF)
+block as placed             about 5 mm2
+==========================  ==================================================
+
+As placed, the four partitions take 1.60 mm2, the nine macros 2.56 mm2 and the top's cells about 0.38 mm2 at 60%,
+which is 4.5 mm2 of the 7.06 mm2 outline. At ``UNITS`` = 6 a partition keeps half its units and their registers,
+so the block loses over a third of its cells, and the throughput does not change.
+
+Measured size
+~~~~~~~~~~~~~
+
+The first synthesis at the slow corner, with a 9.09 ns clock and the registers kept, gives these counts. The top
+is counted with the partitions as black boxes and without its nine macros.
+
+=================================  ===========  ===========
+Level                              Cells        Area (um2)
+=================================  ===========  ===========
+partition, ``UNITS`` = 6           6,306        79,965
+partition, ``UNITS`` = 12          11,404       143,563
+partition, ``UNITS`` = 14          13,165       164,958
+top                                5,223        not taken
+=================================  ===========  ===========
+
+The partition comes out at about 60% of its estimate at ``UNITS`` = 12, so we set ``UNITS`` to 14, the top of the
+accepted range and the value nearest 21,000 cells. The top comes out at about a quarter of its estimate. Its
+registers (input stage, capture stations, delay-line pipeline and configuration) are all there, and the
+estimate overrated the combinational logic around them. The corrected planned sizes are 13,200 cells per
+partition and 5,200 for the top, 58,000 for the block, before scan, clock tree and repair. We neither pad nor cut
+function to meet the estimate. The floorplan derives the partition outline from the placed, scan-inserted netlist
+at 60%, so the partition column shrinks with these numbers, while the bank sets the die height.
+
+Verification
+------------
+
+The self-checking top-level testbench runs these tests against a reference model written from the interface
+specification:
+
+==================  ===============================================================================================
+Run                 Covers
+==================  ===============================================================================================
+``workload``        sustained random traffic at one word per cycle, throughput and event latency, activity for power
+``ring``            frame format, hop counts, every status code, frame spacing, register read-back and reset values
+``sequencer``       counts of 0, 1, 2 and 65535, back-to-back occurrences, advance against restart, arming,
+                    firing, status read while running
+``delay_align``     mark and store bits on their own word at the smallest, a middle and the largest ``D``, with an
+                    irregular valid pattern
+``delay_offset``    ``D`` rewritten up, down, unchanged and twice in a row, refused values, scan followed by reset
+``reset_clk``       ``rst_n`` alone in mid-traffic, in each cycle of a ring transfer, at its minimum length, and the
+                    first access after it
+``reset_ring``      ``ring_rst_n`` alone in the same way
+``reset_both``      both resets together from a random start state
+``capture``         the capture bus delay on every bit, through resets
+``qualifier``       equal, in range and out of range at the bounds, masks, term selection, invalid words
+``random``          random configuration and traffic against the reference model
+==================  ===============================================================================================
+
+The project's own checks cover what the sign-off command does not measure:
+
+- a scan shift simulation through all nine chains,
+- a four-state reset simulation in which no control output is unknown after reset,
+- flat timing of both levels in both modes at both corners, with tap spread and hold on every path between
+  instances,
+- a clock report with insertion delay, tap spread, skew and port-register spread at ss and ff,
+- a floorplan check of utilization, channel widths, pin sides, macro orientation, chains and routing layers.
