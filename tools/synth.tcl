@@ -1,0 +1,38 @@
+set netlist [lindex $argv 0]
+source flow/common.tcl
+
+# LIBRARIES
+read_liberty [dict get $cell_libs $slow_corner]
+foreach lib $synth_macro_libs {
+    read_liberty $lib
+}
+read_lef $tech_lef
+read_lef $cell_lef
+set_dont_use [concat $dont_use_cells $synthesis_dont_use]
+
+# REGISTERS
+# Registers keep their names, also where they are constant or equal to another, so that sign-off can pair them
+# with the RTL. A register never holds its complement.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_reset_inputs $synth_reset_inputs
+
+# DESIGN
+set boxes {}
+foreach box $synth_black_boxes {
+    lappend boxes -blackbox $box
+}
+read_rtl -top $level {*}$boxes {*}$::env(RTL)
+link_design
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
+read_sdc -read_dir /opt/signoff constraints/${level}_flow.sdc
+if {[llength $synth_unstitched_pins]} {
+    set_false_path -through [get_pins $synth_unstitched_pins]
+}
+
+synthesize
+report_results
+report_cell_usage > [file rootname $netlist].cells.rpt
+report_checks -path_count 20 > [file rootname $netlist].timing.rpt
+write_netlist $netlist
