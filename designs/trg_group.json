@@ -1,0 +1,93 @@
+{
+  "top": "trg_group",
+  "files": [
+    "rtl/trg_clock_gate.sv",
+    "rtl/trg_sync.sv",
+    "rtl/trg_ring_node.sv",
+    "rtl/trg_qualifier_unit.sv",
+    "rtl/trg_term_plane.sv",
+    "rtl/trg_group_regs.sv",
+    "rtl/trg_group.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 9.09,
+      "target_ns": 9.09
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "marina_trg_tb",
+    "files": [
+      "rtl/trg_reset_sync.sv",
+      "rtl/trg_sram_512x32.sv",
+      "rtl/trg_capture_station.sv",
+      "rtl/trg_event_plane.sv",
+      "rtl/trg_sequencer.sv",
+      "rtl/trg_delay_line.sv",
+      "rtl/trg_top_regs.sv",
+      "rtl/marina_trg.sv",
+      "model/trg_model.sv",
+      "tb/marina_trg_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_group0",
+    "plusargs": [
+      "+test=workload",
+      "+test=ring",
+      "+test=sequencer",
+      "+test=delay_align",
+      "+test=delay_offset",
+      "+test=reset_clk",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=capture",
+      "+test=qualifier",
+      "+test=random +seed=7"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/trg_model.sv",
+  "macros": [],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/trg_group.tcl",
+    "sdc": [
+      "constraints/trg_group_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,35 @@
+lassign $argv kind source target
+set in [open $source]
+set text [read $in]
+close $in
+
+switch $kind {
+    lef {
+        # Abstracts and the SRAM's LEF have no antenna figures, so each input pin gets a gate area for the
+        # router's antenna repair to work from
+        set pin ""
+        set lines {}
+        foreach line [split $text \n] {
+            lappend lines $line
+            if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+                set pin $name
+            } elseif {$pin ne "" && [regexp {^(\s*)DIRECTION\s+INPUT\s*;} $line -> indent]} {
+                lappend lines "${indent}ANTENNAGATEAREA 0.06 ;"
+            } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+                set pin ""
+            }
+        }
+        set text [join $lines \n]
+    }
+    liberty {
+        # The SRAM's 0.04 ns slew limit on address and mask pins is out of every cell's reach and stops repair
+        set count [regsub -all {\n\s*max_transition\s*:\s*0\.04\s*;} $text "" text]
+        if {!$count} {
+            error "$source has no 0.04 ns slew limit to drop"
+        }
+    }
+}
+
+set out [open $target w]
+puts -nonewline $out $text
+close $out

@@ -1,0 +1,170 @@
+# SYNTHESIS
+# The partitions are black boxes timed by their own views
+set synth_black_boxes {trg_group}
+set synth_reset_inputs {rst_n ring_rst_n}
+set group_views $::env(BUILD_ROOT)/trg_group/trg_group
+set synth_macro_libs [list $sram_lib ${group_views}_$slow_corner.lib]
+# The scan chains are stitched after placement. Until then the partitions' scan outputs reach the next
+# partition and the top's scan outputs directly, on paths that no mode has, so synthesis leaves them out.
+set synth_unstitched_pins {u_group*/scan_out* u_group*/scan_ring_out}
+
+# VIEWS
+set macro_lefs [list $sram_lef $group_views.lef]
+set macro_libs {}
+foreach corner $corners {
+    dict set macro_libs $corner [list $sram_lib ${group_views}_$corner.lib]
+}
+
+# FLOORPLAN
+set die_width 3030.0
+set die_height 2330.0
+set core_margin 5.44
+set signal_layers met1-met5
+set clock_layers met3-met5
+set macro_halo 4.0
+
+# Partitions stack from the south in a column behind the west strip, with plain channels between them
+set group_size {700.58 519.52}
+lassign $group_size group_width group_height
+set group_x 80.0
+set group_channel 30.0
+# The pitch is a whole number of met3 tracks, so that snapping each partition onto the tracks keeps every channel
+# within 30 um
+set group_pitch [expr {floor(($group_height + $group_channel) / 0.68) * 0.68}]
+set group_sites {}
+for {set n 0} {$n < 4} {incr n} {
+    lappend group_sites [list $group_x [expr {$group_channel + $n * $group_pitch}]]
+}
+
+# The delay line is three columns of three macros, turned so that the write port faces west and the read
+# port east, with the tag macro in the middle of the west column next to the logic column
+set sram_size {416.54 683.1}
+lassign $sram_size sram_width sram_height
+set bank_x 1023.0
+set bank_y 20.0
+set sram_column_gap 150.0
+set sram_row_gap 120.0
+set sram_sites {}
+foreach {column row} {0 0 1 0 2 0 1 1 2 1 0 2 1 2 2 2 0 1} {
+    lappend sram_sites [list [expr {$bank_x + $column * ($sram_width + $sram_column_gap)}] [expr {$bank_y + $row * ($sram_height + $sram_row_gap)}]]
+}
+# The row gaps of the bank and the strips above and below it hold no cells: they carry the wires that cross the
+# bank and reach the outer rows' control pins
+set bank_right [expr {$bank_x + 3 * $sram_width + 2 * $sram_column_gap}]
+set placement_blockages {}
+foreach {bottom top} [list 0.0 $bank_y \
+    [expr {$bank_y + $sram_height}] [expr {$bank_y + $sram_height + $sram_row_gap}] \
+    [expr {$bank_y + 2 * $sram_height + $sram_row_gap}] [expr {$bank_y + 2 * ($sram_height + $sram_row_gap)}] \
+    [expr {$bank_y + 3 * $sram_height + 2 * $sram_row_gap}] $die_height] {
+    lappend placement_blockages [list $bank_x $bottom $bank_right $top]
+}
+set macro_sizes [list trg_group $group_size $sram_cell {683.1 416.54}]
+set macro_pin_sides [list $sram_cell {din0[0] west dout1[0] east addr0[0] west clk0 north csb1 south}]
+set macro_groups [list \
+    [list trg_group * R0 $group_sites] \
+    [list $sram_cell *tag* R270 [lrange $sram_sites end end]] \
+    [list $sram_cell * R270 [lrange $sram_sites 0 end-1]]]
+
+# West edge: each partition's sample pins beside its own, the valid bit in the middle channel and the capture
+# bus in the rest. East edge: the capture bus leaves at the height where it came in, and the trace outputs take
+# the spans across from the samples.
+set sample_spans {}
+foreach group_site $group_sites {
+    set bottom [expr {[lindex $group_site 1] + 0.2 * $group_height}]
+    set step [expr {0.6 * $group_height / 64}]
+    lappend sample_spans [list $bottom [expr {$bottom + 63 * $step}]]
+}
+set valid_y [expr {$group_channel + 2 * $group_pitch - ($group_pitch - $group_height) / 2}]
+set capture_spans {}
+set from [expr {$core_margin + 5.0}]
+foreach span $sample_spans {
+    lassign $span bottom top
+    if {$from < $valid_y && $valid_y < $bottom} {
+        lappend capture_spans [list $from [expr {$valid_y - 6.0}]] [list [expr {$valid_y + 6.0}] [expr {$bottom - 6.0}]]
+    } else {
+        lappend capture_spans [list $from [expr {$bottom - 6.0}]]
+    }
+    set from [expr {$top + 6.0}]
+}
+lappend capture_spans [list $from [expr {$die_height - $core_margin - 5.0}]]
+
+set pin_groups {}
+set n 0
+foreach span $sample_spans {
+    lappend pin_groups [list west {*}$span [list "sample_in\[[expr {64 * $n}]:[expr {64 * $n + 63}]\]"]]
+    incr n
+}
+lappend pin_groups [list west $valid_y $valid_y sample_valid_in]
+
+# Capture bits go to the spans in proportion to their length
+set capture_length 0.0
+foreach span $capture_spans {
+    set capture_length [expr {$capture_length + [lindex $span 1] - [lindex $span 0]}]
+}
+set first 0
+foreach span $capture_spans {
+    lassign $span bottom top
+    if {$span eq [lindex $capture_spans end]} {
+        set count [expr {320 - $first}]
+    } else {
+        set count [expr {round(320 * ($top - $bottom) / $capture_length)}]
+    }
+    set last [expr {$first + $count - 1}]
+    lappend pin_groups [list west $bottom $top [list "capture_in\[$first:$last\]"]]
+    lappend pin_groups [list east $bottom $top [list "capture_out\[$first:$last\]"]]
+    set first [expr {$last + 1}]
+}
+
+set trace_ports [expand_ports {trace_data_out[0:255] trace_time_out[0:28] trace_valid_out trace_mark_out trace_store_out}]
+set first 0
+foreach span $sample_spans {
+    set count [expr {$span eq [lindex $sample_spans end] ? [llength $trace_ports] - $first : [llength $trace_ports] / 4}]
+    lappend pin_groups [list east {*}$span [lrange $trace_ports $first [expr {$first + $count - 1}]]]
+    incr first $count
+}
+
+# South edge: the clock at the foot of the west column gap, scan inputs under the west strip in front of the
+# first partition's scan pins, the rest under the logic column
+lappend pin_groups {south 1515.0 1515.0 clk}
+lappend pin_groups {south 10.0 70.0 {scan_in[0:7]}}
+lappend pin_groups {south 821.0 1017.0 {ring_clk rst_n ring_rst_n scan_en test_mode ring_in[0:7] ring_in_valid scan_ring_in
+    event_out[0:15] trigger_out ring_out[0:7] ring_out_valid scan_ring_out scan_out[0:7]}}
+
+# POWER GRID
+# Met4 straps stop at the macros, and met5 straps cross everything. The partitions' met4 straps are reached from
+# met5 where they cross. A turned SRAM has its met4 ring segments along the rows, so the met5 straps repeat 30
+# times per bank row and lie on each macro's lowest ring pair (vssd1 1.36 um and vccd1 4.76 um above its edge,
+# both 1.74 um wide).
+set pdn_pin_layers {met5}
+set met5_pitch [expr {($sram_height + $sram_row_gap) / 30}]
+set met5_offset [expr {fmod($bank_y + 1.36 + 0.87 - $core_margin, $met5_pitch)}]
+set pdn_straps [list \
+    met4 1.6 27.14 13.57 0 \
+    met5 1.6 $met5_pitch $met5_offset 1.8]
+set pdn_connections {
+    {met1 met4}
+    {met4 met5}
+}
+set pdn_macro_grids [list \
+    partitions trg_group {met4 met5} \
+    srams $sram_cell {met4 met5}]
+
+# SCAN
+# Each chain passes the top's flip-flops within 250 um of the south edge, the partitions, and then the rest of the
+# top's flip-flops on its way back south
+set scan_entry_band 250.0
+set scan_chains {
+    clk      scan_in[0]   scan_out[0]
+    clk      scan_in[1]   scan_out[1]
+    clk      scan_in[2]   scan_out[2]
+    clk      scan_in[3]   scan_out[3]
+    clk      scan_in[4]   scan_out[4]
+    clk      scan_in[5]   scan_out[5]
+    clk      scan_in[6]   scan_out[6]
+    clk      scan_in[7]   scan_out[7]
+    ring_clk scan_ring_in scan_ring_out
+}
+set scan_block_master trg_group
+
+# PLACEMENT
+set place_density 0.60

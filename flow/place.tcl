@@ -1,0 +1,386 @@
+source flow/common.tcl
+
+open_checkpoint 4_pdn
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+
+# SCAN CHAINS
+# Chains are stitched by location once the flip-flops have places. At the top a chain passes flip-flops of the
+# top, the partitions in name order, and flip-flops of the top again.
+
+proc center {object} {
+    set box [$object getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return $bterm
+        }
+    }
+    error "net [$net getName] has no driver"
+}
+
+# The port that clocks a clock pin, and whether the clock arrives inverted
+proc clock_root {iterm} {
+    set inverted 0
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            error "[[$iterm getInst] getName] has an open clock pin"
+        }
+        set source [driver $net]
+        if {[string match *dbBTerm* $source]} {
+            return [list [$source getName] $inverted]
+        }
+        set inst [$source getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {sdlclkp|dlclkp} $master]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[regexp {__(clk)?inv} $master]} {
+            set iterm [$inst findITerm A]
+            set inverted [expr {!$inverted}]
+        } elseif {[regexp {__(clk)?buf|__dlygate|__clkdlybuf} $master]} {
+            set iterm [$inst findITerm A]
+        } else {
+            error "clock of [[[$iterm getInst] getName]] passes $master [$inst getName]"
+        }
+    }
+}
+
+proc output_net {iterm name} {
+    global block
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc attach {sink net} {
+    if {[$sink getNet] ne "NULL"} {
+        $sink disconnect
+    }
+    $sink connect $net
+}
+
+# Removes cells left with no reader, such as the tie cell and buffer that drove a scan output in the RTL
+proc sweep {inst} {
+    global block
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+            return
+        }
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            if {[$iterm isOutputSignal]} {
+                $iterm disconnect
+                odb::dbNet_destroy $net
+            } else {
+                lappend inputs $net
+            }
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $inputs {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 1 && [llength [$net getITerms]] == 1} {
+            sweep [[lindex [$net getITerms] 0] getInst]
+        }
+    }
+}
+
+# FLIP-FLOPS BY CLOCK
+set flops {}
+foreach inst [$block getInsts] {
+    if {![regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set falling 0
+    if {$clock_pin eq "NULL"} {
+        set clock_pin [$inst findITerm CLK_N]
+        set falling 1
+    }
+    lassign [clock_root $clock_pin] port inverted
+    lassign [$inst getLocation] x y
+    dict lappend flops $port [list $inst $x $y [expr {$falling ^ $inverted}]]
+}
+
+set blocks {}
+if {$scan_block_master ne ""} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $scan_block_master} {
+            lappend blocks [list [$inst getName] $inst]
+        }
+    }
+    set blocks [lmap pair [lsort -dictionary -index 0 $blocks] { lindex $pair 1 }]
+}
+
+# Flip-flops of one clock are parted by x into as many strips of equal count as that clock has chains, and
+# the strips go to the chains in the order of their entry points
+set chain_count {}
+foreach {clock input output} $scan_chains {
+    dict incr chain_count $clock
+}
+set entries {}
+foreach {clock input output} $scan_chains {
+    if {[llength $blocks]} {
+        set entry [center [[lindex $blocks end] findITerm $output]]
+    } else {
+        set entry [center [$block findBTerm $input]]
+    }
+    dict lappend entries $clock [list $input [lindex $entry 0]]
+}
+set strips {}
+dict for {clock count} $chain_count {
+    if {![dict exists $flops $clock]} {
+        error "no flip-flops on clock $clock"
+    }
+    set members [lsort -integer -index 1 [dict get $flops $clock]]
+    set total [llength $members]
+    set chains [lsort -integer -index 1 [dict get $entries $clock]]
+    set first 0
+    for {set k 0} {$k < $count} {incr k} {
+        set size [expr {$total / $count + ($k < $total % $count)}]
+        dict set strips [lindex $chains $k 0] [lrange $members $first [expr {$first + $size - 1}]]
+        incr first $size
+    }
+}
+
+# Orders the flip-flops of one segment from its entry point towards its exit point. Rising-edge ones run in bands
+# across the segment, alternating in x. Each falling-edge one stands directly behind its nearest rising-edge one,
+# which it follows half a cycle later, so the pair shifts one place per cycle.
+proc chain_order {members entry exit} {
+    set rising [lsearch -all -inline -index 3 $members 0]
+    set falling [lsearch -all -inline -index 3 $members 1]
+    if {[llength $falling] > [llength $rising]} {
+        error "[llength $falling] falling-edge flip-flops and only [llength $rising] rising-edge ones to stand behind"
+    }
+    set xs [lmap member $rising { lindex $member 1 }]
+    set ys [lmap member $rising { lindex $member 2 }]
+    set area [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1) * ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1)}]
+    set band [expr {max(5000.0, sqrt(2.0 * $area / [llength $rising]))}]
+    set upward [expr {[lindex $exit 1] >= [lindex $entry 1]}]
+    set base [expr {$upward ? [tcl::mathfunc::min {*}$ys] : [tcl::mathfunc::max {*}$ys]}]
+    set middle [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0}]
+    set turn [expr {[lindex $entry 0] > $middle}]
+    set keyed {}
+    foreach member $rising {
+        set row [expr {int(abs([lindex $member 2] - $base) / $band)}]
+        set along [expr {($row + $turn) % 2 ? -[lindex $member 1] : [lindex $member 1]}]
+        lappend keyed [list $row $along $member]
+    }
+    set rising [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+
+    # The last rising-edge flip-flop takes no follower, so that the segment ends on a full shift stage
+    set hosts [expr {[llength $rising] > [llength $falling] ? [llength $rising] - 1 : [llength $rising]}]
+    set followers {}
+    foreach member $falling {
+        set best ""
+        set best_distance inf
+        set i 0
+        foreach candidate $rising {
+            set distance [expr {abs([lindex $candidate 1] - [lindex $member 1]) + abs([lindex $candidate 2] - [lindex $member 2])}]
+            if {$distance < $best_distance && ![dict exists $followers $i] && $i < $hosts} {
+                set best $i
+                set best_distance $distance
+            }
+            incr i
+        }
+        dict set followers $best [lindex $member 0]
+    }
+    set order {}
+    set i 0
+    foreach member $rising {
+        lappend order [lindex $member 0]
+        if {[dict exists $followers $i]} {
+            lappend order [dict get $followers $i]
+        }
+        incr i
+    }
+
+    # A chain may not end on the first stage of a synchronizer
+    set last [expr {[llength $order] - 1}]
+    if {$last > 0 && [string match *sync_first* [[lindex $order $last] getName]]} {
+        set order [lreplace $order $last-1 $last [lindex $order $last] [lindex $order $last-1]]
+    }
+    if {$last > 0 && [string match *sync_first* [[lindex $order 0] getName]] && [[lindex $order 1] findITerm CLK] ne "NULL"} {
+        set order [lreplace $order 0 1 [lindex $order 1] [lindex $order 0]]
+    }
+    return $order
+}
+
+# Stitches a segment onto the net that enters it and returns the net that leaves it
+proc stitch {net order name} {
+    set position 0
+    foreach inst $order {
+        attach [$inst findITerm SCD] $net
+        set net [output_net [$inst findITerm Q] "${name}_$position"]
+        incr position
+    }
+    return $net
+}
+
+# A lockup latch that opens on the low phase ends every segment that leaves the level. It stands at the pin where
+# the chain leaves, since the next level counts that hop from its opening edge.
+proc lockup {net clock place name} {
+    global block core latch_master latches
+    set latch [odb::dbInst_create $block $latch_master $name]
+    $latch setLocation [expr {min(max([lindex $place 0], [$core xMin]), [$core xMax] - [$latch_master getWidth])}] \
+        [expr {min(max([lindex $place 1], [$core yMin]), [$core yMax] - [$latch_master getHeight])}]
+    $latch setPlacementStatus PLACED
+    lappend latches $latch
+    [$latch findITerm D] connect $net
+    [$latch findITerm GATE_N] connect [[$block findBTerm $clock] getNet]
+    return [$latch findITerm Q]
+}
+
+set record [open $build/scan_chains.txt w]
+set core [$block getCoreArea]
+set latches {}
+set latch_master [$db findMaster $lockup_latch]
+set index 0
+foreach {clock input output} $scan_chains {
+    set members [dict get $strips $input]
+    set port_in [$block findBTerm $input]
+    set port_out [$block findBTerm $output]
+    set net [$port_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $input]
+        $port_in connect $net
+    }
+
+    # With partitions, the flip-flops along the south edge come before them and the rest after them
+    if {[llength $blocks]} {
+        set entry_members {}
+        set exit_members {}
+        foreach member $members {
+            if {[lindex $member 2] < $scan_entry_band * [$block getDbUnitsPerMicron]} {
+                lappend entry_members $member
+            } else {
+                lappend exit_members $member
+            }
+        }
+        if {![llength $entry_members]} {
+            set exit_members [lsort -integer -index 2 $exit_members]
+            set entry_members [lrange $exit_members 0 0]
+            set exit_members [lrange $exit_members 1 end]
+        }
+        set first_in [[lindex $blocks 0] findITerm $input]
+        set last_out [[lindex $blocks end] findITerm $output]
+        set before [chain_order $entry_members [center $port_in] [center $first_in]]
+        set after [chain_order $exit_members [center $last_out] [center $port_out]]
+
+        set net [stitch $net $before "scan_chain_${index}_entry"]
+        set leaving [lockup $net $clock [center $first_in] "scan_lockup_${index}_entry"]
+        set net [odb::dbNet_create $block "scan_chain_${index}_lockup"]
+        $leaving connect $net
+        foreach inst $blocks {
+            attach [$inst findITerm $input] $net
+            set net [odb::dbNet_create $block "scan_chain_${index}_[$inst getName]"]
+            attach [$inst findITerm $output] $net
+        }
+        set net [stitch $net $after "scan_chain_${index}_exit"]
+        set order [concat $before $blocks $after]
+    } else {
+        set order [chain_order $members [center $port_in] [center $port_out]]
+        set net [stitch $net $order "scan_chain_$index"]
+    }
+
+    # The scan output loses the constant that the RTL gave it
+    set leaving [lockup $net $clock [center $port_out] "scan_lockup_$index"]
+    set out_net [$port_out getNet]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set old [$iterm getInst]
+            $iterm disconnect
+            if {![[$old getMaster] isBlock]} {
+                sweep $old
+            }
+        }
+    }
+    $leaving connect $out_net
+
+    set here 0
+    set rising 0
+    foreach inst $order {
+        if {![[$inst getMaster] isBlock]} {
+            incr here
+            incr rising [expr {[$inst findITerm CLK] ne "NULL"}]
+        }
+    }
+    puts $record "chain $index clock $clock from $input to $output: $here flip-flops here, $rising of them rising-edge"
+    foreach inst $order {
+        puts $record "  [$inst getName] [[$inst getMaster] getName]"
+    }
+    puts "scan chain $index ($clock, $input to $output): $here flip-flops here, $rising of them rising-edge"
+    incr index
+}
+close $record
+
+# Nets that the stitching emptied
+foreach net [$block getNets] {
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+    }
+}
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+
+# The latches keep their legal places beside the scan output pins while the rest is improved
+foreach latch $latches {
+    $latch setPlacementStatus FIRM
+}
+improve_placement
+foreach latch $latches {
+    $latch setPlacementStatus PLACED
+}
+
+# Buffers that legalization moved off the macros leave some long nets over their limits, so repair once more
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+file mkdir $build/reports
+report_checks -path_delay max -sort_by_slack -group_path_count 30 -fields {slew capacitance fanout} -digits 3 -corner slow > $build/reports/5_place_setup.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 30 -digits 3 > $build/reports/5_place_hold.rpt
+check_setup -verbose > $build/reports/5_place_check_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/5_place_electrical.rpt
+report_cell_usage -file $build/reports/5_place_cells.rpt
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+}
+set core_area [expr {double([$core dx]) * [$core dy]}]
+puts [format "utilization %.2f%% (cells, taps and macros %.0f um2, core %.0f um2, %d instances)" \
+    [expr {100.0 * $cell_area / $core_area}] [expr {$cell_area / 1e6}] [expr {$core_area / 1e6}] [llength [$block getInsts]]]
+
+write_checkpoint 5_place

@@ -1,0 +1,75 @@
+# SYNTHESIS
+set synth_black_boxes {}
+set synth_macro_libs {}
+set synth_unstitched_pins {}
+set synth_reset_inputs {rst_n cfg_rst_n ring_rst_n}
+
+# VIEWS
+set macro_lefs {}
+set macro_libs {ss_100C_1v60 {} ff_n40C_1v95 {} tt_025C_1v80 {}}
+
+# FLOORPLAN
+# Sized for 60% utilization at placement, scan flip-flops and taps included, in the 735:545 aspect of the
+# trial outline
+set die_width 700.58
+set die_height 519.52
+set core_margin 5.44
+set signal_layers met1-met4
+set clock_layers met3-met4
+set macro_groups {}
+set macro_pin_sides {}
+set macro_sizes {}
+set macro_halo 2.0
+set placement_blockages {}
+
+# Pins, spread evenly over each span in the order given. The ring and scan pins on the south edge sit
+# straight below their partners on the north edge, so stacked partitions join across the channel.
+set ring_span [list [expr {$die_width - 38.0}] [expr {$die_width - 8.0}]]
+set chain_pitch [expr {($die_width - 40.0) / 8}]
+set pin_groups {}
+foreach {edge inputs outputs} {south scan_in ring_in north scan_out ring_out} {
+    for {set k 0} {$k < 8} {incr k} {
+        set x [expr {($k + 0.5) * $chain_pitch}]
+        lappend pin_groups [list $edge $x $x [list "$inputs\[$k\]"]]
+    }
+}
+lappend pin_groups [list south {*}$ring_span {ring_in[0:7] ring_in_valid scan_ring_in}]
+lappend pin_groups [list north {*}$ring_span {ring_out[0:7] ring_out_valid scan_ring_out}]
+lappend pin_groups [list west [expr {0.2 * $die_height}] [expr {0.8 * $die_height}] {sample_in[0:63] sample_valid_in}]
+set middle [expr {$die_height / 2}]
+lappend pin_groups [list east [expr {0.05 * $die_height}] [expr {$middle - 24.0}] {sample_out[0:31] term_out[0:11]}]
+lappend pin_groups [list east [expr {$middle - 20.0}] [expr {$middle - 8.0}] {rst_n cfg_rst_n ring_rst_n}]
+lappend pin_groups [list east $middle $middle clk]
+lappend pin_groups [list east [expr {$middle + 4.0}] [expr {$middle + 4.0}] ring_clk]
+lappend pin_groups [list east [expr {$middle + 12.0}] [expr {$middle + 12.0}] scan_en]
+lappend pin_groups [list east [expr {$middle + 24.0}] [expr {0.95 * $die_height}] {sample_valid_out term_out[12:23] sample_out[32:63]}]
+
+# POWER GRID
+# Rails on met1 and straps on met4, which are the partition's supply pins for the top's met5
+set pdn_pin_layers {met4}
+set pdn_straps {
+    met4 1.6 27.14 13.57 0
+}
+set pdn_connections {
+    {met1 met4}
+}
+set pdn_macro_grids {}
+
+# SCAN
+# Eight sample-clock chains and one ring chain, each from a scan input to the scan output of the same index
+set scan_chains {
+    clk      scan_in[0]   scan_out[0]
+    clk      scan_in[1]   scan_out[1]
+    clk      scan_in[2]   scan_out[2]
+    clk      scan_in[3]   scan_out[3]
+    clk      scan_in[4]   scan_out[4]
+    clk      scan_in[5]   scan_out[5]
+    clk      scan_in[6]   scan_out[6]
+    clk      scan_in[7]   scan_out[7]
+    ring_clk scan_ring_in scan_ring_out
+}
+set scan_block_master {}
+set scan_entry_band 0.0
+
+# PLACEMENT
+set place_density 0.70
