@@ -31,7 +31,7 @@ if {[llength $synth_unstitched_pins]} {
     set_false_path -through [get_pins $synth_unstitched_pins]
 }
 
-synthesize
+synthesize -stages [file rootname $netlist].stages
 report_results
 report_cell_usage > [file rootname $netlist].cells.rpt
 report_checks -path_count 20 > [file rootname $netlist].timing.rpt
