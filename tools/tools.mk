@@ -5,3 +5,8 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl
 # LAYOUT
 LAYPNR ?= laypnr
 LAYOUT = $(LAYPNR) -exit -no_splash -threads $(THREADS)
+
+# SIMULATION
+POPPY ?= poppy
+# Four-state simulation of a file list with its top module: $(call SIMULATE_4STATE,LIST,TOP)
+SIMULATE_4STATE = $(POPPY) sim --threads $(THREADS) -f $(1) --top $(2)
