@@ -1,0 +1,107 @@
+# OWN CHECKS
+# The checks judge the databases that the flow has left in the build folder and build no stage themselves
+CHECKS := $(BUILD)/checks
+PYTHON ?= python3
+CHECK_TIME_LIMIT ?= 600
+PLACED_STAGE ?= 5_place
+CLOCK_TREE_STAGE ?= 6_cts
+ROUTED_STAGES ?= 8_route 9_final
+
+.PHONY: checks check-floorplan check-scan check-reset check-clocks check-flat check-hold-buffers
+.PHONY: check-levels check-parasitics check-flat-timing
+
+# Every check runs, also after one has failed
+checks:
+	@status=0; \
+	for targets in check-floorplan check-scan check-reset "check-clocks check-flat" check-hold-buffers; do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $$targets || status=1; \
+	done; \
+	exit $$status
+
+# FLOORPLAN
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --routed-stages "$(ROUTED_STAGES)" \
+		$(foreach level,$(LEVELS),$(level):placed:$(BUILD)/$(level)/$(PLACED_STAGE).def)
+
+# LATEST DATABASE OF EACH LEVEL
+# Its netlist, and for timing its parasitics: extracted once routed, the placement estimate before
+check-levels:
+	LAYOUT="$(LAYOUT)" $(PYTHON) scripts/prepare_levels.py --build $(BUILD) --out $(CHECKS)/level \
+		--routed-stages "$(ROUTED_STAGES)" --clock-tree-stage $(CLOCK_TREE_STAGE) --time-limit $(CHECK_TIME_LIMIT)
+
+check-parasitics:
+	LAYOUT="$(LAYOUT)" $(PYTHON) scripts/prepare_levels.py --build $(BUILD) --out $(CHECKS)/level --parasitics \
+		--routed-stages "$(ROUTED_STAGES)" --clock-tree-stage $(CLOCK_TREE_STAGE) --time-limit $(CHECK_TIME_LIMIT)
+
+# SCAN
+# A shift through every chain of the partition alone and of the top with its four partitions. SCAN_NETLISTS can
+# put other netlists in place of the recorded ones (--trg_group-netlist FILE, --marina_trg-netlist FILE).
+SCAN_NETLISTS ?=
+
+check-scan: check-levels
+	$(PYTHON) scripts/check_scan.py prepare --build $(BUILD) --out $(CHECKS)/scan --levels $(CHECKS)/level/levels.json \
+		$(SCAN_NETLISTS)
+	@for level in $(LEVELS); do \
+		echo "simulating the scan chains of $$level"; \
+		timeout $(CHECK_TIME_LIMIT) $(call SIMULATE_4STATE,$(CHECKS)/scan/$$level.f,scan_shift_tb) \
+			> $(CHECKS)/scan/$$level.log 2>&1; \
+		echo $$? > $(CHECKS)/scan/$$level.status; \
+	done
+	$(PYTHON) scripts/check_scan.py judge --out $(CHECKS)/scan
+
+# RESET
+# Four-state simulation of the synthesized top with its partitions, from an unknown state through both resets
+KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+RESET_NETLISTS ?= $(BUILD)/trg_group/1_synth.v $(BUILD)/marina_trg/1_synth.v
+
+check-reset:
+	@mkdir -p $(CHECKS)/reset
+	@printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#1' $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
+		$(SRAM_VERILOG) $(RESET_NETLISTS) tests/reset_xcheck_tb.sv > $(CHECKS)/reset/files.f
+	@echo "simulating $(RESET_NETLISTS)"
+	@timeout $(CHECK_TIME_LIMIT) $(call SIMULATE_4STATE,$(CHECKS)/reset/files.f,reset_xcheck_tb) \
+		> $(CHECKS)/reset/sim.log 2>&1; \
+	status=$$?; \
+	grep -E '^(first unknown|reset released|[a-z_]+ +unknown in|ring_out carried|the frame|reset check)' \
+		$(CHECKS)/reset/sim.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^reset check: PASS' $(CHECKS)/reset/sim.log; then \
+		echo "check-reset: FAIL, simulation ended with $$status, log in $(CHECKS)/reset/sim.log"; \
+		exit 1; \
+	fi; \
+	echo "check-reset: PASS"
+
+# CLOCKS AND FLAT TIMING
+# One session for each mode and corner times the top with the partition's netlist under each instance, the slow
+# corner with maximum wires and the fast corner with minimum ones
+FLAT_RUNS := func_ss_100C_1v60 func_ff_n40C_1v95 shift_ss_100C_1v60 shift_ff_n40C_1v95
+FLAT_DATA ?= $(CHECKS)/flat
+FLAT_GROUP_NETLIST ?= $(CHECKS)/level/trg_group.v
+FLAT_TOP_NETLIST ?= $(CHECKS)/level/marina_trg.v
+FLAT_CONSTRAINTS ?= constraints
+
+check-flat-timing: check-parasitics
+	@mkdir -p $(FLAT_DATA)
+	@rm -f $(FLAT_DATA)/*.txt
+	@for run in $(FLAT_RUNS); do \
+		mode=$${run%%_*}; \
+		corner=$${run#*_}; \
+		case $$corner in ss*) bound=max;; *) bound=min;; esac; \
+		echo "timing $$mode at $$corner"; \
+		MODE=$$mode CORNER=$$corner THREADS=$(THREADS) BUILD_ROOT=$(BUILD) DATA=$(FLAT_DATA)/$$run.txt \
+		CONSTRAINTS=$(FLAT_CONSTRAINTS) GROUP_NETLIST=$(FLAT_GROUP_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+		GROUP_SPEF=$(CHECKS)/level/trg_group_$$bound.spef TOP_SPEF=$(CHECKS)/level/marina_trg_$$bound.spef \
+		timeout $(CHECK_TIME_LIMIT) $(LAYOUT) scripts/flat_timing.tcl > $(FLAT_DATA)/$$run.log 2>&1 \
+			|| echo "the session ended with $$?, log in $(FLAT_DATA)/$$run.log"; \
+	done
+
+check-clocks: check-flat-timing
+	$(PYTHON) scripts/check_clocks.py --data $(FLAT_DATA) --levels $(CHECKS)/level/levels.json \
+		--constraints $(FLAT_CONSTRAINTS)
+
+check-flat: check-flat-timing
+	$(PYTHON) scripts/check_flat.py --data $(FLAT_DATA) --levels $(CHECKS)/level/levels.json
+
+# HOLD BUFFERS
+check-hold-buffers:
+	$(PYTHON) scripts/check_hold_buffers.py --build $(BUILD) --repair-stage $(CLOCK_TREE_STAGE)

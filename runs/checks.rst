@@ -1,0 +1,226 @@
+Own checks
+==========
+
+The project's own checks cover what the sign-off command does not measure. They live in ``checks.mk`` and
+``scripts/``, with their testbenches in ``tests/``. Each prints a short report of PASS, FAIL and note lines, and
+ends with an error on a miss or when it cannot run: a missing file, an unparsed line, a crashed or timed-out
+session and a missing section all count as failures. The checks judge the databases that the flow has left in
+``build/`` and never build a stage themselves. ``make checks`` runs all six and fails if one of them fails.
+
+=====================  ===================================================  ====================================
+Target                 What it reads                                        Run time
+=====================  ===================================================  ====================================
+``check-floorplan``    ``5_place.def`` of both levels, the latest routed    5 s
+                       DEF of each (``8_route`` or ``9_final``), the
+                       settings in ``flow/``
+``check-scan``         netlists written from each level's latest            1 s for the netlists, under 1 s for
+                       database, ``scan_chains.txt`` of both levels         both simulations
+``check-reset``        ``1_synth.v`` of both levels                         under 1 s
+``check-clocks``       netlists and parasitics of each level's latest       10 s for four sessions, shared with
+                       database                                             ``check-flat``
+``check-flat``         the same                                             as above
+``check-hold-buffers`` the latest DEF of each level                         2 s
+=====================  ===================================================  ====================================
+
+The parasitics are extracted from a routed level with the kit's maximum and minimum rules (the ``*.calibre``
+files, as sign-off takes them), for the slow and the fast corner. A level that is not routed yet gets the
+placement estimate, which ``check-clocks`` accepts after a clock tree and ``check-flat`` does not.
+
+Each check was first run on a bad input made from the real design by a script in ``tests/cases/``. The lines
+below are those it printed there. The results on the design come from the partition's ``9_final`` and the top's
+``7_groute`` databases, the latest that the flow had written.
+
+Floorplan
+---------
+
+The check holds both levels to the floorplan of the plan: partition utilization (60% +/- 1 point placed, at most
+70% routed), pin sides from the interface tables, the top's clock pin at x = 1515 um, the partitions in R0 at
+x = 80 um stacked in name order with channels of at most 30 um, every SRAM in orientation E with ``din0`` west of
+``dout1`` on the planned site, no cell in the bank's row gaps or in the strips above and below it, nothing above
+met4 in the partition, and only met5 over the partitions at the top. The flow's settings (layers, pin groups,
+macro orientation, partition column, grid over the partitions) are read by sourcing ``flow/common.tcl`` in
+``tclsh`` and held to the same targets.
+
+The plan's table places the partitions at y = 30 + 575N for the trial outline of 735 x 545 um. The partition
+was resized to 700.58 x 519.52 um for 60% utilization, and the flow places it every 549.44 um. The check
+therefore takes the pitch from the partition's own height and the channel, and judges the channel.
+
+Bad inputs (``floorplan_group.sed``, ``floorplan_top.sed`` and ``floorplan_top_routed.sed`` on the placed DEFs,
+``floorplan_settings.sed`` on a copy of ``flow/``)::
+
+    FAIL trg_group pin sides: 196 pins, wrong: clk on west
+    FAIL trg_group placed utilization: 74.57% of 281332 um2 core (target 59 to 61%)
+    FAIL trg_group placed layers: 9638 wires, 14100 vias, 1 above met4: special net VDD on met5
+    FAIL marina_trg clk pin: x 1600.01 on the south edge (target 1515.0 +/- 3.0)
+    FAIL marina_trg channel below u_group2: 49.92 um (at most 30.0)
+    FAIL marina_trg u_delay_line.sample_bank\[4\].u_sram.u_macro: orientation N, ... din0 west of dout1 False
+    FAIL marina_trg keep-out row gap 1: x 1023.0 to 2572.6, y 703.1 to 823.1: 1 cells (u_delay_line.fresh_words...)
+    FAIL marina_trg supply layers over partitions: 921 shapes below met5 off the partitions' pins
+    FAIL marina_trg signal layers over partitions: 1 shapes below met5 off the partitions' pins: _00001_ met3 ...
+    FAIL trg_group setting signal_layers: met1-met5 (up to met4)
+    FAIL marina_trg setting SRAM orientation: R270 R0 (R270 is DEF orientation E)
+    FAIL marina_trg setting partition column: x 80.0, channel 40.0 (targets x 80.0, channel at most 30.0)
+
+On the design the check passes. The partition is at 59.81% placed and 62.56% routed, with nothing above met4 in
+200,769 wires and 178,318 vias. The channels are 29.92 um, the keep-outs hold no cell, and no supply shape below
+met5 lies over a partition. The top's signal wires over the partitions wait for its routed DEF.
+
+Scan
+----
+
+The check writes each level's netlist from its latest database, traces every chain from its scan output back to
+its scan input through lockup latches, buffers, the scan output gate and the partitions, and compares the order
+and length with ``scan_chains.txt``. The length is derived from the netlist by following a bit edge by edge, so
+falling-edge flip-flops and lockup latches count as they act. The simulator then shifts a 64-bit LFSR pattern
+through all nine chains of the partition alone and of the top with the four partition netlists, from an unknown
+state with ``test_mode`` and ``scan_en`` at 1, and finds the clock after which the pattern arrives. One capture
+clock follows (``scan_en`` at 0), and the unload must bring the captured bits out ahead of the next pattern,
+exactly one chain length before it, differing from a shift by one.
+
+Bad inputs (``scan_faults.py`` on the partition's netlist, given to ``make check-scan SCAN_NETLISTS=...``)::
+
+    bypass      FAIL trg_group chain 3 length: record 510, netlist 509
+                FAIL trg_group chain 3 shift: the pattern arrived after 509 clocks
+                FAIL marina_trg chain 3 shift: the pattern arrived after 2392 clocks
+    swap        FAIL check-scan prepare: chain to scan_out[0] starts at port scan_in[1], not scan_in[0]
+    enable      FAIL trg_group chain 0 capture: 258 of 510 captured bits differ from the loaded ones, 0 unknown,
+                510 as if the capture clock had shifted, next pattern after 510
+    sync_first  FAIL trg_group chain 2 segment ends: 1 ends before lockup latches, on a synchronizer's first stage
+
+On the design the check passes:
+
+=========  ========================  ==========================  ==============================
+Level      ``clk`` chains            ``ring_clk`` chain          Balance of the ``clk`` chains
+=========  ========================  ==========================  ==============================
+trg_group  510 (four), 509 (four)    255                         0.20%
+marina_trg 2396 (four), 2392 (two),  1250                        0.21%
+           2391 (two)
+=========  ========================  ==========================  ==============================
+
+Record, netlist and simulation agree on every length, no chain end sits on a synchronizer's first stage, and
+the capture changed between 6 and 255 bits a chain. At the top up to 165 captured bits a chain are unknown, all
+in the delay line's read registers, since the SRAM models drive unknown read data while their chip selects are
+held off in test mode.
+
+Reset
+-----
+
+The synthesized top with the partition's netlist starts from an unknown state with both clocks running,
+``test_mode`` and ``scan_en`` at 0 and random known data on every input. Both resets are asserted together for
+their minimum length of 8 ring cycles and released. From the assertion on, ``event_out``, ``trigger_out``,
+``trace_valid_out``, ``trace_mark_out`` and ``trace_store_out`` are read at every ``clk`` edge for 700 cycles,
+past the first words that the delay line delivers at its reset offset, and ``ring_out_valid`` at every ring edge.
+A read request sent to the top's node after the release must come round the ring, and ``ring_out`` must be known
+while ``ring_out_valid`` is high.
+
+Bad input (``reset_no_clear.sed`` takes the asynchronous clear off the sequencer's triggered flag)::
+
+    first unknown: trigger_out at 77000 ps
+    trigger_out      unknown in 751 of 751 clk cycles
+    reset check: FAIL, 1 failures
+
+On the design every control output is known in all 751 ``clk`` and 171 ring cycles, the frame came round with
+its 11 bytes, and ``trace_valid_out`` was high in 224 cycles.
+
+Clocks
+------
+
+Four sessions, one for each mode and corner, time the top's netlist with the partition's netlist under each
+instance and each level's own parasitics. The check reads the clock arrival at every flip-flop and SRAM clock
+pin, the partitions' ``clk`` and ``ring_clk`` pins, and the registers on port paths at the top and in each
+partition, found from the ports and the partition pins. Scan ports are left out in ``func``, where case
+analysis holds the scan enable low, and ``scan_en`` and ``test_mode`` are left out in both modes, since they
+change only between shift and capture. No constraint sets ``set_max_transition -clock_path``, and the check says
+so. Where one does, every pin of the clock network is read against it.
+
+Bad inputs (``clocks_tap.sed`` joins ``u_group2/clk`` to the clock pin past the tree, ``clocks_slew.sed`` adds a
+0.05 ns clock path limit to a copy of the constraints)::
+
+    FAIL func ss_100C_1v60 clk skew: 3.631 ns, earliest 2.493 ns at u_group2/g_column[2]... (at most 0.7)
+    FAIL func ss_100C_1v60 clk tap spread: 3310 ps (u_group0 3.550, u_group1 3.553, u_group2 0.243, ...)
+    FAIL func ss_100C_1v60 clock slew: 20791 clock tree pins, worst 0.281 ns at u_group0/..., 20791 over the
+    -clock_path limit of 0.05 ns
+
+On the design the check passes, with the top's wires from placement:
+
+====================================  ===============  ===============
+Figure (``func``)                     ss_100C_1v60     ff_n40C_1v95
+====================================  ===============  ===============
+latest ``clk`` arrival (7.0 ns)       5.805 ns         2.313 ns
+``clk`` skew over both levels (0.7)   0.433 ns         0.211 ns
+``clk`` tap spread (100 ps)           4 ps             2 ps
+``ring_clk`` tap spread (100 ps)      2 ps             2 ps
+top port registers (0.4 ns)           +0.216 ns        +0.081 ns
+partition port registers (0.25 ns)    -0.157 ns        -0.057 ns
+====================================  ===============  ===============
+
+``shift`` gives the same arrivals. On an earlier ``6_cts`` database of the top, whose SRAM clock pins were not
+yet on the tree, the same check failed on 18 SRAM clock pins reached by no clock and on a skew of 2.4 ns.
+
+Flat timing
+-----------
+
+The same four sessions report setup and hold over the whole design under the top's constraints, the tap
+spread, and the worst early and late path through each of the 776 partition pins. The paths are grouped by what
+they join (partition to top, top to partition, partition to partition), with ring hops and scan hops shown on
+their own. The check fails unless both levels have extracted parasitics.
+
+Bad input (``flat_hold.sed`` raises the hold uncertainty to 1.5 ns in a copy of the constraints)::
+
+    FAIL func ss_100C_1v60 partition to top: 371 pins, worst hold -0.068 ns u_group1/u_term_plane.term[8]...
+    FAIL func ss_100C_1v60 top to partition: 290 pins, worst hold -0.320 ns sample_valid_stage$_DFF_PP0_/Q ...
+
+On the design the check fails, because the top is not routed:
+
+- ``marina_trg parasitics: latest database 7_groute, placement estimates only``.
+- 47 nets of tie cells at the top have no parasitics in the placement estimate.
+- ``func`` at ss misses setup by 1.133 ns (TNS -3.383 ns), from ``rst_n`` to ``_03105_/A1``.
+
+Hold is met everywhere. The worst crossings at ff are +0.299 ns from partition to top and +0.402 ns from top
+to partition (``func``). The ring hops have at least 20.2 ns in both modes, and the scan hops 4.6 ns in ``func``
+and 20.0 ns in ``shift``.
+
+The ``rst_n`` path ends at the data input of the reset synchronizer's test-mode bypass multiplexer, which case
+analysis closes in ``func``. It is timed under the 9.09 ns ``set_max_delay`` from ``rst_n`` and arrives
+1.13 ns late at the slow corner.
+
+Hold buffers
+------------
+
+The flow's hold repair names every buffer it inserts ``holdN``. The check adds up their area against the
+level's standard-cell area without taps, fill and decap cells, on the latest DEF, and fails before the clock
+tree stage, where no hold repair has run.
+
+Bad input (``hold_buffers.sed`` renames the setup repair's buffers as hold buffers)::
+
+    FAIL trg_group hold buffers: 1198 cells (...), 8217 um2 of 213612 um2 of cells in 9_final, 3.85% (under 2%)
+
+On the design the partition passes and the top fails:
+
+=========  =========  =====  ===============  ===============  =====
+Level      Stage      Cells  Hold area (um2)  Cell area (um2)  Share
+=========  =========  =====  ===============  ===============  =====
+trg_group  9_final    66     325              213,625          0.15%
+marina_trg 7_groute   2,323  17,035           193,398          8.81%
+=========  =========  =====  ===============  ===============  =====
+
+At the top, 1,256 of the hold cells are delay cells (``dlygate4sd*``, ``clkdlybuf4s*``).
+
+Routed top
+----------
+
+The flow had not routed the top by the time of these runs. To try the checks' routed paths, we routed a copy of
+the top's ``7_groute`` database with ``flow/route.tcl`` in a scratch folder under ``build/checks`` and ran the
+checks there with ``BUILD`` pointing at it. The floorplan check found 16,582 routed nets and no signal or supply
+shape below met5 over the partitions, apart from 781 met2 and met3 wires that end on the partitions' pins. The
+top was extracted in under a second, every loaded net had parasitics, ``check-clocks`` and ``check-scan``
+passed, and ``check-flat`` failed only on the ``rst_n`` path above (-1.277 ns). These figures are not the flow's
+and are not entered in the table of runs.
+
+Not covered yet
+---------------
+
+- The checks have not run on a top routed by the flow itself.
+- The scan capture is judged by its effect (bits changed, not a shift, the next pattern on time), not against
+  expected values, since no model of the captured state exists.
+- The port-register figures take the mean over every register of the level on that clock, SRAMs included.

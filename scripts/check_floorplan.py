@@ -1,0 +1,388 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+import layout
+from settings import SettingsError, lef_files, read_settings, tcl_list
+
+# TARGETS
+PLACED_UTILIZATION = (59.0, 61.0)
+ROUTED_UTILIZATION = 70.0
+PARTITION_TOP_LAYER = "met4"
+TOP_LAYER_OVER_PARTITIONS = "met5"
+PARTITION_X = 80.0
+PARTITION_FIRST_Y = 30.0
+PARTITION_TOLERANCE = 1.0   # placement snaps the partitions to the routing tracks
+CHANNEL_MAX = 30.0
+SRAM_ORIENTATION = "E"
+SRAM_COLUMNS = (1023.0, 1589.5, 2156.1)
+SRAM_ROWS = (20.0, 823.1, 1626.2)
+SRAM_TOLERANCE = 1.0
+TAG_SITE = (1023.0, 823.1)
+TOP_CLOCK_X = 1515.0
+TOP_CLOCK_TOLERANCE = 3.0
+MIDDLE_TOLERANCE = 20.0
+PIN_SIDES = {
+    "trg_group": [
+        ("west", ["sample_in[*", "sample_valid_in"]),
+        ("east", ["term_out[*", "sample_out[*", "sample_valid_out", "clk", "ring_clk", "rst_n", "ring_rst_n",
+                  "cfg_rst_n", "scan_en"]),
+        ("south", ["ring_in[*", "ring_in_valid", "scan_in[*", "scan_ring_in"]),
+        ("north", ["ring_out[*", "ring_out_valid", "scan_out[*", "scan_ring_out"]),
+    ],
+    "marina_trg": [
+        ("west", ["sample_in[*", "sample_valid_in", "capture_in[*"]),
+        ("east", ["capture_out[*", "trace_*"]),
+        ("south", ["*"]),
+    ],
+}
+MIDDLE_PINS = {"trg_group": ["clk", "ring_clk"], "marina_trg": []}
+# Highest layer that each setting may name
+PARTITION_SETTINGS = {"signal_layers": "met4", "clock_layers": "met4", "pdn_pin_layers": "met4"}
+TOP_SETTINGS = {"signal_layers": "met5", "clock_layers": "met5", "pdn_pin_layers": "met5"}
+
+failures = []
+
+
+def report(ok, item, detail):
+    print(f"{'PASS' if ok else 'FAIL'} {item}: {detail}")
+    if not ok:
+        failures.append(item)
+
+
+def side_of(name, level):
+    for side, patterns in PIN_SIDES[level]:
+        if any(fnmatch.fnmatchcase(name, pattern.replace("[", "[[]")) for pattern in patterns):
+            return side
+    return None
+
+
+def edge_of(box, die):
+    sides = []
+    if abs(box[0] - die[0]) < 1e-3:
+        sides.append("west")
+    if abs(box[2] - die[2]) < 1e-3:
+        sides.append("east")
+    if abs(box[1] - die[1]) < 1e-3:
+        sides.append("south")
+    if abs(box[3] - die[3]) < 1e-3:
+        sides.append("north")
+    return sides
+
+
+# SETTINGS
+def check_settings(level, settings):
+    targets = PARTITION_SETTINGS if level == "trg_group" else TOP_SETTINGS
+    for name, value in targets.items():
+        highest = max(re.findall(r"met(\d)", settings.get(name, "")) or ["0"])
+        report(f"met{highest}" == value, f"{level} setting {name}", f"{settings.get(name)} (up to {value})")
+
+    wrong = []
+    for port, (edge, begin, end) in settings["pins"].items():
+        if side_of(port, level) != edge:
+            wrong.append(f"{port} {edge}")
+    report(not wrong, f"{level} setting pin sides", f"{len(settings['pins'])} ports" +
+           (f", on the wrong side: {' '.join(wrong[:8])}" if wrong else ""))
+
+    if level == "trg_group":
+        straps = tcl_list(settings["pdn_straps"])
+        strap_layers = straps[0::5]
+        report(all(layer in ("met1", "met2", "met3", "met4") for layer in strap_layers),
+               f"{level} setting power straps", " ".join(strap_layers) + f" (nothing above {PARTITION_TOP_LAYER})")
+        return
+
+    clock = settings["pins"].get("clk")
+    report(clock is not None and clock[0] == "south" and abs(clock[1] - TOP_CLOCK_X) <= TOP_CLOCK_TOLERANCE,
+           f"{level} setting clock pin", f"{clock} (target south at x {TOP_CLOCK_X})")
+    groups = [tcl_list(group) for group in tcl_list(settings["macro_groups"])]
+    partitions = [group for group in groups if group[0] == "trg_group"]
+    srams = [group for group in groups if group[0] != "trg_group"]
+    report(len(partitions) == 1 and partitions[0][2] == "R0", f"{level} setting partition orientation",
+           " ".join(group[2] for group in partitions))
+    report(bool(srams) and all(group[2] == "R270" for group in srams), f"{level} setting SRAM orientation",
+           " ".join(group[2] for group in srams) + " (R270 is DEF orientation E)")
+    x = float(settings["group_x"])
+    channel = float(settings["group_channel"])
+    report(abs(x - PARTITION_X) <= PARTITION_TOLERANCE and channel <= CHANNEL_MAX, f"{level} setting partition column",
+           f"x {x}, channel {channel} (targets x {PARTITION_X}, channel at most {CHANNEL_MAX})")
+    grids = tcl_list(settings["pdn_macro_grids"])
+    partition_grid = [grids[i + 2] for i in range(0, len(grids), 3) if grids[i + 1] == "trg_group"]
+    report(partition_grid == ["met4 met5"], f"{level} setting grid over partitions",
+           f"{partition_grid} (met5 straps reach the partitions' met4 pins by via only)")
+
+
+# UTILIZATION
+def check_utilization(level, design, kind):
+    core = design.core()
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    area = 0.0
+    for component in design.components:
+        master = design.library.master(component.master)
+        cell = component.master.split("__")[-1]
+        if master.kind.startswith("CORE SPACER") or cell.startswith("decap") or cell.startswith("fill"):
+            continue
+        area += master.area
+    utilization = 100.0 * area / core_area
+    if kind == "placed":
+        ok = PLACED_UTILIZATION[0] <= utilization <= PLACED_UTILIZATION[1]
+        target = f"{PLACED_UTILIZATION[0]:.0f} to {PLACED_UTILIZATION[1]:.0f}%"
+    else:
+        ok = utilization <= ROUTED_UTILIZATION
+        target = f"at most {ROUTED_UTILIZATION:.0f}%"
+    report(ok, f"{level} {kind} utilization", f"{utilization:.2f}% of {core_area:.0f} um2 core (target {target})")
+
+
+# PINS
+def check_pins(level, design):
+    wrong = []
+    unknown = []
+    for name, pin in design.pins.items():
+        if pin["special"]:
+            continue
+        target = side_of(name, level)
+        if target is None:
+            unknown.append(name)
+            continue
+        if not pin["shapes"]:
+            wrong.append(f"{name} unplaced")
+            continue
+        found = set()
+        for layer, box in pin["shapes"]:
+            found.update(edge_of(box, design.die))
+        if found != {target}:
+            wrong.append(f"{name} on {'/'.join(sorted(found)) or 'no edge'}")
+    signal_pins = sum(1 for pin in design.pins.values() if not pin["special"])
+    report(not wrong and not unknown, f"{level} pin sides",
+           f"{signal_pins} pins" + (f", wrong: {' '.join(wrong[:8])}" if wrong else "") +
+           (f", without a target: {' '.join(unknown[:8])}" if unknown else ""))
+
+    middle = (design.die[1] + design.die[3]) / 2
+    for name in MIDDLE_PINS[level]:
+        shapes = design.pins.get(name, {}).get("shapes", [])
+        if not shapes:
+            report(False, f"{level} {name} pin", "not placed")
+            continue
+        y = (shapes[0][1][1] + shapes[0][1][3]) / 2
+        report(abs(y - middle) <= MIDDLE_TOLERANCE, f"{level} {name} pin",
+               f"y {y:.2f}, {y - middle:+.2f} um from the middle of the edge (within {MIDDLE_TOLERANCE})")
+
+    if level == "marina_trg":
+        shapes = design.pins.get("clk", {}).get("shapes", [])
+        x = (shapes[0][1][0] + shapes[0][1][2]) / 2 if shapes else None
+        report(x is not None and abs(x - TOP_CLOCK_X) <= TOP_CLOCK_TOLERANCE, f"{level} clk pin",
+               f"x {x} on the south edge (target {TOP_CLOCK_X} +/- {TOP_CLOCK_TOLERANCE})")
+
+
+# LAYERS OF THE PARTITION
+def check_partition_layers(design, kind):
+    library = design.library
+    ceiling = library.level(PARTITION_TOP_LAYER)
+    above = []
+    for name, pin in design.pins.items():
+        for layer, box in pin["shapes"]:
+            if library.level(layer) > ceiling:
+                above.append(f"pin {name} on {layer}")
+    for layer, box, net, special in design.wires:
+        if library.level(layer) > ceiling:
+            above.append(f"{'special ' if special else ''}net {net} on {layer}")
+    for name, x, y, net, special in design.via_shapes:
+        for layer, box in design.via_rects(name, x, y):
+            if library.level(layer) > ceiling:
+                above.append(f"{'special ' if special else ''}net {net} via {name}")
+                break
+    report(not above, f"trg_group {kind} layers",
+           f"{len(design.wires)} wires, {len(design.via_shapes)} vias, {len(above)} above {PARTITION_TOP_LAYER}" +
+           (": " + "; ".join(above[:5]) if above else ""))
+    if kind == "routed":
+        report(design.signal_routed > 0, "trg_group routed signal nets", f"{design.signal_routed} nets with wires")
+
+
+# TOP: MACROS, PARTITIONS, KEEP-OUTS AND LAYERS OVER PARTITIONS
+def check_top(design, kind):
+    library = design.library
+    partitions = sorted((c for c in design.components if c.master == "trg_group"), key=lambda c: c.name)
+    srams = [c for c in design.components if c.master.startswith("sky130_sram")]
+    report(len(partitions) == 4, "marina_trg partitions", f"{len(partitions)} instances of trg_group")
+    report(len(srams) == 9, "marina_trg SRAMs", f"{len(srams)} macros")
+
+    # Partition column
+    boxes = []
+    pitch = None
+    for n, component in enumerate(partitions):
+        box = design.box(component)
+        boxes.append(box)
+        if n == 1:
+            pitch = box[1] - boxes[0][1]
+        expected_y = PARTITION_FIRST_Y + n * (pitch if pitch is not None else 0.0)
+        ok = (component.orient == "N" and abs(box[0] - PARTITION_X) <= PARTITION_TOLERANCE and
+              abs(box[1] - expected_y) <= PARTITION_TOLERANCE)
+        report(ok, f"marina_trg {component.name}", f"orientation {component.orient}, at ({box[0]:.2f}, {box[1]:.2f}),"
+               f" target N at ({PARTITION_X:.2f}, {expected_y:.2f})")
+    order = [c.name for c in sorted(partitions, key=lambda c: c.origin[1])]
+    report(order == [c.name for c in partitions], "marina_trg partition order", "south to north: " + " ".join(order))
+    for lower, upper, name in zip(boxes, boxes[1:], [c.name for c in partitions[1:]]):
+        channel = upper[1] - lower[3]
+        report(0.0 < channel <= CHANNEL_MAX, f"marina_trg channel below {name}",
+               f"{channel:.2f} um (at most {CHANNEL_MAX})")
+    if pitch is not None:
+        print(f"note marina_trg partition pitch: {pitch:.2f} um, partition {boxes[0][2] - boxes[0][0]:.2f} x "
+              f"{boxes[0][3] - boxes[0][1]:.2f} um")
+
+    # SRAM bank
+    sram_boxes = []
+    for component in sorted(srams, key=lambda c: c.name):
+        box = design.box(component)
+        sram_boxes.append(box)
+        din = [b for i in range(32) for layer, b in design.pin_shapes(component, f"din0[{i}]")]
+        dout = [b for i in range(32) for layer, b in design.pin_shapes(component, f"dout1[{i}]")]
+        facing = bool(din) and bool(dout) and max(b[2] for b in din) < min(b[0] for b in dout)
+        middle = (box[0] + box[2]) / 2
+        sides = bool(din) and bool(dout) and max(b[2] for b in din) < middle < min(b[0] for b in dout)
+        column = min(SRAM_COLUMNS, key=lambda x: abs(x - box[0]))
+        row = min(SRAM_ROWS, key=lambda y: abs(y - box[1]))
+        on_site = abs(column - box[0]) <= SRAM_TOLERANCE and abs(row - box[1]) <= SRAM_TOLERANCE
+        if "tag" in component.name:
+            on_site = on_site and (column, row) == TAG_SITE
+        report(component.orient == SRAM_ORIENTATION and facing and sides and on_site, f"marina_trg {component.name}",
+               f"orientation {component.orient}, at ({box[0]:.2f}, {box[1]:.2f}), din0 west of dout1 {facing}, "
+               f"din0 in the west half and dout1 in the east half {sides}")
+    if not srams:
+        return boxes
+
+    # Keep-outs: the row gaps and the strips above and below the bank hold no cells. The regions come from the
+    # planned bank, so that a misplaced macro does not move them.
+    width, height = layout.placed_size(library.master(srams[0].master).size, SRAM_ORIENTATION)
+    bank = (SRAM_COLUMNS[0], SRAM_ROWS[0], SRAM_COLUMNS[-1] + width, SRAM_ROWS[-1] + height)
+    regions = [("strip below the bank", (bank[0], design.die[1], bank[2], bank[1])),
+               ("strip above the bank", (bank[0], bank[3], bank[2], design.die[3]))]
+    for n, (lower, upper) in enumerate(zip(SRAM_ROWS, SRAM_ROWS[1:])):
+        regions.append((f"row gap {n + 1}", (bank[0], lower + height, bank[2], upper)))
+    for label, region in regions:
+        inside_cells = []
+        for component in design.components:
+            master = library.master(component.master)
+            if master.kind.startswith("BLOCK") or component.origin is None:
+                continue
+            if layout.overlap(design.box(component), region):
+                inside_cells.append(component.name)
+        report(not inside_cells, f"marina_trg keep-out {label}",
+               f"x {region[0]:.1f} to {region[2]:.1f}, y {region[1]:.1f} to {region[3]:.1f}: "
+               f"{len(inside_cells)} cells" +
+               (" (" + " ".join(inside_cells[:5]) + ")" if inside_cells else ""))
+
+    # Layers over the partitions: only met5, apart from the connections onto the partitions' own pins
+    ceiling = library.level(TOP_LAYER_OVER_PARTITIONS)
+    allowed = []
+    for component in partitions:
+        shapes = {}
+        for pin in library.master("trg_group").pins:
+            for layer, box in design.pin_shapes(component, pin):
+                shapes.setdefault(layer, []).append((box[0] - 1.0, box[1] - 1.0, box[2] + 1.0, box[3] + 1.0))
+        allowed.append(shapes)
+    column = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+    interiors = [(b[0] + 0.005, b[1] + 0.005, b[2] - 0.005, b[3] - 0.005) for b in boxes]
+    order = library.layers["order"]
+    kinds = library.layers["kind"]
+
+    def metal_under(layer):
+        # A cut sits on the metal below it, which is what it touches of the partition
+        index = order.index(layer)
+        return order[index - 1] if kinds.get(layer) == "CUT" else layer
+
+    def offending(layer, rect):
+        if library.level(layer) >= ceiling or not layout.overlap(rect, column):
+            return False
+        for interior, shapes in zip(interiors, allowed):
+            if not layout.overlap(rect, interior):
+                continue
+            part = layout.intersection(rect, interior)
+            if not any(layout.inside(part, box) for box in shapes.get(metal_under(layer), [])):
+                return True
+        return False
+
+    special = []
+    signal = []
+    for layer, rect, net, is_special in design.wires:
+        if offending(layer, rect):
+            (special if is_special else signal).append(f"{net} {layer} at ({rect[0]:.1f}, {rect[1]:.1f})")
+    for name, x, y, net, is_special in design.via_shapes:
+        if not (column[0] - 500 < x < column[2] + 500):
+            continue
+        for layer, rect in design.via_rects(name, x, y):
+            if offending(layer, rect):
+                (special if is_special else signal).append(f"{net} via {name} at ({x:.1f}, {y:.1f})")
+                break
+    report(not special, "marina_trg supply layers over partitions",
+           f"{len(special)} shapes below {TOP_LAYER_OVER_PARTITIONS} off the partitions' pins" +
+           (": " + "; ".join(special[:5]) if special else ""))
+    if kind == "routed":
+        report(design.signal_routed > 0, "marina_trg routed signal nets", f"{design.signal_routed} nets with wires")
+        report(not signal, "marina_trg signal layers over partitions",
+               f"{len(signal)} shapes below {TOP_LAYER_OVER_PARTITIONS} off the partitions' pins" +
+               (": " + "; ".join(signal[:5]) if signal else ""))
+    else:
+        print("note marina_trg signal layers over partitions: the placed DEF has no signal wires, so they are judged "
+              "on the routed DEF")
+    return boxes
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--flow-root", default=".", help="folder whose flow/ holds the layout settings")
+    parser.add_argument("--routed-stages", default="",
+                        help="stages whose DEF is routed; the latest one that exists is checked for each level")
+    parser.add_argument("layouts", nargs="+", help="LEVEL:placed:DEF or LEVEL:routed:DEF")
+    arguments = parser.parse_args()
+    arguments.routed_stages = arguments.routed_stages.split()
+
+    for level in sorted({entry.split(":", 1)[0] for entry in arguments.layouts}, reverse=True):
+        if not arguments.routed_stages or any(entry.startswith(f"{level}:routed:") for entry in arguments.layouts):
+            continue
+        routed = [os.path.join(arguments.build, level, f"{stage}.def") for stage in arguments.routed_stages]
+        routed = [path for path in routed if os.path.exists(path)]
+        if routed:
+            arguments.layouts.append(f"{level}:routed:{routed[-1]}")
+        else:
+            print(f"note {level}: no routed DEF ({', '.join(arguments.routed_stages)}) yet, so routed utilization "
+                  f"and routed layers wait for it")
+
+    settings = {}
+    for entry in arguments.layouts:
+        try:
+            level, kind, path = entry.split(":", 2)
+            if level not in PIN_SIDES or kind not in ("placed", "routed"):
+                raise layout.LayoutError(f"bad layout argument {entry}")
+            if level not in settings:
+                settings[level] = read_settings(level, arguments.build, arguments.flow_root)
+                check_settings(level, settings[level])
+            level_settings = settings[level]
+            library = layout.Library(lef_files(level_settings))
+            print(f"reading {path}")
+            design = layout.Design(path, library)
+            if kind == "routed" and design.signal_routed == 0:
+                raise layout.LayoutError(f"{path} is given as routed but has no signal wires")
+            check_pins(level, design)
+            if level == "trg_group":
+                check_utilization(level, design, kind)
+                check_partition_layers(design, kind)
+            else:
+                check_top(design, kind)
+        except (layout.LayoutError, SettingsError, OSError, ValueError, KeyError, IndexError) as error:
+            report(False, f"{entry}", f"cannot be checked: {error}")
+
+    if "trg_group" in settings and "marina_trg" in settings:
+        size = tcl_list(settings["marina_trg"]["group_size"])
+        die = (settings["trg_group"]["die_width"], settings["trg_group"]["die_height"])
+        report([float(v) for v in size] == [float(v) for v in die], "partition size",
+               f"the top plans {size[0]} x {size[1]} um, the partition is {die[0]} x {die[1]} um")
+
+    print(f"check-floorplan: {'FAIL' if failures else 'PASS'}, {len(failures)} failures")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

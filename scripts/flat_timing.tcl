@@ -1,0 +1,168 @@
+source flow/kit.tcl
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set groups {u_group0 u_group1 u_group2 u_group3}
+set_thread_count $::env(THREADS)
+
+# DESIGN
+# The top's netlist with the partition's netlist under each instance, timed flat with each level's own parasitics
+read_liberty [dict get $cell_libs $corner]
+read_liberty $sram_lib
+read_verilog $::env(GROUP_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design marina_trg
+read_spef $::env(TOP_SPEF)
+foreach group $groups {
+    read_spef -path $group $::env(GROUP_SPEF)
+}
+
+# The top's constraints name its ports, and their port budgets count from the mean arrival over the built tree
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS)/marina_trg_$mode.sdc
+set_propagated_clock [all_clocks]
+
+set out [open $::env(DATA) w]
+proc record {args} {
+    global out
+    puts $out [join $args \t]
+}
+
+# PARASITICS
+# A driver without parasitics counts only where its net has loads
+sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+set missing 0
+foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+        incr missing
+        if {$missing <= 5} {
+            record unannotated $name
+        }
+    }
+}
+record unannotated_count $missing
+
+# SLACK
+record summary setup_wns [worst_slack -max] setup_tns [total_negative_slack -max] hold_wns [worst_slack -min] hold_tns [total_negative_slack -min]
+foreach delay {max min} {
+    set end [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+    if {$end ne ""} {
+        record worst $delay [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
+    }
+}
+
+# CLOCK PINS OF FLIP-FLOPS AND SRAMS
+set registers {}
+foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] [get_property $cell ref_name]
+}
+foreach pin [all_registers -clock_pins] {
+    set cell [get_property $pin instance]
+    set master [get_property $cell ref_name]
+    set clocks [lmap clock [get_property $pin clocks] { get_full_name $clock }]
+    record clock_pin [get_full_name $pin] $master [join $clocks ,] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_fall]
+}
+
+# PARTITION CLOCK TAPS
+foreach group $groups {
+    foreach port {clk ring_clk} {
+        set pin [get_pins $group/$port]
+        record tap $port $group [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]
+    }
+}
+
+# REGISTERS ON PORT PATHS
+# Clocks, resets and the static test controls are left out. The scan enable reaches every flip-flop in shift
+# mode, but changes only between shift and capture.
+set clock_and_reset {clk ring_clk rst_n ring_rst_n cfg_rst_n scan_en test_mode}
+proc port_registers {level inputs outputs} {
+    global registers
+    foreach port $inputs {
+        foreach pin [get_fanout -from $port -endpoints_only] {
+            set cell [get_full_name [get_property $pin instance]]
+            if {[dict exists $registers $cell]} {
+                record port_register $level $cell in [get_full_name $port]
+            }
+        }
+    }
+    foreach port $outputs {
+        foreach pin [get_fanin -to $port -startpoints_only] {
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            set cell [get_full_name [get_property $pin instance]]
+            if {[dict exists $registers $cell]} {
+                record port_register $level $cell out [get_full_name $port]
+            }
+        }
+    }
+}
+set inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_and_reset} {
+        lappend inputs $port
+    }
+}
+port_registers marina_trg $inputs [all_outputs]
+foreach group $groups {
+    set inputs {}
+    set outputs {}
+    foreach pin [get_pins $group/*] {
+        set base [regsub {\[\d+\]$} [lindex [split [get_full_name $pin] /] end] {}]
+        if {$base in $clock_and_reset} {
+            continue
+        }
+        if {[get_property $pin direction] eq "input"} {
+            lappend inputs $pin
+        } else {
+            lappend outputs $pin
+        }
+    }
+    port_registers $group $inputs $outputs
+}
+
+# PATHS BETWEEN INSTANCES
+# The worst early and late path through each partition pin, with where it starts and ends
+proc worst {pin delay} {
+    set found {}
+    foreach end [find_timing_paths -path_delay $delay -through $pin -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $end slack]
+        if {$found eq "" || $slack < [lindex $found 0]} {
+            set found [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+        }
+    }
+    return $found
+}
+foreach group $groups {
+    foreach pin [get_pins $group/*] {
+        set name [get_full_name $pin]
+        if {[lindex [split $name /] end] in {clk ring_clk}} {
+            continue
+        }
+        set hold [worst $pin min]
+        set setup [worst $pin max]
+        if {$hold eq "" && $setup eq ""} {
+            record crossing $name [get_property $pin direction] none
+            continue
+        }
+        record crossing $name [get_property $pin direction] hold {*}[expr {$hold eq "" ? {- - -} : $hold}] setup {*}[expr {$setup eq "" ? {- - -} : $setup}]
+    }
+}
+
+# CLOCK TREE SLEW
+# Every pin that the clock network passes: buffers, gates and the clock pins themselves
+foreach pin [get_pins -hierarchical * -filter "is_clock == 1"] {
+    if {![get_property $pin is_hierarchical]} {
+        record clock_slew [get_full_name $pin] [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]
+    }
+}
+record done
+close $out

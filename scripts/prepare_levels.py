@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import json
+import os
+import shlex
+import subprocess
+import sys
+
+from settings import SettingsError, latest_stage, stage_number
+
+LEVELS = ("trg_group", "marina_trg")
+
+
+def fresh(outputs, inputs):
+    """Whether every output exists and is newer than every input"""
+    if not all(os.path.exists(path) for path in outputs):
+        return False
+    oldest = min(os.path.getmtime(path) for path in outputs)
+    return all(os.path.getmtime(path) <= oldest for path in inputs)
+
+
+def run(command, script, environment, log, time_limit):
+    print(f"{script} > {log}")
+    with open(log, "w") as handle:
+        result = subprocess.run(shlex.split(command) + [script], env={**os.environ, **environment}, stdout=handle,
+                                stderr=subprocess.STDOUT, timeout=time_limit)
+    if result.returncode:
+        with open(log) as handle:
+            tail = handle.read().splitlines()[-5:]
+        raise SettingsError(f"{script} ended with {result.returncode}: " + " | ".join(tail))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--parasitics", action="store_true", help="also write each level's parasitics")
+    parser.add_argument("--routed-stages", required=True, help="stages whose wires are routed")
+    parser.add_argument("--clock-tree-stage", required=True, help="first stage with a clock tree")
+    parser.add_argument("--time-limit", type=int, default=600)
+    arguments = parser.parse_args()
+    arguments.routed_stages = arguments.routed_stages.split()
+    command = os.environ.get("LAYOUT")
+    if not command:
+        print("FAIL prepare levels: LAYOUT names no layout tool command")
+        return 1
+    os.makedirs(arguments.out, exist_ok=True)
+    levels = {}
+    try:
+        for level in LEVELS:
+            stage = latest_stage(arguments.build, level)
+            database = os.path.join(arguments.build, level, f"{stage}.odb")
+            prefix = os.path.join(arguments.out, level)
+            entry = {"stage": stage, "database": database, "netlist": f"{prefix}.v",
+                     "routed": stage in arguments.routed_stages,
+                     "tree": stage_number(stage) >= stage_number(arguments.clock_tree_stage)}
+            entry["parasitics"] = "extracted" if entry["routed"] else "estimated"
+            print(f"{level}: latest database {database}")
+            earlier = [path for path in glob.glob(os.path.join(arguments.build, level, "[0-9]*_*.odb"))
+                       if os.path.getmtime(path) > os.path.getmtime(database)]
+            if earlier:
+                print(f"note {level}: {database} is older than {', '.join(sorted(earlier))}, so it may not follow "
+                      f"from them")
+
+            script = "scripts/write_netlist.tcl"
+            if not fresh([entry["netlist"]], [database, script]):
+                run(command, script, {"DATABASE": database, "NETLIST": entry["netlist"]},
+                    f"{prefix}_netlist.log", arguments.time_limit)
+            if arguments.parasitics:
+                script = "scripts/level_parasitics.tcl"
+                spefs = [f"{prefix}_max.spef", f"{prefix}_min.spef"]
+                marker = f"{prefix}_parasitics.txt"
+                current = fresh(spefs + [marker], [database, script]) and \
+                    open(marker).read().strip() == entry["parasitics"]
+                if not current:
+                    run(command, script, {"DATABASE": database, "PARASITICS": prefix,
+                                          "ROUTED": "1" if entry["routed"] else "0",
+                                          "BUILD_ROOT": arguments.build}, f"{prefix}_parasitics.log",
+                        arguments.time_limit)
+                    with open(marker, "w") as handle:
+                        handle.write(entry["parasitics"] + "\n")
+            levels[level] = entry
+    except (SettingsError, OSError, subprocess.SubprocessError) as error:
+        print(f"FAIL prepare levels: {error}")
+        return 1
+    with open(os.path.join(arguments.out, "levels.json"), "w") as handle:
+        json.dump(levels, handle, indent=1)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
