@@ -24,17 +24,12 @@ module trg_group_regs #(
   localparam logic [7:0] STATUS_OK = 8'h01;
   localparam logic [7:0] STATUS_ADDRESS = 8'h03;
 
-  logic             gate_test_enable;
   logic [UNITS-1:0] low_hit;
   logic [UNITS-1:0] high_hit;
   logic [UNITS-1:0] mask_hit;
   logic [23:0]      term_select_hit;
   logic             frame_unit_register;
   logic             frame_term_select;
-
-  // The gates also open while rst_n is asserted. The asynchronous clear alone suffices in silicon, but a
-  // simulation whose released reset starts at 0 sees no falling edge and would keep the start values.
-  assign gate_test_enable = scan_en | ~rst_n;
 
   // ADDRESS DECODE
   for (genvar u = 0; u < UNITS; u++) begin : g_decode
@@ -59,21 +54,21 @@ module trg_group_regs #(
     trg_clock_gate u_low_gate (
       .clk         (clk),
       .enable      (cfg_write && low_hit[u]),
-      .test_enable (gate_test_enable),
+      .test_enable (scan_en),
       .gated_clk   (low_clk)
     );
 
     trg_clock_gate u_high_gate (
       .clk         (clk),
       .enable      (cfg_write && high_hit[u]),
-      .test_enable (gate_test_enable),
+      .test_enable (scan_en),
       .gated_clk   (high_clk)
     );
 
     trg_clock_gate u_mask_gate (
       .clk         (clk),
       .enable      (cfg_write && mask_hit[u]),
-      .test_enable (gate_test_enable),
+      .test_enable (scan_en),
       .gated_clk   (mask_clk)
     );
 
@@ -111,7 +106,7 @@ module trg_group_regs #(
     trg_clock_gate u_select_gate (
       .clk         (clk),
       .enable      (cfg_write && term_select_hit[t]),
-      .test_enable (gate_test_enable),
+      .test_enable (scan_en),
       .gated_clk   (select_clk)
     );
 

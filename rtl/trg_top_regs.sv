@@ -39,7 +39,6 @@ module trg_top_regs (
   localparam logic [7:0] STATUS_VALUE = 8'h04;
   localparam logic [7:0] STATUS_ARMED = 8'h06;
 
-  logic              gate_test_enable;
   logic              event_write;
   logic              level_write;
   logic [31:0][15:0] level_registers;  // 4L + 0 advance, 1 count, 2 restart, 3 store
@@ -51,10 +50,6 @@ module trg_top_regs (
   logic              address_read_only;
   logic              address_level;
   logic              delay_out_of_range;
-
-  // The gates also open while rst_n is asserted. The asynchronous clear alone suffices in silicon, but a
-  // simulation whose released reset starts at 0 sees no falling edge and would keep the start values.
-  assign gate_test_enable = scan_en | ~rst_n;
 
   // WRITE STROBES
   assign event_write = cfg_write & (cfg_address[7:4] == 4'h0);
@@ -68,7 +63,7 @@ module trg_top_regs (
     trg_clock_gate u_clock_gate (
       .clk         (clk),
       .enable      (event_write & (cfg_address[3:0] == 4'(e))),
-      .test_enable (gate_test_enable),
+      .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
@@ -91,7 +86,7 @@ module trg_top_regs (
     trg_clock_gate u_clock_gate (
       .clk         (clk),
       .enable      (level_write & (cfg_address[4:0] == 5'(i))),
-      .test_enable (gate_test_enable),
+      .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
@@ -117,7 +112,7 @@ module trg_top_regs (
   trg_clock_gate u_last_level_gate (
     .clk         (clk),
     .enable      (cfg_write & (cfg_address == ADDRESS_LAST_LEVEL)),
-    .test_enable (gate_test_enable),
+    .test_enable (scan_en),
     .gated_clk   (last_level_clk)
   );
 
@@ -133,7 +128,7 @@ module trg_top_regs (
   trg_clock_gate u_delay_gate (
     .clk         (clk),
     .enable      (cfg_write & (cfg_address == ADDRESS_DELAY)),
-    .test_enable (gate_test_enable),
+    .test_enable (scan_en),
     .gated_clk   (delay_clk)
   );
 
