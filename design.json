@@ -45,7 +45,9 @@
   "bench": {
     "top": "marina_trg_tb",
     "files": [
+      "tb/trg_bench_if.sv",
       "model/trg_model.sv",
+      "tb/trg_bench_pkg.sv",
       "tb/marina_trg_tb.sv"
     ],
     "inc": [],
@@ -69,7 +71,8 @@
   "spec": "doc/plan.rst",
   "model": "model/trg_model.sv",
   "macros": [
-    "sky130_sram_2kbyte_1rw1r_32x512_8"
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "trg_group"
   ],
   "platform": "sky130hd",
   "flow": {

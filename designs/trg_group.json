@@ -50,7 +50,9 @@
       "rtl/trg_delay_line.sv",
       "rtl/trg_top_regs.sv",
       "rtl/marina_trg.sv",
+      "tb/trg_bench_if.sv",
       "model/trg_model.sv",
+      "tb/trg_bench_pkg.sv",
       "tb/marina_trg_tb.sv"
     ],
     "inc": [],

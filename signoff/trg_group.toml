@@ -6,6 +6,10 @@ synth = "build/trg_group/1_synth.v"
 def = "build/trg_group/final.def"
 gds = "build/trg_group/final.gds"
 
+# The top's bench tests the partition where it stands, and the top's delay line needs the SRAM's model
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/trg_group_func.sdc"]

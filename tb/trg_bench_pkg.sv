@@ -1,0 +1,1944 @@
+`timescale 1ns/1ps
+
+package trg_bench_pkg;
+  import trg_model_pkg::*;
+
+  // HOST SIDE OF ONE FRAME
+  class host_frame;
+    bit [7:0] bytes [FRAME_BYTES];
+    int length;        // bytes sent; fewer than eleven aborts the frame
+    int node;          // node that acts on it, -1 for none
+    bit no_gap;        // sent without the spacing of its node
+    longint key;       // ring edge at which byte 0 is sampled
+    bit started;
+
+    function new();
+      length = FRAME_BYTES;
+      node = -1;
+      no_gap = 0;
+      key = -1;
+      started = 0;
+    endfunction
+  endclass
+
+  function automatic host_frame build_frame(bit [1:0] op, int hop, bit [7:0] address, bit [63:0] data,
+                                            bit done, bit [7:0] status);
+    host_frame f = new();
+    f.bytes[0] = {done, op, 1'b0, 4'(hop)};
+    f.bytes[1] = address;
+    for (int i = 0; i < 8; i++) f.bytes[2+i] = data[8*i +: 8];
+    f.bytes[10] = status;
+    f.node = (!done && hop < NODES) ? hop : -1;
+    return f;
+  endfunction
+
+  typedef struct {
+    int node;
+    bit [7:0] address;
+    bit [63:0] data;
+  } reg_access_t;
+
+  typedef reg_access_t reg_access_list_t [$];
+
+  // REGISTER LISTS
+  function automatic void node_registers(int node, ref bit [7:0] list [$]);
+    if (node == 0) begin
+      for (int e = 0; e < EVENTS; e++) list.push_back(ADDR_EVENT_MASK + 8'(e));
+      for (int a = 8'h20; a < 8'h40; a++) list.push_back(8'(a));
+      list.push_back(ADDR_LAST_LEVEL);
+      list.push_back(ADDR_CONTROL);
+      list.push_back(ADDR_DELAY);
+      list.push_back(ADDR_STATUS);
+      list.push_back(ADDR_OCCURRENCES);
+      return;
+    end
+    for (int u = 0; u < UNITS; u++) begin
+      list.push_back(8'(4 * u) + ADDR_LOW);
+      list.push_back(8'(4 * u) + ADDR_HIGH);
+      list.push_back(8'(4 * u) + ADDR_MASK);
+    end
+    for (int t = 0; t < TERMS; t++) list.push_back(ADDR_TERM_SELECT + 8'(t));
+  endfunction
+
+  function automatic bit [63:0] random64();
+    return {$urandom(), $urandom()};
+  endfunction
+
+  function automatic bit [255:0] random256();
+    bit [255:0] value;
+    for (int i = 0; i < 8; i++) value[32*i +: 32] = $urandom();
+    return value;
+  endfunction
+
+  function automatic bit [319:0] random320();
+    bit [319:0] value;
+    for (int i = 0; i < 10; i++) value[32*i +: 32] = $urandom();
+    return value;
+  endfunction
+
+  // One event per sample bit: event e is bit e/4 of slice e%4.
+  function automatic int event_bit(int e);
+    return 64 * (e % GROUPS) + e / GROUPS;
+  endfunction
+
+  function automatic bit [255:0] event_word(bit [EVENTS-1:0] events, bit [255:0] filler);
+    bit [255:0] value;
+    value = filler;
+    for (int e = 0; e < EVENTS; e++) value[event_bit(e)] = events[e];
+    return value;
+  endfunction
+  class trg_bench;
+    virtual trg_bench_if vif;
+    localparam real SAMPLE_LEAD = 0.2;
+    localparam real EDGE_CLEARANCE = 0.6;
+    localparam real RESET_NS = 8 * 40.0;
+    localparam int STREAM_IDLE = 0;
+    localparam int STREAM_RANDOM = 1;
+    localparam int STREAM_EVENTS = 2;
+    localparam int STREAM_WORKLOAD = 3;
+
+
+    function new(virtual trg_bench_if port);
+      vif = port;
+    endfunction
+
+    // RUN SETTINGS
+    string test_name;
+    int seed;
+    int error_limit;
+    int bench_errors;
+    bit finished;
+    real clk_period;
+    real ring_period;
+    real clk_phase;
+    real ring_phase;
+    real watchdog_ns;
+    trg_model model;
+
+    // CLOCK BOOKKEEPING
+    longint clk_edges;
+    longint ring_edges;
+    longint ring_rise_edges;
+    real clk_edge_time;
+    real ring_edge_time;
+    bit clk_checking;
+    bit ring_checking;
+
+    // WORD SOURCE
+    typedef struct packed {
+      bit valid;
+      bit [255:0] data;
+    } word_t;
+    word_t word_queue [$];
+    int stream_mode;
+    int valid_permille;
+    int event_permille;
+    bit [EVENTS-1:0] event_enable;
+    longint workload_count;
+
+    // RING HOST
+    host_frame ring_queue [$];
+    host_frame ring_current;
+    int ring_index;
+    bit ring_hold;
+    bit ring_force_idle;
+    longint node_ready [NODES];
+    host_frame sent_frames [$];
+
+    // MEASUREMENTS
+    bit measuring;
+    longint measure_cycles;
+    longint measure_valid;
+    longint probe_edge;
+    bit [EVENTS-1:0] probe_events;
+    int probe_latency;
+    int marks_seen;
+    int stores_seen;
+    longint valid_seen;
+    longint last_valid_time;
+    bit [28:0] last_mark_time;
+    longint reset_first_time;
+    bit reset_first_pending;
+
+    // REPORTING
+    function void bench_error(string what, string expected, string seen);
+      bench_errors++;
+      if (!finished && (bench_errors <= 40 || bench_errors <= error_limit)) begin
+        $display("MISMATCH t=%0.3f ns run=%s: %s", $realtime, test_name, what);
+        $display("  expected: %s", expected);
+        $display("  seen:     %s", seen);
+      end
+    endfunction
+
+    function int total_errors();
+      return bench_errors + ((model == null) ? 0 : model.mismatches);
+    endfunction
+
+    // The verdict is the last line; other processes may still wake in the same time step, so they are muted.
+    task finish_run();
+      if (finished) begin
+        #1;
+        return;
+      end
+      finished = 1;
+      if (model != null) model.quiet_after = -1;
+      $display("FIGURE cycles %0d", clk_edges);
+      if (model != null) $display("run %s: at most %0d open outcomes in the model", test_name, model.peak_branches);
+      if (total_errors() == 0) begin
+        $display("BENCH PASS");
+      end
+      else begin
+        $display("run %s: %0d mismatches", test_name, total_errors());
+        $display("BENCH FAIL");
+        $error("run %s failed with %0d mismatches", test_name, total_errors());
+      end
+      $finish;
+      #1;
+    endtask
+
+    task check_limit();
+      if (total_errors() >= error_limit) finish_run();
+    endtask
+
+    // CLOCKS
+    task clk_generator();
+      longint n;
+      real next_time;
+      n = 0;
+      forever begin
+        next_time = clk_phase + n * clk_period;
+        #(next_time - $realtime);
+        vif.clk = 1;
+        #(clk_period / 2);
+        vif.clk = 0;
+        n++;
+      end
+    endtask
+
+    task ring_generator();
+      longint n;
+      real next_time;
+      n = 0;
+      forever begin
+        next_time = ring_phase + n * ring_period;
+        #(next_time - $realtime);
+        vif.ring_clk = 1;
+        #(ring_period / 2);
+        vif.ring_clk = 0;
+        n++;
+      end
+    endtask
+
+    function real edge_distance(real t, real phase, real period);
+      real half;
+      real offset;
+      real position;
+      half = period / 2;
+      offset = t - phase;
+      position = offset - half * $floor(offset / half);
+      return (position < half - position) ? position : half - position;
+    endfunction
+
+    // Asynchronous resets change well away from every clock edge, so that each edge sees one level.
+    task wait_clear_of_edges();
+      while (edge_distance($realtime, clk_phase, clk_period) < EDGE_CLEARANCE ||
+             edge_distance($realtime, ring_phase, ring_period) < EDGE_CLEARANCE) #(0.37);
+    endtask
+
+    // RESET PINS
+    task drive_rst(bit level);
+      wait_clear_of_edges();
+      vif.rst_n = level;
+      model.set_rst(level, $realtime);
+      if (!level) begin
+        last_valid_time = -1;
+        reset_first_pending = 1;
+      end
+    endtask
+
+    task drive_ring_rst(bit level);
+      wait_clear_of_edges();
+      vif.ring_rst_n = level;
+      model.set_ring_rst(level, $realtime);
+      if (!level) begin
+        ring_hold = 1;
+        ring_current = null;
+        for (int k = 0; k < NODES; k++) node_ready[k] = 0;
+      end
+    endtask
+
+    // Releases the ring host two edges after ring_rst_n rises, so its first byte is sampled at the third edge.
+    task release_ring_host();
+      @(posedge vif.ring_clk);
+      @(posedge vif.ring_clk);
+      ring_hold = 0;
+    endtask
+
+    task pulse_rst(real length_ns);
+      drive_rst(0);
+      #(length_ns);
+      drive_rst(1);
+    endtask
+
+    task pulse_ring_rst(real length_ns);
+      drive_ring_rst(0);
+      #(length_ns);
+      drive_ring_rst(1);
+      ring_rise_edges = ring_edges;
+      release_ring_host();
+    endtask
+
+    task pulse_both(real length_ns);
+      wait_clear_of_edges();
+      vif.rst_n = 0;
+      vif.ring_rst_n = 0;
+      model.set_rst(0, $realtime);
+      model.set_ring_rst(0, $realtime);
+      last_valid_time = -1;
+      reset_first_pending = 1;
+      ring_hold = 1;
+      ring_current = null;
+      for (int k = 0; k < NODES; k++) node_ready[k] = 0;
+      #(length_ns);
+      wait_clear_of_edges();
+      vif.rst_n = 1;
+      vif.ring_rst_n = 1;
+      model.set_rst(1, $realtime);
+      model.set_ring_rst(1, $realtime);
+      release_ring_host();
+    endtask
+
+    // WORD SOURCE
+    function void drive_word();
+      word_t word;
+      // Generated words go through the queue too, so that no branch assigns a popped value.
+      if (word_queue.size() == 0) word_queue.push_back(generate_word());
+      word = word_queue.pop_front();
+      vif.sample_in = word.data;
+      vif.sample_valid_in = word.valid;
+      vif.capture_in = random320();
+    endfunction
+
+    function word_t generate_word();
+      word_t word;
+      bit [EVENTS-1:0] events;
+      word.data = random256();
+      word.valid = ($urandom_range(999) < valid_permille);
+      case (stream_mode)
+        STREAM_IDLE: word.valid = 0;
+        STREAM_EVENTS: begin
+          for (int e = 0; e < EVENTS; e++) events[e] = event_enable[e] && ($urandom_range(999) < event_permille);
+          word.data = event_word(events, word.data);
+        end
+        STREAM_WORKLOAD: word.data = workload_word();
+        default: ;
+      endcase
+      return word;
+    endfunction
+
+    // A bus-like state word: an address that mostly counts, a data field, slow control lines and noise.
+    bit [63:0] workload_address;
+    bit [63:0] workload_control;
+    function bit [255:0] workload_word();
+      bit [255:0] value;
+      workload_count++;
+      if ($urandom_range(63) == 0) workload_address = {32'h0, $urandom()} & 64'h0000_0000_0003_ffff;
+      else workload_address = workload_address + 64'd4;
+      if ($urandom_range(31) == 0) begin
+        int line;
+        line = $urandom_range(15);
+        workload_control[line] = !workload_control[line];
+      end
+      value[63:0] = workload_address | (64'(workload_count[11:8]) << 56);
+      value[127:64] = random64();
+      value[191:128] = workload_control | (64'($urandom_range(255)) << 32);
+      value[255:192] = random64();
+      return value;
+    endfunction
+
+    function void push_word(bit [255:0] data, bit valid);
+      word_t word;
+      word.data = data;
+      word.valid = valid;
+      word_queue.push_back(word);
+    endfunction
+
+    function void push_events(bit [EVENTS-1:0] events);
+      push_word(event_word(events, random256()), 1);
+    endfunction
+
+    function void push_invalid(int count);
+      for (int i = 0; i < count; i++) push_word(event_word('1, random256()), 0);
+    endfunction
+
+    task wait_words();
+      while (word_queue.size() > 0) @(posedge vif.clk);
+    endtask
+
+    // Lets the last queued word reach the sequencer and the outputs settle before a check.
+    task drain();
+      push_invalid(2);
+      wait_words();
+      wait_clk(14);
+      #(clk_period * 0.5);
+    endtask
+
+    task wait_clk(int count);
+      repeat (count) @(posedge vif.clk);
+    endtask
+
+    task wait_ring(int count);
+      repeat (count) @(posedge vif.ring_clk);
+    endtask
+
+    // CLK SIDE LOOP
+    task clk_loop();
+      forever begin
+        @(posedge vif.clk);
+        clk_edges++;
+        clk_edge_time = $realtime;
+        #(clk_period * 0.25);
+        drive_word();
+        if (probe_edge == 0) probe_edge = clk_edges + 1;
+        #(clk_period * 0.75 - SAMPLE_LEAD);
+        if (clk_checking) begin
+          model.clk_check(vif.event_out, vif.trigger_out, vif.trace_valid_out, vif.trace_mark_out, vif.trace_store_out, vif.trace_data_out,
+                          vif.trace_time_out, vif.capture_out);
+          observe_clk();
+        end
+        model.clk_step(vif.rst_n, vif.sample_in, vif.sample_valid_in, vif.capture_in, clk_edge_time + clk_period, clk_edges + 1);
+        check_limit();
+      end
+    endtask
+
+    function void observe_clk();
+      if (probe_edge > 0 && probe_latency < 0 && (vif.event_out & probe_events) == probe_events) begin
+        probe_latency = int'(clk_edges - probe_edge + 1);
+      end
+      if (measuring) begin
+        measure_cycles++;
+        if (vif.trace_valid_out === 1'b1) measure_valid++;
+      end
+      if (vif.trace_valid_out === 1'b1) begin
+        valid_seen++;
+        if (last_valid_time >= 0 && longint'(vif.trace_time_out) <= last_valid_time) begin
+          bench_error("timestamps of valid trace words must strictly increase",
+                      $sformatf("above %0d", last_valid_time), $sformatf("%0d", vif.trace_time_out));
+        end
+        if (reset_first_pending) begin
+          reset_first_time = vif.trace_time_out;
+          reset_first_pending = 0;
+        end
+        last_valid_time = vif.trace_time_out;
+      end
+      if (vif.trace_mark_out === 1'b1) begin
+        marks_seen++;
+        last_mark_time = vif.trace_time_out;
+      end
+      if (vif.trace_store_out === 1'b1) stores_seen++;
+    endfunction
+
+    // RING SIDE LOOP
+    task ring_loop();
+      forever begin
+        @(posedge vif.ring_clk);
+        ring_edges++;
+        ring_edge_time = $realtime;
+        #(ring_period * 0.25);
+        drive_ring();
+        #(ring_period * 0.75 - SAMPLE_LEAD);
+        if (ring_checking) model.ring_check(vif.ring_out_valid, vif.ring_out);
+        model.ring_step(vif.ring_in_valid, vif.ring_in, vif.ring_rst_n, ring_edge_time + ring_period, ring_edges + 1);
+        check_limit();
+      end
+    endtask
+
+    function void drive_ring();
+      longint next_edge;
+      next_edge = ring_edges + 1;
+      vif.ring_in_valid = 0;
+      vif.ring_in = 8'($urandom());
+      if (ring_hold) begin
+        ring_current = null;
+        return;
+      end
+      if (ring_force_idle) begin
+        ring_force_idle = 0;
+        return;
+      end
+      if (ring_current == null && ring_queue.size() > 0) begin
+        host_frame head;
+        head = ring_queue[0];
+        if (head.no_gap || head.node < 0 || next_edge >= node_ready[head.node]) begin
+          void'(ring_queue.pop_front());
+          ring_current = head;
+          ring_index = 0;
+          head.key = next_edge;
+          head.started = 1;
+          sent_frames.push_back(head);
+          if (head.node >= 0) node_ready[head.node] = next_edge + head.length - 1 + FRAME_GAP + 1;
+        end
+      end
+      if (ring_current != null) begin
+        vif.ring_in_valid = 1;
+        vif.ring_in = ring_current.bytes[ring_index];
+        ring_index++;
+        if (ring_index >= ring_current.length) begin
+          if (ring_current.length < FRAME_BYTES) ring_force_idle = 1;
+          ring_current = null;
+        end
+      end
+    endfunction
+
+    // RING HELPERS
+    function host_frame send(bit [1:0] op, int hop, bit [7:0] address, bit [63:0] data);
+      host_frame f;
+      f = build_frame(op, hop, address, data, 0, 0);
+      ring_queue.push_back(f);
+      return f;
+    endfunction
+
+    function host_frame send_raw(host_frame f);
+      ring_queue.push_back(f);
+      return f;
+    endfunction
+
+    task wait_frame(host_frame f);
+      int guard;
+      guard = 0;
+      while (!f.started) begin
+        @(posedge vif.ring_clk);
+        guard++;
+        if (guard > 50000) begin
+          bench_error("ring host", "frame sent", "frame still queued after 50000 ring cycles");
+          finish_run();
+        end
+      end
+      if (f.length < FRAME_BYTES) begin
+        while (ring_edges < f.key + f.length + RING_LATENCY + 1) @(posedge vif.ring_clk);
+        return;
+      end
+      while (!model.frame_done(f.key)) begin
+        @(posedge vif.ring_clk);
+        guard++;
+        if (guard > 50000) begin
+          bench_error("ring host", "frame seen on ring_out", "no frame after 50000 ring cycles");
+          finish_run();
+        end
+      end
+    endtask
+
+    task wait_ring_empty();
+      while (ring_queue.size() > 0 || ring_current != null) @(posedge vif.ring_clk);
+      wait_ring(RING_LATENCY + 3);
+    endtask
+
+    task expect_status(host_frame f, bit [7:0] code, string what);
+      trg_frame result;
+      wait_frame(f);
+      result = model.frame(f.key);
+      if (result == null || !result.complete) begin
+        bench_error(what, status_name(code), "frame did not come out whole");
+        return;
+      end
+      if (result.status_seen !== code) bench_error(what, status_name(code), status_name(result.status_seen));
+    endtask
+
+    function bit [7:0] status_of(host_frame f);
+      trg_frame result;
+      result = model.frame(f.key);
+      if (result == null || !result.complete) return 8'hff;
+      return result.status_seen;
+    endfunction
+
+    task ring_write(int node, bit [7:0] address, bit [63:0] data, bit [7:0] code);
+      host_frame f;
+      f = send(OP_WRITE, node, address, data);
+      expect_status(f, code, $sformatf("status of a write to node %0d address 0x%02h", node, address));
+    endtask
+
+    task ring_read(int node, bit [7:0] address, output bit [63:0] value);
+      host_frame request;
+      host_frame answer;
+      request = send(OP_READ_REQUEST, node, address, random64());
+      answer = send(OP_READ_DATA, node, address, random64());
+      expect_status(request, STATUS_OK, $sformatf("read request of node %0d address 0x%02h", node, address));
+      expect_status(answer, STATUS_OK, $sformatf("read data of node %0d address 0x%02h", node, address));
+      value = (model.frame(answer.key) == null) ? 64'd0 : model.frame(answer.key).data_seen;
+    endtask
+
+    task expect_read(int node, bit [7:0] address, bit [63:0] expected, string what);
+      bit [63:0] value;
+      ring_read(node, address, value);
+      if (value !== expected) begin
+        bench_error($sformatf("%s: node %0d address 0x%02h", what, node, address), $sformatf("%h", expected),
+                    $sformatf("%h", value));
+      end
+    endtask
+
+    // Sends writes in node order round robin so that frames for other nodes fill each node's spacing.
+    task write_batch(reg_access_t items [$]);
+      host_frame frames [$];
+      reg_access_t ordered [$];
+      ordered = round_robin(items);
+      foreach (ordered[i]) frames.push_back(send(OP_WRITE, ordered[i].node, ordered[i].address, ordered[i].data));
+      foreach (frames[i]) begin
+        expect_status(frames[i], STATUS_OK, $sformatf("status of a write to node %0d address 0x%02h", ordered[i].node,
+                                                      ordered[i].address));
+      end
+    endtask
+
+    // Orders accesses node by node in turn, keeping the order within each node.
+    function reg_access_list_t round_robin(reg_access_t items [$]);
+      reg_access_t ordered [$];
+      int rank [$];
+      int top;
+      top = 0;
+      foreach (items[i]) begin
+        int r;
+        r = 0;
+        for (int j = 0; j < i; j++) if (items[j].node == items[i].node) r++;
+        rank.push_back(r);
+        if (r > top) top = r;
+      end
+      for (int r = 0; r <= top; r++) begin
+        for (int k = 0; k < NODES; k++) begin
+          foreach (items[i]) if (rank[i] == r && items[i].node == k) ordered.push_back(items[i]);
+        end
+      end
+      return ordered;
+    endfunction
+
+    // Reads in node order round robin and compares with the expected values.
+    task read_batch(reg_access_t items [$], string what);
+      host_frame requests [$];
+      host_frame answers [$];
+      reg_access_t ordered [$];
+      ordered = round_robin(items);
+      foreach (ordered[i]) begin
+        requests.push_back(send(OP_READ_REQUEST, ordered[i].node, ordered[i].address, random64()));
+        if (i + 1 == ordered.size() || ordered[i+1].node <= ordered[i].node) begin
+          for (int j = answers.size(); j <= i; j++) answers.push_back(send(OP_READ_DATA, ordered[j].node,
+                                                                           ordered[j].address, random64()));
+        end
+      end
+      foreach (ordered[i]) begin
+        trg_frame result;
+        expect_status(requests[i], STATUS_OK, $sformatf("%s: read request node %0d address 0x%02h", what,
+                                                        ordered[i].node, ordered[i].address));
+        expect_status(answers[i], STATUS_OK, $sformatf("%s: read data node %0d address 0x%02h", what,
+                                                       ordered[i].node, ordered[i].address));
+        result = model.frame(answers[i].key);
+        if (result != null && result.complete && result.status_seen == STATUS_OK &&
+            result.data_seen !== ordered[i].data) begin
+          bench_error($sformatf("%s: node %0d address 0x%02h", what, ordered[i].node, ordered[i].address),
+                      $sformatf("%h", ordered[i].data), $sformatf("%h", result.data_seen));
+        end
+      end
+    endtask
+
+    function reg_access_t access(int node, bit [7:0] address, bit [63:0] data);
+      reg_access_t item;
+      item.node = node;
+      item.address = address;
+      item.data = data;
+      return item;
+    endfunction
+
+    function reg_access_list_t sample_registers();
+      reg_access_list_t items;
+      items.push_back(access(0, ADDR_EVENT_MASK + 8'd3, 0));
+      items.push_back(access(0, ADDR_COUNT, 0));
+      items.push_back(access(0, ADDR_LAST_LEVEL, 0));
+      items.push_back(access(0, ADDR_CONTROL, 0));
+      items.push_back(access(0, ADDR_DELAY, 0));
+      items.push_back(access(0, ADDR_STATUS, 0));
+      items.push_back(access(1, ADDR_HIGH + 8'd8, 0));
+      items.push_back(access(2, ADDR_LOW + 8'd8, 0));
+      items.push_back(access(2, ADDR_TERM_SELECT, 0));
+      items.push_back(access(3, ADDR_MASK + 8'd44, 0));
+      items.push_back(access(4, ADDR_MASK + 8'd4, 0));
+      items.push_back(access(4, ADDR_TERM_SELECT + 8'd23, 0));
+      return items;
+    endfunction
+
+    task read_reset_values(reg_access_list_t items, string what);
+      foreach (items[i]) items[i].data = register_reset(items[i].node, items[i].address);
+      read_batch(items, what);
+    endtask
+
+    task read_all_reset_values(string what);
+      reg_access_t items [$];
+      for (int k = 0; k < NODES; k++) begin
+        bit [7:0] list [$];
+        node_registers(k, list);
+        foreach (list[i]) items.push_back(access(k, list[i], register_reset(k, list[i])));
+      end
+      read_batch(items, what);
+    endtask
+
+    // CONFIGURATION HELPERS
+    task setup_bit_events();
+      reg_access_t items [$];
+      for (int e = 0; e < EVENTS; e++) begin
+        int g;
+        int u;
+        g = e % GROUPS;
+        u = e / GROUPS;
+        items.push_back(access(g + 1, 8'(4 * u) + ADDR_LOW, 64'd1 << u));
+        items.push_back(access(g + 1, 8'(4 * u) + ADDR_MASK, 64'd1 << u));
+        items.push_back(access(g + 1, ADDR_TERM_SELECT + 8'(e), 64'd1 << (3 * u)));
+        items.push_back(access(0, ADDR_EVENT_MASK + 8'(e), 64'd1 << e));
+      end
+      write_batch(items);
+    endtask
+
+    task set_level(int level, bit [15:0] advance, bit [15:0] count, bit [15:0] restart, bit [15:0] store);
+      reg_access_t items [$];
+      items.push_back(access(0, ADDR_ADVANCE_MASK + 8'(4 * level), 64'(advance)));
+      items.push_back(access(0, ADDR_COUNT + 8'(4 * level), 64'(count)));
+      items.push_back(access(0, ADDR_RESTART_MASK + 8'(4 * level), 64'(restart)));
+      items.push_back(access(0, ADDR_STORE_MASK + 8'(4 * level), 64'(store)));
+      write_batch(items);
+    endtask
+
+    task clear_levels();
+      for (int l = 0; l < LEVELS; l++) set_level(l, 0, 0, 0, 0);
+    endtask
+
+    task arm(bit on);
+      ring_write(0, ADDR_CONTROL, 64'(on), STATUS_OK);
+    endtask
+
+    // Arming under traffic leaves level and count open until a trigger shows them, so the words pause meanwhile.
+    task arm_quiet(bit on);
+      int mode;
+      mode = stream_mode;
+      stream_mode = STREAM_IDLE;
+      wait_clk(8);
+      arm(on);
+      settle();
+      stream_mode = mode;
+    endtask
+
+    task set_delay(int value);
+      ring_write(0, ADDR_DELAY, 64'(value), STATUS_OK);
+    endtask
+
+    // Waits until every crossing is closed; outcomes that only a later read can tell apart may stay open.
+    task settle();
+      int guard;
+      guard = 0;
+      wait_ring_empty();
+      while (model.open_transfers() > 0) begin
+        @(posedge vif.clk);
+        guard++;
+        if (guard > 20000) begin
+          bench_error("model", "every crossing closed", $sformatf("%0d still open", model.open_transfers()));
+          return;
+        end
+      end
+      wait_clk(4);
+    endtask
+
+    task expect_sequencer(bit armed, bit triggered, int level, int count, string what);
+      bit model_armed;
+      bit model_triggered;
+      bit [2:0] model_level;
+      bit [15:0] model_count;
+      if (!model.sequencer_known(model_armed, model_triggered, model_level, model_count)) begin
+        bench_error(what, "a known sequencer state", "several states still open");
+        return;
+      end
+      if (model_armed != armed || model_triggered != triggered || model_level != level || model_count != count) begin
+        bench_error({what, " (model)"}, $sformatf("armed=%b triggered=%b level=%0d count=%0d", armed, triggered, level,
+                                                    count),
+                    $sformatf("armed=%b triggered=%b level=%0d count=%0d", model_armed, model_triggered, model_level,
+                              model_count));
+      end
+      if (vif.trigger_out !== triggered) bench_error({what, " (trigger_out)"}, $sformatf("%b", triggered),
+                                                  $sformatf("%b", vif.trigger_out));
+    endtask
+
+    task expect_status_register(bit armed, bit triggered, int level, int count, string what);
+      expect_read(0, ADDR_STATUS, {59'd0, 3'(level), triggered, armed}, {what, " STATUS"});
+      expect_read(0, ADDR_OCCURRENCES, 64'(count), {what, " OCCURRENCES"});
+    endtask
+
+    // Random registers with random values, refusals avoided, as a start state for the reset runs.
+    task random_configuration(int count);
+      reg_access_t items [$];
+      for (int i = 0; i < count; i++) begin
+        int node;
+        bit [7:0] list [$];
+        bit [7:0] address;
+        bit [63:0] data;
+        node = $urandom_range(NODES - 1);
+        node_registers(node, list);
+        address = list[$urandom_range(list.size() - 1)];
+        data = random64();
+        if (node == 0 && (address == ADDR_STATUS || address == ADDR_OCCURRENCES || address == ADDR_CONTROL)) continue;
+        if (node == 0 && address == ADDR_DELAY) data = $urandom_range(DELAY_MAX, DELAY_MIN);
+        items.push_back(access(node, address, data));
+      end
+      write_batch(items);
+    endtask
+
+    // TESTS
+    task test_workload();
+      reg_access_t items [$];
+      real throughput;
+      // qualifier units on the address, data and control fields
+      items.push_back(access(1, 8'h00, 64'h0000_0000_0000_1000));
+      items.push_back(access(1, 8'h01, 64'h0000_0000_0001_7fff));
+      items.push_back(access(1, 8'h02, 64'h0000_0000_0003_ffff));
+      items.push_back(access(1, 8'h04, 64'h0000_0000_0002_0000));
+      items.push_back(access(1, 8'h05, 64'h0000_0000_0002_ffff));
+      items.push_back(access(1, 8'h06, 64'h0000_0000_0003_ffff));
+      items.push_back(access(1, 8'h08, 64'h0000_0000_0000_0040));
+      items.push_back(access(1, 8'h0a, 64'h0000_0000_0000_00f0));
+      items.push_back(access(2, 8'h00, 64'h0000_0000_0000_0000));
+      items.push_back(access(2, 8'h01, 64'h3fff_ffff_ffff_ffff));
+      items.push_back(access(2, 8'h02, 64'hffff_ffff_ffff_ffff));
+      items.push_back(access(2, 8'h04, 64'h0000_0000_0000_0005));
+      items.push_back(access(2, 8'h06, 64'h0000_0000_0000_000f));
+      items.push_back(access(3, 8'h04, 64'h0000_0000_0000_0010));
+      items.push_back(access(3, 8'h05, 64'h0000_00f0_0000_0000));
+      items.push_back(access(3, 8'h06, 64'h0000_00ff_0000_fff0));
+      items.push_back(access(4, 8'h00, 64'h8000_0000_0000_0000));
+      items.push_back(access(4, 8'h01, 64'hffff_ffff_ffff_ffff));
+      items.push_back(access(4, 8'h02, 64'hc000_0000_0000_0000));
+      items.push_back(access(4, 8'h04, 64'h0000_0000_0000_0abc));
+      items.push_back(access(4, 8'h06, 64'h0000_0000_0000_0fff));
+      // terms on address windows, data ranges and control states
+      items.push_back(access(1, ADDR_TERM_SELECT + 0, 36'h000_000_002));
+      items.push_back(access(1, ADDR_TERM_SELECT + 1, 36'h000_000_010));
+      items.push_back(access(2, ADDR_TERM_SELECT + 1, 36'h000_000_002));
+      items.push_back(access(1, ADDR_TERM_SELECT + 2, 36'h000_000_040));
+      items.push_back(access(2, ADDR_TERM_SELECT + 3, 36'h000_000_008));
+      items.push_back(access(3, ADDR_TERM_SELECT + 4, 36'h000_000_010));
+      items.push_back(access(4, ADDR_TERM_SELECT + 5, 36'h000_000_002));
+      items.push_back(access(4, ADDR_TERM_SELECT + 6, 36'h000_000_004));
+      items.push_back(access(4, ADDR_TERM_SELECT + 7, 36'h000_000_008));
+      items.push_back(access(0, 8'h00, 24'h000_001));
+      items.push_back(access(0, 8'h01, 24'h000_002));
+      items.push_back(access(0, 8'h02, 24'h000_004));
+      items.push_back(access(0, 8'h03, 24'h000_008));
+      items.push_back(access(0, 8'h04, 24'h000_020));
+      items.push_back(access(0, 8'h05, 24'h000_040));
+      items.push_back(access(0, 8'h06, 24'h000_010));
+      items.push_back(access(0, 8'h07, 24'h000_080));
+      write_batch(items);
+      set_level(0, 16'h0001, 16'd40, 16'h0000, 16'h0010);
+      set_level(1, 16'h0002, 16'd100, 16'h0080, 16'h000a);
+      set_level(2, 16'h0004, 16'd5, 16'h0000, 16'h0004);
+      ring_write(0, ADDR_LAST_LEVEL, 64'h04, STATUS_OK);
+      set_delay(384);
+      arm(1);
+      settle();
+
+      // event latency from an isolated word
+      stream_mode = STREAM_IDLE;
+      wait_clk(20);
+      probe_events = 16'h0001;
+      push_word({192'd0, 64'h0000_0000_0000_1234}, 1);
+      probe_edge = 0;
+      wait_words();
+      wait_clk(12);
+      if (probe_latency < 0) bench_error("event latency probe", "event 0 on event_out", "no event");
+      $display("FIGURE event_latency_cycles %0d", probe_latency);
+      if (probe_latency > 8) bench_error("event latency", "at most 8 edges", $sformatf("%0d", probe_latency));
+
+      // sustained stream
+      valid_permille = 999;
+      stream_mode = STREAM_WORKLOAD;
+      wait_clk(384 + 20);
+      measuring = 1;
+      wait_clk(12000);
+      measuring = 0;
+      throughput = (measure_valid * 256.0) / (measure_cycles * clk_period);
+      $display("FIGURE throughput_gbps %0.2f", throughput);
+      $display("workload: %0d valid trace words in %0d cycles, %0d marks, %0d stores", measure_valid, measure_cycles,
+               marks_seen, stores_seen);
+      if (throughput < 28.0) bench_error("throughput", "at least 28.0 Gb/s", $sformatf("%0.2f", throughput));
+      if (!vif.trigger_out) bench_error("workload trigger", "trigger_out high after the stream", "low");
+      if (marks_seen != 1) bench_error("workload marks", "exactly one marked word", $sformatf("%0d", marks_seen));
+      stream_mode = STREAM_IDLE;
+      wait_clk(400);
+    endtask
+
+    task test_ring();
+      host_frame f;
+      host_frame g;
+      reg_access_t writes [$];
+      reg_access_t reads [$];
+      bit [63:0] value;
+      bit [63:0] held;
+      trg_frame result;
+      int abort_lengths [4];
+
+      abort_lengths[0] = 1;
+      abort_lengths[1] = 2;
+      abort_lengths[2] = 6;
+      abort_lengths[3] = 10;
+
+      // no held value yet
+      f = send(OP_READ_DATA, 0, ADDR_DELAY, random64());
+      expect_status(f, STATUS_NO_DATA, "read data with no held value, top node");
+      f = send(OP_READ_DATA, 3, 8'h05, random64());
+      expect_status(f, STATUS_NO_DATA, "read data with no held value, partition node");
+
+      // reset values, then every register written and read back
+      read_all_reset_values("reset value");
+      for (int k = 0; k < NODES; k++) begin
+        bit [7:0] list [$];
+        node_registers(k, list);
+        foreach (list[i]) begin
+          reg_kind_e kind;
+          bit [63:0] data;
+          kind = register_kind(k, list[i]);
+          if (kind == REG_READ_ONLY || kind == REG_CONTROL) continue;
+          data = random64();
+          if (kind == REG_DELAY) data = $urandom_range(DELAY_MAX, DELAY_MIN);
+          writes.push_back(access(k, list[i], data));
+          reads.push_back(access(k, list[i], data & width_mask(register_width(k, list[i]))));
+        end
+      end
+      write_batch(writes);
+      read_batch(reads, "written value");
+
+      // read-only registers and unknown addresses
+      ring_write(0, ADDR_STATUS, random64(), STATUS_ADDRESS);
+      ring_write(0, ADDR_OCCURRENCES, random64(), STATUS_ADDRESS);
+      ring_write(0, 8'h10, random64(), STATUS_ADDRESS);
+      ring_write(0, 8'h43, random64(), STATUS_ADDRESS);
+      ring_write(0, 8'hff, random64(), STATUS_ADDRESS);
+      ring_write(1, 8'h03, random64(), STATUS_ADDRESS);
+      ring_write(2, 8'(4 * UNITS), random64(), STATUS_ADDRESS);
+      ring_write(3, 8'h58, random64(), STATUS_ADDRESS);
+      ring_write(4, 8'hff, random64(), STATUS_ADDRESS);
+      f = send(OP_READ_REQUEST, 0, 8'h47, random64());
+      expect_status(f, STATUS_ADDRESS, "read request of an unknown top address");
+      f = send(OP_READ_REQUEST, 2, 8'h2f, random64());
+      expect_status(f, STATUS_ADDRESS, "read request of an unknown partition address");
+      f = send(OP_READ_DATA, 4, 8'h3b, random64());
+      expect_status(f, STATUS_ADDRESS, "read data of an unknown partition address");
+
+      // undefined operation
+      f = send(OP_UNDEFINED, 0, ADDR_EVENT_MASK + 8'd2, random64());
+      expect_status(f, STATUS_OPCODE, "operation 3 to the top node");
+      f = send(OP_UNDEFINED, 2, 8'h00, random64());
+      expect_status(f, STATUS_OPCODE, "operation 3 to a partition node");
+      f = send(OP_UNDEFINED, 4, 8'hee, random64());
+      expect_status(f, STATUS_OPCODE, "operation 3 to an unknown address");
+      expect_read(0, ADDR_EVENT_MASK + 8'd2, lookup(reads, 0, ADDR_EVENT_MASK + 8'd2), "register after operation 3");
+
+      // offset values
+      ring_write(0, ADDR_DELAY, 64'd0, STATUS_VALUE);
+      ring_write(0, ADDR_DELAY, 64'h0200, STATUS_VALUE);
+      ring_write(0, ADDR_DELAY, 64'd5, STATUS_VALUE);
+      ring_write(0, ADDR_DELAY, 64'd512, STATUS_VALUE);
+      ring_write(0, ADDR_DELAY, 64'h0000_0001_0000_0100, STATUS_VALUE);
+      ring_write(0, ADDR_DELAY, 64'hffff_ffff_ffff_ffff, STATUS_VALUE);
+      ring_write(0, ADDR_DELAY, 64'd6, STATUS_OK);
+      expect_read(0, ADDR_DELAY, 64'd6, "DELAY after 6");
+      ring_write(0, ADDR_DELAY, 64'd511, STATUS_OK);
+      expect_read(0, ADDR_DELAY, 64'd511, "DELAY after 511");
+
+      // CONTROL and refusals while armed
+      ring_write(0, ADDR_CONTROL, 64'hffff_ffff_ffff_ffff, STATUS_OK);
+      expect_read(0, ADDR_CONTROL, 64'd1, "CONTROL armed");
+      expect_read(0, ADDR_STATUS, 64'd1, "STATUS armed");
+      ring_write(0, ADDR_COUNT + 8'd12, random64(), STATUS_ARMED);
+      ring_write(0, ADDR_LAST_LEVEL, random64(), STATUS_ARMED);
+      ring_write(0, ADDR_ADVANCE_MASK, random64(), STATUS_ARMED);
+      ring_write(0, ADDR_STORE_MASK + 8'd28, random64(), STATUS_ARMED);
+      ring_write(0, ADDR_STATUS, random64(), STATUS_ADDRESS);
+      ring_write(0, ADDR_EVENT_MASK + 8'd9, 64'h00aa_5501, STATUS_OK);
+      expect_read(0, ADDR_COUNT + 8'd12, lookup(reads, 0, ADDR_COUNT + 8'd12), "COUNT[3] after a refused write");
+      expect_read(0, ADDR_EVENT_MASK + 8'd9, 64'h00aa_5501, "EVENT_MASK written while armed");
+      ring_write(0, ADDR_CONTROL, 64'hffff_ffff_ffff_fffe, STATUS_OK);
+      expect_read(0, ADDR_CONTROL, 64'd0, "CONTROL disarmed");
+      ring_write(0, ADDR_COUNT + 8'd12, 64'h1_0007, STATUS_OK);
+      expect_read(0, ADDR_COUNT + 8'd12, 64'h0007, "COUNT[3] after disarm");
+
+      // a read data frame right after its request is refused, later ones return the held value
+      ring_write(2, 8'h15, 64'h0123_4567_89ab_cdef, STATUS_OK);
+      f = send(OP_READ_REQUEST, 2, 8'h15, random64());
+      g = send(OP_READ_DATA, 2, 8'h15, random64());
+      g.no_gap = 1;
+      expect_status(f, STATUS_OK, "read request before a read data frame with no gap");
+      expect_status(g, STATUS_BUSY, "read data right after its read request");
+      f = send(OP_READ_DATA, 2, 8'h15, random64());
+      expect_status(f, STATUS_OK, "read data after the spacing");
+      result = model.frame(f.key);
+      if (result.data_seen !== 64'h0123_4567_89ab_cdef) bench_error("held value", "0123456789abcdef",
+                                                                     $sformatf("%h", result.data_seen));
+      f = send(OP_READ_DATA, 2, 8'h15, random64());
+      expect_status(f, STATUS_OK, "second read data of one held value");
+      result = model.frame(f.key);
+      if (result.data_seen !== 64'h0123_4567_89ab_cdef) bench_error("held value again", "0123456789abcdef",
+                                                                     $sformatf("%h", result.data_seen));
+      f = send(OP_READ_DATA, 2, 8'h16, random64());
+      expect_status(f, STATUS_NO_DATA, "read data for another address than the held one");
+
+      // a refused frame leaves the node free at once
+      f = send(OP_WRITE, 1, 8'h33, random64());
+      g = send(OP_WRITE, 1, 8'h09, 64'hfeed_0000_0000_beef);
+      g.no_gap = 1;
+      expect_status(f, STATUS_ADDRESS, "write to an unknown address");
+      expect_status(g, STATUS_OK, "write right after a refused frame");
+      expect_read(1, 8'h09, 64'hfeed_0000_0000_beef, "write right after a refused frame");
+
+      // aborted frames have no effect
+      ring_write(0, ADDR_EVENT_MASK + 8'd5, 64'h0000_5a5a, STATUS_OK);
+      foreach (abort_lengths[i]) begin
+        f = build_frame(OP_WRITE, 0, ADDR_EVENT_MASK + 8'd5, random64(), 0, 0);
+        f.length = abort_lengths[i];
+        void'(send_raw(f));
+        wait_frame(f);
+      end
+      f = build_frame(OP_WRITE, 3, ADDR_TERM_SELECT + 8'd1, random64(), 0, 0);
+      f.length = 10;
+      void'(send_raw(f));
+      g = send(OP_WRITE, 4, ADDR_TERM_SELECT + 8'd2, 64'h9_8765_4321);
+      expect_status(g, STATUS_OK, "full frame one idle cycle after an aborted frame");
+      expect_read(0, ADDR_EVENT_MASK + 8'd5, 64'h0000_5a5a, "register after aborted writes");
+      expect_read(3, ADDR_TERM_SELECT + 8'd1, lookup(reads, 3, ADDR_TERM_SELECT + 8'd1), "register after an aborted write");
+      expect_read(4, ADDR_TERM_SELECT + 8'd2, 64'h9_8765_4321, "write right after an aborted frame");
+
+      // an aborted read request leaves the held value alone
+      f = send(OP_READ_REQUEST, 1, 8'h08, random64());
+      expect_status(f, STATUS_OK, "read request before an aborted one");
+      held = lookup(reads, 1, 8'h08);
+      f = build_frame(OP_READ_REQUEST, 1, 8'h0c, random64(), 0, 0);
+      f.length = 10;
+      void'(send_raw(f));
+      wait_frame(f);
+      f = send(OP_READ_DATA, 1, 8'h08, random64());
+      expect_status(f, STATUS_OK, "read data after an aborted read request");
+      result = model.frame(f.key);
+      if (result.data_seen !== held) bench_error("held value after an aborted read request", $sformatf("%h", held),
+                                                 $sformatf("%h", result.data_seen));
+      f = send(OP_READ_DATA, 1, 8'h0c, random64());
+      expect_status(f, STATUS_NO_DATA, "read data for the address of an aborted read request");
+
+      // frames that pass every node
+      for (int hop = 5; hop < 16; hop++) begin
+        bit [1:0] op;
+        bit [7:0] status;
+        op = 2'($urandom_range(3));
+        status = 8'($urandom());
+        f = build_frame(op, hop, 8'($urandom()), random64(), 0, status);
+        void'(send_raw(f));
+        expect_frame_header(f, {1'b0, op, 1'b0, 4'(hop - 5)}, status, "frame with hop past the last node");
+      end
+      for (int i = 0; i < 8; i++) begin
+        bit [1:0] op;
+        bit [7:0] status;
+        int hop;
+        op = 2'($urandom_range(3));
+        hop = $urandom_range(15);
+        status = 8'($urandom());
+        f = build_frame(op, hop, 8'($urandom()), random64(), 1, status);
+        void'(send_raw(f));
+        expect_frame_header(f, {1'b1, op, 1'b0, 4'(hop)}, status, "done frame");
+      end
+
+      // ring latency of every whole frame
+      wait_ring_empty();
+      foreach (sent_frames[i]) begin
+        trg_frame seen;
+        if (sent_frames[i].length != FRAME_BYTES) continue;
+        seen = model.frame(sent_frames[i].key);
+        if (seen == null || !seen.complete) continue;
+        if (seen.latency != RING_LATENCY) bench_error($sformatf("ring latency of the frame at ring edge %0d",
+                                                                 sent_frames[i].key),
+                                                       $sformatf("%0d", RING_LATENCY), $sformatf("%0d", seen.latency));
+      end
+    endtask
+
+    task expect_frame_header(host_frame f, bit [7:0] header, bit [7:0] status, string what);
+      trg_frame seen;
+      wait_frame(f);
+      seen = model.frame(f.key);
+      if (seen == null || !seen.complete) begin
+        bench_error(what, "a whole frame on ring_out", "none");
+        return;
+      end
+      if (seen.header_seen !== header || seen.status_seen !== status) begin
+        bench_error(what, $sformatf("header %h status %h", header, status),
+                    $sformatf("header %h status %h", seen.header_seen, seen.status_seen));
+      end
+    endtask
+
+    task test_sequencer();
+      int marks_before;
+      int stores_before;
+      bit [63:0] value;
+      setup_bit_events();
+      set_delay(6);
+      stream_mode = STREAM_IDLE;
+
+      // a count of 0 acts as 1
+      set_level(0, 16'h0001, 16'd0, 16'h0000, 16'h0000);
+      ring_write(0, ADDR_LAST_LEVEL, 64'h01, STATUS_OK);
+      arm(1);
+      settle();
+      marks_before = marks_seen;
+      push_invalid(3);
+      push_events(16'h0002);
+      push_events(16'h0001);
+      push_events(16'h0001);
+      drain();
+      expect_sequencer(1, 1, 0, 1, "count 0");
+      expect_status_register(1, 1, 0, 1, "count 0");
+      if (marks_seen - marks_before != 1) bench_error("marks for count 0", "1", $sformatf("%0d", marks_seen - marks_before));
+
+      // count 1, then re-arm and count 2 with back-to-back occurrences
+      arm(0);
+      settle();
+      expect_sequencer(0, 0, 0, 1, "disarm after firing");
+      set_level(0, 16'h0001, 16'd1, 16'h0000, 16'h0000);
+      arm(1);
+      settle();
+      expect_sequencer(1, 0, 0, 0, "re-armed");
+      push_events(16'h0001);
+      drain();
+      expect_sequencer(1, 1, 0, 1, "count 1");
+      arm(0);
+      set_level(0, 16'h0001, 16'd2, 16'h0000, 16'h0000);
+      arm(1);
+      settle();
+      push_events(16'h0001);
+      push_word(event_word(16'h0001, random256()), 0);
+      push_events(16'h0000);
+      drain();
+      expect_sequencer(1, 0, 0, 1, "count 2 after one occurrence and an invalid word");
+      push_events(16'h0001);
+      push_events(16'h0001);
+      drain();
+      expect_sequencer(1, 1, 0, 2, "count 2 back to back");
+      expect_status_register(1, 1, 0, 2, "count 2");
+
+      // several levels with restarts
+      arm(0);
+      set_level(0, 16'h0001, 16'd3, 16'h0004, 16'h0000);
+      set_level(1, 16'h0002, 16'd2, 16'h0004, 16'h0000);
+      set_level(2, 16'h0008, 16'd1, 16'h0000, 16'h0000);
+      ring_write(0, ADDR_LAST_LEVEL, 64'h04, STATUS_OK);
+      arm(1);
+      settle();
+      push_events(16'h0001);
+      push_events(16'h0001);
+      push_events(16'h0004);
+      push_events(16'h0001);
+      push_events(16'h0001);
+      push_events(16'h0001);
+      push_events(16'h0002);
+      drain();
+      expect_sequencer(1, 0, 1, 1, "level 1 after a restart and three occurrences");
+      expect_status_register(1, 0, 1, 1, "level 1");
+      ring_write(0, ADDR_COUNT, 64'd9, STATUS_ARMED);
+      ring_write(0, ADDR_LAST_LEVEL, 64'hff, STATUS_ARMED);
+      expect_read(0, ADDR_COUNT, 64'd3, "COUNT[0] after a refused write");
+      push_events(16'h0004);
+      push_events(16'h0001);
+      push_events(16'h0001);
+      push_events(16'h0001);
+      push_events(16'h0002);
+      push_events(16'h0002);
+      push_events(16'h0008);
+      drain();
+      expect_sequencer(1, 1, 2, 1, "LAST_LEVEL on level 2");
+
+      // firing freezes level and count, the store bit follows the last level's mask
+      ring_write(0, ADDR_CONTROL, 64'h0, STATUS_OK);
+      set_level(2, 16'h0008, 16'd1, 16'h0001, 16'h0200);
+      arm(1);
+      settle();
+      push_events(16'h0201);
+      push_events(16'h0201);
+      push_events(16'h0201);
+      push_events(16'h0002);
+      push_events(16'h0002);
+      drain();
+      expect_sequencer(1, 0, 2, 0, "level 2 before firing");
+      marks_before = marks_seen;
+      stores_before = stores_seen;
+      push_events(16'h0208);
+      push_events(16'h0209);
+      push_events(16'h0008);
+      push_events(16'h0200);
+      push_word(event_word(16'h0200, random256()), 0);
+      push_events(16'h0201);
+      drain();
+      expect_sequencer(1, 1, 2, 1, "frozen after firing");
+      expect_status_register(1, 1, 2, 1, "frozen");
+      if (marks_seen - marks_before != 1) bench_error("marks after firing", "1", $sformatf("%0d", marks_seen - marks_before));
+      if (stores_seen - stores_before != 4) bench_error("store bits on level 2 and after firing", "4",
+                                                        $sformatf("%0d", stores_seen - stores_before));
+
+      // disarm keeps level and count and clears triggered
+      arm(1);
+      settle();
+      push_events(16'h0001);
+      push_events(16'h0001);
+      push_events(16'h0001);
+      push_events(16'h0002);
+      push_events(16'h0002);
+      drain();
+      expect_sequencer(1, 0, 2, 0, "re-armed and back on level 2");
+      stores_before = stores_seen;
+      arm(0);
+      settle();
+      expect_sequencer(0, 0, 2, 0, "disarmed");
+      push_events(16'h0208);
+      push_events(16'h0201);
+      drain();
+      expect_sequencer(0, 0, 2, 0, "disarmed ignores events");
+      if (stores_seen != stores_before) bench_error("store bits while disarmed", "none",
+                                                    $sformatf("%0d", stores_seen - stores_before));
+      expect_status_register(0, 0, 2, 0, "disarmed");
+
+      // advance and restart on consecutive words, completion and restart on one word
+      set_level(0, 16'h0001, 16'd1, 16'h0001, 16'h0000);
+      set_level(1, 16'h0006, 16'd2, 16'h0002, 16'h0000);
+      set_level(2, 16'h0008, 16'd1, 16'h0000, 16'h0000);
+      arm(1);
+      settle();
+      push_events(16'h0001);
+      push_events(16'h0002);
+      push_events(16'h0001);
+      push_events(16'h0004);
+      push_events(16'h0002);
+      drain();
+      expect_sequencer(1, 0, 2, 0, "completion wins over restart");
+      push_events(16'h0008);
+      drain();
+      expect_sequencer(1, 1, 2, 1, "fired on level 2");
+
+      // level 7 fires without LAST_LEVEL
+      arm(0);
+      ring_write(0, ADDR_LAST_LEVEL, 64'h00, STATUS_OK);
+      for (int l = 0; l < LEVELS; l++) set_level(l, 16'(1 << l), 16'd1, 16'h8000, 16'h0000);
+      arm(1);
+      settle();
+      for (int l = 0; l < LEVELS - 1; l++) begin
+        push_events(16'(1 << l));
+        push_events(16'(1 << ((l + 3) % 8)) & ~16'(1 << l) & ~16'(1 << (l + 1)));
+      end
+      drain();
+      expect_sequencer(1, 0, 7, 0, "level 7 reached");
+      push_events(16'h8080);
+      drain();
+      expect_sequencer(1, 1, 7, 1, "level 7 fires");
+
+      // a disarm that lands around the completing occurrence, either order allowed
+      arm(0);
+      set_level(0, 16'h0001, 16'd120, 16'h0000, 16'h0001);
+      ring_write(0, ADDR_LAST_LEVEL, 64'h01, STATUS_OK);
+      arm(1);
+      settle();
+      event_enable = 16'h0001;
+      event_permille = 1000;
+      valid_permille = 1000;
+      stream_mode = STREAM_EVENTS;
+      wait_clk(50);
+      arm(0);
+      settle();
+      stream_mode = STREAM_IDLE;
+      drain();
+      ring_read(0, ADDR_OCCURRENCES, value);
+      ring_read(0, ADDR_STATUS, value);
+      if (value[1:0] !== 2'b00) bench_error("STATUS after a disarm near firing", "armed 0, triggered 0",
+                                            $sformatf("%h", value));
+
+      // a long count, read while running
+      arm(0);
+      set_level(0, 16'h0001, 16'hffff, 16'h0000, 16'h0000);
+      ring_write(0, ADDR_LAST_LEVEL, 64'h01, STATUS_OK);
+      arm(1);
+      settle();
+      marks_before = marks_seen;
+      event_enable = 16'h0001;
+      event_permille = 1000;
+      valid_permille = 1000;
+      stream_mode = STREAM_EVENTS;
+      wait_clk(20000);
+      ring_read(0, ADDR_OCCURRENCES, value);
+      if (value < 20000 || value > 30000) bench_error("OCCURRENCES while running", "between 20000 and 30000",
+                                                      $sformatf("%0d", value));
+      ring_read(0, ADDR_STATUS, value);
+      if (value !== 64'h1) bench_error("STATUS while running", "1", $sformatf("%h", value));
+      while (!vif.trigger_out) @(posedge vif.clk);
+      stream_mode = STREAM_IDLE;
+      wait_clk(30);
+      expect_sequencer(1, 1, 0, 16'hffff, "count 65535");
+      expect_status_register(1, 1, 0, 16'hffff, "count 65535");
+      if (marks_seen - marks_before != 1) bench_error("marks for count 65535", "1",
+                                                      $sformatf("%0d", marks_seen - marks_before));
+    endtask
+
+    task test_delay_align();
+      int offsets [3];
+      offsets[0] = DELAY_MIN;
+      offsets[1] = 100 + (seed * 37) % 300;
+      offsets[2] = DELAY_MAX;
+      setup_bit_events();
+      set_level(0, 16'h0001, 16'd3, 16'h0000, 16'h0002);
+      ring_write(0, ADDR_LAST_LEVEL, 64'h01, STATUS_OK);
+      foreach (offsets[i]) begin
+        int marks_before;
+        int stores_before;
+        int guard;
+        stream_mode = STREAM_IDLE;
+        arm(0);
+        set_delay(offsets[i]);
+        arm(1);
+        settle();
+        marks_before = marks_seen;
+        stores_before = stores_seen;
+        event_enable = 16'h0003;
+        event_permille = 120;
+        valid_permille = 550;
+        stream_mode = STREAM_EVENTS;
+        guard = 0;
+        while (!vif.trigger_out && guard < 5000) begin
+          @(posedge vif.clk);
+          guard++;
+        end
+        wait_clk(offsets[i] + 40);
+        stream_mode = STREAM_RANDOM;
+        valid_permille = 500;
+        wait_clk(offsets[i] + 20);
+        if (!vif.trigger_out) bench_error($sformatf("trigger at D=%0d", offsets[i]), "fired", "not fired");
+        if (marks_seen - marks_before != 1) bench_error($sformatf("marked words at D=%0d", offsets[i]), "1",
+                                                        $sformatf("%0d", marks_seen - marks_before));
+        if (stores_seen == stores_before) bench_error($sformatf("store bits at D=%0d", offsets[i]), "some", "none");
+        $display("delay_align: D=%0d mark at time %0d, %0d store bits", offsets[i], last_mark_time,
+                 stores_seen - stores_before);
+      end
+    endtask
+
+    task test_delay_offset();
+      setup_bit_events();
+      set_level(0, 16'h0001, 16'd60, 16'h0000, 16'h0002);
+      ring_write(0, ADDR_LAST_LEVEL, 64'h01, STATUS_OK);
+      arm(1);
+      settle();
+      event_enable = 16'h0003;
+      event_permille = 40;
+      valid_permille = 800;
+      stream_mode = STREAM_EVENTS;
+      set_delay(100);
+      wait_clk(400);
+
+      // refused values leave the offset alone
+      ring_write(0, ADDR_DELAY, 64'd0, STATUS_VALUE);
+      ring_write(0, ADDR_DELAY, 64'h0200, STATUS_VALUE);
+      ring_write(0, ADDR_DELAY, 64'd5, STATUS_VALUE);
+      ring_write(0, ADDR_DELAY, 64'd512, STATUS_VALUE);
+      expect_read(0, ADDR_DELAY, 64'd100, "DELAY after refused values");
+
+      // limits, up, unchanged and down
+      set_delay(6);
+      wait_clk(200);
+      set_delay(511);
+      wait_clk(700);
+      set_delay(160);
+      wait_clk(300);
+      set_delay(230);
+      wait_clk(400);
+      set_delay(230);
+      wait_clk(300);
+      set_delay(60);
+      wait_clk(300);
+
+      // two changes before the line catches up
+      set_delay(420);
+      set_delay(250);
+      wait_clk(700);
+      set_delay(40);
+      set_delay(300);
+      wait_clk(700);
+      set_delay(120);
+      set_delay(480);
+      set_delay(500);
+      wait_clk(800);
+      stream_mode = STREAM_RANDOM;
+      wait_clk(600);
+      $display("delay_offset: %0d valid trace words", valid_seen);
+    endtask
+
+    task test_reset_clk();
+      bit [63:0] value;
+      // random start state
+      random_configuration(40);
+      setup_bit_events();
+      set_level(0, 16'h00ff, 16'd5, 16'h0100, 16'h00f0);
+      arm(1);
+      settle();
+      event_enable = 16'h01ff;
+      event_permille = 150;
+      valid_permille = 900;
+      stream_mode = STREAM_EVENTS;
+      wait_clk(900);
+
+      // rst_n alone in mid-traffic, valid words on both sides of it
+      valid_permille = 1000;
+      pulse_rst(RESET_NS);
+      wait_clk(DELAY_RESET + 40);
+      if (reset_first_pending || reset_first_time != 0) bench_error("first valid word after rst_n", "timestamp 0",
+                                                                    reset_first_pending ? "none" :
+                                                                    $sformatf("%0d", reset_first_time));
+      valid_permille = 850;
+      read_all_reset_values("after rst_n");
+
+      // rst_n across every cycle of a write and its crossing
+      for (int offset = 0; offset < 28; offset++) begin
+        host_frame f;
+        int node;
+        bit [7:0] address;
+        bit [63:0] data;
+        node = (offset % 2 == 0) ? 0 : 4;
+        address = (node == 0) ? ADDR_EVENT_MASK + 8'(offset % 16) : ADDR_LOW + 8'(4 * (offset % UNITS));
+        data = random64() | 64'h1;
+        f = send(OP_WRITE, node, address, data);
+        while (!f.started) @(posedge vif.ring_clk);
+        while (ring_edges < f.key - 1 + offset) @(posedge vif.ring_clk);
+        #(ring_period * (0.1 + 0.8 * ($urandom_range(1000) / 1000.0)));
+        pulse_rst(RESET_NS);
+        wait_frame(f);
+        settle();
+        ring_read(node, address, value);
+        if (status_of(f) != STATUS_OK && value !== 64'd0) begin
+          bench_error($sformatf("register after a refused write and rst_n at offset %0d", offset), "0",
+                      $sformatf("%h", value));
+        end
+        if (value !== 64'd0 && value !== (data & width_mask(register_width(node, address)))) begin
+          bench_error($sformatf("register after rst_n at offset %0d", offset), "reset value or written value",
+                      $sformatf("%h", value));
+        end
+      end
+
+      // a write in the first ring cycle after rst_n rises is accepted and lands
+      begin
+        host_frame f;
+        longint rise_edge;
+        wait_ring_empty();
+        wait_ring(FRAME_BYTES + FRAME_GAP + 2);
+        drive_rst(0);
+        #(RESET_NS);
+        @(posedge vif.ring_clk);
+        f = send(OP_WRITE, 0, ADDR_EVENT_MASK + 8'd7, 64'h00c3_3c5a);
+        #(ring_period / 2);
+        drive_rst(1);
+        rise_edge = ring_edges;
+        expect_status(f, STATUS_OK, "write in the first ring cycle after rst_n rises");
+        if (f.key != rise_edge + 1) bench_error("write in the first ring cycle after rst_n rises", $sformatf("byte 0 at ring edge %0d", rise_edge + 1), $sformatf("at ring edge %0d", f.key));
+        expect_read(0, ADDR_EVENT_MASK + 8'd7, 64'h00c3_3c5a, "write in the first ring cycle after rst_n rises");
+      end
+    endtask
+    task test_reset_ring();
+      bit [63:0] value;
+      setup_bit_events();
+      set_level(0, 16'h00ff, 16'd400, 16'h0000, 16'h000f);
+      ring_write(0, ADDR_LAST_LEVEL, 64'h01, STATUS_OK);
+      arm(1);
+      settle();
+      event_enable = 16'h00ff;
+      event_permille = 60;
+      valid_permille = 900;
+      stream_mode = STREAM_EVENTS;
+      wait_clk(300);
+
+      // ring_rst_n across a write frame and its crossing
+      for (int offset = 0; offset < 26; offset++) begin
+        host_frame f;
+        host_frame g;
+        int node;
+        bit [7:0] address;
+        bit [63:0] old_value;
+        bit [63:0] data;
+        longint release_edge;
+        longint valid_before;
+        node = (offset % 2 == 0) ? 0 : 3;
+        address = (node == 0) ? ADDR_EVENT_MASK + 8'(12 + offset % 4) : ADDR_HIGH + 8'(4 * (offset % UNITS));
+        settle();
+        if (!model.register_known(node, address, old_value)) bench_error("ring reset sweep", "known register", "open");
+        data = random64();
+        f = send(OP_WRITE, node, address, data);
+        while (!f.started) @(posedge vif.ring_clk);
+        while (ring_edges < f.key - 1 + offset) @(posedge vif.ring_clk);
+        #(ring_period * (0.1 + 0.8 * ($urandom_range(1000) / 1000.0)));
+        valid_before = valid_seen;
+        pulse_ring_rst(RESET_NS);
+        release_edge = ring_rise_edges + 2;
+        g = send(OP_WRITE, 1 + offset % 4, ADDR_HIGH + 8'(4 * ((offset + 5) % UNITS)), random64());
+        expect_status(g, STATUS_OK, "write at the third ring edge after ring_rst_n rises");
+        if (g.key != release_edge + 1) bench_error("frame after ring_rst_n", $sformatf("byte 0 at ring edge %0d",
+                                                                                       release_edge + 1),
+                                                   $sformatf("at ring edge %0d", g.key));
+        if (valid_seen == valid_before) bench_error("trace during ring_rst_n", "valid words delivered", "none");
+        wait_frame(f);
+        settle();
+        ring_read(node, address, value);
+        data = data & width_mask(register_width(node, address));
+        if (value !== old_value && value !== data) begin
+          bench_error($sformatf("register after ring_rst_n at offset %0d", offset),
+                      $sformatf("%h or %h", old_value, data), $sformatf("%h", value));
+        end
+      end
+
+      // held values are dropped
+      begin
+        host_frame f;
+        f = send(OP_READ_REQUEST, 2, 8'h05, random64());
+        expect_status(f, STATUS_OK, "read request before ring_rst_n");
+        wait_ring(FRAME_GAP + 2);
+        pulse_ring_rst(RESET_NS);
+        f = send(OP_READ_DATA, 2, 8'h05, random64());
+        expect_status(f, STATUS_NO_DATA, "read data after ring_rst_n");
+      end
+
+      // ring_rst_n in a stream of frames for every node
+      for (int round = 0; round < 4; round++) begin
+        host_frame list [$];
+        for (int i = 0; i < 10; i++) list.push_back(send(OP_WRITE, i % NODES, (i % NODES == 0) ?
+                                                         ADDR_EVENT_MASK + 8'(8 + i) : ADDR_HIGH + 8'(4 * i),
+                                                         random64()));
+        wait_ring(20 + 13 * round + $urandom_range(9));
+        pulse_ring_rst(RESET_NS);
+        foreach (list[i]) if (list[i].started) wait_frame(list[i]);
+        wait_ring_empty();
+      end
+      settle();
+      expect_read(0, ADDR_STATUS, {59'd0, 3'(model.branches[0].level), model.branches[0].triggered, 1'b1},
+                  "sequencer state after ring resets");
+    endtask
+
+    task test_reset_both();
+      host_frame f;
+      random_configuration(40);
+      setup_bit_events();
+      set_level(0, 16'h000f, 16'd3, 16'h0010, 16'h00ff);
+      arm(1);
+      settle();
+      event_enable = 16'h00ff;
+      event_permille = 100;
+      valid_permille = 950;
+      stream_mode = STREAM_EVENTS;
+      wait_clk(800);
+
+      // both together from a random start
+      valid_permille = 1000;
+      pulse_both(RESET_NS);
+      wait_clk(DELAY_RESET + 40);
+      if (reset_first_pending || reset_first_time != 0) bench_error("first valid word after both resets", "timestamp 0",
+                                                                    reset_first_pending ? "none" :
+                                                                    $sformatf("%0d", reset_first_time));
+      valid_permille = 900;
+      read_all_reset_values("after both resets");
+
+      // staggered, rst_n first, with a write in flight
+      ring_write(0, ADDR_EVENT_MASK + 8'd3, 64'h00ff_00ff, STATUS_OK);
+      f = send(OP_WRITE, 2, ADDR_LOW + 8'd8, 64'h1111_2222_3333_4444);
+      while (!f.started) @(posedge vif.ring_clk);
+      wait_ring(4);
+      drive_rst(0);
+      #(3 * ring_period);
+      drive_ring_rst(0);
+      #(RESET_NS);
+      drive_rst(1);
+      #(3 * ring_period);
+      drive_ring_rst(1);
+      release_ring_host();
+      wait_frame(f);
+      settle();
+      read_reset_values(sample_registers(), "after rst_n then ring_rst_n");
+
+      // staggered, ring_rst_n first
+      ring_write(4, ADDR_MASK + 8'd4, 64'h0f0f_0f0f_0f0f_0f0f, STATUS_OK);
+      f = send(OP_WRITE, 0, ADDR_DELAY, 64'd77);
+      while (!f.started) @(posedge vif.ring_clk);
+      wait_ring(9);
+      drive_ring_rst(0);
+      #(2 * ring_period + 7.3);
+      drive_rst(0);
+      #(RESET_NS);
+      drive_ring_rst(1);
+      fork
+        release_ring_host();
+      join_none
+      #(5 * ring_period);
+      drive_rst(1);
+      wait_frame(f);
+      settle();
+      expect_read(4, ADDR_MASK + 8'd4, 64'd0, "register after ring_rst_n then rst_n");
+      expect_read(0, ADDR_DELAY, 64'(DELAY_RESET), "DELAY after ring_rst_n then rst_n");
+
+      // one after the other
+      ring_write(1, ADDR_HIGH + 8'd8, 64'h5555_6666, STATUS_OK);
+      pulse_rst(RESET_NS);
+      pulse_ring_rst(RESET_NS);
+      settle();
+      expect_read(1, ADDR_HIGH + 8'd8, 64'd0, "register after rst_n and ring_rst_n in turn");
+      ring_write(1, ADDR_HIGH + 8'd8, 64'h7777_8888, STATUS_OK);
+      expect_read(1, ADDR_HIGH + 8'd8, 64'h7777_8888, "write after both resets");
+    endtask
+
+    task test_capture();
+      stream_mode = STREAM_RANDOM;
+      valid_permille = 700;
+      wait_clk(600);
+      pulse_rst(RESET_NS);
+      wait_clk(200);
+      pulse_ring_rst(RESET_NS);
+      wait_clk(200);
+      pulse_both(RESET_NS);
+      wait_clk(300);
+      pulse_rst(RESET_NS + 3.1);
+      wait_clk(400);
+    endtask
+
+    task test_qualifier();
+      bit [63:0] low [GROUPS][UNITS];
+      bit [63:0] high [GROUPS][UNITS];
+      bit [63:0] mask [GROUPS][UNITS];
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int u = 0; u < UNITS; u++) begin
+          low[g][u] = 0;
+          high[g][u] = 0;
+          mask[g][u] = 0;
+        end
+      end
+      for (int round = 0; round < 5; round++) begin
+        reg_access_t items [$];
+        stream_mode = STREAM_RANDOM;
+        valid_permille = 0;
+
+        // units with edge values
+        for (int g = 0; g < GROUPS; g++) begin
+          for (int u = 0; u < UNITS; u++) begin
+            if ($urandom_range(round == 0 ? 1 : 3) != 0) continue;
+            case ($urandom_range(7))
+              0: begin
+                mask[g][u] = random64();
+                low[g][u] = random64() & mask[g][u];
+                high[g][u] = low[g][u];
+              end
+              1: begin
+                mask[g][u] = random64();
+                low[g][u] = 0;
+                high[g][u] = '1;
+              end
+              2: begin
+                mask[g][u] = '1;
+                low[g][u] = random64() >> 1;
+                high[g][u] = low[g][u] + (random64() >> $urandom_range(63, 2));
+              end
+              3: begin
+                mask[g][u] = 0;
+                low[g][u] = random64() >> $urandom_range(63);
+                high[g][u] = random64();
+              end
+              4: begin
+                mask[g][u] = 64'd1 << $urandom_range(63);
+                low[g][u] = mask[g][u];
+                high[g][u] = mask[g][u];
+              end
+              5: begin
+                mask[g][u] = 64'hffff_ffff << $urandom_range(32);
+                high[g][u] = random64() & mask[g][u];
+                low[g][u] = high[g][u] + 64'd1;
+              end
+              6: begin
+                mask[g][u] = '1;
+                low[g][u] = '1;
+                high[g][u] = '1;
+              end
+              default: begin
+                mask[g][u] = random64();
+                low[g][u] = random64();
+                high[g][u] = random64();
+              end
+            endcase
+            items.push_back(access(g + 1, ADDR_LOW + 8'(4 * u), low[g][u]));
+            items.push_back(access(g + 1, ADDR_HIGH + 8'(4 * u), high[g][u]));
+            items.push_back(access(g + 1, ADDR_MASK + 8'(4 * u), mask[g][u]));
+          end
+          for (int t = 0; t < TERMS; t++) begin
+            bit [63:0] select;
+            if ($urandom_range(round == 0 ? 1 : 3) != 0) continue;
+            select = 0;
+            if ($urandom_range(99) < 45) begin
+              select[$urandom_range(RESULTS - 1)] = 1;
+              if ($urandom_range(2) == 0) select[$urandom_range(RESULTS - 1)] = 1;
+            end
+            if ($urandom_range(19) == 0) select = random64();
+            items.push_back(access(g + 1, ADDR_TERM_SELECT + 8'(t), select));
+          end
+        end
+        for (int e = 0; e < EVENTS; e++) begin
+          bit [63:0] select;
+          if ($urandom_range(round == 0 ? 1 : 2) != 0) continue;
+          select = 0;
+          for (int i = $urandom_range(3); i > 0; i--) select[$urandom_range(TERMS - 1)] = 1;
+          if ($urandom_range(9) == 0) select = random64();
+          items.push_back(access(0, ADDR_EVENT_MASK + 8'(e), select));
+        end
+        write_batch(items);
+        settle();
+
+        // words on and around the bounds
+        for (int i = 0; i < 1200; i++) begin
+          bit [255:0] data;
+          data = random256();
+          for (int g = 0; g < GROUPS; g++) begin
+            int u;
+            bit [63:0] x;
+            u = $urandom_range(UNITS - 1);
+            case ($urandom_range(6))
+              0: x = low[g][u];
+              1: x = high[g][u];
+              2: x = low[g][u] - 64'd1;
+              3: x = high[g][u] + 64'd1;
+              4: x = (low[g][u] & mask[g][u]) | (random64() & ~mask[g][u]);
+              5: x = (high[g][u] & mask[g][u]) | (random64() & ~mask[g][u]);
+              default: x = random64();
+            endcase
+            data[64*g +: 64] = x;
+          end
+          push_word(data, $urandom_range(99) < 85);
+        end
+        wait_words();
+      end
+      stream_mode = STREAM_IDLE;
+    endtask
+
+    task test_random();
+      reg_access_t items [$];
+      bit [63:0] value;
+      bit resets_done;
+      bit ring_reset_done;
+      setup_bit_events();
+      for (int i = 0; i < 12; i++) begin
+        int g;
+        int u;
+        g = $urandom_range(GROUPS - 1);
+        u = $urandom_range(UNITS - 1, 4);
+        items.push_back(access(g + 1, ADDR_LOW + 8'(4 * u), random64() >> 2));
+        items.push_back(access(g + 1, ADDR_HIGH + 8'(4 * u), random64()));
+        items.push_back(access(g + 1, ADDR_MASK + 8'(4 * u), random64()));
+        items.push_back(access(g + 1, ADDR_TERM_SELECT + 8'(16 + i % 8), 64'd1 << (3 * u + 1 + $urandom_range(1))));
+      end
+      items.push_back(access(0, ADDR_EVENT_MASK + 8'd14, 64'h00ff_0000));
+      items.push_back(access(0, ADDR_EVENT_MASK + 8'd15, 64'h0000_00f0));
+      write_batch(items);
+      resets_done = 0;
+      ring_reset_done = 0;
+      random_levels();
+      set_delay($urandom_range(DELAY_MAX, DELAY_MIN));
+      arm_quiet(1);
+      for (int action = 0; action < 36; action++) begin
+        case ($urandom_range(11))
+          0, 1, 2, 3: begin
+            stream_mode = ($urandom_range(3) == 0) ? STREAM_RANDOM : STREAM_EVENTS;
+            event_enable = 16'($urandom());
+            event_permille = $urandom_range(300, 5);
+            valid_permille = $urandom_range(1000, 300);
+            wait_clk($urandom_range(800, 150));
+          end
+          4: begin
+            int g;
+            int u;
+            g = $urandom_range(GROUPS - 1);
+            u = $urandom_range(UNITS - 1, 4);
+            ring_write(g + 1, ADDR_LOW + 8'(4 * u) + 8'($urandom_range(2)), random64(), STATUS_OK);
+            settle();
+          end
+          5: begin
+            ring_write(0, ADDR_EVENT_MASK + 8'($urandom_range(15)), random64() & 64'h00ff_ffff, STATUS_OK);
+            settle();
+          end
+          6: begin
+            set_delay($urandom_range(DELAY_MAX, DELAY_MIN));
+            settle();
+          end
+          7: arm_quiet($urandom_range(3) != 0);
+          8: begin
+            arm_quiet(0);
+            random_levels();
+            arm_quiet(1);
+          end
+          9: begin
+            ring_read(0, ADDR_STATUS, value);
+            ring_read(0, ADDR_OCCURRENCES, value);
+          end
+          10: if (!resets_done) begin
+            resets_done = 1;
+            pulse_rst(RESET_NS);
+            setup_bit_events();
+            random_levels();
+            arm_quiet(1);
+          end
+          default: if (!ring_reset_done) begin
+            ring_reset_done = 1;
+            ring_write(0, ADDR_EVENT_MASK + 8'd1, 64'h0000_0003, STATUS_OK);
+            pulse_ring_rst(RESET_NS + 11.0);
+          end
+        endcase
+      end
+      stream_mode = STREAM_RANDOM;
+      valid_permille = 800;
+      wait_clk(600);
+    endtask
+
+    task random_levels();
+      reg_access_t items [$];
+      for (int l = 0; l < 4; l++) begin
+        items.push_back(access(0, ADDR_ADVANCE_MASK + 8'(4 * l), 64'($urandom() & 16'hffff)));
+        items.push_back(access(0, ADDR_COUNT + 8'(4 * l), 64'($urandom_range(6))));
+        items.push_back(access(0, ADDR_RESTART_MASK + 8'(4 * l), 64'($urandom() & $urandom() & 16'hffff)));
+        items.push_back(access(0, ADDR_STORE_MASK + 8'(4 * l), 64'($urandom() & 16'hffff)));
+      end
+      items.push_back(access(0, ADDR_LAST_LEVEL, 64'(8'h08 | 8'($urandom()))));
+      write_batch(items);
+    endtask
+
+    function bit [63:0] lookup(reg_access_t list [$], int node, bit [7:0] address);
+      foreach (list[i]) if (list[i].node == node && list[i].address == address) return list[i].data;
+      return 0;
+    endfunction
+
+    task watchdog();
+      #(watchdog_ns);
+      bench_error("watchdog", $sformatf("run %s finished within %0.0f ns", test_name, watchdog_ns), "still running");
+      finish_run();
+    endtask
+
+    task start_run();
+      // Both resets stay high for a few ring cycles first, so that the synchronizers leave their start state and
+      // the assertion reaches every register as a falling edge, also those behind closed clock gates.
+      #(4 * ring_period + 0.3);
+      vif.rst_n = 0;
+      vif.ring_rst_n = 0;
+      model.set_rst(0, $realtime);
+      model.set_ring_rst(0, $realtime);
+      ring_hold = 1;
+      clk_checking = 1;
+      ring_checking = 1;
+      #(10 * ring_period);
+      wait_clear_of_edges();
+      vif.rst_n = 1;
+      vif.ring_rst_n = 1;
+      model.set_rst(1, $realtime);
+      model.set_ring_rst(1, $realtime);
+      release_ring_host();
+      wait_ring(4);
+    endtask
+
+    // MAIN
+    task run();
+      vif.clk = 0;
+      vif.ring_clk = 0;
+      vif.rst_n = 1;
+      vif.ring_rst_n = 1;
+      vif.sample_in = '0;
+      vif.sample_valid_in = 0;
+      vif.capture_in = '0;
+      vif.ring_in = '0;
+      vif.ring_in_valid = 0;
+      vif.scan_en = 0;
+      vif.test_mode = 0;
+      vif.scan_in = '0;
+      vif.scan_ring_in = 0;
+      bench_errors = 0;
+      finished = 0;
+      clk_edges = 0;
+      ring_edges = 0;
+      clk_edge_time = 0;
+      ring_edge_time = 0;
+      clk_checking = 0;
+      ring_checking = 0;
+      stream_mode = STREAM_IDLE;
+      valid_permille = 1000;
+      event_permille = 0;
+      event_enable = 0;
+      workload_count = 0;
+      workload_address = 64'h1000;
+      workload_control = 64'h5;
+      ring_current = null;
+      ring_index = 0;
+      ring_hold = 1;
+      ring_force_idle = 0;
+      for (int k = 0; k < NODES; k++) node_ready[k] = 0;
+      measuring = 0;
+      measure_cycles = 0;
+      measure_valid = 0;
+      probe_edge = -1;
+      probe_events = 0;
+      probe_latency = -1;
+      marks_seen = 0;
+      stores_seen = 0;
+      valid_seen = 0;
+      last_valid_time = -1;
+      last_mark_time = 0;
+      reset_first_time = -1;
+      reset_first_pending = 0;
+
+      test_name = "workload";
+      void'($value$plusargs("test=%s", test_name));
+      seed = 1;
+      void'($value$plusargs("seed=%d", seed));
+      error_limit = 1;
+      void'($value$plusargs("error_limit=%d", error_limit));
+      clk_period = 9.09;
+      void'($value$plusargs("period_ns=%f", clk_period));
+      ring_period = 40.0;
+      void'($urandom(seed));
+      clk_phase = 1.0 + (seed % 7) * 0.613;
+      ring_phase = 2.9 + (seed % 13) * 1.931 + 0.0037;
+      case (test_name)
+        "ring": watchdog_ns = 3.0e6;
+        "sequencer": watchdog_ns = 3.0e6;
+        "workload": watchdog_ns = 1.0e6;
+        default: watchdog_ns = 2.0e6;
+      endcase
+      model = new(test_name, clk_period, ring_period);
+      model.quiet_after = (error_limit > 40) ? error_limit : 40;
+      $display("run %s seed %0d clk %0.3f ns ring %0.1f ns", test_name, seed, clk_period, ring_period);
+
+      fork
+        clk_generator();
+        ring_generator();
+        clk_loop();
+        ring_loop();
+        watchdog();
+      join_none
+      start_run();
+
+      case (test_name)
+        "workload": test_workload();
+        "ring": test_ring();
+        "sequencer": test_sequencer();
+        "delay_align": test_delay_align();
+        "delay_offset": test_delay_offset();
+        "reset_clk": test_reset_clk();
+        "reset_ring": test_reset_ring();
+        "reset_both": test_reset_both();
+        "capture": test_capture();
+        "qualifier": test_qualifier();
+        "random": test_random();
+        default: bench_error("plusarg +test", "a known run name", test_name);
+      endcase
+
+      wait_ring_empty();
+      stream_mode = STREAM_RANDOM;
+      valid_permille = 700;
+      wait_clk(40);
+      finish_run();
+    endtask
+  endclass
+endpackage
