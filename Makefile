@@ -7,17 +7,19 @@ CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 include tools/tools.mk
 
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW := flow/common.tcl flow/kit.tcl
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 KIT_VIEWS := $(BUILD)/kit/$(SRAM).lef $(BUILD)/kit/$(SRAM).lib
 GROUP_VIEWS := $(BUILD)/trg_group/trg_group.lef $(foreach corner,$(CORNERS),$(BUILD)/trg_group/trg_group_$(corner).lib)
 
-.PHONY: all synth floorplan scan pdn place views place-all FORCE
+.PHONY: all synth floorplan scan pdn place views place-all cts groute route final route-all FORCE
 .DELETE_ON_ERROR:
 
-all: place-all
+all: route-all
 
 synth: $(BUILD)/$(LEVEL)/1_synth.v
 floorplan: $(BUILD)/$(LEVEL)/2_floorplan.odb
@@ -26,6 +28,11 @@ pdn: $(BUILD)/$(LEVEL)/4_pdn.odb
 place: $(BUILD)/$(LEVEL)/5_place.odb $(BUILD)/$(LEVEL)/5_place.png
 views: $(GROUP_VIEWS)
 place-all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_place.odb $(BUILD)/$(level)/5_place.png)
+cts: $(BUILD)/$(LEVEL)/6_cts.odb
+groute: $(BUILD)/$(LEVEL)/7_groute.odb $(BUILD)/$(LEVEL)/7_groute_congestion.png
+route: $(BUILD)/$(LEVEL)/8_route.odb
+final: $(BUILD)/$(LEVEL)/9_final.odb $(BUILD)/$(LEVEL)/9_final.png
+route-all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_final.odb $(BUILD)/$(level)/9_final.png $(BUILD)/$(level)/7_groute_congestion.png)
 
 # A stage runs again only when the content of one of its inputs changes. Each stage keeps the sums of its inputs
 # in a stamp, which is rewritten only when they differ.
@@ -47,7 +54,7 @@ $(KIT_VIEWS) &: $(BUILD)/kit/views.inputs
 	tclsh flow/macro_views.tcl liberty $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib $(BUILD)/kit/$(SRAM).lib
 
 # STAGES OF A LEVEL
-# $(1) level, $(2) macro views the level reads
+# $(1) level, $(2) macro views the level reads, $(3) its clock tree script, $(4) layouts of its macros
 define level_rules
 $(BUILD)/$(1)/1_synth.inputs: $(RTL) tools/synth.tcl $(FLOW) flow/$(1).tcl constraints/$(1)_func.sdc constraints/$(1)_flow.sdc $(2) FORCE
 	$$(stamp)
@@ -84,21 +91,66 @@ $(BUILD)/$(1)/5_place_image.inputs: $(BUILD)/$(1)/5_place.odb flow/image.tcl $(F
 
 $(BUILD)/$(1)/5_place.png: $(BUILD)/$(1)/5_place_image.inputs
 	$$(call run,$(1),5_place_image,STAGE=5_place QT_QPA_PLATFORM=offscreen,$(OPENROAD) -exit -no_init flow/image.tcl)
+
+$(BUILD)/$(1)/6_cts.inputs: $(BUILD)/$(1)/5_place.odb flow/cts.tcl $(3) $(FLOW) flow/$(1).tcl constraints/$(1)_func.sdc constraints/$(1)_flow.sdc $(2) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/6_cts.inputs
+	$$(call run,$(1),6_cts,,$(LAYOUT) flow/cts.tcl)
+
+$(BUILD)/$(1)/7_groute.inputs: $(BUILD)/$(1)/6_cts.odb flow/groute.tcl $(FLOW) flow/$(1).tcl constraints/$(1)_func.sdc constraints/$(1)_flow.sdc FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/7_groute.odb: $(BUILD)/$(1)/7_groute.inputs
+	$$(call run,$(1),7_groute,,$(LAYOUT) flow/groute.tcl)
+
+$(BUILD)/$(1)/7_groute_congestion.inputs: $(BUILD)/$(1)/7_groute.odb flow/congestion_map.py $(2) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/7_groute_congestion.png: $(BUILD)/$(1)/7_groute_congestion.inputs
+	$$(call run,$(1),7_groute_congestion,,$(KLAYOUT) -zz -r flow/congestion_map.py \
+		-rd "lefs=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(abspath $(filter %.lef,$(2)))" \
+		-rd design=$(BUILD)/$(1)/7_groute.def -rd route=$(BUILD)/$(1)/7_groute.segments \
+		-rd adjustments=$(BUILD)/$(1)/7_groute.adjustments -rd image=$$@ -rd width=2000)
+
+$(BUILD)/$(1)/8_route.inputs: $(BUILD)/$(1)/7_groute.odb flow/route.tcl $(FLOW) flow/$(1).tcl FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/8_route.odb: $(BUILD)/$(1)/8_route.inputs
+	$$(call run,$(1),8_route,,$(LAYOUT) flow/route.tcl)
+
+$(BUILD)/$(1)/9_final.inputs: $(BUILD)/$(1)/8_route.odb flow/final.tcl flow/gds_pins.py $(FLOW) flow/$(1).tcl $(4) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/9_final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds &: $(BUILD)/$(1)/9_final.inputs
+	$$(call run,$(1),9_final,,$(LAYOUT) flow/final.tcl)
+	$(KLAYOUT) -b -r flow/gds_pins.py -rd gds=$(BUILD)/$(1)/final.gds >> $(BUILD)/$(1)/logs/9_final.log
+
+$(BUILD)/$(1)/9_final_image.inputs: $(BUILD)/$(1)/final.def flow/layout_image.py $(2) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/9_final.png: $(BUILD)/$(1)/9_final_image.inputs
+	$$(call run,$(1),9_final_image,,$(KLAYOUT) -zz -r flow/layout_image.py -rd tech=$(PLATFORM_DIR)/sky130hd.lyt \
+		-rd "lefs=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(abspath $(filter %.lef,$(2)))" \
+		-rd design=$(BUILD)/$(1)/final.def -rd image=$$@ -rd width=2000)
 endef
 
-$(eval $(call level_rules,trg_group,))
-$(eval $(call level_rules,marina_trg,$(KIT_VIEWS) $(GROUP_VIEWS)))
+$(eval $(call level_rules,trg_group,,flow/clock_tree.tcl,))
+$(eval $(call level_rules,marina_trg,$(KIT_VIEWS) $(GROUP_VIEWS),flow/htree.tcl,$(BUILD)/trg_group/final.gds))
 
 # PARTITION VIEWS FOR THE TOP
-# The abstract and each corner's timing view are written in sessions of their own
-$(BUILD)/trg_group/views.inputs: $(BUILD)/trg_group/5_place.odb flow/abstract.tcl flow/macro_views.tcl $(FLOW) flow/trg_group.tcl constraints/trg_group_func.sdc FORCE
+# The abstract and each corner's timing view are written from the routed partition, in sessions of their own
+$(BUILD)/trg_group/views.inputs: $(BUILD)/trg_group/9_final.odb flow/abstract.tcl flow/macro_views.tcl $(FLOW) flow/trg_group.tcl constraints/trg_group_func.sdc FORCE
 	$(stamp)
 
 $(BUILD)/trg_group/trg_group.lef: $(BUILD)/trg_group/views.inputs
-	$(call run,trg_group,views_lef,VIEW=lef ABSTRACT_STAGE=5_place,$(LAYOUT) flow/abstract.tcl)
+	$(call run,trg_group,views_lef,VIEW=lef ABSTRACT_STAGE=9_final,$(LAYOUT) flow/abstract.tcl)
 	tclsh flow/macro_views.tcl lef $(BUILD)/trg_group/trg_group.abstract.lef $@
 
 $(BUILD)/trg_group/trg_group_%.lib: $(BUILD)/trg_group/views.inputs
-	$(call run,trg_group,views_$*,VIEW=$* ABSTRACT_STAGE=5_place,$(LAYOUT) flow/abstract.tcl)
+	$(call run,trg_group,views_$*,VIEW=$* ABSTRACT_STAGE=9_final,$(LAYOUT) flow/abstract.tcl)
 
 FORCE:
+
+include tools/eqcheck.mk
+include checks.mk

@@ -50,12 +50,6 @@ set_input_delay {*}$clk_edge -min 0.0 [get_ports {rst_n scan_in* scan_en test_mo
 set_output_delay {*}$clk_edge -max $clk_share [get_ports scan_out*]
 set_output_delay {*}$clk_edge -min 0.0 [get_ports scan_out*]
 
-# The sample-clock chains leave through lockup latches that open on the falling edge, so a scan output changes
-# half a period after the clock plus the latch delay (0.95 ns at the slow corner). Functional operation never
-# samples the scan outputs and shift mode times them against its own clock, so here they get one period more.
-set_multicycle_path 2 -setup -to [get_ports scan_out*]
-set_multicycle_path 1 -hold -to [get_ports scan_out*]
-
 # SOUTH EDGE, RING CLOCK
 set ring_edge [at_mean_arrival ring_clk]
 set ring_share [expr {0.4 * $ring_period}]
@@ -66,9 +60,10 @@ set_output_delay {*}$ring_edge -min 0.0 [get_ports {ring_out* scan_ring_out}]
 
 # RESETS
 # Both resets are asserted asynchronously and released through synchronizers. Assertion is bounded by one period
-# of the reset's own clock, input delay included.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
+# of the reset's own clock after the input delay. That delay counts from the registers' mean clock arrival, which
+# -ignore_clock_latency does not take off, so the bound adds the mean arrival back.
+set_max_delay [expr {$clk_period + [mean_clock_arrival clk]}] -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr {$ring_period + [mean_clock_arrival ring_clk]}] -ignore_clock_latency -from [get_ports ring_rst_n]
 # Reset assertion is asynchronous, so it has no hold requirement
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -33,8 +33,16 @@ foreach line [split [read $in] \n] {
 }
 close $in
 close $out
-read_sdc $build/$level.abstract.sdc
+
+# The routed partition is timed on its extracted wires, and behind the tree its port budgets count from the
+# mean arrival
 source $rc_script
-estimate_parasitics -placement
+if {$source_stage eq "9_final"} {
+    extract_parasitics -for_timing -ext_model_file $rcx_rules
+    set ::clock_tree_built 1
+} else {
+    estimate_parasitics -placement
+}
+read_sdc $build/$level.abstract.sdc
 
 write_timing_model -library_name ${level}_$view -cell_name $level $build/${level}_$view.lib

@@ -52,3 +52,44 @@ proc write_checkpoint {name} {
     write_db $build/$name.odb
     write_def $build/$name.def
 }
+
+# Slack at each corner, clock spread, limits and utilization of a stage, into reports/ and the log
+proc report_stage {name} {
+    global build
+    set block [ord::get_db_block]
+    set reports $build/reports
+    file mkdir $reports
+    foreach corner {slow fast} {
+        report_checks -path_delay max -sort_by_slack -group_path_count 30 -fields {slew capacitance fanout} -digits 3 -corner $corner > $reports/${name}_setup_$corner.rpt
+        report_checks -path_delay min -sort_by_slack -group_path_count 30 -fields {slew capacitance fanout} -digits 3 -corner $corner > $reports/${name}_hold_$corner.rpt
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_electrical.rpt
+    report_clock_skew -digits 3 > $reports/${name}_clock_skew.rpt
+    report_clock_latency -digits 3 > $reports/${name}_clock_latency.rpt
+    report_cell_usage -file $reports/${name}_cells.rpt
+
+    foreach corner {slow fast} {
+        puts [format "%s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $name $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+    puts [format "%s: %d slew, %d capacitance and %d fanout violations" $name \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+
+    # Fill and decap cells do not count towards utilization
+    set area 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER" || [string match *decap* [$master getName]]} {
+            continue
+        }
+        set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+        incr count
+    }
+    set core [$block getCoreArea]
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "%s: utilization %.2f%% (%d instances, %.0f um2 of cells, taps and macros in %.0f um2 of core)" $name \
+        [expr {100.0 * $area / ([$core dx] * double([$core dy]))}] $count [expr {$area / $dbu / $dbu}] \
+        [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]]
+}

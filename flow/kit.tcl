@@ -20,6 +20,10 @@ set site unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell sky130_fd_sc_hd__conb_1
 set lockup_latch sky130_fd_sc_hd__dlxtn_4
+set clock_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set diode_cell sky130_fd_sc_hd__diode_2
+set filler_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set dont_use_cells {
     sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
     sky130_fd_sc_hd__lpflow_*
@@ -34,4 +38,10 @@ set synthesis_dont_use {
 # ROUTING
 set tracks_script $platform_dir/make_tracks.tcl
 set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
 set tap_distance 14
+
+# LAYOUT STREAM
+set klayout_tech $platform_dir/sky130hd.lyt
+set cell_gds $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+set sram_gds $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$sram_cell.gds

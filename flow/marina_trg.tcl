@@ -10,6 +10,7 @@ set synth_unstitched_pins {u_group*/scan_out* u_group*/scan_ring_out}
 
 # VIEWS
 set macro_lefs [list $sram_lef $group_views.lef]
+set macro_gds [list $sram_gds $::env(BUILD_ROOT)/trg_group/final.gds]
 set macro_libs {}
 foreach corner $corners {
     dict set macro_libs $corner [list $sram_lib ${group_views}_$corner.lib]
@@ -165,6 +166,43 @@ set scan_chains {
     ring_clk scan_ring_in scan_ring_out
 }
 set scan_block_master trg_group
+set scan_block_record $::env(BUILD_ROOT)/trg_group/scan_chains.txt
+set scan_output_gate sky130_fd_sc_hd__and2_2
 
 # PLACEMENT
 set place_density 0.60
+# The capture stations stand at their pins in the west strip and the east region, so that each cycle of the bus
+# reaches from one edge station to the next. The registers that write a macro or take its read data stand at its
+# data pins, in the gap beside it.
+set pin_register_patterns {u_capture_west.* u_capture_east.*}
+set pin_register_macros [list $sram_cell {din0* dout1*}]
+
+# CLOCK TREE AND REPAIR
+# The scripted H-tree drives the partition pins directly and a local tree at every other tap
+set clock_tree_script flow/htree.tcl
+set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_tap_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_partition_tap_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_tree_layers met4-met5
+set clock_tap_offset 8.0
+set sram_clock_offset 5.0
+set ring_tap_offset 30.0
+set clock_max_skew 0.15
+set clock_cluster_size 32
+# Delay cells that bring a tap's registers to the partitions' arrival, slowest first, with their delay at ss
+set clock_pad_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.82
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.48
+    sky130_fd_sc_hd__clkdlybuf4s15_1 0.35
+    sky130_fd_sc_hd__clkbuf_1 0.17
+}
+set clock_balance_tolerance 0.05
+set clock_balance_rounds 8
+set setup_margin 0.05
+set hold_margin 0.1
+
+# ROUTING
+# No capacity is kept back at the top: the strips above and below the bank need every track at global route,
+# and the top's sparse rows leave detailed routing room enough without it
+set route_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0 met5 0.0}

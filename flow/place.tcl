@@ -4,17 +4,99 @@ open_checkpoint 4_pdn
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density
-
-# SCAN CHAINS
-# Chains are stitched by location once the flip-flops have places. At the top a chain passes flip-flops of the
-# top, the partitions in name order, and flip-flops of the top again.
-
 proc center {object} {
     set box [$object getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+
+# Side of an outline that a point lies nearest to
+proc nearest_side {x y outline} {
+    set gaps [list \
+        west [expr {$x - [$outline xMin]}] east [expr {[$outline xMax] - $x}] \
+        south [expr {$y - [$outline yMin]}] north [expr {[$outline yMax] - $y}]]
+    lindex [lsort -stride 2 -index 1 -integer $gaps] 0
+}
+
+# REGISTERS AT PINS
+# The named registers stand at the port that they share a net with, inside the core, and the registers on the
+# named data pins of a macro stand at those pins, outside the macro. They are put there before global placement
+# and keep their places once these are legal.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set pin_registers {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst findITerm CLK] eq "NULL" || ![llength [lmap pattern $pin_register_patterns { expr {[string match $pattern $name] ? 1 : [continue]} }]]} {
+        continue
+    }
+    set port ""
+    foreach pin {D Q} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]]} {
+            set port [lindex [$net getBTerms] 0]
+        }
+    }
+    if {$port eq ""} {
+        error "$name shares no net with a port"
+    }
+    lassign [center $port] x y
+    set master [$inst getMaster]
+    switch [nearest_side $x $y [$block getDieArea]] {
+        west { set x [$core xMin] }
+        east { set x [expr {[$core xMax] - [$master getWidth]}] }
+        south { set y [$core yMin] }
+        north { set y [expr {[$core yMax] - [$master getHeight]}] }
+    }
+    $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+        [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    lappend pin_registers $inst
+}
+foreach {macro pins} $pin_register_macros {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $macro} {
+            continue
+        }
+        set outline [$inst getBBox]
+        set reach [expr {round($macro_halo * $dbu)}]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![llength [lmap pattern $pins { expr {[string match $pattern [[$iterm getMTerm] getName]] ? 1 : [continue]} }]]} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set register [$other getInst]
+                if {[$register findITerm CLK] eq "NULL" || [[$other getMTerm] getName] ni {D Q} || $register in $pin_registers} {
+                    continue
+                }
+                set master [$register getMaster]
+                lassign [center $iterm] x y
+                switch [nearest_side $x $y $outline] {
+                    west { set x [expr {[$outline xMin] - $reach - [$master getWidth]}] }
+                    east { set x [expr {[$outline xMax] + $reach}] }
+                    south { set y [expr {[$outline yMin] - $reach - [$master getHeight]}] }
+                    north { set y [expr {[$outline yMax] + $reach}] }
+                }
+                $register setLocation $x [expr {$y - [$master getHeight] / 2}]
+                lappend pin_registers $register
+            }
+        }
+    }
+}
+foreach inst $pin_registers {
+    $inst setPlacementStatus FIRM
+}
+puts "registers at pins: [llength $pin_registers]"
+
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+foreach inst $pin_registers {
+    $inst setPlacementStatus PLACED
+}
+
+# SCAN CHAINS
+# Chains are stitched by location once the flip-flops have places. At the top a chain passes flip-flops of the
+# top, the partitions in name order, and flip-flops of the top again.
 
 proc driver {net} {
     foreach iterm [$net getITerms] {
@@ -161,75 +243,58 @@ dict for {clock count} $chain_count {
     }
 }
 
-# Orders the flip-flops of one segment from its entry point towards its exit point. Rising-edge ones run in bands
-# across the segment, alternating in x. Each falling-edge one stands directly behind its nearest rising-edge one,
-# which it follows half a cycle later, so the pair shifts one place per cycle.
+# Orders the flip-flops of one segment from its entry point towards its exit point, in bands across the segment
+# that alternate in x
 proc chain_order {members entry exit} {
-    set rising [lsearch -all -inline -index 3 $members 0]
-    set falling [lsearch -all -inline -index 3 $members 1]
-    if {[llength $falling] > [llength $rising]} {
-        error "[llength $falling] falling-edge flip-flops and only [llength $rising] rising-edge ones to stand behind"
-    }
-    set xs [lmap member $rising { lindex $member 1 }]
-    set ys [lmap member $rising { lindex $member 2 }]
+    set xs [lmap member $members { lindex $member 1 }]
+    set ys [lmap member $members { lindex $member 2 }]
     set area [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1) * ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1)}]
-    set band [expr {max(5000.0, sqrt(2.0 * $area / [llength $rising]))}]
+    set band [expr {max(5000.0, sqrt(2.0 * $area / [llength $members]))}]
     set upward [expr {[lindex $exit 1] >= [lindex $entry 1]}]
     set base [expr {$upward ? [tcl::mathfunc::min {*}$ys] : [tcl::mathfunc::max {*}$ys]}]
     set middle [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0}]
     set turn [expr {[lindex $entry 0] > $middle}]
     set keyed {}
-    foreach member $rising {
+    foreach member $members {
         set row [expr {int(abs([lindex $member 2] - $base) / $band)}]
         set along [expr {($row + $turn) % 2 ? -[lindex $member 1] : [lindex $member 1]}]
-        lappend keyed [list $row $along $member]
+        lappend keyed [list $row $along [lindex $member 0]]
     }
-    set rising [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
-
-    # The last rising-edge flip-flop takes no follower, so that the segment ends on a full shift stage
-    set hosts [expr {[llength $rising] > [llength $falling] ? [llength $rising] - 1 : [llength $rising]}]
-    set followers {}
-    foreach member $falling {
-        set best ""
-        set best_distance inf
-        set i 0
-        foreach candidate $rising {
-            set distance [expr {abs([lindex $candidate 1] - [lindex $member 1]) + abs([lindex $candidate 2] - [lindex $member 2])}]
-            if {$distance < $best_distance && ![dict exists $followers $i] && $i < $hosts} {
-                set best $i
-                set best_distance $distance
-            }
-            incr i
-        }
-        dict set followers $best [lindex $member 0]
-    }
-    set order {}
-    set i 0
-    foreach member $rising {
-        lappend order [lindex $member 0]
-        if {[dict exists $followers $i]} {
-            lappend order [dict get $followers $i]
-        }
-        incr i
-    }
+    set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 
     # A chain may not end on the first stage of a synchronizer
     set last [expr {[llength $order] - 1}]
     if {$last > 0 && [string match *sync_first* [[lindex $order $last] getName]]} {
         set order [lreplace $order $last-1 $last [lindex $order $last] [lindex $order $last-1]]
     }
-    if {$last > 0 && [string match *sync_first* [[lindex $order 0] getName]] && [[lindex $order 1] findITerm CLK] ne "NULL"} {
-        set order [lreplace $order 0 1 [lindex $order 1] [lindex $order 0]]
-    }
     return $order
 }
 
-# Stitches a segment onto the net that enters it and returns the net that leaves it
-proc stitch {net order name} {
+proc falling_edge {inst} {
+    expr {[$inst findITerm CLK] eq "NULL"}
+}
+
+# Stitches a segment onto the net that enters it and returns the net that leaves it. A falling-edge flip-flop
+# right behind a rising-edge one would take the latter's new value at the first shift and lose the captured one,
+# so a lockup latch that is open while the clock is low stands between them and holds the captured value for the
+# falling edge.
+proc stitch {net order name clock} {
+    global block latch_master
     set position 0
+    set previous ""
     foreach inst $order {
+        if {$previous ne "" && ![falling_edge $previous] && [falling_edge $inst]} {
+            set latch [odb::dbInst_create $block $latch_master "${name}_lockup_$position"]
+            $latch setLocation {*}[$inst getLocation]
+            $latch setPlacementStatus PLACED
+            [$latch findITerm D] connect $net
+            [$latch findITerm GATE_N] connect [[$block findBTerm $clock] getNet]
+            set net [odb::dbNet_create $block "${name}_lockup_$position"]
+            [$latch findITerm Q] connect $net
+        }
         attach [$inst findITerm SCD] $net
         set net [output_net [$inst findITerm Q] "${name}_$position"]
+        set previous $inst
         incr position
     }
     return $net
@@ -247,6 +312,18 @@ proc lockup {net clock place name} {
     [$latch findITerm D] connect $net
     [$latch findITerm GATE_N] connect [[$block findBTerm $clock] getNet]
     return [$latch findITerm Q]
+}
+
+# Shift lengths of the partitions' chains, from their own records
+set block_lengths {}
+if {$scan_block_record ne ""} {
+    set in [open $scan_block_record]
+    foreach line [split [read $in] \n] {
+        if {[regexp {^chain \d+ clock \S+ from (\S+) to .*; shift length (\d+)$} $line -> input length]} {
+            dict set block_lengths $input $length
+        }
+    }
+    close $in
 }
 
 set record [open $build/scan_chains.txt w]
@@ -285,7 +362,7 @@ foreach {clock input output} $scan_chains {
         set before [chain_order $entry_members [center $port_in] [center $first_in]]
         set after [chain_order $exit_members [center $last_out] [center $port_out]]
 
-        set net [stitch $net $before "scan_chain_${index}_entry"]
+        set net [stitch $net $before "scan_chain_${index}_entry" $clock]
         set leaving [lockup $net $clock [center $first_in] "scan_lockup_${index}_entry"]
         set net [odb::dbNet_create $block "scan_chain_${index}_lockup"]
         $leaving connect $net
@@ -294,15 +371,28 @@ foreach {clock input output} $scan_chains {
             set net [odb::dbNet_create $block "scan_chain_${index}_[$inst getName]"]
             attach [$inst findITerm $output] $net
         }
-        set net [stitch $net $after "scan_chain_${index}_exit"]
+        set net [stitch $net $after "scan_chain_${index}_exit" $clock]
         set order [concat $before $blocks $after]
     } else {
         set order [chain_order $members [center $port_in] [center $port_out]]
-        set net [stitch $net $order "scan_chain_$index"]
+        set net [stitch $net $order "scan_chain_$index" $clock]
     }
 
     # The scan output loses the constant that the RTL gave it
     set leaving [lockup $net $clock [center $port_out] "scan_lockup_$index"]
+
+    # Behind the exit latch, test mode gates the scan output, so that it stays constant in functional operation
+    # and carries no timing path there
+    if {$scan_output_gate ne ""} {
+        set gate [odb::dbInst_create $block [$db findMaster $scan_output_gate] "scan_gate_$index"]
+        $gate setLocation {*}[[$leaving getInst] getLocation]
+        $gate setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "scan_chain_${index}_gate"]
+        $leaving connect $net
+        [$gate findITerm A] connect $net
+        [$gate findITerm B] connect [[$block findBTerm test_mode] getNet]
+        set leaving [$gate findITerm X]
+    }
     set out_net [$port_out getNet]
     foreach iterm [$out_net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -317,17 +407,30 @@ foreach {clock input output} $scan_chains {
 
     set here 0
     set rising 0
+    set lockups 0
     foreach inst $order {
         if {![[$inst getMaster] isBlock]} {
             incr here
-            incr rising [expr {[$inst findITerm CLK] ne "NULL"}]
+            incr rising [expr {![falling_edge $inst]}]
         }
     }
-    puts $record "chain $index clock $clock from $input to $output: $here flip-flops here, $rising of them rising-edge"
+    foreach inst [$block getInsts] {
+        incr lockups [string match "scan_chain_${index}_*lockup_*" [$inst getName]]
+    }
+
+    # Every flip-flop is a shift stage of its own, and latches add none
+    set length $here
+    foreach inst $order {
+        if {[[$inst getMaster] isBlock]} {
+            incr length [dict get $block_lengths $input]
+        }
+    }
+    set summary "chain $index clock $clock from $input to $output: $here flip-flops here, $rising of them rising-edge, $lockups lockup latches inside; shift length $length"
+    puts $record $summary
     foreach inst $order {
         puts $record "  [$inst getName] [[$inst getMaster] getName]"
     }
-    puts "scan chain $index ($clock, $input to $output): $here flip-flops here, $rising of them rising-edge"
+    puts "scan $summary"
     incr index
 }
 close $record
@@ -345,9 +448,10 @@ repair_design
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 
-# The latches keep their legal places beside the scan output pins while the rest is improved
-foreach latch $latches {
-    $latch setPlacementStatus FIRM
+# The latches keep their legal places beside the scan output pins while the rest is improved, and the registers
+# at pins keep theirs for good
+foreach inst [concat $latches $pin_registers] {
+    $inst setPlacementStatus FIRM
 }
 improve_placement
 foreach latch $latches {

@@ -6,6 +6,7 @@ set synth_reset_inputs {rst_n cfg_rst_n ring_rst_n}
 
 # VIEWS
 set macro_lefs {}
+set macro_gds {}
 set macro_libs {ss_100C_1v60 {} ff_n40C_1v95 {} tt_025C_1v80 {}}
 
 # FLOORPLAN
@@ -69,7 +70,22 @@ set scan_chains {
     ring_clk scan_ring_in scan_ring_out
 }
 set scan_block_master {}
+set scan_block_record {}
+set scan_output_gate {}
 set scan_entry_band 0.0
 
 # PLACEMENT
 set place_density 0.70
+set pin_register_patterns {}
+set pin_register_macros {}
+
+# CLOCK TREE AND REPAIR
+set clock_tree_script flow/clock_tree.tcl
+set clock_max_skew 0.15
+set clock_cluster_size 32
+set setup_margin 0.05
+set hold_margin 0.1
+
+# ROUTING
+# Global-route capacity kept back per layer, which leaves the lower layers room for pin access
+set route_adjustments {met1 0.1 met2 0.1 met3 0.0 met4 0.0}

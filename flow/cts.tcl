@@ -1,0 +1,25 @@
+source flow/common.tcl
+
+open_checkpoint 5_place
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# CLOCK TREES
+source $clock_tree_script
+
+# Port budgets count from the mean clock arrival, so the constraints are read again over the built tree
+set ::clock_tree_built 1
+read_sdc constraints/${level}_flow.sdc
+set_propagated_clock [all_clocks]
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_design
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage 6_cts
+write_checkpoint 6_cts
