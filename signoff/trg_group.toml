@@ -9,6 +9,7 @@ gds = "build/trg_group/final.gds"
 # The top's bench tests the partition where it stands, and the top's delay line needs the SRAM's model
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[mode]]
 name = "func"

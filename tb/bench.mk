@@ -8,7 +8,7 @@ BENCH_JOBS ?= 8
 BENCH_SOURCES := tb/trg_bench_if.sv model/trg_model.sv tb/trg_bench_pkg.sv tb/marina_trg_tb.sv
 BENCH_RTL ?= $(sort $(wildcard rtl/*.sv))
 BENCH_KIT := $(PDK_ROOT)/sky130A/libs.ref
-BENCH_KIT_MODELS := $(BENCH_KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+BENCH_KIT_MODELS := tb/sky130_sram_2kbyte_1rw1r_32x512_8.v \
 	$(BENCH_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
 	$(BENCH_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 
