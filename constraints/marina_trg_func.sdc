@@ -62,8 +62,13 @@ set_output_delay {*}$ring_edge -min 0.0 [get_ports {ring_out* scan_ring_out}]
 # Both resets are asserted asynchronously and released through synchronizers. Assertion is bounded by one period
 # of the reset's own clock after the input delay. That delay counts from the registers' mean clock arrival, which
 # -ignore_clock_latency does not take off, so the bound adds the mean arrival back.
-set_max_delay [expr {$clk_period + [mean_clock_arrival clk]}] -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay [expr {$ring_period + [mean_clock_arrival ring_clk]}] -ignore_clock_latency -from [get_ports ring_rst_n]
+# With both of the flow's corners loaded the slow one gives the arrival.
+foreach {reset clock period} [list rst_n clk $clk_period ring_rst_n ring_clk $ring_period] {
+    if {[catch {mean_clock_arrival $clock} arrival]} {
+        set arrival [mean_clock_arrival $clock slow]
+    }
+    set_max_delay [expr {$period + $arrival}] -ignore_clock_latency -from [get_ports $reset]
+}
 # Reset assertion is asynchronous, so it has no hold requirement
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -17,7 +17,7 @@ proc clock_buffer {name master point input} {
     $inst setLocation [expr {round($x * $dbu) - [$cell getWidth] / 2}] [expr {round($y * $dbu) - [$cell getHeight] / 2}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     [$inst findITerm X] connect $output
     lappend clock_tree_cells $inst
@@ -418,7 +418,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
         foreach tap [group_taps $name] {
             lassign [center [$block findInst $tap]] x y
             set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins $tap/A] -location [list $x $y] \
-                -buffer_name clock_pad_${tap}_$count -net_name clock_pad_${tap}_$count]
+                -buffer_name clock_pad_${tap}_$count -net_name clock_pad_${tap}_${count}_out]
             lappend clock_tree_cells [$block findInst [get_full_name $pad]]
         }
         dict lappend padding $name $cell

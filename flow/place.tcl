@@ -289,7 +289,7 @@ proc stitch {net order name clock} {
             $latch setPlacementStatus PLACED
             [$latch findITerm D] connect $net
             [$latch findITerm GATE_N] connect [[$block findBTerm $clock] getNet]
-            set net [odb::dbNet_create $block "${name}_lockup_$position"]
+            set net [odb::dbNet_create $block "${name}_lockup_${position}_q"]
             [$latch findITerm Q] connect $net
         }
         attach [$inst findITerm SCD] $net
@@ -441,6 +441,11 @@ foreach net [$block getNets] {
         odb::dbNet_destroy $net
     }
 }
+
+# PORT BUFFERS
+# Every port that switches meets a buffer of its own, the scan ports that the stitching has just wired included.
+# Clock inputs keep their tree's root, and ports held by case analysis in every mode keep their loads.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
