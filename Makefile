@@ -154,3 +154,4 @@ FORCE:
 
 include tools/eqcheck.mk
 include checks.mk
+include ci.mk

@@ -25,13 +25,13 @@
   "reset": {
     "port": "rst_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "more_resets": [
     {
       "port": "ring_rst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     },
     {
       "port": "cfg_rst_n",
@@ -71,7 +71,8 @@
       "+test=reset_both",
       "+test=capture",
       "+test=qualifier",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=slow_clock +clock_ns=20 +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

@@ -15,8 +15,10 @@ sdc = ["constraints/marina_trg_func.sdc"]
 name = "shift"
 sdc = ["constraints/marina_trg_shift.sdc"]
 
+# The LEF is the flow's run-time copy with an antenna gate area on every input, which the kit's LEF lacks
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
@@ -33,3 +35,56 @@ reason = "the memory model delivers read data a set delay after the falling edge
 [[mutants.keep]]
 module = "trg_sram_512x32"
 reason = "the wrapper is only the macro's pin wiring; a mutant point on a macro clock pin makes the simulator lose that macro's clock edges even while the mutant is off (seen: one macro read nothing in the run with no mutant on)"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*", "scan_chain_*_lockup_*"]
+reason = "scan lockup latches, transparent while the clock is low, at every chain end that leaves a level and between a rising-edge and a following falling-edge flop of the ring chain"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out", "u_group0/scan_in*", "u_group0/scan_ring_in"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and the chains are stitched by location after placement, through the top's flops ahead of the first partition"
+
+# MACRO PINS
+[[timing.macro_pin]]
+name = ["u_delay_line.*.u_macro/addr*", "u_delay_line.*.u_macro/wmask*"]
+reason = "the SRAM's Liberty limits the slew on its address and mask pins to 0.04 ns, which no cell of the library reaches; the SDC holds them to 0.25 ns"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "outside pin, asserted asynchronously and released through the two-flop trg_reset_sync of the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "outside pin, asserted asynchronously and released through the two-flop trg_reset_sync of the ring_clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_reset_sync.sync_second"]
+to = ["u_cfg_reset_sync.sync_first"]
+reason = "cfg_rst_n is the released clk-domain reset taken into the ring_clk domain through a two-flop synchronizer, asserted and released on ring_clk edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_sequencer.armed"]
+reason = "four-phase request and acknowledge of the top's ring node, and the armed state for the ring-side ARMED check, each through a two-flop trg_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.hold_op", "u_ring_node.hold_address", "u_ring_node.hold_data"]
+reason = "ring-side holding registers, loaded only when a frame is accepted and stable while the request is high; the clk side reads them in the cycle after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_hold"]
+to = ["u_ring_node.held_data"]
+reason = "clk-side read holding register, stable from before the acknowledge rises; the ring side loads it only when the synchronized acknowledge rises"

@@ -54,3 +54,33 @@ input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20.0
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*", "scan_chain_*_lockup_*"]
+reason = "scan lockup latches, transparent while the clock is low, at every chain end that leaves the level and between a rising-edge and a following falling-edge flop of the ring chain"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and the chains are stitched by location after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge"]
+reason = "four-phase request and acknowledge of the ring node, each through a two-flop trg_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.hold_op", "u_ring_node.hold_address", "u_ring_node.hold_data"]
+reason = "ring-side holding registers, loaded only when a frame is accepted and stable while the request is high; the clk side reads them in the cycle after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_hold"]
+to = ["u_ring_node.held_data"]
+reason = "clk-side read holding register, stable from before the acknowledge rises; the ring side loads it only when the synchronized acknowledge rises"

@@ -1,0 +1,33 @@
+# CONTINUOUS INTEGRATION AND SIGN-OFF
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+CI := $(BUILD)/ci
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
+.PHONY: ci ci-function ci-flow ci-early ci-checks ci-equiv signoff
+
+ci: ci-function ci-flow ci-early ci-checks ci-equiv
+
+ci-function:
+	$(SIGNOFF) run signoff/trg_group.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI)/function_trg_group
+	$(SIGNOFF) run signoff/marina_trg.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI)/function_marina_trg
+
+ci-flow: route-all
+	$(MAKE) --no-print-directory flow-gate
+
+# Constraints and taps of each level on its placed layout
+ci-early: place-all
+	$(SIGNOFF) run signoff/trg_group.toml --early $(BUILD)/trg_group/5_place.def -j $(SIGNOFF_JOBS) --out $(CI)/early_trg_group
+	$(SIGNOFF) run signoff/marina_trg.toml --early $(BUILD)/marina_trg/5_place.def -j $(SIGNOFF_JOBS) --out $(CI)/early_marina_trg
+
+ci-checks: route-all
+	$(MAKE) --no-print-directory check-floorplan
+
+ci-equiv: route-all
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=9_final
+
+# Every level rebuilt and signed off in full, the partition first, then the project's own checks
+signoff: route-all
+	$(SIGNOFF) run signoff/trg_group.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/marina_trg.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory checks
