@@ -65,7 +65,8 @@
       "+test=reset_both",
       "+test=capture",
       "+test=qualifier",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=slow_clock +clock_ns=20 +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

@@ -28,6 +28,7 @@ package trg_model_pkg;
   localparam int FRAME_BYTES = 11;
   localparam int FRAME_GAP = 12;
   localparam int TRANSFER_RING_CYCLES = 12;
+  localparam real NOMINAL_CLK_NS = 9.09;
   localparam int CFG_ASSERT_RING_CYCLES = 3;
   // cfg_rst_n is released at the second or third ring edge after the clk domain leaves reset, and the second
   // edge can follow it by little more than one ring cycle.
@@ -621,6 +622,9 @@ package trg_model_pkg;
     int peak_branches;
     real clk_period;
     real ring_period;
+    // The spacing and landing bounds hold at the nominal clocks and are stretched in proportion for a slower clk.
+    int frame_gap;
+    int transfer_cycles;
 
     // CLK DOMAIN
     longint clk_edge;
@@ -659,6 +663,12 @@ package trg_model_pkg;
       peak_branches = 1;
       clk_period = clk_period_ns;
       ring_period = ring_period_ns;
+      frame_gap = FRAME_GAP;
+      transfer_cycles = TRANSFER_RING_CYCLES;
+      if (clk_period > 1.01 * NOMINAL_CLK_NS) begin
+        frame_gap = int'($ceil(FRAME_GAP * clk_period / NOMINAL_CLK_NS));
+        transfer_cycles = int'($ceil(TRANSFER_RING_CYCLES * clk_period / NOMINAL_CLK_NS));
+      end
       clk_edge = 0;
       rst_level = 1;
       clk_reset = 1;
@@ -1060,7 +1070,7 @@ package trg_model_pkg;
           foreach (branches[j]) if (branches[j].applied[x.slot]) kept.push_back(branches[j]);
           if (kept.size() == 0) begin
             mismatch($sformatf("write of node %0d address 0x%02h has not landed by its window end", x.node, x.address),
-                     $sformatf("landed within %0d ring cycles after its status byte", TRANSFER_RING_CYCLES),
+                     $sformatf("landed within %0d ring cycles after its status byte", transfer_cycles),
                      "every outcome that was seen on the outputs had it still pending");
             foreach (branches[j]) apply_transfer(branches[j], x);
           end
@@ -1310,7 +1320,7 @@ package trg_model_pkg;
       cfg_state(t, can_normal, can_reset, ok_effective);
       armed_state(t, can_armed, can_disarmed);
       gap = n.first_edge - n.accept_edge;
-      if (!n.has_accept || gap > FRAME_GAP || cfg_certainly_reset_between(n.accept_time, t)) busy_options.push_back(0);
+      if (!n.has_accept || gap > frame_gap || cfg_certainly_reset_between(n.accept_time, t)) busy_options.push_back(0);
       else if (gap == 1 && n.op == OP_READ_DATA && n.accept_was_read_request && n.accept_certain) busy_options.push_back(1);
       else begin
         busy_options.push_back(0);
@@ -1371,7 +1381,7 @@ package trg_model_pkg;
         x.is_read = (n.op == OP_READ_REQUEST);
         x.frame_key = n.key;
         x.t_low = t;
-        x.t_high = t + TRANSFER_RING_CYCLES * ring_period;
+        x.t_high = t + transfer_cycles * ring_period;
         x.conditional = conditional;
         x.slot = x.is_read ? -1 : free_slot();
         transfers.push_back(x);

@@ -12,8 +12,9 @@ BENCH_KIT_MODELS := tb/sky130_sram_2kbyte_1rw1r_32x512_8.v \
 	$(BENCH_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
 	$(BENCH_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 
-BENCH_RUNS := workload ring sequencer delay_align delay_offset reset_clk reset_ring reset_both capture qualifier random
+BENCH_RUNS := workload ring sequencer delay_align delay_offset reset_clk reset_ring reset_both capture qualifier random slow_clock
 BENCH_ARGS_random := +seed=7
+BENCH_ARGS_slow_clock := +clock_ns=20 +seed=3
 
 BENCH_FLAGS := --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	-DFUNCTIONAL -DUNIT_DELAY=\#0 --top-module marina_trg_tb

@@ -34,8 +34,40 @@ module marina_trg_tb;
     .scan_ring_out(port.scan_ring_out)
   );
 
+  // CLOCKS
+  // The clocks are driven from this module and not through the bench's virtual interface, because the simulator
+  // was seen to stop updating logic between such a clock and a clock gate's latch.
+  task automatic clk_generator();
+    real next_time;
+    port.clk = 0;
+    for (longint n = 0; ; n++) begin
+      next_time = bench.clk_phase + n * bench.clk_period;
+      #(next_time - $realtime);
+      port.clk = 1;
+      #(bench.clk_period / 2);
+      port.clk = 0;
+    end
+  endtask
+
+  task automatic ring_generator();
+    real next_time;
+    port.ring_clk = 0;
+    for (longint n = 0; ; n++) begin
+      next_time = bench.ring_phase + n * bench.ring_period;
+      #(next_time - $realtime);
+      port.ring_clk = 1;
+      #(bench.ring_period / 2);
+      port.ring_clk = 0;
+    end
+  endtask
+
   initial begin
     bench = new(port);
+    bench.configure();
+    fork
+      clk_generator();
+      ring_generator();
+    join_none
     bench.run();
   end
 endmodule

@@ -200,35 +200,6 @@ package trg_bench_pkg;
       if (total_errors() >= error_limit) finish_run();
     endtask
 
-    // CLOCKS
-    task clk_generator();
-      longint n;
-      real next_time;
-      n = 0;
-      forever begin
-        next_time = clk_phase + n * clk_period;
-        #(next_time - $realtime);
-        vif.clk = 1;
-        #(clk_period / 2);
-        vif.clk = 0;
-        n++;
-      end
-    endtask
-
-    task ring_generator();
-      longint n;
-      real next_time;
-      n = 0;
-      forever begin
-        next_time = ring_phase + n * ring_period;
-        #(next_time - $realtime);
-        vif.ring_clk = 1;
-        #(ring_period / 2);
-        vif.ring_clk = 0;
-        n++;
-      end
-    endtask
-
     function real edge_distance(real t, real phase, real period);
       real half;
       real offset;
@@ -476,7 +447,7 @@ package trg_bench_pkg;
           head.key = next_edge;
           head.started = 1;
           sent_frames.push_back(head);
-          if (head.node >= 0) node_ready[head.node] = next_edge + head.length - 1 + FRAME_GAP + 1;
+          if (head.node >= 0) node_ready[head.node] = next_edge + head.length - 1 + model.frame_gap + 1;
         end
       end
       if (ring_current != null) begin
@@ -907,6 +878,16 @@ package trg_bench_pkg;
       write_batch(writes);
       read_batch(reads, "written value");
 
+      // the complements, so that every bit of every register is read back as 0 and as 1
+      foreach (writes[i]) begin
+        writes[i].data = ~writes[i].data;
+        if (register_kind(writes[i].node, writes[i].address) == REG_DELAY)
+          writes[i].data = $urandom_range(DELAY_MAX, DELAY_MIN);
+        reads[i].data = writes[i].data & width_mask(register_width(writes[i].node, writes[i].address));
+      end
+      write_batch(writes);
+      read_batch(reads, "complemented value");
+
       // read-only registers and unknown addresses
       ring_write(0, ADDR_STATUS, random64(), STATUS_ADDRESS);
       ring_write(0, ADDR_OCCURRENCES, random64(), STATUS_ADDRESS);
@@ -981,6 +962,47 @@ package trg_bench_pkg;
                                                                      $sformatf("%h", result.data_seen));
       f = send(OP_READ_DATA, 2, 8'h16, random64());
       expect_status(f, STATUS_NO_DATA, "read data for another address than the held one");
+
+      // read data frames leave the registers alone, whatever their data bytes
+      begin
+        reg_access_t items [$];
+        reg_access_t others [$];
+        host_frame frames [$];
+        for (int k = 0; k < NODES; k++) begin
+          bit [7:0] address;
+          address = (k == 0) ? ADDR_EVENT_MASK + 8'd11 : ADDR_HIGH + 8'(4 * (2 * k + 1));
+          items.push_back(access(k, address, random64() & width_mask(register_width(k, address))));
+        end
+        write_batch(items);
+        foreach (items[i]) frames.push_back(send(OP_READ_REQUEST, items[i].node, items[i].address, random64()));
+        foreach (items[i]) frames.push_back(send(OP_READ_DATA, items[i].node, items[i].address, ~items[i].data));
+        foreach (items[i]) frames.push_back(send(OP_READ_DATA, items[i].node, items[i].address, random64()));
+        foreach (frames[i]) expect_status(frames[i], STATUS_OK, "read request and read data of a written register");
+        read_batch(items, "register after read data frames");
+
+        // the held value keeps its address through a later write of the node
+        others = items;
+        foreach (others[i]) begin
+          others[i].address = (others[i].node == 0) ? ADDR_EVENT_MASK + 8'd12
+                                                    : ADDR_MASK + 8'(4 * (2 * others[i].node + 1));
+          others[i].data = random64() & width_mask(register_width(others[i].node, others[i].address));
+        end
+        write_batch(others);
+        frames.delete();
+        foreach (items[i]) frames.push_back(send(OP_READ_DATA, items[i].node, items[i].address, random64()));
+        foreach (others[i]) frames.push_back(send(OP_READ_DATA, others[i].node, others[i].address, random64()));
+        foreach (items[i]) begin
+          expect_status(frames[i], STATUS_OK, "read data of the held address after a write of its node");
+          result = model.frame(frames[i].key);
+          if (result.data_seen !== items[i].data) begin
+            bench_error($sformatf("held value of node %0d after a write of the node", items[i].node),
+                        $sformatf("%h", items[i].data), $sformatf("%h", result.data_seen));
+          end
+        end
+        foreach (others[i]) begin
+          expect_status(frames[items.size() + i], STATUS_NO_DATA, "read data of the address that was last written");
+        end
+      end
 
       // a refused frame leaves the node free at once
       f = send(OP_WRITE, 1, 8'h33, random64());
@@ -1427,7 +1449,7 @@ package trg_bench_pkg;
         host_frame f;
         longint rise_edge;
         wait_ring_empty();
-        wait_ring(FRAME_BYTES + FRAME_GAP + 2);
+        wait_ring(FRAME_BYTES + model.frame_gap + 2);
         drive_rst(0);
         #(RESET_NS);
         @(posedge vif.ring_clk);
@@ -1491,12 +1513,37 @@ package trg_bench_pkg;
         end
       end
 
+      // bytes sampled at the two ring edges that release ring_rst_n are not taken, the next frame is served
+      begin
+        host_frame f;
+        host_frame g;
+        longint rise_edge;
+        wait_ring_empty();
+        drive_ring_rst(0);
+        #(RESET_NS);
+        f = build_frame(OP_WRITE, 1, ADDR_TERM_SELECT + 8'd5, {random64() >> 8, 8'h80 | 8'($urandom())}, 0, 0);
+        void'(send_raw(f));
+        drive_ring_rst(1);
+        rise_edge = ring_edges;
+        ring_hold = 0;
+        wait_ring(FRAME_BYTES + RING_LATENCY + 4);
+        if (!f.started || f.key > rise_edge + 2) begin
+          bench_error("frame at the release of ring_rst_n", $sformatf("byte 0 at ring edge %0d or %0d", rise_edge + 1,
+                                                                      rise_edge + 2),
+                      f.started ? $sformatf("at ring edge %0d", f.key) : "not sent");
+        end
+        g = send(OP_WRITE, 1, ADDR_TERM_SELECT + 8'd6, 64'h2_4681_3579);
+        expect_status(g, STATUS_OK, "write after a frame cut by the release of ring_rst_n");
+        expect_read(1, ADDR_TERM_SELECT + 8'd6, 64'h2_4681_3579,
+                    "write after a frame cut by the release of ring_rst_n");
+      end
+
       // held values are dropped
       begin
         host_frame f;
         f = send(OP_READ_REQUEST, 2, 8'h05, random64());
         expect_status(f, STATUS_OK, "read request before ring_rst_n");
-        wait_ring(FRAME_GAP + 2);
+        wait_ring(model.frame_gap + 2);
         pulse_ring_rst(RESET_NS);
         f = send(OP_READ_DATA, 2, 8'h05, random64());
         expect_status(f, STATUS_NO_DATA, "read data after ring_rst_n");
@@ -1715,6 +1762,242 @@ package trg_bench_pkg;
         wait_words();
       end
       stream_mode = STREAM_IDLE;
+      sweep_term_plane();
+      sweep_bounds();
+    endtask
+
+    // Every unit compares a two-bit field of its own (unit u bits 2u+1:2u, LOW 1, HIGH 2), so each result of each unit
+    // can be set alone. Field value 0 gives equal 0, in range 0; 1 gives 1, 1; 2 gives 0, 1; 3 gives 0, 0.
+    function bit [1:0] field_one(int kind);
+      case (kind)
+        0: return 2'd1;
+        1: return 2'($urandom_range(2, 1));
+        default: return ($urandom_range(1) == 0) ? 2'd0 : 2'd3;
+      endcase
+    endfunction
+
+    function bit [63:0] field_slice(int kind, int zero_unit, bit [1:0] zero_value);
+      bit [63:0] slice;
+      slice = random64();
+      for (int u = 0; u < UNITS; u++) slice[2*u +: 2] = (u == zero_unit) ? zero_value : field_one(kind);
+      return slice;
+    endfunction
+
+    function bit [255:0] field_word(int kind, int zero_group, int zero_unit, bit [1:0] zero_value);
+      bit [255:0] word;
+      for (int g = 0; g < GROUPS; g++) begin
+        word[64*g +: 64] = field_slice(kind, (g == zero_group) ? zero_unit : -1, zero_value);
+      end
+      return word;
+    endfunction
+
+    // Every term of every partition selects one result kind of all units; then each word holds all selected
+    // results at 1 but at most one, so that each select bit is seen both taken and left out.
+    task sweep_term_plane();
+      reg_access_t items [$];
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int u = 0; u < UNITS; u++) begin
+          items.push_back(access(g + 1, ADDR_LOW + 8'(4 * u), 64'd1 << (2 * u)));
+          items.push_back(access(g + 1, ADDR_HIGH + 8'(4 * u), 64'd2 << (2 * u)));
+          items.push_back(access(g + 1, ADDR_MASK + 8'(4 * u), 64'd3 << (2 * u)));
+        end
+      end
+      write_batch(items);
+      for (int kind = 0; kind < 3; kind++) begin
+        bit [63:0] select;
+        select = 0;
+        for (int u = 0; u < UNITS; u++) select[3*u + kind] = 1;
+        items.delete();
+        for (int t = 0; t < TERMS; t++) begin
+          for (int g = 0; g < GROUPS; g++) items.push_back(access(g + 1, ADDR_TERM_SELECT + 8'(t), select));
+        end
+        write_batch(items);
+
+        // events show terms 0 to 15 or terms 8 to 23, in turn
+        for (int pass = 0; pass < 2; pass++) begin
+          int view;
+          view = (kind + pass) % 2;
+          if (kind == 0 || pass == 1) begin
+            items.delete();
+            for (int e = 0; e < EVENTS; e++) begin
+              items.push_back(access(0, ADDR_EVENT_MASK + 8'(e), 64'd1 << (8 * view + e)));
+            end
+            write_batch(items);
+          end
+          settle();
+          for (int g = 0; g < GROUPS; g++) begin
+            for (int u = 0; u < UNITS; u++) begin
+              for (int value = 0; value < 4; value++) begin
+                if (kind == 0 && value == 1) continue;
+                if (kind == 1 && (value == 1 || value == 2)) continue;
+                if (kind == 2 && (value == 0 || value == 3)) continue;
+                push_word(field_word(kind, g, u, 2'(value)), 1);
+                push_word(field_word(kind, -1, -1, 0), $urandom_range(7) != 0);
+              end
+            end
+          end
+          wait_words();
+        end
+      end
+      stream_mode = STREAM_IDLE;
+      drain();
+    endtask
+
+    // All units of a partition share one pair of bounds over the whole slice, and the terms AND each result kind
+    // of all units of one partition. The bounds take both values in every bit, differ only in bit 0, or are equal.
+    function void bounds_pattern(int pattern, bit [63:0] seed_value, output bit [63:0] low, output bit [63:0] high);
+      bit [63:0] top;
+      top = 64'h8000_0000_0000_0000;
+      case (pattern)
+        0: begin
+          low = seed_value & ~top;
+          high = ~seed_value | top;
+        end
+        1: begin
+          low = ~seed_value & ~top;
+          high = seed_value | top;
+        end
+        2: begin
+          low = (seed_value >> 1) & ~64'd1;
+          high = low | 64'd1;
+        end
+        default: begin
+          low = {1'b1, seed_value[62:1], 1'b0};
+          high = low;
+        end
+      endcase
+    endfunction
+
+    function bit [63:0] bounds_probe(int choice, bit [63:0] low, bit [63:0] high);
+      case (choice)
+        0: return low - 64'd1;
+        1: return low;
+        2: return high;
+        3: return high + 64'd1;
+        4: return (high > low) ? low + 64'd1 + (random64() % (high - low)) : low;
+        5: return low ^ (64'd1 << $urandom_range(63));
+        default: return random64();
+      endcase
+    endfunction
+
+    task sweep_bounds();
+      reg_access_t items [$];
+      bit [63:0] seed_value [GROUPS];
+      for (int g = 0; g < GROUPS; g++) seed_value[g] = random64();
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int u = 0; u < UNITS; u++) items.push_back(access(g + 1, ADDR_MASK + 8'(4 * u), '1));
+        for (int t = 0; t < TERMS; t++) begin
+          bit [63:0] select;
+          select = 0;
+          if (t / 3 == g) begin
+            for (int u = 0; u < UNITS; u++) select[3*u + t % 3] = 1;
+          end
+          items.push_back(access(g + 1, ADDR_TERM_SELECT + 8'(t), select));
+        end
+      end
+      for (int e = 0; e < EVENTS; e++) begin
+        items.push_back(access(0, ADDR_EVENT_MASK + 8'(e), (e < 3 * GROUPS) ? 64'd1 << e : 0));
+      end
+      write_batch(items);
+      for (int step = 0; step < 4; step++) begin
+        bit [63:0] low [GROUPS];
+        bit [63:0] high [GROUPS];
+        items.delete();
+        for (int g = 0; g < GROUPS; g++) begin
+          bounds_pattern((g + step) % 4, seed_value[g], low[g], high[g]);
+          for (int u = 0; u < UNITS; u++) begin
+            items.push_back(access(g + 1, ADDR_LOW + 8'(4 * u), low[g]));
+            items.push_back(access(g + 1, ADDR_HIGH + 8'(4 * u), high[g]));
+          end
+        end
+        write_batch(items);
+        settle();
+        for (int i = 0; i < 56; i++) begin
+          bit [255:0] word;
+          for (int g = 0; g < GROUPS; g++) word[64*g +: 64] = bounds_probe((i + 3 * g) % 7, low[g], high[g]);
+          push_word(word, i % 9 != 8);
+        end
+        wait_words();
+      end
+      drain();
+    endtask
+
+    // Register traffic and a trigger with clk well below its nominal rate, where each crossing takes more ring cycles.
+    task test_slow_clock();
+      reg_access_t writes [$];
+      reg_access_t reads [$];
+      host_frame f;
+      host_frame g;
+      trg_frame result;
+      bit [63:0] value;
+
+      // ten registers of each node written and read back
+      for (int k = 0; k < NODES; k++) begin
+        bit [7:0] list [$];
+        node_registers(k, list);
+        list.shuffle();
+        foreach (list[i]) begin
+          reg_kind_e kind;
+          bit [63:0] data;
+          kind = register_kind(k, list[i]);
+          if (kind == REG_READ_ONLY || kind == REG_CONTROL) continue;
+          data = random64();
+          if (kind == REG_DELAY) data = $urandom_range(DELAY_MAX, DELAY_MIN);
+          writes.push_back(access(k, list[i], data));
+          reads.push_back(access(k, list[i], data & width_mask(register_width(k, list[i]))));
+          if (writes.size() == 10 * (k + 1)) break;
+        end
+      end
+      write_batch(writes);
+      read_batch(reads, "written value with a slow clk");
+
+      // frames of one node back to back
+      for (int k = 0; k < NODES; k++) begin
+        host_frame h;
+        bit [7:0] address;
+        bit [63:0] data;
+        address = (k == 0) ? ADDR_EVENT_MASK + 8'd4 : ADDR_LOW + 8'(4 * (k + 6));
+        data = random64() & width_mask(register_width(k, address));
+        f = send(OP_WRITE, k, address, data);
+        g = send(OP_READ_REQUEST, k, address, random64());
+        h = send(OP_READ_DATA, k, address, random64());
+        g.no_gap = 1;
+        h.no_gap = 1;
+        expect_status(f, STATUS_OK, "write before a read request with no gap");
+        wait_frame(g);
+        wait_frame(h);
+        if (status_of(g) == STATUS_OK) begin
+          if (status_of(h) != STATUS_BUSY) bench_error("read data right after an accepted read request", "BUSY",
+                                                       status_name(status_of(h)));
+          f = send(OP_READ_DATA, k, address, random64());
+          expect_status(f, STATUS_OK, "read data after a read request with no gap");
+          result = model.frame(f.key);
+          if (result.data_seen !== data) bench_error("read data after a write and a read request with no gap",
+                                                     $sformatf("%h", data), $sformatf("%h", result.data_seen));
+        end
+        expect_read(k, address, data, "register after frames with no gap");
+      end
+
+      // a trigger from the reset state, with the sequencer read while it counts
+      pulse_rst(RESET_NS);
+      wait_ring(6);
+      setup_bit_events();
+      set_level(0, 16'h0001, 16'd3, 16'h0000, 16'h0003);
+      set_level(1, 16'h0002, 16'd200, 16'h0000, 16'h0002);
+      ring_write(0, ADDR_LAST_LEVEL, 64'h02, STATUS_OK);
+      set_delay(40);
+      arm_quiet(1);
+      event_enable = 16'h0003;
+      event_permille = 300;
+      valid_permille = 900;
+      stream_mode = STREAM_EVENTS;
+      wait_clk(200);
+      ring_read(0, ADDR_STATUS, value);
+      ring_read(0, ADDR_OCCURRENCES, value);
+      while (!vif.trigger_out) @(posedge vif.clk);
+      stream_mode = STREAM_RANDOM;
+      wait_clk(100);
+      expect_status_register(1, 1, 1, 200, "trigger with a slow clk");
     endtask
 
     task test_random();
@@ -1839,10 +2122,34 @@ package trg_bench_pkg;
       wait_ring(4);
     endtask
 
+    // RUN SETTINGS FROM THE PLUSARGS
+    function void configure();
+      test_name = "workload";
+      void'($value$plusargs("test=%s", test_name));
+      seed = 1;
+      void'($value$plusargs("seed=%d", seed));
+      error_limit = 1;
+      void'($value$plusargs("error_limit=%d", error_limit));
+      clk_period = 9.09;
+      void'($value$plusargs("period_ns=%f", clk_period));
+      // One run slows the sample clock, and every crossing must still deliver its transfer.
+      void'($value$plusargs("clock_ns=%f", clk_period));
+      ring_period = 40.0;
+      void'($urandom(seed));
+      clk_phase = 1.0 + (seed % 7) * 0.613;
+      ring_phase = 2.9 + (seed % 13) * 1.931 + 0.0037;
+      case (test_name)
+        "ring": watchdog_ns = 3.0e6;
+        "sequencer": watchdog_ns = 3.0e6;
+        "workload": watchdog_ns = 1.0e6;
+        default: watchdog_ns = 2.0e6;
+      endcase
+      model = new(test_name, clk_period, ring_period);
+      model.quiet_after = (error_limit > 40) ? error_limit : 40;
+    endfunction
+
     // MAIN
     task run();
-      vif.clk = 0;
-      vif.ring_clk = 0;
       vif.rst_n = 1;
       vif.ring_rst_n = 1;
       vif.sample_in = '0;
@@ -1888,31 +2195,9 @@ package trg_bench_pkg;
       reset_first_time = -1;
       reset_first_pending = 0;
 
-      test_name = "workload";
-      void'($value$plusargs("test=%s", test_name));
-      seed = 1;
-      void'($value$plusargs("seed=%d", seed));
-      error_limit = 1;
-      void'($value$plusargs("error_limit=%d", error_limit));
-      clk_period = 9.09;
-      void'($value$plusargs("period_ns=%f", clk_period));
-      ring_period = 40.0;
-      void'($urandom(seed));
-      clk_phase = 1.0 + (seed % 7) * 0.613;
-      ring_phase = 2.9 + (seed % 13) * 1.931 + 0.0037;
-      case (test_name)
-        "ring": watchdog_ns = 3.0e6;
-        "sequencer": watchdog_ns = 3.0e6;
-        "workload": watchdog_ns = 1.0e6;
-        default: watchdog_ns = 2.0e6;
-      endcase
-      model = new(test_name, clk_period, ring_period);
-      model.quiet_after = (error_limit > 40) ? error_limit : 40;
       $display("run %s seed %0d clk %0.3f ns ring %0.1f ns", test_name, seed, clk_period, ring_period);
 
       fork
-        clk_generator();
-        ring_generator();
         clk_loop();
         ring_loop();
         watchdog();
@@ -1931,6 +2216,7 @@ package trg_bench_pkg;
         "capture": test_capture();
         "qualifier": test_qualifier();
         "random": test_random();
+        "slow_clock": test_slow_clock();
         default: bench_error("plusarg +test", "a known run name", test_name);
       endcase
 
