@@ -27,14 +27,6 @@ lef = "build/trg_group/trg_group.lef"
 gds = "build/trg_group/final.gds"
 lib = { slow = "build/trg_group/trg_group_ss_100C_1v60.lib", typical = "build/trg_group/trg_group_tt_025C_1v80.lib", fast = "build/trg_group/trg_group_ff_n40C_1v95.lib" }
 
-# MUTANTS
-[[mutants.keep]]
-module = "sky130_sram_2kbyte_1rw1r_32x512_8"
-reason = "the memory model delivers read data a set delay after the falling edge, which the mutated copy would lose"
-
-[[mutants.keep]]
-module = "trg_sram_512x32"
-reason = "the wrapper is only the macro's pin wiring; a mutant point on a macro clock pin makes the simulator lose that macro's clock edges even while the mutant is off (seen: one macro read nothing in the run with no mutant on)"
 
 # STRUCTURE
 [[allow]]
@@ -45,9 +37,9 @@ reason = "scan lockup latches, transparent while the clock is low, at every chai
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out", "u_group0/scan_in*", "u_group0/scan_ring_in"]
+ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and the chains are stitched by location after placement, through the top's flops ahead of the first partition"
+reason = "flops are swapped for scan flops after the floorplan and the chains are stitched by location after placement"
 
 # MACRO PINS
 [[timing.macro_pin]]
