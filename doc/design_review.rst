@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements
-and the plan. They worked concrete cases through it and recomputed its budgets, and reported only faults they
-could show with a failing case (R1 to R13). The revised plan was reviewed again in the same way (S1 to S4).
+The plan was read against the requirements before design work, by working concrete cases through it and
+recomputing its budgets. Each finding below comes with the case that fails (R1 to R13). A second reading of the
+revised plan added S1 to S4.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +45,7 @@ could show with a failing case (R1 to R13). The revised plan was reviewed again 
      - serious
      - A write outside the offset's range is refused with ``VALUE``, and the read address logic clamps the
        offset.
-     - ``delay_offset``
+     - ``delay_offset`` for the writes; the clamp after a scan shift is not tested
    * - R6
      - With a target of 2 and an event every cycle, a flag computed from the current count advanced after three
        occurrences, and a stale flag on level entry fired the next level on its first event.

@@ -343,21 +343,22 @@ Chains   Clock                 Ports                                   Path
 1        ``ring_clk``          ``scan_ring_in``, ``scan_ring_out``     top, ``u_group0`` to ``u_group3`` in order, top
 =======  ====================  ======================================  ================================================
 
-Each chain enters at its scan input pin, passes flops of the top, enters each partition at its south edge and
-leaves at its north edge, and returns through flops of the top to its scan output pin. Every flop is on a chain,
-the reset synchronizers included, and no chain ends on a synchronizer's first stage. The eight ``clk`` chains are
-balanced to within 5%. The ring chain is much shorter, and the scan check reports its length.
+Each chain enters at its scan input pin, runs through ``u_group0`` to ``u_group3`` in order, entering each
+partition at its south edge and leaving at its north edge, and then passes the top's own flops on its way to the
+scan output pin. Every flop is on a chain, the reset synchronizers included, and no chain ends on a
+synchronizer's first stage. The eight ``clk`` chains are balanced to within 5%. The ring chain is much shorter,
+and the scan check reports its length.
 
 Every chain end that leaves a level has a lockup latch, ``sky130_fd_sc_hd__dlxtn``, which is transparent while
 its clock is low. The next level's first flop then sees the shifted bit held for half a shift cycle. The hops
-between neighbouring partitions are short while their clock taps are 575 um apart, and the latch gives them their
-hold margin.
+between neighbouring partitions are short while their clock taps are 549 um apart, and the latch gives them their
+hold margin. At the top the chain exits pass an AND with ``test_mode`` behind their latch, so the scan outputs
+are constant in ``func`` and carry no timing path there.
 
-The ring chain contains the falling-edge launch flops of the ring hops. Each is stitched directly behind a
-rising-edge flop. The pair moves a bit one place per shift cycle, since the falling-edge flop takes the rising-edge
-flop's new value half a cycle after it changes. The shift count of the ring chain is therefore its number of
-rising-edge flops. Note that a value captured into the rising-edge flop of a pair is overwritten before it can
-move on, so capture patterns observe a pair through its falling-edge flop.
+The ring chain contains the falling-edge launch flops of the ring hops. A falling-edge flop directly behind a
+rising-edge one would take the latter's new value at the first shift and lose the value captured in it, so a
+lockup latch of the same kind stands between every such pair. Every flop of every chain is then a shift stage of
+its own, and every captured bit leaves the chain.
 
 Every configuration register sits behind its own ``trg_clock_gate`` (``sky130_fd_sc_hd__sdlclkp``), enabled by
 its write strobe, with ``scan_en`` on the test enable so that every gate passes the clock in ``shift``. The gated
@@ -386,14 +387,31 @@ trunk runs 1165 um up that gap to the root buffer at the die centre (1515, 1165)
 middle row of macros. From the root a scripted tree of matched segments and equal buffer depth, placed by
 coordinates from the floorplan, feeds the leaf taps.
 
-The branch to the partitions runs 596 um west to the centre line of the logic column (x = 919). It crosses the
-west column's middle macro on met5, the only layer free over the bank, for 416.5 um without a buffer. It then
-splits 575 um north and south to y = 590 and 1740, splits again 287.5 um to the heights of the partition ``clk``
-pins, and runs 104 um west to the pins at x = 815. Every partition ``clk`` pin is thus 1562.5 um of wire from the
-root. The other taps hang off the root at the same buffer depth: the logic column, the column gaps and row gaps for
-the SRAM clock pins, the west strip and the east region. After the turn each macro has ``clk0`` on its north edge
-41.5 um from its west corner and ``clk1`` on its east edge 29 um above its south corner. Each top tap drives a
-local tree from the tree builder, sized to match the partition's internal insertion delay.
+The tree is built by the flow's H-tree script from coordinates that it computes from the floorplan settings, with
+the clock pin and the sinks found by query. Every buffer above the taps is ``clkbuf_16``.
+
+================  ==================================================================================
+Level             Buffers
+================  ==================================================================================
+trunk             (1515, 22) and (1515, 361.6) in the west column gap
+root              (1514.5, 1165), the die centre
+hubs              (901.8, 1114.9) in the logic column and (2127.3, 1114.9) in the east column gap,
+                  equally far from the root
+branches          y = 565.4 and 1664.3 under each hub
+branch ends       the four partition ``clk`` pin heights, y = 290.7, 840.1, 1389.6 and 1939.0
+taps              four buffers below the root at those heights: the partition pins (x = 788.2,
+                  ``clkbuf_8``, one buffer for each partition alone), the logic column (901.8),
+                  the west strip (40), the west and east column gaps (1514.5, 2081.1) and the east
+                  region (2801.3)
+================  ==================================================================================
+
+Each top tap drives a local tree from the tree builder, 32 sinks to a cluster, and is padded with delay cells
+until its registers arrive with the partitions' registers, whose own tree takes about 1.95 ns behind the
+partition pin. The SRAM clock pins are taken off before the tree builder and each gets its own buffer beside the
+macro, fed from the nearest leaf. The nets above the taps are held to met4 and met5, and those to the partition
+pins get double spacing, which brought the partition pin spread after route from 90 ps to 35 ps. After the turn
+each macro has ``clk0`` on its north edge 41.5 um from its west corner and ``clk1`` on its east edge 29 um above
+its south corner.
 
 ==========================================  ======================
 Part of the insertion delay                 Budget at ss
@@ -414,8 +432,9 @@ port-path registers against the partition's mean arrival            0.25 ns
 
 The local trees of the port-path registers are built to equal depth so that they stay inside the last two budgets.
 
-``ring_clk`` enters under the logic column and has its own small tree up the logic column, with its four partition
-pins within 100 ps of each other.
+``ring_clk`` enters under the logic column and has its own small tree: a trunk from its pin, a root at
+(810.2, 1118.3), two branches and one ``clkbuf_8`` tap for each partition pin, and a local tap at the centre of the
+top's ring registers. Its four partition pins arrive within 100 ps of each other.
 
 The SRAM macro has a Liberty model for the typical corner only (1.80 V, 25 C). Timing figures for paths into and
 out of the macros at ss and ff rest on it and are estimates.
@@ -426,21 +445,23 @@ Floorplan
 Outline
 ~~~~~~~
 
-The partitions set the height. Four partitions of 545 um with three 30 um channels and 30 um at each end take
-4 x 545 + 5 x 30 = 2330 um. The bank fits in the same height with 3 x 683.1 + 2 x 120 + 2 x 20 = 2329.3 um. At the
-required aspect of about 1.3:1 the width is 1.30 x 2330 = 3029 um, rounded to 3030 um. The trial outline is
-therefore 3030 x 2330 um (7.06 mm2). It is fixed at RTL freeze from the partitions at 60% utilization, measured at
-placement on the scan-inserted netlist with taps. A routed partition above 70% is taken as a floorplan fault.
+The bank sets the height, 3 x 683.1 + 2 x 120 + 2 x 20 = 2329.3 um, rounded to 2330 um. The trial outline took
+four partitions of 545 um with 30 um channels and 30 um at each end, which gave the same 2330 um. At the required
+aspect of about 1.3:1 the width is 1.30 x 2330 = 3029 um, rounded to 3030 um. The outline is therefore
+3030 x 2330 um (7.06 mm2).
 
-The estimate of 0.4 mm2 for a partition of 21,000 cells at 60% means about 11.4 um2 of placed cell area per cell.
-With the height of 545 um set by the column, 0.4 mm2 gives a width of 735 um (735 x 545 um = 0.401 mm2).
+The partition outline was fixed from the placed, scan-inserted partition with taps at 60% utilization. On the
+trial outline of 735 x 545 um the placed cell area without taps was 204,147 um2 and taps took 1.67% of the core,
+so 60% needs a core of 204,147 / (0.60 - 0.0167) = 349,980 um2. Keeping the trial aspect and snapping to rows and
+sites gives a die of 700.58 x 519.52 um, which measured 59.8% at placement and 62.2% after route, under the
+70% at which a routed partition is taken as a floorplan fault.
 
 ==================  ================  ==========  ==============================================================
 Region              x (um)            Width (um)  Contents
 ==================  ================  ==========  ==============================================================
 west strip          0 to 80           80          input stage and ``u_capture_west``, each flop next to its pin
-partition column    80 to 815         735         ``u_group0`` to ``u_group3``
-logic column        815 to 1023       208         terms, events, sequencer, reset synchronizers, top ring node
+partition column    80 to 780.6       700.6       ``u_group0`` to ``u_group3``
+logic column        780.6 to 1023     242.4       terms, events, sequencer, reset synchronizers, top ring node
                                                   and output stage, timestamp, tag pipeline, read address,
                                                   write registers of the west column, partition clock taps
 SRAM bank           1023 to 2572.6    1549.6      nine macros, with write and read registers in the column gaps
@@ -449,7 +470,7 @@ east region         2572.6 to 3030    457.4       read registers of the east col
 ==================  ================  ==========  ==============================================================
 
 The bank is 3 x 416.54 + 2 x 150 = 1549.6 um wide, and the east region takes the rest of the 3030 um. The logic
-column offers 0.485 mm2. The top's 20,000 cells at 11.4 um2 need 0.23 mm2 in all, spread over the
+column offers 0.565 mm2. The top's 20,000 estimated cells at 11.4 um2 would need 0.23 mm2 in all, spread over the
 strip, the column, the gaps and the east region. The east region's width follows from the aspect ratio and is
 mostly free.
 
@@ -459,14 +480,14 @@ Partitions
 ================  ========  ========  ===========
 Instance          x (um)    y (um)    Orientation
 ================  ========  ========  ===========
-``u_group0``      80        30        R0
-``u_group1``      80        605       R0
-``u_group2``      80        1180      R0
-``u_group3``      80        1755      R0
+``u_group0``      80.04     30.60     R0
+``u_group1``      80.04     580.04    R0
+``u_group2``      80.04     1129.48   R0
+``u_group3``      80.04     1678.92   R0
 ================  ========  ========  ===========
 
-Each partition is 735 x 545 um, placed at y = 30 + 575N. The plain channels between them are 30 um wide. Ring and
-scan hops cross the channels from one partition's north edge to the next one's south edge.
+Each partition is 700.58 x 519.52 um, placed every 549.44 um from y = 30.6. The plain channels between them are
+29.92 um wide. Ring and scan hops cross the channels from one partition's north edge to the next one's south edge.
 
 ==============  ================================================================================================
 Partition edge  Pins
@@ -679,15 +700,29 @@ Run                 Covers
                     firing, status read while running
 ``delay_align``     mark and store bits on their own word at the smallest, a middle and the largest ``D``, with an
                     irregular valid pattern
-``delay_offset``    ``D`` rewritten up, down, unchanged and twice in a row, refused values, scan followed by reset
+``delay_offset``    ``D`` rewritten up, down, unchanged and twice in a row, refused values
 ``reset_clk``       ``rst_n`` alone in mid-traffic, in each cycle of a ring transfer, at its minimum length, and the
                     first access after it
 ``reset_ring``      ``ring_rst_n`` alone in the same way
 ``reset_both``      both resets together from a random start state
 ``capture``         the capture bus delay on every bit, through resets
-``qualifier``       equal, in range and out of range at the bounds, masks, term selection, invalid words
+``qualifier``       equal, in range and out of range at the bounds, every select bit of every term of every
+                    partition, bounds differing only in bit 0 over all 64 bits and column copies, invalid words
 ``random``          random configuration and traffic against the reference model
+``slow_clock``      the ring transfer with the sample clock at 20 ns, where the handshake takes longer
 ==================  ===============================================================================================
+
+The model keeps every outcome that the interface specification leaves free (the cycle at which a ring write
+lands, the read at which a new ``D`` takes effect, frames decided near a reset) as a branch until the outputs
+decide it. The SRAM is simulated with the project's own model of the kit model's cycle behaviour: inputs
+registered on the rising edge, write and read on the falling edge, read data 3 ns later. It prints nothing, and it
+takes its inputs as they stood at the preceding falling edge, so that a netlist that clocks the macro a few
+evaluation steps late still sees the values of the edge.
+
+The bench does not test the scan ports or the clamp of ``D`` after a scan shift, the 29-bit timestamp wrap, or
+aborted read-data frames. The busy state's end is not observable within the spacing rule, so a node that ended
+busy when its request drops rather than when the acknowledge returns low would pass every run; one mutant of
+each level's draw survives for that reason.
 
 The project's own checks cover what the sign-off command does not measure:
 
@@ -697,3 +732,11 @@ The project's own checks cover what the sign-off command does not measure:
   instances,
 - a clock report with insertion delay, tap spread, skew and port-register spread at ss and ff,
 - a floorplan check of utilization, channel widths, pin sides, macro orientation, chains and routing layers.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the commit that declares it here. The outline frozen with it is the top's die of
+3030 x 2330 um (1.30:1) and the partition's die of 700.58 x 519.52 um, which measured 59.8% at placement on the
+scan-inserted netlist with taps. From here on an RTL change needs a reason from a report, a review finding or a
+failing test, written in its commit, and CI runs coverage with every landing.
