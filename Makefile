@@ -8,6 +8,7 @@ include tools/tools.mk
 
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
+PYTHON ?= python3
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW := flow/common.tcl flow/kit.tcl
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
@@ -16,7 +17,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 KIT_VIEWS := $(BUILD)/kit/$(SRAM).lef $(BUILD)/kit/$(SRAM).lib
 GROUP_VIEWS := $(BUILD)/trg_group/trg_group.lef $(foreach corner,$(CORNERS),$(BUILD)/trg_group/trg_group_$(corner).lib)
 
-.PHONY: all synth floorplan scan pdn place views place-all cts groute route final route-all FORCE
+.PHONY: all synth floorplan scan pdn place views place-all cts groute route final route-all flow-gate flow-gate-case FORCE
 .DELETE_ON_ERROR:
 
 all: route-all
@@ -119,7 +120,8 @@ $(BUILD)/$(1)/8_route.inputs: $(BUILD)/$(1)/7_groute.odb flow/route.tcl $(FLOW) 
 $(BUILD)/$(1)/8_route.odb: $(BUILD)/$(1)/8_route.inputs
 	$$(call run,$(1),8_route,,$(LAYOUT) flow/route.tcl)
 
-$(BUILD)/$(1)/9_final.inputs: $(BUILD)/$(1)/8_route.odb flow/final.tcl flow/gds_pins.py $(FLOW) flow/$(1).tcl $(4) FORCE
+$(BUILD)/$(1)/9_final.inputs: $(BUILD)/$(1)/8_route.odb flow/final.tcl flow/gds_pins.py $(FLOW) flow/$(1).tcl \
+		constraints/$(1)_func.sdc constraints/$(1)_flow.sdc constraints/$(1)_shift.sdc $(4) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/9_final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds &: $(BUILD)/$(1)/9_final.inputs
@@ -149,6 +151,26 @@ $(BUILD)/trg_group/trg_group.lef: $(BUILD)/trg_group/views.inputs
 
 $(BUILD)/trg_group/trg_group_%.lib: $(BUILD)/trg_group/views.inputs
 	$(call run,trg_group,views_$*,VIEW=$* ABSTRACT_STAGE=9_final,$(LAYOUT) flow/abstract.tcl)
+
+# FLOW GATE
+# Judges the final reports of both levels, and fails on what signoff/pending does not list
+flow-gate:
+	$(PYTHON) flow/flow_gate.py --build $(BUILD)
+
+# The gate must fail on a copy of the top's slow setup report whose worst path misses by 0.141 ns
+FLOW_GATE_CASE := tests/cases/flow_gate/9_final_setup_slow_negative.rpt
+flow-gate-case:
+	@mkdir -p $(BUILD)/flow_gate
+	@$(PYTHON) flow/flow_gate.py --build $(BUILD) --levels marina_trg \
+		--report marina_trg/reports/9_final_setup_slow.rpt=$(FLOW_GATE_CASE) > $(BUILD)/flow_gate/case.log; \
+	status=$$?; \
+	grep -v '^PASS' $(BUILD)/flow_gate/case.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL marina_trg:slack:setup/slow: worst setup slack -0.141 ns' $(BUILD)/flow_gate/case.log; then \
+		echo "flow-gate-case: PASS, the gate failed on the negative slack"; \
+	else \
+		echo "flow-gate-case: FAIL, the gate ended with $$status"; \
+		exit 1; \
+	fi
 
 FORCE:
 

@@ -47,6 +47,20 @@ proc open_checkpoint {name} {
     set_dont_use $dont_use_cells
 }
 
+# Runs a repair with the ports that the constraints hold constant in every mode set free. The nets behind such a port
+# carry no slew under case analysis, so the repairs would leave long ones over the limits that sign-off holds them
+# to, and buffer_ports would leave out the outputs that they gate.
+proc with_static_ports_free {script} {
+    global static_ports
+    foreach {port value} $static_ports {
+        unset_case_analysis [get_ports $port]
+    }
+    uplevel 1 $script
+    foreach {port value} $static_ports {
+        set_case_analysis $value [get_ports $port]
+    }
+}
+
 proc write_checkpoint {name} {
     global build
     write_db $build/$name.odb

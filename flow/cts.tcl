@@ -13,10 +13,10 @@ set_propagated_clock [all_clocks]
 
 # TIMING REPAIR
 estimate_parasitics -placement
-repair_design
+with_static_ports_free repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-repair_design
+with_static_ports_free repair_design
 detailed_placement
 check_placement
 

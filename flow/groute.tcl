@@ -17,10 +17,10 @@ global_route -congestion_report_file $congestion_report -verbose
 
 # TIMING REPAIR
 estimate_parasitics -global_routing
-repair_design
+with_static_ports_free repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-repair_design
+with_static_ports_free repair_design
 detailed_placement
 check_placement
 global_route -start_incremental

@@ -190,13 +190,16 @@ set net [clock_buffer clock_root $clock_trunk_buffer $root $net]
 # MATCHED TREE
 # Two hubs at equal distance west and east of the root, each splitting north and south twice to the heights of
 # the partition pins. On the west side each branch end is a pair of buffers, one of which feeds the partition
-# tap alone, so that the four partition taps see equal loads. Every tap is four buffers below the root.
+# tap alone, so that the four partition taps see equal loads. Each hub has a buffer of its own at the root, since
+# one root buffer for both wires, which detour over the bank, ran past the slew limit at sign-off. Every tap is
+# five buffers below the root.
 set reach [expr {[lindex $root 0] - $logic_x}]
 set hub_xs [list west $logic_x east [expr {[lindex $root 0] + $reach}]]
 set branch_feeds {west {partition local} east {local}}
 set branch_ends {}
 dict for {side hub_x} $hub_xs {
-    set hub [clock_buffer clock_hub_$side $clock_tree_buffer [list $hub_x $center_y] $net]
+    set feed [clock_buffer clock_root_$side $clock_tree_buffer $root $net]
+    set hub [clock_buffer clock_hub_$side $clock_tree_buffer [list $hub_x $center_y] $feed]
     foreach pair {0 1} pair_y $pair_ys {
         set branch [clock_buffer clock_branch_${side}_$pair $clock_tree_buffer [list $hub_x $pair_y] $hub]
         foreach k [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
@@ -316,9 +319,11 @@ foreach tap $tap_nets {
     }
 }
 clock_tree_synthesis -clk_nets [lmap net $gated_nets { $net getName }] -max_skew $clock_max_skew \
-    -sink_clustering_size $clock_cluster_size -buf_list $clock_buffers -root_buf $clock_tap_buffer
+    -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size -buf_list $clock_buffers \
+    -root_buf $clock_tap_buffer
 clock_tree_synthesis -clk_nets [lmap net $tap_nets { $net getName }] -max_skew $clock_max_skew \
-    -sink_clustering_size $clock_cluster_size -buf_list $clock_buffers -root_buf $clock_tap_buffer
+    -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size -buf_list $clock_buffers \
+    -root_buf $clock_tap_buffer
 report_cts -out_file $build/reports/6_cts_tree.rpt
 
 # SRAM CLOCK PINS
@@ -395,15 +400,26 @@ proc group_taps {name} {
     lsort [dict keys [dict filter $taps value partition]]
 }
 
-# In each round every group that lies more than the tolerance below the latest one gets the slowest delay cell
-# that does not overshoot it, until no group needs one
+# A tap's region may aim off the common arrival by its skew
+proc tap_skew {name} {
+    global taps clock_tap_skews
+    if {[dict exists $taps $name] && [dict exists $clock_tap_skews [dict get $taps $name]]} {
+        return [dict get $clock_tap_skews [dict get $taps $name]]
+    }
+    return 0.0
+}
+
+# In each round every group that lies more than the tolerance below its aim, the latest group's first arrival plus
+# its skew, gets the slowest delay cell that does not overshoot it, until no group needs one. The aim stays put, so
+# that a group that overshoots does not drag the others after it.
 set padding {}
+set arrivals [group_arrivals]
+set target [tcl::mathfunc::max {*}[lmap {name arrival} $arrivals { expr {$arrival - [tap_skew $name]} }]]
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     set arrivals [group_arrivals]
-    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
     set added 0
     dict for {name arrival} $arrivals {
-        set gap [expr {$target - $arrival}]
+        set gap [expr {$target + [tap_skew $name] - $arrival}]
         set cell ""
         foreach {candidate delay} $clock_pad_cells {
             if {$delay <= $gap + $clock_balance_tolerance && $gap > $clock_balance_tolerance} {
@@ -456,8 +472,9 @@ estimate_parasitics -placement
 
 set arrivals [group_arrivals]
 dict for {name arrival} $arrivals {
-    puts [format "clock balance: %-24s %6.3f ns at ss, padded with %s" $name $arrival \
+    puts [format "clock balance: %-24s %6.3f ns at ss, skew %+.2f, padded with %s" $name $arrival [tap_skew $name] \
         [expr {[dict exists $padding $name] ? [dict get $padding $name] : "nothing"}]]
 }
-puts [format "clock balance: groups within %.3f ns at ss" \
-    [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]]
+set aims [lmap {name arrival} $arrivals { expr {$arrival - [tap_skew $name]} }]
+puts [format "clock balance: groups within %.3f ns of their aims at ss" \
+    [expr {[tcl::mathfunc::max {*}$aims] - [tcl::mathfunc::min {*}$aims]}]]

@@ -20,6 +20,7 @@ set site unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell sky130_fd_sc_hd__conb_1
 set lockup_latch sky130_fd_sc_hd__dlxtn_4
+set port_buffer sky130_fd_sc_hd__buf_2
 set clock_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set diode_cell sky130_fd_sc_hd__diode_2

@@ -151,9 +151,7 @@ set pdn_macro_grids [list \
     srams $sram_cell {met4 met5}]
 
 # SCAN
-# Each chain passes the top's flip-flops within 250 um of the south edge, the partitions, and then the rest of the
-# top's flip-flops on its way back south
-set scan_entry_band 250.0
+# Each chain enters the partitions straight from its scan input and passes the top's flip-flops on its way back
 set scan_chains {
     clk      scan_in[0]   scan_out[0]
     clk      scan_in[1]   scan_out[1]
@@ -189,6 +187,9 @@ set clock_tap_offset 8.0
 set sram_clock_offset 5.0
 set ring_tap_offset 30.0
 set clock_max_skew 0.15
+# Sign-off holds clock pins to 0.15 ns at the typical corner, which is about 0.24 ns at the slow one where the
+# tree is built
+set clock_max_slew 0.18
 set clock_cluster_size 32
 # Delay cells that bring a tap's registers to the partitions' arrival, slowest first, with their delay at ss
 set clock_pad_cells {
@@ -198,9 +199,17 @@ set clock_pad_cells {
     sky130_fd_sc_hd__clkbuf_1 0.17
 }
 set clock_balance_tolerance 0.05
+# Port budgets count from the mean arrival with no common-path credit, so every port bit would need hold delay of
+# about a tenth of the insertion delay. The taps of the input stations in the west strip aim a little early and
+# those of the output stations in the east region late instead. Routing moves the taps by up to 0.15 ns at the slow
+# corner, and the port registers must stay within 0.4 ns of the mean.
+set clock_tap_skews {strip -0.1 east 0.2}
 set clock_balance_rounds 8
+# Test mode is held low in functional operation and high in shift mode
+set static_ports {test_mode 0}
 set setup_margin 0.05
-set hold_margin 0.1
+# The flow's hold slack at the fast corner came within 15 ps of sign-off's
+set hold_margin 0.05
 
 # ROUTING
 # No capacity is kept back at the top: the strips above and below the bank need every track at global route,

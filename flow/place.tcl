@@ -341,38 +341,19 @@ foreach {clock input output} $scan_chains {
         $port_in connect $net
     }
 
-    # With partitions, the flip-flops along the south edge come before them and the rest after them
+    # With partitions, the scan input feeds the first partition directly, as in the RTL, and the top's flip-flops
+    # follow the last partition. The chain then enters the partitions through the same connection that the RTL
+    # makes, so that equivalence compares the partitions' inputs unchanged.
     if {[llength $blocks]} {
-        set entry_members {}
-        set exit_members {}
-        foreach member $members {
-            if {[lindex $member 2] < $scan_entry_band * [$block getDbUnitsPerMicron]} {
-                lappend entry_members $member
-            } else {
-                lappend exit_members $member
-            }
-        }
-        if {![llength $entry_members]} {
-            set exit_members [lsort -integer -index 2 $exit_members]
-            set entry_members [lrange $exit_members 0 0]
-            set exit_members [lrange $exit_members 1 end]
-        }
-        set first_in [[lindex $blocks 0] findITerm $input]
         set last_out [[lindex $blocks end] findITerm $output]
-        set before [chain_order $entry_members [center $port_in] [center $first_in]]
-        set after [chain_order $exit_members [center $last_out] [center $port_out]]
-
-        set net [stitch $net $before "scan_chain_${index}_entry" $clock]
-        set leaving [lockup $net $clock [center $first_in] "scan_lockup_${index}_entry"]
-        set net [odb::dbNet_create $block "scan_chain_${index}_lockup"]
-        $leaving connect $net
+        set after [chain_order $members [center $last_out] [center $port_out]]
         foreach inst $blocks {
             attach [$inst findITerm $input] $net
             set net [odb::dbNet_create $block "scan_chain_${index}_[$inst getName]"]
             attach [$inst findITerm $output] $net
         }
         set net [stitch $net $after "scan_chain_${index}_exit" $clock]
-        set order [concat $before $blocks $after]
+        set order [concat $blocks $after]
     } else {
         set order [chain_order $members [center $port_in] [center $port_out]]
         set net [stitch $net $order "scan_chain_$index" $clock]
@@ -444,12 +425,12 @@ foreach net [$block getNets] {
 
 # PORT BUFFERS
 # Every port that switches meets a buffer of its own, the scan ports that the stitching has just wired included.
-# Clock inputs keep their tree's root, and ports held by case analysis in every mode keep their loads.
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
+# Clock inputs keep their tree's root.
+with_static_ports_free {buffer_ports -inputs -outputs -buffer_cell $port_buffer}
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
-repair_design
+with_static_ports_free repair_design
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 
@@ -465,7 +446,7 @@ foreach latch $latches {
 
 # Buffers that legalization moved off the macros leave some long nets over their limits, so repair once more
 estimate_parasitics -placement
-repair_design
+with_static_ports_free repair_design
 detailed_placement
 check_placement
 

@@ -72,7 +72,6 @@ set scan_chains {
 set scan_block_master {}
 set scan_block_record {}
 set scan_output_gate {}
-set scan_entry_band 0.0
 
 # PLACEMENT
 set place_density 0.70
@@ -82,7 +81,12 @@ set pin_register_macros {}
 # CLOCK TREE AND REPAIR
 set clock_tree_script flow/clock_tree.tcl
 set clock_max_skew 0.15
+# Sign-off holds clock pins to 0.15 ns at the typical corner, which is about 0.24 ns at the slow one where the
+# tree is built
+set clock_max_slew 0.18
 set clock_cluster_size 32
+set lockup_clock_pad sky130_fd_sc_hd__clkbuf_1
+set static_ports {}
 set setup_margin 0.05
 set hold_margin 0.1
 
