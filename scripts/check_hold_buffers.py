@@ -9,8 +9,11 @@ from settings import SettingsError, latest_stage, lef_files, read_settings, stag
 # TARGETS
 HOLD_AREA_MAX = 2.0   # percent of the level's cell area
 
-# Hold repair names each buffer it inserts holdN
+# Hold repair names each buffer it inserts holdN, and may also resize a port buffer into a delay cell, which
+# then counts as a hold buffer too
 HOLD_NAME = re.compile(r"^hold\d+$")
+PORT_BUFFER = re.compile(r"^(input|output)\d+$")
+DELAY_CELL = re.compile(r"__(dlygate|clkdlybuf|dlymetal)")
 
 failures = []
 
@@ -38,7 +41,8 @@ def judge(level, stage, path, repair_stage, build):
                 re.search(r"__(fill|tap)", component.master):
             continue
         cell_area += master.area
-        if HOLD_NAME.match(component.name):
+        if HOLD_NAME.match(component.name) or \
+                (PORT_BUFFER.match(component.name) and DELAY_CELL.search(component.master)):
             hold_area += master.area
             hold_count += 1
             masters[component.master] = masters.get(component.master, 0) + 1

@@ -44,7 +44,7 @@ reason = "flops are swapped for scan flops after the floorplan and the chains ar
 # MACRO PINS
 [[timing.macro_pin]]
 name = ["u_delay_line.*.u_macro/addr*", "u_delay_line.*.u_macro/wmask*"]
-reason = "the SRAM's Liberty limits the slew on its address and mask pins to 0.04 ns, which no cell of the library reaches; the SDC holds them to 0.25 ns"
+reason = "the SRAM's Liberty limits the slew on its address and mask pins to 0.04 ns, which no cell of the library reaches; the SDC's design limit of 0.75 ns holds them instead"
 
 # CROSSINGS
 [[crossing]]
