@@ -262,7 +262,14 @@ proc chain_order {members entry exit} {
     }
     set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 
-    # A chain may not end on the first stage of a synchronizer
+    # A chain may not end on the first stage of a synchronizer, nor a segment that ends at the lockup latch ahead
+    # of a falling-edge flip-flop
+    for {set k 2} {$k < [llength $order]} {incr k} {
+        set before [lindex $order $k-1]
+        if {[falling_edge [lindex $order $k]] && ![falling_edge $before] && [string match *sync_first* [$before getName]]} {
+            set order [lreplace $order $k-2 $k-1 $before [lindex $order $k-2]]
+        }
+    }
     set last [expr {[llength $order] - 1}]
     if {$last > 0 && [string match *sync_first* [[lindex $order $last] getName]]} {
         set order [lreplace $order $last-1 $last [lindex $order $last] [lindex $order $last-1]]
@@ -280,6 +287,8 @@ proc falling_edge {inst} {
 # falling edge.
 proc stitch {net order name clock} {
     global block latch_master
+
+
     set position 0
     set previous ""
     foreach inst $order {

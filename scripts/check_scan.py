@@ -76,6 +76,21 @@ def clock_port(module, net, memo):
     return memo[net]
 
 
+def source_port(module, net):
+    """The port that drives a net through buffers alone, or None"""
+    for _ in range(50):
+        driver = module.drivers.get(net)
+        if driver is None:
+            return None
+        instance, pin = driver
+        if instance is None:
+            return pin
+        if instance.cell != "assign" and not re.search(r"__(buf|clkbuf)_", instance.cell):
+            return None
+        net = instance.pins["A"]
+    return None
+
+
 def trace(module, source, sink, clock, blocks):
     """Elements of one chain from its scan input port to its scan output port, each (kind, name, cell)"""
     elements = []
@@ -124,7 +139,7 @@ def trace(module, source, sink, clock, blocks):
             elements.append(("falling" if falling else "rising", instance.name, cell))
             inverted ^= pin == "Q_N"
             net = instance.pins["SCD"]
-        elif re.search(r"__and2_", cell) and module.drivers.get(instance.pins.get("B")) == (None, "test_mode"):
+        elif re.search(r"__and2_", cell) and source_port(module, instance.pins.get("B")) == "test_mode":
             # Test mode gates the scan output
             net = instance.pins["A"]
         elif re.search(r"__(clkinv|clkinvlp|inv|bufinv)_", cell):
