@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is one run of the flow at full size. Setup and hold are the worst slack at the slow and fast corners,
+from the flow's own reports up to routing and from the sign-off command for sign-off rows, in every mode. A
+setup slack of 0.00 is a lockup latch that borrows time and meets exactly. Area is the standard-cell area, with
+taps up to placement and without them from routing on, macros excluded.
+
+=====  ===========  ==========  ============  ========  ========  =========  ========  =========  ==========================
+Run    Level        Stage       Clocks        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC        Area (um2)
+=====  ===========  ==========  ============  ========  ========  =========  ========  =========  ==========================
+1      trg_group    synthesis   ideal         n/a       n/a       n/a        n/a       n/a        164,958 (13,165 cells)
+2      trg_group    placement   ideal         +0.30     0.00      +0.09      n/a       n/a        209,869 (59.84%)
+2      marina_trg   placement   ideal         +0.50     0.00      +0.01      n/a       n/a        153,822 (60.52% w/ macros)
+3      trg_group    route       propagated    +0.26     0.00      +0.10      none      0          212,315 (62.2%)
+3      marina_trg   route       propagated    +0.95     0.00      +0.10      none      0          192,700 (60.8% w/ macros)
+4      trg_group    sign-off    extracted     0.00      0.00      +0.09      none      0          212,315 (8 checks failed)
+4      marina_trg   sign-off    extracted     0.00      0.00      +0.10      none      0          192,700 (9 checks failed)
+5      trg_group    sign-off    extracted     0.00      0.00      +0.15      none      0          214,568 (SIGNOFF PASS)
+5      marina_trg   sign-off    extracted     0.00      0.00      +0.04      none      0          188,193 (SIGNOFF PASS)
+=====  ===========  ==========  ============  ========  ========  =========  ========  =========  ==========================
+
+Records
+-------
+
+- First synthesis and the choice of UNITS (run 1)
+- Trial placement of both levels (run 2)
+- First route of both levels (run 3)
+- First full sign-off at both levels (run 4)
+- Second full sign-off after the flow fixes (run 5)
+- Own checks, with the bad input each was seen to fail on
