@@ -307,8 +307,8 @@ outputs go to 0 at once: ``event_out``, ``trigger_out``, ``trace_valid_out``, ``
 ``trace_store_out``. The ``clk`` domain leaves reset after the second rising ``clk`` edge at which ``rst_n`` is
 high, and the input stage takes its first word, with timestamp 0, at the third. Inside 3 ring cycles after
 ``rst_n`` falls, ``cfg_rst_n`` reaches every ring node, which then drops any request to the ``clk`` domain and
-its busy state and answers ``RESET``. ``cfg_rst_n`` is released two to three ring cycles after the ``clk`` domain
-leaves reset, so no write lands before the ``clk`` domain is out of reset, and none lands twice. A write frame
+its busy state and answers ``RESET``. ``cfg_rst_n`` is released at the second or third rising ``ring_clk`` edge
+after the ``clk`` domain leaves reset, so no write lands before the ``clk`` domain is out of reset, and none lands twice. A write frame
 whose first byte arrives at ``ring_in`` in the first ring cycle after ``rst_n`` rises is accepted and lands.
 
 ``ring_rst_n``. ``ring_out_valid`` goes to 0 at once and frames in flight are dropped. The request to the ``clk``

@@ -41,6 +41,18 @@ lines / branches covered    100% / 100%          99.7% / 96.9%
 mutants, all / control      28 of 30 / 19 of 20  29 of 30 / 20 of 20
 ==========================  ===================  ===================
 
+The closing lines of the top's run read::
+
+    PASS  mutants      2 of 2 items passed, 370 s
+    PASS  drc          3 of 3 items passed, 552 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS marina_trg: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+and the partition's::
+
+    SIGNOFF PASS trg_group: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
 The zero setup slack is a lockup latch that borrows time. The IR drop is judged with ideal supplies on the
 level's own pins (met4 in the partition, the top's met5 straps), so it does not include the chip grid above the
 block. The SRAM timing and power rest on a typical-only model and are estimates.
@@ -58,6 +70,15 @@ check-clocks           pass    ss: insertion 5.887 ns, skew 0.591 ns, clk taps 6
 check-flat             pass    hold between instances at least 0.138 ns (ff, scan input to ``u_group0``)
 check-hold-buffers     fail    top 5.98% (1,787 cells, 11,256 um2), partition 0.05%
 =====================  ======  ============================================================================
+
+Lines of the flat timing and clock checks::
+
+    PASS func ff_n40C_1v95 top to partition, scan hop: 9 pins, worst hold 0.138 ns scan_ring_in -> u_group0/u_ring_node.in_valid$_DFF_PN0_/SCD, worst setup 4.196 ns
+    PASS func ff_n40C_1v95 partition to top: 371 pins, worst hold 0.286 ns u_group1/u_term_plane.term[4]$_DFF_PN0_/Q -> u_event_plane.terms[4]$_DFF_PP0_/D, worst setup 3.274 ns
+    PASS func ss_100C_1v60 partition to partition, ring hop: 27 pins, worst hold 20.820 ns u_group0/u_ring_node.ring_out[1]$_DFF_NN0_/Q -> u_group1/u_ring_node.in_byte[1]$_DFF_PN0_/D, worst setup 17.742 ns
+    PASS func ss_100C_1v60 clk insertion: 19168 clock pins, latest 5.887 ns at u_regs.level_bank[17].value[6]$_DFF_PP0_/CLK (at most 7.0)
+    PASS func ss_100C_1v60 clk tap spread: 67 ps (u_group0 3.409, u_group1 3.428, u_group2 3.367, u_group3 3.361 ns; at most 100 ps)
+    FAIL marina_trg hold buffers: 1787 cells (...), 11256 um2 of 188193 um2 of cells in 9_final, 5.98% (under 2%)
 
 The top's hold-buffer share moved between 4.28% and 5.98% over the last three builds, as the placement of the
 top's flops changed with the scan order. Every input bit of the west edge needs about 0.20 ns of hold delay at
