@@ -25,35 +25,31 @@ foreach {clock input output} $scan_chains {
     odb::dbBTerm_destroy $port
 }
 
-# PARTITION SCAN INPUTS
-# The chains reach the first partition through flip-flops of the top and a lockup latch, where the RTL feeds it
-# from the top's scan inputs. The copy is joined as the RTL is. This hides nothing in functional mode, since
-# the partition's own check proves that its scan inputs are unread while the scan enable is low.
-if {$scan_block_master ne ""} {
-    set partitions {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $scan_block_master} {
-            lappend partitions [$inst getName]
-        }
-    }
-    set first [$block findInst [lindex [lsort -dictionary $partitions] 0]]
-    foreach {clock input output} $scan_chains {
-        set pin [$first findITerm $input]
-        $pin disconnect
-        $pin connect [[$block findBTerm $input] getNet]
-    }
-}
-
 # LOCKUP LATCHES
-# Those left with no reader go, so that every register of the copy has a partner in the RTL
+# The lockup latches feed only scan inputs of flip-flops, which the held scan enable leaves unread, and the
+# test-mode gates and buffers of the scan outputs, which the copy no longer has. Each is bypassed and removed, so that every register of the copy has a
+# partner in the RTL.
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $lockup_latch} {
+    if {![string match *__dlxtn_* [[$inst getMaster] getName]]} {
         continue
     }
-    set net [[$inst findITerm Q] getNet]
-    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
-        odb::dbInst_destroy $inst
+    set input [[$inst findITerm D] getNet]
+    set output [[$inst findITerm Q] getNet]
+    if {$output ne "NULL"} {
+        foreach sink [$output getITerms] {
+            if {[$sink getInst] eq $inst} {
+                continue
+            }
+            set master [[$sink getInst] getMaster]
+            if {[[$sink getMTerm] getName] ne "SCD" && ![string match *__buf_* [$master getName]] &&
+                    ![string match scan_gate_* [[$sink getInst] getName]]} {
+                error "lockup latch [$inst getName] drives [[$sink getInst] getName]/[[$sink getMTerm] getName], not a scan input"
+            }
+            $sink disconnect
+            $sink connect $input
+        }
     }
+    odb::dbInst_destroy $inst
 }
 
 write_verilog $folder/in/netlist.v
