@@ -17,7 +17,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 KIT_VIEWS := $(BUILD)/kit/$(SRAM).lef $(BUILD)/kit/$(SRAM).lib
 GROUP_VIEWS := $(BUILD)/trg_group/trg_group.lef $(foreach corner,$(CORNERS),$(BUILD)/trg_group/trg_group_$(corner).lib)
 
-.PHONY: all synth floorplan scan pdn place views place-all cts groute route final route-all flow-gate flow-gate-case FORCE
+.PHONY: all synth floorplan scan pdn place views place-all cts groute route final route-all handoff $(addprefix handoff-,$(LEVELS)) flow-gate flow-gate-case FORCE
 .DELETE_ON_ERROR:
 
 all: route-all
@@ -43,8 +43,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Runs a stage of one level with its log and run time under logs/
-run = LEVEL=$(1) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) $(3) /usr/bin/time -f '%e s, %M KB' -o $(BUILD)/$(1)/logs/$(2).time $(4) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+# Runs a stage of one level with its log and run time under logs/ of the level's folder, or of the folder $(5)
+run_log = $(or $(5),$(BUILD)/$(1))/logs/$(2)
+run = LEVEL=$(1) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) $(3) /usr/bin/time -f '%e s, %M KB' -o $(run_log).time $(4) > $(run_log).log 2>&1 || { tail -20 $(run_log).log; exit 1; }
 
 # MACRO VIEWS
 $(BUILD)/kit/views.inputs: $(SRAM_DIR)/lef/$(SRAM).lef $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib flow/macro_views.tcl FORCE
@@ -146,11 +147,55 @@ $(BUILD)/trg_group/views.inputs: $(BUILD)/trg_group/9_final.odb flow/abstract.tc
 	$(stamp)
 
 $(BUILD)/trg_group/trg_group.lef: $(BUILD)/trg_group/views.inputs
-	$(call run,trg_group,views_lef,VIEW=lef ABSTRACT_STAGE=9_final,$(LAYOUT) flow/abstract.tcl)
+	$(call run,trg_group,views_lef,VIEW=lef ABSTRACT_STAGE=9_final VIEW_DIR=$(BUILD)/trg_group,$(LAYOUT) flow/abstract.tcl)
 	tclsh flow/macro_views.tcl lef $(BUILD)/trg_group/trg_group.abstract.lef $@
 
 $(BUILD)/trg_group/trg_group_%.lib: $(BUILD)/trg_group/views.inputs
-	$(call run,trg_group,views_$*,VIEW=$* ABSTRACT_STAGE=9_final,$(LAYOUT) flow/abstract.tcl)
+	$(call run,trg_group,views_$*,VIEW=$* ABSTRACT_STAGE=9_final VIEW_DIR=$(BUILD)/trg_group,$(LAYOUT) flow/abstract.tcl)
+
+# HAND-OFF VIEWS
+# Each level's views for chip integration go to build/handoff/LEVEL/. A corner's Liberty and SPEF come from one
+# session with that corner alone, extracted with the rules that sign-off takes for it: maximum wires at the slow
+# corner, minimum at the fast one and nominal at the typical one.
+HANDOFF := $(BUILD)/handoff
+RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+rc_rules = $(RC_RULES_DIR)/rules.openrcx.sky130A.$(if $(filter ss_%,$(1)),max,$(if $(filter ff_%,$(1)),min,nom)).calibre
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _power.v _func.sdc _shift.sdc \
+	$(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
+
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
+
+# $(1) level, $(2) macro views the level reads
+define handoff_rules
+handoff-$(1): $(call handoff_files,$(1))
+
+$(HANDOFF)/$(1)/views.inputs: $(BUILD)/$(1)/9_final.odb $(BUILD)/$(1)/final.gds flow/abstract.tcl flow/netlist.tcl \
+		$(FLOW) flow/$(1).tcl constraints/$(1)_func.sdc $(foreach corner,$(CORNERS),$(call rc_rules,$(corner))) $(2) FORCE
+	$$(stamp)
+
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/$(1)/views.inputs
+	cp $(BUILD)/$(1)/final.gds $$@
+
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/views.inputs
+	$$(call run,$(1),lef,VIEW=lef ABSTRACT_STAGE=9_final VIEW_DIR=$(HANDOFF)/$(1)/work,$(LAYOUT) flow/abstract.tcl,$(HANDOFF)/$(1))
+	mv $(HANDOFF)/$(1)/work/$(1).abstract.lef $$@
+
+$(HANDOFF)/$(1)/$(1)_%.lib $(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF)/$(1)/views.inputs
+	$$(call run,$(1),timing_$$*,VIEW=$$* ABSTRACT_STAGE=9_final VIEW_DIR=$(HANDOFF)/$(1)/work \
+		SPEF=$(HANDOFF)/$(1)/$(1)_$$*.spef RC_RULES=$$(call rc_rules,$$*),$(LAYOUT) flow/abstract.tcl,$(HANDOFF)/$(1))
+	mv $(HANDOFF)/$(1)/work/$(1)_$$*.lib $(HANDOFF)/$(1)/$(1)_$$*.lib
+
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_power.v &: $(HANDOFF)/$(1)/views.inputs
+	$$(call run,$(1),netlist,NETLIST_DIR=$(HANDOFF)/$(1),$(LAYOUT) flow/netlist.tcl,$(HANDOFF)/$(1))
+
+# The constraints source sign-off's helper from where it is installed, which the integration notes explain
+$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(eval $(call handoff_rules,trg_group,))
+$(eval $(call handoff_rules,marina_trg,$(KIT_VIEWS) $(GROUP_VIEWS)))
 
 # FLOW GATE
 # Judges the final reports of both levels, and fails on what signoff/pending does not list

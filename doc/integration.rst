@@ -8,19 +8,50 @@ interface). These notes give what the chip needs to place, connect and time it.
 Views
 -----
 
-=========  =====================================================================================
-View       Contents
-=========  =====================================================================================
-GDS        the assembled top with its four partitions and nine macros
-LEF        outline, pins and obstructions on met1 to met5, supply pins on met5
-Liberty    one per corner: ``ss_100C_1v60``, ``tt_025C_1v80``, ``ff_n40C_1v95``
-netlist    scan-inserted gate-level Verilog of the top and the partition
-SPEF       extracted parasitics of the routed top and partition
-SDC        one per mode: ``func`` and ``shift``
-=========  =====================================================================================
+``make handoff`` writes the views of both levels from their routed databases into ``build/handoff/LEVEL/``, and
+``make handoff-marina_trg`` or ``make handoff-trg_group`` writes those of one level. Like a stage of the flow, a
+level's views are written again only when the content of one of their inputs changes. The chip takes the views of
+``marina_trg``. Those of ``trg_group`` serve flat timing of the top with its four instances.
 
-The SRAM macro is characterized at the typical corner only, so the ss and ff Liberty figures of paths through the
-macros are estimates.
+=======================  =====================================================================================
+File                     Contents
+=======================  =====================================================================================
+``LEVEL.gds``            final layout. The top's holds its four partitions and nine SRAM macros.
+``LEVEL.lef``            abstract of the routed level: outline, signal pins with their antenna figures, supply
+                         pins (met5 at the top, met4 in the partition), and obstructions over the whole outline
+                         on met1 to met5 at the top and met1 to met4 in the partition
+``LEVEL_CORNER.lib``     timing model at ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``
+``LEVEL_CORNER.spef``    parasitics of the routed level, maximum RC at ss, nominal at tt and minimum RC at ff
+``LEVEL.v``              final scan-inserted netlist without supply pins. Tap and fill cells are left out.
+``LEVEL_power.v``        final netlist with supply pins and every cell of the layout
+``LEVEL_func.sdc``       functional constraints that the level was signed off with
+``LEVEL_shift.sdc``      scan shift constraints that the level was signed off with
+=======================  =====================================================================================
+
+Each corner's Liberty and SPEF are written in one layout session that loads only that corner's libraries, since
+with several corners loaded every model gets the slow corner's clock-to-output. The session extracts the routed
+wires with the kit's rules for the corner (``rules.openrcx.sky130A.max.calibre``, ``nom`` and ``min``), as sign-off
+does, writes them as SPEF and times the model on that file. The model is timed with the functional constraints
+less their ``set_driving_cell`` lines, which would count the port driver into every arc, and less their case
+analysis, so that it carries the arcs of both modes. It gives the insertion delay from each clock pin as minimum
+and maximum clock-tree paths. Path exceptions with ``-through`` or ``-to`` are left out of the model, which can
+make it tighter than the block.
+
+The top's model times each partition by the timing view that the top was built and signed off with. The flow
+extracts that view with a single nominal set of rules, so the partition's own hand-off model, which takes the
+corner's rules, differs from it. Its clock-to-output arcs are 0.08 to 0.15 ns later at ss and 0.04 to 0.10 ns
+earlier at ff.
+
+The SRAM macro is characterized at the typical corner only. The ss and ff figures of paths through the macros use
+the typical view with a cell derate of 10%, so they are estimates. This holds for the top's ss and ff models and
+for any timing of the top at those corners.
+
+Both SDC files source sign-off's helper ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival`` and
+``mean_clock_arrival``, which count the port budgets from the mean clock arrival at the level's registers. The
+receiving team needs that file at the same path, or must point the ``source`` line at its own copy. The
+constraints are read after the netlist, the SPEF, the cell library and the SRAM's Liberty, with the Tcl variable
+``clock_tree_built`` set to 1, so that the helper propagates the clocks. Without it the clocks stay ideal and the
+budgets count from the clock edge.
 
 Ports and budgets
 -----------------

@@ -4,6 +4,8 @@ source flow/common.tcl
 # view the slow clock-to-output
 set view $::env(VIEW)
 set source_stage $::env(ABSTRACT_STAGE)
+set view_dir $::env(VIEW_DIR)
+file mkdir $view_dir
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -12,7 +14,7 @@ foreach lef $macro_lefs {
 }
 if {$view eq "lef"} {
     read_db $build/$source_stage.odb
-    write_abstract_lef -bloat_occupied_layers $build/$level.abstract.lef
+    write_abstract_lef -bloat_occupied_layers $view_dir/$level.abstract.lef
     exit
 }
 
@@ -22,10 +24,10 @@ foreach lib [dict get $macro_libs $view] {
 }
 read_db $build/$source_stage.odb
 
-# The model must not count the port drivers into its arcs, and keeps the scan enable free so that the top sees
-# its checks in both modes
+# The model must not count the port drivers into its arcs, and keeps the mode ports free so that the level above
+# sees its checks in both modes
 set in [open constraints/${level}_func.sdc]
-set out [open $build/$level.abstract.sdc w]
+set out [open $view_dir/${level}_$view.sdc w]
 foreach line [split [read $in] \n] {
     if {![regexp {^\s*(set_driving_cell|set_case_analysis)\s} $line]} {
         puts $out $line
@@ -34,15 +36,20 @@ foreach line [split [read $in] \n] {
 close $in
 close $out
 
-# The routed partition is timed on its extracted wires, and behind the tree its port budgets count from the
-# mean arrival
+# The routed level is timed on its extracted wires, and behind the tree its port budgets count from the mean
+# arrival. A hand-off view is timed on the corner's own extraction rules, whose result it keeps as SPEF.
 source $rc_script
-if {$source_stage eq "9_final"} {
-    extract_parasitics -for_timing -ext_model_file $rcx_rules
+if {$source_stage ne "9_final"} {
+    estimate_parasitics -placement
+} elseif {[info exists ::env(SPEF)]} {
+    extract_parasitics -ext_model_file $::env(RC_RULES)
+    write_spef $::env(SPEF)
+    read_spef $::env(SPEF)
     set ::clock_tree_built 1
 } else {
-    estimate_parasitics -placement
+    extract_parasitics -for_timing -ext_model_file $rcx_rules
+    set ::clock_tree_built 1
 }
-read_sdc $build/$level.abstract.sdc
+read_sdc $view_dir/${level}_$view.sdc
 
-write_timing_model -library_name ${level}_$view -cell_name $level $build/${level}_$view.lib
+write_timing_model -library_name ${level}_$view -cell_name $level $view_dir/${level}_$view.lib
