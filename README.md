@@ -55,6 +55,7 @@ cache folder.
 | `make` | both levels from RTL to routed databases, GDS and pictures |
 | `make place-all` | both levels to placement |
 | `make views` | the partition's abstract and timing views for the top |
+| `make handoff` | the hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
 | `make equiv` | the flow's last netlist proved equal to the RTL at each level |
 | `make checks` | the project's own checks (floorplan, scan shift, four-state reset, clocks, flat timing, hold buffers) |
 | `make -f tb/bench.mk bench` | every testbench run in the simulator |
