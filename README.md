@@ -19,7 +19,8 @@ full size as `build/marina_trg/9_final.png`.
 the RTL to routed, filled databases and GDS, and the top's GDS holds its four partitions and nine macros. The
 sign-off command ended in SIGNOFF PASS at both levels in run 5 of `runs/`, and every own check passes except the
 hold-buffer check at the top, which stands in `signoff/pending` with its figure and cause. The figures below come
-from run 5, built from the commit that added its record, and from the own checks on that build.
+from run 5, whose layouts were built from commit 420500d (later commits leave the layouts unchanged), and from
+the own checks on that build.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
