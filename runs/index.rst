@@ -18,6 +18,7 @@ Run    Level        Stage       Clocks        WNS (ns)  TNS (ns)  Hold (ns)  Ove
 4      marina_trg   sign-off    extracted     0.00      0.00      +0.10      none      0          192,700 (9 checks failed)
 5      trg_group    sign-off    extracted     0.00      0.00      +0.15      none      0          214,568 (SIGNOFF PASS)
 5      marina_trg   sign-off    extracted     0.00      0.00      +0.04      none      0          188,193 (SIGNOFF PASS)
+6      marina_trg   route       extracted     0.00      0.00      +0.04      none      0          early input taps, not taken
 =====  ===========  ==========  ============  ========  ========  =========  ========  =========  ==========================
 
 Records
@@ -28,4 +29,5 @@ Records
 - First route of both levels (run 3)
 - First full sign-off at both levels (run 4)
 - Second full sign-off after the flow fixes (run 5)
+- Early input taps against the top's hold buffers (run 6, not taken)
 - Own checks, with the bad input each was seen to fail on
