@@ -187,24 +187,26 @@ analysis closes in ``func``. It is timed under the 9.09 ns ``set_max_delay`` fro
 Hold buffers
 ------------
 
-The flow's hold repair names every buffer it inserts ``holdN``. The check adds up their area against the
-level's standard-cell area without taps, fill and decap cells, on the latest DEF, and fails before the clock
-tree stage, where no hold repair has run.
+The flow's hold repair names every buffer it inserts ``holdN``, and it can also resize a port buffer
+(``inputN``, ``outputN``) into a delay cell. The check adds up the area of both kinds against the level's
+standard-cell area without taps, fill and decap cells, on the latest DEF, and fails before the clock tree stage,
+where no hold repair has run.
 
 Bad input (``hold_buffers.sed`` renames the setup repair's buffers as hold buffers)::
 
     FAIL trg_group hold buffers: 1198 cells (...), 8217 um2 of 213612 um2 of cells in 9_final, 3.85% (under 2%)
 
-On the design the partition passes and the top fails:
+On the design the partition passes and the top fails. The first rows are from the first routed build, before the
+port buffers were counted; the last two are from run 5.
 
 =========  =========  =====  ===============  ===============  =====
 Level      Stage      Cells  Hold area (um2)  Cell area (um2)  Share
 =========  =========  =====  ===============  ===============  =====
 trg_group  9_final    66     325              213,625          0.15%
 marina_trg 7_groute   2,323  17,035           193,398          8.81%
+trg_group  9_final    12     100              214,568          0.05%
+marina_trg 9_final    1,787  11,256           188,193          5.98%
 =========  =========  =====  ===============  ===============  =====
-
-At the top, 1,256 of the hold cells are delay cells (``dlygate4sd*``, ``clkdlybuf4s*``).
 
 Routed top
 ----------
