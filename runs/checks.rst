@@ -7,20 +7,20 @@ ends with an error on a miss or when it cannot run: a missing file, an unparsed 
 session and a missing section all count as failures. The checks judge the databases that the flow has left in
 ``build/`` and never build a stage themselves. ``make checks`` runs all six and fails if one of them fails.
 
-=====================  ===================================================  ====================================
-Target                 What it reads                                        Run time
-=====================  ===================================================  ====================================
-``check-floorplan``    ``5_place.def`` of both levels, the latest routed    5 s
-                       DEF of each (``8_route`` or ``9_final``), the
-                       settings in ``flow/``
-``check-scan``         netlists written from each level's latest            1 s for the netlists, under 1 s for
-                       database, ``scan_chains.txt`` of both levels         both simulations
-``check-reset``        ``1_synth.v`` of both levels                         under 1 s
-``check-clocks``       netlists and parasitics of each level's latest       10 s for four sessions, shared with
-                       database                                             ``check-flat``
-``check-flat``         the same                                             as above
-``check-hold-buffers`` the latest DEF of each level                         2 s
-=====================  ===================================================  ====================================
+======================  ===================================================  ====================================
+Target                  What it reads                                        Run time
+======================  ===================================================  ====================================
+``check-floorplan``     ``5_place.def`` of both levels, the latest routed    5 s
+                        DEF of each (``8_route`` or ``9_final``), the
+                        settings in ``flow/``
+``check-scan``          netlists written from each level's latest            1 s for the netlists, under 1 s for
+                        database, ``scan_chains.txt`` of both levels         both simulations
+``check-reset``         ``1_synth.v`` of both levels                         under 1 s
+``check-clocks``        netlists and parasitics of each level's latest       10 s for four sessions, shared with
+                        database                                             ``check-flat``
+``check-flat``          the same                                             as above
+``check-hold-buffers``  the latest DEF of each level                         2 s
+======================  ===================================================  ====================================
 
 The parasitics are extracted from a routed level with the kit's maximum and minimum rules (the ``*.calibre``
 files, as sign-off takes them), for the slow and the fast corner. A level that is not routed yet gets the
@@ -89,13 +89,13 @@ Bad inputs (``scan_faults.py`` on the partition's netlist, given to ``make check
 
 On the design the check passes:
 
-=========  ========================  ==========================  ==============================
-Level      ``clk`` chains            ``ring_clk`` chain          Balance of the ``clk`` chains
-=========  ========================  ==========================  ==============================
-trg_group  510 (four), 509 (four)    255                         0.20%
-marina_trg 2396 (four), 2392 (two),  1250                        0.21%
-           2391 (two)
-=========  ========================  ==========================  ==============================
+==========  ========================  ==========================  ==============================
+Level       ``clk`` chains            ``ring_clk`` chain          Balance of the ``clk`` chains
+==========  ========================  ==========================  ==============================
+trg_group   510 (four), 509 (four)    255                         0.20%
+marina_trg  2396 (four), 2392 (two),  1250                        0.21%
+            2391 (two)
+==========  ========================  ==========================  ==============================
 
 Record, netlist and simulation agree on every length, no chain end sits on a synchronizer's first stage, and
 the capture changed between 6 and 255 bits a chain. At the top up to 165 captured bits a chain are unknown, all
@@ -199,14 +199,14 @@ Bad input (``hold_buffers.sed`` renames the setup repair's buffers as hold buffe
 On the design the partition passes and the top fails. The first rows are from the first routed build, before the
 port buffers were counted; the last two are from run 5.
 
-=========  =========  =====  ===============  ===============  =====
-Level      Stage      Cells  Hold area (um2)  Cell area (um2)  Share
-=========  =========  =====  ===============  ===============  =====
-trg_group  9_final    66     325              213,625          0.15%
-marina_trg 7_groute   2,323  17,035           193,398          8.81%
-trg_group  9_final    12     100              214,568          0.05%
-marina_trg 9_final    1,787  11,256           188,193          5.98%
-=========  =========  =====  ===============  ===============  =====
+==========  =========  =====  ===============  ===============  =====
+Level       Stage      Cells  Hold area (um2)  Cell area (um2)  Share
+==========  =========  =====  ===============  ===============  =====
+trg_group   9_final    66     325              213,625          0.15%
+marina_trg  7_groute   2,323  17,035           193,398          8.81%
+trg_group   9_final    12     100              214,568          0.05%
+marina_trg  9_final    1,787  11,256           188,193          5.98%
+==========  =========  =====  ===============  ===============  =====
 
 Routed top
 ----------
