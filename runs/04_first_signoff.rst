@@ -13,8 +13,8 @@ Failures and what followed
 ==============  =================================================================  ==================================
 Check           Seen                                                               Fix
 ==============  =================================================================  ==================================
-rtl, equiv,     ``Cannot add cell \scan_chain_8_lockup_246 because a signal with   nets created by the flow get
-structure,      the same name was already created``                                names of their own
+rtl, equiv,     a cell and a net both named ``scan_chain_8_lockup_246``, which     nets created by the flow get
+structure,      the netlist reader refuses                                         names of their own
 crossings
 structure       lockup latches not listed                                          listed under ``[[allow]]``
 rtl, equiv      every register differs: scan inserted after synthesis              ``[[inserted]]`` with scan_en at 0
