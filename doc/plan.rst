@@ -646,6 +646,9 @@ A partition may therefore have at most 18 mV / 6.1 mA = 3.0 ohm of lumped resist
 farthest rail. The top's grid carries 95 mA with 36 mV, or 0.38 ohm from its met5 pins to the partition pins and
 SRAM rings.
 
+The workload run of the sign-off command (run 5) gave 5.30 mW for a partition and 203.1 mW for the block with the
+SRAMs at 8 mW each, and static drops of 0.008% in the partition and 0.025% at the top, each fed at its own pins.
+
 Sizing
 ------
 
