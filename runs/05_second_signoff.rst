@@ -53,6 +53,14 @@ and the partition's::
 
     SIGNOFF PASS trg_group: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
 
+``make signoff`` on the committed tree then repeated both runs with the record check against
+``runs/signoff.csv`` and the own checks::
+
+    SIGNOFF PASS trg_group: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    SIGNOFF PASS marina_trg: 31 passed; not applicable: frozen, rebuilt, faults
+
+It ended with exit 2 on the one own check that fails, the top's hold-buffer area.
+
 The zero setup slack is a lockup latch that borrows time. The IR drop is judged with ideal supplies on the
 level's own pins (met4 in the partition, the top's met5 straps), so it does not include the chip grid above the
 block. The SRAM timing and power rest on a typical-only model and are estimates.
