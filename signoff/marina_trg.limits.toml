@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 40000
+cells = 10400
 
 [limits]
 ir_drop_pct = 2.0
@@ -90,3 +90,7 @@ min = 28.0
 [[goal]]
 figure = "bench_event_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 7060000

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 42000
+cells = 26400
 
 [limits]
 ir_drop_pct = 1.0
@@ -37,3 +37,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+[[goal]]
+figure = "die_area_um2"
+max = 364000
