@@ -47,6 +47,11 @@ endef
 run_log = $(or $(5),$(BUILD)/$(1))/logs/$(2)
 run = LEVEL=$(1) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) $(3) /usr/bin/time -f '%e s, %M KB' -o $(run_log).time $(4) > $(run_log).log 2>&1 || { tail -20 $(run_log).log; exit 1; }
 
+# EXTRACTION RULES
+# Sign-off extracts the slow corner with maximum wires, the fast one with minimum and the typical one with nominal
+RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+rc_rules = $(RC_RULES_DIR)/rules.openrcx.sky130A.$(if $(filter ss_%,$(1)),max,$(if $(filter ff_%,$(1)),min,nom)).calibre
+
 # MACRO VIEWS
 $(BUILD)/kit/views.inputs: $(SRAM_DIR)/lef/$(SRAM).lef $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib flow/macro_views.tcl FORCE
 	$(stamp)
@@ -143,7 +148,9 @@ $(eval $(call level_rules,marina_trg,$(KIT_VIEWS) $(GROUP_VIEWS),flow/htree.tcl,
 
 # PARTITION VIEWS FOR THE TOP
 # The abstract and each corner's timing view are written from the routed partition, in sessions of their own
-$(BUILD)/trg_group/views.inputs: $(BUILD)/trg_group/9_final.odb flow/abstract.tcl flow/macro_views.tcl $(FLOW) flow/trg_group.tcl constraints/trg_group_func.sdc FORCE
+# with the extraction rules that sign-off takes for their corner
+$(BUILD)/trg_group/views.inputs: $(BUILD)/trg_group/9_final.odb flow/abstract.tcl flow/macro_views.tcl $(FLOW) flow/trg_group.tcl constraints/trg_group_func.sdc \
+		$(foreach corner,$(CORNERS),$(call rc_rules,$(corner))) FORCE
 	$(stamp)
 
 $(BUILD)/trg_group/trg_group.lef: $(BUILD)/trg_group/views.inputs
@@ -151,15 +158,13 @@ $(BUILD)/trg_group/trg_group.lef: $(BUILD)/trg_group/views.inputs
 	tclsh flow/macro_views.tcl lef $(BUILD)/trg_group/trg_group.abstract.lef $@
 
 $(BUILD)/trg_group/trg_group_%.lib: $(BUILD)/trg_group/views.inputs
-	$(call run,trg_group,views_$*,VIEW=$* ABSTRACT_STAGE=9_final VIEW_DIR=$(BUILD)/trg_group,$(LAYOUT) flow/abstract.tcl)
+	$(call run,trg_group,views_$*,VIEW=$* ABSTRACT_STAGE=9_final VIEW_DIR=$(BUILD)/trg_group RC_RULES=$(call rc_rules,$*),$(LAYOUT) flow/abstract.tcl)
 
 # HAND-OFF VIEWS
 # Each level's views for chip integration go to build/handoff/LEVEL/. A corner's Liberty and SPEF come from one
 # session with that corner alone, extracted with the rules that sign-off takes for it: maximum wires at the slow
 # corner, minimum at the fast one and nominal at the typical one.
 HANDOFF := $(BUILD)/handoff
-RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
-rc_rules = $(RC_RULES_DIR)/rules.openrcx.sky130A.$(if $(filter ss_%,$(1)),max,$(if $(filter ff_%,$(1)),min,nom)).calibre
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _power.v _func.sdc _shift.sdc \
 	$(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
 

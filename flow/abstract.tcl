@@ -36,18 +36,16 @@ foreach line [split [read $in] \n] {
 close $in
 close $out
 
-# The routed level is timed on its extracted wires, and behind the tree its port budgets count from the mean
-# arrival. A hand-off view is timed on the corner's own extraction rules, whose result it keeps as SPEF.
+# The routed level is timed on its extracted wires with the corner's own extraction rules, as sign-off times it, and
+# behind the tree its port budgets count from the mean arrival. A hand-off view also keeps the result as SPEF.
 source $rc_script
 if {$source_stage ne "9_final"} {
     estimate_parasitics -placement
-} elseif {[info exists ::env(SPEF)]} {
-    extract_parasitics -ext_model_file $::env(RC_RULES)
-    write_spef $::env(SPEF)
-    read_spef $::env(SPEF)
-    set ::clock_tree_built 1
 } else {
-    extract_parasitics -for_timing -ext_model_file $rcx_rules
+    set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$view_dir/${level}_$view.spef"}]
+    extract_parasitics -ext_model_file $::env(RC_RULES)
+    write_spef $spef
+    read_spef $spef
     set ::clock_tree_built 1
 }
 read_sdc $view_dir/${level}_$view.sdc
