@@ -8,7 +8,7 @@ CLOCK_TREE_STAGE ?= 6_cts
 ROUTED_STAGES ?= 8_route 9_final
 
 .PHONY: checks check-floorplan check-scan check-reset check-clocks check-flat check-hold-buffers
-.PHONY: check-levels check-parasitics check-flat-timing
+.PHONY: check-levels check-parasitics check-flat-timing flat-report flat-report-case
 
 # Every check runs, also after one has failed
 checks:
@@ -89,6 +89,7 @@ check-flat-timing: check-parasitics
 		case $$corner in ss*) bound=max;; *) bound=min;; esac; \
 		echo "timing $$mode at $$corner"; \
 		MODE=$$mode CORNER=$$corner THREADS=$(THREADS) BUILD_ROOT=$(BUILD) DATA=$(FLAT_DATA)/$$run.txt \
+		CLASS_DATA=$(FLAT_DATA)/$$run.classes.txt \
 		CONSTRAINTS=$(FLAT_CONSTRAINTS) GROUP_NETLIST=$(FLAT_GROUP_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 		GROUP_SPEF=$(CHECKS)/level/trg_group_$$bound.spef TOP_SPEF=$(CHECKS)/level/marina_trg_$$bound.spef \
 		timeout $(CHECK_TIME_LIMIT) $(LAYOUT) scripts/flat_timing.tcl > $(FLAT_DATA)/$$run.log 2>&1 \
@@ -101,6 +102,39 @@ check-clocks: check-flat-timing
 
 check-flat: check-flat-timing
 	$(PYTHON) scripts/check_flat.py --data $(FLAT_DATA) --levels $(CHECKS)/level/levels.json
+
+# FLAT TIMING REPORT
+# Endpoints and worst slack by class of path, the ten worst paths of each class and the tap spread, for each mode
+# and corner from the same sessions. The excerpts for the run records and the budgets carry REPORT_RUN as the
+# run's name.
+FLAT_REPORT := $(CHECKS)/flat_report
+FLAT_RST ?= runs/flat_timing.rst
+BUDGET_RST ?= doc/budgets_measured.inc
+REPORT_RUN ?= the current build
+
+flat-report: check-flat-timing
+	$(PYTHON) scripts/flat_report.py --data $(FLAT_DATA) --levels $(CHECKS)/level/levels.json --out $(FLAT_REPORT) \
+		--rst $(FLAT_RST) --budget-rst $(BUDGET_RST) --run "$(REPORT_RUN)"
+
+# The report must fail on a copy of the sessions' records whose classes stop halfway through the last session
+FLAT_REPORT_CASE := tests/cases/flat_report_truncated.sed
+flat-report-case: check-flat-timing
+	@rm -rf $(FLAT_REPORT)/case
+	@mkdir -p $(FLAT_REPORT)/case/data
+	@cp $(FLAT_DATA)/*.txt $(FLAT_REPORT)/case/data/
+	@sed -i -f $(FLAT_REPORT_CASE) $(FLAT_REPORT)/case/data/shift_ff_n40C_1v95.classes.txt
+	@$(PYTHON) scripts/flat_report.py --data $(FLAT_REPORT)/case/data --levels $(CHECKS)/level/levels.json \
+		--out $(FLAT_REPORT)/case --rst $(FLAT_REPORT)/case/flat_timing.rst \
+		--budget-rst $(FLAT_REPORT)/case/budgets_measured.inc > $(FLAT_REPORT)/case/report.log; \
+	status=$$?; \
+	cat $(FLAT_REPORT)/case/report.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL flat-report: cannot report: .*shift_ff_n40C_1v95.classes.txt ends early' \
+			$(FLAT_REPORT)/case/report.log && [ ! -e $(FLAT_REPORT)/case/flat_timing.rst ]; then \
+		echo "flat-report-case: PASS, the report failed on the truncated record"; \
+	else \
+		echo "flat-report-case: FAIL, the report ended with $$status"; \
+		exit 1; \
+	fi
 
 # HOLD BUFFERS
 check-hold-buffers:

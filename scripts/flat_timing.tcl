@@ -166,3 +166,158 @@ foreach pin [get_pins -hierarchical * -filter "is_clock == 1"] {
 }
 record done
 close $out
+
+# PATH CLASSES
+# Every timed endpoint in each class of path, by where the path starts and ends and which partition pins it passes.
+# A class keeps its number of endpoints and its ten worst endpoints for setup and for hold. The pin groups then
+# give the worst path through each group of partition pins, whatever its ends, for the partition budgets.
+set classes [open $::env(CLASS_DATA) w]
+set pin_groups {
+    sample_in {sample_in* sample_valid_in}
+    rst_n rst_n
+    scan_en scan_en
+    term_out term_out*
+    sample_out {sample_out* sample_valid_out}
+    scan_in scan_in*
+    scan_out scan_out*
+    scan_ring_in scan_ring_in
+    scan_ring_out scan_ring_out
+    ring_in {ring_in* ring_in_valid}
+    ring_out {ring_out* ring_out_valid}
+    ring_resets {cfg_rst_n ring_rst_n}
+    clocks {clk ring_clk}
+}
+
+# A partition pin outside every group would leave its paths unreported
+foreach pin [get_pins [lindex $groups 0]/*] {
+    set port [lindex [split [get_full_name $pin] /] end]
+    set base [regsub {\[\d+\]$} $port {}]
+    set matches 0
+    foreach patterns [dict values $pin_groups] {
+        foreach pattern $patterns {
+            if {[string match $pattern $base]} {
+                incr matches
+                break
+            }
+        }
+    }
+    if {$matches != 1} {
+        error "partition pin $port is in $matches pin groups"
+    }
+}
+
+set top_cells {}
+set group_cells {}
+foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell is_hierarchical]} {
+        continue
+    }
+    set name [get_full_name $cell]
+    set head [lindex [split $name /] 0]
+    if {$head in $groups && $head ne $name} {
+        dict lappend group_cells $head $cell
+    } else {
+        lappend top_cells $cell
+    }
+}
+set partition_cells [concat {*}[dict values $group_cells]]
+set all_cells [concat $top_cells $partition_cells]
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk ring_clk}} {
+        lappend data_inputs $port
+    }
+}
+
+proc group_pins {name} {
+    global groups pin_groups
+    set pins {}
+    foreach group $groups {
+        foreach pattern [dict get $pin_groups $name] {
+            lappend pins {*}[get_pins -quiet $group/$pattern]
+        }
+    }
+    return $pins
+}
+
+# An endpoint can sit in several path groups, so the worst path of each endpoint is kept
+proc collect {class args} {
+    global found
+    foreach delay {max min} {
+        dict set found $class $delay {}
+        foreach end [find_timing_paths -path_delay $delay {*}$args -group_path_count 1000000 -endpoint_path_count 1] {
+            set pin [get_full_name [get_property $end endpoint]]
+            set slack [get_property $end slack]
+            if {![dict exists $found $class $delay $pin] || $slack < [lindex [dict get $found $class $delay $pin] 0]} {
+                dict set found $class $delay $pin [list $slack [get_full_name [get_property $end startpoint]]]
+            }
+        }
+    }
+}
+
+set found {}
+collect top -from $top_cells -to $top_cells
+foreach group $groups {
+    collect partition.$group -from [dict get $group_cells $group] -to [dict get $group_cells $group]
+}
+foreach {class pins} {sample_in sample_in ring ring_in scan {scan_in scan_ring_in} controls {clocks rst_n ring_resets scan_en}} {
+    collect top_partition.$class -from $top_cells -through [concat {*}[lmap name $pins { group_pins $name }]] -to $partition_cells
+}
+foreach {class pins} {term_out term_out sample_out sample_out ring ring_out scan {scan_out scan_ring_out}} {
+    collect partition_top.$class -from $partition_cells -through [concat {*}[lmap name $pins { group_pins $name }]] -to $top_cells
+}
+foreach {class pins} {ring ring_out scan {scan_out scan_ring_out}} {
+    collect partition_partition.$class -from $partition_cells -through [concat {*}[lmap name $pins { group_pins $name }]] -to $partition_cells
+}
+collect input_register -from $data_inputs -to $all_cells
+collect register_output -from $all_cells -to [all_outputs]
+collect all
+foreach name [dict keys $pin_groups] {
+    if {$name ne "clocks"} {
+        collect pins.$name -through [group_pins $name]
+    }
+}
+
+# The four partitions form one class
+foreach delay {max min} {
+    set merged {}
+    foreach group $groups {
+        set merged [dict merge $merged [dict get $found partition.$group $delay]]
+    }
+    dict set found partition $delay $merged
+}
+foreach group $groups {
+    dict unset found partition.$group
+}
+
+# Endpoints that no class holds
+set unclassified {}
+foreach delay {max min} {
+    set rest [dict get $found all $delay]
+    dict for {class delays} $found {
+        if {$class ne "all" && ![string match pins.* $class]} {
+            foreach pin [dict keys [dict get $delays $delay]] {
+                dict unset rest $pin
+            }
+        }
+    }
+    dict set unclassified $delay $rest
+}
+dict set found unclassified $unclassified
+dict unset found all
+
+dict for {class delays} $found {
+    set union [dict merge [dict get $delays max] [dict get $delays min]]
+    puts $classes [join [list class $class [dict size $union]] \t]
+    foreach delay {max min} {
+        set ends [dict get $delays $delay]
+        set ranked [lsort -real -index 1 [lmap {pin worst} $ends { list $pin {*}$worst }]]
+        puts $classes [join [list ends $class $delay [dict size $ends]] \t]
+        foreach entry [lrange $ranked 0 9] {
+            lassign $entry pin slack start
+            puts $classes [join [list path $class $delay $slack $start $pin] \t]
+        }
+    }
+}
+puts $classes done
+close $classes
