@@ -8,7 +8,7 @@ CLOCK_TREE_STAGE ?= 6_cts
 ROUTED_STAGES ?= 8_route 9_final
 
 .PHONY: checks check-floorplan check-scan check-reset check-clocks check-flat check-hold-buffers
-.PHONY: check-levels check-parasitics check-flat-timing flat-report flat-report-case
+.PHONY: check-levels check-parasitics check-flat-timing flat-report flat-report-case level-slack level-slack-case
 
 # Every check runs, also after one has failed
 checks:
@@ -133,6 +133,53 @@ flat-report-case: check-flat-timing
 		echo "flat-report-case: PASS, the report failed on the truncated record"; \
 	else \
 		echo "flat-report-case: FAIL, the report ended with $$status"; \
+		exit 1; \
+	fi
+
+# LEVEL SLACK
+# Each level alone in each mode and corner, the top with the partition's timing views, the slow corner with maximum
+# wires and the fast one with minimum ones. The worst slack at flip-flops, SRAM pins and output ports is judged
+# apart from the lockup latches, which borrow time and end at exactly zero slack.
+LEVEL_SLACK := $(CHECKS)/level_slack
+LEVEL_CONSTRAINTS ?= constraints
+LEVEL_RST ?= runs/level_slack.rst
+
+level-slack: check-parasitics
+	@mkdir -p $(LEVEL_SLACK)
+	@rm -f $(LEVEL_SLACK)/*.txt
+	@for level in $(LEVELS); do \
+		for run in $(FLAT_RUNS); do \
+			mode=$${run%%_*}; \
+			corner=$${run#*_}; \
+			case $$corner in ss*) bound=max;; *) bound=min;; esac; \
+			echo "timing $$level in $$mode at $$corner"; \
+			LEVEL=$$level MODE=$$mode CORNER=$$corner THREADS=$(THREADS) BUILD_ROOT=$(BUILD) \
+			DATA=$(LEVEL_SLACK)/$${level}_$$run.txt NETLIST=$(CHECKS)/level/$$level.v \
+			SPEF=$(CHECKS)/level/$${level}_$$bound.spef GROUP_LIB=$(BUILD)/trg_group/trg_group_$$corner.lib \
+			CONSTRAINTS=$(LEVEL_CONSTRAINTS) \
+			timeout $(CHECK_TIME_LIMIT) $(LAYOUT) scripts/level_timing.tcl > $(LEVEL_SLACK)/$${level}_$$run.log 2>&1 \
+				|| echo "the session ended with $$?, log in $(LEVEL_SLACK)/$${level}_$$run.log"; \
+		done; \
+	done
+	$(PYTHON) scripts/level_slack.py --data $(LEVEL_SLACK) --levels $(CHECKS)/level/levels.json \
+		--table $(LEVEL_SLACK)/level_slack.txt --rst $(LEVEL_RST) --run "$(REPORT_RUN)"
+
+# The check must fail on the partition's functional constraints with 1.0 ns of setup uncertainty
+LEVEL_SLACK_CASE := tests/cases/level_slack_uncertainty.sed
+level-slack-case: check-parasitics
+	@rm -rf $(LEVEL_SLACK)/case
+	@mkdir -p $(LEVEL_SLACK)/case/constraints
+	@cp $(LEVEL_CONSTRAINTS)/*.sdc $(LEVEL_SLACK)/case/constraints/
+	@sed -i -f $(LEVEL_SLACK_CASE) $(LEVEL_SLACK)/case/constraints/trg_group_func.sdc
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) level-slack LEVEL_SLACK=$(LEVEL_SLACK)/case \
+		LEVEL_CONSTRAINTS=$(LEVEL_SLACK)/case/constraints LEVEL_RST=$(LEVEL_SLACK)/case/level_slack.rst \
+		> $(LEVEL_SLACK)/case/check.log 2>&1; \
+	status=$$?; \
+	grep -E '^(FAIL|level-slack)' $(LEVEL_SLACK)/case/check.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL trg_group func ss_100C_1v60 flip-flops: .*setup -' $(LEVEL_SLACK)/case/check.log; then \
+		echo "level-slack-case: PASS, the check failed on the negative setup slack"; \
+	else \
+		echo "level-slack-case: FAIL, the check ended with $$status"; \
 		exit 1; \
 	fi
 

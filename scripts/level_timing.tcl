@@ -1,0 +1,39 @@
+source flow/kit.tcl
+set level $::env(LEVEL)
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set_thread_count $::env(THREADS)
+
+# DESIGN
+# One level alone with its own parasitics. The top sees each partition as the timing view that it was built with.
+read_liberty [dict get $cell_libs $corner]
+read_liberty $sram_lib
+if {$level eq "marina_trg"} {
+    read_liberty $::env(GROUP_LIB)
+}
+read_verilog $::env(NETLIST)
+link_design $level
+read_spef $::env(SPEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS)/${level}_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# ENDPOINTS
+# The worst path to every timed endpoint, with the cell that the endpoint belongs to
+set out [open $::env(DATA) w]
+foreach delay {max min} {
+    set ends [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1]
+    puts $out [join [list count $delay [llength $ends]] \t]
+    foreach end $ends {
+        set pin [get_property $end endpoint]
+        if {[get_property $pin is_port]} {
+            set cell port
+        } else {
+            set cell [get_property [get_property $pin instance] ref_name]
+        }
+        puts $out [join [list end $delay [get_property $end slack] $cell [get_full_name $pin] [get_full_name [get_property $end startpoint]]] \t]
+    }
+}
+puts $out done
+close $out
