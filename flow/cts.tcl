@@ -15,6 +15,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 with_static_ports_free repair_design
 repair_timing -setup -setup_margin $setup_margin
+# The database before hold repair shows the hold need of each path class
+write_db $build/6_cts_tree.odb
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 with_static_ports_free repair_design
 detailed_placement
