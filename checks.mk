@@ -109,12 +109,12 @@ check-flat: check-flat-timing
 # run's name.
 FLAT_REPORT := $(CHECKS)/flat_report
 FLAT_RST ?= runs/flat_timing.rst
-BUDGET_RST ?= doc/budgets_measured.inc
+FLAT_BUDGET_RST ?= doc/budgets_flat.inc
 REPORT_RUN ?= the current build
 
 flat-report: check-flat-timing
 	$(PYTHON) scripts/flat_report.py --data $(FLAT_DATA) --levels $(CHECKS)/level/levels.json --out $(FLAT_REPORT) \
-		--rst $(FLAT_RST) --budget-rst $(BUDGET_RST) --run "$(REPORT_RUN)"
+		--rst $(FLAT_RST) --budget-rst $(FLAT_BUDGET_RST) --run "$(REPORT_RUN)"
 
 # The report must fail on a copy of the sessions' records whose classes stop halfway through the last session
 FLAT_REPORT_CASE := tests/cases/flat_report_truncated.sed
@@ -125,7 +125,7 @@ flat-report-case: check-flat-timing
 	@sed -i -f $(FLAT_REPORT_CASE) $(FLAT_REPORT)/case/data/shift_ff_n40C_1v95.classes.txt
 	@$(PYTHON) scripts/flat_report.py --data $(FLAT_REPORT)/case/data --levels $(CHECKS)/level/levels.json \
 		--out $(FLAT_REPORT)/case --rst $(FLAT_REPORT)/case/flat_timing.rst \
-		--budget-rst $(FLAT_REPORT)/case/budgets_measured.inc > $(FLAT_REPORT)/case/report.log; \
+		--budget-rst $(FLAT_REPORT)/case/budgets_flat.inc > $(FLAT_REPORT)/case/report.log; \
 	status=$$?; \
 	cat $(FLAT_REPORT)/case/report.log; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL flat-report: cannot report: .*shift_ff_n40C_1v95.classes.txt ends early' \
@@ -139,10 +139,12 @@ flat-report-case: check-flat-timing
 # LEVEL SLACK
 # Each level alone in each mode and corner, the top with the partition's timing views, the slow corner with maximum
 # wires and the fast one with minimum ones. The worst slack at flip-flops, SRAM pins and output ports is judged
-# apart from the lockup latches, which borrow time and end at exactly zero slack.
+# apart from the lockup latches, which borrow time and end at exactly zero slack. The partition's slack at each
+# group of its pins goes to the budgets.
 LEVEL_SLACK := $(CHECKS)/level_slack
 LEVEL_CONSTRAINTS ?= constraints
 LEVEL_RST ?= runs/level_slack.rst
+LEVEL_BUDGET_RST ?= doc/budgets_partition.inc
 
 level-slack: check-parasitics
 	@mkdir -p $(LEVEL_SLACK)
@@ -162,7 +164,7 @@ level-slack: check-parasitics
 		done; \
 	done
 	$(PYTHON) scripts/level_slack.py --data $(LEVEL_SLACK) --levels $(CHECKS)/level/levels.json \
-		--table $(LEVEL_SLACK)/level_slack.txt --rst $(LEVEL_RST) --run "$(REPORT_RUN)"
+		--table $(LEVEL_SLACK)/level_slack.txt --rst $(LEVEL_RST) --budget-rst $(LEVEL_BUDGET_RST) --run "$(REPORT_RUN)"
 
 # The check must fail on the partition's functional constraints with 1.0 ns of setup uncertainty
 LEVEL_SLACK_CASE := tests/cases/level_slack_uncertainty.sed
@@ -173,6 +175,7 @@ level-slack-case: check-parasitics
 	@sed -i -f $(LEVEL_SLACK_CASE) $(LEVEL_SLACK)/case/constraints/trg_group_func.sdc
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) level-slack LEVEL_SLACK=$(LEVEL_SLACK)/case \
 		LEVEL_CONSTRAINTS=$(LEVEL_SLACK)/case/constraints LEVEL_RST=$(LEVEL_SLACK)/case/level_slack.rst \
+		LEVEL_BUDGET_RST=$(LEVEL_SLACK)/case/budgets_partition.inc \
 		> $(LEVEL_SLACK)/case/check.log 2>&1; \
 	status=$$?; \
 	grep -E '^(FAIL|level-slack)' $(LEVEL_SLACK)/case/check.log; \

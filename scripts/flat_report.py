@@ -26,18 +26,18 @@ CLASSES = (
 
 # Partition pin groups as the partition's constraints budget them
 PIN_GROUPS = (
-    ("pins.sample_in", "``sample_in``, ``sample_valid_in``"),
-    ("pins.rst_n", "``rst_n``"),
-    ("pins.scan_en", "``scan_en``"),
-    ("pins.term_out", "``term_out``"),
-    ("pins.sample_out", "``sample_out``, ``sample_valid_out``"),
-    ("pins.scan_in", "``scan_in``"),
-    ("pins.scan_out", "``scan_out``"),
-    ("pins.ring_in", "``ring_in``, ``ring_in_valid``"),
-    ("pins.ring_out", "``ring_out``, ``ring_out_valid``"),
-    ("pins.scan_ring_in", "``scan_ring_in``"),
-    ("pins.scan_ring_out", "``scan_ring_out``"),
-    ("pins.ring_resets", "``ring_rst_n``, ``cfg_rst_n``"),
+    ("pins.sample_in", "``sample_in``, ``sample_valid_in``", ("sample_in*", "sample_valid_in")),
+    ("pins.rst_n", "``rst_n``", ("rst_n",)),
+    ("pins.scan_en", "``scan_en``", ("scan_en",)),
+    ("pins.term_out", "``term_out``", ("term_out*",)),
+    ("pins.sample_out", "``sample_out``, ``sample_valid_out``", ("sample_out*", "sample_valid_out")),
+    ("pins.scan_in", "``scan_in``", ("scan_in*",)),
+    ("pins.scan_out", "``scan_out``", ("scan_out*",)),
+    ("pins.ring_in", "``ring_in``, ``ring_in_valid``", ("ring_in*",)),
+    ("pins.ring_out", "``ring_out``, ``ring_out_valid``", ("ring_out*",)),
+    ("pins.scan_ring_in", "``scan_ring_in``", ("scan_ring_in",)),
+    ("pins.scan_ring_out", "``scan_ring_out``", ("scan_ring_out",)),
+    ("pins.ring_resets", "``ring_rst_n``, ``cfg_rst_n``", ("ring_rst_n", "cfg_rst_n")),
 )
 
 DELAYS = (("max", "setup"), ("min", "hold"))
@@ -50,7 +50,7 @@ def read_classes(path):
     """The endpoint count and the worst paths of each class, as one flat session recorded them"""
     if not os.path.exists(path):
         raise DataError(f"{path} is missing: the timing session did not run")
-    expected = [key for key, _ in CLASSES + PIN_GROUPS]
+    expected = [key for key, _ in CLASSES] + [key for key, _, _ in PIN_GROUPS]
     classes = {}
     complete = False
     with open(path) as handle:
@@ -134,7 +134,7 @@ def run_report(mode, corner, run, classes, label):
                      ", ".join(f"{group} {late[group]:.3f} ns" for group in GROUPS) + ")")
     lines.append("")
     lines.append(f"{'Partition pins':40} {'Endpoints':>9} {'Setup (ns)':>11} {'Hold (ns)':>10}")
-    for key, name in PIN_GROUPS:
+    for key, name, _ in PIN_GROUPS:
         entry = classes[key]
         lines.append(f"{name.replace('``', ''):40} {count_text([entry['endpoints']]):>9} "
                      f"{slack_text(entry, 'max'):>11} {slack_text(entry, 'min'):>10}")
@@ -181,7 +181,7 @@ def budget_excerpt(runs, label):
     lines = [GENERATED, ""]
     for mode in MODES:
         rows = []
-        for key, name in PIN_GROUPS:
+        for key, name, _ in PIN_GROUPS:
             entries = [runs[(mode, corner)][1][key] for corner in CORNERS]
             rows.append([name] + [slack_text(entry, delay) for entry in entries for delay, _ in DELAYS])
         lines += [f".. table:: Worst flat slack through each group of partition pins in ``{mode}``, {label} (ns)",

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import sys
 
+from flat_report import PIN_GROUPS
 from timing_data import CORNERS, MODES, DataError, load_levels
 
 LEVELS = ("trg_group", "marina_trg")
@@ -48,13 +50,22 @@ def kind_of(cell):
     raise ValueError(cell)
 
 
+def pin_group(port):
+    base = re.sub(r"\[\d+\]$", "", port)
+    groups = [key for key, _, patterns in PIN_GROUPS if any(fnmatch.fnmatchcase(base, p) for p in patterns)]
+    if len(groups) != 1:
+        raise ValueError(port)
+    return groups[0]
+
+
 def read_session(path):
-    """The worst slack of each endpoint, by kind of endpoint and by delay"""
+    """The worst slack by kind of endpoint and by delay, and at each partition port"""
     if not os.path.exists(path):
         raise DataError(f"{path} is missing: the timing session did not run")
     counts = {}
     listed = {delay: 0 for delay, _ in DELAYS}
     ends = {delay: {} for delay, _ in DELAYS}
+    ports = {}
     complete = False
     with open(path) as handle:
         for line in handle:
@@ -72,6 +83,11 @@ def read_session(path):
                     listed[delay] += 1
                     if pin not in ends[delay] or slack < ends[delay][pin][0]:
                         ends[delay][pin] = (slack, kind, start)
+                elif fields[0] == "port" and len(fields) == 4 and fields[2] in ends:
+                    group = ports.setdefault(pin_group(fields[1]), {})
+                    if fields[3] != "-":
+                        slack = float(fields[3])
+                        group[fields[2]] = min(slack, group.get(fields[2], slack))
                 else:
                     raise ValueError
             except (ValueError, IndexError):
@@ -88,7 +104,7 @@ def read_session(path):
             entry["pins"].add(pin)
             if delay not in entry or slack < entry[delay][0]:
                 entry[delay] = (slack, pin, start)
-    return kinds
+    return kinds, ports
 
 
 def slack_text(entry, delay):
@@ -110,6 +126,7 @@ def main():
     parser.add_argument("--levels", required=True, help="the level preparation's record")
     parser.add_argument("--table", required=True, help="table of the worst slack by level and kind of endpoint")
     parser.add_argument("--rst", required=True, help="excerpt for the run records")
+    parser.add_argument("--budget-rst", required=True, help="excerpt of the partition's slack at its pins")
     parser.add_argument("--run", default="the current build", help="name of the run in the excerpt")
     arguments = parser.parse_args()
     try:
@@ -117,8 +134,17 @@ def main():
         rough = [level for level, entry in sorted(levels.items()) if entry["parasitics"] != "extracted"]
         if rough:
             raise DataError(f"{', '.join(rough)} not routed, so there are no extracted parasitics to time")
-        sessions = {(level, mode, corner): read_session(os.path.join(arguments.data, f"{level}_{mode}_{corner}.txt"))
-                    for level in LEVELS for mode in MODES for corner in CORNERS}
+        sessions, ports = {}, {}
+        for level in LEVELS:
+            for mode in MODES:
+                for corner in CORNERS:
+                    path = os.path.join(arguments.data, f"{level}_{mode}_{corner}.txt")
+                    sessions[(level, mode, corner)], found = read_session(path)
+                    if level == "trg_group":
+                        missing = [key for key, _, _ in PIN_GROUPS if key not in found]
+                        if missing:
+                            raise DataError(f"{path} has no partition ports in {', '.join(missing)}")
+                        ports[(mode, corner)] = found
     except DataError as error:
         report(False, "level-slack", f"cannot be judged: {error}")
         print("level-slack: FAIL, 1 failures")
@@ -168,7 +194,20 @@ def main():
                                                                    for corner in CORNERS for _, check in DELAYS], rows)
         excerpt.append("")
 
-    for path, lines in ((arguments.table, table), (arguments.rst, excerpt)):
+    budgets = [GENERATED, ""]
+    for mode in MODES:
+        rows = []
+        for key, label, _ in PIN_GROUPS:
+            group = [ports[(mode, corner)][key] for corner in CORNERS]
+            rows.append([label] + [f"{entry[delay]:+.3f}" if delay in entry else "none"
+                                   for entry in group for delay, _ in DELAYS])
+        budgets += [f".. table:: Slack of ``trg_group`` alone at each group of its pins in ``{mode}``, "
+                    f"{arguments.run} (ns)", ""]
+        budgets += simple_table(["Partition pins"] + [f"{check.capitalize()} {CORNER_NAMES[corner]}"
+                                                      for corner in CORNERS for _, check in DELAYS], rows)
+        budgets.append("")
+
+    for path, lines in ((arguments.table, table), (arguments.rst, excerpt), (arguments.budget_rst, budgets)):
         os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
         with open(path, "w") as handle:
             handle.write("\n".join(lines).rstrip("\n") + "\n")

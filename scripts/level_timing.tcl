@@ -35,5 +35,21 @@ foreach delay {max min} {
         puts $out [join [list end $delay [get_property $end slack] $cell [get_full_name $pin] [get_full_name [get_property $end startpoint]]] \t]
     }
 }
+
+# PARTITION PORTS
+# The worst path from each input and to each output, which is what the partition leaves of its budget share
+if {$level eq "trg_group"} {
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in {clk ring_clk}} {
+            continue
+        }
+        set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+        foreach delay {max min} {
+            set end [lindex [find_timing_paths -path_delay $delay $side $port -sort_by_slack] 0]
+            puts $out [join [list port $name $delay [expr {$end eq "" ? "-" : [get_property $end slack]}]] \t]
+        }
+    }
+}
 puts $out done
 close $out
