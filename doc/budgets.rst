@@ -1,0 +1,142 @@
+Partition budgets
+=================
+
+The partition ``trg_group`` is hardened once and placed four times. Each of its data pins has a register or a
+lockup latch behind it, and another on the far side in the top or the next partition, so every crossing is one
+register-to-register path. The scan inputs of ``u_group0`` are the exception, since they come straight from the
+top's ports. We share the time of a crossing out as a budget. The partition's constraints give the outside its
+share as an input or output delay, and the partition keeps the rest. The budgets are set in
+``constraints/trg_group_func.sdc`` and ``constraints/trg_group_shift.sdc``, and sign-off holds the partition to
+them through the ``[[timing.port]]`` entries of ``signoff/trg_group.toml``.
+
+A budget counts from the mean clock arrival at the level's registers, not from the clock pin. The insertion delay
+of each level therefore cancels, and what is left of the clock is each register's offset from its level's mean
+(at most 0.25 ns in the partition and 0.4 ns at the top, see the plan, section Sample clock tree) and the spread
+of the four partition clock pins.
+
+Derivation
+----------
+
+=============================================  ============  ==============
+Item                                           ``clk``       ``ring_clk``,
+                                               in ``func``   shift clock
+=============================================  ============  ==============
+clock period                                   9.09 ns       40 ns
+setup uncertainty                              0.30 ns       0.30 ns
+hold uncertainty                               0.05 ns       0.05 ns
+full cycle, rising to rising edge, less setup  8.79 ns       39.70 ns
+uncertainty
+half cycle, falling to rising edge, less       4.245 ns      19.70 ns
+setup uncertainty
+=============================================  ============  ==============
+
+Each budget below is the share given outside (the delay in the constraints) and the share that the partition
+keeps, which is the usable cycle of its edges less the outside share. Data leaves a lockup latch, and a ring hop
+leaves its flop, on the falling edge, so those pins get the half cycle.
+
+=====================================  ================  ===============================  =========================
+Partition pins                         Edges             Outside, in ``func``             Partition, in ``func``
+=====================================  ================  ===============================  =========================
+``sample_in``, ``sample_valid_in``     ``clk``, rise     5.5 ns after the clock           8.79 - 5.5 = 3.29 ns
+                                       to rise
+``rst_n``                              the same          5.5 ns after the clock           3.29 ns
+``scan_en``                            held at 0         5.5 ns after the clock           no timed path
+``term_out``                           ``clk``, rise     5.5 ns before the next edge      3.29 ns
+                                       to rise
+``sample_out``, ``sample_valid_out``   the same          5.5 ns before the next edge      3.29 ns
+``scan_in``                            ``clk``, fall     2.5 ns after the falling edge    4.245 - 2.5 = 1.745 ns
+                                       to rise
+``scan_out``                           the same          3.0 ns before the rising edge    4.245 - 3.0 = 1.245 ns
+``ring_in``, ``ring_in_valid``         ``ring_clk``,     16 ns after the falling edge     19.7 - 16 = 3.7 ns
+                                       fall to rise
+``ring_out``, ``ring_out_valid``       the same          16 ns before the rising edge     3.7 ns
+``scan_ring_in``                       the same          16 ns after the falling edge     3.7 ns
+``scan_ring_out``                      the same          16 ns before the rising edge     3.7 ns
+``ring_rst_n``, ``cfg_rst_n``          ``ring_clk``,     16 ns after the rising edge      39.7 - 16 = 23.7 ns, and
+                                       rise to either                                     3.7 ns to the ring's
+                                                                                          falling-edge flops
+``clk``, ``ring_clk``                  clock pins        arrivals of the four pins        port registers within
+                                                         within 100 ps                    0.25 ns of the mean
+=====================================  ================  ===============================  =========================
+
+A crossing from the top into a partition thus has 5.5 ns for the top's launch and wire, and the reverse crossing
+5.5 ns for the wire and the top's capture. A scan hop between partitions leaves the wire 4.245 - 1.745 - 1.245
+= 1.255 ns, and a ring hop 19.7 - 3.7 - 3.7 = 12.3 ns. In ``shift`` every ``clk`` pin gets 40% of the 40 ns
+shift period outside, 16 ns, so the partition keeps 39.7 - 16 = 23.7 ns behind it. The scan pins keep 3.7 ns
+after the falling edge, and the ring pins have the same budgets as in ``func``.
+
+Every pin also has a minimum delay of 0 ns outside, counted from the same mean arrival. Each level must then hold
+its own side against the 0.05 ns hold uncertainty, and a crossing holds whenever both levels do, with their two
+margins added. Hops launched on the falling edge have half a period of hold margin besides.
+
+Measured slack
+--------------
+
+The tables below come from run 5. Those of ``trg_group`` alone, from ``make level-slack``, give the slack at
+each group of its pins, which is what the partition leaves of its own share. Those of the flat timing, from
+``make flat-report``, give the worst slack of any path through each group with the top and the four partitions
+timed together, which is the margin of the whole crossing, and the last table gives the spread of the partition
+clock pins. Both targets take each level's extracted parasitics, maximum at ss and minimum at ff, and write these
+tables again from another build, with ``REPORT_RUN`` naming the run. The notes after the tables refer to run 5.
+
+.. include:: budgets_partition.inc
+
+.. include:: budgets_flat.inc
+
+Wide margins
+------------
+
+- Ring pins. Every ring and ring-chain hop has at least 16.3 ns of setup slack at ss and 20.2 ns of hold at ff.
+  Even the longest, from ``u_group3``'s north edge back to the top's output stage at the south end of the logic
+  column, takes 3.4 ns of its 19.7 ns, and the partition leaves 1.9 to 2.8 ns of its 3.7 ns. The 16 ns outside
+  share follows the default of 40% of the ring period and costs nothing.
+- Ring resets. ``ring_rst_n`` and ``cfg_rst_n`` have 15.1 ns of setup slack at ss, even to the ring's
+  falling-edge flops, since they come from synchronizers in the logic column next to the partition pins.
+- ``shift``. The sample, term and sample output pins have at least 34 ns of setup slack at ss and the scan hops
+  at least 16.5 ns. ``rst_n`` has 12.0 ns, since test mode takes it straight from its port.
+- The top's share of the ``clk`` crossings. The flat slack at ss is 4.77 ns for ``sample_in``, 4.95 ns for
+  ``term_out`` and 3.45 ns for ``sample_out``, of which the partition alone leaves 1.54, 1.25 and 0.73 ns. The
+  top's 5.5 ns share therefore has about 2.7 to 3.7 ns unused. The input stage sits in the west strip beside the
+  partition that it feeds and the term register in the logic column next to the east pins, while the sample
+  write registers of the middle and east SRAM columns sit in the column gaps, which makes ``sample_out`` the
+  longest of the three. The split could move by up to about 2 ns towards the partition if its side ever needs
+  it.
+
+Tight budgets
+-------------
+
+- ``scan_out`` in ``func``. The partition alone leaves 0.032 ns of its 1.245 ns at ss (``scan_lockup_5`` to
+  ``scan_out[5]``). The lockup latch opens on the falling edge and drives the pin directly. Its clock-to-output
+  of 0.87 ns and the output buffer's 0.20 ns take 1.07 ns. The latch's clock comes from a tree leaf through its
+  own ``clkbuf_1`` and arrives about 0.09 ns after the mean, and the register that the budget counts from is
+  captured 0.06 ns ahead of the mean, which takes the rest. Sign-off, which picks its own register for the
+  mean, gave +0.228 ns on the same path in run 5. The hops themselves have 2.24 ns between partitions and
+  1.35 ns into the top at ss, so the wire and the receiving side use little of theirs. The hop into the top is
+  the smaller because the chains continue from ``u_group3``'s north edge to scan flops in the east region,
+  about 0.95 ns of buffered wire, and the partition's latch is clocked about 0.5 ns after those flops.
+- ``rst_n``. The partition alone leaves 0.63 ns of 3.29 ns at ss. The released reset reaches about 3,700
+  asynchronous clears in each partition through a buffer tree, and the recovery check at
+  ``u_regs.g_term[20].select_value[11]`` takes the rest. The crossing as a whole has 2.08 ns.
+- ``scan_in`` in ``func``. The partition alone leaves 0.63 ns of 1.745 ns at ss. The pin reaches the first scan
+  flop through one buffer in 0.18 ns, but the scan-data setup time of ``sdfrtp_1`` at ss is 0.80 ns.
+- ``sample_out``. The partition alone leaves 0.73 ns of 3.29 ns at ss. The last column copy of the input register
+  sits in the middle of the partition and also feeds its units' comparators, so repair put two buffers between
+  it and the 300 um route to the east pins. With the clock-to-output and the output buffer the path takes
+  2.5 ns.
+- Partition clock pins. The ``clk`` pins arrive within 67 ps of each other at ss (18 ps at ff), and the
+  ``ring_clk`` pins within 64 ps, against 100 ps. The spread grows with the wire delay of the slow corner.
+
+Hold is met on every crossing at ff. Between instances the least is +0.286 ns (``term_out``), and the partition
+alone keeps +0.158 to +0.231 ns at its ``clk`` data pins. The smallest hold through a partition pin, +0.138 ns at
+``scan_ring_in``, and +0.230 ns at ``scan_in``, are the top's scan input ports, which feed ``u_group0`` with no
+register in the top. They follow the top's port budget with its 0 ns minimum input delay, not a crossing.
+
+Not covered
+-----------
+
+- The level and flat sessions run in the layout tool on the parasitics that the project's own check extracts,
+  not in sign-off. The slack of port paths depends on which register each tool takes for the mean arrival and
+  can differ from sign-off's by about 0.2 ns.
+- In the flat run the top's constraints take the mean arrival over the registers of both levels. The top's own
+  port budgets are judged by sign-off at the top alone.
+- ``scan_en`` has no timed path in either mode, because case analysis holds it.
