@@ -5,6 +5,9 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl
 # LAYOUT
 LAYPNR ?= laypnr
 LAYOUT = $(LAYPNR) -exit -no_splash -threads $(THREADS)
+# Options of the layout tool's own commands, which the flow scripts read from here
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
 
 # SIMULATION
 POPPY ?= poppy
