@@ -18,6 +18,11 @@ proc expand_ports {ports} {
 
 source flow/kit.tcl
 source flow/$level.tcl
+# Options of the layout tool's own commands come from its hook
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
 set_thread_count $::env(THREADS)
 
 # Cells and macros at the slow and fast corners. A macro with a typical view alone gives it for both.
@@ -106,4 +111,54 @@ proc report_stage {name} {
     puts [format "%s: utilization %.2f%% (%d instances, %.0f um2 of cells, taps and macros in %.0f um2 of core)" $name \
         [expr {100.0 * $area / ([$core dx] * double([$core dy]))}] $count [expr {$area / $dbu / $dbu}] \
         [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]]
+}
+
+# PORT HOLD
+# Each input bit below the hold margin gets one small cell at a time after its port buffer, and is timed again
+# before the next, so that it gets no more delay than it needs. The general repair would turn the port buffer into
+# a delay cell of several times that delay and area whatever the bit's need. A chain stops at the setting's length.
+proc repair_port_hold {estimate} {
+    global port_hold_cell port_hold_length hold_margin
+    if {$port_hold_cell eq ""} {
+        return
+    }
+    set block [ord::get_db_block]
+    set count 0
+    for {set round 0} {$round < $port_hold_length} {incr round} {
+        set added 0
+        foreach port [get_ports -filter "direction == input"] {
+            set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+            if {[llength $loads] != 1} {
+                continue
+            }
+            set buffer [get_cells -of_objects $loads]
+            if {![string match *__buf_* [get_property $buffer ref_name]]} {
+                continue
+            }
+            set output [get_pins -of_objects $buffer -filter "direction == output"]
+            set slack inf
+            foreach corner {slow fast} {
+                foreach path [find_timing_paths -path_delay min -through $output -corner $corner -group_path_count 1] {
+                    set slack [expr {min($slack, [get_property $path slack])}]
+                }
+            }
+            if {$slack >= $hold_margin} {
+                continue
+            }
+            set ends [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+            lassign [[$block findInst [get_full_name $buffer]] getLocation] x y
+            while {[$block findInst hold_port_$count] ne "NULL"} {
+                incr count
+            }
+            insert_buffer -buffer_cell $port_hold_cell -load_pins $ends \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name hold_port_$count -net_name hold_port_${count}_out
+            incr added
+        }
+        puts "port hold round $round: $added cells"
+        if {!$added} {
+            break
+        }
+        {*}$estimate
+    }
 }

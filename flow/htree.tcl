@@ -8,7 +8,7 @@ proc center {object} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# Places a clock buffer centred on a point, driven by a net, and returns the net that it drives
+# Places a clock buffer or inverter centred on a point, driven by a net, and returns the net that it drives
 proc clock_buffer {name master point input} {
     global block dbu clock_tree_cells
     set cell [[ord::get_db] findMaster $master]
@@ -19,7 +19,7 @@ proc clock_buffer {name master point input} {
     [$inst findITerm A] connect $input
     set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
-    [$inst findITerm X] connect $output
+    [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] connect $output
     lappend clock_tree_cells $inst
     puts [format "clock tree: %-28s %-26s at (%7.1f, %7.1f)" $name $master $x $y]
     return $output
@@ -180,33 +180,34 @@ set center_y [expr {([lindex $heights 0] + [lindex $heights end]) / 2}]
 set pair_ys [list [expr {([lindex $heights 0] + [lindex $heights 1]) / 2}] [expr {([lindex $heights 2] + [lindex $heights 3]) / 2}]]
 
 # TRUNK
-# From the clock pin up the west column gap, with a buffer just above the bank's lower keep-out and one in the
-# middle of the south row, to the root at the die centre
+# From the clock pin up the west column gap, with an inverter just above the bank's lower keep-out and one in the
+# middle of the south row, which drives the two root inverters at the die centre
 lassign [center [$block findBTerm clk]] clock_pin_x
-set net [clock_buffer clock_trunk_0 $clock_trunk_buffer [list $clock_pin_x [expr {$bank_y + 2.0}]] $clock_net]
-set net [clock_buffer clock_trunk_1 $clock_trunk_buffer [list $clock_pin_x [expr {$bank_y + $sram_height / 2}]] $net]
-set net [clock_buffer clock_root $clock_trunk_buffer $root $net]
+set net [clock_buffer clock_trunk_0 $clock_tree_inverter [list $clock_pin_x [expr {$bank_y + 2.0}]] $clock_net]
+set net [clock_buffer clock_trunk_1 $clock_tree_inverter [list $clock_pin_x [expr {$bank_y + $sram_height / 2}]] $net]
 
 # MATCHED TREE
 # Two hubs at equal distance west and east of the root, each splitting north and south twice to the heights of
-# the partition pins. On the west side each branch end is a pair of buffers, one of which feeds the partition
-# tap alone, so that the four partition taps see equal loads. Each hub has a buffer of its own at the root, since
-# one root buffer for both wires, which detour over the bank, ran past the slew limit at sign-off. Every tap is
-# five buffers below the root.
+# the partition pins. On the west side each branch end is a pair of inverters, one of which feeds the partition
+# tap alone, so that the four partition taps see equal loads. Each hub has an inverter of its own at the root,
+# since one driver for both wires, which detour over the bank, ran past the slew limit at sign-off. Every tap is
+# six inverters below the clock pin, an even number, so that the taps see the rising edge as the pin does. An
+# inverter stage takes about half the time of a buffer stage at the same load, and the tree's insertion delay,
+# from which the derates make every hold requirement at the ports, shrinks with it.
 set reach [expr {[lindex $root 0] - $logic_x}]
 set hub_xs [list west $logic_x east [expr {[lindex $root 0] + $reach}]]
 set branch_feeds {west {partition local} east {local}}
 set branch_ends {}
 dict for {side hub_x} $hub_xs {
-    set feed [clock_buffer clock_root_$side $clock_tree_buffer $root $net]
-    set hub [clock_buffer clock_hub_$side $clock_tree_buffer [list $hub_x $center_y] $feed]
+    set feed [clock_buffer clock_root_$side $clock_tree_inverter $root $net]
+    set hub [clock_buffer clock_hub_$side $clock_tree_inverter [list $hub_x $center_y] $feed]
     foreach pair {0 1} pair_y $pair_ys {
-        set branch [clock_buffer clock_branch_${side}_$pair $clock_tree_buffer [list $hub_x $pair_y] $hub]
+        set branch [clock_buffer clock_branch_${side}_$pair $clock_tree_inverter [list $hub_x $pair_y] $hub]
         foreach k [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
             set y [lindex $heights $k]
             foreach feed [dict get $branch_feeds $side] {
                 dict set branch_ends $side $feed $k \
-                    [clock_buffer clock_branch_${side}_${feed}_$k $clock_tree_buffer [list $hub_x $y] $branch]
+                    [clock_buffer clock_branch_${side}_${feed}_$k $clock_tree_inverter [list $hub_x $y] $branch]
             }
         }
     }
@@ -427,6 +428,11 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
                 break
             }
         }
+        # Where even the smallest cell overshoots, it is taken if it lands nearer the aim than the group is now
+        lassign [lrange $clock_pad_cells end-1 end] smallest smallest_delay
+        if {$cell eq "" && $gap > $clock_balance_tolerance && $smallest_delay - $gap < $gap} {
+            set cell $smallest
+        }
         if {$cell eq ""} {
             continue
         }
@@ -461,7 +467,7 @@ foreach inst $clock_tree_cells {
     if {[regexp {^(clock_tap_(?!partition)|ring_tap_local|clock_sram_)} $name]} {
         continue
     }
-    set net [get_nets -of_objects [get_pins $name/X]]
+    set net [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
     if {![regexp {local|pad} $name]} {
         assign_ndr -ndr clock_tree -net [get_full_name $net]
     }

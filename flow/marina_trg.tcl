@@ -178,6 +178,8 @@ set pin_register_macros [list $sram_cell {din0* dout1*}]
 # CLOCK TREE AND REPAIR
 # The scripted H-tree drives the partition pins directly and a local tree at every other tap
 set clock_tree_script flow/htree.tcl
+set clock_tree_inverter sky130_fd_sc_hd__clkinv_16
+# The ring clock's own small tree keeps buffers
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_tap_buffer sky130_fd_sc_hd__clkbuf_16
@@ -199,17 +201,21 @@ set clock_pad_cells {
     sky130_fd_sc_hd__clkbuf_1 0.17
 }
 set clock_balance_tolerance 0.05
-# Port budgets count from the mean arrival with no common-path credit, so every port bit would need hold delay of
-# about a tenth of the insertion delay. The taps of the input stations in the west strip aim a little early and
-# those of the output stations in the east region late instead. Routing moves the taps by up to 0.15 ns at the slow
-# corner, and the port registers must stay within 0.4 ns of the mean.
-set clock_tap_skews {strip -0.1 east 0.2}
+# Port budgets count from the mean arrival with no common-path credit, so every input bit needs hold delay of about
+# a tenth of the insertion delay at ff. The taps of the input stations in the west strip aim 0.4 ns early at ss,
+# about 0.15 ns at ff. Routing makes the logic column's gated trees about 0.15 ns later at ss than the others, so
+# those taps aim early by that much. The port registers must stay within 0.4 ns of the mean and all registers
+# within 0.7 ns.
+set clock_tap_skews {strip -0.4 logic -0.15}
 set clock_balance_rounds 8
 # Test mode is held low in functional operation and high in shift mode
 set static_ports {test_mode 0}
 set setup_margin 0.05
 # The flow's hold slack at the fast corner came within 15 ps of sign-off's
-set hold_margin 0.05
+set hold_margin 0.03
+# Input bits get their hold delay from the smallest clock buffer, one at a time
+set port_hold_cell sky130_fd_sc_hd__clkbuf_1
+set port_hold_length 4
 
 # ROUTING
 # No capacity is kept back at the top: the strips above and below the bank need every track at global route,

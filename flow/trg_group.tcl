@@ -89,6 +89,8 @@ set lockup_clock_pad sky130_fd_sc_hd__clkbuf_1
 set static_ports {}
 set setup_margin 0.05
 set hold_margin 0.1
+set port_hold_cell {}
+set port_hold_length 0
 
 # ROUTING
 # Global-route capacity kept back per layer, which leaves the lower layers room for pin access

@@ -9,9 +9,9 @@ from settings import SettingsError, latest_stage, lef_files, read_settings, stag
 # TARGETS
 HOLD_AREA_MAX = 2.0   # percent of the level's cell area
 
-# Hold repair names each buffer it inserts holdN, and may also resize a port buffer into a delay cell, which
-# then counts as a hold buffer too
-HOLD_NAME = re.compile(r"^hold\d+$")
+# Hold repair names each buffer it inserts holdN, and the flow's own repair of the input ports hold_port_N. Repair
+# may also resize a port buffer into a delay cell, which then counts as a hold buffer too.
+HOLD_NAME = re.compile(r"^hold(\d+|_port_\d+)$")
 PORT_BUFFER = re.compile(r"^(input|output)\d+$")
 DELAY_CELL = re.compile(r"__(dlygate|clkdlybuf|dlymetal)")
 
