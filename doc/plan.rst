@@ -388,38 +388,61 @@ middle row of macros. From the root a scripted tree of matched segments and equa
 coordinates from the floorplan, feeds the leaf taps.
 
 The tree is built by the flow's H-tree script from coordinates that it computes from the floorplan settings, with
-the clock pin and the sinks found by query. Every buffer above the taps is ``clkbuf_16``.
+the clock pin and the sinks found by query. Every cell above the taps is a ``clkinv_16``, six of them on every
+path from the pin to a tap, so that each tap sees the rising edge as the pin does. The taps are buffers.
 
 ================  ==================================================================================
-Level             Buffers
+Level             Inverters
 ================  ==================================================================================
-trunk             (1515, 22) and (1515, 361.6) in the west column gap
-root              (1514.5, 1165), the die centre
+trunk             (1515, 22) and (1515, 361.6) in the west column gap; the second drives the 800 um
+                  to the die centre and both root inverters
+root              two inverters at (1514.5, 1165), the die centre, one for each hub
 hubs              (901.8, 1114.9) in the logic column and (2127.3, 1114.9) in the east column gap,
                   equally far from the root
 branches          y = 565.4 and 1664.3 under each hub
 branch ends       the four partition ``clk`` pin heights, y = 290.7, 840.1, 1389.6 and 1939.0
-taps              four buffers below the root at those heights: the partition pins (x = 788.2,
-                  ``clkbuf_8``, one buffer for each partition alone), the logic column (901.8),
-                  the west strip (40), the west and east column gaps (1514.5, 2081.1) and the east
-                  region (2801.3)
+taps              buffers at those heights: the partition pins (x = 788.2, ``clkbuf_8``, one for each
+                  partition alone), the logic column (901.8), the west strip (40), the west and east
+                  column gaps (1514.5, 2081.1) and the east region (2801.3), each ``clkbuf_16``
 ================  ==================================================================================
 
 Each top tap drives a local tree from the tree builder, 32 sinks to a cluster, and is padded with delay cells
-until its registers arrive with the partitions' registers, whose own tree takes about 1.95 ns behind the
-partition pin. The SRAM clock pins are taken off before the tree builder and each gets its own buffer beside the
-macro, fed from the nearest leaf. The nets above the taps are held to met4 and met5, and those to the partition
-pins get double spacing, which brought the partition pin spread after route from 90 ps to 35 ps. After the turn
-each macro has ``clk0`` on its north edge 41.5 um from its west corner and ``clk1`` on its east edge 29 um above
-its south corner.
+until its registers arrive with the partitions' registers, whose own tree takes about 2.2 ns behind the
+partition pin at ss with maximum wires. The SRAM clock pins are taken off before the tree builder and each gets
+its own buffer beside the macro, fed from the nearest leaf. The nets above the taps are held to met4 and met5, and
+those to the partition pins get double spacing, which brought the partition pin spread after route from 90 ps to
+35 ps. After the turn each macro has ``clk0`` on its north edge 41.5 um from its west corner and ``clk1`` on its
+east edge 29 um above its south corner.
 
-==========================================  ======================
-Part of the insertion delay                 Budget at ss
-==========================================  ======================
-trunk and matched tree to the taps          3.0 ns
-local trees (partition and top taps)        2.0 ns
-total                                       5.0 ns, limit 7.0 ns
-==========================================  ======================
+Insertion delay and hold at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion delay matters beyond its 7.0 ns limit. Port budgets count from the mean clock arrival, with no
+common path between a port and its register, so each input bit's hold requirement at ff grows by the 5% early
+and late derates on the whole arrival, about 0.1 times the mean arrival at ff. With the first tree of eight
+``clkbuf_16`` stages (mean arrival about 2.0 ns at ff) every input bit needed 0.09 to 0.12 ns of hold delay, and
+repair spent 5% to 6% of the top's cell area on it against the 2% target.
+
+A ``clkinv_16`` stage at the tree's loads (0.15 to 0.25 pF, the next stage's 0.038 pF input included) takes
+0.20 to 0.26 ns at ss and 0.09 to 0.13 ns at ff, against 0.35 to 0.49 ns and 0.15 to 0.20 ns for a ``clkbuf_16``.
+The target insertion follows from six such stages and the tap:
+
+==========================================  =============  =============
+Part of the insertion delay                 Target at ss   Target at ff
+==========================================  =============  =============
+six inverters and wires, pin to the taps    1.5 ns         0.6 ns
+partition tap buffer and pin wire           0.7 ns         0.25 ns
+partition's own tree                        2.2 ns         0.8 ns
+latest register (limit 7.0 ns at ss)        4.8 ns         1.8 ns
+==========================================  =============  =============
+
+The top's registers are padded to the partitions' arrival, so the mean arrival is about 4.4 ns at ss and 1.7 ns
+at ff, and the derate part of each input bit's hold requirement falls from about 0.20 to 0.17 ns at ff. The rest
+comes from the taps' aims. The west strip's taps aim 0.4 ns early at ss, which is about 0.15 ns at ff, because
+the delay cells and the partitions' trees shrink alike from ss to ff. The logic column's taps aim 0.15 ns early,
+since routing makes their gated trees about that much later at ss than the estimate on which they are balanced.
+The east region aims at the common arrival. What remains of each bit's need is repaired bit by bit with one
+``clkbuf_1`` at a time after its port buffer (0.05 ns at ff each), timed again before the next.
 
 ==================================================================  ========
 Spread                                                              Budget
@@ -429,6 +452,12 @@ skew at every flop and SRAM clock pin across both levels            0.7 ns
 port-path registers against the top's mean arrival                  0.4 ns
 port-path registers against the partition's mean arrival            0.25 ns
 ==================================================================  ========
+
+The strip's aim is the largest that these budgets leave. With it the strip registers sit about 0.38 ns before
+the top's mean at ss and the skew across both levels is about 0.68 ns, set by the strip and the latest gated
+registers of the logic column. The paths that start at the strip registers end at the partitions' input
+registers, which the flat run gives at least 0.3 ns of hold slack at ff before the change, so 0.1 ns less at ff
+leaves them positive.
 
 The local trees of the port-path registers are built to equal depth so that they stay inside the last two budgets.
 
@@ -661,8 +690,8 @@ SRAM                        about 0.25 mm2 each (0.285 mm2 from the LEF)
 block as placed             about 5 mm2
 ==========================  ==================================================
 
-As placed, the four partitions take 1.60 mm2, the nine macros 2.56 mm2 and the top's cells about 0.38 mm2 at 60%,
-which is 4.5 mm2 of the 7.06 mm2 outline. At ``UNITS`` = 6 a partition keeps half its units and their registers,
+On the frozen outline the four partitions take 4 x 700.58 x 519.52 um = 1.46 mm2, the nine macros 2.56 mm2 and
+the top's cells about 0.18 mm2 (0.31 mm2 at 60%), which is 4.3 mm2 of the 3030 x 2330 um (7.06 mm2) outline. At ``UNITS`` = 6 a partition keeps half its units and their registers,
 so the block loses over a third of its cells, and the throughput does not change.
 
 Measured size
