@@ -22,8 +22,9 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk ring
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {rst_n ring_rst_n scan_en test_mode sample_in* sample_valid_in capture_in* ring_in* scan_in* scan_ring_in}]
 set_load 0.02 [all_outputs]
 
-# The delay-line macro's 0.04 ns limit on its address and mask pins is beyond every cell's reach. The whole
-# design is held to 0.75 ns instead, which also bounds those pins.
+# The delay-line macro's typical-only view limits its address and mask pins to 0.04 ns. At these pins' own load
+# the kit's strongest buffers reach that at tt and ff but not at ss (scripts/macro_pin_slew.py), and the repaired
+# nets that drive them now do not. The whole design is held to 0.75 ns, which also bounds those pins.
 set_max_transition 0.75 [current_design]
 
 source /opt/signoff/sdc.tcl

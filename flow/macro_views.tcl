@@ -22,7 +22,7 @@ switch $kind {
         set text [join $lines \n]
     }
     liberty {
-        # The SRAM's 0.04 ns slew limit on address and mask pins is out of every cell's reach and stops repair
+        # The SRAM's 0.04 ns slew limit on address and mask pins, which the repaired nets do not meet, stops repair
         set count [regsub -all {\n\s*max_transition\s*:\s*0\.04\s*;} $text "" text]
         if {!$count} {
             error "$source has no 0.04 ns slew limit to drop"

@@ -44,7 +44,7 @@ reason = "flops are swapped for scan flops after the floorplan and the chains ar
 # MACRO PINS
 [[timing.macro_pin]]
 name = ["u_delay_line.*.u_macro/addr*", "u_delay_line.*.u_macro/wmask*"]
-reason = "the SRAM's Liberty limits the slew on its address and mask pins to 0.04 ns, which no cell of the library reaches; the SDC's design limit of 0.75 ns holds them instead"
+reason = "the SRAM's typical-only Liberty limits the slew on its address and mask pins to 0.04 ns; at the pins' own 6.9 fF the strongest buffers of the kit reach 0.03 ns at tt and ff but 0.05 ns at ss, and only a clkinv_16 with an edge under 0.1 ns reaches it at ss (scripts/macro_pin_slew.py); the nets as repaired by the flow do not, so the SDC's design limit of 0.75 ns holds them, and driving each pin with such a cell is an open item of the README"
 
 # CROSSINGS
 [[crossing]]
