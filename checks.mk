@@ -8,7 +8,7 @@ CLOCK_TREE_STAGE ?= 6_cts
 ROUTED_STAGES ?= 8_route 9_final
 
 .PHONY: checks check-floorplan check-scan check-reset check-clocks check-flat check-hold-buffers
-.PHONY: check-levels check-parasitics check-flat-timing flat-report flat-report-case level-slack level-slack-case
+.PHONY: check-levels check-parasitics check-flat-timing flat-report flat-report-case level-slack level-slack-case hold-classes
 
 # Every check runs, also after one has failed
 checks:
@@ -189,3 +189,24 @@ level-slack-case: check-parasitics
 # HOLD BUFFERS
 check-hold-buffers:
 	$(PYTHON) scripts/check_hold_buffers.py --build $(BUILD) --repair-stage $(CLOCK_TREE_STAGE)
+
+# HOLD NEED AND HOLD CELLS BY PATH CLASS
+# The top before hold repair at ff and ss, and the cells that the repairs left in the routed top, in both modes
+HOLD_CLASSES := $(CHECKS)/hold_classes
+HOLD_CLASS_RUNS := 6_cts_tree:ff_n40C_1v95 6_cts_tree:ss_100C_1v60 9_final:ff_n40C_1v95
+
+hold-classes:
+	@mkdir -p $(HOLD_CLASSES)
+	@for run in $(HOLD_CLASS_RUNS); do \
+		stage=$${run%%:*}; \
+		corner=$${run#*:}; \
+		echo "hold classes of marina_trg $$stage at $$corner"; \
+		LEVEL=marina_trg BUILD_ROOT=$(BUILD) THREADS=$(THREADS) STAGE=$$stage CORNER=$$corner \
+		RC_RULES=$$(case $$corner in ss*) echo $(call rc_rules,ss);; *) echo $(call rc_rules,ff);; esac) \
+		DATA=$(HOLD_CLASSES)/$${stage}_$$corner.txt timeout $(CHECK_TIME_LIMIT) $(LAYOUT) scripts/hold_classes.tcl \
+			> $(HOLD_CLASSES)/$${stage}_$$corner.log 2>&1 \
+			|| { echo "hold-classes: FAIL, the session ended with $$?, log in $(HOLD_CLASSES)/$${stage}_$$corner.log"; exit 1; }; \
+	done
+	$(PYTHON) scripts/hold_classes.py --need ff=$(HOLD_CLASSES)/6_cts_tree_ff_n40C_1v95.txt \
+		ss=$(HOLD_CLASSES)/6_cts_tree_ss_100C_1v60.txt --cells $(HOLD_CLASSES)/9_final_ff_n40C_1v95.txt \
+		| tee $(HOLD_CLASSES)/table.txt

@@ -75,7 +75,7 @@ foreach mode {func shift} {
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         set master [[$inst getMaster] getName]
-        if {![regexp {^hold\d+$} $name] && !([regexp {^(input|output)\d+$} $name] && [regexp {__(dlygate|clkdlybuf|dlymetal)} $master])} {
+        if {![regexp {^hold(\d+|_port_\d+)$} $name] && !([regexp {^(input|output)\d+$} $name] && [regexp {__(dlygate|clkdlybuf|dlymetal)} $master])} {
             continue
         }
         set area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / 1e6}]
