@@ -125,3 +125,32 @@ revised plan added S1 to S4.
      - A read is deliverable only if its word was taken since reset and is newer than the newest word delivered,
        tracked as a position.
      - ``delay_offset``
+   * - C1
+     - The inverter tree's plan put the latest register at 4.8 ns and the strip registers 0.38 ns before a 4.4 ns
+       mean, at 4.02 ns, which is 0.78 ns of skew against 0.7 ns. The trial build met it only because the latest
+       gated configuration register stayed at 4.73 ns, 24 ps inside the limit, and no budget bounded it.
+     - serious
+     - The plan now bounds the latest register at 0.7 ns after the earliest strip register and gives the
+       measured margin. Bringing the logic column's gated trees in closer would widen it and is left open.
+     - ``check-clocks`` at ss and ff on the closure build
+   * - C2
+     - The plan gave 0.20 to 0.26 ns per ``clkinv_16`` stage at ss. At the stages' own 0.27 ns slew the kit's
+       Liberty gives 0.33 to 0.34 ns at 0.25 pF, and the six stages took 1.81 ns against 1.5 ns. The two root
+       nets differ (0.314 and 0.259 pF), so the east branches arrive 0.13 ns before the west ones.
+     - minor
+     - The stage figures are corrected. The taps' delay cells absorb the difference between the root nets.
+     - ``check-clocks`` insertion and tap spread
+   * - C3
+     - Delay cells and the partition's tree do not shrink alike from ss to ff (by 2.4 and 2.8 times), so the strip
+       is 0.12 ns early at ff, not 0.15 ns, and the partition pin spread quoted for the old tree was stale.
+     - minor
+     - The figures are restated from the trial build. Strip-to-partition hold at ff stays at 0.26 ns.
+     - flat hold at ff between instances
+   * - C4
+     - Each partition's ring chain ends on a falling-edge flop followed by its exit lockup latch, which opens on
+       the same edge and always borrows, so every setup report shows 0.00 ns at that latch and hides the worst
+       real path.
+     - minor
+     - None in the layout now: the latch is harmless to function and shift. The worst setup slack of paths that
+       end at flip-flops, macros and ports is reported per level, mode and corner without latch endpoints.
+     - ``make level-slack``

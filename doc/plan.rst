@@ -410,8 +410,7 @@ Each top tap drives a local tree from the tree builder, 32 sinks to a cluster, a
 until its registers arrive with the partitions' registers, whose own tree takes about 2.2 ns behind the
 partition pin at ss with maximum wires. The SRAM clock pins are taken off before the tree builder and each gets
 its own buffer beside the macro, fed from the nearest leaf. The nets above the taps are held to met4 and met5, and
-those to the partition pins get double spacing, which brought the partition pin spread after route from 90 ps to
-35 ps. After the turn each macro has ``clk0`` on its north edge 41.5 um from its west corner and ``clk1`` on its
+those to the partition pins get double spacing. The partition pins arrive within 59 ps of each other at ss and 18 ps at ff. After the turn each macro has ``clk0`` on its north edge 41.5 um from its west corner and ``clk1`` on its
 east edge 29 um above its south corner.
 
 Insertion delay and hold at the ports
@@ -423,23 +422,23 @@ and late derates on the whole arrival, about 0.1 times the mean arrival at ff. W
 ``clkbuf_16`` stages (mean arrival about 2.0 ns at ff) every input bit needed 0.09 to 0.12 ns of hold delay, and
 repair spent 5% to 6% of the top's cell area on it against the 2% target.
 
-A ``clkinv_16`` stage at the tree's loads (0.15 to 0.25 pF, the next stage's 0.038 pF input included) takes
-0.20 to 0.26 ns at ss and 0.09 to 0.13 ns at ff, against 0.35 to 0.49 ns and 0.15 to 0.20 ns for a ``clkbuf_16``.
-The target insertion follows from six such stages and the tap:
+A ``clkinv_16`` stage at the tree's loads (0.15 to 0.31 pF, the next stage's 0.038 pF input included) and its
+own output slew of about 0.27 ns takes 0.26 to 0.34 ns at ss and 0.11 to 0.15 ns at ff, against 0.35 to 0.49 ns
+and 0.15 to 0.20 ns for a ``clkbuf_16`` stage. The target insertion follows from six such stages and the tap:
 
 ==========================================  =============  =============
 Part of the insertion delay                 Target at ss   Target at ff
 ==========================================  =============  =============
-six inverters and wires, pin to the taps    1.5 ns         0.6 ns
-partition tap buffer and pin wire           0.7 ns         0.25 ns
+six inverters and wires, pin to the taps    1.8 ns         0.75 ns
+partition tap buffer and pin wire           0.4 ns         0.1 ns
 partition's own tree                        2.2 ns         0.8 ns
-latest register (limit 7.0 ns at ss)        4.8 ns         1.8 ns
+latest register (limit 7.0 ns at ss)        4.75 ns        1.8 ns
 ==========================================  =============  =============
 
 The top's registers are padded to the partitions' arrival, so the mean arrival is about 4.4 ns at ss and 1.7 ns
 at ff, and the derate part of each input bit's hold requirement falls from about 0.20 to 0.17 ns at ff. The rest
-comes from the taps' aims. The west strip's taps aim 0.4 ns early at ss, which is about 0.15 ns at ff, because
-the delay cells and the partitions' trees shrink alike from ss to ff. The logic column's taps aim 0.15 ns early,
+comes from the taps' aims. The west strip's taps aim 0.4 ns early at ss, which is about 0.12 ns at ff, because
+the delay cells shrink less from ss to ff (2.4 times) than the partitions' trees (2.8 times). The logic column's taps aim 0.15 ns early,
 since routing makes their gated trees about that much later at ss than the estimate on which they are balanced.
 The east region aims at the common arrival. What remains of each bit's need is repaired bit by bit with one
 ``clkbuf_1`` at a time after its port buffer (0.05 ns at ff each), timed again before the next.
@@ -451,11 +450,14 @@ partition ``clk`` tap arrivals                                      100 ps
 skew at every flop and SRAM clock pin across both levels            0.7 ns
 port-path registers against the top's mean arrival                  0.4 ns
 port-path registers against the partition's mean arrival            0.25 ns
+latest register after the earliest strip register, at ss            0.7 ns
 ==================================================================  ========
 
 The strip's aim is the largest that these budgets leave. With it the strip registers sit about 0.38 ns before
 the top's mean at ss and the skew across both levels is about 0.68 ns, set by the strip and the latest gated
-registers of the logic column. The paths that start at the strip registers end at the partitions' input
+configuration registers of the logic column, which routing leaves at up to 4.73 ns although their taps aim
+early. The two root nets differ in load, so the east branches arrive about 0.13 ns before the west ones, and the
+taps' delay cells take up the difference. The paths that start at the strip registers end at the partitions' input
 registers, which the flat run gives at least 0.3 ns of hold slack at ff before the change, so 0.1 ns less at ff
 leaves them positive.
 
