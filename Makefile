@@ -163,10 +163,15 @@ $(BUILD)/trg_group/trg_group_%.lib: $(BUILD)/trg_group/views.inputs
 # HAND-OFF VIEWS
 # Each level's views for chip integration go to build/handoff/LEVEL/. A corner's Liberty and SPEF come from one
 # session with that corner alone, extracted with the rules that sign-off takes for it: maximum wires at the slow
-# corner, minimum at the fast one and nominal at the typical one.
+# corner, minimum at the fast one and nominal at the typical one. Each mode's SDC is written for each corner from
+# that corner's SPEF, with the port budgets counted from the layout's clock arrival, so that it reads without
+# sign-off's helper. The top also carries its H-tree script and the partition budgets.
 HANDOFF := $(BUILD)/handoff
-handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _power.v _func.sdc _shift.sdc \
-	$(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
+HANDOFF_MODES := func shift
+handoff_extras_marina_trg := htree.tcl budgets.rst
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _power.v \
+	$(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc))) \
+	$(addprefix $(HANDOFF)/$(1)/,$(handoff_extras_$(1)))
 
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
@@ -193,14 +198,30 @@ $(HANDOFF)/$(1)/$(1)_%.lib $(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF)/$(1)/views.in
 $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_power.v &: $(HANDOFF)/$(1)/views.inputs
 	$$(call run,$(1),netlist,NETLIST_DIR=$(HANDOFF)/$(1),$(LAYOUT) flow/netlist.tcl,$(HANDOFF)/$(1))
 
-# The constraints source sign-off's helper from where it is installed, which the integration notes explain
-$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
+$(HANDOFF)/$(1)/sdc.inputs: $(HANDOFF)/$(1)/views.inputs flow/handoff_sdc.tcl \
+		$(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) FORCE
+	$$(stamp)
+endef
+
+# $(1) level, $(2) mode, $(3) corner
+define handoff_sdc_rule
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF)/$(1)/sdc.inputs $(HANDOFF)/$(1)/$(1)_$(3).spef
+	$$(call run,$(1),sdc_$(2)_$(3),MODE=$(2) CORNER=$(3) SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef SDC=$$@,$(LAYOUT) flow/handoff_sdc.tcl,$(HANDOFF)/$(1))
 endef
 
 $(eval $(call handoff_rules,trg_group,))
 $(eval $(call handoff_rules,marina_trg,$(KIT_VIEWS) $(GROUP_VIEWS)))
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+	$(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+
+$(HANDOFF)/marina_trg/htree.tcl: flow/htree.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The budgets include their generated tables, which go beside them
+$(HANDOFF)/marina_trg/budgets.rst: doc/budgets.rst $(wildcard doc/budgets_*.inc)
+	@mkdir -p $(@D)
+	cp $^ $(@D)/
 
 # FLOW GATE
 # Judges the final reports of both levels, and fails on what signoff/pending does not list
