@@ -223,6 +223,112 @@ $(HANDOFF)/marina_trg/budgets.rst: doc/budgets.rst $(wildcard doc/budgets_*.inc)
 	@mkdir -p $(@D)
 	cp $^ $(@D)/
 
+# The hand-off check reads the hand-off as make handoff left it and builds nothing. Each hand-off SDC is timed
+# alone in OpenSTA with its level's netlist, SPEF and Liberty, and the project's constraints with sign-off's helper
+# in OpenROAD on the same views, and both are held to sign-off's figures. Each level's GDS is held to its LEF, and
+# the top's to its four partitions and nine SRAMs.
+HANDOFF_CHECK ?= $(BUILD)/handoff_check
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_TIME_LIMIT ?= 600
+STA ?= sta
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+handoff_liberty = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(2).lib $(BUILD)/kit/$(SRAM).lib \
+	$(if $(filter marina_trg,$(1)),$(HANDOFF)/trg_group/trg_group_$(2).lib)
+handoff_lef = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(BUILD)/kit/$(SRAM).lef \
+	$(if $(filter marina_trg,$(1)),$(HANDOFF)/trg_group/trg_group.lef)
+
+# Both sessions of one level, mode and corner: $(1) level, $(2) mode, $(3) corner, $(4) folder of the level's
+# hand-off SDC files, $(5) data folder
+handoff_timing = echo "timing $(1) $(2) at $(3)"; \
+	LEVEL=$(1) VIEWS=$(HANDOFF)/$(1) LIBERTY="$(call handoff_liberty,$(1),$(3))" SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
+	CONSTRAINTS=handoff SDC=$(4)/$(1)_$(2)_$(3).sdc DATA=$(5)/handoff_$(1)_$(2)_$(3).txt \
+	timeout $(HANDOFF_TIME_LIMIT) $(STA) -no_splash -exit -threads $(THREADS) scripts/check_handoff_timing.tcl \
+		> $(5)/handoff_$(1)_$(2)_$(3).log 2>&1 || echo "the hand-off SDC's session ended with $$?"; \
+	LEVEL=$(1) VIEWS=$(HANDOFF)/$(1) LIBERTY="$(call handoff_liberty,$(1),$(3))" SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
+	CONSTRAINTS=project SDC=constraints/$(1)_$(2).sdc DATA=$(5)/project_$(1)_$(2)_$(3).txt LEF="$(call handoff_lef,$(1))" \
+	timeout $(HANDOFF_TIME_LIMIT) $(OPENROAD) -no_splash -no_init -exit -threads $(THREADS) scripts/check_handoff_timing.tcl \
+		> $(5)/project_$(1)_$(2)_$(3).log 2>&1 || echo "the project constraints' session ended with $$?";
+
+.PHONY: handoff-check handoff-check-files handoff-check-timing handoff-check-layout handoff-check-cases
+
+# Every part runs, also after one has failed
+handoff-check:
+	@status=0; \
+	for target in handoff-check-files handoff-check-timing handoff-check-layout; do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
+	done; \
+	exit $$status
+
+handoff-check-files:
+	@status=0; \
+	for file in $(foreach level,$(LEVELS),$(call handoff_files,$(level))); do \
+		if [ ! -s $$file ]; then echo "FAIL hand-off file missing or empty: $$file"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS hand-off files of $(LEVELS): all present"; fi; \
+	exit $$status
+
+handoff-check-timing:
+	@mkdir -p $(HANDOFF_CHECK)/timing
+	@rm -f $(HANDOFF_CHECK)/timing/*
+	@$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+		$(call handoff_timing,$(level),$(mode),$(corner),$(HANDOFF)/$(level),$(HANDOFF_CHECK)/timing))))
+	$(PYTHON) scripts/check_handoff_timing.py --data $(HANDOFF_CHECK)/timing --sdc $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) \
+		--levels $(LEVELS) --modes $(HANDOFF_MODES) --corners $(CORNERS)
+
+handoff-check-layout:
+	@status=0; \
+	$(KLAYOUT_PYTHON) scripts/check_handoff_layout.py --gds $(HANDOFF)/marina_trg/marina_trg.gds \
+		--lef $(HANDOFF)/marina_trg/marina_trg.lef \
+		--instances trg_group=4:$(HANDOFF)/trg_group/trg_group.lef:$(HANDOFF)/trg_group/trg_group.gds \
+		--instances $(SRAM)=9:$(BUILD)/kit/$(SRAM).lef || status=1; \
+	$(KLAYOUT_PYTHON) scripts/check_handoff_layout.py --gds $(HANDOFF)/trg_group/trg_group.gds \
+		--lef $(HANDOFF)/trg_group/trg_group.lef || status=1; \
+	exit $$status
+
+# The timing check must fail on the top's hand-off SDC files with the clock arrival taken out of the ring inputs'
+# hold budget, and on sign-off figures without the top's functional hold at ff. The layout check must fail on a
+# copy of the top's GDS with one SRAM left out, the partition's cell emptied, the clk label moved off its pin and
+# the scan_en label renamed.
+HANDOFF_CASE := $(HANDOFF_CHECK)/case
+handoff-check-cases:
+	@rm -rf $(HANDOFF_CASE)
+	@mkdir -p $(HANDOFF_CASE)/sdc/marina_trg $(HANDOFF_CASE)/timing
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),sed -f tests/cases/handoff_sdc_ring_hold.sed \
+		$(HANDOFF)/marina_trg/marina_trg_$(mode)_$(corner).sdc > $(HANDOFF_CASE)/sdc/marina_trg/marina_trg_$(mode)_$(corner).sdc;))
+	@sed -f tests/cases/handoff_report_missing.sed $(HANDOFF_SIGNOFF)/marina_trg/report.json > $(HANDOFF_CASE)/report.json
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+		$(call handoff_timing,marina_trg,$(mode),$(corner),$(HANDOFF_CASE)/sdc/marina_trg,$(HANDOFF_CASE)/timing)))
+	@$(PYTHON) scripts/check_handoff_timing.py --data $(HANDOFF_CASE)/timing --sdc $(HANDOFF_CASE)/sdc \
+		--signoff $(HANDOFF_SIGNOFF) --report marina_trg=$(HANDOFF_CASE)/report.json --levels marina_trg \
+		--modes $(HANDOFF_MODES) --corners $(CORNERS) > $(HANDOFF_CASE)/timing.log; \
+	status=$$?; \
+	grep '^FAIL' $(HANDOFF_CASE)/timing.log; \
+	if [ $$status -eq 1 ] && \
+			grep -q '^FAIL marina_trg func ss_100C_1v60 hold: hand-off SDC -.* ns from sign-off' $(HANDOFF_CASE)/timing.log && \
+			grep -q '^FAIL marina_trg func ff_n40C_1v95 hold: .*no sign-off figure hold_slack_func_ff_n40C_1v95_ns' \
+				$(HANDOFF_CASE)/timing.log; then \
+		echo "handoff-check-cases: PASS, the timing check failed on the ring inputs' hold and the missing figure"; \
+	else \
+		echo "handoff-check-cases: FAIL, the timing check ended with $$status"; \
+		exit 1; \
+	fi
+	@$(KLAYOUT_PYTHON) tests/cases/handoff_layout_faults.py $(HANDOFF)/marina_trg/marina_trg.gds $(HANDOFF_CASE)/marina_trg.gds
+	@$(KLAYOUT_PYTHON) scripts/check_handoff_layout.py --gds $(HANDOFF_CASE)/marina_trg.gds \
+		--lef $(HANDOFF)/marina_trg/marina_trg.lef \
+		--instances trg_group=4:$(HANDOFF)/trg_group/trg_group.lef:$(HANDOFF)/trg_group/trg_group.gds \
+		--instances $(SRAM)=9:$(BUILD)/kit/$(SRAM).lef > $(HANDOFF_CASE)/layout.log; \
+	status=$$?; \
+	grep '^FAIL' $(HANDOFF_CASE)/layout.log; \
+	if [ $$status -eq 1 ] && [ $$(grep -c -e '^FAIL marina_trg pin names: .*no label for 1 (scan_en), no LEF pin for 1 (scan_enable)' \
+			-e '^FAIL marina_trg pin positions and layers: 1 labels off their LEF pin, first clk ' \
+			-e '^FAIL marina_trg instances of $(SRAM): 8 (expected 9)' \
+			-e '^FAIL marina_trg trg_group cell: .*without drawn metal' $(HANDOFF_CASE)/layout.log) -eq 4 ]; then \
+		echo "handoff-check-cases: PASS, the layout check failed on the SRAM, the partition cell and both labels"; \
+	else \
+		echo "handoff-check-cases: FAIL, the layout check ended with $$status"; \
+		exit 1; \
+	fi
+
 # FLOW GATE
 # Judges the final reports of both levels, and fails on what signoff/pending does not list
 flow-gate:
