@@ -2,19 +2,19 @@ name,figure,value
 marina_trg,bench_cycles,16502
 marina_trg,bench_event_latency_cycles,6
 marina_trg,bench_throughput_gbps,28.13
-marina_trg,cell_area_um2,188193
+marina_trg,cell_area_um2,182166
 marina_trg,core_area_um2,6.99631e+06
 marina_trg,die_area_um2,7.0599e+06
-marina_trg,excepted_endpoints,6712
+marina_trg,excepted_endpoints,6714
 marina_trg,exceptions,16
-marina_trg,hold_slack_ns,0.040132
-marina_trg,max_delays_ns,106.157
+marina_trg,hold_slack_ns,0.041306
+marina_trg,max_delays_ns,104.968
 marina_trg,period_ns,9.09
-marina_trg,power_mw,203.132
-marina_trg,setup_slack_ns,0
-marina_trg,synth_cells,5197
-marina_trg,timed_endpoints,17860
-marina_trg,wire_length_um,2.69206e+06
+marina_trg,power_mw,202.698
+marina_trg,setup_slack_ns,1.30563
+marina_trg,synth_cells,5192
+marina_trg,timed_endpoints,17861
+marina_trg,wire_length_um,2.66949e+06
 trg_group,bench_cycles,16502
 trg_group,bench_event_latency_cycles,6
 trg_group,bench_throughput_gbps,28.13
