@@ -62,14 +62,14 @@
     "instance": "dut.u_group0",
     "plusargs": [
       "+test=workload",
-      "+test=ring",
+      "+test=ring,abort_read",
       "+test=sequencer",
       "+test=delay_align",
       "+test=delay_offset",
       "+test=reset_clk",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=capture",
+      "+test=capture,scan",
       "+test=qualifier",
       "+test=random +seed=7",
       "+test=slow_clock +clock_ns=20 +seed=3"

@@ -521,6 +521,7 @@ package trg_model_pkg;
     bit [15:0] allowed;
     bit ok_effective;
     real t_decide;
+    bit recheck;           // decided in test mode, where rst_n may still change before the node registers it
     bit has_accept;
     bit accept_certain;
     bit accept_was_read_request;
@@ -547,6 +548,7 @@ package trg_model_pkg;
       allowed = 0;
       ok_effective = 0;
       t_decide = 0;
+      recheck = 0;
       has_accept = 0;
       accept_certain = 0;
       accept_was_read_request = 0;
@@ -603,6 +605,8 @@ package trg_model_pkg;
     real t_exit;
     bit has_rise;
     bit has_exit;
+    bit bypass_fall;   // test_mode was 1 when rst_n fell, so cfg_rst_n followed it at once
+    bit bypass_rise;   // test_mode was 1 when rst_n rose
   } reset_episode_t;
 
   typedef struct {
@@ -639,6 +643,14 @@ package trg_model_pkg;
     int capture_edges;
     reset_episode_t episodes [$];
     armed_record_t armed_history [$];
+    int release_edges;
+    longint time_from [$];                  // first word of each timestamp shift
+    bit [TIME_BITS-1:0] time_offset [$];
+
+    // TEST MODE
+    bit test_mode;
+    bit trace_open;                         // trace outputs undefined, from test mode to a reset in function
+    int ring_release_edges;
 
     // TRANSFERS
     trg_transfer transfers [$];
@@ -675,6 +687,10 @@ package trg_model_pkg;
       high_edges = 0;
       words_taken = 0;
       capture_edges = 0;
+      release_edges = RELEASE_EDGES;
+      ring_release_edges = RELEASE_EDGES;
+      test_mode = 0;
+      trace_open = 0;
       begin
         trg_branch first = new();
         branches.push_back(first);
@@ -712,12 +728,20 @@ package trg_model_pkg;
         episode.t_exit = 0;
         episode.has_rise = 0;
         episode.has_exit = 0;
+        episode.bypass_fall = test_mode;
+        episode.bypass_rise = 0;
         episodes.push_back(episode);
         apply_clk_reset();
       end
       else if (level && !rst_level && episodes.size() > 0) begin
         episodes[episodes.size()-1].t_rise = t;
         episodes[episodes.size()-1].has_rise = 1;
+        episodes[episodes.size()-1].bypass_rise = test_mode;
+        release_edges = test_mode ? 0 : RELEASE_EDGES;
+        if (test_mode) begin
+          episodes[episodes.size()-1].t_exit = t;
+          episodes[episodes.size()-1].has_exit = 1;
+        end
       end
       rst_level = level;
     endfunction
@@ -728,6 +752,8 @@ package trg_model_pkg;
       branches.push_back(fresh);
       clk_reset = 1;
       high_edges = 0;
+      time_from.delete();
+      time_offset.delete();
       foreach (transfers[i]) begin
         if (transfers[i].retired) continue;
         if (transfers[i].is_read) nodes[transfers[i].node].held_any = 1;
@@ -739,6 +765,7 @@ package trg_model_pkg;
 
     function void set_ring_rst(bit level, real t);
       if (!level && ring_rst_level) apply_ring_reset();
+      if (level && !ring_rst_level) ring_release_edges = test_mode ? 0 : RELEASE_EDGES;
       ring_rst_level = level;
     endfunction
 
@@ -758,16 +785,31 @@ package trg_model_pkg;
       ring_high = 0;
     endfunction
 
-    // What the ring nodes may see of cfg_rst_n at time t.
+    // What the ring nodes may see of cfg_rst_n at time t. In test mode cfg_rst_n is rst_n itself, and a node
+    // registers its decision at the ring edge after t, so rst_n counts as it stands there.
     function void cfg_state(real t, output bit can_normal, output bit can_reset, output bit ok_effective);
+      real t_edge;
       can_normal = 1;
       can_reset = 0;
       ok_effective = 1;
+      t_edge = t + ring_period;
       foreach (episodes[i]) begin
-        if (t < episodes[i].t_fall) continue;
-        if (t <= episodes[i].t_fall + CFG_ASSERT_RING_CYCLES * ring_period) begin
-          can_reset = 1;
-          ok_effective = 0;
+        if (episodes[i].bypass_fall) begin
+          if (t_edge < episodes[i].t_fall) continue;
+        end
+        else begin
+          if (t < episodes[i].t_fall) continue;
+          if (t <= episodes[i].t_fall + CFG_ASSERT_RING_CYCLES * ring_period) begin
+            can_reset = 1;
+            ok_effective = 0;
+            continue;
+          end
+        end
+        if (episodes[i].bypass_rise) begin
+          if (t_edge < episodes[i].t_rise) begin
+            can_reset = 1;
+            can_normal = 0;
+          end
           continue;
         end
         if (!episodes[i].has_exit || t < episodes[i].t_exit + CFG_RELEASE_MIN_RING_CYCLES * ring_period) begin
@@ -782,12 +824,63 @@ package trg_model_pkg;
     function bit cfg_certainly_reset_between(real t_from, real t_to);
       foreach (episodes[i]) begin
         real t_on;
-        t_on = episodes[i].t_fall + CFG_ASSERT_RING_CYCLES * ring_period;
+        real t_off;
+        bit has_off;
+        t_on = episodes[i].bypass_fall ? episodes[i].t_fall : episodes[i].t_fall + CFG_ASSERT_RING_CYCLES * ring_period;
+        t_off = episodes[i].bypass_rise ? episodes[i].t_rise
+                                        : episodes[i].t_exit + CFG_RELEASE_MIN_RING_CYCLES * ring_period;
+        has_off = episodes[i].bypass_rise ? episodes[i].has_rise : episodes[i].has_exit;
         if (t_on >= t_from && t_on <= t_to) return 1;
-        if (t_on < t_from && (!episodes[i].has_exit ||
-            episodes[i].t_exit + CFG_RELEASE_MIN_RING_CYCLES * ring_period > t_from)) return 1;
+        if (t_on < t_from && (!has_off || t_off > t_from)) return 1;
       end
       return 0;
+    endfunction
+
+    // TEST MODE AND DEPOSITS
+    // The trace outputs are undefined from test mode on until the clk domain leaves a reset in functional operation.
+    function void set_test_mode(bit on);
+      test_mode = on;
+      if (on) trace_open = 1;
+    endfunction
+
+    // The capture stations shift scan data, so the bus is undefined until two edges after the shift.
+    function void forget_capture();
+      capture_edges = 0;
+    endfunction
+
+    // A value left in a register by a scan shift, which the design may use from one of the next few clk edges on.
+    function void deposit(int node, bit [7:0] address, bit [63:0] data, real t);
+      trg_transfer x = new();
+      x.node = node;
+      x.address = address;
+      x.data = data;
+      x.is_read = 0;
+      x.frame_key = -1;
+      x.t_low = t;
+      x.t_high = t + 2 * clk_period;
+      x.slot = free_slot();
+      transfers.push_back(x);
+    endfunction
+
+    // Words from from_word on carry their timestamp plus offset, as a deposit into the timestamp counter leaves it.
+    function void shift_timestamps(longint from_word, bit [TIME_BITS-1:0] offset);
+      time_from.push_back(from_word);
+      time_offset.push_back(offset);
+    endfunction
+
+    function bit [TIME_BITS-1:0] timestamp(longint word_index);
+      bit [TIME_BITS-1:0] value;
+      value = word_index[TIME_BITS-1:0];
+      foreach (time_from[i]) if (word_index >= time_from[i]) value = value + time_offset[i];
+      return value;
+    endfunction
+
+    // The word whose timestamp is value, among the words taken since the last reset.
+    function longint word_of_time(bit [TIME_BITS-1:0] value);
+      bit [TIME_BITS-1:0] word;
+      word = value;
+      foreach (time_offset[i]) word = word - time_offset[i];
+      return longint'(word);
     endfunction
 
     function bit reset_fell_since(real t);
@@ -836,8 +929,10 @@ package trg_model_pkg;
         b = branches[i];
         if (event_out !== b.event_reg) continue;
         if (trigger_out !== b.triggered) continue;
-        if (trace_valid !== b.out_valid || trace_mark !== b.out_mark || trace_store !== b.out_store) continue;
-        if (b.out_deliverable && (trace_data !== b.out_data || trace_time !== b.out_time)) continue;
+        if (!trace_open) begin
+          if (trace_valid !== b.out_valid || trace_mark !== b.out_mark || trace_store !== b.out_store) continue;
+          if (b.out_deliverable && (trace_data !== b.out_data || trace_time !== b.out_time)) continue;
+        end
         kept.push_back(b);
       end
       if (kept.size() > 0) begin
@@ -884,16 +979,17 @@ package trg_model_pkg;
       end
       if (clk_reset) begin
         high_edges++;
-        if (high_edges == RELEASE_EDGES && episodes.size() > 0) begin
+        if (high_edges == release_edges && episodes.size() > 0) begin
           episodes[episodes.size()-1].t_exit = t;
           episodes[episodes.size()-1].has_exit = 1;
         end
-        if (high_edges <= RELEASE_EDGES) begin
+        if (high_edges <= release_edges) begin
           record_armed(t);
           return;
         end
         clk_reset = 0;
         words_taken = 0;
+        if (!test_mode) trace_open = 0;
       end
       w = words_taken;
       words_taken++;
@@ -978,7 +1074,7 @@ package trg_model_pkg;
       b.out_mark = b.mark_tag[read_word % HISTORY];
       b.out_store = b.store_tag[read_word % HISTORY];
       b.out_data = history_data[read_word % HISTORY];
-      b.out_time = read_word[TIME_BITS-1:0];
+      b.out_time = timestamp(read_word);
       // Tags of words that can never leave again are cleared so that equal outcomes merge.
       for (longint skipped = (b.last_delivered < 0) ? 0 : b.last_delivered + 1; skipped <= read_word; skipped++) begin
         b.mark_tag[skipped % HISTORY] = 0;
@@ -1007,7 +1103,7 @@ package trg_model_pkg;
       end
       b.cfg = b.cfg.copy();
       b.cfg.write(x.node, x.address, x.data & width_mask(register_width(x.node, x.address)));
-      if (kind == REG_DELAY) b.delay_used = x.data[8:0];
+      if (kind == REG_DELAY) b.delay_used = (x.data[8:0] < DELAY_MIN) ? DELAY_MIN : x.data[8:0];
     endfunction
 
     function void land_transfers(real t);
@@ -1220,7 +1316,7 @@ package trg_model_pkg;
       end
       if (ring_reset) begin
         ring_high++;
-        if (ring_high <= RELEASE_EDGES) return;
+        if (ring_high <= ring_release_edges) return;
         ring_reset = 0;
       end
       out_slot = stage[NODES-1];
@@ -1318,6 +1414,11 @@ package trg_model_pkg;
       n = nodes[k];
       f = frames[n.key];
       cfg_state(t, can_normal, can_reset, ok_effective);
+      n.recheck = test_mode && !(n.decided && n.t_decide == t);
+      if (n.recheck) begin
+        can_normal = 1;
+        can_reset = 1;
+      end
       armed_state(t, can_armed, can_disarmed);
       gap = n.first_edge - n.accept_edge;
       if (!n.has_accept || gap > frame_gap || cfg_certainly_reset_between(n.accept_time, t)) busy_options.push_back(0);
@@ -1361,6 +1462,7 @@ package trg_model_pkg;
       bit conditional;
       n = nodes[k];
       f = frames[n.key];
+      if (n.decided && n.recheck) decide(k, n.t_decide);
       if (!n.decided || !n.allowed[STATUS_OK]) return;
       conditional = (n.allowed != (16'd1 << STATUS_OK));
       n.has_accept = 1;

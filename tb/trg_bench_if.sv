@@ -26,4 +26,13 @@ interface trg_bench_if;
   logic [7:0] scan_out;
   logic scan_ring_in;
   logic scan_ring_out;
+
+  // DEPOSITS
+  // Served by tb/trg_backdoor.sv, which only the RTL build of tb/bench.mk compiles in.
+  logic backdoor_present;
+  int backdoor_request;
+  int backdoor_done;
+  int backdoor_target;
+  logic [63:0] backdoor_value;
+  logic [63:0] backdoor_seen;
 endinterface

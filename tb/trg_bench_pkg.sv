@@ -3,6 +3,11 @@
 package trg_bench_pkg;
   import trg_model_pkg::*;
 
+  // DEPOSIT TARGETS
+  localparam int BACKDOOR_DELAY = 1;
+  localparam int BACKDOOR_TIME = 2;
+  localparam int BACKDOOR_MEMORY = 3;
+
   // HOST SIDE OF ONE FRAME
   class host_frame;
     bit [7:0] bytes [FRAME_BYTES];
@@ -96,6 +101,10 @@ package trg_bench_pkg;
     localparam int STREAM_RANDOM = 1;
     localparam int STREAM_EVENTS = 2;
     localparam int STREAM_WORKLOAD = 3;
+    localparam int FIELD_UNITS = 6;
+    localparam int FIELD_TERMS = 12;
+    localparam int SHIFT_CLK_CYCLES = 5700;
+    localparam int SHIFT_RING_CYCLES = 1300;
 
 
     function new(virtual trg_bench_if port);
@@ -104,6 +113,8 @@ package trg_bench_pkg;
 
     // RUN SETTINGS
     string test_name;
+    string tests [$];
+    bit rtl_checks;    // +backdoor: deposits and the checks that only hold in RTL
     int seed;
     int error_limit;
     int bench_errors;
@@ -159,6 +170,10 @@ package trg_bench_pkg;
     bit [28:0] last_mark_time;
     longint reset_first_time;
     bit reset_first_pending;
+    int wraps_seen;
+    bit jump_pending;
+    int busy_accepted;
+    bit [TIME_BITS-1:0] jump_floor;
 
     // REPORTING
     function void bench_error(string what, string expected, string seen);
@@ -390,12 +405,25 @@ package trg_bench_pkg;
         measure_cycles++;
         if (vif.trace_valid_out === 1'b1) measure_valid++;
       end
+      if (!vif.test_mode && (vif.scan_out !== 8'h00)) begin
+        bench_error("scan_out while test_mode is 0", "00", $sformatf("%h", vif.scan_out));
+      end
+      if (model.trace_open) return;
       if (vif.trace_valid_out === 1'b1) begin
+        bit [TIME_BITS-1:0] step;
         valid_seen++;
-        if (last_valid_time >= 0 && longint'(vif.trace_time_out) <= last_valid_time) begin
+        // The timestamp counts modulo 2**29, so a step is taken as the distance forward from the last one.
+        step = vif.trace_time_out - TIME_BITS'(last_valid_time);
+        // A deposit into the timestamp counter moves it forward once, by nearly the whole range.
+        if (jump_pending && vif.trace_time_out >= jump_floor && last_valid_time < longint'(jump_floor)) begin
+          jump_pending = 0;
+          step = 1;
+        end
+        if (last_valid_time >= 0 && (step == 0 || step[TIME_BITS-1])) begin
           bench_error("timestamps of valid trace words must strictly increase",
                       $sformatf("above %0d", last_valid_time), $sformatf("%0d", vif.trace_time_out));
         end
+        if (last_valid_time >= 0 && longint'(vif.trace_time_out) < last_valid_time) wraps_seen++;
         if (reset_first_pending) begin
           reset_first_time = vif.trace_time_out;
           reset_first_pending = 0;
@@ -419,6 +447,9 @@ package trg_bench_pkg;
         drive_ring();
         #(ring_period * 0.75 - SAMPLE_LEAD);
         if (ring_checking) model.ring_check(vif.ring_out_valid, vif.ring_out);
+        if (ring_checking && !vif.test_mode && vif.scan_ring_out !== 1'b0) begin
+          bench_error("scan_ring_out while test_mode is 0", "0", $sformatf("%b", vif.scan_ring_out));
+        end
         model.ring_step(vif.ring_in_valid, vif.ring_in, vif.ring_rst_n, ring_edge_time + ring_period, ring_edges + 1);
         check_limit();
       end
@@ -2090,6 +2121,550 @@ package trg_bench_pkg;
       write_batch(items);
     endtask
 
+    // CHAINED TESTS
+    // The next test of a run starts from both resets and a bench with nothing in flight.
+    task next_test();
+      stream_mode = STREAM_IDLE;
+      wait_words();
+      settle();
+      pulse_both(RESET_NS);
+      wait_ring(4);
+      marks_seen = 0;
+      stores_seen = 0;
+      valid_seen = 0;
+      wraps_seen = 0;
+      event_enable = 0;
+      event_permille = 0;
+      valid_permille = 1000;
+    endtask
+
+    // DEPOSITS
+    task require_backdoor(string what);
+      if (!rtl_checks || vif.backdoor_present !== 1'b1) begin
+        bench_error(what, "an RTL build with tb/trg_backdoor.sv and +backdoor", "no deposits in this build");
+        finish_run();
+      end
+    endtask
+
+    // Lands just after the next rising clk edge and returns what the target held before.
+    task backdoor(int target, bit [63:0] value, output bit [63:0] seen, output real t);
+      int serial;
+      serial = vif.backdoor_request + 1;
+      vif.backdoor_target = target;
+      vif.backdoor_value = value;
+      vif.backdoor_request = serial;
+      while (vif.backdoor_done != serial) #(0.1);
+      seen = vif.backdoor_seen;
+      t = $realtime;
+    endtask
+
+    task deposit_delay(int value);
+      bit [63:0] seen;
+      real t;
+      backdoor(BACKDOOR_DELAY, 64'(value), seen, t);
+      model.deposit(0, ADDR_DELAY, 64'(value), t);
+    endtask
+
+    // Moves the timestamp counter to its last 512 values, keeping its low nine bits, which address the tag macro.
+    task deposit_time_near_wrap(output longint wrap_word);
+      bit [63:0] seen;
+      bit [TIME_BITS-1:0] old_time;
+      bit [TIME_BITS-1:0] new_time;
+      longint word;
+      real t;
+      backdoor(BACKDOOR_TIME, 64'({20'hfffff, 9'd0}), seen, t);
+      old_time = seen[TIME_BITS-1:0];
+      new_time = {20'hfffff, old_time[8:0]};
+      word = model.word_of_time(old_time);
+      model.shift_timestamps(word, new_time - old_time);
+      jump_pending = 1;
+      jump_floor = new_time;
+      wrap_word = word + (longint'(1) << TIME_BITS) - longint'(new_time);
+      $display("time_wrap: word %0d now has timestamp %0d, word %0d will have 0", word, new_time, wrap_word);
+    endtask
+
+    task memory_sum(output bit [63:0] sum);
+      real t;
+      backdoor(BACKDOOR_MEMORY, 0, sum, t);
+    endtask
+
+    // Returns 1 ns after ring edge n, once the ring loop has counted it.
+    task after_ring_edge(longint n);
+      while (ring_edges < n) begin
+        @(posedge vif.ring_clk);
+        #(1.0);
+      end
+    endtask
+
+    // TEST MODE
+    task set_test_mode(bit on);
+      wait_clear_of_edges();
+      vif.test_mode = on;
+      model.set_test_mode(on);
+    endtask
+
+    // Units 0 to 5 each compare a two-bit field of their own (see field_one). Terms 0 to 5 take equal or in range of
+    // one unit in every partition, terms 6 to 11 a different result kind in each partition, terms 9 to 11 also in
+    // range of a second unit, and every event ORs two of these terms.
+    task setup_field_terms();
+      reg_access_t items [$];
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int u = 0; u < FIELD_UNITS; u++) begin
+          items.push_back(access(g + 1, ADDR_LOW + 8'(4 * u), 64'd1 << (2 * u)));
+          items.push_back(access(g + 1, ADDR_HIGH + 8'(4 * u), 64'd2 << (2 * u)));
+          items.push_back(access(g + 1, ADDR_MASK + 8'(4 * u), 64'd3 << (2 * u)));
+        end
+        for (int t = 0; t < FIELD_TERMS; t++) begin
+          bit [63:0] select;
+          select = 64'd1 << (3 * (t % FIELD_UNITS) + ((t < FIELD_UNITS) ? t % 2 : (t + g) % 3));
+          if (t >= 9) select = select | (64'd1 << (3 * ((t + 2) % FIELD_UNITS) + 1));
+          items.push_back(access(g + 1, ADDR_TERM_SELECT + 8'(t), select));
+        end
+      end
+      for (int e = 0; e < EVENTS; e++) begin
+        items.push_back(access(0, ADDR_EVENT_MASK + 8'(e), (64'd1 << (e % FIELD_TERMS)) |
+                                                           (64'd1 << ((5 * e + 3) % FIELD_TERMS))));
+      end
+      write_batch(items);
+    endtask
+
+    // A word whose fields give each unit a random result, with some fields forced to make whole terms true.
+    function bit [255:0] field_random_word();
+      bit [255:0] word;
+      int favoured;
+      favoured = $urandom_range(FIELD_UNITS - 1);
+      for (int g = 0; g < GROUPS; g++) begin
+        bit [63:0] slice;
+        slice = random64();
+        for (int u = 0; u < FIELD_UNITS; u++) begin
+          slice[2*u +: 2] = 2'($urandom_range(3));
+          if (u == favoured) slice[2*u +: 2] = 2'd1;
+        end
+        word[64*g +: 64] = slice;
+      end
+      return word;
+    endfunction
+
+    // The first and last register of every kind in every node.
+    function reg_access_list_t scan_reset_registers();
+      reg_access_list_t items;
+      items.push_back(access(0, ADDR_EVENT_MASK, 0));
+      items.push_back(access(0, ADDR_EVENT_MASK + 8'd15, 0));
+      for (int a = 8'h20; a < 8'h24; a++) items.push_back(access(0, 8'(a), 0));
+      for (int a = 8'h3c; a < 8'h40; a++) items.push_back(access(0, 8'(a), 0));
+      items.push_back(access(0, ADDR_LAST_LEVEL, 0));
+      items.push_back(access(0, ADDR_CONTROL, 0));
+      items.push_back(access(0, ADDR_DELAY, 0));
+      items.push_back(access(0, ADDR_STATUS, 0));
+      items.push_back(access(0, ADDR_OCCURRENCES, 0));
+      for (int k = 1; k < NODES; k++) begin
+        items.push_back(access(k, ADDR_LOW, 0));
+        items.push_back(access(k, ADDR_HIGH, 0));
+        items.push_back(access(k, ADDR_MASK, 0));
+        items.push_back(access(k, ADDR_LOW + 8'(4 * (UNITS - 1)), 0));
+        items.push_back(access(k, ADDR_HIGH + 8'(4 * (UNITS - 1)), 0));
+        items.push_back(access(k, ADDR_MASK + 8'(4 * (UNITS - 1)), 0));
+        items.push_back(access(k, ADDR_TERM_SELECT, 0));
+        items.push_back(access(k, ADDR_TERM_SELECT + 8'(TERMS - 1), 0));
+      end
+      return items;
+    endfunction
+
+    task test_scan();
+      bit [63:0] memory_before;
+      bit [63:0] memory_after;
+      host_frame f;
+      host_frame g;
+      longint rise_edge;
+      int marks_before;
+      bit [EVENTS-1:0] events_high;
+      bit [EVENTS-1:0] events_low;
+
+      // configuration and a sequencer that fires in capture
+      setup_field_terms();
+      set_level(0, 16'h0003, 16'd12, 16'h0000, 16'h0004);
+      set_level(1, 16'h0030, 16'd4, 16'h0100, 16'h0008);
+      ring_write(0, ADDR_LAST_LEVEL, 64'h02, STATUS_OK);
+      set_delay(30);
+      arm(1);
+      settle();
+
+      // CAPTURE
+      // scan_en low and test_mode high: qualification, events and the sequencer run as in functional operation
+      set_test_mode(1);
+      wait_clk(4);
+      if (rtl_checks) memory_sum(memory_before);
+      for (int i = 0; i < 900; i++) push_word(field_random_word(), $urandom_range(9) != 0);
+      events_high = '0;
+      events_low = '0;
+      while (word_queue.size() > 0) begin
+        @(posedge vif.clk);
+        #(clk_period * 0.5);
+        events_high |= vif.event_out;
+        events_low |= ~vif.event_out;
+      end
+      drain();
+      if (events_high !== '1 || events_low !== '1) bench_error("events in capture", "every event seen high and low",
+                                                               $sformatf("high %h, low %h", events_high, events_low));
+      if (!vif.trigger_out) bench_error("sequencer in capture", "trigger_out high", "low");
+
+      // rst_n without its synchronizer: a frame decided after rst_n falls is refused, one decided after it rises is
+      // served and lands. Node k decides a write at ring edge key + 10 + k.
+      wait_ring_empty();
+      wait_ring(model.frame_gap + 2);
+      f = send(OP_WRITE, 0, ADDR_EVENT_MASK + 8'd6, 64'h00a5_5a01);
+      g = send(OP_WRITE, 3, ADDR_HIGH + 8'd20, 64'h7777_0000_3333_1111);
+      while (!f.started) @(posedge vif.ring_clk);
+      after_ring_edge(f.key + 9);
+      #(ring_period * 0.5);
+      drive_rst(0);
+      while (!g.started) @(posedge vif.ring_clk);
+      after_ring_edge(g.key + 12);
+      #(ring_period * 0.5);
+      drive_rst(1);
+      expect_status(f, STATUS_RESET, "write decided just after rst_n falls in test mode");
+      expect_status(g, STATUS_OK, "write decided just after rst_n rises in test mode");
+      expect_read(3, ADDR_HIGH + 8'd20, 64'h7777_0000_3333_1111, "write decided just after rst_n rises in test mode");
+      expect_read(0, ADDR_EVENT_MASK + 8'd6, 64'd0, "write refused in test mode");
+
+      // ring_rst_n without its synchronizer: a frame sampled at the first ring edge after the release is served
+      wait_ring_empty();
+      drive_ring_rst(0);
+      #(RESET_NS);
+      f = send(OP_WRITE, 2, ADDR_TERM_SELECT + 8'd9, 64'h1_2345_6789);
+      @(posedge vif.ring_clk);
+      #(1.0);
+      drive_ring_rst(1);
+      rise_edge = ring_edges;
+      ring_hold = 0;
+      expect_status(f, STATUS_OK, "write at the first ring edge after ring_rst_n rises in test mode");
+      if (f.key != rise_edge + 1) bench_error("frame after ring_rst_n in test mode",
+                                              $sformatf("byte 0 at ring edge %0d", rise_edge + 1),
+                                              $sformatf("at ring edge %0d", f.key));
+      expect_read(2, ADDR_TERM_SELECT + 8'd9, 64'h1_2345_6789, "write after ring_rst_n in test mode");
+      settle();
+
+      // SHIFT
+      // Both chains' clocks run for more cycles than the longest chain has flops, so that in a netlist every flop
+      // has shifted; the outputs are undefined meanwhile and are not checked.
+      clk_checking = 0;
+      ring_checking = 0;
+      stream_mode = STREAM_RANDOM;
+      valid_permille = 500;
+      vif.scan_en = 1;
+      fork
+        repeat (SHIFT_CLK_CYCLES) begin
+          @(posedge vif.clk);
+          #(clk_period * 0.3);
+          vif.scan_in = 8'($urandom());
+          if (rtl_checks && vif.scan_out !== 8'h00) bench_error("scan_out of the RTL in shift", "00",
+                                                                $sformatf("%h", vif.scan_out));
+        end
+        repeat (SHIFT_RING_CYCLES) begin
+          @(posedge vif.ring_clk);
+          #(ring_period * 0.3);
+          vif.scan_ring_in = 1'($urandom());
+          if (rtl_checks && vif.scan_ring_out !== 1'b0) bench_error("scan_ring_out of the RTL in shift", "0",
+                                                                    $sformatf("%b", vif.scan_ring_out));
+        end
+      join
+      @(negedge vif.clk);
+      vif.scan_en = 0;
+      model.forget_capture();
+      stream_mode = STREAM_IDLE;
+      if (rtl_checks) begin
+        memory_sum(memory_after);
+        if (memory_after !== memory_before) bench_error("SRAM contents over capture and shift", "unchanged",
+                                                        "written");
+        $display("scan: SRAM contents %h before and %h after test mode", memory_before, memory_after);
+      end
+
+      // Functional operation starts with both resets, here asserted in test mode, which then ends.
+      wait_clear_of_edges();
+      vif.rst_n = 0;
+      vif.ring_rst_n = 0;
+      model.set_rst(0, $realtime);
+      model.set_ring_rst(0, $realtime);
+      last_valid_time = -1;
+      reset_first_pending = 1;
+      ring_hold = 1;
+      ring_current = null;
+      for (int k = 0; k < NODES; k++) node_ready[k] = 0;
+      clk_checking = 1;
+      ring_checking = 1;
+      #(3 * ring_period);
+      set_test_mode(0);
+      stream_mode = STREAM_RANDOM;
+      valid_permille = 1000;
+      #(RESET_NS);
+      wait_clear_of_edges();
+      vif.rst_n = 1;
+      vif.ring_rst_n = 1;
+      model.set_rst(1, $realtime);
+      model.set_ring_rst(1, $realtime);
+      release_ring_host();
+      wait_clk(DELAY_RESET + 40);
+      if (reset_first_pending || reset_first_time != 0) bench_error("first valid word after scan", "timestamp 0",
+                                                                    reset_first_pending ? "none" :
+                                                                    $sformatf("%0d", reset_first_time));
+      read_reset_values(scan_reset_registers(), "after scan and reset");
+
+      // a trigger from the reset state, with the trace checked from the first word
+      setup_bit_events();
+      set_level(0, 16'h0001, 16'd5, 16'h0000, 16'h0003);
+      ring_write(0, ADDR_LAST_LEVEL, 64'h01, STATUS_OK);
+      set_delay(DELAY_MIN + 3);
+      arm_quiet(1);
+      marks_before = marks_seen;
+      event_enable = 16'h0003;
+      event_permille = 100;
+      valid_permille = 900;
+      stream_mode = STREAM_EVENTS;
+      while (!vif.trigger_out) @(posedge vif.clk);
+      wait_clk(60);
+      if (marks_seen - marks_before != 1) bench_error("marked words after scan", "1",
+                                                      $sformatf("%0d", marks_seen - marks_before));
+    endtask
+
+    // Read-data frames cut after each byte, at every node, each followed at once by another access to the node.
+    task test_abort_read();
+      bit [7:0] address [NODES][2];
+      bit [63:0] value [NODES][2];
+      int held [NODES];
+      bit [63:0] held_value [NODES];
+      reg_access_t items [$];
+      host_frame requests [$];
+
+      // two registers per node, one of them held
+      for (int k = 0; k < NODES; k++) begin
+        address[k][0] = (k == 0) ? ADDR_EVENT_MASK + 8'd13 : ADDR_LOW + 8'(4 * (k + 3));
+        address[k][1] = (k == 0) ? ADDR_EVENT_MASK + 8'd14 : ADDR_MASK + 8'(4 * (k + 7));
+        for (int j = 0; j < 2; j++) begin
+          value[k][j] = random64() & width_mask(register_width(k, address[k][j]));
+          items.push_back(access(k, address[k][j], value[k][j]));
+        end
+        held[k] = 0;
+        held_value[k] = value[k][0];
+      end
+      write_batch(items);
+      for (int k = 0; k < NODES; k++) requests.push_back(send(OP_READ_REQUEST, k, address[k][0], random64()));
+      foreach (requests[k]) expect_status(requests[k], STATUS_OK, "read request before the aborted frames");
+
+      for (int length = 1; length < FRAME_BYTES; length++) begin
+        host_frame cut [NODES];
+        host_frame next [NODES];
+        int kind [NODES];
+        bit on_held [NODES];
+        wait_ring_empty();
+        wait_ring(model.frame_gap + 2);
+        for (int k = 0; k < NODES; k++) begin
+          int other;
+          other = 1 - held[k];
+          kind[k] = (length + k) % 3;
+          on_held[k] = ((length + 2 * k) % 4 != 3);
+          cut[k] = build_frame(OP_READ_DATA, k, address[k][on_held[k] ? held[k] : other], random64(), 0, 0);
+          cut[k].length = length;
+          void'(send_raw(cut[k]));
+          // an aborted frame is not accepted, so the next one needs no spacing after it
+          case (kind[k])
+            0: next[k] = send(OP_READ_DATA, k, address[k][held[k]], random64());
+            1: begin
+              value[k][other] = random64() & width_mask(register_width(k, address[k][other]));
+              next[k] = send(OP_WRITE, k, address[k][other], value[k][other]);
+            end
+            default: next[k] = send(OP_READ_REQUEST, k, address[k][other], random64());
+          endcase
+          next[k].no_gap = 1;
+        end
+        for (int k = 0; k < NODES; k++) begin
+          trg_frame seen;
+          string what;
+          what = $sformatf("read data cut after %0d bytes at node %0d", length, k);
+          wait_frame(cut[k]);
+          seen = model.frame(cut[k].key);
+          if (seen == null) begin
+            bench_error(what, "its bytes on ring_out", "none");
+            continue;
+          end
+          // the bytes that passed leave as the node made them, data replaced only for the held address
+          for (int i = 2; i < length; i++) begin
+            bit [7:0] expected;
+            expected = on_held[k] ? held_value[k][8*(i-2) +: 8] : cut[k].bytes[i];
+            if (seen.seen[i] !== expected) bench_error($sformatf("%s: byte %0d", what, i), $sformatf("%h", expected),
+                                                       $sformatf("%h", seen.seen[i]));
+          end
+          case (kind[k])
+            0: begin
+              expect_status(next[k], STATUS_OK, {what, ", then read data"});
+              seen = model.frame(next[k].key);
+              if (seen != null && seen.data_seen !== held_value[k]) begin
+                bench_error({what, ", then read data"}, $sformatf("%h", held_value[k]),
+                            $sformatf("%h", seen.data_seen));
+              end
+            end
+            1: expect_status(next[k], STATUS_OK, {what, ", then a write"});
+            default: begin
+              expect_status(next[k], STATUS_OK, {what, ", then a read request"});
+              held[k] = 1 - held[k];
+              held_value[k] = value[k][held[k]];
+            end
+          endcase
+        end
+      end
+
+      // the held values and the registers
+      items.delete();
+      for (int k = 0; k < NODES; k++) begin
+        host_frame h;
+        trg_frame seen;
+        h = send(OP_READ_DATA, k, address[k][held[k]], random64());
+        expect_status(h, STATUS_OK, "read data after the aborted frames");
+        seen = model.frame(h.key);
+        if (seen != null && seen.data_seen !== held_value[k]) bench_error(
+            $sformatf("held value of node %0d after the aborted frames", k), $sformatf("%h", held_value[k]),
+            $sformatf("%h", seen.data_seen));
+        for (int j = 0; j < 2; j++) items.push_back(access(k, address[k][j], value[k][j]));
+      end
+      read_batch(items, "register after the aborted frames");
+    endtask
+
+    // With clk as slow as ring_clk, a frame that follows an accepted one of its node with no gap is decided while
+    // the transfer's acknowledge is still high. If it is accepted, the read must return the register's value.
+    task test_busy_end();
+      for (int round = 0; round < 3; round++) begin
+        for (int k = 0; k < NODES; k++) begin
+          bit [7:0] first;
+          bit [7:0] second;
+          bit [63:0] first_value;
+          bit [63:0] second_value;
+          host_frame f;
+          host_frame g;
+          host_frame h;
+          first = (k == 0) ? ADDR_EVENT_MASK + 8'(2 * round) : ADDR_LOW + 8'(4 * (round + 2 * k));
+          second = (k == 0) ? ADDR_EVENT_MASK + 8'(2 * round + 1) : ADDR_HIGH + 8'(4 * (round + 2 * k));
+          first_value = random64() & width_mask(register_width(k, first));
+          second_value = random64() & width_mask(register_width(k, second));
+
+          // the read holding register keeps the first register's value
+          ring_write(k, first, first_value, STATUS_OK);
+          expect_read(k, first, first_value, "first register");
+
+          // a write, then a read request of the same register with no gap
+          f = send(OP_WRITE, k, second, second_value);
+          g = send(OP_READ_REQUEST, k, second, random64());
+          g.no_gap = 1;
+          expect_status(f, STATUS_OK, "write before a read request with no gap");
+          wait_frame(g);
+          h = send(OP_READ_DATA, k, second, random64());
+          wait_frame(h);
+          if (status_of(g) == STATUS_OK) begin
+            busy_accepted++;
+            if (status_of(h) != STATUS_OK || model.frame(h.key).data_seen !== second_value) begin
+              bench_error($sformatf("read request of node %0d with no gap after a write", k),
+                          $sformatf("OK and %h", second_value),
+                          $sformatf("%s and %h", status_name(status_of(h)), model.frame(h.key).data_seen));
+            end
+          end
+          else if (status_of(h) != STATUS_NO_DATA) begin
+            bench_error($sformatf("read data of node %0d after a refused read request", k), "NO_DATA",
+                        status_name(status_of(h)));
+          end
+
+          // a read request, then one of another register with no gap
+          f = send(OP_READ_REQUEST, k, first, random64());
+          g = send(OP_READ_REQUEST, k, second, random64());
+          g.no_gap = 1;
+          expect_status(f, STATUS_OK, "read request before another with no gap");
+          wait_frame(g);
+          h = send(OP_READ_DATA, k, second, random64());
+          wait_frame(h);
+          if (status_of(g) == STATUS_OK) begin
+            busy_accepted++;
+            if (status_of(h) != STATUS_OK || model.frame(h.key).data_seen !== second_value) begin
+              bench_error($sformatf("read request of node %0d with no gap after a read request", k),
+                          $sformatf("OK and %h", second_value),
+                          $sformatf("%s and %h", status_name(status_of(h)), model.frame(h.key).data_seen));
+            end
+          end
+          else if (status_of(h) != STATUS_NO_DATA) begin
+            bench_error($sformatf("read data of node %0d after a refused read request", k), "NO_DATA",
+                        status_name(status_of(h)));
+          end
+          expect_read(k, second, second_value, "second register");
+        end
+      end
+      $display("busy_end: %0d of %0d frames with no gap accepted", busy_accepted, 6 * NODES);
+    endtask
+
+    // An offset below 6, as a scan shift can leave it, stands in DELAY by a deposit; functional operation goes on.
+    task test_delay_clamp();
+      int values [$];
+      int marks_before;
+      require_backdoor("delay_clamp");
+      setup_bit_events();
+      set_level(0, 16'h0001, 16'd25, 16'h0000, 16'h0002);
+      ring_write(0, ADDR_LAST_LEVEL, 64'h01, STATUS_OK);
+      set_delay(100);
+      settle();
+      event_enable = 16'h0003;
+      event_permille = 50;
+      valid_permille = 800;
+      stream_mode = STREAM_EVENTS;
+      wait_clk(300);
+      marks_before = marks_seen;
+      for (int v = 0; v < DELAY_MIN; v++) values.push_back(v);
+      values.shuffle();
+      foreach (values[i]) begin
+        deposit_delay(values[i]);
+        wait_clk(150);
+        if (i == 0) arm(1);
+        expect_read(0, ADDR_DELAY, 64'(values[i]), "DELAY after a deposit below 6");
+        ring_write(0, ADDR_DELAY, (i % 2 == 0) ? 64'd5 : 64'h0200, STATUS_VALUE);
+        ring_write(0, ADDR_DELAY, 64'd512, STATUS_VALUE);
+        expect_read(0, ADDR_DELAY, 64'(values[i]), "DELAY after refused writes");
+        if (i == 2) begin
+          set_delay(DELAY_MIN);
+          wait_clk(100);
+        end
+        if (i == 4) begin
+          set_delay(90);
+          wait_clk(200);
+        end
+      end
+      wait_clk(200);
+      if (marks_seen - marks_before != 1) bench_error("marked words with a deposited offset", "1",
+                                                      $sformatf("%0d", marks_seen - marks_before));
+      set_delay(200);
+      wait_clk(300);
+    endtask
+
+    // The timestamp counter is moved near its wrap by a deposit, at the smallest and the largest offset.
+    task test_time_wrap();
+      longint wrap_word;
+      int offsets [2];
+      require_backdoor("time_wrap");
+      offsets[0] = DELAY_MIN;
+      offsets[1] = DELAY_MAX;
+      setup_bit_events();
+      set_level(0, 16'h0001, 16'd3, 16'h0000, 16'h0002);
+      set_level(1, 16'h0002, 16'd2000, 16'h0000, 16'h0003);
+      ring_write(0, ADDR_LAST_LEVEL, 64'h02, STATUS_OK);
+      foreach (offsets[i]) begin
+        set_delay(offsets[i]);
+        arm_quiet(1);
+        event_enable = 16'h0003;
+        event_permille = 150;
+        valid_permille = 850;
+        stream_mode = STREAM_EVENTS;
+        wait_clk(offsets[i] + 20);
+        deposit_time_near_wrap(wrap_word);
+        wait_clk(512 + offsets[i] + 40);
+        if (wraps_seen != i + 1) bench_error($sformatf("timestamp wraps at D=%0d", offsets[i]),
+                                             $sformatf("%0d", i + 1), $sformatf("%0d", wraps_seen));
+        stream_mode = STREAM_IDLE;
+      end
+    endtask
+
     function bit [63:0] lookup(reg_access_t list [$], int node, bit [7:0] address);
       foreach (list[i]) if (list[i].node == node && list[i].address == address) return list[i].data;
       return 0;
@@ -2124,8 +2699,22 @@ package trg_bench_pkg;
 
     // RUN SETTINGS FROM THE PLUSARGS
     function void configure();
+      string rest;
       test_name = "workload";
       void'($value$plusargs("test=%s", test_name));
+      // A run may chain several tests, as in +test=ring,abort_read, each from a reset of both domains.
+      rest = test_name;
+      while (rest.len() > 0) begin
+        int cut;
+        cut = rest.len();
+        for (int i = 0; i < rest.len(); i++) if (rest[i] == ",") begin
+          cut = i;
+          break;
+        end
+        tests.push_back(rest.substr(0, cut - 1));
+        rest = (cut + 1 < rest.len()) ? rest.substr(cut + 1, rest.len() - 1) : "";
+      end
+      rtl_checks = $test$plusargs("backdoor");
       seed = 1;
       void'($value$plusargs("seed=%d", seed));
       error_limit = 1;
@@ -2138,12 +2727,15 @@ package trg_bench_pkg;
       void'($urandom(seed));
       clk_phase = 1.0 + (seed % 7) * 0.613;
       ring_phase = 2.9 + (seed % 13) * 1.931 + 0.0037;
-      case (test_name)
-        "ring": watchdog_ns = 3.0e6;
-        "sequencer": watchdog_ns = 3.0e6;
-        "workload": watchdog_ns = 1.0e6;
-        default: watchdog_ns = 2.0e6;
-      endcase
+      watchdog_ns = 0;
+      foreach (tests[i]) begin
+        case (tests[i])
+          "ring": watchdog_ns += 3.0e6;
+          "sequencer": watchdog_ns += 3.0e6;
+          "workload": watchdog_ns += 1.0e6;
+          default: watchdog_ns += 2.0e6;
+        endcase
+      end
       model = new(test_name, clk_period, ring_period);
       model.quiet_after = (error_limit > 40) ? error_limit : 40;
     endfunction
@@ -2194,6 +2786,13 @@ package trg_bench_pkg;
       last_mark_time = 0;
       reset_first_time = -1;
       reset_first_pending = 0;
+      wraps_seen = 0;
+      busy_accepted = 0;
+      jump_pending = 0;
+      jump_floor = 0;
+      vif.backdoor_request = 0;
+      vif.backdoor_target = 0;
+      vif.backdoor_value = '0;
 
       $display("run %s seed %0d clk %0.3f ns ring %0.1f ns", test_name, seed, clk_period, ring_period);
 
@@ -2204,21 +2803,29 @@ package trg_bench_pkg;
       join_none
       start_run();
 
-      case (test_name)
-        "workload": test_workload();
-        "ring": test_ring();
-        "sequencer": test_sequencer();
-        "delay_align": test_delay_align();
-        "delay_offset": test_delay_offset();
-        "reset_clk": test_reset_clk();
-        "reset_ring": test_reset_ring();
-        "reset_both": test_reset_both();
-        "capture": test_capture();
-        "qualifier": test_qualifier();
-        "random": test_random();
-        "slow_clock": test_slow_clock();
-        default: bench_error("plusarg +test", "a known run name", test_name);
-      endcase
+      foreach (tests[i]) begin
+        if (i > 0) next_test();
+        case (tests[i])
+          "workload": test_workload();
+          "ring": test_ring();
+          "sequencer": test_sequencer();
+          "delay_align": test_delay_align();
+          "delay_offset": test_delay_offset();
+          "reset_clk": test_reset_clk();
+          "reset_ring": test_reset_ring();
+          "reset_both": test_reset_both();
+          "capture": test_capture();
+          "qualifier": test_qualifier();
+          "random": test_random();
+          "slow_clock": test_slow_clock();
+          "scan": test_scan();
+          "abort_read": test_abort_read();
+          "busy_end": test_busy_end();
+          "delay_clamp": test_delay_clamp();
+          "time_wrap": test_time_wrap();
+          default: bench_error("plusarg +test", "a known test name", tests[i]);
+        endcase
+      end
 
       wait_ring_empty();
       stream_mode = STREAM_RANDOM;
