@@ -48,8 +48,7 @@ Port                     Dir   Clock      Function
 ``scan_ring_out``        out   ring_clk   scan output of the ``ring_clk`` chain
 =======================  ====  =========  ==========================================================
 
-In functional operation ``scan_en`` and ``test_mode`` are 0. The scan outputs are 0 in the RTL; the scan chains
-are stitched after synthesis.
+In functional operation ``scan_en`` and ``test_mode`` are 0. Section Test mode gives what they do.
 
 Ports of ``trg_group``
 ----------------------
@@ -180,12 +179,13 @@ The consequences of rewriting ``D`` while the line runs follow from the rule:
 - ``D`` changes twice before the line catches up: a word is delivered only if it is newer than every word
   delivered before, so the output never goes back in time and never repeats a word.
 
-The timestamps of words with ``trace_valid_out`` high therefore strictly increase until the next reset. After a
-``clk``-domain reset, nothing is deliverable until the first word taken after the reset leaves, ``D + 5`` edges
-after it was taken.
+The timestamps of words with ``trace_valid_out`` high therefore strictly increase until the next reset, counted
+modulo 2\ :sup:`29`: the word after timestamp 2\ :sup:`29` - 1 has timestamp 0. After a ``clk``-domain reset,
+nothing is deliverable until the first word taken after the reset leaves, ``D + 5`` edges after it was taken.
 
-``D`` resets to 256. A scan shift can leave any value in it, so the read address logic uses 6 where ``D`` is
-below 6. Functional operation after scan starts with a reset.
+``D`` resets to 256. A scan shift can leave any value in it. If functional operation goes on without the reset
+that section Test mode asks for, the read address logic uses 6 where ``D`` is below 6, so the rules above hold as
+for ``D`` = 6. ``DELAY`` still reads back the value held, and a write outside 6 to 511 is still refused.
 
 Capture bus
 -----------
@@ -204,8 +204,11 @@ Frame format
 ~~~~~~~~~~~~
 
 A frame is exactly 11 bytes with ``valid`` high in consecutive ring cycles. Frames may follow each other with no
-gap. A gap in ``valid`` before the eleventh byte aborts the frame: no node acts on it, the bytes already passed
-stay passed, and the next valid byte starts a new frame.
+gap. A gap in ``valid`` before the eleventh byte aborts the frame, and the next valid byte starts a new frame. An
+aborted frame is not accepted. It changes no register, held value or busy state, and the next frame needs no
+spacing after it. The bytes that passed a node before the gap leave as the node made them: the header with
+``done`` set or ``hop`` reduced and, in a read-data frame that the node has decided ``OK``, the held value in
+place of the data bytes.
 
 ====  ===================  ===================================================================
 Byte  Field                Meaning
@@ -317,6 +320,27 @@ its own data or not at all. The ring domain leaves reset after the second rising
 ``ring_rst_n`` is high. A frame whose first byte is sampled at the third such edge or later is served.
 
 Both resets together act as each alone.
+
+Test mode
+---------
+
+``test_mode`` is 1 in both scan modes. ``scan_en`` is 1 while the chains shift and 0 for a capture. While
+``test_mode`` is 1:
+
+- ``rst_n`` and ``ring_rst_n`` act without their synchronizers. The ``clk`` domain and ``cfg_rst_n`` follow
+  ``rst_n`` at once, so a frame that a node decides while ``rst_n`` is low is answered ``RESET``, and one decided
+  after ``rst_n`` has risen is served and its write lands. A frame whose first byte is sampled at the first ring
+  edge after ``ring_rst_n`` rises is served.
+- The delay line neither writes nor reads its memory, and the trace outputs are undefined.
+- In a capture, qualification, events, sequencer, ring and capture bus work as in functional operation.
+- In a shift, every output is undefined, and the shift can leave any value in any register.
+
+``scan_out`` and ``scan_ring_out`` are 0 while ``test_mode`` is 0. In the RTL they are always 0, because the
+chains are stitched after placement.
+
+Functional operation after test mode starts with a reset of both domains, at least at the minimum lengths. The
+outputs are undefined from the first shift until that reset, and the trace outputs from the rise of
+``test_mode`` until the first word taken after the reset leaves.
 
 Registers
 ---------
