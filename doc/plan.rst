@@ -744,19 +744,57 @@ Run                 Covers
                     partition, bounds differing only in bit 0 over all 64 bits and column copies, invalid words
 ``random``          random configuration and traffic against the reference model
 ``slow_clock``      the ring transfer with the sample clock at 20 ns, where the handshake takes longer
+``scan``            a capture with ``test_mode`` high (every event high and low, the sequencer firing), ``rst_n`` and
+                    ``ring_rst_n`` without their synchronizers around ring frames, a shift of 5,700 ``clk`` and
+                    1,300 ring cycles with random scan inputs, then both resets, reset values and a trigger with the
+                    trace checked from timestamp 0
+``abort_read``      read-data frames cut after each of bytes 1 to 10 at every node, on and off the held address, the
+                    bytes that passed, and a read-data frame, write or read request right after each
+``busy_end``        a read request with no gap after a write and after a read request, at every node, with the sample
+                    clock at 40 ns
+``delay_clamp``     ``D`` of 0 to 5 deposited into ``DELAY`` as a scan shift would leave it, the trace at the clamped
+                    offset, read-back and refused writes
+``time_wrap``       the timestamp counter deposited near its wrap, at the smallest and the largest ``D``
 ==================  ===============================================================================================
+
+The sign-off bench allows twelve runs, so a run may chain tests, each from a reset of both domains: ``scan``
+follows ``capture`` and ``abort_read`` follows ``ring``. ``make -f tb/bench.mk bench`` runs every test alone in an
+RTL build that also compiles ``tb/trg_backdoor.sv``. Only there run ``delay_clamp`` and ``time_wrap``, which
+deposit values into the design's registers by hierarchical name, and ``busy_end``. The sign-off bench must not
+reach inside the design, because it also runs on netlists, so these three are not part of the sign-off command's
+coverage and mutants, and CI, which calls only the sign-off command, does not run them. The RTL build also checks
+that no SRAM word changes over capture and shift and that the scan outputs stay 0 in shift.
 
 The model keeps every outcome that the interface specification leaves free (the cycle at which a ring write
 lands, the read at which a new ``D`` takes effect, frames decided near a reset) as a branch until the outputs
 decide it. The SRAM is simulated with the project's own model of the kit model's cycle behaviour: inputs
 registered on the rising edge, write and read on the falling edge, read data 3 ns later. It prints nothing, and it
 takes its inputs as they stood at the preceding falling edge, so that a netlist that clocks the macro a few
-evaluation steps late still sees the values of the edge.
+evaluation steps late still sees the values of the edge. In test mode the model follows ``rst_n`` and
+``ring_rst_n`` directly and leaves the trace outputs unchecked until a reset in functional operation. A deposit
+into ``DELAY`` enters it as a write that lands within two ``clk`` cycles.
 
-The bench does not test the scan ports or the clamp of ``D`` after a scan shift, the 29-bit timestamp wrap, or
-aborted read-data frames. The busy state's end is not observable within the spacing rule, so a node that ended
-busy when its request drops rather than when the acknowledge returns low would pass every run; one mutant of
-each level's draw survives for that reason.
+The RTL has no scan chains, since they are stitched after placement, so the ``scan`` test checks what
+``test_mode`` and ``scan_en`` do at the ports: a capture works as functional operation, both resets bypass their
+synchronizers, the scan outputs are 0 while ``test_mode`` is 0 (checked in every run), and functional operation
+starts correctly after a shift and a reset of both domains. Nothing is checked during the shift. In gate-level
+simulation on the final netlist the same run shifts the stitched chains, so the reset values are then read back
+from arbitrary flop contents. Only the scan shift simulation of the netlist shows that each chain shifts at its
+length without inversion and that a capture clock captures.
+
+A mutant that ends a node's busy state when its request drops, rather than when the acknowledge has returned
+low, survives at both levels. It shows only if a later frame of the node is accepted while the acknowledge of the
+previous transfer is still high on the ring side, so that the new read copies the old read value. The earliest
+such frame follows with no gap and raises its request 12 ring edges after the previous status byte. With the
+sample clock at least as fast as ``ring_clk``, as the interface specification assumes, the acknowledge is low
+again by edge 11: it rises about 4 ``clk`` periods after the request, passes two ring stages, drops the request,
+and falls about 3 ``clk`` periods later, again behind two ring stages. ``busy_end`` at 40 ns therefore sees the
+mutant only in the status of the frames with no gap, ``BUSY`` from the design and ``OK`` from the mutant, which
+the specification both allows. In RTL simulation with the mutant applied by hand, ``busy_end`` fails with the
+sample clock at 45, 50 and 60 ns and passes at 40 to 44 ns, and the design passes at all of them. A sample
+clock slower than ``ring_clk`` lies outside the range that the specification covers.
+
+No test shows the RTL breaking a rule of the interface specification, so no miss is listed.
 
 The project's own checks cover what the sign-off command does not measure:
 
