@@ -19,6 +19,8 @@ Run    Level        Stage       Clocks        WNS (ns)  TNS (ns)  Hold (ns)  Ove
 5      trg_group    sign-off    extracted     0.00      0.00      +0.15      none      0          214,568 (SIGNOFF PASS)
 5      marina_trg   sign-off    extracted     0.00      0.00      +0.04      none      0          188,193 (SIGNOFF PASS)
 6      marina_trg   route       extracted     0.00      0.00      +0.04      none      0          early input taps, not taken
+7      trg_group    sign-off    extracted     0.00      0.00      +0.09      none      0          214,896 (SIGNOFF PASS)
+7      marina_trg   sign-off    extracted     +1.31     0.00      +0.04      none      0          182,166 (SIGNOFF PASS)
 =====  ===========  ==========  ============  ========  ========  =========  ========  =========  ==========================
 
 Records
@@ -30,4 +32,7 @@ Records
 - First full sign-off at both levels (run 4)
 - Second full sign-off after the flow fixes (run 5)
 - Early input taps against the top's hold buffers (run 6, not taken)
+- Closure: inverter H-tree, input hold repaired bit by bit, per-corner partition views (run 7)
+- Flat timing of run 7 by class of path, and the worst ten paths of each class (generated)
+- Each level of run 7 alone, worst slack by kind of endpoint (generated)
 - Own checks, with the bad input each was seen to fail on
