@@ -13,20 +13,22 @@ Views
 level's views are written again only when the content of one of their inputs changes. The chip takes the views of
 ``marina_trg``. Those of ``trg_group`` serve flat timing of the top with its four instances.
 
-=======================  =====================================================================================
-File                     Contents
-=======================  =====================================================================================
-``LEVEL.gds``            final layout. The top's holds its four partitions and nine SRAM macros.
-``LEVEL.lef``            abstract of the routed level: outline, signal pins with their antenna figures, supply
-                         pins (met5 at the top, met4 in the partition), and obstructions over the whole outline
-                         on met1 to met5 at the top and met1 to met4 in the partition
-``LEVEL_CORNER.lib``     timing model at ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``
-``LEVEL_CORNER.spef``    parasitics of the routed level, maximum RC at ss, nominal at tt and minimum RC at ff
-``LEVEL.v``              final scan-inserted netlist without supply pins. Tap and fill cells are left out.
-``LEVEL_power.v``        final netlist with supply pins and every cell of the layout
-``LEVEL_func.sdc``       functional constraints that the level was signed off with
-``LEVEL_shift.sdc``      scan shift constraints that the level was signed off with
-=======================  =====================================================================================
+============================  =====================================================================================
+File                          Contents
+============================  =====================================================================================
+``LEVEL.gds``                 final layout. The top's holds its four partitions and nine SRAM macros.
+``LEVEL.lef``                 abstract of the routed level: outline, signal pins with their antenna figures, supply
+                              pins (met5 at the top, met4 in the partition), and obstructions over the whole outline
+                              on met1 to met5 at the top and met1 to met4 in the partition
+``LEVEL_CORNER.lib``          timing model at ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``
+``LEVEL_CORNER.spef``         parasitics of the routed level, maximum RC at ss, nominal at tt and minimum RC at ff
+``LEVEL.v``                   final scan-inserted netlist without supply pins. Tap and fill cells are left out.
+``LEVEL_power.v``             final netlist with supply pins and every cell of the layout
+``LEVEL_MODE_CORNER.sdc``     constraints of ``func`` and ``shift`` for each corner, as the level was signed off, with
+                              the port budgets written as numbers against that corner's clock arrival
+``htree.tcl``                 the top's H-tree script, with the partition budgets (``budgets.rst``), in the top's
+                              views only
+============================  =====================================================================================
 
 Each corner's Liberty and SPEF are written in one layout session that loads only that corner's libraries, since
 with several corners loaded every model gets the slow corner's clock-to-output. The session extracts the routed
@@ -37,29 +39,59 @@ analysis, so that it carries the arcs of both modes. It gives the insertion dela
 and maximum clock-tree paths. Path exceptions with ``-through`` or ``-to`` are left out of the model, which can
 make it tighter than the block.
 
-The top's model times each partition by the timing view that the top was built and signed off with. The flow
-extracts that view with a single nominal set of rules, so the partition's own hand-off model, which takes the
-corner's rules, differs from it. Its clock-to-output arcs are 0.08 to 0.15 ns later at ss and 0.04 to 0.10 ns
-earlier at ff.
+The top is built and signed off with partition views written in the same way, one corner per session with that
+corner's rules, so the partition's hand-off model is the one that the top's sign-off used.
 
 The SRAM macro is characterized at the typical corner only. The ss and ff figures of paths through the macros use
 the typical view with a cell derate of 10%, so they are estimates. This holds for the top's ss and ff models and
 for any timing of the top at those corners.
 
-Both SDC files source sign-off's helper ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival`` and
-``mean_clock_arrival``, which count the port budgets from the mean clock arrival at the level's registers. The
-receiving team needs that file at the same path, or must point the ``source`` line at its own copy. The
-constraints are read after the netlist, the SPEF, the cell library and the SRAM's Liberty, with the Tcl variable
-``clock_tree_built`` set to 1, so that the helper propagates the clocks. Without it the clocks stay ideal and the
-budgets count from the clock edge.
+The project's constraints source sign-off's helper (``/opt/signoff/sdc.tcl``), which counts the port budgets
+from the mean clock arrival at the level's registers. The hand-off SDC needs no such file. It is written by
+``flow/handoff_sdc.tcl`` from the final layout, once for each mode and corner from that corner's SPEF, with every
+port delay given as the budget plus the clock arrival at the register that stands for the mean (late for
+``-max``, early for ``-min``), and the reset bounds as numbers. Each file names the register and its arrivals in a
+comment. The file is read after the netlist, the SPEF and the libraries, and sets the clocks propagated itself.
+``make handoff-check`` loads each one alone with the hand-off netlist and SPEF and compares its worst setup and
+hold slack with sign-off's for that mode and corner (within 0.1 ns, since sign-off extracts and picks its
+reference register on its own). The timing session must still set on-chip variation, recovery and removal and
+clock-gating checks as sign-off does; the SDC carries the 5% derates.
 
 Ports and budgets
 -----------------
 
-The port budgets are those of the block's constraints for each mode. They count from the mean clock arrival at the
-block's registers. The ``sample_in`` pins sit on the west edge beside the partition that they feed, the capture
-bus pins fill the rest of the west edge and the east edge, and the trace outputs are on the east edge. Events,
-trigger, resets, ring and scan ports are on the south edge under the logic column and the west strip.
+The budgets are those of the block's constraints. They count from the mean clock arrival at the block's
+registers, which in run 7 was 4.437 ns after the ``clk`` pin at ss and 1.673 ns at ff (``ring_clk``: 2.77 ns and
+1.03 ns), so an input budget of 3.6 ns means the data may arrive at the pin up to 3.6 ns after that mean arrival.
+The hand-off SDC writes each budget with that arrival added. Outside ``func`` budgets, and every port in
+``shift``, get 40% of their clock's period each way.
+
+=======================  ==================================================  ===========  =========================
+Edge                     Ports                                               Direction    Budget in ``func``
+=======================  ==================================================  ===========  =========================
+west, beside each        ``sample_in[64N+63:64N]``, ``sample_valid_in``      in           3.6 ns input delay,
+partition                (middle channel)                                                 0 ns hold
+west, the rest           ``capture_in[319:0]``                               in           4.5 ns, 0 ns hold
+east                     ``capture_out[319:0]`` at the heights of their      out          4.5 ns output delay
+                         inputs
+east                     ``trace_data_out[255:0]``, ``trace_time_out``,      out          3.6 ns
+                         ``trace_valid_out``, ``trace_mark_out``,
+                         ``trace_store_out``
+south, x = 1515          ``clk``                                             in           clock
+south, logic column      ``ring_clk``, ``rst_n``, ``ring_rst_n``,            in           resets asynchronous,
+                         ``scan_en``, ``test_mode``                                       3.64 ns for ``scan_en``
+south, logic column      ``event_out[15:0]``, ``trigger_out``                out          4.5 ns
+south, logic column      ``ring_in[7:0]``, ``ring_in_valid``,                in, out      16 ns of 40 ns
+                         ``ring_out[7:0]``, ``ring_out_valid``
+south, west strip        ``scan_in[7:0]``                                    in           3.64 ns (40% of 9.09)
+south, logic column      ``scan_out[7:0]``, ``scan_ring_in``,                in, out      40% of the clock's period
+                         ``scan_ring_out``
+=======================  ==================================================  ===========  =========================
+
+The chip drives inputs from ``sky130_fd_sc_hd__buf_4`` (the clocks from ``clkbuf_8``) and loads outputs with
+20 fF, as the constraints assume. Every input bit meets hold with 0 ns input delay against the mean arrival, with
+at least 0.03 ns to spare at ff in the flat run, so the chip's own registers may sit at the mean arrival with no
+extra hold delay. The partition budgets that the top was built with are in the partition budgets document.
 
 Clocks
 ------
@@ -71,16 +103,19 @@ Pin            Place                                 ``func``                ``s
 ``ring_clk``   south edge, under the logic column    25 MHz, asynchronous    40 ns shift clock
 =============  ====================================  ======================  ======================
 
-The insertion delay from the ``clk`` pin to any flop or SRAM clock pin is at most 7.0 ns, and the plan budgets
-5.0 ns at ss. The Liberty view carries the measured value. The chip's tree should meet the pin with the driver
-assumed in the constraints (``sky130_fd_sc_hd__clkbuf_8``).
+The insertion delay from the ``clk`` pin to the latest flop or SRAM clock pin was 4.733 ns at ss and 1.767 ns at
+ff in run 7 (limit 7.0 ns), the skew across both levels 0.676 ns at ss (limit 0.7 ns) and the four partition
+pins within 59 ps. The Liberty view carries the insertion delay as clock tree paths. The chip's tree should meet
+the pin with the driver assumed in the constraints (``sky130_fd_sc_hd__clkbuf_8``). The block's tree is built by
+``flow/htree.tcl``, which the hand-off carries.
 
 Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are active low and may be asserted and released asynchronously, because the block
-synchronizes each release itself. The minimum lengths, and what each reset does alone and together, are given in
-the interface specification, section Resets. A ``clk`` reset does not disturb the capture bus.
+synchronizes each release itself. Each must stay low for at least 8 ``ring_clk`` cycles, with both clocks running
+and ``clk`` at least as fast as ``ring_clk``. What each reset does alone and together is given in the interface
+specification, section Resets. A ``clk`` reset does not disturb the capture bus.
 
 Scan and test
 -------------
@@ -103,15 +138,17 @@ Functional operation after a shift starts with a reset.
 Power
 -----
 
-The supply and ground pins are the block's met5 straps. The block keeps its static IR drop within 3% per rail,
-measured from those pins with each SRAM taken at 8 mW, and splits it 2% for the top and 1% inside a partition. The
-chip grid's own drop to the pins comes on top of that.
+The supply and ground pins are the block's met5 straps (``VDD``, ``VSS``). The block keeps its static IR drop
+within 3% per rail, measured from those pins with each SRAM taken at 8 mW, and splits it 2% for the top and 1%
+inside a partition. Run 7 measured 0.025% at the top and 0.008% inside a partition with ideal supplies on the
+pins, so nearly all of the 3% is left to the chip grid, which must feed every met5 strap of the block. The
+workload drew 202.7 mW at the top (the SRAMs at 8 mW each, an estimate) and 5.3 mW in each partition.
 
 Routing and the capture bus
 ---------------------------
 
 The block routes on met1 to met5 and uses met5 over its partitions and macros for its own straps and the capture
-bus. The chip can route nothing over the block's outline.
+bus. No layer is left free above the block: the chip can route nothing over its outline.
 
 The trace memory controller's capture bus passes through the block from ``capture_in[319:0]`` on the west edge to
 ``capture_out[319:0]`` on the east edge in exactly two ``clk`` cycles, through two register stations that have no
