@@ -187,8 +187,9 @@ analysis closes in ``func``. It is timed under the 9.09 ns ``set_max_delay`` fro
 Hold buffers
 ------------
 
-The flow's hold repair names every buffer it inserts ``holdN``, and it can also resize a port buffer
-(``inputN``, ``outputN``) into a delay cell. The check adds up the area of both kinds against the level's
+The flow's hold repair names every buffer it inserts ``holdN``, the flow's own repair of the input bits names
+its cells ``hold_port_N``, and the tool's repair can also resize a port buffer (``inputN``, ``outputN``) into a
+delay cell. The check adds up the area of both kinds against the level's
 standard-cell area without taps, fill and decap cells, on the latest DEF, and fails before the clock tree stage,
 where no hold repair has run.
 
@@ -196,8 +197,12 @@ Bad input (``hold_buffers.sed`` renames the setup repair's buffers as hold buffe
 
     FAIL trg_group hold buffers: 1198 cells (...), 8217 um2 of 213612 um2 of cells in 9_final, 3.85% (under 2%)
 
-On the design the partition passes and the top fails. The first rows are from the first routed build, before the
-port buffers were counted; the last two are from run 5.
+Bad input (``hold_buffers_port.sed`` renames them as the port repair's cells, on the top of run 7)::
+
+    FAIL marina_trg hold buffers: 5586 cells (...), 41960 um2 of 182166 um2 of cells in 9_final, 23.03% (under 2%)
+
+The first rows are from the first routed build, before the port buffers were counted, the next two from run 5,
+where the top failed, and the last two from run 7, where both levels pass.
 
 ==========  =========  =====  ===============  ===============  =====
 Level       Stage      Cells  Hold area (um2)  Cell area (um2)  Share
@@ -206,6 +211,8 @@ trg_group   9_final    66     325              213,625          0.15%
 marina_trg  7_groute   2,323  17,035           193,398          8.81%
 trg_group   9_final    12     100              214,568          0.05%
 marina_trg  9_final    1,787  11,256           188,193          5.98%
+trg_group   9_final    11     96               214,896          0.04%
+marina_trg  9_final    817    3,082            182,166          1.69%
 ==========  =========  =====  ===============  ===============  =====
 
 Routed top
@@ -226,3 +233,21 @@ Not covered yet
 - The scan capture is judged by its effect (bits changed, not a shift, the next pattern on time), not against
   expected values, since no model of the captured state exists.
 - The port-register figures take the mean over every register of the level on that clock, SRAMs included.
+
+Reports and the hand-off
+------------------------
+
+Four more targets report figures that the run records quote. Each fails on a missing or unparsed input.
+
+=======================  ==========================================================  ============================
+Target                   What it gives                                               Bad input seen failing
+=======================  ==========================================================  ============================
+``hold-classes``         the top's hold need before repair at ff and ss and its      a data line cut short:
+                         routed hold cells, by path class, in both modes             ``unparsed line``
+``level-slack``          worst slack of each level alone at flip-flops, SRAM pins    ``make level-slack-case``
+                         and output ports, per mode and corner, latches left out     (1.0 ns setup uncertainty)
+``flat-report``          flat timing by class of path, worst ten paths of each       ``make flat-report-case``
+                         class, tap spread                                           (a truncated data file)
+``handoff-check``        each hand-off SDC alone against sign-off's slack, and each  ``make handoff-check-cases``
+                         GDS against its LEF
+=======================  ==========================================================  ============================
