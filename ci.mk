@@ -8,9 +8,11 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 ci: ci-function ci-flow ci-early ci-checks ci-equiv
 
+# The sign-off command's bench, coverage and mutants, then the RTL bench with the runs that reach inside the design
 ci-function:
 	$(SIGNOFF) run signoff/trg_group.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI)/function_trg_group
 	$(SIGNOFF) run signoff/marina_trg.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI)/function_marina_trg
+	$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_BUILD=$(CI)/bench
 
 ci-flow: route-all
 	$(MAKE) --no-print-directory flow-gate
@@ -30,4 +32,5 @@ ci-equiv: route-all
 signoff: route-all
 	$(SIGNOFF) run signoff/trg_group.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/marina_trg.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_BUILD=$(BUILD)/bench
 	$(MAKE) --no-print-directory checks
