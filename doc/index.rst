@@ -8,3 +8,5 @@ Marina-TRG
    interface
    design_review
    integration
+   budgets
+   release_notes

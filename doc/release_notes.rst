@@ -1,0 +1,59 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is the trigger path of the 256-channel state analyzer as one hard block for sky130hd at 110 MHz: the
+top ``marina_trg`` with four placements of the hardened partition ``trg_group`` (``UNITS`` = 14) and nine
+512 x 32 SRAM macros, on a 3030 x 2330 um outline. Its layouts were built in run 7 from a clean checkout of
+commit fb96613, and the later commits of the release change no input of a layout stage.
+
+Contents
+~~~~~~~~
+
+- RTL, reference model and self-checking testbench, with the interface specification and the plan.
+- Constraints for ``func`` and ``shift`` at each level, and the flow from RTL to routed, filled GDS with the
+  scripted H-tree (``flow/htree.tcl``), driven by ``make``.
+- Hand-off views of both levels from ``make handoff``: GDS, LEF, Liberty and SPEF at ss, tt and ff, netlists with
+  and without supply pins, and SDC for each mode and corner that reads without sign-off's helper. The top's views
+  also carry the H-tree script and the partition budgets.
+- The partition budgets, the integration notes, and the flat timing report of both levels in both modes at both
+  corners (``runs/flat_timing.rst`` with the worst ten paths of each class of path in ``runs/flat_timing/``).
+
+Figures
+~~~~~~~
+
+=======================================  ========================================================
+Item                                     Run 7
+=======================================  ========================================================
+throughput, event latency                28.13 Gb/s, 6 cycles
+sign-off command                         SIGNOFF PASS at both levels
+worst hold slack                         partition +0.090 ns, top +0.041 ns
+worst setup slack, latches left out      partition +0.029 ns (``scan_out``), top +1.028 ns (ports)
+insertion delay, skew                    4.733 ns at ss, 0.676 ns across both levels
+partition clock pin spread               59 ps at ss
+hold buffers                             top 1.69%, partition 0.04% of cell area
+static IR drop                           top 0.025%, partition 0.008%
+power in the workload                    202.7 mW (SRAMs at 8 mW each, an estimate)
+cells, synthesized                       5,192 in the top, 13,604 in each partition
+=======================================  ========================================================
+
+Open items
+~~~~~~~~~~
+
+- ``make handoff-check`` fails on one of its 24 comparisons: the hand-off SPEF reads the top's worst setup path at
+  ss 0.127 ns slower than sign-off's extraction. It is listed in ``signoff/pending``, so the design is not signed
+  off by the project's own definition.
+- The SRAM address and mask pins are held to the design's 0.75 ns slew limit under a listed exception, not to the
+  macro's 0.04 ns.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The skew across both levels and the top's port-register spread are within 24 ps and 20 ps of their limits.
+- The partition's reported setup slack is 0.000 ns because its ring chain's exit latch always borrows; the
+  level report gives the real margins.
+- SRAM timing and power rest on the kit's typical-only view and are estimates. IR drop is judged with ideal
+  supplies on each level's own pins.
+- Mutants that survive and the limits of the testbench are listed in the plan, section Verification.

@@ -9,41 +9,56 @@ register ring on its own clock.
 
 ![Routed top level: the partition column in the west, the logic column, the SRAM bank and the east region](doc/images/marina_trg_routed.png)
 
-The picture is the routed top of run 5, drawn by `flow/layout_image.py` from its DEF (registers orange, logic
+The picture is the routed top of run 7, drawn by `flow/layout_image.py` from its DEF (registers orange, logic
 blue, clock cells red, macros and partitions grey). It is a generated file; `make` draws the same picture at
 full size as `build/marina_trg/9_final.png`.
 
 ## Status
 
-**Not signed off yet.** RTL is frozen (see the plan, section RTL freeze). Both levels are built at full size from
-the RTL to routed, filled databases and GDS, and the top's GDS holds its four partitions and nine macros. The
-sign-off command ended in SIGNOFF PASS at both levels in run 5 of `runs/`, and every own check passes except the
-hold-buffer check at the top, which stands in `signoff/pending` with its figure and cause. The figures below come
-from run 5, whose layouts were built from commit 420500d (later commits leave the layouts unchanged), and from
-the own checks on that build.
+**SIGNOFF PASS at both levels and every check of `make checks` passes. The hand-off check fails on one
+comparison, so the design is not yet signed off by the project's own definition.** RTL is
+frozen (see the plan, section RTL freeze). Run 7 rebuilt both levels from an empty build folder in a clean
+checkout of commit fb96613, and the sign-off command ended in SIGNOFF PASS at both levels (the top with
+`--record`, after its record check failed on the figures that the run set out to move). Every own check of
+`make checks` passes. `make handoff-check` fails on one comparison, which stands in `signoff/pending`. The figures
+below come from that build (runs/07_closure.rst); later commits change no input of a layout stage.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Throughput | at least 28 Gb/s | 28.13 Gb/s | bench `workload` | met |
 | Event latency | at most 8 cycles | 6 cycles | bench `workload` | met |
-| Setup, every mode and corner | no negative slack | 0.00 ns at both levels (a lockup latch borrowing time) | sign-off, run 5 | met |
-| Hold, every mode and corner | no negative slack | partition +0.150 ns, top +0.040 ns | sign-off, run 5 | met |
-| Flat timing of both levels | no negative slack | hold between instances at least +0.138 ns at ff | `check-flat`, run 5 | met |
-| Insertion delay | at most 7.0 ns | 5.887 ns at ss | `check-clocks`, run 5 | met |
-| Partition tap arrivals | within 100 ps | 67 ps at ss, 18 ps at ff | `check-clocks`, run 5 | met |
-| Skew across both levels | within 0.7 ns | 0.591 ns at ss | `check-clocks`, run 5 | met |
-| Port registers | 0.4 ns top, 0.25 ns partition | 0.257 ns, 0.198 ns at ss | `check-clocks`, run 5 | met |
-| `ring_clk` partition pins | within 100 ps | 64 ps at ss | `check-clocks`, run 5 | met |
-| Hold buffers | under 2% of cell area | partition 0.05%, top 5.98%, block 1.1% | `check-hold-buffers`, run 5 | open at the top |
-| Partition utilization | 60% placed, at most 70% routed | 60.2% placed, 62.8% routed | `check-floorplan`, run 5 | met |
-| Static IR drop | 1% partition, 2% top | partition 0.008%, top 0.025% | sign-off, run 5 | met |
-| Scan | 8 `clk` chains within 5%, every chain shifts | 2,391 to 2,396 flops (0.21%), ring chain 1,250 | `check-scan`, run 5 | met |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.7% and 96.9% | sign-off, run 5 | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | partition 28 and 19, top 29 and 20 | sign-off, run 5 | met |
-| DRC, LVS, antennas, routing | clean | clean at both levels | sign-off, run 5 | met |
-| Sign-off command | SIGNOFF PASS at every level | SIGNOFF PASS at both levels | sign-off, run 5 | met |
+| Setup, every mode and corner | no negative slack | partition 0.000 ns (a lockup latch borrowing), top +1.306 ns; without latch endpoints at ss partition +0.473 ns, top +1.178 ns | sign-off and `level-slack`, run 7 | met |
+| Hold, every mode and corner | no negative slack | partition +0.090 ns, top +0.041 ns | sign-off, run 7 | met |
+| Flat timing of both levels, both modes and corners | no negative slack | worst hold +0.030 ns at ff, between instances at least +0.051 ns | `check-flat`, `flat-report`, run 7 | met |
+| Insertion delay | at most 7.0 ns | 4.733 ns at ss, 1.767 ns at ff | `check-clocks`, run 7 | met |
+| Partition tap arrivals | within 100 ps | 59 ps at ss, 18 ps at ff | `check-clocks`, run 7 | met |
+| Skew across both levels | within 0.7 ns | 0.676 ns at ss, 0.217 ns at ff | `check-clocks`, run 7 | met, 24 ps to spare |
+| Port registers | 0.4 ns top, 0.25 ns partition | 0.380 ns, 0.199 ns at ss | `check-clocks`, run 7 | met |
+| `ring_clk` partition pins | within 100 ps | 46 ps at ss | `check-clocks`, run 7 | met |
+| Hold buffers | under 2% of cell area | top 1.69% (817 cells), partition 0.04% | `check-hold-buffers`, run 7 | met |
+| Partition utilization | 60% placed, at most 70% routed | 60.15% placed, 62.92% routed | `check-floorplan`, run 7 | met |
+| Outline | about 1.3:1, frozen | 3030 x 2330 um (7,059,900 um2), partition 700.58 x 519.52 um | sign-off goals, run 7 | met |
+| Static IR drop | 1% partition, 2% top | partition 0.008%, top 0.025% | sign-off, run 7 | met |
+| Scan | 8 `clk` chains within 5%, every chain shifts | every chain shifts at both levels | `check-scan`, run 7 | met |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.7% and 96.85% | sign-off, run 7 | met |
+| Mutants | 85% of all, 70% of control | partition 28 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | sign-off, run 7 | met |
+| DRC, LVS, antennas, routing | clean | clean at both levels | sign-off, run 7 | met |
+| Sign-off command | SIGNOFF PASS at every level | SIGNOFF PASS at both levels | sign-off, run 7 | met |
+| Hand-off SDC against sign-off | same worst slack | 23 of 24 within 0.037 ns; top setup in `func` at ss 0.127 ns lower (hand-off SPEF) | `handoff-check`, run 7 | open |
 
-Known weaknesses of the bench are listed in the plan, section Verification.
+Open items and known weaknesses:
+
+- `handoff-check`: the hand-off SPEF reads the top's worst setup path at ss 0.127 ns slower than sign-off's own
+  extraction (the hand-off SDC itself gives sign-off's figure on sign-off's parasitics). Listed in
+  `signoff/pending`.
+- The SRAM address and mask pins are held to the design's 0.75 ns slew limit under a listed exception, not to the
+  macro's 0.04 ns, although a `clkinv_16` driving each pin with a sharp edge reaches it at every corner.
+- The skew and the top's port-register spread are within 24 ps and 20 ps of their limits, set by the strip's
+  early taps and the logic column's gated trees (design review, row C1).
+- Mutants that survive: the busy state's end (both levels), a clock gate's inverted clock and an inverted
+  `request_seen` (partition); the plan's section Verification gives what is known of each.
+- SRAM timing and power rest on the kit's typical-only view and are estimates. IR drop is judged with ideal
+  supplies on each level's own pins.
 
 ## Building
 
@@ -59,6 +74,8 @@ cache folder.
 | `make handoff` | the hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
 | `make equiv` | the flow's last netlist proved equal to the RTL at each level |
 | `make checks` | the project's own checks (floorplan, scan shift, four-state reset, clocks, flat timing, hold buffers) |
+| `make hold-classes level-slack flat-report` | the reports that the run records quote: hold by path class, each level's slack by endpoint, flat timing by class |
+| `make handoff-check` | each hand-off SDC timed alone against sign-off, each GDS against its LEF |
 | `make -f tb/bench.mk bench` | every testbench run in the simulator |
 | `make ci` | the continuous-integration set (the test command) |
 | `make signoff` | every level rebuilt and signed off in full, with the own checks |
@@ -83,5 +100,5 @@ does not measure, as the plan lists in its section Verification.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/`, `tests/` | the own checks and their benches and bad inputs |
 | `signoff/` | sign-off configurations, locked limits and open items |
-| `doc/` | plan, interface specification, design review, integration notes |
+| `doc/` | plan, interface specification, design review, integration notes, partition budgets, release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
