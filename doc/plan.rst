@@ -794,6 +794,28 @@ the specification both allows. In RTL simulation with the mutant applied by hand
 sample clock at 45, 50 and 60 ns and passes at 40 to 44 ns, and the design passes at all of them. A sample
 clock slower than ``ring_clk`` lies outside the range that the specification covers.
 
+A mutant that inverts the clock at the gate of ``TERM_SELECT[22]`` survives at the partition level. The gate's
+latch then opens while ``clk`` is high, so the register loads on the falling ``clk`` edge inside the cycle of the
+write strobe rather than on the rising edge that ends it. The write lands half a ``clk`` period earlier with the
+same data, and the interface specification (Operations) leaves free the cycle at which a write lands. In a shift
+the register loads on every falling edge instead of every rising one, and a shift may leave any value. With the
+mutant applied by hand in RTL simulation, every test of ``make -f tb/bench.mk bench`` passes. No port can show the
+mutant within the specification.
+
+A mutant that inverts the register holding the previous synchronized request (``request_seen``) also survives at
+the partition level. The write or read strobe of a transfer then rises one ``clk`` cycle later and repeats in every
+cycle until the request has dropped, and the acknowledge rises one ``clk`` cycle later. The repeats write the value
+that the register already holds, or load the read holding register with the same value, because nothing else writes
+a partition register while the transfer lasts and a ``clk``-domain reset clears the request before the domain
+leaves reset. The later acknowledge keeps the node busy about one ring cycle longer. With the mutant applied by
+hand to every ring node in RTL simulation, every test of ``make -f tb/bench.mk bench`` passes, and the longest busy
+state grows from 6 to 7 ring cycles at the nominal clock, from 8 to 9 at 20 ns and from 11 to 12 at 40 ns. That
+stays within the specification's bound of 12 at nominal frequencies, and a frame with no gap is decided 10 ring
+cycles after the previous status byte, so at the nominal clock it gets ``OK`` from both. A request that the
+synchronizer passes for a single ``clk`` cycle is dropped by the mutant and lands in the design. Only
+``ring_rst_n`` asserted within about two ``clk`` cycles of the request rising makes one, and the specification lets
+that write complete or not at all. So this mutant cannot be seen at the ports either.
+
 No test shows the RTL breaking a rule of the interface specification, so no miss is listed.
 
 The project's own checks cover what the sign-off command does not measure:
