@@ -141,6 +141,13 @@ $(BUILD)/$(1)/9_final.png: $(BUILD)/$(1)/9_final_image.inputs
 	$$(call run,$(1),9_final_image,,$(KLAYOUT) -zz -r flow/layout_image.py -rd tech=$(PLATFORM_DIR)/sky130hd.lyt \
 		-rd "lefs=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(abspath $(filter %.lef,$(2)))" \
 		-rd design=$(BUILD)/$(1)/final.def -rd image=$$@ -rd width=2000)
+
+# The hand-off of a routed level reads the parasitics that OpenROAD's extractor writes from the final DEF for each
+# corner, as sign-off extracts them. The layout tool's own extraction read the top's non-default-rule clock nets up
+# to a quarter heavier, which put the hand-off 0.127 ns away from sign-off on the top's worst setup path.
+$(BUILD)/$(1)/final_%.spef: $(BUILD)/$(1)/final.def flow/extract.tcl $(filter %.lef,$(2))
+	$$(call run,$(1),extract_$$*,LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(2))" \
+		DEF=$(BUILD)/$(1)/final.def RC_RULES=$$(call rc_rules,$$*) SPEF=$$@,$(OPENROAD) -no_splash -exit flow/extract.tcl)
 endef
 
 $(eval $(call level_rules,trg_group,,flow/clock_tree.tcl,))
@@ -161,10 +168,10 @@ $(BUILD)/trg_group/trg_group_%.lib: $(BUILD)/trg_group/views.inputs
 	$(call run,trg_group,views_$*,VIEW=$* ABSTRACT_STAGE=9_final VIEW_DIR=$(BUILD)/trg_group RC_RULES=$(call rc_rules,$*),$(LAYOUT) flow/abstract.tcl)
 
 # HAND-OFF VIEWS
-# Each level's views for chip integration go to build/handoff/LEVEL/. A corner's Liberty and SPEF come from one
-# session with that corner alone, extracted with the rules that sign-off takes for it: maximum wires at the slow
-# corner, minimum at the fast one and nominal at the typical one. Each mode's SDC is written for each corner from
-# that corner's SPEF, with the port budgets counted from the layout's clock arrival, so that it reads without
+# Each level's views for chip integration go to build/handoff/LEVEL/. A corner's SPEF is the level's extraction with
+# the rules that sign-off takes for it (maximum wires at the slow corner, minimum at the fast one, nominal at the
+# typical one), and its Liberty comes from one session with that corner alone, timed on that SPEF. Each mode's SDC
+# is written for each corner from that corner's SPEF, with the port budgets counted from the layout's clock arrival, so that it reads without
 # sign-off's helper. The top also carries its H-tree script and the partition budgets.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func shift
@@ -180,7 +187,7 @@ define handoff_rules
 handoff-$(1): $(call handoff_files,$(1))
 
 $(HANDOFF)/$(1)/views.inputs: $(BUILD)/$(1)/9_final.odb $(BUILD)/$(1)/final.gds flow/abstract.tcl flow/netlist.tcl \
-		$(FLOW) flow/$(1).tcl constraints/$(1)_func.sdc $(foreach corner,$(CORNERS),$(call rc_rules,$(corner))) $(2) FORCE
+		$(FLOW) flow/$(1).tcl constraints/$(1)_func.sdc $(foreach corner,$(CORNERS),$(BUILD)/$(1)/final_$(corner).spef) $(2) FORCE
 	$$(stamp)
 
 $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/$(1)/views.inputs
@@ -190,9 +197,12 @@ $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/views.inputs
 	$$(call run,$(1),lef,VIEW=lef ABSTRACT_STAGE=9_final VIEW_DIR=$(HANDOFF)/$(1)/work,$(LAYOUT) flow/abstract.tcl,$(HANDOFF)/$(1))
 	mv $(HANDOFF)/$(1)/work/$(1).abstract.lef $$@
 
-$(HANDOFF)/$(1)/$(1)_%.lib $(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF)/$(1)/views.inputs
+$(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF)/$(1)/views.inputs
+	cp $(BUILD)/$(1)/final_$$*.spef $$@
+
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/views.inputs
 	$$(call run,$(1),timing_$$*,VIEW=$$* ABSTRACT_STAGE=9_final VIEW_DIR=$(HANDOFF)/$(1)/work \
-		SPEF=$(HANDOFF)/$(1)/$(1)_$$*.spef RC_RULES=$$(call rc_rules,$$*),$(LAYOUT) flow/abstract.tcl,$(HANDOFF)/$(1))
+		SPEF_IN=$(BUILD)/$(1)/final_$$*.spef,$(LAYOUT) flow/abstract.tcl,$(HANDOFF)/$(1))
 	mv $(HANDOFF)/$(1)/work/$(1)_$$*.lib $(HANDOFF)/$(1)/$(1)_$$*.lib
 
 $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_power.v &: $(HANDOFF)/$(1)/views.inputs

@@ -36,13 +36,17 @@ foreach line [split [read $in] \n] {
 close $in
 close $out
 
-# The routed level is timed on its extracted wires with the corner's own extraction rules, as sign-off times it, and
-# behind the tree its port budgets count from the mean arrival. A hand-off view also keeps the result as SPEF.
+# The routed level is timed on the parasitics of its corner, behind the tree, where its port budgets count from the
+# mean arrival. The hand-off reads those that flow/extract.tcl writes from the final DEF. The views that the top is
+# built with are extracted here with the same rules.
 source $rc_script
 if {$source_stage ne "9_final"} {
     estimate_parasitics -placement
+} elseif {[info exists ::env(SPEF_IN)]} {
+    read_spef $::env(SPEF_IN)
+    set ::clock_tree_built 1
 } else {
-    set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$view_dir/${level}_$view.spef"}]
+    set spef $view_dir/${level}_$view.spef
     extract_parasitics -ext_model_file $::env(RC_RULES)
     write_spef $spef
     read_spef $spef
