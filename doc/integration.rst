@@ -30,17 +30,20 @@ File                          Contents
                               views only
 ============================  =====================================================================================
 
-Each corner's Liberty and SPEF are written in one layout session that loads only that corner's libraries, since
-with several corners loaded every model gets the slow corner's clock-to-output. The session extracts the routed
-wires with the kit's rules for the corner (``rules.openrcx.sky130A.max.calibre``, ``nom`` and ``min``), as sign-off
-does, writes them as SPEF and times the model on that file. The model is timed with the functional constraints
+Each corner's Liberty is written in one layout session that loads only that corner's libraries, since with
+several corners loaded every model gets the slow corner's clock-to-output. The kit's rules for the corner are
+``rules.openrcx.sky130A.max.calibre``, ``nom`` and ``min``. The model is timed with the functional constraints
 less their ``set_driving_cell`` lines, which would count the port driver into every arc, and less their case
 analysis, so that it carries the arcs of both modes. It gives the insertion delay from each clock pin as minimum
 and maximum clock-tree paths. Path exceptions with ``-through`` or ``-to`` are left out of the model, which can
 make it tighter than the block.
 
-The top is built and signed off with partition views written in the same way, one corner per session with that
-corner's rules, so the partition's hand-off model is the one that the top's sign-off used.
+The hand-off SPEF of each corner is extracted by OpenROAD from the final DEF with the kit's rules for that corner,
+as sign-off extracts it, and the Liberty is timed on it. The top is built and signed off with partition views
+written one corner per session with the same rules, but extracted by the layout tool, which reads the
+non-default-rule clock nets a little heavier. The partition's hand-off model differs from them by up to 0.065 ns
+in clock-to-output at ss and 9 ps in clock latency, and the top's hold on the hand-off views reads up to 0.022 ns
+lower than at its sign-off.
 
 The SRAM macro is characterized at the typical corner only. The ss and ff figures of paths through the macros use
 the typical view with a cell derate of 10%, so they are estimates. This holds for the top's ss and ff models and

@@ -125,7 +125,8 @@ level-slack             pass    ``runs/level_slack.rst``
 flat-report             made    ``runs/flat_timing.rst`` and the worst ten paths of each class in
                                 ``runs/flat_timing/``
 flow-gate               pass    no negative slack, overflow, router DRC or antenna fault at either level
-handoff-check           fail    one of 24 slack comparisons with sign-off out of 0.1 ns (listed below)
+handoff-check           pass    after the hand-off SPEF came from OpenROAD's extractor (below); the first
+                                hand-off failed one comparison of 24
 ======================  ======  ==========================================================================
 
 Hand-off constraints against sign-off
@@ -133,30 +134,33 @@ Hand-off constraints against sign-off
 
 ``make handoff-check`` loads each hand-off SDC alone (without sign-off's helper) with the hand-off netlist and
 SPEF of its corner, and the project's constraints on the same views, and compares the worst slack with
-sign-off's (ns).
+sign-off's. On the first hand-off of this build one comparison of 24 failed: the top's setup in ``func`` at ss
+was 1.178 ns against 1.306 ns at sign-off, 0.127 ns apart where the check allows 0.1 ns. The hand-off SDC equalled
+the project's constraints there, and timed on sign-off's own ss parasitics it gave 1.3056 ns, so the difference lay
+in the hand-off SPEF. The layout tool's extraction read the non-default-rule clock nets heavier than OpenROAD's
+extractor with the same rules (``clock_root_west`` 0.314 against 0.251 pF). The hand-off SPEF is now written by
+OpenROAD from the final DEF (``flow/extract.tcl``), the layouts unchanged, and the check passes (ns):
 
 ============  ======  ======  ========  ========  ========  ========  ========  ========
 Level         Mode    Corner  Setup                         Hold
 ------------  ------  ------  ----------------------------  ----------------------------
 \                             sign-off  hand-off  project   sign-off  hand-off  project
 ============  ======  ======  ========  ========  ========  ========  ========  ========
-trg_group     func    ss      0.000     0.000     0.000     0.164     0.201     0.201
-trg_group     func    ff      0.000     0.000     0.000     0.090     0.095     0.094
-trg_group     shift   ss      0.000     0.000     0.000     0.164     0.201     0.201
-trg_group     shift   ff      0.000     0.000     0.000     0.090     0.095     0.094
-marina_trg    func    ss      1.306     1.178     1.178     0.275     0.264     0.264
-marina_trg    func    tt      2.809     2.830     2.830     0.102     0.084     0.083
-marina_trg    func    ff      3.314     3.336     3.336     0.041     0.027     0.026
-marina_trg    shift   ss      2.182     2.156     2.155     0.275     0.264     0.264
-marina_trg    shift   ff      3.206     3.202     3.202     0.041     0.027     0.026
+trg_group     func    ss      0.000     0.000     0.000     0.164     0.164     0.164
+trg_group     func    ff      0.000     0.000     0.000     0.090     0.089     0.089
+trg_group     shift   ss      0.000     0.000     0.000     0.164     0.164     0.164
+trg_group     shift   ff      0.000     0.000     0.000     0.090     0.089     0.089
+marina_trg    func    ss      1.306     1.306     1.306     0.275     0.263     0.263
+marina_trg    func    tt      2.809     2.803     2.803     0.102     0.080     0.080
+marina_trg    func    ff      3.314     3.311     3.311     0.041     0.024     0.024
+marina_trg    shift   ss      2.182     2.183     2.182     0.275     0.263     0.263
+marina_trg    shift   ff      3.206     3.206     3.207     0.041     0.024     0.024
 ============  ======  ======  ========  ========  ========  ========  ========  ========
 
-The tt rows of the partition agree as closely and are left out here. The hand-off SDC equals the project's
-constraints on the same parasitics everywhere (within 5 ps). The top's setup in ``func`` at ss is 0.127 ns below
-sign-off's, beyond the check's 0.1 ns, which fails ``handoff-check`` and stands in ``signoff/pending``. Timed on
-sign-off's own ss parasitics, the same hand-off SDC gives 1.3056 ns, equal to sign-off, so the difference lies in
-the hand-off SPEF, which the layout tool extracts with the kit's maximum rules and which reads that path
-(``u_sequencer.last_occurrence``) 0.127 ns slower. The hand-off views err on the pessimistic side there.
+The partition's tt rows agree as closely and are left out here. The top's hold is 0.017 to 0.022 ns lower on the
+hand-off views than at sign-off, because its sign-off times the partitions on the views that the top was built
+with, which the layout tool extracted, while the hand-off Liberty of the partition is timed on OpenROAD's
+extraction.
 
 The assembled top's GDS holds the four ``trg_group`` and nine SRAM cells as references with their layout, and its
 1,246 pin labels and the partition's 198 lie on their LEF pins (``handoff-check`` layout part, pass).
@@ -185,4 +189,3 @@ Left open
   at up to 4.73 ns at ss although their taps aim early.
 - The SRAM address and mask pins are still held to the design's 0.75 ns slew limit under their exception, not to
   the macro's 0.04 ns, although a ``clkinv_16`` driving each pin with a sharp edge reaches it at every corner.
-- The hand-off SPEF at ss is 0.127 ns more pessimistic than sign-off's extraction on the top's worst setup path.
