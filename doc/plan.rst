@@ -776,12 +776,10 @@ into ``DELAY`` enters it as a write that lands within two ``clk`` cycles.
 
 The RTL has no scan chains, since they are stitched after placement, so the ``scan`` test checks what
 ``test_mode`` and ``scan_en`` do at the ports: a capture works as functional operation, both resets bypass their
-synchronizers, the scan outputs are 0 while ``test_mode`` is 0 (checked in every run of the top level and of the RTL bench), and functional operation
+synchronizers, the scan outputs are 0 while ``test_mode`` is 0 (checked in every run), and functional operation
 starts correctly after a shift and a reset of both domains. Nothing is checked during the shift. In gate-level
 simulation on the final netlist the same run shifts the stitched chains, so the reset values are then read back
-from arbitrary flop contents. The partition's runs leave the scan-output check out, because they put the
-partition's stitched netlist under the top's RTL, which passes the chains to the ports without the gate that the
-top's layout adds. Only the scan shift simulation of the netlist shows that each chain shifts at its
+from arbitrary flop contents. Only the scan shift simulation of the netlist shows that each chain shifts at its
 length without inversion and that a capture clock captures.
 
 A mutant that ends a node's busy state when its request drops, rather than when the acknowledge has returned
