@@ -61,18 +61,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_group0",
     "plusargs": [
-      "+test=workload +ungated_scan_outputs",
-      "+test=ring,abort_read +ungated_scan_outputs",
-      "+test=sequencer +ungated_scan_outputs",
-      "+test=delay_align +ungated_scan_outputs",
-      "+test=delay_offset +ungated_scan_outputs",
-      "+test=reset_clk +ungated_scan_outputs",
-      "+test=reset_ring +ungated_scan_outputs",
-      "+test=reset_both +ungated_scan_outputs",
-      "+test=capture,scan +ungated_scan_outputs",
-      "+test=qualifier +ungated_scan_outputs",
-      "+test=random +seed=7 +ungated_scan_outputs",
-      "+test=slow_clock +clock_ns=20 +seed=3 +ungated_scan_outputs"
+      "+test=workload",
+      "+test=ring,abort_read",
+      "+test=sequencer",
+      "+test=delay_align",
+      "+test=delay_offset",
+      "+test=reset_clk",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=capture,scan",
+      "+test=qualifier",
+      "+test=random +seed=7",
+      "+test=slow_clock +clock_ns=20 +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

@@ -115,7 +115,6 @@ package trg_bench_pkg;
     string test_name;
     string tests [$];
     bit rtl_checks;    // +backdoor: deposits and the checks that only hold in RTL
-    bit scan_outputs_gated;    // the top's scan outputs carry 0 while test_mode is 0
     int seed;
     int error_limit;
     int bench_errors;
@@ -406,7 +405,7 @@ package trg_bench_pkg;
         measure_cycles++;
         if (vif.trace_valid_out === 1'b1) measure_valid++;
       end
-      if (scan_outputs_gated && !vif.test_mode && (vif.scan_out !== 8'h00)) begin
+      if (!vif.test_mode && (vif.scan_out !== 8'h00)) begin
         bench_error("scan_out while test_mode is 0", "00", $sformatf("%h", vif.scan_out));
       end
       if (model.trace_open) return;
@@ -448,7 +447,7 @@ package trg_bench_pkg;
         drive_ring();
         #(ring_period * 0.75 - SAMPLE_LEAD);
         if (ring_checking) model.ring_check(vif.ring_out_valid, vif.ring_out);
-        if (ring_checking && scan_outputs_gated && !vif.test_mode && vif.scan_ring_out !== 1'b0) begin
+        if (ring_checking && !vif.test_mode && vif.scan_ring_out !== 1'b0) begin
           bench_error("scan_ring_out while test_mode is 0", "0", $sformatf("%b", vif.scan_ring_out));
         end
         model.ring_step(vif.ring_in_valid, vif.ring_in, vif.ring_rst_n, ring_edge_time + ring_period, ring_edges + 1);
@@ -2716,9 +2715,6 @@ package trg_bench_pkg;
         rest = (cut + 1 < rest.len()) ? rest.substr(cut + 1, rest.len() - 1) : "";
       end
       rtl_checks = $test$plusargs("backdoor");
-      // The top gates its scan outputs with test_mode only in its layout. A partition's stitched netlist under the
-      // top's RTL drives chain data to those ports in func, so the partition's runs leave that check out.
-      scan_outputs_gated = !$test$plusargs("ungated_scan_outputs");
       seed = 1;
       void'($value$plusargs("seed=%d", seed));
       error_limit = 1;
