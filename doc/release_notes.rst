@@ -52,6 +52,8 @@ Known weaknesses
 - The skew across both levels and the top's port-register spread are within 24 ps and 20 ps of their limits.
 - The partition's reported setup slack is 0.000 ns because its ring chain's exit latch always borrows; the
   level report gives the real margins.
+- The check that the scan outputs stay 0 outside test mode runs in the RTL bench only, since the top's final
+  netlist did not converge in zero-delay gate-level simulation once the bench read those outputs.
 - SRAM timing and power rest on the kit's typical-only view and are estimates. IR drop is judged with ideal
   supplies on each level's own pins.
 - Mutants that survive and the limits of the testbench are listed in the plan, section Verification.

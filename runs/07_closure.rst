@@ -188,4 +188,8 @@ Left open
   set by the strip's early aim against the logic column's gated configuration registers, which routing leaves
   at up to 4.73 ns at ss although their taps aim early.
 - The SRAM address and mask pins are still held to the design's 0.75 ns slew limit under their exception, not to
-  the macro's 0.04 ns, although a ``clkinv_16`` driving each pin with a sharp edge reaches it at every corner.
+  the macro's 0.04 ns, although a ``clkinv_16`` driving each pin with a sharp edge reaches it at every corner. A
+  trial after this run gave each of the 198 pins a ``buf_16`` of its own after placement (which reaches the limit
+  at tt and ff, not at ss). It moved the placement enough that the clock pin of ``sample_bank[0]`` arrived
+  0.55 ns before the top's mean at ss, through the leaf buffer that its clock buffer copies, and the skew came to
+  0.850 ns, so it was not taken. The SRAM clock buffers need a balanced feed before the pins can be driven.
