@@ -72,12 +72,12 @@ margins added. Hops launched on the falling edge have half a period of hold marg
 Measured slack
 --------------
 
-The tables below come from run 7. Those of ``trg_group`` alone, from ``make level-slack``, give the slack at
+The tables below come from run 8, whose layouts are those of run 7. Those of ``trg_group`` alone, from ``make level-slack``, give the slack at
 each group of its pins, which is what the partition leaves of its own share. Those of the flat timing, from
 ``make flat-report``, give the worst slack of any path through each group with the top and the four partitions
 timed together, which is the margin of the whole crossing, and the last table gives the spread of the partition
 clock pins. Both targets take each level's extracted parasitics, maximum at ss and minimum at ff, and write these
-tables again from another build, with ``REPORT_RUN`` naming the run. The notes after the tables refer to run 7.
+tables again from another build, with ``REPORT_RUN`` naming the run. The notes after the tables refer to those layouts.
 
 .. include:: budgets_partition.inc
 

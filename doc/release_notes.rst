@@ -6,9 +6,9 @@ Release 1.0
 
 Release 1.0 is the trigger path of the 256-channel state analyzer as one hard block for sky130hd at 110 MHz: the
 top ``marina_trg`` with four placements of the hardened partition ``trg_group`` (``UNITS`` = 14) and nine
-512 x 32 SRAM macros, on a 3030 x 2330 um outline. Its layouts were built in run 7 from a clean checkout of
-commit fb96613, and the later commits of the release change no input of a layout stage. Both levels ended in
-SIGNOFF PASS and every own check passes, hand-off check included, so the design is signed off.
+512 x 32 SRAM macros, on a 3030 x 2330 um outline. ``make signoff`` on commit 85ea3aa from a clean checkout (run 8)
+ended in SIGNOFF PASS at both levels, and every own check passed, hand-off check included, so the design is signed
+off. Its layouts are identical to those of run 7, which made the closing changes.
 
 Contents
 ~~~~~~~~
@@ -26,7 +26,7 @@ Figures
 ~~~~~~~
 
 =======================================  ========================================================
-Item                                     Run 7
+Item                                     Runs 7 and 8
 =======================================  ========================================================
 throughput, event latency                28.13 Gb/s, 6 cycles
 sign-off command                         SIGNOFF PASS at both levels

@@ -21,6 +21,8 @@ Run    Level        Stage       Clocks        WNS (ns)  TNS (ns)  Hold (ns)  Ove
 6      marina_trg   route       extracted     0.00      0.00      +0.04      none      0          early input taps, not taken
 7      trg_group    sign-off    extracted     0.00      0.00      +0.09      none      0          214,896 (SIGNOFF PASS)
 7      marina_trg   sign-off    extracted     +1.31     0.00      +0.04      none      0          182,166 (SIGNOFF PASS)
+8      trg_group    sign-off    extracted     0.00      0.00      +0.09      none      0          214,896 (SIGNOFF PASS)
+8      marina_trg   sign-off    extracted     +1.31     0.00      +0.04      none      0          182,166 (SIGNOFF PASS)
 =====  ===========  ==========  ============  ========  ========  =========  ========  =========  ==========================
 
 Records
@@ -33,6 +35,7 @@ Records
 - Second full sign-off after the flow fixes (run 5)
 - Early input taps against the top's hold buffers (run 6, not taken)
 - Closure: inverter H-tree, input hold repaired bit by bit, per-corner partition views (run 7)
-- Flat timing of run 7 by class of path, and the worst ten paths of each class (generated)
-- Each level of run 7 alone, worst slack by kind of endpoint (generated)
+- Release sign-off: make signoff from a clean checkout (run 8)
+- Flat timing of run 8 by class of path, and the worst ten paths of each class (generated)
+- Each level of run 8 alone, worst slack by kind of endpoint (generated)
 - Own checks, with the bad input each was seen to fail on

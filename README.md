@@ -9,18 +9,17 @@ register ring on its own clock.
 
 ![Routed top level: the partition column in the west, the logic column, the SRAM bank and the east region](doc/images/marina_trg_routed.png)
 
-The picture is the routed top of run 7, drawn by `flow/layout_image.py` from its DEF (registers orange, logic
+The picture is the routed top of runs 7 and 8, drawn by `flow/layout_image.py` from its DEF (registers orange, logic
 blue, clock cells red, macros and partitions grey). It is a generated file; `make` draws the same picture at
 full size as `build/marina_trg/9_final.png`.
 
 ## Status
 
-**Signed off.** RTL is frozen (see the plan, section RTL freeze). Run 7 rebuilt both levels from an empty build
-folder in a clean checkout of commit fb96613, and the sign-off command ended in SIGNOFF PASS at both levels (the
-top with `--record`, after its record check failed on the figures that the run set out to move). Every own check
-of `make checks` passes, and so does `make handoff-check` since the hand-off SPEF comes from OpenROAD's extractor
-(commit 84de46e, which changes no layout). `signoff/pending` is empty. The figures below come from that build
-(runs/07_closure.rst); later commits change no input of a layout stage.
+**Signed off.** RTL is frozen (see the plan, section RTL freeze). Run 8 ran `make signoff` on commit 85ea3aa from
+a clean checkout with an empty build folder: both levels ended in SIGNOFF PASS with the record check, and every own
+check passed, as did `make handoff-check`. `signoff/pending` is empty. Its layouts are identical to those of run 7
+(runs/07_closure.rst), which made the closing changes, and later commits change no input of a layout stage. The
+figures below come from runs 7 and 8.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -39,10 +38,10 @@ of `make checks` passes, and so does `make handoff-check` since the hand-off SPE
 | Outline | about 1.3:1, frozen | 3030 x 2330 um (7,059,900 um2), partition 700.58 x 519.52 um | sign-off goals, run 7 | met |
 | Static IR drop | 1% partition, 2% top | partition 0.008%, top 0.025% | sign-off, run 7 | met |
 | Scan | 8 `clk` chains within 5%, every chain shifts | every chain shifts at both levels | `check-scan`, run 7 | met |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.7% and 96.85% | sign-off, run 7 | met |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.7% and 98.4% | sign-off, run 8 | met |
 | Mutants | 85% of all, 70% of control | partition 28 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | sign-off, run 7 | met |
 | DRC, LVS, antennas, routing | clean | clean at both levels | sign-off, run 7 | met |
-| Sign-off command | SIGNOFF PASS at every level | SIGNOFF PASS at both levels | sign-off, run 7 | met |
+| Sign-off command | SIGNOFF PASS at every level | SIGNOFF PASS at both levels, with the record check | `make signoff`, run 8 | met |
 | Hand-off SDC against sign-off | same worst slack | all 24 within 0.022 ns | `handoff-check`, run 7 | met |
 
 Open items and known weaknesses:
