@@ -165,6 +165,25 @@ extraction.
 The assembled top's GDS holds the four ``trg_group`` and nine SRAM cells as references with their layout, and its
 1,246 pin labels and the partition's 198 lie on their LEF pins (``handoff-check`` layout part, pass).
 
+SRAM address and mask slew
+--------------------------
+
+The exception on the SRAM's address and mask pins said that no cell reaches the macro's 0.04 ns limit.
+``scripts/macro_pin_slew.py`` reads the kit's Liberty and gives the worst of the rise and fall transition that the
+strongest drivers reach at the pins' own 6.9 fF, with no wire, from a 0.1 ns input edge (ns):
+
+==============  ======  =========  ======  =========  =============
+Corner          buf_16  clkbuf_16  buf_12  clkinv_16  limit met by
+==============  ======  =========  ======  =========  =============
+ss_100C_1v60    0.046   0.051      0.043   0.033      inverters
+tt_025C_1v80    0.030   0.031      0.026   0.029      every driver
+ff_n40C_1v95    0.024   0.024      0.020   0.026      every driver
+==============  ======  =========  ======  =========  =============
+
+The claim was wrong: a buffer meets the limit at tt and ff, and an inverter at ss, where a pin is driven alone over
+a short wire. The exception stays with its reason corrected, since the pins are driven by the flow's repaired nets,
+and driving them is left open (below).
+
 Before and after
 ----------------
 
