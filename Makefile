@@ -172,7 +172,8 @@ $(BUILD)/trg_group/trg_group_%.lib: $(BUILD)/trg_group/views.inputs
 # the rules that sign-off takes for it (maximum wires at the slow corner, minimum at the fast one, nominal at the
 # typical one), and its Liberty comes from one session with that corner alone, timed on that SPEF. Each mode's SDC
 # is written for each corner from that corner's SPEF, with the port budgets counted from the layout's clock
-# arrival, so that it reads without sign-off's helper. The top also carries its H-tree script and the partition budgets.
+# arrival, so that it reads without sign-off's helper. The top also carries its H-tree script and the partition
+# budgets.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func shift
 handoff_extras_marina_trg := htree.tcl budgets.rst

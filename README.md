@@ -37,7 +37,7 @@ figures below come from runs 7 and 8.
 | Partition utilization | 60% placed, at most 70% routed | 60.15% placed, 62.92% routed | `check-floorplan`, run 7 | met |
 | Outline | about 1.3:1, frozen | 3030 x 2330 um (7,059,900 um2), partition 700.58 x 519.52 um | sign-off goals, run 7 | met |
 | Static IR drop | 1% partition, 2% top | partition 0.008%, top 0.025% | sign-off, run 7 | met |
-| Scan | 8 `clk` chains within 5%, every chain shifts | every chain shifts at both levels | `check-scan`, run 7 | met |
+| Scan | 8 `clk` chains within 5%, every chain shifts | 2,391 to 2,396 flops (0.21%), ring chain 1,250; every chain shifts at both levels | `check-scan`, run 8 | met |
 | Coverage | 90% of lines and branches | partition 100% and 100%, top 99.7% and 98.4% | sign-off, run 8 | met |
 | Mutants | 85% of all, 70% of control | partition 28 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | sign-off, run 7 | met |
 | DRC, LVS, antennas, routing | clean | clean at both levels | sign-off, run 7 | met |
