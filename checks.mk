@@ -8,7 +8,7 @@ CLOCK_TREE_STAGE ?= 6_cts
 ROUTED_STAGES ?= 8_route 9_final
 
 .PHONY: checks check-floorplan check-scan check-reset check-clocks check-flat check-hold-buffers
-.PHONY: check-levels check-parasitics check-flat-timing flat-report flat-report-case level-slack level-slack-case hold-classes
+.PHONY: check-levels check-parasitics check-flat-timing flat-report flat-report-case level-slack level-slack-case hold-classes sram-pin-slew
 
 # Every check runs, also after one has failed
 checks:
@@ -210,3 +210,13 @@ hold-classes:
 	$(PYTHON) scripts/hold_classes.py --need ff=$(HOLD_CLASSES)/6_cts_tree_ff_n40C_1v95.txt \
 		ss=$(HOLD_CLASSES)/6_cts_tree_ss_100C_1v60.txt --cells $(HOLD_CLASSES)/9_final_ff_n40C_1v95.txt \
 		| tee $(HOLD_CLASSES)/table.txt
+
+# SRAM PIN SLEW
+# The routed top's transitions at the SRAM address and mask pins at each corner, against the macro's 0.04 ns
+sram-pin-slew:
+	@for corner in $(CORNERS); do \
+		LEVEL=marina_trg BUILD_ROOT=$(BUILD) THREADS=$(THREADS) CORNER=$$corner \
+		RC_RULES=$$(case $$corner in ss*) echo $(call rc_rules,ss);; ff*) echo $(call rc_rules,ff);; *) echo $(call rc_rules,tt);; esac) \
+		timeout $(CHECK_TIME_LIMIT) $(LAYOUT) scripts/sram_pin_slew.tcl 2>&1 | grep '^sram pin slew' \
+			|| { echo "sram-pin-slew: FAIL, no figure at $$corner"; exit 1; }; \
+	done

@@ -44,7 +44,8 @@ Open items
 ~~~~~~~~~~
 
 - The SRAM address and mask pins are held to the design's 0.75 ns slew limit under a listed exception, not to the
-  macro's 0.04 ns, although a ``clkinv_16`` driving each pin with a sharp edge reaches it at every corner.
+  macro's 0.04 ns: 162 of the 198 pins exceed it (worst 0.405 ns at tt), since most face the bank's row gaps and
+  strips, which the floorplan keeps free of cells.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~

@@ -207,8 +207,11 @@ Left open
   set by the strip's early aim against the logic column's gated configuration registers, which routing leaves
   at up to 4.73 ns at ss although their taps aim early.
 - The SRAM address and mask pins are still held to the design's 0.75 ns slew limit under their exception, not to
-  the macro's 0.04 ns, although a ``clkinv_16`` driving each pin with a sharp edge reaches it at every corner. A
-  trial after this run gave each of the 198 pins a ``buf_16`` of its own after placement (which reaches the limit
-  at tt and ff, not at ss). It moved the placement enough that the clock pin of ``sample_bank[0]`` arrived
-  0.55 ns before the top's mean at ss, through the leaf buffer that its clock buffer copies, and the skew came to
-  0.850 ns, so it was not taken. The SRAM clock buffers need a balanced feed before the pins can be driven.
+  the macro's 0.04 ns. ``make sram-pin-slew`` on the run 8 build (same layouts) gives 162 of the 198 pins over
+  0.04 ns at every corner, worst 0.405 ns at tt (``sample_bank[6]``, ``addr1[7]``). Two trials gave each pin a
+  ``buf_16`` of its own. Placed after global placement, they moved the placement enough that the clock pin of
+  ``sample_bank[0]``, through the leaf buffer that its clock buffer copies, arrived 0.55 ns before the top's mean
+  at ss, and the skew came to 0.850 ns. Placed after the clock tree, they kept the tree but still left 162 pins
+  over 0.04 ns at tt (worst 0.102 ns), because most pins face the row gaps and the strips above and below the
+  bank, which the floorplan keeps free of cells for the wires that cross the bank, and they moved the top's port
+  registers to 0.411 ns from the mean. Neither was taken. Meeting the limit needs drivers inside those keep-outs.

@@ -47,7 +47,9 @@ figures below come from runs 7 and 8.
 Open items and known weaknesses:
 
 - The SRAM address and mask pins are held to the design's 0.75 ns slew limit under a listed exception, not to the
-  macro's 0.04 ns, although a `clkinv_16` driving each pin with a sharp edge reaches it at every corner.
+  macro's 0.04 ns: 162 of 198 exceed it (worst 0.405 ns at tt, `make sram-pin-slew`, run 8). A strong cell beside
+  each pin would meet it, but most pins face the bank's row gaps and strips, which the floorplan keeps free of
+  cells; a trial with a driver per pin is in runs/07_closure.rst.
 - The skew and the top's port-register spread are within 24 ps and 20 ps of their limits, set by the strip's
   early taps and the logic column's gated trees (design review, row C1).
 - Mutants that survive: the busy state's end (both levels), a clock gate's inverted clock and an inverted
