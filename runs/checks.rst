@@ -237,7 +237,7 @@ Not covered yet
 Reports and the hand-off
 ------------------------
 
-Four more targets report figures that the run records quote. Each fails on a missing or unparsed input.
+Five more targets report figures that the run records quote. Each fails on a missing or unparsed input.
 
 =======================  ==========================================================  ============================
 Target                   What it gives                                               Bad input seen failing
@@ -250,4 +250,6 @@ Target                   What it gives                                          
                          class, tap spread                                           (a truncated data file)
 ``handoff-check``        each hand-off SDC alone against sign-off's slack, and each  ``make handoff-check-cases``
                          GDS against its LEF
+``sram-pin-slew``        the routed top's worst transition at the SRAM address and   a build folder without the
+                         mask pins at each corner, and how many exceed 0.04 ns       routed top: ``no figure``
 =======================  ==========================================================  ============================
