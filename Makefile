@@ -153,6 +153,19 @@ endef
 $(eval $(call level_rules,trg_group,,flow/clock_tree.tcl,))
 $(eval $(call level_rules,marina_trg,$(KIT_VIEWS) $(GROUP_VIEWS),flow/htree.tcl,$(BUILD)/trg_group/final.gds))
 
+# FEED POINTS FOR THE IR DROP RUN
+# The chip joins the top's met5 straps only at their ends on the west and east edges, and the top's met5 straps
+# feed the partition's met4 straps where they cross. Sign-off reads committed copies, held equal to these by its
+# rebuilt check.
+.PHONY: power-sources
+power-sources: $(BUILD)/marina_trg/power_sources.toml $(BUILD)/trg_group/power_sources.toml
+
+$(BUILD)/marina_trg/power_sources.toml: $(BUILD)/marina_trg/final.def scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py --top $< --output $@
+
+$(BUILD)/trg_group/power_sources.toml: $(BUILD)/marina_trg/final.def $(BUILD)/trg_group/final.def scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py --top $(BUILD)/marina_trg/final.def --partition $(BUILD)/trg_group/final.def --output $@
+
 # PARTITION VIEWS FOR THE TOP
 # The abstract and each corner's timing view are written from the routed partition, in sessions of their own
 # with the extraction rules that sign-off takes for their corner

@@ -8,7 +8,7 @@ CLOCK_TREE_STAGE ?= 6_cts
 ROUTED_STAGES ?= 8_route 9_final
 
 .PHONY: checks check-floorplan check-scan check-reset check-clocks check-flat check-hold-buffers
-.PHONY: check-levels check-parasitics check-flat-timing flat-report flat-report-case level-slack level-slack-case hold-classes sram-pin-slew
+.PHONY: check-levels check-parasitics check-flat-timing flat-report flat-report-case level-slack level-slack-case hold-classes sram-pin-slew power-current power-current-case
 
 # Every check runs, also after one has failed
 checks:
@@ -220,3 +220,35 @@ sram-pin-slew:
 		timeout $(CHECK_TIME_LIMIT) $(LAYOUT) scripts/sram_pin_slew.tcl 2>&1 | grep '^sram pin slew' \
 			|| { echo "sram-pin-slew: FAIL, no figure at $$corner"; exit 1; }; \
 	done
+
+# SUPPLY CURRENT DENSITY
+# The currents of sign-off's IR drop run of each level against the technology LEF's average current limits, and
+# the current that the top takes in at its west and east strap ends
+POWER_TLEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+POWER_IR ?= $(BUILD)/signoff
+power-current:
+	@status=0; \
+	for level in $(LEVELS); do \
+		$(PYTHON) scripts/power_current.py --level $$level --ir $(POWER_IR)/$$level/ir --def $(BUILD)/$$level/final.def \
+			--tlef $(POWER_TLEF) --sources signoff/$$level.sources.toml \
+			$$( [ $$level = marina_trg ] && echo --edges ) || status=1; \
+	done; \
+	exit $$status
+
+# The check must fail on a copy of the top's VDD currents with 3 mA through one via4 cut
+POWER_CURRENT_CASE := $(CHECKS)/power_current_case
+power-current-case:
+	@rm -rf $(POWER_CURRENT_CASE)
+	@mkdir -p $(POWER_CURRENT_CASE)/marina_trg/ir
+	@sed -f tests/cases/power_current_via.sed $(POWER_IR)/marina_trg/ir/VDD.current.csv > $(POWER_CURRENT_CASE)/marina_trg/ir/VDD.current.csv
+	@cp $(POWER_IR)/marina_trg/ir/VSS.current.csv $(POWER_CURRENT_CASE)/marina_trg/ir/
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-current LEVELS=marina_trg \
+		POWER_IR=$(POWER_CURRENT_CASE) > $(POWER_CURRENT_CASE)/check.log 2>&1; \
+	status=$$?; \
+	grep '^FAIL' $(POWER_CURRENT_CASE)/check.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL marina_trg VDD via4: 3.0000 mA/cut (limit 2.49)' $(POWER_CURRENT_CASE)/check.log; then \
+		echo "power-current-case: PASS, the check failed on the via over its limit"; \
+	else \
+		echo "power-current-case: FAIL, the check ended with $$status"; \
+		exit 1; \
+	fi

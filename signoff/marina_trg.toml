@@ -1,4 +1,4 @@
-include = "signoff/marina_trg.limits.toml"
+include = ["signoff/marina_trg.limits.toml", "signoff/marina_trg.sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -80,3 +80,9 @@ scheme = "qualified"
 from = ["u_ring_node.read_hold"]
 to = ["u_ring_node.held_data"]
 reason = "clk-side read holding register, stable from before the acknowledge rises; the ring side loads it only when the synchronized acknowledge rises"
+
+# GENERATED FILES
+# The IR drop run's feed points, written by make power-sources from the final layouts
+[[rebuilt]]
+committed = "signoff/marina_trg.sources.toml"
+built = "build/marina_trg/power_sources.toml"

@@ -1,4 +1,4 @@
-include = "signoff/trg_group.limits.toml"
+include = ["signoff/trg_group.limits.toml", "signoff/trg_group.sources.toml"]
 design = "designs/trg_group.json"
 
 [files]
@@ -84,3 +84,9 @@ scheme = "qualified"
 from = ["u_ring_node.read_hold"]
 to = ["u_ring_node.held_data"]
 reason = "clk-side read holding register, stable from before the acknowledge rises; the ring side loads it only when the synchronized acknowledge rises"
+
+# GENERATED FILES
+# The IR drop run's feed points, written by make power-sources from the final layouts
+[[rebuilt]]
+committed = "signoff/trg_group.sources.toml"
+built = "build/trg_group/power_sources.toml"
