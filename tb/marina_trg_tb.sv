@@ -5,6 +5,8 @@ module marina_trg_tb;
 
   trg_bench_if port ();
   trg_bench bench;
+  wire [7:0] scan_out;
+  wire scan_ring_out;
 
   marina_trg dut (
     .clk(port.clk),
@@ -29,10 +31,18 @@ module marina_trg_tb;
     .scan_en(port.scan_en),
     .test_mode(port.test_mode),
     .scan_in(port.scan_in),
-    .scan_out(port.scan_out),
+    .scan_out(scan_out),
     .scan_ring_in(port.scan_ring_in),
-    .scan_ring_out(port.scan_ring_out)
+    .scan_ring_out(scan_ring_out)
   );
+
+  // SCAN OUTPUTS
+  // The simulator raises a virtual interface trigger on every write to a member, changed or not, and on any such
+  // trigger reruns all logic that reads the interface. The final netlist's AND of the chain ends with test_mode
+  // reads it, so with the ports on the members directly the simulation never settled. Each member is written here
+  // only when it changes.
+  always @(scan_out) if (port.scan_out !== scan_out) port.scan_out = scan_out;
+  always @(scan_ring_out) if (port.scan_ring_out !== scan_ring_out) port.scan_ring_out = scan_ring_out;
 
   // CLOCKS
   // The clocks are driven from this module and not through the bench's virtual interface, because the simulator
