@@ -59,6 +59,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
+    "defines": ["UNGATED_SCAN_OUTPUTS"],
     "instance": "dut.u_group0",
     "plusargs": [
       "+test=workload",

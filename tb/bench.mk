@@ -21,7 +21,7 @@ BENCH_ARGS_slow_clock := +clock_ns=20 +seed=3
 BENCH_ARGS_busy_end := +clock_ns=40 +seed=3
 
 BENCH_FLAGS := --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	-DFUNCTIONAL -DUNIT_DELAY=\#0 -DRTL_BENCH --top-module marina_trg_tb
+	-DFUNCTIONAL -DUNIT_DELAY=\#0 --top-module marina_trg_tb
 
 .PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS))
 

@@ -115,6 +115,7 @@ package trg_bench_pkg;
     string test_name;
     string tests [$];
     bit rtl_checks;    // +backdoor: deposits and the checks that only hold in RTL
+    bit scan_outputs_gated;    // scan outputs are 0 while test_mode is 0
     int seed;
     int error_limit;
     int bench_errors;
@@ -405,14 +406,9 @@ package trg_bench_pkg;
         measure_cycles++;
         if (vif.trace_valid_out === 1'b1) measure_valid++;
       end
-`ifdef RTL_BENCH
-      // Observing the scan outputs keeps their cone in the gate-level builds of the sign-off command, where the
-      // top's final netlist then fails to converge at the start of zero-delay simulation, so only the RTL build reads
-      // them.
-      if (!vif.test_mode && (vif.scan_out !== 8'h00)) begin
+      if (scan_outputs_gated && !vif.test_mode && (vif.scan_out !== 8'h00)) begin
         bench_error("scan_out while test_mode is 0", "00", $sformatf("%h", vif.scan_out));
       end
-`endif
       if (model.trace_open) return;
       if (vif.trace_valid_out === 1'b1) begin
         bit [TIME_BITS-1:0] step;
@@ -452,11 +448,9 @@ package trg_bench_pkg;
         drive_ring();
         #(ring_period * 0.75 - SAMPLE_LEAD);
         if (ring_checking) model.ring_check(vif.ring_out_valid, vif.ring_out);
-`ifdef RTL_BENCH
-        if (ring_checking && !vif.test_mode && vif.scan_ring_out !== 1'b0) begin
+        if (ring_checking && scan_outputs_gated && !vif.test_mode && vif.scan_ring_out !== 1'b0) begin
           bench_error("scan_ring_out while test_mode is 0", "0", $sformatf("%b", vif.scan_ring_out));
         end
-`endif
         model.ring_step(vif.ring_in_valid, vif.ring_in, vif.ring_rst_n, ring_edge_time + ring_period, ring_edges + 1);
         check_limit();
       end
@@ -2364,19 +2358,15 @@ package trg_bench_pkg;
           @(posedge vif.clk);
           #(clk_period * 0.3);
           vif.scan_in = 8'($urandom());
-`ifdef RTL_BENCH
           if (rtl_checks && vif.scan_out !== 8'h00) bench_error("scan_out of the RTL in shift", "00",
                                                                 $sformatf("%h", vif.scan_out));
-`endif
         end
         repeat (SHIFT_RING_CYCLES) begin
           @(posedge vif.ring_clk);
           #(ring_period * 0.3);
           vif.scan_ring_in = 1'($urandom());
-`ifdef RTL_BENCH
           if (rtl_checks && vif.scan_ring_out !== 1'b0) bench_error("scan_ring_out of the RTL in shift", "0",
                                                                     $sformatf("%b", vif.scan_ring_out));
-`endif
         end
       join
       @(negedge vif.clk);
@@ -2726,6 +2716,13 @@ package trg_bench_pkg;
         rest = (cut + 1 < rest.len()) ? rest.substr(cut + 1, rest.len() - 1) : "";
       end
       rtl_checks = $test$plusargs("backdoor");
+      // Only the top's layout gates the scan outputs with test_mode. The partition's runs put its stitched netlist
+      // under the top's RTL, which passes the chain ends to the ports, so there the check is left out.
+`ifdef UNGATED_SCAN_OUTPUTS
+      scan_outputs_gated = 0;
+`else
+      scan_outputs_gated = 1;
+`endif
       seed = 1;
       void'($value$plusargs("seed=%d", seed));
       error_limit = 1;
