@@ -776,16 +776,22 @@ into ``DELAY`` enters it as a write that lands within two ``clk`` cycles.
 
 The RTL has no scan chains, since they are stitched after placement, so the ``scan`` test checks what
 ``test_mode`` and ``scan_en`` do at the ports: a capture works as functional operation, both resets bypass their
-synchronizers, the scan outputs are 0 while ``test_mode`` is 0 (checked in every run of the RTL bench), and functional operation
-starts correctly after a shift and a reset of both domains. Nothing is checked during the shift. In gate-level
-simulation on the final netlist the same run shifts the stitched chains, so the reset values are then read back
-from arbitrary flop contents. The sign-off command's gate-level runs do not read the scan outputs. Once the bench
-read them, the top's final netlist did not converge at the start of its zero-delay simulation in Verilator (every
-run of that netlist failed, the synthesized netlist and the partition's passed). A run of the same netlist in
-Icarus with 10 ps cell delays showed no toggle of the scan outputs over 1.5 us, and we have not found the cause,
-so the check that the scan outputs stay 0 outside test mode runs in the RTL bench only, and the netlists' gating
-of the scan outputs is not simulated in ``func``. Only the scan shift simulation of the netlist shows that each chain shifts at its
-length without inversion and that a capture clock captures.
+synchronizers, the scan outputs are 0 while ``test_mode`` is 0, and functional operation starts correctly after a
+shift and a reset of both domains. Nothing is checked during the shift. In gate-level simulation on the final
+netlist the same run shifts the stitched chains, so the reset values are then read back from arbitrary flop
+contents. Only the scan shift simulation of the netlist shows that each chain shifts at its length without
+inversion and that a capture clock captures.
+
+The scan-output check runs in every run of the RTL bench and of the top's sign-off, on the RTL and on both
+netlists. On the final netlist it sees the AND with ``test_mode`` that the layout adds behind each chain's exit
+latch, fed by the top's own chain-end flops, which carry functional data. The partition's runs build the bench
+with ``UNGATED_SCAN_OUTPUTS``, which leaves the check out. They put the partition's netlist under the top's RTL,
+which passes the chain ends to the ports without that AND, and the partition's own scan outputs carry no
+requirement in ``func``.
+
+The testbench copies the scan outputs into its interface only when they change. With the ports on the interface
+directly, the simulator did not converge on the final netlist's AND, because it reruns the logic that reads the
+interface on every write of a member that the bench reads, changed or not.
 
 A mutant that ends a node's busy state when its request drops, rather than when the acknowledge has returned
 low, survives at both levels. It shows only if a later frame of the node is accepted while the acknowledge of the

@@ -36,6 +36,7 @@ Records
 - Early input taps against the top's hold buffers (run 6, not taken)
 - Closure: inverter H-tree, input hold repaired bit by bit, per-corner partition views (run 7)
 - Release sign-off: make signoff from a clean checkout (run 8)
+- Scan-output check in the gate-level runs (after run 8)
 - Flat timing of run 8 by class of path, and the worst ten paths of each class (generated)
 - Each level of run 8 alone, worst slack by kind of endpoint (generated)
 - Own checks, with the bad input each was seen to fail on

@@ -54,9 +54,9 @@ Open items and known weaknesses:
   early taps and the logic column's gated trees (design review, row C1).
 - Mutants that survive: the busy state's end (both levels), a clock gate's inverted clock and an inverted
   `request_seen` (partition); the plan's section Verification gives what is known of each.
-- The check that the scan outputs stay 0 outside test mode runs in the RTL bench only: the top's final netlist did
-  not converge in the sign-off command's zero-delay gate-level runs once the bench read those outputs (see the
-  plan, section Verification).
+- The check that the scan outputs stay 0 outside test mode runs on the RTL and on the top's netlists, not in the
+  partition's runs (see the plan, section Verification). Since it was added there, the sign-off command has run
+  only the top's gate-level simulation again (24 of 24 passed), not the full sign-off of either level.
 - SRAM timing and power rest on the kit's typical-only view and are estimates. IR drop is judged with ideal
   supplies on each level's own pins.
 
