@@ -141,11 +141,29 @@ Functional operation after a shift starts with a reset.
 Power
 -----
 
-The supply and ground pins are the block's met5 straps (``VDD``, ``VSS``). The block keeps its static IR drop
-within 3% per rail, measured from those pins with each SRAM taken at 8 mW, and splits it 2% for the top and 1%
-inside a partition. Run 7 measured 0.025% at the top and 0.008% inside a partition with ideal supplies on the
-pins, so nearly all of the 3% is left to the chip grid, which must feed every met5 strap of the block. The
-workload drew 202.7 mW at the top (the SRAMs at 8 mW each, an estimate) and 5.3 mW in each partition.
+The supply and ground pins are the block's met5 straps (``VDD``, ``VSS``), 86 of each, 1.6 um wide, running from
+x = 5.52 um to x = 3024.5 um. Since met5 is the top metal and the block uses it over its whole outline, the chip
+joins the straps only at their ends, on the west and east edges, on met5. Every strap must be joined at both
+ends.
+
+The block keeps its static IR drop within 3% per rail and splits it 2% for the top and 1% inside a partition.
+Fed at both ends of every strap, the top drops 1.42% on ``VDD`` and 1.50% on ``VSS`` and a partition 0.0078%
+(run 10), so 1.49% of the 3% is left to the chip's grid up to the strap ends.
+
+=================================  ======================================
+Current at the strap ends (run 10)  ``VDD`` / ``VSS``
+=================================  ======================================
+west edge                          58.96 mA / 59.26 mA
+east edge                          53.65 mA / 53.35 mA
+largest at one strap end           1.43 mA / 1.44 mA (0.90 mA/um of width)
+largest through one via4 cut       2.30 mA / 2.15 mA (limit 2.49 mA)
+=================================  ======================================
+
+The currents come from the workload run at the typical corner, in which the block drew 202.7 mW. That figure
+takes each SRAM at its own typical Liberty power on the workload (6.1 mW) plus the 8 mW that sign-off adds to
+each, about 14.1 mW, and is an estimate. Each partition counts with 5.3 mW. Within the block every layer is held
+to the technology LEF's average current limits (``make power-current``). The chip's electromigration check of its
+own wires to the strap ends should take the edge currents above.
 
 Routing and the capture bus
 ---------------------------

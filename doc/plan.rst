@@ -654,7 +654,7 @@ SRAM        its own met4 ring (``vccd1``, ``vssd1``)                ring, reache
 
 The static IR drop limit of 3% per rail is split 2% for the top and 1% inside a partition, because their drops
 add. At the typical corner's 1.80 V, at which the drop is judged, that is 36 mV for the top and 18 mV for a
-partition. Each SRAM is taken at 8 mW.
+partition. Each SRAM is taken at 8 mW or more.
 
 The logic currents below are estimates, to be replaced by the power of the workload run. They assume 60 fJ per
 cycle for an ungated flop with its share of the clock tree (the Liberty internal energy of a ``dfxtp_1`` plus
@@ -677,8 +677,31 @@ A partition may therefore have at most 18 mV / 6.1 mA = 3.0 ohm of lumped resist
 farthest rail. The top's grid carries 95 mA with 36 mV, or 0.38 ohm from its met5 pins to the partition pins and
 SRAM rings.
 
-The workload run of the sign-off command (run 5) gave 5.30 mW for a partition and 203.1 mW for the block with the
-SRAMs at 8 mW each, and static drops of 0.008% in the partition and 0.025% at the top, each fed at its own pins.
+Measured drop
+~~~~~~~~~~~~~
+
+The sign-off command's workload run gives 5.30 mW for a partition and 202.7 mW for the block (run 10). Its
+``power.macro_mw`` of 8 mW is added to each SRAM's own power from its typical Liberty view on the workload
+(6.1 mW), so each SRAM counts at about 14.1 mW and the nine at 127 mW. That is more severe than the 8 mW of the
+requirements, and all SRAM figures are estimates. The block then draws 112.6 mA on each rail.
+
+The top's supply pins are whole met5 straps, but met5 is the kit's top metal and the block covers it, so the
+chip can join a strap only at its ends on the west and east edges. The drop is therefore judged with the feed
+points at both ends of each of the 86 straps of each net, written from the final DEF by ``make power-sources``.
+A strap is 3,019 um of 1.6 um met5 (about 54 ohm), and the SRAM bank in the middle draws most of the current, so
+the drop peaks at the bank's middle column: 1.42% on ``VDD`` and 1.50% on ``VSS`` (27 mV), within the top's
+2%. Fed over its whole straps, as in run 8, the top read 0.025%, which left out the straps' own resistance.
+
+A partition's met4 straps are fed where the top's met5 straps cross them, every 26.77 um. The four instances
+see the crossings at different offsets, and the partition is judged with those of ``u_group3``, whose straps end
+up to 26 um from the nearest crossing (the others 15 to 26 um). The drop is 0.0078%, the same as with the whole
+straps as pins (0.008%), because a partition draws only 2.9 mA over 25 met4 straps of each net, each fed at 19 points.
+Together the levels use 1.51% of the 3%.
+
+The currents of the same runs are held to the technology LEF's average current limits by ``make
+power-current``. The largest are 2.30 mA through a single via4 cut where a top met4 strap meets the met5 strap
+on the middle SRAM row's ring (limit 2.49 mA per cut), 3.17 mA/um on met5 beside the bank (limit 10.17), and
+1.80 mA/um on met4 (limit 6.8). Each strap end takes in at most 1.44 mA (0.90 mA/um of its width).
 
 Sizing
 ------
