@@ -13,7 +13,7 @@ ROUTED_STAGES ?= 8_route 9_final
 # Every check runs, also after one has failed
 checks:
 	@status=0; \
-	for targets in check-floorplan check-scan check-reset "check-clocks check-flat" check-hold-buffers; do \
+	for targets in check-floorplan check-scan check-reset "check-clocks check-flat" check-hold-buffers power-current; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $$targets || status=1; \
 	done; \
 	exit $$status

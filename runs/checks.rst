@@ -5,7 +5,7 @@ The project's own checks cover what the sign-off command does not measure. They 
 ``scripts/``, with their testbenches in ``tests/``. Each prints a short report of PASS, FAIL and note lines, and
 ends with an error on a miss or when it cannot run: a missing file, an unparsed line, a crashed or timed-out
 session and a missing section all count as failures. The checks judge the databases that the flow has left in
-``build/`` and never build a stage themselves. ``make checks`` runs all six and fails if one of them fails.
+``build/`` and never build a stage themselves. ``make checks`` runs all seven and fails if one of them fails.
 
 ======================  ===================================================  ====================================
 Target                  What it reads                                        Run time
@@ -214,6 +214,21 @@ marina_trg  9_final    1,787  11,256           188,193          5.98%
 trg_group   9_final    11     96               214,896          0.04%
 marina_trg  9_final    817    3,082            182,166          1.69%
 ==========  =========  =====  ===============  ===============  =====
+
+Supply current
+--------------
+
+``power-current`` reads each supply net's segment currents from sign-off's IR drop run (``ir/NET.current.csv``)
+and holds every layer to the technology LEF's average current limit (``DCCURRENTDENSITY``): metal per micrometre
+of the wire's width from the DEF, vias per cut, with the cuts of a via array shared out over the segments that the
+drop analysis made of it. At the top it also sums the current taken in at the west and east strap ends. A segment
+that lies in no via array of the DEF, a layer without a limit or width, and an unreadable line fail. It runs last
+in ``make checks``, after sign-off has written the IR folders.
+
+Bad input (``make power-current-case``: the top's ``VDD`` currents with 3 mA through one via4 cut)::
+
+    FAIL marina_trg VDD via4: 3.0000 mA/cut (limit 2.49) at (1009.70, 824.16), 3.000 mA over 1.0 cuts
+    power-current-case: PASS, the check failed on the via over its limit
 
 Routed top
 ----------
