@@ -29,7 +29,7 @@ ci-equiv: route-all
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=9_final
 
 # Every level rebuilt and signed off in full, the partition first, then the project's own checks
-signoff: route-all
+signoff: route-all power-sources
 	$(SIGNOFF) run signoff/trg_group.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/marina_trg.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_BUILD=$(BUILD)/bench
