@@ -1,6 +1,23 @@
 Release notes
 =============
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 has the layouts of 1.0 and corrects two of its claims. ``make signoff`` from a clean checkout
+(run 10, commits 8bc0fb0 and 47f84c1) ended in SIGNOFF PASS at both levels with every own check.
+
+- The static IR drop is judged with the top fed where the chip can join it, at both ends of each met5 strap, and
+  the partition where the top's straps cross its own. The top drops 1.50% (was 0.025% with its whole straps
+  fed), the partition 0.0078%. ``make power-current`` holds the currents to the technology LEF's limits; the worst
+  is a single via4 cut at 2.30 mA of 2.49 mA. The integration notes give the edges, layer and currents that the
+  chip must provide.
+- The power figures say what they include: each SRAM counts at about 14.1 mW, its own typical power plus the 8 mW
+  that sign-off adds.
+- The check that the scan outputs stay 0 outside test mode runs on the top's final and synthesized netlists too.
+  The top's final netlist had not converged in gate-level simulation because of a simulator fault, which the
+  testbench now avoids (run 9).
+
 Release 1.0
 -----------
 

@@ -23,6 +23,8 @@ Run    Level        Stage       Clocks        WNS (ns)  TNS (ns)  Hold (ns)  Ove
 7      marina_trg   sign-off    extracted     +1.31     0.00      +0.04      none      0          182,166 (SIGNOFF PASS)
 8      trg_group    sign-off    extracted     0.00      0.00      +0.09      none      0          214,896 (SIGNOFF PASS)
 8      marina_trg   sign-off    extracted     +1.31     0.00      +0.04      none      0          182,166 (SIGNOFF PASS)
+10     trg_group    sign-off    extracted     0.00      0.00      +0.09      none      0          214,896 (SIGNOFF PASS)
+10     marina_trg   sign-off    extracted     +1.31     0.00      +0.04      none      0          182,166 (SIGNOFF PASS)
 =====  ===========  ==========  ============  ========  ========  =========  ========  =========  ==========================
 
 Records
@@ -36,7 +38,8 @@ Records
 - Early input taps against the top's hold buffers (run 6, not taken)
 - Closure: inverter H-tree, input hold repaired bit by bit, per-corner partition views (run 7)
 - Release sign-off: make signoff from a clean checkout (run 8)
-- Scan-output check in the gate-level runs (after run 8)
+- Scan-output check in the gate-level runs (run 9)
+- Release 1.0.1 sign-off: IR drop fed at the strap ends, scan-output check on the top's netlists (run 10)
 - Flat timing of run 8 by class of path, and the worst ten paths of each class (generated)
 - Each level of run 8 alone, worst slack by kind of endpoint (generated)
 - Own checks, with the bad input each was seen to fail on

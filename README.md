@@ -15,11 +15,12 @@ full size as `build/marina_trg/9_final.png`.
 
 ## Status
 
-**Signed off.** RTL is frozen (see the plan, section RTL freeze). Run 8 ran `make signoff` on commit 85ea3aa from
-a clean checkout with an empty build folder: both levels ended in SIGNOFF PASS with the record check, and every own
-check passed, as did `make handoff-check`. `signoff/pending` is empty. Its layouts are identical to those of run 7
-(runs/07_closure.rst), which made the closing changes, and later commits change no input of a layout stage. The
-figures below come from runs 7 and 8.
+**Signed off**, release 1.0.1. RTL is frozen (see the plan, section RTL freeze). Run 10 ran `make signoff` from a
+clean checkout with an empty build folder, on commit 8bc0fb0 and again on 47f84c1, which only made the target
+write the IR run's feed points first (runs/10_release_1_0_1.rst): both levels ended in SIGNOFF PASS with the
+record check, and every own check passed. `signoff/pending` holds no miss, only a row on a locked limit that is
+stricter than the requirements. The layouts are those of runs 7 and 8, since no later commit changes an input of a
+layout stage; the figures below come from runs 7, 8 and 10.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -36,7 +37,8 @@ figures below come from runs 7 and 8.
 | Hold buffers | under 2% of cell area | top 1.69% (817 cells), partition 0.04% | `check-hold-buffers`, run 7 | met |
 | Partition utilization | 60% placed, at most 70% routed | 60.15% placed, 62.92% routed | `check-floorplan`, run 7 | met |
 | Outline | about 1.3:1, frozen | 3030 x 2330 um (7,059,900 um2), partition 700.58 x 519.52 um | sign-off goals, run 7 | met |
-| Static IR drop | 1% partition, 2% top | partition 0.008%, top 0.025% | sign-off, run 7 | met |
+| Static IR drop, fed where the chip joins | 1% partition, 2% top | partition 0.0078%, top 1.50% | sign-off, run 10 | met |
+| Supply current density | the technology LEF's average limits | worst via4 cut 2.30 mA (limit 2.49) | `power-current`, run 10 | met |
 | Scan | 8 `clk` chains within 5%, every chain shifts | 2,391 to 2,396 flops (0.21%), ring chain 1,250; every chain shifts at both levels | `check-scan`, run 8 | met |
 | Coverage | 90% of lines and branches | partition 100% and 100%, top 99.7% and 98.4% | sign-off, run 8 | met |
 | Mutants | 85% of all, 70% of control | partition 28 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | sign-off, run 7 | met |
@@ -55,10 +57,12 @@ Open items and known weaknesses:
 - Mutants that survive: the busy state's end (both levels), a clock gate's inverted clock and an inverted
   `request_seen` (partition); the plan's section Verification gives what is known of each.
 - The check that the scan outputs stay 0 outside test mode runs on the RTL and on the top's netlists, not in the
-  partition's runs (see the plan, section Verification). Since it was added there, the sign-off command has run
-  only the top's gate-level simulation again (24 of 24 passed), not the full sign-off of either level.
-- SRAM timing and power rest on the kit's typical-only view and are estimates. IR drop is judged with ideal
-  supplies on each level's own pins.
+  partition's runs, whose netlist sits under the top's RTL without the top's gate (see the plan, section
+  Verification).
+- SRAM timing and power rest on the kit's typical-only view and are estimates. Sign-off counts each SRAM at about
+  14.1 mW, its own 6.1 mW on the workload plus the 8 mW that the locked limits add, which is more severe than the
+  requirements' 8 mW. The top is fed at the ends of its met5 straps, the partition where the top's straps cross
+  its own, each with ideal supplies there.
 
 ## Building
 
@@ -73,7 +77,8 @@ cache folder.
 | `make views` | the partition's abstract and timing views for the top |
 | `make handoff` | the hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
 | `make equiv` | the flow's last netlist proved equal to the RTL at each level |
-| `make checks` | the project's own checks (floorplan, scan shift, four-state reset, clocks, flat timing, hold buffers) |
+| `make checks` | the project's own checks (floorplan, scan shift, four-state reset, clocks, flat timing, hold buffers, supply current) |
+| `make power-sources` | the IR run's feed points from the final layouts, of which `signoff/` holds committed copies |
 | `make hold-classes level-slack flat-report` | the reports that the run records quote: hold by path class, each level's slack by endpoint, flat timing by class |
 | `make handoff-check` | each hand-off SDC timed alone against sign-off, each GDS against its LEF |
 | `make -f tb/bench.mk bench` | every testbench run in the simulator |
