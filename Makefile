@@ -17,7 +17,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 KIT_VIEWS := $(BUILD)/kit/$(SRAM).lef $(BUILD)/kit/$(SRAM).lib
 GROUP_VIEWS := $(BUILD)/trg_group/trg_group.lef $(foreach corner,$(CORNERS),$(BUILD)/trg_group/trg_group_$(corner).lib)
 
-.PHONY: all synth floorplan scan pdn place views place-all cts groute route final route-all handoff $(addprefix handoff-,$(LEVELS)) flow-gate flow-gate-case FORCE
+.PHONY: all synth floorplan scan pdn place views place-all cts groute route trim final route-all handoff $(addprefix handoff-,$(LEVELS)) flow-gate flow-gate-case FORCE
 .DELETE_ON_ERROR:
 
 all: route-all
@@ -32,6 +32,7 @@ place-all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_place.odb $(BUILD)/$(le
 cts: $(BUILD)/$(LEVEL)/6_cts.odb
 groute: $(BUILD)/$(LEVEL)/7_groute.odb $(BUILD)/$(LEVEL)/7_groute_congestion.png
 route: $(BUILD)/$(LEVEL)/8_route.odb
+trim: $(BUILD)/$(LEVEL)/8_trim.odb
 final: $(BUILD)/$(LEVEL)/9_final.odb $(BUILD)/$(LEVEL)/9_final.png
 route-all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_final.odb $(BUILD)/$(level)/9_final.png $(BUILD)/$(level)/7_groute_congestion.png)
 
@@ -61,7 +62,8 @@ $(KIT_VIEWS) &: $(BUILD)/kit/views.inputs
 	tclsh flow/macro_views.tcl liberty $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib $(BUILD)/kit/$(SRAM).lib
 
 # STAGES OF A LEVEL
-# $(1) level, $(2) macro views the level reads, $(3) its clock tree script, $(4) layouts of its macros
+# $(1) level, $(2) macro views the level reads, $(3) its clock tree script, $(4) layouts of its macros, $(5) the clock
+# latency that its partitions measured
 define level_rules
 $(BUILD)/$(1)/1_synth.inputs: $(RTL) tools/synth.tcl $(FLOW) flow/$(1).tcl constraints/$(1)_func.sdc constraints/$(1)_flow.sdc $(2) FORCE
 	$$(stamp)
@@ -99,7 +101,7 @@ $(BUILD)/$(1)/5_place_image.inputs: $(BUILD)/$(1)/5_place.odb flow/image.tcl $(F
 $(BUILD)/$(1)/5_place.png: $(BUILD)/$(1)/5_place_image.inputs
 	$$(call run,$(1),5_place_image,STAGE=5_place QT_QPA_PLATFORM=offscreen,$(OPENROAD) -exit -no_init flow/image.tcl)
 
-$(BUILD)/$(1)/6_cts.inputs: $(BUILD)/$(1)/5_place.odb flow/cts.tcl $(3) $(FLOW) flow/$(1).tcl constraints/$(1)_func.sdc constraints/$(1)_flow.sdc $(2) FORCE
+$(BUILD)/$(1)/6_cts.inputs: $(BUILD)/$(1)/5_place.odb flow/cts.tcl $(3) flow/clock_groups.tcl $(FLOW) flow/$(1).tcl constraints/$(1)_func.sdc constraints/$(1)_flow.sdc $(2) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/6_cts.inputs
@@ -126,7 +128,19 @@ $(BUILD)/$(1)/8_route.inputs: $(BUILD)/$(1)/7_groute.odb flow/route.tcl $(FLOW) 
 $(BUILD)/$(1)/8_route.odb: $(BUILD)/$(1)/8_route.inputs
 	$$(call run,$(1),8_route,,$(LAYOUT) flow/route.tcl)
 
-$(BUILD)/$(1)/9_final.inputs: $(BUILD)/$(1)/8_route.odb flow/final.tcl flow/gds_pins.py $(FLOW) flow/$(1).tcl \
+# Routed wires of the level before the clock trim, extracted as sign-off extracts them at the slow and fast corners
+$(BUILD)/$(1)/8_route_%.spef: $(BUILD)/$(1)/8_route.odb flow/extract.tcl $(filter %.lef,$(2))
+	$$(call run,$(1),extract_8_route_$$*,LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(2))" \
+		DEF=$(BUILD)/$(1)/8_route.def RC_RULES=$$(call rc_rules,$$*) SPEF=$$@,$(OPENROAD) -no_splash -exit flow/extract.tcl)
+
+$(BUILD)/$(1)/8_trim.inputs: $(BUILD)/$(1)/8_route.odb $(BUILD)/$(1)/8_route_ss_100C_1v60.spef $(BUILD)/$(1)/8_route_ff_n40C_1v95.spef \
+		flow/clock_trim.tcl flow/clock_groups.tcl $(FLOW) flow/$(1).tcl $(2) $(5) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/8_trim.odb $(BUILD)/$(1)/clock_latency.txt &: $(BUILD)/$(1)/8_trim.inputs
+	$$(call run,$(1),8_trim,SPEF_SLOW=$(BUILD)/$(1)/8_route_ss_100C_1v60.spef SPEF_FAST=$(BUILD)/$(1)/8_route_ff_n40C_1v95.spef,$(LAYOUT) flow/clock_trim.tcl)
+
+$(BUILD)/$(1)/9_final.inputs: $(BUILD)/$(1)/8_trim.odb flow/final.tcl flow/gds_pins.py $(FLOW) flow/$(1).tcl \
 		constraints/$(1)_func.sdc constraints/$(1)_flow.sdc constraints/$(1)_shift.sdc $(4) FORCE
 	$$(stamp)
 
@@ -151,7 +165,7 @@ $(BUILD)/$(1)/final_%.spef: $(BUILD)/$(1)/final.def flow/extract.tcl $(filter %.
 endef
 
 $(eval $(call level_rules,trg_group,,flow/clock_tree.tcl,))
-$(eval $(call level_rules,marina_trg,$(KIT_VIEWS) $(GROUP_VIEWS),flow/htree.tcl,$(BUILD)/trg_group/final.gds))
+$(eval $(call level_rules,marina_trg,$(KIT_VIEWS) $(GROUP_VIEWS),flow/htree.tcl,$(BUILD)/trg_group/final.gds,$(BUILD)/trg_group/clock_latency.txt))
 
 # FEED POINTS FOR THE IR DROP RUN
 # The chip joins the top's met5 straps only at their ends on the west and east edges, and the top's met5 straps

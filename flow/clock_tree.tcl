@@ -6,10 +6,12 @@ report_cts -out_file $build/reports/6_cts_tree.rpt
 
 # LOCKUP LATCHES
 # The tree builder gives the lockup latches leaves of their own, with a light load, and these come well ahead of the
-# registers. The latches at the chain ends are port registers, so each latch moves onto the nearest leaf of its
-# clock that clocks flip-flops, and the buffers that it leaves without a load are taken out. A latch opens on the
-# falling edge, which the tree passes about 0.13 ns sooner than the rising one at the slow corner, so a small clock
-# buffer between the leaf and the latch brings that edge to the registers' mean arrival.
+# registers. The latches at the chain ends are port registers, so each latch moves onto a leaf of its clock that
+# clocks flip-flops, and the buffers that it leaves without a load are taken out. Of the leaves within
+# lockup_leaf_reach of the latch it takes the one whose arrival at the slow corner lies nearest the mean arrival of
+# the flip-flops, since the nearest leaf alone came up to 0.26 ns late. A latch opens on the falling edge, which
+# the tree passes about 0.13 ns sooner than the rising one at the slow corner, so a small clock buffer between the
+# leaf and the latch brings that edge to the registers' mean arrival.
 proc clock_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -51,11 +53,12 @@ foreach net [$block getNets] {
     }
     set source [clock_source $net]
     if {[llength $source]} {
-        dict lappend leaves $source [list $net {*}[$driver getLocation]]
+        dict lappend leaves $source [list $net {*}[$driver getLocation] [$driver getName] [llength $flops]]
     }
 }
 
 set pad_master [[ord::get_db] findMaster $lockup_clock_pad]
+set pads {}
 foreach latch [lmap inst [$block getInsts] { expr {[$inst findITerm GATE_N] ne "NULL" ? $inst : [continue]} }] {
     set gate [$latch findITerm GATE_N]
     set net [$gate getNet]
@@ -64,27 +67,23 @@ foreach latch [lmap inst [$block getInsts] { expr {[$inst findITerm GATE_N] ne "
         error "lockup latch [$latch getName] has no leaf of its clock $source to move to"
     }
     lassign [$latch getLocation] x y
-    set best ""
-    set best_distance inf
+    set candidates {}
     foreach leaf [dict get $leaves $source] {
         lassign $leaf candidate leaf_x leaf_y
-        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-        if {$distance < $best_distance} {
-            set best $candidate
-            set best_distance $distance
-        }
+        lappend candidates [list [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $candidate]
     }
+    set candidates [lsort -integer -index 0 $candidates]
     set name [$latch getName]
     set pad [odb::dbInst_create $block $pad_master ${name}_clock]
     $pad setLocation $x $y
     $pad setPlacementStatus PLACED
-    [$pad findITerm A] connect $best
+    [$pad findITerm A] connect [lindex $candidates 0 1]
     set padded [odb::dbNet_create $block ${name}_clock_out]
     $padded setSigType CLOCK
     [$pad findITerm X] connect $padded
     $gate disconnect
     $gate connect $padded
-    puts "lockup latch $name: on [$best getName] through $lockup_clock_pad"
+    lappend pads [list $latch $pad $source $candidates]
 
     while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
         set driver [clock_driver $net]
@@ -94,3 +93,66 @@ foreach latch [lmap inst [$block getInsts] { expr {[$inst findITerm GATE_N] ne "
         set net $input
     }
 }
+
+# Of the leaves within lockup_leaf_reach, each latch keeps the one that brings its opening edge nearest the mean
+# arrival of the flip-flops of its clock at the slow corner
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set mean_arrival {}
+dict for {source members} $leaves {
+    set total 0.0
+    set count 0
+    foreach leaf $members {
+        lassign $leaf net leaf_x leaf_y driver flops
+        set total [expr {$total + [get_property [get_pins $driver/X] arrival_max_rise] * $flops}]
+        incr count $flops
+    }
+    dict set mean_arrival $source [expr {$total / $count}]
+}
+set reach [expr {round($lockup_leaf_reach * [$block getDbUnitsPerMicron])}]
+foreach entry $pads {
+    lassign $entry latch pad source candidates
+    set mean [dict get $mean_arrival $source]
+    # The constraints give each clock the default waveform, which falls at half the period
+    set fall_edge [expr {[get_property [get_clocks [lindex $source 0]] period] / 2.0}]
+    set gate [$latch findITerm GATE_N]
+    set padded [[$pad findITerm X] getNet]
+    set input [$pad findITerm A]
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate distance leaf
+        if {$distance > $reach && $best ne ""} {
+            break
+        }
+        # Through the buffer, and straight from the leaf where that comes nearer
+        foreach through {1 0} {
+            $input disconnect
+            $gate disconnect
+            if {$through} {
+                $input connect $leaf
+                $gate connect $padded
+            } else {
+                $gate connect $leaf
+            }
+            estimate_parasitics -placement
+            set arrival [expr {[get_property [get_pins [$latch getName]/GATE_N] arrival_max_fall] - $fall_edge}]
+            if {$best eq "" || abs($arrival - $mean) < abs([lindex $best 2] - $mean)} {
+                set best [list $leaf $through $arrival]
+            }
+        }
+    }
+    lassign $best leaf through arrival
+    $input disconnect
+    $gate disconnect
+    if {$through} {
+        $input connect $leaf
+        $gate connect $padded
+    } else {
+        $gate connect $leaf
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $padded
+    }
+    puts [format "lockup latch %s: on %s%s, opens at %.3f ns against a mean arrival of %.3f ns" [$latch getName] \
+        [$leaf getName] [expr {$through ? " through $lockup_clock_pad" : ""}] $arrival $mean]
+}
+estimate_parasitics -placement

@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-open_checkpoint 8_route
+open_checkpoint 8_trim
 set_propagated_clock [all_clocks]
 
 # FILL

@@ -200,6 +200,16 @@ set clock_pad_cells {
     sky130_fd_sc_hd__clkdlybuf4s15_1 0.35
     sky130_fd_sc_hd__clkbuf_1 0.17
 }
+# The strip's taps set the input bits' hold at ff, while the port-register limit holds their arrival at ss. Its delay
+# cells are therefore those with the least delay at ff for their delay at ss: 0.34 to 0.36 ns at ff per ns at ss
+# for the 25 and 15 variants and the clock buffer, against 0.40 for the 50 variant.
+set clock_region_pad_cells {
+    strip {
+        sky130_fd_sc_hd__clkdlybuf4s25_1 0.48
+        sky130_fd_sc_hd__clkdlybuf4s15_1 0.35
+        sky130_fd_sc_hd__clkbuf_1 0.17
+    }
+}
 set clock_balance_tolerance 0.05
 # Port budgets count from the mean arrival with no common-path credit, so every input bit needs hold delay of about
 # a tenth of the insertion delay at ff. The taps of the input stations in the west strip aim 0.4 ns early at ss,
@@ -208,6 +218,8 @@ set clock_balance_tolerance 0.05
 # within 0.7 ns.
 set clock_tap_skews {strip -0.4 logic -0.15}
 set clock_balance_rounds 8
+# The routed groups are moved again where they lie more than this off their aim
+set clock_trim_tolerance 0.05
 # Test mode is held low in functional operation and high in shift mode
 set static_ports {test_mode 0}
 set setup_margin 0.05

@@ -86,6 +86,7 @@ set clock_max_skew 0.15
 set clock_max_slew 0.18
 set clock_cluster_size 32
 set lockup_clock_pad sky130_fd_sc_hd__clkbuf_1
+set lockup_leaf_reach 100.0
 set static_ports {}
 set setup_margin 0.05
 set hold_margin 0.1
