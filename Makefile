@@ -89,7 +89,7 @@ $(BUILD)/$(1)/4_pdn.inputs: $(BUILD)/$(1)/3_scan.odb flow/pdn.tcl $(FLOW) flow/$
 $(BUILD)/$(1)/4_pdn.odb: $(BUILD)/$(1)/4_pdn.inputs
 	$$(call run,$(1),4_pdn,,$(LAYOUT) flow/pdn.tcl)
 
-$(BUILD)/$(1)/5_place.inputs: $(BUILD)/$(1)/4_pdn.odb flow/place.tcl $(FLOW) flow/$(1).tcl constraints/$(1)_func.sdc constraints/$(1)_flow.sdc FORCE
+$(BUILD)/$(1)/5_place.inputs: $(BUILD)/$(1)/4_pdn.odb flow/place.tcl flow/spares.tcl $(FLOW) flow/$(1).tcl constraints/$(1)_func.sdc constraints/$(1)_flow.sdc FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/5_place.inputs

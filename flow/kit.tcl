@@ -25,6 +25,13 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set diode_cell sky130_fd_sc_hd__diode_2
 set filler_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+# Each cluster of spare cells, next to its own tie cell
+set spare_cells {
+    sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__dfrtp_1
+    sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nor2_1 sky130_fd_sc_hd__nor2_1
+    sky130_fd_sc_hd__a21oi_1 sky130_fd_sc_hd__o21ai_1 sky130_fd_sc_hd__a21o_1 sky130_fd_sc_hd__mux2_1
+    sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__buf_4
+}
 set dont_use_cells {
     sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
     sky130_fd_sc_hd__lpflow_*

@@ -173,6 +173,15 @@ set place_density 0.60
 # reaches from one edge station to the next. The registers that write a macro or take its read data stand at its
 # data pins, in the gap beside it.
 set pin_register_patterns {u_capture_west.* u_capture_east.*}
+
+# Spare clusters stand in the logic column, beside the sequencer, event plane, registers and ring node, and in the
+# middle of the east region. The west strip and the bank's column gaps get none: their registers' local clock trees
+# set the skew and the port-register spread, and a fixed cluster among them moved both past their limits.
+set spare_sites {
+    850 300  960 300  850 420  960 420  850 540  960 540  850 660  960 660  850 780  960 780  850 900  960 900
+    900 1100
+    2790 300  2790 800  2790 1400  2790 2000
+}
 set pin_register_macros [list $sram_cell {din0* dout1*}]
 
 # CLOCK TREE AND REPAIR

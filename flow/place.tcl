@@ -87,6 +87,8 @@ foreach inst $pin_registers {
 }
 puts "registers at pins: [llength $pin_registers]"
 
+source flow/spares.tcl
+
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
@@ -186,9 +188,10 @@ proc sweep {inst} {
 }
 
 # FLIP-FLOPS BY CLOCK
+# Spare flip-flops stay off the chains: their inputs are tied until a change takes one
 set flops {}
 foreach inst [$block getInsts] {
-    if {![regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName]]} {
+    if {![regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set clock_pin [$inst findITerm CLK]

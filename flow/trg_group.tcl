@@ -76,6 +76,14 @@ set scan_output_gate {}
 # PLACEMENT
 set place_density 0.70
 set pin_register_patterns {}
+
+# Spare clusters on a 6 x 4 grid over the core, among the units, the term plane and the ring node
+set spare_sites {}
+foreach y {65 195 325 455} {
+    foreach x {60 175 290 405 520 635} {
+        lappend spare_sites $x $y
+    }
+}
 set pin_register_macros {}
 
 # CLOCK TREE AND REPAIR

@@ -9,6 +9,7 @@ import layout
 from settings import SettingsError, lef_files, read_settings, tcl_list
 
 # TARGETS
+SPARE_NAME = re.compile(r"^spare_\d+_")
 PLACED_UTILIZATION = (59.0, 61.0)
 ROUTED_UTILIZATION = 70.0
 PARTITION_TOP_LAYER = "met4"
@@ -119,20 +120,27 @@ def check_utilization(level, design, kind):
     core = design.core()
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     area = 0.0
+    spare_area = 0.0
     for component in design.components:
         master = design.library.master(component.master)
         cell = component.master.split("__")[-1]
         if master.kind.startswith("CORE SPACER") or cell.startswith("decap") or cell.startswith("fill"):
             continue
-        area += master.area
+        if SPARE_NAME.match(component.name):
+            spare_area += master.area
+        else:
+            area += master.area
+    # The target holds for the function's cells; the spare cells are counted apart
     utilization = 100.0 * area / core_area
+    with_spares = 100.0 * (area + spare_area) / core_area
     if kind == "placed":
         ok = PLACED_UTILIZATION[0] <= utilization <= PLACED_UTILIZATION[1]
         target = f"{PLACED_UTILIZATION[0]:.0f} to {PLACED_UTILIZATION[1]:.0f}%"
     else:
-        ok = utilization <= ROUTED_UTILIZATION
+        ok = utilization <= ROUTED_UTILIZATION and with_spares <= ROUTED_UTILIZATION
         target = f"at most {ROUTED_UTILIZATION:.0f}%"
-    report(ok, f"{level} {kind} utilization", f"{utilization:.2f}% of {core_area:.0f} um2 core (target {target})")
+    report(ok, f"{level} {kind} utilization", f"{utilization:.2f}% of {core_area:.0f} um2 core without spare cells, "
+           f"{with_spares:.2f}% with their {spare_area:.0f} um2 (target {target})")
 
 
 # PINS

@@ -12,6 +12,8 @@ HOLD_AREA_MAX = 2.0   # percent of the level's cell area
 # Hold repair names each buffer it inserts holdN, and the flow's own repair of the input ports hold_port_N. Repair
 # may also resize a port buffer into a delay cell, which then counts as a hold buffer too.
 HOLD_NAME = re.compile(r"^hold(\d+|_port_\d+)$")
+# Spare cells are left out of the cell area
+SPARE_NAME = re.compile(r"^spare_\d+_")
 PORT_BUFFER = re.compile(r"^(input|output)\d+$")
 DELAY_CELL = re.compile(r"__(dlygate|clkdlybuf|dlymetal)")
 
@@ -38,7 +40,7 @@ def judge(level, stage, path, repair_stage, build):
         master = library.master(component.master)
         if master.kind.startswith("BLOCK") or master.kind.startswith("CORE SPACER") or \
                 master.kind.startswith("CORE WELLTAP") or "decap" in component.master or \
-                re.search(r"__(fill|tap)", component.master):
+                re.search(r"__(fill|tap)", component.master) or SPARE_NAME.match(component.name):
             continue
         cell_area += master.area
         if HOLD_NAME.match(component.name) or \
