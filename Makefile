@@ -167,6 +167,86 @@ endef
 $(eval $(call level_rules,trg_group,,flow/clock_tree.tcl,))
 $(eval $(call level_rules,marina_trg,$(KIT_VIEWS) $(GROUP_VIEWS),flow/htree.tcl,$(BUILD)/trg_group/final.gds,$(BUILD)/trg_group/clock_latency.txt))
 
+# ECO
+# An ECO applies its change file eco/NAME/LEVEL.tcl to the level's final database and runs the final stage on the
+# result, in build/eco/NAME/. In metal mode (the default) it may only reconnect cells that are there, spare cells
+# among them; ECO_MODE=full may add and resize cells. A level that the ECO leaves alone is taken from the base.
+ECO ?= empty
+ECO_MODE ?= metal
+ECO_ROOT = $(BUILD)/eco/$(ECO)
+eco_run = LEVEL=$(1) BUILD_ROOT=$(ECO_ROOT) THREADS=$(THREADS) $(2) /usr/bin/time -f '%e s, %M KB' \
+	-o $(ECO_ROOT)/$(1)/logs/$(3).time $(4) > $(ECO_ROOT)/$(1)/logs/$(3).log 2>&1 || { tail -20 $(ECO_ROOT)/$(1)/logs/$(3).log; exit 1; }
+
+.PHONY: eco
+.PRECIOUS: $(BUILD)/eco/%/trg_group/8_eco.inputs $(BUILD)/eco/%/trg_group/8_eco.odb \
+	$(BUILD)/eco/%/marina_trg/8_eco.inputs $(BUILD)/eco/%/marina_trg/8_eco.odb
+eco: $(ECO_ROOT)/$(LEVEL)/final.def
+
+# $(1) level, $(2) macro views the level reads
+define eco_rules
+$(BUILD)/eco/%/$(1)/8_eco.inputs: eco/%/$(1).tcl $(BUILD)/$(1)/9_final.odb flow/eco.tcl $(FLOW) flow/$(1).tcl $(2) FORCE
+	$$(stamp)
+
+$(BUILD)/eco/%/$(1)/8_eco.odb: $(BUILD)/eco/%/$(1)/8_eco.inputs
+	@mkdir -p $$(@D)/logs
+	@ln -sfn ../../kit $(BUILD)/eco/$$*/kit
+	@if [ $(1) = marina_trg ] && [ ! -e eco/$$*/trg_group.tcl ]; then ln -sfn ../../trg_group $(BUILD)/eco/$$*/trg_group; fi
+	$$(call eco_run,$(1),ECO_CHANGES=eco/$$*/$(1).tcl ECO_MODE=$(ECO_MODE) ECO_BASE=$(BUILD),8_eco,$(LAYOUT) flow/eco.tcl)
+
+$(BUILD)/eco/%/$(1)/final.def $(BUILD)/eco/%/$(1)/final.gds &: $(BUILD)/eco/%/$(1)/8_eco.odb flow/final.tcl flow/gds_pins.py
+	$$(call eco_run,$(1),FINAL_FROM=8_eco,9_final,$(LAYOUT) flow/final.tcl)
+	$(KLAYOUT) -b -r flow/gds_pins.py -rd gds=$(BUILD)/eco/$$*/$(1)/final.gds >> $(BUILD)/eco/$$*/$(1)/logs/9_final.log
+endef
+
+$(eval $(call eco_rules,trg_group,))
+$(eval $(call eco_rules,marina_trg,$(KIT_VIEWS) $(GROUP_VIEWS)))
+
+# An empty change file must give back the base layout. Sign-off's frozen check refuses a start that equals the
+# final layout, so the DEF files are compared here: cells, places, connections, wires, vias and fill. The check must
+# fail on a copy of the result with one spare cell moved by a site.
+ECO_EMPTY_DEF ?= $(BUILD)/eco/empty/marina_trg/final.def
+.PHONY: eco-empty-check eco-empty-check-case
+eco-empty-check:
+	@$(MAKE) --no-print-directory eco ECO=empty LEVEL=marina_trg
+	@if cmp -s $(BUILD)/marina_trg/final.def $(ECO_EMPTY_DEF); then \
+		echo "eco-empty-check: PASS, the empty change gave back the base DEF byte for byte"; \
+	else \
+		echo "eco-empty-check: FAIL, the result differs from the base: $$(diff $(BUILD)/marina_trg/final.def $(ECO_EMPTY_DEF) | sed -n 2p)"; \
+		exit 1; \
+	fi
+
+eco-empty-check-case:
+	@awk '!done && /^ *- spare_0_nand2_1_2 / { match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); sub("\\( " x " ", "( " x + 460 " "); done = 1 } { print }' \
+		$(BUILD)/eco/empty/marina_trg/final.def > $(BUILD)/eco/empty/moved.def
+	@$(MAKE) --no-print-directory eco-empty-check ECO_EMPTY_DEF=$(BUILD)/eco/empty/moved.def > $(BUILD)/eco/empty/case.log 2>&1; \
+	status=$$?; \
+	grep '^eco-empty-check' $(BUILD)/eco/empty/case.log; \
+	if [ $$status -ne 0 ] && grep -q 'eco-empty-check: FAIL, the result differs from the base: .*spare_0_nand2_1_2' $(BUILD)/eco/empty/case.log; then \
+		echo "eco-empty-check-case: PASS, the check failed on the moved spare cell"; \
+	else \
+		echo "eco-empty-check-case: FAIL, the check ended with $$status"; \
+		exit 1; \
+	fi
+
+# The stage must refuse, in metal mode, a change file that needs a new cell
+.PHONY: eco-case
+eco-case:
+	@rm -rf $(BUILD)/eco/case
+	@mkdir -p $(BUILD)/eco/case/marina_trg/logs
+	@ln -sfn ../../kit $(BUILD)/eco/case/kit
+	@ln -sfn ../../trg_group $(BUILD)/eco/case/trg_group
+	@LEVEL=marina_trg BUILD_ROOT=$(BUILD)/eco/case THREADS=$(THREADS) ECO_CHANGES=tests/cases/eco_new_cell.tcl ECO_MODE=metal \
+		ECO_BASE=$(BUILD) $(LAYOUT) flow/eco.tcl > $(BUILD)/eco/case/marina_trg/logs/8_eco.log 2>&1; \
+	status=$$?; \
+	grep -m1 'metal-only change' $(BUILD)/eco/case/marina_trg/logs/8_eco.log; \
+	if [ $$status -ne 0 ] && grep -q 'metal-only change: eco_case_buffer needs a new cell' $(BUILD)/eco/case/marina_trg/logs/8_eco.log \
+			&& [ ! -e $(BUILD)/eco/case/marina_trg/8_eco.odb ]; then \
+		echo "eco-case: PASS, the metal-only stage refused the new cell"; \
+	else \
+		echo "eco-case: FAIL, the stage ended with $$status"; \
+		exit 1; \
+	fi
+
 # FEED POINTS FOR THE IR DROP RUN
 # The chip joins the top's met5 straps only at their ends on the west and east edges, and the top's met5 straps
 # feed the partition's met4 straps where they cross. Sign-off reads committed copies, held equal to these by its

@@ -1,7 +1,8 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-open_checkpoint 8_trim
+# An ECO hands its own routed database to this stage
+open_checkpoint [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "8_trim"}]
 set_propagated_clock [all_clocks]
 
 # FILL

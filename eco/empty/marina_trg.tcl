@@ -1,0 +1,1 @@
+# No change: the stage must give back the base layout
