@@ -1,8 +1,10 @@
 # SPARE CELLS
 # Clusters of spare cells for later changes in metal, each the cells of spare_cells with a tie cell of its own.
-# Every input is tied, reset and set inputs high and the rest low, and every output is left open. Each cell of a
-# cluster goes to the free place nearest the cluster's site, and is fixed there before the logic is placed. Cells,
-# tie cells and tie nets are named spare_K_*.
+# Every input is tied, reset and set inputs high and the rest low, and every output is left open, except that the
+# flip-flops' clock pins join the sample clock: sign-off takes a register with a tied clock for an unclocked one,
+# and a change that takes a spare flip-flop then needs no new clock wire. Each cell of a cluster goes to the free
+# place nearest the cluster's site, and is fixed there before the logic is placed. Cells, tie cells and tie nets
+# are named spare_K_*.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -53,6 +55,7 @@ proc free_stretches {span boxes} {
     return $free
 }
 
+set clock [[$block findBTerm clk] getNet]
 set rows [$block getRows]
 set spares {}
 set tie_nets {}
@@ -108,7 +111,9 @@ foreach {site_x site_y} $spare_sites {
             $inst setLocation $start [$span yMin]
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
-                if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} {
+                    $iterm connect $clock
+                } elseif {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
                     $iterm connect [expr {[string match {*_B} [$mterm getName]] ? $high : $low}]
                 }
             }
@@ -123,8 +128,9 @@ foreach {site_x site_y} $spare_sites {
     incr index
 }
 
-# The repairs leave the spares and their tie nets as they are
-set_dont_touch [lmap inst $spares { get_cells [$inst getName] }]
+# The repairs leave the spares and their tie nets as they are. The flip-flops are left free, since the tree builder
+# stops at a held cell on its clock.
+set_dont_touch [lmap inst $spares { expr {[$inst findITerm CLK] eq "NULL" ? [get_cells [$inst getName]] : [continue]} }]
 set_dont_touch [lmap net $tie_nets { get_nets [$net getName] }]
 
 set spare_area 0.0

@@ -12,7 +12,6 @@ SKEW_MAX = 0.7
 TAP_SPREAD_MAX = 0.1
 PORT_REGISTER_MAX = {"marina_trg": 0.4, "trg_group": 0.25}
 SCAN_PORT = re.compile(r"^scan_(in|out|ring_in|ring_out)\b")
-SPARE_PIN = re.compile(r"^(\S+/)?spare_\d+_")
 
 failures = []
 
@@ -40,8 +39,7 @@ def clock_slew_limit(folder, mode):
 
 def judge(run, constraints):
     where = f"{run.mode} {run.corner}"
-    # Spare flip-flops keep their clock pins tied until a change takes them
-    pins = [p for p in run.clock_pins if MEASURED.search(p[1]) and not SPARE_PIN.match(p[0])]
+    pins = [p for p in run.clock_pins if MEASURED.search(p[1])]
     if not pins:
         report(False, f"{where} clock pins", "no flip-flop or SRAM clock pins")
         return

@@ -16,6 +16,10 @@ KIT_MODELS = "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 SRAM_MODEL = "sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
 
 
+FLOP = re.compile(r"__s?e?df")
+SPARE = re.compile(r"^spare_\d+_")
+SPARE_TIE = re.compile(r"^spare_\d+_(low|high)$")
+
 def plain(name):
     return name.replace("\\", "")
 
@@ -236,7 +240,19 @@ def prepare(arguments):
                     f"{names[mismatch] if mismatch < len(names) else 'ends'}, record " + \
                     f"{record_names[mismatch] if mismatch < len(record_names) else 'ends'}"
             chains.append(chain)
-        results["levels"][level] = {"netlist": path, "chains": chains}
+        # Flip-flops off the chains: spare cells are, by design. A spare flip-flop whose data input is no longer
+        # tied has been taken by a change and is an unscanned register; any other flip-flop off the chains is a fault.
+        on_chains = {name for chain in chains for kind, name, cell in chain["elements"] if "/" not in name}
+        off = {"spare": [], "taken": [], "other": []}
+        for instance in module.instances.values():
+            if not FLOP.search(instance.cell) or instance.name in on_chains:
+                continue
+            if SPARE.match(instance.name):
+                data = netlist.pin_net(instance, "D")
+                off["spare" if data and SPARE_TIE.match(data) else "taken"].append(instance.name)
+            else:
+                off["other"].append(instance.name)
+        results["levels"][level] = {"netlist": path, "chains": chains, "off_chains": off}
         blocks[level] = {c["output"]: c for c in chains}
 
     # File lists and lengths for the simulator
@@ -308,6 +324,13 @@ def judge(arguments):
             report(not first_stages, f"{item} segment ends",
                    f"{len(chain['ends'])} ends before lockup latches" +
                    (f", on a synchronizer's first stage: {' '.join(first_stages)}" if first_stages else ""))
+        off = results["levels"][level]["off_chains"]
+        report(not off["other"], f"{level} flip-flops off the chains",
+               f"{len(off['spare'])} unused spare flip-flops, {len(off['taken'])} taken by a change" +
+               (f", and {len(off['other'])} others: {' '.join(sorted(off['other'])[:4])}" if off["other"] else ""))
+        for name in sorted(off["taken"]):
+            print(f"note {level}: unscanned register {name}, a spare flip-flop taken by a metal-only change; "
+                  "spare flip-flops stand off the chains, and joining one would reroute its chain")
         lengths = [c["record_length"] for c in chains if c["clock"] == "clk"]
         if len(lengths) != 8:
             report(False, f"{level} balance", f"{len(lengths)} clk chains, 8 planned")
