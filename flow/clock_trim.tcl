@@ -5,7 +5,8 @@ source flow/clock_groups.tcl
 # 0.25 ns in either direction, more than the skew and port-register margins. This stage measures each group on the
 # routed wires, extracted as sign-off extracts them, and moves the groups that lie more than clock_trim_tolerance
 # off their aim: a late group loses the delay cell ahead of its tap that brings it nearest the aim, an early one
-# gets one. Hold is repaired again for the new arrivals, and the changed nets are routed again.
+# gets one, each only where that lands nearer the aim than the group is. Hold is repaired again for the new
+# arrivals, and the changed nets are routed again.
 set ::clock_tree_built 1
 open_checkpoint 8_route
 set_propagated_clock [all_clocks]
@@ -137,7 +138,7 @@ foreach name [lsort [dict keys $taps]] {
             dict set touched [$input getName] $input
             incr removed
         }
-    } elseif {$off < -$clock_trim_tolerance} {
+    } elseif {$off < -$clock_trim_tolerance && $region ni $clock_trim_no_gain} {
         # The delay cell, by its delay at ss, that lands nearest the aim, if that is nearer than now
         set best ""
         foreach {cell delay} [region_pad_cells $region] {

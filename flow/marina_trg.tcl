@@ -227,8 +227,10 @@ set clock_balance_tolerance 0.05
 # within 0.7 ns.
 set clock_tap_skews {strip -0.4 logic -0.15}
 set clock_balance_rounds 8
-# The routed groups are moved again where they lie more than this off their aim
+# The routed groups are moved again where they lie more than this off their aim. The strip only ever loses a delay
+# cell there: a later strip would need more hold delay on every input bit, after hold repair.
 set clock_trim_tolerance 0.05
+set clock_trim_no_gain {strip}
 # Test mode is held low in functional operation and high in shift mode
 set static_ports {test_mode 0}
 set setup_margin 0.05
