@@ -5,8 +5,8 @@ source flow/clock_groups.tcl
 # 0.25 ns in either direction, more than the skew and port-register margins. This stage measures each group on the
 # routed wires, extracted as sign-off extracts them, and moves the groups that lie more than clock_trim_tolerance
 # off their aim: a late group loses the delay cell ahead of its tap that brings it nearest the aim, an early one
-# gets one, each only where that lands nearer the aim than the group is. Hold is repaired again for the new
-# arrivals, and the changed nets are routed again.
+# gets one, each only where that lands nearer the aim than the group is. Slew and hold are then repaired on the
+# extracted wires, and the changed nets are routed again.
 set ::clock_tree_built 1
 open_checkpoint 8_route
 set_propagated_clock [all_clocks]
@@ -175,32 +175,38 @@ foreach name [lsort [dict keys $taps]] {
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 
-# HOLD
-# The new arrivals are repaired on the routed wires, the changed nets on their estimate
-if {$removed || [llength $added]} {
-    foreach {layer adjustment} $route_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
+# REPAIR ON THE ROUTED WIRES
+# Slew and hold are repaired once more on the extracted wires. The placement and global-route estimates read a few
+# long nets light, which left slews up to 0.79 ns against the 0.75 ns limit at sign-off, and the trim moves
+# arrivals. Cells that the repairs add or resize find legal places with every other cell locked, and only their
+# nets and the trim's are routed again.
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+set masters_before {}
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+with_static_ports_free repair_design
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_repair_options
+set repaired 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+        continue
     }
-    global_route -start_incremental
-    set before [llength [$block getInsts]]
-    set names_before {}
-    foreach inst [$block getInsts] {
-        dict set names_before [$inst getName] 1
-    }
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_repair_options
-    foreach inst [$block getInsts] {
-        if {![dict exists $names_before [$inst getName]]} {
-            lappend added $inst
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-                    dict set touched [[$iterm getNet] getName] [$iterm getNet]
-                }
-            }
+    incr repaired
+    lappend added $inst
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            dict set touched [[$iterm getNet] getName] [$iterm getNet]
         }
     }
-    puts "clock trim: [expr {[llength [$block getInsts]] - $before}] hold cells added"
+}
+puts "clock trim: $repaired cells added or resized by the repairs"
 
-    # New cells find legal places, every other cell stays
+if {[llength $added] || [dict size $touched]} {
     set locked {}
     foreach inst [$block getInsts] {
         if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
@@ -225,6 +231,8 @@ if {$removed || [llength $added]} {
     detailed_route -output_drc $build/reports/8_trim_drc.rpt -verbose 1
     check_antennas -report_file $build/reports/8_trim_antennas.rpt
     check_wiring
+} else {
+    global_route -end_incremental
 }
 puts "clock trim: $removed delay cells removed, [llength $added] cells added, [dict size $touched] nets routed again"
 write_checkpoint 8_trim
