@@ -3,7 +3,8 @@ Design review
 
 The plan was read against the requirements before design work, by working concrete cases through it and
 recomputing its budgets. Each finding below comes with the case that fails (R1 to R13). A second reading of the
-revised plan added S1 to S4.
+revised plan added S1 to S4, a reading of the inverter clock tree C1 to C4, and a reading of the spare cells, the
+clock trim after routing and the automatic re-arm of release 1.2 D1 to D9.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +155,69 @@ revised plan added S1 to S4.
      - None in the layout now: the latch is harmless to function and shift. The worst setup slack of paths that
        end at flip-flops, macros and ports is reported per level, mode and corner without latch endpoints.
      - ``make level-slack``
+   * - D1
+     - The trim leaves a group up to 0.05 ns off its aim, while the strip had 20 ps of the port-register budget
+       and 20 ps of skew in release 1.0. A strip group 0.04 ns early is left there: 0.42 ns before the mean and
+       0.72 ns of skew.
+     - serious
+     - The trim aims at the measured margins of the routed build, not at 1.0's: in the 1.1 build the skew is
+       0.612 ns and the strip 0.282 ns before the mean. The stage does not judge the budgets; the clock check
+       does, and fails the build.
+     - ``check-clocks`` at ss and ff on the release build
+   * - D2
+     - A delay cell of 0.19 ns or more cannot bring a group within 0.05 ns: a group 0.06 ns late would land 0.13 ns
+       early, and a second pass would move it back.
+     - serious
+     - A group moves only where the move lands nearer its aim than it is, so a group within half a step stays
+       and no move repeats. Finer steps by swapping delay cells in place are not taken.
+     - the trim's log in the release build
+   * - D3
+     - A cell added ahead of a strip tap after hold repair makes its input bits later to capture by up to 0.065 ns
+       at ff, more than one repair buffer, so each of about 144 bits would need another cell, over the hold-buffer
+       target's headroom.
+     - serious
+     - The trim never adds a cell to the strip, and the hold repair runs again after it.
+     - ``check-hold-buffers`` on the release build
+   * - D4
+     - The plan said the strip's 0.4 ns at ss is 0.12 ns at ff because delay cells shrink less than the trees. The
+       strip's cells now shrink about as much (2.7 to 2.9 times), so it is about 0.15 ns early at ff.
+     - minor
+     - The figure and its reason are corrected.
+     - flat hold at ff between instances
+   * - D5
+     - Spare flip-flops off the chains make every change that takes one an unscanned register. Scan spare
+       flip-flops stitched into the chains with their data input tied would keep full scan through a
+       metal-only change.
+     - serious
+     - Not taken in 1.1. With the spare flip-flops on the chains every chain order changed, and the trial build
+       missed the skew (0.826 ns), the port-register budget (0.436 ns) and the partition's ``scan_out`` budget
+       (-0.064 ns). A change that takes a spare flip-flop adds one unscanned register, which the scan check
+       lists and the plan gives.
+     - ``check-scan`` (flip-flops off the chains)
+   * - D6
+     - One cluster's logic gates cannot decode a new 8-bit register address and still change the sequencer.
+     - minor
+     - The plan says that a cluster serves a free bit of an existing register, whose decode and read select exist
+       as nets, and that a new address takes two clusters.
+     - the 1.2 change (REARM in ``CONTROL``)
+   * - D7
+     - With ``REARM`` = 1 and ``COUNT[0]`` = 5 the completion flag, left at 1 by the firing, would complete level 0
+       after one occurrence if the self re-arm did not reload it.
+     - serious
+     - The specification says that the self re-arm is an arming in every respect, the flag included, and the
+       RTL makes it through the arming path.
+     - bench ``rearm``
+   * - D8
+     - The specification left open the level and count after a disarm that lands on a firing edge, the count after
+       an arm that lands on an advance, and which ``armed`` and level the store-qualify bit uses when a write to
+       ``CONTROL`` lands on the word's edge.
+     - minor
+     - The specification states that a write to ``CONTROL`` replaces rules 1 to 4 at its edge, that a disarm keeps
+       level and count, and that the store-qualify bit uses the state before the edge.
+     - bench ``rearm`` and ``sequencer``
+   * - D9
+     - Host software for 1.1, where bits above ``CONTROL``'s width are ignored, may arm with 0x03 and set
+       ``REARM`` on 1.2.
+     - minor
+     - The specification tells hosts to write the bits above ``ARM`` as 0 and notes the change from 1.1.
+     - none; a host requirement

@@ -345,9 +345,9 @@ Chains   Clock                 Ports                                   Path
 
 Each chain enters at its scan input pin, runs through ``u_group0`` to ``u_group3`` in order, entering each
 partition at its south edge and leaving at its north edge, and then passes the top's own flops on its way to the
-scan output pin. Every flop is on a chain, the reset synchronizers included, and no chain ends on a
-synchronizer's first stage. The eight ``clk`` chains are balanced to within 5%. The ring chain is much shorter,
-and the scan check reports its length.
+scan output pin. Every flop of the function is on a chain, the reset synchronizers included, and no chain ends on a
+synchronizer's first stage. The spare flip-flops stay off the chains (section Spare cells and ECOs). The eight
+``clk`` chains are balanced to within 5%. The ring chain is much shorter, and the scan check reports its length.
 
 Every chain end that leaves a level has a lockup latch, ``sky130_fd_sc_hd__dlxtn``, which is transparent while
 its clock is low. The next level's first flop then sees the shifted bit held for half a shift cycle. The hops
@@ -437,8 +437,8 @@ latest register (limit 7.0 ns at ss)        4.75 ns        1.8 ns
 
 The top's registers are padded to the partitions' arrival, so the mean arrival is about 4.4 ns at ss and 1.7 ns
 at ff, and the derate part of each input bit's hold requirement falls from about 0.20 to 0.17 ns at ff. The rest
-comes from the taps' aims. The west strip's taps aim 0.4 ns early at ss, which is about 0.12 ns at ff, because
-the delay cells shrink less from ss to ff (2.4 times) than the partitions' trees (2.8 times). The logic column's taps aim 0.15 ns early,
+comes from the taps' aims. The west strip's taps aim 0.4 ns early at ss, which is about 0.15 ns at ff, since the
+strip's delay cells shrink from ss to ff about as much (2.7 to 2.9 times) as the partitions' trees (2.8 times). The logic column's taps aim 0.15 ns early,
 since routing makes their gated trees about that much later at ss than the estimate on which they are balanced.
 The east region aims at the common arrival. What remains of each bit's need is repaired bit by bit with one
 ``clkbuf_1`` at a time after its port buffer (0.05 ns at ff each), timed again before the next.
@@ -462,6 +462,27 @@ registers, which the flat run gives at least 0.3 ns of hold slack at ff before t
 leaves them positive.
 
 The local trees of the port-path registers are built to equal depth so that they stay inside the last two budgets.
+
+Balanced on the placement's wire estimate, the groups came out of routing up to 0.25 ns from their aims, either
+way, which left 24 ps of the skew and 20 ps of the port-register spread in release 1.0. From release 1.1 a stage
+after detailed routing (``8_trim``) extracts the routed top with sign-off's rules, takes each tap group's mean late
+arrival at ss with the 5% derates, and moves a group that lies more than 0.05 ns from its aim: a late group loses
+the delay cell ahead of its tap that brings it nearest its aim, an early one gains one, each only where that lands
+nearer the aim than the group is. A cell is at least 0.17 ns, so a group within half a step stays where it is. The
+strip only ever loses a cell, since a later strip needs more hold delay on every input bit after hold repair. The
+stage then repairs slew and hold on the extracted wires, where the estimates had read a few long nets light
+(0.79 ns against the 0.75 ns limit), and routes the changed nets again. The partitions count at their pin's arrival plus the mean latency to their
+registers that the partition's own trim stage measures, which came within 0.05 ns of flat timing where the timing
+view's tree paths did not.
+
+The strip's taps take their delay cells from ``clkdlybuf4s25``, ``clkdlybuf4s15`` and ``clkbuf_1`` only. These give
+0.34 to 0.36 ns at ff per ns at ss against 0.40 for ``clkdlybuf4s50``, and the strip's arrival at ff sets the input
+bits' hold while its arrival at ss is held by the port-register budget. In the first build with spare cells the
+50 variant on the strip left 1,299 port hold cells (2.77%); without it, 827.
+
+Each lockup latch of the partition takes, of the clock leaves within 100 um, the one that opens it nearest the
+flip-flops' mean arrival at ss, through its small buffer or straight from the leaf. The nearest leaf alone left the
+``scan_out[7]`` latch 0.26 ns late in that build and its output budget 24 ps short.
 
 ``ring_clk`` enters under the logic column and has its own small tree: a trunk from its pin, a root at
 (810.2, 1118.3), two branches and one ``clkbuf_8`` tap for each partition pin, and a local tap at the centre of the
@@ -702,6 +723,53 @@ The currents of the same runs are held to the technology LEF's average current l
 power-current``. The largest are 2.30 mA through a single via4 cut where a top met4 strap meets the met5 strap
 on the middle SRAM row's ring (limit 2.49 mA per cut), 3.17 mA/um on met5 beside the bank (limit 10.17), and
 1.80 mA/um on met4 (limit 6.8). Each strap end takes in at most 1.44 mA (0.90 mA/um of its width).
+
+Spare cells and ECOs
+--------------------
+
+From release 1.1 both levels carry spare cells for changes in metal only. A change of this design is a
+configuration bit with its write enable and read-back, a few gates in the sequencer, event or term logic, or a
+buffer for timing, so each cluster holds what one such change takes, beside a tie cell of its own:
+
+==========================  =====  ===================================================
+Cell                        Count  Serves
+==========================  =====  ===================================================
+``dfrtp_1``                 2      a register with the level's reset
+``mux2_1``                  1      its write enable
+``a21o_1``                  1      its read-back into a read multiplexer
+``nand2_1``, ``nor2_1``     2, 2   gates of a changed condition
+``a21oi_1``, ``o21ai_1``    1, 1   gates of a changed condition
+``inv_2``                   2      polarity
+``buf_4``                   1      a buffer for a long or loaded net
+``conb_1``                  1      ties the cluster's inputs
+==========================  =====  ===================================================
+
+A cluster serves a free bit of an existing register, whose write strobe and read select are already nets; a bit at
+a new address needs the address decoded too, which takes a second cluster. A cluster takes 112.6 um2. The partition has 24 clusters on a 6 x 4 grid over its core, among the units, the
+term plane and the ring node (2,703 um2, 1.26% of its cell area). The top has 17 in the logic column, beside the
+sequencer, event plane, registers and ring node, and in the middle of the east region (1,914 um2, 1.04%). The west
+strip and the bank's column gaps get none: their registers' local clock trees set the skew and the port-register
+spread, and with clusters there the trim could not bring the skew back under 0.7 ns (1.003 ns in a trial).
+
+The cells are placed and fixed before the logic. Their inputs are tied, reset inputs high and the rest low, and
+their outputs are open, except that the flip-flops' clock pins are on the sample clock, so that sign-off does not
+take them for unclocked registers and a change needs no new clock wire. Every spare cell but the flip-flops is held
+by ``dont_touch`` through the tree, the repairs and routing. The spares are counted apart: the floorplan check
+judges the partition's 60% without them (60.17% placed, 60.94% with them), and the hold-buffer share leaves them out
+of the cell area.
+
+The spare flip-flops are not on the scan chains. A change that takes one adds an unscanned register, which the
+scan check lists by name, and its input cone loses the coverage of scan test. Scan flip-flops stitched into the
+chains with their data input tied would keep full scan through such a change, but in a trial build they changed
+every chain's order and the layout moved past the skew, port-register and partition ``scan_out`` budgets (design
+review, row D5), so release 1.1 keeps them off.
+
+A change is a Tcl file ``eco/NAME/LEVEL.tcl`` of reconnections (``eco_connect``, ``eco_new_net``, with
+``eco_expect`` to check a net's driving cell in the base), which ``make eco`` applies to the level's final database
+in ``build/eco/NAME/``. In metal mode, the default, a new or resized cell stops the stage, every cell keeps its
+master, place and orientation, and only the nets whose pins changed are routed again. The final stage then
+extracts and writes the database, DEF and GDS. The ECO's RTL and bench changes are patches in ``eco/NAME/``, applied
+to a copy of the sources, and its sign-off configuration holds the result to the base with a ``[frozen]`` table.
 
 Sizing
 ------
