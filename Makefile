@@ -174,12 +174,14 @@ $(eval $(call level_rules,marina_trg,$(KIT_VIEWS) $(GROUP_VIEWS),flow/htree.tcl,
 ECO ?= empty
 ECO_MODE ?= metal
 ECO_ROOT = $(BUILD)/eco/$(ECO)
-eco_run = LEVEL=$(1) BUILD_ROOT=$(ECO_ROOT) THREADS=$(THREADS) $(2) /usr/bin/time -f '%e s, %M KB' \
-	-o $(ECO_ROOT)/$(1)/logs/$(3).time $(4) > $(ECO_ROOT)/$(1)/logs/$(3).log 2>&1 || { tail -20 $(ECO_ROOT)/$(1)/logs/$(3).log; exit 1; }
+# $(1) level, $(2) settings, $(3) stage, $(4) command, $(5) the ECO's folder
+eco_run = LEVEL=$(1) BUILD_ROOT=$(5) THREADS=$(THREADS) $(2) /usr/bin/time -f '%e s, %M KB' \
+	-o $(5)/$(1)/logs/$(3).time $(4) > $(5)/$(1)/logs/$(3).log 2>&1 || { tail -20 $(5)/$(1)/logs/$(3).log; exit 1; }
 
 .PHONY: eco
 .PRECIOUS: $(BUILD)/eco/%/trg_group/8_eco.inputs $(BUILD)/eco/%/trg_group/8_eco.odb \
-	$(BUILD)/eco/%/marina_trg/8_eco.inputs $(BUILD)/eco/%/marina_trg/8_eco.odb
+	$(BUILD)/eco/%/marina_trg/8_eco.inputs $(BUILD)/eco/%/marina_trg/8_eco.odb $(BUILD)/eco/%/src.inputs \
+	$(BUILD)/eco/%/design.json
 eco: $(ECO_ROOT)/$(LEVEL)/final.def
 
 # $(1) level, $(2) macro views the level reads
@@ -191,15 +193,60 @@ $(BUILD)/eco/%/$(1)/8_eco.odb: $(BUILD)/eco/%/$(1)/8_eco.inputs
 	@mkdir -p $$(@D)/logs
 	@ln -sfn ../../kit $(BUILD)/eco/$$*/kit
 	@if [ $(1) = marina_trg ] && [ ! -e eco/$$*/trg_group.tcl ]; then ln -sfn ../../trg_group $(BUILD)/eco/$$*/trg_group; fi
-	$$(call eco_run,$(1),ECO_CHANGES=eco/$$*/$(1).tcl ECO_MODE=$(ECO_MODE) ECO_BASE=$(BUILD),8_eco,$(LAYOUT) flow/eco.tcl)
+	$$(call eco_run,$(1),ECO_CHANGES=eco/$$*/$(1).tcl ECO_MODE=$(ECO_MODE) ECO_BASE=$(BUILD),8_eco,$(LAYOUT) flow/eco.tcl,$(BUILD)/eco/$$*)
 
 $(BUILD)/eco/%/$(1)/final.def $(BUILD)/eco/%/$(1)/final.gds &: $(BUILD)/eco/%/$(1)/8_eco.odb flow/final.tcl flow/gds_pins.py
-	$$(call eco_run,$(1),FINAL_FROM=8_eco,9_final,$(LAYOUT) flow/final.tcl)
+	$$(call eco_run,$(1),FINAL_FROM=8_eco,9_final,$(LAYOUT) flow/final.tcl,$(BUILD)/eco/$$*)
 	$(KLAYOUT) -b -r flow/gds_pins.py -rd gds=$(BUILD)/eco/$$*/$(1)/final.gds >> $(BUILD)/eco/$$*/$(1)/logs/9_final.log
 endef
 
 $(eval $(call eco_rules,trg_group,))
 $(eval $(call eco_rules,marina_trg,$(KIT_VIEWS) $(GROUP_VIEWS)))
+
+# ECO SOURCES AND SIGN-OFF
+# An ECO's changes to the RTL and the bench are patches in eco/NAME/, applied by make to a copy of the sources in
+# build/eco/NAME/src, so that the base keeps its own sources and rebuilds as it was. The patched RTL is
+# synthesized again for the ECO's reference netlist, its bench runs on the copy, and signoff/marina_trg-NAME.toml
+# judges the ECO's final layout against that netlist and the base's layout.
+ECO_SOURCE = $(ECO_ROOT)/src
+ECO_SOURCES := $(RTL) $(wildcard tb/*) $(wildcard model/*) design.json
+
+.SECONDEXPANSION:
+$(BUILD)/eco/%/src.inputs: $(ECO_SOURCES) $$(wildcard eco/$$*/*.patch) scripts/eco_design.py FORCE
+	$(stamp)
+
+$(BUILD)/eco/%/design.json: $(BUILD)/eco/%/src.inputs
+	rm -rf $(BUILD)/eco/$*/src
+	mkdir -p $(BUILD)/eco/$*/src
+	cp -r rtl tb model design.json $(BUILD)/eco/$*/src/
+	for patch in eco/$*/*.patch; do patch -s -d $(BUILD)/eco/$*/src -p1 < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py --design $(BUILD)/eco/$*/src/design.json --source $(BUILD)/eco/$*/src --output $@
+
+$(BUILD)/eco/%/marina_trg/1_synth.v: $(BUILD)/eco/%/design.json $(BUILD)/marina_trg/1_synth.inputs
+	@mkdir -p $(@D)/logs
+	@ln -sfn ../../kit $(BUILD)/eco/$*/kit
+	@ln -sfn ../../trg_group $(BUILD)/eco/$*/trg_group
+	$(call eco_run,marina_trg,RTL="$$(ls $(BUILD)/eco/$*/src/rtl/*.sv | sort)",1_synth,$(SYNTHESIZE) $@,$(BUILD)/eco/$*)
+
+.PHONY: eco-bench eco-signoff
+eco-bench: $(ECO_ROOT)/design.json
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f tb/bench.mk bench BENCH_BUILD=$(abspath $(ECO_ROOT))/bench
+
+# The base's partition is signed off by make signoff; the ECO's top, the bench on its sources and the own checks
+# on its layout here. The checks read the ECO's folder, where the stages that a metal-only change keeps are the
+# base's.
+eco-signoff: $(ECO_ROOT)/marina_trg/final.def $(ECO_ROOT)/marina_trg/1_synth.v
+	$(SIGNOFF) run signoff/marina_trg-$(ECO).toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory eco-bench
+	$(MAKE) --no-print-directory eco-checks
+
+.PHONY: eco-checks
+eco-checks:
+	@for file in 5_place.def scan_chains.txt; do ln -sfn ../../../marina_trg/$$file $(ECO_ROOT)/marina_trg/$$file; done
+	@mkdir -p $(ECO_ROOT)/signoff
+	@ln -sfn ../../../signoff/marina_trg-$(ECO) $(ECO_ROOT)/signoff/marina_trg
+	@ln -sfn ../../../signoff/trg_group $(ECO_ROOT)/signoff/trg_group
+	$(MAKE) --no-print-directory checks BUILD=$(ECO_ROOT) POWER_IR=$(ECO_ROOT)/signoff
 
 # An empty change file must give back the base layout. Sign-off's frozen check refuses a start that equals the
 # final layout, so the DEF files are compared here: cells, places, connections, wires, vias and fill. The check must

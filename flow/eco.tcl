@@ -58,6 +58,21 @@ proc eco_pin_net {name pin} {
     return [$iterm getNet]
 }
 
+# Stops the change unless a net is driven by the named cell type, so that a change written against one base
+# database cannot land on another
+proc eco_expect {net master} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set found [[[$iterm getInst] getMaster] getName]
+            if {$found ne "sky130_fd_sc_hd__$master"} {
+                error "net [$net getName] is driven by $found, not $master"
+            }
+            return $net
+        }
+    }
+    error "net [$net getName] has no driving cell"
+}
+
 proc eco_new_net {name} {
     global block touched
     if {[$block findNet $name] ne "NULL"} {
@@ -76,6 +91,9 @@ proc eco_connect {name pin net} {
     if {$iterm eq "NULL"} {
         error "$name has no pin $pin"
     }
+    # A taken spare cell gives up its hold against the repairs; any other cell keeps it
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         dict set touched [$old getName] $old
@@ -86,8 +104,9 @@ proc eco_connect {name pin net} {
     $iterm connect $net
     dict set touched [$net getName] $net
     if {[string match spare_* $name]} {
-        $inst setDoNotTouch 0
         dict set taken $name [[$inst getMaster] getName]
+    } else {
+        $inst setDoNotTouch $held
     }
     puts "eco: $name/$pin from [expr {$old eq "NULL" ? "no net" : [$old getName]}] to [$net getName]"
 }
