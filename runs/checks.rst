@@ -87,6 +87,12 @@ Bad inputs (``scan_faults.py`` on the partition's netlist, given to ``make check
                 510 as if the capture clock had shifted, next pattern after 510
     sync_first  FAIL trg_group chain 2 segment ends: 1 ends before lockup latches, on a synchronizer's first stage
 
+Since release 1.1 the check also lists each level's flip-flops off the chains: unused spare flip-flops, spare
+flip-flops that a change has taken, each noted as an unscanned register, and any other flip-flop, which fails it.
+Bad input (``scan_spare_renamed.sed`` on the top's netlist, a spare flip-flop under another name)::
+
+    FAIL marina_trg flip-flops off the chains: 33 unused spare flip-flops, 0 taken by a change, and 1 others: extra_register
+
 On the design the check passes:
 
 ==========  ========================  ==========================  ==============================
@@ -248,6 +254,23 @@ Not covered yet
 - The scan capture is judged by its effect (bits changed, not a shift, the next pattern on time), not against
   expected values, since no model of the captured state exists.
 - The port-register figures take the mean over every register of the level on that clock, SRAMs included.
+
+ECO stage
+---------
+
+Two targets hold the ECO stage to what the plan asks of it. ``eco-case`` gives the stage, in metal mode, a change
+file that adds a buffer (``tests/cases/eco_new_cell.tcl``), and passes only if the stage stops on it without
+writing a database::
+
+    Error: eco.tcl, 125 metal-only change: eco_case_buffer needs a new cell (sky130_fd_sc_hd__buf_2); take a spare cell
+    eco-case: PASS, the metal-only stage refused the new cell
+
+``eco-empty-check`` runs the stage with an empty change file and compares the result's DEF with the base's byte for
+byte, in place of sign-off's frozen check, which refuses a start equal to the final layout. It was seen to fail on
+a copy of the result with one spare cell moved by a site (``make eco-empty-check-case``)::
+
+    eco-empty-check: FAIL, the result differs from the base: <     - spare_0_nand2_1_2 sky130_fd_sc_hd__nand2_1 + FIXED ( 848700 299200 ) N ;
+    eco-empty-check-case: PASS, the check failed on the moved spare cell
 
 Reports and the hand-off
 ------------------------
