@@ -111,6 +111,7 @@ Output                                                 For the word taken at edg
 =====================================================  =====================================
 ``event_out``                                          after edge n + 5
 ``trigger_out`` rises, when the word fires             after edge n + 6
+``trigger_out`` falls, when the word fires, REARM = 1  after edge n + 7
 ``trace_*_out`` carry the word                         after edge n + D + 5
 ``capture_out`` carries ``capture_in`` of edge n       after edge n + 1
 =====================================================  =====================================
@@ -147,6 +148,59 @@ A reset leaves the sequencer disarmed at level 0 with count 0. A write of 1 to `
 ``level`` and ``count`` return to 0 and ``triggered`` is cleared. A write of 0 disarms it and clears
 ``triggered``. While armed, a write to a level register or ``LAST_LEVEL`` is refused with status ``ARMED``, so a
 level's target cannot change under a running count.
+
+Automatic re-arm
+~~~~~~~~~~~~~~~~
+
+``CONTROL.REARM`` (bit 1) exists from release 1.2 on. Earlier releases have ``CONTROL.ARM`` alone and behave as
+with REARM at 0. With REARM at 0 the sequencer works as described above, and ``trigger_out`` stays 1 after a
+firing until the host re-arms or disarms it over the ring.
+
+Hosts write the bits of ``CONTROL`` above ``ARM`` as 0. Release 1.1 ignored them, so a host that armed with
+0x03 or all ones there sets REARM from release 1.2 on. Every write to ``CONTROL`` sets both bits at the edge where
+it lands. So 0x03 arms with REARM set, 0x02 disarms
+and sets REARM, 0x01 arms and clears REARM, and 0x00 disarms and clears it. REARM reads back as written, and on
+its own it neither arms nor disarms: after 0x02 the sequencer stays disarmed, and level writes are accepted.
+
+With REARM at 1 the sequencer re-arms itself after every firing, so it captures one segment per firing without
+the host. The firing itself is unchanged: the word is marked, ``triggered`` is set and ``count`` becomes
+``count + 1``. At the next edge ``triggered`` is 1, so rule 1 applies and the word after the firing word is not
+evaluated. At that same edge the sequencer re-arms as a write of 1 to ``CONTROL.ARM`` does: ``level`` and
+``count`` return to 0, ``triggered`` is cleared and ``armed`` stays 1. For word ``n`` firing at level ``L`` with
+``count`` = ``c`` before its edge:
+
+=========  ========  ================================================  ======================================
+Edge       Word      Outcome for the word                              State after the edge
+=========  ========  ================================================  ======================================
+n + 6      n         fires, marked, store bit from ``STORE_MASK[L]``   armed 1, triggered 1, level ``L``,
+                                                                       count ``c + 1``
+n + 7      n + 1     not evaluated, not marked, store bit from         armed 1, triggered 0, level 0, count 0
+                     ``STORE_MASK[L]``, because ``level`` is still
+                     ``L`` before this edge
+n + 8      n + 2     evaluated at level 0 with count 0 by rules 1
+                     to 4
+=========  ========  ================================================  ======================================
+
+So ``trigger_out`` is 1 for exactly one ``clk`` cycle per firing, from edge n + 6 to edge n + 7. Each later
+firing is marked too and gives its own pulse. The sequencer fires at most on every second word, because the word
+after a firing word is never evaluated, whatever its events. With level 0 completing on one occurrence
+(``COUNT[0]`` of 0 or 1) and ``LAST_LEVEL[0]`` set, a run of words that each carry an advance event fires on
+words n, n + 2, n + 4 and so on.
+
+``STATUS`` and ``OCCURRENCES`` show the firing state for one cycle only. A read request captures its register in
+one ``clk`` cycle, which the host cannot choose to the cycle, so while the sequencer fires and re-arms the value
+read is that of the cycle of the capture:
+
+- in the cycle after edge n + 6: armed 1, triggered 1, level ``L``, ``OCCURRENCES`` = ``c + 1``,
+- in the cycle after edge n + 7: armed 1, triggered 0, level 0, ``OCCURRENCES`` = 0,
+- in any other cycle: the state that rules 1 to 4 give.
+
+``STATUS`` and ``OCCURRENCES`` are read by separate requests, so the two values can come from different cycles.
+``CONTROL`` reads 0x03 throughout, since ``armed`` stays 1.
+
+While REARM is 1 the sequencer stays armed through every firing, so writes to a level register or ``LAST_LEVEL``
+are refused with ``ARMED`` for as long as it runs. The host writes ``CONTROL`` = 0x00 (disarm and clear REARM)
+before it changes the levels. Event latency and throughput do not depend on REARM.
 
 Delay line
 ----------
@@ -288,8 +342,19 @@ Requests that meet
   ``clk`` cycles of the write landing. Which read is first to use it is free; the rules of the delay line hold
   from that read on.
 - The delay line reads and writes different addresses in every cycle, because ``D`` is never 0 or ``K``.
+- A write to ``CONTROL`` takes the place of rules 1 to 4 at the edge where it lands, whatever the word's events:
+  with ARM = 1 ``level`` and ``count`` return to 0, with ARM = 0 they keep their values. The word of that edge
+  gets its store-qualify bit from ``armed`` and ``level`` before the edge.
 - A write to ``CONTROL`` in the same cycle as the sequencer would fire: the write wins. Arming returns to level 0
-  and clears ``triggered``; disarming clears ``triggered``.
+  and clears ``triggered``; disarming clears ``triggered``. The word is not marked and, with REARM at 1, gives no
+  ``trigger_out`` pulse.
+- A write to ``CONTROL`` in the same cycle as a self re-arm (REARM at 1 and ``triggered`` at 1, the cycle after a
+  firing): the write wins. A write with ARM = 1 arms, which gives the same state as the re-arm. A write with
+  ARM = 0 disarms and clears ``triggered``, no re-arm follows, and ``level`` and ``count`` keep the firing level
+  and the count after the firing, as after any disarm. In both cases REARM takes bit 1 of the write at that edge,
+  and the firing word stays marked.
+- A write to a level register or ``LAST_LEVEL`` while REARM is 1 and the sequencer is armed: ``ARMED``, however
+  often it fires and re-arms, because ``armed`` never drops in between.
 
 Resets
 ------
@@ -305,7 +370,8 @@ Reset           Minimum length      Effect
 The minimum lengths hold with both clocks running, and assume ``clk`` is at least as fast as ``ring_clk``. Both
 resets are asserted asynchronously and released through two-stage synchronizers.
 
-``rst_n``. Every configuration register returns to its reset value, also behind a clock gate that is off. The
+``rst_n``. Every configuration register returns to its reset value, also behind a clock gate that is off, and
+``CONTROL.REARM`` is cleared with them. The sequencer is disarmed at level 0 with count 0. The
 outputs go to 0 at once: ``event_out``, ``trigger_out``, ``trace_valid_out``, ``trace_mark_out`` and
 ``trace_store_out``. The ``clk`` domain leaves reset after the second rising ``clk`` edge at which ``rst_n`` is
 high, and the input stage takes its first word, with timestamp 0, at the third. Inside 3 ring cycles after
@@ -318,6 +384,8 @@ whose first byte arrives at ``ring_in`` in the first ring cycle after ``rst_n`` 
 domain drops. The address and data holding registers are not reset, so a write that was under way completes with
 its own data or not at all. The ring domain leaves reset after the second rising ``ring_clk`` edge at which
 ``ring_rst_n`` is high. A frame whose first byte is sampled at the third such edge or later is served.
+``ring_rst_n`` alone changes no register of the ``clk`` domain: ``CONTROL.REARM`` keeps its value, and the
+sequencer goes on firing and re-arming.
 
 Both resets together act as each alone.
 
@@ -359,8 +427,9 @@ Address             Name                 Width  Reset    Access  Function
 0x22 + 4L           ``RESTART_MASK[L]``  16     0        RW      events that return to level 0
 0x23 + 4L           ``STORE_MASK[L]``    16     0        RW      events that qualify a word for storage
 0x40                ``LAST_LEVEL``       8      0        RW      bit ``L``: level ``L`` fires the trigger
-0x41                ``CONTROL``          1      0        RW      bit 0 ``ARM``: 1 arms or re-arms, 0 disarms;
-                                                                 reads the armed state
+0x41                ``CONTROL``          2      0        RW      bit 0 ``ARM``: 1 arms or re-arms, 0 disarms;
+                                                                 reads the armed state. Bit 1 ``REARM``: 1
+                                                                 re-arms after every firing, reads as written
 0x42                ``DELAY``            9      256      RW      delay offset ``D``, 6 to 511
 0x48                ``STATUS``           5      0        R       bit 0 armed, bit 1 triggered, bits 4:2 level
 0x49                ``OCCURRENCES``      16     0        R       count of the active level
