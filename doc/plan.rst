@@ -105,7 +105,7 @@ advance completes this level" and prepare it from next-state values:
 ===========================================  ================================================
 In this cycle                                The flag loads
 ===========================================  ================================================
-arming                                       1 if ``COUNT[0]`` is 0 or 1
+arming, or a self re-arm (release 1.2)      1 if ``COUNT[0]`` is 0 or 1
 completion of a level other than the last    1 if the next level's ``COUNT`` is 0 or 1
 restart                                      1 if ``COUNT[0]`` is 0 or 1
 advance without completion                   1 if the count equals the level's ``COUNT`` - 2
@@ -115,6 +115,13 @@ anything else                                its own value
 Completion is then the advance condition ANDed with the flag. Because a level register cannot be written while
 the sequencer is armed, no target changes under a loaded flag. After a reset the sequencer is disarmed, so the
 flag is loaded by the first arming.
+
+From release 1.2, ``CONTROL.REARM`` makes the sequencer re-arm itself in the cycle after each firing (interface
+specification, section Automatic re-arm). The self re-arm is the arming above in every respect: the register bank
+raises the same arm strobe, so level, count, ``triggered`` and the flag are loaded as by a write of ``ARM``. The
+strobe is ``control_write ? data[0] : rearm & triggered``, so that a write to ``CONTROL`` in that cycle decides.
+Release 1.2 is made in metal on the 1.1 layout (section Spare cells and ECOs), where the ``REARM`` register is a
+spare flip-flop and therefore off the scan chains.
 
 Delay line
 ----------
