@@ -17,7 +17,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 KIT_VIEWS := $(BUILD)/kit/$(SRAM).lef $(BUILD)/kit/$(SRAM).lib
 GROUP_VIEWS := $(BUILD)/trg_group/trg_group.lef $(foreach corner,$(CORNERS),$(BUILD)/trg_group/trg_group_$(corner).lib)
 
-.PHONY: all synth floorplan scan pdn place views place-all cts groute route final route-all handoff $(addprefix handoff-,$(LEVELS)) flow-gate flow-gate-case FORCE
+.PHONY: all synth floorplan scan pdn place views place-all cts groute route trim final route-all handoff $(addprefix handoff-,$(LEVELS)) flow-gate flow-gate-case FORCE
 .DELETE_ON_ERROR:
 
 all: route-all
@@ -32,6 +32,7 @@ place-all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_place.odb $(BUILD)/$(le
 cts: $(BUILD)/$(LEVEL)/6_cts.odb
 groute: $(BUILD)/$(LEVEL)/7_groute.odb $(BUILD)/$(LEVEL)/7_groute_congestion.png
 route: $(BUILD)/$(LEVEL)/8_route.odb
+trim: $(BUILD)/$(LEVEL)/8_trim.odb
 final: $(BUILD)/$(LEVEL)/9_final.odb $(BUILD)/$(LEVEL)/9_final.png
 route-all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_final.odb $(BUILD)/$(level)/9_final.png $(BUILD)/$(level)/7_groute_congestion.png)
 
@@ -61,7 +62,8 @@ $(KIT_VIEWS) &: $(BUILD)/kit/views.inputs
 	tclsh flow/macro_views.tcl liberty $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib $(BUILD)/kit/$(SRAM).lib
 
 # STAGES OF A LEVEL
-# $(1) level, $(2) macro views the level reads, $(3) its clock tree script, $(4) layouts of its macros
+# $(1) level, $(2) macro views the level reads, $(3) its clock tree script, $(4) layouts of its macros, $(5) the clock
+# latency that its partitions measured
 define level_rules
 $(BUILD)/$(1)/1_synth.inputs: $(RTL) tools/synth.tcl $(FLOW) flow/$(1).tcl constraints/$(1)_func.sdc constraints/$(1)_flow.sdc $(2) FORCE
 	$$(stamp)
@@ -87,7 +89,7 @@ $(BUILD)/$(1)/4_pdn.inputs: $(BUILD)/$(1)/3_scan.odb flow/pdn.tcl $(FLOW) flow/$
 $(BUILD)/$(1)/4_pdn.odb: $(BUILD)/$(1)/4_pdn.inputs
 	$$(call run,$(1),4_pdn,,$(LAYOUT) flow/pdn.tcl)
 
-$(BUILD)/$(1)/5_place.inputs: $(BUILD)/$(1)/4_pdn.odb flow/place.tcl $(FLOW) flow/$(1).tcl constraints/$(1)_func.sdc constraints/$(1)_flow.sdc FORCE
+$(BUILD)/$(1)/5_place.inputs: $(BUILD)/$(1)/4_pdn.odb flow/place.tcl flow/spares.tcl $(FLOW) flow/$(1).tcl constraints/$(1)_func.sdc constraints/$(1)_flow.sdc FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/5_place.inputs
@@ -99,7 +101,7 @@ $(BUILD)/$(1)/5_place_image.inputs: $(BUILD)/$(1)/5_place.odb flow/image.tcl $(F
 $(BUILD)/$(1)/5_place.png: $(BUILD)/$(1)/5_place_image.inputs
 	$$(call run,$(1),5_place_image,STAGE=5_place QT_QPA_PLATFORM=offscreen,$(OPENROAD) -exit -no_init flow/image.tcl)
 
-$(BUILD)/$(1)/6_cts.inputs: $(BUILD)/$(1)/5_place.odb flow/cts.tcl $(3) $(FLOW) flow/$(1).tcl constraints/$(1)_func.sdc constraints/$(1)_flow.sdc $(2) FORCE
+$(BUILD)/$(1)/6_cts.inputs: $(BUILD)/$(1)/5_place.odb flow/cts.tcl $(3) flow/clock_groups.tcl $(FLOW) flow/$(1).tcl constraints/$(1)_func.sdc constraints/$(1)_flow.sdc $(2) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/6_cts.inputs
@@ -126,7 +128,19 @@ $(BUILD)/$(1)/8_route.inputs: $(BUILD)/$(1)/7_groute.odb flow/route.tcl $(FLOW) 
 $(BUILD)/$(1)/8_route.odb: $(BUILD)/$(1)/8_route.inputs
 	$$(call run,$(1),8_route,,$(LAYOUT) flow/route.tcl)
 
-$(BUILD)/$(1)/9_final.inputs: $(BUILD)/$(1)/8_route.odb flow/final.tcl flow/gds_pins.py $(FLOW) flow/$(1).tcl \
+# Routed wires of the level before the clock trim, extracted as sign-off extracts them at the slow and fast corners
+$(BUILD)/$(1)/8_route_%.spef: $(BUILD)/$(1)/8_route.odb flow/extract.tcl $(filter %.lef,$(2))
+	$$(call run,$(1),extract_8_route_$$*,LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(2))" \
+		DEF=$(BUILD)/$(1)/8_route.def RC_RULES=$$(call rc_rules,$$*) SPEF=$$@,$(OPENROAD) -no_splash -exit flow/extract.tcl)
+
+$(BUILD)/$(1)/8_trim.inputs: $(BUILD)/$(1)/8_route.odb $(BUILD)/$(1)/8_route_ss_100C_1v60.spef $(BUILD)/$(1)/8_route_ff_n40C_1v95.spef \
+		flow/clock_trim.tcl flow/clock_groups.tcl $(FLOW) flow/$(1).tcl $(2) $(5) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/8_trim.odb $(BUILD)/$(1)/clock_latency.txt &: $(BUILD)/$(1)/8_trim.inputs
+	$$(call run,$(1),8_trim,SPEF_SLOW=$(BUILD)/$(1)/8_route_ss_100C_1v60.spef SPEF_FAST=$(BUILD)/$(1)/8_route_ff_n40C_1v95.spef,$(LAYOUT) flow/clock_trim.tcl)
+
+$(BUILD)/$(1)/9_final.inputs: $(BUILD)/$(1)/8_trim.odb flow/final.tcl flow/gds_pins.py $(FLOW) flow/$(1).tcl \
 		constraints/$(1)_func.sdc constraints/$(1)_flow.sdc constraints/$(1)_shift.sdc $(4) FORCE
 	$$(stamp)
 
@@ -151,7 +165,134 @@ $(BUILD)/$(1)/final_%.spef: $(BUILD)/$(1)/final.def flow/extract.tcl $(filter %.
 endef
 
 $(eval $(call level_rules,trg_group,,flow/clock_tree.tcl,))
-$(eval $(call level_rules,marina_trg,$(KIT_VIEWS) $(GROUP_VIEWS),flow/htree.tcl,$(BUILD)/trg_group/final.gds))
+$(eval $(call level_rules,marina_trg,$(KIT_VIEWS) $(GROUP_VIEWS),flow/htree.tcl,$(BUILD)/trg_group/final.gds,$(BUILD)/trg_group/clock_latency.txt))
+
+# ECO
+# An ECO applies its change file eco/NAME/LEVEL.tcl to the level's final database and runs the final stage on the
+# result, in build/eco/NAME/. In metal mode (the default) it may only reconnect cells that are there, spare cells
+# among them; ECO_MODE=full may add and resize cells. A level that the ECO leaves alone is taken from the base.
+ECO ?= empty
+ECO_MODE ?= metal
+ECO_ROOT = $(BUILD)/eco/$(ECO)
+# $(1) level, $(2) settings, $(3) stage, $(4) command, $(5) the ECO's folder
+eco_run = LEVEL=$(1) BUILD_ROOT=$(5) THREADS=$(THREADS) $(2) /usr/bin/time -f '%e s, %M KB' \
+	-o $(5)/$(1)/logs/$(3).time $(4) > $(5)/$(1)/logs/$(3).log 2>&1 || { tail -20 $(5)/$(1)/logs/$(3).log; exit 1; }
+
+.PHONY: eco
+.PRECIOUS: $(BUILD)/eco/%/trg_group/8_eco.inputs $(BUILD)/eco/%/trg_group/8_eco.odb \
+	$(BUILD)/eco/%/marina_trg/8_eco.inputs $(BUILD)/eco/%/marina_trg/8_eco.odb $(BUILD)/eco/%/src.inputs \
+	$(BUILD)/eco/%/design.json
+eco: $(ECO_ROOT)/$(LEVEL)/final.def
+
+# $(1) level, $(2) macro views the level reads
+define eco_rules
+$(BUILD)/eco/%/$(1)/8_eco.inputs: eco/%/$(1).tcl $(BUILD)/$(1)/9_final.odb flow/eco.tcl $(FLOW) flow/$(1).tcl $(2) FORCE
+	$$(stamp)
+
+$(BUILD)/eco/%/$(1)/8_eco.odb: $(BUILD)/eco/%/$(1)/8_eco.inputs
+	@mkdir -p $$(@D)/logs
+	@ln -sfn ../../kit $(BUILD)/eco/$$*/kit
+	@if [ $(1) = marina_trg ] && [ ! -e eco/$$*/trg_group.tcl ]; then ln -sfn ../../trg_group $(BUILD)/eco/$$*/trg_group; fi
+	$$(call eco_run,$(1),ECO_CHANGES=eco/$$*/$(1).tcl ECO_MODE=$(ECO_MODE) ECO_BASE=$(BUILD),8_eco,$(LAYOUT) flow/eco.tcl,$(BUILD)/eco/$$*)
+
+$(BUILD)/eco/%/$(1)/final.def $(BUILD)/eco/%/$(1)/final.gds &: $(BUILD)/eco/%/$(1)/8_eco.odb flow/final.tcl flow/gds_pins.py
+	$$(call eco_run,$(1),FINAL_FROM=8_eco,9_final,$(LAYOUT) flow/final.tcl,$(BUILD)/eco/$$*)
+	$(KLAYOUT) -b -r flow/gds_pins.py -rd gds=$(BUILD)/eco/$$*/$(1)/final.gds >> $(BUILD)/eco/$$*/$(1)/logs/9_final.log
+endef
+
+$(eval $(call eco_rules,trg_group,))
+$(eval $(call eco_rules,marina_trg,$(KIT_VIEWS) $(GROUP_VIEWS)))
+
+# ECO SOURCES AND SIGN-OFF
+# An ECO's changes to the RTL and the bench are patches in eco/NAME/, applied by make to a copy of the sources in
+# build/eco/NAME/src, so that the base keeps its own sources and rebuilds as it was. The patched RTL is
+# synthesized again for the ECO's reference netlist, its bench runs on the copy, and signoff/marina_trg-NAME.toml
+# judges the ECO's final layout against that netlist and the base's layout.
+ECO_SOURCE = $(ECO_ROOT)/src
+ECO_SOURCES := $(RTL) $(wildcard tb/*) $(wildcard model/*) design.json
+
+.SECONDEXPANSION:
+$(BUILD)/eco/%/src.inputs: $(ECO_SOURCES) $$(wildcard eco/$$*/*.patch) scripts/eco_design.py FORCE
+	$(stamp)
+
+$(BUILD)/eco/%/design.json: $(BUILD)/eco/%/src.inputs
+	rm -rf $(BUILD)/eco/$*/src
+	mkdir -p $(BUILD)/eco/$*/src
+	cp -r rtl tb model design.json $(BUILD)/eco/$*/src/
+	for patch in eco/$*/*.patch; do patch -s -d $(BUILD)/eco/$*/src -p1 < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py --design $(BUILD)/eco/$*/src/design.json --source $(BUILD)/eco/$*/src --output $@
+
+$(BUILD)/eco/%/marina_trg/1_synth.v: $(BUILD)/eco/%/design.json $(BUILD)/marina_trg/1_synth.inputs
+	@mkdir -p $(@D)/logs
+	@ln -sfn ../../kit $(BUILD)/eco/$*/kit
+	@ln -sfn ../../trg_group $(BUILD)/eco/$*/trg_group
+	$(call eco_run,marina_trg,RTL="$$(ls $(BUILD)/eco/$*/src/rtl/*.sv | sort)",1_synth,$(SYNTHESIZE) $@,$(BUILD)/eco/$*)
+
+.PHONY: eco-bench eco-signoff
+eco-bench: $(ECO_ROOT)/design.json
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f tb/bench.mk bench BENCH_BUILD=$(abspath $(ECO_ROOT))/bench
+
+# The base's partition is signed off by make signoff; the ECO's top, the bench on its sources and the own checks
+# on its layout here. The checks read the ECO's folder, where the stages that a metal-only change keeps are the
+# base's.
+eco-signoff: $(ECO_ROOT)/marina_trg/final.def $(ECO_ROOT)/marina_trg/1_synth.v
+	$(SIGNOFF) run signoff/marina_trg-$(ECO).toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory eco-bench
+	$(MAKE) --no-print-directory eco-checks
+
+.PHONY: eco-checks
+eco-checks:
+	@for file in 5_place.def scan_chains.txt; do ln -sfn ../../../marina_trg/$$file $(ECO_ROOT)/marina_trg/$$file; done
+	@mkdir -p $(ECO_ROOT)/signoff
+	@ln -sfn ../../../signoff/marina_trg-$(ECO) $(ECO_ROOT)/signoff/marina_trg
+	@ln -sfn ../../../signoff/trg_group $(ECO_ROOT)/signoff/trg_group
+	$(MAKE) --no-print-directory checks BUILD=$(ECO_ROOT) POWER_IR=$(ECO_ROOT)/signoff
+
+# An empty change file must give back the base layout. Sign-off's frozen check refuses a start that equals the
+# final layout, so the DEF files are compared here: cells, places, connections, wires, vias and fill. The check must
+# fail on a copy of the result with one spare cell moved by a site.
+ECO_EMPTY_DEF ?= $(BUILD)/eco/empty/marina_trg/final.def
+.PHONY: eco-empty-check eco-empty-check-case
+eco-empty-check:
+	@$(MAKE) --no-print-directory eco ECO=empty LEVEL=marina_trg
+	@if cmp -s $(BUILD)/marina_trg/final.def $(ECO_EMPTY_DEF); then \
+		echo "eco-empty-check: PASS, the empty change gave back the base DEF byte for byte"; \
+	else \
+		echo "eco-empty-check: FAIL, the result differs from the base: $$(diff $(BUILD)/marina_trg/final.def $(ECO_EMPTY_DEF) | sed -n 2p)"; \
+		exit 1; \
+	fi
+
+eco-empty-check-case:
+	@awk '!done && /^ *- spare_0_nand2_1_2 / { match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); sub("\\( " x " ", "( " x + 460 " "); done = 1 } { print }' \
+		$(BUILD)/eco/empty/marina_trg/final.def > $(BUILD)/eco/empty/moved.def
+	@$(MAKE) --no-print-directory eco-empty-check ECO_EMPTY_DEF=$(BUILD)/eco/empty/moved.def > $(BUILD)/eco/empty/case.log 2>&1; \
+	status=$$?; \
+	grep '^eco-empty-check' $(BUILD)/eco/empty/case.log; \
+	if [ $$status -ne 0 ] && grep -q 'eco-empty-check: FAIL, the result differs from the base: .*spare_0_nand2_1_2' $(BUILD)/eco/empty/case.log; then \
+		echo "eco-empty-check-case: PASS, the check failed on the moved spare cell"; \
+	else \
+		echo "eco-empty-check-case: FAIL, the check ended with $$status"; \
+		exit 1; \
+	fi
+
+# The stage must refuse, in metal mode, a change file that needs a new cell
+.PHONY: eco-case
+eco-case:
+	@rm -rf $(BUILD)/eco/case
+	@mkdir -p $(BUILD)/eco/case/marina_trg/logs
+	@ln -sfn ../../kit $(BUILD)/eco/case/kit
+	@ln -sfn ../../trg_group $(BUILD)/eco/case/trg_group
+	@LEVEL=marina_trg BUILD_ROOT=$(BUILD)/eco/case THREADS=$(THREADS) ECO_CHANGES=tests/cases/eco_new_cell.tcl ECO_MODE=metal \
+		ECO_BASE=$(BUILD) $(LAYOUT) flow/eco.tcl > $(BUILD)/eco/case/marina_trg/logs/8_eco.log 2>&1; \
+	status=$$?; \
+	grep -m1 'metal-only change' $(BUILD)/eco/case/marina_trg/logs/8_eco.log; \
+	if [ $$status -ne 0 ] && grep -q 'metal-only change: eco_case_buffer needs a new cell' $(BUILD)/eco/case/marina_trg/logs/8_eco.log \
+			&& [ ! -e $(BUILD)/eco/case/marina_trg/8_eco.odb ]; then \
+		echo "eco-case: PASS, the metal-only stage refused the new cell"; \
+	else \
+		echo "eco-case: FAIL, the stage ended with $$status"; \
+		exit 1; \
+	fi
 
 # FEED POINTS FOR THE IR DROP RUN
 # The chip joins the top's met5 straps only at their ends on the west and east edges, and the top's met5 straps

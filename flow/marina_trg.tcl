@@ -173,6 +173,15 @@ set place_density 0.60
 # reaches from one edge station to the next. The registers that write a macro or take its read data stand at its
 # data pins, in the gap beside it.
 set pin_register_patterns {u_capture_west.* u_capture_east.*}
+
+# Spare clusters stand in the logic column, beside the sequencer, event plane, registers and ring node, and in the
+# middle of the east region. The west strip and the bank's column gaps get none: their registers' local clock trees
+# set the skew and the port-register spread, and a fixed cluster among them moved both past their limits.
+set spare_sites {
+    850 300  960 300  850 420  960 420  850 540  960 540  850 660  960 660  850 780  960 780  850 900  960 900
+    900 1100
+    2790 300  2790 800  2790 1400  2790 2000
+}
 set pin_register_macros [list $sram_cell {din0* dout1*}]
 
 # CLOCK TREE AND REPAIR
@@ -200,6 +209,16 @@ set clock_pad_cells {
     sky130_fd_sc_hd__clkdlybuf4s15_1 0.35
     sky130_fd_sc_hd__clkbuf_1 0.17
 }
+# The strip's taps set the input bits' hold at ff, while the port-register limit holds their arrival at ss. Its delay
+# cells are therefore those with the least delay at ff for their delay at ss: 0.34 to 0.36 ns at ff per ns at ss
+# for the 25 and 15 variants and the clock buffer, against 0.40 for the 50 variant.
+set clock_region_pad_cells {
+    strip {
+        sky130_fd_sc_hd__clkdlybuf4s25_1 0.48
+        sky130_fd_sc_hd__clkdlybuf4s15_1 0.35
+        sky130_fd_sc_hd__clkbuf_1 0.17
+    }
+}
 set clock_balance_tolerance 0.05
 # Port budgets count from the mean arrival with no common-path credit, so every input bit needs hold delay of about
 # a tenth of the insertion delay at ff. The taps of the input stations in the west strip aim 0.4 ns early at ss,
@@ -208,6 +227,10 @@ set clock_balance_tolerance 0.05
 # within 0.7 ns.
 set clock_tap_skews {strip -0.4 logic -0.15}
 set clock_balance_rounds 8
+# The routed groups are moved again where they lie more than this off their aim. The strip only ever loses a delay
+# cell there: a later strip would need more hold delay on every input bit, after hold repair.
+set clock_trim_tolerance 0.05
+set clock_trim_no_gain {strip}
 # Test mode is held low in functional operation and high in shift mode
 set static_ports {test_mode 0}
 set setup_margin 0.05
