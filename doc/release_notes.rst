@@ -1,6 +1,39 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds the sequencer's automatic re-arm for segmented capture: ``CONTROL`` bit 1, ``REARM``, makes the
+sequencer re-arm itself in the cycle after each firing, so that every firing is marked and ``trigger_out`` pulses
+once per firing (interface specification, section Automatic re-arm). With ``REARM`` at 0 the block behaves as
+release 1.1. Hosts write the bits of ``CONTROL`` above ``ARM`` as 0.
+
+The change is made in metal only on the 1.1 layout, from eight spare cells of one cluster of the top's logic
+column; the partition is unchanged. ``make signoff`` from a clean checkout of commit 31a048c (run 13) rebuilt the
+1.1 base, signed it off, made the change and signed the changed top off against the patched RTL: SIGNOFF PASS, and
+the frozen check against the 1.1 base passes with no cell added, removed, resized or moved.
+
+- The ``REARM`` register is a spare flip-flop, which stands off the scan chains, so the top has one unscanned
+  register.
+- The hand-off views of ``make handoff`` are those of the 1.1 base; the changed top's were not built.
+
+Release 1.1
+-----------
+
+Release 1.1 prepares the block for changes in metal only. ``make signoff`` from a clean checkout of commit
+5307a3d (run 12) ended in SIGNOFF PASS at both levels with every own check.
+
+- Spare cells at both levels, 1.26% of the partition's cell area and 1.04% of the top's, in clusters of two
+  reset flip-flops, gates, a multiplexer and a buffer with a tie cell of their own (plan, section Spare cells and
+  ECOs). They are counted apart from the function in the utilization and hold-buffer figures.
+- The ECO stage, ``make eco``, applies a change file to a level's final database, in metal mode with spare cells
+  only, and routes only the changed nets again.
+- A clock trim after routing moves the top's tap groups on the extracted wires and repairs slew and hold there.
+  The skew is 0.612 ns (was 0.676), the port-register spread 0.282 ns (was 0.380) and the partition's worst
+  ``scan_out`` setup +0.082 ns (was +0.029), with the top's hold cells at 1.67%.
+- The top's worst hold slack is +8 ps at ff, on a scan input port in ``func`` (was +41 ps).
+
 Release 1.0.1
 -------------
 

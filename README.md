@@ -9,60 +9,65 @@ register ring on its own clock.
 
 ![Routed top level: the partition column in the west, the logic column, the SRAM bank and the east region](doc/images/marina_trg_routed.png)
 
-The picture is the routed top of runs 7 and 8, drawn by `flow/layout_image.py` from its DEF (registers orange, logic
-blue, clock cells red, macros and partitions grey). It is a generated file; `make` draws the same picture at
+The picture is the routed top of release 1.1, drawn by `flow/layout_image.py` from its DEF (registers orange,
+logic blue, clock cells red, macros and partitions grey). It is a generated file; `make` draws the same picture at
 full size as `build/marina_trg/9_final.png`.
 
 ## Status
 
-**Signed off**, release 1.0.1. RTL is frozen (see the plan, section RTL freeze). Run 10 ran `make signoff` from a
-clean checkout with an empty build folder, on commit 8bc0fb0 and again on 47f84c1, which only made the target
-write the IR run's feed points first (runs/10_release_1_0_1.rst): both levels ended in SIGNOFF PASS with the
-record check, and every own check passed. `signoff/pending` holds no miss, only a row on a locked limit that is
-stricter than the requirements. The layouts are those of runs 7 and 8, since no later commit changes an input of a
-layout stage; the figures below come from runs 7, 8 and 10.
+**Signed off**, release 1.2. RTL of the base is frozen (see the plan, section RTL freeze). Release 1.2 is release
+1.1's layout with one metal-only change, the sequencer's automatic re-arm (`CONTROL.REARM`), made from spare cells.
+
+- Release 1.1 (run 12, commit 5307a3d): `make signoff` from a clean checkout gave SIGNOFF PASS at both levels with
+  the record check, and every own check passed. It adds spare cells to both levels, a clock trim after routing
+  and the ECO stage.
+- Release 1.2 (run 13, commit 31a048c): `make signoff` from a clean checkout rebuilt the 1.1 base from committed
+  files at 8 threads, signed it off, made the change with `make eco ECO=rearm` on its final database and signed
+  that off with `signoff/marina_trg-rearm.toml`: SIGNOFF PASS, the frozen check against the 1.1 base passing
+  (0 cells added, removed, resized or moved), and every own check passing on the changed top.
+
+`signoff/pending` holds no miss: one row on a locked limit that is stricter than the requirements, and one where
+the sign-off command cannot judge an empty change (a `tool:` row, with the own check that stands in). The figures
+below come from runs 12 and 13.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Throughput | at least 28 Gb/s | 28.13 Gb/s | bench `workload` | met |
 | Event latency | at most 8 cycles | 6 cycles | bench `workload` | met |
-| Setup, every mode and corner | no negative slack | partition 0.000 ns (a lockup latch borrowing), top +1.306 ns; without latch endpoints at ss partition +0.473 ns, top +1.178 ns | sign-off and `level-slack`, run 7 | met |
-| Hold, every mode and corner | no negative slack | partition +0.090 ns, top +0.041 ns | sign-off, run 7 | met |
-| Flat timing of both levels, both modes and corners | no negative slack | worst hold +0.030 ns at ff, between instances at least +0.051 ns | `check-flat`, `flat-report`, run 7 | met |
-| Insertion delay | at most 7.0 ns | 4.733 ns at ss, 1.767 ns at ff | `check-clocks`, run 7 | met |
-| Partition tap arrivals | within 100 ps | 59 ps at ss, 18 ps at ff | `check-clocks`, run 7 | met |
-| Skew across both levels | within 0.7 ns | 0.676 ns at ss, 0.217 ns at ff | `check-clocks`, run 7 | met, 24 ps to spare |
-| Port registers | 0.4 ns top, 0.25 ns partition | 0.380 ns, 0.199 ns at ss | `check-clocks`, run 7 | met |
-| `ring_clk` partition pins | within 100 ps | 46 ps at ss | `check-clocks`, run 7 | met |
-| Hold buffers | under 2% of cell area | top 1.69% (817 cells), partition 0.04% | `check-hold-buffers`, run 7 | met |
-| Partition utilization | 60% placed, at most 70% routed | 60.15% placed, 62.92% routed | `check-floorplan`, run 7 | met |
-| Outline | about 1.3:1, frozen | 3030 x 2330 um (7,059,900 um2), partition 700.58 x 519.52 um | sign-off goals, run 7 | met |
-| Static IR drop, fed where the chip joins | 1% partition, 2% top | partition 0.0078%, top 1.50% | sign-off, run 10 | met |
-| Supply current density | the technology LEF's average limits | worst via4 cut 2.30 mA (limit 2.49) | `power-current`, run 10 | met |
-| Scan | 8 `clk` chains within 5%, every chain shifts | 2,391 to 2,396 flops (0.21%), ring chain 1,250; every chain shifts at both levels | `check-scan`, run 8 | met |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.7% and 98.4% | sign-off, run 8 | met |
-| Mutants | 85% of all, 70% of control | partition 28 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | sign-off, run 7 | met |
-| DRC, LVS, antennas, routing | clean | clean at both levels | sign-off, run 7 | met |
-| Sign-off command | SIGNOFF PASS at every level | SIGNOFF PASS at both levels, with the record check | `make signoff`, run 8 | met |
-| Hand-off SDC against sign-off | same worst slack | all 24 within 0.022 ns | `handoff-check`, run 7 | met |
+| Setup, every mode and corner | no negative slack | partition 0.000 ns (a lockup latch borrowing), top +1.120 ns; partition `scan_out` at ss +0.044 ns | sign-off, `level-slack` | met |
+| Hold, every mode and corner | no negative slack | partition +0.123 ns, top +0.008 ns (`scan_ring_in` at ff) | sign-off | met |
+| Flat timing of both levels, both modes and corners | no negative slack | met | `check-flat` | met |
+| Insertion delay | at most 7.0 ns | 4.19 ns mean, latest under 4.8 ns at ss | `check-clocks` | met |
+| Skew across both levels | within 0.7 ns | 0.612 ns at ss | `check-clocks` | met, 88 ps to spare |
+| Port registers | 0.4 ns top, 0.25 ns partition | 0.282 ns at ss | `check-clocks` | met |
+| Partition tap arrivals | within 100 ps | met | `check-clocks` | met |
+| Hold buffers | under 2% of cell area | top 1.67% (818 cells), partition 0.03% | `check-hold-buffers` | met |
+| Partition utilization | 60% placed, at most 70% routed | 60.17% placed without spare cells (60.94% with), 63.75% routed with them | `check-floorplan`, sign-off | met |
+| Spare cells | 1 to 2% of each level's cell area | partition 24 clusters (1.26%), top 17 (1.04%) | flow | met |
+| Outline | about 1.3:1, frozen | 3030 x 2330 um, partition 700.58 x 519.52 um | sign-off goals | met |
+| Static IR drop, fed where the chip joins | 1% partition, 2% top | partition 0.007%, top 1.50% | sign-off | met |
+| Scan | 8 `clk` chains within 5%, every chain shifts | every chain shifts at both levels; the 1.2 top has one unscanned register, the spare flip-flop holding `REARM` | `check-scan` | met, listed |
+| Coverage | 90% of lines and branches | top 99.7% and 98.5% (1.2), partition 100% and 100% | sign-off | met |
+| Mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20, partition 28 of 30 and 19 of 20 | sign-off | met |
+| DRC, LVS, antennas, routing | clean | clean at both levels and on the changed top | sign-off | met |
+| Metal-only change | every base cell kept | 0 cells added, removed, resized or moved; 8 spare cells taken; 27 nets rerouted | sign-off `frozen`, run 13 | met |
+| Sign-off command | SIGNOFF PASS at every level | both levels, and the changed top | `make signoff`, runs 12 and 13 | met |
 
 Open items and known weaknesses:
 
 - The SRAM address and mask pins are held to the design's 0.75 ns slew limit under a listed exception, not to the
-  macro's 0.04 ns: 162 of 198 exceed it (worst 0.405 ns at tt, `make sram-pin-slew`, run 8). A strong cell beside
-  each pin would meet it, but most pins face the bank's row gaps and strips, which the floorplan keeps free of
-  cells; a trial with a driver per pin is in runs/07_closure.rst.
-- The skew and the top's port-register spread are within 24 ps and 20 ps of their limits, set by the strip's
-  early taps and the logic column's gated trees (design review, row C1).
+  macro's 0.04 ns; most exceed it (runs/07_closure.rst), since most face the bank's row gaps and strips, which the
+  floorplan keeps free of cells.
+- The top's hold slack is +8 ps at ff, on the scan input of the ring chain into the first partition in `func`.
+- The spare flip-flops are off the scan chains, so the change of release 1.2 leaves one unscanned register
+  (design review, row D5).
+- The clock trim judges the taps' register groups, not the SRAM clock buffers, and its tolerance rests on the
+  routed builds at hand (design review, rows D1 and D2).
+- The hand-off views (`make handoff`) were built for the 1.1 base, not for the changed top of 1.2.
 - Mutants that survive: the busy state's end (both levels), a clock gate's inverted clock and an inverted
   `request_seen` (partition); the plan's section Verification gives what is known of each.
-- The check that the scan outputs stay 0 outside test mode runs on the RTL and on the top's netlists, not in the
-  partition's runs, whose netlist sits under the top's RTL without the top's gate (see the plan, section
-  Verification).
 - SRAM timing and power rest on the kit's typical-only view and are estimates. Sign-off counts each SRAM at about
-  14.1 mW, its own 6.1 mW on the workload plus the 8 mW that the locked limits add, which is more severe than the
-  requirements' 8 mW. The top is fed at the ends of its met5 straps, the partition where the top's straps cross
-  its own, each with ideal supplies there.
+  14.1 mW. The top is fed at the ends of its met5 straps, the partition where the top's straps cross its own.
 
 ## Building
 
@@ -83,9 +88,17 @@ cache folder.
 | `make handoff-check` | each hand-off SDC timed alone against sign-off, each GDS against its LEF |
 | `make -f tb/bench.mk bench` | every testbench run in the simulator |
 | `make ci` | the continuous-integration set (the test command) |
-| `make signoff` | every level rebuilt and signed off in full, with the own checks |
+| `make signoff` | every level rebuilt and signed off in full, with the own checks, then each ECO on that base |
+| `make eco ECO=NAME LEVEL=LEVEL` | a change file `eco/NAME/LEVEL.tcl` applied to the level's final database, in `build/eco/NAME/` |
+| `make eco-signoff ECO=NAME` | the ECO's top signed off against its patched RTL and the base, with its bench and the own checks |
 
 The test command is `make ci`.
+
+Release 1.1 is the base: `make` builds it from the RTL in `rtl/`, at 8 threads (`THREADS`, which every stage
+pins, so that a rebuild gives the same database). Release 1.2 is made on it by `make eco ECO=rearm
+LEVEL=marina_trg`, which applies `eco/rearm/marina_trg.tcl` to `build/marina_trg/9_final.odb`; the RTL and bench
+changes of the re-arm are the patches in `eco/rearm/`, applied to a copy of the sources in `build/eco/rearm/src`.
+Commit 5307a3d builds release 1.1 alone.
 
 ## Sign-off
 
