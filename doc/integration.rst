@@ -197,8 +197,8 @@ From release 1.1 the block carries spare cells: 24 clusters in each partition an
 east region, each with two reset flip-flops on the sample clock, gates, a multiplexer, a buffer and its own tie
 cell (plan, section Spare cells and ECOs). A change made from them keeps every cell of the base in place, fill
 included, so it needs new metal and via masks only. Release 1.2 is such a change: the sequencer's automatic
-re-arm, made on the 1.1 top from eight spare cells. Its ports, pins, outline and LEF are those of 1.1, and the
-timing at its ports moves by a few picoseconds on the read path of the register ring only.
+re-arm, made on the 1.1 top from eight spare cells. Its ports, pins and outline are those of 1.1, and sign-off's
+worst setup and hold slack, skew and port-register spread of the changed top equal the base's (run 13).
 
 Release 1.2 changes what a write of ``CONTROL`` does when bit 1 is set. Configuration software must write the
 bits above ``ARM`` as 0 unless it wants the re-arm (interface specification, section Automatic re-arm).

@@ -27,6 +27,7 @@ Run    Level        Stage       Clocks        WNS (ns)  TNS (ns)  Hold (ns)  Ove
 10     marina_trg   sign-off    extracted     +1.31     0.00      +0.04      none      0          182,166 (SIGNOFF PASS)
 12     trg_group    sign-off    extracted     0.00      0.00      +0.12      none      0          217,799 (SIGNOFF PASS)
 12     marina_trg   sign-off    extracted     +1.12     0.00      +0.01      none      0          186,439 (SIGNOFF PASS)
+13     marina_trg   ECO         extracted     +1.12     0.00      +0.01      none      0          186,439 (SIGNOFF PASS)
 =====  ===========  ==========  ============  ========  ========  =========  ========  =========  ==========================
 
 Records
@@ -44,6 +45,7 @@ Records
 - Release 1.0.1 sign-off: IR drop fed at the strap ends, scan-output check on the top's netlists (run 10)
 - Spare cells and the clock trim after routing: the trial builds (run 11)
 - Release 1.1 sign-off: spare cells at both levels, clock trim, ECO stage (run 12)
+- Release 1.2 sign-off: automatic re-arm as a metal-only change on the 1.1 top (run 13)
 - Flat timing of run 8 by class of path, and the worst ten paths of each class (generated)
 - Each level of run 8 alone, worst slack by kind of endpoint (generated)
 - Own checks, with the bad input each was seen to fail on
