@@ -34,13 +34,13 @@ below come from runs 12 and 13.
 |---|---|---|---|---|
 | Throughput | at least 28 Gb/s | 28.13 Gb/s | bench `workload` | met |
 | Event latency | at most 8 cycles | 6 cycles | bench `workload` | met |
-| Setup, every mode and corner | no negative slack | partition 0.000 ns (a lockup latch borrowing), top +1.120 ns; partition `scan_out` at ss +0.044 ns | sign-off, `level-slack` | met |
+| Setup, every mode and corner | no negative slack | partition 0.000 ns (a lockup latch borrowing), top +1.120 ns; without latch endpoints at ss partition +0.186 ns, its `scan_out` +0.082 ns | sign-off, `level-slack` | met |
 | Hold, every mode and corner | no negative slack | partition +0.123 ns, top +0.008 ns (`scan_ring_in` at ff) | sign-off | met |
 | Flat timing of both levels, both modes and corners | no negative slack | met | `check-flat` | met |
-| Insertion delay | at most 7.0 ns | 4.19 ns mean, latest under 4.8 ns at ss | `check-clocks` | met |
+| Insertion delay | at most 7.0 ns | latest 4.797 ns at ss, 1.782 ns at ff | `check-clocks` | met |
 | Skew across both levels | within 0.7 ns | 0.612 ns at ss | `check-clocks` | met, 88 ps to spare |
 | Port registers | 0.4 ns top, 0.25 ns partition | 0.282 ns at ss | `check-clocks` | met |
-| Partition tap arrivals | within 100 ps | met | `check-clocks` | met |
+| Partition tap arrivals | within 100 ps | 62 ps at ss, 24 ps at ff | `check-clocks` | met |
 | Hold buffers | under 2% of cell area | top 1.67% (818 cells), partition 0.03% | `check-hold-buffers` | met |
 | Partition utilization | 60% placed, at most 70% routed | 60.17% placed without spare cells (60.94% with), 63.75% routed with them | `check-floorplan`, sign-off | met |
 | Spare cells | 1 to 2% of each level's cell area | partition 24 clusters (1.26%), top 17 (1.04%) | flow | met |
