@@ -65,4 +65,6 @@ unscanned registers                    none                  1 (``REARM``)
 The spare flip-flop that holds ``REARM`` is off the scan chains, so its input cone is not covered by scan test
 (design review, row D5). Equivalence compares only with ``scan_en`` at 0.
 
-Not run: the hand-off views of the changed top.
+After the run, ``make handoff`` and ``make handoff-check`` on this build's 1.1 base passed: every hand-off file
+present, each hand-off SDC timed alone within 0.026 ns of sign-off at both levels in both modes at three corners
+(50 PASS lines, no FAIL), and each GDS matching its LEF. Not run: the hand-off views of the changed top.

@@ -63,7 +63,8 @@ Open items and known weaknesses:
   (design review, row D5).
 - The clock trim judges the taps' register groups, not the SRAM clock buffers, and its tolerance rests on the
   routed builds at hand (design review, rows D1 and D2).
-- The hand-off views (`make handoff`) were built for the 1.1 base, not for the changed top of 1.2.
+- The hand-off views (`make handoff`, checked by `make handoff-check` in run 13) are those of the 1.1 base; the
+  changed top's were not built.
 - Mutants that survive: the busy state's end (both levels), a clock gate's inverted clock and an inverted
   `request_seen` (partition); the plan's section Verification gives what is known of each.
 - SRAM timing and power rest on the kit's typical-only view and are estimates. Sign-off counts each SRAM at about
