@@ -855,8 +855,13 @@ Run                 Covers
 ``time_wrap``       the timestamp counter deposited near its wrap, at the smallest and the largest ``D``
 ==================  ===============================================================================================
 
+From release 1.2 the bench, as patched by ``eco/rearm/bench.patch``, also runs ``rearm``: ``REARM``'s read-back,
+segmented firings with one mark and a one-cycle ``trigger_out`` pulse each, ``STATUS`` and ``OCCURRENCES`` while
+re-arming, ``ARMED`` refusals, ``CONTROL`` writes landing in the cycle of a firing and of a self re-arm, and each
+reset alone while re-arming. It fails on release 1.1's RTL at its first ``CONTROL`` read.
+
 The sign-off bench allows twelve runs, so a run may chain tests, each from a reset of both domains: ``scan``
-follows ``capture`` and ``abort_read`` follows ``ring``. ``make -f tb/bench.mk bench`` runs every test alone in an
+follows ``capture``, ``abort_read`` follows ``ring`` and, from release 1.2, ``rearm`` follows ``sequencer``. ``make -f tb/bench.mk bench`` runs every test alone in an
 RTL build that also compiles ``tb/trg_backdoor.sv``. Only there run ``delay_clamp`` and ``time_wrap``, which
 deposit values into the design's registers by hierarchical name, and ``busy_end``. The sign-off bench must not
 reach inside the design, because it also runs on netlists, so these three are not part of the sign-off command's
