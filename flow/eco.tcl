@@ -145,14 +145,21 @@ source $eco_changes
 
 # Added and resized cells find legal places; every other cell stays where it is
 if {[llength $added]} {
+    # The fill comes out here and goes back in at the final stage
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $filler_cells} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    set locked {}
     foreach inst [$block getInsts] {
         if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
     }
-    remove_fillers
-    detailed_placement
+    set_placement_padding -masters $tie_cell -left 1 -right 1
+    detailed_placement -max_displacement {200 40}
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
