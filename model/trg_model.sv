@@ -75,6 +75,11 @@ package trg_model_pkg;
   localparam bit [7:0] ADDR_MASK = 8'h02;
   localparam bit [7:0] ADDR_TERM_SELECT = 8'h40;
 
+  // WHAT A CONTROL WRITE MET AT ITS EDGE
+  localparam int CONTROL_MET_NONE = 0;
+  localparam int CONTROL_MET_FIRE = 1;
+  localparam int CONTROL_MET_REARM = 2;
+
   typedef enum int {
     REG_NONE,
     REG_PLAIN,
@@ -113,7 +118,7 @@ package trg_model_pkg;
       if (address >= ADDR_ADVANCE_MASK && address < ADDR_LAST_LEVEL) return 16;
       case (address)
         ADDR_LAST_LEVEL: return LEVELS;
-        ADDR_CONTROL: return 1;
+        ADDR_CONTROL: return 2;
         ADDR_DELAY: return 9;
         ADDR_STATUS: return 5;
         ADDR_OCCURRENCES: return 16;
@@ -346,11 +351,14 @@ package trg_model_pkg;
   class trg_branch;
     trg_config cfg;
     bit armed;
+    bit rearm;
     bit triggered;
     bit [2:0] level;
     bit [15:0] count;
     bit [2:0] level_before;
     bit [15:0] count_before;
+    bit rearmed;                 // the sequencer re-armed itself at this edge
+    int control_met;             // what the last CONTROL write met at its edge
     bit [EVENTS-1:0] event_reg;
     int delay_used;
     longint last_delivered;
@@ -370,11 +378,14 @@ package trg_model_pkg;
     function new();
       cfg = new();
       armed = 0;
+      rearm = 0;
       triggered = 0;
       level = 0;
       count = 0;
       level_before = 0;
       count_before = 0;
+      rearmed = 0;
+      control_met = CONTROL_MET_NONE;
       event_reg = 0;
       delay_used = DELAY_RESET;
       last_delivered = -1;
@@ -394,11 +405,14 @@ package trg_model_pkg;
       trg_branch other = new();
       other.cfg = cfg;
       other.armed = armed;
+      other.rearm = rearm;
       other.triggered = triggered;
       other.level = level;
       other.count = count;
       other.level_before = level_before;
       other.count_before = count_before;
+      other.rearmed = rearmed;
+      other.control_met = control_met;
       other.event_reg = event_reg;
       other.delay_used = delay_used;
       other.last_delivered = last_delivered;
@@ -419,6 +433,7 @@ package trg_model_pkg;
 
     function bit same(trg_branch other);
       if (armed != other.armed || triggered != other.triggered) return 0;
+      if (rearm != other.rearm || control_met != other.control_met) return 0;
       if (level != other.level || count != other.count) return 0;
       if (event_reg != other.event_reg || delay_used != other.delay_used) return 0;
       if (last_delivered != other.last_delivered || applied != other.applied) return 0;
@@ -434,7 +449,7 @@ package trg_model_pkg;
     function bit [63:0] read(int node, bit [7:0] address);
       if (node == 0) begin
         case (address)
-          ADDR_CONTROL: return 64'(armed);
+          ADDR_CONTROL: return {62'd0, rearm, armed};
           ADDR_STATUS: return {59'd0, level, triggered, armed};
           ADDR_OCCURRENCES: return 64'(count);
           default: ;
@@ -1032,8 +1047,16 @@ package trg_model_pkg;
       b.level_before = b.level;
       b.count_before = b.count;
       b.marked_word = -1;
+      b.rearmed = 0;
       target = (b.cfg.count[b.level] == 0) ? 1 : int'(b.cfg.count[b.level]);
-      if (b.armed && !b.triggered) begin
+      // The word after a firing word is not evaluated; with REARM the sequencer re-arms at its edge.
+      if (b.armed && b.triggered && b.rearm) begin
+        b.triggered = 0;
+        b.level = 0;
+        b.count = 0;
+        b.rearmed = 1;
+      end
+      else if (b.armed && !b.triggered) begin
         if (advance && int'(b.count) + 1 >= target) begin
           if (b.cfg.last_level[b.level] || b.level == 3'd7) begin
             b.triggered = 1;
@@ -1088,7 +1111,11 @@ package trg_model_pkg;
       kind = register_kind(x.node, x.address);
       b.applied[x.slot] = 1;
       if (kind == REG_CONTROL) begin
+        if (b.marked_word >= 0) b.control_met = CONTROL_MET_FIRE;
+        else if (b.rearmed) b.control_met = CONTROL_MET_REARM;
+        else b.control_met = CONTROL_MET_NONE;
         b.armed = x.data[0];
+        b.rearm = x.data[1];
         b.triggered = 0;
         if (x.data[0]) begin
           b.level = 0;
@@ -1511,6 +1538,12 @@ package trg_model_pkg;
         if (branches[i].armed != armed || branches[i].triggered != triggered) return 0;
         if (branches[i].level != level || branches[i].count != count) return 0;
       end
+      return 1;
+    endfunction
+
+    function bit control_met_known(output int met);
+      met = branches[0].control_met;
+      foreach (branches[i]) if (branches[i].control_met != met) return 0;
       return 1;
     endfunction
 
