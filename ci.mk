@@ -29,12 +29,13 @@ ci-checks: route-all
 ci-equiv: route-all
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=9_final
 
-# Every level rebuilt and signed off in full, the partition first, then the project's own checks, then each ECO
-# that has a sign-off configuration of its own, built on the base just signed off
+# Every level rebuilt and signed off in full, the partition first, then the project's own checks, then the ECO
+# stage's two cases on the base just signed off, and each ECO that has a sign-off configuration of its own
 SIGNOFF_ECOS := $(patsubst signoff/marina_trg-%.toml,%,$(wildcard signoff/marina_trg-*.toml))
 signoff: route-all power-sources
 	$(SIGNOFF) run signoff/trg_group.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/marina_trg.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_BUILD=$(BUILD)/bench
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory eco-case eco-empty-check
 	@for eco in $(SIGNOFF_ECOS); do $(MAKE) --no-print-directory eco-signoff ECO=$$eco || exit 1; done
