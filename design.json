@@ -56,13 +56,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=ring,abort_read",
-      "+test=sequencer",
-      "+test=delay_align",
+      "+test=ring,abort_read,abort_write",
+      "+test=sequencer,rearm,control_edge",
+      "+test=delay_align,status_order",
       "+test=delay_offset",
-      "+test=reset_clk",
+      "+test=reset_clk,reset_outputs",
       "+test=reset_ring",
-      "+test=reset_both",
+      "+test=reset_both,reset_transfer",
       "+test=capture,scan",
       "+test=qualifier",
       "+test=random +seed=7",

@@ -59,17 +59,19 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "defines": ["UNGATED_SCAN_OUTPUTS"],
+    "defines": [
+      "UNGATED_SCAN_OUTPUTS"
+    ],
     "instance": "dut.u_group0",
     "plusargs": [
       "+test=workload",
-      "+test=ring,abort_read",
-      "+test=sequencer",
-      "+test=delay_align",
+      "+test=ring,abort_read,abort_write",
+      "+test=sequencer,rearm,control_edge",
+      "+test=delay_align,status_order",
       "+test=delay_offset",
-      "+test=reset_clk",
+      "+test=reset_clk,reset_outputs",
       "+test=reset_ring",
-      "+test=reset_both",
+      "+test=reset_both,reset_transfer",
       "+test=capture,scan",
       "+test=qualifier",
       "+test=random +seed=7",

@@ -14,8 +14,9 @@ BENCH_KIT_MODELS := tb/sky130_sram_2kbyte_1rw1r_32x512_8.v \
 
 # The sign-off bench chains some of these runs (design.json); delay_clamp and time_wrap need deposits into the
 # design, which only this build compiles in (tb/trg_backdoor.sv), and +backdoor turns them on.
-BENCH_RUNS := workload ring sequencer delay_align delay_offset reset_clk reset_ring reset_both capture qualifier random \
-	slow_clock scan abort_read busy_end delay_clamp time_wrap
+BENCH_RUNS := workload ring sequencer rearm control_edge delay_align delay_offset reset_clk reset_ring reset_both \
+	reset_transfer reset_outputs capture qualifier random slow_clock scan abort_read abort_write status_order busy_end \
+	delay_clamp time_wrap
 BENCH_ARGS_random := +seed=7
 BENCH_ARGS_slow_clock := +clock_ns=20 +seed=3
 BENCH_ARGS_busy_end := +clock_ns=40 +seed=3

@@ -161,10 +161,15 @@ package trg_bench_pkg;
     bit measuring;
     longint measure_cycles;
     longint measure_valid;
+    real measure_first_edge;
+    real measure_last_edge;
     longint probe_edge;
     bit [EVENTS-1:0] probe_events;
     int probe_latency;
     int marks_seen;
+    int trigger_rises;
+    int trigger_run;       // cycles that trigger_out has been 1 without a break
+    int trigger_longest;
     int stores_seen;
     longint valid_seen;
     longint last_valid_time;
@@ -292,6 +297,7 @@ package trg_bench_pkg;
       vif.ring_rst_n = 1;
       model.set_rst(1, $realtime);
       model.set_ring_rst(1, $realtime);
+      ring_rise_edges = ring_edges;
       release_ring_host();
     endtask
 
@@ -403,12 +409,20 @@ package trg_bench_pkg;
         probe_latency = int'(clk_edges - probe_edge + 1);
       end
       if (measuring) begin
+        if (measure_cycles == 0) measure_first_edge = clk_edge_time;
+        measure_last_edge = clk_edge_time;
         measure_cycles++;
         if (vif.trace_valid_out === 1'b1) measure_valid++;
       end
       if (scan_outputs_gated && !vif.test_mode && (vif.scan_out !== 8'h00)) begin
         bench_error("scan_out while test_mode is 0", "00", $sformatf("%h", vif.scan_out));
       end
+      if (vif.trigger_out === 1'b1) begin
+        if (trigger_run == 0) trigger_rises++;
+        trigger_run++;
+        if (trigger_run > trigger_longest) trigger_longest = trigger_run;
+      end
+      else trigger_run = 0;
       if (model.trace_open) return;
       if (vif.trace_valid_out === 1'b1) begin
         bit [TIME_BITS-1:0] step;
@@ -791,6 +805,7 @@ package trg_bench_pkg;
     task test_workload();
       reg_access_t items [$];
       real throughput;
+      real measured_period;
       // qualifier units on the address, data and control fields
       items.push_back(access(1, 8'h00, 64'h0000_0000_0000_1000));
       items.push_back(access(1, 8'h01, 64'h0000_0000_0001_7fff));
@@ -859,10 +874,18 @@ package trg_bench_pkg;
       measuring = 1;
       wait_clk(12000);
       measuring = 0;
-      throughput = (measure_valid * 256.0) / (measure_cycles * clk_period);
+      // The period is taken from the clock edges seen, so that the figure holds at whatever clock the run is given.
+      measured_period = (measure_last_edge - measure_first_edge) / (measure_cycles - 1);
+      throughput = (measure_valid * 256.0) / (measure_cycles * measured_period);
       $display("FIGURE throughput_gbps %0.2f", throughput);
+      $display("workload: clk period %0.3f ns measured, %0.3f valid words per cycle", measured_period,
+               real'(measure_valid) / measure_cycles);
       $display("workload: %0d valid trace words in %0d cycles, %0d marks, %0d stores", measure_valid, measure_cycles,
                marks_seen, stores_seen);
+      if (real'(measure_valid) / measure_cycles < 0.99) begin
+        bench_error("throughput", "one word per cycle", $sformatf("%0.3f valid words per cycle",
+                                                                   real'(measure_valid) / measure_cycles));
+      end
       if (throughput < 28.0) bench_error("throughput", "at least 28.0 Gb/s", $sformatf("%0.2f", throughput));
       if (!vif.trigger_out) bench_error("workload trigger", "trigger_out high after the stream", "low");
       if (marks_seen != 1) bench_error("workload marks", "exactly one marked word", $sformatf("%0d", marks_seen));
@@ -960,7 +983,7 @@ package trg_bench_pkg;
 
       // CONTROL and refusals while armed
       ring_write(0, ADDR_CONTROL, 64'hffff_ffff_ffff_ffff, STATUS_OK);
-      expect_read(0, ADDR_CONTROL, 64'd1, "CONTROL armed");
+      expect_read(0, ADDR_CONTROL, 64'd3, "CONTROL armed, REARM set");
       expect_read(0, ADDR_STATUS, 64'd1, "STATUS armed");
       ring_write(0, ADDR_COUNT + 8'd12, random64(), STATUS_ARMED);
       ring_write(0, ADDR_LAST_LEVEL, random64(), STATUS_ARMED);
@@ -971,7 +994,7 @@ package trg_bench_pkg;
       expect_read(0, ADDR_COUNT + 8'd12, lookup(reads, 0, ADDR_COUNT + 8'd12), "COUNT[3] after a refused write");
       expect_read(0, ADDR_EVENT_MASK + 8'd9, 64'h00aa_5501, "EVENT_MASK written while armed");
       ring_write(0, ADDR_CONTROL, 64'hffff_ffff_ffff_fffe, STATUS_OK);
-      expect_read(0, ADDR_CONTROL, 64'd0, "CONTROL disarmed");
+      expect_read(0, ADDR_CONTROL, 64'd2, "CONTROL disarmed, REARM set");
       ring_write(0, ADDR_COUNT + 8'd12, 64'h1_0007, STATUS_OK);
       expect_read(0, ADDR_COUNT + 8'd12, 64'h0007, "COUNT[3] after disarm");
 
@@ -1332,6 +1355,271 @@ package trg_bench_pkg;
       expect_status_register(1, 1, 0, 16'hffff, "count 65535");
       if (marks_seen - marks_before != 1) bench_error("marks for count 65535", "1",
                                                       $sformatf("%0d", marks_seen - marks_before));
+    endtask
+
+    // AUTOMATIC RE-ARM
+    int marks_from;
+    int rises_from;
+
+    task control(bit [1:0] value);
+      ring_write(0, ADDR_CONTROL, 64'(value), STATUS_OK);
+    endtask
+
+    task stream_all(bit [EVENTS-1:0] events);
+      event_enable = events;
+      event_permille = 1000;
+      valid_permille = 1000;
+      stream_mode = STREAM_EVENTS;
+    endtask
+
+    // Counts marks and trigger_out pulses from here on, with the sequencer quiet.
+    function void start_firings();
+      marks_from = marks_seen;
+      rises_from = trigger_rises;
+      trigger_longest = trigger_run;
+    endfunction
+
+    function void expect_firings(int firings, string what);
+      if (marks_seen - marks_from != firings) bench_error({what, ": marked words"}, $sformatf("%0d", firings),
+                                                        $sformatf("%0d", marks_seen - marks_from));
+      if (trigger_rises - rises_from != firings) bench_error({what, ": trigger_out pulses"},
+                                                           $sformatf("%0d", firings),
+                                                           $sformatf("%0d", trigger_rises - rises_from));
+      if (firings > 0 && trigger_longest != 1) bench_error({what, ": longest trigger_out pulse"}, "1 cycle",
+                                                            $sformatf("%0d cycles", trigger_longest));
+    endfunction
+
+    task test_rearm();
+      bit [63:0] value;
+      int stores_before;
+      int rises_before;
+      bit seen_firing_status;
+      bit seen_firing_count;
+      int met;
+      int disarm_met [3];
+      int arm_met [3];
+      setup_bit_events();
+      set_delay(6);
+      stream_mode = STREAM_IDLE;
+
+      // every write of CONTROL sets REARM, which reads back and neither arms nor disarms
+      expect_read(0, ADDR_CONTROL, 64'd0, "CONTROL after reset");
+      control(2'b10);
+      expect_read(0, ADDR_CONTROL, 64'd2, "CONTROL after 0x02");
+      expect_read(0, ADDR_STATUS, 64'd0, "STATUS after 0x02");
+      ring_write(0, ADDR_LAST_LEVEL, 64'h01, STATUS_OK);
+      control(2'b11);
+      expect_read(0, ADDR_CONTROL, 64'd3, "CONTROL after 0x03");
+      expect_read(0, ADDR_STATUS, 64'd1, "STATUS after 0x03");
+      ring_write(0, ADDR_COUNT, 64'd1, STATUS_ARMED);
+      control(2'b01);
+      expect_read(0, ADDR_CONTROL, 64'd1, "CONTROL after 0x01");
+      ring_write(0, ADDR_CONTROL, 64'hffff_ffff_ffff_fffe, STATUS_OK);
+      expect_read(0, ADDR_CONTROL, 64'd2, "CONTROL after a write with bits above its width");
+      control(2'b00);
+      expect_read(0, ADDR_CONTROL, 64'd0, "CONTROL after 0x00");
+
+      // REARM at 0 fires once and holds trigger_out
+      set_level(0, 16'h0001, 16'd0, 16'h0000, 16'h0000);
+      control(2'b01);
+      settle();
+      start_firings();
+      repeat (4) push_events(16'h0001);
+      drain();
+      expect_sequencer(1, 1, 0, 1, "REARM 0 after firing");
+      expect_status_register(1, 1, 0, 1, "REARM 0 after firing");
+      if (marks_seen - marks_from != 1 || trigger_rises - rises_from != 1 || vif.trigger_out !== 1'b1 ||
+          trigger_run < 100) begin
+        bench_error("REARM 0", "one mark and trigger_out held high",
+                    $sformatf("%0d marks, %0d rises, trigger_out %b for %0d cycles", marks_seen - marks_from,
+                              trigger_rises - rises_from, vif.trigger_out, trigger_run));
+      end
+
+      // 0x03 from the triggered state; count 0 on consecutive words fires on every second one
+      control(2'b11);
+      settle();
+      expect_sequencer(1, 0, 0, 0, "armed with REARM");
+      start_firings();
+      repeat (6) push_events(16'h0001);
+      push_events(16'h0000);
+      push_events(16'h0000);
+      push_events(16'h0001);
+      drain();
+      expect_firings(4, "count 0 with REARM");
+      expect_sequencer(1, 0, 0, 0, "re-armed after count 0");
+      expect_status_register(1, 0, 0, 0, "re-armed after count 0");
+      expect_read(0, ADDR_CONTROL, 64'd3, "CONTROL after self re-arms");
+
+      // counts 1 and 2: the count starts from 0 after every firing
+      control(2'b00);
+      set_level(0, 16'h0001, 16'd1, 16'h0000, 16'h0000);
+      control(2'b11);
+      settle();
+      start_firings();
+      repeat (5) push_events(16'h0001);
+      drain();
+      expect_firings(3, "count 1 with REARM");
+      control(2'b00);
+      ring_write(0, ADDR_COUNT, 64'd2, STATUS_OK);
+      control(2'b11);
+      settle();
+      start_firings();
+      repeat (9) push_events(16'h0001);
+      drain();
+      expect_firings(3, "count 2 with REARM");
+      expect_sequencer(1, 0, 0, 0, "re-armed after count 2");
+
+      // two levels with a restart; the word after a firing keeps the firing level's store mask
+      control(2'b00);
+      set_level(0, 16'h0001, 16'd1, 16'h0000, 16'h0000);
+      set_level(1, 16'h0002, 16'd2, 16'h0004, 16'h0008);
+      ring_write(0, ADDR_LAST_LEVEL, 64'h02, STATUS_OK);
+      control(2'b11);
+      settle();
+      start_firings();
+      stores_before = stores_seen;
+      push_events(16'h0001);
+      push_events(16'h0002);
+      push_events(16'h000a);
+      push_events(16'h0009);
+      push_events(16'h0002);
+      push_events(16'h0002);
+      push_events(16'h0001);
+      push_events(16'h0002);
+      push_events(16'h0004);
+      push_events(16'h0001);
+      push_events(16'h0002);
+      push_events(16'h0002);
+      push_events(16'h0003);
+      drain();
+      expect_firings(2, "two levels with REARM");
+      if (stores_seen - stores_before != 2) bench_error("store bits of the firing word and the word after it", "2",
+                                                        $sformatf("%0d", stores_seen - stores_before));
+      expect_sequencer(1, 0, 0, 0, "re-armed after two levels");
+
+      // a firing on every third word; each read returns the state of the cycle of its capture
+      control(2'b00);
+      set_level(1, 16'h0002, 16'd1, 16'h0000, 16'h0000);
+      control(2'b11);
+      settle();
+      start_firings();
+      stream_all(16'h0003);
+      seen_firing_status = 0;
+      seen_firing_count = 0;
+      for (int i = 0; i < 16 && !(seen_firing_status && seen_firing_count); i++) begin
+        ring_read(0, ADDR_STATUS, value);
+        if (value == 64'h07) seen_firing_status = 1;
+        else if (value != 64'h01 && value != 64'h05) bench_error("STATUS while re-arming", "01, 05 or 07",
+                                                                 $sformatf("%h", value));
+        ring_read(0, ADDR_OCCURRENCES, value);
+        if (value == 64'd1) seen_firing_count = 1;
+        else if (value != 64'd0) bench_error("OCCURRENCES while re-arming", "0 or 1", $sformatf("%h", value));
+      end
+      if (!seen_firing_status) bench_error("STATUS while re-arming", "07 from a capture in a firing cycle",
+                                           "not within 16 reads");
+      if (!seen_firing_count) bench_error("OCCURRENCES while re-arming", "1 from a capture in a firing cycle",
+                                          "not within 16 reads");
+      expect_read(0, ADDR_CONTROL, 64'd3, "CONTROL while re-arming");
+
+      // level writes are refused while the sequencer keeps re-arming
+      ring_write(0, ADDR_COUNT + 8'd4, 64'd5, STATUS_ARMED);
+      ring_write(0, ADDR_LAST_LEVEL, 64'hff, STATUS_ARMED);
+      ring_write(0, ADDR_RESTART_MASK, 64'h0001, STATUS_ARMED);
+      expect_read(0, ADDR_COUNT + 8'd4, 64'd1, "COUNT[1] after refused writes while re-arming");
+      expect_read(0, ADDR_LAST_LEVEL, 64'h02, "LAST_LEVEL after a refused write while re-arming");
+
+      // ring_rst_n alone keeps REARM, and the firings go on
+      rises_before = trigger_rises;
+      pulse_ring_rst(RESET_NS);
+      wait_clk(30);
+      if (trigger_rises - rises_before < 20) bench_error("trigger_out pulses across ring_rst_n alone", "20 or more",
+                                                         $sformatf("%0d", trigger_rises - rises_before));
+      expect_read(0, ADDR_CONTROL, 64'd3, "CONTROL after ring_rst_n alone");
+      stream_mode = STREAM_IDLE;
+      drain();
+      if (trigger_rises == rises_from || marks_seen - marks_from != trigger_rises - rises_from ||
+          trigger_longest != 1) begin
+        bench_error("firings on every third word", "one mark and one pulse of one cycle each",
+                    $sformatf("%0d marks, %0d pulses, longest %0d cycles", marks_seen - marks_from,
+                              trigger_rises - rises_from, trigger_longest));
+      end
+      $display("rearm: %0d firings on every third word", trigger_rises - rises_from);
+
+      // rst_n alone while re-arming clears REARM and the sequencer
+      stream_all(16'h0003);
+      wait_clk(60);
+      pulse_rst(RESET_NS);
+      wait_clk(20);
+      expect_read(0, ADDR_CONTROL, 64'd0, "CONTROL after rst_n alone while re-arming");
+      expect_status_register(0, 0, 0, 0, "after rst_n alone while re-arming");
+      read_reset_values(sample_registers(), "after rst_n alone while re-arming");
+      if (vif.trigger_out !== 1'b0) bench_error("trigger_out after rst_n", "0", $sformatf("%b", vif.trigger_out));
+
+      // CONTROL writes that land in the cycle of a self re-arm, with a firing on every second word. One or two idle
+      // words at random shift the firings by one cycle or none, whichever slot they fall on, so that the landing
+      // edge meets a firing or a re-arm with even odds.
+      stream_mode = STREAM_IDLE;
+      setup_bit_events();
+      set_delay(6);
+      set_level(0, 16'h0001, 16'd0, 16'h0000, 16'h0000);
+      ring_write(0, ADDR_LAST_LEVEL, 64'h01, STATUS_OK);
+      stream_all(16'h0001);
+      foreach (disarm_met[i]) disarm_met[i] = 0;
+      foreach (arm_met[i]) arm_met[i] = 0;
+      for (int attempt = 0; attempt < 12; attempt++) begin
+        if (disarm_met[CONTROL_MET_REARM] > 0 && disarm_met[CONTROL_MET_FIRE] > 0) break;
+        control(2'b11);
+        wait_ring(model.frame_gap + $urandom_range(3));
+        push_invalid(1 + $urandom_range(1));
+        control(2'b10);
+        settle();
+        ring_read(0, ADDR_OCCURRENCES, value);
+        if (!model.control_met_known(met)) begin
+          bench_error("disarm in a firing stream", "one known outcome after reading OCCURRENCES", "several");
+          continue;
+        end
+        disarm_met[met]++;
+        if (met == CONTROL_MET_REARM && value !== 64'd1) bench_error("OCCURRENCES after a disarm met a self re-arm",
+                                                                     "1", $sformatf("%h", value));
+        if (met == CONTROL_MET_FIRE && value !== 64'd0) bench_error("OCCURRENCES after a disarm met a firing", "0",
+                                                                    $sformatf("%h", value));
+        if (met == CONTROL_MET_NONE) bench_error("disarm in a firing stream",
+                                                 "a firing or a self re-arm at its edge", "neither");
+        expect_sequencer(0, 0, 0, value, "disarmed in a firing stream");
+        expect_read(0, ADDR_STATUS, 64'd0, "STATUS after a disarm in a firing stream");
+      end
+      expect_read(0, ADDR_CONTROL, 64'd2, "CONTROL after 0x02 in a firing stream");
+      if (disarm_met[CONTROL_MET_REARM] == 0 || disarm_met[CONTROL_MET_FIRE] == 0) begin
+        bench_error("disarm in a firing stream", "landings in a self re-arm cycle and in a firing cycle",
+                    $sformatf("%0d and %0d in 12", disarm_met[CONTROL_MET_REARM], disarm_met[CONTROL_MET_FIRE]));
+      end
+      for (int attempt = 0; attempt < 12; attempt++) begin
+        if (arm_met[CONTROL_MET_REARM] > 0 && arm_met[CONTROL_MET_FIRE] > 0) break;
+        control(2'b11);
+        wait_ring(model.frame_gap + $urandom_range(3));
+        push_invalid(1 + $urandom_range(1));
+        control(2'b01);
+        settle();
+        if (!model.control_met_known(met)) begin
+          bench_error("0x01 in a firing stream", "one known outcome", "several");
+          continue;
+        end
+        arm_met[met]++;
+        if (met == CONTROL_MET_NONE) bench_error("0x01 in a firing stream", "a firing or a self re-arm at its edge",
+                                                 "neither");
+        expect_sequencer(1, 1, 0, 1, "0x01 in a firing stream holds the next firing");
+      end
+      expect_status_register(1, 1, 0, 1, "0x01 in a firing stream");
+      expect_read(0, ADDR_CONTROL, 64'd1, "CONTROL after 0x01 in a firing stream");
+      if (arm_met[CONTROL_MET_REARM] == 0 || arm_met[CONTROL_MET_FIRE] == 0) begin
+        bench_error("0x01 in a firing stream", "landings in a self re-arm cycle and in a firing cycle",
+                    $sformatf("%0d and %0d in 12", arm_met[CONTROL_MET_REARM], arm_met[CONTROL_MET_FIRE]));
+      end
+      $display("rearm: disarm met %0d firings and %0d self re-arms, 0x01 met %0d and %0d",
+               disarm_met[CONTROL_MET_FIRE], disarm_met[CONTROL_MET_REARM], arm_met[CONTROL_MET_FIRE],
+               arm_met[CONTROL_MET_REARM]);
+      control(2'b00);
+      stream_mode = STREAM_IDLE;
     endtask
 
     task test_delay_align();
@@ -2134,6 +2422,8 @@ package trg_bench_pkg;
       stores_seen = 0;
       valid_seen = 0;
       wraps_seen = 0;
+      trigger_rises = 0;
+      trigger_longest = 0;
       event_enable = 0;
       event_permille = 0;
       valid_permille = 1000;
@@ -2666,6 +2956,445 @@ package trg_bench_pkg;
       end
     endtask
 
+    // STATUS ORDER
+    task expect_statuses(host_frame frames [$], bit [7:0] codes [$], string whats [$]);
+      foreach (frames[i]) expect_status(frames[i], codes[i], whats[i]);
+    endtask
+
+    // Frames to which several conditions apply, each of which must get the first status of the list.
+    task test_status_order();
+      host_frame frames [$];
+      bit [7:0] codes [$];
+      string whats [$];
+      host_frame f;
+      host_frame g;
+      reg_access_t items [$];
+      bit [7:0] held [NODES];
+      bit [7:0] other [NODES];
+      bit [63:0] other_value [NODES];
+      trg_frame result;
+
+      // a held value at every node, and the sequencer armed
+      for (int k = 0; k < NODES; k++) begin
+        held[k] = (k == 0) ? ADDR_EVENT_MASK + 8'd10 : ADDR_LOW + 8'(4 * (k + 1));
+        other[k] = (k == 0) ? ADDR_EVENT_MASK + 8'd11 : ADDR_MASK + 8'(4 * (k + 6));
+        other_value[k] = random64() & width_mask(register_width(k, other[k]));
+        items.push_back(access(k, held[k], random64() & width_mask(register_width(k, held[k]))));
+        items.push_back(access(k, other[k], other_value[k]));
+      end
+      write_batch(items);
+      for (int k = 0; k < NODES; k++) frames.push_back(send(OP_READ_REQUEST, k, held[k], random64()));
+      foreach (frames[k]) expect_status(frames[k], STATUS_OK, "read request before the status checks");
+      arm(1);
+      settle();
+
+      // OPCODE before ADDRESS, ARMED and VALUE, and before OK on the held address
+      frames.delete();
+      codes.delete();
+      whats.delete();
+      frames.push_back(send(OP_UNDEFINED, 0, ADDR_COUNT + 8'd8, random64()));
+      whats.push_back("operation 3 to a level register while armed");
+      frames.push_back(send(OP_UNDEFINED, 0, ADDR_LAST_LEVEL, random64()));
+      whats.push_back("operation 3 to LAST_LEVEL while armed");
+      frames.push_back(send(OP_UNDEFINED, 0, ADDR_DELAY, 64'd3));
+      whats.push_back("operation 3 to DELAY with a value outside 6 to 511");
+      frames.push_back(send(OP_UNDEFINED, 0, ADDR_OCCURRENCES, random64()));
+      whats.push_back("operation 3 to a read-only register");
+      for (int k = 0; k < NODES; k++) begin
+        frames.push_back(send(OP_UNDEFINED, k, held[k], random64()));
+        whats.push_back($sformatf("operation 3 to the held address of node %0d", k));
+        frames.push_back(send(OP_UNDEFINED, k, 8'h5b, random64()));
+        whats.push_back($sformatf("operation 3 to an unknown address of node %0d", k));
+      end
+      foreach (frames[i]) codes.push_back(STATUS_OPCODE);
+      expect_statuses(frames, codes, whats);
+
+      // BUSY before ADDRESS and NO_DATA, and before OK on the held address, for read data right after a read request
+      for (int k = 0; k < NODES; k++) begin
+        f = send(OP_READ_REQUEST, k, other[k], random64());
+        g = send(OP_READ_DATA, k, (k % 2 == 0) ? 8'h5c : held[k], random64());
+        g.no_gap = 1;
+        expect_status(f, STATUS_OK, $sformatf("read request of node %0d before read data with no gap", k));
+        expect_status(g, STATUS_BUSY, $sformatf("read data of node %0d with no gap after a read request, %s", k,
+                                                (k % 2 == 0) ? "unknown address" : "address held before"));
+        f = send(OP_READ_DATA, k, other[k], random64());
+        expect_status(f, STATUS_OK, $sformatf("read data of node %0d after the spacing", k));
+        result = model.frame(f.key);
+        if (result != null && result.data_seen !== other_value[k]) begin
+          bench_error($sformatf("held value of node %0d after a refused read data frame", k),
+                      $sformatf("%h", other_value[k]), $sformatf("%h", result.data_seen));
+        end
+        held[k] = other[k];
+      end
+
+      // RESET before every other status, and frames for no node pass
+      drive_rst(0);
+      wait_ring(CFG_ASSERT_RING_CYCLES + 1);
+      frames.delete();
+      codes.delete();
+      whats.delete();
+      frames.push_back(send(OP_WRITE, 0, ADDR_STATUS, random64()));
+      whats.push_back("write to a read-only register in reset");
+      frames.push_back(send(OP_WRITE, 0, ADDR_DELAY, 64'd2));
+      whats.push_back("write to DELAY with a value outside 6 to 511 in reset");
+      frames.push_back(send(OP_WRITE, 0, ADDR_STORE_MASK + 8'd4, random64()));
+      whats.push_back("write to a level register in reset");
+      for (int k = 0; k < NODES; k++) begin
+        frames.push_back(send(OP_UNDEFINED, k, held[k], random64()));
+        whats.push_back($sformatf("operation 3 to node %0d in reset", k));
+        frames.push_back(send(OP_WRITE, k, 8'h5d, random64()));
+        whats.push_back($sformatf("write to an unknown address of node %0d in reset", k));
+        frames.push_back(send(OP_READ_DATA, k, held[k], random64()));
+        whats.push_back($sformatf("read data of the held address of node %0d in reset", k));
+        frames.push_back(send(OP_READ_DATA, k, held[k] + 8'd4, random64()));
+        whats.push_back($sformatf("read data of another address of node %0d in reset", k));
+        frames.push_back(send(OP_READ_REQUEST, k, 8'h5e, random64()));
+        whats.push_back($sformatf("read request of an unknown address of node %0d in reset", k));
+      end
+      foreach (frames[i]) codes.push_back(STATUS_RESET);
+      f = build_frame(OP_WRITE, 7, ADDR_EVENT_MASK, random64(), 0, 8'h5a);
+      void'(send_raw(f));
+      expect_statuses(frames, codes, whats);
+      expect_frame_header(f, {1'b0, OP_WRITE, 1'b0, 4'd2}, 8'h5a, "frame with hop 7 in reset");
+      drive_rst(1);
+      settle();
+      read_reset_values(sample_registers(), "after the frames in reset");
+    endtask
+
+    // Write and read-request frames cut after each of bytes 1 to 10 at every node, each followed at once by another
+    // access to the node. A frame cut after byte 10 has been decided but is never accepted.
+    task test_abort_write();
+      bit [7:0] address [NODES][2];
+      bit [63:0] value [NODES][2];
+      int held [NODES];
+      reg_access_t items [$];
+      host_frame requests [$];
+
+      // two registers per node, the first one held
+      for (int k = 0; k < NODES; k++) begin
+        address[k][0] = (k == 0) ? ADDR_EVENT_MASK + 8'd8 : ADDR_HIGH + 8'(4 * (k + 2));
+        address[k][1] = (k == 0) ? ADDR_EVENT_MASK + 8'd9 : ADDR_TERM_SELECT + 8'(3 * k);
+        for (int j = 0; j < 2; j++) begin
+          value[k][j] = random64() & width_mask(register_width(k, address[k][j]));
+          items.push_back(access(k, address[k][j], value[k][j]));
+        end
+        held[k] = 0;
+      end
+      write_batch(items);
+      for (int k = 0; k < NODES; k++) requests.push_back(send(OP_READ_REQUEST, k, address[k][0], random64()));
+      foreach (requests[k]) expect_status(requests[k], STATUS_OK, "read request before the cut frames");
+
+      for (int length = 1; length < FRAME_BYTES; length++) begin
+        host_frame cut [NODES];
+        host_frame next [NODES];
+        int kind [NODES];
+        wait_ring_empty();
+        wait_ring(model.frame_gap + 2);
+        for (int k = 0; k < NODES; k++) begin
+          int target;
+          target = (length + k) % 2;
+          kind[k] = (length + 2 * k) % 3;
+          if ((length + k) % 2 == 0) begin
+            cut[k] = build_frame(OP_WRITE, k, address[k][target], ~value[k][target], 0, 0);
+          end
+          else begin
+            cut[k] = build_frame(OP_READ_REQUEST, k, address[k][1 - held[k]], random64(), 0, 0);
+          end
+          cut[k].length = length;
+          void'(send_raw(cut[k]));
+          case (kind[k])
+            0: next[k] = send(OP_READ_DATA, k, address[k][held[k]], random64());
+            1: begin
+              value[k][1 - held[k]] = random64() & width_mask(register_width(k, address[k][1 - held[k]]));
+              next[k] = send(OP_WRITE, k, address[k][1 - held[k]], value[k][1 - held[k]]);
+            end
+            default: next[k] = send(OP_READ_REQUEST, k, address[k][1 - held[k]], random64());
+          endcase
+          next[k].no_gap = 1;
+        end
+        for (int k = 0; k < NODES; k++) begin
+          trg_frame seen;
+          string what;
+          what = $sformatf("%s cut after %0d bytes at node %0d", (cut[k].bytes[0][6:5] == OP_WRITE) ? "write" :
+                           "read request", length, k);
+          wait_frame(cut[k]);
+          if (model.frame(cut[k].key) == null) bench_error(what, "its bytes on ring_out", "none");
+          case (kind[k])
+            0: begin
+              expect_status(next[k], STATUS_OK, {what, ", then read data"});
+              seen = model.frame(next[k].key);
+              if (seen != null && seen.data_seen !== value[k][held[k]]) begin
+                bench_error({what, ", then read data"}, $sformatf("%h", value[k][held[k]]),
+                            $sformatf("%h", seen.data_seen));
+              end
+            end
+            1: expect_status(next[k], STATUS_OK, {what, ", then a write"});
+            default: begin
+              expect_status(next[k], STATUS_OK, {what, ", then a read request"});
+              held[k] = 1 - held[k];
+            end
+          endcase
+        end
+      end
+
+      // the held values and the registers
+      items.delete();
+      for (int k = 0; k < NODES; k++) begin
+        host_frame h;
+        trg_frame seen;
+        h = send(OP_READ_DATA, k, address[k][held[k]], random64());
+        expect_status(h, STATUS_OK, "read data after the cut frames");
+        seen = model.frame(h.key);
+        if (seen != null && seen.data_seen !== value[k][held[k]]) begin
+          bench_error($sformatf("held value of node %0d after the cut frames", k), $sformatf("%h", value[k][held[k]]),
+                      $sformatf("%h", seen.data_seen));
+        end
+        for (int j = 0; j < 2; j++) items.push_back(access(k, address[k][j], value[k][j]));
+      end
+      read_batch(items, "register after the cut frames");
+    endtask
+
+    // Both resets together, at their minimum length, in each cycle of a write and of a read request from the first
+    // byte at ring_in to the end of the crossing, and each followed by a write in the first ring cycle served.
+    task test_reset_transfer();
+      bit [63:0] value;
+      random_configuration(40);
+      setup_bit_events();
+      set_level(0, 16'h00ff, 16'd4, 16'h0100, 16'h00f0);
+      arm(1);
+      settle();
+      event_enable = 16'h01ff;
+      event_permille = 150;
+      valid_permille = 900;
+      stream_mode = STREAM_EVENTS;
+      wait_clk(600);
+
+      for (int offset = 0; offset < 56; offset++) begin
+        host_frame f;
+        host_frame g;
+        host_frame h;
+        bit read;
+        int node;
+        bit [7:0] address;
+        bit [63:0] data;
+        longint release_edge;
+        read = offset >= 28;
+        node = (offset % 2 == 0) ? 0 : 4;
+        address = (node == 0) ? ADDR_EVENT_MASK + 8'(offset % 16) : ADDR_HIGH + 8'(4 * (offset % UNITS));
+        data = random64() | 64'h1;
+        if (read) ring_write(node, address, data, STATUS_OK);
+        f = send(read ? OP_READ_REQUEST : OP_WRITE, node, address, read ? random64() : data);
+        while (!f.started) @(posedge vif.ring_clk);
+        while (ring_edges < f.key - 1 + offset % 28) @(posedge vif.ring_clk);
+        #(ring_period * (0.1 + 0.8 * ($urandom_range(1000) / 1000.0)));
+        pulse_both(RESET_NS);
+        release_edge = ring_rise_edges + 2;
+
+        // the first frame served after the release is a write, and a held value from before is gone
+        data = random64() | 64'h2;
+        g = send(OP_WRITE, node, address, data);
+        h = send(OP_READ_DATA, node, address, random64());
+        expect_status(g, STATUS_OK, $sformatf("write at the third ring edge after both resets at offset %0d",
+                                              offset % 28));
+        if (g.key != release_edge + 1) begin
+          bench_error($sformatf("first frame after both resets at offset %0d", offset % 28),
+                      $sformatf("byte 0 at ring edge %0d", release_edge + 1), $sformatf("at ring edge %0d", g.key));
+        end
+        expect_status(h, STATUS_NO_DATA, $sformatf("read data after both resets cut a %s at offset %0d",
+                                                   read ? "read request" : "write", offset % 28));
+        wait_frame(f);
+        settle();
+        ring_read(node, address, value);
+        if (value !== (data & width_mask(register_width(node, address)))) begin
+          bench_error($sformatf("register after both resets at offset %0d and a write", offset % 28),
+                      $sformatf("%h", data & width_mask(register_width(node, address))), $sformatf("%h", value));
+        end
+        if (offset % 7 == 3) read_reset_values(sample_registers(), "after both resets in a transfer");
+      end
+    endtask
+
+    // RESET OUTPUTS
+    // Level 0 fires on every second word with REARM set, and every word carries an advance and a store event. With an
+    // odd offset the marked words leave in the cycles of the trigger_out pulses, so every second cycle has each
+    // output that rst_n clears at 1.
+    task firing_stream();
+      setup_bit_events();
+      set_delay(DELAY_MIN + 1);
+      set_level(0, 16'h0001, 16'd0, 16'h0000, 16'h0001);
+      ring_write(0, ADDR_LAST_LEVEL, 64'h01, STATUS_OK);
+      control(2'b11);
+      settle();
+      stream_all(16'h0001);
+      wait_clk(DELAY_MIN + 30);
+    endtask
+
+    // Returns, clear of every clock edge, inside a clk cycle in which all of these outputs are 1.
+    task wait_outputs_high(string what);
+      bit found;
+      found = 0;
+      for (int i = 0; i < 400 && !found; i++) begin
+        real edge_time;
+        @(posedge vif.clk);
+        #(clk_period * 0.3);
+        edge_time = clk_edge_time;
+        if (vif.event_out !== 16'h0 && vif.trigger_out === 1'b1 && vif.trace_valid_out === 1'b1 &&
+            vif.trace_mark_out === 1'b1 && vif.trace_store_out === 1'b1) begin
+          wait_clear_of_edges();
+          found = (clk_edge_time == edge_time) && ($realtime < edge_time + clk_period - EDGE_CLEARANCE);
+        end
+      end
+      if (!found) begin
+        bench_error(what, "a cycle with event_out, trigger_out and the trace valid, mark and store bits high",
+                    "none in 400 cycles");
+      end
+    endtask
+
+    task expect_outputs_low(string what);
+      if (vif.event_out !== 16'h0 || vif.trigger_out !== 1'b0 || vif.trace_valid_out !== 1'b0 ||
+          vif.trace_mark_out !== 1'b0 || vif.trace_store_out !== 1'b0) begin
+        bench_error({what, ": outputs cleared at once"}, "event_out 0000 trigger_out 0 trace valid 0 mark 0 store 0",
+                    $sformatf("event_out %h trigger_out %b trace valid %b mark %b store %b", vif.event_out,
+                              vif.trigger_out, vif.trace_valid_out, vif.trace_mark_out, vif.trace_store_out));
+      end
+    endtask
+
+    task wait_ring_out_high(string what);
+      bit found;
+      found = 0;
+      for (int i = 0; i < 400 && !found; i++) begin
+        real edge_time;
+        @(posedge vif.ring_clk);
+        #(ring_period * 0.3);
+        edge_time = ring_edge_time;
+        if (vif.ring_out_valid === 1'b1) begin
+          wait_clear_of_edges();
+          found = (ring_edge_time == edge_time);
+        end
+      end
+      if (!found) bench_error(what, "a ring cycle with ring_out_valid high", "none in 400 ring cycles");
+    endtask
+
+    // Each reset is asserted in a cycle in which the outputs that it clears are 1, and they must be 0 well before
+    // the next clock edge.
+    task test_reset_outputs();
+      for (int round = 0; round < 2; round++) begin
+        // rst_n alone
+        firing_stream();
+        wait_outputs_high("rst_n alone");
+        fork
+          pulse_rst(RESET_NS);
+          begin
+            #(0.2);
+            expect_outputs_low("rst_n alone");
+          end
+        join
+        wait_ring(6);
+        expect_read(0, ADDR_CONTROL, 64'd0, "CONTROL after rst_n alone while re-arming");
+
+        // ring_rst_n alone, with frames passing every node, while the sequencer goes on firing
+        firing_stream();
+        for (int i = 0; i < 6; i++) void'(send_raw(build_frame(OP_WRITE, 5 + i, 8'($urandom()), random64(), 0, 0)));
+        wait_ring_out_high("ring_rst_n alone");
+        fork
+          pulse_ring_rst(RESET_NS);
+          begin
+            #(0.2);
+            if (vif.ring_out_valid !== 1'b0) bench_error("ring_rst_n alone: ring_out_valid cleared at once", "0",
+                                                         $sformatf("%b", vif.ring_out_valid));
+          end
+        join
+        wait_ring_empty();
+        wait_outputs_high("after ring_rst_n alone");
+        expect_read(0, ADDR_CONTROL, 64'd3, "CONTROL after ring_rst_n alone while re-arming");
+
+        // both together
+        wait_outputs_high("both resets");
+        fork
+          pulse_both(RESET_NS);
+          begin
+            #(0.2);
+            expect_outputs_low("both resets");
+            if (vif.ring_out_valid !== 1'b0) bench_error("both resets: ring_out_valid", "0",
+                                                         $sformatf("%b", vif.ring_out_valid));
+          end
+        join
+        wait_ring(6);
+        expect_read(0, ADDR_CONTROL, 64'd0, "CONTROL after both resets while re-arming");
+        expect_status_register(0, 0, 0, 0, "after both resets while re-arming");
+        stream_mode = STREAM_IDLE;
+      end
+    endtask
+
+    // CONTROL WRITES UNDER TRAFFIC
+    // A write to CONTROL replaces rules 1 to 4 at the edge where it lands, and the word of that edge gets its store
+    // bit from armed and level before the edge. The marked word or a later read of OCCURRENCES shows which edge it was.
+    task test_control_edge();
+      bit [63:0] value;
+      bit armed;
+      bit triggered;
+      bit [2:0] level;
+      bit [15:0] count;
+      int marks_before;
+      setup_bit_events();
+      set_delay(DELAY_MIN);
+
+      // arm under advance and store events on every word, five occurrences to fire
+      set_level(0, 16'h0001, 16'd5, 16'h0000, 16'h0002);
+      ring_write(0, ADDR_LAST_LEVEL, 64'h01, STATUS_OK);
+      stream_all(16'h0003);
+      for (int round = 0; round < 6; round++) begin
+        marks_before = marks_seen;
+        wait_ring($urandom_range(3));
+        control(2'b01);
+        settle();
+        wait_clk(DELAY_MIN + 20);
+        expect_sequencer(1, 1, 0, 5, "armed under a stream, fired");
+        if (marks_seen - marks_before != 1) bench_error("marked words after arming under a stream", "1",
+                                                        $sformatf("%0d", marks_seen - marks_before));
+        control(2'b00);
+        settle();
+        wait_clk(DELAY_MIN + 20);
+      end
+
+      // disarm under the stream while the level counts
+      set_level(0, 16'h0001, 16'd60000, 16'h0000, 16'h0002);
+      for (int round = 0; round < 6; round++) begin
+        control(2'b01);
+        settle();
+        wait_clk($urandom_range(40, 10));
+        control(2'b00);
+        settle();
+        ring_read(0, ADDR_OCCURRENCES, value);
+        wait_clk(DELAY_MIN + 20);
+        expect_sequencer(0, 0, 0, int'(value), "disarmed under a stream");
+      end
+
+      // with REARM, writes that meet firings and self re-arms, and store masks that differ by level
+      set_level(0, 16'h0001, 16'd1, 16'h0000, 16'h0002);
+      set_level(1, 16'h0001, 16'd2, 16'h0000, 16'h0004);
+      ring_write(0, ADDR_LAST_LEVEL, 64'h02, STATUS_OK);
+      event_enable = 16'h0007;
+      event_permille = 700;
+      for (int round = 0; round < 8; round++) begin
+        control(2'b11);
+        wait_ring(model.frame_gap + $urandom_range(3));
+        control(($urandom_range(1) == 0) ? 2'b11 : 2'b01);
+        wait_ring(model.frame_gap + $urandom_range(3));
+        control(2'b10);
+        settle();
+        ring_read(0, ADDR_OCCURRENCES, value);
+        ring_read(0, ADDR_STATUS, value);
+        wait_clk(DELAY_MIN + 20);
+        if (!model.sequencer_known(armed, triggered, level, count)) begin
+          bench_error("sequencer after a disarm with REARM", "one known state after STATUS and OCCURRENCES",
+                      "several");
+        end
+        expect_read(0, ADDR_CONTROL, 64'd2, "CONTROL after 0x02 under a stream");
+      end
+      stream_mode = STREAM_IDLE;
+      control(2'b00);
+    endtask
+
     function bit [63:0] lookup(reg_access_t list [$], int node, bit [7:0] address);
       foreach (list[i]) if (list[i].node == node && list[i].address == address) return list[i].data;
       return 0;
@@ -2784,11 +3513,16 @@ package trg_bench_pkg;
       measuring = 0;
       measure_cycles = 0;
       measure_valid = 0;
+      measure_first_edge = 0;
+      measure_last_edge = 0;
       probe_edge = -1;
       probe_events = 0;
       probe_latency = -1;
       marks_seen = 0;
       stores_seen = 0;
+      trigger_rises = 0;
+      trigger_run = 0;
+      trigger_longest = 0;
       valid_seen = 0;
       last_valid_time = -1;
       last_mark_time = 0;
@@ -2817,6 +3551,7 @@ package trg_bench_pkg;
           "workload": test_workload();
           "ring": test_ring();
           "sequencer": test_sequencer();
+          "rearm": test_rearm();
           "delay_align": test_delay_align();
           "delay_offset": test_delay_offset();
           "reset_clk": test_reset_clk();
@@ -2831,6 +3566,11 @@ package trg_bench_pkg;
           "busy_end": test_busy_end();
           "delay_clamp": test_delay_clamp();
           "time_wrap": test_time_wrap();
+          "status_order": test_status_order();
+          "abort_write": test_abort_write();
+          "reset_transfer": test_reset_transfer();
+          "reset_outputs": test_reset_outputs();
+          "control_edge": test_control_edge();
           default: bench_error("plusarg +test", "a known test name", tests[i]);
         endcase
       end
