@@ -277,6 +277,25 @@ proc chain_order {members entry exit} {
     if {$last > 0 && [string match *sync_first* [[lindex $order $last] getName]]} {
         set order [lreplace $order $last-1 $last [lindex $order $last] [lindex $order $last-1]]
     }
+
+    # A first stage that the swaps above leave at the end or ahead of a falling-edge flip-flop, as the second of the
+    # segment's flip-flops can be, moves ahead of the nearest rising-edge flip-flop before it
+    for {set k 0} {$k < [llength $order]} {incr k} {
+        set inst [lindex $order $k]
+        set next [lindex $order $k+1]
+        if {![string match *sync_first* [$inst getName]] || ($next ne "" && ![falling_edge $next])} {
+            continue
+        }
+        for {set j [expr {$k - 1}]} {$j >= 0} {incr j -1} {
+            set other [lindex $order $j]
+            if {![falling_edge $other] && ![string match *sync_first* [$other getName]]} {
+                break
+            }
+        }
+        if {$j >= 0} {
+            set order [linsert [lreplace $order $k $k] $j $inst]
+        }
+    }
     return $order
 }
 
