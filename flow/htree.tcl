@@ -275,6 +275,17 @@ report_cts -out_file $build/reports/6_cts_tree.rpt
 set leaves {}
 foreach tap $local_taps {
     foreach net [register_nets [lindex $tap 0]] {
+        # A net that also feeds further clock buffers or clock gates lies ahead of the registers that it serves, and
+        # a copy of its driver clocked a macro up to 0.8 ns ahead of them in the builds of release 1.3
+        set upper 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {__(clkbuf|clkinv|sdlclkp)_} [[[$iterm getInst] getMaster] getName]]} {
+                set upper 1
+            }
+        }
+        if {$upper} {
+            continue
+        }
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 lappend leaves [list [$iterm getInst] {*}[center [$iterm getInst]]]
