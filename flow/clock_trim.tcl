@@ -5,8 +5,9 @@ source flow/clock_groups.tcl
 # 0.25 ns in either direction, more than the skew and port-register margins. This stage measures each group on the
 # routed wires, extracted as sign-off extracts them, and moves the groups that lie more than clock_trim_tolerance
 # off their aim: a late group loses the delay cell ahead of its tap that brings it nearest the aim, an early one
-# gets one, each only where that lands nearer the aim than the group is. Slew and hold are then repaired on the
-# extracted wires, and the changed nets are routed again.
+# gets one, each only where that lands nearer the aim than the group is and keeps the group's registers within the
+# earliest and latest of all groups. Slew and hold are then repaired on the extracted wires, and the changed nets are
+# routed again.
 set ::clock_tree_built 1
 open_checkpoint 8_route
 set_propagated_clock [all_clocks]
@@ -95,6 +96,19 @@ proc pad_delay {pad} {
 
 set partition [partition_arrival]
 puts [format "clock trim: partitions at %.3f ns" $partition]
+
+# The earliest and latest register of all groups. A move may not take a group's registers beyond them, since the
+# skew and port-register checks judge the extremes, not the groups' means.
+set extremes {}
+foreach name [dict keys $taps] {
+    set arrivals [lmap pin [register_clock_pins [get_pins $name/X]] { get_property $pin arrival_max_rise }]
+    if {[llength $arrivals]} {
+        dict set extremes $name [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+}
+set earliest [tcl::mathfunc::min {*}[lmap {name range} $extremes { lindex $range 0 }]]
+set latest [tcl::mathfunc::max {*}[lmap {name range} $extremes { lindex $range 1 }]]
+puts [format "clock trim: registers of the groups from %.3f to %.3f ns" $earliest $latest]
 set touched {}
 set added {}
 set removed 0
@@ -112,6 +126,9 @@ foreach name [lsort [dict keys $taps]] {
         set best ""
         foreach pad [tap_pads $name] {
             set delay [pad_delay $pad]
+            if {[lindex [dict get $extremes $name] 0] - $delay < $earliest} {
+                continue
+            }
             if {abs($off - $delay) < abs($off) && ($best eq "" || abs($off - $delay) < abs($off - [lindex $best 1]))} {
                 set best [list $pad $delay]
             }
@@ -142,6 +159,9 @@ foreach name [lsort [dict keys $taps]] {
         # The delay cell, by its delay at ss, that lands nearest the aim, if that is nearer than now
         set best ""
         foreach {cell delay} [region_pad_cells $region] {
+            if {[lindex [dict get $extremes $name] 1] + $delay > $latest} {
+                continue
+            }
             if {abs($off + $delay) < abs($off) && ($best eq "" || abs($off + $delay) < abs($off + [lindex $best 1]))} {
                 set best [list $cell $delay]
             }
@@ -172,14 +192,13 @@ foreach name [lsort [dict keys $taps]] {
     }
     puts [format "clock trim: %-24s %6.3f ns, %+.3f from its aim, %s" $name $arrival $off $action]
 }
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
 
 # REPAIR ON THE ROUTED WIRES
-# Slew and hold are repaired once more on the extracted wires. The placement and global-route estimates read a few
-# long nets light, which left slews up to 0.79 ns against the 0.75 ns limit at sign-off, and the trim moves
-# arrivals. Cells that the repairs add or resize find legal places with every other cell locked, and only their
-# nets and the trim's are routed again.
+# Slew and hold are repaired once more on the extracted wires, with the constraints' 5% derates. The placement and
+# global-route estimates read a few long nets light, which left slews up to 0.79 ns against the 0.75 ns limit at
+# sign-off, and the trim moves arrivals. The trim also moves the mean arrival from which the input budgets count,
+# so the input bits are repaired again here. Cells that the repairs add or resize find legal places with every
+# other cell locked, and only their nets and the trim's are routed again.
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -189,7 +208,8 @@ foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 with_static_ports_free repair_design
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_repair_options
+with_port_trees_held {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_repair_options}
+repair_port_hold {} $port_hold_margin
 set repaired 0
 foreach inst [$block getInsts] {
     set name [$inst getName]

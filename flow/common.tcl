@@ -113,12 +113,54 @@ proc report_stage {name} {
         [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]]
 }
 
+# PORT TREES
+# Runs the general hold repair with each input's buffer tree held, from the port to the first cell that is not a
+# buffer, so that the port repair alone gives the input bits their delay, to their own margin. Left free, the general
+# repair turned port buffers and port cells into delay cells of up to 0.9 ns at ss. Clock ports are left out.
+proc with_port_trees_held {script} {
+    set block [ord::get_db_block]
+    set held {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK" || [$bterm getName] in {clk ring_clk}} {
+            continue
+        }
+        set nets [list [$bterm getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {$net eq "NULL" || [$net isDoNotTouch]} {
+                continue
+            }
+            $net setDoNotTouch 1
+            lappend held $net
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || [$inst isDoNotTouch] || ![string match *buf_* [[$inst getMaster] getName]]} {
+                    continue
+                }
+                $inst setDoNotTouch 1
+                lappend held $inst
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    uplevel 1 $script
+    foreach object $held {
+        $object setDoNotTouch 0
+    }
+}
+
 # PORT HOLD
 # Each input bit below the hold margin gets one small cell at a time after its port buffer, and is timed again
 # before the next, so that it gets no more delay than it needs. The general repair would turn the port buffer into
 # a delay cell of several times that delay and area whatever the bit's need. A chain stops at the setting's length.
-proc repair_port_hold {estimate} {
-    global port_hold_cell port_hold_length hold_margin
+# The port buffer may have been resized to a clock buffer by an earlier repair.
+proc repair_port_hold {estimate margin} {
+    global port_hold_cell port_hold_length
     if {$port_hold_cell eq ""} {
         return
     }
@@ -132,7 +174,7 @@ proc repair_port_hold {estimate} {
                 continue
             }
             set buffer [get_cells -of_objects $loads]
-            if {![string match *__buf_* [get_property $buffer ref_name]]} {
+            if {![string match *__buf_* [get_property $buffer ref_name]] && ![string match *__clkbuf_* [get_property $buffer ref_name]]} {
                 continue
             }
             set output [get_pins -of_objects $buffer -filter "direction == output"]
@@ -142,10 +184,14 @@ proc repair_port_hold {estimate} {
                     set slack [expr {min($slack, [get_property $path slack])}]
                 }
             }
-            if {$slack >= $hold_margin} {
+            if {$slack >= $margin} {
                 continue
             }
+            # A buffer that drives a tree, as the reset's does, keeps its load, and the cell goes ahead of it
             set ends [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+            if {[llength $ends] > 1} {
+                set ends $loads
+            }
             lassign [[$block findInst [get_full_name $buffer]] getLocation] x y
             while {[$block findInst hold_port_$count] ne "NULL"} {
                 incr count

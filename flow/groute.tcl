@@ -19,8 +19,8 @@ global_route -congestion_report_file $congestion_report -verbose
 estimate_parasitics -global_routing
 with_static_ports_free repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_port_hold {estimate_parasitics -global_routing}
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_repair_options
+repair_port_hold {estimate_parasitics -global_routing} $port_hold_margin
+with_port_trees_held {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_repair_options}
 with_static_ports_free repair_design
 detailed_placement
 check_placement

@@ -98,8 +98,14 @@ set lockup_leaf_reach 100.0
 set static_ports {}
 set setup_margin 0.05
 set hold_margin 0.1
-set port_hold_cell {}
-set port_hold_length 0
+# Input bits get their hold delay one small cell at a time, ahead of the port buffer where that drives a tree. The
+# reset's removal need at ff is then met at the root of its tree in steps of about 0.05 ns, where the general repair
+# had put a delay cell of 0.86 ns at ss on a branch that also fed the earliest-clocked registers and took their
+# recovery slack. The pins' own margin is smaller than the other paths', since the top's driver and wire to each
+# pin only add to their hold, and the top's and the flat timing judge every crossing.
+set port_hold_cell sky130_fd_sc_hd__clkbuf_1
+set port_hold_length 4
+set port_hold_margin 0.05
 
 # ROUTING
 # Global-route capacity kept back per layer, which leaves the lower layers room for pin access
