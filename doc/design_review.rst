@@ -46,7 +46,7 @@ clock trim after routing and the automatic re-arm of release 1.2 D1 to D9.
      - serious
      - A write outside the offset's range is refused with ``VALUE``, and the read address logic clamps the
        offset.
-     - ``delay_offset`` for the writes; the clamp after a scan shift is not tested
+     - ``delay_offset`` for the writes; ``delay_clamp`` in the RTL bench for the clamp after a scan shift
    * - R6
      - With a target of 2 and an event every cycle, a flag computed from the current count advanced after three
        occurrences, and a stale flag on level entry fired the next level on its first event.
@@ -214,7 +214,7 @@ clock trim after routing and the automatic re-arm of release 1.2 D1 to D9.
      - minor
      - The specification states that a write to ``CONTROL`` replaces rules 1 to 4 at its edge, that a disarm keeps
        level and count, and that the store-qualify bit uses the state before the edge.
-     - bench ``rearm`` and ``sequencer``
+     - bench ``rearm``, ``sequencer`` and ``control_edge``
    * - D9
      - Host software for 1.1, where bits above ``CONTROL``'s width are ignored, may arm with 0x03 and set
        ``REARM`` on 1.2.

@@ -105,7 +105,7 @@ advance completes this level" and prepare it from next-state values:
 ===========================================  ================================================
 In this cycle                                The flag loads
 ===========================================  ================================================
-arming, or a self re-arm (release 1.2)      1 if ``COUNT[0]`` is 0 or 1
+arming, or a self re-arm                     1 if ``COUNT[0]`` is 0 or 1
 completion of a level other than the last    1 if the next level's ``COUNT`` is 0 or 1
 restart                                      1 if ``COUNT[0]`` is 0 or 1
 advance without completion                   1 if the count equals the level's ``COUNT`` - 2
@@ -120,8 +120,9 @@ From release 1.2, ``CONTROL.REARM`` makes the sequencer re-arm itself in the cyc
 specification, section Automatic re-arm). The self re-arm is the arming above in every respect: the register bank
 raises the same arm strobe, so level, count, ``triggered`` and the flag are loaded as by a write of ``ARM``. The
 strobe is ``control_write ? data[0] : rearm & triggered``, so that a write to ``CONTROL`` in that cycle decides.
-Release 1.2 is made in metal on the 1.1 layout (section Spare cells and ECOs), where the ``REARM`` register is a
-spare flip-flop and therefore off the scan chains.
+Release 1.2 made the change in metal on the 1.1 layout (section Spare cells and ECOs), where the ``REARM`` register
+is a spare flip-flop and therefore off the scan chains. From release 1.3 the change is part of the RTL, and
+``REARM`` is a scan flip-flop on a chain like every other register.
 
 Delay line
 ----------
@@ -353,7 +354,9 @@ Chains   Clock                 Ports                                   Path
 Each chain enters at its scan input pin, runs through ``u_group0`` to ``u_group3`` in order, entering each
 partition at its south edge and leaving at its north edge, and then passes the top's own flops on its way to the
 scan output pin. Every flop of the function is on a chain, the reset synchronizers included, and no chain ends on a
-synchronizer's first stage. The spare flip-flops stay off the chains (section Spare cells and ECOs). The eight
+synchronizer's first stage, nor does a segment end on one ahead of a lockup latch: a first stage that the
+location order puts there moves ahead of the nearest rising-edge flip-flop before it. The spare flip-flops stay off
+the chains (section Spare cells and ECOs). The eight
 ``clk`` chains are balanced to within 5%. The ring chain is much shorter, and the scan check reports its length.
 
 Every chain end that leaves a level has a lockup latch, ``sky130_fd_sc_hd__dlxtn``, which is transparent while
@@ -416,7 +419,9 @@ taps              buffers at those heights: the partition pins (x = 788.2, ``clk
 Each top tap drives a local tree from the tree builder, 32 sinks to a cluster, and is padded with delay cells
 until its registers arrive with the partitions' registers, whose own tree takes about 2.2 ns behind the
 partition pin at ss with maximum wires. The SRAM clock pins are taken off before the tree builder and each gets
-its own buffer beside the macro, fed from the nearest leaf. The nets above the taps are held to met4 and met5, and
+its own buffer beside the macro, fed from the nearest leaf net that drives registers only. A net that also feeds
+clock buffers or clock gates lies ahead of the registers that it serves, and with one of those the first 1.3 builds
+clocked ``sample_bank[0]``'s write port 0.8 ns ahead of the mean, 1.11 ns of skew. The nets above the taps are held to met4 and met5, and
 those to the partition pins get double spacing. The partition pins arrive within 59 ps of each other at ss and 18 ps at ff. After the turn each macro has ``clk0`` on its north edge 41.5 um from its west corner and ``clk1`` on its
 east edge 29 um above its south corner.
 
@@ -448,7 +453,21 @@ comes from the taps' aims. The west strip's taps aim 0.4 ns early at ss, which i
 strip's delay cells shrink from ss to ff about as much (2.7 to 2.9 times) as the partitions' trees (2.8 times). The logic column's taps aim 0.15 ns early,
 since routing makes their gated trees about that much later at ss than the estimate on which they are balanced.
 The east region aims at the common arrival. What remains of each bit's need is repaired bit by bit with one
-``clkbuf_1`` at a time after its port buffer (0.05 ns at ff each), timed again before the next.
+``clkbuf_1`` at a time after its port buffer (0.05 ns at ff each), timed again before the next, to a margin of
+0.05 ns. The general hold repair runs after it with each input's buffer tree held, from the port to the first cell
+that is not a buffer, so that it neither resizes a port buffer nor turns a port cell into a delay cell. In
+release 1.1 it had done both, and the port repair then passed over the bits whose buffer had become a clock
+buffer: ``scan_in[0]`` into ``u_group0`` kept +0.025 ns at sign-off. The margin is above the other paths' 0.03 ns
+because the flow's estimates read the port paths up to 0.02 ns better than sign-off, and a port's hold is what
+the chip has for its own wiring to the pin.
+
+The partition takes the same repair at its pins with the same margin, below its other paths' 0.1 ns, since the
+top's driver and wire to each pin only add to the pin's hold, and the top's own timing and the flat run judge every
+crossing. For a port buffer that drives a tree, as ``rst_n``'s does, the cell goes ahead of the buffer. The reset's
+removal need at ff is then met at the root of its tree in steps of about 0.05 ns at ff and 0.16 ns at ss. In
+release 1.1 the general repair had met it with a ``dlygate4sd1`` at the root and a ``clkdlybuf4s50`` of 0.86 ns at
+ss on a branch that also fed the term plane, whose registers are clocked earliest, which left the recovery check at
+``u_term_plane.term[4]`` +0.186 ns at ss.
 
 ==================================================================  ========
 Spread                                                              Budget
@@ -476,9 +495,14 @@ after detailed routing (``8_trim``) extracts the routed top with sign-off's rule
 arrival at ss with the 5% derates, and moves a group that lies more than 0.05 ns from its aim: a late group loses
 the delay cell ahead of its tap that brings it nearest its aim, an early one gains one, each only where that lands
 nearer the aim than the group is. A cell is at least 0.17 ns, so a group within half a step stays where it is. The
-strip only ever loses a cell, since a later strip needs more hold delay on every input bit after hold repair. The
+strip only ever loses a cell, since a later strip needs more hold delay on every input bit after hold repair. From
+release 1.3 a move must also keep the group's registers within the earliest and latest register of all groups,
+since the checks judge the extremes and not the means: in the first 1.3 builds a cell gained by an east group 0.09
+ns early put its latest output register 0.418 ns after the mean and the skew at 0.771 ns. The
 stage then repairs slew and hold on the extracted wires, where the estimates had read a few long nets light
-(0.79 ns against the 0.75 ns limit), and routes the changed nets again. The partitions count at their pin's arrival plus the mean latency to their
+(0.79 ns against the 0.75 ns limit), with the constraints' 5% derates, and repairs the input bits again, since the
+moves shift the mean arrival from which their budgets count. Release 1.1 ran these repairs without the derates,
+which read each port path about 0.1 ns better than sign-off. The stage then routes the changed nets again. The partitions count at their pin's arrival plus the mean latency to their
 registers that the partition's own trim stage measures, which came within 0.05 ns of flat timing where the timing
 view's tree paths did not.
 
@@ -769,7 +793,9 @@ The spare flip-flops are not on the scan chains. A change that takes one adds an
 scan check lists by name, and its input cone loses the coverage of scan test. Scan flip-flops stitched into the
 chains with their data input tied would keep full scan through such a change, but in a trial build they changed
 every chain's order and the layout moved past the skew, port-register and partition ``scan_out`` budgets (design
-review, row D5), so release 1.1 keeps them off.
+review, row D5), so release 1.1 keeps them off. Release 1.2 took one for ``CONTROL.REARM``. From release 1.3 the
+re-arm is part of the RTL, its register is a scan flip-flop on a chain, and every spare cell is unused again, so
+the scan check lists no unscanned register.
 
 A change is a Tcl file ``eco/NAME/LEVEL.tcl`` of reconnections (``eco_connect``, ``eco_new_net``, with
 ``eco_expect`` to check a net's driving cell in the base), which ``make eco`` applies to the level's final database
@@ -777,6 +803,11 @@ in ``build/eco/NAME/``. In metal mode, the default, a new or resized cell stops 
 master, place and orientation, and only the nets whose pins changed are routed again. The final stage then
 extracts and writes the database, DEF and GDS. The ECO's RTL and bench changes are patches in ``eco/NAME/``, applied
 to a copy of the sources, and its sign-off configuration holds the result to the base with a ``[frozen]`` table.
+
+Every base that ``make signoff`` builds also runs the stage's two cases, as CI does: the empty change
+(``eco/empty``) must give back the base's DEF byte for byte, and a change that needs a new cell must stop in metal
+mode. The re-arm's change file of release 1.2 named nets of the 1.1 database, so it is not kept beside the 1.3
+sources; release 1.2 is rebuilt from its own commit, as the README gives.
 
 Sizing
 ------
@@ -830,6 +861,12 @@ Run                 Covers
 ``ring``            frame format, hop counts, every status code, frame spacing, register read-back and reset values
 ``sequencer``       counts of 0, 1, 2 and 65535, back-to-back occurrences, advance against restart, arming,
                     firing, status read while running
+``rearm``           ``REARM``'s read-back, segmented firings with one mark and a one-cycle ``trigger_out`` pulse each,
+                    ``STATUS`` and ``OCCURRENCES`` while re-arming, ``ARMED`` refusals, ``CONTROL`` writes landing in
+                    the cycle of a firing and of a self re-arm, and each reset alone while re-arming
+``control_edge``    ``CONTROL`` written under a stream of advance and store events (arming, disarming, and with
+                    ``REARM`` writes that meet firings and self re-arms), the store bit of the word at the landing
+                    edge, which the marked word or a read of ``OCCURRENCES`` ties to one edge
 ``delay_align``     mark and store bits on their own word at the smallest, a middle and the largest ``D``, with an
                     irregular valid pattern
 ``delay_offset``    ``D`` rewritten up, down, unchanged and twice in a row, refused values
@@ -837,6 +874,11 @@ Run                 Covers
                     first access after it
 ``reset_ring``      ``ring_rst_n`` alone in the same way
 ``reset_both``      both resets together from a random start state
+``reset_transfer``  both resets together at their minimum length in each cycle of a write and of a read request and
+                    its crossing, at the top's node and the last partition, each followed by a write at the first
+                    ring edge served and a read-data frame
+``reset_outputs``   each reset alone and both together asserted in a cycle in which every output that they clear is
+                    1, the outputs read 0 before the next clock edge, and ``CONTROL`` after each
 ``capture``         the capture bus delay on every bit, through resets
 ``qualifier``       equal, in range and out of range at the bounds, every select bit of every term of every
                     partition, bounds differing only in bit 0 over all 64 bits and column copies, invalid words
@@ -848,6 +890,12 @@ Run                 Covers
                     trace checked from timestamp 0
 ``abort_read``      read-data frames cut after each of bytes 1 to 10 at every node, on and off the held address, the
                     bytes that passed, and a read-data frame, write or read request right after each
+``abort_write``     write and read-request frames cut after each of bytes 1 to 10 at every node, each followed with
+                    no gap by a read-data frame, write or read request, and the registers and held values after them
+``status_order``    frames to which several status conditions apply: operation 3 on level registers while armed,
+                    on bad ``DELAY`` data and on read-only, unknown and held addresses, read data right after a read
+                    request on an unknown or the previously held address, and every kind of frame while ``rst_n``
+                    holds the nodes
 ``busy_end``        a read request with no gap after a write and after a read request, at every node, with the sample
                     clock at 40 ns
 ``delay_clamp``     ``D`` of 0 to 5 deposited into ``DELAY`` as a scan shift would leave it, the trace at the clamped
@@ -855,27 +903,55 @@ Run                 Covers
 ``time_wrap``       the timestamp counter deposited near its wrap, at the smallest and the largest ``D``
 ==================  ===============================================================================================
 
-From release 1.2 the bench, as patched by ``eco/rearm/bench.patch``, also runs ``rearm``: ``REARM``'s read-back,
-segmented firings with one mark and a one-cycle ``trigger_out`` pulse each, ``STATUS`` and ``OCCURRENCES`` while
-re-arming, ``ARMED`` refusals, ``CONTROL`` writes landing in the cycle of a firing and of a self re-arm, and each
-reset alone while re-arming. It fails on release 1.1's RTL at its first ``CONTROL`` read.
+The sign-off bench allows twelve runs, so a run may chain tests, each from a reset of both domains:
+``abort_read`` and ``abort_write`` follow ``ring``, ``rearm`` and ``control_edge`` follow ``sequencer``,
+``status_order`` follows ``delay_align``, ``reset_outputs`` follows ``reset_clk``, ``reset_transfer`` follows
+``reset_both`` and ``scan`` follows ``capture``. ``make -f tb/bench.mk bench`` runs every test alone in an RTL build
+that also compiles ``tb/trg_backdoor.sv``. Only there run ``delay_clamp`` and ``time_wrap``, which deposit values
+into the design's registers by hierarchical name. The sign-off bench must not reach inside the design, because it
+also runs on netlists. ``busy_end`` needs a run of its own with the sample clock at 40 ns, and the sign-off bench
+has none left. So these three are not part of the sign-off command's coverage and mutants, and CI, which calls
+only the sign-off command, does not run them. The RTL build also checks that no SRAM word changes over capture and
+shift and that the scan outputs stay 0 in shift.
 
-The sign-off bench allows twelve runs, so a run may chain tests, each from a reset of both domains: ``scan``
-follows ``capture``, ``abort_read`` follows ``ring`` and, from release 1.2, ``rearm`` follows ``sequencer``. ``make -f tb/bench.mk bench`` runs every test alone in an
-RTL build that also compiles ``tb/trg_backdoor.sv``. Only there run ``delay_clamp`` and ``time_wrap``, which
-deposit values into the design's registers by hierarchical name, and ``busy_end``. The sign-off bench must not
-reach inside the design, because it also runs on netlists, so these three are not part of the sign-off command's
-coverage and mutants, and CI, which calls only the sign-off command, does not run them. The RTL build also checks
-that no SRAM word changes over capture and shift and that the scan outputs stay 0 in shift.
+Each test added for release 1.3 was seen to fail on a copy of the RTL with one fault put in by hand:
+
+==================  ======================================================================  =================
+Test                Fault                                                                   Also failing
+==================  ======================================================================  =================
+``status_order``    a node decides ``OPCODE`` ahead of ``RESET``                            none
+``abort_write``     a node accepts a frame cut after byte 10, in the idle cycle after it    ``ring``
+``reset_transfer``  a node keeps its held value through both resets                         ``reset_ring``
+``reset_outputs``   ``trace_mark_out`` cleared at the next ``clk`` edge, not at once        none
+``control_edge``    the store bit of the word at an arming edge taken from ``armed``        ``reset_outputs``
+                    after the edge
+==================  ======================================================================  =================
+
+``rearm`` fails on release 1.1's RTL at its first ``CONTROL`` read.
+
+The bench takes the sample-clock period from ``+period_ns`` and times every step from it or from ring cycles. The
+workload takes its throughput from the ``clk`` edges that it sees and checks one word per cycle as well as
+28 Gb/s. Every test of ``make -f tb/bench.mk bench`` passes with the sample clock at 7.0 ns as at 9.09 ns:
+
+==================================  ===========  ===========
+Figure                              9.09 ns      7.0 ns
+==================================  ===========  ===========
+``event_latency_cycles``            6            6
+``throughput_gbps``                 28.13        36.54
+valid words per cycle               0.999        0.999
+==================================  ===========  ===========
+
+The ring clock stays at 40 ns. The model stretches frame spacing and landing windows only for a sample clock
+slower than the 9.09 ns at which the interface specification gives them.
 
 The model keeps every outcome that the interface specification leaves free (the cycle at which a ring write
 lands, the read at which a new ``D`` takes effect, frames decided near a reset) as a branch until the outputs
 decide it. The SRAM is simulated with the project's own model of the kit model's cycle behaviour: inputs
-registered on the rising edge, write and read on the falling edge, read data 3 ns later. It prints nothing, and it
-takes its inputs as they stood at the preceding falling edge, so that a netlist that clocks the macro a few
-evaluation steps late still sees the values of the edge. In test mode the model follows ``rst_n`` and
-``ring_rst_n`` directly and leaves the trace outputs unchecked until a reset in functional operation. A deposit
-into ``DELAY`` enters it as a write that lands within two ``clk`` cycles.
+registered on the rising edge, write and read on the falling edge, read data 3 ns later, which holds only for a
+sample-clock period above 6 ns. It prints nothing, and it takes its inputs as they stood at the preceding falling
+edge, so that a netlist that clocks the macro a few evaluation steps late still sees the values of the edge. In
+test mode the model follows ``rst_n`` and ``ring_rst_n`` directly and leaves the trace outputs unchecked until a
+reset in functional operation. A deposit into ``DELAY`` enters it as a write that lands within two ``clk`` cycles.
 
 The RTL has no scan chains, since they are stitched after placement, so the ``scan`` test checks what
 ``test_mode`` and ``scan_en`` do at the ports: a capture works as functional operation, both resets bypass their
@@ -929,6 +1005,11 @@ cycles after the previous status byte, so at the nominal clock it gets ``OK`` fr
 synchronizer passes for a single ``clk`` cycle is dropped by the mutant and lands in the design. Only
 ``ring_rst_n`` asserted within about two ``clk`` cycles of the request rising makes one, and the specification lets
 that write complete or not at all. So this mutant cannot be seen at the ports either.
+
+With the tests added for release 1.3 we applied the three mutants by hand again. Every test of
+``make -f tb/bench.mk bench`` passes with each of them. ``busy_end`` at 40 ns gets ``OK`` for all 30 frames with no
+gap from the busy-state mutant with each of 16 seeds, which set different phases between the two clocks, and
+``BUSY`` for all 30 from the design with four of them. The specification allows both.
 
 No test shows the RTL breaking a rule of the interface specification, so no miss is listed.
 
