@@ -278,29 +278,55 @@ proc chain_order {members entry exit} {
         set order [lreplace $order $last-1 $last [lindex $order $last] [lindex $order $last-1]]
     }
 
-    # A first stage that the swaps above leave at the end or ahead of a falling-edge flip-flop, as the second of the
-    # segment's flip-flops can be, moves ahead of the nearest rising-edge flip-flop before it
-    for {set k 0} {$k < [llength $order]} {incr k} {
-        set inst [lindex $order $k]
-        set next [lindex $order $k+1]
-        if {![string match *sync_first* [$inst getName]] || ($next ne "" && ![falling_edge $next])} {
-            continue
+    # A first stage that the swaps above leave at the end or ahead of a falling-edge flip-flop moves ahead of the
+    # nearest rising-edge flip-flop before it, or after it where none is before, until none is left
+    set moves 0
+    while {[set k [misplaced_first_stage $order]] >= 0} {
+        if {[incr moves] > [llength $order]} {
+            error "scan order: no legal place for [[lindex $order $k] getName]"
         }
+        set inst [lindex $order $k]
+        set order [lreplace $order $k $k]
+        set place -1
         for {set j [expr {$k - 1}]} {$j >= 0} {incr j -1} {
-            set other [lindex $order $j]
-            if {![falling_edge $other] && ![string match *sync_first* [$other getName]]} {
+            if {[rising_plain [lindex $order $j]]} {
+                set place $j
                 break
             }
         }
-        if {$j >= 0} {
-            set order [linsert [lreplace $order $k $k] $j $inst]
+        if {$place < 0} {
+            for {set j $k} {$j < [llength $order]} {incr j} {
+                if {[rising_plain [lindex $order $j]]} {
+                    set place $j
+                    break
+                }
+            }
         }
+        if {$place < 0} {
+            error "scan order: no rising-edge flip-flop to put [$inst getName] ahead of"
+        }
+        set order [linsert $order $place $inst]
     }
     return $order
 }
 
 proc falling_edge {inst} {
     expr {[$inst findITerm CLK] eq "NULL"}
+}
+
+proc rising_plain {inst} {
+    expr {![falling_edge $inst] && ![string match *sync_first* [$inst getName]]}
+}
+
+# Index of the first synchronizer first stage at the end of an order or ahead of a falling-edge flip-flop, or -1
+proc misplaced_first_stage {order} {
+    set last [expr {[llength $order] - 1}]
+    for {set k 0} {$k <= $last} {incr k} {
+        if {[string match *sync_first* [[lindex $order $k] getName]] && ($k == $last || [falling_edge [lindex $order $k+1]])} {
+            return $k
+        }
+    }
+    return -1
 }
 
 # Stitches a segment onto the net that enters it and returns the net that leaves it. A falling-edge flip-flop
