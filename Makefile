@@ -134,11 +134,12 @@ $(BUILD)/$(1)/8_route_%.spef: $(BUILD)/$(1)/8_route.odb flow/extract.tcl $(filte
 		DEF=$(BUILD)/$(1)/8_route.def RC_RULES=$$(call rc_rules,$$*) SPEF=$$@,$(OPENROAD) -no_splash -exit flow/extract.tcl)
 
 $(BUILD)/$(1)/8_trim.inputs: $(BUILD)/$(1)/8_route.odb $(BUILD)/$(1)/8_route_ss_100C_1v60.spef $(BUILD)/$(1)/8_route_ff_n40C_1v95.spef \
-		flow/clock_trim.tcl flow/clock_groups.tcl $(FLOW) flow/$(1).tcl $(2) $(5) FORCE
+		flow/clock_trim.tcl flow/clock_groups.tcl $(call rc_rules,ss_100C_1v60) $(FLOW) flow/$(1).tcl $(2) $(5) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/8_trim.odb $(BUILD)/$(1)/clock_latency.txt &: $(BUILD)/$(1)/8_trim.inputs
-	$$(call run,$(1),8_trim,SPEF_SLOW=$(BUILD)/$(1)/8_route_ss_100C_1v60.spef SPEF_FAST=$(BUILD)/$(1)/8_route_ff_n40C_1v95.spef,$(LAYOUT) flow/clock_trim.tcl)
+	$$(call run,$(1),8_trim,SPEF_SLOW=$(BUILD)/$(1)/8_route_ss_100C_1v60.spef SPEF_FAST=$(BUILD)/$(1)/8_route_ff_n40C_1v95.spef \
+		RC_RULES_SLOW=$(call rc_rules,ss_100C_1v60) OPENROAD=$(OPENROAD),$(LAYOUT) flow/clock_trim.tcl)
 
 $(BUILD)/$(1)/9_final.inputs: $(BUILD)/$(1)/8_trim.odb flow/final.tcl flow/gds_pins.py $(FLOW) flow/$(1).tcl \
 		constraints/$(1)_func.sdc constraints/$(1)_flow.sdc constraints/$(1)_shift.sdc $(4) FORCE

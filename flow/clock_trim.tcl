@@ -5,9 +5,8 @@ source flow/clock_groups.tcl
 # 0.25 ns in either direction, more than the skew and port-register margins. This stage measures each group on the
 # routed wires, extracted as sign-off extracts them, and moves the groups that lie more than clock_trim_tolerance
 # off their aim: a late group loses the delay cell ahead of its tap that brings it nearest the aim, an early one
-# gets one, each only where that lands nearer the aim than the group is and keeps the group's registers within the
-# earliest and latest of all groups. Slew and hold are then repaired on the extracted wires, and the changed nets are
-# routed again.
+# gets one, each only where that lands nearer the aim than the group is and keeps the group's clock pins within the
+# bounds below. Slew and hold are then repaired on the extracted wires, and the changed nets are routed again.
 set ::clock_tree_built 1
 open_checkpoint 8_route
 set_propagated_clock [all_clocks]
@@ -97,18 +96,49 @@ proc pad_delay {pad} {
 set partition [partition_arrival]
 puts [format "clock trim: partitions at %.3f ns" $partition]
 
-# The earliest and latest register of all groups. A move may not take a group's registers beyond them, since the
-# skew and port-register checks judge the extremes, not the groups' means.
+# The earliest and latest clock pin of each group, its registers and the SRAM clock pins that its leaves feed. A
+# move may not take a group's pins beyond the earliest or latest pin of all groups, nor further from their mean
+# than clock_trim_spread, since the skew and port-register checks judge the extremes, not the groups' means. The
+# extremes follow each move.
+proc group_clock_pins {pin} {
+    set pins [register_clock_pins $pin]
+    foreach end [get_fanout -from $pin -endpoints_only] {
+        if {[get_name $end] in {clk0 clk1}} {
+            lappend pins $end
+        }
+    }
+    return $pins
+}
+
 set extremes {}
+set all {}
 foreach name [dict keys $taps] {
-    set arrivals [lmap pin [register_clock_pins [get_pins $name/X]] { get_property $pin arrival_max_rise }]
+    set arrivals [lmap pin [group_clock_pins [get_pins $name/X]] { get_property $pin arrival_max_rise }]
     if {[llength $arrivals]} {
         dict set extremes $name [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+        lappend all {*}$arrivals
     }
 }
-set earliest [tcl::mathfunc::min {*}[lmap {name range} $extremes { lindex $range 0 }]]
-set latest [tcl::mathfunc::max {*}[lmap {name range} $extremes { lindex $range 1 }]]
-puts [format "clock trim: registers of the groups from %.3f to %.3f ns" $earliest $latest]
+set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+puts [format "clock trim: group pins from %.3f to %.3f ns, mean %.3f ns" \
+    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $mean]
+
+proc move_allowed {name shift} {
+    global extremes mean clock_trim_spread
+    set lows [lmap {group range} $extremes { lindex $range 0 }]
+    set highs [lmap {group range} $extremes { lindex $range 1 }]
+    lassign [dict get $extremes $name] low high
+    set low [expr {$low + $shift}]
+    set high [expr {$high + $shift}]
+    expr {$low >= [tcl::mathfunc::min {*}$lows] && $high <= [tcl::mathfunc::max {*}$highs] &&
+        $low >= $mean - $clock_trim_spread && $high <= $mean + $clock_trim_spread}
+}
+
+proc moved {name shift} {
+    global extremes
+    lassign [dict get $extremes $name] low high
+    dict set extremes $name [list [expr {$low + $shift}] [expr {$high + $shift}]]
+}
 set touched {}
 set added {}
 set removed 0
@@ -126,7 +156,7 @@ foreach name [lsort [dict keys $taps]] {
         set best ""
         foreach pad [tap_pads $name] {
             set delay [pad_delay $pad]
-            if {[lindex [dict get $extremes $name] 0] - $delay < $earliest} {
+            if {![move_allowed $name -$delay]} {
                 continue
             }
             if {abs($off - $delay) < abs($off) && ($best eq "" || abs($off - $delay) < abs($off - [lindex $best 1]))} {
@@ -150,6 +180,7 @@ foreach name [lsort [dict keys $taps]] {
                 }
             }
             set action [format "lost %s (%.3f ns)" [[$pad getMaster] getName] $delay]
+            moved $name -$delay
             odb::dbInst_destroy $pad
             odb::dbNet_destroy $output
             dict set touched [$input getName] $input
@@ -159,7 +190,7 @@ foreach name [lsort [dict keys $taps]] {
         # The delay cell, by its delay at ss, that lands nearest the aim, if that is nearer than now
         set best ""
         foreach {cell delay} [region_pad_cells $region] {
-            if {[lindex [dict get $extremes $name] 1] + $delay > $latest} {
+            if {![move_allowed $name $delay]} {
                 continue
             }
             if {abs($off + $delay) < abs($off) && ($best eq "" || abs($off + $delay) < abs($off + [lindex $best 1]))} {
@@ -188,6 +219,7 @@ foreach name [lsort [dict keys $taps]] {
                 }
             }
             set action "gained $cell ($delay ns at ss)"
+            moved $name $delay
         }
     }
     puts [format "clock trim: %-24s %6.3f ns, %+.3f from its aim, %s" $name $arrival $off $action]
@@ -202,34 +234,41 @@ foreach name [lsort [dict keys $taps]] {
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
-set masters_before {}
-foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-with_static_ports_free repair_design
-with_port_trees_held {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_repair_options}
-repair_port_hold {} $port_hold_margin
-set repaired 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-        continue
-    }
-    incr repaired
-    lappend added $inst
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-            dict set touched [[$iterm getNet] getName] [$iterm getNet]
+
+# Cells added or resized since the snapshot of masters, with the signal nets on their pins
+proc changed_cells {masters_before} {
+    global block touched
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+            continue
+        }
+        lappend changed $inst
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+                dict set touched [[$iterm getNet] getName] [$iterm getNet]
+            }
         }
     }
+    return $changed
 }
-puts "clock trim: $repaired cells added or resized by the repairs"
 
-if {[llength $added] || [dict size $touched]} {
+proc masters {} {
+    global block
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# Legal places for the given cells with every other cell locked, and the touched nets routed again
+proc route_changes {cells} {
+    global block touched tie_cell build
     set locked {}
     foreach inst [$block getInsts] {
-        if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+        if {$inst ni $cells && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -240,7 +279,6 @@ if {[llength $added] || [dict size $touched]} {
         $inst setPlacementStatus PLACED
     }
     global_connect
-
     foreach name [dict keys $touched] {
         set net [dict get $touched $name]
         if {[$net getWire] ne "NULL"} {
@@ -251,8 +289,48 @@ if {[llength $added] || [dict size $touched]} {
     detailed_route -output_drc $build/reports/8_trim_drc.rpt -verbose 1
     check_antennas -report_file $build/reports/8_trim_antennas.rpt
     check_wiring
+}
+
+global_route -start_incremental
+set masters_before [masters]
+with_static_ports_free repair_design
+with_port_trees_held {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_repair_options}
+repair_port_hold {} $port_hold_margin
+set repaired [changed_cells $masters_before]
+puts "clock trim: [llength $repaired] cells added or resized by the repairs"
+lappend added {*}$repaired
+
+if {[llength $added] || [dict size $touched]} {
+    route_changes $added
 } else {
     global_route -end_incremental
 }
 puts "clock trim: $removed delay cells removed, [llength $added] cells added, [dict size $touched] nets routed again"
+
+# SLEW ON THE NEW WIRES
+# The nets of cells that the repairs added had no extracted wires above, and one left an SRAM address pin at
+# 0.759 ns against the 0.75 ns limit at sign-off. The routed stage is written out and extracted with sign-off's
+# slow rules in OpenROAD's extractor, as the SPEF files that this stage started from, and slew is repaired once
+# more. The layout tool's own extraction read such a net 11% lighter, without coupling. Up to three rounds run,
+# until one changes nothing.
+for {set round 0} {$round < 3 && [llength $added]} {incr round} {
+    write_def $build/8_trim_round.def
+    set ::env(LEFS) [concat $tech_lef $cell_lef $macro_lefs]
+    set ::env(DEF) $build/8_trim_round.def
+    set ::env(RC_RULES) $::env(RC_RULES_SLOW)
+    set ::env(SPEF) $build/8_trim_round_ss_100C_1v60.spef
+    exec $::env(OPENROAD) -no_splash -exit flow/extract.tcl > $build/logs/8_trim_extract_$round.log 2>@1
+    read_spef -corner slow $::env(SPEF)
+    set touched {}
+    global_route -start_incremental
+    set masters_before [masters]
+    with_static_ports_free {repair_design -slew_margin 2}
+    set added [changed_cells $masters_before]
+    puts "clock trim: [llength $added] cells added or resized for slew on the routed wires, round $round"
+    if {[llength $added]} {
+        route_changes $added
+    } else {
+        global_route -end_incremental
+    }
+}
 write_checkpoint 8_trim

@@ -231,6 +231,8 @@ set clock_balance_rounds 8
 # cell there: a later strip would need more hold delay on every input bit, after hold repair.
 set clock_trim_tolerance 0.05
 set clock_trim_no_gain {strip}
+# No move takes a group's clock pins further from the mean than this: the port-register budget less 0.05 ns
+set clock_trim_spread 0.35
 # Test mode is held low in functional operation and high in shift mode
 set static_ports {test_mode 0}
 set setup_margin 0.05
