@@ -1393,6 +1393,8 @@ package trg_bench_pkg;
       bit [63:0] value;
       int stores_before;
       int rises_before;
+      longint edges_before;
+      int window;
       bit seen_firing_status;
       bit seen_firing_count;
       int met;
@@ -1506,11 +1508,15 @@ package trg_bench_pkg;
       stream_all(16'h0003);
       seen_firing_status = 0;
       seen_firing_count = 0;
+      // A random gap beyond the frame spacing before each read keeps the capture cycle from locking to one phase of
+      // the firings. With the spacing alone, two reads take 330 clk cycles at 16 ns, a multiple of three.
       for (int i = 0; i < 16 && !(seen_firing_status && seen_firing_count); i++) begin
+        wait_ring(model.frame_gap + $urandom_range(3));
         ring_read(0, ADDR_STATUS, value);
         if (value == 64'h07) seen_firing_status = 1;
         else if (value != 64'h01 && value != 64'h05) bench_error("STATUS while re-arming", "01, 05 or 07",
                                                                  $sformatf("%h", value));
+        wait_ring(model.frame_gap + $urandom_range(3));
         ring_read(0, ADDR_OCCURRENCES, value);
         if (value == 64'd1) seen_firing_count = 1;
         else if (value != 64'd0) bench_error("OCCURRENCES while re-arming", "0 or 1", $sformatf("%h", value));
@@ -1528,12 +1534,16 @@ package trg_bench_pkg;
       expect_read(0, ADDR_COUNT + 8'd4, 64'd1, "COUNT[1] after refused writes while re-arming");
       expect_read(0, ADDR_LAST_LEVEL, 64'h02, "LAST_LEVEL after a refused write while re-arming");
 
-      // ring_rst_n alone keeps REARM, and the firings go on
+      // ring_rst_n alone keeps REARM, and the firings go on at one per three clk cycles
       rises_before = trigger_rises;
+      edges_before = clk_edges;
       pulse_ring_rst(RESET_NS);
       wait_clk(30);
-      if (trigger_rises - rises_before < 20) bench_error("trigger_out pulses across ring_rst_n alone", "20 or more",
-                                                         $sformatf("%0d", trigger_rises - rises_before));
+      window = int'(clk_edges - edges_before);
+      if (trigger_rises - rises_before < window / 3 - 1) begin
+        bench_error($sformatf("trigger_out pulses across ring_rst_n alone, in %0d clk cycles", window),
+                    $sformatf("%0d or more", window / 3 - 1), $sformatf("%0d", trigger_rises - rises_before));
+      end
       expect_read(0, ADDR_CONTROL, 64'd3, "CONTROL after ring_rst_n alone");
       stream_mode = STREAM_IDLE;
       drain();
@@ -2861,6 +2871,13 @@ package trg_bench_pkg;
                         status_name(status_of(h)));
           end
 
+          // a write, then operation 3 with no gap, which gets OPCODE even while the node is busy
+          f = send(OP_WRITE, k, second, second_value);
+          g = send(OP_UNDEFINED, k, second, random64());
+          g.no_gap = 1;
+          expect_status(f, STATUS_OK, "write before operation 3 with no gap");
+          expect_status(g, STATUS_OPCODE, $sformatf("operation 3 to node %0d with no gap after a write", k));
+
           // a read request, then one of another register with no gap
           f = send(OP_READ_REQUEST, k, first, random64());
           g = send(OP_READ_REQUEST, k, second, random64());
@@ -3009,6 +3026,15 @@ package trg_bench_pkg;
       foreach (frames[i]) codes.push_back(STATUS_OPCODE);
       expect_statuses(frames, codes, whats);
 
+      // OPCODE before BUSY, for operation 3 with no gap after an accepted write
+      for (int k = 0; k < NODES; k++) begin
+        f = send(OP_WRITE, k, other[k], other_value[k]);
+        g = send(OP_UNDEFINED, k, other[k], random64());
+        g.no_gap = 1;
+        expect_status(f, STATUS_OK, $sformatf("write of node %0d before operation 3 with no gap", k));
+        expect_status(g, STATUS_OPCODE, $sformatf("operation 3 to node %0d with no gap after a write", k));
+      end
+
       // BUSY before ADDRESS and NO_DATA, and before OK on the held address, for read data right after a read request
       for (int k = 0; k < NODES; k++) begin
         f = send(OP_READ_REQUEST, k, other[k], random64());
@@ -3154,10 +3180,85 @@ package trg_bench_pkg;
       read_batch(items, "register after the cut frames");
     endtask
 
-    // Both resets together, at their minimum length, in each cycle of a write and of a read request from the first
-    // byte at ring_in to the end of the crossing, and each followed by a write in the first ring cycle served.
-    task test_reset_transfer();
+    // Time of the ring edge at which the node took the status byte of the frame, or -1 until it has
+    function real status_edge_time(host_frame f);
+      foreach (model.transfers[i]) if (model.transfers[i].frame_key == f.key) return model.transfers[i].t_low;
+      return -1;
+    endfunction
+
+    // Both resets within a write or read request, then a write at the first ring edge served and a read-data frame.
+    // With clk_cycle below 0 the reset falls at a random phase in ring cycle offset of the frame. Otherwise it falls
+    // in the middle of the given clk cycle counted from the ring edge that raises the request, and bin returns the
+    // clk edges seen between that ring edge and the reset.
+    task reset_in_transfer(bit read, int node, int offset, int clk_cycle, output int bin);
+      host_frame f;
+      host_frame g;
+      host_frame h;
+      bit [7:0] address;
+      bit [63:0] data;
       bit [63:0] value;
+      longint release_edge;
+      string where;
+      address = (node == 0) ? ADDR_EVENT_MASK + 8'(offset % 16) : ADDR_HIGH + 8'(4 * (offset % UNITS));
+      data = random64() | 64'h1;
+      if (read) ring_write(node, address, data, STATUS_OK);
+      f = send(read ? OP_READ_REQUEST : OP_WRITE, node, address, read ? random64() : data);
+      while (!f.started) @(posedge vif.ring_clk);
+      bin = -1;
+      if (clk_cycle < 0) begin
+        where = $sformatf("offset %0d", offset);
+        while (ring_edges < f.key - 1 + offset) @(posedge vif.ring_clk);
+        #(ring_period * (0.1 + 0.8 * ($urandom_range(1000) / 1000.0)));
+        pulse_both(RESET_NS);
+      end
+      else begin
+        real request_time;
+        real first_clk;
+        real target;
+        real reset_time;
+        where = $sformatf("clk cycle %0d of the crossing", clk_cycle);
+        while (status_edge_time(f) < 0) begin
+          @(posedge vif.ring_clk);
+          #(ring_period * 0.9);
+        end
+        request_time = status_edge_time(f) + ring_period;
+        first_clk = clk_phase + ($floor((request_time - clk_phase) / clk_period) + 1) * clk_period;
+        target = (clk_cycle == 0) ? (request_time + first_clk) / 2 : first_clk + (clk_cycle - 0.5) * clk_period;
+        #(target - $realtime);
+        wait_clear_of_edges();
+        reset_time = $realtime;
+        bin = int'($floor((reset_time - clk_phase) / clk_period) - $floor((request_time - clk_phase) / clk_period));
+        pulse_both(RESET_NS);
+      end
+      release_edge = ring_rise_edges + 2;
+
+      // the first frame served after the release is a write, and a held value from before is gone
+      data = random64() | 64'h2;
+      g = send(OP_WRITE, node, address, data);
+      h = send(OP_READ_DATA, node, address, random64());
+      expect_status(g, STATUS_OK, $sformatf("write at the third ring edge after both resets at %s", where));
+      if (g.key != release_edge + 1) begin
+        bench_error($sformatf("first frame after both resets at %s", where),
+                    $sformatf("byte 0 at ring edge %0d", release_edge + 1), $sformatf("at ring edge %0d", g.key));
+      end
+      expect_status(h, STATUS_NO_DATA, $sformatf("read data after both resets cut a %s at %s",
+                                                 read ? "read request" : "write", where));
+      wait_frame(f);
+      settle();
+      ring_read(node, address, value);
+      if (value !== (data & width_mask(register_width(node, address)))) begin
+        bench_error($sformatf("register after both resets at %s and a write", where),
+                    $sformatf("%h", data & width_mask(register_width(node, address))), $sformatf("%h", value));
+      end
+    endtask
+
+    // Both resets together, at their minimum length, in each ring cycle of a write and of a read request from the
+    // first byte at ring_in to the end of the crossing, then in each clk cycle of the crossing. Each is followed by a
+    // write in the first ring cycle served.
+    task test_reset_transfer();
+      int bin;
+      int cycles;
+      int hits [4][64];
       random_configuration(40);
       setup_bit_events();
       set_level(0, 16'h00ff, 16'd4, 16'h0100, 16'h00f0);
@@ -3169,47 +3270,35 @@ package trg_bench_pkg;
       stream_mode = STREAM_EVENTS;
       wait_clk(600);
 
+      // every ring cycle of the frame and of the crossing
       for (int offset = 0; offset < 56; offset++) begin
-        host_frame f;
-        host_frame g;
-        host_frame h;
-        bit read;
-        int node;
-        bit [7:0] address;
-        bit [63:0] data;
-        longint release_edge;
-        read = offset >= 28;
-        node = (offset % 2 == 0) ? 0 : 4;
-        address = (node == 0) ? ADDR_EVENT_MASK + 8'(offset % 16) : ADDR_HIGH + 8'(4 * (offset % UNITS));
-        data = random64() | 64'h1;
-        if (read) ring_write(node, address, data, STATUS_OK);
-        f = send(read ? OP_READ_REQUEST : OP_WRITE, node, address, read ? random64() : data);
-        while (!f.started) @(posedge vif.ring_clk);
-        while (ring_edges < f.key - 1 + offset % 28) @(posedge vif.ring_clk);
-        #(ring_period * (0.1 + 0.8 * ($urandom_range(1000) / 1000.0)));
-        pulse_both(RESET_NS);
-        release_edge = ring_rise_edges + 2;
-
-        // the first frame served after the release is a write, and a held value from before is gone
-        data = random64() | 64'h2;
-        g = send(OP_WRITE, node, address, data);
-        h = send(OP_READ_DATA, node, address, random64());
-        expect_status(g, STATUS_OK, $sformatf("write at the third ring edge after both resets at offset %0d",
-                                              offset % 28));
-        if (g.key != release_edge + 1) begin
-          bench_error($sformatf("first frame after both resets at offset %0d", offset % 28),
-                      $sformatf("byte 0 at ring edge %0d", release_edge + 1), $sformatf("at ring edge %0d", g.key));
-        end
-        expect_status(h, STATUS_NO_DATA, $sformatf("read data after both resets cut a %s at offset %0d",
-                                                   read ? "read request" : "write", offset % 28));
-        wait_frame(f);
-        settle();
-        ring_read(node, address, value);
-        if (value !== (data & width_mask(register_width(node, address)))) begin
-          bench_error($sformatf("register after both resets at offset %0d and a write", offset % 28),
-                      $sformatf("%h", data & width_mask(register_width(node, address))), $sformatf("%h", value));
-        end
+        reset_in_transfer(offset >= 28, (offset % 2 == 0) ? 0 : 4, offset % 28, -1, bin);
         if (offset % 7 == 3) read_reset_values(sample_registers(), "after both resets in a transfer");
+      end
+
+      // every clk cycle from the request's rising edge through the ring cycle after the request is cleared
+      cycles = int'($ceil(5 * ring_period / clk_period));
+      for (int kind = 0; kind < 4; kind++) begin
+        for (int cycle = 0; cycle < 64; cycle++) hits[kind][cycle] = 0;
+        for (int cycle = 0; cycle <= cycles; cycle++) begin
+          reset_in_transfer(kind >= 2, (kind % 2 == 0) ? 0 : 4, cycle, cycle, bin);
+          if (bin >= 0 && bin < 64) hits[kind][bin]++;
+        end
+      end
+      // hit table, one row per transfer, one column per count of clk edges after the request rose
+      for (int kind = 0; kind < 4; kind++) begin
+        string row;
+        row = "";
+        for (int cycle = 0; cycle <= cycles; cycle++) begin
+          row = {row, $sformatf(" %0d", hits[kind][cycle])};
+          if (cycle > 0 && hits[kind][cycle] == 0) begin
+            bench_error($sformatf("both resets in the crossing, %s at node %0d", (kind >= 2) ? "read" : "write",
+                                  (kind % 2 == 0) ? 0 : 4),
+                        $sformatf("a reset after %0d clk edges", cycle), "none");
+          end
+        end
+        $display("reset_transfer: %-5s node %0d, resets after 0 to %0d clk edges:%s", (kind >= 2) ? "read" : "write",
+                 (kind % 2 == 0) ? 0 : 4, cycles, row);
       end
     endtask
 
@@ -3335,6 +3424,8 @@ package trg_bench_pkg;
       bit [2:0] level;
       bit [15:0] count;
       int marks_before;
+      int met;
+      int met_count [3];
       setup_bit_events();
       set_delay(DELAY_MIN);
 
@@ -3375,11 +3466,16 @@ package trg_bench_pkg;
       ring_write(0, ADDR_LAST_LEVEL, 64'h02, STATUS_OK);
       event_enable = 16'h0007;
       event_permille = 700;
-      for (int round = 0; round < 8; round++) begin
+      foreach (met_count[i]) met_count[i] = 0;
+      for (int round = 0; round < 24; round++) begin
+        // Only writes whose edge the outputs and reads decide are tallied. A disarm that met a firing and one that
+        // met a self re-arm leave the same state, so some stay open.
+        if (round >= 8 && met_count[CONTROL_MET_FIRE] > 0 && met_count[CONTROL_MET_REARM] > 0) break;
         control(2'b11);
         wait_ring(model.frame_gap + $urandom_range(3));
         control(($urandom_range(1) == 0) ? 2'b11 : 2'b01);
         wait_ring(model.frame_gap + $urandom_range(3));
+        if (model.control_met_known(met)) met_count[met]++;
         control(2'b10);
         settle();
         ring_read(0, ADDR_OCCURRENCES, value);
@@ -3389,7 +3485,14 @@ package trg_bench_pkg;
           bench_error("sequencer after a disarm with REARM", "one known state after STATUS and OCCURRENCES",
                       "several");
         end
+        if (model.control_met_known(met)) met_count[met]++;
         expect_read(0, ADDR_CONTROL, 64'd2, "CONTROL after 0x02 under a stream");
+      end
+      $display("control_edge: CONTROL writes with REARM met %0d firings and %0d self re-arms",
+               met_count[CONTROL_MET_FIRE], met_count[CONTROL_MET_REARM]);
+      if (met_count[CONTROL_MET_FIRE] == 0 || met_count[CONTROL_MET_REARM] == 0) begin
+        bench_error("CONTROL writes with REARM under a stream", "landings in a firing cycle and in a self re-arm cycle",
+                    $sformatf("%0d and %0d", met_count[CONTROL_MET_FIRE], met_count[CONTROL_MET_REARM]));
       end
       stream_mode = STREAM_IDLE;
       control(2'b00);
