@@ -3,8 +3,9 @@ Design review
 
 The plan was read against the requirements before design work, by working concrete cases through it and
 recomputing its budgets. Each finding below comes with the case that fails (R1 to R13). A second reading of the
-revised plan added S1 to S4, a reading of the inverter clock tree C1 to C4, and a reading of the spare cells, the
-clock trim after routing and the automatic re-arm of release 1.2 D1 to D9.
+revised plan added S1 to S4, a reading of the inverter clock tree C1 to C4, a reading of the spare cells, the
+clock trim after routing and the automatic re-arm of release 1.2 D1 to D9, and a reading of release 1.3 (the
+re-arm in the RTL, the port and reset hold repair, the trim's bounds, the scan order and the new tests) E1 to E7.
 
 .. list-table::
    :header-rows: 1
@@ -221,3 +222,63 @@ clock trim after routing and the automatic re-arm of release 1.2 D1 to D9.
      - minor
      - The specification tells hosts to write the bits above ``ARM`` as 0 and notes the change from 1.1.
      - none; a host requirement
+   * - E1
+     - The scan order's mending passes left a synchronizer's first stage at a segment end in orders such as
+       rising, first stage, first stage, falling (the second moved back behind the first), a chain ending rising,
+       first stage, first stage, and falling, first stage, falling, rising (no rising flip-flop before it). The
+       top's ring chain of release 1.3 starts with two first stages, one placement swap from the first case.
+     - serious
+     - The last pass repeats until no first stage stands at an end or ahead of a falling-edge flip-flop, moving
+       each ahead of the nearest plain rising-edge flip-flop before it or, where none is, after it. The stage
+       stops with an error on an order that it cannot mend. The four orders were worked through the procedure.
+     - ``check-scan`` (segment ends) on the release build
+   * - E2
+     - The trim's bounds were the extremes before any move, never updated, so a gain could be admitted against a
+       latest register that a later move took away. They left out the SRAM clock pins and had no tie to the
+       port-register budget: a gap register at the mean + 0.42 ns would admit an east output group's move to the
+       mean + 0.42 ns.
+     - serious
+     - The bounds follow each move and take in the SRAM clock pins of each group, and no move takes a pin more than
+       0.35 ns from the mean of all groups' pins. The partitions' registers stay outside the bounds, since the
+       trim knows only their mean; the clock check judges them.
+     - ``check-clocks`` at ss and ff on the release build; the trim's log
+   * - E3
+     - The plan said that the top's own timing and the flat run judge every partition crossing, which is why the
+       partition's pins take a 0.05 ns hold margin. In ``shift`` the top times ``rst_n`` and ``ring_rst_n`` as
+       asynchronous inputs with their hold a false path, so the flat report shows no hold at the partitions'
+       reset pins in ``shift``.
+     - minor
+     - The plan now says that in ``shift`` the partition's reset pins rest on its own removal check, with the
+       0.05 ns margin.
+     - partition sign-off, ``shift`` at ff
+   * - E4
+     - ``rearm`` counted ``trigger_out`` pulses over a ring reset of 320 ns and 30 cycles, at least 20, which fewer
+       than 20 firings fill once the sample clock is slower than about 10.6 ns, and its ``STATUS`` reads while
+       re-arming always fell on one phase at 16 ns.
+     - minor
+     - The test counts over the clock edges that it sees and requires a third of them less one, and each read
+       waits a random 0 to 3 ring cycles more. It passes from 6.5 ns to 40 ns.
+     - ``rearm`` at 7.0, 9.09, 12, 16 and 20 ns
+   * - E5
+     - ``control_edge`` never required a ``CONTROL`` write that meets a firing or a self re-arm, and no test sent
+       operation 3 to a busy node: a node that checks busy ahead of the operation passed every test.
+     - minor
+     - ``control_edge`` runs until it has met each at least once and fails otherwise. ``status_order`` and
+       ``busy_end`` send operation 3 with no gap after a write; the fault shows only with the sample clock at
+       40 ns, so only ``busy_end`` of the RTL bench sees it, and the sign-off bench does not.
+     - ``control_edge``; ``busy_end`` in ``make -f tb/bench.mk bench``
+   * - E6
+     - ``reset_transfer`` stepped whole ring cycles with one random phase, so it met about one of the three
+       ``clk`` cycles of the crossing in each transfer.
+     - minor
+     - The test also resets in each ``clk`` cycle from the ring edge that raises the request through five ring
+       cycles, for a write and a read at the top's node and the last partition's, and prints which cycles it met.
+     - ``reset_transfer``
+   * - E7
+     - The README still built release 1.2 with ``make eco ECO=rearm``, which fails once the change file is gone,
+       and on the new base nothing in ``make signoff`` runs a reconnecting change.
+     - minor
+     - The README names the commit from which release 1.2 is rebuilt. A reconnecting change with a sign-off of its
+       own on the 1.3 base is not added: the stage's two cases run, and release 1.2 from its commit is the
+       signed-off case of a metal-only change.
+     - ``make eco-case eco-empty-check`` in ``make signoff``

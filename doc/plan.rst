@@ -462,8 +462,10 @@ because the flow's estimates read the port paths up to 0.02 ns better than sign-
 the chip has for its own wiring to the pin.
 
 The partition takes the same repair at its pins with the same margin, below its other paths' 0.1 ns, since the
-top's driver and wire to each pin only add to the pin's hold, and the top's own timing and the flat run judge every
-crossing. For a port buffer that drives a tree, as ``rst_n``'s does, the cell goes ahead of the buffer. The reset's
+top's driver and wire to each pin only add to the pin's hold, and in ``func`` the top's own timing and the flat run
+judge every crossing. In ``shift`` the top takes ``rst_n`` and ``ring_rst_n`` straight from its pins as
+asynchronous inputs, whose hold is a false path at the top and in the flat run, so there the partition's reset pins
+rest on the partition's own removal check with its 0.05 ns margin. For a port buffer that drives a tree, as ``rst_n``'s does, the cell goes ahead of the buffer. The reset's
 removal need at ff is then met at the root of its tree in steps of about 0.05 ns at ff and 0.16 ns at ss. In
 release 1.1 the general repair had met it with a ``dlygate4sd1`` at the root and a ``clkdlybuf4s50`` of 0.86 ns at
 ss on a branch that also fed the term plane, whose registers are clocked earliest, which left the recovery check at
@@ -498,11 +500,17 @@ nearer the aim than the group is. A cell is at least 0.17 ns, so a group within 
 strip only ever loses a cell, since a later strip needs more hold delay on every input bit after hold repair. From
 release 1.3 a move must also keep the group's registers within the earliest and latest register of all groups,
 since the checks judge the extremes and not the means: in the first 1.3 builds a cell gained by an east group 0.09
-ns early put its latest output register 0.418 ns after the mean and the skew at 0.771 ns. The
+ns early put its latest output register 0.418 ns after the mean and the skew at 0.771 ns. A group's pins are its
+registers and the SRAM clock pins that its leaves feed, the bounds follow each move, and no move takes a pin more
+than 0.35 ns (the port-register budget less 0.05 ns) from the mean of all groups' pins. The partitions' registers
+are not among the pins, since the trim knows only their mean. The
 stage then repairs slew and hold on the extracted wires, where the estimates had read a few long nets light
 (0.79 ns against the 0.75 ns limit), with the constraints' 5% derates, and repairs the input bits again, since the
 moves shift the mean arrival from which their budgets count. Release 1.1 ran these repairs without the derates,
-which read each port path about 0.1 ns better than sign-off. The stage then routes the changed nets again. The partitions count at their pin's arrival plus the mean latency to their
+which read each port path about 0.1 ns better than sign-off. The stage then routes the changed nets again,
+extracts the result with sign-off's slow rules, and repairs slew once more where a net comes within 5% of the
+limit: the nets of cells that the repair had just added had no extracted wires, and in the first release build
+one of them left an SRAM address pin at 0.759 ns against the 0.75 ns limit. The partitions count at their pin's arrival plus the mean latency to their
 registers that the partition's own trim stage measures, which came within 0.05 ns of flat timing where the timing
 view's tree paths did not.
 
@@ -865,8 +873,8 @@ Run                 Covers
                     ``STATUS`` and ``OCCURRENCES`` while re-arming, ``ARMED`` refusals, ``CONTROL`` writes landing in
                     the cycle of a firing and of a self re-arm, and each reset alone while re-arming
 ``control_edge``    ``CONTROL`` written under a stream of advance and store events (arming, disarming, and with
-                    ``REARM`` writes that meet firings and self re-arms), the store bit of the word at the landing
-                    edge, which the marked word or a read of ``OCCURRENCES`` ties to one edge
+                    ``REARM`` writes, at least one of which meets a firing and one a self re-arm), the store bit of
+                    the word at the landing edge, which the marked word or a read of ``OCCURRENCES`` ties to one edge
 ``delay_align``     mark and store bits on their own word at the smallest, a middle and the largest ``D``, with an
                     irregular valid pattern
 ``delay_offset``    ``D`` rewritten up, down, unchanged and twice in a row, refused values
@@ -874,8 +882,9 @@ Run                 Covers
                     first access after it
 ``reset_ring``      ``ring_rst_n`` alone in the same way
 ``reset_both``      both resets together from a random start state
-``reset_transfer``  both resets together at their minimum length in each cycle of a write and of a read request and
-                    its crossing, at the top's node and the last partition, each followed by a write at the first
+``reset_transfer``  both resets together at their minimum length in each ring cycle of a write and of a read request
+                    and its crossing, then in each ``clk`` cycle from the request's rise to the ring cycle after it
+                    is cleared, at the top's node and the last partition, each followed by a write at the first
                     ring edge served and a read-data frame
 ``reset_outputs``   each reset alone and both together asserted in a cycle in which every output that they clear is
                     1, the outputs read 0 before the next clock edge, and ``CONTROL`` after each
@@ -893,11 +902,11 @@ Run                 Covers
 ``abort_write``     write and read-request frames cut after each of bytes 1 to 10 at every node, each followed with
                     no gap by a read-data frame, write or read request, and the registers and held values after them
 ``status_order``    frames to which several status conditions apply: operation 3 on level registers while armed,
-                    on bad ``DELAY`` data and on read-only, unknown and held addresses, read data right after a read
-                    request on an unknown or the previously held address, and every kind of frame while ``rst_n``
-                    holds the nodes
-``busy_end``        a read request with no gap after a write and after a read request, at every node, with the sample
-                    clock at 40 ns
+                    on bad ``DELAY`` data, on read-only, unknown and held addresses and with no gap after a write,
+                    read data right after a read request on an unknown or the previously held address, and every
+                    kind of frame while ``rst_n`` holds the nodes
+``busy_end``        a read request with no gap after a write and after a read request, and operation 3 with no gap
+                    after a write, at every node, with the sample clock at 40 ns
 ``delay_clamp``     ``D`` of 0 to 5 deposited into ``DELAY`` as a scan shift would leave it, the trace at the clamped
                     offset, read-back and refused writes
 ``time_wrap``       the timestamp counter deposited near its wrap, at the smallest and the largest ``D``
@@ -925,7 +934,21 @@ Test                Fault                                                       
 ``reset_outputs``   ``trace_mark_out`` cleared at the next ``clk`` edge, not at once        none
 ``control_edge``    the store bit of the word at an arming edge taken from ``armed``        ``reset_outputs``
                     after the edge
+``busy_end``        a node decides ``BUSY`` ahead of ``OPCODE``                             ``status_order``
+                                                                                            at 40 ns
 ==================  ======================================================================  =================
+
+Operation 3 is decided at byte 9, ten ring edges after the previous status byte. With the sample clock at 9.09 ns
+the node is free again after edge 7, so the frame with no gap in ``status_order`` meets a busy node with ``clk`` at
+40 ns but not at 9.09 or 20 ns. The sign-off bench has no run at that clock, so its coverage and mutants do not see this fault.
+
+The coverage that ``control_edge``, ``reset_transfer`` and ``rearm`` claim is checked in the run, not left to the
+seed. ``control_edge`` repeats its ``REARM`` rounds, up to 24, until one write has met a firing and one a self
+re-arm. ``reset_transfer`` prints a hit table by ``clk`` cycle and fails on a cycle that no reset fell in. ``rearm``
+counts the ``trigger_out`` pulses across ``ring_rst_n`` against the ``clk`` cycles of that window, and spaces its
+reads of ``STATUS`` and ``OCCURRENCES`` by a random number of ring cycles beyond the frame spacing, so that the
+capture cycle does not lock to the firings (with the spacing alone it did at 13, 16 and 25 ns). It was run and
+passes with the sample clock at 6.5, 7.0, 8, 9.09, 10 to 20 in steps of 1 ns, 22, 25, 30, 35 and 40 ns.
 
 ``rearm`` fails on release 1.1's RTL at its first ``CONTROL`` read.
 
