@@ -73,7 +73,8 @@ Qualifier units and term plane
 ------------------------------
 
 The partition input register is copied four times, once per column of units, so that no input bit drives every
-comparator from one flop. At ``UNITS`` = 14 the copies feed four, three, four and three units. The last copy also drives ``sample_out``.
+comparator from one flop. At ``UNITS`` = 14 the copies feed four, three, four and three units. The last copy also
+drives ``sample_out``.
 
 A unit masks the slice once and feeds the masked value to an equality comparator and two 64-bit magnitude
 comparators against ``LOW`` and ``HIGH``. It registers equal and in range at edge 3. Out of range is the
@@ -416,14 +417,15 @@ taps              buffers at those heights: the partition pins (x = 788.2, ``clk
                   column gaps (1514.5, 2081.1) and the east region (2801.3), each ``clkbuf_16``
 ================  ==================================================================================
 
-Each top tap drives a local tree from the tree builder, 32 sinks to a cluster, and is padded with delay cells
-until its registers arrive with the partitions' registers, whose own tree takes about 2.2 ns behind the
-partition pin at ss with maximum wires. The SRAM clock pins are taken off before the tree builder and each gets
-its own buffer beside the macro, fed from the nearest leaf net that drives registers only. A net that also feeds
-clock buffers or clock gates lies ahead of the registers that it serves, and with one of those the first 1.3 builds
-clocked ``sample_bank[0]``'s write port 0.8 ns ahead of the mean, 1.11 ns of skew. The nets above the taps are held to met4 and met5, and
-those to the partition pins get double spacing. The partition pins arrive within 59 ps of each other at ss and 18 ps at ff. After the turn each macro has ``clk0`` on its north edge 41.5 um from its west corner and ``clk1`` on its
-east edge 29 um above its south corner.
+Each top tap drives a local tree from the tree builder, 32 sinks to a cluster, and is padded with delay cells until
+its registers arrive with the partitions' registers, whose own tree takes about 2.2 ns behind the partition pin at
+ss with maximum wires. The SRAM clock pins are taken off before the tree builder and each gets its own buffer beside
+the macro, fed from the nearest leaf net that drives registers only. A net that also feeds clock buffers or clock
+gates lies ahead of the registers that it serves, and with one of those the first 1.3 builds clocked
+``sample_bank[0]``'s write port 0.8 ns ahead of the mean, 1.11 ns of skew. The nets above the taps are held to met4
+and met5, and those to the partition pins get double spacing. The partition pins arrive within 59 ps of each other
+at ss and 18 ps at ff. After the turn each macro has ``clk0`` on its north edge 41.5 um from its west corner and
+``clk1`` on its east edge 29 um above its south corner.
 
 Insertion delay and hold at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -447,29 +449,29 @@ partition's own tree                        2.2 ns         0.8 ns
 latest register (limit 7.0 ns at ss)        4.75 ns        1.8 ns
 ==========================================  =============  =============
 
-The top's registers are padded to the partitions' arrival, so the mean arrival is about 4.4 ns at ss and 1.7 ns
-at ff, and the derate part of each input bit's hold requirement falls from about 0.20 to 0.17 ns at ff. The rest
-comes from the taps' aims. The west strip's taps aim 0.4 ns early at ss, which is about 0.15 ns at ff, since the
-strip's delay cells shrink from ss to ff about as much (2.7 to 2.9 times) as the partitions' trees (2.8 times). The logic column's taps aim 0.15 ns early,
-since routing makes their gated trees about that much later at ss than the estimate on which they are balanced.
-The east region aims at the common arrival. What remains of each bit's need is repaired bit by bit with one
-``clkbuf_1`` at a time after its port buffer (0.05 ns at ff each), timed again before the next, to a margin of
-0.05 ns. The general hold repair runs after it with each input's buffer tree held, from the port to the first cell
-that is not a buffer, so that it neither resizes a port buffer nor turns a port cell into a delay cell. In
-release 1.1 it had done both, and the port repair then passed over the bits whose buffer had become a clock
+The top's registers are padded to the partitions' arrival, so the mean arrival is about 4.4 ns at ss and 1.7 ns at
+ff, and the derate part of each input bit's hold requirement falls from about 0.20 to 0.17 ns at ff. The rest comes
+from the taps' aims. The west strip's taps aim 0.4 ns early at ss, which is about 0.15 ns at ff, since the strip's
+delay cells shrink from ss to ff about as much (2.7 to 2.9 times) as the partitions' trees (2.8 times). The logic
+column's taps aim 0.15 ns early, since routing makes their gated trees about that much later at ss than the estimate
+on which they are balanced. The east region aims at the common arrival. What remains of each bit's need is repaired
+bit by bit with one ``clkbuf_1`` at a time after its port buffer (0.05 ns at ff each), timed again before the next,
+to a margin of 0.05 ns. The general hold repair runs after it with each input's buffer tree held, from the port to
+the first cell that is not a buffer, so that it neither resizes a port buffer nor turns a port cell into a delay
+cell. In release 1.1 it had done both, and the port repair then passed over the bits whose buffer had become a clock
 buffer: ``scan_in[0]`` into ``u_group0`` kept +0.025 ns at sign-off. The margin is above the other paths' 0.03 ns
-because the flow's estimates read the port paths up to 0.02 ns better than sign-off, and a port's hold is what
-the chip has for its own wiring to the pin.
+because the flow's estimates read the port paths up to 0.02 ns better than sign-off, and a port's hold is what the
+chip has for its own wiring to the pin.
 
-The partition takes the same repair at its pins with the same margin, below its other paths' 0.1 ns, since the
-top's driver and wire to each pin only add to the pin's hold, and in ``func`` the top's own timing and the flat run
-judge every crossing. In ``shift`` the top takes ``rst_n`` and ``ring_rst_n`` straight from its pins as
-asynchronous inputs, whose hold is a false path at the top and in the flat run, so there the partition's reset pins
-rest on the partition's own removal check with its 0.05 ns margin. For a port buffer that drives a tree, as ``rst_n``'s does, the cell goes ahead of the buffer. The reset's
-removal need at ff is then met at the root of its tree in steps of about 0.05 ns at ff and 0.16 ns at ss. In
-release 1.1 the general repair had met it with a ``dlygate4sd1`` at the root and a ``clkdlybuf4s50`` of 0.86 ns at
-ss on a branch that also fed the term plane, whose registers are clocked earliest, which left the recovery check at
-``u_term_plane.term[4]`` +0.186 ns at ss.
+The partition takes the same repair at its pins with the same margin, below its other paths' 0.1 ns, since the top's
+driver and wire to each pin only add to the pin's hold, and in ``func`` the top's own timing and the flat run judge
+every crossing. In ``shift`` the top takes ``rst_n`` and ``ring_rst_n`` straight from its pins as asynchronous
+inputs, whose hold is a false path at the top and in the flat run, so there the partition's reset pins rest on the
+partition's own removal check with its 0.05 ns margin. For a port buffer that drives a tree, as ``rst_n``'s does,
+the cell goes ahead of the buffer. The reset's removal need at ff is then met at the root of its tree in steps of
+about 0.05 ns at ff and 0.16 ns at ss. In release 1.1 the general repair had met it with a ``dlygate4sd1`` at the
+root and a ``clkdlybuf4s50`` of 0.86 ns at ss on a branch that also fed the term plane, whose registers are clocked
+earliest, which left the recovery check at ``u_term_plane.term[4]`` +0.186 ns at ss.
 
 ==================================================================  ========
 Spread                                                              Budget
@@ -491,28 +493,27 @@ leaves them positive.
 
 The local trees of the port-path registers are built to equal depth so that they stay inside the last two budgets.
 
-Balanced on the placement's wire estimate, the groups came out of routing up to 0.25 ns from their aims, either
-way, which left 24 ps of the skew and 20 ps of the port-register spread in release 1.0. From release 1.1 a stage
-after detailed routing (``8_trim``) extracts the routed top with sign-off's rules, takes each tap group's mean late
+Balanced on the placement's wire estimate, the groups came out of routing up to 0.25 ns from their aims, either way,
+which left 24 ps of the skew and 20 ps of the port-register spread in release 1.0. From release 1.1 a stage after
+detailed routing (``8_trim``) extracts the routed top with sign-off's rules, takes each tap group's mean late
 arrival at ss with the 5% derates, and moves a group that lies more than 0.05 ns from its aim: a late group loses
 the delay cell ahead of its tap that brings it nearest its aim, an early one gains one, each only where that lands
 nearer the aim than the group is. A cell is at least 0.17 ns, so a group within half a step stays where it is. The
 strip only ever loses a cell, since a later strip needs more hold delay on every input bit after hold repair. From
-release 1.3 a move must also keep the group's registers within the earliest and latest register of all groups,
-since the checks judge the extremes and not the means: in the first 1.3 builds a cell gained by an east group 0.09
-ns early put its latest output register 0.418 ns after the mean and the skew at 0.771 ns. A group's pins are its
+release 1.3 a move must also keep the group's registers within the earliest and latest register of all groups, since
+the checks judge the extremes and not the means: in the first 1.3 builds a cell gained by an east group 0.09 ns
+early put its latest output register 0.418 ns after the mean and the skew at 0.771 ns. A group's pins are its
 registers and the SRAM clock pins that its leaves feed, the bounds follow each move, and no move takes a pin more
 than 0.35 ns (the port-register budget less 0.05 ns) from the mean of all groups' pins. The partitions' registers
-are not among the pins, since the trim knows only their mean. The
-stage then repairs slew and hold on the extracted wires, where the estimates had read a few long nets light
-(0.79 ns against the 0.75 ns limit), with the constraints' 5% derates, and repairs the input bits again, since the
-moves shift the mean arrival from which their budgets count. Release 1.1 ran these repairs without the derates,
-which read each port path about 0.1 ns better than sign-off. The stage then routes the changed nets again,
-extracts the result with sign-off's slow rules, and repairs slew once more where a net comes within 5% of the
-limit: the nets of cells that the repair had just added had no extracted wires, and in the first release build
-one of them left an SRAM address pin at 0.759 ns against the 0.75 ns limit. The partitions count at their pin's arrival plus the mean latency to their
-registers that the partition's own trim stage measures, which came within 0.05 ns of flat timing where the timing
-view's tree paths did not.
+are not among the pins, since the trim knows only their mean. The stage then repairs slew and hold on the extracted
+wires, where the estimates had read a few long nets light (0.79 ns against the 0.75 ns limit), with the constraints'
+5% derates, and repairs the input bits again, since the moves shift the mean arrival from which their budgets count.
+Release 1.1 ran these repairs without the derates, which read each port path about 0.1 ns better than sign-off. The
+stage then routes the changed nets again, extracts the result with sign-off's slow rules, and repairs slew once more
+where a net comes within 5% of the limit: the nets of cells that the repair had just added had no extracted wires,
+and in the first release build one of them left an SRAM address pin at 0.759 ns against the 0.75 ns limit. The
+partitions count at their pin's arrival plus the mean latency to their registers that the partition's own trim stage
+measures, which came within 0.05 ns of flat timing where the timing view's tree paths did not.
 
 The strip's taps take their delay cells from ``clkdlybuf4s25``, ``clkdlybuf4s15`` and ``clkbuf_1`` only. These give
 0.34 to 0.36 ns at ff per ns at ss against 0.40 for ``clkdlybuf4s50``, and the strip's arrival at ff sets the input
@@ -783,12 +784,13 @@ Cell                        Count  Serves
 ``conb_1``                  1      ties the cluster's inputs
 ==========================  =====  ===================================================
 
-A cluster serves a free bit of an existing register, whose write strobe and read select are already nets; a bit at
-a new address needs the address decoded too, which takes a second cluster. A cluster takes 112.6 um2. The partition has 24 clusters on a 6 x 4 grid over its core, among the units, the
-term plane and the ring node (2,703 um2, 1.26% of its cell area). The top has 17 in the logic column, beside the
-sequencer, event plane, registers and ring node, and in the middle of the east region (1,914 um2, 1.04%). The west
-strip and the bank's column gaps get none: their registers' local clock trees set the skew and the port-register
-spread, and with clusters there the trim could not bring the skew back under 0.7 ns (1.003 ns in a trial).
+A cluster serves a free bit of an existing register, whose write strobe and read select are already nets; a bit at a
+new address needs the address decoded too, which takes a second cluster. A cluster takes 112.6 um2. The partition
+has 24 clusters on a 6 x 4 grid over its core, among the units, the term plane and the ring node (2,703 um2, 1.26%
+of its cell area). The top has 17 in the logic column, beside the sequencer, event plane, registers and ring node,
+and in the middle of the east region (1,914 um2, 1.04%). The west strip and the bank's column gaps get none: their
+registers' local clock trees set the skew and the port-register spread, and with clusters there the trim could not
+bring the skew back under 0.7 ns (1.003 ns in a trial).
 
 The cells are placed and fixed before the logic. Their inputs are tied, reset inputs high and the rest low, and
 their outputs are open, except that the flip-flops' clock pins are on the sample clock, so that sign-off does not
@@ -829,9 +831,10 @@ SRAM                        about 0.25 mm2 each (0.285 mm2 from the LEF)
 block as placed             about 5 mm2
 ==========================  ==================================================
 
-On the frozen outline the four partitions take 4 x 700.58 x 519.52 um = 1.46 mm2, the nine macros 2.56 mm2 and
-the top's cells about 0.18 mm2 (0.31 mm2 at 60%), which is 4.3 mm2 of the 3030 x 2330 um (7.06 mm2) outline. At ``UNITS`` = 6 a partition keeps half its units and their registers,
-so the block loses over a third of its cells, and the throughput does not change.
+On the frozen outline the four partitions take 4 x 700.58 x 519.52 um = 1.46 mm2, the nine macros 2.56 mm2 and the
+top's cells about 0.18 mm2 (0.31 mm2 at 60%), which is 4.3 mm2 of the 3030 x 2330 um (7.06 mm2) outline. At
+``UNITS`` = 6 a partition keeps half its units and their registers, so the block loses over a third of its cells,
+and the throughput does not change.
 
 Measured size
 ~~~~~~~~~~~~~
@@ -940,7 +943,8 @@ Test                Fault                                                       
 
 Operation 3 is decided at byte 9, ten ring edges after the previous status byte. With the sample clock at 9.09 ns
 the node is free again after edge 7, so the frame with no gap in ``status_order`` meets a busy node with ``clk`` at
-40 ns but not at 9.09 or 20 ns. The sign-off bench has no run at that clock, so its coverage and mutants do not see this fault.
+40 ns but not at 9.09 or 20 ns. The sign-off bench has no run at that clock, so its coverage and mutants do not see
+this fault.
 
 The coverage that ``control_edge``, ``reset_transfer`` and ``rearm`` claim is checked in the run, not left to the
 seed. ``control_edge`` repeats its ``REARM`` rounds, up to 24, until one write has met a firing and one a self

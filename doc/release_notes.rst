@@ -1,6 +1,28 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is a full rebuild for the next mask set. The automatic re-arm of release 1.2 (``CONTROL.REARM``) is
+part of the RTL, so it behaves as in 1.2, and ``REARM`` is a scan flip-flop on a chain. ``make signoff`` from a
+clean checkout of commit 10f25a7 (run 15) ended in SIGNOFF PASS at both levels with every own check.
+
+For integration, against release 1.2:
+
+- Every mask changes. Ports, pins, outline, supply straps and the partitions' placement are those of 1.2.
+- The scan chains change: ``REARM`` is on a ``clk`` chain, and every chain's order and length is that of the
+  1.3 layout (eight ``clk`` chains of 2,391 to 2,396 flops with the partitions, the ring chain 1,250).
+  No register is left off the chains; the spare flip-flops stay off them, unused.
+- The hold slack at the ports is back above release 1.0's: every input pin has at least +0.047 ns at ff in
+  ``func`` (1.2: +0.008 ns), which the chip can spend on its own wiring to the pin.
+- The hand-off views, SDC files, budgets and reports are those of the 1.3 layout (run 15), and ``make
+  handoff-check`` passed on them.
+- The clock figures move within their limits: skew 0.652 ns (1.2: 0.612), port registers 0.341 ns from the
+  mean (1.2: 0.282), partition pins within 69 ps (1.2: 62 ps). The hold cells take 1.96% of the top's cell area
+  (1.2: 1.67%), since every input bit is now repaired to 0.05 ns.
+- Release 1.2 is rebuilt from its own commit (README); its metal-only change is not carried on the 1.3 base.
+
 Release 1.2
 -----------
 

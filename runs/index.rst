@@ -28,6 +28,9 @@ Run    Level        Stage       Clocks        WNS (ns)  TNS (ns)  Hold (ns)  Ove
 12     trg_group    sign-off    extracted     0.00      0.00      +0.12      none      0          217,799 (SIGNOFF PASS)
 12     marina_trg   sign-off    extracted     +1.12     0.00      +0.01      none      0          186,439 (SIGNOFF PASS)
 13     marina_trg   ECO         extracted     +1.12     0.00      +0.01      none      0          186,439 (SIGNOFF PASS)
+14     marina_trg   final       extracted     +1.05     0.00      +0.05      none      0          port and reset hold, builds a to n
+15     trg_group    sign-off    extracted     0.00      0.00      +0.05      none      0          216,774 (SIGNOFF PASS)
+15     marina_trg   sign-off    extracted     +1.05     0.00      +0.05      none      0          186,389 (SIGNOFF PASS)
 =====  ===========  ==========  ============  ========  ========  =========  ========  =========  ==========================
 
 Records
@@ -46,6 +49,8 @@ Records
 - Spare cells and the clock trim after routing: the trial builds (run 11)
 - Release 1.1 sign-off: spare cells at both levels, clock trim, ECO stage (run 12)
 - Release 1.2 sign-off: automatic re-arm as a metal-only change on the 1.1 top (run 13)
-- Flat timing of run 8 by class of path, and the worst ten paths of each class (generated)
-- Each level of run 8 alone, worst slack by kind of endpoint (generated)
+- Margins of release 1.1 at their cause: port and reset hold, scan order, SRAM clock leaves, trim bounds (run 14)
+- Release 1.3 sign-off: the re-arm in the RTL, from a clean checkout, with the hand-off (run 15)
+- Flat timing of run 15 by class of path, and the worst ten paths of each class (generated)
+- Each level of run 15 alone, worst slack by kind of endpoint (generated)
 - Own checks, with the bad input each was seen to fail on
