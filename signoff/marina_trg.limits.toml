@@ -27,7 +27,7 @@ role = "fast"
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 9.09
+period_ns = 8.0
 uncertainty_ns = [0.05, 0.3]
 
 [[timing.clock]]
@@ -48,27 +48,27 @@ driver = "sky130_fd_sc_hd__clkbuf_8"
 [[timing.port]]
 name = ["sample_in*", "sample_valid_in"]
 modes = ["func"]
-input_ns = [0.0, 3.6]
+input_ns = [0.0, 3.17]
 
 [[timing.port]]
 name = ["capture_in*"]
 modes = ["func"]
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 3.96]
 
 [[timing.port]]
 name = ["capture_out*"]
 modes = ["func"]
-output_ns = [0.0, 4.5]
+output_ns = [0.0, 3.96]
 
 [[timing.port]]
 name = ["trace_*"]
 modes = ["func"]
-output_ns = [0.0, 3.6]
+output_ns = [0.0, 3.17]
 
 [[timing.port]]
 name = ["event_out*", "trigger_out"]
 modes = ["func"]
-output_ns = [0.0, 4.5]
+output_ns = [0.0, 3.96]
 
 [[timing.port]]
 name = ["ring_in*", "ring_out*"]
@@ -85,7 +85,7 @@ load_ff = 20.0
 
 [[goal]]
 figure = "bench_throughput_gbps"
-min = 28.0
+min = 31.9
 
 [[goal]]
 figure = "bench_event_latency_cycles"

@@ -24,7 +24,7 @@ role = "fast"
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 9.09
+period_ns = 8.0
 uncertainty_ns = [0.05, 0.3]
 
 [[timing.clock]]
