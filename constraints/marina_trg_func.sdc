@@ -1,5 +1,5 @@
 # CLOCKS
-set clk_period 9.09
+set clk_period 8.0
 set ring_period 40.0
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
@@ -31,19 +31,19 @@ source /opt/signoff/sdc.tcl
 
 # WEST EDGE
 set clk_edge [at_mean_arrival clk]
-set_input_delay {*}$clk_edge -max 3.6 [get_ports {sample_in* sample_valid_in}]
+set_input_delay {*}$clk_edge -max 3.17 [get_ports {sample_in* sample_valid_in}]
 set_input_delay {*}$clk_edge -min 0.0 [get_ports {sample_in* sample_valid_in}]
-set_input_delay {*}$clk_edge -max 4.5 [get_ports capture_in*]
+set_input_delay {*}$clk_edge -max 3.96 [get_ports capture_in*]
 set_input_delay {*}$clk_edge -min 0.0 [get_ports capture_in*]
 
 # EAST EDGE
-set_output_delay {*}$clk_edge -max 4.5 [get_ports capture_out*]
+set_output_delay {*}$clk_edge -max 3.96 [get_ports capture_out*]
 set_output_delay {*}$clk_edge -min 0.0 [get_ports capture_out*]
-set_output_delay {*}$clk_edge -max 3.6 [get_ports trace_*]
+set_output_delay {*}$clk_edge -max 3.17 [get_ports trace_*]
 set_output_delay {*}$clk_edge -min 0.0 [get_ports trace_*]
 
 # SOUTH EDGE, SAMPLE CLOCK
-set_output_delay {*}$clk_edge -max 4.5 [get_ports {event_out* trigger_out}]
+set_output_delay {*}$clk_edge -max 3.96 [get_ports {event_out* trigger_out}]
 set_output_delay {*}$clk_edge -min 0.0 [get_ports {event_out* trigger_out}]
 set clk_share [expr {0.4 * $clk_period}]
 set_input_delay {*}$clk_edge -max $clk_share [get_ports {rst_n scan_in* scan_en test_mode}]

@@ -10,7 +10,7 @@ set_multicycle_path 3 -hold -from [get_ports scan_en]
 
 # The crossing bound between the two clocks would take precedence over these multicycles on the scan enable's
 # paths into ring-clock registers, so they get the same four periods as a bound of their own
-set_max_delay [expr {4 * 9.09}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+set_max_delay [expr {4 * $clk_period}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 
 # The top holds every pin to 0.75 ns, the partition's outputs as its timing view gives them included, so the
 # partition's repair keeps its outputs well below that

@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk -period 9.09 [get_ports clk]
+set clk_period 8.0
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.3 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk ring_clk}]
@@ -19,22 +20,22 @@ set_load 0.02 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # SAMPLE CLOCK INTERFACE
-# Every input is due 5.5 ns after the clock and every output 5.5 ns before the next edge, which leaves the
-# partition 3.29 ns behind each pin.
+# Every input is due 4.4 ns after the clock and every output 4.4 ns before the next edge, which leaves the
+# partition 3.3 ns behind each pin.
 set clk_edge [at_mean_arrival clk]
 set clk_inputs [get_ports {sample_in* sample_valid_in rst_n scan_en}]
 set clk_outputs [get_ports {term_out* sample_out* sample_valid_out}]
-set_input_delay {*}$clk_edge -max 5.5 $clk_inputs
+set_input_delay {*}$clk_edge -max 4.4 $clk_inputs
 set_input_delay {*}$clk_edge -min 0.0 $clk_inputs
-set_output_delay {*}$clk_edge -max 5.5 $clk_outputs
+set_output_delay {*}$clk_edge -max 4.4 $clk_outputs
 set_output_delay {*}$clk_edge -min 0.0 $clk_outputs
 
 # Scan hops between levels leave through a lockup latch that opens on the falling edge, which gives them half a
-# period less the uncertainty (4.245 ns). The receiving partition keeps 1.745 ns for its wire and the scan data
-# setup time, the sending one 1.245 ns for the latch, and the wire between them gets 1.255 ns.
-set_input_delay {*}$clk_edge -clock_fall -max 2.5 [get_ports scan_in*]
+# period less the uncertainty (3.7 ns). The receiving partition keeps 1.745 ns for its wire and the scan data
+# setup time, the sending one 1.245 ns for the latch, and the wire between them gets 0.71 ns.
+set_input_delay {*}$clk_edge -clock_fall -max 1.955 [get_ports scan_in*]
 set_input_delay {*}$clk_edge -clock_fall -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$clk_edge -max 3.0 [get_ports scan_out*]
+set_output_delay {*}$clk_edge -max 2.455 [get_ports scan_out*]
 set_output_delay {*}$clk_edge -min 0.0 [get_ports scan_out*]
 
 # RING CLOCK INTERFACE
@@ -56,8 +57,8 @@ set_input_delay {*}$ring_edge -min 0.0 [get_ports {cfg_rst_n ring_rst_n}]
 # The ring node hands address and data to the clk side by a synchronized four-phase handshake, and reads back
 # through a holding register loaded from the synchronized acknowledge. One sample-clock period bounds the skew
 # between these bits, which the synchronizers absorb.
-set_max_delay 9.09 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 9.09 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The two clocks are asynchronous, so hold between them has no meaning
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
