@@ -8,7 +8,7 @@ CLOCK_TREE_STAGE ?= 6_cts
 ROUTED_STAGES ?= 8_route 9_final
 
 .PHONY: checks check-floorplan check-scan check-reset check-clocks check-flat check-hold-buffers
-.PHONY: check-levels check-parasitics check-flat-timing flat-report flat-report-case level-slack level-slack-case hold-classes sram-pin-slew power-current power-current-case
+.PHONY: path-classes check-levels check-parasitics check-flat-timing flat-report flat-report-case level-slack level-slack-case hold-classes sram-pin-slew power-current power-current-case
 
 # Every check runs, also after one has failed
 checks:
@@ -185,6 +185,24 @@ level-slack-case: check-parasitics
 		echo "level-slack-case: FAIL, the check ended with $$status"; \
 		exit 1; \
 	fi
+
+# PATH CLASSES
+# The worst setup path of each pair of register groups on a sign-off run's layout and parasitics, in func at ss,
+# with its depth in cells, its time in cells and in wires, and the wires' share of the load that its cells drive
+PATH_CLASSES_RUN ?= $(BUILD)/signoff
+PATH_CLASSES_SLACK ?= 0.6
+
+path-classes:
+	@mkdir -p $(CHECKS)/path_classes
+	@for level in $(LEVELS); do \
+		echo "path classes of $$level within $(PATH_CLASSES_SLACK) ns"; \
+		LEVEL=$$level SIGNOFF_RUN=$(PATH_CLASSES_RUN)/$$level CORNER=ss_100C_1v60 MODE=func CONSTRAINTS=constraints \
+		GROUP_LIB=$(BUILD)/trg_group/trg_group_ss_100C_1v60.lib SLACK_LIMIT=$(PATH_CLASSES_SLACK) \
+		DATA=$(CHECKS)/path_classes/$$level.txt timeout $(CHECK_TIME_LIMIT) $(OPENROAD) -exit -no_splash \
+			-threads $(THREADS) scripts/path_classes.tcl > $(CHECKS)/path_classes/$$level.log 2>&1 \
+			|| { echo "path-classes: FAIL, the session ended with $$?, log in $(CHECKS)/path_classes/$$level.log"; exit 1; }; \
+		sort -t'|' -k3 -g $(CHECKS)/path_classes/$$level.txt | column -t -s'|'; \
+	done
 
 # HOLD BUFFERS
 check-hold-buffers:

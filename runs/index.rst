@@ -31,6 +31,8 @@ Run    Level        Stage       Clocks        WNS (ns)  TNS (ns)  Hold (ns)  Ove
 14     marina_trg   final       extracted     +1.05     0.00      +0.05      none      0          port and reset hold, builds a to n
 15     trg_group    sign-off    extracted     0.00      0.00      +0.05      none      0          216,774 (SIGNOFF PASS)
 15     marina_trg   sign-off    extracted     +1.05     0.00      +0.05      none      0          186,389 (SIGNOFF PASS)
+16     trg_group    sign-off    extracted     -0.31     -2.21     +0.05      none      0          run 15's layout at 8.0 ns
+16     marina_trg   sign-off    extracted     -0.04     -0.07     +0.05      none      0          run 15's layout at 8.0 ns
 =====  ===========  ==========  ============  ========  ========  =========  ========  =========  ==========================
 
 Records
@@ -51,6 +53,7 @@ Records
 - Release 1.2 sign-off: automatic re-arm as a metal-only change on the 1.1 top (run 13)
 - Margins of release 1.1 at their cause: port and reset hold, scan order, SRAM clock leaves, trim bounds (run 14)
 - Release 1.3 sign-off: the re-arm in the RTL, from a clean checkout, with the hand-off (run 15)
+- Release 1.3 at 8.0 ns: where the 2.0 speed grade fails before any change, by class of path (run 16)
 - Flat timing of run 15 by class of path, and the worst ten paths of each class (generated)
 - Each level of run 15 alone, worst slack by kind of endpoint (generated)
 - Own checks, with the bad input each was seen to fail on
