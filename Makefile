@@ -10,6 +10,9 @@ OPENROAD ?= openroad
 KLAYOUT ?= klayout
 PYTHON ?= python3
 RTL := $(sort $(wildcard rtl/*.sv))
+# The bench's own make file runs at 9.09 ns unless told; the project runs it at the design's period
+CLK_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
+BENCH_MAKE = $(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_PERIOD_NS=$(CLK_PERIOD_NS)
 FLOW := flow/common.tcl flow/kit.tcl $(LAYOUT_HOOKS)
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -231,7 +234,7 @@ $(BUILD)/eco/%/marina_trg/1_synth.v: $(BUILD)/eco/%/design.json $(BUILD)/marina_
 
 .PHONY: eco-bench eco-signoff
 eco-bench: $(ECO_ROOT)/design.json
-	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f tb/bench.mk bench BENCH_BUILD=$(abspath $(ECO_ROOT))/bench
+	$(BENCH_MAKE) -C $(ECO_SOURCE) BENCH_BUILD=$(abspath $(ECO_ROOT))/bench
 
 # The base's partition is signed off by make signoff; the ECO's top, the bench on its sources and the own checks
 # on its layout here. The checks read the ECO's folder, where the stages that a metal-only change keeps are the

@@ -12,7 +12,7 @@ ci: ci-function ci-flow ci-early ci-checks ci-equiv
 ci-function:
 	$(SIGNOFF) run signoff/trg_group.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI)/function_trg_group
 	$(SIGNOFF) run signoff/marina_trg.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI)/function_marina_trg
-	$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_BUILD=$(CI)/bench
+	$(BENCH_MAKE) BENCH_BUILD=$(CI)/bench
 
 ci-flow: route-all
 	$(MAKE) --no-print-directory flow-gate
@@ -35,7 +35,7 @@ SIGNOFF_ECOS := $(patsubst signoff/marina_trg-%.toml,%,$(wildcard signoff/marina
 signoff: route-all power-sources
 	$(SIGNOFF) run signoff/trg_group.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/marina_trg.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_BUILD=$(BUILD)/bench
+	$(BENCH_MAKE) BENCH_BUILD=$(BUILD)/bench
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory eco-case eco-empty-check
 	@for eco in $(SIGNOFF_ECOS); do $(MAKE) --no-print-directory eco-signoff ECO=$$eco || exit 1; done
