@@ -142,7 +142,7 @@ $(BUILD)/$(1)/8_trim.inputs: $(BUILD)/$(1)/8_route.odb $(BUILD)/$(1)/8_route_ss_
 
 $(BUILD)/$(1)/8_trim.odb $(BUILD)/$(1)/clock_latency.txt &: $(BUILD)/$(1)/8_trim.inputs
 	$$(call run,$(1),8_trim,SPEF_SLOW=$(BUILD)/$(1)/8_route_ss_100C_1v60.spef SPEF_FAST=$(BUILD)/$(1)/8_route_ff_n40C_1v95.spef \
-		RC_RULES_SLOW=$(call rc_rules,ss_100C_1v60) OPENROAD=$(OPENROAD),$(LAYOUT) flow/clock_trim.tcl)
+		RC_RULES_SLOW=$(call rc_rules,ss_100C_1v60) RC_RULES_FAST=$(call rc_rules,ff_n40C_1v95) OPENROAD=$(OPENROAD),$(LAYOUT) flow/clock_trim.tcl)
 
 $(BUILD)/$(1)/9_final.inputs: $(BUILD)/$(1)/8_trim.odb flow/final.tcl flow/gds_pins.py $(FLOW) flow/$(1).tcl \
 		constraints/$(1)_func.sdc constraints/$(1)_flow.sdc constraints/$(1)_shift.sdc $(4) FORCE

@@ -8,14 +8,15 @@ source flow/clock_groups.tcl
 # gets one, each only where that lands nearer the aim than the group is and keeps the group's clock pins within the
 # bounds below. Slew and hold are then repaired on the extracted wires, and the changed nets are routed again.
 set ::clock_tree_built 1
-open_checkpoint 8_route
+open_checkpoint 8_route {
+    read_spef -corner slow $::env(SPEF_SLOW)
+    read_spef -corner fast $::env(SPEF_FAST)
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # ARRIVALS ON THE ROUTED WIRES
 # Late arrivals at the slow corner with sign-off's 5% derates, as the skew and port-register checks take them
-read_spef -corner slow $::env(SPEF_SLOW)
-read_spef -corner fast $::env(SPEF_FAST)
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
@@ -307,26 +308,29 @@ if {[llength $added] || [dict size $touched]} {
 }
 puts "clock trim: $removed delay cells removed, [llength $added] cells added, [dict size $touched] nets routed again"
 
-# SLEW ON THE NEW WIRES
+# SLEW AND PORT HOLD ON THE NEW WIRES
 # The nets of cells that the repairs added had no extracted wires above, and one left an SRAM address pin at
 # 0.759 ns against the 0.75 ns limit at sign-off. The routed stage is written out and extracted with sign-off's
-# slow rules in OpenROAD's extractor, as the SPEF files that this stage started from, and slew is repaired once
-# more. The layout tool's own extraction read such a net 11% lighter, without coupling. Up to three rounds run,
-# until one changes nothing.
+# rules for each corner in OpenROAD's extractor, as the SPEF files that this stage started from, and slew and the
+# input bits' hold are repaired once more. The layout tool's own extraction read such a net 11% lighter, without
+# coupling. Up to three rounds run, until one changes nothing.
 for {set round 0} {$round < 3 && [llength $added]} {incr round} {
     write_def $build/8_trim_round.def
     set ::env(LEFS) [concat $tech_lef $cell_lef $macro_lefs]
     set ::env(DEF) $build/8_trim_round.def
-    set ::env(RC_RULES) $::env(RC_RULES_SLOW)
-    set ::env(SPEF) $build/8_trim_round_ss_100C_1v60.spef
-    exec $::env(OPENROAD) -no_splash -exit flow/extract.tcl > $build/logs/8_trim_extract_$round.log 2>@1
-    read_spef -corner slow $::env(SPEF)
+    foreach {corner rules} [list slow $::env(RC_RULES_SLOW) fast $::env(RC_RULES_FAST)] {
+        set ::env(RC_RULES) $rules
+        set ::env(SPEF) $build/8_trim_round_$corner.spef
+        exec $::env(OPENROAD) -no_splash -exit flow/extract.tcl > $build/logs/8_trim_extract_${round}_$corner.log 2>@1
+        read_spef -corner $corner $::env(SPEF)
+    }
     set touched {}
     global_route -start_incremental
     set masters_before [masters]
     with_static_ports_free {repair_design -slew_margin 2}
+    repair_port_hold {} $port_hold_margin
     set added [changed_cells $masters_before]
-    puts "clock trim: [llength $added] cells added or resized for slew on the routed wires, round $round"
+    puts "clock trim: [llength $added] cells added or resized for slew and port hold on the routed wires, round $round"
     if {[llength $added]} {
         route_changes $added
     } else {

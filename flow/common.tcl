@@ -42,14 +42,19 @@ proc read_views {} {
     }
 }
 
-proc open_checkpoint {name} {
+# Port budgets count from the register nearest the mean clock arrival, which the constraints choose when they are
+# read. A stage that times its wires gives them here, ahead of the constraints: chosen on bare wires in the first
+# 2.0 builds, the reference was a spare flip-flop 0.3 ns after the mean at ff once the routes were estimated, and
+# 431 output ports took hold cells that sign-off does not ask for.
+proc open_checkpoint {name {parasitics {}}} {
     global build level rc_script dont_use_cells signal_layers clock_layers
     read_views
     read_db $build/$name.odb
-    read_sdc constraints/${level}_flow.sdc
     source $rc_script
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_dont_use $dont_use_cells
+    uplevel 1 $parasitics
+    read_sdc constraints/${level}_flow.sdc
 }
 
 # Runs a repair with the ports that the constraints hold constant in every mode set free. The nets behind such a port

@@ -17,7 +17,9 @@ with_static_ports_free repair_design
 repair_timing -setup -setup_margin $setup_margin
 # The database before hold repair shows the hold need of each path class
 write_db $build/6_cts_tree.odb
-repair_port_hold {estimate_parasitics -placement} $port_hold_margin
+if {"cts" in $port_hold_stages} {
+    repair_port_hold {estimate_parasitics -placement} $port_hold_margin
+}
 with_port_trees_held {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_repair_options}
 with_static_ports_free repair_design
 detailed_placement

@@ -2,7 +2,9 @@ source flow/common.tcl
 
 set ::clock_tree_built 1
 # An ECO hands its own routed database to this stage
-open_checkpoint [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "8_trim"}]
+open_checkpoint [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "8_trim"}] {
+    extract_parasitics -for_timing -ext_model_file $rcx_rules
+}
 set_propagated_clock [all_clocks]
 
 # FILL
@@ -16,7 +18,6 @@ check_antennas -report_file $build/reports/9_final_antennas.rpt
 check_wiring
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing -ext_model_file $rcx_rules
 report_stage 9_final
 
 # UNCONSTRAINED ENDPOINTS

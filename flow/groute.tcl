@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-open_checkpoint 6_cts
+open_checkpoint 6_cts {estimate_parasitics -placement}
 set_propagated_clock [all_clocks]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
@@ -19,7 +19,9 @@ global_route -congestion_report_file $congestion_report -verbose
 estimate_parasitics -global_routing
 with_static_ports_free repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_port_hold {estimate_parasitics -global_routing} $port_hold_margin
+if {"groute" in $port_hold_stages} {
+    repair_port_hold {estimate_parasitics -global_routing} $port_hold_margin
+}
 with_port_trees_held {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_repair_options}
 with_static_ports_free repair_design
 detailed_placement

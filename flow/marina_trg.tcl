@@ -238,13 +238,14 @@ set static_ports {test_mode 0}
 set setup_margin 0.05
 # The flow's hold slack at the fast corner came within 15 ps of sign-off's
 set hold_margin 0.03
-# Input bits get their hold delay from the smallest clock buffer, one at a time, and once more on the extracted
-# wires after the trim has moved the mean arrival from which their budgets count. Their margin is above the other
-# paths' because the flow's estimates read these paths up to 0.02 ns better than sign-off, and a port's hold is
-# what the chip has for its own wiring to the pin.
+# Input bits get their hold delay from the smallest clock buffer, one at a time, on the extracted wires after the
+# trim has set the mean arrival from which their budgets count. Repaired first on the placement's estimate and again
+# there, 1.3's bits were left a median 0.09 ns at sign-off against their 0.05 ns margin. Their margin is above the
+# other paths' because a port's hold is what the chip has for its own wiring to the pin.
 set port_hold_cell sky130_fd_sc_hd__clkbuf_1
 set port_hold_length 4
 set port_hold_margin 0.05
+set port_hold_stages {trim}
 
 # ROUTING
 # No capacity is kept back at the top: the strips above and below the bank need every track at global route,

@@ -106,6 +106,7 @@ set hold_margin 0.1
 set port_hold_cell sky130_fd_sc_hd__clkbuf_1
 set port_hold_length 4
 set port_hold_margin 0.05
+set port_hold_stages {cts groute trim}
 
 # ROUTING
 # Global-route capacity kept back per layer, which leaves the lower layers room for pin access
