@@ -20,22 +20,24 @@ set_load 0.02 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # SAMPLE CLOCK INTERFACE
-# Every input is due 4.4 ns after the clock and every output 4.4 ns before the next edge, which leaves the
-# partition 3.3 ns behind each pin.
+# Derived from the flat paths at 8.0 ns, where each crossing's slack is shared between the two levels (plan,
+# Partition budgets). Inputs are due 4.4 ns after the clock, term_out 4.0 ns and sample_out 3.9 ns before the next
+# edge, of the 7.7 ns that the setup uncertainty leaves.
 set clk_edge [at_mean_arrival clk]
 set clk_inputs [get_ports {sample_in* sample_valid_in rst_n scan_en}]
-set clk_outputs [get_ports {term_out* sample_out* sample_valid_out}]
 set_input_delay {*}$clk_edge -max 4.4 $clk_inputs
 set_input_delay {*}$clk_edge -min 0.0 $clk_inputs
-set_output_delay {*}$clk_edge -max 4.4 $clk_outputs
-set_output_delay {*}$clk_edge -min 0.0 $clk_outputs
+set_output_delay {*}$clk_edge -max 4.0 [get_ports term_out*]
+set_output_delay {*}$clk_edge -min 0.0 [get_ports term_out*]
+set_output_delay {*}$clk_edge -max 3.9 [get_ports {sample_out* sample_valid_out}]
+set_output_delay {*}$clk_edge -min 0.0 [get_ports {sample_out* sample_valid_out}]
 
 # Scan hops between levels leave through a lockup latch that opens on the falling edge, which gives them half a
-# period less the uncertainty (3.7 ns). The receiving partition keeps 1.745 ns for its wire and the scan data
-# setup time, the sending one 1.245 ns for the latch, and the wire between them gets 0.71 ns.
-set_input_delay {*}$clk_edge -clock_fall -max 1.955 [get_ports scan_in*]
+# period less the uncertainty (3.7 ns). The receiving partition keeps 1.41 ns for its wire and the scan data
+# setup time, the sending one 1.57 ns for the latch, and the wire between them gets 0.72 ns.
+set_input_delay {*}$clk_edge -clock_fall -max 2.29 [get_ports scan_in*]
 set_input_delay {*}$clk_edge -clock_fall -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$clk_edge -max 2.455 [get_ports scan_out*]
+set_output_delay {*}$clk_edge -max 2.13 [get_ports scan_out*]
 set_output_delay {*}$clk_edge -min 0.0 [get_ports scan_out*]
 
 # RING CLOCK INTERFACE
