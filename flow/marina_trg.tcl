@@ -133,15 +133,21 @@ lappend pin_groups {south 821.0 1017.0 {ring_clk rst_n ring_rst_n scan_en test_m
 
 # POWER GRID
 # Met4 straps stop at the macros, and met5 straps cross everything. The partitions' met4 straps are reached from
-# met5 where they cross. A turned SRAM has its met4 ring segments along the rows, so the met5 straps repeat 30
-# times per bank row and lie on each macro's lowest ring pair (vssd1 1.36 um and vccd1 4.76 um above its edge,
-# both 1.74 um wide).
+# met5 where they cross. A turned SRAM has its met4 ring segments along the rows, a pair at its bottom edge
+# (vssd1 1.36 um and vccd1 4.76 um above it, both 1.74 um wide) and a pair at its top edge with vccd1 below vssd1.
+# The met5 straps repeat 29 times per bank row and lie on the bottom pair, and one more pair per row, starting
+# with VDD, lies on the top pair, so that each macro draws its current from both edges. At 30 straps per row
+# one would come within 1 um of that pair. The pitch is rounded up to the manufacturing grid, which leaves the
+# north row's straps 0.11 um off the centre of its bottom ring, still room for a row of via4 cuts.
 set pdn_pin_layers {met5}
-set met5_pitch [expr {($sram_height + $sram_row_gap) / 30}]
+set bank_pitch [expr {$sram_height + $sram_row_gap}]
+set met5_pitch [format %.3f [expr {ceil($bank_pitch / 29 / 0.005) * 0.005}]]
 set met5_offset [expr {fmod($bank_y + 1.36 + 0.87 - $core_margin, $met5_pitch)}]
 set pdn_straps [list \
     met4 1.6 27.14 13.57 0 \
     met5 1.6 $met5_pitch $met5_offset 1.8]
+set pdn_power_first_straps [list \
+    met5 1.6 $bank_pitch [expr {$bank_y + $sram_height - 4.76 - 0.87 - $core_margin}] 1.8]
 set pdn_connections {
     {met1 met4}
     {met4 met5}

@@ -15,6 +15,10 @@ add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 foreach {layer width pitch offset spacing} $pdn_straps {
     add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset -spacing $spacing
 }
+foreach {layer width pitch offset spacing} $pdn_power_first_straps {
+    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset -spacing $spacing \
+        -starts_with POWER
+}
 foreach layers $pdn_connections {
     add_pdn_connect -grid core -layers $layers
 }

@@ -51,6 +51,7 @@ set pdn_pin_layers {met4}
 set pdn_straps {
     met4 1.6 27.14 13.57 0
 }
+set pdn_power_first_straps {}
 set pdn_connections {
     {met1 met4}
 }
