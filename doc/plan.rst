@@ -1,8 +1,8 @@
 Marina-TRG plan
 ===============
 
-Marina-TRG is the trigger path of a 256-channel state analyzer, built in sky130hd for a 110 MHz sample clock at
-the slow corner. Every cycle it takes a 256-bit state word and its valid bit at its west edge. Four identical
+Marina-TRG is the trigger path of a 256-channel state analyzer, built in sky130hd for a 125 MHz sample clock at
+the slow corner (release 2.0; the releases up to 1.3 ran at 110 MHz). Every cycle it takes a 256-bit state word and its valid bit at its west edge. Four identical
 partitions each qualify one 64-bit slice with ``UNITS`` qualifier units and reduce the results to 24 partial terms.
 The top ANDs the partials into 24 terms, ORs the terms into 16 events and steps an eight-level sequencer. The word
 goes east through a delay line of nine SRAM macros that carries its timestamp, valid bit, trigger mark and
@@ -266,21 +266,25 @@ edges from the edge at which the node takes the status byte (edge 0), with each 
 up to one period of its clock for the change:
 
 =============================================================  ==============  ==============  ==============
-Step                                                           Counted as      clk at 110 MHz  clk at 25 MHz
+Step                                                           Counted as      clk at 125 MHz  clk at 25 MHz
 =============================================================  ==============  ==============  ==============
 node accepts the frame and sets the request                    1 ring edge     edge 1          edge 1
-request through two ``clk`` stages, strobe and acknowledge     4 clk periods   36.4 ns         160 ns
-acknowledge through two ring stages, request cleared           3 ring edges    edge 4          edge 8
-request low through two ``clk`` stages, acknowledge cleared    3 clk periods   27.3 ns         120 ns
-acknowledge low through two ring stages, busy cleared          3 ring edges    edge 7          edge 14
+request through two ``clk`` stages, strobe and acknowledge     4 clk periods   32 ns           160 ns
+(a read: one more for the registered read data)                5 clk periods   40 ns           200 ns
+acknowledge through two ring stages, request cleared           3 ring edges    edge 4 or 5     edge 8 or 9
+request low through two ``clk`` stages, acknowledge cleared    3 clk periods   24 ns           120 ns
+acknowledge low through two ring stages, busy cleared          3 ring edges    edge 8          edge 15
 =============================================================  ==============  ==============  ==============
 
-At 110 MHz each ``clk`` step fits inside one ring period, so the node is free after edge 7. At 25 MHz a ``clk``
-step can slip by one ring edge against an unfavourable phase, which gives edge 14. With the spacing of the
-interface specification, section Frame spacing, the next frame's header reaches the node at edge 13 at the
-earliest. Its first decision, on the address byte of a read-data frame, is registered at edge 15 and sees the busy
-state as left by edge 14. So 12 cycles of spacing cover the nominal 110 MHz sample clock with 7 edges to spare and
-still hold with ``clk`` slowed to 25 MHz.
+At 125 MHz a write's ``clk`` steps fit inside one ring period each, so the node is free after edge 7. A read's
+first ``clk`` step takes up to one whole ring period and can slip one ring edge against an unfavourable phase,
+which gives edge 8. At 25 MHz each ``clk`` step can slip by one ring edge, which gives edge 14 for a write and 15
+for a read. With the spacing of the interface specification, section Frame spacing, the next frame's header
+reaches the node at edge 13 at the earliest. Its first decision, on the address byte of a read-data frame, is
+registered at edge 15 and sees the busy state as left by edge 14. So 12 cycles of spacing cover the nominal
+125 MHz sample clock with 6 edges to spare. With ``clk`` slowed to 25 MHz a read-data frame sent right after a
+read request's spacing may get ``BUSY``, and the host leaves one more ring cycle there, as the specification's
+spacing rule holds only at the nominal frequencies.
 
 Resets
 ------
@@ -382,7 +386,7 @@ Clocking
 ============  ==============  =============================  ============================
 Clock         Port            ``func``                       ``shift``
 ============  ==============  =============================  ============================
-``clk``       ``clk``         9.09 ns (110 MHz)              ``scan_clk``, 40 ns
+``clk``       ``clk``         8.0 ns (125 MHz)               ``scan_clk``, 40 ns
 ``ring_clk``  ``ring_clk``    40 ns (25 MHz)                 ``ring_clk``, 40 ns
 ============  ==============  =============================  ============================
 
@@ -682,23 +686,27 @@ the south row.
 Partition budgets
 -----------------
 
-Every partition input is constrained at 5.5 ns after the clock and every output at 5.5 ns before the next edge,
-counted from the mean clock arrival at the registers:
+The partition's budgets count from the mean clock arrival at its registers and are derived from the flat paths
+at 8.0 ns. For each crossing the flat run gives the path's whole slack, and the partition alone gives the time it
+takes behind its pins. The rest is the top's launch or capture and wire, and the slack is shared about evenly:
 
-======================================================  ===========
-Item                                                    Value
-======================================================  ===========
-clock period                                            9.09 ns
-setup uncertainty                                       0.30 ns
-usable cycle                                            8.79 ns
-top's share of a crossing (input or output delay)       5.50 ns
-partition's share behind each pin (8.79 - 5.50)         3.29 ns
-======================================================  ===========
+======================================  ===========  ===========  ==========  ===========  ==========
+Pins                                    Budget       Partition    Top         Partition    Top
+                                        (outside)    keeps        takes       margin       margin
+======================================  ===========  ===========  ==========  ===========  ==========
+``sample_in``, ``rst_n`` (inputs)       4.4 ns       3.3 ns       1.2 ns      1.6 ns       3.2 ns
+``term_out`` (output)                   4.0 ns       3.7 ns       2.0 ns      1.3 ns       2.0 ns
+``sample_out`` (output)                 3.9 ns       3.8 ns       2.7 ns      1.3 ns       1.2 ns
+``scan_in`` (fall, input)               2.29 ns      1.41 ns      see below   0.3 ns
+``scan_out`` (to the next latch)        2.13 ns      1.57 ns      see below   0.3 ns
+======================================  ===========  ===========  ==========  ===========  ==========
 
-A crossing from a top register to a partition register thus has 5.5 ns for the top's launch and wire and 3.3 ns
-inside the partition to the capturing flop, and the reverse crossing has the same split. Since every crossing
-starts and ends at a flop, 3.3 ns holds the partition's clock-to-output or input-to-setup path with room for its
-pin buffering. The ring and scan ports of the partition keep the default of 40% of their 40 ns period each way.
+The usable cycle is the 8.0 ns period less 0.3 ns of setup uncertainty, 7.7 ns. The partition's times and the
+flat slacks are those of the 1.3 RTL at 8.0 ns (run 17, build b), in which ``rst_n`` reached the partitions with
+1.3 ns of flat slack. Scan hops between levels leave through a lockup latch that opens on the falling edge and
+have half a period less the uncertainty, 3.7 ns: the sending partition keeps 1.57 ns, the wire 0.72 ns and the
+receiving partition 1.41 ns, each about 0.3 ns more than it took. The ring and scan-ring ports keep 16 ns outside
+on each side of their 40 ns period.
 
 Power
 -----
@@ -858,6 +866,78 @@ estimate overrated the combinational logic around them. The corrected planned si
 partition and 5,200 for the top, 58,000 for the block, before scan, clock tree and repair. We neither pad nor cut
 function to meet the estimate. The floorplan derives the partition outline from the placed, scan-inserted netlist
 at 60%, so the partition column shrinks with these numbers, while the bank sets the die height.
+
+Speed grade 2.0
+---------------
+
+Release 2.0 runs the sample clock at 125 MHz, 8.0 ns at ss, in the outline, pins and function of release 1.3. The
+port budgets keep their share of the period, since the neighbouring blocks run on the same clock: the sample
+inputs and trace outputs get 3.17 ns (39.6%), the capture bus in and out, events and trigger 3.96 ns (49.5%). The
+ring and shift clocks stay at 25 MHz with their 16 ns port budgets. Every other target stands as at 110 MHz, so
+2.0 also serves the 110 MHz part.
+
+Paths at 8.0 ns
+~~~~~~~~~~~~~~~
+
+Timed at 8.0 ns, the 1.3 layouts fail sign-off at both levels (run 16). Re-implemented at 8.0 ns with no change,
+the same RTL passes (run 17, build a), because synthesis then maps the comparators and multiplexers for the new
+period. The paths within 0.6 ns of failing and what 2.0 does about each:
+
+=============================================  =========  =========  =============================================
+Class (level)                                  1.3 at     1.3 RTL    2.0
+                                               8.0 ns     rebuilt
+=============================================  =========  =========  =============================================
+ring read crossing (partition)                 -0.308     +0.116     transfer registered in ``clk``, read data
+                                                                     registered behind the multiplexer
+ring read crossing (top)                       -0.042     +0.645     as in the partition
+unit range compare (partition)                 -0.193     +0.300     no change, latency kept
+sequencer level to last occurrence (top)       -0.032     +0.657     current level's configuration registered
+sequencer level to count (top)                 +0.206     over 0.8   as above
+offset to read address (top)                   +0.058     over 0.8   clamped offset registered
+released reset to the partitions (top)         +0.198     over 0.8   no change
+timestamp counter (top)                        +0.287     over 0.8   no change
+=============================================  =========  =========  =============================================
+
+Slacks are in ns at ss in ``func``, the worst of each class on sign-off's parasitics (``make path-classes``).
+
+Ring read. The crossing from the ``ring_clk`` holding registers through the bank's decode and read multiplexer
+into the ``clk`` read holding register had one ``clk`` period without clock latency, and ended on an enable
+flip-flop with 0.92 ns of setup at ss. The node now loads ``cfg_address`` and ``cfg_data`` from the holding
+registers at the edge that raises the strobe, so every crossing is a single register hop qualified by the
+synchronized request, and the bank decodes from ``clk`` registers. A write lands at the same edge as before. The
+read multiplexer is registered every cycle and the holding register takes that register a cycle later, so a read
+captures the same cycle's values as before and its acknowledge rises one ``clk`` cycle later. Frame spacing
+covers it (see Frame spacing).
+
+Sequencer. Its state updates every cycle, so it is restructured, not pipelined. The level's masks, count target
+and last-level flag were selected by the 3-bit ``level`` through 8-to-1 multiplexers on the event path. The
+sequencer now keeps registered copies of the current level's configuration, loaded whenever the level changes from
+values that do not depend on the cycle's events: the next level's configuration through a multiplexer on the
+registered level, and level 0's. Level registers can only be written while the sequencer is disarmed, and arming
+loads the copies, so they are current whenever the sequencer runs.
+
+Offset. The clamp of ``D`` to 6 and the subtraction from the write address were one path. The clamped offset is
+now registered, so a new offset takes effect one ``clk`` cycle later, which the interface specification leaves
+free (section Requests that meet).
+
+Latency. No path asks for a register between the word and the event register, so the event latency stays at six
+edges against the limit of eight, and the two spare edges are kept. The unit's range compare meets 8.0 ns with
+0.3 ns to spare once synthesized for it.
+
+Tree, hold and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The flow read the constraints before the stage's parasitics at global route and in the trim, so the port
+  budgets' reference register (the one nearest the mean arrival) was chosen on bare wires. At global route it was
+  a spare flip-flop 0.3 ns after the mean at ff, and 431 output ports took hold cells that sign-off does not ask
+  for (4.02% of the top's cell area). Each stage now gives its parasitics first.
+- The top's input bits were repaired on the placement's estimate and again in the trim, which left them a median
+  0.09 ns of hold at sign-off against their 0.05 ns margin. They are now repaired once, in the trim on the routed
+  and extracted wires, and checked again on each extraction round at both corners.
+- Power and current grow with the clock. Each turned SRAM was reached only through the met5 pair on its bottom
+  ring segments, so its whole current entered one strap per net, fed by single via4 cuts from the met4 straps
+  beside the bank (98% of the via4 limit at 8.0 ns). A second met5 pair per bank row now lies on the macros' top
+  ring segments, starting with VDD, and the regular straps go from 30 to 29 per row to keep their spacing.
 
 Verification
 ------------
