@@ -10,7 +10,7 @@ the registers, fully enough to verify the block from. The plan gives the structu
 Clocks and conventions
 ----------------------
 
-``clk`` is the sample clock (110 MHz). ``ring_clk`` is the ring clock (25 MHz) and is asynchronous to ``clk``.
+``clk`` is the sample clock (125 MHz from release 2.0, 110 MHz before). ``ring_clk`` is the ring clock (25 MHz) and is asynchronous to ``clk``.
 Every port is sampled or launched on the rising edge of its clock. Edges are counted as rising edges of ``clk``
 unless a ring cycle is named. A word "taken at edge n" is the value on ``sample_in`` and ``sample_valid_in`` that
 the input stage samples at edge n.
