@@ -175,17 +175,23 @@ proc repair_port_hold {estimate margin} {
         set added 0
         foreach port [get_ports -filter "direction == input"] {
             set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
-            if {[llength $loads] != 1} {
+            if {![llength $loads]} {
                 continue
             }
-            set buffer [get_cells -of_objects $loads]
-            if {![string match *__buf_* [get_property $buffer ref_name]] && ![string match *__clkbuf_* [get_property $buffer ref_name]]} {
-                continue
+            # A port that a setup repair has split over several buffers is repaired ahead of all of them: in the
+            # first 2.0 partition rst_n fed three, and its removal at ss was left at -0.291 ns.
+            set buffer [get_cells -of_objects [lindex $loads 0]]
+            if {[llength $loads] == 1} {
+                if {![string match *__buf_* [get_property $buffer ref_name]] && ![string match *__clkbuf_* [get_property $buffer ref_name]]} {
+                    continue
+                }
+                set through [get_pins -of_objects $buffer -filter "direction == output"]
+            } else {
+                set through $loads
             }
-            set output [get_pins -of_objects $buffer -filter "direction == output"]
             set slack inf
             foreach corner {slow fast} {
-                foreach path [find_timing_paths -path_delay min -through $output -corner $corner -group_path_count 1] {
+                foreach path [find_timing_paths -path_delay min -through $through -corner $corner -group_path_count 1] {
                     set slack [expr {min($slack, [get_property $path slack])}]
                 }
             }
@@ -193,9 +199,13 @@ proc repair_port_hold {estimate margin} {
                 continue
             }
             # A buffer that drives a tree, as the reset's does, keeps its load, and the cell goes ahead of it
-            set ends [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-            if {[llength $ends] > 1} {
-                set ends $loads
+            set ends $loads
+            if {[llength $loads] == 1} {
+                set output [get_pins -of_objects $buffer -filter "direction == output"]
+                set ends [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+                if {[llength $ends] > 1} {
+                    set ends $loads
+                }
             }
             lassign [[$block findInst [get_full_name $buffer]] getLocation] x y
             while {[$block findInst hold_port_$count] ne "NULL"} {
