@@ -159,6 +159,43 @@ proc with_port_trees_held {script} {
     }
 }
 
+# REFERENCE OF THE PORT BUDGETS
+# With both corners loaded the constraints count each port's budget from the one register nearest the mean arrival
+# at both, while sign-off, with one corner loaded, takes the register nearest that corner's mean. For each clock and
+# corner this gives how much later the session's reference arrives than sign-off's, which is how much better the
+# session reads a port's hold. In the first 2.0 builds it moved the input bits' hold cells between 180 and 907 from
+# build to build, and left sign-off 0.025 ns against the 0.05 ns margin.
+proc reference_offsets {} {
+    set offsets {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set words [at_mean_arrival $name]
+        set reference [lindex $words [expr {[lsearch $words -reference_pin] + 1}]]
+        dict for {corner pins} [::clock_arrival::sinks $name] {
+            set mean [::clock_arrival::mean $pins]
+            set nearest inf
+            dict for {pin time} $pins {
+                if {abs($time - $mean) < abs($nearest - $mean)} {
+                    set nearest $time
+                }
+            }
+            set offset 0.0
+            if {[lsearch $words -reference_pin] >= 0 && [dict exists $pins $reference]} {
+                set offset [expr {[dict get $pins $reference] - $nearest}]
+            }
+            dict set offsets $name $corner $offset
+        }
+        foreach corner {slow fast} {
+            if {![dict exists $offsets $name $corner]} {
+                dict set offsets $name $corner 0.0
+            }
+        }
+        puts [format "port budgets: %s reference %+.3f ns at slow and %+.3f ns at fast from sign-off's" $name \
+            [dict get $offsets $name slow] [dict get $offsets $name fast]]
+    }
+    return $offsets
+}
+
 # PORT HOLD
 # Each input bit below the hold margin gets one small cell at a time after its port buffer, and is timed again
 # before the next, so that it gets no more delay than it needs. The general repair would turn the port buffer into
@@ -173,6 +210,7 @@ proc repair_port_hold {estimate margin} {
     set count 0
     for {set round 0} {$round < $port_hold_length} {incr round} {
         set added 0
+        set offsets [reference_offsets]
         foreach port [get_ports -filter "direction == input"] {
             set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
             if {![llength $loads]} {
@@ -192,7 +230,8 @@ proc repair_port_hold {estimate margin} {
             set slack inf
             foreach corner {slow fast} {
                 foreach path [find_timing_paths -path_delay min -through $through -corner $corner -group_path_count 1] {
-                    set slack [expr {min($slack, [get_property $path slack])}]
+                    set offset [dict get $offsets [get_name [get_property $path startpoint_clock]] $corner]
+                    set slack [expr {min($slack, [get_property $path slack] - $offset)}]
                 }
             }
             if {$slack >= $margin} {
