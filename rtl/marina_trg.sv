@@ -53,7 +53,7 @@ module marina_trg (
   logic [7:0]        cfg_address;
   logic [23:0]       cfg_data;
   logic [63:24]      unused_cfg_data;
-  logic [63:0]       cfg_read_data;
+  logic [23:0]       cfg_read_data;
   logic [15:0][23:0] event_mask;
   logic [7:0][15:0]  advance_mask;
   logic [7:0][15:0]  count_target;
@@ -217,7 +217,9 @@ module marina_trg (
   assign scan_ring_out = scan_ring_link[4];
 
   // RING
-  trg_ring_node u_ring_node (
+  trg_ring_node #(
+    .READ_WIDTH (24)
+  ) u_ring_node (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_reset_n),
     .cfg_rst_n      (cfg_reset_n),

@@ -1,5 +1,7 @@
 // Register ring node and its register transfer to the clk domain.
-module trg_ring_node (
+module trg_ring_node #(
+  parameter int READ_WIDTH = 64
+) (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic        cfg_rst_n,
@@ -17,7 +19,7 @@ module trg_ring_node (
   output logic        cfg_read,
   output logic [7:0]  cfg_address,
   output logic [63:0] cfg_data,
-  input  logic [63:0] cfg_read_data
+  input  logic [READ_WIDTH-1:0] cfg_read_data
 );
 
   localparam logic [1:0] OP_READ_DATA = 2'd2;
@@ -61,8 +63,11 @@ module trg_ring_node (
   logic [7:0][7:0]  held_data;
   logic             request_clk;
   logic             request_seen;
+  logic             request_rise;    // the synchronized request is seen for the first time
+  logic             read_capture;
   logic             acknowledge;
-  logic [63:0]      read_hold;
+  logic [READ_WIDTH-1:0] read_data;
+  logic [READ_WIDTH-1:0] read_hold;
 
   // INPUT STAGE
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -164,9 +169,6 @@ module trg_ring_node (
     end
   end
 
-  assign cfg_address = hold_address;
-  assign cfg_data = hold_data;
-
   // REQUEST AND BUSY
   assign read_done = request && acknowledge_ring && hold_op;
 
@@ -203,7 +205,7 @@ module trg_ring_node (
   // READ DATA IN THE RING DOMAIN
   always_ff @(posedge ring_clk) begin
     if (read_done) begin
-      held_data <= read_hold;
+      held_data <= 64'(read_hold);
       held_address <= hold_address;
     end
   end
@@ -216,23 +218,43 @@ module trg_ring_node (
     .q     (request_clk)
   );
 
+  assign request_rise = request_clk && !request_seen;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_seen <= 1'b0;
       cfg_write <= 1'b0;
       cfg_read <= 1'b0;
+      read_capture <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       request_seen <= request_clk;
-      cfg_write <= request_clk && !request_seen && !hold_op;
-      cfg_read <= request_clk && !request_seen && hold_op;
-      acknowledge <= request_clk && (acknowledge || cfg_write || cfg_read);
+      cfg_write <= request_rise && !hold_op;
+      cfg_read <= request_rise && hold_op;
+      read_capture <= cfg_read;
+      acknowledge <= request_clk && (acknowledge || cfg_write || read_capture);
     end
   end
 
+  // The held address and data are taken into the clk domain at the edge that raises the strobe, so that the
+  // register bank decodes and writes from clk registers.
   always_ff @(posedge clk) begin
-    if (cfg_read)
-      read_hold <= cfg_read_data;
+    if (request_rise) begin
+      cfg_address <= hold_address;
+      cfg_data <= hold_data;
+    end
+  end
+
+  // READ CAPTURE
+  // The read data is registered once behind the bank's multiplexer, and the holding register takes it a cycle
+  // later, so the acknowledge of a read rises one clk cycle after that of a write.
+  always_ff @(posedge clk) begin
+    read_data <= cfg_read_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_capture)
+      read_hold <= read_data;
   end
 
 endmodule

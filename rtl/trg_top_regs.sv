@@ -8,7 +8,7 @@ module trg_top_regs (
   input  logic              cfg_write,
   input  logic [7:0]        cfg_address,
   input  logic [23:0]       cfg_data,
-  output logic [63:0]       cfg_read_data,
+  output logic [23:0]       cfg_read_data,
   input  logic [1:0]        frame_op,
   input  logic [7:0]        frame_address,
   input  logic [63:0]       frame_data,
