@@ -16,6 +16,7 @@ module trg_delay_line (
 );
 
   localparam logic [8:0] DELAY_MIN = 9'd6;
+  localparam logic [8:0] DELAY_RESET = 9'd256;
 
   logic [255:0]     sample_write_data;
   logic [8:0]       write_address;
@@ -25,6 +26,7 @@ module trg_delay_line (
   logic             tag_mark;
   logic             tag_store;
   logic [28:0]      tag_time;
+  logic [8:0]       delay_clamped;
   logic [8:0]       delay_effective;
   logic [9:0]       read_depth;
   logic [9:0]       fresh_words;  // words taken since reset and after the newest deliverable one
@@ -69,11 +71,22 @@ module trg_delay_line (
   end
 
   // READ ISSUE
-  assign delay_effective = (delay < DELAY_MIN) ? DELAY_MIN : delay;
+  // The clamped offset and the read depth are registered, so a new offset takes effect one cycle after it is
+  // written, at one read issue for both the address and the deliverable decision.
+  assign delay_clamped = (delay < DELAY_MIN) ? DELAY_MIN : delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_effective <= DELAY_RESET;
+      read_depth <= {1'b0, DELAY_RESET} + 10'd2;
+    end else begin
+      delay_effective <= delay_clamped;
+      read_depth <= {1'b0, delay_clamped} + 10'd2;
+    end
+  end
 
   // The word read now was taken delay + 2 edges ago. It is deliverable if it lies among the words taken
   // after the newest deliverable one.
-  assign read_depth = {1'b0, delay_effective} + 10'd2;
   assign deliverable = read_depth <= fresh_words;
 
   always_ff @(posedge clk or negedge rst_n) begin
