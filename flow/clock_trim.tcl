@@ -124,15 +124,48 @@ set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
 puts [format "clock trim: group pins from %.3f to %.3f ns, mean %.3f ns" \
     [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $mean]
 
+# A group that already lies beyond the bound may move towards it.
 proc move_allowed {name shift} {
     global extremes mean clock_trim_spread
     set lows [lmap {group range} $extremes { lindex $range 0 }]
     set highs [lmap {group range} $extremes { lindex $range 1 }]
     lassign [dict get $extremes $name] low high
+    set earliest [expr {min($mean - $clock_trim_spread, $low)}]
+    set latest [expr {max($mean + $clock_trim_spread, $high)}]
     set low [expr {$low + $shift}]
     set high [expr {$high + $shift}]
     expr {$low >= [tcl::mathfunc::min {*}$lows] && $high <= [tcl::mathfunc::max {*}$highs] &&
-        $low >= $mean - $clock_trim_spread && $high <= $mean + $clock_trim_spread}
+        $low >= $earliest && $high <= $latest}
+}
+
+# For a group beyond the bound, whether a shift is better than the best so far: the smallest that brings the group
+# within, or failing that the largest
+proc better_within {name shift best} {
+    global extremes mean clock_trim_spread
+    lassign [dict get $extremes $name] low high
+    set within [expr {$low + $shift >= $mean - $clock_trim_spread && $high + $shift <= $mean + $clock_trim_spread}]
+    if {$best eq ""} {
+        return 1
+    }
+    set other [expr {$shift < 0 ? -[lindex $best 1] : [lindex $best 1]}]
+    set best_within [expr {$low + $other >= $mean - $clock_trim_spread && $high + $other <= $mean + $clock_trim_spread}]
+    if {$within != $best_within} {
+        return $within
+    }
+    if {$within} {
+        return [expr {abs($shift) < abs($other)}]
+    }
+    return [expr {abs($shift) > abs($other)}]
+}
+
+# Whether a group's pins lie beyond the bound, early or late
+proc beyond {name side} {
+    global extremes mean clock_trim_spread
+    lassign [dict get $extremes $name] low high
+    if {$side eq "early"} {
+        return [expr {$low < $mean - $clock_trim_spread}]
+    }
+    return [expr {$high > $mean + $clock_trim_spread}]
 }
 
 proc moved {name shift} {
@@ -152,15 +185,22 @@ foreach name [lsort [dict keys $taps]] {
     set arrival [late_arrival $pins]
     set off [expr {$arrival - $partition - [group_offset $region]}]
     set action "kept"
-    if {$off > $clock_trim_tolerance} {
-        # The delay cell whose removal lands nearest the aim, if that is nearer than now
+    set late [beyond $name late]
+    set early [beyond $name early]
+    if {$off > $clock_trim_tolerance || $late} {
+        # The delay cell whose removal lands nearest the aim, if that is nearer than now, or for a group beyond the
+        # bound, the one that brings it within
         set best ""
         foreach pad [tap_pads $name] {
             set delay [pad_delay $pad]
             if {![move_allowed $name -$delay]} {
                 continue
             }
-            if {abs($off - $delay) < abs($off) && ($best eq "" || abs($off - $delay) < abs($off - [lindex $best 1]))} {
+            if {$late} {
+                if {[better_within $name -$delay $best]} {
+                    set best [list $pad $delay]
+                }
+            } elseif {abs($off - $delay) < abs($off) && ($best eq "" || abs($off - $delay) < abs($off - [lindex $best 1]))} {
                 set best [list $pad $delay]
             }
         }
@@ -187,14 +227,19 @@ foreach name [lsort [dict keys $taps]] {
             dict set touched [$input getName] $input
             incr removed
         }
-    } elseif {$off < -$clock_trim_tolerance && $region ni $clock_trim_no_gain} {
-        # The delay cell, by its delay at ss, that lands nearest the aim, if that is nearer than now
+    } elseif {($off < -$clock_trim_tolerance && $region ni $clock_trim_no_gain) || $early} {
+        # The delay cell, by its delay at ss, that lands nearest the aim, if that is nearer than now, or for a group
+        # beyond the bound, the one that brings it within. The strip gains a cell only then.
         set best ""
         foreach {cell delay} [region_pad_cells $region] {
             if {![move_allowed $name $delay]} {
                 continue
             }
-            if {abs($off + $delay) < abs($off) && ($best eq "" || abs($off + $delay) < abs($off + [lindex $best 1]))} {
+            if {$early} {
+                if {[better_within $name $delay $best]} {
+                    set best [list $cell $delay]
+                }
+            } elseif {abs($off + $delay) < abs($off) && ($best eq "" || abs($off + $delay) < abs($off + [lindex $best 1]))} {
                 set best [list $cell $delay]
             }
         }

@@ -227,18 +227,20 @@ set clock_region_pad_cells {
 }
 set clock_balance_tolerance 0.05
 # Port budgets count from the mean arrival with no common-path credit, so every input bit needs hold delay of about
-# a tenth of the insertion delay at ff. The taps of the input stations in the west strip aim 0.4 ns early at ss,
-# about 0.15 ns at ff. Routing makes the logic column's gated trees about 0.15 ns later at ss than the others, so
-# those taps aim early by that much. The port registers must stay within 0.4 ns of the mean and all registers
-# within 0.7 ns.
-set clock_tap_skews {strip -0.4 logic -0.15}
+# a tenth of the insertion delay at ff. The taps of the input stations in the west strip aim 0.3 ns early at ss,
+# about 0.11 ns at ff. At 0.4 ns, the port-register limit itself, 1.3's builds left the strip 0.34 to 0.41 ns before
+# the mean, by which build was taken. Routing makes the logic column's gated trees about 0.15 ns later at ss than
+# the others, so those taps aim early by that much. The port registers must stay within 0.4 ns of the mean and all
+# registers within 0.7 ns.
+set clock_tap_skews {strip -0.3 logic -0.15}
 set clock_balance_rounds 8
 # The routed groups are moved again where they lie more than this off their aim. The strip only ever loses a delay
 # cell there: a later strip would need more hold delay on every input bit, after hold repair.
 set clock_trim_tolerance 0.05
 set clock_trim_no_gain {strip}
-# No move takes a group's clock pins further from the mean than this: the port-register budget less 0.05 ns
-set clock_trim_spread 0.35
+# Every group's clock pins are held within this of the mean: a group beyond it is moved back whatever its aim, and
+# no move takes one beyond it. Twice this is the skew that the trim leaves among its groups with 0.1 ns to spare.
+set clock_trim_spread 0.3
 # Test mode is held low in functional operation and high in shift mode
 set static_ports {test_mode 0}
 set setup_margin 0.05
