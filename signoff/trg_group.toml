@@ -20,10 +20,10 @@ name = "shift"
 sdc = ["constraints/trg_group_shift.sdc"]
 
 # PORT BUDGETS
-# The partition keeps 3.29 ns behind each sample-clock pin (inputs due 5.5 ns after the clock, outputs 5.5 ns
-# before the next edge). Scan hops leave a lockup latch that opens on the falling edge, so the receiving partition
-# gets 2.5 ns of the half period and the sending one 3.0 ns. Ring pins get 16 ns on each side of the falling-edge
-# hop, as the top's ring ports do.
+# Derived from the flat paths at 8.0 ns (plan, Partition budgets): inputs due 4.4 ns after the clock, term_out
+# 4.0 ns and sample_out 3.9 ns before the next edge. Scan hops leave a lockup latch that opens on the falling edge,
+# so the receiving partition gets 2.29 ns of the half period after that edge and the sending one 2.13 ns before the
+# next rising edge. Ring pins get 16 ns on each side of the falling-edge hop, as the top's ring ports do.
 [[timing.port]]
 name = ["clk", "ring_clk"]
 driver = "sky130_fd_sc_hd__clkbuf_8"
@@ -31,22 +31,27 @@ driver = "sky130_fd_sc_hd__clkbuf_8"
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 2.5]
+input_ns = [0.0, 2.29]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 3.0]
+output_ns = [0.0, 2.13]
 
 [[timing.port]]
 name = ["sample_in*", "sample_valid_in", "rst_n", "scan_en"]
 modes = ["func"]
-input_ns = [0.0, 5.5]
+input_ns = [0.0, 4.4]
 
 [[timing.port]]
-name = ["term_out*", "sample_out*", "sample_valid_out"]
+name = ["term_out*"]
 modes = ["func"]
-output_ns = [0.0, 5.5]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["sample_out*", "sample_valid_out"]
+modes = ["func"]
+output_ns = [0.0, 3.9]
 
 [[timing.port]]
 name = "*"
