@@ -5,7 +5,9 @@ The plan was read against the requirements before design work, by working concre
 recomputing its budgets. Each finding below comes with the case that fails (R1 to R13). A second reading of the
 revised plan added S1 to S4, a reading of the inverter clock tree C1 to C4, a reading of the spare cells, the
 clock trim after routing and the automatic re-arm of release 1.2 D1 to D9, and a reading of release 1.3 (the
-re-arm in the RTL, the port and reset hold repair, the trim's bounds, the scan order and the new tests) E1 to E7.
+re-arm in the RTL, the port and reset hold repair, the trim's bounds, the scan order and the new tests) E1 to E7,
+and a reading of the 2.0 speed grade at 125 MHz (the plan's section Speed grade 2.0, the frame spacing, the
+partition budgets and the RTL changes) F1 to F3.
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +284,30 @@ re-arm in the RTL, the port and reset hold repair, the trim's bounds, the scan o
        own on the 1.3 base is not added: the stage's two cases run, and release 1.2 from its commit is the
        signed-off case of a metal-only change.
      - ``make eco-case eco-empty-check`` in ``make signoff``
+   * - F1
+     - The partition's sign-off configuration still asked for 1.3's outside delays (5.5 ns on the sample-clock
+       pins, 2.5 and 3.0 ns on the scan pins) while its 8.0 ns constraints set 4.4, 4.0, 3.9, 2.29 and 2.13 ns, so
+       the constraints check failed on the partition, also in CI's early run. Keeping 5.5 ns would leave the
+       partition 2.2 ns, less than the 2.38 to 2.64 ns that its paths behind ``term_out``, ``sample_out`` and
+       ``rst_n`` take.
+     - serious
+     - The configuration takes the plan's values.
+     - ``signoff run signoff/trg_group.toml --only sdc``; CI's early run; release run
+   * - F2
+     - With ``clk`` at 40 ns, the slowest clock the specification names, a read-data frame sent 12 ring cycles
+       after a read request's status byte can get ``BUSY``: the read's extra ``clk`` cycle ends the busy state at
+       ring edge 15, and the frame's address byte is decided on the state left by edge 14. At 125 MHz the node is
+       free after edge 8.
+     - minor
+     - The interface specification states that its 12-cycle spacing holds at the nominal frequencies and that a
+       read-data frame after a read request needs 13 ring cycles when ``clk`` is slower than ``ring_clk``. The
+       bench stretches its spacing with the clock period, so no test sends 12 cycles at 40 ns. Raising the
+       acknowledge from the read strobe, as in 1.3, and loading the holding register a cycle later would keep 12
+       cycles there, but makes the crossing rest on the synchronizers' latency, and was not taken.
+     - not covered by a test (listed in the README)
+   * - F3
+     - The partition budget table put ``rst_n`` in the row of ``sample_in``. From the same build, the partition
+       takes 2.64 ns behind ``rst_n`` and the top 3.74 ns, 0.66 ns of margin on each side, not 1.6 and 3.2 ns.
+     - minor
+     - ``rst_n`` has its own row, and the plan says that ``sample_in`` shares the 4.4 ns input delay unevenly.
+     - ``make level-slack`` and ``make flat-report`` on the release build

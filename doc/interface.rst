@@ -10,7 +10,8 @@ the registers, fully enough to verify the block from. The plan gives the structu
 Clocks and conventions
 ----------------------
 
-``clk`` is the sample clock (125 MHz from release 2.0, 110 MHz before). ``ring_clk`` is the ring clock (25 MHz) and is asynchronous to ``clk``.
+``clk`` is the sample clock (125 MHz from release 2.0, 110 MHz before). ``ring_clk`` is the ring clock (25 MHz)
+and is asynchronous to ``clk``.
 Every port is sampled or launched on the rising edge of its clock. Edges are counted as rising edges of ``clk``
 unless a ring cycle is named. A word "taken at edge n" is the value on ``sample_in`` and ``sample_valid_in`` that
 the input stage samples at edge n.
@@ -326,7 +327,9 @@ leaves at least 12 ring cycles between the status byte of an accepted frame and 
 for the same node. A read-data frame that follows any accepted frame of its node with no gap is decided while
 the node is busy and always gets ``BUSY``. A write or read request that follows with no gap is decided at its
 byte 9, ten ring cycles after the previous status byte, and gets ``BUSY`` only if the transfer has not completed
-by then. Frames for other nodes need no spacing.
+by then. Frames for other nodes need no spacing. With ``clk`` slower than its nominal frequency the transfer takes
+longer, and the host stretches the spacing with the ``clk`` period: with ``clk`` at 25 MHz a read-data frame after
+a read request needs 13 ring cycles.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -282,9 +282,8 @@ which gives edge 8. At 25 MHz each ``clk`` step can slip by one ring edge, which
 for a read. With the spacing of the interface specification, section Frame spacing, the next frame's header
 reaches the node at edge 13 at the earliest. Its first decision, on the address byte of a read-data frame, is
 registered at edge 15 and sees the busy state as left by edge 14. So 12 cycles of spacing cover the nominal
-125 MHz sample clock with 6 edges to spare. With ``clk`` slowed to 25 MHz a read-data frame sent right after a
-read request's spacing may get ``BUSY``, and the host leaves one more ring cycle there, as the specification's
-spacing rule holds only at the nominal frequencies.
+125 MHz sample clock with 6 edges to spare. With ``clk`` slowed to 25 MHz a read-data frame sent 12 cycles after
+a read request may get ``BUSY``, so the interface specification asks for 13 there.
 
 Resets
 ------
@@ -339,7 +338,7 @@ request low by two ``clk`` stages, one more if late, acknowledge cleared    4 ``
 ring side samples the acknowledge again                                     2 ring cycles after release
 ==========================================================================  ============================
 
-``ring_rst_n`` therefore needs 4 ``clk`` periods less 2 ring cycles. Four ``clk`` periods are 36.4 ns at 110 MHz,
+``ring_rst_n`` therefore needs 4 ``clk`` periods less 2 ring cycles. Four ``clk`` periods are 32 ns at 125 MHz,
 so the need is under one ring cycle there. With ``clk`` at 25 MHz it is 2 ring cycles. A write that the ``clk``
 side has already taken completes with its own data, because the holding registers are not reset.
 
@@ -694,7 +693,8 @@ takes behind its pins. The rest is the top's launch or capture and wire, and the
 Pins                                    Budget       Partition    Top         Partition    Top
                                         (outside)    keeps        takes       margin       margin
 ======================================  ===========  ===========  ==========  ===========  ==========
-``sample_in``, ``rst_n`` (inputs)       4.4 ns       3.3 ns       1.2 ns      1.6 ns       3.2 ns
+``sample_in`` (input)                   4.4 ns       3.3 ns       1.2 ns      1.6 ns       3.2 ns
+``rst_n`` (input)                       4.4 ns       3.3 ns       3.7 ns      0.7 ns       0.7 ns
 ``term_out`` (output)                   4.0 ns       3.7 ns       2.0 ns      1.3 ns       2.0 ns
 ``sample_out`` (output)                 3.9 ns       3.8 ns       2.7 ns      1.3 ns       1.2 ns
 ``scan_in`` (fall, input)               2.29 ns      1.41 ns      see below   0.3 ns
@@ -702,8 +702,8 @@ Pins                                    Budget       Partition    Top         Pa
 ======================================  ===========  ===========  ==========  ===========  ==========
 
 The usable cycle is the 8.0 ns period less 0.3 ns of setup uncertainty, 7.7 ns. The partition's times and the
-flat slacks are those of the 1.3 RTL at 8.0 ns (run 17, build b), in which ``rst_n`` reached the partitions with
-1.3 ns of flat slack. Scan hops between levels leave through a lockup latch that opens on the falling edge and
+flat slacks are those of the 1.3 RTL at 8.0 ns (run 17, build b). ``sample_in`` shares the 4.4 ns input delay of
+``rst_n``, whose path takes the most time on both sides, so its own slack is split unevenly. Scan hops between levels leave through a lockup latch that opens on the falling edge and
 have half a period less the uncertainty, 3.7 ns: the sending partition keeps 1.57 ns, the wire 0.72 ns and the
 receiving partition 1.41 ns, each about 0.3 ns more than it took. The ring and scan-ring ports keep 16 ns outside
 on each side of their 40 ns period.
