@@ -454,12 +454,14 @@ latest register (limit 7.0 ns at ss)        4.75 ns        1.8 ns
 
 The top's registers are padded to the partitions' arrival, so the mean arrival is about 4.4 ns at ss and 1.7 ns at
 ff, and the derate part of each input bit's hold requirement falls from about 0.20 to 0.17 ns at ff. The rest comes
-from the taps' aims. The west strip's taps aim 0.4 ns early at ss, which is about 0.15 ns at ff, since the strip's
+from the taps' aims. The west strip's taps aim 0.3 ns early at ss, which is about 0.11 ns at ff, since the strip's
 delay cells shrink from ss to ff about as much (2.7 to 2.9 times) as the partitions' trees (2.8 times). The logic
 column's taps aim 0.15 ns early, since routing makes their gated trees about that much later at ss than the estimate
 on which they are balanced. The east region aims at the common arrival. What remains of each bit's need is repaired
 bit by bit with one ``clkbuf_1`` at a time after its port buffer (0.05 ns at ff each), timed again before the next,
-to a margin of 0.05 ns. The general hold repair runs after it with each input's buffer tree held, from the port to
+to a margin of 0.05 ns. From release 2.0 the top's bits are repaired once, in the trim on the routed and extracted
+wires, and each path's slack is taken less the time by which the session's reference register arrives after the
+one that sign-off takes at that corner (see Speed grade 2.0). The general hold repair runs after it with each input's buffer tree held, from the port to
 the first cell that is not a buffer, so that it neither resizes a port buffer nor turns a port cell into a delay
 cell. In release 1.1 it had done both, and the port repair then passed over the bits whose buffer had become a clock
 buffer: ``scan_in[0]`` into ``u_group0`` kept +0.025 ns at sign-off. The margin is above the other paths' 0.03 ns
@@ -486,9 +488,10 @@ port-path registers against the partition's mean arrival            0.25 ns
 latest register after the earliest strip register, at ss            0.7 ns
 ==================================================================  ========
 
-The strip's aim is the largest that these budgets leave. With it the strip registers sit about 0.38 ns before
-the top's mean at ss and the skew across both levels is about 0.68 ns, set by the strip and the latest gated
-configuration registers of the logic column, which routing leaves at up to 4.73 ns although their taps aim
+Up to release 1.3 the strip aimed 0.4 ns early, the largest that these budgets leave, and its registers sat 0.34 to
+0.41 ns before the top's mean at ss, by build, with the skew at 0.65 to 0.77 ns. From release 2.0 it aims 0.3 ns
+early and the trim holds every group within 0.3 ns of the mean. In 1.3 the skew was set by the strip and the latest
+gated configuration registers of the logic column, which routing leaves at up to 4.73 ns although their taps aim
 early. The two root nets differ in load, so the east branches arrive about 0.13 ns before the west ones, and the
 taps' delay cells take up the difference. The paths that start at the strip registers end at the partitions' input
 registers, which the flat run gives at least 0.3 ns of hold slack at ff before the change, so 0.1 ns less at ff
