@@ -178,7 +178,12 @@ set place_density 0.60
 # The capture stations stand at their pins in the west strip and the east region, so that each cycle of the bus
 # reaches from one edge station to the next. The registers that write a macro or take its read data stand at its
 # data pins, in the gap beside it.
+# The west station stands 60 um from its pins, so that the port buffer at each pin drives that wire and every bit
+# gets part of its hold delay from it: at the pins the top took 1,045 hold cells on its input bits at 8.0 ns, 2.07%
+# of its cell area. The input stage is left to the placer, which puts it about 55 um from its pins: moved to the
+# strip's east side beside the partitions' pins, it needed as much delay again on its paths into them.
 set pin_register_patterns {u_capture_west.* u_capture_east.*}
+set pin_register_depth {west 60.0}
 
 # Spare clusters stand in the logic column, beside the sequencer, event plane, registers and ring node, and in the
 # middle of the east region. The west strip and the bank's column gaps get none: their registers' local clock trees

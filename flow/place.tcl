@@ -41,9 +41,11 @@ foreach inst [$block getInsts] {
     }
     lassign [center $port] x y
     set master [$inst getMaster]
-    switch [nearest_side $x $y [$block getDieArea]] {
-        west { set x [$core xMin] }
-        east { set x [expr {[$core xMax] - [$master getWidth]}] }
+    set side [nearest_side $x $y [$block getDieArea]]
+    set depth [expr {[dict exists $pin_register_depth $side] ? round([dict get $pin_register_depth $side] * $dbu) : 0}]
+    switch $side {
+        west { set x [expr {[$core xMin] + $depth}] }
+        east { set x [expr {[$core xMax] - [$master getWidth] - $depth}] }
         south { set y [$core yMin] }
         north { set y [expr {[$core yMax] - [$master getHeight]}] }
     }

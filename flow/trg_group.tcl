@@ -77,6 +77,7 @@ set scan_output_gate {}
 # PLACEMENT
 set place_density 0.70
 set pin_register_patterns {}
+set pin_register_depth {}
 
 # Spare clusters on a 6 x 4 grid over the core, among the units, the term plane and the ring node
 set spare_sites {}
