@@ -94,12 +94,15 @@ partitions meet. Each of the 16 events is an AND-OR of the 24 terms with its ``E
 edge 6 drives ``event_out`` directly and feeds the sequencer.
 
 The sequencer holds ``armed``, ``triggered``, a 3-bit level, a 16-bit count and a registered last-occurrence flag.
-Its per-level masks and targets are selected by the level register. Its rules are given in the interface
+From release 2.0 it also keeps the active level's setting in a register (advance, restart and store masks, whether
+the level fires, and its ``COUNT`` less two), loaded from level 0's registers at arming and restart and from the
+next level's, selected by the registered level, at completion. Its rules are given in the interface
 specification, section Sequencer. It registers its state, ``trigger_out``, the mark and the store-qualify bit at
 edge 7.
 
-The state must update every cycle, so the loop from the level register through the mask selection, the advance
-condition and the completion decision back to the level register has to close in one cycle. A 16-bit comparison
+The state must update every cycle, so the loop from the state through the advance condition and the completion
+decision back to the state has to close in one cycle. Up to release 1.3 the level register selected the masks
+inside that loop. A 16-bit comparison
 of the count against the level's target would sit in that loop. We therefore register a flag that says "the next
 advance completes this level" and prepare it from next-state values:
 
@@ -114,7 +117,8 @@ anything else                                its own value
 ===========================================  ================================================
 
 Completion is then the advance condition ANDed with the flag. Because a level register cannot be written while
-the sequencer is armed, no target changes under a loaded flag. After a reset the sequencer is disarmed, so the
+the sequencer is armed, no target changes under a loaded flag, and the registered setting equals the selected
+level's registers whenever the sequencer runs. After a reset the sequencer is disarmed, so the
 flag is loaded by the first arming.
 
 From release 1.2, ``CONTROL.REARM`` makes the sequencer re-arm itself in the cycle after each firing (interface
@@ -167,6 +171,8 @@ Read side
 ~~~~~~~~~
 
 The read address is the write address minus the offset ``D``, registered one edge before the macros latch it.
+From release 2.0 the clamped offset is registered first, so a new offset reaches the read address one edge after
+it lands, which the interface specification leaves free.
 One copy of the address register serves each column. For a word taken at edge n of the interface specification's
 count, which the sample macros latch at edge n + 3:
 
@@ -254,8 +260,10 @@ request, the ``clk`` side drops the acknowledge, and the node is free once it se
 four-phase handshake. The held registers do not change while the request is high, so they cross without
 synchronizers of their own, as a qualified crossing.
 
-A write strobe enables the clock gate of the addressed configuration register. A read strobe captures the
-addressed register into the node's ``clk``-side read holding register. The ring side copies that value when the
+A write strobe enables the clock gate of the addressed configuration register. From release 2.0 the
+held address and data are copied into ``clk`` registers at the edge that raises the strobe, so that the bank
+decodes from ``clk`` registers, and the read multiplexer is registered every cycle. A read strobe captures the
+addressed register, through that register one edge later, into the node's ``clk``-side read holding register. The ring side copies that value when the
 acknowledge arrives, and a read-data frame picks it up there.
 
 Frame spacing
