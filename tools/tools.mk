@@ -13,3 +13,6 @@ export LAYOUT_HOOKS
 POPPY ?= poppy
 # Four-state simulation of a file list with its top module: $(call SIMULATE_4STATE,LIST,TOP)
 SIMULATE_4STATE = $(POPPY) sim --threads $(THREADS) -f $(1) --top $(2)
+# The bench on a netlist, every register of the netlist's top module starting from a random known value:
+# $(call SIMULATE_BENCH,LIST,TOP,MODULE,PLUSARGS)
+SIMULATE_BENCH = $(POPPY) sim --threads $(THREADS) -f $(1) --top $(2) --two-state=random:1 --two-state-module $(3) $(4)
