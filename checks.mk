@@ -8,12 +8,12 @@ CLOCK_TREE_STAGE ?= 6_cts
 ROUTED_STAGES ?= 8_route 9_final
 
 .PHONY: checks check-floorplan check-scan check-reset check-clocks check-flat check-hold-buffers
-.PHONY: path-classes check-levels check-parasitics check-flat-timing flat-report flat-report-case level-slack level-slack-case hold-classes sram-pin-slew power-current power-current-case
+.PHONY: check-gatesim check-gatesim-case path-classes check-levels check-parasitics check-flat-timing flat-report flat-report-case level-slack level-slack-case hold-classes sram-pin-slew power-current power-current-case
 
 # Every check runs, also after one has failed
 checks:
 	@status=0; \
-	for targets in check-floorplan check-scan check-reset "check-clocks check-flat" check-hold-buffers power-current; do \
+	for targets in check-floorplan check-scan check-reset "check-clocks check-flat" check-hold-buffers power-current check-gatesim; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $$targets || status=1; \
 	done; \
 	exit $$status
@@ -183,6 +183,61 @@ level-slack-case: check-parasitics
 		echo "level-slack-case: PASS, the check failed on the negative setup slack"; \
 	else \
 		echo "level-slack-case: FAIL, the check ended with $$status"; \
+		exit 1; \
+	fi
+
+# BENCH ON THE TOP'S NETLISTS IN TEST MODE
+# Sign-off's gate-level runs of capture,scan fail on the 8.0 ns top netlists because its simulator holds the reset
+# bypass multiplexers low once test_mode rises while both their inputs are high (signoff/pending). The same run of
+# the bench goes here through the synthesized and the final top, with the partition's RTL under each instance as
+# sign-off takes it, in the project's simulator, every register of the netlist from a random known state.
+GATESIM_RUN ?= capture,scan
+GATESIM := $(CHECKS)/gatesim
+GATESIM_NETLISTS ?= synth:$(BUILD)/marina_trg/1_synth.v final:$(CHECKS)/level/marina_trg.v
+GATESIM_GROUP_RTL := $(addprefix rtl/,trg_clock_gate.sv trg_sync.sv trg_ring_node.sv trg_qualifier_unit.sv \
+	trg_term_plane.sv trg_group_regs.sv trg_group.sv)
+GATESIM_BENCH := tb/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/trg_bench_if.sv model/trg_model.sv tb/trg_bench_pkg.sv \
+	tb/marina_trg_tb.sv
+
+check-gatesim: check-levels
+	@mkdir -p $(GATESIM)
+	@status=0; \
+	for item in $(GATESIM_NETLISTS); do \
+		name=$${item%%:*}; \
+		netlist=$${item#*:}; \
+		printf '%s\n' --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= +incdir+tb +incdir+model $(KIT_VERILOG)/primitives.v \
+			$(KIT_VERILOG)/sky130_fd_sc_hd.v $$netlist $(GATESIM_GROUP_RTL) $(GATESIM_BENCH) > $(GATESIM)/$$name.f; \
+		timeout $(CHECK_TIME_LIMIT) $(call SIMULATE_BENCH,$(GATESIM)/$$name.f,marina_trg_tb,marina_trg,\
+			+test=$(GATESIM_RUN) +period_ns=$(CLK_PERIOD_NS)) > $(GATESIM)/$$name.log 2>&1; \
+		code=$$?; \
+		last=$$(grep -E '^BENCH (PASS|FAIL)' $(GATESIM)/$$name.log | tail -n 1); \
+		cycles=$$(sed -n 's/^FIGURE cycles //p' $(GATESIM)/$$name.log); \
+		if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+			echo "PASS $$name netlist, run $(GATESIM_RUN) at $(CLK_PERIOD_NS) ns: $$cycles cycles"; \
+		else \
+			echo "FAIL $$name netlist, run $(GATESIM_RUN) at $(CLK_PERIOD_NS) ns: ended with $$code, '$${last:-no verdict}', log in $(GATESIM)/$$name.log"; \
+			status=1; \
+		fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "check-gatesim: PASS"; else echo "check-gatesim: FAIL"; fi; \
+	exit $$status
+
+# The check must fail on a synthesized top whose clk reset bypass takes 0 in place of rst_n
+GATESIM_CASE := tests/cases/gatesim_reset_bypass.sed
+check-gatesim-case:
+	@rm -rf $(GATESIM)/case
+	@mkdir -p $(GATESIM)/case
+	@sed -f $(GATESIM_CASE) $(BUILD)/marina_trg/1_synth.v > $(GATESIM)/case/1_synth.v
+	@if cmp -s $(BUILD)/marina_trg/1_synth.v $(GATESIM)/case/1_synth.v; then \
+		echo "check-gatesim-case: FAIL, the case changed nothing in the netlist"; exit 1; fi
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-gatesim GATESIM=$(GATESIM)/case \
+		GATESIM_NETLISTS=synth:$(GATESIM)/case/1_synth.v > $(GATESIM)/case/check.log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL)' $(GATESIM)/case/check.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL synth netlist' $(GATESIM)/case/check.log; then \
+		echo "check-gatesim-case: PASS, the check failed on the broken reset bypass"; \
+	else \
+		echo "check-gatesim-case: FAIL, the check ended with $$status"; \
 		exit 1; \
 	fi
 
