@@ -21,12 +21,12 @@ Derivation
 Item                                           ``clk``       ``ring_clk``,
                                                in ``func``   shift clock
 =============================================  ============  ==============
-clock period                                   9.09 ns       40 ns
+clock period                                   8.0 ns        40 ns
 setup uncertainty                              0.30 ns       0.30 ns
 hold uncertainty                               0.05 ns       0.05 ns
-full cycle, rising to rising edge, less setup  8.79 ns       39.70 ns
+full cycle, rising to rising edge, less setup  7.70 ns       39.70 ns
 uncertainty
-half cycle, falling to rising edge, less       4.245 ns      19.70 ns
+half cycle, falling to rising edge, less       3.70 ns       19.70 ns
 setup uncertainty
 =============================================  ============  ==============
 
@@ -37,16 +37,16 @@ leaves its flop, on the falling edge, so those pins get the half cycle.
 =====================================  ================  ===============================  =========================
 Partition pins                         Edges             Outside, in ``func``             Partition, in ``func``
 =====================================  ================  ===============================  =========================
-``sample_in``, ``sample_valid_in``     ``clk``, rise     5.5 ns after the clock           8.79 - 5.5 = 3.29 ns
+``sample_in``, ``sample_valid_in``     ``clk``, rise     4.4 ns after the clock           7.7 - 4.4 = 3.3 ns
                                        to rise
-``rst_n``                              the same          5.5 ns after the clock           3.29 ns
-``scan_en``                            held at 0         5.5 ns after the clock           no timed path
-``term_out``                           ``clk``, rise     5.5 ns before the next edge      3.29 ns
+``rst_n``                              the same          4.4 ns after the clock           3.3 ns
+``scan_en``                            held at 0         4.4 ns after the clock           no timed path
+``term_out``                           ``clk``, rise     4.0 ns before the next edge      3.7 ns
                                        to rise
-``sample_out``, ``sample_valid_out``   the same          5.5 ns before the next edge      3.29 ns
-``scan_in``                            ``clk``, fall     2.5 ns after the falling edge    4.245 - 2.5 = 1.745 ns
+``sample_out``, ``sample_valid_out``   the same          3.9 ns before the next edge      3.8 ns
+``scan_in``                            ``clk``, fall     2.29 ns after the falling edge   3.7 - 2.29 = 1.41 ns
                                        to rise
-``scan_out``                           the same          3.0 ns before the rising edge    4.245 - 3.0 = 1.245 ns
+``scan_out``                           the same          2.13 ns before the rising edge   3.7 - 2.13 = 1.57 ns
 ``ring_in``, ``ring_in_valid``         ``ring_clk``,     16 ns after the falling edge     19.7 - 16 = 3.7 ns
                                        fall to rise
 ``ring_out``, ``ring_out_valid``       the same          16 ns before the rising edge     3.7 ns
@@ -59,9 +59,13 @@ Partition pins                         Edges             Outside, in ``func``   
                                                          within 100 ps                    0.25 ns of the mean
 =====================================  ================  ===============================  =========================
 
-A crossing from the top into a partition thus has 5.5 ns for the top's launch and wire, and the reverse crossing
-5.5 ns for the wire and the top's capture. A scan hop between partitions leaves the wire 4.245 - 1.745 - 1.245
-= 1.255 ns, and a ring hop 19.7 - 3.7 - 3.7 = 12.3 ns. In ``shift`` every ``clk`` pin gets 40% of the 40 ns
+The split follows the flat paths of the 1.3 RTL laid out at 8.0 ns (run 17, build b): for each crossing the flat
+run gives the whole path's slack and the partition alone the time that it takes behind its pins, and the slack is
+shared about evenly between the levels (the plan, section Partition budgets, gives each figure). A crossing from
+the top into a partition thus has 4.4 ns for the top's launch and wire, and the reverse crossing 4.0 ns
+(``term_out``) or 3.9 ns (``sample_out``) for the wire and the top's capture. A scan hop between partitions leaves
+the wire 3.7 - 1.41 - 1.57 = 0.72 ns, and a ring hop 19.7 - 3.7 - 3.7 = 12.3 ns. Up to release 1.3, at 9.09 ns,
+every ``clk`` pin had 5.5 ns outside and the scan pins 2.5 and 3.0 ns. In ``shift`` every ``clk`` pin gets 40% of the 40 ns
 shift period outside, 16 ns, so the partition keeps 39.7 - 16 = 23.7 ns behind it. The scan pins keep 3.7 ns
 after the falling edge, and the ring pins have the same budgets as in ``func``.
 

@@ -66,28 +66,28 @@ Ports and budgets
 
 The budgets are those of the block's constraints. They count from the mean clock arrival at the block's
 registers, which in run 15 was 4.485 ns after the ``clk`` pin at ss and 1.683 ns at ff (``ring_clk``: 2.693 ns and
-1.004 ns), so an input budget of 3.6 ns means the data may arrive at the pin up to 3.6 ns after that mean arrival.
+1.004 ns), so an input budget of 3.17 ns means the data may arrive at the pin up to 3.17 ns after that mean arrival.
 The hand-off SDC writes each budget with that arrival added. Outside ``func`` budgets, and every port in
 ``shift``, get 40% of their clock's period each way.
 
 =======================  ==================================================  ===========  =========================
 Edge                     Ports                                               Direction    Budget in ``func``
 =======================  ==================================================  ===========  =========================
-west, beside each        ``sample_in[64N+63:64N]``, ``sample_valid_in``      in           3.6 ns input delay,
+west, beside each        ``sample_in[64N+63:64N]``, ``sample_valid_in``      in           3.17 ns input delay,
 partition                (middle channel)                                                 0 ns hold
-west, the rest           ``capture_in[319:0]``                               in           4.5 ns, 0 ns hold
-east                     ``capture_out[319:0]`` at the heights of their      out          4.5 ns output delay
+west, the rest           ``capture_in[319:0]``                               in           3.96 ns, 0 ns hold
+east                     ``capture_out[319:0]`` at the heights of their      out          3.96 ns output delay
                          inputs
-east                     ``trace_data_out[255:0]``, ``trace_time_out``,      out          3.6 ns
+east                     ``trace_data_out[255:0]``, ``trace_time_out``,      out          3.17 ns
                          ``trace_valid_out``, ``trace_mark_out``,
                          ``trace_store_out``
 south, x = 1515          ``clk``                                             in           clock
 south, logic column      ``ring_clk``, ``rst_n``, ``ring_rst_n``,            in           resets asynchronous,
-                         ``scan_en``, ``test_mode``                                       3.64 ns for ``scan_en``
-south, logic column      ``event_out[15:0]``, ``trigger_out``                out          4.5 ns
+                         ``scan_en``, ``test_mode``                                       3.2 ns for ``scan_en``
+south, logic column      ``event_out[15:0]``, ``trigger_out``                out          3.96 ns
 south, logic column      ``ring_in[7:0]``, ``ring_in_valid``,                in, out      16 ns of 40 ns
                          ``ring_out[7:0]``, ``ring_out_valid``
-south, west strip        ``scan_in[7:0]``                                    in           3.64 ns (40% of 9.09)
+south, west strip        ``scan_in[7:0]``                                    in           3.2 ns (40% of 8.0)
 south, logic column      ``scan_out[7:0]``, ``scan_ring_in``,                in, out      40% of the clock's period
                          ``scan_ring_out``
 =======================  ==================================================  ===========  =========================
@@ -103,7 +103,7 @@ Clocks
 =============  ====================================  ======================  ======================
 Pin            Place                                 ``func``                ``shift``
 =============  ====================================  ======================  ======================
-``clk``        south edge, x = 1515                  110 MHz                 40 ns shift clock
+``clk``        south edge, x = 1515                  125 MHz                 40 ns shift clock
 ``ring_clk``   south edge, under the logic column    25 MHz, asynchronous    40 ns shift clock
 =============  ====================================  ======================  ======================
 
