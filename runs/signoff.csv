@@ -10,7 +10,7 @@ marina_trg,exceptions,16
 marina_trg,hold_slack_ns,0.047408
 marina_trg,max_delays_ns,102.905
 marina_trg,period_ns,8
-marina_trg,power_mw,197.645
+marina_trg,power_mw,226.077
 marina_trg,setup_slack_ns,0.597076
 marina_trg,synth_cells,5577
 marina_trg,timed_endpoints,18445
