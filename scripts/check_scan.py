@@ -81,15 +81,18 @@ def clock_port(module, net, memo):
 
 
 def source_port(module, net):
-    """The port that drives a net through buffers alone, or None"""
+    """The port that drives a net through buffers and pairs of inverters alone, or None"""
+    inverted = False
     for _ in range(50):
         driver = module.drivers.get(net)
         if driver is None:
             return None
         instance, pin = driver
         if instance is None:
-            return pin
-        if instance.cell != "assign" and not re.search(r"__(buf|clkbuf)_", instance.cell):
+            return None if inverted else pin
+        if re.search(r"__(clkinv|clkinvlp|inv|bufinv)_", instance.cell):
+            inverted = not inverted
+        elif instance.cell != "assign" and not re.search(r"__(buf|clkbuf)_", instance.cell):
             return None
         net = instance.pins["A"]
     return None
