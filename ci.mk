@@ -32,10 +32,14 @@ ci-equiv: route-all
 # Every level rebuilt and signed off in full, the partition first, then the project's own checks, then the ECO
 # stage's two cases on the base just signed off, and each ECO that has a sign-off configuration of its own
 SIGNOFF_ECOS := $(patsubst signoff/marina_trg-%.toml,%,$(wildcard signoff/marina_trg-*.toml))
+# Every step runs, also after one has failed, and the target fails at the end if any did.
 signoff: route-all power-sources
-	$(SIGNOFF) run signoff/trg_group.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/marina_trg.toml -j $(SIGNOFF_JOBS)
-	$(BENCH_MAKE) BENCH_BUILD=$(BUILD)/bench
-	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory eco-case eco-empty-check
-	@for eco in $(SIGNOFF_ECOS); do $(MAKE) --no-print-directory eco-signoff ECO=$$eco || exit 1; done
+	@status=0; \
+	$(SIGNOFF) run signoff/trg_group.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/marina_trg.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(BENCH_MAKE) BENCH_BUILD=$(BUILD)/bench || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory eco-case eco-empty-check || status=1; \
+	for eco in $(SIGNOFF_ECOS); do $(MAKE) --no-print-directory eco-signoff ECO=$$eco || status=1; done; \
+	echo "make signoff: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL, see the steps above)"; \
+	exit $$status
