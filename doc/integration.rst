@@ -43,8 +43,8 @@ as sign-off extracts it, and the Liberty is timed on it. The top is built and si
 written one corner per session with the same rules, but extracted by the layout tool, which reads the
 non-default-rule clock nets a little heavier. The partition's hand-off model differs from them by up to 0.065 ns
 in clock-to-output at ss and 9 ps in clock latency, and the top's hold on the hand-off views reads up to 0.012 ns
-lower than at its sign-off (run 15: +0.037 against +0.049 ns at ff). ``make handoff-check`` passed on the views of
-release 1.3 (run 15).
+lower than at its sign-off (run 18: +0.036 against +0.047 ns at ff). ``make handoff-check`` passed on the views of
+release 2.0 (run 18).
 
 The SRAM macro is characterized at the typical corner only. The ss and ff figures of paths through the macros use
 the typical view with a cell derate of 10%, so they are estimates. This holds for the top's ss and ff models and
@@ -65,8 +65,8 @@ Ports and budgets
 -----------------
 
 The budgets are those of the block's constraints. They count from the mean clock arrival at the block's
-registers, which in run 15 was 4.485 ns after the ``clk`` pin at ss and 1.683 ns at ff (``ring_clk``: 2.693 ns and
-1.004 ns), so an input budget of 3.17 ns means the data may arrive at the pin up to 3.17 ns after that mean arrival.
+registers, which in run 18 was 4.211 ns after the ``clk`` pin at ss and 1.592 ns at ff (``ring_clk``: 2.951 ns and
+1.085 ns), so an input budget of 3.17 ns means the data may arrive at the pin up to 3.17 ns after that mean arrival.
 The hand-off SDC writes each budget with that arrival added. Outside ``func`` budgets, and every port in
 ``shift``, get 40% of their clock's period each way.
 
@@ -94,7 +94,7 @@ south, logic column      ``scan_out[7:0]``, ``scan_ring_in``,                in,
 
 The chip drives inputs from ``sky130_fd_sc_hd__buf_4`` (the clocks from ``clkbuf_8``) and loads outputs with
 20 fF, as the constraints assume. Every input bit meets hold with 0 ns input delay against the mean arrival, with
-at least 0.047 ns to spare at ff at sign-off (run 15; release 1.2 had 0.008 ns), which the chip may spend on its
+at least 0.047 ns to spare at ff at sign-off (run 18; release 1.2 had 0.008 ns), which the chip may spend on its
 own wiring to the pin, so its registers may sit at the mean arrival with no extra hold delay. The partition budgets that the top was built with are in the partition budgets document.
 
 Clocks
@@ -107,9 +107,9 @@ Pin            Place                                 ``func``                ``s
 ``ring_clk``   south edge, under the logic column    25 MHz, asynchronous    40 ns shift clock
 =============  ====================================  ======================  ======================
 
-The insertion delay from the ``clk`` pin to the latest flop or SRAM clock pin was 4.796 ns at ss and 1.809 ns at
-ff in run 15 (limit 7.0 ns), the skew across both levels 0.652 ns at ss (limit 0.7 ns) and the four partition
-pins within 69 ps. The Liberty view carries the insertion delay as clock tree paths. The chip's tree should meet
+The insertion delay from the ``clk`` pin to the latest flop or SRAM clock pin was 4.449 ns at ss and 1.679 ns at
+ff in run 18 (limit 7.0 ns), the skew across both levels 0.472 ns at ss (limit 0.7 ns) and the four partition
+pins within 51 ps. The Liberty view carries the insertion delay as clock tree paths. The chip's tree should meet
 the pin with the driver assumed in the constraints (``sky130_fd_sc_hd__clkbuf_8``). The block's tree is built by
 ``flow/htree.tcl``, which the hand-off carries.
 
@@ -127,9 +127,9 @@ Scan and test
 The block has eight ``clk`` chains on ``scan_in[7:0]`` and ``scan_out[7:0]`` and one ``ring_clk`` chain on
 ``scan_ring_in`` and ``scan_ring_out``. Every chain end that leaves the block has a lockup latch
 (``sky130_fd_sc_hd__dlxtn``), so the chip may join the chains directly to its own. The shift count of the ring
-chain is its number of rising-edge flops, which the scan check reports. In release 1.3 (run 15) the ``clk`` chains
-are 2,391 to 2,396 flops long and the ring chain 1,250, and every register is on a chain; the spare flip-flops
-stay off them, unused. The chains of 1.3 differ from those of 1.2, whose ``REARM`` register was off them.
+chain is its number of rising-edge flops, which the scan check reports. In release 2.0 (run 18) the ``clk`` chains
+are 2,472 to 2,477 flops long and the ring chain 1,250, and every register is on a chain; the spare flip-flops
+stay off them, unused. The chains change with every release, since the RTL and the placement change.
 
 ==========  ===========  ==============  ==============================================================
 Mode        ``scan_en``  ``test_mode``   Effect
@@ -144,27 +144,29 @@ Functional operation after a shift starts with a reset.
 Power
 -----
 
-The supply and ground pins are the block's met5 straps (``VDD``, ``VSS``), 86 of each, 1.6 um wide, running from
+The supply and ground pins are the block's met5 straps (``VDD``, ``VSS``), 86 and 87, 1.6 um wide, running from
 x = 5.52 um to x = 3024.5 um. Since met5 is the top metal and the block uses it over its whole outline, the chip
 joins the straps only at their ends, on the west and east edges, on met5. Every strap must be joined at both
 ends.
 
 The block keeps its static IR drop within 3% per rail and splits it 2% for the top and 1% inside a partition.
-Fed at both ends of every strap, the top drops 1.42% on ``VDD`` and 1.50% on ``VSS`` and a partition 0.007%
-(run 15), so 1.49% of the 3% is left to the chip's grid up to the strap ends.
+Fed at both ends of every strap, the top drops 0.84% on ``VDD`` and 0.88% on ``VSS`` and a partition 0.017%
+(run 18), so 2.10% of the 3% is left to the chip's grid up to the strap ends. Each SRAM is fed from met5 pairs
+over both its lower and its upper ring segments.
 
 ==================================  ======================================
-Current at the strap ends (run 15)  ``VDD`` / ``VSS``
+Current at the strap ends (run 18)  ``VDD`` / ``VSS``
 ==================================  ======================================
-west edge                           59.92 mA / 60.23 mA
-east edge                           53.93 mA / 53.62 mA
-largest at one strap end            1.45 mA / 1.46 mA (0.91 mA/um of width)
-largest through one via4 cut        2.30 mA / 2.14 mA (limit 2.49 mA)
+west edge                           66.83 mA / 67.09 mA
+east edge                           58.76 mA / 58.51 mA
+largest at one strap end            1.31 mA / 1.32 mA (0.82 mA/um of width)
+largest through one via4 cut        1.41 mA / 1.28 mA (limit 2.49 mA)
 ==================================  ======================================
 
-The currents come from the workload run at the typical corner, in which the block drew 204.9 mW. That figure
-takes each SRAM at its own typical Liberty power on the workload (6.1 mW) plus the 8 mW that sign-off adds to
-each, about 14.1 mW, and is an estimate. Each partition counts with 5.6 mW. Within the block every layer is held
+The currents come from the workload run at the typical corner with ``clk`` at 8.0 ns, in which the block drew
+226.1 mW (204.9 mW at 9.09 ns in release 1.3). That figure takes each SRAM at its own typical Liberty power on the
+workload (6.9 mW) plus the 8 mW that sign-off adds to each, about 14.9 mW, and is an estimate. Each partition
+counts with 7.1 mW. Within the block every layer is held
 to the technology LEF's average current limits (``make power-current``). The chip's electromigration check of its
 own wires to the strap ends should take the edge currents above.
 
@@ -206,3 +208,10 @@ Release 1.3 is a full rebuild with the re-arm in the RTL, so every mask changes,
 supply straps and partition places stay those of 1.2. Its spare cells are all unused again. A write of ``CONTROL``
 with bit 1 set behaves as in 1.2; configuration software must write the bits above ``ARM`` as 0 unless it wants
 the re-arm (interface specification, section Automatic re-arm).
+
+Release 2.0 is a full rebuild for a 125 MHz sample clock, so every mask changes, while the ports, pins, outline
+and partition places stay those of 1.3. The supply straps keep their ends on the west and east edges, with one
+more met5 pair per bank row. Against 1.3, the chip's side of each port gets the same share of the shorter period
+(table above), a register read over the ring keeps its node busy one ``clk`` cycle longer, and a new offset ``D``
+takes effect one ``clk`` cycle later; both stay within the interface specification's timing. The block serves the
+110 MHz part too.

@@ -1,6 +1,36 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is the speed grade for a 125 MHz sample clock (8.0 ns at ss), in the outline, pins and function of
+release 1.3. The port budgets keep their share of the period: 3.17 ns for ``sample_in``, ``sample_valid_in`` and
+the trace outputs, 3.96 ns for the capture bus, ``event_out`` and ``trigger_out``. The ring and shift clocks stay
+at 25 MHz. Every other target is that of 1.3, so 2.0 also serves the 110 MHz part. ``make signoff`` on a clean
+checkout (run 18) ended in SIGNOFF PASS for the partition and SIGNOFF OPEN for the top, whose only open item is a
+fault of sign-off's gate-level simulator in test mode (``signoff/pending``); the project's own run of that test on
+the same netlists passes, and so does every own check.
+
+For integration, against release 1.3:
+
+- The sample clock is 8.0 ns. Inputs and outputs keep their share of the period, so the neighbours' budgets are
+  8.0/9.09 of those of 1.3. The minimum delays stay at 0 ns from the block's mean clock arrival.
+- Event latency is unchanged at six edges, and the trace latency is ``D`` + 5 edges as before. A new offset
+  ``D`` takes effect one ``clk`` cycle later than in 1.3, within the few cycles that the interface specification
+  leaves free.
+- A register read over the ring captures its value one ``clk`` cycle later and keeps the node busy that much
+  longer: at 125 MHz a node is free 8 ring edges after the status byte of a read request, well inside the 12-cycle
+  spacing. With ``clk`` slower than ``ring_clk`` a read-data frame after a read request needs 13 ring cycles
+  (interface specification, section Frame spacing).
+- Every mask changes. Pins, outline and the partitions' placement are those of 1.3. The top's power grid has one
+  more met5 pair over each bank row, on the SRAMs' upper ring segments, so the chip still joins the met5 straps at
+  their west and east ends but there are 86 ``VDD`` and 87 ``VSS`` straps.
+- The block draws more current at 125 MHz (run 18): about 67 mA per net at the west edge and 59 mA at the east
+  edge, against 60 and 54 mA at 110 MHz.
+- The hand-off views, SDC files, budgets and reports are those of the 2.0 layout.
+- Release 1.3 is rebuilt with ``make signoff`` in a clean checkout of commit 10f25a7.
+
 Release 1.3
 -----------
 
