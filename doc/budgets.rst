@@ -76,7 +76,7 @@ margins added. Hops launched on the falling edge have half a period of hold marg
 Measured slack
 --------------
 
-The tables below come from run 15, the sign-off of release 1.3. Those of ``trg_group`` alone, from ``make
+The tables below come from run 18, the sign-off of release 2.0. Those of ``trg_group`` alone, from ``make
 level-slack``, give the slack at each group of its pins, which is what the partition leaves of its own share. Those
 of the flat timing, from ``make flat-report``, give the worst slack of any path through each group with the top and
 the four partitions timed together, which is the margin of the whole crossing, and the last table gives the spread
@@ -91,51 +91,41 @@ refer to those layouts.
 Wide margins
 ------------
 
-- Ring pins. Every ring and ring-chain hop has at least 16.3 ns of setup slack at ss and 20.2 ns of hold at ff.
+- Ring pins. Every ring and ring-chain hop has at least 16.5 ns of setup slack at ss and 20.3 ns of hold at ff.
   The partition leaves 1.9 to 2.8 ns of its 3.7 ns. The 16 ns outside share follows the default of 40% of the ring
   period and costs nothing. The ring chain's entry into ``u_group0`` (``scan_ring_in``) is the exception for hold,
-  +0.146 ns at ff, since it comes straight from the top's port.
-- Ring resets. ``ring_rst_n`` and ``cfg_rst_n`` have 15.8 ns of setup slack at ss, even to the ring's
+  +0.101 ns at ff, since it comes straight from the top's port.
+- Ring resets. ``ring_rst_n`` and ``cfg_rst_n`` have 15.4 ns of setup slack at ss, even to the ring's
   falling-edge flops, since they come from synchronizers in the logic column next to the partition pins.
 - ``shift``. The sample, term and sample output pins have at least 34 ns of setup slack at ss and the scan hops
-  at least 16.7 ns. ``rst_n`` has 11.3 ns, since test mode takes it straight from its port. The reset pins have no
+  at least 16.5 ns. ``rst_n`` has 12.7 ns, since test mode takes it straight from its port. The reset pins have no
   hold check in the flat run in ``shift``, where the top times them as asynchronous inputs, so there they rest on
-  the partition's own removal check (+0.060 ns at ff).
-- The top's share of the ``clk`` crossings. The flat slack at ss is 5.27 ns for ``sample_in``, 4.35 ns for
-  ``term_out`` and 3.26 ns for ``sample_out``, of which the partition alone leaves 1.54, 1.40 and 0.58 ns. The
-  top's 5.5 ns share therefore has about 2.7 to 3.7 ns unused. The strip registers' clock taps aim 0.4 ns early
-  at ss (see the plan, section Insertion delay and hold at the ports), which gives ``sample_in`` that much more
-  setup and takes about 0.15 ns of its hold at ff, where +0.193 ns remain. The input stage sits in the west strip
-  beside the partition that it feeds and the term register in the logic column next to the east pins, while the
-  sample write registers of the middle and east SRAM columns sit in the column gaps, which makes ``sample_out``
-  the longest of the three. The split could move by up to about 2 ns towards the partition if its side ever needs
-  it.
+  the partition's own removal check (+0.100 ns at ff).
+- The ``clk`` crossings of the sample path. The flat slack at ss is 4.77 ns for ``sample_in``, 3.61 ns for
+  ``term_out`` and 2.62 ns for ``sample_out``, of which the partition alone leaves 1.51, 1.48 and 1.06 ns, so the
+  top's side has about 3.3, 2.1 and 1.6 ns unused. The strip registers' clock taps aim 0.3 ns early at ss (see the
+  plan, section Insertion delay and hold at the ports), which gives ``sample_in`` that much more setup and takes
+  about 0.11 ns of its hold at ff, where +0.216 ns remain. ``sample_out`` is the longest of the three because the
+  sample write registers of the middle and east SRAM columns sit in the column gaps.
 
 Tight budgets
 -------------
 
-- ``scan_out`` in ``func``. The partition alone leaves 0.082 ns of its 1.245 ns at ss (``scan_out[1]``). The
-  lockup latch opens on the falling edge and drives the pin directly, so its clock-to-output and the output
-  buffer take most of the share, and the latch's clock and the register that the budget counts from the rest. The hops
-  themselves have 2.25 ns between partitions and 1.28 ns into the top at ss, so the wire and the receiving side
-  use little of theirs. The hop into the top is the smaller because the chains continue from ``u_group3``'s
-  north edge to scan flops in the east region, about 0.95 ns of buffered wire.
-- ``sample_out``. The partition alone leaves 0.58 ns of 3.29 ns at ss. The last column copy of the input register
-  sits in the middle of the partition and also feeds its units' comparators, so repair put buffers between it
-  and the 300 um route to the east pins.
-- ``rst_n``. The partition alone leaves 0.66 ns of 3.29 ns at ss. The released reset reaches about 3,700
-  asynchronous clears in each partition through a buffer tree behind one ``clkbuf_1`` of removal delay at its
-  root; in release 1.1 the root and one branch carried 1.37 ns of delay cells and left 0.19 ns. The crossing as a
-  whole has 1.17 ns. At ff the partition alone keeps +0.060 ns of removal, held to its pins' 0.05 ns margin,
-  and the crossing +0.87 ns, since the top's reset synchronizer and its wire add to it.
-- ``scan_in`` in ``func``. The partition alone leaves 0.70 ns of 1.745 ns at ss. The pin reaches the first scan
+- ``rst_n``. The partition alone leaves 0.47 ns of 3.3 ns at ss, and the crossing as a whole 0.99 ns. The released
+  reset reaches about 3,700 asynchronous clears in each partition through a buffer tree, and the top's side takes
+  3.9 ns from its synchronizer through the ``test_mode`` bypass multiplexer and a buffer tree to the four pins. At
+  ff the partition alone keeps +0.100 ns of removal, held to its pins' 0.05 ns margin, and the crossing +0.80 ns.
+- ``scan_in`` in ``func``. The partition alone leaves 0.36 ns of its 1.41 ns at ss. The pin reaches the first scan
   flop through one buffer, but the scan-data setup time of ``sdfrtp_1`` at ss is 0.80 ns.
-- Partition clock pins. The ``clk`` pins arrive within 69 ps of each other at ss (23 ps at ff), and the
-  ``ring_clk`` pins within 60 ps, against 100 ps. The spread grows with the wire delay of the slow corner.
+- ``scan_out`` in ``func``. The partition alone leaves 0.52 ns of its 1.57 ns at ss. The hops have 1.79 ns
+  between partitions and 0.88 ns into the top at ss. The hop into the top is the smaller because the chains
+  continue from ``u_group3``'s north edge to scan flops in the east region, about 0.95 ns of buffered wire.
+- Partition clock pins. The ``clk`` pins arrive within 51 ps of each other at ss (16 ps at ff), and the
+  ``ring_clk`` pins within 63 ps, against 100 ps. The spread grows with the wire delay of the slow corner.
 
-Hold is met on every crossing at ff. Between instances the least is +0.193 ns (``sample_in``), and the partition
-alone keeps +0.060 to +0.248 ns at its ``clk`` pins. The smallest hold through a partition pin, +0.077 ns at
-``scan_in`` and +0.146 ns at ``scan_ring_in``, are the top's scan input ports, which feed ``u_group0`` with no
+Hold is met on every crossing at ff. Between instances the least is +0.216 ns (``sample_in``), and the partition
+alone keeps +0.077 to +0.279 ns at its ``clk`` and reset pins. The smallest hold through a partition pin, +0.079 ns
+at ``scan_in`` and +0.101 ns at ``scan_ring_in``, are the top's scan input ports, which feed ``u_group0`` with no
 register in the top. They follow the top's port budget with its 0 ns minimum input delay, not a crossing.
 
 Not covered
