@@ -1,14 +1,14 @@
 Marina-TRG plan
 ===============
 
-Marina-TRG is the trigger path of a 256-channel state analyzer, built in sky130hd for a 125 MHz sample clock at
-the slow corner (release 2.0; the releases up to 1.3 ran at 110 MHz). Every cycle it takes a 256-bit state word and its valid bit at its west edge. Four identical
-partitions each qualify one 64-bit slice with ``UNITS`` qualifier units and reduce the results to 24 partial terms.
-The top ANDs the partials into 24 terms, ORs the terms into 16 events and steps an eight-level sequencer. The word
-goes east through a delay line of nine SRAM macros that carries its timestamp, valid bit, trigger mark and
-store-qualify bit, and leaves for trace memory at a programmable offset. The trace memory controller's 320-bit
-capture bus crosses the block through two register stations. Configuration travels on an 8-bit register ring
-through the top and the four partitions.
+Marina-TRG is the trigger path of a 256-channel state analyzer, built in sky130hd for a 125 MHz sample clock at the
+slow corner (release 2.0; the releases up to 1.3 ran at 110 MHz). Every cycle it takes a 256-bit state word and its
+valid bit at its west edge. Four identical partitions each qualify one 64-bit slice with ``UNITS`` qualifier units
+and reduce the results to 24 partial terms. The top ANDs the partials into 24 terms, ORs the terms into 16 events
+and steps an eight-level sequencer. The word goes east through a delay line of nine SRAM macros that carries its
+timestamp, valid bit, trigger mark and store-qualify bit, and leaves for trace memory at a programmable offset. The
+trace memory controller's 320-bit capture bus crosses the block through two register stations. Configuration travels
+on an 8-bit register ring through the top and the four partitions.
 
 Ports, registers, latencies, sequencer and delay-line rules, the ring frame format and the reset behaviour are
 specified in the interface specification (Marina-TRG interface). These notes refer to it by section and give the
@@ -712,12 +712,12 @@ Pins                                    Budget       Partition    Top         Pa
 ``scan_out`` (to the next latch)        2.13 ns      1.57 ns      see below   0.3 ns
 ======================================  ===========  ===========  ==========  ===========  ==========
 
-The usable cycle is the 8.0 ns period less 0.3 ns of setup uncertainty, 7.7 ns. The partition's times and the
-flat slacks are those of the 1.3 RTL at 8.0 ns (run 17, build b). ``sample_in`` shares the 4.4 ns input delay of
-``rst_n``, whose path takes the most time on both sides, so its own slack is split unevenly. Scan hops between levels leave through a lockup latch that opens on the falling edge and
-have half a period less the uncertainty, 3.7 ns: the sending partition keeps 1.57 ns, the wire 0.72 ns and the
-receiving partition 1.41 ns, each about 0.3 ns more than it took. The ring and scan-ring ports keep 16 ns outside
-on each side of their 40 ns period.
+The usable cycle is the 8.0 ns period less 0.3 ns of setup uncertainty, 7.7 ns. The partition's times and the flat
+slacks are those of the 1.3 RTL at 8.0 ns (run 17, build b). ``sample_in`` shares the 4.4 ns input delay of
+``rst_n``, whose path takes the most time on both sides, so its own slack is split unevenly. Scan hops between
+levels leave through a lockup latch that opens on the falling edge and have half a period less the uncertainty, 3.7
+ns: the sending partition keeps 1.57 ns, the wire 0.72 ns and the receiving partition 1.41 ns, each about 0.3 ns
+more than it took. The ring and scan-ring ports keep 16 ns outside on each side of their 40 ns period.
 
 Power
 -----
@@ -760,28 +760,30 @@ SRAM rings.
 Measured drop
 ~~~~~~~~~~~~~
 
-The sign-off command's workload run gives 5.30 mW for a partition and 202.7 mW for the block (run 10). Its
-``power.macro_mw`` of 8 mW is added to each SRAM's own power from its typical Liberty view on the workload
-(6.1 mW), so each SRAM counts at about 14.1 mW and the nine at 127 mW. That is more severe than the 8 mW of the
-requirements, and all SRAM figures are estimates. The block then draws 112.6 mA on each rail.
+The sign-off command's workload run at 8.0 ns gives 7.1 mW for a partition and 226.1 mW for the block (run 18;
+202.7 mW at 9.09 ns in run 10). Its ``power.macro_mw`` of 8 mW is added to each SRAM's own power from its typical
+Liberty view on the workload (6.9 mW), so each SRAM counts at about 14.9 mW and the nine at 134 mW. That is more
+severe than the 8 mW of the requirements, and all SRAM figures are estimates.
 
 The top's supply pins are whole met5 straps, but met5 is the kit's top metal and the block covers it, so the
 chip can join a strap only at its ends on the west and east edges. The drop is therefore judged with the feed
-points at both ends of each of the 86 straps of each net, written from the final DEF by ``make power-sources``.
-A strap is 3,019 um of 1.6 um met5 (about 54 ohm), and the SRAM bank in the middle draws most of the current, so
-the drop peaks at the bank's middle column: 1.42% on ``VDD`` and 1.50% on ``VSS`` (27 mV), within the top's
-2%. Fed over its whole straps, as in run 8, the top read 0.025%, which left out the straps' own resistance.
+points at both ends of each strap, written from the final DEF by ``make power-sources``. A strap is 3,019 um of
+1.6 um met5 (about 54 ohm), and the SRAM bank in the middle draws most of the current. Up to release 1.3 each
+turned SRAM was reached only through the met5 pair over its lower ring segments, so its whole current entered one
+strap per net through single via4 cuts from the met4 straps beside the bank, and at 8.0 ns the worst of those
+cuts carried 98% of its limit. From release 2.0 a second met5 pair per bank row lies over the macros' upper ring
+segments, starting with ``VDD``, and the regular straps go from 30 to 29 per bank row to keep their spacing, which
+leaves 86 ``VDD`` and 87 ``VSS`` straps. The drop then peaks under the bank's middle column at 0.84% on ``VDD`` and
+0.88% on ``VSS`` (15.8 mV), within the top's 2% (1.42% and 1.50% in release 1.3 at 9.09 ns).
 
-A partition's met4 straps are fed where the top's met5 straps cross them, every 26.77 um. The four instances
-see the crossings at different offsets, and the partition is judged with those of ``u_group3``, whose straps end
-up to 26 um from the nearest crossing (the others 15 to 26 um). The drop is 0.0078%, the same as with the whole
-straps as pins (0.008%), because a partition draws only 2.9 mA over 25 met4 straps of each net, each fed at 19 points.
-Together the levels use 1.51% of the 3%.
+A partition's met4 straps are fed where the top's met5 straps cross them. The partition is judged with the
+crossings of ``u_group3``, and drops 0.017%, since it draws only a few milliamperes over 25 met4 straps of each
+net. Together the levels use 0.90% of the 3%.
 
 The currents of the same runs are held to the technology LEF's average current limits by ``make
-power-current``. The largest are 2.30 mA through a single via4 cut where a top met4 strap meets the met5 strap
-on the middle SRAM row's ring (limit 2.49 mA per cut), 3.17 mA/um on met5 beside the bank (limit 10.17), and
-1.80 mA/um on met4 (limit 6.8). Each strap end takes in at most 1.44 mA (0.90 mA/um of its width).
+power-current``. The largest are 1.41 mA through a single via4 cut at the bank's east edge (limit 2.49 mA
+per cut), 1.92 mA/um on met5 (limit 10.17) and 1.12 mA/um on met4 (limit 6.8). Each strap end takes in at most
+1.32 mA (0.82 mA/um of its width).
 
 Spare cells and ECOs
 --------------------
@@ -1049,15 +1051,17 @@ passes with the sample clock at 6.5, 7.0, 8, 9.09, 10 to 20 in steps of 1 ns, 22
 
 The bench takes the sample-clock period from ``+period_ns`` and times every step from it or from ring cycles. The
 workload takes its throughput from the ``clk`` edges that it sees and checks one word per cycle as well as
-28 Gb/s. Every test of ``make -f tb/bench.mk bench`` passes with the sample clock at 7.0 ns as at 9.09 ns:
+28 Gb/s. ``make signoff`` and CI run it at the design's period from ``design.json``, 8.0 ns from release 2.0.
+Every test of ``make -f tb/bench.mk bench`` passes with the 2.0 RTL at 8.0 ns as at 9.09 ns, and passed with the
+1.3 RTL at 7.0 ns:
 
-==================================  ===========  ===========
-Figure                              9.09 ns      7.0 ns
-==================================  ===========  ===========
-``event_latency_cycles``            6            6
-``throughput_gbps``                 28.13        36.54
-valid words per cycle               0.999        0.999
-==================================  ===========  ===========
+==================================  ===========  ===========  ===========
+Figure                              9.09 ns      8.0 ns       7.0 ns
+==================================  ===========  ===========  ===========
+``event_latency_cycles``            6            6            6
+``throughput_gbps``                 28.13        31.98        36.54
+valid words per cycle               0.999        0.999        0.999
+==================================  ===========  ===========  ===========
 
 The ring clock stays at 40 ns. The model stretches frame spacing and landing windows only for a sample clock
 slower than the 9.09 ns at which the interface specification gives them.
@@ -1138,7 +1142,10 @@ The project's own checks cover what the sign-off command does not measure:
 - flat timing of both levels in both modes at both corners, with tap spread and hold on every path between
   instances,
 - a clock report with insertion delay, tap spread, skew and port-register spread at ss and ff,
-- a floorplan check of utilization, channel widths, pin sides, macro orientation, chains and routing layers.
+- a floorplan check of utilization, channel widths, pin sides, macro orientation, chains and routing layers,
+- the bench's ``capture,scan`` run on the top's synthesized and final netlists in the project's simulator, which
+  stands in for the sign-off command's gate-level run of it on the 2.0 netlists, where its simulator holds the
+  reset bypass multiplexers low in test mode (run 17).
 
 RTL freeze
 ----------
