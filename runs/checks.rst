@@ -5,7 +5,7 @@ The project's own checks cover what the sign-off command does not measure. They 
 ``scripts/``, with their testbenches in ``tests/``. Each prints a short report of PASS, FAIL and note lines, and
 ends with an error on a miss or when it cannot run: a missing file, an unparsed line, a crashed or timed-out
 session and a missing section all count as failures. The checks judge the databases that the flow has left in
-``build/`` and never build a stage themselves. ``make checks`` runs all seven and fails if one of them fails.
+``build/`` and never build a stage themselves. ``make checks`` runs all eight and fails if one of them fails.
 
 ======================  ===================================================  ====================================
 Target                  What it reads                                        Run time
@@ -236,6 +236,24 @@ Bad input (``make power-current-case``: the top's ``VDD`` currents with 3 mA thr
     FAIL marina_trg VDD via4: 3.0000 mA/cut (limit 2.49) at (1009.70, 824.16), 3.000 mA over 1.0 cuts
     power-current-case: PASS, the check failed on the via over its limit
 
+Gate-level run in test mode
+---------------------------
+
+``check-gatesim`` runs the bench's ``capture,scan`` on the top's synthesized netlist and on the netlist of its
+latest database, each with the partition's RTL under the four instances as the sign-off command takes it, in the
+project's simulator, every register of the netlist from a random known value, at the design's period. It stands
+in for sign-off's gate-level run of that test on the 2.0 netlists, which its own simulator cannot judge
+(``signoff/pending``, run 17). A run passes only if the simulator ends with 0 and the bench's last verdict is
+BENCH PASS.
+
+Bad input (``make check-gatesim-case``: the synthesized top with the clk reset's test-mode bypass taking 0 in place
+of ``rst_n``, ``tests/cases/gatesim_reset_bypass.sed``)::
+
+    FAIL synth netlist, run capture,scan at 8.0 ns: ended with 1, 'BENCH FAIL', log in build/checks/gatesim/case/synth.log
+    check-gatesim-case: PASS, the check failed on the broken reset bypass
+
+The broken netlist fails at the same edge (10871) and in the same way as sign-off's simulator on the real one.
+
 Routed top
 ----------
 
@@ -275,7 +293,7 @@ a copy of the result with one spare cell moved by a site (``make eco-empty-check
 Reports and the hand-off
 ------------------------
 
-Five more targets report figures that the run records quote. Each fails on a missing or unparsed input.
+Six more targets report figures that the run records quote. Each fails on a missing or unparsed input.
 
 =======================  ==========================================================  ============================
 Target                   What it gives                                               Bad input seen failing
@@ -290,4 +308,6 @@ Target                   What it gives                                          
                          GDS against its LEF
 ``sram-pin-slew``        the routed top's worst transition at the SRAM address and   a build folder without the
                          mask pins at each corner, and how many exceed 0.04 ns       routed top: ``no figure``
+``path-classes``         the worst setup path of each pair of register groups on a   a net with no capacitance in
+                         sign-off run's parasitics, with its depth and wire share    its report stops the session
 =======================  ==========================================================  ============================
