@@ -308,6 +308,6 @@ Target                   What it gives                                          
                          GDS against its LEF
 ``sram-pin-slew``        the routed top's worst transition at the SRAM address and   a build folder without the
                          mask pins at each corner, and how many exceed 0.04 ns       routed top: ``no figure``
-``path-classes``         the worst setup path of each pair of register groups on a   a net with no capacitance in
-                         sign-off run's parasitics, with its depth and wire share    its report stops the session
+``path-classes``         the worst setup path of each pair of register groups on a   a sign-off folder without
+                         sign-off run's parasitics, with its depth and wire share    layout or parasitics
 =======================  ==========================================================  ============================
