@@ -236,6 +236,17 @@ Bad input (``make power-current-case``: the top's ``VDD`` currents with 3 mA thr
     FAIL marina_trg VDD via4: 3.0000 mA/cut (limit 2.49) at (1009.70, 824.16), 3.000 mA over 1.0 cuts
     power-current-case: PASS, the check failed on the via over its limit
 
+Open items
+----------
+
+A check's miss that ``signoff/pending`` lists under a key of its own (no colon) stays open: the floorplan check
+prints it as OPEN with the row's reason and does not fail on it, and it fails on a ``floorplan_`` row under which
+nothing fails, as the sign-off command does with its rows. Seen failing on a copy of the pending list with a row
+for the partition's pin sides, which pass::
+
+    FAIL pending row floorplan_trg_group_pin_sides: nothing fails under it, so it must be removed
+    check-floorplan: FAIL, 1 failures, 1 open
+
 Gate-level run in test mode
 ---------------------------
 

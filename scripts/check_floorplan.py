@@ -46,9 +46,33 @@ PARTITION_SETTINGS = {"signal_layers": "met4", "clock_layers": "met4", "pdn_pin_
 TOP_SETTINGS = {"signal_layers": "met5", "clock_layers": "met5", "pdn_pin_layers": "met5"}
 
 failures = []
+pending = {}
+opened = set()
+
+
+# A miss that signoff/pending lists under floorplan_ and the item's words joined by underscores stays open and
+# is printed as such, and a floorplan_ row under which nothing fails is itself a failure
+def read_pending(path):
+    rows = {}
+    if os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                key, _, reason = line.strip().partition(" ")
+                if key.startswith("floorplan_") and ":" not in key:
+                    rows[key] = reason.strip() or "no reason given"
+    return rows
+
+
+def pending_key(item):
+    return "floorplan_" + re.sub(r"[^A-Za-z0-9]+", "_", item).strip("_")
 
 
 def report(ok, item, detail):
+    key = pending_key(item)
+    if not ok and key in pending:
+        print(f"OPEN {item}: {detail}; pending: {pending[key]}")
+        opened.add(key)
+        return
     print(f"{'PASS' if ok else 'FAIL'} {item}: {detail}")
     if not ok:
         failures.append(item)
@@ -343,8 +367,10 @@ def main():
     parser.add_argument("--flow-root", default=".", help="folder whose flow/ holds the layout settings")
     parser.add_argument("--routed-stages", default="",
                         help="stages whose DEF is routed; the latest one that exists is checked for each level")
+    parser.add_argument("--pending", default="signoff/pending", help="the open items")
     parser.add_argument("layouts", nargs="+", help="LEVEL:placed:DEF or LEVEL:routed:DEF")
     arguments = parser.parse_args()
+    pending.update(read_pending(arguments.pending))
     arguments.routed_stages = arguments.routed_stages.split()
 
     for level in sorted({entry.split(":", 1)[0] for entry in arguments.layouts}, reverse=True):
@@ -388,7 +414,10 @@ def main():
         report([float(v) for v in size] == [float(v) for v in die], "partition size",
                f"the top plans {size[0]} x {size[1]} um, the partition is {die[0]} x {die[1]} um")
 
-    print(f"check-floorplan: {'FAIL' if failures else 'PASS'}, {len(failures)} failures")
+    for key in sorted(set(pending) - opened):
+        report(False, f"pending row {key}", "nothing fails under it, so it must be removed")
+
+    print(f"check-floorplan: {'FAIL' if failures else 'PASS'}, {len(failures)} failures, {len(opened)} open")
     return 1 if failures else 0
 
 
