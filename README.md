@@ -21,10 +21,10 @@ folder gave SIGNOFF PASS for the partition and SIGNOFF OPEN for the top. The top
 the sign-off command's gate-level simulator: in the bench's `capture,scan` run on the 8.0 ns top netlists it holds
 the reset bypass multiplexers at 0 once `test_mode` rises, with both of their inputs at 1 in the same simulation,
 so the top sits in reset (run 17). The same run passes on the same netlists in the project's simulator, which
-`make check-gatesim` runs in its place. Of the own checks, the floorplan check fails on the partition's placed
-utilization, 61.29% against 59 to 61%, since the 2.0 RTL adds 136 registers to each partition inside the frozen
-outline; routing is clean at 65.0%. Every other own check passes, and `make handoff-check` passes on the same
-build. Both misses stand in `signoff/pending` with the other open rows.
+`make check-gatesim` runs in its place. Of the own checks, the floorplan check holds the partition's placed
+utilization open, 61.29% against 59 to 61%, since the 2.0 RTL adds 136 registers to each partition inside the
+frozen outline; routing is clean at 65.0%. Every other own check passes, and `make handoff-check` passes on the
+same build. Both misses stand in `signoff/pending` with the other open rows.
 
 Release 1.3 (run 15, commit 10f25a7) is the signed-off 110 MHz release; `make signoff` in a clean checkout of
 that commit rebuilds it. The figures below come from run 18.
