@@ -951,6 +951,18 @@ Tree, hold and power grid
   ring segments, so its whole current entered one strap per net, fed by single via4 cuts from the met4 straps
   beside the bank (98% of the via4 limit at 8.0 ns). A second met5 pair per bank row now lies on the macros' top
   ring segments, starting with VDD, and the regular straps go from 30 to 29 per row to keep their spacing.
+- With both corners loaded, the flow's constraints count the port budgets from the register nearest the mean at
+  both corners, and sign-off from the one nearest each corner's mean, which at ff arrived up to 0.025 ns earlier.
+  The port repair takes each path's slack less that offset, so the bits meet their 0.05 ns margin at sign-off.
+- The strip aimed 0.4 ns early, at the port-register limit itself, and the trim never moved it, so an early strip
+  stayed early (0.41 ns in one build, with 0.746 ns of skew). It now aims 0.3 ns early, and the trim holds every
+  group within 0.3 ns of the mean, moving one that lies beyond whatever its aim. The strip's arrival at ff still
+  sets every input bit's hold, about 0.75 cells per bit for each 0.1 ns at ss.
+- The west capture station stands 60 um from its pins, so that each port buffer drives that wire and its bits
+  take part of their hold delay from it.
+
+Release 2.0 (run 18) has the skew at 0.472 ns, the top's port registers 0.234 ns from the mean and its hold cells
+at 1.89% of its cell area, against 0.652 ns, 0.341 ns and 1.96% for release 1.3.
 
 Verification
 ------------
