@@ -2,13 +2,19 @@ Release 2.0 sign-off
 ====================
 
 Release 2.0 runs the sample clock at 125 MHz (8.0 ns at ss) with the 2.0 RTL and flow of run 17. The run is a
-clean checkout of commit 8baa403 with an empty build folder and ``make signoff`` at 8 threads, SECONDS_TOTAL s. Its
-layouts are byte for byte those of build o of run 17 and of an earlier run of the same flow at commit 4281109,
-whose build gave the reports and views below.
+clean checkout of commit 8baa403 with an empty build folder and ``make signoff`` at 8 threads, 1,066 s. Its
+layouts are byte for byte those of build o of run 17 and of an earlier run of the same flow at commit 4281109.
 
 ::
 
-SIGNOFF_LINES
+    SIGNOFF PASS trg_group: 30 passed; not applicable: frozen, macros, levels, faults
+    SIGNOFF OPEN marina_trg (not signed off): 31 passed; open: gatesim; not applicable: frozen, faults
+    check-floorplan: PASS, 0 failures, 1 open
+    check-scan: PASS, check-reset: PASS, check-clocks: PASS, check-flat: PASS, check-hold-buffers: PASS,
+    power-current: PASS, check-gatesim: PASS
+    eco-case: PASS, the metal-only stage refused the new cell
+    eco-empty-check: PASS, the empty change gave back the base DEF byte for byte
+    make signoff: PASS
 
 The lock check judged the locked limits and testbench beside the checkout and passed. The record check passed
 against the figures recorded from builds l and o of run 17, with the top's power taken from the earlier run at
@@ -95,8 +101,9 @@ Hand-off
 --------
 
 ``make handoff``, ``make handoff-check``, ``make level-slack``, ``make flat-report``, ``make hold-classes`` and
-``make path-classes`` ran on the build of commit 4281109, whose layouts this run repeats; the reports, budgets
-tables, integration notes and the README picture name run 18.
+``make path-classes`` ran on the same build afterwards; the reports, budgets tables, integration notes and the
+README picture name run 18. The sign-off command's exit is 0 for an open verdict, so ``make signoff`` passes
+with the top open.
 
 ::
 

@@ -15,7 +15,7 @@ picture at full size as `build/marina_trg/9_final.png`.
 
 ## Status
 
-**Not signed off**, release 2.0 (run 18, commit ce60613): the speed grade for a 125 MHz sample clock (8.0 ns at
+**Not signed off**, release 2.0 (run 18, commit 8baa403): the speed grade for a 125 MHz sample clock (8.0 ns at
 ss) in the outline, pins and function of release 1.3. `make signoff` from a clean checkout with an empty build
 folder gave SIGNOFF PASS for the partition and SIGNOFF OPEN for the top. The top's only open item is a fault of
 the sign-off command's gate-level simulator: in the bench's `capture,scan` run on the 8.0 ns top netlists it holds
