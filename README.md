@@ -67,17 +67,19 @@ Open items and known weaknesses:
 - The top's hold cells take 1.89% of its cell area against 2%. The strip's arrival at ff sets every input bit's
   hold and its arrival at ss the port-register spread and the skew, and the 5% derates on the clock paths, which
   share no common path with the budgets' reference register, leave each bit about 0.05 ns short (run 17). The
-  builds of the final flow gave 1.84% to 2.07% with the skew at 0.47 to 0.58 ns.
+  builds with the final trim rules gave 1.84% to 2.07% with the skew at 0.47 to 0.58 ns.
 - With `clk` slower than `ring_clk` a read-data frame after a read request needs 13 ring cycles of spacing, not 12
   (design review, row F2); no test sends 12 cycles at that clock.
 - Mutants that survive: the busy state's end (both levels), a clock gate's inverted clock, an inverted
-  `request_seen` and, new in 2.0, an inverted write strobe at one unit's mask gate (partition), which rewrites the
-  held data while the held address points at that register. A node that checks busy ahead of an operation-3 frame
+  `request_seen` and, new in 2.0, an inverted write strobe at one unit's mask gate (partition). The last was not
+  analysed further; inverted, the strobe would write the held data into that register in every cycle without a
+  write while the held address points at it, which the bench may not look at. A node that checks busy ahead of an operation-3 frame
   is seen only by `busy_end` at 40 ns, which the sign-off bench does not run.
 - The SRAM address and mask pins are held to the design's 0.75 ns slew limit under a listed exception, not to the
   macro's 0.04 ns.
 - SRAM timing and power rest on the kit's typical-only view and are estimates. Sign-off counts each SRAM at about
-  14.1 mW. The top is fed at the ends of its met5 straps, the partition where the top's straps cross its own.
+  14.9 mW at 8.0 ns. The top is fed at the ends of its met5 straps, the partition where the top's straps cross its
+  own.
 
 ## Building
 
