@@ -112,4 +112,9 @@ with the top open.
     handoff-check layout marina_trg: PASS
     handoff-check layout trg_group: PASS
 
+CI (``.ci/run``) passed from a clean clone of commit 708ca65 with an empty home folder in 504 s: the sign-off
+command's lock, design, bench, coverage and mutant items at both levels (the lock has nothing to judge there),
+the RTL bench at 8.0 ns, the flow to routed GDS with the flow gate, the early sign-off, the floorplan check with
+its open row, both ECO cases and the equivalence of the final netlists.
+
 Not run: the SRAM pin slew report and the sign-off command's fault check, which has no entries.
