@@ -7,7 +7,7 @@ PLACED_STAGE ?= 5_place
 CLOCK_TREE_STAGE ?= 6_cts
 ROUTED_STAGES ?= 8_route 9_final
 
-.PHONY: checks check-floorplan check-scan check-reset check-clocks check-flat check-hold-buffers
+.PHONY: checks check-floorplan check-scan check-reset check-clocks check-flat check-hold-buffers pending-rows-case
 .PHONY: check-gatesim check-gatesim-case path-classes check-levels check-parasitics check-flat-timing flat-report flat-report-case level-slack level-slack-case hold-classes sram-pin-slew power-current power-current-case
 
 # Every check runs, also after one has failed
@@ -262,6 +262,31 @@ path-classes:
 # HOLD BUFFERS
 check-hold-buffers:
 	$(PYTHON) scripts/check_hold_buffers.py --build $(BUILD) --repair-stage $(CLOCK_TREE_STAGE)
+
+# PENDING ROWS
+# Each check that takes rows of signoff/pending must fail on a row under which nothing fails
+PENDING_CASE := tests/cases/pending_stale_rows
+pending-rows-case:
+	@mkdir -p $(CHECKS)/pending_case
+	@status=0; \
+	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --routed-stages "$(ROUTED_STAGES)" --pending $(PENDING_CASE) \
+		$(foreach level,$(LEVELS),$(level):placed:$(BUILD)/$(level)/$(PLACED_STAGE).def) > $(CHECKS)/pending_case/floorplan.log; \
+	[ $$? -eq 1 ] && grep -q '^FAIL pending row floorplan_trg_group_pin_sides: nothing fails under it' \
+		$(CHECKS)/pending_case/floorplan.log || status=1; \
+	$(PYTHON) scripts/check_hold_buffers.py --build $(BUILD) --repair-stage $(CLOCK_TREE_STAGE) --pending $(PENDING_CASE) \
+		> $(CHECKS)/pending_case/hold_buffers.log; \
+	[ $$? -eq 1 ] && grep -q '^FAIL pending row hold_buffers_trg_group: nothing fails under it' \
+		$(CHECKS)/pending_case/hold_buffers.log || status=1; \
+	$(PYTHON) flow/flow_gate.py --build $(BUILD) --pending $(PENDING_CASE) > $(CHECKS)/pending_case/flow_gate.log; \
+	[ $$? -eq 1 ] && grep -q '^FAIL pending row marina_trg:slack:hold/fast: nothing fails under it' \
+		$(CHECKS)/pending_case/flow_gate.log || status=1; \
+	grep -h '^FAIL pending row' $(CHECKS)/pending_case/*.log; \
+	if [ $$status -eq 0 ]; then \
+		echo "pending-rows-case: PASS, each check failed on its row under which nothing fails"; \
+	else \
+		echo "pending-rows-case: FAIL, a check did not fail on its row, logs in $(CHECKS)/pending_case"; \
+		exit 1; \
+	fi
 
 # HOLD NEED AND HOLD CELLS BY PATH CLASS
 # The top before hold repair at ff and ss, and the cells that the repairs left in the routed top, in both modes

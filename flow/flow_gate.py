@@ -142,6 +142,7 @@ def main():
     pending = read_pending(Path(arguments.pending))
 
     failures = 0
+    judged = []
     for name in arguments.levels:
         level = Level(Path(arguments.build), name, replacements)
         for check, item, judge in items():
@@ -150,6 +151,7 @@ def main():
                 passed, detail = judge(level)
             except (Missing, ValueError, OSError) as error:
                 passed, detail = False, f"cannot be judged: {error}"
+            judged.append((name, check, item, passed))
             if passed:
                 print(f"PASS {key}: {detail}")
                 continue
@@ -159,6 +161,18 @@ def main():
             else:
                 print(f"FAIL {key}: {detail}")
                 failures += 1
+
+    # A row that names an item of this gate (NAME:CHECK:ITEM) must stand on one that fails. Rows of a whole check
+    # (NAME:CHECK) are left to sign-off, whose checks share these names.
+    for key, reason in pending:
+        if len(key) < 3:
+            continue
+        named = [passed for name, check, item, passed in judged
+                 if fnmatch.fnmatchcase(name, key[0]) and check == key[1]
+                 and fnmatch.fnmatchcase(item, ":".join(key[2:]))]
+        if named and all(named):
+            print(f"FAIL pending row {':'.join(key)}: nothing fails under it in the flow, so it must be removed")
+            failures += 1
 
     print(f"flow-gate: {'FAIL' if failures else 'PASS'}, {failures} failures")
     return 1 if failures else 0

@@ -239,13 +239,38 @@ Bad input (``make power-current-case``: the top's ``VDD`` currents with 3 mA thr
 Open items
 ----------
 
-A check's miss that ``signoff/pending`` lists under a key of its own (no colon) stays open: the floorplan check
-prints it as OPEN with the row's reason and does not fail on it, and it fails on a ``floorplan_`` row under which
-nothing fails, as the sign-off command does with its rows. Seen failing on a copy of the pending list with a row
-for the partition's pin sides, which pass::
+Three checks take rows of ``signoff/pending``. A miss under its row stays open: the check prints it as OPEN with
+the row's reason and does not fail on it. A row that the check can name but under which nothing fails is a failure
+of the check, as the sign-off command treats its own rows, so a row stands only on an item that fails.
+
+========================  =================================================================================
+Check                     Its rows
+========================  =================================================================================
+``check-floorplan``       ``floorplan_`` and the item's words joined by underscores, without a colon
+``check-hold-buffers``    ``hold_buffers_LEVEL``, without a colon
+``flow-gate``             ``LEVEL:CHECK:ITEM`` that names one of its items (``*`` allowed in LEVEL and ITEM)
+========================  =================================================================================
+
+The flow gate's checks share their names with the sign-off command's (``slack``, ``routing``, ``antenna``,
+``constrained``, ``sdc``), so a row of a whole check (``LEVEL:CHECK``) is left to the sign-off command and only
+rows that name an item are judged there. The other checks take no row: any miss fails them.
+
+Bad input (``make pending-rows-case``: ``tests/cases/pending_stale_rows`` in place of the pending list, one row
+for each check under which nothing fails on run 18's build)::
 
     FAIL pending row floorplan_trg_group_pin_sides: nothing fails under it, so it must be removed
-    check-floorplan: FAIL, 1 failures, 1 open
+    FAIL pending row marina_trg:slack:hold/fast: nothing fails under it in the flow, so it must be removed
+    FAIL pending row hold_buffers_trg_group: nothing fails under it, so it must be removed
+    pending-rows-case: PASS, each check failed on its row under which nothing fails
+
+With the list as it stood after run 18, ``check-hold-buffers`` failed on its own row for the top, which had
+passed at 1.89%::
+
+    PASS marina_trg hold buffers: 922 cells (...), 3620 um2 of 191803 um2 of cells in 9_final, 1.89% (under 2%)
+    FAIL pending row hold_buffers_marina_trg: nothing fails under it, so it must be removed
+    check-hold-buffers: FAIL, 1 failures, 0 open
+
+The row was removed. ``make pending-rows-case`` runs in CI after the floorplan check.
 
 Gate-level run in test mode
 ---------------------------

@@ -6,6 +6,7 @@ import re
 import sys
 
 import layout
+from pending_rows import PendingRows
 from settings import SettingsError, lef_files, read_settings, tcl_list
 
 # TARGETS
@@ -46,32 +47,15 @@ PARTITION_SETTINGS = {"signal_layers": "met4", "clock_layers": "met4", "pdn_pin_
 TOP_SETTINGS = {"signal_layers": "met5", "clock_layers": "met5", "pdn_pin_layers": "met5"}
 
 failures = []
-pending = {}
-opened = set()
-
-
 # A miss that signoff/pending lists under floorplan_ and the item's words joined by underscores stays open and
-# is printed as such, and a floorplan_ row under which nothing fails is itself a failure
-def read_pending(path):
-    rows = {}
-    if os.path.exists(path):
-        with open(path) as handle:
-            for line in handle:
-                key, _, reason = line.strip().partition(" ")
-                if key.startswith("floorplan_") and ":" not in key:
-                    rows[key] = reason.strip() or "no reason given"
-    return rows
-
-
-def pending_key(item):
-    return "floorplan_" + re.sub(r"[^A-Za-z0-9]+", "_", item).strip("_")
+# is printed as such
+pending = None
 
 
 def report(ok, item, detail):
-    key = pending_key(item)
-    if not ok and key in pending:
-        print(f"OPEN {item}: {detail}; pending: {pending[key]}")
-        opened.add(key)
+    reason = pending.reason(pending.key(item)) if not ok and pending else None
+    if reason:
+        print(f"OPEN {item}: {detail}; pending: {reason}")
         return
     print(f"{'PASS' if ok else 'FAIL'} {item}: {detail}")
     if not ok:
@@ -370,7 +354,8 @@ def main():
     parser.add_argument("--pending", default="signoff/pending", help="the open items")
     parser.add_argument("layouts", nargs="+", help="LEVEL:placed:DEF or LEVEL:routed:DEF")
     arguments = parser.parse_args()
-    pending.update(read_pending(arguments.pending))
+    global pending
+    pending = PendingRows(arguments.pending, "floorplan_")
     arguments.routed_stages = arguments.routed_stages.split()
 
     for level in sorted({entry.split(":", 1)[0] for entry in arguments.layouts}, reverse=True):
@@ -414,10 +399,10 @@ def main():
         report([float(v) for v in size] == [float(v) for v in die], "partition size",
                f"the top plans {size[0]} x {size[1]} um, the partition is {die[0]} x {die[1]} um")
 
-    for key in sorted(set(pending) - opened):
+    for key in pending.unused():
         report(False, f"pending row {key}", "nothing fails under it, so it must be removed")
 
-    print(f"check-floorplan: {'FAIL' if failures else 'PASS'}, {len(failures)} failures, {len(opened)} open")
+    print(f"check-floorplan: {'FAIL' if failures else 'PASS'}, {len(failures)} failures, {len(pending.used)} open")
     return 1 if failures else 0
 
 

@@ -4,6 +4,7 @@ import re
 import sys
 
 import layout
+from pending_rows import PendingRows
 from settings import SettingsError, latest_stage, lef_files, read_settings, stage_number
 
 # TARGETS
@@ -18,9 +19,15 @@ PORT_BUFFER = re.compile(r"^(input|output)\d+$")
 DELAY_CELL = re.compile(r"__(dlygate|clkdlybuf|dlymetal)")
 
 failures = []
+# A level's miss that signoff/pending lists as hold_buffers_LEVEL stays open
+pending = None
 
 
-def report(ok, item, detail):
+def report(ok, item, detail, level=None):
+    reason = pending.reason(f"hold_buffers_{level}") if not ok and level and pending else None
+    if reason:
+        print(f"OPEN {item}: {detail}; pending: {reason}")
+        return
     print(f"{'PASS' if ok else 'FAIL'} {item}: {detail}")
     if not ok:
         failures.append(item)
@@ -55,15 +62,18 @@ def judge(level, stage, path, repair_stage, build):
     kinds = ", ".join(f"{count} {name.split('__')[-1]}" for name, count in sorted(masters.items()))
     report(share < HOLD_AREA_MAX, f"{level} hold buffers",
            f"{hold_count} cells ({kinds or 'none'}), {hold_area:.0f} um2 of {cell_area:.0f} um2 of cells in {stage}, "
-           f"{share:.2f}% (under {HOLD_AREA_MAX:.0f}%)")
+           f"{share:.2f}% (under {HOLD_AREA_MAX:.0f}%)", level)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--repair-stage", required=True, help="the stage that repairs hold, such as 6_cts")
+    parser.add_argument("--pending", default="signoff/pending", help="the open items")
     parser.add_argument("layouts", nargs="*", help="LEVEL=STAGE:DEF; by default each level's latest stage")
     arguments = parser.parse_args()
+    global pending
+    pending = PendingRows(arguments.pending, "hold_buffers_")
     entries = arguments.layouts
     if not entries:
         try:
@@ -79,7 +89,9 @@ def main():
             judge(level, stage, path, arguments.repair_stage, arguments.build)
         except (layout.LayoutError, SettingsError, OSError, ValueError) as error:
             report(False, f"{entry}", f"cannot be checked: {error}")
-    print(f"check-hold-buffers: {'FAIL' if failures else 'PASS'}, {len(failures)} failures")
+    for key in pending.unused():
+        report(False, f"pending row {key}", "nothing fails under it, so it must be removed")
+    print(f"check-hold-buffers: {'FAIL' if failures else 'PASS'}, {len(failures)} failures, {len(pending.used)} open")
     return 1 if failures else 0
 
 
