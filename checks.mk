@@ -9,6 +9,7 @@ ROUTED_STAGES ?= 8_route 9_final
 
 .PHONY: checks check-floorplan check-scan check-reset check-clocks check-flat check-hold-buffers pending-rows-case
 .PHONY: check-gatesim check-gatesim-case path-classes check-levels check-parasitics check-flat-timing flat-report flat-report-case level-slack level-slack-case hold-classes sram-pin-slew power-current power-current-case
+.PHONY: power-area power-area-case
 
 # Every check runs, also after one has failed
 checks:
@@ -258,6 +259,41 @@ path-classes:
 			|| { echo "path-classes: FAIL, the session ended with $$?, log in $(CHECKS)/path_classes/$$level.log"; exit 1; }; \
 		sort -t'|' -k3 -g $(CHECKS)/path_classes/$$level.txt | column -t -s'|'; \
 	done
+
+# POWER AND AREA BY GROUP
+# Where each level's power on sign-off's workload goes by group of cells, and where its cell area goes by class on
+# its final layout. The groups must add up to sign-off's power and cell area within 0.1%.
+POWER_AREA := $(CHECKS)/power_area
+POWER_AREA_RUN ?= $(BUILD)/signoff
+
+power-area:
+	@mkdir -p $(POWER_AREA)
+	@rm -f $(POWER_AREA)/report.txt
+	$(PYTHON) scripts/power_area.py --build $(BUILD) --signoff $(POWER_AREA_RUN) --out $(POWER_AREA)/report.txt $(LEVELS)
+
+# The report must fail on a copy of the partition's power table without the root buffer of its clk tree
+POWER_AREA_CASE := tests/cases/power_area_row.sed
+power-area-case:
+	@rm -rf $(POWER_AREA)/case
+	@for level in $(LEVELS); do \
+		mkdir -p $(POWER_AREA)/case/$$level/power; \
+		cp $(POWER_AREA_RUN)/$$level/report.json $(POWER_AREA)/case/$$level/; \
+		cp $(POWER_AREA_RUN)/$$level/power/instances.tsv $(POWER_AREA)/case/$$level/power/; \
+	done
+	@sed -i -f $(POWER_AREA_CASE) $(POWER_AREA)/case/trg_group/power/instances.tsv
+	@if cmp -s $(POWER_AREA_RUN)/trg_group/power/instances.tsv $(POWER_AREA)/case/trg_group/power/instances.tsv; then \
+		echo "power-area-case: FAIL, the case changed nothing in the power table"; exit 1; fi
+	@$(PYTHON) scripts/power_area.py --build $(BUILD) --signoff $(POWER_AREA)/case --out $(POWER_AREA)/case/report.txt \
+		$(LEVELS) > $(POWER_AREA)/case/report.log; \
+	status=$$?; \
+	grep '^FAIL' $(POWER_AREA)/case/report.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL power-area: trg_group power does not reconcile' $(POWER_AREA)/case/report.log \
+			&& [ ! -e $(POWER_AREA)/case/report.txt ]; then \
+		echo "power-area-case: PASS, the report failed on the missing row"; \
+	else \
+		echo "power-area-case: FAIL, the report ended with $$status"; \
+		exit 1; \
+	fi
 
 # HOLD BUFFERS
 check-hold-buffers:

@@ -329,7 +329,7 @@ a copy of the result with one spare cell moved by a site (``make eco-empty-check
 Reports and the hand-off
 ------------------------
 
-Six more targets report figures that the run records quote. Each fails on a missing or unparsed input.
+Seven more targets report figures that the run records quote. Each fails on a missing or unparsed input.
 
 =======================  ==========================================================  ============================
 Target                   What it gives                                               Bad input seen failing
@@ -346,4 +346,7 @@ Target                   What it gives                                          
                          mask pins at each corner, and how many exceed 0.04 ns       routed top: ``no figure``
 ``path-classes``         the worst setup path of each pair of register groups on a   a sign-off folder without
                          sign-off run's parasitics, with its depth and wire share    layout or parasitics
+``power-area``           each level's workload power by group of cells (clock        ``make power-area-case``
+                         network, registers, logic, SRAMs, partitions), summed to    (the partition's power table
+                         sign-off's total, and each level's cell area by class       without one cell's row)
 =======================  ==========================================================  ============================

@@ -1,0 +1,1 @@
+/^clkbuf_0_clk\t/d
