@@ -67,15 +67,15 @@
       "+test=workload",
       "+test=ring,abort_read,abort_write",
       "+test=sequencer,rearm,control_edge",
-      "+test=delay_align,status_order",
-      "+test=delay_offset",
+      "+test=delay_align,status_order,delay_offset",
       "+test=reset_clk,reset_outputs",
-      "+test=reset_ring",
+      "+test=reset_ring,reset_last_access,read_repeat",
       "+test=reset_both,reset_transfer",
       "+test=capture,scan",
       "+test=qualifier",
       "+test=random +seed=7",
-      "+test=slow_clock +clock_ns=20 +seed=3"
+      "+test=slow_clock +clock_ns=20 +seed=3",
+      "+test=read_spacing,busy_end +clock_ns=40 +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

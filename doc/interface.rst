@@ -329,7 +329,10 @@ the node is busy and always gets ``BUSY``. A write or read request that follows 
 byte 9, ten ring cycles after the previous status byte, and gets ``BUSY`` only if the transfer has not completed
 by then. Frames for other nodes need no spacing. With ``clk`` slower than its nominal frequency the transfer takes
 longer, and the host stretches the spacing with the ``clk`` period: with ``clk`` at 25 MHz a read-data frame after
-a read request needs 13 ring cycles.
+a read request needs 13 ring cycles. Sent 12 ring cycles after the read request at that clock, it gets either
+``OK`` with the held value or ``BUSY``, depending on the phase of ``clk`` against ``ring_clk``. A read-data frame
+refused with ``BUSY`` passes its data bytes unchanged and has no effect, so the register, the held value and the
+busy state stay as they were, and a later read-data frame returns the register's value.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -16,10 +16,11 @@ BENCH_KIT_MODELS := tb/sky130_sram_2kbyte_1rw1r_32x512_8.v \
 # design, which only this build compiles in (tb/trg_backdoor.sv), and +backdoor turns them on.
 BENCH_RUNS := workload ring sequencer rearm control_edge delay_align delay_offset reset_clk reset_ring reset_both \
 	reset_transfer reset_outputs capture qualifier random slow_clock scan abort_read abort_write status_order busy_end \
-	delay_clamp time_wrap
+	delay_clamp time_wrap read_repeat reset_last_access read_spacing
 BENCH_ARGS_random := +seed=7
 BENCH_ARGS_slow_clock := +clock_ns=20 +seed=3
 BENCH_ARGS_busy_end := +clock_ns=40 +seed=3
+BENCH_ARGS_read_spacing := +clock_ns=40 +seed=3
 
 BENCH_FLAGS := --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	-DFUNCTIONAL -DUNIT_DELAY=\#0 --top-module marina_trg_tb
@@ -44,9 +45,9 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BUILD)/marina_trg_tb
 	last=$$(grep -v '^- ' $(BENCH_BUILD)/$*.log | tail -n 1); \
 	cycles=$$(sed -n 's/^FIGURE cycles //p' $(BENCH_BUILD)/$*.log); \
 	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $(BENCH_BUILD)/$*.log; then \
-		printf '%-14s pass  %8s cycles  %6.2f s\n' $* "$$cycles" $$seconds; \
+		printf '%-18s pass  %8s cycles  %6.2f s\n' $* "$$cycles" $$seconds; \
 	else \
-		printf '%-14s FAIL  %8s cycles  %6.2f s  (%s)\n' $* "$$cycles" $$seconds $(BENCH_BUILD)/$*.log; \
+		printf '%-18s FAIL  %8s cycles  %6.2f s  (%s)\n' $* "$$cycles" $$seconds $(BENCH_BUILD)/$*.log; \
 		exit 1; \
 	fi
 

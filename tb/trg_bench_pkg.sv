@@ -626,14 +626,16 @@ package trg_bench_pkg;
       return ordered;
     endfunction
 
-    // Reads in node order round robin and compares with the expected values.
-    task read_batch(reg_access_t items [$], string what);
+    // Reads in node order round robin and compares with the expected values. With complement set, each read
+    // request carries the complement of the expected value in its data bytes, which pass unchanged.
+    task read_batch(reg_access_t items [$], string what, bit complement = 0);
       host_frame requests [$];
       host_frame answers [$];
       reg_access_t ordered [$];
       ordered = round_robin(items);
       foreach (ordered[i]) begin
-        requests.push_back(send(OP_READ_REQUEST, ordered[i].node, ordered[i].address, random64()));
+        requests.push_back(send(OP_READ_REQUEST, ordered[i].node, ordered[i].address,
+                                complement ? ~ordered[i].data : random64()));
         if (i + 1 == ordered.size() || ordered[i+1].node <= ordered[i].node) begin
           for (int j = answers.size(); j <= i; j++) answers.push_back(send(OP_READ_DATA, ordered[j].node,
                                                                            ordered[j].address, random64()));
@@ -3498,6 +3500,208 @@ package trg_bench_pkg;
       control(2'b00);
     endtask
 
+    // REGISTERS AND THE LAST TRANSFER
+    // A node's clk side keeps the address and data of its last transfer, a read request's data bytes included.
+    // Every writable register is read twice, each read request carrying the complement of the register's value, so
+    // a register that takes that data without a write differs at the second read.
+    task test_read_repeat();
+      reg_access_t items [$];
+      for (int k = 0; k < NODES; k++) begin
+        bit [7:0] list [$];
+        node_registers(k, list);
+        foreach (list[i]) begin
+          bit [63:0] value;
+          if (k == 0 && (list[i] == ADDR_STATUS || list[i] == ADDR_OCCURRENCES || list[i] == ADDR_CONTROL)) continue;
+          value = random64() & width_mask(register_width(k, list[i]));
+          if (k == 0 && list[i] == ADDR_DELAY) value = $urandom_range(DELAY_MAX, DELAY_MIN);
+          items.push_back(access(k, list[i], value));
+        end
+      end
+      write_batch(items);
+      read_batch(items, "first read", 1);
+      read_batch(items, "second read", 1);
+    endtask
+
+    // Register whose write or read is the last transfer of node k before rst_n in the given round
+    function bit [7:0] last_access_register(int k, int round);
+      if (k == 0) begin
+        case (round % 4)
+          0: return ADDR_EVENT_MASK + 8'($urandom_range(EVENTS - 1));
+          1: return ADDR_ADVANCE_MASK + 8'($urandom_range(4 * LEVELS - 1));
+          2: return ADDR_LAST_LEVEL;
+          default: return ADDR_DELAY;
+        endcase
+      end
+      if (round < 2) return ADDR_MASK + 8'd24;
+      case ((round + k) % 4)
+        0: return ADDR_LOW + 8'(4 * $urandom_range(UNITS - 1));
+        1: return ADDR_HIGH + 8'(4 * $urandom_range(UNITS - 1));
+        2: return ADDR_MASK + 8'(4 * $urandom_range(UNITS - 1));
+        default: return ADDR_TERM_SELECT + 8'($urandom_range(TERMS - 1));
+      endcase
+    endfunction
+
+    // rst_n alone while the last transfer of every node was a write or a read request of one register, which must
+    // read its reset value from the first frame after the reset on. The first two rounds take MASK[6].
+    task test_reset_last_access();
+      for (int round = 0; round < 8; round++) begin
+        reg_access_t items [$];
+        bit read;
+        read = round % 2;
+        for (int k = 0; k < NODES; k++) begin
+          bit [7:0] address;
+          bit [63:0] value;
+          address = last_access_register(k, round);
+          value = (random64() | 64'h1) & width_mask(register_width(k, address));
+          if (k == 0 && address == ADDR_DELAY) value = $urandom_range(DELAY_RESET - 1, DELAY_MIN);
+          items.push_back(access(k, address, value));
+        end
+        write_batch(items);
+        if (read) read_batch(items, "read request before rst_n", 1);
+        settle();
+        pulse_rst(RESET_NS);
+        if (read) read_reset_values(items, "rst_n after a read request of the register");
+        else read_reset_values(items, "rst_n after a write of the register");
+      end
+    endtask
+
+    // READ SPACING
+    // A read request and a read-data frame for the same node with exactly the given number of idle ring cycles
+    // between the request's status byte and the read data's first byte. busy returns the read data's refusal, and
+    // offset how long after the ring edge that took the request's status byte at the node the next clk edge came.
+    task spaced_read(int node, bit [7:0] address, bit [63:0] expected, int spacing, output bit busy,
+                     output real offset);
+      host_frame request;
+      host_frame answer;
+      host_frame again;
+      trg_frame seen;
+      bit [63:0] sent;
+      real status_time;
+      real cycles;
+      string what;
+      what = $sformatf("read data of node %0d address 0x%02h %0d ring cycles after a read request", node, address,
+                       spacing);
+      busy = 0;
+      request = send(OP_READ_REQUEST, node, address, random64());
+      while (!request.started) @(posedge vif.ring_clk);
+      after_ring_edge(request.key + FRAME_BYTES - 1 + spacing);
+      if (ring_current != null || ring_queue.size() > 0) bench_error(what, "an idle ring host", "a frame in progress");
+      answer = send(OP_READ_DATA, node, address, random64());
+      answer.no_gap = 1;
+      expect_status(request, STATUS_OK, $sformatf("read request of node %0d before spaced read data", node));
+      wait_frame(answer);
+      if (answer.key != request.key + FRAME_BYTES + spacing) begin
+        bench_error(what, $sformatf("first byte at ring edge %0d", request.key + FRAME_BYTES + spacing),
+                    $sformatf("at ring edge %0d", answer.key));
+      end
+
+      // the node takes the status byte at ring edge key + 10 + node, edge n being at ring_phase + (n - 1) periods
+      status_time = ring_phase + (request.key + FRAME_BYTES - 2 + node) * ring_period;
+      cycles = (status_time - clk_phase) / clk_period;
+      offset = (cycles - $floor(cycles + 1.0e-6)) * clk_period;
+      offset = (offset < 1.0e-3) ? 0.0 : clk_period - offset;
+
+      seen = model.frame(answer.key);
+      if (seen == null || !seen.complete) begin
+        bench_error(what, "the frame on ring_out", "none");
+        return;
+      end
+      for (int i = 0; i < 8; i++) sent[8*i +: 8] = answer.bytes[2+i];
+      if (seen.status_seen == STATUS_OK) begin
+        if (seen.data_seen !== expected) bench_error(what, $sformatf("OK and %h", expected),
+                                                     $sformatf("OK and %h", seen.data_seen));
+        return;
+      end
+      if (seen.status_seen != STATUS_BUSY) begin
+        bench_error(what, "OK or BUSY", status_name(seen.status_seen));
+        return;
+      end
+      busy = 1;
+      if (seen.data_seen !== sent) bench_error({what, ", BUSY"}, $sformatf("data bytes %h unchanged", sent),
+                                               $sformatf("%h", seen.data_seen));
+
+      // a refused frame leaves the held value and the busy state, so the next read data returns the register
+      again = send(OP_READ_DATA, node, address, random64());
+      again.no_gap = 1;
+      expect_status(again, STATUS_OK, {what, ", then read data after the BUSY frame"});
+      seen = model.frame(again.key);
+      if (seen != null && seen.complete && seen.data_seen !== expected) begin
+        bench_error({what, ", then read data after the BUSY frame"}, $sformatf("%h", expected),
+                    $sformatf("%h", seen.data_seen));
+      end
+    endtask
+
+    // Read data 12 and 13 ring cycles after a read request at every node, over sixteen phases of clk against
+    // ring_clk. The first phase puts clk edges on ring edges, and each later one moves them later by a sixteenth of
+    // a clk period. 13 cycles must give OK at any clk down to 25 MHz, and 12 at the nominal clk. At a slower clk 12
+    // gives OK with the register's value or BUSY with no effect.
+    localparam int SPACING_PHASES = 16;
+
+    task test_read_spacing();
+      bit [7:0] address [NODES][2];
+      bit [63:0] value [NODES][2];
+      int held [NODES];
+      int busy_count [2];
+      reg_access_t items [$];
+      bit nominal;
+      real start_phase;
+      real shift;
+      nominal = clk_period <= 1.01 * NOMINAL_CLK_NS;
+      start_phase = clk_phase;
+      if (clk_period > 1.001 * ring_period) begin
+        bench_error("read_spacing clock", "clk period at most 40 ns", $sformatf("%0.3f ns", clk_period));
+      end
+      for (int k = 0; k < NODES; k++) begin
+        for (int j = 0; j < 2; j++) begin
+          address[k][j] = (k == 0) ? ADDR_EVENT_MASK + 8'(4 + j) : ADDR_MASK + 8'(4 * (3 * k + j));
+          value[k][j] = random64() & width_mask(register_width(k, address[k][j]));
+          items.push_back(access(k, address[k][j], value[k][j]));
+        end
+        held[k] = 0;
+      end
+      write_batch(items);
+      busy_count[0] = 0;
+      busy_count[1] = 0;
+
+      for (int phase = 0; phase < SPACING_PHASES; phase++) begin
+        string row;
+        real offset;
+        // Clk edges move only while nothing crosses, and always later, so that no clk cycle is shortened.
+        settle();
+        if (phase == 0) begin
+          shift = (ring_phase - clk_phase) / clk_period;
+          shift = (shift - $floor(shift)) * clk_period;
+        end
+        else shift = clk_period / SPACING_PHASES;
+        clk_phase = clk_phase + shift;
+        wait_clk(4);
+        row = "";
+        for (int spacing = 12; spacing <= 13; spacing++) begin
+          row = {row, $sformatf("  %0d cycles:", spacing)};
+          for (int k = 0; k < NODES; k++) begin
+            bit busy;
+            held[k] = 1 - held[k];
+            spaced_read(k, address[k][held[k]], value[k][held[k]], spacing, busy, offset);
+            row = {row, busy ? " BUSY" : " OK"};
+            if (busy) busy_count[spacing - 12]++;
+            if (busy && (spacing == 13 || nominal)) begin
+              bench_error($sformatf("read data of node %0d %0d ring cycles after a read request, clk %0.2f ns", k,
+                                    spacing, clk_period), "OK", "BUSY");
+            end
+          end
+        end
+        $display("read_spacing: phase %2d, clk edge %5.2f ns after the status edge,%s", phase, offset, row);
+      end
+      $display("read_spacing: BUSY at 12 cycles %0d of %0d, at 13 cycles %0d of %0d", busy_count[0],
+               NODES * SPACING_PHASES, busy_count[1], NODES * SPACING_PHASES);
+      read_batch(items, "registers after the spaced reads");
+
+      // back to the starting phase for the tests chained after this one
+      settle();
+      shift = (start_phase - clk_phase) / clk_period;
+      clk_phase = clk_phase + (shift - $floor(shift)) * clk_period;
+    endtask
+
     function bit [63:0] lookup(reg_access_t list [$], int node, bit [7:0] address);
       foreach (list[i]) if (list[i].node == node && list[i].address == address) return list[i].data;
       return 0;
@@ -3674,6 +3878,9 @@ package trg_bench_pkg;
           "reset_transfer": test_reset_transfer();
           "reset_outputs": test_reset_outputs();
           "control_edge": test_control_edge();
+          "read_repeat": test_read_repeat();
+          "reset_last_access": test_reset_last_access();
+          "read_spacing": test_read_spacing();
           default: bench_error("plusarg +test", "a known test name", tests[i]);
         endcase
       end
