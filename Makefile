@@ -498,6 +498,26 @@ handoff-check-cases:
 		exit 1; \
 	fi
 
+# MUTANTS IN RTL SIMULATION
+# A mutant of the sign-off command's draw, written as a patch in tests/cases/mutants/, applied to a copy of the RTL
+# and run against the bench at the design's period. MUTANT_RUNS picks runs (bench-NAME) and MUTANT_ARGS adds
+# plusargs to each; the target fails where a run fails, which is what a caught mutant must do.
+MUTANT ?= tests/cases/mutants/busy_end.patch
+MUTANT_RUNS ?= bench
+MUTANT_ARGS ?=
+MUTANT_ROOT = $(BUILD)/mutants/$(basename $(notdir $(MUTANT)))
+
+.PHONY: mutant-bench
+mutant-bench:
+	@rm -rf $(MUTANT_ROOT)
+	@mkdir -p $(MUTANT_ROOT)
+	@cp -r rtl $(MUTANT_ROOT)/
+	@patch -s -d $(MUTANT_ROOT) -p1 < $(MUTANT)
+	@echo "mutant $(MUTANT): $(MUTANT_RUNS) $(MUTANT_ARGS)"
+	$(MAKE) --no-print-directory -f tb/bench.mk $(MUTANT_RUNS) BENCH_PERIOD_NS=$(CLK_PERIOD_NS) \
+		BENCH_BUILD=$(MUTANT_ROOT)/bench BENCH_RTL="$$(ls $(MUTANT_ROOT)/rtl/*.sv | sort | tr "\n" " ")" \
+		$(if $(MUTANT_ARGS),$(foreach run,$(patsubst bench-%,%,$(filter bench-%,$(MUTANT_RUNS))),BENCH_ARGS_$(run)="$(MUTANT_ARGS)"))
+
 # FLOW GATE
 # Judges the final reports of both levels, and fails on what signoff/pending does not list
 flow-gate:

@@ -7,7 +7,8 @@ revised plan added S1 to S4, a reading of the inverter clock tree C1 to C4, a re
 clock trim after routing and the automatic re-arm of release 1.2 D1 to D9, and a reading of release 1.3 (the
 re-arm in the RTL, the port and reset hold repair, the trim's bounds, the scan order and the new tests) E1 to E7,
 and a reading of the 2.0 speed grade at 125 MHz (the plan's section Speed grade 2.0, the frame spacing, the
-partition budgets and the RTL changes) F1 to F3.
+partition budgets and the RTL changes) F1 to F3. Release 2.0.1 changes no design and adds the test that covers
+F2.
 
 .. list-table::
    :header-rows: 1
@@ -299,12 +300,14 @@ partition budgets and the RTL changes) F1 to F3.
        ring edge 15, and the frame's address byte is decided on the state left by edge 14. At 125 MHz the node is
        free after edge 8.
      - minor
-     - The interface specification states that its 12-cycle spacing holds at the nominal frequencies and that a
-       read-data frame after a read request needs 13 ring cycles when ``clk`` is slower than ``ring_clk``. The
-       bench stretches its spacing with the clock period, so no test sends 12 cycles at 40 ns. Raising the
-       acknowledge from the read strobe, as in 1.3, and loading the holding register a cycle later would keep 12
-       cycles there, but makes the crossing rest on the synchronizers' latency, and was not taken.
-     - not covered by a test (listed in the README)
+     - The interface specification states that its 12-cycle spacing holds at the nominal frequencies, that a
+       read-data frame after a read request needs 13 ring cycles when ``clk`` is slower than ``ring_clk``, and
+       that at 12 cycles it gets ``OK`` or ``BUSY`` depending on the clocks' phase, a ``BUSY`` frame having no
+       effect. Raising the acknowledge from the read strobe, as in 1.3, and loading the holding register a cycle
+       later would keep 12 cycles there, but makes the crossing rest on the synchronizers' latency, and was not
+       taken.
+     - ``read_spacing`` at 40 ns in the sign-off bench (``BUSY`` at 12 cycles only with the clock edges
+       coinciding, ``OK`` at 13 in all 16 phases) and at 8.0 and 9.09 ns in ``make -f tb/bench.mk bench``
    * - F3
      - The partition budget table put ``rst_n`` in the row of ``sample_in``. From the same build, the partition
        takes 2.64 ns behind ``rst_n`` and the top 3.74 ns, 0.66 ns of margin on each side, not 1.6 and 3.2 ns.

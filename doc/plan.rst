@@ -970,68 +970,78 @@ Verification
 The self-checking top-level testbench runs these tests against a reference model written from the interface
 specification:
 
-==================  ===============================================================================================
-Run                 Covers
-==================  ===============================================================================================
-``workload``        sustained random traffic at one word per cycle, throughput and event latency, activity for power
-``ring``            frame format, hop counts, every status code, frame spacing, register read-back and reset values
-``sequencer``       counts of 0, 1, 2 and 65535, back-to-back occurrences, advance against restart, arming,
-                    firing, status read while running
-``rearm``           ``REARM``'s read-back, segmented firings with one mark and a one-cycle ``trigger_out`` pulse each,
-                    ``STATUS`` and ``OCCURRENCES`` while re-arming, ``ARMED`` refusals, ``CONTROL`` writes landing in
-                    the cycle of a firing and of a self re-arm, and each reset alone while re-arming
-``control_edge``    ``CONTROL`` written under a stream of advance and store events (arming, disarming, and with
-                    ``REARM`` writes, at least one of which meets a firing and one a self re-arm), the store bit of
-                    the word at the landing edge, which the marked word or a read of ``OCCURRENCES`` ties to one edge
-``delay_align``     mark and store bits on their own word at the smallest, a middle and the largest ``D``, with an
-                    irregular valid pattern
-``delay_offset``    ``D`` rewritten up, down, unchanged and twice in a row, refused values
-``reset_clk``       ``rst_n`` alone in mid-traffic, in each cycle of a ring transfer, at its minimum length, and the
-                    first access after it
-``reset_ring``      ``ring_rst_n`` alone in the same way
-``reset_both``      both resets together from a random start state
-``reset_transfer``  both resets together at their minimum length in each ring cycle of a write and of a read request
-                    and its crossing, then in each ``clk`` cycle from the request's rise to the ring cycle after it
-                    is cleared, at the top's node and the last partition, each followed by a write at the first
-                    ring edge served and a read-data frame
-``reset_outputs``   each reset alone and both together asserted in a cycle in which every output that they clear is
-                    1, the outputs read 0 before the next clock edge, and ``CONTROL`` after each
-``capture``         the capture bus delay on every bit, through resets
-``qualifier``       equal, in range and out of range at the bounds, every select bit of every term of every
-                    partition, bounds differing only in bit 0 over all 64 bits and column copies, invalid words
-``random``          random configuration and traffic against the reference model
-``slow_clock``      the ring transfer with the sample clock at 20 ns, where the handshake takes longer
-``scan``            a capture with ``test_mode`` high (every event high and low, the sequencer firing), ``rst_n`` and
-                    ``ring_rst_n`` without their synchronizers around ring frames, a shift of 5,700 ``clk`` and
-                    1,300 ring cycles with random scan inputs, then both resets, reset values and a trigger with the
-                    trace checked from timestamp 0
-``abort_read``      read-data frames cut after each of bytes 1 to 10 at every node, on and off the held address, the
-                    bytes that passed, and a read-data frame, write or read request right after each
-``abort_write``     write and read-request frames cut after each of bytes 1 to 10 at every node, each followed with
-                    no gap by a read-data frame, write or read request, and the registers and held values after them
-``status_order``    frames to which several status conditions apply: operation 3 on level registers while armed,
-                    on bad ``DELAY`` data, on read-only, unknown and held addresses and with no gap after a write,
-                    read data right after a read request on an unknown or the previously held address, and every
-                    kind of frame while ``rst_n`` holds the nodes
-``busy_end``        a read request with no gap after a write and after a read request, and operation 3 with no gap
-                    after a write, at every node, with the sample clock at 40 ns
-``delay_clamp``     ``D`` of 0 to 5 deposited into ``DELAY`` as a scan shift would leave it, the trace at the clamped
-                    offset, read-back and refused writes
-``time_wrap``       the timestamp counter deposited near its wrap, at the smallest and the largest ``D``
-==================  ===============================================================================================
+=======================  ===============================================================================================
+Run                      Covers
+=======================  ===============================================================================================
+``workload``             sustained random traffic at one word per cycle, throughput and event latency, activity for power
+``ring``                 frame format, hop counts, every status code, frame spacing, register read-back and reset values
+``sequencer``            counts of 0, 1, 2 and 65535, back-to-back occurrences, advance against restart, arming,
+                         firing, status read while running
+``rearm``                ``REARM``'s read-back, segmented firings with one mark and a one-cycle ``trigger_out`` pulse each,
+                         ``STATUS`` and ``OCCURRENCES`` while re-arming, ``ARMED`` refusals, ``CONTROL`` writes landing in
+                         the cycle of a firing and of a self re-arm, and each reset alone while re-arming
+``control_edge``         ``CONTROL`` written under a stream of advance and store events (arming, disarming, and with
+                         ``REARM`` writes, at least one of which meets a firing and one a self re-arm), the store bit of
+                         the word at the landing edge, which the marked word or a read of ``OCCURRENCES`` ties to one edge
+``delay_align``          mark and store bits on their own word at the smallest, a middle and the largest ``D``, with an
+                         irregular valid pattern
+``delay_offset``         ``D`` rewritten up, down, unchanged and twice in a row, refused values
+``reset_clk``            ``rst_n`` alone in mid-traffic, in each cycle of a ring transfer, at its minimum length, and the
+                         first access after it
+``reset_ring``           ``ring_rst_n`` alone in the same way
+``reset_both``           both resets together from a random start state
+``reset_transfer``       both resets together at their minimum length in each ring cycle of a write and of a read request
+                         and its crossing, then in each ``clk`` cycle from the request's rise to the ring cycle after it
+                         is cleared, at the top's node and the last partition, each followed by a write at the first
+                         ring edge served and a read-data frame
+``reset_outputs``        each reset alone and both together asserted in a cycle in which every output that they clear is
+                         1, the outputs read 0 before the next clock edge, and ``CONTROL`` after each
+``capture``              the capture bus delay on every bit, through resets
+``qualifier``            equal, in range and out of range at the bounds, every select bit of every term of every
+                         partition, bounds differing only in bit 0 over all 64 bits and column copies, invalid words
+``random``               random configuration and traffic against the reference model
+``slow_clock``           the ring transfer with the sample clock at 20 ns, where the handshake takes longer
+``scan``                 a capture with ``test_mode`` high (every event high and low, the sequencer firing), ``rst_n`` and
+                         ``ring_rst_n`` without their synchronizers around ring frames, a shift of 5,700 ``clk`` and
+                         1,300 ring cycles with random scan inputs, then both resets, reset values and a trigger with the
+                         trace checked from timestamp 0
+``abort_read``           read-data frames cut after each of bytes 1 to 10 at every node, on and off the held address, the
+                         bytes that passed, and a read-data frame, write or read request right after each
+``abort_write``          write and read-request frames cut after each of bytes 1 to 10 at every node, each followed with
+                         no gap by a read-data frame, write or read request, and the registers and held values after them
+``status_order``         frames to which several status conditions apply: operation 3 on level registers while armed,
+                         on bad ``DELAY`` data, on read-only, unknown and held addresses and with no gap after a write,
+                         read data right after a read request on an unknown or the previously held address, and every
+                         kind of frame while ``rst_n`` holds the nodes
+``busy_end``             a read request with no gap after a write and after a read request, and operation 3 with no gap
+                         after a write, at every node, with the sample clock at 40 ns
+``delay_clamp``          ``D`` of 0 to 5 deposited into ``DELAY`` as a scan shift would leave it, the trace at the clamped
+                         offset, read-back and refused writes
+``time_wrap``            the timestamp counter deposited near its wrap, at the smallest and the largest ``D``
+``read_repeat``          every writable register of every node written, then read twice, each read request carrying the
+                         complement of the register's value in its data bytes
+``reset_last_access``    ``rst_n`` alone while each node's last transfer was a write or a read request of one
+                         register (``MASK[6]`` of every partition in the first two rounds), which must read its reset
+                         value from the first frame after the reset
+``read_spacing``         read data exactly 12 and 13 ring cycles after a read request at every node, over 16 phases of
+                         ``clk`` against ``ring_clk``, with the sample clock at 40 ns
+=======================  ===============================================================================================
 
 The sign-off bench allows twelve runs, so a run may chain tests, each from a reset of both domains:
 ``abort_read`` and ``abort_write`` follow ``ring``, ``rearm`` and ``control_edge`` follow ``sequencer``,
-``status_order`` follows ``delay_align``, ``reset_outputs`` follows ``reset_clk``, ``reset_transfer`` follows
-``reset_both`` and ``scan`` follows ``capture``. ``make -f tb/bench.mk bench`` runs every test alone in an RTL build
-that also compiles ``tb/trg_backdoor.sv``. Only there run ``delay_clamp`` and ``time_wrap``, which deposit values
-into the design's registers by hierarchical name. The sign-off bench must not reach inside the design, because it
-also runs on netlists. ``busy_end`` needs a run of its own with the sample clock at 40 ns, and the sign-off bench
-has none left. So these three are not part of the sign-off command's coverage and mutants, and CI, which calls
-only the sign-off command, does not run them. The RTL build also checks that no SRAM word changes over capture and
-shift and that the scan outputs stay 0 in shift.
+``status_order`` and ``delay_offset`` follow ``delay_align``, ``reset_outputs`` follows ``reset_clk``,
+``reset_last_access`` and ``read_repeat`` follow ``reset_ring``, ``reset_transfer`` follows ``reset_both``,
+``scan`` follows ``capture``, and ``busy_end`` follows ``read_spacing`` in the run with the sample clock at 40 ns.
+``make -f tb/bench.mk bench`` runs every test alone in an RTL build that also compiles ``tb/trg_backdoor.sv``.
+Only there run ``delay_clamp`` and ``time_wrap``, which deposit values into the design's registers by
+hierarchical name. The sign-off bench must not reach inside the design, because it also runs on netlists. So
+these two are not part of the sign-off command's coverage and mutants, and CI, which calls only the sign-off
+command, does not run them. The RTL build also checks that no SRAM word changes over capture and shift and that
+the scan outputs stay 0 in shift. The partition's sign-off configuration runs the same list (``designs/trg_group.json``)
+with the partition's netlist under the top's RTL.
 
-Each test added for release 1.3 was seen to fail on a copy of the RTL with one fault put in by hand:
+In release 1.3 each test added then was seen to fail on a copy of the RTL with the one fault below edited in, built
+and run with the bench of that release. Those copies were not kept.
 
 ==================  ======================================================================  =================
 Test                Fault                                                                   Also failing
@@ -1048,8 +1058,8 @@ Test                Fault                                                       
 
 Operation 3 is decided at byte 9, ten ring edges after the previous status byte. With the sample clock at 9.09 ns
 the node is free again after edge 7, so the frame with no gap in ``status_order`` meets a busy node with ``clk`` at
-40 ns but not at 9.09 or 20 ns. The sign-off bench has no run at that clock, so its coverage and mutants do not see
-this fault.
+40 ns but not at 9.09 or 20 ns. From release 2.0.1 the sign-off bench runs ``busy_end`` after ``read_spacing`` at
+that clock, so its coverage and mutants see this fault.
 
 The coverage that ``control_edge``, ``reset_transfer`` and ``rearm`` claim is checked in the run, not left to the
 seed. ``control_edge`` repeats its ``REARM`` rounds, up to 24, until one write has met a firing and one a self
@@ -1106,44 +1116,62 @@ The testbench copies the scan outputs into its interface only when they change. 
 directly, the simulator did not converge on the final netlist's AND, because it reruns the logic that reads the
 interface on every write of a member that the bench reads, changed or not.
 
+Each mutant discussed below is kept as a patch in ``tests/cases/mutants/`` and run against the bench by
+``make mutant-bench MUTANT=tests/cases/mutants/NAME.patch``, which applies it to a copy of ``rtl/`` and runs every
+test of ``make -f tb/bench.mk bench`` at the design's period (``MUTANT_RUNS`` and ``MUTANT_ARGS`` select runs and
+add plusargs). The results below are from the 2.0.1 bench and RTL (run 19).
+
+====================================  ==========================================  =====================================
+Patch                                 Change                                      Result of ``make mutant-bench``
+====================================  ==========================================  =====================================
+``mask_write_strobe.patch``           write strobe inverted at the mask gate of   ``read_repeat``, ``reset_last_access``
+                                      unit 6 in every partition                   and ``read_spacing`` fail, the other
+                                                                                  23 tests pass
+``request_seen.patch``                ``request_seen`` inverted in the four       ``read_spacing`` fails (``BUSY`` at
+                                      partitions' nodes (``READ_WIDTH`` 64)       13 ring cycles), the other 25 pass
+``busy_end.patch``                    busy state ends when the request drops,     every test passes
+                                      in every node
+``term_select_gate_clock.patch``      clock inverted at the gate of               every test passes
+                                      ``TERM_SELECT[22]`` in every partition
+====================================  ==========================================  =====================================
+
+A mutant that inverts the write strobe at one unit's mask gate clocks that register in every ``clk`` cycle
+without a write while the clk-domain copy of the node's held address points at it, and loads the held data. Read
+requests load the held address and data too, with the request's data bytes, which the interface specification
+lets the host choose. ``read_repeat`` reads every register twice with the complement of its value in the request's
+data bytes, so the second read returns the complement. ``reset_last_access`` ends on a write or a read request of
+``MASK[6]`` before ``rst_n``, and the mutant reloads the value in the first cycle after the reset, where the
+specification asks for the reset value. Both were added for release 2.0.1, and the sign-off command's mutant
+check catches this mutant (control mutants 20 of 20 at the partition).
+
+A mutant that inverts the register holding the previous synchronized request (``request_seen``) makes the write or
+read strobe of a transfer rise one ``clk`` cycle later and repeat in every cycle until the request has dropped,
+and the acknowledge rise one ``clk`` cycle later. The repeats write the value that the register already holds, or
+load the read holding register with the same value. The later acknowledge keeps the node busy one ring cycle
+longer, and with ``clk`` at 40 ns that makes a read-data frame sent 13 ring cycles after a read request get
+``BUSY``, where the specification asks for ``OK``. ``read_spacing`` sends that frame from release 2.0.1 on, and
+the sign-off command's mutant check catches this mutant as well.
+
 A mutant that ends a node's busy state when its request drops, rather than when the acknowledge has returned
 low, survives at both levels. It shows only if a later frame of the node is accepted while the acknowledge of the
 previous transfer is still high on the ring side, so that the new read copies the old read value. The earliest
 such frame follows with no gap and raises its request 12 ring edges after the previous status byte. With the
 sample clock at least as fast as ``ring_clk``, as the interface specification assumes, the acknowledge is low
-again by edge 11: it rises about 4 ``clk`` periods after the request, passes two ring stages, drops the request,
+again by then: it rises about 4 ``clk`` periods after the request, passes two ring stages, drops the request,
 and falls about 3 ``clk`` periods later, again behind two ring stages. ``busy_end`` at 40 ns therefore sees the
 mutant only in the status of the frames with no gap, ``BUSY`` from the design and ``OK`` from the mutant, which
-the specification both allows. In RTL simulation with the mutant applied by hand, ``busy_end`` fails with the
-sample clock at 45, 50 and 60 ns and passes at 40 to 44 ns, and the design passes at all of them. A sample
-clock slower than ``ring_clk`` lies outside the range that the specification covers.
+the specification both allows: with seed 3 the design refuses all 30 frames with no gap and the mutant accepts
+all 30. ``make mutant-bench MUTANT=tests/cases/mutants/busy_end.patch MUTANT_RUNS=bench-busy_end
+MUTANT_ARGS="+clock_ns=C +seed=3"`` fails at C of 45, 50 and 60 ns and passes at 40 ns, and the design passes
+``busy_end`` at all four. A sample clock slower than ``ring_clk`` lies outside the range that the specification
+covers.
 
 A mutant that inverts the clock at the gate of ``TERM_SELECT[22]`` survives at the partition level. The gate's
 latch then opens while ``clk`` is high, so the register loads on the falling ``clk`` edge inside the cycle of the
 write strobe rather than on the rising edge that ends it. The write lands half a ``clk`` period earlier with the
 same data, and the interface specification (Operations) leaves free the cycle at which a write lands. In a shift
-the register loads on every falling edge instead of every rising one, and a shift may leave any value. With the
-mutant applied by hand in RTL simulation, every test of ``make -f tb/bench.mk bench`` passes. No port can show the
-mutant within the specification.
-
-A mutant that inverts the register holding the previous synchronized request (``request_seen``) also survives at
-the partition level. The write or read strobe of a transfer then rises one ``clk`` cycle later and repeats in every
-cycle until the request has dropped, and the acknowledge rises one ``clk`` cycle later. The repeats write the value
-that the register already holds, or load the read holding register with the same value, because nothing else writes
-a partition register while the transfer lasts and a ``clk``-domain reset clears the request before the domain
-leaves reset. The later acknowledge keeps the node busy about one ring cycle longer. With the mutant applied by
-hand to every ring node in RTL simulation, every test of ``make -f tb/bench.mk bench`` passes, and the longest busy
-state grows from 6 to 7 ring cycles at the nominal clock, from 8 to 9 at 20 ns and from 11 to 12 at 40 ns. That
-stays within the specification's bound of 12 at nominal frequencies, and a frame with no gap is decided 10 ring
-cycles after the previous status byte, so at the nominal clock it gets ``OK`` from both. A request that the
-synchronizer passes for a single ``clk`` cycle is dropped by the mutant and lands in the design. Only
-``ring_rst_n`` asserted within about two ``clk`` cycles of the request rising makes one, and the specification lets
-that write complete or not at all. So this mutant cannot be seen at the ports either.
-
-With the tests added for release 1.3 we applied the three mutants by hand again. Every test of
-``make -f tb/bench.mk bench`` passes with each of them. ``busy_end`` at 40 ns gets ``OK`` for all 30 frames with no
-gap from the busy-state mutant with each of 16 seeds, which set different phases between the two clocks, and
-``BUSY`` for all 30 from the design with four of them. The specification allows both.
+the register loads on every falling edge instead of every rising one, and a shift may leave any value. No port can
+show the mutant within the specification.
 
 No test shows the RTL breaking a rule of the interface specification, so no miss is listed.
 
