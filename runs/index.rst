@@ -37,6 +37,8 @@ Run    Level        Stage       Clocks        WNS (ns)  TNS (ns)  Hold (ns)  Ove
 17     marina_trg   sign-off    extracted     +0.60     0.00      +0.05      none      0          193,717 (build o; gatesim open)
 18     trg_group    sign-off    extracted     0.00      0.00      +0.07      none      0          222,289 (SIGNOFF PASS)
 18     marina_trg   sign-off    extracted     +0.60     0.00      +0.05      none      0          193,717 (SIGNOFF OPEN, tool row)
+19     trg_group    sign-off    extracted     0.00      0.00      +0.07      none      0          222,289 (SIGNOFF PASS)
+19     marina_trg   sign-off    extracted     +0.60     0.00      +0.05      none      0          193,717 (SIGNOFF OPEN, tool row)
 =====  ===========  ==========  ============  ========  ========  =========  ========  =========  ==========================
 
 Records
@@ -60,6 +62,7 @@ Records
 - Release 1.3 at 8.0 ns: where the 2.0 speed grade fails before any change, by class of path (run 16)
 - Closing the 2.0 speed grade: reference register, input hold, strip bound, SRAM supply, gate-level run (run 17)
 - Release 2.0 sign-off: make signoff from a clean checkout at 8.0 ns, with the hand-off (run 18)
+- Release 2.0.1 sign-off: new tests and the mutants they catch, open rows, power and area by group (run 19)
 - Flat timing of run 18 by class of path, and the worst ten paths of each class (generated)
 - Each level of run 18 alone, worst slack by kind of endpoint (generated)
 - Own checks, with the bad input each was seen to fail on
