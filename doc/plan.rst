@@ -291,7 +291,9 @@ for a read. With the spacing of the interface specification, section Frame spaci
 reaches the node at edge 13 at the earliest. Its first decision, on the address byte of a read-data frame, is
 registered at edge 15 and sees the busy state as left by edge 14. So 12 cycles of spacing cover the nominal
 125 MHz sample clock with 6 edges to spare. With ``clk`` slowed to 25 MHz a read-data frame sent 12 cycles after
-a read request may get ``BUSY``, so the interface specification asks for 13 there.
+a read request may get ``BUSY``, so the interface specification asks for 13 there. ``read_spacing`` sends both
+at every node over 16 phases of ``clk``: at 25 MHz 12 cycles got ``BUSY`` only with the ``clk`` edges on the ring
+edges, where both synchronizers take the later edge, and 13 cycles got ``OK`` in every phase (run 19).
 
 Resets
 ------

@@ -1,6 +1,26 @@
 Release notes
 =============
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 is release 2.0 with its layouts byte for byte, so every mask, view and timing figure of 2.0 holds.
+``make signoff`` on a clean checkout of commit 12f1e94 (run 19) ended in SIGNOFF PASS for the partition and
+SIGNOFF OPEN for the top, on the same fault of sign-off's gate-level simulator as in 2.0, and every own check and
+``make handoff-check`` passed.
+
+For integration, against release 2.0:
+
+- The interface specification (section Frame spacing) now states the outcome of a read-data frame sent 12 ring
+  cycles after a read request with ``clk`` at 25 MHz: ``OK`` with the held value or ``BUSY`` depending on the
+  clocks' phase, a ``BUSY`` frame having no effect. The 13-cycle spacing is unchanged.
+- A read request's data bytes are free, as before; the bench now sends the complement of the register's value
+  in them and checks that no register changes.
+- The testbench has three more tests (``read_repeat``, ``reset_last_access``, ``read_spacing``), and the sign-off
+  bench runs ``busy_end`` at 40 ns. Control mutants are caught 20 of 20 at both levels.
+- ``make power-area`` reports each level's power and cell area by group; ``make mutant-bench`` runs a mutant
+  against the bench.
+
 Release 2.0
 -----------
 

@@ -15,19 +15,21 @@ picture at full size as `build/marina_trg/9_final.png`.
 
 ## Status
 
-**Not signed off**, release 2.0 (run 18, commit 8baa403): the speed grade for a 125 MHz sample clock (8.0 ns at
-ss) in the outline, pins and function of release 1.3. `make signoff` from a clean checkout with an empty build
-folder gave SIGNOFF PASS for the partition and SIGNOFF OPEN for the top. The top's only open item is a fault of
-the sign-off command's gate-level simulator: in the bench's `capture,scan` run on the 8.0 ns top netlists it holds
-the reset bypass multiplexers at 0 once `test_mode` rises, with both of their inputs at 1 in the same simulation,
-so the top sits in reset (run 17). The same run passes on the same netlists in the project's simulator, which
-`make check-gatesim` runs in its place. Of the own checks, the floorplan check holds the partition's placed
-utilization open, 61.29% against 59 to 61%, since the 2.0 RTL adds 136 registers to each partition inside the
-frozen outline; routing is clean at 65.0%. Every other own check passes, and `make handoff-check` passes on the
-same build. Both misses stand in `signoff/pending` with the other open rows.
+**Not signed off**, release 2.0.1 (run 19, commit 12f1e94): the speed grade for a 125 MHz sample clock (8.0 ns
+at ss) of release 2.0, with its layouts byte for byte, three more tests and records that match the release build.
+`make signoff` from a clean checkout with an empty build folder gave SIGNOFF PASS for the partition and SIGNOFF
+OPEN for the top. The top's only open item is a fault of the sign-off command's gate-level simulator: in the
+bench's `capture,scan` run on the 8.0 ns top netlists it holds the clk reset's test-mode bypass (a `mux2_2`) at 0
+once `test_mode` rises, with its three inputs at 1 in the same simulation, so the top sits in reset (runs 17 and
+19). The same run passes on the same netlists in the project's simulator, which `make check-gatesim` runs in its
+place. Of the own checks, the floorplan check holds the partition's placed utilization open, 61.29% against 59 to
+61%, since the 2.0 RTL adds 136 registers to each partition inside the frozen outline; routing is clean at 65.0%.
+Every other own check passes, and `make handoff-check` passes on the same build. Both misses stand in
+`signoff/pending` with the other open rows.
 
 Release 1.3 (run 15, commit 10f25a7) is the signed-off 110 MHz release; `make signoff` in a clean checkout of
-that commit rebuilds it. The figures below come from run 18.
+that commit rebuilds it. The layout figures below come from run 18 and hold for run 19, whose layouts are the
+same; the bench, coverage and mutant figures come from run 19.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -47,10 +49,10 @@ that commit rebuilds it. The figures below come from run 18.
 | Supply current | within the technology LEF's limits | worst via4 cut 1.41 mA of 2.49 mA, met5 1.92 of 10.17 mA/um | `power-current` | met |
 | Scan | 8 `clk` chains within 5%, every chain shifts | every chain shifts at both levels, `clk` chains 2,472 to 2,477 (0.20%) | `check-scan` | met |
 | Coverage | 90% of lines and branches | top 99.7% and 98.5%, partition 100% and 100% | sign-off | met |
-| Mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20, partition 28 of 30 and 18 of 20 | sign-off | met |
+| Mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20, partition 28 of 30 and 20 of 20 | sign-off | met |
 | Gate-level runs of the bench | every run passes | partition 24 of 24; top 22 of 24, `capture,scan` open as a fault of sign-off's simulator, passed by `check-gatesim` | sign-off, `check-gatesim` | open (`tool:`) |
 | DRC, LVS, antennas, routing | clean | clean at both levels | sign-off | met |
-| Sign-off command | SIGNOFF PASS at every level | partition PASS, top OPEN | `make signoff`, run 18 | open |
+| Sign-off command | SIGNOFF PASS at every level | partition PASS, top OPEN | `make signoff`, run 19 | open |
 
 Release 2.0 against release 1.3 (runs 15 and 18), at 8.0 ns against 9.09 ns: the top's worst setup went from
 +1.048 to +0.597 ns and its hold from +0.049 to +0.047 ns, the partition's hold from +0.047 to +0.073 ns; the
@@ -61,25 +63,24 @@ failed at 8.0 ns, run 17 the builds and causes of each change, run 18 the releas
 
 Open items and known weaknesses:
 
-- The top's gate-level `capture,scan` run in sign-off's simulator, a `tool:` row (run 17); `make check-gatesim`
-  stands in.
+- The top's gate-level `capture,scan` run in sign-off's simulator, a `tool:` row that names the reset bypass
+  cells of the failing and passing netlists (runs 17 and 19); `make check-gatesim` stands in.
 - The partition's placed utilization is 61.29%, over the floorplan check's 59 to 61%, with the outline frozen.
-- The top's hold cells take 1.89% of its cell area against 2%. The strip's arrival at ff sets every input bit's
-  hold and its arrival at ss the port-register spread and the skew, and the 5% derates on the clock paths, which
-  share no common path with the budgets' reference register, leave each bit about 0.05 ns short (run 17). The
-  builds with the final trim rules gave 1.84% to 2.07% with the skew at 0.47 to 0.58 ns.
-- With `clk` slower than `ring_clk` a read-data frame after a read request needs 13 ring cycles of spacing, not 12
-  (design review, row F2); no test sends 12 cycles at that clock.
-- Mutants that survive: the busy state's end (both levels), a clock gate's inverted clock, an inverted
-  `request_seen` and, new in 2.0, an inverted write strobe at one unit's mask gate (partition). The last was not
-  analysed further; inverted, the strobe would write the held data into that register in every cycle without a
-  write while the held address points at it, which the bench may not look at. A node that checks busy ahead of an operation-3 frame
-  is seen only by `busy_end` at 40 ns, which the sign-off bench does not run.
+- The top's hold cells take 1.89% of its cell area against 2%, which the check passes with little room. The
+  strip's arrival at ff sets every input bit's hold and its arrival at ss the port-register spread and the skew,
+  and the 5% derates on the clock paths, which share no common path with the budgets' reference register, leave
+  each bit about 0.05 ns short (run 17). The builds with the final trim rules gave 1.84% to 2.07% with the skew at
+  0.47 to 0.58 ns, so a small layout change can take it over.
+- Mutants that survive: the busy state's end (both levels) and a clock gate's inverted clock (partition). The
+  plan (section Verification) shows why neither can be seen at the ports within the interface specification, and
+  `make mutant-bench` runs each against the bench from its patch in `tests/cases/mutants/`.
+- The sign-off command's frozen check cannot judge an empty change (a `tool:` row); `make eco-empty-check`
+  compares the DEF files in its place.
 - The SRAM address and mask pins are held to the design's 0.75 ns slew limit under a listed exception, not to the
   macro's 0.04 ns.
 - SRAM timing and power rest on the kit's typical-only view and are estimates. Sign-off counts each SRAM at about
-  14.9 mW at 8.0 ns. The top is fed at the ends of its met5 straps, the partition where the top's straps cross its
-  own.
+  14.9 mW at 8.0 ns, 59% of the top's 226.1 mW (`make power-area`, run 19). The top is fed at the ends of its met5
+  straps, the partition where the top's straps cross its own.
 
 ## Building
 
@@ -96,7 +97,8 @@ cache folder.
 | `make equiv` | the flow's last netlist proved equal to the RTL at each level |
 | `make checks` | the project's own checks (floorplan, scan shift, four-state reset, clocks, flat timing, hold buffers, supply current, the bench's `capture,scan` on the top's netlists) |
 | `make power-sources` | the IR run's feed points from the final layouts, of which `signoff/` holds committed copies |
-| `make hold-classes level-slack flat-report path-classes` | the reports that the run records quote: hold by path class, each level's slack by endpoint, flat timing by class, the worst path of each class of register pair |
+| `make hold-classes level-slack flat-report path-classes power-area` | the reports that the run records quote: hold by path class, each level's slack by endpoint, flat timing by class, the worst path of each class of register pair, power and cell area by group |
+| `make mutant-bench MUTANT=tests/cases/mutants/NAME.patch` | one mutant applied to a copy of the RTL and run against the bench |
 | `make handoff-check` | each hand-off SDC timed alone against sign-off, each GDS against its LEF |
 | `make -f tb/bench.mk bench BENCH_PERIOD_NS=8.0` | every testbench run in the simulator, at the design's period (the bench's own default is 9.09 ns; `make signoff` and CI pass the period from `design.json`) |
 | `make ci` | the continuous-integration set (the test command) |
@@ -106,7 +108,7 @@ cache folder.
 
 The test command is `make ci`.
 
-`make` builds release 2.0 from the RTL in `rtl/`, at 8 threads (`THREADS`, which every stage pins, so that a
+`make` builds release 2.0.1 (whose layouts are those of 2.0) from the RTL in `rtl/`, at 8 threads (`THREADS`, which every stage pins, so that a
 rebuild gives the same database). Release 1.3 is rebuilt and signed off by `make signoff` in a clean checkout of
 commit 10f25a7 (run 15). Release 1.2, the 1.1 layout with the re-arm made in metal, is rebuilt and signed
 off by `make signoff` in a clean checkout of commit 31a048c (run 13), where `make eco ECO=rearm LEVEL=marina_trg`
