@@ -44,7 +44,7 @@ written one corner per session with the same rules, but extracted by the layout 
 non-default-rule clock nets a little heavier. The partition's hand-off model differs from them by up to 0.065 ns
 in clock-to-output at ss and 9 ps in clock latency, and the top's hold on the hand-off views reads up to 0.012 ns
 lower than at its sign-off (run 18: +0.036 against +0.047 ns at ff). ``make handoff-check`` passed on the views of
-release 2.0 (run 18).
+release 2.0 (run 18) and on those of release 2.0.1 (run 19), which are built from the same layouts.
 
 The SRAM macro is characterized at the typical corner only. The ss and ff figures of paths through the macros use
 the typical view with a cell derate of 10%, so they are estimates. This holds for the top's ss and ff models and
@@ -214,4 +214,5 @@ and partition places stay those of 1.3. The supply straps keep their ends on the
 more met5 pair per bank row. Against 1.3, the chip's side of each port gets the same share of the shorter period
 (table above), a register read over the ring keeps its node busy one ``clk`` cycle longer, and a new offset ``D``
 takes effect one ``clk`` cycle later; both stay within the interface specification's timing. The block serves the
-110 MHz part too.
+110 MHz part too. Release 2.0.1 has the layouts of 2.0 byte for byte; the interface specification adds only the outcome of a
+read-data frame sent 12 ring cycles after a read request with ``clk`` at 25 MHz.
