@@ -91,7 +91,9 @@ node, over 16 phases of ``clk`` against ``ring_clk``. With seed 3 (seeds 11 and 
     read_spacing: BUSY at 12 cycles 5 of 80, at 13 cycles 0 of 80
 
 Only with the ``clk`` edges on the ring edges do both synchronizers take the later edge, which is the plan's worst
-case. At 8.0, 9.09, 20 and 30 ns every read data frame got ``OK`` at 12 and 13 cycles. The interface specification
+case. At 8.0, 9.09, 20 and 30 ns every read data frame got ``OK`` at 12 and 13 cycles (for the first two, the
+bench binary of ``make -f tb/bench.mk bench-build`` run with ``+test=read_spacing +seed=3 +period_ns=8.0`` and
+``9.09``: ``BUSY at 12 cycles 0 of 80, at 13 cycles 0 of 80``). The interface specification
 now states the outcome at 12 cycles, and every ``BUSY`` frame passed its data bytes unchanged and was followed by
 read data with the register's value.
 
