@@ -20,7 +20,8 @@ stamps of their library and structure headers (equal with those 24 bytes of each
 
 On the same build afterwards, ``make handoff handoff-check`` passed in 118 s (``handoff-check timing: PASS`` and
 ``handoff-check layout`` PASS for both levels), and ``make power-area``, ``make power-area-case`` and
-``make pending-rows-case`` passed.
+``make pending-rows-case`` passed. CI (``.ci/run``) from a clean clone of commit 36c0a72 with an empty home folder
+passed in 486 s, with ``pending-rows-case`` in its checks.
 
 What changed from run 18
 ------------------------
