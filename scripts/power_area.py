@@ -185,10 +185,12 @@ def clock_network(level, design, kinds, nets, clock_ports):
                 raise ReportError(f"{level}: net {net} names {instance}, which is not a component")
     cells = {}
     endpoints = defaultdict(int)
+    children = defaultdict(list)    # clock cell or port: the cells and clock pins that its net drives
     for port in clock_ports:
         if port not in port_nets:
             raise ReportError(f"{level}: clock port {port} is on no net")
         pending = [port_nets[port]]
+        driver = {}
         seen = set()
         while pending:
             net = pending.pop()
@@ -201,20 +203,29 @@ def clock_network(level, design, kinds, nets, clock_ports):
                 component = components[instance]
                 kind = kinds[instance]
                 where = f"{level}: clock {port} reaches {instance}/{terminal} ({component.master})"
-                if SPARE_NAME.match(instance) or kind == "diode":
+                parent = driver.get(net, port)
+                if kind == "diode":
+                    continue
+                if SPARE_NAME.match(instance):
+                    children[parent].append(("sink", instance))
                     continue
                 if kind == "block":
                     endpoints[f"{component.master} pins"] += 1
+                    children[parent].append(("sink", instance))
                 elif kind in CLOCK_PINS and terminal in CLOCK_PINS[kind]:
                     endpoints["register clock pins"] += 1
+                    children[parent].append(("sink", instance))
                 elif (kind == "clock gate" and terminal == "CLK") or kind == "buffer":
                     if instance in cells and cells[instance] != port:
                         raise ReportError(f"{where}, which is also on clock {cells[instance]}")
                     cells[instance] = port
+                    children[parent].append(("cell", instance))
+                    for output in driven[instance]:
+                        driver[output] = instance
                     pending.extend(driven[instance])
                 else:
                     raise ReportError(f"{where}, which the script cannot classify")
-    return cells, endpoints
+    return cells, endpoints, children
 
 
 # LEVEL
@@ -250,7 +261,9 @@ class Level:
                                   f"cannot classify")
             self.kinds[component.name.replace("\\", "")] = kind
         nets = read_connections(path)
-        self.clock_cells, self.endpoints = clock_network(name, self.design, self.kinds, nets, self.clock_ports)
+        self.clock_cells, self.endpoints, self.clock_children = clock_network(name, self.design, self.kinds, nets,
+                                                                              self.clock_ports)
+        self.activity_path = os.path.join(signoff, name, "activity", "activity.tcl")
 
     def lockup(self, name):
         return self.kinds[name] == "latch" and any(fnmatch.fnmatchcase(name, pattern)
@@ -496,6 +509,152 @@ def area_report(level, lines, failures):
                         f"{signoff_core:,.1f} um2")
 
 
+# REGISTERS BY GROUP
+ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
+BIT_INDEX = re.compile(r"\[\d+\]")
+
+
+def read_activity(path):
+    """Each pin's toggles per second and probability of 1, as the power run annotated them"""
+    try:
+        with open(path) as handle:
+            lines = handle.read().split("\n")
+    except OSError as error:
+        raise ReportError(f"cannot read {path}: {error}")
+    activity = {}
+    for number, line in enumerate(lines, start=1):
+        if not line:
+            continue
+        # The annotation loop follows the values
+        if line.startswith("foreach {objects setter}"):
+            break
+        match = ACTIVITY_LINE.match(line)
+        if not match:
+            raise ReportError(f"{path} line {number} is unparsed: {line[:80]}")
+        try:
+            activity[match.group(1).replace("\\", "")] = (float(match.group(2)), float(match.group(3)))
+        except ValueError:
+            raise ReportError(f"{path} line {number} is unparsed: {line[:80]}")
+    if not activity:
+        raise ReportError(f"{path} holds no activity")
+    return activity
+
+
+def register_group(name):
+    return BIT_INDEX.sub("", name).split("$")[0]
+
+
+def register_groups(level, lines, failures):
+    activity = read_activity(level.activity_path)
+    kinds = level.kinds
+    masters = {component.name.replace("\\", ""): component.master for component in level.design.components}
+
+    # Sinks below each clock cell, by group
+    below = {}
+
+    def sinks(node):
+        if node in below:
+            return below[node]
+        counts = defaultdict(int)
+        for what, instance in level.clock_children.get(node, []):
+            if what == "sink":
+                if SPARE_NAME.match(instance):
+                    counts["spare cells"] += 1
+                elif kinds[instance] == "block":
+                    counts[f"macro {masters[instance]}"] += 1
+                else:
+                    counts[register_group(instance)] += 1
+            else:
+                for group, count in sinks(instance).items():
+                    counts[group] += count
+        below[node] = counts
+        return counts
+
+    tree = defaultdict(float)
+    gates = defaultdict(set)
+    for port in level.clock_ports:
+        sinks(port)
+    for cell in level.clock_cells:
+        counts = sinks(cell)
+        total = sum(counts.values())
+        if not total:
+            continue
+        power = level.table[cell][1][3] if cell in level.table else 0.0
+        for group, count in counts.items():
+            tree[group] += power * count / total
+        if kinds[cell] == "clock gate":
+            for group in counts:
+                gates[group].add(cell)
+
+    groups = defaultdict(lambda: {"count": 0, "power": 0.0, "cells": defaultdict(int), "clocked": [],
+                                  "enable": [], "changes": []})
+    for component in level.design.components:
+        name = component.name.replace("\\", "")
+        kind = kinds[name]
+        if kind not in CLOCK_PINS or SPARE_NAME.match(name):
+            continue
+        pins = level.library.master(component.master).directions
+        clock_pin = next(pin for pin in CLOCK_PINS[kind] if pin in pins)
+        output = "Q" if "Q" in pins else "Q_N"
+        clock = activity.get(f"{name}.{clock_pin}")
+        change = activity.get(f"{name}.{output}")
+        if clock is None or change is None:
+            failures.append(f"{level.name}: no activity for {name}.{clock_pin} or .{output} in {level.activity_path}")
+            continue
+        entry = groups[register_group(name)]
+        entry["count"] += 1
+        entry["power"] += level.table[name][1][3]
+        entry["cells"][component.master.split("__")[-1]] += 1
+        entry["clocked"].append(clock[0])
+        entry["changes"].append(change[0])
+        if "DE" in pins:
+            enable = activity.get(f"{name}.DE")
+            if enable is None:
+                failures.append(f"{level.name}: no activity for {name}.DE in {level.activity_path}")
+            else:
+                entry["enable"].append(enable[1])
+
+    # The fastest clock pin rate of the level is one edge per cycle of clk
+    cycle_rate = max(rate for entry in groups.values() for rate in entry["clocked"]) / 2
+    lines.append(f"REGISTERS BY GROUP OF {level.name}")
+    lines.append(f"activity: {level.activity_path}; clk {cycle_rate / 1e6:.1f} MHz; clocked (clock pulses), enable "
+                 f"(time high) and changes (output toggles) per clk cycle, averaged over the group's bits; a group "
+                 f"without an enable loads in every cycle that it is clocked")
+    lines.append("")
+    lines.append(f"{'group':<44} {'regs':>5} {'gates':>5} {'clocked':>8} {'enable':>7} {'changes':>8} "
+                 f"{'regs mW':>8} {'tree mW':>8} {'sum mW':>8}  cells")
+    order = sorted(groups, key=lambda group: -(groups[group]["power"] + tree[group]))
+    enabled_low = []
+    free_low = []
+    for group in order:
+        entry = groups[group]
+        count = entry["count"]
+        clocked = sum(entry["clocked"]) / count / 2 / cycle_rate
+        changes = sum(entry["changes"]) / count / cycle_rate
+        enable = f"{100 * sum(entry['enable']) / len(entry['enable']):6.1f}%" if entry["enable"] else f"{'-':>7}"
+        cells = ", ".join(f"{number} {cell}" for cell, number in sorted(entry["cells"].items(), key=lambda i: -i[1]))
+        total = entry["power"] + tree[group]
+        lines.append(f"{group:<44} {count:5d} {len(gates[group]):5d} {100 * clocked:7.1f}% {enable} "
+                     f"{100 * changes:7.2f}% {entry['power'] * 1e3 / 1e3:8.3f} {tree[group]:8.3f} {total:8.3f}  {cells}")
+        if clocked > 0.99 and count > 1 and entry["enable"]:
+            if sum(entry["enable"]) / len(entry["enable"]) < 0.10:
+                enabled_low.append((group, count, total))
+        elif clocked > 0.99 and count > 1 and changes < 0.10:
+            free_low.append((group, count, total))
+    for group in sorted(set(tree) - set(groups)):
+        lines.append(f"{group:<44} {'':>5} {len(gates[group]):5d} {'':>8} {'':>7} {'':>8} {'':>8} "
+                     f"{tree[group]:8.3f} {tree[group]:8.3f}  clock pins")
+    tree_total = sum(tree.values())
+    cells_total = sum(level.table[cell][1][3] for cell in level.clock_cells if cell in level.table)
+    lines.append(f"clock network {cells_total:.3f} mW, of which {tree_total:.3f} mW shared out by the sinks below "
+                 f"each cell")
+    for label, found in (("with an enable that is high", enabled_low),
+                         ("without an enable, whose output changes", free_low)):
+        lines.append(f"groups of two or more registers clocked in every cycle {label} in under 10% of cycles: " +
+                     (", ".join(f"{group} ({count}, {total:.3f} mW)" for group, count, total in found) or "none"))
+    lines.append("")
+
+
 def lockup_area(level):
     return sum(level.library.master(component.master).area for component in level.design.components
                if level.lockup(component.name.replace("\\", "")))
@@ -516,6 +675,7 @@ def main():
         levels = {name: Level(name, arguments.build, signoff, arguments.config) for name in arguments.levels}
         for level in levels.values():
             power_report(level, levels, signoff, lines, failures)
+            register_groups(level, lines, failures)
             area_report(level, lines, failures)
     except (ReportError, layout.LayoutError, SettingsError, OSError, KeyError, ValueError) as error:
         print(f"FAIL power-area: cannot report: {error}")
