@@ -9,12 +9,12 @@ ROUTED_STAGES ?= 8_route 9_final
 
 .PHONY: checks check-floorplan check-scan check-reset check-clocks check-flat check-hold-buffers pending-rows-case
 .PHONY: check-gatesim check-gatesim-case path-classes check-levels check-parasitics check-flat-timing flat-report flat-report-case level-slack level-slack-case hold-classes sram-pin-slew power-current power-current-case
-.PHONY: power-area power-area-case
+.PHONY: power-area power-area-case check-bench-lists check-bench-lists-case
 
 # Every check runs, also after one has failed
 checks:
 	@status=0; \
-	for targets in check-floorplan check-scan check-reset "check-clocks check-flat" check-hold-buffers power-current check-gatesim; do \
+	for targets in check-floorplan check-scan check-reset "check-clocks check-flat" check-hold-buffers power-current check-gatesim check-bench-lists; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $$targets || status=1; \
 	done; \
 	exit $$status
@@ -321,6 +321,32 @@ pending-rows-case:
 		echo "pending-rows-case: PASS, each check failed on its row under which nothing fails"; \
 	else \
 		echo "pending-rows-case: FAIL, a check did not fail on its row, logs in $(CHECKS)/pending_case"; \
+		exit 1; \
+	fi
+
+# BENCH LISTS
+# The partition's sign-off bench must run the top's list on the same sources and settings
+check-bench-lists:
+	$(PYTHON) scripts/check_bench_lists.py --top design.json --partition designs/trg_group.json
+
+# The check must fail on a copy of the partition's design without the qualifier run
+BENCH_LISTS_CASE := tests/cases/bench_list_run.sed
+BENCH_LISTS_SCRATCH := $(CHECKS)/bench_lists_case
+check-bench-lists-case:
+	@rm -rf $(BENCH_LISTS_SCRATCH)
+	@mkdir -p $(BENCH_LISTS_SCRATCH)
+	@sed -f $(BENCH_LISTS_CASE) designs/trg_group.json > $(BENCH_LISTS_SCRATCH)/trg_group.json
+	@if cmp -s designs/trg_group.json $(BENCH_LISTS_SCRATCH)/trg_group.json; then \
+		echo "check-bench-lists-case: FAIL, the case changed nothing in the partition's design"; exit 1; fi
+	@$(PYTHON) scripts/check_bench_lists.py --top design.json --partition $(BENCH_LISTS_SCRATCH)/trg_group.json \
+		> $(BENCH_LISTS_SCRATCH)/check.log; \
+	status=$$?; \
+	cat $(BENCH_LISTS_SCRATCH)/check.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL bench plusargs: +test=qualifier is in design.json only$$' \
+			$(BENCH_LISTS_SCRATCH)/check.log && grep -q '^check-bench-lists: FAIL$$' $(BENCH_LISTS_SCRATCH)/check.log; then \
+		echo "check-bench-lists-case: PASS, the check failed on the missing run"; \
+	else \
+		echo "check-bench-lists-case: FAIL, the check ended with $$status"; \
 		exit 1; \
 	fi
 

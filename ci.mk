@@ -25,6 +25,7 @@ ci-early: place-all
 ci-checks: route-all
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory pending-rows-case
+	$(MAKE) --no-print-directory check-bench-lists check-bench-lists-case
 	$(MAKE) --no-print-directory eco-case eco-empty-check
 
 ci-equiv: route-all

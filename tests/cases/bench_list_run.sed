@@ -1,0 +1,2 @@
+# The partition's list loses the qualifier run, as when a new run reaches only the top's list
+/"+test=qualifier",/d
