@@ -1040,8 +1040,9 @@ hierarchical name. The sign-off bench must not reach inside the design, because 
 these two are not part of the sign-off command's coverage and mutants, and CI, which calls only the sign-off
 command, does not run them. The RTL build also checks that no SRAM word changes over capture and shift and that
 the scan outputs stay 0 in shift. The partition's sign-off configuration runs the same list (``designs/trg_group.json``)
-with the partition's netlist under the top's RTL. The two lists are kept equal by hand, and no check compares
-them: in release 2.0.1 the new runs first reached only the top's list.
+with the partition's netlist under the top's RTL. ``make check-bench-lists`` fails when the two bench sections differ
+in their runs, sources or settings, and CI runs it. In release 2.0.1, when the lists were kept equal by hand, the new
+runs first reached only the top's list.
 
 In release 1.3 each test added then was seen to fail on a copy of the RTL with the one fault below edited in, built
 and run with the bench of that release. Those copies were not kept.
