@@ -233,6 +233,7 @@ module marina_trg (
     .bank_status    (bank_status),
     .clk            (clk),
     .rst_n          (clk_reset_n),
+    .scan_en        (scan_en),
     .cfg_write      (cfg_write),
     .cfg_read       (unused_cfg_read),
     .cfg_address    (cfg_address),

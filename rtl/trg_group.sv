@@ -110,6 +110,7 @@ module trg_group #(
     .bank_status    (bank_status),
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .cfg_write      (cfg_write),
     .cfg_read       (),
     .cfg_address    (cfg_address),

@@ -15,6 +15,7 @@ module trg_ring_node #(
   input  logic [7:0]  bank_status,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        cfg_write,
   output logic        cfg_read,
   output logic [7:0]  cfg_address,
@@ -67,7 +68,11 @@ module trg_ring_node #(
   logic             read_capture;
   logic             acknowledge;
   logic [READ_WIDTH-1:0] read_data;
-  logic [READ_WIDTH-1:0] read_hold;
+  logic             frame_clk;      // ring_clk gated to the bytes that arrive
+  logic             hold_clk;       // ring_clk gated to accepted frames
+  logic             held_clk;       // ring_clk gated to completed reads
+  logic             cfg_clk;        // clk gated to the strobe edge
+  logic             read_clk;       // clk gated to the read strobe
 
   // INPUT STAGE
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -105,10 +110,19 @@ module trg_ring_node #(
   always_ff @(posedge ring_clk) begin
     if (in_valid && position == POSITION_ADDRESS)
       address <= in_byte;
-    if (in_valid)
-      data <= frame_data;
     if (decide_request || decide_read_data)
       status <= decided_status;
+  end
+
+  trg_clock_gate u_frame_gate (
+    .clk         (ring_clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    data <= frame_data;
   end
 
   // DECISION
@@ -161,12 +175,17 @@ module trg_ring_node #(
   end
 
   // HOLDING REGISTERS
-  always_ff @(posedge ring_clk) begin
-    if (accept) begin
-      hold_op <= frame_op[0];
-      hold_address <= address;
-      hold_data <= data;
-    end
+  trg_clock_gate u_hold_gate (
+    .clk         (ring_clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_op <= frame_op[0];
+    hold_address <= address;
+    hold_data <= data;
   end
 
   // REQUEST AND BUSY
@@ -203,11 +222,16 @@ module trg_ring_node #(
   );
 
   // READ DATA IN THE RING DOMAIN
-  always_ff @(posedge ring_clk) begin
-    if (read_done) begin
-      held_data <= 64'(read_hold);
-      held_address <= hold_address;
-    end
+  trg_clock_gate u_held_gate (
+    .clk         (ring_clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_data <= 64'(read_data);
+    held_address <= hold_address;
   end
 
   // CLK SIDE OF THE HANDSHAKE
@@ -236,25 +260,34 @@ module trg_ring_node #(
     end
   end
 
-  // The held address and data are taken into the clk domain at the edge that raises the strobe, so that the
-  // register bank decodes and writes from clk registers.
-  always_ff @(posedge clk) begin
-    if (request_rise) begin
-      cfg_address <= hold_address;
-      cfg_data <= hold_data;
-    end
+  // The held address is taken into the clk domain at the edge that raises the strobe, so that the register bank
+  // decodes from a clk register. The held data stands still while the request is high and is written from there.
+  trg_clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      (request_rise),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
+    cfg_address <= hold_address;
   end
+
+  assign cfg_data = hold_data;
 
   // READ CAPTURE
-  // The read data is registered once behind the bank's multiplexer, and the holding register takes it a cycle
-  // later, so the acknowledge of a read rises one clk cycle after that of a write.
-  always_ff @(posedge clk) begin
-    read_data <= cfg_read_data;
-  end
+  // The read data is registered behind the bank's multiplexer at the end of the read strobe and then holds until
+  // the next read, so it stands still from before the acknowledge rises until the ring side has taken it. The
+  // acknowledge of a read rises one clk cycle after that of a write.
+  trg_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (cfg_read),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
 
-  always_ff @(posedge clk) begin
-    if (read_capture)
-      read_hold <= read_data;
+  always_ff @(posedge read_clk) begin
+    read_data <= cfg_read_data;
   end
 
 endmodule

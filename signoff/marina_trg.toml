@@ -77,9 +77,9 @@ reason = "ring-side holding registers, loaded only when a frame is accepted and 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.read_hold"]
+from = ["u_ring_node.read_data"]
 to = ["u_ring_node.held_data"]
-reason = "clk-side read holding register, stable from before the acknowledge rises; the ring side loads it only when the synchronized acknowledge rises"
+reason = "clk-side read register, loaded at the end of the read strobe and stable from before the acknowledge rises until the next read strobe, which follows only a new request; the ring side loads it only when the synchronized acknowledge rises"
 
 # GENERATED FILES
 # The IR drop run's feed points, written by make power-sources from the final layouts
