@@ -82,7 +82,7 @@ reason = "four-phase request and acknowledge of the ring node, each through a tw
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.hold_op", "u_ring_node.hold_address", "u_ring_node.hold_data"]
-reason = "ring-side holding registers, loaded only when a frame is accepted and stable while the request is high; the clk side reads them in the cycle after the synchronized request rises"
+reason = "ring-side holding registers, loaded only when a frame is accepted and stable while the request is high; the clk side copies the address at the edge that raises the synchronized strobe, and the configuration registers take the data at the next edge"
 
 [[crossing]]
 scheme = "qualified"
