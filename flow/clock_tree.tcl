@@ -95,7 +95,21 @@ foreach latch [lmap inst [$block getInsts] { expr {[$inst findITerm GATE_N] ne "
 }
 
 # Of the leaves within lockup_leaf_reach, each latch keeps the one that brings its opening edge nearest the mean
-# arrival of the flip-flops of its clock at the slow corner
+# arrival of the flip-flops of its clock at the slow corner, among those that keep every clock pin on the leaf
+# within the tree's slew bound. Three latches taken straight onto one leaf of seven flip-flops left its pins at
+# 175 ps at the typical corner, over sign-off's 150 ps (run 21).
+proc leaf_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set mean_arrival {}
@@ -119,6 +133,7 @@ foreach entry $pads {
     set padded [[$pad findITerm X] getNet]
     set input [$pad findITerm A]
     set best ""
+    set fallback ""
     foreach candidate $candidates {
         lassign $candidate distance leaf
         if {$distance > $reach && $best ne ""} {
@@ -136,10 +151,22 @@ foreach entry $pads {
             }
             estimate_parasitics -placement
             set arrival [expr {[get_property [get_pins [$latch getName]/GATE_N] arrival_max_fall] - $fall_edge}]
-            if {$best eq "" || abs($arrival - $mean) < abs([lindex $best 2] - $mean)} {
+            set slew [leaf_slew $leaf]
+            if {$through} {
+                set slew [expr {max($slew, [leaf_slew $padded])}]
+            }
+            if {$slew <= $clock_max_slew && ($best eq "" || abs($arrival - $mean) < abs([lindex $best 2] - $mean))} {
                 set best [list $leaf $through $arrival]
             }
+            if {$fallback eq "" || $slew < [lindex $fallback 3]} {
+                set fallback [list $leaf $through $arrival $slew]
+            }
         }
+    }
+    if {$best eq ""} {
+        set best $fallback
+        puts [format "lockup latch %s: no leaf within reach keeps the clock slew at %.3f ns, the least is %.3f ns" \
+            [$latch getName] $clock_max_slew [lindex $fallback 3]]
     }
     lassign $best leaf through arrival
     $input disconnect
