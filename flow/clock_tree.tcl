@@ -96,8 +96,8 @@ foreach latch [lmap inst [$block getInsts] { expr {[$inst findITerm GATE_N] ne "
 
 # Of the leaves within lockup_leaf_reach, each latch keeps the one that brings its opening edge nearest the mean
 # arrival of the flip-flops of its clock at the slow corner, among those that keep every clock pin on the leaf
-# within the tree's slew bound. Three latches taken straight onto one leaf of seven flip-flops left its pins at
-# 175 ps at the typical corner, over sign-off's 150 ps (run 21).
+# within lockup_max_slew. Three latches taken straight onto one leaf of seven flip-flops left its pins at 175 ps
+# at the typical corner, over sign-off's 150 ps (run 21).
 proc leaf_slew {net} {
     set worst 0.0
     foreach iterm [$net getITerms] {
@@ -155,7 +155,7 @@ foreach entry $pads {
             if {$through} {
                 set slew [expr {max($slew, [leaf_slew $padded])}]
             }
-            if {$slew <= $clock_max_slew && ($best eq "" || abs($arrival - $mean) < abs([lindex $best 2] - $mean))} {
+            if {$slew <= $lockup_max_slew && ($best eq "" || abs($arrival - $mean) < abs([lindex $best 2] - $mean))} {
                 set best [list $leaf $through $arrival]
             }
             if {$fallback eq "" || $slew < [lindex $fallback 3]} {
@@ -166,7 +166,7 @@ foreach entry $pads {
     if {$best eq ""} {
         set best $fallback
         puts [format "lockup latch %s: no leaf within reach keeps the clock slew at %.3f ns, the least is %.3f ns" \
-            [$latch getName] $clock_max_slew [lindex $fallback 3]]
+            [$latch getName] $lockup_max_slew [lindex $fallback 3]]
     }
     lassign $best leaf through arrival
     $input disconnect
