@@ -8,7 +8,8 @@ clock trim after routing and the automatic re-arm of release 1.2 D1 to D9, and a
 re-arm in the RTL, the port and reset hold repair, the trim's bounds, the scan order and the new tests) E1 to E7,
 and a reading of the 2.0 speed grade at 125 MHz (the plan's section Speed grade 2.0, the frame spacing, the
 partition budgets and the RTL changes) F1 to F3. Release 2.0.1 changes no design and adds the test that covers
-F2.
+F2. A reading of release 2.1 (the plan's section Release 2.1, the ring node's clock gating, the dropped copies and
+the capture bus's planned repeaters) added G1 to G8.
 
 .. list-table::
    :header-rows: 1
@@ -314,3 +315,63 @@ F2.
      - minor
      - ``rst_n`` has its own row, and the plan says that ``sample_in`` shares the 4.4 ns input delay unevenly.
      - ``make level-slack`` and ``make flat-report`` on the release build
+   * - G1
+     - The planned capture-bus repeaters (logic column and both column gaps) leave met5 stages of 830 and 928 um.
+       The first ends on a ``buf_6`` input at an antenna ratio of 4,036 against 2,772 and loads the west station's
+       ``sdfxtp_1`` with 82 to 135 fF against 102.5 fF; the last ends on the east station's ``D`` at 14,053 against
+       3,135, above what diodes can mend. The flow's antenna check at global route does not see it.
+     - serious
+     - Every long stage ends on a ``buf_8`` or ``buf_12`` input and a buffer stands ahead of the east station. In
+       the trial builds the plan then failed detailed routing for want of met5 tracks and via room, and release
+       2.1 leaves the bus as in 2.0.1.
+     - Run 21, builds e to h (antenna and router violations); the flow gate's antenna item and sign-off's antenna
+       check in the release run
+   * - G2
+     - The top's hold cells are shared over a cell area that the plan shrinks (bus repeaters and ring-node
+       registers) without removing hold cells: 3,620 um2 of 175,455 um2 is 2.06%, over the 2% target.
+     - serious
+     - The share is measured on every trial build and the release build. Without the bus plan the cell area
+       shrinks by about 4,700 um2 (run 21, build d).
+     - ``make check-hold-buffers`` on the release build; run 21 (1.73% in build d, 2.65% and 4.33% in two bus
+       builds)
+   * - G3
+     - Both sign-off crossing lists name ``u_ring_node.read_hold``, which the change removes. A name that matches
+       nothing fails the crossings check, and the new crossing from ``read_data`` to ``held_data`` is not listed.
+     - serious
+     - The entry names ``read_data``, and both reasons describe the new transfer.
+     - Sign-off's crossings check at both levels in the release run
+   * - G4
+     - The plan's 5,000 um2 is 1.43 points of the partition's core, which gives 59.86%, and the only trial it
+       cites was at 60.32%, over the 60.0% aim.
+     - serious
+     - The 60.32% trial still had ``cfg_data``. With it dropped the trial placed at 59.62%, and the plan gives
+       that figure.
+     - ``make check-floorplan`` on the release build
+   * - G5
+     - The blockage rule put bit 0's column-gap repeaters below the core (y = -2.72 um), stacked up to 19
+       repeaters on one point, and put the gap-1 column on the clock trunk's line (x = 1515).
+     - minor
+     - Repeaters move only to edges inside the core, along the row when a place is taken, and 25 um off the
+       gaps' middle. The plan was not taken in the end (G1).
+     - Run 21, builds g and h
+   * - G6
+     - Only 192 met5 tracks free of straps lie at the capture pins' heights, for 320 bits planned at their own
+       heights.
+     - minor
+     - The trial builds held the bus to met4 and met5 so that bits could jog on met4. Detailed routing failed
+       there (G1).
+     - Run 21, builds g and h
+   * - G7
+     - The plan said that no new path is shorter than one it replaces. A plain scan flip-flop behind a gate needs
+       more hold at ``D`` at ff than the enable flip-flop it replaces (-0.037 against -0.101 ns on a rising input),
+       at 169 endpoints of the top and 209 of each partition.
+     - minor
+     - The plan states the extra hold need and counts it in the top's hold-cell share (G2).
+     - Hold at ff in the release run at both levels and flat
+   * - G8
+     - The plan's text had ``read_data`` loading at the edge of 2.0's holding register (it loads one edge
+       earlier with the same value), five ``clk`` branches (two ``clk`` and three ``ring_clk`` gates per node),
+       met2 for the flow's wire estimate (met1), and two-input gate enables (the accepted frame has six terms).
+     - minor
+     - Corrected in the plan.
+     - Reading

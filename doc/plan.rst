@@ -260,10 +260,11 @@ request, the ``clk`` side drops the acknowledge, and the node is free once it se
 four-phase handshake. The held registers do not change while the request is high, so they cross without
 synchronizers of their own, as a qualified crossing.
 
-A write strobe enables the clock gate of the addressed configuration register. From release 2.0 the
-held address and data are copied into ``clk`` registers at the edge that raises the strobe, so that the bank
-decodes from ``clk`` registers, and the read multiplexer is registered every cycle. A read strobe captures the
-addressed register, through that register one edge later, into the node's ``clk``-side read holding register. The ring side copies that value when the
+A write strobe enables the clock gate of the addressed configuration register, which takes the held data at the
+next edge. The held address is copied into a ``clk`` register at the edge that raises the strobe (from release
+2.0), so that the bank decodes from a ``clk`` register. At the end of a read strobe the node's ``clk``-side read
+register takes the bank's read multiplexer through its own clock gate, and it holds that value until the next
+read (from release 2.1, which drops 2.0's separate holding register). The ring side copies that value when the
 acknowledge arrives, and a read-data frame picks it up there.
 
 Frame spacing
@@ -965,6 +966,97 @@ Tree, hold and power grid
 
 Release 2.0 (run 18) has the skew at 0.472 ns, the top's port registers 0.234 ns from the mean and its hold cells
 at 1.89% of its cell area, against 0.652 ns, 0.341 ns and 1.96% for release 1.3.
+
+Release 2.1: power and area
+---------------------------
+
+Release 2.1 keeps the 8.0 ns clock, the outline, the partition's outline, every pin position, the function, the
+ring timing and the scan modes of 2.0.1, and aims at a partition of at most 6.0 mW, a top of at most 219.0 mW and
+a partition placed at no more than 60.0% of its core. Release 2.0.1 had 7.108 mW, 226.1 mW and 61.29% (run 19).
+Where the power and area go is recorded in run 20. The levers below follow from it, each at its cause.
+
+Ring node ``clk`` side
+~~~~~~~~~~~~~~~~~~~~~~
+
+In 2.0 the node copied the held address and data into ``clk`` registers at the strobe edge, registered the
+bank's read multiplexer in every cycle and loaded a read holding register one cycle after the read strobe. These
+200 flip-flops per node were clocked in every cycle and loaded in under 0.1% of cycles. With their share of the
+tree they took 1.81 mW of each partition and 0.82 mW of the top.
+
+- ``cfg_address`` stays, behind a clock gate enabled by the synchronized request's rising edge, so the bank
+  still decodes from a ``clk`` register.
+- ``cfg_data`` goes. The held data does not change while the request is high, and a write lands one ``clk``
+  edge after the strobe rises, so the configuration registers take it straight from the holding register, as in
+  1.3. That crossing is qualified by the write strobe and bounded by one ``clk`` period like every other.
+- ``read_data`` stays, behind a clock gate enabled by the read strobe, so it loads exactly once per read, at the
+  end of the strobe, one edge before 2.0's holding register took the same value.
+- ``read_hold`` goes. ``read_data`` now holds its value until the next read strobe, which can only follow the
+  next accepted request, so it stands still from a cycle before the acknowledge rises until the ring side has
+  taken it. The acknowledge logic is unchanged, so a read still acknowledges one ``clk`` cycle after a write.
+
+The ``ring_clk`` registers that load under an enable (``data``, the ``hold_*`` registers and the ``held_*``
+registers) sit behind clock gates on their enables (a valid byte, an accepted frame, a completed read), in place
+of enable flip-flops. The address byte and the status byte keep their enable flip-flops, since a gate for eight
+flip-flops saves less than it costs.
+
+Each node gets two ``clk`` gates and three ``ring_clk`` gates, each a ``trg_clock_gate`` with ``scan_en`` on its
+test enable, and every gated register stays on its chain. Seen at the ports, nothing changes: every write lands
+and every read returns the same value at the same ``clk`` edge as in 2.0.1, and the ring's frame timing is the
+same edge for edge. Expected saving: about 1.8 mW in each partition and 0.8 mW in the top, and about 5,000 um2 of
+each partition's placed cells, 1.43 points. The trial layout of this RTL (run 21) has the partition placed at
+59.62% and drawing 5.25 mW.
+
+Capture bus repeaters
+~~~~~~~~~~~~~~~~~~~~~
+
+The placement and tree stages estimate every signal wire as met1, so their repairs buffered the capture bus as a
+2.9 mm met1 wire: 2,114 repeaters (24.7 mW with the wires they drive), and the router then took only a fifth of it
+on met5, 3,536 um a bit. On met5 a bit is about 52 ohm and 0.26 to 0.5 pF from station to station, so its limits
+are the 0.75 ns slew limit, the drivers' load limits and the antenna rule, with over 4 ns of setup slack at ss.
+Most of its power is the wire's own switching, so the lever is a straight met5 route as much as fewer repeaters.
+A met5 stage of about 900 um that ends on a ``buf_6`` input or a flip-flop's ``D`` breaks the antenna rule beyond
+what diodes mend (the east station's ``D`` at the end of a 928 um stage reads 14,053 against 3,135), so every long
+stage must end on a ``buf_8`` or ``buf_12`` input. Of the 685 met5 tracks across the die, 436 are free of straps,
+and the bus needs 320 of them.
+
+Release 2.1 leaves the bus as in 2.0.1. Four trial builds placed one buffer per bit in the logic column and in
+each column gap, and later also one ahead of the east station, before global placement (run 21). Left to the
+repairs, the bits were buffered again as met1 wires and the top drew 1.3 mW more. Kept from the repairs until global
+route, they were buffered again there, 2.8 mW more. Held to met4 and met5 on their whole length, with the via
+stacks of neighbouring bits spread along x in the second such build, the bus routed on those layers (90% of its
+wire) but detailed routing ended with 27,000 to 34,000 violations, most of them shorts on met4 and met5 at the
+repeater columns and in the west strip, and 680 to 715 antenna violations. A working plan needs the bus's own met5
+tracks between the straps and room for its via stacks at each column, which is left for a later release. The
+power targets are met without it.
+
+Costs and checks
+~~~~~~~~~~~~~~~~
+
+- Clock gate enables at 8.0 ns. The enables come straight from registers (``cfg_read``, ``in_valid``) or from a
+  few gates on registers (the request's rising edge from two inputs, a completed read from three, an accepted
+  frame from six terms that include the status compare and ``cfg_rst_n``). Each must meet setup at its gate's
+  latch, whose clock arrives ahead of the leaves. Sign-off times the gating checks.
+- Insertion delay and skew. Each gated branch gets a tree of its own from the tree builder, as the configuration
+  gates' branches do. The ``ring_clk`` gates are new: the ring's partition pins must stay within 100 ps and its
+  falling-edge hops keep their hold. The two ``clk`` gates add two branches to the 66 of the partition's
+  configuration registers and to the top's 50.
+- The crossing from ``hold_data`` to the configuration registers. It has the whole ``clk`` period, its bound,
+  with up to 66 registers per bit in a partition.
+- Hold. The configuration registers' data now comes from a ``ring_clk`` register, which has no hold check
+  against ``clk``. The gated registers are plain scan flip-flops in place of enable flip-flops, which need more
+  hold at ``D`` at ff (about 0.06 ns on a rising input), behind a later clock. The top's hold cells must stay
+  under 2% of a cell area that shrinks with the removed registers, so their share rises even where their count
+  does not.
+- Scan. The gates pass the clock in ``shift``. In capture they follow their functional enables, which are
+  registers on the chains. The chains lose 128 flip-flops per partition and 48 at the top, and the eight ``clk``
+  chains must stay within 5% of each other.
+- Resets. No gated register is reset, as before, and no gate enable depends on a reset other than through the
+  registers that 2.0.1 already had. A ``rst_n`` in the middle of a write leaves the held data and the request as
+  they were in 2.0.1, and a ``ring_rst_n`` drops the frame and the request as before.
+
+The bench and the reference model are those of 2.0.1, unchanged in this release. What they cannot see is a gated
+register that loads in a wrong cycle but whose value is never read in that window. The mutants that sign-off draws
+in the changed logic, and those that survive, are recorded in the release's run record with their analysis.
 
 Verification
 ------------
