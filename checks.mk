@@ -276,9 +276,10 @@ POWER_AREA_CASE := tests/cases/power_area_row.sed
 power-area-case:
 	@rm -rf $(POWER_AREA)/case
 	@for level in $(LEVELS); do \
-		mkdir -p $(POWER_AREA)/case/$$level/power; \
+		mkdir -p $(POWER_AREA)/case/$$level/power $(POWER_AREA)/case/$$level/activity; \
 		cp $(POWER_AREA_RUN)/$$level/report.json $(POWER_AREA)/case/$$level/; \
 		cp $(POWER_AREA_RUN)/$$level/power/instances.tsv $(POWER_AREA)/case/$$level/power/; \
+		cp $(POWER_AREA_RUN)/$$level/activity/activity.tcl $(POWER_AREA)/case/$$level/activity/; \
 	done
 	@sed -i -f $(POWER_AREA_CASE) $(POWER_AREA)/case/trg_group/power/instances.tsv
 	@if cmp -s $(POWER_AREA_RUN)/trg_group/power/instances.tsv $(POWER_AREA)/case/trg_group/power/instances.tsv; then \
