@@ -76,7 +76,7 @@ margins added. Hops launched on the falling edge have half a period of hold marg
 Measured slack
 --------------
 
-The tables below come from run 18, the sign-off of release 2.0. Those of ``trg_group`` alone, from ``make
+The tables below come from run 22, the sign-off of release 2.1. Those of ``trg_group`` alone, from ``make
 level-slack``, give the slack at each group of its pins, which is what the partition leaves of its own share. Those
 of the flat timing, from ``make flat-report``, give the worst slack of any path through each group with the top and
 the four partitions timed together, which is the margin of the whole crossing, and the last table gives the spread
@@ -91,41 +91,42 @@ refer to those layouts.
 Wide margins
 ------------
 
-- Ring pins. Every ring and ring-chain hop has at least 16.5 ns of setup slack at ss and 20.3 ns of hold at ff.
+- Ring pins. Every ring and ring-chain hop has at least 16.6 ns of setup slack at ss and 20.2 ns of hold at ff.
   The partition leaves 1.9 to 2.8 ns of its 3.7 ns. The 16 ns outside share follows the default of 40% of the ring
   period and costs nothing. The ring chain's entry into ``u_group0`` (``scan_ring_in``) is the exception for hold,
-  +0.101 ns at ff, since it comes straight from the top's port.
-- Ring resets. ``ring_rst_n`` and ``cfg_rst_n`` have 15.4 ns of setup slack at ss, even to the ring's
+  +0.088 ns at ff, since it comes straight from the top's port.
+- Ring resets. ``ring_rst_n`` and ``cfg_rst_n`` have 15.7 ns of setup slack at ss, even to the ring's
   falling-edge flops, since they come from synchronizers in the logic column next to the partition pins.
 - ``shift``. The sample, term and sample output pins have at least 34 ns of setup slack at ss and the scan hops
-  at least 16.5 ns. ``rst_n`` has 12.7 ns, since test mode takes it straight from its port. The reset pins have no
+  at least 16.8 ns. ``rst_n`` has 12.7 ns, since test mode takes it straight from its port. The reset pins have no
   hold check in the flat run in ``shift``, where the top times them as asynchronous inputs, so there they rest on
-  the partition's own removal check (+0.100 ns at ff).
-- The ``clk`` crossings of the sample path. The flat slack at ss is 4.77 ns for ``sample_in``, 3.61 ns for
-  ``term_out`` and 2.62 ns for ``sample_out``, of which the partition alone leaves 1.51, 1.48 and 1.06 ns, so the
-  top's side has about 3.3, 2.1 and 1.6 ns unused. The strip registers' clock taps aim 0.3 ns early at ss (see the
+  the partition's own removal checks (+0.088 ns at ff on ``rst_n``, +0.066 ns on ``ring_rst_n``).
+- The ``clk`` crossings of the sample path. The flat slack at ss is 3.70 ns for ``sample_in``, 3.40 ns for
+  ``term_out`` and 2.77 ns for ``sample_out``, of which the partition alone leaves 1.54, 1.42 and 1.20 ns, so the
+  top's side has about 2.2, 2.0 and 1.6 ns unused. The strip registers' clock taps aim 0.3 ns early at ss (see the
   plan, section Insertion delay and hold at the ports), which gives ``sample_in`` that much more setup and takes
-  about 0.11 ns of its hold at ff, where +0.216 ns remain. ``sample_out`` is the longest of the three because the
+  about 0.11 ns of its hold at ff, where +0.259 ns remain. ``sample_out`` is the longest of the three because the
   sample write registers of the middle and east SRAM columns sit in the column gaps.
 
 Tight budgets
 -------------
 
-- ``rst_n``. The partition alone leaves 0.47 ns of 3.3 ns at ss, and the crossing as a whole 0.99 ns. The released
+- ``rst_n``. The partition alone leaves 0.43 ns of 3.3 ns at ss, and the crossing as a whole 1.38 ns. The released
   reset reaches about 3,700 asynchronous clears in each partition through a buffer tree, and the top's side takes
-  3.9 ns from its synchronizer through the ``test_mode`` bypass multiplexer and a buffer tree to the four pins. At
-  ff the partition alone keeps +0.100 ns of removal, held to its pins' 0.05 ns margin, and the crossing +0.80 ns.
-- ``scan_in`` in ``func``. The partition alone leaves 0.36 ns of its 1.41 ns at ss. The pin reaches the first scan
+  about 3.5 ns from its synchronizer through the ``test_mode`` bypass multiplexer and a buffer tree to the four
+  pins. At ff the partition alone keeps +0.088 ns of removal, held to its pins' 0.05 ns margin, and the crossing
+  +0.82 ns.
+- ``scan_in`` in ``func``. The partition alone leaves 0.32 ns of its 1.41 ns at ss. The pin reaches the first scan
   flop through one buffer, but the scan-data setup time of ``sdfrtp_1`` at ss is 0.80 ns.
-- ``scan_out`` in ``func``. The partition alone leaves 0.52 ns of its 1.57 ns at ss. The hops have 1.79 ns
-  between partitions and 0.88 ns into the top at ss. The hop into the top is the smaller because the chains
+- ``scan_out`` in ``func``. The partition alone leaves 0.31 ns of its 1.57 ns at ss. The hops have 1.57 ns
+  between partitions and 0.86 ns into the top at ss. The hop into the top is the smaller because the chains
   continue from ``u_group3``'s north edge to scan flops in the east region, about 0.95 ns of buffered wire.
-- Partition clock pins. The ``clk`` pins arrive within 51 ps of each other at ss (16 ps at ff), and the
-  ``ring_clk`` pins within 63 ps, against 100 ps. The spread grows with the wire delay of the slow corner.
+- Partition clock pins. The ``clk`` pins arrive within 52 ps of each other at ss (16 ps at ff), and the
+  ``ring_clk`` pins within 50 ps, against 100 ps. The spread grows with the wire delay of the slow corner.
 
-Hold is met on every crossing at ff. Between instances the least is +0.216 ns (``sample_in``), and the partition
-alone keeps +0.077 to +0.279 ns at its ``clk`` and reset pins. The smallest hold through a partition pin, +0.079 ns
-at ``scan_in`` and +0.101 ns at ``scan_ring_in``, are the top's scan input ports, which feed ``u_group0`` with no
+Hold is met on every crossing at ff. Between instances the least is +0.232 ns (``term_out``), and the partition
+alone keeps +0.066 to +0.225 ns at its ``clk`` and reset pins. The smallest hold through a partition pin, +0.064 ns
+at ``scan_in`` and +0.088 ns at ``scan_ring_in``, are the top's scan input ports, which feed ``u_group0`` with no
 register in the top. They follow the top's port budget with its 0 ns minimum input delay, not a crossing.
 
 Not covered

@@ -763,8 +763,8 @@ SRAM rings.
 Measured drop
 ~~~~~~~~~~~~~
 
-The sign-off command's workload run at 8.0 ns gives 7.1 mW for a partition and 226.1 mW for the block (run 18;
-202.7 mW at 9.09 ns in run 10). Its ``power.macro_mw`` of 8 mW is added to each SRAM's own power from its typical
+The sign-off command's workload run at 8.0 ns gives 5.3 mW for a partition and 217.7 mW for the block (run 22;
+7.1 and 226.1 mW in release 2.0, 202.7 mW at 9.09 ns in run 10). Its ``power.macro_mw`` of 8 mW is added to each SRAM's own power from its typical
 Liberty view on the workload (6.9 mW), so each SRAM counts at about 14.9 mW and the nine at 134 mW. That is more
 severe than the 8 mW of the requirements, and all SRAM figures are estimates.
 
@@ -776,17 +776,17 @@ turned SRAM was reached only through the met5 pair over its lower ring segments,
 strap per net through single via4 cuts from the met4 straps beside the bank, and at 8.0 ns the worst of those
 cuts carried 98% of its limit. From release 2.0 a second met5 pair per bank row lies over the macros' upper ring
 segments, starting with ``VDD``, and the regular straps go from 30 to 29 per bank row to keep their spacing, which
-leaves 86 ``VDD`` and 87 ``VSS`` straps. The drop then peaks under the bank's middle column at 0.84% on ``VDD`` and
-0.88% on ``VSS`` (15.8 mV), within the top's 2% (1.42% and 1.50% in release 1.3 at 9.09 ns).
+leaves 86 ``VDD`` and 87 ``VSS`` straps. The drop then peaks under the bank's middle column at 0.83% on ``VDD`` and
+0.87% on ``VSS`` (15.6 mV, run 22), within the top's 2% (1.42% and 1.50% in release 1.3 at 9.09 ns).
 
 A partition's met4 straps are fed where the top's met5 straps cross them. The partition is judged with the
-crossings of ``u_group3``, and drops 0.017%, since it draws only a few milliamperes over 25 met4 straps of each
-net. Together the levels use 0.90% of the 3%.
+crossings of ``u_group3``, and drops 0.009%, since it draws only a few milliamperes over 25 met4 straps of each
+net. Together the levels use 0.88% of the 3%.
 
 The currents of the same runs are held to the technology LEF's average current limits by ``make
-power-current``. The largest are 1.41 mA through a single via4 cut at the bank's east edge (limit 2.49 mA
-per cut), 1.92 mA/um on met5 (limit 10.17) and 1.12 mA/um on met4 (limit 6.8). Each strap end takes in at most
-1.32 mA (0.82 mA/um of its width).
+power-current``. The largest are 1.40 mA through a single via4 cut at the bank's east edge (limit 2.49 mA
+per cut), 1.91 mA/um on met5 (limit 10.17) and 1.05 mA/um on met4 (limit 6.8). Each strap end takes in at most
+1.22 mA (0.76 mA/um of its width).
 
 Spare cells and ECOs
 --------------------
