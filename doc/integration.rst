@@ -42,9 +42,9 @@ The hand-off SPEF of each corner is extracted by OpenROAD from the final DEF wit
 as sign-off extracts it, and the Liberty is timed on it. The top is built and signed off with partition views
 written one corner per session with the same rules, but extracted by the layout tool, which reads the
 non-default-rule clock nets a little heavier. The partition's hand-off model differs from them by up to 0.065 ns
-in clock-to-output at ss and 9 ps in clock latency, and the top's hold on the hand-off views reads up to 0.012 ns
-lower than at its sign-off (run 18: +0.036 against +0.047 ns at ff). ``make handoff-check`` passed on the views of
-release 2.0 (run 18) and on those of release 2.0.1 (run 19), which are built from the same layouts.
+in clock-to-output at ss and 9 ps in clock latency, and the top's hold on the hand-off views reads up to 0.016 ns
+lower than at its sign-off (run 22: +0.042 against +0.058 ns at ff). ``make handoff-check`` passed on the views of
+release 2.1 (run 22).
 
 The SRAM macro is characterized at the typical corner only. The ss and ff figures of paths through the macros use
 the typical view with a cell derate of 10%, so they are estimates. This holds for the top's ss and ff models and
@@ -65,8 +65,8 @@ Ports and budgets
 -----------------
 
 The budgets are those of the block's constraints. They count from the mean clock arrival at the block's
-registers, which in run 18 was 4.211 ns after the ``clk`` pin at ss and 1.592 ns at ff (``ring_clk``: 2.951 ns and
-1.085 ns), so an input budget of 3.17 ns means the data may arrive at the pin up to 3.17 ns after that mean arrival.
+registers, which in run 22 was 4.211 ns after the ``clk`` pin at ss and 1.607 ns at ff (``ring_clk``: 3.056 ns and
+1.111 ns), so an input budget of 3.17 ns means the data may arrive at the pin up to 3.17 ns after that mean arrival.
 The hand-off SDC writes each budget with that arrival added. Outside ``func`` budgets, and every port in
 ``shift``, get 40% of their clock's period each way.
 
@@ -94,7 +94,7 @@ south, logic column      ``scan_out[7:0]``, ``scan_ring_in``,                in,
 
 The chip drives inputs from ``sky130_fd_sc_hd__buf_4`` (the clocks from ``clkbuf_8``) and loads outputs with
 20 fF, as the constraints assume. Every input bit meets hold with 0 ns input delay against the mean arrival, with
-at least 0.047 ns to spare at ff at sign-off (run 18; release 1.2 had 0.008 ns), which the chip may spend on its
+at least 0.059 ns to spare at ff at sign-off (run 22; release 1.2 had 0.008 ns), which the chip may spend on its
 own wiring to the pin, so its registers may sit at the mean arrival with no extra hold delay. The partition budgets that the top was built with are in the partition budgets document.
 
 Clocks
@@ -107,9 +107,9 @@ Pin            Place                                 ``func``                ``s
 ``ring_clk``   south edge, under the logic column    25 MHz, asynchronous    40 ns shift clock
 =============  ====================================  ======================  ======================
 
-The insertion delay from the ``clk`` pin to the latest flop or SRAM clock pin was 4.449 ns at ss and 1.679 ns at
-ff in run 18 (limit 7.0 ns), the skew across both levels 0.472 ns at ss (limit 0.7 ns) and the four partition
-pins within 51 ps. The Liberty view carries the insertion delay as clock tree paths. The chip's tree should meet
+The insertion delay from the ``clk`` pin to the latest flop or SRAM clock pin was 4.616 ns at ss and 1.746 ns at
+ff in run 22 (limit 7.0 ns), the skew across both levels 0.462 ns at ss (limit 0.7 ns) and the four partition
+pins within 52 ps. The Liberty view carries the insertion delay as clock tree paths. The chip's tree should meet
 the pin with the driver assumed in the constraints (``sky130_fd_sc_hd__clkbuf_8``). The block's tree is built by
 ``flow/htree.tcl``, which the hand-off carries.
 
@@ -127,8 +127,8 @@ Scan and test
 The block has eight ``clk`` chains on ``scan_in[7:0]`` and ``scan_out[7:0]`` and one ``ring_clk`` chain on
 ``scan_ring_in`` and ``scan_ring_out``. Every chain end that leaves the block has a lockup latch
 (``sky130_fd_sc_hd__dlxtn``), so the chip may join the chains directly to its own. The shift count of the ring
-chain is its number of rising-edge flops, which the scan check reports. In release 2.0 (run 18) the ``clk`` chains
-are 2,472 to 2,477 flops long and the ring chain 1,250, and every register is on a chain; the spare flip-flops
+chain is its number of rising-edge flops, which the scan check reports. In release 2.1 (run 22) the ``clk`` chains
+are 2,402 to 2,407 flops long and the ring chain 1,250, and every register is on a chain; the spare flip-flops
 stay off them, unused. The chains change with every release, since the RTL and the placement change.
 
 ==========  ===========  ==============  ==============================================================
@@ -150,25 +150,25 @@ joins the straps only at their ends, on the west and east edges, on met5. Every 
 ends.
 
 The block keeps its static IR drop within 3% per rail and splits it 2% for the top and 1% inside a partition.
-Fed at both ends of every strap, the top drops 0.84% on ``VDD`` and 0.88% on ``VSS`` and a partition 0.017%
-(run 18), so 2.10% of the 3% is left to the chip's grid up to the strap ends. Each SRAM is fed from met5 pairs
+Fed at both ends of every strap, the top drops 0.83% on ``VDD`` and 0.87% on ``VSS`` and a partition 0.009%
+(run 22), so 2.12% of the 3% is left to the chip's grid up to the strap ends. Each SRAM is fed from met5 pairs
 over both its lower and its upper ring segments.
 
 ==================================  ======================================
-Current at the strap ends (run 18)  ``VDD`` / ``VSS``
+Current at the strap ends (run 22)  ``VDD`` / ``VSS``
 ==================================  ======================================
-west edge                           66.83 mA / 67.09 mA
-east edge                           58.76 mA / 58.51 mA
-largest at one strap end            1.31 mA / 1.32 mA (0.82 mA/um of width)
-largest through one via4 cut        1.41 mA / 1.28 mA (limit 2.49 mA)
+west edge                           62.71 mA / 62.93 mA
+east edge                           58.21 mA / 57.99 mA
+largest at one strap end            1.21 mA / 1.22 mA (0.76 mA/um of width)
+largest through one via4 cut        1.40 mA / 1.27 mA (limit 2.49 mA)
 ==================================  ======================================
 
 The currents come from the workload run at the typical corner with ``clk`` at 8.0 ns, in which the block drew
-226.1 mW (204.9 mW at 9.09 ns in release 1.3). That figure takes each SRAM at its own typical Liberty power on the
-workload (6.9 mW) plus the 8 mW that sign-off adds to each, about 14.9 mW, and is an estimate. Each partition
-counts with 7.1 mW. Within the block every layer is held
-to the technology LEF's average current limits (``make power-current``). The chip's electromigration check of its
-own wires to the strap ends should take the edge currents above.
+217.7 mW (226.1 mW in release 2.0.1, 204.9 mW at 9.09 ns in release 1.3). That figure takes each SRAM at its own
+typical Liberty power on the workload (6.9 mW) plus the 8 mW that sign-off adds to each, about 14.9 mW, and is an
+estimate. Each partition counts with 5.3 mW. Within the block every layer is held to the technology LEF's average
+current limits (``make power-current``). The chip's electromigration check of its own wires to the strap ends
+should take the edge currents above.
 
 Routing and the capture bus
 ---------------------------
@@ -214,5 +214,11 @@ and partition places stay those of 1.3. The supply straps keep their ends on the
 more met5 pair per bank row. Against 1.3, the chip's side of each port gets the same share of the shorter period
 (table above), a register read over the ring keeps its node busy one ``clk`` cycle longer, and a new offset ``D``
 takes effect one ``clk`` cycle later; both stay within the interface specification's timing. The block serves the
-110 MHz part too. Release 2.0.1 has the layouts of 2.0 byte for byte; the interface specification adds only the outcome of a
-read-data frame sent 12 ring cycles after a read request with ``clk`` at 25 MHz.
+110 MHz part too. Release 2.0.1 has the layouts of 2.0 byte for byte; the interface specification adds only the
+outcome of a read-data frame sent 12 ring cycles after a read request with ``clk`` at 25 MHz.
+
+Release 2.1 is a full rebuild for less power and area, so every mask changes, while the ports, pins, outline,
+supply straps and partition places stay those of 2.0.1, and so does everything seen at the ports: writes and reads
+over the ring land and return at the same ``clk`` edges, and frame spacing is unchanged. The block draws 217.7 mW
+on the workload against 226.1 mW, and about 4 mA less per supply net at the west edge. The hand-off views, SDC files,
+budgets and reports are those of the 2.1 layout.

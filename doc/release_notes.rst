@@ -1,6 +1,30 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 is the 125 MHz block of release 2.0.1 with less power and area, in the same outline, pins, function,
+ring timing and scan modes. ``make signoff`` on a clean checkout of commit 8b1df8b (run 22) ended in SIGNOFF PASS
+for the partition and SIGNOFF OPEN for the top, on the same fault of sign-off's gate-level simulator as in 2.0, and
+every own check and ``make handoff-check`` passed.
+
+For integration, against release 2.0.1:
+
+- The block draws 217.7 mW on the workload at tt, against 226.1 mW, each partition 5.3 mW against 7.1 mW. The
+  currents at the strap ends fall to about 63 mA per net at the west edge and 58 mA at the east edge, against 67 and
+  59 mA. IR drop is 0.87% at the top and 0.009% in a partition.
+- Nothing changes at the ports. Writes and reads over the ring land and return at the same ``clk`` edges, the
+  frame spacing of the interface specification is unchanged, and so are the latencies and the throughput.
+- Inside the ring node the ``clk``-side copies are gated, the read holding register and the ``clk`` copy of the
+  held data are gone, and the ``ring_clk`` enable registers are gated. The scan chains are shorter (``clk`` chains
+  2,402 to 2,407 flip-flops, the ring chain 1,250), and the chip's pattern generation needs the new netlists.
+- Every mask changes. Pins, outline, supply straps and the partitions' placement are those of 2.0.1. The
+  partition is placed at 59.62% of its core.
+- The hand-off views, SDC files, budgets and reports are regenerated from the 2.1 layout. The partition views'
+  mean clock arrival is 0.031 ns later at ff than in 2.0.1, which the budgets count from.
+- Release 2.0.1 is rebuilt with ``make signoff`` in a clean checkout of commit 12f1e94.
+
 Release 2.0.1
 -------------
 

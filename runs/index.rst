@@ -39,6 +39,11 @@ Run    Level        Stage       Clocks        WNS (ns)  TNS (ns)  Hold (ns)  Ove
 18     marina_trg   sign-off    extracted     +0.60     0.00      +0.05      none      0          193,717 (SIGNOFF OPEN, tool row)
 19     trg_group    sign-off    extracted     0.00      0.00      +0.07      none      0          222,289 (SIGNOFF PASS)
 19     marina_trg   sign-off    extracted     +0.60     0.00      +0.05      none      0          193,717 (SIGNOFF OPEN, tool row)
+21     trg_group    route       propagated    0.00      0.00      +0.07      none      0          build d, 59.62% placed
+21     marina_trg   route       propagated    +0.65     0.00      +0.05      none      0          build d
+21     marina_trg   route       propagated    -0.04     -0.04     +0.05      none      33,632     build g, bus on met4-met5
+22     trg_group    sign-off    extracted     0.00      0.00      +0.06      none      0          215,793 (SIGNOFF PASS)
+22     marina_trg   sign-off    extracted     0.00      0.00      +0.06      none      0          186,142 (SIGNOFF OPEN, tool row)
 =====  ===========  ==========  ============  ========  ========  =========  ========  =========  ==========================
 
 Records
@@ -63,6 +68,11 @@ Records
 - Closing the 2.0 speed grade: reference register, input hold, strip bound, SRAM supply, gate-level run (run 17)
 - Release 2.0 sign-off: make signoff from a clean checkout at 8.0 ns, with the hand-off (run 18)
 - Release 2.0.1 sign-off: new tests and the mutants they catch, open rows, power and area by group (run 19)
-- Flat timing of run 18 by class of path, and the worst ten paths of each class (generated)
-- Each level of run 18 alone, worst slack by kind of endpoint (generated)
+- Power and area of release 2.0.1 by register group, long bus and cell origin, with the levers of 2.1 (run 20)
+- Release 2.1 trial builds: the ring node's gating, the placement's buffering, four capture-bus plans, the lockup
+  latches' leaves (run 21)
+- Release 2.1 sign-off: make signoff from a clean checkout, with the hand-off, before and after against 2.0.1
+  (run 22)
+- Flat timing of run 22 by class of path, and the worst ten paths of each class (generated)
+- Each level of run 22 alone, worst slack by kind of endpoint (generated)
 - Own checks, with the bad input each was seen to fail on

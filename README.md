@@ -9,77 +9,80 @@ register ring on its own clock.
 
 ![Routed top level: the partition column in the west, the logic column, the SRAM bank and the east region](doc/images/marina_trg_routed.png)
 
-The picture is the routed top of release 2.0 (run 18), drawn by `flow/layout_image.py` from its DEF (registers
+The picture is the routed top of release 2.1 (run 22), drawn by `flow/layout_image.py` from its DEF (registers
 orange, logic blue, clock cells red, macros and partitions grey). It is a generated file; `make` draws the same
 picture at full size as `build/marina_trg/9_final.png`.
 
 ## Status
 
-**Not signed off**, release 2.0.1 (run 19, commit 12f1e94): the speed grade for a 125 MHz sample clock (8.0 ns
-at ss) of release 2.0, with its layouts byte for byte, three more tests and records that match the release build.
-`make signoff` from a clean checkout with an empty build folder gave SIGNOFF PASS for the partition and SIGNOFF
-OPEN for the top. The top's only open item is a fault of the sign-off command's gate-level simulator: in the
-bench's `capture,scan` run on the 8.0 ns top netlists it holds the clk reset's test-mode bypass (a `mux2_2`) at 0
-once `test_mode` rises, with its three inputs at 1 in the same simulation, so the top sits in reset (runs 17 and
-19). The same run passes on the same netlists in the project's simulator, which `make check-gatesim` runs in its
-place. Of the own checks, the floorplan check holds the partition's placed utilization open, 61.29% against 59 to
-61%, since the 2.0 RTL adds 136 registers to each partition inside the frozen outline; routing is clean at 65.0%.
-Every other own check passes, and `make handoff-check` passes on the same build. Both misses stand in
-`signoff/pending` with the other open rows.
+**Not signed off**, release 2.1 (run 22, commit 8b1df8b): the 125 MHz block of release 2.0.1 with less power and
+area, in the same outline, pins, function, ring timing and scan modes. The ring node's `clk`-side copies sit behind
+clock gates, its read holding register and the `clk` copy of the held data are gone, and its `ring_clk` enable
+registers are gated (plan, section Release 2.1). `make signoff` from a clean checkout with an empty build folder gave
+SIGNOFF PASS for the partition and SIGNOFF OPEN for the top, with the record check renewed. The top's only open item
+is, as in 2.0, a fault of the sign-off command's gate-level simulator: in the bench's `capture,scan` run on the top
+netlists it holds the clk reset's test-mode bypass at 0 once `test_mode` rises, so the top sits in reset (runs 17,
+19 and 22). The same run passes on the same netlists in the project's simulator, which `make check-gatesim` runs in
+its place. Every own check passes, and `make handoff-check` passes on the same build.
 
-Release 1.3 (run 15, commit 10f25a7) is the signed-off 110 MHz release; `make signoff` in a clean checkout of
-that commit rebuilds it. The layout figures below come from run 18 and hold for run 19, whose layouts are the
-same; the bench, coverage and mutant figures come from run 19.
+Release 2.0.1 (run 19, commit 12f1e94) is rebuilt with `make signoff` in a clean checkout of that commit, and
+release 1.3 (run 15, commit 10f25a7), the signed-off 110 MHz release, likewise. The figures below come from run 22.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
+| Partition power on the workload | at most 6.0 mW | 5.262 mW (7.108 in 2.0.1) | sign-off, `power-area` | met |
+| Top power on the workload, SRAMs as sign-off counts them | at most 219.0 mW | 217.66 mW (226.08 in 2.0.1) | sign-off, `power-area` | met |
 | Throughput | at least 31.9 Gb/s | 31.98 Gb/s | bench `workload` at 8.0 ns | met |
 | Event latency | at most 8 cycles | 6 cycles | bench `workload` | met |
-| Setup, every mode and corner | no negative slack | partition 0.000 ns (a lockup latch borrowing), top +0.597 ns | sign-off | met |
-| Hold, every mode and corner | no negative slack | partition +0.073 ns, top +0.047 ns | sign-off | met |
-| Flat timing of both levels, both modes and corners | no negative slack | worst hold +0.051 ns at ff inside the top, +0.059 ns at an input port | `check-flat`, `flat-report` | met |
-| Insertion delay | at most 7.0 ns | latest 4.449 ns at ss, 1.679 ns at ff | `check-clocks` | met |
-| Skew across both levels | within 0.7 ns | 0.472 ns at ss | `check-clocks` | met |
-| Port registers | 0.4 ns top, 0.25 ns partition | top 0.234 ns, partition 0.200 ns at ss | `check-clocks` | met |
-| Partition tap arrivals | within 100 ps | 51 ps at ss, 16 ps at ff | `check-clocks` | met |
-| Hold buffers | under 2% of cell area | top 1.89% (922 cells), partition 0.01% | `check-hold-buffers` | met |
-| Partition utilization | 60% placed, at most 70% routed | 61.29% placed without spare cells (62.06% with), 65.0% routed | `check-floorplan`, sign-off | open (`signoff/pending`) |
+| Setup, every mode and corner | no negative slack | 0.000 ns at both levels (lockup latches borrowing); worst flip-flop path +0.732 ns at the top | sign-off | met |
+| Hold, every mode and corner | no negative slack | partition +0.055 ns (a reset removal), top +0.058 ns | sign-off | met |
+| Flat timing of both levels, both modes and corners | no negative slack | worst hold +0.023 ns at ff at an input port | `check-flat`, `flat-report` | met |
+| Insertion delay | at most 7.0 ns | latest 4.616 ns at ss, 1.746 ns at ff | `check-clocks` | met |
+| Skew across both levels | within 0.7 ns | 0.462 ns at ss | `check-clocks` | met |
+| Port registers | 0.4 ns top, 0.25 ns partition | top 0.267 ns, partition 0.135 ns at ss | `check-clocks` | met |
+| Partition tap arrivals | within 100 ps | 52 ps at ss, 16 ps at ff | `check-clocks` | met |
+| Hold buffers | under 2% of cell area | top 1.98% (854 cells), partition 0.02% | `check-hold-buffers` | met |
+| Partition utilization | 60% placed (59 to 61%), at most 70% routed | 59.62% placed without spare cells (60.39% with), 62.41% routed | `check-floorplan`, sign-off | met |
 | Outline | about 1.3:1, frozen | 3030 x 2330 um, partition 700.58 x 519.52 um, as in 1.3 | sign-off goals | met |
-| Static IR drop, fed where the chip joins | 1% partition, 2% top | partition 0.017% (`VSS`), top 0.88% (`VSS`; `VDD` 0.84%) | sign-off | met |
-| Supply current | within the technology LEF's limits | worst via4 cut 1.41 mA of 2.49 mA, met5 1.92 of 10.17 mA/um | `power-current` | met |
-| Scan | 8 `clk` chains within 5%, every chain shifts | every chain shifts at both levels, `clk` chains 2,472 to 2,477 (0.20%) | `check-scan` | met |
-| Coverage | 90% of lines and branches | top 99.7% and 98.5%, partition 100% and 100% | sign-off | met |
+| Static IR drop, fed where the chip joins | 1% partition, 2% top | partition 0.009% (`VDD`), top 0.87% (`VSS`; `VDD` 0.83%) | sign-off | met |
+| Supply current | within the technology LEF's limits | worst via4 cut 1.40 mA of 2.49 mA, met5 1.91 of 10.17 mA/um | `power-current` | met |
+| Scan | 8 `clk` chains within 5%, every chain shifts | every chain shifts at both levels, `clk` chains 2,402 to 2,407 (0.21%) | `check-scan` | met |
+| Coverage | 90% of lines and branches | top 99.7% and 98.4%, partition 100% and 100% | sign-off | met |
 | Mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20, partition 28 of 30 and 20 of 20 | sign-off | met |
 | Gate-level runs of the bench | every run passes | partition 24 of 24; top 22 of 24, `capture,scan` open as a fault of sign-off's simulator, passed by `check-gatesim` | sign-off, `check-gatesim` | open (`tool:`) |
 | DRC, LVS, antennas, routing | clean | clean at both levels | sign-off | met |
-| Sign-off command | SIGNOFF PASS at every level | partition PASS, top OPEN | `make signoff`, run 19 | open |
+| Sign-off command | SIGNOFF PASS at every level | partition PASS, top OPEN | `make signoff`, run 22 | open |
 
-Release 2.0 against release 1.3 (runs 15 and 18), at 8.0 ns against 9.09 ns: the top's worst setup went from
-+1.048 to +0.597 ns and its hold from +0.049 to +0.047 ns, the partition's hold from +0.047 to +0.073 ns; the
-skew from 0.652 to 0.472 ns, the top's port-register spread from 0.341 to 0.234 ns and the partition tap spread
-from 69 to 51 ps; the top's hold cells from 1.96% to 1.89%; the top's power on the workload from 204.9 to
-226.1 mW with its worst via4 cut from 2.30 to 1.41 mA and its drop from 1.50% to 0.88%. Run 16 gives where 1.3
-failed at 8.0 ns, run 17 the builds and causes of each change, run 18 the release.
+Release 2.1 against release 2.0.1 (runs 19 and 22): the partition's power went from 7.108 to 5.262 mW (clock network
+2.844 to 2.378, registers 3.518 to 2.138 mW) and the top's from 226.08 to 217.66 mW, of which 7.38 mW in the four
+partitions and 0.63 mW in the top's own registers; the partition's placed utilization from 61.29% to 59.62% and its
+routed utilization from 65.0% to 62.41%; the top's cell area from 193,717 to 186,142 um2 and the partition's from
+222,289 to 215,793 um2. The skew went from 0.472 to 0.462 ns, the top's port-register spread from 0.234 to 0.267 ns,
+the top's hold cells from 1.89% to 1.98%, its sign-off hold from +0.047 to +0.058 ns and the partition's from +0.073
+to +0.055 ns. Run 20 gives where the power and area went, run 21 the trial builds, run 22 the release.
 
 Open items and known weaknesses:
 
 - The top's gate-level `capture,scan` run in sign-off's simulator, a `tool:` row that names the reset bypass
-  cells of the failing and passing netlists (runs 17 and 19); `make check-gatesim` stands in.
-- The partition's placed utilization is 61.29%, over the floorplan check's 59 to 61%, with the outline frozen.
-- The top's hold cells take 1.89% of its cell area against 2%, which the check passes with little room. The
-  strip's arrival at ff sets every input bit's hold and its arrival at ss the port-register spread and the skew,
-  and the 5% derates on the clock paths, which share no common path with the budgets' reference register, leave
-  each bit about 0.05 ns short (run 17). The builds with the final trim rules gave 1.84% to 2.07% with the skew at
-  0.47 to 0.58 ns, so a small layout change can take it over.
-- Mutants that survive: the busy state's end (both levels) and a clock gate's inverted clock (partition). The
-  plan (section Verification) shows why neither can be seen at the ports within the interface specification, and
-  `make mutant-bench` runs each against the bench from its patch in `tests/cases/mutants/`.
+  cells of the failing and passing netlists (runs 17, 19 and 22); `make check-gatesim` stands in.
+- The top's hold cells take 1.98% of its cell area against 2%. The ring node's change shrank the cell area by 4%
+  while the input bits' hold cells stayed at about 3,600 um2. The 2.1 builds gave 1.65% to 4.33% (runs 21 and 22),
+  those with the release's RTL and 2.0.1's capture bus 1.73% (build d) and 1.98% (build i, the release). A small
+  layout change can take it over.
+- Hold margins that fell: the partition's worst removal (`ring_rst_n`) from +0.073 to +0.055 ns and the flat run's
+  worst input hold at ff from +0.059 to +0.023 ns. Both pass, and the flow's hold margins are unchanged.
+- The capture bus keeps 2.0.1's repeaters (24.7 mW with its wires on run 19's build). Four trial plans of planned
+  repeaters on met5 drew more power or failed detailed routing (run 21); the plan gives what a working one needs.
+- Mutants that survive: the busy state's end (both levels) and a clock gate's inverted clock (partition), as in
+  2.0.1. The plan (section Verification) shows why neither can be seen at the ports within the interface
+  specification, and `make mutant-bench` runs each against the bench from its patch in `tests/cases/mutants/`. No
+  mutant drawn in the changed logic survived.
 - The sign-off command's frozen check cannot judge an empty change (a `tool:` row); `make eco-empty-check`
   compares the DEF files in its place.
 - The SRAM address and mask pins are held to the design's 0.75 ns slew limit under a listed exception, not to the
   macro's 0.04 ns.
 - SRAM timing and power rest on the kit's typical-only view and are estimates. Sign-off counts each SRAM at about
-  14.9 mW at 8.0 ns, 59% of the top's 226.1 mW (`make power-area`, run 19). The top is fed at the ends of its met5
+  14.9 mW at 8.0 ns, 62% of the top's 217.7 mW (`make power-area`, run 22). The top is fed at the ends of its met5
   straps, the partition where the top's straps cross its own.
 
 ## Building
@@ -108,9 +111,9 @@ cache folder.
 
 The test command is `make ci`.
 
-`make` builds release 2.0.1 (whose layouts are those of 2.0) from the RTL in `rtl/`, at 8 threads (`THREADS`, which every stage pins, so that a
-rebuild gives the same database). Release 1.3 is rebuilt and signed off by `make signoff` in a clean checkout of
-commit 10f25a7 (run 15). Release 1.2, the 1.1 layout with the re-arm made in metal, is rebuilt and signed
+`make` builds release 2.1 from the RTL in `rtl/`, at 8 threads (`THREADS`, which every stage pins, so that a
+rebuild gives the same database). Release 2.0.1 is rebuilt and signed off by `make signoff` in a clean checkout of
+commit 12f1e94 (run 19), and release 1.3 in one of commit 10f25a7 (run 15). Release 1.2, the 1.1 layout with the re-arm made in metal, is rebuilt and signed
 off by `make signoff` in a clean checkout of commit 31a048c (run 13), where `make eco ECO=rearm LEVEL=marina_trg`
 applies its change file; commit 5307a3d builds release 1.1 alone. The sources carry no change file since 1.3: the
 ECO stage keeps its empty change (`eco/empty`) and its two cases, which CI and `make signoff` run.
