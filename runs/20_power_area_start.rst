@@ -43,18 +43,18 @@ function.
 
 Top (``marina_trg``, 226.077 mW, of which 11.343 mW clock network and 14.02 mW registers):
 
-=================================  ====  =======  ======  =======  =======  =======  =======
-Group                              Regs  Clocked  Enable  Changes  Regs mW  Tree mW  Sum mW
-=================================  ====  =======  ======  =======  =======  =======  =======
-``u_delay_line.read_data_stage``   288   100%     none    29.6%    1.924    1.810    3.734
-``u_capture_east.bus_out``         320   100%     none    50.0%    2.290    1.277    3.567
-``u_capture_west.bus_out``         320   100%     none    50.0%    2.268    0.979    3.247
-``u_delay_line.sample_write_data`` 256   100%     none    33.5%    1.728    1.357    3.085
-``u_delay_line.trace_data_out``    256   100%     none    32.6%    1.720    1.314    3.034
-``sample_stage``                   256   100%     none    33.5%    1.765    0.814    2.579
-``u_sequencer.setting_current``    65    100%     none    0.00%    0.373    0.346    0.719
-``u_ring_node`` ``clk`` side       80    100%     0.1%    0.01%    0.464    0.353    0.818
-=================================  ====  =======  ======  =======  =======  =======  =======
+=====================================  ====  =======  ======  =======  =======  =======  =======
+Group                                  Regs  Clocked  Enable  Changes  Regs mW  Tree mW  Sum mW
+=====================================  ====  =======  ======  =======  =======  =======  =======
+``u_delay_line.read_data_stage``       288   100%     none    29.6%    1.924    1.810    3.734
+``u_capture_east.bus_out``             320   100%     none    50.0%    2.290    1.277    3.567
+``u_capture_west.bus_out``             320   100%     none    50.0%    2.268    0.979    3.247
+``u_delay_line.sample_write_data``     256   100%     none    33.5%    1.728    1.357    3.085
+``u_delay_line.trace_data_out``        256   100%     none    32.6%    1.720    1.314    3.034
+``sample_stage``                       256   100%     none    33.5%    1.765    0.814    2.579
+``u_sequencer.setting_current``        65    100%     none    0.00%    0.373    0.346    0.719
+``u_ring_node`` ``clk`` side           80    100%     0.1%    0.01%    0.464    0.353    0.818
+=====================================  ====  =======  ======  =======  =======  =======  =======
 
 The data path (stations, input stage, write, read and trace registers) changes in a third to a half of all
 cycles on the workload's random data and loads by function. Below 10% are the ring node's ``clk`` side (as in
@@ -77,6 +77,24 @@ partitions' ``sample_out``      256   897        1-9    4.98         4.14       
 read data, macro to stage       288   0          0      0            0            0%        2.527
 read stage to trace outputs     285   1,210      0-12   3.99         3.21         22%       3.146
 ==============================  ====  =========  =====  ===========  ===========  ========  ==============
+
+=====================  ==============  ========================================  ============  ===========  ============
+Bus                    Per bit (min,   Main cells                                Stage (um,    Worst slew   Smallest
+                       median, max)                                              median, max)  at ss (ns)   plan
+=====================  ==============  ========================================  ============  ===========  ============
+capture                4, 6, 13        468 inv_8, 274 inv_12, 192 buf_2,         447, 1,353    0.669        640
+                                       173 buf_8, 135 inv_4
+``sample_out``         1, 3, 9         154 inv_8, 152 buf_2, 147 inv_2,          222, 902      0.646        249 on met5,
+                                       108 buf_8, 88 inv_6                                                   279 as routed
+read data              0, 0, 0         none                                      8, 9          0.003        0
+read stage to trace    0, 4, 12        199 buf_2, 170 inv_2, 141 inv_4,          160, 959      0.648        184 on met5,
+                                       126 inv_6, 112 buf_8                                                  230 as routed
+=====================  ==============  ========================================  ============  ===========  ============
+
+The slew limit is the constraints' 0.75 ns, and the worst load on any of these nets is 287 fF against the
+drivers' 661 fF. The smallest plan keeps 20% of the slew and load limits and 1 ns of setup at ss with repeaters
+only in the logic column and the column gaps, the capture and trace plans with their first registers upsized to
+``sdfxtp_4``. The read data needs none: each read register stands at its macro's pins.
 
 The capture bus's repeaters are mostly large inverters from setup repair (1,393 ``rebuffer``, 534 slew
 repairs, 187 antenna buffers): 468 ``inv_8``, 274 ``inv_12``, 173 ``buf_8``. They sit in the west strip (504),

@@ -7,26 +7,26 @@ up to routing, ``make check-floorplan`` and ``make check-hold-buffers`` on the b
 workload where a row gives one (``signoff run ... --only power``; at the top that run counts the partitions only by
 their Liberty, so the top's figure adds four times the partition's).
 
-=====  =============================================  ==========  ==========  ==========  ==========  ===========
-Build  Change                                         Placed      Routed      Partition   Top         Top hold
-                                                      partition   partition   mW          mW          cells
-=====  =============================================  ==========  ==========  ==========  ==========  ===========
-run 19 release 2.0.1                                  61.29%      65.0%       7.108       226.08      1.89%
-a      gates on the ring node's copies, ``read_hold`` 60.32%      63.09%
-       dropped
-b      a, placement's own buffering left out          59.38%      (a)
-c      a, only its second buffering kept              60.26%
-d      a, ``cfg_data`` dropped as well                59.62%      62.25%      5.252       217.64      1.73%
-e      d, capture bus planned with three ``buf_6``    59.62%      62.25%      5.252       218.92      2.65%
-f      e, planned nets kept from the repairs until    59.62%      62.25%      5.252       220.45      1.65%
-       global route
-g      d, four planned places, nets held to met4 and                                                  1.80%
-       met5
-h      g, the bits' via stacks spread along x, the                                                    4.33%
-       driver's net free
-i      d, lockup latches kept within the tree's slew  release build, run 22
-       bound
-=====  =============================================  ==========  ==========  ==========  ==========  ===========
+======  =============================================  ==========  ==========  ==========  ==========  ===========
+Build   Change                                         Placed      Routed      Partition   Top         Top hold
+                                                       partition   partition   mW          mW          cells
+======  =============================================  ==========  ==========  ==========  ==========  ===========
+run 19  release 2.0.1                                  61.29%      65.0%       7.108       226.08      1.89%
+a       gates on the ring node's copies,               60.32%      63.09%
+        ``read_hold`` dropped
+b       a, placement's own buffering left out          59.38%      (a)
+c       a, only its second buffering kept              60.26%
+d       a, ``cfg_data`` dropped as well                59.62%      62.25%      5.252       217.64      1.73%
+e       d, capture bus planned with three ``buf_6``    59.62%      62.25%      5.252       218.92      2.65%
+f       e, planned nets kept from the repairs until    59.62%      62.25%      5.252       220.45      1.65%
+        global route
+g       d, four planned places, nets held to met4 and                                                  1.80%
+        met5
+h       g, the bits' via stacks spread along x, the                                                    4.33%
+        driver's net free
+i       d, lockup latches kept within a slew bound     59.62%      62.41%      5.262       217.66      1.98%
+        (the release, run 22)
+======  =============================================  ==========  ==========  ==========  ==========  ===========
 
 (a) Taken to the tree stage only. The flow's own utilization after the tree, spare cells and taps included, was
 63.24% in build b and 63.35% in build a.
