@@ -923,7 +923,8 @@ registers at the edge that raises the strobe, so every crossing is a single regi
 synchronized request, and the bank decodes from ``clk`` registers. A write lands at the same edge as before. The
 read multiplexer is registered every cycle and the holding register takes that register a cycle later, so a read
 captures the same cycle's values as before and its acknowledge rises one ``clk`` cycle later. Frame spacing
-covers it (see Frame spacing).
+covers it (see Frame spacing). Release 2.1 gates these copies and drops ``cfg_data`` and the holding register
+(section Release 2.1).
 
 Sequencer. Its state updates every cycle, so it is restructured, not pipelined. The level's masks, count target
 and last-level flag were selected by the 3-bit ``level`` through 8-to-1 multiplexers on the event path. The
@@ -1243,7 +1244,7 @@ check catches this mutant (control mutants 20 of 20 at the partition).
 A mutant that inverts the register holding the previous synchronized request (``request_seen``) makes the write or
 read strobe of a transfer rise one ``clk`` cycle later and repeat in every cycle until the request has dropped,
 and the acknowledge rise one ``clk`` cycle later. The repeats write the value that the register already holds, or
-load the read holding register with the same value. The later acknowledge keeps the node busy one ring cycle
+load the read register with the same value. The later acknowledge keeps the node busy one ring cycle
 longer, and with ``clk`` at 40 ns that makes a read-data frame sent 13 ring cycles after a read request get
 ``BUSY``, where the specification asks for ``OK``. ``read_spacing`` sends that frame from release 2.0.1 on, and
 the sign-off command's mutant check catches this mutant as well.
