@@ -104,10 +104,12 @@ The gate-level ``capture,scan`` row was tried again in this run: it fails as in 
 with the 2.1 netlist's reset bypass cells ``_03407_`` (``mux2_4``) and ``_03408_`` (``mux2_1``, non-inverting),
 now named in the row. ``make check-gatesim`` passed on the same netlists.
 
-Not run
--------
+Not run, and CI
+---------------
 
-- CI on this commit is recorded in the run table when it has run.
+- CI (``.ci/run``) ran from a clean clone of commit e30aad3, which adds the power-area case's fix and the records
+  to the release commit, with an empty home folder, and passed in 566 s, ``check-bench-lists`` and its case
+  included.
 - ``make hold-classes`` and ``make path-classes`` were not run on this build.
 - The probe of run 17 (the bypass cell's inputs and output in sign-off's simulator) was not repeated on the 2.1
   netlist.
