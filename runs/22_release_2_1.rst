@@ -102,7 +102,9 @@ those of 2.0.1: the term-select gate's inverted clock and the busy state's end (
 
 The gate-level ``capture,scan`` row was tried again in this run: it fails as in runs 17 and 19, at edge 10871,
 with the 2.1 netlist's reset bypass cells ``_03407_`` (``mux2_4``) and ``_03408_`` (``mux2_1``, non-inverting),
-now named in the row. ``make check-gatesim`` passed on the same netlists.
+now named in the row. ``make check-gatesim`` passed on the same netlists. The empty change's frozen check, run
+with ``--only frozen`` from a configuration that names the empty change's final DEF and the base's, stopped again
+with ``frozen.start is the final layout itself``, and ``eco-empty-check`` passed in its place.
 
 Not run, and CI
 ---------------
