@@ -111,7 +111,7 @@ Not run, and CI
 
 - CI (``.ci/run``) ran from a clean clone of commit e30aad3, which adds the power-area case's fix and the records
   to the release commit, with an empty home folder, and passed in 566 s, ``check-bench-lists`` and its case
-  included.
+  included. It passed again from commit 5637c3a, which adds records only, in 479 s.
 - ``make hold-classes`` and ``make path-classes`` were not run on this build.
 - The probe of run 17 (the bypass cell's inputs and output in sign-off's simulator) was not repeated on the 2.1
   netlist.
