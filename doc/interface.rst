@@ -212,8 +212,9 @@ modulo 2\ :sup:`29`, so the first word taken after a reset has timestamp 0.
 
 The read side delivers, after edge ``t + D + 5``, the word taken at edge ``t``, where ``D`` is read when that
 word's read address is issued. The tag (valid, mark, store-qualify, timestamp) is written ``K = 5`` cycles after
-the word's sample bits at the same address, and ``D`` is held to ``K + 1 = 6`` to 511, so the tag is always
-written before it is read and no address is read and written in the same cycle.
+the word's sample bits at the same address, and ``D`` is held to ``K + 1 = 6`` to ``N - 1``, so the tag is always
+written before it is read and no address is read and written in the same cycle. ``N`` is the line's depth in
+words (section Line depth).
 
 A delivered word is flagged as deliverable when its read address is issued if both of these hold:
 
@@ -238,9 +239,32 @@ The timestamps of words with ``trace_valid_out`` high therefore strictly increas
 modulo 2\ :sup:`29`: the word after timestamp 2\ :sup:`29` - 1 has timestamp 0. After a ``clk``-domain reset,
 nothing is deliverable until the first word taken after the reset leaves, ``D + 5`` edges after it was taken.
 
-``D`` resets to 256. A scan shift can leave any value in it. If functional operation goes on without the reset
-that section Test mode asks for, the read address logic uses 6 where ``D`` is below 6, so the rules above hold as
-for ``D`` = 6. ``DELAY`` still reads back the value held, and a write outside 6 to 511 is still refused.
+``D`` resets to ``N / 2``. A scan shift can leave any value of the register's width in it. If functional operation
+goes on without the reset that section Test mode asks for, the read address logic uses 6 where ``D`` is below 6,
+so the rules above hold as for ``D`` = 6. ``DELAY`` still reads back the value held, and a write outside 6 to
+``N - 1`` is still refused.
+
+Line depth
+~~~~~~~~~~
+
+The block is built at one of two line depths. Everything else at the ports, in the register map and in both modes
+is the same in both.
+
+=====================  =====  ============  ==========  ===========  =======================================
+Level                  ``N``  ``DELAY``     ``D``       ``D`` after  Longest lag of ``trace_*_out``
+                              width         range       reset        behind the word taken
+=====================  =====  ============  ==========  ===========  =======================================
+``marina_trg``         512    9             6 to 511    256          516 edges
+``marina_trg_d256``    256    8             6 to 255    128          260 edges
+=====================  =====  ============  ==========  ===========  =======================================
+
+The write address wraps from ``N - 1`` to 0, so the line holds the last ``N`` words taken, and the word read at
+offset ``D`` was written ``D`` cycles before. A write to ``DELAY`` of 256 to 511 is accepted by ``marina_trg``
+and refused with ``VALUE`` by ``marina_trg_d256``.
+
+Software tells the two apart by reading ``DELAY`` after a ``clk``-domain reset and before writing it: it reads
+0x100 on ``marina_trg`` and 0x080 on ``marina_trg_d256``. Where ``DELAY`` has been written since, a write of 256
+tells them apart by its status, and the host then writes the offset that it wants.
 
 Capture bus
 -----------
@@ -312,7 +336,7 @@ Code   Name         Condition
 0x02   ``BUSY``     a transfer of this node to the ``clk`` domain is still under way
 0x03   ``ADDRESS``  no register at this address, or a write to a read-only register
 0x06   ``ARMED``    a write to a level register or ``LAST_LEVEL`` while the sequencer is armed
-0x04   ``VALUE``    a write to ``DELAY`` with data outside 6 to 511 (all 64 bits count)
+0x04   ``VALUE``    a write to ``DELAY`` with data outside 6 to ``N - 1`` (all 64 bits count)
 0x07   ``NO_DATA``  read data with no held value, or for another address than the held one
 =====  ===========  ==================================================================================
 
@@ -436,7 +460,8 @@ Address             Name                 Width  Reset    Access  Function
 0x41                ``CONTROL``          2      0        RW      bit 0 ``ARM``: 1 arms or re-arms, 0 disarms;
                                                                  reads the armed state. Bit 1 ``REARM``: 1
                                                                  re-arms after every firing, reads as written
-0x42                ``DELAY``            9      256      RW      delay offset ``D``, 6 to 511
+0x42                ``DELAY``            9 (8)  256      RW      delay offset ``D``, 6 to ``N - 1``; 8 bits and
+                                                  (128)            reset 128 in ``marina_trg_d256``
 0x48                ``STATUS``           5      0        R       bit 0 armed, bit 1 triggered, bits 4:2 level
 0x49                ``OCCURRENCES``      16     0        R       count of the active level
 ==================  ===================  =====  =======  ======  ===================================================
