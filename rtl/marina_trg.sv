@@ -1,5 +1,14 @@
 // Marina-TRG trigger qualifier, top level.
-module marina_trg (
+
+// Words in the delay line: 512 for marina_trg, 256 for its derivative marina_trg_d256
+`ifndef TRG_LINE_DEPTH
+`define TRG_LINE_DEPTH 512
+`endif
+
+module marina_trg #(
+  parameter int LINE_DEPTH = `TRG_LINE_DEPTH,
+  localparam int DELAY_BITS = $clog2(LINE_DEPTH)
+) (
   input  logic         clk,
   input  logic         ring_clk,
   input  logic         rst_n,
@@ -60,7 +69,7 @@ module marina_trg (
   logic [7:0][15:0]  restart_mask;
   logic [7:0][15:0]  store_mask;
   logic [7:0]        last_level;
-  logic [8:0]        delay;
+  logic [DELAY_BITS-1:0] delay;
   logic              arm;
   logic              disarm;
   logic              armed;
@@ -254,7 +263,9 @@ module marina_trg (
   end
 
   // REGISTERS
-  trg_top_regs u_regs (
+  trg_top_regs #(
+    .LINE_DEPTH (LINE_DEPTH)
+  ) u_regs (
     .clk           (clk),
     .rst_n         (clk_reset_n),
     .ring_clk      (ring_clk),
@@ -312,7 +323,9 @@ module marina_trg (
   );
 
   // DELAY LINE
-  trg_delay_line u_delay_line (
+  trg_delay_line #(
+    .LINE_DEPTH (LINE_DEPTH)
+  ) u_delay_line (
     .clk             (clk),
     .rst_n           (clk_reset_n),
     .test_mode       (test_mode),

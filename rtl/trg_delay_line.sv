@@ -1,5 +1,8 @@
-// Delay line of 512 words whose tags are written behind their samples.
-module trg_delay_line (
+// Delay line of LINE_DEPTH words whose tags are written behind their samples.
+module trg_delay_line #(
+  parameter int LINE_DEPTH = 512,
+  localparam int ADDRESS_BITS = $clog2(LINE_DEPTH)
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
@@ -7,7 +10,7 @@ module trg_delay_line (
   input  logic         sample_valid_in,
   input  logic         mark_in,
   input  logic         store_in,
-  input  logic [8:0]   delay,
+  input  logic [ADDRESS_BITS-1:0] delay,
   output logic [255:0] trace_data_out,
   output logic [28:0]  trace_time_out,
   output logic         trace_valid_out,
@@ -15,23 +18,23 @@ module trg_delay_line (
   output logic         trace_store_out
 );
 
-  localparam logic [8:0] DELAY_MIN = 9'd6;
-  localparam logic [8:0] DELAY_RESET = 9'd256;
+  localparam logic [ADDRESS_BITS-1:0] DELAY_MIN = ADDRESS_BITS'(6);
+  localparam logic [ADDRESS_BITS-1:0] DELAY_RESET = ADDRESS_BITS'(LINE_DEPTH / 2);
 
   logic [255:0]     sample_write_data;
-  logic [8:0]       write_address;
-  logic [8:0]       write_address_next;
+  logic [ADDRESS_BITS-1:0] write_address;
+  logic [ADDRESS_BITS-1:0] write_address_next;
   logic [4:0]       valid_delay;
   logic             tag_valid;
   logic             tag_mark;
   logic             tag_store;
   logic [28:0]      tag_time;
-  logic [8:0]       delay_clamped;
-  logic [8:0]       delay_effective;
-  logic [9:0]       read_depth;
-  logic [9:0]       fresh_words;  // words taken since reset and after the newest deliverable one
+  logic [ADDRESS_BITS-1:0] delay_clamped;
+  logic [ADDRESS_BITS-1:0] delay_effective;
+  logic [ADDRESS_BITS:0] read_depth;
+  logic [ADDRESS_BITS:0] fresh_words;  // words taken since reset and after the newest deliverable one
   logic             deliverable;
-  logic [8:0]       read_address;
+  logic [ADDRESS_BITS-1:0] read_address;
   logic [2:0]       deliverable_delay;
   logic [8:0][31:0] read_data;
   logic [8:0][31:0] read_data_stage;
@@ -43,11 +46,11 @@ module trg_delay_line (
 
   // The address counter starts three words back and the tag timestamp eight, so that the first word
   // after reset reaches the sample write register and the tag write register with timestamp 0.
-  assign write_address_next = write_address + 9'd1;
+  assign write_address_next = write_address + 1'b1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_address <= 9'h1fd;
+      write_address <= ADDRESS_BITS'(LINE_DEPTH - 3);
     end else begin
       write_address <= write_address_next;
     end
@@ -78,10 +81,10 @@ module trg_delay_line (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_effective <= DELAY_RESET;
-      read_depth <= {1'b0, DELAY_RESET} + 10'd2;
+      read_depth <= {1'b0, DELAY_RESET} + 2'd2;
     end else begin
       delay_effective <= delay_clamped;
-      read_depth <= {1'b0, delay_clamped} + 10'd2;
+      read_depth <= {1'b0, delay_clamped} + 2'd2;
     end
   end
 
@@ -95,7 +98,7 @@ module trg_delay_line (
     end else if (deliverable) begin
       fresh_words <= read_depth;
     end else if (~&fresh_words) begin
-      fresh_words <= fresh_words + 10'd1;
+      fresh_words <= fresh_words + 1'b1;
     end
   end
 
@@ -110,25 +113,49 @@ module trg_delay_line (
   end
 
   // MACROS
+  // The line is nine macros of LINE_DEPTH words, on the kit's 2 KB macro at 512 words and its 1 KB macro at 256.
+  // Both branches name their block alike, so the macros keep one instance path at either depth.
   for (genvar i = 0; i < 8; i++) begin : sample_bank
-    trg_sram_512x32 u_sram (
-      .clk           (clk),
-      .test_mode     (test_mode),
-      .write_address (write_address),
-      .write_data    (sample_write_data[32*i +: 32]),
-      .read_address  (read_address),
-      .read_data     (read_data[i])
-    );
+    if (LINE_DEPTH == 512) begin : line_macro
+      trg_sram_512x32 u_sram (
+        .clk           (clk),
+        .test_mode     (test_mode),
+        .write_address (write_address),
+        .write_data    (sample_write_data[32*i +: 32]),
+        .read_address  (read_address),
+        .read_data     (read_data[i])
+      );
+    end else begin : line_macro
+      trg_sram_256x32 u_sram (
+        .clk           (clk),
+        .test_mode     (test_mode),
+        .write_address (write_address),
+        .write_data    (sample_write_data[32*i +: 32]),
+        .read_address  (read_address),
+        .read_data     (read_data[i])
+      );
+    end
   end
 
-  trg_sram_512x32 u_tag_sram (
-    .clk           (clk),
-    .test_mode     (test_mode),
-    .write_address (tag_time[8:0]),
-    .write_data    ({tag_valid, tag_mark, tag_store, tag_time}),
-    .read_address  (read_address),
-    .read_data     (read_data[8])
-  );
+  if (LINE_DEPTH == 512) begin : tag_macro
+    trg_sram_512x32 u_tag_sram (
+      .clk           (clk),
+      .test_mode     (test_mode),
+      .write_address (tag_time[ADDRESS_BITS-1:0]),
+      .write_data    ({tag_valid, tag_mark, tag_store, tag_time}),
+      .read_address  (read_address),
+      .read_data     (read_data[8])
+    );
+  end else begin : tag_macro
+    trg_sram_256x32 u_tag_sram (
+      .clk           (clk),
+      .test_mode     (test_mode),
+      .write_address (tag_time[ADDRESS_BITS-1:0]),
+      .write_data    ({tag_valid, tag_mark, tag_store, tag_time}),
+      .read_address  (read_address),
+      .read_data     (read_data[8])
+    );
+  end
 
   // READ DATA
   always_ff @(posedge clk) begin

@@ -1,5 +1,8 @@
 // Register bank of the top's ring node.
-module trg_top_regs (
+module trg_top_regs #(
+  parameter int LINE_DEPTH = 512,
+  localparam int DELAY_BITS = $clog2(LINE_DEPTH)
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              ring_clk,
@@ -23,7 +26,7 @@ module trg_top_regs (
   output logic [7:0][15:0]  restart_mask,
   output logic [7:0][15:0]  store_mask,
   output logic [7:0]        last_level,
-  output logic [8:0]        delay,
+  output logic [DELAY_BITS-1:0] delay,
   output logic              arm,
   output logic              disarm
 );
@@ -38,6 +41,9 @@ module trg_top_regs (
   localparam logic [7:0] STATUS_ADDRESS = 8'h03;
   localparam logic [7:0] STATUS_VALUE = 8'h04;
   localparam logic [7:0] STATUS_ARMED = 8'h06;
+
+  localparam logic [DELAY_BITS-1:0] DELAY_MIN = DELAY_BITS'(6);
+  localparam logic [DELAY_BITS-1:0] DELAY_RESET = DELAY_BITS'(LINE_DEPTH / 2);
 
   logic              event_write;
   logic              level_write;
@@ -136,9 +142,9 @@ module trg_top_regs (
 
   always_ff @(posedge delay_clk or negedge rst_n) begin
     if (!rst_n) begin
-      delay <= 9'd256;
+      delay <= DELAY_RESET;
     end else begin
-      delay <= cfg_data[8:0];
+      delay <= cfg_data[DELAY_BITS-1:0];
     end
   end
 
@@ -168,7 +174,7 @@ module trg_top_regs (
       case (cfg_address)
         ADDRESS_LAST_LEVEL: cfg_read_data[7:0] = last_level;
         ADDRESS_CONTROL: cfg_read_data[1:0] = {rearm, armed};
-        ADDRESS_DELAY: cfg_read_data[8:0] = delay;
+        ADDRESS_DELAY: cfg_read_data[DELAY_BITS-1:0] = delay;
         ADDRESS_STATUS: cfg_read_data[4:0] = {level, triggered, armed};
         ADDRESS_OCCURRENCES: cfg_read_data[15:0] = count;
         default: ;
@@ -192,7 +198,7 @@ module trg_top_regs (
                        | address_read_only
                        | (frame_address == ADDRESS_CONTROL)
                        | (frame_address == ADDRESS_DELAY);
-  assign delay_out_of_range = (|frame_data[63:9]) | (frame_data[8:0] < 9'd6);
+  assign delay_out_of_range = (|frame_data[63:DELAY_BITS]) | (frame_data[DELAY_BITS-1:0] < DELAY_MIN);
 
   always_comb begin
     if (!address_known | (frame_write & address_read_only)) begin
