@@ -13,9 +13,9 @@ set_case_analysis 0 [get_ports test_mode]
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The delay-line macro has a typical view only
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+# The delay-line macros have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk ring_clk}]
