@@ -19,11 +19,14 @@ set_design_rules -same_polarity
 set_reset_inputs $synth_reset_inputs
 
 # DESIGN
-set boxes {}
+set read_options {}
 foreach box $synth_black_boxes {
-    lappend boxes -blackbox $box
+    lappend read_options -blackbox $box
 }
-read_rtl -top $level {*}$boxes {*}$::env(RTL)
+foreach define $synth_defines {
+    lappend read_options -define $define
+}
+read_rtl -top $design_top {*}$read_options {*}$::env(RTL)
 link_design
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
 read_sdc -read_dir /opt/signoff constraints/${level}_flow.sdc

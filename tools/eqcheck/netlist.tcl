@@ -8,7 +8,7 @@ if {[file exists $build/$stage.odb]} {
 } else {
     read_views
     read_verilog $build/$stage.v
-    link_design $level
+    link_design $design_top
 }
 write_verilog $folder/$stage.v
 set block [ord::get_db_block]

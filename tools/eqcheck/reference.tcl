@@ -8,11 +8,14 @@ foreach lib $libraries {
 }
 
 # DESIGN
-set boxes {}
+set read_options {}
 foreach box $synth_black_boxes {
-    lappend boxes -blackbox $box
+    lappend read_options -blackbox $box
 }
-read_rtl -top $level {*}$boxes {*}$::env(RTL)
+foreach define $synth_defines {
+    lappend read_options -define $define
+}
+read_rtl -top $design_top {*}$read_options {*}$::env(RTL)
 link_design
 
 # CLOCKS
@@ -46,8 +49,8 @@ proc quoted {items} {
 }
 set job [open $folder/job.yaml w]
 puts $job "input_paths: [quoted {in/reference.v in/netlist.v}]"
-puts $job "verilog_design1_top: '$level'"
-puts $job "verilog_design2_top: '$level'"
+puts $job "verilog_design1_top: '$design_top'"
+puts $job "verilog_design2_top: '$design_top'"
 puts $job "liberty_files: [quoted $libraries]"
 puts $job "registers: paired"
 puts $job "golden_x: free"
