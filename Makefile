@@ -1,7 +1,8 @@
 THREADS ?= 8
 LEVEL ?= trg_group
 BUILD := build
-LEVELS := trg_group marina_trg
+LEVELS := trg_group marina_trg marina_trg_d256
+TOPS := marina_trg marina_trg_d256
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 include tools/tools.mk
@@ -14,10 +15,17 @@ RTL := $(sort $(wildcard rtl/*.sv))
 CLK_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
 BENCH_MAKE = $(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_PERIOD_NS=$(CLK_PERIOD_NS)
 FLOW := flow/common.tcl flow/kit.tcl flow/wire_rc.tcl $(LAYOUT_HOOKS)
-SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+# Each top's delay-line macro, and the settings that each level's stages read
+sram_marina_trg := sky130_sram_2kbyte_1rw1r_32x512_8
+sram_marina_trg_d256 := sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM := $(sram_marina_trg)
+settings_trg_group := flow/trg_group.tcl
+settings_marina_trg := flow/marina_trg.tcl flow/top.tcl
+settings_marina_trg_d256 := flow/marina_trg_d256.tcl flow/top.tcl
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
-KIT_VIEWS := $(BUILD)/kit/$(SRAM).lef $(BUILD)/kit/$(SRAM).lib
+kit_views = $(BUILD)/kit/$(1).lef $(BUILD)/kit/$(1).lib
+KIT_VIEWS := $(call kit_views,$(SRAM))
 GROUP_VIEWS := $(BUILD)/trg_group/trg_group.lef $(foreach corner,$(CORNERS),$(BUILD)/trg_group/trg_group_$(corner).lib)
 
 .PHONY: all synth floorplan scan pdn place views place-all cts groute route trim final route-all handoff $(addprefix handoff-,$(LEVELS)) flow-gate flow-gate-case FORCE
@@ -57,60 +65,65 @@ RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 rc_rules = $(RC_RULES_DIR)/rules.openrcx.sky130A.$(if $(filter ss_%,$(1)),max,$(if $(filter ff_%,$(1)),min,nom)).calibre
 
 # MACRO VIEWS
-$(BUILD)/kit/views.inputs: $(SRAM_DIR)/lef/$(SRAM).lef $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib flow/macro_views.tcl FORCE
-	$(stamp)
+# $(1) macro; the 2 KB macro's stamp keeps its first name
+kit_stamp = $(BUILD)/kit/$(if $(filter $(SRAM),$(1)),views,$(1)_views).inputs
+define kit_rules
+$(call kit_stamp,$(1)): $(SRAM_DIR)/lef/$(1).lef $(SRAM_DIR)/lib/$(1)_TT_1p8V_25C.lib flow/macro_views.tcl FORCE
+	$$(stamp)
 
-$(KIT_VIEWS) &: $(BUILD)/kit/views.inputs
-	tclsh flow/macro_views.tcl lef $(SRAM_DIR)/lef/$(SRAM).lef $(BUILD)/kit/$(SRAM).lef
-	tclsh flow/macro_views.tcl liberty $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib $(BUILD)/kit/$(SRAM).lib
+$(call kit_views,$(1)) &: $(call kit_stamp,$(1))
+	tclsh flow/macro_views.tcl lef $(SRAM_DIR)/lef/$(1).lef $(BUILD)/kit/$(1).lef
+	tclsh flow/macro_views.tcl liberty $(SRAM_DIR)/lib/$(1)_TT_1p8V_25C.lib $(BUILD)/kit/$(1).lib
+endef
+$(foreach top,$(TOPS),$(eval $(call kit_rules,$(sram_$(top)))))
 
 # STAGES OF A LEVEL
 # $(1) level, $(2) macro views the level reads, $(3) its clock tree script, $(4) layouts of its macros, $(5) the clock
 # latency that its partitions measured
 define level_rules
-$(BUILD)/$(1)/1_synth.inputs: $(RTL) tools/synth.tcl $(FLOW) flow/$(1).tcl constraints/$(1)_func.sdc constraints/$(1)_flow.sdc $(2) FORCE
+$(BUILD)/$(1)/1_synth.inputs: $(RTL) tools/synth.tcl $(FLOW) $(settings_$(1)) constraints/$(1)_func.sdc constraints/$(1)_flow.sdc $(2) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.inputs
 	$$(call run,$(1),1_synth,RTL="$(RTL)",$(SYNTHESIZE) $$@)
 
-$(BUILD)/$(1)/2_floorplan.inputs: $(BUILD)/$(1)/1_synth.v flow/floorplan.tcl $(FLOW) flow/$(1).tcl $(2) FORCE
+$(BUILD)/$(1)/2_floorplan.inputs: $(BUILD)/$(1)/1_synth.v flow/floorplan.tcl $(FLOW) $(settings_$(1)) $(2) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.inputs
 	$$(call run,$(1),2_floorplan,,$(LAYOUT) flow/floorplan.tcl)
 
-$(BUILD)/$(1)/3_scan.inputs: $(BUILD)/$(1)/2_floorplan.odb flow/scan.tcl $(FLOW) flow/$(1).tcl FORCE
+$(BUILD)/$(1)/3_scan.inputs: $(BUILD)/$(1)/2_floorplan.odb flow/scan.tcl $(FLOW) $(settings_$(1)) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/3_scan.odb: $(BUILD)/$(1)/3_scan.inputs
 	$$(call run,$(1),3_scan,,$(LAYOUT) flow/scan.tcl)
 
-$(BUILD)/$(1)/4_pdn.inputs: $(BUILD)/$(1)/3_scan.odb flow/pdn.tcl $(FLOW) flow/$(1).tcl FORCE
+$(BUILD)/$(1)/4_pdn.inputs: $(BUILD)/$(1)/3_scan.odb flow/pdn.tcl $(FLOW) $(settings_$(1)) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/4_pdn.odb: $(BUILD)/$(1)/4_pdn.inputs
 	$$(call run,$(1),4_pdn,,$(LAYOUT) flow/pdn.tcl)
 
-$(BUILD)/$(1)/5_place.inputs: $(BUILD)/$(1)/4_pdn.odb flow/place.tcl flow/spares.tcl flow/capture_bus.tcl $(FLOW) flow/$(1).tcl constraints/$(1)_func.sdc constraints/$(1)_flow.sdc FORCE
+$(BUILD)/$(1)/5_place.inputs: $(BUILD)/$(1)/4_pdn.odb flow/place.tcl flow/spares.tcl flow/capture_bus.tcl $(FLOW) $(settings_$(1)) constraints/$(1)_func.sdc constraints/$(1)_flow.sdc FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/5_place.inputs
 	$$(call run,$(1),5_place,,$(LAYOUT) flow/place.tcl)
 
-$(BUILD)/$(1)/5_place_image.inputs: $(BUILD)/$(1)/5_place.odb flow/image.tcl $(FLOW) flow/$(1).tcl FORCE
+$(BUILD)/$(1)/5_place_image.inputs: $(BUILD)/$(1)/5_place.odb flow/image.tcl $(FLOW) $(settings_$(1)) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/5_place.png: $(BUILD)/$(1)/5_place_image.inputs
 	$$(call run,$(1),5_place_image,STAGE=5_place QT_QPA_PLATFORM=offscreen,$(OPENROAD) -exit -no_init flow/image.tcl)
 
-$(BUILD)/$(1)/6_cts.inputs: $(BUILD)/$(1)/5_place.odb flow/cts.tcl $(3) flow/clock_groups.tcl $(FLOW) flow/$(1).tcl constraints/$(1)_func.sdc constraints/$(1)_flow.sdc $(2) FORCE
+$(BUILD)/$(1)/6_cts.inputs: $(BUILD)/$(1)/5_place.odb flow/cts.tcl $(3) flow/clock_groups.tcl $(FLOW) $(settings_$(1)) constraints/$(1)_func.sdc constraints/$(1)_flow.sdc $(2) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/6_cts.inputs
 	$$(call run,$(1),6_cts,,$(LAYOUT) flow/cts.tcl)
 
-$(BUILD)/$(1)/7_groute.inputs: $(BUILD)/$(1)/6_cts.odb flow/groute.tcl $(FLOW) flow/$(1).tcl constraints/$(1)_func.sdc constraints/$(1)_flow.sdc FORCE
+$(BUILD)/$(1)/7_groute.inputs: $(BUILD)/$(1)/6_cts.odb flow/groute.tcl $(FLOW) $(settings_$(1)) constraints/$(1)_func.sdc constraints/$(1)_flow.sdc FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/7_groute.odb: $(BUILD)/$(1)/7_groute.inputs
@@ -125,7 +138,7 @@ $(BUILD)/$(1)/7_groute_congestion.png: $(BUILD)/$(1)/7_groute_congestion.inputs
 		-rd design=$(BUILD)/$(1)/7_groute.def -rd route=$(BUILD)/$(1)/7_groute.segments \
 		-rd adjustments=$(BUILD)/$(1)/7_groute.adjustments -rd image=$$@ -rd width=2000)
 
-$(BUILD)/$(1)/8_route.inputs: $(BUILD)/$(1)/7_groute.odb flow/route.tcl $(FLOW) flow/$(1).tcl FORCE
+$(BUILD)/$(1)/8_route.inputs: $(BUILD)/$(1)/7_groute.odb flow/route.tcl $(FLOW) $(settings_$(1)) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/8_route.odb: $(BUILD)/$(1)/8_route.inputs
@@ -137,14 +150,14 @@ $(BUILD)/$(1)/8_route_%.spef: $(BUILD)/$(1)/8_route.odb flow/extract.tcl $(filte
 		DEF=$(BUILD)/$(1)/8_route.def RC_RULES=$$(call rc_rules,$$*) SPEF=$$@,$(OPENROAD) -no_splash -exit flow/extract.tcl)
 
 $(BUILD)/$(1)/8_trim.inputs: $(BUILD)/$(1)/8_route.odb $(BUILD)/$(1)/8_route_ss_100C_1v60.spef $(BUILD)/$(1)/8_route_ff_n40C_1v95.spef \
-		flow/clock_trim.tcl flow/antenna_check.tcl flow/clock_groups.tcl $(call rc_rules,ss_100C_1v60) $(FLOW) flow/$(1).tcl $(2) $(5) FORCE
+		flow/clock_trim.tcl flow/antenna_check.tcl flow/clock_groups.tcl $(call rc_rules,ss_100C_1v60) $(FLOW) $(settings_$(1)) $(2) $(5) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/8_trim.odb $(BUILD)/$(1)/clock_latency.txt &: $(BUILD)/$(1)/8_trim.inputs
 	$$(call run,$(1),8_trim,SPEF_SLOW=$(BUILD)/$(1)/8_route_ss_100C_1v60.spef SPEF_FAST=$(BUILD)/$(1)/8_route_ff_n40C_1v95.spef \
 		RC_RULES_SLOW=$(call rc_rules,ss_100C_1v60) RC_RULES_FAST=$(call rc_rules,ff_n40C_1v95) OPENROAD=$(OPENROAD),$(LAYOUT) flow/clock_trim.tcl)
 
-$(BUILD)/$(1)/9_final.inputs: $(BUILD)/$(1)/8_trim.odb flow/final.tcl flow/gds_pins.py $(FLOW) flow/$(1).tcl \
+$(BUILD)/$(1)/9_final.inputs: $(BUILD)/$(1)/8_trim.odb flow/final.tcl flow/gds_pins.py $(FLOW) $(settings_$(1)) \
 		constraints/$(1)_func.sdc constraints/$(1)_flow.sdc constraints/$(1)_shift.sdc $(4) FORCE
 	$$(stamp)
 
@@ -169,7 +182,7 @@ $(BUILD)/$(1)/final_%.spef: $(BUILD)/$(1)/final.def flow/extract.tcl $(filter %.
 endef
 
 $(eval $(call level_rules,trg_group,,flow/clock_tree.tcl,))
-$(eval $(call level_rules,marina_trg,$(KIT_VIEWS) $(GROUP_VIEWS),flow/htree.tcl,$(BUILD)/trg_group/final.gds,$(BUILD)/trg_group/clock_latency.txt))
+$(foreach top,$(TOPS),$(eval $(call level_rules,$(top),$(call kit_views,$(sram_$(top))) $(GROUP_VIEWS),flow/htree.tcl,$(BUILD)/trg_group/final.gds,$(BUILD)/trg_group/clock_latency.txt)))
 
 # ECO
 # An ECO applies its change file eco/NAME/LEVEL.tcl to the level's final database and runs the final stage on the
@@ -190,7 +203,7 @@ eco: $(ECO_ROOT)/$(LEVEL)/final.def
 
 # $(1) level, $(2) macro views the level reads
 define eco_rules
-$(BUILD)/eco/%/$(1)/8_eco.inputs: eco/%/$(1).tcl $(BUILD)/$(1)/9_final.odb flow/eco.tcl $(FLOW) flow/$(1).tcl $(2) FORCE
+$(BUILD)/eco/%/$(1)/8_eco.inputs: eco/%/$(1).tcl $(BUILD)/$(1)/9_final.odb flow/eco.tcl $(FLOW) $(settings_$(1)) $(2) FORCE
 	$$(stamp)
 
 $(BUILD)/eco/%/$(1)/8_eco.odb: $(BUILD)/eco/%/$(1)/8_eco.inputs
@@ -335,6 +348,7 @@ $(BUILD)/trg_group/trg_group_%.lib: $(BUILD)/trg_group/views.inputs
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func shift
 handoff_extras_marina_trg := htree.tcl budgets.rst
+handoff_extras_marina_trg_d256 := htree.tcl budgets.rst
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _power.v \
 	$(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc))) \
 	$(addprefix $(HANDOFF)/$(1)/,$(handoff_extras_$(1)))
@@ -346,7 +360,7 @@ define handoff_rules
 handoff-$(1): $(call handoff_files,$(1))
 
 $(HANDOFF)/$(1)/views.inputs: $(BUILD)/$(1)/9_final.odb $(BUILD)/$(1)/final.gds flow/abstract.tcl flow/netlist.tcl \
-		$(FLOW) flow/$(1).tcl constraints/$(1)_func.sdc $(foreach corner,$(CORNERS),$(BUILD)/$(1)/final_$(corner).spef) $(2) FORCE
+		$(FLOW) $(settings_$(1)) constraints/$(1)_func.sdc $(foreach corner,$(CORNERS),$(BUILD)/$(1)/final_$(corner).spef) $(2) FORCE
 	$$(stamp)
 
 $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/$(1)/views.inputs
@@ -379,16 +393,16 @@ $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF)/$(1)/sdc.inputs $(HANDOFF)/$(1)/$
 endef
 
 $(eval $(call handoff_rules,trg_group,))
-$(eval $(call handoff_rules,marina_trg,$(KIT_VIEWS) $(GROUP_VIEWS)))
+$(foreach top,$(TOPS),$(eval $(call handoff_rules,$(top),$(call kit_views,$(sram_$(top))) $(GROUP_VIEWS))))
 $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
 	$(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
 
-$(HANDOFF)/marina_trg/htree.tcl: flow/htree.tcl
+$(HANDOFF)/%/htree.tcl: flow/htree.tcl
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The budgets include their generated tables, which go beside them
-$(HANDOFF)/marina_trg/budgets.rst: doc/budgets.rst $(wildcard doc/budgets_*.inc)
+$(HANDOFF)/%/budgets.rst: doc/budgets.rst $(wildcard doc/budgets_*.inc)
 	@mkdir -p $(@D)
 	cp $^ $(@D)/
 
@@ -401,10 +415,10 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_TIME_LIMIT ?= 600
 STA ?= sta
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
-handoff_liberty = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(2).lib $(BUILD)/kit/$(SRAM).lib \
-	$(if $(filter marina_trg,$(1)),$(HANDOFF)/trg_group/trg_group_$(2).lib)
-handoff_lef = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(BUILD)/kit/$(SRAM).lef \
-	$(if $(filter marina_trg,$(1)),$(HANDOFF)/trg_group/trg_group.lef)
+handoff_liberty = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(2).lib \
+	$(if $(filter $(TOPS),$(1)),$(BUILD)/kit/$(sram_$(1)).lib $(HANDOFF)/trg_group/trg_group_$(2).lib)
+handoff_lef = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	$(if $(filter $(TOPS),$(1)),$(BUILD)/kit/$(sram_$(1)).lef $(HANDOFF)/trg_group/trg_group.lef)
 
 # Both sessions of one level, mode and corner: $(1) level, $(2) mode, $(3) corner, $(4) folder of the level's
 # hand-off SDC files, $(5) data folder
@@ -446,10 +460,10 @@ handoff-check-timing:
 
 handoff-check-layout:
 	@status=0; \
-	$(KLAYOUT_PYTHON) scripts/check_handoff_layout.py --gds $(HANDOFF)/marina_trg/marina_trg.gds \
-		--lef $(HANDOFF)/marina_trg/marina_trg.lef \
+	$(foreach top,$(TOPS),$(KLAYOUT_PYTHON) scripts/check_handoff_layout.py --gds $(HANDOFF)/$(top)/$(top).gds \
+		--lef $(HANDOFF)/$(top)/$(top).lef \
 		--instances trg_group=4:$(HANDOFF)/trg_group/trg_group.lef:$(HANDOFF)/trg_group/trg_group.gds \
-		--instances $(SRAM)=9:$(BUILD)/kit/$(SRAM).lef || status=1; \
+		--instances $(sram_$(top))=9:$(BUILD)/kit/$(sram_$(top)).lef || status=1;) \
 	$(KLAYOUT_PYTHON) scripts/check_handoff_layout.py --gds $(HANDOFF)/trg_group/trg_group.gds \
 		--lef $(HANDOFF)/trg_group/trg_group.lef || status=1; \
 	exit $$status

@@ -54,4 +54,4 @@ if {$source_stage ne "9_final"} {
 }
 read_sdc $view_dir/${level}_$view.sdc
 
-write_timing_model -library_name ${level}_$view -cell_name $level $view_dir/${level}_$view.lib
+write_timing_model -library_name ${level}_$view -cell_name $design_top $view_dir/${level}_$view.lib

@@ -30,6 +30,8 @@ foreach inst [$block getInsts] {
     }
 }
 lappend clock_rows [expr {([tcl::mathfunc::min {*}$clock_heights] + [tcl::mathfunc::max {*}$clock_heights]) / 2}]
+# and the rows where the trunk runs across to the root's column
+lappend clock_rows {*}$clock_trunk_rows
 
 # Places of the repeaters in x, and the placement blockages that they can't stand in
 set blocked_rows {}

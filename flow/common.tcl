@@ -18,6 +18,13 @@ proc expand_ports {ports} {
 
 source flow/kit.tcl
 source flow/$level.tcl
+# A level builds the module of its own name unless its settings name another, read with the settings' defines
+if {![info exists design_top]} {
+    set design_top $level
+}
+if {![info exists synth_defines]} {
+    set synth_defines {}
+}
 # Options of the layout tool's own commands come from its hook
 set hold_repair_options {}
 set detailed_route_options {}

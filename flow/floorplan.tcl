@@ -2,7 +2,7 @@ source flow/common.tcl
 
 read_views
 read_verilog $build/1_synth.v
-link_design $level
+link_design $design_top
 source $rc_script
 
 # DIE AND ROWS

@@ -121,11 +121,17 @@ set center_y [expr {([lindex $heights 0] + [lindex $heights end]) / 2}]
 set pair_ys [list [expr {([lindex $heights 0] + [lindex $heights 1]) / 2}] [expr {([lindex $heights 2] + [lindex $heights 3]) / 2}]]
 
 # TRUNK
-# From the clock pin up the west column gap, with an inverter just above the bank's lower keep-out and one in the
-# middle of the south row, which drives the two root inverters at the die centre
-lassign [center [$block findBTerm clk]] clock_pin_x
-set net [clock_buffer clock_trunk_0 $clock_tree_inverter [list $clock_pin_x [expr {$bank_y + 2.0}]] $clock_net]
-set net [clock_buffer clock_trunk_1 $clock_tree_inverter [list $clock_pin_x [expr {$bank_y + $sram_height / 2}]] $net]
+# From the clock pin through the level's trunk inverters, the last of which drives the two root inverters at the
+# die centre. An even number keeps the taps on the pin's rising edge.
+if {[llength $clock_trunk_points] % 2} {
+    error "[llength $clock_trunk_points] trunk inverters, which would invert the clock at the taps"
+}
+set net $clock_net
+set trunk_index 0
+foreach point $clock_trunk_points {
+    set net [clock_buffer clock_trunk_$trunk_index $clock_tree_inverter $point $net]
+    incr trunk_index
+}
 
 # MATCHED TREE
 # Two hubs at equal distance west and east of the root, each splitting north and south twice to the heights of
