@@ -33,7 +33,7 @@ The figures below come from run 26.
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Top power on the workload, SRAMs as sign-off counts them | at most 210.0 mW (2.2) | 217.19 mW (217.66 in 2.1) | sign-off, `power-area` | missed (`signoff/pending`) |
-| Partition power on the workload | at most 5.262 mW | 5.262 mW (5.2625 as sign-off prints it; 5.2623 in 2.1) | sign-off | met at the target's precision |
+| Partition power on the workload | at most 5.262 mW (2.2) | 5.2625 mW, 0.0005 mW over the target (5.2623 in 2.1); the six hold cells on the `ring_rst_n` removal paths that 2.2 added | sign-off | missed by 0.0005 mW (`signoff/pending`) |
 | Capture bus on met5 between its stations | at least 80% of its wire | 95% (21% in 2.1) | `bus_repeaters.py` | met |
 | Capture bus repeaters | at most 960 | 960, three a bit (2,114 in 2.1) | `bus_repeaters.py` | met |
 | Capture bus slew and load at ss | within the limits and the plan's margins | worst slew 0.619 ns of 0.75, load 35.6 of 102.5 fF at a station | `bus_repeaters.py`, sign-off | met |
