@@ -316,9 +316,9 @@ eco-case:
 # feed the partition's met4 straps where they cross. Sign-off reads committed copies, held equal to these by its
 # rebuilt check.
 .PHONY: power-sources
-power-sources: $(BUILD)/marina_trg/power_sources.toml $(BUILD)/trg_group/power_sources.toml
+power-sources: $(foreach top,$(TOPS),$(BUILD)/$(top)/power_sources.toml) $(BUILD)/trg_group/power_sources.toml
 
-$(BUILD)/marina_trg/power_sources.toml: $(BUILD)/marina_trg/final.def scripts/power_sources.py
+$(foreach top,$(TOPS),$(BUILD)/$(top)/power_sources.toml): $(BUILD)/%/power_sources.toml: $(BUILD)/%/final.def scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py --top $< --output $@
 
 $(BUILD)/trg_group/power_sources.toml: $(BUILD)/marina_trg/final.def $(BUILD)/trg_group/final.def scripts/power_sources.py
