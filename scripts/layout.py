@@ -65,6 +65,8 @@ class Macro:
         self.kind = ""
         self.pins = {}
         self.directions = {}
+        self.uses = {}
+        self.obstructions = []
 
     @property
     def area(self):
@@ -150,6 +152,8 @@ def read_lef(path, layers, macros, vias):
             macro.pins[pin] = []
         elif pin is not None and key == "DIRECTION":
             macro.directions[pin] = words[1].rstrip(";")
+        elif pin is not None and key == "USE":
+            macro.uses[pin] = words[1].rstrip(";")
         elif pin is not None and key == "LAYER":
             layer = words[1].rstrip(";")
         elif pin is not None and key == "RECT":
@@ -158,6 +162,12 @@ def read_lef(path, layers, macros, vias):
                                             max(values[0], values[2]), max(values[1], values[3]))))
         elif pin is not None and key == "END" and len(words) > 1 and words[1] == pin:
             pin = None
+        elif in_obs and key == "LAYER":
+            layer = words[1].rstrip(";")
+        elif in_obs and key == "RECT":
+            values = [float(v.rstrip(";")) for v in words[1:5] if v != "MASK"]
+            macro.obstructions.append((layer, (min(values[0], values[2]), min(values[1], values[3]),
+                                               max(values[0], values[2]), max(values[1], values[3]))))
         elif in_obs and key == "END" and len(words) == 1:
             in_obs = False
 
