@@ -10,6 +10,7 @@ ROUTED_STAGES ?= 8_route 9_final
 .PHONY: checks check-floorplan check-scan check-reset check-clocks check-flat check-hold-buffers pending-rows-case
 .PHONY: check-gatesim check-gatesim-case path-classes check-levels check-parasitics check-flat-timing flat-report flat-report-case level-slack level-slack-case hold-classes sram-pin-slew power-current power-current-case
 .PHONY: power-area power-area-case check-bench-lists check-bench-lists-case wire-estimate wire-estimate-case
+.PHONY: macro-pin-sides macro-pin-sides-case
 
 # Every check runs, also after one has failed
 checks:
@@ -450,5 +451,30 @@ wire-estimate-case:
 		echo "wire-estimate-case: PASS, the check failed on the cut SPEF"; \
 	else \
 		echo "wire-estimate-case: FAIL, the check ended with $$status"; \
+		exit 1; \
+	fi
+
+# MACRO PIN SIDES
+# The pin sides, supply ring and open met4 of a kit macro after the bank's turn
+MACRO_LEF ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+MACRO_ORIENT ?= R270
+macro-pin-sides:
+	@$(PYTHON) scripts/macro_pin_sides.py $(MACRO_LEF) --orient $(MACRO_ORIENT)
+
+# The report must fail on a copy of the 1 KB macro's LEF whose clk0 lies 10 um inside its outline
+MACRO_PIN_SIDES_CASE := $(CHECKS)/macro_pin_sides_case
+macro-pin-sides-case:
+	@rm -rf $(MACRO_PIN_SIDES_CASE)
+	@mkdir -p $(MACRO_PIN_SIDES_CASE)
+	@sed -f tests/cases/macro_pin_off_edge.sed \
+		$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+		> $(MACRO_PIN_SIDES_CASE)/macro.lef
+	@$(PYTHON) scripts/macro_pin_sides.py $(MACRO_PIN_SIDES_CASE)/macro.lef > $(MACRO_PIN_SIDES_CASE)/check.log 2>&1; \
+	status=$$?; \
+	cat $(MACRO_PIN_SIDES_CASE)/check.log; \
+	if [ $$status -eq 1 ] && grep -q '^macro-pin-sides: FAIL, pin clk0 touches 0 edges' $(MACRO_PIN_SIDES_CASE)/check.log; then \
+		echo "macro-pin-sides-case: PASS, the report failed on the pin off every edge"; \
+	else \
+		echo "macro-pin-sides-case: FAIL, the report ended with $$status"; \
 		exit 1; \
 	fi
