@@ -472,7 +472,7 @@ macro-pin-sides-case:
 	@$(PYTHON) scripts/macro_pin_sides.py $(MACRO_PIN_SIDES_CASE)/macro.lef > $(MACRO_PIN_SIDES_CASE)/check.log 2>&1; \
 	status=$$?; \
 	cat $(MACRO_PIN_SIDES_CASE)/check.log; \
-	if [ $$status -eq 1 ] && grep -q '^macro-pin-sides: FAIL, pin clk0 touches 0 edges' $(MACRO_PIN_SIDES_CASE)/check.log; then \
+	if [ $$status -eq 1 ] && grep -q '^macro-pin-sides: FAIL, pin clk0 reaches no edge of the outline' $(MACRO_PIN_SIDES_CASE)/check.log; then \
 		echo "macro-pin-sides-case: PASS, the report failed on the pin off every edge"; \
 	else \
 		echo "macro-pin-sides-case: FAIL, the report ended with $$status"; \

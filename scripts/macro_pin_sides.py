@@ -55,8 +55,10 @@ def signal_rows(macro, orient, size, reach):
                 edges.update(touched)
                 spans.append(box)
                 layers.add(layer)
-        if len(edges) != 1:
-            raise layout.LayoutError(f"pin {pin} touches {len(edges)} edges ({' '.join(sorted(edges)) or 'none'})")
+        if not edges:
+            raise layout.LayoutError(f"pin {pin} reaches no edge of the outline")
+        if len(edges) > 1:
+            raise layout.LayoutError(f"pin {pin} reaches {len(edges)} edges ({' '.join(sorted(edges))})")
         edge = edges.pop()
         low = min(along(box, edge)[0] for box in spans)
         high = max(along(box, edge)[1] for box in spans)
