@@ -89,6 +89,8 @@ Records
   missed targets and the two failing own checks (run 25)
 - Release 2.2 sign-off: the capture bus's last three repeaters, the ring reset's removal, the own checks on
   sign-off's extraction, SIGNOFF PASS at both levels (run 26)
+- Release 3.0 starting point: the 1 KB macro against the 2 KB from the kit's views, its pins after the bank's
+  turn, its supply ring and met4, its timing and power (run 27, no layout)
 - Flat timing of run 26 by class of path, and the worst ten paths of each class (generated)
 - Each level of run 26 alone, worst slack by kind of endpoint (generated)
 - Own checks, with the bad input each was seen to fail on
