@@ -15,11 +15,18 @@ package trg_model_pkg;
   localparam int TIME_BITS = 29;
 
   // PIPELINE AND DELAY LINE
+  // The line depth is 512 words for marina_trg and 256 for marina_trg_d256, set by the same define as the RTL's.
+`ifdef TRG_LINE_DEPTH
+  parameter int LINE_DEPTH = `TRG_LINE_DEPTH;
+`else
+  parameter int LINE_DEPTH = 512;
+`endif
+  localparam int DELAY_BITS = $clog2(LINE_DEPTH);
   localparam int EVENT_LATENCY = 5;
   localparam int TRACE_LATENCY = 5;
   localparam int DELAY_MIN = 6;
-  localparam int DELAY_MAX = 511;
-  localparam int DELAY_RESET = 256;
+  localparam int DELAY_MAX = LINE_DEPTH - 1;
+  localparam int DELAY_RESET = LINE_DEPTH / 2;
   localparam int HISTORY = 1024;
   localparam int RELEASE_EDGES = 2;
 
@@ -119,7 +126,7 @@ package trg_model_pkg;
       case (address)
         ADDR_LAST_LEVEL: return LEVELS;
         ADDR_CONTROL: return 2;
-        ADDR_DELAY: return 9;
+        ADDR_DELAY: return DELAY_BITS;
         ADDR_STATUS: return 5;
         ADDR_OCCURRENCES: return 16;
         default: return 0;
@@ -184,7 +191,7 @@ package trg_model_pkg;
     bit [15:0] restart_mask [LEVELS];
     bit [15:0] store_mask [LEVELS];
     bit [LEVELS-1:0] last_level;
-    bit [8:0] delay;
+    bit [DELAY_BITS-1:0] delay;
     bit [63:0] low [GROUPS][UNITS];
     bit [63:0] high [GROUPS][UNITS];
     bit [63:0] mask [GROUPS][UNITS];
@@ -292,7 +299,7 @@ package trg_model_pkg;
           endcase
         end
         else if (address == ADDR_LAST_LEVEL) last_level = data[LEVELS-1:0];
-        else if (address == ADDR_DELAY) delay = data[8:0];
+        else if (address == ADDR_DELAY) delay = data[DELAY_BITS-1:0];
         return;
       end
       group = node - 1;
@@ -653,6 +660,9 @@ package trg_model_pkg;
     longint words_taken;
     bit [WORD_BITS-1:0] history_data [HISTORY];
     bit history_valid [HISTORY];
+    bit [WORD_BITS-1:0] line_data [LINE_DEPTH];
+    bit line_valid [LINE_DEPTH];
+    longint line_word [LINE_DEPTH];       // word held at each line address
     trg_branch branches [$];
     bit [CAPTURE_BITS-1:0] capture_pipe [2];
     int capture_edges;
@@ -1010,6 +1020,7 @@ package trg_model_pkg;
       words_taken++;
       history_data[w % HISTORY] = word;
       history_valid[w % HISTORY] = word_valid;
+      if (w >= TRACE_LATENCY) write_line(w - TRACE_LATENCY);
       foreach (branches[i]) begin
         trg_branch b;
         int found;
@@ -1083,8 +1094,27 @@ package trg_model_pkg;
       end
     endfunction
 
+    // DELAY LINE
+    // The write address wraps from LINE_DEPTH - 1 to 0, and the word is written TRACE_LATENCY edges after the input
+    // stage took it, so that a read D addresses behind the newest word lands on the word written D edges before.
+    function int line_address(longint word_index);
+      return int'(word_index % LINE_DEPTH);
+    endfunction
+
+    function void write_line(longint word_index);
+      int address;
+      address = line_address(word_index);
+      line_data[address] = history_data[word_index % HISTORY];
+      line_valid[address] = history_valid[word_index % HISTORY];
+      line_word[address] = word_index;
+    endfunction
+
+    // Whether the word is deliverable follows from its age alone; what leaves is whatever the line holds at the
+    // read address.
     function void deliver(trg_branch b, longint w);
       longint read_word;
+      longint word;
+      int address;
       read_word = w - TRACE_LATENCY - b.delay_used;
       b.out_deliverable = (read_word >= 0) && (read_word > b.last_delivered);
       if (!b.out_deliverable) begin
@@ -1093,11 +1123,13 @@ package trg_model_pkg;
         b.out_store = 0;
         return;
       end
-      b.out_valid = history_valid[read_word % HISTORY];
-      b.out_mark = b.mark_tag[read_word % HISTORY];
-      b.out_store = b.store_tag[read_word % HISTORY];
-      b.out_data = history_data[read_word % HISTORY];
-      b.out_time = timestamp(read_word);
+      address = (line_address(w - TRACE_LATENCY) - b.delay_used + LINE_DEPTH) % LINE_DEPTH;
+      word = line_word[address];
+      b.out_valid = line_valid[address];
+      b.out_mark = b.mark_tag[word % HISTORY];
+      b.out_store = b.store_tag[word % HISTORY];
+      b.out_data = line_data[address];
+      b.out_time = timestamp(word);
       // Tags of words that can never leave again are cleared so that equal outcomes merge.
       for (longint skipped = (b.last_delivered < 0) ? 0 : b.last_delivered + 1; skipped <= read_word; skipped++) begin
         b.mark_tag[skipped % HISTORY] = 0;
@@ -1130,7 +1162,7 @@ package trg_model_pkg;
       end
       b.cfg = b.cfg.copy();
       b.cfg.write(x.node, x.address, x.data & width_mask(register_width(x.node, x.address)));
-      if (kind == REG_DELAY) b.delay_used = (x.data[8:0] < DELAY_MIN) ? DELAY_MIN : x.data[8:0];
+      if (kind == REG_DELAY) b.delay_used = (x.data[DELAY_BITS-1:0] < DELAY_MIN) ? DELAY_MIN : x.data[DELAY_BITS-1:0];
     endfunction
 
     function void land_transfers(real t);
