@@ -58,7 +58,7 @@
       "+test=workload",
       "+test=ring,abort_read,abort_write",
       "+test=sequencer,rearm,control_edge",
-      "+test=delay_align,status_order,delay_offset",
+      "+test=delay_align,status_order,delay_offset,line_wrap",
       "+test=reset_clk,reset_outputs",
       "+test=reset_ring,reset_last_access,read_repeat",
       "+test=reset_both,reset_transfer",

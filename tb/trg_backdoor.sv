@@ -2,6 +2,7 @@
 
 // Deposits into the design's registers, for runs that stand for a scan shift or a long count in RTL.
 module trg_backdoor;
+  import trg_model_pkg::*;
   import trg_bench_pkg::*;
 
   initial begin
@@ -17,7 +18,7 @@ module trg_backdoor;
     case (marina_trg_tb.port.backdoor_target)
       BACKDOOR_DELAY: begin
         marina_trg_tb.port.backdoor_seen = 64'(marina_trg_tb.dut.u_regs.delay);
-        marina_trg_tb.dut.u_regs.delay = marina_trg_tb.port.backdoor_value[8:0];
+        marina_trg_tb.dut.u_regs.delay = marina_trg_tb.port.backdoor_value[DELAY_BITS-1:0];
       end
       BACKDOOR_TIME: begin
         marina_trg_tb.port.backdoor_seen = 64'(marina_trg_tb.dut.u_delay_line.tag_time);
@@ -37,16 +38,16 @@ module trg_backdoor;
   function automatic bit [63:0] memory_sum();
     bit [63:0] sum;
     sum = '0;
-    for (int a = 0; a < 512; a++) begin
-      sum = fold(sum, marina_trg_tb.dut.u_delay_line.sample_bank[0].u_sram.u_macro.memory[a], a);
-      sum = fold(sum, marina_trg_tb.dut.u_delay_line.sample_bank[1].u_sram.u_macro.memory[a], a);
-      sum = fold(sum, marina_trg_tb.dut.u_delay_line.sample_bank[2].u_sram.u_macro.memory[a], a);
-      sum = fold(sum, marina_trg_tb.dut.u_delay_line.sample_bank[3].u_sram.u_macro.memory[a], a);
-      sum = fold(sum, marina_trg_tb.dut.u_delay_line.sample_bank[4].u_sram.u_macro.memory[a], a);
-      sum = fold(sum, marina_trg_tb.dut.u_delay_line.sample_bank[5].u_sram.u_macro.memory[a], a);
-      sum = fold(sum, marina_trg_tb.dut.u_delay_line.sample_bank[6].u_sram.u_macro.memory[a], a);
-      sum = fold(sum, marina_trg_tb.dut.u_delay_line.sample_bank[7].u_sram.u_macro.memory[a], a);
-      sum = fold(sum, marina_trg_tb.dut.u_delay_line.u_tag_sram.u_macro.memory[a], a);
+    for (int a = 0; a < LINE_DEPTH; a++) begin
+      sum = fold(sum, marina_trg_tb.dut.u_delay_line.sample_bank[0].line_macro.u_sram.u_macro.memory[a], a);
+      sum = fold(sum, marina_trg_tb.dut.u_delay_line.sample_bank[1].line_macro.u_sram.u_macro.memory[a], a);
+      sum = fold(sum, marina_trg_tb.dut.u_delay_line.sample_bank[2].line_macro.u_sram.u_macro.memory[a], a);
+      sum = fold(sum, marina_trg_tb.dut.u_delay_line.sample_bank[3].line_macro.u_sram.u_macro.memory[a], a);
+      sum = fold(sum, marina_trg_tb.dut.u_delay_line.sample_bank[4].line_macro.u_sram.u_macro.memory[a], a);
+      sum = fold(sum, marina_trg_tb.dut.u_delay_line.sample_bank[5].line_macro.u_sram.u_macro.memory[a], a);
+      sum = fold(sum, marina_trg_tb.dut.u_delay_line.sample_bank[6].line_macro.u_sram.u_macro.memory[a], a);
+      sum = fold(sum, marina_trg_tb.dut.u_delay_line.sample_bank[7].line_macro.u_sram.u_macro.memory[a], a);
+      sum = fold(sum, marina_trg_tb.dut.u_delay_line.tag_macro.u_tag_sram.u_macro.memory[a], a);
     end
     return sum;
   endfunction

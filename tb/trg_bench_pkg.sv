@@ -744,6 +744,25 @@ package trg_bench_pkg;
       ring_write(0, ADDR_DELAY, 64'(value), STATUS_OK);
     endtask
 
+    // An offset chosen for the 512-word line, scaled to the line built, so that the runs at 512 keep their values.
+    function int line_offset(int value);
+      value = value * LINE_DEPTH / 512;
+      return (value < DELAY_MIN) ? DELAY_MIN : value;
+    endfunction
+
+    // DELAY values outside 6 to N - 1. All 64 data bits count, so a value whose low bits are in range is refused too.
+    function void refused_delays(ref bit [63:0] values [$]);
+      values.delete();
+      values.push_back(64'd0);
+      values.push_back(64'd5);
+      values.push_back(64'(LINE_DEPTH));
+      values.push_back(64'h0200);
+      values.push_back(64'(LINE_DEPTH + DELAY_RESET));
+      values.push_back(64'(2 * LINE_DEPTH - 1));
+      values.push_back((64'd1 << 32) | 64'(DELAY_RESET));
+      values.push_back(64'hffff_ffff_ffff_ffff);
+    endfunction
+
     // Waits until every crossing is closed; outcomes that only a later read can tell apart may stay open.
     task settle();
       int guard;
@@ -853,7 +872,7 @@ package trg_bench_pkg;
       set_level(1, 16'h0002, 16'd100, 16'h0080, 16'h000a);
       set_level(2, 16'h0004, 16'd5, 16'h0000, 16'h0004);
       ring_write(0, ADDR_LAST_LEVEL, 64'h04, STATUS_OK);
-      set_delay(384);
+      set_delay(line_offset(384));
       arm(1);
       settle();
 
@@ -872,7 +891,7 @@ package trg_bench_pkg;
       // sustained stream
       valid_permille = 999;
       stream_mode = STREAM_WORKLOAD;
-      wait_clk(384 + 20);
+      wait_clk(line_offset(384) + 20);
       measuring = 1;
       wait_clk(12000);
       measuring = 0;
@@ -904,6 +923,7 @@ package trg_bench_pkg;
       bit [63:0] held;
       trg_frame result;
       int abort_lengths [4];
+      bit [63:0] refused [$];
 
       abort_lengths[0] = 1;
       abort_lengths[1] = 2;
@@ -972,16 +992,12 @@ package trg_bench_pkg;
       expect_read(0, ADDR_EVENT_MASK + 8'd2, lookup(reads, 0, ADDR_EVENT_MASK + 8'd2), "register after operation 3");
 
       // offset values
-      ring_write(0, ADDR_DELAY, 64'd0, STATUS_VALUE);
-      ring_write(0, ADDR_DELAY, 64'h0200, STATUS_VALUE);
-      ring_write(0, ADDR_DELAY, 64'd5, STATUS_VALUE);
-      ring_write(0, ADDR_DELAY, 64'd512, STATUS_VALUE);
-      ring_write(0, ADDR_DELAY, 64'h0000_0001_0000_0100, STATUS_VALUE);
-      ring_write(0, ADDR_DELAY, 64'hffff_ffff_ffff_ffff, STATUS_VALUE);
+      refused_delays(refused);
+      foreach (refused[i]) ring_write(0, ADDR_DELAY, refused[i], STATUS_VALUE);
       ring_write(0, ADDR_DELAY, 64'd6, STATUS_OK);
       expect_read(0, ADDR_DELAY, 64'd6, "DELAY after 6");
-      ring_write(0, ADDR_DELAY, 64'd511, STATUS_OK);
-      expect_read(0, ADDR_DELAY, 64'd511, "DELAY after 511");
+      ring_write(0, ADDR_DELAY, 64'(DELAY_MAX), STATUS_OK);
+      expect_read(0, ADDR_DELAY, 64'(DELAY_MAX), $sformatf("DELAY after %0d", DELAY_MAX));
 
       // CONTROL and refusals while armed
       ring_write(0, ADDR_CONTROL, 64'hffff_ffff_ffff_ffff, STATUS_OK);
@@ -1637,7 +1653,7 @@ package trg_bench_pkg;
     task test_delay_align();
       int offsets [3];
       offsets[0] = DELAY_MIN;
-      offsets[1] = 100 + (seed * 37) % 300;
+      offsets[1] = line_offset(100 + (seed * 37) % 300);
       offsets[2] = DELAY_MAX;
       setup_bit_events();
       set_level(0, 16'h0001, 16'd3, 16'h0000, 16'h0002);
@@ -1676,6 +1692,7 @@ package trg_bench_pkg;
     endtask
 
     task test_delay_offset();
+      bit [63:0] refused [$];
       setup_bit_events();
       set_level(0, 16'h0001, 16'd60, 16'h0000, 16'h0002);
       ring_write(0, ADDR_LAST_LEVEL, 64'h01, STATUS_OK);
@@ -1685,44 +1702,99 @@ package trg_bench_pkg;
       event_permille = 40;
       valid_permille = 800;
       stream_mode = STREAM_EVENTS;
-      set_delay(100);
+      set_delay(line_offset(100));
       wait_clk(400);
 
       // refused values leave the offset alone
-      ring_write(0, ADDR_DELAY, 64'd0, STATUS_VALUE);
-      ring_write(0, ADDR_DELAY, 64'h0200, STATUS_VALUE);
-      ring_write(0, ADDR_DELAY, 64'd5, STATUS_VALUE);
-      ring_write(0, ADDR_DELAY, 64'd512, STATUS_VALUE);
-      expect_read(0, ADDR_DELAY, 64'd100, "DELAY after refused values");
+      refused_delays(refused);
+      foreach (refused[i]) ring_write(0, ADDR_DELAY, refused[i], STATUS_VALUE);
+      expect_read(0, ADDR_DELAY, 64'(line_offset(100)), "DELAY after refused values");
 
       // limits, up, unchanged and down
       set_delay(6);
       wait_clk(200);
-      set_delay(511);
+      set_delay(DELAY_MAX);
       wait_clk(700);
-      set_delay(160);
+      set_delay(line_offset(160));
       wait_clk(300);
-      set_delay(230);
+      set_delay(line_offset(230));
       wait_clk(400);
-      set_delay(230);
+      set_delay(line_offset(230));
       wait_clk(300);
-      set_delay(60);
+      set_delay(line_offset(60));
       wait_clk(300);
 
       // two changes before the line catches up
-      set_delay(420);
-      set_delay(250);
+      set_delay(line_offset(420));
+      set_delay(line_offset(250));
       wait_clk(700);
-      set_delay(40);
-      set_delay(300);
+      set_delay(line_offset(40));
+      set_delay(line_offset(300));
       wait_clk(700);
-      set_delay(120);
-      set_delay(480);
-      set_delay(500);
+      set_delay(line_offset(120));
+      set_delay(line_offset(480));
+      set_delay(line_offset(500));
       wait_clk(800);
       stream_mode = STREAM_RANDOM;
       wait_clk(600);
       $display("delay_offset: %0d valid trace words", valid_seen);
+    endtask
+
+    // LINE WRAP
+    // Valid words on every cycle for more than two passes of the line at each offset, with the limits first. The
+    // model checks every word that leaves, and here each cycle must deliver the next word in order. At the limits
+    // every refused value of DELAY, and a set bit in each position above the register's width, leave it unchanged.
+    task test_line_wrap();
+      int offsets [$];
+      bit [63:0] refused [$];
+
+      // reset value, before any write; 256 is accepted only by the 512-word line
+      expect_read(0, ADDR_DELAY, 64'(DELAY_RESET), "DELAY after reset");
+      ring_write(0, ADDR_DELAY, 64'd256, (LINE_DEPTH > 256) ? STATUS_OK : STATUS_VALUE);
+      expect_read(0, ADDR_DELAY, (LINE_DEPTH > 256) ? 64'd256 : 64'(DELAY_RESET), "DELAY after a write of 256");
+      refused_delays(refused);
+      for (int b = DELAY_BITS; b < 64; b++) refused.push_back((64'd1 << b) | 64'(DELAY_RESET + 1));
+
+      offsets.push_back(DELAY_MIN);
+      offsets.push_back(DELAY_MAX);
+      offsets.push_back(DELAY_MIN + 1);
+      offsets.push_back(DELAY_RESET);
+      offsets.push_back(DELAY_MAX - 1);
+      offsets.push_back($urandom_range(DELAY_MAX - 2, DELAY_MIN + 2));
+      stream_mode = STREAM_RANDOM;
+      valid_permille = 1000;
+      foreach (offsets[i]) begin
+        longint time_before;
+        int window;
+        set_delay(offsets[i]);
+        settle();
+        wait_clk(offsets[i] + 20);
+        if (i < 2) begin
+          foreach (refused[j]) ring_write(0, ADDR_DELAY, refused[j], STATUS_VALUE);
+          expect_read(0, ADDR_DELAY, 64'(offsets[i]), $sformatf("DELAY %0d after refused values", offsets[i]));
+        end
+
+        // one word per cycle, each the one after the last
+        window = 2 * LINE_DEPTH + offsets[i] + 40;
+        time_before = -1;
+        for (int c = 0; c < window; c++) begin
+          @(posedge vif.clk);
+          #(clk_period * 0.5);
+          if (vif.trace_valid_out !== 1'b1) begin
+            bench_error($sformatf("trace word %0d of the window at D=%0d", c, offsets[i]), "valid",
+                        $sformatf("%b", vif.trace_valid_out));
+            break;
+          end
+          if (time_before >= 0 && vif.trace_time_out !== TIME_BITS'(time_before + 1)) begin
+            bench_error($sformatf("timestamp of trace word %0d of the window at D=%0d", c, offsets[i]),
+                        $sformatf("%0d", time_before + 1), $sformatf("%0d", vif.trace_time_out));
+            break;
+          end
+          time_before = vif.trace_time_out;
+        end
+        $display("line_wrap: D=%0d, %0d words in order, last timestamp %0d", offsets[i], window, time_before);
+      end
+      expect_read(0, ADDR_DELAY, 64'(offsets[$]), "DELAY after the windows");
     endtask
 
     task test_reset_clk();
@@ -2468,7 +2540,8 @@ package trg_bench_pkg;
       model.deposit(0, ADDR_DELAY, 64'(value), t);
     endtask
 
-    // Moves the timestamp counter to its last 512 values, keeping its low nine bits, which address the tag macro.
+    // Moves the timestamp counter to its last 512 values, keeping its low nine bits, which hold the tag macro's
+    // address at either line depth.
     task deposit_time_near_wrap(output longint wrap_word);
       bit [63:0] seen;
       bit [TIME_BITS-1:0] old_time;
@@ -2930,7 +3003,7 @@ package trg_bench_pkg;
         if (i == 0) arm(1);
         expect_read(0, ADDR_DELAY, 64'(values[i]), "DELAY after a deposit below 6");
         ring_write(0, ADDR_DELAY, (i % 2 == 0) ? 64'd5 : 64'h0200, STATUS_VALUE);
-        ring_write(0, ADDR_DELAY, 64'd512, STATUS_VALUE);
+        ring_write(0, ADDR_DELAY, 64'(LINE_DEPTH), STATUS_VALUE);
         expect_read(0, ADDR_DELAY, 64'(values[i]), "DELAY after refused writes");
         if (i == 2) begin
           set_delay(DELAY_MIN);
@@ -3016,7 +3089,7 @@ package trg_bench_pkg;
       frames.push_back(send(OP_UNDEFINED, 0, ADDR_LAST_LEVEL, random64()));
       whats.push_back("operation 3 to LAST_LEVEL while armed");
       frames.push_back(send(OP_UNDEFINED, 0, ADDR_DELAY, 64'd3));
-      whats.push_back("operation 3 to DELAY with a value outside 6 to 511");
+      whats.push_back($sformatf("operation 3 to DELAY with a value outside 6 to %0d", DELAY_MAX));
       frames.push_back(send(OP_UNDEFINED, 0, ADDR_OCCURRENCES, random64()));
       whats.push_back("operation 3 to a read-only register");
       for (int k = 0; k < NODES; k++) begin
@@ -3064,7 +3137,7 @@ package trg_bench_pkg;
       frames.push_back(send(OP_WRITE, 0, ADDR_STATUS, random64()));
       whats.push_back("write to a read-only register in reset");
       frames.push_back(send(OP_WRITE, 0, ADDR_DELAY, 64'd2));
-      whats.push_back("write to DELAY with a value outside 6 to 511 in reset");
+      whats.push_back($sformatf("write to DELAY with a value outside 6 to %0d in reset", DELAY_MAX));
       frames.push_back(send(OP_WRITE, 0, ADDR_STORE_MASK + 8'd4, random64()));
       whats.push_back("write to a level register in reset");
       for (int k = 0; k < NODES; k++) begin
@@ -3861,6 +3934,7 @@ package trg_bench_pkg;
           "rearm": test_rearm();
           "delay_align": test_delay_align();
           "delay_offset": test_delay_offset();
+          "line_wrap": test_line_wrap();
           "reset_clk": test_reset_clk();
           "reset_ring": test_reset_ring();
           "reset_both": test_reset_both();
