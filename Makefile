@@ -14,6 +14,9 @@ RTL := $(sort $(wildcard rtl/*.sv))
 # The bench's own make file runs at 9.09 ns unless told; the project runs it at the design's period
 CLK_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
 BENCH_MAKE = $(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_PERIOD_NS=$(CLK_PERIOD_NS)
+# The derivative marina_trg_d256 runs the same bench on a 256-word line, at its own design's period
+CLK_PERIOD_NS_D256 := $(shell $(PYTHON) -c 'import json; print(next(c["period_ns"] for c in json.load(open("designs/marina_trg_d256.json"))["clocks"] if c["port"] == "clk"))')
+BENCH_MAKE_D256 = $(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_DEPTH=256 BENCH_PERIOD_NS=$(CLK_PERIOD_NS_D256)
 FLOW := flow/common.tcl flow/kit.tcl flow/wire_rc.tcl $(LAYOUT_HOOKS)
 # Each top's delay-line macro, and the settings that each level's stages read
 sram_marina_trg := sky130_sram_2kbyte_1rw1r_32x512_8
@@ -511,6 +514,16 @@ handoff-check-cases:
 		echo "handoff-check-cases: FAIL, the layout check ended with $$status"; \
 		exit 1; \
 	fi
+
+# BENCH AT BOTH LINE DEPTHS
+# Every run of tb/bench.mk, on marina_trg's 512-word line and on marina_trg_d256's 256-word line; both depths run
+# also after one has failed
+.PHONY: bench
+bench:
+	@status=0; \
+	$(BENCH_MAKE) BENCH_BUILD=$(BUILD)/bench || status=1; \
+	$(BENCH_MAKE_D256) BENCH_BUILD=$(BUILD)/bench_d256 || status=1; \
+	exit $$status
 
 # MUTANTS IN RTL SIMULATION
 # A mutant of the sign-off command's draw, written as a patch in tests/cases/mutants/, applied to a copy of the RTL

@@ -8,11 +8,14 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 ci: ci-function ci-flow ci-early ci-checks ci-equiv
 
-# The sign-off command's bench, coverage and mutants, then the RTL bench with the runs that reach inside the design
+# The sign-off command's bench, coverage and mutants, then the RTL bench with the runs that reach inside the design,
+# for the 512-word line of marina_trg and the 256-word line of marina_trg_d256
 ci-function:
 	$(SIGNOFF) run signoff/trg_group.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI)/function_trg_group
 	$(SIGNOFF) run signoff/marina_trg.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI)/function_marina_trg
 	$(BENCH_MAKE) BENCH_BUILD=$(CI)/bench
+	$(SIGNOFF) run signoff/marina_trg_d256.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI)/function_marina_trg_d256
+	$(BENCH_MAKE_D256) BENCH_BUILD=$(CI)/bench_d256
 
 ci-flow: route-all
 	$(MAKE) --no-print-directory flow-gate

@@ -119,7 +119,8 @@ cache folder.
 | `make mutant-bench MUTANT=tests/cases/mutants/NAME.patch` | one mutant applied to a copy of the RTL and run against the bench |
 | `make handoff-check` | each hand-off SDC timed alone against sign-off, each GDS against its LEF |
 | `make macro-pin-sides` | a kit macro's pins by the face they take after a turn, its supply segments and open met4 (the 1 KB SRAM at R270 unless `MACRO_LEF` and `MACRO_ORIENT` say otherwise) |
-| `make -f tb/bench.mk bench BENCH_PERIOD_NS=8.0` | every testbench run in the simulator, at the design's period (the bench's own default is 9.09 ns; `make signoff` and CI pass the period from `design.json`) |
+| `make -f tb/bench.mk bench BENCH_PERIOD_NS=8.0` | every testbench run in the simulator, at the design's period (the bench's own default is 9.09 ns; `make signoff` and CI pass the period from `design.json`); `BENCH_DEPTH=256` runs them on the 256-word line of `marina_trg_d256` |
+| `make bench` | every testbench run at both line depths, 512 words in `build/bench` and 256 in `build/bench_d256` |
 | `make ci` | the continuous-integration set (the test command) |
 | `make signoff` | every level rebuilt and signed off in full, with the own checks and the ECO stage's two cases, then each ECO that has a sign-off configuration |
 | `make eco ECO=NAME LEVEL=LEVEL` | a change file `eco/NAME/LEVEL.tcl` applied to the level's final database, in `build/eco/NAME/` |
