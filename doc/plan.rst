@@ -1225,6 +1225,9 @@ Run                      Covers
                          value from the first frame after the reset
 ``read_spacing``         read data exactly 12 and 13 ring cycles after a read request at every node, over 16 phases of
                          ``clk`` against ``ring_clk``, with the sample clock at 40 ns
+``line_wrap``            ``DELAY`` at ``N / 2`` after reset and a write of 256, then a valid word on every cycle for
+                         more than two passes of the line at 6, ``N - 1`` and four other offsets, each word in order,
+                         and at both limits every refused value of ``DELAY``, a set bit above its width included
 =======================  ===============================================================================================
 
 The sign-off bench allows twelve runs, so a run may chain tests, each from a reset of both domains:
@@ -1232,6 +1235,10 @@ The sign-off bench allows twelve runs, so a run may chain tests, each from a res
 ``status_order`` and ``delay_offset`` follow ``delay_align``, ``reset_outputs`` follows ``reset_clk``,
 ``reset_last_access`` and ``read_repeat`` follow ``reset_ring``, ``reset_transfer`` follows ``reset_both``,
 ``scan`` follows ``capture``, and ``busy_end`` follows ``read_spacing`` in the run with the sample clock at 40 ns.
+The bench takes the line depth from ``TRG_LINE_DEPTH``, as the RTL does, and scales its offsets to the line.
+``marina_trg_d256`` runs the same list (``designs/marina_trg_d256.json``) with ``line_wrap`` after
+``delay_offset``, and ``make -f tb/bench.mk bench BENCH_DEPTH=256`` runs every test on the 256-word line. At 512
+``line_wrap`` runs in ``make -f tb/bench.mk bench`` only, so that the top's list stays equal to the partition's.
 ``make -f tb/bench.mk bench`` runs every test alone in an RTL build that also compiles ``tb/trg_backdoor.sv``.
 Only there run ``delay_clamp`` and ``time_wrap``, which deposit values into the design's registers by
 hierarchical name. The sign-off bench must not reach inside the design, because it also runs on netlists. So
