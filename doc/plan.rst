@@ -1164,6 +1164,139 @@ Costs and checks
   stage, so the ports' hold is judged after it.
 - The partition is rebuilt with the trim's change, and its placed utilization, power and hold are judged again.
 
+Release 3.0: a derivative with a 256-word delay line
+----------------------------------------------------
+
+Release 3.0 adds a second top for a lower-cost analyzer, the level ``marina_trg_d256``: the module ``marina_trg``
+built with a 256-word delay line on nine ``sky130_sram_1kbyte_1rw1r_32x256_8``, around the released partition as it
+is (the same abstract, timing views and GDS), at the same 8.0 ns clock, in an outline of at most 6.25 mm2.
+``marina_trg`` stays as released in 2.2 and is built from the same RTL, constraints and flow. Both tops are built
+and signed off on the partition views that the hand-off delivers, timed on OpenROAD's extraction of the routed
+partition, one corner a session.
+
+Line depth
+~~~~~~~~~~
+
+The depth ``N`` is the parameter ``LINE_DEPTH`` of ``marina_trg``, of its register bank and of the delay line. Its
+default comes from the define ``TRG_LINE_DEPTH``, which ``designs/marina_trg_d256.json`` and the derivative's
+settings set to 256, and which is 512 when no one sets it. With it scale the write and read addresses
+(``log2 N`` bits), ``DELAY`` (``log2 N`` bits, 6 to ``N - 1``, reset ``N / 2``), the read depth and fresh-word
+count of the deliverable rule (``log2 N + 1`` bits) and the tag macro's address, the low bits of the timestamp.
+The tag is still written ``K = 5`` cycles behind its word, so with ``D`` from 6 to 255 the line never reads and
+writes one address in a cycle, in the sample or the tag macros, and every tag is written before it is read. The
+wrapper ``trg_sram_256x32`` holds the 1 KB macro as ``trg_sram_512x32`` holds the 2 KB one, both chip selects held
+off in test mode. The two wrappers sit in branches of one generate block with one name, so that the macros have
+one instance path at either depth.
+
+At 512 words synthesis gives 2.2's netlist, but for the nine macros' instance paths, and the equivalence checker
+proves 2.2's final netlist (run 26) equal to this RTL. At 256 words the top has 5,472 cells against 5,548
+(the locked limit is 10,400): the narrower addresses, offset and counters.
+
+The 1 KB macro
+~~~~~~~~~~~~~~
+
+Run 27 measured the macro from its LEF and typical Liberty. Turned R270 (DEF orientation E), it is 397.5 um wide
+and 479.78 um high, and its data pins face as the 2 KB macro's do, ``din0`` west and ``dout1`` east. Its controls
+do not all follow:
+
+====================  =======  =====================================================
+Pins after the turn   Face     Along the face, from the turned macro's lower left
+====================  =======  =====================================================
+``din0``, ``wmask0``  west     191 to 373 um, 379 to 396 um
+``addr0[0]``          west     402 um
+``clk0``              west     450 um, 29 um below the north-west corner
+``addr1[7:4]``        west     64 to 66 um
+``csb0``, ``web0``    north    28 and 36 um
+``addr0[7:1]``        north    129 to 171 um
+``dout1``             east     145 to 339 um
+``clk1``              east     29 um
+``addr1[0]``          east     82 um
+``addr1[3:1]``        south    68 to 83 um
+``csb1``              south    382 um
+====================  =======  =====================================================
+
+The 2 KB macro's ``clk0`` faces north. Each ``clk0`` buffer therefore stands west of its macro, at the macro's
+height plus 450 um, in the logic column for the west column and in the column gaps for the others, which the tree
+script finds from the pin. The floorplan check reads each top's pin-side list from its settings. The supply ring
+lies as on the 2 KB macro (``vssd1`` 1.36 um and ``vccd1`` 4.76 um inside the turned macro's south and north
+edges, 1.74 um wide), so the straps' offsets carry over. Its read and write power at 8.0 ns is about 4.8 mW from
+the typical view, against the 8 mW at which the IR drop run takes each macro.
+
+Outline
+~~~~~~~
+
+The partition column keeps 2.2's pitch of 549.44 um, so four partitions of 519.52 um from y 30 reach 2,197.84 um,
+and 32.16 um above them give a height of 2,230 um. From west to east: the west strip to x 80, the partition column
+(700.58 um) and the logic column to the bank at x 1,023, the bank of three turned macros and two column gaps of
+150 um (1,492.5 um) to x 2,515.5, and an east region of 150 um. The die is 2,665.5 x 2,230 um, 5.944 mm2 against
+the goal of 6.25 mm2, at 1.195:1. The first placement of the derivative (run 28) filled 57.1% of the core with
+cells, taps and macros, against 60.2% for ``marina_trg``, and the east region of 150 um holds its stations and
+trace registers at low density, so the outline stands as computed. It is fixed from that placement, before the
+release build's first route.
+
+Bank
+~~~~
+
+The bank's origin is (1,023, 110). Its rows span 110 to 589.78, 709.78 to 1,189.56 and 1,309.56 to 1,789.34 um,
+with row gaps of 120 um and 20 um strips below and above it that hold no cells. The origin is chosen for the clock
+tree. The H-tree reaches across the bank at the partitions' clock pin heights (289.8, 839.2, 1,388.6 and
+1,938.1 um), at the die's middle (1,115 um) and at its branch points (564.5 and 1,663.3 um), and every one of
+those heights must lie beside a macro row or above the bank, since a tree cell cannot stand in a row gap or a
+strip. At an origin of 255 um, the first figure that the bank's height suggested, the pins at 839.2 and 1,388.6 um
+would fall in the two row gaps. Origins from about 85 to 189 um, or 360 to 463 um, keep every height clear; 110 um
+leaves at least 25 um to each gap and room below the bank for the clock trunk. Above the bank 420 um of the
+column stay free of macros.
+
+Power grid and the capture bus's tracks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is 2.2's, with the met5 straps set per bank row. A 1 KB row is 599.78 um, so 2.2's 22 pairs a row would
+put a pair every 27.3 um and leave too few free met5 tracks. At 16 pairs a row the pitch is 37.49 um, near 2.2's
+36.5 um, and one more pair a row lies on each macro's top ring pair as before. Run 28's placement found 468 met5
+tracks free of straps and 375 of them clear of the tree's rows and the bank's blockages, for the bus's 320 bits
+(2.2: 393). Each strap carries about the current of 2.2's, and sign-off's ``grid`` and ``ir`` checks and
+``make power-current`` judge the drop and the via current on this grid.
+
+The bus keeps its plan: two stations, three ``buf_12`` a bit, at x 45, 1,458 (the west column gap) and 2,560 um,
+which give stages of about 1,410 and 1,100 um, both shorter than 2.2's.
+
+Pins
+~~~~
+
+Every pin keeps its edge and order from ``marina_trg``. The west and east pins follow the partitions, which stand
+where they stand in 2.2, and the south pins keep their spans under the west strip and the logic column. The clock
+pin is at mid-edge, x 1,332.75 um.
+
+Clock tree
+~~~~~~~~~~
+
+Mid-edge lies under the bank's west column, where no tree wire can go north (over a macro only met5 is free, and
+the tree's vertical runs are on met4). The first trunk inverter stands 22 um above the pin, and the trunk runs east
+below the bank to the second, in the west column gap at the south row's middle (1,495.5, 349.9), which drives the
+root at the die's centre (1,495.5, 1,115). From the root up, the tree is 2.2's: hubs at equal distance west
+(x 901.8, the logic column) and east (x 2,089.2, the east column gap), branches at the partitions' pin heights and
+six inverters from pin to tap. The trunk's run below the bank is a tree row that the capture bus's tracks keep
+12 um from, as they do from the tree's other rows.
+
+The tree's nets above the taps are held to met4 and met5 through global and detailed routing, and a report gives
+each tree net's length per layer on the routed DEF.
+
+Partition budgets in the new top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is not rebuilt, so its budgets must hold as they are: its input and output budgets of 5.5 ns leave
+the top the same wire between the partitions and the logic column as in 2.2, whose geometry the derivative keeps.
+The partition taps are driven as in 2.2 and must again arrive within 100 ps of each other. Flat timing of the
+derivative with its four partitions, in both modes and at both corners, judges every crossing.
+
+Checks
+~~~~~~
+
+The derivative has its own sign-off configuration (``signoff/marina_trg_d256.toml``), with the locked limits of
+``marina_trg`` but for the 1 KB macro at 8 mW and the goal of 6.25 mm2 on the die's area, and every own check of
+``marina_trg`` runs on it too: floorplan, scan, reset, clocks, flat timing, hold cells, supply current and the
+gate-level stand-in. The bench runs at both depths.
+
 Verification
 ------------
 
