@@ -328,23 +328,36 @@ $(BUILD)/trg_group/power_sources.toml: $(BUILD)/marina_trg/final.def $(BUILD)/tr
 	$(PYTHON) scripts/power_sources.py --top $(BUILD)/marina_trg/final.def --partition $(BUILD)/trg_group/final.def --output $@
 
 # PARTITION VIEWS FOR THE TOP
-# The abstract and each corner's timing view are written from the routed partition, in sessions of their own
-# with the extraction rules that sign-off takes for their corner
-$(BUILD)/trg_group/views.inputs: $(BUILD)/trg_group/9_final.odb flow/abstract.tcl flow/macro_views.tcl $(FLOW) flow/trg_group.tcl constraints/trg_group_func.sdc \
-		$(foreach corner,$(CORNERS),$(call rc_rules,$(corner))) FORCE
+# The abstract is written from the routed partition in a session of its own
+$(BUILD)/trg_group/views.inputs: $(BUILD)/trg_group/9_final.odb flow/abstract.tcl flow/macro_views.tcl $(FLOW) flow/trg_group.tcl FORCE
 	$(stamp)
 
 $(BUILD)/trg_group/trg_group.lef: $(BUILD)/trg_group/views.inputs
 	$(call run,trg_group,views_lef,VIEW=lef ABSTRACT_STAGE=9_final VIEW_DIR=$(BUILD)/trg_group,$(LAYOUT) flow/abstract.tcl)
 	tclsh flow/macro_views.tcl lef $(BUILD)/trg_group/trg_group.abstract.lef $@
 
-$(BUILD)/trg_group/trg_group_%.lib: $(BUILD)/trg_group/views.inputs
-	$(call run,trg_group,views_$*,VIEW=$* ABSTRACT_STAGE=9_final VIEW_DIR=$(BUILD)/trg_group RC_RULES=$(call rc_rules,$*),$(LAYOUT) flow/abstract.tcl)
+# TIMING VIEWS
+# A routed level's timing view of a corner comes from a session with that corner alone, timed on OpenROAD's
+# extraction of the final DEF with the corner's rules. The tops are built and signed off on the partition's views,
+# and the hand-off delivers the same files. Views timed on the layout tool's own extraction gave the partition up to
+# 0.065 ns more clock-to-output at ss than the hand-off's (run 27).
+# $(1) level, $(2) corner, $(3) macro views the level reads
+define timing_view_rules
+$(BUILD)/$(1)/timing_$(2).inputs: $(BUILD)/$(1)/9_final.odb $(BUILD)/$(1)/final_$(2).spef flow/abstract.tcl $(FLOW) \
+		flow/$(1).tcl constraints/$(1)_func.sdc $(3) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/timing_$(2).inputs
+	$$(call run,$(1),timing_$(2),VIEW=$(2) ABSTRACT_STAGE=9_final VIEW_DIR=$(BUILD)/$(1) SPEF_IN=$(BUILD)/$(1)/final_$(2).spef,$(LAYOUT) flow/abstract.tcl)
+endef
+
+$(foreach corner,$(CORNERS),$(eval $(call timing_view_rules,trg_group,$(corner),)))
+$(foreach corner,$(CORNERS),$(eval $(call timing_view_rules,marina_trg,$(corner),$(KIT_VIEWS) $(GROUP_VIEWS))))
 
 # HAND-OFF VIEWS
 # Each level's views for chip integration go to build/handoff/LEVEL/. A corner's SPEF is the level's extraction with
 # the rules that sign-off takes for it (maximum wires at the slow corner, minimum at the fast one, nominal at the
-# typical one), and its Liberty comes from one session with that corner alone, timed on that SPEF. Each mode's SDC
+# typical one), and its Liberty is the level's timing view of that corner, timed on that SPEF. Each mode's SDC
 # is written for each corner from that corner's SPEF, with the port budgets counted from the layout's clock
 # arrival, so that it reads without sign-off's helper. The top also carries its H-tree script and the partition
 # budgets.
@@ -376,10 +389,8 @@ $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/views.inputs
 $(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF)/$(1)/views.inputs
 	cp $(BUILD)/$(1)/final_$$*.spef $$@
 
-$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/views.inputs
-	$$(call run,$(1),timing_$$*,VIEW=$$* ABSTRACT_STAGE=9_final VIEW_DIR=$(HANDOFF)/$(1)/work \
-		SPEF_IN=$(BUILD)/$(1)/final_$$*.spef,$(LAYOUT) flow/abstract.tcl,$(HANDOFF)/$(1))
-	mv $(HANDOFF)/$(1)/work/$(1)_$$*.lib $(HANDOFF)/$(1)/$(1)_$$*.lib
+$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$(1)_%.lib $(HANDOFF)/$(1)/views.inputs
+	cp $$< $$@
 
 $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_power.v &: $(HANDOFF)/$(1)/views.inputs
 	$$(call run,$(1),netlist,NETLIST_DIR=$(HANDOFF)/$(1),$(LAYOUT) flow/netlist.tcl,$(HANDOFF)/$(1))

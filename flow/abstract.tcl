@@ -37,19 +37,12 @@ close $in
 close $out
 
 # The routed level is timed on the parasitics of its corner, behind the tree, where its port budgets count from the
-# mean arrival. The hand-off reads those that flow/extract.tcl writes from the final DEF. The views that the top is
-# built with are extracted here with the same rules.
+# mean arrival. They are OpenROAD's extraction of the final DEF, which flow/extract.tcl writes as sign-off extracts.
 source $rc_script
 if {$source_stage ne "9_final"} {
     estimate_parasitics -placement
-} elseif {[info exists ::env(SPEF_IN)]} {
-    read_spef $::env(SPEF_IN)
-    set ::clock_tree_built 1
 } else {
-    set spef $view_dir/${level}_$view.spef
-    extract_parasitics -ext_model_file $::env(RC_RULES)
-    write_spef $spef
-    read_spef $spef
+    read_spef $::env(SPEF_IN)
     set ::clock_tree_built 1
 }
 read_sdc $view_dir/${level}_$view.sdc
