@@ -322,6 +322,12 @@ proc route_changes {cells} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    # The trim's delay cells join the tree, whose cells stay where they are
+    foreach inst $cells {
+        if {[$inst isDoNotTouch] && [buffer_stage $inst]} {
+            $inst setPlacementStatus FIRM
+        }
+    }
     global_connect
     foreach name [dict keys $touched] {
         set net [dict get $touched $name]
@@ -330,6 +336,7 @@ proc route_changes {cells} {
         }
     }
     global_route -end_incremental
+    hold_tree_guides $build/8_trim.guide [dict keys $touched]
     route_in_detail $build/reports/8_trim_drc.rpt
     check_antennas -report_file $build/reports/8_trim_antennas.rpt
     check_wiring

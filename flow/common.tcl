@@ -195,6 +195,182 @@ proc hold_net_layers {} {
             puts "nets held to $layers: [llength $nets] at $pattern/$pin"
         }
     }
+    global clock_tree_layers
+    if {[info exists clock_tree_layers]} {
+        set nets [lmap net [clock_tree_nets] { $net getName }]
+        if {[llength $nets]} {
+            keep_net_layers [get_nets $nets] $clock_tree_layers
+            puts "nets held to $clock_tree_layers: [llength $nets] of the scripted clock tree"
+        }
+    }
+}
+
+# SCRIPTED CLOCK TREE
+# The tree script's cells are buffers and inverters that stay where it put them. Its nets lead from an input port
+# through such cells to the taps and to the partitions' clock pins. Neither the nets nor their layers are kept in
+# the database, so every stage finds them again.
+proc tree_cell {inst} {
+    expr {[$inst isFixed] && [buffer_stage $inst]}
+}
+
+# A buffer, inverter or delay cell: one signal input and one output
+proc buffer_stage {inst} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        switch [$mterm getIoType] {
+            INPUT { incr inputs }
+            OUTPUT { incr outputs }
+            default { return 0 }
+        }
+    }
+    expr {$inputs == 1 && $outputs == 1}
+}
+
+# A cell that drives nothing, a diode or a load that the antenna repair adds, only loads the net
+proc tree_loads {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [tree_cell $inst] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+proc clock_tree_nets {} {
+    set queue {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+            lappend queue [$bterm getNet]
+        }
+    }
+    set nets {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![tree_cell [$iterm getInst]]} {
+                continue
+            }
+            foreach output [[$iterm getInst] getITerms] {
+                set next [$output getNet]
+                if {[$output isOutputSignal] && $next ne "NULL" && $next ni $nets && [tree_loads $next]} {
+                    lappend nets $next
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# Guides of a tree net from the router's: its boxes on the tree's layers, and in the cell of each pin every layer up
+# to the tree's for the via stack. A box below the tree's layers elsewhere is lifted to the tree's layer of its
+# direction, or to all of them where it is a single cell, and each lifted run's end cells get all of them for the
+# turns. The global router does not keep a net's layers (run 27).
+proc tree_guides {name lines} {
+    global clock_tree_layers global_route_cell
+    set tech [[ord::get_db] getTech]
+    set block [ord::get_db_block]
+    set cell [expr {round($global_route_cell * [$block getDbUnitsPerMicron])}]
+    lassign [split $clock_tree_layers -] low high
+    if {$high eq ""} {
+        set high $low
+    }
+    set bottom [[$tech findLayer $low] getRoutingLevel]
+    set top [[$tech findLayer $high] getRoutingLevel]
+    set own {}
+    set stack {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top} {
+            continue
+        }
+        lappend stack [$layer getName]
+        if {[$layer getRoutingLevel] >= $bottom} {
+            dict set own [$layer getName] [$layer getDirection]
+        }
+    }
+
+    set held {}
+    set net [$block findNet $name]
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getBBox]
+    }
+    foreach box $pins {
+        set x [expr {([$box xMin] + [$box xMax]) / 2 / $cell * $cell}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2 / $cell * $cell}]
+        foreach layer $stack {
+            lappend held [list $x $y [expr {$x + $cell}] [expr {$y + $cell}] $layer]
+        }
+    }
+    foreach line $lines {
+        lassign $line x1 y1 x2 y2 layer
+        if {[dict exists $own $layer]} {
+            lappend held $line
+            continue
+        }
+        set direction [expr {$x2 - $x1 > $y2 - $y1 ? "HORIZONTAL" : ($y2 - $y1 > $x2 - $x1 ? "VERTICAL" : "")}]
+        dict for {name way} $own {
+            if {$direction eq "" || $way eq $direction} {
+                lappend held [list $x1 $y1 $x2 $y2 $name]
+            }
+            foreach {x y} [list $x1 $y1 [expr {$x2 - $cell}] [expr {$y2 - $cell}]] {
+                lappend held [list $x $y [expr {$x + $cell}] [expr {$y + $cell}] $name]
+            }
+        }
+    }
+    lsort -unique $held
+}
+
+# A global route that precedes a detailed one, as in the trim's rounds, gives the tree's nets the router's guides.
+# They are given the tree's guides again through a guide file.
+proc hold_tree_guides {file nets} {
+    set tree [lmap net [clock_tree_nets] { $net getName }]
+    if {![llength [lmap name $nets { expr {$name in $tree ? $name : [continue]} }]]} {
+        return
+    }
+    write_guides $file
+    set in [open $file]
+    set text [read $in]
+    close $in
+    set out [open $file w]
+    set name ""
+    set lines {}
+    foreach line [split $text \n] {
+        if {$line eq "" || $line eq "("} {
+            continue
+        }
+        if {$line eq ")"} {
+            if {$name in $tree} {
+                set lines [tree_guides $name $lines]
+            }
+            puts $out $name
+            puts $out "("
+            puts $out [join $lines \n]
+            puts $out ")"
+            set name ""
+            set lines {}
+        } elseif {$name eq ""} {
+            set name $line
+        } else {
+            lappend lines $line
+        }
+    }
+    close $out
+    read_guides $file
+    puts "guides of the clock tree's nets held to their layers"
 }
 
 # A stage that does not run the port repair leaves the hold of the ports that it alone serves out of its checks,
@@ -238,7 +414,8 @@ proc route_in_detail {report} {
     global detailed_route_options reroute_options signal_layers
     set corridors [held_corridors]
     set held [dict keys $corridors]
-    detailed_route -output_drc $report -verbose 1 {*}$detailed_route_options {*}[routed_first $held]
+    set first [concat $held [lmap net [clock_tree_nets] { $net getName }]]
+    detailed_route -output_drc $report -verbose 1 {*}$detailed_route_options {*}[routed_first $first]
     if {![llength $held]} {
         return
     }
@@ -247,7 +424,7 @@ proc route_in_detail {report} {
     set below [[[[[[ord::get_db] getTech] findLayer $layer] getLowerLayer] getLowerLayer] getName]
     set lowest [lindex [split $signal_layers -] 0]
     for {set round 0} {$round < 3} {incr round} {
-        set nets [crossing_held $report $held]
+        set nets [lmap name [crossing_held $report $held] { expr {$name in $first ? [continue] : $name} }]
         if {![llength $nets]} {
             break
         }
@@ -261,7 +438,7 @@ proc route_in_detail {report} {
         }
         keep_net_layers [get_nets $nets] $lowest-$below
         global_route -end_incremental {*}$reroute_options
-        detailed_route -output_drc $report -verbose 1 {*}$detailed_route_options {*}[routed_first $held]
+        detailed_route -output_drc $report -verbose 1 {*}$detailed_route_options {*}[routed_first $first]
     }
 }
 

@@ -101,33 +101,56 @@ dict for {name corridor} $held {
     lassign $corridor layer row
     dict set held_rows "$layer $row" 1
 }
-if {[dict size $held_guides]} {
+
+# The scripted clock tree's nets keep the router's runs on their own layers (tree_guides in flow/common.tcl)
+set tree [lmap net [clock_tree_nets] { $net getName }]
+if {[dict size $held_guides] || [llength $tree]} {
     set in [open $build/7_groute_router.guide]
+    set text [read $in]
+    close $in
     set out [open $build/7_groute.guide w]
-    set skip 0
+    set name ""
+    set lines {}
     set widened 0
-    foreach line [split [read $in] \n] {
-        if {$skip} {
-            set skip [expr {$line ne ")"}]
-        } elseif {[dict exists $held_guides $line]} {
-            set skip 1
-        } elseif {$line ne ""} {
-            if {[llength $line] == 5} {
-                lassign $line x1 y1 x2 y2 layer
-                set row [expr {$y1 / $cell}]
-                if {$y2 - $y1 == $cell && [dict exists $held_rows "$layer $row"]} {
-                    set riser [[[[$tech findLayer $layer] getLowerLayer] getLowerLayer] getName]
-                    puts $out "$x1 [expr {$y1 - $cell}] $x2 [expr {$y2 + $cell}] $layer"
-                    puts $out "$x1 [expr {$y1 - $cell}] [expr {$x1 + $cell}] [expr {$y2 + $cell}] $riser"
-                    puts $out "[expr {$x2 - $cell}] [expr {$y1 - $cell}] $x2 [expr {$y2 + $cell}] $riser"
-                    incr widened
-                    continue
-                }
+    foreach line [split $text \n] {
+        if {$line eq "" || $line eq "("} {
+            continue
+        }
+        if {$line ne ")"} {
+            if {$name eq ""} {
+                set name $line
+            } else {
+                lappend lines $line
+            }
+            continue
+        }
+        if {[dict exists $held_guides $name]} {
+            set name ""
+            set lines {}
+            continue
+        }
+        if {$name in $tree} {
+            set lines [tree_guides $name $lines]
+        }
+        puts $out $name
+        puts $out "("
+        foreach line $lines {
+            lassign $line x1 y1 x2 y2 layer
+            set row [expr {$y1 / $cell}]
+            if {$y2 - $y1 == $cell && [dict exists $held_rows "$layer $row"]} {
+                set riser [[[[$tech findLayer $layer] getLowerLayer] getLowerLayer] getName]
+                puts $out "$x1 [expr {$y1 - $cell}] $x2 [expr {$y2 + $cell}] $layer"
+                puts $out "$x1 [expr {$y1 - $cell}] [expr {$x1 + $cell}] [expr {$y2 + $cell}] $riser"
+                puts $out "[expr {$x2 - $cell}] [expr {$y1 - $cell}] $x2 [expr {$y2 + $cell}] $riser"
+                incr widened
+                continue
             }
             puts $out $line
         }
+        puts $out ")"
+        set name ""
+        set lines {}
     }
-    close $in
     puts "7_groute: $widened guides of other nets on held rows widened"
     dict for {name lines} $held_guides {
         puts $out $name
@@ -137,6 +160,6 @@ if {[dict size $held_guides]} {
     }
     close $out
     read_guides $build/7_groute.guide
-    puts "7_groute: guides of [dict size $held_guides] held nets written anew"
+    puts "7_groute: guides of [dict size $held_guides] held nets written anew, [llength $tree] of the clock tree's nets kept to its layers"
 }
 write_checkpoint 7_groute

@@ -420,19 +420,14 @@ set_dont_touch [lmap inst $clock_tree_cells { get_cells [$inst getName] }]
 # that the matched segments stay matched once routed. Those that lead to the partition pins also get double
 # spacing, whatever runs beside them.
 create_ndr -name clock_tree -spacing *2
-set tree_nets {}
-foreach inst $clock_tree_cells {
-    set name [$inst getName]
-    if {[regexp {^(clock_tap_(?!partition)|ring_tap_local|clock_sram_)} $name]} {
-        continue
+set tree_nets [clock_tree_nets]
+foreach net $tree_nets {
+    set driver [[lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
+    if {![regexp {local|pad} [$driver getName]]} {
+        assign_ndr -ndr clock_tree -net [$net getName]
     }
-    set net [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
-    if {![regexp {local|pad} $name]} {
-        assign_ndr -ndr clock_tree -net [get_full_name $net]
-    }
-    lappend tree_nets $net
 }
-keep_net_layers $tree_nets $clock_tree_layers
+keep_net_layers [get_nets [lmap net $tree_nets { $net getName }]] $clock_tree_layers
 estimate_parasitics -placement
 
 set arrivals [group_arrivals]
