@@ -11,11 +11,13 @@ ROUTED_STAGES ?= 8_route 9_final
 .PHONY: check-gatesim check-gatesim-case path-classes check-levels check-parasitics check-flat-timing flat-report flat-report-case level-slack level-slack-case hold-classes sram-pin-slew power-current power-current-case
 .PHONY: power-area power-area-case check-bench-lists check-bench-lists-case wire-estimate wire-estimate-case
 .PHONY: macro-pin-sides macro-pin-sides-case
+.PHONY: tree-layers tree-layers-case
 
 # Every check runs, also after one has failed
 checks:
 	@status=0; \
-	for targets in check-floorplan check-scan check-reset "check-clocks check-flat" check-hold-buffers power-current check-gatesim check-bench-lists; do \
+	for targets in check-floorplan check-scan check-reset "check-clocks check-flat" check-hold-buffers power-current check-gatesim check-bench-lists \
+		tree-layers; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $$targets || status=1; \
 	done; \
 	exit $$status
@@ -476,5 +478,39 @@ macro-pin-sides-case:
 		echo "macro-pin-sides-case: PASS, the report failed on the pin off every edge"; \
 	else \
 		echo "macro-pin-sides-case: FAIL, the report ended with $$status"; \
+		exit 1; \
+	fi
+
+# CLOCK TREE LAYERS
+# Each net of a top's scripted clock tree, its routed length by layer in the final DEF. Wire off the tree's own
+# layers (clock_tree_layers) must lie within one global-route cell of one of the net's pins, where the flow's guides
+# allow the lower layers for the way into the pin.
+TREE_LEVELS ?= $(filter-out trg_group,$(LEVELS))
+TREE_LAYERS := $(CHECKS)/tree_layers
+
+tree-layers:
+	@mkdir -p $(TREE_LAYERS)
+	@status=0; \
+	for level in $(TREE_LEVELS); do \
+		$(PYTHON) scripts/tree_layers.py --build $(BUILD) --level $$level --table $(TREE_LAYERS)/$$level.txt || status=1; \
+	done; \
+	exit $$status
+
+# The report must fail on a copy of the top's final DEF with the longest top-layer wire of a tree net moved to the
+# lower layer of its direction
+tree-layers-case:
+	@rm -rf $(TREE_LAYERS)/case
+	@mkdir -p $(TREE_LAYERS)/case
+	@$(PYTHON) tests/cases/tree_layer_moved.py --build $(BUILD) --level marina_trg $(BUILD)/marina_trg/final.def \
+		$(TREE_LAYERS)/case/final.def > $(TREE_LAYERS)/case/moved.txt || { echo "tree-layers-case: FAIL, no copy made"; exit 1; }
+	@read net layer length < $(TREE_LAYERS)/case/moved.txt; \
+	$(PYTHON) scripts/tree_layers.py --build $(BUILD) --level marina_trg --def $(TREE_LAYERS)/case/final.def \
+		> $(TREE_LAYERS)/case/report.log; \
+	status=$$?; \
+	grep '^FAIL' $(TREE_LAYERS)/case/report.log; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL tree-layers marina_trg $$net: .* um on $$layer beyond" $(TREE_LAYERS)/case/report.log; then \
+		echo "tree-layers-case: PASS, the report failed on $$net's wire moved to $$layer"; \
+	else \
+		echo "tree-layers-case: FAIL, the report ended with $$status"; \
 		exit 1; \
 	fi

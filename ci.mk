@@ -30,6 +30,7 @@ ci-checks: route-all
 	$(MAKE) --no-print-directory pending-rows-case
 	$(MAKE) --no-print-directory check-bench-lists check-bench-lists-case
 	$(MAKE) --no-print-directory eco-case eco-empty-check
+	$(MAKE) --no-print-directory tree-layers tree-layers-case
 
 ci-equiv: route-all
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=9_final

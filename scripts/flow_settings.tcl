@@ -13,7 +13,8 @@ set names {
     macro_halo placement_blockages pdn_pin_layers pdn_straps pdn_connections pdn_macro_grids
     scan_chains place_density
 }
-foreach name {group_x group_channel group_size group_sites sram_column_gap sram_row_gap sram_size sram_sites bank_x bank_y} {
+foreach name {group_x group_channel group_size group_sites sram_column_gap sram_row_gap sram_size sram_sites bank_x bank_y
+        clock_tree_layers global_route_cell} {
     if {[info exists $name]} {
         lappend names $name
     }
