@@ -438,7 +438,7 @@ ss with maximum wires. The SRAM clock pins are taken off before the tree builder
 the macro, fed from the nearest leaf net that drives registers only. A net that also feeds clock buffers or clock
 gates lies ahead of the registers that it serves, and with one of those the first 1.3 builds clocked
 ``sample_bank[0]``'s write port 0.8 ns ahead of the mean, 1.11 ns of skew. The nets above the taps are held to met4
-and met5, and those to the partition pins get double spacing. The partition pins arrive within 59 ps of each other
+and met5 through routing, with guides of their own, and those to the partition pins get double spacing. The partition pins arrive within 59 ps of each other
 at ss and 18 ps at ff. After the turn each macro has ``clk0`` on its north edge 41.5 um from its west corner and
 ``clk1`` on its east edge 29 um above its south corner.
 

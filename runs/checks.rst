@@ -5,7 +5,7 @@ The project's own checks cover what the sign-off command does not measure. They 
 ``scripts/``, with their testbenches in ``tests/``. Each prints a short report of PASS, FAIL and note lines, and
 ends with an error on a miss or when it cannot run: a missing file, an unparsed line, a crashed or timed-out
 session and a missing section all count as failures. The checks judge the databases that the flow has left in
-``build/`` and never build a stage themselves. ``make checks`` runs all eight and fails if one of them fails.
+``build/`` and never build a stage themselves. ``make checks`` runs all nine and fails if one of them fails.
 
 ======================  ===================================================  ====================================
 Target                  What it reads                                        Run time
@@ -20,6 +20,7 @@ Target                  What it reads                                        Run
                         database                                             ``check-flat``
 ``check-flat``          the same                                             as above
 ``check-hold-buffers``  the latest DEF of each level                         2 s
+``tree-layers``         each top's ``final.def`` and settings                 2 s
 ======================  ===================================================  ====================================
 
 The parasitics are extracted from a routed level's DEF by OpenROAD's extractor with the kit's maximum and minimum
@@ -327,6 +328,26 @@ a copy of the result with one spare cell moved by a site (``make eco-empty-check
 
     eco-empty-check: FAIL, the result differs from the base: <     - spare_0_nand2_1_2 sky130_fd_sc_hd__nand2_1 + FIXED ( 848700 299200 ) N ;
     eco-empty-check-case: PASS, the check failed on the moved spare cell
+
+Clock tree layers
+-----------------
+
+The report finds a top's H-tree nets in its final DEF as the flow finds them: from an input port through fixed
+buffers and inverters, every net whose loads are such cells or partition pins (a diode or an antenna load only
+loads the net). It gives each net's routed length per layer and the part off the tree's own layers
+(``clock_tree_layers``). Wire off them counts as the way into a pin where it lies within one global-route cell
+(``global_route_cell``, 6.9 um) of one of the net's pin shapes, since the flow's guides allow the lower layers only
+in the pin's cell. The report fails on any other off-layer wire, and when it finds no tree net or a tree net without
+wires.
+
+Bad input (``tree_layer_moved.py`` moves the longest met5 wire of a tree net to met3 in a copy of the final DEF,
+``make tree-layers-case``)::
+
+    FAIL tree-layers marina_trg clock_branch_west_local_2_out: 782.3 um on met3 beyond 6.9 um of its pins
+    tree-layers-case: PASS, the report failed on clock_branch_west_local_2_out's wire moved to met3
+
+On run 27's top it passes with 85 nets, 172.8 um of their 21,884 um off met4 and met5, all of it at pins. On
+release 2.2's layout it fails on ``ring_root_out`` (10.5 um on met3) and ``clock_branch_west_1_out`` (3.7 um).
 
 Reports and the hand-off
 ------------------------

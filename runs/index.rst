@@ -52,6 +52,7 @@ Run    Level        Stage       Clocks        WNS (ns)  TNS (ns)  Hold (ns)  Ove
 26     marina_trg   route       extracted     -0.43     -2.24     +0.04      none      0          build f, few-cell setup repair
 26     trg_group    sign-off    extracted     0.00      0.00      +0.07      none      0          215,799 (SIGNOFF PASS)
 26     marina_trg   sign-off    extracted     +0.38     0.00      +0.04      none      0          182,161 (SIGNOFF PASS)
+27     marina_trg   sign-off    extracted     +0.38     0.00      +0.04      none      0          timing and clocks only
 =====  ===========  ==========  ============  ========  ========  =========  ========  =========  ==========================
 
 Records
@@ -91,6 +92,8 @@ Records
   sign-off's extraction, SIGNOFF PASS at both levels (run 26)
 - Release 3.0 starting point: the 1 KB macro against the 2 KB from the kit's views, its pins after the bank's
   turn, its supply ring and met4, its timing and power (run 27, no layout)
+- Release 3.0 views and tree layers: the top on the partition's hand-off views, the H-tree held to its layers through routing
+  (run 28)
 - Flat timing of run 26 by class of path, and the worst ten paths of each class (generated)
 - Each level of run 26 alone, worst slack by kind of endpoint (generated)
 - Own checks, with the bad input each was seen to fail on

@@ -84,8 +84,9 @@ Open items and known weaknesses:
   builder places without a trim.
 - The top's hold cells and cell area move by about 0.45 points and 3,000 um2 from one placement to the next (2.2's
   builds); the release's 1.70% has 0.1 points to the 1.8% target.
-- The H-tree's nets are held to met4 and met5 only in the tree stage; the global router does not keep the hold, and
-  they run on met1 to met4 as in 2.1 (run 24).
+- The H-tree's nets keep met4 and met5 through routing from run 27 on, with guides of their own, and `make
+  tree-layers` fails where one leaves them away from its pins. In 2.2 the global router gave them runs on met1 to
+  met3, and two nets kept met3 jogs of 10.5 and 3.7 um in the release layout (run 27).
 - The flow's wire estimate is within 10% of sign-off's extraction on few nets: no value per length fits both the
   long met5 stages and the short nets (runs 23 and 25).
 - Mutants that survive: the busy state's end (both levels) and a clock gate's inverted clock (partition), as in
@@ -109,12 +110,13 @@ cache folder.
 |---|---|
 | `make` | both levels from RTL to routed databases, GDS and pictures |
 | `make place-all` | both levels to placement |
-| `make views` | the partition's abstract and timing views for the top |
+| `make views` | the partition's abstract and timing views, on which the tops are built and which the hand-off delivers |
 | `make handoff` | the hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
 | `make equiv` | the flow's last netlist proved equal to the RTL at each level |
-| `make checks` | the project's own checks (floorplan, scan shift, four-state reset, clocks, flat timing, hold buffers, supply current, the bench's `capture,scan` on the top's netlists) |
+| `make checks` | the project's own checks (floorplan, scan shift, four-state reset, clocks, flat timing, hold buffers, supply current, the bench's `capture,scan` on the top's netlists, the H-tree's layers) |
 | `make power-sources` | the IR run's feed points from the final layouts, of which `signoff/` holds committed copies |
 | `make hold-classes level-slack flat-report path-classes power-area` | the reports that the run records quote: hold by path class, each level's slack by endpoint, flat timing by class, the worst path of each class of register pair, power and cell area by group |
+| `make tree-layers` | each top's H-tree nets by routed layer, failing on wire off the tree's layers away from its pins |
 | `make wire-estimate` | the flow's wire estimates against sign-off's extraction, on the long buses and each level's worst endpoints, and the repeaters that each stage added |
 | `make mutant-bench MUTANT=tests/cases/mutants/NAME.patch` | one mutant applied to a copy of the RTL and run against the bench |
 | `make handoff-check` | each hand-off SDC timed alone against sign-off, each GDS against its LEF |
