@@ -340,7 +340,7 @@ $(BUILD)/trg_group/trg_group.lef: $(BUILD)/trg_group/views.inputs
 # A routed level's timing view of a corner comes from a session with that corner alone, timed on OpenROAD's
 # extraction of the final DEF with the corner's rules. The tops are built and signed off on the partition's views,
 # and the hand-off delivers the same files. Views timed on the layout tool's own extraction put the partition's
-# clock-to-output at ss up to 0.088 ns off the hand-off's, either way by bit (run 27).
+# clock-to-output at ss up to 0.088 ns off the hand-off's, either way by bit (run 28).
 # $(1) level, $(2) corner, $(3) macro views the level reads
 define timing_view_rules
 $(BUILD)/$(1)/timing_$(2).inputs: $(BUILD)/$(1)/9_final.odb $(BUILD)/$(1)/final_$(2).spef flow/abstract.tcl $(FLOW) \

@@ -40,7 +40,7 @@ make it tighter than the block.
 
 The hand-off SPEF of each corner is extracted by OpenROAD from the final DEF with the kit's rules for that corner,
 as sign-off extracts it, and the Liberty is timed on it, one corner per session. The tops are built and signed off
-on the partition's hand-off views themselves (run 27); until then they read views on the layout tool's own
+on the partition's hand-off views themselves (run 28); until then they read views on the layout tool's own
 extraction, which differed from the hand-off's by up to 0.088 ns in clock-to-output at ss. The top's hold at ff on its hand-off views read +0.038 ns
 against sign-off's +0.036 ns in run 26 (run 22: +0.042 against +0.058 ns). ``make handoff-check`` passed on the
 views of release 2.2 (run 26).

@@ -74,7 +74,7 @@ same script. Its global route had put the tree's runs on lower layers (guide run
 own guides no run below met4 is left in the guides.
 
 ========================  ====================  ====================
-Figure                    Run 26                Run 27
+Figure                    Run 26                Run 28
 ========================  ====================  ====================
 Tree nets                 82                    85
 met1, met2, met3          50.8, 44.8, 71.3 um   56.8, 48.1, 68.0 um
@@ -99,7 +99,7 @@ Before and after
 Sign-off ran ``--only timing,clocks`` on the rebuilt top (8 groups passed). The own checks ran on the same build.
 
 ========================================  =================  =================
-Figure                                    Run 26             Run 27
+Figure                                    Run 26             Run 28
 ========================================  =================  =================
 Setup, top (sign-off)                     +0.377 ns          +0.384 ns
 Hold, top (sign-off)                      +0.036 ns          +0.040 ns

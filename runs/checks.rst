@@ -346,7 +346,7 @@ Bad input (``tree_layer_moved.py`` moves the longest met5 wire of a tree net to 
     FAIL tree-layers marina_trg clock_branch_west_local_2_out: 782.3 um on met3 beyond 6.9 um of its pins
     tree-layers-case: PASS, the report failed on clock_branch_west_local_2_out's wire moved to met3
 
-On run 27's top it passes with 85 nets, 172.8 um of their 21,884 um off met4 and met5, all of it at pins. On
+On run 28's top it passes with 85 nets, 172.8 um of their 21,884 um off met4 and met5, all of it at pins. On
 release 2.2's layout it fails on ``ring_root_out`` (10.5 um on met3) and ``clock_branch_west_1_out`` (3.7 um).
 
 Reports and the hand-off

@@ -84,9 +84,9 @@ Open items and known weaknesses:
   builder places without a trim.
 - The top's hold cells and cell area move by about 0.45 points and 3,000 um2 from one placement to the next (2.2's
   builds); the release's 1.70% has 0.1 points to the 1.8% target.
-- The H-tree's nets keep met4 and met5 through routing from run 27 on, with guides of their own, and `make
+- The H-tree's nets keep met4 and met5 through routing from run 28 on, with guides of their own, and `make
   tree-layers` fails where one leaves them away from its pins. In 2.2 the global router gave them runs on met1 to
-  met3, and two nets kept met3 jogs of 10.5 and 3.7 um in the release layout (run 27).
+  met3, and two nets kept met3 jogs of 10.5 and 3.7 um in the release layout (run 28).
 - The flow's wire estimate is within 10% of sign-off's extraction on few nets: no value per length fits both the
   long met5 stages and the short nets (runs 23 and 25).
 - Mutants that survive: the busy state's end (both levels) and a clock gate's inverted clock (partition), as in
