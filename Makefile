@@ -344,7 +344,7 @@ $(BUILD)/trg_group/trg_group.lef: $(BUILD)/trg_group/views.inputs
 # $(1) level, $(2) corner, $(3) macro views the level reads
 define timing_view_rules
 $(BUILD)/$(1)/timing_$(2).inputs: $(BUILD)/$(1)/9_final.odb $(BUILD)/$(1)/final_$(2).spef flow/abstract.tcl $(FLOW) \
-		flow/$(1).tcl constraints/$(1)_func.sdc $(3) FORCE
+		$(settings_$(1)) constraints/$(1)_func.sdc $(3) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/timing_$(2).inputs
@@ -352,7 +352,7 @@ $(BUILD)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/timing_$(2).inputs
 endef
 
 $(foreach corner,$(CORNERS),$(eval $(call timing_view_rules,trg_group,$(corner),)))
-$(foreach corner,$(CORNERS),$(eval $(call timing_view_rules,marina_trg,$(corner),$(KIT_VIEWS) $(GROUP_VIEWS))))
+$(foreach top,$(TOPS),$(foreach corner,$(CORNERS),$(eval $(call timing_view_rules,$(top),$(corner),$(call kit_views,$(sram_$(top))) $(GROUP_VIEWS)))))
 
 # HAND-OFF VIEWS
 # Each level's views for chip integration go to build/handoff/LEVEL/. A corner's SPEF is the level's extraction with

@@ -1,4 +1,4 @@
-include = ["signoff/marina_trg_d256.limits.toml"]
+include = ["signoff/marina_trg_d256.limits.toml", "signoff/marina_trg_d256.sources.toml"]
 design = "designs/marina_trg_d256.json"
 patience = 3
 
