@@ -7,7 +7,7 @@ PLACED_STAGE ?= 5_place
 CLOCK_TREE_STAGE ?= 6_cts
 ROUTED_STAGES ?= 8_route 9_final
 
-.PHONY: checks check-floorplan check-scan check-reset check-clocks check-flat check-hold-buffers pending-rows-case
+.PHONY: checks check-floorplan check-floorplan-case check-scan check-reset check-clocks check-flat check-hold-buffers pending-rows-case
 .PHONY: check-gatesim check-gatesim-case path-classes check-levels check-parasitics check-flat-timing flat-report flat-report-case level-slack level-slack-case hold-classes sram-pin-slew power-current power-current-case
 .PHONY: power-area power-area-case check-bench-lists check-bench-lists-case wire-estimate wire-estimate-case
 .PHONY: macro-pin-sides macro-pin-sides-case
@@ -26,6 +26,29 @@ checks:
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --routed-stages "$(ROUTED_STAGES)" \
 		$(foreach level,$(LEVELS),$(level):placed:$(BUILD)/$(level)/$(PLACED_STAGE).def)
+
+# The check must fail on a copy of the derivative's settings that gives its 1 KB macro the 2 KB macro's pin sides
+# and lowers its bank until the die's middle falls in a row gap
+FLOORPLAN_CASE := tests/cases/floorplan_d256_settings.sed
+FLOORPLAN_SCRATCH := $(CHECKS)/floorplan_case
+check-floorplan-case:
+	@rm -rf $(FLOORPLAN_SCRATCH)
+	@mkdir -p $(FLOORPLAN_SCRATCH)
+	@cp -r flow tools $(FLOORPLAN_SCRATCH)/
+	@sed -i -f $(FLOORPLAN_CASE) $(FLOORPLAN_SCRATCH)/flow/marina_trg_d256.tcl
+	@if cmp -s flow/marina_trg_d256.tcl $(FLOORPLAN_SCRATCH)/flow/marina_trg_d256.tcl; then \
+		echo "check-floorplan-case: FAIL, the case changed nothing in the settings"; exit 1; fi
+	@$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --flow-root $(FLOORPLAN_SCRATCH) \
+		marina_trg_d256:placed:$(BUILD)/marina_trg_d256/$(PLACED_STAGE).def > $(FLOORPLAN_SCRATCH)/check.log; \
+	status=$$?; \
+	grep '^FAIL' $(FLOORPLAN_SCRATCH)/check.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL marina_trg_d256 SRAM pin sides: .*/clk0 on west, not north' \
+			$(FLOORPLAN_SCRATCH)/check.log && grep -q '^FAIL marina_trg_d256 bank rows: ' $(FLOORPLAN_SCRATCH)/check.log; then \
+		echo "check-floorplan-case: PASS, the check failed on the 1 KB macro's pin sides and the bank rows"; \
+	else \
+		echo "check-floorplan-case: FAIL, the check ended with $$status"; \
+		exit 1; \
+	fi
 
 # LATEST DATABASE OF EACH LEVEL
 # Its netlist, and for timing its parasitics: extracted once routed, the placement estimate before

@@ -20,13 +20,24 @@ PARTITION_FIRST_Y = 30.0
 PARTITION_TOLERANCE = 1.0   # placement snaps the partitions to the routing tracks
 CHANNEL_MAX = 30.0
 SRAM_ORIENTATION = "E"
-SRAM_COLUMNS = (1023.0, 1589.5, 2156.1)
-SRAM_ROWS = (20.0, 823.1, 1626.2)
 SRAM_TOLERANCE = 1.0
-TAG_SITE = (1023.0, 823.1)
-TOP_CLOCK_X = 1515.0
+SRAM_ROW_GAP = 120.0
+# The bank of each top: the lower-left corners of its columns and rows, and the strips kept clear below and above
+# it, where "die" reaches the die's edge. The tag macro stands in the west column's middle row. The derivative's
+# rows follow its settings' bank origin, which must leave the die's middle beside the middle row.
+BANKS = {
+    "marina_trg": {"columns": (1023.0, 1589.5, 2156.1), "rows": (20.0, 823.1, 1626.2), "strips": ("die", "die")},
+    "marina_trg_d256": {"columns": (1023.0, 1570.5, 2118.0), "rows": None, "strips": (20.0, 20.0)},
+}
+TOPS = tuple(BANKS)
+# Every top has its clock pin at the middle of its south edge
 TOP_CLOCK_TOLERANCE = 3.0
 MIDDLE_TOLERANCE = 20.0
+TOP_PIN_SIDES = [
+    ("west", ["sample_in[*", "sample_valid_in", "capture_in[*"]),
+    ("east", ["capture_out[*", "trace_*"]),
+    ("south", ["*"]),
+]
 PIN_SIDES = {
     "trg_group": [
         ("west", ["sample_in[*", "sample_valid_in"]),
@@ -35,13 +46,9 @@ PIN_SIDES = {
         ("south", ["ring_in[*", "ring_in_valid", "scan_in[*", "scan_ring_in"]),
         ("north", ["ring_out[*", "ring_out_valid", "scan_out[*", "scan_ring_out"]),
     ],
-    "marina_trg": [
-        ("west", ["sample_in[*", "sample_valid_in", "capture_in[*"]),
-        ("east", ["capture_out[*", "trace_*"]),
-        ("south", ["*"]),
-    ],
+    **{top: TOP_PIN_SIDES for top in TOPS},
 }
-MIDDLE_PINS = {"trg_group": ["clk", "ring_clk"], "marina_trg": []}
+MIDDLE_PINS = {"trg_group": ["clk", "ring_clk"], **{top: [] for top in TOPS}}
 # Highest layer that each setting may name
 PARTITION_SETTINGS = {"signal_layers": "met4", "clock_layers": "met4", "pdn_pin_layers": "met4"}
 TOP_SETTINGS = {"signal_layers": "met5", "clock_layers": "met5", "pdn_pin_layers": "met5"}
@@ -104,8 +111,9 @@ def check_settings(level, settings):
         return
 
     clock = settings["pins"].get("clk")
-    report(clock is not None and clock[0] == "south" and abs(clock[1] - TOP_CLOCK_X) <= TOP_CLOCK_TOLERANCE,
-           f"{level} setting clock pin", f"{clock} (target south at x {TOP_CLOCK_X})")
+    clock_x = float(settings["die_width"]) / 2
+    report(clock is not None and clock[0] == "south" and abs(clock[1] - clock_x) <= TOP_CLOCK_TOLERANCE,
+           f"{level} setting clock pin", f"{clock} (target south at x {clock_x})")
     groups = [tcl_list(group) for group in tcl_list(settings["macro_groups"])]
     partitions = [group for group in groups if group[0] == "trg_group"]
     srams = [group for group in groups if group[0] != "trg_group"]
@@ -185,11 +193,12 @@ def check_pins(level, design):
         report(abs(y - middle) <= MIDDLE_TOLERANCE, f"{level} {name} pin",
                f"y {y:.2f}, {y - middle:+.2f} um from the middle of the edge (within {MIDDLE_TOLERANCE})")
 
-    if level == "marina_trg":
+    if level in TOPS:
         shapes = design.pins.get("clk", {}).get("shapes", [])
         x = (shapes[0][1][0] + shapes[0][1][2]) / 2 if shapes else None
-        report(x is not None and abs(x - TOP_CLOCK_X) <= TOP_CLOCK_TOLERANCE, f"{level} clk pin",
-               f"x {x} on the south edge (target {TOP_CLOCK_X} +/- {TOP_CLOCK_TOLERANCE})")
+        clock_x = (design.die[0] + design.die[2]) / 2
+        report(x is not None and abs(x - clock_x) <= TOP_CLOCK_TOLERANCE, f"{level} clk pin",
+               f"x {x} on the south edge (target {clock_x} +/- {TOP_CLOCK_TOLERANCE})")
 
 
 # LAYERS OF THE PARTITION
@@ -217,12 +226,41 @@ def check_partition_layers(design, kind):
 
 
 # TOP: MACROS, PARTITIONS, KEEP-OUTS AND LAYERS OVER PARTITIONS
-def check_top(design, kind):
+def bank_sites(level, settings, library, master):
+    """Columns, rows and the turned macro's size of the planned bank"""
+    bank = BANKS[level]
+    width, height = layout.placed_size(library.master(master).size, SRAM_ORIENTATION)
+    rows = bank["rows"]
+    if rows is None:
+        origin = float(settings["bank_y"])
+        rows = tuple(origin + n * (height + SRAM_ROW_GAP) for n in range(3))
+    return bank["columns"], rows, width, height
+
+
+def macro_pin_sides(level, design, srams, settings):
+    """Each pin of the settings' list on its side of every turned macro, as the macro's own LEF places it"""
+    pairs = tcl_list(settings["sram_pin_sides"])
+    sides = list(zip(pairs[0::2], pairs[1::2]))
+    wrong = []
+    for component in srams:
+        box = design.box(component)
+        for pin, side in sides:
+            found = set()
+            for layer, shape in design.pin_shapes(component, pin):
+                found.update(edge_of(shape, box))
+            if side not in found:
+                wrong.append(f"{component.name}/{pin} on {'/'.join(sorted(found)) or 'no edge'}, not {side}")
+    report(bool(sides) and not wrong, f"{level} SRAM pin sides",
+           f"{len(srams)} macros, " + " ".join(f"{pin} {side}" for pin, side in sides) +
+           (f"; wrong: {'; '.join(wrong[:4])}" if wrong else ""))
+
+
+def check_top(level, design, kind, settings):
     library = design.library
     partitions = sorted((c for c in design.components if c.master == "trg_group"), key=lambda c: c.name)
     srams = [c for c in design.components if c.master.startswith("sky130_sram")]
-    report(len(partitions) == 4, "marina_trg partitions", f"{len(partitions)} instances of trg_group")
-    report(len(srams) == 9, "marina_trg SRAMs", f"{len(srams)} macros")
+    report(len(partitions) == 4, f"{level} partitions", f"{len(partitions)} instances of trg_group")
+    report(len(srams) == 9, f"{level} SRAMs", f"{len(srams)} macros")
 
     # Partition column
     boxes = []
@@ -235,46 +273,51 @@ def check_top(design, kind):
         expected_y = PARTITION_FIRST_Y + n * (pitch if pitch is not None else 0.0)
         ok = (component.orient == "N" and abs(box[0] - PARTITION_X) <= PARTITION_TOLERANCE and
               abs(box[1] - expected_y) <= PARTITION_TOLERANCE)
-        report(ok, f"marina_trg {component.name}", f"orientation {component.orient}, at ({box[0]:.2f}, {box[1]:.2f}),"
+        report(ok, f"{level} {component.name}", f"orientation {component.orient}, at ({box[0]:.2f}, {box[1]:.2f}),"
                f" target N at ({PARTITION_X:.2f}, {expected_y:.2f})")
     order = [c.name for c in sorted(partitions, key=lambda c: c.origin[1])]
-    report(order == [c.name for c in partitions], "marina_trg partition order", "south to north: " + " ".join(order))
+    report(order == [c.name for c in partitions], f"{level} partition order", "south to north: " + " ".join(order))
     for lower, upper, name in zip(boxes, boxes[1:], [c.name for c in partitions[1:]]):
         channel = upper[1] - lower[3]
-        report(0.0 < channel <= CHANNEL_MAX, f"marina_trg channel below {name}",
+        report(0.0 < channel <= CHANNEL_MAX, f"{level} channel below {name}",
                f"{channel:.2f} um (at most {CHANNEL_MAX})")
     if pitch is not None:
-        print(f"note marina_trg partition pitch: {pitch:.2f} um, partition {boxes[0][2] - boxes[0][0]:.2f} x "
+        print(f"note {level} partition pitch: {pitch:.2f} um, partition {boxes[0][2] - boxes[0][0]:.2f} x "
               f"{boxes[0][3] - boxes[0][1]:.2f} um")
+    if not srams:
+        return boxes
 
     # SRAM bank
-    sram_boxes = []
+    columns, rows, width, height = bank_sites(level, settings, library, srams[0].master)
+    if BANKS[level]["rows"] is None:
+        middle = (design.die[1] + design.die[3]) / 2
+        report(rows[1] <= middle <= rows[1] + height, f"{level} bank rows",
+               f"at y {', '.join(f'{y:.2f}' for y in rows)}, the middle row from {rows[1]:.2f} to {rows[1] + height:.2f} "
+               f"(target beside the die's middle at y {middle:.2f})")
     for component in sorted(srams, key=lambda c: c.name):
         box = design.box(component)
-        sram_boxes.append(box)
         din = [b for i in range(32) for layer, b in design.pin_shapes(component, f"din0[{i}]")]
         dout = [b for i in range(32) for layer, b in design.pin_shapes(component, f"dout1[{i}]")]
         facing = bool(din) and bool(dout) and max(b[2] for b in din) < min(b[0] for b in dout)
         middle = (box[0] + box[2]) / 2
         sides = bool(din) and bool(dout) and max(b[2] for b in din) < middle < min(b[0] for b in dout)
-        column = min(SRAM_COLUMNS, key=lambda x: abs(x - box[0]))
-        row = min(SRAM_ROWS, key=lambda y: abs(y - box[1]))
+        column = min(columns, key=lambda x: abs(x - box[0]))
+        row = min(rows, key=lambda y: abs(y - box[1]))
         on_site = abs(column - box[0]) <= SRAM_TOLERANCE and abs(row - box[1]) <= SRAM_TOLERANCE
         if "tag" in component.name:
-            on_site = on_site and (column, row) == TAG_SITE
-        report(component.orient == SRAM_ORIENTATION and facing and sides and on_site, f"marina_trg {component.name}",
+            on_site = on_site and (column, row) == (columns[0], rows[1])
+        report(component.orient == SRAM_ORIENTATION and facing and sides and on_site, f"{level} {component.name}",
                f"orientation {component.orient}, at ({box[0]:.2f}, {box[1]:.2f}), din0 west of dout1 {facing}, "
                f"din0 in the west half and dout1 in the east half {sides}")
-    if not srams:
-        return boxes
+    macro_pin_sides(level, design, srams, settings)
 
     # Keep-outs: the row gaps and the strips above and below the bank hold no cells. The regions come from the
     # planned bank, so that a misplaced macro does not move them.
-    width, height = layout.placed_size(library.master(srams[0].master).size, SRAM_ORIENTATION)
-    bank = (SRAM_COLUMNS[0], SRAM_ROWS[0], SRAM_COLUMNS[-1] + width, SRAM_ROWS[-1] + height)
-    regions = [("strip below the bank", (bank[0], design.die[1], bank[2], bank[1])),
-               ("strip above the bank", (bank[0], bank[3], bank[2], design.die[3]))]
-    for n, (lower, upper) in enumerate(zip(SRAM_ROWS, SRAM_ROWS[1:])):
+    bank = (columns[0], rows[0], columns[-1] + width, rows[-1] + height)
+    below, above = BANKS[level]["strips"]
+    regions = [("strip below the bank", (bank[0], design.die[1] if below == "die" else bank[1] - below, bank[2], bank[1])),
+               ("strip above the bank", (bank[0], bank[3], bank[2], design.die[3] if above == "die" else bank[3] + above))]
+    for n, (lower, upper) in enumerate(zip(rows, rows[1:])):
         regions.append((f"row gap {n + 1}", (bank[0], lower + height, bank[2], upper)))
     for label, region in regions:
         inside_cells = []
@@ -284,7 +327,7 @@ def check_top(design, kind):
                 continue
             if layout.overlap(design.box(component), region):
                 inside_cells.append(component.name)
-        report(not inside_cells, f"marina_trg keep-out {label}",
+        report(not inside_cells, f"{level} keep-out {label}",
                f"x {region[0]:.1f} to {region[2]:.1f}, y {region[1]:.1f} to {region[3]:.1f}: "
                f"{len(inside_cells)} cells" +
                (" (" + " ".join(inside_cells[:5]) + ")" if inside_cells else ""))
@@ -331,16 +374,16 @@ def check_top(design, kind):
             if offending(layer, rect):
                 (special if is_special else signal).append(f"{net} via {name} at ({x:.1f}, {y:.1f})")
                 break
-    report(not special, "marina_trg supply layers over partitions",
+    report(not special, f"{level} supply layers over partitions",
            f"{len(special)} shapes below {TOP_LAYER_OVER_PARTITIONS} off the partitions' pins" +
            (": " + "; ".join(special[:5]) if special else ""))
     if kind == "routed":
-        report(design.signal_routed > 0, "marina_trg routed signal nets", f"{design.signal_routed} nets with wires")
-        report(not signal, "marina_trg signal layers over partitions",
+        report(design.signal_routed > 0, f"{level} routed signal nets", f"{design.signal_routed} nets with wires")
+        report(not signal, f"{level} signal layers over partitions",
                f"{len(signal)} shapes below {TOP_LAYER_OVER_PARTITIONS} off the partitions' pins" +
                (": " + "; ".join(signal[:5]) if signal else ""))
     else:
-        print("note marina_trg signal layers over partitions: the placed DEF has no signal wires, so they are judged "
+        print(f"note {level} signal layers over partitions: the placed DEF has no signal wires, so they are judged "
               "on the routed DEF")
     return boxes
 
@@ -358,7 +401,7 @@ def main():
     pending = PendingRows(arguments.pending, "floorplan_")
     arguments.routed_stages = arguments.routed_stages.split()
 
-    for level in sorted({entry.split(":", 1)[0] for entry in arguments.layouts}, reverse=True):
+    for level in dict.fromkeys(entry.split(":", 1)[0] for entry in list(arguments.layouts)):
         if not arguments.routed_stages or any(entry.startswith(f"{level}:routed:") for entry in arguments.layouts):
             continue
         routed = [os.path.join(arguments.build, level, f"{stage}.def") for stage in arguments.routed_stages]
@@ -389,15 +432,16 @@ def main():
                 check_utilization(level, design, kind)
                 check_partition_layers(design, kind)
             else:
-                check_top(design, kind)
+                check_top(level, design, kind, level_settings)
         except (layout.LayoutError, SettingsError, OSError, ValueError, KeyError, IndexError) as error:
             report(False, f"{entry}", f"cannot be checked: {error}")
 
-    if "trg_group" in settings and "marina_trg" in settings:
-        size = tcl_list(settings["marina_trg"]["group_size"])
-        die = (settings["trg_group"]["die_width"], settings["trg_group"]["die_height"])
-        report([float(v) for v in size] == [float(v) for v in die], "partition size",
-               f"the top plans {size[0]} x {size[1]} um, the partition is {die[0]} x {die[1]} um")
+    for top in TOPS:
+        if "trg_group" in settings and top in settings:
+            size = tcl_list(settings[top]["group_size"])
+            die = (settings["trg_group"]["die_width"], settings["trg_group"]["die_height"])
+            report([float(v) for v in size] == [float(v) for v in die], f"{top} partition size",
+                   f"the top plans {size[0]} x {size[1]} um, the partition is {die[0]} x {die[1]} um")
 
     for key in pending.unused():
         report(False, f"pending row {key}", "nothing fails under it, so it must be removed")
