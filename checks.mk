@@ -53,16 +53,18 @@ check-floorplan-case:
 # LATEST DATABASE OF EACH LEVEL
 # Its netlist, and for timing its parasitics: extracted once routed, the placement estimate before
 check-levels:
-	LAYOUT="$(LAYOUT)" $(PYTHON) scripts/prepare_levels.py --build $(BUILD) --out $(CHECKS)/level \
+	LAYOUT="$(LAYOUT)" $(PYTHON) scripts/prepare_levels.py --build $(BUILD) --out $(CHECKS)/level --levels $(LEVELS) \
 		--routed-stages "$(ROUTED_STAGES)" --clock-tree-stage $(CLOCK_TREE_STAGE) --time-limit $(CHECK_TIME_LIMIT)
 
-# A routed level is extracted as sign-off extracts it (tools/README.rst)
+# A routed level is extracted as sign-off extracts it (tools/README.rst), each top with its own delay-line macro
 LEVEL_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 check-parasitics:
 	LAYOUT="$(LAYOUT)" EXTRACTOR="$(OPENROAD) -no_splash -exit" $(PYTHON) scripts/prepare_levels.py --build $(BUILD) \
-		--out $(CHECKS)/level --parasitics --routed-stages "$(ROUTED_STAGES)" --clock-tree-stage $(CLOCK_TREE_STAGE) \
-		--time-limit $(CHECK_TIME_LIMIT) --rules max=$(call rc_rules,ss_100C_1v60) --rules min=$(call rc_rules,ff_n40C_1v95) \
-		--lefs trg_group="$(LEVEL_LEFS)" --lefs marina_trg="$(LEVEL_LEFS) $(filter %.lef,$(KIT_VIEWS) $(GROUP_VIEWS))"
+		--out $(CHECKS)/level --levels $(LEVELS) --parasitics --routed-stages "$(ROUTED_STAGES)" \
+		--clock-tree-stage $(CLOCK_TREE_STAGE) --time-limit $(CHECK_TIME_LIMIT) \
+		--rules max=$(call rc_rules,ss_100C_1v60) --rules min=$(call rc_rules,ff_n40C_1v95) --lefs trg_group="$(LEVEL_LEFS)" \
+		$(foreach top,$(TOPS),--lefs $(top)="$(LEVEL_LEFS) $(filter %.lef,$(call kit_views,$(sram_$(top))) $(GROUP_VIEWS))" \
+			--macro-libs $(top)=$(BUILD)/kit/$(sram_$(top)).lib)
 
 # SCAN
 # A shift through every chain of the partition alone and of the top with its four partitions. SCAN_NETLISTS can
@@ -103,36 +105,50 @@ check-reset:
 	echo "check-reset: PASS"
 
 # CLOCKS AND FLAT TIMING
-# One session for each mode and corner times the top with the partition's netlist under each instance, the slow
-# corner with maximum wires and the fast corner with minimum ones
+# One session for each top, mode and corner times the top with the partition's netlist under each instance, the slow
+# corner with maximum wires and the fast corner with minimum ones. Each top other than marina_trg keeps its records
+# in a folder of its own name.
 FLAT_RUNS := func_ss_100C_1v60 func_ff_n40C_1v95 shift_ss_100C_1v60 shift_ff_n40C_1v95
+FLAT_TOPS ?= $(TOPS)
 FLAT_DATA ?= $(CHECKS)/flat
 FLAT_GROUP_NETLIST ?= $(CHECKS)/level/trg_group.v
 FLAT_TOP_NETLIST ?= $(CHECKS)/level/marina_trg.v
 FLAT_CONSTRAINTS ?= constraints
+flat_data = $(if $(filter marina_trg,$(1)),$(FLAT_DATA),$(CHECKS)/$(1)/flat)
+flat_top_netlist = $(if $(filter marina_trg,$(1)),$(FLAT_TOP_NETLIST),$(CHECKS)/level/$(1).v)
+
+# The sessions of one top: $(1) top
+define flat_sessions
+mkdir -p $(call flat_data,$(1)); \
+rm -f $(call flat_data,$(1))/*.txt; \
+for run in $(FLAT_RUNS); do \
+	mode=$${run%%_*}; \
+	corner=$${run#*_}; \
+	case $$corner in ss*) bound=max;; *) bound=min;; esac; \
+	echo "timing $(1) in $$mode at $$corner"; \
+	LEVEL=$(1) MODE=$$mode CORNER=$$corner THREADS=$(THREADS) BUILD_ROOT=$(BUILD) DATA=$(call flat_data,$(1))/$$run.txt \
+	CLASS_DATA=$(call flat_data,$(1))/$$run.classes.txt SRAM_LIB=$(BUILD)/kit/$(sram_$(1)).lib \
+	CONSTRAINTS=$(FLAT_CONSTRAINTS) GROUP_NETLIST=$(FLAT_GROUP_NETLIST) TOP_NETLIST=$(call flat_top_netlist,$(1)) \
+	GROUP_SPEF=$(CHECKS)/level/trg_group_$$bound.spef TOP_SPEF=$(CHECKS)/level/$(1)_$$bound.spef \
+	timeout $(CHECK_TIME_LIMIT) $(LAYOUT) scripts/flat_timing.tcl > $(call flat_data,$(1))/$$run.log 2>&1 \
+		|| echo "the session ended with $$?, log in $(call flat_data,$(1))/$$run.log"; \
+done;
+endef
 
 check-flat-timing: check-parasitics
-	@mkdir -p $(FLAT_DATA)
-	@rm -f $(FLAT_DATA)/*.txt
-	@for run in $(FLAT_RUNS); do \
-		mode=$${run%%_*}; \
-		corner=$${run#*_}; \
-		case $$corner in ss*) bound=max;; *) bound=min;; esac; \
-		echo "timing $$mode at $$corner"; \
-		MODE=$$mode CORNER=$$corner THREADS=$(THREADS) BUILD_ROOT=$(BUILD) DATA=$(FLAT_DATA)/$$run.txt \
-		CLASS_DATA=$(FLAT_DATA)/$$run.classes.txt \
-		CONSTRAINTS=$(FLAT_CONSTRAINTS) GROUP_NETLIST=$(FLAT_GROUP_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-		GROUP_SPEF=$(CHECKS)/level/trg_group_$$bound.spef TOP_SPEF=$(CHECKS)/level/marina_trg_$$bound.spef \
-		timeout $(CHECK_TIME_LIMIT) $(LAYOUT) scripts/flat_timing.tcl > $(FLAT_DATA)/$$run.log 2>&1 \
-			|| echo "the session ended with $$?, log in $(FLAT_DATA)/$$run.log"; \
-	done
+	@$(foreach top,$(FLAT_TOPS),$(call flat_sessions,$(top)))
 
 check-clocks: check-flat-timing
-	$(PYTHON) scripts/check_clocks.py --data $(FLAT_DATA) --levels $(CHECKS)/level/levels.json \
-		--constraints $(FLAT_CONSTRAINTS)
+	@status=0; \
+	$(foreach top,$(FLAT_TOPS),$(PYTHON) scripts/check_clocks.py --top $(top) --data $(call flat_data,$(top)) \
+		--levels $(CHECKS)/level/levels.json --constraints $(FLAT_CONSTRAINTS) || status=1;) \
+	exit $$status
 
 check-flat: check-flat-timing
-	$(PYTHON) scripts/check_flat.py --data $(FLAT_DATA) --levels $(CHECKS)/level/levels.json
+	@status=0; \
+	$(foreach top,$(FLAT_TOPS),$(PYTHON) scripts/check_flat.py --top $(top) --data $(call flat_data,$(top)) \
+		--levels $(CHECKS)/level/levels.json || status=1;) \
+	exit $$status
 
 # FLAT TIMING REPORT
 # Endpoints and worst slack by class of path, the ten worst paths of each class and the tap spread, for each mode

@@ -10,7 +10,7 @@ from timing_data import CLOCK_PORTS, CORNERS, GROUPS, MEASURED, MODES, DataError
 INSERTION_MAX = 7.0
 SKEW_MAX = 0.7
 TAP_SPREAD_MAX = 0.1
-PORT_REGISTER_MAX = {"marina_trg": 0.4, "trg_group": 0.25}
+PORT_REGISTER_MAX = {"top": 0.4, "trg_group": 0.25}
 SCAN_PORT = re.compile(r"^scan_(in|out|ring_in|ring_out)\b")
 
 failures = []
@@ -37,8 +37,8 @@ def clock_slew_limit(folder, mode):
     return limit
 
 
-def judge(run, constraints):
-    where = f"{run.mode} {run.corner}"
+def judge(run, constraints, top):
+    where = f"{top} {run.mode} {run.corner}"
     pins = [p for p in run.clock_pins if MEASURED.search(p[1])]
     if not pins:
         report(False, f"{where} clock pins", "no flip-flop or SRAM clock pins")
@@ -81,7 +81,7 @@ def judge(run, constraints):
     arrival = {pin.rsplit("/", 1)[0]: (late, port) for port, entries in by_port.items() for pin, late in entries}
     means = {}
     for cell, (late, port) in arrival.items():
-        means.setdefault((level_of(cell + "/"), port), []).append(late)
+        means.setdefault((level_of(cell + "/", top), port), []).append(late)
     means = {key: sum(values) / len(values) for key, values in means.items()}
     # Scan ports carry no data in functional operation, where case analysis holds the scan enable low
     port_registers = [(level, cell, direction) for level, cell, direction, port in run.port_registers
@@ -95,8 +95,8 @@ def judge(run, constraints):
         key = (level, port)
         if key not in worst or abs(offset) > abs(worst[key][0]):
             worst[key] = (offset, cell, direction)
-    for level in ("marina_trg",) + GROUPS:
-        limit = PORT_REGISTER_MAX["marina_trg" if level == "marina_trg" else "trg_group"]
+    for level in (top,) + GROUPS:
+        limit = PORT_REGISTER_MAX["top" if level == top else "trg_group"]
         for port in ("clk", "ring_clk"):
             if (level, port) not in worst:
                 continue
@@ -126,9 +126,10 @@ def main():
     parser.add_argument("--data", required=True, help="folder of the flat timing sessions' records")
     parser.add_argument("--levels", required=True, help="the level preparation's record")
     parser.add_argument("--constraints", default="constraints", help="folder of the constraint files")
+    parser.add_argument("--top", default="marina_trg", help="the top level that the sessions timed")
     arguments = parser.parse_args()
     try:
-        levels = load_levels(arguments.levels)
+        levels = load_levels(arguments.levels, arguments.top)
         for level, entry in sorted(levels.items()):
             report(entry["tree"], f"{level} clock tree", f"latest database {entry['stage']}, "
                    + ("after the clock tree" if entry["tree"] else "before the clock tree: no tree exists yet"))
@@ -136,10 +137,10 @@ def main():
                 print(f"note {level}: wires are placement estimates, since the level is not routed yet")
         for mode in MODES:
             for corner in CORNERS:
-                judge(Run(arguments.data, mode, corner), arguments.constraints)
+                judge(Run(arguments.data, mode, corner), arguments.constraints, arguments.top)
     except DataError as error:
-        report(False, "check-clocks", f"cannot be judged: {error}")
-    print(f"check-clocks: {'FAIL' if failures else 'PASS'}, {len(failures)} failures")
+        report(False, f"check-clocks {arguments.top}", f"cannot be judged: {error}")
+    print(f"check-clocks {arguments.top}: {'FAIL' if failures else 'PASS'}, {len(failures)} failures")
     return 1 if failures else 0
 
 

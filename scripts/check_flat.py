@@ -13,16 +13,16 @@ def report(ok, item, detail):
         failures.append(item)
 
 
-def kind_of(crossing):
+def kind_of(crossing, top):
     """Which instances a path through a partition pin joins, and whether it is a ring or scan hop"""
     pin = crossing["pin"]
     group, port = pin.split("/", 1)
     if crossing["direction"] == "output":
-        other = level_of(crossing.get("hold_end") or crossing.get("setup_end") or "")
-        kind = "partition to partition" if other != "marina_trg" and other != group else "partition to top"
+        other = level_of(crossing.get("hold_end") or crossing.get("setup_end") or "", top)
+        kind = "partition to partition" if other != top and other != group else "partition to top"
     else:
-        other = level_of(crossing.get("hold_start") or crossing.get("setup_start") or "")
-        if other != "marina_trg" and other != group:
+        other = level_of(crossing.get("hold_start") or crossing.get("setup_start") or "", top)
+        if other != top and other != group:
             return None, None
         kind = "top to partition"
     hop = "ring hop" if port.startswith("ring_") and "rst" not in port else \
@@ -30,8 +30,8 @@ def kind_of(crossing):
     return kind, hop
 
 
-def judge(run):
-    where = f"{run.mode} {run.corner}"
+def judge(run, top):
+    where = f"{top} {run.mode} {run.corner}"
     summary = run.summary
     report(summary["setup_wns"] >= 0.0 and summary["hold_wns"] >= 0.0, f"{where} slack",
            f"setup WNS {summary['setup_wns']:.3f} TNS {summary['setup_tns']:.3f}, hold WNS {summary['hold_wns']:.3f} "
@@ -56,7 +56,7 @@ def judge(run):
     for crossing in run.crossings:
         if "hold" not in crossing:
             continue
-        kind, hop = kind_of(crossing)
+        kind, hop = kind_of(crossing, top)
         if kind is None:
             continue
         for label in [kind] + ([f"{kind}, {hop}"] if hop else []):
@@ -85,19 +85,20 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--data", required=True, help="folder of the flat timing sessions' records")
     parser.add_argument("--levels", required=True, help="the level preparation's record")
+    parser.add_argument("--top", default="marina_trg", help="the top level that the sessions timed")
     arguments = parser.parse_args()
     try:
-        levels = load_levels(arguments.levels)
+        levels = load_levels(arguments.levels, arguments.top)
         for level, entry in sorted(levels.items()):
             report(entry["parasitics"] == "extracted", f"{level} parasitics",
                    f"latest database {entry['stage']}, " + ("extracted" if entry["parasitics"] == "extracted" else
                                                            "placement estimates only, since the level is not routed"))
         for mode in MODES:
             for corner in CORNERS:
-                judge(Run(arguments.data, mode, corner))
+                judge(Run(arguments.data, mode, corner), arguments.top)
     except DataError as error:
-        report(False, "check-flat", f"cannot be judged: {error}")
-    print(f"check-flat: {'FAIL' if failures else 'PASS'}, {len(failures)} failures")
+        report(False, f"check-flat {arguments.top}", f"cannot be judged: {error}")
+    print(f"check-flat {arguments.top}: {'FAIL' if failures else 'PASS'}, {len(failures)} failures")
     return 1 if failures else 0
 
 

@@ -1,13 +1,15 @@
 source flow/kit.tcl
+set level $::env(LEVEL)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set groups {u_group0 u_group1 u_group2 u_group3}
 set_thread_count $::env(THREADS)
 
 # DESIGN
-# The top's netlist with the partition's netlist under each instance, timed flat with each level's own parasitics
+# The top's netlist with the partition's netlist under each instance, timed flat with each level's own parasitics.
+# Every top is the module marina_trg, with the delay line's macro of its own level.
 read_liberty [dict get $cell_libs $corner]
-read_liberty $sram_lib
+read_liberty $::env(SRAM_LIB)
 read_verilog $::env(GROUP_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design marina_trg
@@ -18,7 +20,7 @@ foreach group $groups {
 
 # The top's constraints name its ports, and their port budgets count from the mean arrival over the built tree
 set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS)/marina_trg_$mode.sdc
+read_sdc $::env(CONSTRAINTS)/${level}_$mode.sdc
 set_propagated_clock [all_clocks]
 
 set out [open $::env(DATA) w]
@@ -111,7 +113,7 @@ foreach port [all_inputs] {
         lappend inputs $port
     }
 }
-port_registers marina_trg $inputs [all_outputs]
+port_registers $level $inputs [all_outputs]
 foreach group $groups {
     set inputs {}
     set outputs {}

@@ -9,8 +9,6 @@ import sys
 
 from settings import SettingsError, latest_stage, stage_number
 
-LEVELS = ("trg_group", "marina_trg")
-
 
 def fresh(outputs, inputs):
     """Whether every output exists and is newer than every input"""
@@ -35,6 +33,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--levels", nargs="+", default=["trg_group", "marina_trg"])
     parser.add_argument("--parasitics", action="store_true", help="also write each level's parasitics")
     parser.add_argument("--routed-stages", required=True, help="stages whose wires are routed")
     parser.add_argument("--clock-tree-stage", required=True, help="first stage with a clock tree")
@@ -43,6 +42,8 @@ def main():
                         help="the LEF files that a level's DEF needs, for its extraction")
     parser.add_argument("--rules", action="append", default=[], metavar="BOUND=FILE",
                         help="the extraction rules of the max and min bound")
+    parser.add_argument("--macro-libs", action="append", default=[], metavar="LEVEL=FILES",
+                        help="the Liberty files of a level's macros, for its placement estimate")
     arguments = parser.parse_args()
     arguments.routed_stages = arguments.routed_stages.split()
     command = os.environ.get("LAYOUT")
@@ -52,13 +53,14 @@ def main():
     lefs = dict(item.split("=", 1) for item in arguments.lefs)
     rules = dict(item.split("=", 1) for item in arguments.rules)
     extractor = os.environ.get("EXTRACTOR")
-    if arguments.parasitics and (not extractor or set(rules) != {"max", "min"} or set(lefs) != set(LEVELS)):
+    macro_libs = dict(item.split("=", 1) for item in arguments.macro_libs)
+    if arguments.parasitics and (not extractor or set(rules) != {"max", "min"} or not set(arguments.levels) <= set(lefs)):
         print("FAIL prepare levels: the extraction needs EXTRACTOR, --rules for max and min and --lefs for each level")
         return 1
     os.makedirs(arguments.out, exist_ok=True)
     levels = {}
     try:
-        for level in LEVELS:
+        for level in arguments.levels:
             stage = latest_stage(arguments.build, level)
             database = os.path.join(arguments.build, level, f"{stage}.odb")
             prefix = os.path.join(arguments.out, level)
@@ -93,8 +95,10 @@ def main():
                                                 "SPEF": f"{prefix}_{bound}.spef"},
                             f"{prefix}_parasitics_{bound}.log", arguments.time_limit)
                 elif not current:
-                    run(command, script, {"DATABASE": database, "PARASITICS": prefix, "BUILD_ROOT": arguments.build},
-                        f"{prefix}_parasitics.log", arguments.time_limit)
+                    environment = {"DATABASE": database, "PARASITICS": prefix, "BUILD_ROOT": arguments.build}
+                    if level in macro_libs:
+                        environment["MACRO_LIBS"] = macro_libs[level]
+                    run(command, script, environment, f"{prefix}_parasitics.log", arguments.time_limit)
                 if not current:
                     with open(marker, "w") as handle:
                         handle.write(entry["parasitics"] + "\n")

@@ -13,9 +13,9 @@ class DataError(Exception):
     pass
 
 
-def level_of(name):
+def level_of(name, top="marina_trg"):
     head = name.split("/", 1)[0]
-    return head if head in GROUPS and "/" in name else "marina_trg"
+    return head if head in GROUPS and "/" in name else top
 
 
 def number(text):
@@ -85,13 +85,14 @@ class Run:
             raise DataError(f"{self.path} has no clock pins or no slack summary")
 
 
-def load_levels(path):
-    """What the level preparation recorded: each level's latest stage, netlist and kind of parasitics"""
+def load_levels(path, top="marina_trg"):
+    """What the level preparation recorded for the partition and one top: each level's latest stage, netlist and
+    kind of parasitics"""
     try:
         with open(path) as handle:
             levels = json.load(handle)
     except (OSError, ValueError) as error:
         raise DataError(f"{path} unreadable: {error}")
-    if sorted(levels) != ["marina_trg", "trg_group"]:
-        raise DataError(f"{path} describes {sorted(levels)}")
-    return levels
+    if "trg_group" not in levels or top not in levels:
+        raise DataError(f"{path} describes {sorted(levels)}, not trg_group and {top}")
+    return {level: levels[level] for level in ("trg_group", top)}
