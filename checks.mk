@@ -67,13 +67,13 @@ check-parasitics:
 			--macro-libs $(top)=$(BUILD)/kit/$(sram_$(top)).lib)
 
 # SCAN
-# A shift through every chain of the partition alone and of the top with its four partitions. SCAN_NETLISTS can
-# put other netlists in place of the recorded ones (--trg_group-netlist FILE, --marina_trg-netlist FILE).
+# A shift through every chain of the partition alone and of each top with its four partitions. SCAN_NETLISTS can
+# put other netlists in place of the recorded ones (--trg_group-netlist FILE, --marina_trg-netlist FILE and so on).
 SCAN_NETLISTS ?=
 
 check-scan: check-levels
 	$(PYTHON) scripts/check_scan.py prepare --build $(BUILD) --out $(CHECKS)/scan --levels $(CHECKS)/level/levels.json \
-		$(SCAN_NETLISTS)
+		--tops $(TOPS) $(SCAN_NETLISTS)
 	@for level in $(LEVELS); do \
 		echo "simulating the scan chains of $$level"; \
 		timeout $(CHECK_TIME_LIMIT) $(call SIMULATE_4STATE,$(CHECKS)/scan/$$level.f,scan_shift_tb) \

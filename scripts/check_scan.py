@@ -11,9 +11,8 @@ import netlist
 from settings import SettingsError, lef_files, read_settings
 
 BALANCE_PERCENT = 5.0
-LEVELS = ("trg_group", "marina_trg")
 KIT_MODELS = "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
-SRAM_MODEL = "sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+SRAM_MODELS = "sky130A/libs.ref/sky130_sram_macros/verilog"
 
 
 FLOP = re.compile(r"__s?e?df")
@@ -202,18 +201,20 @@ def segment_ends(elements):
 def prepare(arguments):
     failures = []
     results = {"levels": {}}
-    settings = {level: read_settings(level, arguments.build) for level in LEVELS}
-    library = layout.Library(sorted(set(lef_files(settings["trg_group"]) + lef_files(settings["marina_trg"]))))
+    levels = arguments.levels
+    settings = {level: read_settings(level, arguments.build) for level in levels}
+    library = layout.Library(sorted({path for level in levels for path in lef_files(settings[level])}))
     directions = {name: {pin for pin, direction in macro.directions.items() if direction.startswith("OUTPUT")}
                   for name, macro in library.macros.items()}
     blocks = {}
-    for level in LEVELS:
+    for level in levels:
         record = read_record(os.path.join(arguments.build, level, "scan_chains.txt"))
         path = getattr(arguments, f"{level}_netlist")
         modules = netlist.read(path, directions)
-        if level not in modules:
-            raise netlist.NetlistError(f"{path} has no module {level}")
-        module = modules[level]
+        name = settings[level]["design_top"]
+        if name not in modules:
+            raise netlist.NetlistError(f"{path} has no module {name}")
+        module = modules[name]
         chains = []
         for entry in record:
             elements, inverted = trace(module, entry["input"], entry["output"], entry["clock"], blocks)
@@ -260,14 +261,15 @@ def prepare(arguments):
 
     # File lists and lengths for the simulator
     kit = os.path.join(os.environ["PDK_ROOT"], KIT_MODELS)
-    for level in LEVELS:
+    for level in levels:
         chains = results["levels"][level]["chains"]
         files = ["-DFUNCTIONAL", "-DUNIT_DELAY=#1"]
-        if level == "marina_trg":
+        if level != "trg_group":
             files += ["-DSCAN_TOP"]
         files += [f"{kit}/primitives.v", f"{kit}/sky130_fd_sc_hd.v"]
-        if level == "marina_trg":
-            files += [os.path.join(os.environ["PDK_ROOT"], SRAM_MODEL), arguments.trg_group_netlist]
+        if level != "trg_group":
+            model = os.path.join(os.environ["PDK_ROOT"], SRAM_MODELS, settings[level]["sram_cell"] + ".v")
+            files += [model, arguments.trg_group_netlist]
         files += [getattr(arguments, f"{level}_netlist"), arguments.bench]
         files += [f"+length{c['index'] if c['clock'] != 'ring_clk' else 8}={c['record_length']}" for c in chains]
         with open(os.path.join(arguments.out, f"{level}.f"), "w") as handle:
@@ -290,7 +292,7 @@ def judge(arguments):
 
     with open(os.path.join(arguments.out, "chains.json")) as handle:
         results = json.load(handle)
-    for level in LEVELS:
+    for level in results["levels"]:
         chains = results["levels"][level]["chains"]
         log_path = os.path.join(arguments.out, f"{level}.log")
         status_path = os.path.join(arguments.out, f"{level}.status")
@@ -352,22 +354,26 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--out", required=True)
     parser.add_argument("--levels", help="the level preparation's record, which names each level's netlist")
-    parser.add_argument("--trg_group-netlist", dest="trg_group_netlist", help="in place of the recorded one")
-    parser.add_argument("--marina_trg-netlist", dest="marina_trg_netlist", help="in place of the recorded one")
+    parser.add_argument("--tops", nargs="+", default=["marina_trg"], help="the top levels, each on the partition")
     parser.add_argument("--bench", default="tests/scan_shift_tb.sv")
+    known, _ = parser.parse_known_args()
+    for level in ["trg_group"] + known.tops:
+        parser.add_argument(f"--{level}-netlist", dest=f"{level}_netlist", help="in place of the recorded one")
     arguments = parser.parse_args()
+    arguments.record = arguments.levels
+    arguments.levels = ["trg_group"] + arguments.tops
     try:
         if arguments.step == "prepare":
             os.makedirs(arguments.out, exist_ok=True)
-            for level in LEVELS:
+            for level in arguments.levels:
                 for suffix in (".log", ".status"):
                     if os.path.exists(os.path.join(arguments.out, level + suffix)):
                         os.remove(os.path.join(arguments.out, level + suffix))
             levels = {}
-            if arguments.levels:
-                with open(arguments.levels) as handle:
+            if arguments.record:
+                with open(arguments.record) as handle:
                     levels = json.load(handle)
-            for level in LEVELS:
+            for level in arguments.levels:
                 if not getattr(arguments, f"{level}_netlist"):
                     if level not in levels:
                         raise ValueError(f"no netlist of {level}")

@@ -11,10 +11,10 @@ source flow/common.tcl
 set names {
     tech_lef cell_lef macro_lefs die_width die_height core_margin signal_layers clock_layers macro_groups
     macro_halo placement_blockages pdn_pin_layers pdn_straps pdn_connections pdn_macro_grids
-    scan_chains place_density
+    scan_chains place_density design_top
 }
 foreach name {group_x group_channel group_size group_sites sram_column_gap sram_row_gap sram_size sram_sites bank_x bank_y
-        clock_tree_layers global_route_cell sram_pin_sides} {
+        clock_tree_layers global_route_cell sram_pin_sides sram_cell} {
     if {[info exists $name]} {
         lappend names $name
     }
