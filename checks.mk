@@ -1,6 +1,8 @@
 # OWN CHECKS
 # The checks judge the databases that the flow has left in the build folder and build no stage themselves
 CHECKS := $(BUILD)/checks
+# Each top other than marina_trg keeps the records of its own checks in a folder of its name
+top_checks = $(CHECKS)$(if $(filter-out marina_trg,$(1)),/$(1))
 PYTHON ?= python3
 CHECK_TIME_LIMIT ?= 600
 PLACED_STAGE ?= 5_place
@@ -83,26 +85,36 @@ check-scan: check-levels
 	$(PYTHON) scripts/check_scan.py judge --out $(CHECKS)/scan
 
 # RESET
-# Four-state simulation of the synthesized top with its partitions, from an unknown state through both resets
+# Four-state simulation of each synthesized top with its partitions, from an unknown state through both resets, with
+# the kit's model of the top's own SRAM
 KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-SRAM_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+sram_verilog = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(sram_$(1)).v
+RESET_TOPS ?= $(TOPS)
 RESET_NETLISTS ?= $(BUILD)/trg_group/1_synth.v $(BUILD)/marina_trg/1_synth.v
+reset_netlists = $(if $(filter marina_trg,$(1)),$(RESET_NETLISTS),$(BUILD)/trg_group/1_synth.v $(BUILD)/$(1)/1_synth.v)
+
+# The simulation of one top: $(1) top, $(2) its folder
+define reset_run
+mkdir -p $(2); \
+printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#1' $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
+	$(call sram_verilog,$(1)) $(call reset_netlists,$(1)) tests/reset_xcheck_tb.sv > $(2)/files.f; \
+echo "simulating $(call reset_netlists,$(1))"; \
+timeout $(CHECK_TIME_LIMIT) $(call SIMULATE_4STATE,$(2)/files.f,reset_xcheck_tb) > $(2)/sim.log 2>&1; \
+code=$$?; \
+grep -E '^(first unknown|reset released|[a-z_]+ +unknown in|ring_out carried|the frame|reset check)' $(2)/sim.log \
+	| sed 's/^/$(1) /'; \
+if [ $$code -ne 0 ] || ! grep -q '^reset check: PASS' $(2)/sim.log; then \
+	echo "check-reset $(1): FAIL, simulation ended with $$code, log in $(2)/sim.log"; \
+	status=1; \
+else \
+	echo "check-reset $(1): PASS"; \
+fi;
+endef
 
 check-reset:
-	@mkdir -p $(CHECKS)/reset
-	@printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#1' $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
-		$(SRAM_VERILOG) $(RESET_NETLISTS) tests/reset_xcheck_tb.sv > $(CHECKS)/reset/files.f
-	@echo "simulating $(RESET_NETLISTS)"
-	@timeout $(CHECK_TIME_LIMIT) $(call SIMULATE_4STATE,$(CHECKS)/reset/files.f,reset_xcheck_tb) \
-		> $(CHECKS)/reset/sim.log 2>&1; \
-	status=$$?; \
-	grep -E '^(first unknown|reset released|[a-z_]+ +unknown in|ring_out carried|the frame|reset check)' \
-		$(CHECKS)/reset/sim.log; \
-	if [ $$status -ne 0 ] || ! grep -q '^reset check: PASS' $(CHECKS)/reset/sim.log; then \
-		echo "check-reset: FAIL, simulation ended with $$status, log in $(CHECKS)/reset/sim.log"; \
-		exit 1; \
-	fi; \
-	echo "check-reset: PASS"
+	@status=0; \
+	$(foreach top,$(RESET_TOPS),$(call reset_run,$(top),$(call top_checks,$(top))/reset)) \
+	exit $$status
 
 # CLOCKS AND FLAT TIMING
 # One session for each top, mode and corner times the top with the partition's netlist under each instance, the slow
