@@ -356,7 +356,7 @@ power-area-case:
 
 # HOLD BUFFERS
 check-hold-buffers:
-	$(PYTHON) scripts/check_hold_buffers.py --build $(BUILD) --repair-stage $(CLOCK_TREE_STAGE)
+	$(PYTHON) scripts/check_hold_buffers.py --build $(BUILD) --repair-stage $(CLOCK_TREE_STAGE) --levels $(LEVELS)
 
 # PENDING ROWS
 # Each check that takes rows of signoff/pending must fail on a row under which nothing fails
@@ -442,7 +442,7 @@ sram-pin-slew:
 
 # SUPPLY CURRENT DENSITY
 # The currents of sign-off's IR drop run of each level against the technology LEF's average current limits, and
-# the current that the top takes in at its west and east strap ends
+# the current that each top takes in at its west and east strap ends
 POWER_TLEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 POWER_IR ?= $(BUILD)/signoff
 power-current:
@@ -450,7 +450,7 @@ power-current:
 	for level in $(LEVELS); do \
 		$(PYTHON) scripts/power_current.py --level $$level --ir $(POWER_IR)/$$level/ir --def $(BUILD)/$$level/final.def \
 			--tlef $(POWER_TLEF) --sources signoff/$$level.sources.toml \
-			$$( [ $$level = marina_trg ] && echo --edges ) || status=1; \
+			$$(case " $(TOPS) " in *" $$level "*) echo --edges;; esac) || status=1; \
 	done; \
 	exit $$status
 

@@ -70,6 +70,8 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--repair-stage", required=True, help="the stage that repairs hold, such as 6_cts")
     parser.add_argument("--pending", default="signoff/pending", help="the open items")
+    parser.add_argument("--levels", nargs="+", default=["trg_group", "marina_trg"],
+                        help="the levels whose latest stage is judged when no layout is given")
     parser.add_argument("layouts", nargs="*", help="LEVEL=STAGE:DEF; by default each level's latest stage")
     arguments = parser.parse_args()
     global pending
@@ -77,7 +79,7 @@ def main():
     entries = arguments.layouts
     if not entries:
         try:
-            for level in ("trg_group", "marina_trg"):
+            for level in arguments.levels:
                 stage = latest_stage(arguments.build, level)
                 entries.append(f"{level}={stage}:{arguments.build}/{level}/{stage}.def")
         except SettingsError as error:
