@@ -251,33 +251,50 @@ level-slack-case: check-parasitics
 # the bench goes here through the synthesized and the final top, with the partition's RTL under each instance as
 # sign-off takes it, in the project's simulator, every register of the netlist from a random known state.
 GATESIM_RUN ?= capture,scan
+GATESIM_TOPS ?= $(TOPS)
 GATESIM := $(CHECKS)/gatesim
 GATESIM_NETLISTS ?= synth:$(BUILD)/marina_trg/1_synth.v final:$(CHECKS)/level/marina_trg.v
 GATESIM_GROUP_RTL := $(addprefix rtl/,trg_clock_gate.sv trg_sync.sv trg_ring_node.sv trg_qualifier_unit.sv \
 	trg_term_plane.sv trg_group_regs.sv trg_group.sv)
-GATESIM_BENCH := tb/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/trg_bench_if.sv model/trg_model.sv tb/trg_bench_pkg.sv \
-	tb/marina_trg_tb.sv
+GATESIM_BENCH := tb/trg_bench_if.sv model/trg_model.sv tb/trg_bench_pkg.sv tb/marina_trg_tb.sv
+gatesim_folder = $(if $(filter marina_trg,$(1)),$(GATESIM),$(CHECKS)/$(1)/gatesim)
+gatesim_netlists = $(if $(filter marina_trg,$(1)),$(GATESIM_NETLISTS),synth:$(BUILD)/$(1)/1_synth.v final:$(CHECKS)/level/$(1).v)
+# Each top's bench takes the SRAM model that its sign-off bench takes and the defines of its design description
+design_file = $(if $(filter marina_trg,$(1)),design.json,designs/$(1).json)
+design_defines = $(shell $(PYTHON) -c 'import json; print(" ".join(f"-D{name}={value}" for name, value in json.load(open("$(call design_file,$(1))")).get("defines", {}).items()))')
+
+# The runs of one top: $(1) top, $(2) its folder
+define gatesim_run
+mkdir -p $(2); \
+for item in $(call gatesim_netlists,$(1)); do \
+	name=$${item%%:*}; \
+	netlist=$${item#*:}; \
+	missing=$$(for file in $$netlist tb/$(sram_$(1)).v; do [ -s $$file ] || echo $$file; done); \
+	if [ -n "$$missing" ]; then \
+		echo "FAIL $(1) $$name netlist, run $(GATESIM_RUN) at $(CLK_PERIOD_NS) ns: cannot run, missing" $$missing; \
+		status=1; \
+		continue; \
+	fi; \
+	printf '%s\n' --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= $(call design_defines,$(1)) +incdir+tb +incdir+model \
+		$(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $$netlist $(GATESIM_GROUP_RTL) tb/$(sram_$(1)).v \
+		$(GATESIM_BENCH) > $(2)/$$name.f; \
+	timeout $(CHECK_TIME_LIMIT) $(call SIMULATE_BENCH,$(2)/$$name.f,marina_trg_tb,marina_trg,\
+		+test=$(GATESIM_RUN) +period_ns=$(CLK_PERIOD_NS)) > $(2)/$$name.log 2>&1; \
+	code=$$?; \
+	last=$$(grep -E '^BENCH (PASS|FAIL)' $(2)/$$name.log | tail -n 1); \
+	cycles=$$(sed -n 's/^FIGURE cycles //p' $(2)/$$name.log); \
+	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+		echo "PASS $(1) $$name netlist, run $(GATESIM_RUN) at $(CLK_PERIOD_NS) ns: $$cycles cycles"; \
+	else \
+		echo "FAIL $(1) $$name netlist, run $(GATESIM_RUN) at $(CLK_PERIOD_NS) ns: ended with $$code, '$${last:-no verdict}', log in $(2)/$$name.log"; \
+		status=1; \
+	fi; \
+done;
+endef
 
 check-gatesim: check-levels
-	@mkdir -p $(GATESIM)
 	@status=0; \
-	for item in $(GATESIM_NETLISTS); do \
-		name=$${item%%:*}; \
-		netlist=$${item#*:}; \
-		printf '%s\n' --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= +incdir+tb +incdir+model $(KIT_VERILOG)/primitives.v \
-			$(KIT_VERILOG)/sky130_fd_sc_hd.v $$netlist $(GATESIM_GROUP_RTL) $(GATESIM_BENCH) > $(GATESIM)/$$name.f; \
-		timeout $(CHECK_TIME_LIMIT) $(call SIMULATE_BENCH,$(GATESIM)/$$name.f,marina_trg_tb,marina_trg,\
-			+test=$(GATESIM_RUN) +period_ns=$(CLK_PERIOD_NS)) > $(GATESIM)/$$name.log 2>&1; \
-		code=$$?; \
-		last=$$(grep -E '^BENCH (PASS|FAIL)' $(GATESIM)/$$name.log | tail -n 1); \
-		cycles=$$(sed -n 's/^FIGURE cycles //p' $(GATESIM)/$$name.log); \
-		if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
-			echo "PASS $$name netlist, run $(GATESIM_RUN) at $(CLK_PERIOD_NS) ns: $$cycles cycles"; \
-		else \
-			echo "FAIL $$name netlist, run $(GATESIM_RUN) at $(CLK_PERIOD_NS) ns: ended with $$code, '$${last:-no verdict}', log in $(GATESIM)/$$name.log"; \
-			status=1; \
-		fi; \
-	done; \
+	$(foreach top,$(GATESIM_TOPS),$(call gatesim_run,$(top),$(call gatesim_folder,$(top)))) \
 	if [ $$status -eq 0 ]; then echo "check-gatesim: PASS"; else echo "check-gatesim: FAIL"; fi; \
 	exit $$status
 
@@ -290,10 +307,10 @@ check-gatesim-case:
 	@if cmp -s $(BUILD)/marina_trg/1_synth.v $(GATESIM)/case/1_synth.v; then \
 		echo "check-gatesim-case: FAIL, the case changed nothing in the netlist"; exit 1; fi
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-gatesim GATESIM=$(GATESIM)/case \
-		GATESIM_NETLISTS=synth:$(GATESIM)/case/1_synth.v > $(GATESIM)/case/check.log 2>&1; \
+		GATESIM_TOPS=marina_trg GATESIM_NETLISTS=synth:$(GATESIM)/case/1_synth.v > $(GATESIM)/case/check.log 2>&1; \
 	status=$$?; \
 	grep -E '^(PASS|FAIL)' $(GATESIM)/case/check.log; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL synth netlist' $(GATESIM)/case/check.log; then \
+	if [ $$status -ne 0 ] && grep -q '^FAIL marina_trg synth netlist' $(GATESIM)/case/check.log; then \
 		echo "check-gatesim-case: PASS, the check failed on the broken reset bypass"; \
 	else \
 		echo "check-gatesim-case: FAIL, the check ended with $$status"; \
