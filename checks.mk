@@ -11,7 +11,7 @@ ROUTED_STAGES ?= 8_route 9_final
 
 .PHONY: checks check-floorplan check-floorplan-case check-scan check-reset check-clocks check-flat check-hold-buffers pending-rows-case
 .PHONY: check-gatesim check-gatesim-case path-classes check-levels check-parasitics check-flat-timing flat-report flat-report-case level-slack level-slack-case hold-classes sram-pin-slew power-current power-current-case
-.PHONY: power-area power-area-case check-bench-lists check-bench-lists-case wire-estimate wire-estimate-case
+.PHONY: power-area power-area-case check-bench-lists check-bench-lists-case check-bench-lists-derivative-case wire-estimate wire-estimate-case
 .PHONY: macro-pin-sides macro-pin-sides-case
 .PHONY: tree-layers tree-layers-case
 
@@ -401,9 +401,12 @@ pending-rows-case:
 	fi
 
 # BENCH LISTS
-# The partition's sign-off bench must run the top's list on the same sources and settings
+# The partition's sign-off bench must run the top's list on the same sources and settings, and each derivative top's
+# bench every run of that list, on the same sources but for its own macro's wrapper
+BENCH_DERIVATIVES := $(filter-out marina_trg,$(TOPS))
 check-bench-lists:
-	$(PYTHON) scripts/check_bench_lists.py --top design.json --partition designs/trg_group.json
+	$(PYTHON) scripts/check_bench_lists.py --top design.json --partition designs/trg_group.json \
+		$(foreach top,$(BENCH_DERIVATIVES),--derivative $(top)=designs/$(top).json)
 
 # The check must fail on a copy of the partition's design without the qualifier run
 BENCH_LISTS_CASE := tests/cases/bench_list_run.sed
@@ -423,6 +426,30 @@ check-bench-lists-case:
 		echo "check-bench-lists-case: PASS, the check failed on the missing run"; \
 	else \
 		echo "check-bench-lists-case: FAIL, the check ended with $$status"; \
+		exit 1; \
+	fi
+
+# The check must fail on a copy of the derivative's design that names the 2 KB macro's wrapper and leaves out the
+# qualifier run
+BENCH_DERIVATIVE_CASE := tests/cases/bench_list_d256.sed
+check-bench-lists-derivative-case:
+	@rm -rf $(BENCH_LISTS_SCRATCH)/marina_trg_d256
+	@mkdir -p $(BENCH_LISTS_SCRATCH)/marina_trg_d256
+	@sed -f $(BENCH_DERIVATIVE_CASE) designs/marina_trg_d256.json > $(BENCH_LISTS_SCRATCH)/marina_trg_d256/design.json
+	@if cmp -s designs/marina_trg_d256.json $(BENCH_LISTS_SCRATCH)/marina_trg_d256/design.json; then \
+		echo "check-bench-lists-derivative-case: FAIL, the case changed nothing in the derivative's design"; exit 1; fi
+	@$(PYTHON) scripts/check_bench_lists.py --top design.json --partition designs/trg_group.json \
+		--derivative marina_trg_d256=$(BENCH_LISTS_SCRATCH)/marina_trg_d256/design.json \
+		> $(BENCH_LISTS_SCRATCH)/marina_trg_d256/check.log; \
+	status=$$?; \
+	cat $(BENCH_LISTS_SCRATCH)/marina_trg_d256/check.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL marina_trg_d256 bench plusargs: +test=qualifier is in design.json only$$' \
+			$(BENCH_LISTS_SCRATCH)/marina_trg_d256/check.log && grep -q \
+			'^FAIL marina_trg_d256 bench files: the delay-line wrapper is rtl/trg_sram_512x32.sv in ' \
+			$(BENCH_LISTS_SCRATCH)/marina_trg_d256/check.log; then \
+		echo "check-bench-lists-derivative-case: PASS, the check failed on the 2 KB wrapper and the missing run"; \
+	else \
+		echo "check-bench-lists-derivative-case: FAIL, the check ended with $$status"; \
 		exit 1; \
 	fi
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import re
 import sys
 from collections import Counter
 
@@ -10,11 +11,17 @@ PARTITION_KEYS = ("instance",)
 # to the ports without the top's test-mode gate
 PARTITION_DEFINES = ("UNGATED_SCAN_OUTPUTS",)
 
+# A top's delay-line wrapper is named for its macro's words, such as rtl/trg_sram_256x32.sv for the 32x256 macro
+WRAPPER = re.compile(r"^rtl/trg_sram_\d+x32\.sv$")
+MACRO_WORDS = re.compile(r"^sky130_sram_\w+_32x(\d+)_\d+$")
+
 failures = []
+# The level that the lines of a comparison name, where it is not the partition's
+level = ""
 
 
 def fail(key, detail):
-    print(f"FAIL bench {key}: {detail}")
+    print(f"FAIL {level}bench {key}: {detail}")
     failures.append(key)
 
 
@@ -89,12 +96,46 @@ def compare(top, partition, top_path, partition_path):
                       f"{partition_path}")
 
 
+# A derivative top runs every run of the top's list, on the top's sources with the wrapper of its own macro in place
+# of the top's, and with the same bench settings. It may add runs of its own.
+def compare_derivative(top, derivative, top_path, derivative_path):
+    top_bench = top["bench"]
+    derivative_bench = derivative["bench"]
+
+    # SOURCES
+    compare_lists("files", [name for name in top["files"] if not WRAPPER.match(name)],
+                  [name for name in derivative["files"] if not WRAPPER.match(name)], top_path, derivative_path,
+                  ordered=False)
+    macros = [MACRO_WORDS.match(name) for name in derivative.get("macros", [])]
+    wanted = [f"rtl/trg_sram_{match.group(1)}x32.sv" for match in macros if match]
+    wrappers = [name for name in derivative["files"] if WRAPPER.match(name)]
+    if len(wanted) != 1 or wrappers != wanted:
+        fail("files", f"the delay-line wrapper is {' '.join(wrappers) or 'missing'} in {derivative_path}, for its macro "
+                      f"{' '.join(derivative.get('macros', []))}")
+    compare_lists("bench files", top_bench["files"], derivative_bench["files"], top_path, derivative_path)
+
+    # RUNS
+    for item in Counter(top_bench["plusargs"]) - Counter(derivative_bench["plusargs"]):
+        fail("plusargs", f"{item} is in {top_path} only")
+    for item in Counter(derivative_bench["plusargs"]) - Counter(top_bench["plusargs"]):
+        print(f"note {level}bench plusargs: {item} is the derivative's own run")
+
+    # EVERY OTHER KEY
+    for key in sorted((set(top_bench) | set(derivative_bench)) - {"files", "plusargs"}):
+        if top_bench.get(key) != derivative_bench.get(key):
+            fail(key, f"{json.dumps(top_bench.get(key))} in {top_path}, {json.dumps(derivative_bench.get(key))} in "
+                      f"{derivative_path}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", default="design.json")
     parser.add_argument("--partition", default="designs/trg_group.json")
+    parser.add_argument("--derivative", action="append", default=[], metavar="LEVEL=FILE",
+                        help="a derivative top's design, held to the top's list")
     arguments = parser.parse_args()
 
+    global level
     top = read_design(arguments.top)
     partition = read_design(arguments.partition)
     if top and partition:
@@ -102,6 +143,15 @@ def main():
             compare(top, partition, arguments.top, arguments.partition)
         except (TypeError, AttributeError) as error:
             fail("file", f"cannot compare {arguments.top} and {arguments.partition}: {error}")
+    for entry in arguments.derivative:
+        name, _, path = entry.partition("=")
+        level = f"{name} "
+        derivative = read_design(path)
+        if top and derivative:
+            try:
+                compare_derivative(top, derivative, arguments.top, path)
+            except (TypeError, AttributeError) as error:
+                fail("file", f"cannot compare {arguments.top} and {path}: {error}")
 
     print(f"check-bench-lists: {'FAIL' if failures else 'PASS'}")
     return 1 if failures else 0
