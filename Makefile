@@ -557,9 +557,9 @@ mutant-bench:
 		$(if $(MUTANT_ARGS),$(foreach run,$(patsubst bench-%,%,$(filter bench-%,$(MUTANT_RUNS))),BENCH_ARGS_$(run)="$(MUTANT_ARGS)"))
 
 # FLOW GATE
-# Judges the final reports of both levels, and fails on what signoff/pending does not list
+# Judges the final reports of every level, and fails on what signoff/pending does not list
 flow-gate:
-	$(PYTHON) flow/flow_gate.py --build $(BUILD)
+	$(PYTHON) flow/flow_gate.py --build $(BUILD) --levels $(LEVELS)
 
 # The gate must fail on a copy of the top's slow setup report whose worst path misses by 0.141 ns
 FLOW_GATE_CASE := tests/cases/flow_gate/9_final_setup_slow_negative.rpt

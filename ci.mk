@@ -20,20 +20,25 @@ ci-function:
 ci-flow: route-all
 	$(MAKE) --no-print-directory flow-gate
 
-# Constraints and taps of each level on its placed layout
+# Constraints and taps of each level on its placed layout. Every level runs, also after one has failed.
 ci-early: place-all
-	$(SIGNOFF) run signoff/trg_group.toml --early $(BUILD)/trg_group/5_place.def -j $(SIGNOFF_JOBS) --out $(CI)/early_trg_group
-	$(SIGNOFF) run signoff/marina_trg.toml --early $(BUILD)/marina_trg/5_place.def -j $(SIGNOFF_JOBS) --out $(CI)/early_marina_trg
+	@status=0; \
+	for level in $(LEVELS); do \
+		$(SIGNOFF) run signoff/$$level.toml --early $(BUILD)/$$level/5_place.def -j $(SIGNOFF_JOBS) --out $(CI)/early_$$level \
+			|| status=1; \
+	done; \
+	exit $$status
 
 ci-checks: route-all
-	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-case
 	$(MAKE) --no-print-directory pending-rows-case
-	$(MAKE) --no-print-directory check-bench-lists check-bench-lists-case
+	$(MAKE) --no-print-directory check-bench-lists check-bench-lists-case check-bench-lists-derivative-case
 	$(MAKE) --no-print-directory eco-case eco-empty-check
 	$(MAKE) --no-print-directory tree-layers tree-layers-case
 
+# The last netlist of every level against the RTL, each level with its own defines
 ci-equiv: route-all
-	$(MAKE) --no-print-directory equiv EQUIV_STAGE=9_final
+	$(MAKE) --no-print-directory -k equiv EQUIV_STAGE=9_final
 
 # Every level rebuilt and signed off in full, the partition first, then the project's own checks, then the ECO
 # stage's two cases on the base just signed off, and each ECO that has a sign-off configuration of its own

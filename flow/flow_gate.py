@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-LEVELS = ("trg_group", "marina_trg")
+LEVELS = ("trg_group", "marina_trg", "marina_trg_d256")
 CORNERS = ("slow", "fast")
 
 
