@@ -254,7 +254,7 @@ eco-bench: $(ECO_ROOT)/design.json
 
 # The base's partition is signed off by make signoff; the ECO's top, the bench on its sources and the own checks
 # on its layout here. The checks read the ECO's folder, where the stages that a metal-only change keeps are the
-# base's.
+# base's, and judge marina_trg alone, which is the only top that an ECO changes.
 eco-signoff: $(ECO_ROOT)/marina_trg/final.def $(ECO_ROOT)/marina_trg/1_synth.v
 	$(SIGNOFF) run signoff/marina_trg-$(ECO).toml -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory eco-bench
@@ -266,7 +266,7 @@ eco-checks:
 	@mkdir -p $(ECO_ROOT)/signoff
 	@ln -sfn ../../../signoff/marina_trg-$(ECO) $(ECO_ROOT)/signoff/marina_trg
 	@ln -sfn ../../../signoff/trg_group $(ECO_ROOT)/signoff/trg_group
-	$(MAKE) --no-print-directory checks BUILD=$(ECO_ROOT) POWER_IR=$(ECO_ROOT)/signoff
+	$(MAKE) --no-print-directory checks BUILD=$(ECO_ROOT) POWER_IR=$(ECO_ROOT)/signoff LEVELS="trg_group marina_trg" TOPS=marina_trg
 
 # An empty change file must give back the base layout. Sign-off's frozen check refuses a start that equals the
 # final layout, so the DEF files are compared here: cells, places, connections, wires, vias and fill. The check must
