@@ -7,6 +7,13 @@ ends with an error on a miss or when it cannot run: a missing file, an unparsed 
 session and a missing section all count as failures. The checks judge the databases that the flow has left in
 ``build/`` and never build a stage themselves. ``make checks`` runs all nine and fails if one of them fails.
 
+Every check judges both tops, ``marina_trg`` and the derivative ``marina_trg_d256``, each on the same partition, in
+one ``make checks``. Each line of a report names the level or top that it is about. The records of ``marina_trg``
+stay where they were under ``build/checks/``, and those of the derivative go to ``build/checks/marina_trg_d256/``
+where a check keeps one folder per top (flat timing, reset, gate-level runs). The scan check keeps one file per
+level in ``build/checks/scan/``, and ``build/checks/level/`` holds the netlist and parasitics of every level. The
+derivative's macro views (the 1 KB macro's LEF, Liberty and simulation model) and its constraints are its own.
+
 ======================  ===================================================  ====================================
 Target                  What it reads                                        Run time
 ======================  ===================================================  ====================================
@@ -63,6 +70,22 @@ Bad inputs (``floorplan_group.sed``, ``floorplan_top.sed`` and ``floorplan_top_r
     FAIL trg_group setting signal_layers: met1-met5 (up to met4)
     FAIL marina_trg setting SRAM orientation: R270 R0 (R270 is DEF orientation E)
     FAIL marina_trg setting partition column: x 80.0, channel 40.0 (targets x 80.0, channel at most 30.0)
+
+The derivative is held to the same targets with its own bank: columns at x = 1023, 1570.5 and 2118 um (397.5 um
+macros and 150 um gaps), rows 120 um apart from the settings' bank origin, the die's middle beside the middle row,
+strips of 20 um kept clear below and above the bank, and the clock pin at the middle of its south edge. At every
+top the turned macro's pins are held to the level's own pin-side list in its settings (``sram_pin_sides``), read
+against the macro's LEF in the placed DEF. The 1 KB macro's ``clk0`` faces west there, not north as on the 2 KB
+macro.
+
+Bad input (``make check-floorplan-case``: ``floorplan_d256_settings.sed`` on a copy of ``flow/``, the 2 KB macro's
+list given to the derivative and its bank lowered to y = 20 um)::
+
+    FAIL marina_trg_d256 bank rows: at y 20.00, 619.78, 1219.56, the middle row from 619.78 to 1099.56 (target
+    beside the die's middle at y 1115.00)
+    FAIL marina_trg_d256 SRAM pin sides: 9 macros, din0[0] west dout1[0] east addr0[0] west clk0 north csb1 south;
+    wrong: u_delay_line.sample_bank\[0\].line_macro.u_sram.u_macro/clk0 on west, not north; ...
+    check-floorplan-case: PASS, the check failed on the 1 KB macro's pin sides and the bank rows
 
 On the design the check passes. The partition is at 59.81% placed and 62.56% routed, with nothing above met4 in
 200,769 wires and 178,318 vias. The channels are 29.92 um, the keep-outs hold no cell, and no supply shape below
@@ -285,13 +308,65 @@ in for sign-off's gate-level run of that test on the 2.0 netlists, which its own
 (``signoff/pending``, run 17). A run passes only if the simulator ends with 0 and the bench's last verdict is
 BENCH PASS.
 
+Each top's runs take the SRAM model that its sign-off bench names (``tb/`` and the macro's name) and the defines of
+its design description, and a missing model fails the run.
+
 Bad input (``make check-gatesim-case``: the synthesized top with the clk reset's test-mode bypass taking 0 in place
 of ``rst_n``, ``tests/cases/gatesim_reset_bypass.sed``)::
 
-    FAIL synth netlist, run capture,scan at 8.0 ns: ended with 1, 'BENCH FAIL', log in build/checks/gatesim/case/synth.log
+    FAIL marina_trg synth netlist, run capture,scan at 8.0 ns: ended with 1, 'BENCH FAIL', log in build/checks/gatesim/case/synth.log
     check-gatesim-case: PASS, the check failed on the broken reset bypass
 
 The broken netlist fails at the same edge (10871) and in the same way as sign-off's simulator on the real one.
+
+Bench lists
+-----------
+
+``check-bench-lists`` holds the partition's sign-off bench to the top's list (``design.json``), and the
+derivative's (``designs/marina_trg_d256.json``) to every run of that list, on the top's sources with the wrapper of
+its own macro (``rtl/trg_sram_256x32.sv``) and the same bench settings. The derivative may add runs of its own,
+which are noted. Bad input (``make check-bench-lists-derivative-case``: ``bench_list_d256.sed``, the 2 KB wrapper
+named and the qualifier run left out)::
+
+    FAIL marina_trg_d256 bench files: the delay-line wrapper is rtl/trg_sram_512x32.sv in ..., for its macro
+    sky130_sram_1kbyte_1rw1r_32x256_8 trg_group
+    FAIL marina_trg_d256 bench plusargs: +test=qualifier is in design.json only
+    check-bench-lists-derivative-case: PASS, the check failed on the 2 KB wrapper and the missing run
+
+Derivative's first layout
+-------------------------
+
+The derivative's first routed build (``9_final`` of every level, partition of release 2.2) was judged by
+``make checks``. Six of the eight checks pass, with these figures against ``marina_trg`` on the same partition:
+
+========================================  ==================  ==================
+Figure                                    ``marina_trg``      ``marina_trg_d256``
+========================================  ==================  ==================
+latest ``clk`` arrival at ss (7.0 ns)     4.594 ns            4.708 ns
+``clk`` skew at ss (0.7 ns)               0.464 ns            0.633 ns
+``clk`` tap spread at ss (100 ps)         46 ps               38 ps
+top port registers at ss (0.4 ns)         -0.255 ns           +0.364 ns
+flat worst hold at ff                     +0.039 ns           +0.028 ns
+``clk`` scan chains                       2,402 to 2,407      2,401 to 2,406
+hold buffers (under 2%)                   1.70%               1.17%
+========================================  ==================  ==================
+
+The derivative's skew and port-register spread are within 0.07 and 0.04 ns of their limits, and its worst flat
+hold at ff is an input bit (``sample_in[20]`` to ``sample_stage[20]``). Two checks fail because they cannot run:
+
+- ``power-current``: the derivative has no committed feed points (``signoff/marina_trg_d256.sources.toml``) and no
+  IR drop run of sign-off yet::
+
+      FAIL marina_trg_d256 current density: [Errno 2] No such file or directory: 'signoff/marina_trg_d256.sources.toml'
+
+- ``check-gatesim``: the bench's model of the 1 KB macro that the derivative's sign-off bench names is not in
+  ``tb/`` yet::
+
+      FAIL marina_trg_d256 synth netlist, run capture,scan at 8.0 ns: cannot run, missing tb/sky130_sram_1kbyte_1rw1r_32x256_8.v
+      FAIL marina_trg_d256 final netlist, run capture,scan at 8.0 ns: cannot run, missing tb/sky130_sram_1kbyte_1rw1r_32x256_8.v
+
+The flow gate passes on all three levels, and the equivalence check proves the derivative's ``9_final`` netlist
+equal to its RTL at a line depth of 256.
 
 Routed top
 ----------

@@ -113,7 +113,7 @@ cache folder.
 | `make views` | the partition's abstract and timing views, on which the tops are built and which the hand-off delivers |
 | `make handoff` | the hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
 | `make equiv` | the flow's last netlist proved equal to the RTL at each level |
-| `make checks` | the project's own checks (floorplan, scan shift, four-state reset, clocks, flat timing, hold buffers, supply current, the bench's `capture,scan` on the top's netlists, the H-tree's layers) |
+| `make checks` | the project's own checks on both tops and the partition (floorplan, scan shift, four-state reset, clocks, flat timing, hold buffers, supply current, the bench's `capture,scan` on each top's netlists, bench lists, the H-tree's layers) |
 | `make power-sources` | the IR run's feed points from the final layouts, of which `signoff/` holds committed copies |
 | `make hold-classes level-slack flat-report path-classes power-area` | the reports that the run records quote: hold by path class, each level's slack by endpoint, flat timing by class, the worst path of each class of register pair, power and cell area by group |
 | `make tree-layers` | each top's H-tree nets by routed layer, failing on wire off the tree's layers away from its pins |
