@@ -40,7 +40,7 @@ ci-checks: route-all
 ci-equiv: route-all
 	$(MAKE) --no-print-directory -k equiv EQUIV_STAGE=9_final
 
-# Every level rebuilt and signed off in full, the partition first, then the project's own checks, then the ECO
+# Every level rebuilt and signed off in full, the partition first and then both tops, then the project's own checks, then the ECO
 # stage's two cases on the base just signed off, and each ECO that has a sign-off configuration of its own
 SIGNOFF_ECOS := $(patsubst signoff/marina_trg-%.toml,%,$(wildcard signoff/marina_trg-*.toml))
 # Every step runs, also after one has failed, and the target fails at the end if any did.
@@ -48,7 +48,9 @@ signoff: route-all power-sources
 	@status=0; \
 	$(SIGNOFF) run signoff/trg_group.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/marina_trg.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/marina_trg_d256.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(BENCH_MAKE) BENCH_BUILD=$(BUILD)/bench || status=1; \
+	$(BENCH_MAKE_D256) BENCH_BUILD=$(BUILD)/bench_d256 || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory eco-case eco-empty-check || status=1; \
 	for eco in $(SIGNOFF_ECOS); do $(MAKE) --no-print-directory eco-signoff ECO=$$eco || status=1; done; \
