@@ -10,7 +10,8 @@ and a reading of the 2.0 speed grade at 125 MHz (the plan's section Speed grade 
 partition budgets and the RTL changes) F1 to F3. Release 2.0.1 changes no design and adds the test that covers
 F2. A reading of release 2.1 (the plan's section Release 2.1, the ring node's clock gating, the dropped copies and
 the capture bus's planned repeaters) added G1 to G8. A reading of release 2.2 (the plan's section Release 2.2,
-the capture bus on its own met5 tracks, the wire estimate and the hold mends) added H1 to H6.
+the capture bus on its own met5 tracks, the wire estimate and the hold mends) added H1 to H6. A first reading of
+the derivative of release 3.0 (outline, straps, clock trunk and the 1 KB macro's pins) added J1 to J3.
 
 .. list-table::
    :header-rows: 1
@@ -422,3 +423,32 @@ the capture bus on its own met5 tracks, the wire estimate and the hold mends) ad
      - The earlier sections say what 2.2 changes, the track counts name their rule (a wire's spacing to every
        strap), and the via4 is the one next to the bank's east edge.
      - Reading; ``make check-floorplan`` and ``make check-scan`` on the release build
+   * - J1
+     - With 2.2's 22 met5 strap pairs per bank row, the derivative's rows of 599.78 um give a pair every 27.3 um,
+       84 over the die's height and about 410 strap-free tracks. After the tree rows' 12 um clearance and a keep-out
+       above the bank reaching the die's edge, as in 2.2, about 245 remain for the bus's 320 bits.
+     - serious
+     - The derivative takes 16 pairs per row (37.49 um, near 2.2's 36.5 um), and its bank's keep-outs are 20 um
+       strips above and below it. The bus plan then finds 468 tracks free of straps and 375 clear of the tree and
+       the blockages.
+     - The bus plan's track count in the placement log; sign-off's ``grid`` and ``ir`` checks and
+       ``make power-current`` on the derivative's release build
+   * - J2
+     - The mid-edge clock pin (x 1,332.75 um) lies under the west macro column, where 2.2's straight trunk cannot
+       run north, and with the bank at y 20 the root at the die's centre and the east hub fall in a row gap, a
+       keep-out.
+     - serious
+     - The first trunk inverter stands above the pin, and the trunk runs east below the bank to the second, in the
+       west column gap. The bank's origin (1,023, 110) keeps the root, the hubs, the branch points and the taps
+       beside macro rows or above the bank, and the trunk's run below the bank is a row that the bus keeps clear.
+     - The tree script's placement report (every cell at its point, none on a macro or in a keep-out) and
+       ``make check-clocks`` at ss and ff on the derivative's release build
+   * - J3
+     - The 1 KB macro's ``clk0`` is on the south long edge of its own frame, so after the R270 turn it faces west
+       29 um below the north-west corner, not north as on the 2 KB macro; ``addr1[7:4]`` face the write side and only
+       ``addr1[0]`` is beside ``clk1``. The floorplan check, written for the 2 KB macro, fails on all nine macros.
+     - serious
+     - The plan gives the 1 KB macro's own pin table after the turn, each top's settings give its macro's pin-side
+       list, which the floorplan check reads, and each ``clk0`` buffer stands in the gap west of its pin.
+     - ``make check-floorplan`` and its case on the derivative's settings; sign-off's routing check (pin access of
+       every macro pin) on the release build
