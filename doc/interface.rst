@@ -239,10 +239,11 @@ The timestamps of words with ``trace_valid_out`` high therefore strictly increas
 modulo 2\ :sup:`29`: the word after timestamp 2\ :sup:`29` - 1 has timestamp 0. After a ``clk``-domain reset,
 nothing is deliverable until the first word taken after the reset leaves, ``D + 5`` edges after it was taken.
 
-``D`` resets to ``N / 2``. A scan shift can leave any value of the register's width in it. If functional operation
-goes on without the reset that section Test mode asks for, the read address logic uses 6 where ``D`` is below 6,
-so the rules above hold as for ``D`` = 6. ``DELAY`` still reads back the value held, and a write outside 6 to
-``N - 1`` is still refused.
+``D`` resets to ``N / 2``. A scan shift can leave any value of the register's width in it, and the read address
+logic uses 6 where ``D`` is below 6. ``DELAY`` still reads back the value held, and a write outside 6 to ``N - 1``
+is still refused. The rules above hold only from the reset that section Test mode asks for: a shift also leaves the
+write address and the timestamp, whose low bits address the tag, in any relation to each other, so without that
+reset a tag can be written at another word's address and a read can meet a write of the tag macro.
 
 Line depth
 ~~~~~~~~~~
