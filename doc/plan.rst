@@ -1188,9 +1188,10 @@ wrapper ``trg_sram_256x32`` holds the 1 KB macro as ``trg_sram_512x32`` holds th
 off in test mode. The two wrappers sit in branches of one generate block with one name, so that the macros have
 one instance path at either depth.
 
-At 512 words synthesis gives 2.2's netlist, but for the nine macros' instance paths, and the equivalence checker
-proves 2.2's final netlist (run 26) equal to this RTL. At 256 words the top has 5,472 cells against 5,548
-(the locked limit is 10,400): the narrower addresses, offset and counters.
+At 512 words synthesis gives 2.2's netlist from 2.2's partition views, but for the nine macros' instance paths,
+and the equivalence checker proves 2.2's final netlist (run 26) equal to this RTL. On those views the derivative's
+top has 5,472 cells against 5,548 (the locked limit is 10,400): the narrower addresses, offset and counters. On
+the hand-off's views, which both tops are now built on, synthesis gives 5,491 and 5,531 cells.
 
 The 1 KB macro
 ~~~~~~~~~~~~~~
@@ -1220,16 +1221,17 @@ height plus 450 um, in the logic column for the west column and in the column ga
 script finds from the pin. The floorplan check reads each top's pin-side list from its settings. The supply ring
 lies as on the 2 KB macro (``vssd1`` 1.36 um and ``vccd1`` 4.76 um inside the turned macro's south and north
 edges, 1.74 um wide), so the straps' offsets carry over. Its read and write power at 8.0 ns is about 4.8 mW from
-the typical view, against the 8 mW at which the IR drop run takes each macro.
+the typical view. Sign-off's power and IR drop runs add the locked 8 mW to that, so they take each 1 KB macro at
+about 12.8 mW (14.9 mW for the 2 KB macro).
 
 Outline
 ~~~~~~~
 
-The partition column keeps 2.2's pitch of 549.44 um, so four partitions of 519.52 um from y 30 reach 2,197.84 um,
-and 32.16 um above them give a height of 2,230 um. From west to east: the west strip to x 80, the partition column
+The partition column keeps 2.2's pitch of 549.44 um, so four partitions of 519.52 um, the first at y 30.6 once
+snapped to the tracks, reach 2,198.44 um, and 31.56 um above them give a height of 2,230 um. From west to east: the west strip to x 80, the partition column
 (700.58 um) and the logic column to the bank at x 1,023, the bank of three turned macros and two column gaps of
 150 um (1,492.5 um) to x 2,515.5, and an east region of 150 um. The die is 2,665.5 x 2,230 um, 5.944 mm2 against
-the goal of 6.25 mm2, at 1.195:1. The first placement of the derivative (run 28) filled 57.1% of the core with
+the goal of 6.25 mm2, at 1.195:1. The first placement of the derivative (run 29) filled 57.1% of the core with
 cells, taps and macros, against 60.2% for ``marina_trg``, and the east region of 150 um holds its stations and
 trace registers at low density, so the outline stands as computed. It is fixed from that placement, before the
 release build's first route.
@@ -1239,12 +1241,12 @@ Bank
 
 The bank's origin is (1,023, 110). Its rows span 110 to 589.78, 709.78 to 1,189.56 and 1,309.56 to 1,789.34 um,
 with row gaps of 120 um and 20 um strips below and above it that hold no cells. The origin is chosen for the clock
-tree. The H-tree reaches across the bank at the partitions' clock pin heights (289.8, 839.2, 1,388.6 and
-1,938.1 um), at the die's middle (1,115 um) and at its branch points (564.5 and 1,663.3 um), and every one of
-those heights must lie beside a macro row or above the bank, since a tree cell cannot stand in a row gap or a
-strip. At an origin of 255 um, the first figure that the bank's height suggested, the pins at 839.2 and 1,388.6 um
-would fall in the two row gaps. Origins from about 85 to 189 um, or 360 to 463 um, keep every height clear; 110 um
-leaves at least 25 um to each gap and room below the bank for the clock trunk. Above the bank 420 um of the
+tree. The H-tree's cells stand at the partitions' clock pin heights (290.7, 840.1, 1,389.6 and 1,939.0 um), at
+the die's middle (1,115 um) and at its branch points (565.4 and 1,664.3 um), and every one of those heights must
+lie beside a macro row or above the bank, since a tree cell cannot stand in a row gap or a strip. At an origin of
+255 um, the first figure that the bank's height suggested, the pins at 840.1 and 1,389.6 um would fall in the two
+row gaps. Origins from about 85 to 189 um, or 360 to 463 um, keep every height clear; 110 um leaves at least
+24 um to each gap and room below the bank for the clock trunk. Above the bank 420 um of the
 column stay free of macros.
 
 Power grid and the capture bus's tracks
@@ -1252,7 +1254,7 @@ Power grid and the capture bus's tracks
 
 The grid is 2.2's, with the met5 straps set per bank row. A 1 KB row is 599.78 um, so 2.2's 22 pairs a row would
 put a pair every 27.3 um and leave too few free met5 tracks. At 16 pairs a row the pitch is 37.49 um, near 2.2's
-36.5 um, and one more pair a row lies on each macro's top ring pair as before. Run 28's placement found 468 met5
+36.5 um, and one more pair a row lies on each macro's top ring pair as before. Run 29's placement found 468 met5
 tracks free of straps and 375 of them clear of the tree's rows and the bank's blockages, for the bus's 320 bits
 (2.2: 393). Each strap carries about the current of 2.2's, and sign-off's ``grid`` and ``ir`` checks and
 ``make power-current`` judge the drop and the via current on this grid.
@@ -1284,16 +1286,21 @@ each tree net's length per layer on the routed DEF.
 Partition budgets in the new top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition is not rebuilt, so its budgets must hold as they are: its input and output budgets of 5.5 ns leave
-the top the same wire between the partitions and the logic column as in 2.2, whose geometry the derivative keeps.
-The partition taps are driven as in 2.2 and must again arrive within 100 ps of each other. Flat timing of the
-derivative with its four partitions, in both modes and at both corners, judges every crossing.
+The partition is not rebuilt, so its budgets must hold as they are: 4.4 ns of input delay on ``sample_in`` and the
+resets, 4.0 ns of output delay on ``term_out`` and 3.9 ns on ``sample_out``, 2.29 and 2.13 ns on the scan pins, and
+16 ns on the ring pins. The partitions stand where they stand in 2.2 and the logic column keeps its width, so the
+terms' wires to the logic column are 2.2's. ``sample_out`` ends at the write registers beside each macro's
+``din0``, and the smaller bank moves those: the longest run from a partition pin to its write register grows from
+1,726 um to 2,009 um (``sample_out[255:224]``, from ``u_group3`` to the north-east macro). 2.2 left about 1.6 ns of
+the top's share of that path unused at ss, and the derivative's flat timing report gives its figure. The partition
+taps are driven as in 2.2 and must again arrive within 100 ps of each other. Flat timing of the derivative with its
+four partitions, in both modes and at both corners, judges every crossing.
 
 Checks
 ~~~~~~
 
 The derivative has its own sign-off configuration (``signoff/marina_trg_d256.toml``), with the locked limits of
-``marina_trg`` but for the 1 KB macro at 8 mW and the goal of 6.25 mm2 on the die's area, and every own check of
+``marina_trg`` but for the 1 KB macro's 8 mW and the goal of 6.25 mm2 on the die's area, and every own check of
 ``marina_trg`` runs on it too: floorplan, scan, reset, clocks, flat timing, hold cells, supply current and the
 gate-level stand-in. The bench runs at both depths.
 
