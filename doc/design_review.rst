@@ -11,7 +11,8 @@ partition budgets and the RTL changes) F1 to F3. Release 2.0.1 changes no design
 F2. A reading of release 2.1 (the plan's section Release 2.1, the ring node's clock gating, the dropped copies and
 the capture bus's planned repeaters) added G1 to G8. A reading of release 2.2 (the plan's section Release 2.2,
 the capture bus on its own met5 tracks, the wire estimate and the hold mends) added H1 to H6. A first reading of
-the derivative of release 3.0 (outline, straps, clock trunk and the 1 KB macro's pins) added J1 to J3.
+the derivative of release 3.0 (outline, straps, clock trunk and the 1 KB macro's pins) added J1 to J3, and a reading of the plan's
+section Release 3.0 as written, K1 to K6.
 
 .. list-table::
    :header-rows: 1
@@ -452,3 +453,49 @@ the derivative of release 3.0 (outline, straps, clock trunk and the 1 KB macro's
        list, which the floorplan check reads, and each ``clk0`` buffer stands in the gap west of its pin.
      - ``make check-floorplan`` and its case on the derivative's settings; sign-off's routing check (pin access of
        every macro pin) on the release build
+   * - K1
+     - A met5 strap pair can lie on a tree row: in the derivative ``u_group2``'s clock pin row (1,389.58 um) is
+       0.69 um from a VDD strap's centre, so the router ran that row's met5 wire at 1,378.7 um, 3.4 um from a
+       capture bus bit for 702 um. The tree's guides came from the global router's own route, and other runs left
+       their rows by up to 94 um. The bus's 12 um from the nominal rows kept nothing clear. ``marina_trg`` had one
+       such run.
+     - serious
+     - The tree's rows are shared by the bus plan and the tree's routing: each nominal row takes the strap-free met5
+       track nearest it, the tree's nets get guides along the routes that the tree script designs (a run along
+       the driver's row, then up or down the load's column), and the bus keeps 12 um from the whole guide row.
+     - ``make tree-layers`` (tree wire off its row, bus wire within 12 um of a tree wire) and its case on both
+       tops' release layouts
+   * - K2
+     - The section gave the partition's budgets as 5.5 ns, 1.3's figure, and claimed the same wires as in 2.2. The
+       budgets are 4.4 ns in, 4.0 and 3.9 ns out, and ``sample_out`` runs to the write registers beside the
+       smaller bank's macros, up to 2,009 um against 1,726 um.
+     - minor
+     - The section states the budgets and the longer runs.
+     - The derivative's flat timing report, ``sample_out`` paths at ss against 2.2's
+   * - K3
+     - After a shift without the reset that test mode asks for, the write address and the timestamp are unrelated
+       scan registers. With ``write_address`` 0x40, ``tag_time`` 0 and ``D`` = 64, the tag macro is written and read
+       at one address in every cycle, and every tag lands on another word. The specification promised the delay
+       line's rules without the reset.
+     - minor
+     - The specification now promises them only from the reset after test mode, which it already required. The
+       RTL is frozen for what the derivative does not need, and is not changed.
+     - None: the RTL bench has no scan chains to load such a state. Listed in the README as a known weakness.
+   * - K4
+     - The section said the IR drop run takes each macro at 8 mW. Sign-off adds the locked 8 mW to the macro's
+       own power, about 12.8 mW for the 1 KB macro.
+     - minor
+     - The wording.
+     - Sign-off's ``power`` and ``ir`` on the derivative's release build
+   * - K5
+     - The first placement's figures were cited to a run that did not hold them.
+     - minor
+     - Run 29 records the derivative's first layouts.
+     - Reading
+   * - K6
+     - The tree's heights were the partitions' nominal places, not their places on the tracks (290.7 against
+       289.8 um and so on), which put a branch point 24.4 um from a gap against the 25 um claimed, and the cell
+       counts were from the views before the hand-off's.
+     - minor
+     - The figures come from the layout and the release build.
+     - Reading; the tree script's placement report
