@@ -6,54 +6,57 @@ from the flow's own reports up to routing and from the sign-off command for sign
 setup slack of 0.00 is a lockup latch that borrows time and meets exactly. Area is the standard-cell area, with
 taps up to placement and without them from routing on, macros excluded.
 
-=====  ===========  ==========  ============  ========  ========  =========  ========  =========  ==========================
-Run    Level        Stage       Clocks        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC        Area (um2)
-=====  ===========  ==========  ============  ========  ========  =========  ========  =========  ==========================
-1      trg_group    synthesis   ideal         n/a       n/a       n/a        n/a       n/a        164,958 (13,165 cells)
-2      trg_group    placement   ideal         +0.30     0.00      +0.09      n/a       n/a        209,869 (59.84%)
-2      marina_trg   placement   ideal         +0.50     0.00      +0.01      n/a       n/a        153,822 (60.52% w/ macros)
-3      trg_group    route       propagated    +0.26     0.00      +0.10      none      0          212,315 (62.2%)
-3      marina_trg   route       propagated    +0.95     0.00      +0.10      none      0          192,700 (60.8% w/ macros)
-4      trg_group    sign-off    extracted     0.00      0.00      +0.09      none      0          212,315 (8 checks failed)
-4      marina_trg   sign-off    extracted     0.00      0.00      +0.10      none      0          192,700 (9 checks failed)
-5      trg_group    sign-off    extracted     0.00      0.00      +0.15      none      0          214,568 (SIGNOFF PASS)
-5      marina_trg   sign-off    extracted     0.00      0.00      +0.04      none      0          188,193 (SIGNOFF PASS)
-6      marina_trg   route       extracted     0.00      0.00      +0.04      none      0          early input taps, not taken
-7      trg_group    sign-off    extracted     0.00      0.00      +0.09      none      0          214,896 (SIGNOFF PASS)
-7      marina_trg   sign-off    extracted     +1.31     0.00      +0.04      none      0          182,166 (SIGNOFF PASS)
-8      trg_group    sign-off    extracted     0.00      0.00      +0.09      none      0          214,896 (SIGNOFF PASS)
-8      marina_trg   sign-off    extracted     +1.31     0.00      +0.04      none      0          182,166 (SIGNOFF PASS)
-10     trg_group    sign-off    extracted     0.00      0.00      +0.09      none      0          214,896 (SIGNOFF PASS)
-10     marina_trg   sign-off    extracted     +1.31     0.00      +0.04      none      0          182,166 (SIGNOFF PASS)
-12     trg_group    sign-off    extracted     0.00      0.00      +0.12      none      0          217,799 (SIGNOFF PASS)
-12     marina_trg   sign-off    extracted     +1.12     0.00      +0.01      none      0          186,439 (SIGNOFF PASS)
-13     marina_trg   ECO         extracted     +1.12     0.00      +0.01      none      0          186,439 (SIGNOFF PASS)
-14     marina_trg   final       extracted     +1.05     0.00      +0.05      none      0          port and reset hold, builds a to n
-15     trg_group    sign-off    extracted     0.00      0.00      +0.05      none      0          216,774 (SIGNOFF PASS)
-15     marina_trg   sign-off    extracted     +1.05     0.00      +0.05      none      0          186,389 (SIGNOFF PASS)
-16     trg_group    sign-off    extracted     -0.31     -2.21     +0.05      none      0          run 15's layout at 8.0 ns
-16     marina_trg   sign-off    extracted     -0.04     -0.07     +0.05      none      0          run 15's layout at 8.0 ns
-17     trg_group    sign-off    extracted     0.00      0.00      +0.07      none      0          222,289 (SIGNOFF PASS, build l)
-17     marina_trg   sign-off    extracted     +0.60     0.00      +0.05      none      0          193,717 (build o; gatesim open)
-18     trg_group    sign-off    extracted     0.00      0.00      +0.07      none      0          222,289 (SIGNOFF PASS)
-18     marina_trg   sign-off    extracted     +0.60     0.00      +0.05      none      0          193,717 (SIGNOFF OPEN, tool row)
-19     trg_group    sign-off    extracted     0.00      0.00      +0.07      none      0          222,289 (SIGNOFF PASS)
-19     marina_trg   sign-off    extracted     +0.60     0.00      +0.05      none      0          193,717 (SIGNOFF OPEN, tool row)
-21     trg_group    route       propagated    0.00      0.00      +0.07      none      0          build d, 59.62% placed
-21     marina_trg   route       propagated    +0.65     0.00      +0.05      none      0          build d
-21     marina_trg   route       propagated    -0.04     -0.04     +0.05      none      33,632     build g, bus on met4-met5
-22     trg_group    sign-off    extracted     0.00      0.00      +0.06      none      0          215,793 (SIGNOFF PASS)
-22     marina_trg   sign-off    extracted     0.00      0.00      +0.06      none      0          186,142 (SIGNOFF OPEN, tool row)
-24     marina_trg   route       propagated    n/a       n/a       n/a        none      91,509     build j, bus held by layer
-24     marina_trg   route       extracted     0.00      0.00      +0.07      none      0          178,800 (build p)
-25     trg_group    sign-off    extracted     0.00      0.00      +0.06      none      0          215,793 (SIGNOFF PASS)
-25     marina_trg   sign-off    extracted     0.00      0.00      +0.05      none      0          179,069 (SIGNOFF OPEN, tool row)
-26     marina_trg   route       extracted     0.00      0.00      +0.03      none      0          build a, 960 capture repeaters
-26     marina_trg   route       extracted     -0.43     -2.24     +0.04      none      0          build f, few-cell setup repair
-26     trg_group    sign-off    extracted     0.00      0.00      +0.07      none      0          215,799 (SIGNOFF PASS)
-26     marina_trg   sign-off    extracted     +0.38     0.00      +0.04      none      0          182,161 (SIGNOFF PASS)
-27     marina_trg   sign-off    extracted     +0.38     0.00      +0.04      none      0          timing and clocks only
-=====  ===========  ==========  ============  ========  ========  =========  ========  =========  ==========================
+=====  ===============  ==========  ============  ========  ========  =========  ========  =========  ==========================
+Run    Level            Stage       Clocks        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC        Area (um2)
+=====  ===============  ==========  ============  ========  ========  =========  ========  =========  ==========================
+1      trg_group        synthesis   ideal         n/a       n/a       n/a        n/a       n/a        164,958 (13,165 cells)
+2      trg_group        placement   ideal         +0.30     0.00      +0.09      n/a       n/a        209,869 (59.84%)
+2      marina_trg       placement   ideal         +0.50     0.00      +0.01      n/a       n/a        153,822 (60.52% w/ macros)
+3      trg_group        route       propagated    +0.26     0.00      +0.10      none      0          212,315 (62.2%)
+3      marina_trg       route       propagated    +0.95     0.00      +0.10      none      0          192,700 (60.8% w/ macros)
+4      trg_group        sign-off    extracted     0.00      0.00      +0.09      none      0          212,315 (8 checks failed)
+4      marina_trg       sign-off    extracted     0.00      0.00      +0.10      none      0          192,700 (9 checks failed)
+5      trg_group        sign-off    extracted     0.00      0.00      +0.15      none      0          214,568 (SIGNOFF PASS)
+5      marina_trg       sign-off    extracted     0.00      0.00      +0.04      none      0          188,193 (SIGNOFF PASS)
+6      marina_trg       route       extracted     0.00      0.00      +0.04      none      0          early input taps, not taken
+7      trg_group        sign-off    extracted     0.00      0.00      +0.09      none      0          214,896 (SIGNOFF PASS)
+7      marina_trg       sign-off    extracted     +1.31     0.00      +0.04      none      0          182,166 (SIGNOFF PASS)
+8      trg_group        sign-off    extracted     0.00      0.00      +0.09      none      0          214,896 (SIGNOFF PASS)
+8      marina_trg       sign-off    extracted     +1.31     0.00      +0.04      none      0          182,166 (SIGNOFF PASS)
+10     trg_group        sign-off    extracted     0.00      0.00      +0.09      none      0          214,896 (SIGNOFF PASS)
+10     marina_trg       sign-off    extracted     +1.31     0.00      +0.04      none      0          182,166 (SIGNOFF PASS)
+12     trg_group        sign-off    extracted     0.00      0.00      +0.12      none      0          217,799 (SIGNOFF PASS)
+12     marina_trg       sign-off    extracted     +1.12     0.00      +0.01      none      0          186,439 (SIGNOFF PASS)
+13     marina_trg       ECO         extracted     +1.12     0.00      +0.01      none      0          186,439 (SIGNOFF PASS)
+14     marina_trg       final       extracted     +1.05     0.00      +0.05      none      0          port and reset hold, builds a to n
+15     trg_group        sign-off    extracted     0.00      0.00      +0.05      none      0          216,774 (SIGNOFF PASS)
+15     marina_trg       sign-off    extracted     +1.05     0.00      +0.05      none      0          186,389 (SIGNOFF PASS)
+16     trg_group        sign-off    extracted     -0.31     -2.21     +0.05      none      0          run 15's layout at 8.0 ns
+16     marina_trg       sign-off    extracted     -0.04     -0.07     +0.05      none      0          run 15's layout at 8.0 ns
+17     trg_group        sign-off    extracted     0.00      0.00      +0.07      none      0          222,289 (SIGNOFF PASS, build l)
+17     marina_trg       sign-off    extracted     +0.60     0.00      +0.05      none      0          193,717 (build o; gatesim open)
+18     trg_group        sign-off    extracted     0.00      0.00      +0.07      none      0          222,289 (SIGNOFF PASS)
+18     marina_trg       sign-off    extracted     +0.60     0.00      +0.05      none      0          193,717 (SIGNOFF OPEN, tool row)
+19     trg_group        sign-off    extracted     0.00      0.00      +0.07      none      0          222,289 (SIGNOFF PASS)
+19     marina_trg       sign-off    extracted     +0.60     0.00      +0.05      none      0          193,717 (SIGNOFF OPEN, tool row)
+21     trg_group        route       propagated    0.00      0.00      +0.07      none      0          build d, 59.62% placed
+21     marina_trg       route       propagated    +0.65     0.00      +0.05      none      0          build d
+21     marina_trg       route       propagated    -0.04     -0.04     +0.05      none      33,632     build g, bus on met4-met5
+22     trg_group        sign-off    extracted     0.00      0.00      +0.06      none      0          215,793 (SIGNOFF PASS)
+22     marina_trg       sign-off    extracted     0.00      0.00      +0.06      none      0          186,142 (SIGNOFF OPEN, tool row)
+24     marina_trg       route       propagated    n/a       n/a       n/a        none      91,509     build j, bus held by layer
+24     marina_trg       route       extracted     0.00      0.00      +0.07      none      0          178,800 (build p)
+25     trg_group        sign-off    extracted     0.00      0.00      +0.06      none      0          215,793 (SIGNOFF PASS)
+25     marina_trg       sign-off    extracted     0.00      0.00      +0.05      none      0          179,069 (SIGNOFF OPEN, tool row)
+26     marina_trg       route       extracted     0.00      0.00      +0.03      none      0          build a, 960 capture repeaters
+26     marina_trg       route       extracted     -0.43     -2.24     +0.04      none      0          build f, few-cell setup repair
+26     trg_group        sign-off    extracted     0.00      0.00      +0.07      none      0          215,799 (SIGNOFF PASS)
+26     marina_trg       sign-off    extracted     +0.38     0.00      +0.04      none      0          182,161 (SIGNOFF PASS)
+28     marina_trg       sign-off    extracted     +0.38     0.00      +0.04      none      0          timing and clocks only
+29     marina_trg_d256  sign-off    extracted     +0.73     0.00      +0.04      none      0          174,400 (build a, layout groups only)
+29     marina_trg       sign-off    extracted     +0.47     0.00      +0.04      none      0          build b, timing and clocks only
+29     marina_trg_d256  sign-off    extracted     +0.79     0.00      +0.03      none      0          173,301 (build b, 29 passed)
+=====  ===============  ==========  ============  ========  ========  =========  ========  =========  ==========================
 
 Records
 -------
@@ -92,8 +95,10 @@ Records
   sign-off's extraction, SIGNOFF PASS at both levels (run 26)
 - Release 3.0 starting point: the 1 KB macro against the 2 KB from the kit's views, its pins after the bank's
   turn, its supply ring and met4, its timing and power (run 27, no layout)
-- Release 3.0 views and tree layers: the top on the partition's hand-off views, the H-tree held to its layers through routing
-  (run 28)
+- Release 3.0 views and tree layers: the top on the partition's hand-off views, the H-tree held to its layers
+  through routing (run 28)
+- Release 3.0 derivative: the first layouts of ``marina_trg_d256``, on 2.2's partition views and on the hand-off's,
+  its first whole sign-off run, and the review's finding on the tree's rows (run 29)
 - Flat timing of run 26 by class of path, and the worst ten paths of each class (generated)
 - Each level of run 26 alone, worst slack by kind of endpoint (generated)
 - Own checks, with the bad input each was seen to fail on
