@@ -96,6 +96,18 @@ def compare(top, partition, top_path, partition_path):
                       f"{partition_path}")
 
 
+# A run's tests, and its other plusargs in order
+def split_run(item):
+    tests = []
+    settings = []
+    for word in item.split():
+        if word.startswith("+test="):
+            tests = word[len("+test="):].split(",")
+        else:
+            settings.append(word)
+    return tests, settings
+
+
 # A derivative top runs every run of the top's list, on the top's sources with the wrapper of its own macro in place
 # of the top's, and with the same bench settings. It may add runs of its own.
 def compare_derivative(top, derivative, top_path, derivative_path):
@@ -115,10 +127,22 @@ def compare_derivative(top, derivative, top_path, derivative_path):
     compare_lists("bench files", top_bench["files"], derivative_bench["files"], top_path, derivative_path)
 
     # RUNS
-    for item in Counter(top_bench["plusargs"]) - Counter(derivative_bench["plusargs"]):
-        fail("plusargs", f"{item} is in {top_path} only")
-    for item in Counter(derivative_bench["plusargs"]) - Counter(top_bench["plusargs"]):
-        print(f"note {level}bench plusargs: {item} is the derivative's own run")
+    # A run of the top's list is kept where a derivative's run has the same settings and starts with its tests, since
+    # the derivative's tests of the line's depth are chained behind them to keep within the bench's twelve runs
+    runs = [split_run(item) for item in derivative_bench["plusargs"]]
+    for item in top_bench["plusargs"]:
+        tests, settings = split_run(item)
+        found = [run for run in runs if run[1] == settings and run[0][:len(tests)] == tests]
+        if not found:
+            fail("plusargs", f"{item} is in {top_path} only")
+            continue
+        runs.remove(found[0])
+        if len(found[0][0]) > len(tests):
+            print(f"note {level}bench plusargs: {item} runs with the derivative's own "
+                  f"{','.join(found[0][0][len(tests):])} behind it")
+    for tests, settings in runs:
+        print(f"note {level}bench plusargs: {' '.join(['+test=' + ','.join(tests)] + settings)} is the derivative's "
+              f"own run")
 
     # EVERY OTHER KEY
     for key in sorted((set(top_bench) | set(derivative_bench)) - {"files", "plusargs"}):
