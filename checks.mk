@@ -163,17 +163,25 @@ check-flat: check-flat-timing
 	exit $$status
 
 # FLAT TIMING REPORT
-# Endpoints and worst slack by class of path, the ten worst paths of each class and the tap spread, for each mode
-# and corner from the same sessions. The excerpts for the run records and the budgets carry REPORT_RUN as the
-# run's name.
+# Endpoints and worst slack by class of path, the ten worst paths of each class and the tap spread, for each top,
+# mode and corner from the same sessions. The excerpts for the run records and the budgets carry REPORT_RUN as the
+# run's name. Each top other than marina_trg has excerpts of its own, named by the end of its name (the derivative's
+# runs/flat_timing_d256.rst and doc/budgets_flat_d256.inc).
 FLAT_REPORT := $(CHECKS)/flat_report
 FLAT_RST ?= runs/flat_timing.rst
 FLAT_BUDGET_RST ?= doc/budgets_flat.inc
 REPORT_RUN ?= the current build
+top_suffix = $(patsubst marina_trg_%,%,$(1))
+flat_report_folder = $(if $(filter marina_trg,$(1)),$(FLAT_REPORT),$(CHECKS)/$(1)/flat_report)
+flat_rst = $(if $(filter marina_trg,$(1)),$(FLAT_RST),runs/flat_timing_$(call top_suffix,$(1)).rst)
+flat_budget_rst = $(if $(filter marina_trg,$(1)),$(FLAT_BUDGET_RST),doc/budgets_flat_$(call top_suffix,$(1)).inc)
 
 flat-report: check-flat-timing
-	$(PYTHON) scripts/flat_report.py --data $(FLAT_DATA) --levels $(CHECKS)/level/levels.json --out $(FLAT_REPORT) \
-		--rst $(FLAT_RST) --budget-rst $(FLAT_BUDGET_RST) --run "$(REPORT_RUN)"
+	@status=0; \
+	$(foreach top,$(FLAT_TOPS),$(PYTHON) scripts/flat_report.py --top $(top) --data $(call flat_data,$(top)) \
+		--levels $(CHECKS)/level/levels.json --out $(call flat_report_folder,$(top)) --rst $(call flat_rst,$(top)) \
+		--budget-rst $(call flat_budget_rst,$(top)) --run "$(REPORT_RUN)" || status=1;) \
+	exit $$status
 
 # The report must fail on a copy of the sessions' records whose classes stop halfway through the last session
 FLAT_REPORT_CASE := tests/cases/flat_report_truncated.sed
@@ -187,7 +195,7 @@ flat-report-case: check-flat-timing
 		--budget-rst $(FLAT_REPORT)/case/budgets_flat.inc > $(FLAT_REPORT)/case/report.log; \
 	status=$$?; \
 	cat $(FLAT_REPORT)/case/report.log; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL flat-report: cannot report: .*shift_ff_n40C_1v95.classes.txt ends early' \
+	if [ $$status -eq 1 ] && grep -q '^FAIL flat-report marina_trg: cannot report: .*shift_ff_n40C_1v95.classes.txt ends early' \
 			$(FLAT_REPORT)/case/report.log && [ ! -e $(FLAT_REPORT)/case/flat_timing.rst ]; then \
 		echo "flat-report-case: PASS, the report failed on the truncated record"; \
 	else \

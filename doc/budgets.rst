@@ -89,6 +89,11 @@ on run 26's layouts, whose figures are in the tables.
 
 .. include:: budgets_flat.inc
 
+The derivative ``marina_trg_d256`` places the same four partitions at the same pitch with its own bank and tree.
+Its flat tables come from its own sessions on release 3.0's first layout and are written by the same target.
+
+.. include:: budgets_flat_d256.inc
+
 Wide margins
 ------------
 

@@ -206,12 +206,16 @@ def main():
     parser.add_argument("--rst", required=True, help="excerpt for the run records")
     parser.add_argument("--budget-rst", required=True, help="excerpt for the budgets")
     parser.add_argument("--run", default="the current build", help="name of the run in the excerpts")
+    parser.add_argument("--top", default="marina_trg", help="the top whose sessions these are")
     arguments = parser.parse_args()
+    top = arguments.top
+    # The excerpts of marina_trg name the run alone, and those of another top name the top as well
+    label = arguments.run if top == "marina_trg" else f"``{top}``, {arguments.run}"
     os.makedirs(arguments.out, exist_ok=True)
     for stale in glob.glob(os.path.join(arguments.out, "*.txt")):
         os.remove(stale)
     try:
-        levels = load_levels(arguments.levels)
+        levels = load_levels(arguments.levels, top)
         rough = [level for level, entry in sorted(levels.items()) if entry["parasitics"] != "extracted"]
         if rough:
             raise DataError(f"{', '.join(rough)} not routed, so there are no extracted parasitics to report on")
@@ -221,11 +225,11 @@ def main():
                 run = Run(arguments.data, mode, corner)
                 classes = read_classes(os.path.join(arguments.data, f"{mode}_{corner}.classes.txt"))
                 runs[(mode, corner)] = (run, classes)
-        reports = {key: run_report(*key, *value, arguments.run) for key, value in runs.items()}
-        excerpt = rst_excerpt(runs, arguments.run)
-        budgets = budget_excerpt(runs, arguments.run)
+        reports = {key: run_report(*key, *value, label) for key, value in runs.items()}
+        excerpt = rst_excerpt(runs, label)
+        budgets = budget_excerpt(runs, label)
     except DataError as error:
-        print(f"FAIL flat-report: cannot report: {error}")
+        print(f"FAIL flat-report {top}: cannot report: {error}")
         return 1
     for (mode, corner), lines in reports.items():
         write(os.path.join(arguments.out, f"{mode}_{corner}.txt"), lines)
@@ -234,9 +238,9 @@ def main():
     for (mode, corner), (run, classes) in sorted(runs.items()):
         negative = [name for key, name in CLASSES for delay, _ in DELAYS
                     if classes[key][delay][0] and classes[key][delay][1][0][0] < 0]
-        print(f"note {mode} {corner}: {classes['unclassified']['endpoints']} endpoints in no class, "
+        print(f"note {top} {mode} {corner}: {classes['unclassified']['endpoints']} endpoints in no class, "
               f"negative slack in: {', '.join(negative) or 'no class'}")
-    print(f"flat-report: written to {arguments.out}, {arguments.rst} and {arguments.budget_rst}")
+    print(f"flat-report {top}: written to {arguments.out}, {arguments.rst} and {arguments.budget_rst}")
     return 0
 
 
