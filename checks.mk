@@ -204,50 +204,61 @@ flat-report-case: check-flat-timing
 	fi
 
 # LEVEL SLACK
-# Each level alone in each mode and corner, the top with the partition's timing views, the slow corner with maximum
-# wires and the fast one with minimum ones. The worst slack at flip-flops, SRAM pins and output ports is judged
-# apart from the lockup latches, which borrow time and end at exactly zero slack. The partition's slack at each
-# group of its pins goes to the budgets.
+# Each level alone in each mode and corner, each top with the partition's timing views and its own delay-line macro,
+# the slow corner with maximum wires and the fast one with minimum ones. The worst slack at flip-flops, SRAM pins and
+# output ports is judged apart from the lockup latches, which borrow time and end at exactly zero slack. The
+# partition's slack at each group of its pins goes to the budgets. Each top other than marina_trg has an excerpt of
+# its own beside LEVEL_RST (the derivative's runs/level_slack_d256.rst).
 LEVEL_SLACK := $(CHECKS)/level_slack
 LEVEL_CONSTRAINTS ?= constraints
 LEVEL_RST ?= runs/level_slack.rst
 LEVEL_BUDGET_RST ?= doc/budgets_partition.inc
+level_rst = $(dir $(LEVEL_RST))level_slack_$(call top_suffix,$(1)).rst
+
+# The sessions of one level: $(1) level
+define level_sessions
+for run in $(FLAT_RUNS); do \
+	mode=$${run%%_*}; \
+	corner=$${run#*_}; \
+	case $$corner in ss*) bound=max;; *) bound=min;; esac; \
+	echo "timing $(1) in $$mode at $$corner"; \
+	LEVEL=$(1) MODE=$$mode CORNER=$$corner THREADS=$(THREADS) BUILD_ROOT=$(BUILD) \
+	DATA=$(LEVEL_SLACK)/$(1)_$$run.txt NETLIST=$(CHECKS)/level/$(1).v \
+	SPEF=$(CHECKS)/level/$(1)_$$bound.spef GROUP_LIB=$(BUILD)/trg_group/trg_group_$$corner.lib \
+	$(if $(sram_$(1)),SRAM_LIB=$(BUILD)/kit/$(sram_$(1)).lib) CONSTRAINTS=$(LEVEL_CONSTRAINTS) \
+	timeout $(CHECK_TIME_LIMIT) $(LAYOUT) scripts/level_timing.tcl > $(LEVEL_SLACK)/$(1)_$$run.log 2>&1 \
+		|| echo "the session ended with $$?, log in $(LEVEL_SLACK)/$(1)_$$run.log"; \
+done;
+endef
 
 level-slack: check-parasitics
 	@mkdir -p $(LEVEL_SLACK)
 	@rm -f $(LEVEL_SLACK)/*.txt
-	@for level in $(LEVELS); do \
-		for run in $(FLAT_RUNS); do \
-			mode=$${run%%_*}; \
-			corner=$${run#*_}; \
-			case $$corner in ss*) bound=max;; *) bound=min;; esac; \
-			echo "timing $$level in $$mode at $$corner"; \
-			LEVEL=$$level MODE=$$mode CORNER=$$corner THREADS=$(THREADS) BUILD_ROOT=$(BUILD) \
-			DATA=$(LEVEL_SLACK)/$${level}_$$run.txt NETLIST=$(CHECKS)/level/$$level.v \
-			SPEF=$(CHECKS)/level/$${level}_$$bound.spef GROUP_LIB=$(BUILD)/trg_group/trg_group_$$corner.lib \
-			CONSTRAINTS=$(LEVEL_CONSTRAINTS) \
-			timeout $(CHECK_TIME_LIMIT) $(LAYOUT) scripts/level_timing.tcl > $(LEVEL_SLACK)/$${level}_$$run.log 2>&1 \
-				|| echo "the session ended with $$?, log in $(LEVEL_SLACK)/$${level}_$$run.log"; \
-		done; \
-	done
+	@$(foreach level,$(LEVELS),$(call level_sessions,$(level)))
 	$(PYTHON) scripts/level_slack.py --data $(LEVEL_SLACK) --levels $(CHECKS)/level/levels.json \
-		--table $(LEVEL_SLACK)/level_slack.txt --rst $(LEVEL_RST) --budget-rst $(LEVEL_BUDGET_RST) --run "$(REPORT_RUN)"
+		$(addprefix --level ,$(LEVELS)) --table $(LEVEL_SLACK)/level_slack.txt --rst $(LEVEL_RST) \
+		$(foreach top,$(filter-out marina_trg,$(TOPS)),--own-rst $(top)=$(call level_rst,$(top))) \
+		--budget-rst $(LEVEL_BUDGET_RST) --run "$(REPORT_RUN)"
 
-# The check must fail on the partition's functional constraints with 1.0 ns of setup uncertainty
+# The check must fail on the partition's functional constraints with 1.0 ns of setup uncertainty, and on the
+# derivative's with 1.5 ns
 LEVEL_SLACK_CASE := tests/cases/level_slack_uncertainty.sed
+LEVEL_SLACK_DERIVATIVE_CASE := tests/cases/level_slack_uncertainty_d256.sed
 level-slack-case: check-parasitics
 	@rm -rf $(LEVEL_SLACK)/case
 	@mkdir -p $(LEVEL_SLACK)/case/constraints
 	@cp $(LEVEL_CONSTRAINTS)/*.sdc $(LEVEL_SLACK)/case/constraints/
 	@sed -i -f $(LEVEL_SLACK_CASE) $(LEVEL_SLACK)/case/constraints/trg_group_func.sdc
+	@sed -i -f $(LEVEL_SLACK_DERIVATIVE_CASE) $(LEVEL_SLACK)/case/constraints/marina_trg_d256_func.sdc
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) level-slack LEVEL_SLACK=$(LEVEL_SLACK)/case \
 		LEVEL_CONSTRAINTS=$(LEVEL_SLACK)/case/constraints LEVEL_RST=$(LEVEL_SLACK)/case/level_slack.rst \
 		LEVEL_BUDGET_RST=$(LEVEL_SLACK)/case/budgets_partition.inc \
 		> $(LEVEL_SLACK)/case/check.log 2>&1; \
 	status=$$?; \
 	grep -E '^(FAIL|level-slack)' $(LEVEL_SLACK)/case/check.log; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL trg_group func ss_100C_1v60 flip-flops: .*setup -' $(LEVEL_SLACK)/case/check.log; then \
-		echo "level-slack-case: PASS, the check failed on the negative setup slack"; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL trg_group func ss_100C_1v60 flip-flops: .*setup -' $(LEVEL_SLACK)/case/check.log \
+			&& grep -q '^FAIL marina_trg_d256 func ss_100C_1v60 flip-flops: .*setup -' $(LEVEL_SLACK)/case/check.log; then \
+		echo "level-slack-case: PASS, the check failed on the negative setup slack of the partition and the derivative"; \
 	else \
 		echo "level-slack-case: FAIL, the check ended with $$status"; \
 		exit 1; \

@@ -5,14 +5,15 @@ set corner $::env(CORNER)
 set_thread_count $::env(THREADS)
 
 # DESIGN
-# One level alone with its own parasitics. The top sees each partition as the timing view that it was built with.
+# One level alone with its own parasitics. A top sees each partition as the timing view that it was built with and
+# its own delay-line macro, and every top is the module marina_trg.
 read_liberty [dict get $cell_libs $corner]
-read_liberty $sram_lib
-if {$level eq "marina_trg"} {
+if {$level ne "trg_group"} {
+    read_liberty $::env(SRAM_LIB)
     read_liberty $::env(GROUP_LIB)
 }
 read_verilog $::env(NETLIST)
-link_design $level
+link_design [expr {$level eq "trg_group" ? $level : "marina_trg"}]
 read_spef $::env(SPEF)
 
 set ::clock_tree_built 1
