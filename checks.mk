@@ -473,25 +473,33 @@ check-bench-lists-derivative-case:
 	fi
 
 # HOLD NEED AND HOLD CELLS BY PATH CLASS
-# The top before hold repair at ff and ss, and the cells that the repairs left in the routed top, in both modes
+# Each top before hold repair at ff and ss, and the cells that the repairs left in the routed top, in both modes.
+# Each top other than marina_trg keeps its records in a folder of its own name.
 HOLD_CLASSES := $(CHECKS)/hold_classes
 HOLD_CLASS_RUNS := 6_cts_tree:ff_n40C_1v95 6_cts_tree:ss_100C_1v60 9_final:ff_n40C_1v95
+hold_classes_folder = $(if $(filter marina_trg,$(1)),$(HOLD_CLASSES),$(CHECKS)/$(1)/hold_classes)
+
+# The sessions and the table of one top: $(1) top, $(2) its folder
+define hold_class_runs
+mkdir -p $(2); \
+for run in $(HOLD_CLASS_RUNS); do \
+	stage=$${run%%:*}; \
+	corner=$${run#*:}; \
+	echo "hold classes of $(1) $$stage at $$corner"; \
+	LEVEL=$(1) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) STAGE=$$stage CORNER=$$corner \
+	RC_RULES=$$(case $$corner in ss*) echo $(call rc_rules,ss_100C_1v60);; *) echo $(call rc_rules,ff_n40C_1v95);; esac) \
+	DATA=$(2)/$${stage}_$$corner.txt timeout $(CHECK_TIME_LIMIT) $(LAYOUT) scripts/hold_classes.tcl \
+		> $(2)/$${stage}_$$corner.log 2>&1 \
+		|| { echo "hold-classes: FAIL, the session ended with $$?, log in $(2)/$${stage}_$$corner.log"; exit 1; }; \
+done; \
+$(PYTHON) scripts/hold_classes.py --level $(1) --need ff=$(2)/6_cts_tree_ff_n40C_1v95.txt \
+	ss=$(2)/6_cts_tree_ss_100C_1v60.txt --cells $(2)/9_final_ff_n40C_1v95.txt > $(2)/table.txt \
+	|| { cat $(2)/table.txt; exit 1; }; \
+cat $(2)/table.txt;
+endef
 
 hold-classes:
-	@mkdir -p $(HOLD_CLASSES)
-	@for run in $(HOLD_CLASS_RUNS); do \
-		stage=$${run%%:*}; \
-		corner=$${run#*:}; \
-		echo "hold classes of marina_trg $$stage at $$corner"; \
-		LEVEL=marina_trg BUILD_ROOT=$(BUILD) THREADS=$(THREADS) STAGE=$$stage CORNER=$$corner \
-		RC_RULES=$$(case $$corner in ss*) echo $(call rc_rules,ss_100C_1v60);; *) echo $(call rc_rules,ff_n40C_1v95);; esac) \
-		DATA=$(HOLD_CLASSES)/$${stage}_$$corner.txt timeout $(CHECK_TIME_LIMIT) $(LAYOUT) scripts/hold_classes.tcl \
-			> $(HOLD_CLASSES)/$${stage}_$$corner.log 2>&1 \
-			|| { echo "hold-classes: FAIL, the session ended with $$?, log in $(HOLD_CLASSES)/$${stage}_$$corner.log"; exit 1; }; \
-	done
-	$(PYTHON) scripts/hold_classes.py --need ff=$(HOLD_CLASSES)/6_cts_tree_ff_n40C_1v95.txt \
-		ss=$(HOLD_CLASSES)/6_cts_tree_ss_100C_1v60.txt --cells $(HOLD_CLASSES)/9_final_ff_n40C_1v95.txt \
-		| tee $(HOLD_CLASSES)/table.txt
+	@$(foreach top,$(TOPS),$(call hold_class_runs,$(top),$(call hold_classes_folder,$(top))))
 
 # SRAM PIN SLEW
 # The routed top's transitions at the SRAM address and mask pins at each corner, against the macro's 0.04 ns

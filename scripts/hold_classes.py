@@ -28,20 +28,22 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--need", nargs="+", required=True, help="CORNER=FILE before hold repair")
     parser.add_argument("--cells", required=True, help="FILE of the routed database")
+    parser.add_argument("--level", default="marina_trg", help="the level that the files describe")
     arguments = parser.parse_args()
+    level = arguments.level
     try:
         needs = {entry.split("=", 1)[0]: read(entry.split("=", 1)[1])[0] for entry in arguments.need}
         cells = read(arguments.cells)[1]
     except (OSError, ValueError, IndexError) as error:
-        print(f"hold-classes: FAIL, {error}")
+        print(f"hold-classes {level}: FAIL, {error}")
         return 1
     corners = list(needs)
-    header = f"{'mode':6s} {'class':19s} " + " ".join(f"{'need ' + corner:>32s}" for corner in corners) + \
-        f" {'hold cells':>18s}"
+    header = f"{'level':{len(level)}s} {'mode':6s} {'class':19s} " + \
+        " ".join(f"{'need ' + corner:>32s}" for corner in corners) + f" {'hold cells':>18s}"
     print(header)
     for mode in ("func", "shift"):
         for kind in CLASSES:
-            row = f"{mode:6s} {kind:19s} "
+            row = f"{level} {mode:6s} {kind:19s} "
             for corner in corners:
                 values = needs[corner].get((mode, kind), [])
                 text = f"{len(values)} ends, worst {min(values):.3f}, median {statistics.median(values):.3f}" \
