@@ -502,14 +502,13 @@ hold-classes:
 	@$(foreach top,$(TOPS),$(call hold_class_runs,$(top),$(call hold_classes_folder,$(top))))
 
 # SRAM PIN SLEW
-# The routed top's transitions at the SRAM address and mask pins at each corner, against the macro's 0.04 ns
+# Each routed top's transitions at the SRAM address and mask pins at each corner, against the macro's 0.04 ns, which
+# both the 2 KB and the 1 KB macro give
 sram-pin-slew:
-	@for corner in $(CORNERS); do \
-		LEVEL=marina_trg BUILD_ROOT=$(BUILD) THREADS=$(THREADS) CORNER=$$corner \
-		RC_RULES=$$(case $$corner in ss*) echo $(call rc_rules,ss_100C_1v60);; ff*) echo $(call rc_rules,ff_n40C_1v95);; *) echo $(call rc_rules,tt_025C_1v80);; esac) \
+	@$(foreach top,$(TOPS),$(foreach corner,$(CORNERS),\
+		LEVEL=$(top) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) CORNER=$(corner) RC_RULES=$(call rc_rules,$(corner)) \
 		timeout $(CHECK_TIME_LIMIT) $(LAYOUT) scripts/sram_pin_slew.tcl 2>&1 | grep '^sram pin slew' \
-			|| { echo "sram-pin-slew: FAIL, no figure at $$corner"; exit 1; }; \
-	done
+			|| { echo "sram-pin-slew: FAIL, no figure of $(top) at $(corner)"; exit 1; };))
 
 # SUPPLY CURRENT DENSITY
 # The currents of sign-off's IR drop run of each level against the technology LEF's average current limits, and

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-# Worst transition at the SRAM address and mask pins of the routed top at one corner, and how many exceed the
+# Worst transition at the SRAM address and mask pins of a routed top at one corner, and how many exceed the
 # macro's own 0.04 ns limit
 set corner $::env(CORNER)
 read_lef $tech_lef
@@ -35,4 +35,4 @@ foreach pin $pins {
         incr over
     }
 }
-puts [format "sram pin slew %s: %d pins, worst %.3f ns at %s, %d over 0.04 ns" $corner [llength $pins] $worst $worst_pin $over]
+puts [format "sram pin slew %s %s: %d pins, worst %.3f ns at %s, %d over 0.04 ns" $level $corner [llength $pins] $worst $worst_pin $over]
