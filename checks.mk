@@ -5,6 +5,11 @@ CHECKS := $(BUILD)/checks
 top_checks = $(CHECKS)$(if $(filter-out marina_trg,$(1)),/$(1))
 PYTHON ?= python3
 CHECK_TIME_LIMIT ?= 600
+# Sign-off's folder of a level: $(2)/LEVEL, where make signoff leaves it under BUILD/signoff, unless SIGNOFF_RUNS
+# gives the level a folder of its own (LEVEL=FOLDER), such as a run of some groups alone. $(1) level, $(2) the
+# report's folder of runs.
+SIGNOFF_RUNS ?=
+signoff_run = $(or $(patsubst $(1)=%,%,$(filter $(1)=%,$(SIGNOFF_RUNS))),$(2)/$(1))
 PLACED_STAGE ?= 5_place
 CLOCK_TREE_STAGE ?= 6_cts
 ROUTED_STAGES ?= 8_route 9_final
@@ -338,21 +343,27 @@ check-gatesim-case:
 
 # PATH CLASSES
 # The worst setup path of each pair of register groups on a sign-off run's layout and parasitics, in func at ss,
-# with its depth in cells, its time in cells and in wires, and the wires' share of the load that its cells drive
+# with its depth in cells, its time in cells and in wires, and the wires' share of the load that its cells drive.
+# Each level's run is PATH_CLASSES_RUN/LEVEL unless SIGNOFF_RUNS gives it another folder, and each top reads the
+# kit's Liberty of its own delay-line macro, as sign-off does.
 PATH_CLASSES_RUN ?= $(BUILD)/signoff
 PATH_CLASSES_SLACK ?= 0.6
 
+# The session of one level: $(1) level
+define path_class_run
+echo "path classes of $(1) within $(PATH_CLASSES_SLACK) ns"; \
+LEVEL=$(1) SIGNOFF_RUN=$(call signoff_run,$(1),$(PATH_CLASSES_RUN)) CORNER=ss_100C_1v60 MODE=func CONSTRAINTS=constraints \
+$(if $(sram_$(1)),SRAM_LIB=$(SRAM_DIR)/lib/$(sram_$(1))_TT_1p8V_25C.lib) \
+GROUP_LIB=$(BUILD)/trg_group/trg_group_ss_100C_1v60.lib SLACK_LIMIT=$(PATH_CLASSES_SLACK) \
+DATA=$(CHECKS)/path_classes/$(1).txt timeout $(CHECK_TIME_LIMIT) $(OPENROAD) -exit -no_splash \
+	-threads $(THREADS) scripts/path_classes.tcl > $(CHECKS)/path_classes/$(1).log 2>&1 \
+	|| { echo "path-classes: FAIL, the session ended with $$?, log in $(CHECKS)/path_classes/$(1).log"; exit 1; }; \
+sort -t'|' -k3 -g $(CHECKS)/path_classes/$(1).txt | column -t -s'|' | sed 's/^/$(1)  /';
+endef
+
 path-classes:
 	@mkdir -p $(CHECKS)/path_classes
-	@for level in $(LEVELS); do \
-		echo "path classes of $$level within $(PATH_CLASSES_SLACK) ns"; \
-		LEVEL=$$level SIGNOFF_RUN=$(PATH_CLASSES_RUN)/$$level CORNER=ss_100C_1v60 MODE=func CONSTRAINTS=constraints \
-		GROUP_LIB=$(BUILD)/trg_group/trg_group_ss_100C_1v60.lib SLACK_LIMIT=$(PATH_CLASSES_SLACK) \
-		DATA=$(CHECKS)/path_classes/$$level.txt timeout $(CHECK_TIME_LIMIT) $(OPENROAD) -exit -no_splash \
-			-threads $(THREADS) scripts/path_classes.tcl > $(CHECKS)/path_classes/$$level.log 2>&1 \
-			|| { echo "path-classes: FAIL, the session ended with $$?, log in $(CHECKS)/path_classes/$$level.log"; exit 1; }; \
-		sort -t'|' -k3 -g $(CHECKS)/path_classes/$$level.txt | column -t -s'|'; \
-	done
+	@$(foreach level,$(LEVELS),$(call path_class_run,$(level)))
 
 # POWER AND AREA BY GROUP
 # Where each level's power on sign-off's workload goes by group of cells, and where its cell area goes by class on

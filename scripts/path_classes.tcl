@@ -7,7 +7,9 @@ set level $::env(LEVEL)
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 suppress_message STA 1212
 read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-read_liberty $kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+if {[info exists ::env(SRAM_LIB)]} {
+    read_liberty $::env(SRAM_LIB)
+}
 if {[info exists ::env(GROUP_LIB)]} {
     read_liberty $::env(GROUP_LIB)
 }
