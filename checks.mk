@@ -17,7 +17,7 @@ ROUTED_STAGES ?= 8_route 9_final
 .PHONY: checks check-floorplan check-floorplan-case check-scan check-reset check-clocks check-flat check-hold-buffers pending-rows-case
 .PHONY: check-gatesim check-gatesim-case path-classes check-levels check-parasitics check-flat-timing flat-report flat-report-case level-slack level-slack-case hold-classes sram-pin-slew power-current power-current-case
 .PHONY: power-area power-area-case check-bench-lists check-bench-lists-case check-bench-lists-derivative-case wire-estimate wire-estimate-case
-.PHONY: macro-pin-sides macro-pin-sides-case
+.PHONY: macro-pin-sides macro-pin-sides-case bus-repeaters
 .PHONY: tree-layers tree-layers-case
 
 # Every check runs, also after one has failed
@@ -587,6 +587,26 @@ wire-estimate-case:
 		echo "wire-estimate-case: FAIL, the check ended with $$status"; \
 		exit 1; \
 	fi
+
+# LONG BUSES AND THEIR REPEATERS
+# Each routed top's capture, sample, read and trace buses traced bit by bit through their repeaters: repeaters per
+# bit, where they sit, the routed layers, slew, load, slack and power, on sign-off's timing and power of the top and
+# its own sessions with the hand-off SDC of each corner. Each top's run is BUS_REPEATERS_SIGNOFF/TOP unless
+# SIGNOFF_RUNS gives it another folder, and the report goes to bus_repeaters/report.md in the top's folder of checks.
+BUS_REPEATERS_SIGNOFF ?= $(BUILD)/signoff
+
+bus-repeaters:
+	@status=0; \
+	$(foreach top,$(TOPS),mkdir -p $(call top_checks,$(top))/bus_repeaters; \
+		$(PYTHON) scripts/bus_repeaters.py --build $(BUILD) --level $(top) \
+			--power $(call signoff_run,$(top),$(BUS_REPEATERS_SIGNOFF))/power/instances.tsv \
+			--timing $(call signoff_run,$(top),$(BUS_REPEATERS_SIGNOFF))/timing/func --openroad $(OPENROAD) \
+			--threads $(THREADS) --time-limit $(CHECK_TIME_LIMIT) --work $(call top_checks,$(top))/bus_repeaters \
+			--report $(call top_checks,$(top))/bus_repeaters/report.md > $(call top_checks,$(top))/bus_repeaters/report.log; \
+		code=$$?; \
+		grep -E '^(FAIL|bus-repeaters)' $(call top_checks,$(top))/bus_repeaters/report.log | sed 's/^/$(top) /'; \
+		[ $$code -eq 0 ] || status=1;) \
+	exit $$status
 
 # MACRO PIN SIDES
 # The pin sides, supply ring and open met4 of a kit macro after the bank's turn

@@ -29,6 +29,10 @@ def stage_bit(instance, pin):
     return bit if bit < 285 else None
 
 
+# From release 3.0 on each delay-line macro sits in a block that the line depth chooses
+LINE_MACRO = r"(?:line_macro\.)?"
+TAG_MACRO = r"(?:tag_macro\.)?"
+
 # The capture bus runs over the partitions and the bank with its repeaters in the logic column and the column gaps
 # only. The other buses may also take one in the east region. The row gaps are placement blockages.
 CAPTURE_REGIONS = {"logic column", "column gap 1", "column gap 2"}
@@ -44,9 +48,10 @@ BUSES = [
      "loads": [(rf"u_delay_line\.sample_write_data{REGISTER}", r"D", register_bit)],
      "repeater_regions": CELL_REGIONS},
     {"name": "read", "title": "SRAM dout1 to the read-data stage", "width": 288,
-     "drivers": [(r"u_delay_line\.sample_bank\[(\d)\]\.u_sram\.u_macro", r"dout1\[(\d+)\]",
+     "drivers": [(rf"u_delay_line\.sample_bank\[(\d)\]\.{LINE_MACRO}u_sram\.u_macro", r"dout1\[(\d+)\]",
                   lambda instance, pin: 32 * int(instance[1]) + int(pin[1])),
-                 (r"u_delay_line\.u_tag_sram\.u_macro", r"dout1\[(\d+)\]", lambda instance, pin: 256 + int(pin[1]))],
+                 (rf"u_delay_line\.{TAG_MACRO}u_tag_sram\.u_macro", r"dout1\[(\d+)\]",
+                  lambda instance, pin: 256 + int(pin[1]))],
      "loads": [(rf"u_delay_line\.read_data_stage{REGISTER}", r"D", register_bit)],
      "repeater_regions": CELL_REGIONS},
     {"name": "trace", "title": "read-data stage to the trace output registers", "width": 285,
@@ -502,9 +507,19 @@ def read_signoff_slack(path, check):
     return slack
 
 
+SOURCED = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$", re.M)
+
+
+def constraint_text(path):
+    """The constraints with each file that they source from beside them (the derivative's take marina_trg's) in
+    place"""
+    text = open(path).read()
+    return SOURCED.sub(lambda match: constraint_text(os.path.join(os.path.dirname(path), match.group(1))), text)
+
+
 def read_derates(path):
     """Early and late derates, each general and per library cell, and the design's slew limit"""
-    text = open(path).read()
+    text = constraint_text(path)
     derates = {}
     for side in ("early", "late"):
         general = re.search(rf"set_timing_derate\s+-{side}\s+([\d.]+)\s*$", text, re.M)
