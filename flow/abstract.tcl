@@ -25,15 +25,28 @@ foreach lib [dict get $macro_libs $view] {
 read_db $build/$source_stage.odb
 
 # The model must not count the port drivers into its arcs, and keeps the mode ports free so that the level above
-# sees its checks in both modes
-set in [open constraints/${level}_func.sdc]
+# sees its checks in both modes. A file that the constraints source from beside them (the derivative's take
+# marina_trg's) is copied in place, since the copy no longer lies beside it.
+proc constraint_lines {path} {
+    set in [open $path]
+    set lines {}
+    foreach line [split [read $in] \n] {
+        if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $line -> name]} {
+            lappend lines {*}[constraint_lines [file join [file dirname $path] $name]]
+        } else {
+            lappend lines $line
+        }
+    }
+    close $in
+    return $lines
+}
+
 set out [open $view_dir/${level}_$view.sdc w]
-foreach line [split [read $in] \n] {
+foreach line [constraint_lines constraints/${level}_func.sdc] {
     if {![regexp {^\s*(set_driving_cell|set_case_analysis)\s} $line]} {
         puts $out $line
     }
 }
-close $in
 close $out
 
 # The routed level is timed on the parasitics of its corner, behind the tree, where its port budgets count from the

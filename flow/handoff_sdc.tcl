@@ -150,6 +150,12 @@ proc ::handoff::read_constraints {file} {
             continue
         }
 
+        # A file that the constraints source from beside them (the derivative's take marina_trg's) is read in place
+        if {[regexp {^source\s+\[file join \[file dirname \[info script\]\] (\S+)\]$} $statement -> name]} {
+            read_constraints [file join [file dirname $file] $name]
+            continue
+        }
+
         if {[regexp {^source\s+(\S*/signoff/sdc\.tcl)$} $statement -> helper]} {
             uplevel #0 [list source $helper]
             wrap_helper
