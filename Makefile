@@ -434,14 +434,17 @@ handoff_liberty = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_
 handoff_lef = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
 	$(if $(filter $(TOPS),$(1)),$(BUILD)/kit/$(sram_$(1)).lef $(HANDOFF)/trg_group/trg_group.lef)
 
+# Every top is the module marina_trg in its hand-off netlist
+handoff_module = $(if $(filter $(TOPS),$(1)),marina_trg,$(1))
+
 # Both sessions of one level, mode and corner: $(1) level, $(2) mode, $(3) corner, $(4) folder of the level's
 # hand-off SDC files, $(5) data folder
 handoff_timing = echo "timing $(1) $(2) at $(3)"; \
-	LEVEL=$(1) VIEWS=$(HANDOFF)/$(1) LIBERTY="$(call handoff_liberty,$(1),$(3))" SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
+	LEVEL=$(1) MODULE=$(call handoff_module,$(1)) VIEWS=$(HANDOFF)/$(1) LIBERTY="$(call handoff_liberty,$(1),$(3))" SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
 	CONSTRAINTS=handoff SDC=$(4)/$(1)_$(2)_$(3).sdc DATA=$(5)/handoff_$(1)_$(2)_$(3).txt \
 	timeout $(HANDOFF_TIME_LIMIT) $(STA) -no_splash -exit -threads $(THREADS) scripts/check_handoff_timing.tcl \
 		> $(5)/handoff_$(1)_$(2)_$(3).log 2>&1 || echo "the hand-off SDC's session ended with $$?"; \
-	LEVEL=$(1) VIEWS=$(HANDOFF)/$(1) LIBERTY="$(call handoff_liberty,$(1),$(3))" SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
+	LEVEL=$(1) MODULE=$(call handoff_module,$(1)) VIEWS=$(HANDOFF)/$(1) LIBERTY="$(call handoff_liberty,$(1),$(3))" SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
 	CONSTRAINTS=project SDC=constraints/$(1)_$(2).sdc DATA=$(5)/project_$(1)_$(2)_$(3).txt LEF="$(call handoff_lef,$(1))" \
 	timeout $(HANDOFF_TIME_LIMIT) $(OPENROAD) -no_splash -no_init -exit -threads $(THREADS) scripts/check_handoff_timing.tcl \
 		> $(5)/project_$(1)_$(2)_$(3).log 2>&1 || echo "the project constraints' session ended with $$?";
@@ -470,11 +473,12 @@ handoff-check-timing:
 	@$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
 		$(call handoff_timing,$(level),$(mode),$(corner),$(HANDOFF)/$(level),$(HANDOFF_CHECK)/timing))))
 	$(PYTHON) scripts/check_handoff_timing.py --data $(HANDOFF_CHECK)/timing --sdc $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) \
+		$(foreach level,$(LEVELS),--report $(level)=$(call signoff_run,$(level),$(HANDOFF_SIGNOFF))/report.json) \
 		--levels $(LEVELS) --modes $(HANDOFF_MODES) --corners $(CORNERS)
 
 handoff-check-layout:
 	@status=0; \
-	$(foreach top,$(TOPS),$(KLAYOUT_PYTHON) scripts/check_handoff_layout.py --gds $(HANDOFF)/$(top)/$(top).gds \
+	$(foreach top,$(TOPS),$(KLAYOUT_PYTHON) scripts/check_handoff_layout.py --level $(top) --gds $(HANDOFF)/$(top)/$(top).gds \
 		--lef $(HANDOFF)/$(top)/$(top).lef \
 		--instances trg_group=4:$(HANDOFF)/trg_group/trg_group.lef:$(HANDOFF)/trg_group/trg_group.gds \
 		--instances $(sram_$(top))=9:$(BUILD)/kit/$(sram_$(top)).lef || status=1;) \
@@ -485,14 +489,15 @@ handoff-check-layout:
 # The timing check must fail on the top's hand-off SDC files with the clock arrival taken out of the ring inputs'
 # hold budget, and on sign-off figures without the top's functional hold at ff. The layout check must fail on a
 # copy of the top's GDS with one SRAM left out, the partition's cell emptied, the clk label moved off its pin and
-# the scan_en label renamed.
+# the scan_en label renamed. The faults go into marina_trg's hand-off alone, since every top's SDC and GDS come from
+# the same scripts and are judged by the same checks.
 HANDOFF_CASE := $(HANDOFF_CHECK)/case
 handoff-check-cases:
 	@rm -rf $(HANDOFF_CASE)
 	@mkdir -p $(HANDOFF_CASE)/sdc/marina_trg $(HANDOFF_CASE)/timing
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),sed -f tests/cases/handoff_sdc_ring_hold.sed \
 		$(HANDOFF)/marina_trg/marina_trg_$(mode)_$(corner).sdc > $(HANDOFF_CASE)/sdc/marina_trg/marina_trg_$(mode)_$(corner).sdc;))
-	@sed -f tests/cases/handoff_report_missing.sed $(HANDOFF_SIGNOFF)/marina_trg/report.json > $(HANDOFF_CASE)/report.json
+	@sed -f tests/cases/handoff_report_missing.sed $(call signoff_run,marina_trg,$(HANDOFF_SIGNOFF))/report.json > $(HANDOFF_CASE)/report.json
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
 		$(call handoff_timing,marina_trg,$(mode),$(corner),$(HANDOFF_CASE)/sdc/marina_trg,$(HANDOFF_CASE)/timing)))
 	@$(PYTHON) scripts/check_handoff_timing.py --data $(HANDOFF_CASE)/timing --sdc $(HANDOFF_CASE)/sdc \
@@ -513,12 +518,12 @@ handoff-check-cases:
 	@$(KLAYOUT_PYTHON) scripts/check_handoff_layout.py --gds $(HANDOFF_CASE)/marina_trg.gds \
 		--lef $(HANDOFF)/marina_trg/marina_trg.lef \
 		--instances trg_group=4:$(HANDOFF)/trg_group/trg_group.lef:$(HANDOFF)/trg_group/trg_group.gds \
-		--instances $(SRAM)=9:$(BUILD)/kit/$(SRAM).lef > $(HANDOFF_CASE)/layout.log; \
+		--instances $(sram_marina_trg)=9:$(BUILD)/kit/$(sram_marina_trg).lef > $(HANDOFF_CASE)/layout.log; \
 	status=$$?; \
 	grep '^FAIL' $(HANDOFF_CASE)/layout.log; \
 	if [ $$status -eq 1 ] && [ $$(grep -c -e '^FAIL marina_trg pin names: .*no label for 1 (scan_en), no LEF pin for 1 (scan_enable)' \
 			-e '^FAIL marina_trg pin positions and layers: 1 labels off their LEF pin, first clk ' \
-			-e '^FAIL marina_trg instances of $(SRAM): 8 (expected 9)' \
+			-e '^FAIL marina_trg instances of $(sram_marina_trg): 8 (expected 9)' \
 			-e '^FAIL marina_trg trg_group cell: .*without drawn metal' $(HANDOFF_CASE)/layout.log) -eq 4 ]; then \
 		echo "handoff-check-cases: PASS, the layout check failed on the SRAM, the partition cell and both labels"; \
 	else \

@@ -161,6 +161,7 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--instances", action="append", default=[], metavar="CELL=COUNT:LEF[:GDS]",
                         help="cell placed COUNT times in the top cell, with its LEF and optionally its own GDS")
+    parser.add_argument("--level", help="the level that the lines name, by default the GDS top cell's name")
     arguments = parser.parse_args()
 
     layout = db.Layout()
@@ -174,7 +175,8 @@ def main():
         report(False, f"{arguments.gds}: {len(tops)} top cells ({', '.join(cell.name for cell in tops)})")
         return 1
     top = tops[0]
-    label = top.name
+    # Every top's cell is marina_trg, so a top other than marina_trg is named by its level
+    label = arguments.level or top.name
 
     try:
         check_pins(layout, top, label, arguments.lef)

@@ -87,10 +87,19 @@ def statements(text):
     return items
 
 
+SOURCED = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$", re.M)
+
+
+def constraint_text(path):
+    """The constraints with each file that they source from beside them (the derivative's take marina_trg's) in
+    place, as the hand-off SDC holds it"""
+    return SOURCED.sub(lambda match: constraint_text(path.parent / match.group(1)), path.read_text())
+
+
 def check_text(label, constraints, handoff):
     """The hand-off SDC holds every comment and every command of the constraints that the helper does not reach, in
     their order, and names neither the helper nor its procs."""
-    wanted = [item for item in statements(constraints.read_text()) if not HELPER_WORDS.search(item)]
+    wanted = [item for item in statements(constraint_text(constraints)) if not HELPER_WORDS.search(item)]
     found = statements(handoff.read_text())
     position = 0
     missing = []

@@ -11,7 +11,7 @@ foreach library $::env(LIBERTY) {
     read_liberty $library
 }
 read_verilog $views/$level.v
-link_design $level
+link_design $::env(MODULE)
 
 # CONSTRAINTS
 # The hand-off SDC is read alone. The project's constraints take their port budgets from the mean arrival
