@@ -554,29 +554,42 @@ power-current-case:
 	fi
 
 # WIRE ESTIMATES
-# Wire delays along the top's long buses and on each level's worst setup paths at ss, with the placement estimate
+# Wire delays along each top's long buses and on each level's worst setup paths at ss, with the placement estimate
 # on the platform's wire values and on those of the routed layer mix, and with the global routes on the final
 # placement, each against sign-off's extraction, and the cells that each stage added, removed and resized. The
-# sessions run two at a time.
+# partition is measured with marina_trg, and each other top alone in a folder of its own name. Each level's run is
+# WIRE_ESTIMATE_SIGNOFF/LEVEL unless SIGNOFF_RUNS gives it another folder. The sessions run two at a time.
 WIRE_ESTIMATE := $(CHECKS)/wire_estimate
 WIRE_ESTIMATE_SIGNOFF ?= $(BUILD)/signoff
+WIRE_ESTIMATE_SESSIONS ?= 2
+wire_estimate_folder = $(if $(filter marina_trg,$(1)),$(WIRE_ESTIMATE),$(CHECKS)/$(1)/wire_estimate)
+wire_estimate_levels = $(if $(filter marina_trg,$(1)),$(filter trg_group,$(LEVELS)) $(1),$(1))
 
 wire-estimate wire-estimate-case: THREADS = 4
 wire-estimate:
-	LAYOUT="$(LAYOUT)" $(PYTHON) scripts/wire_estimate.py --build $(BUILD) --signoff $(WIRE_ESTIMATE_SIGNOFF) \
-		--out $(WIRE_ESTIMATE) --rc-script $(PLATFORM_DIR)/setRC.tcl --threads $(THREADS) --sessions 2 \
-		--time-limit $(CHECK_TIME_LIMIT)
+	@status=0; \
+	$(foreach top,$(TOPS),LAYOUT="$(LAYOUT)" $(PYTHON) scripts/wire_estimate.py --build $(BUILD) \
+		--signoff $(WIRE_ESTIMATE_SIGNOFF) $(foreach level,$(call wire_estimate_levels,$(top)),\
+			--run $(level)=$(call signoff_run,$(level),$(WIRE_ESTIMATE_SIGNOFF))) \
+		--levels "$(call wire_estimate_levels,$(top))" --tops $(top) --out $(call wire_estimate_folder,$(top)) \
+		--rc-script $(PLATFORM_DIR)/setRC.tcl --threads $(THREADS) --sessions $(WIRE_ESTIMATE_SESSIONS) \
+		--time-limit $(CHECK_TIME_LIMIT) || status=1;) \
+	exit $$status
 
-# The check must fail on a copy of sign-off's parasitics whose top SPEF stops halfway
+# The check must fail on a copy of sign-off's parasitics whose top SPEF stops halfway, after the last whole net of
+# its first half, so that the copy still reads and the nets after it have no parasitics
 WIRE_ESTIMATE_CASE := $(WIRE_ESTIMATE)/case
 wire-estimate-case:
 	@rm -rf $(WIRE_ESTIMATE_CASE)
-	@for level in $(LEVELS); do mkdir -p $(WIRE_ESTIMATE_CASE)/signoff/$$level/parasitics; done
-	@cp $(WIRE_ESTIMATE_SIGNOFF)/trg_group/parasitics/ss_100C_1v60.spef $(WIRE_ESTIMATE_CASE)/signoff/trg_group/parasitics/
-	@spef=$(WIRE_ESTIMATE_SIGNOFF)/marina_trg/parasitics/ss_100C_1v60.spef; \
-		head -n $$(( $$(wc -l < $$spef) / 2 )) $$spef > $(WIRE_ESTIMATE_CASE)/signoff/marina_trg/parasitics/ss_100C_1v60.spef
+	@for level in trg_group marina_trg; do mkdir -p $(WIRE_ESTIMATE_CASE)/signoff/$$level/parasitics; done
+	@cp $(call signoff_run,trg_group,$(WIRE_ESTIMATE_SIGNOFF))/parasitics/ss_100C_1v60.spef \
+		$(WIRE_ESTIMATE_CASE)/signoff/trg_group/parasitics/
+	@spef=$(call signoff_run,marina_trg,$(WIRE_ESTIMATE_SIGNOFF))/parasitics/ss_100C_1v60.spef; \
+		last=$$(head -n $$(( $$(wc -l < $$spef) / 2 )) $$spef | grep -n '^\*END' | tail -n 1 | cut -d: -f1); \
+		head -n $$last $$spef > $(WIRE_ESTIMATE_CASE)/signoff/marina_trg/parasitics/ss_100C_1v60.spef
 	@LAYOUT="$(LAYOUT)" $(PYTHON) scripts/wire_estimate.py --build $(BUILD) --signoff $(WIRE_ESTIMATE_CASE)/signoff \
-		--out $(WIRE_ESTIMATE_CASE) --rc-script $(PLATFORM_DIR)/setRC.tcl --threads $(THREADS) --sessions 2 \
+		--levels "trg_group marina_trg" --tops marina_trg --out $(WIRE_ESTIMATE_CASE) \
+		--rc-script $(PLATFORM_DIR)/setRC.tcl --threads $(THREADS) --sessions $(WIRE_ESTIMATE_SESSIONS) \
 		--time-limit $(CHECK_TIME_LIMIT) > $(WIRE_ESTIMATE_CASE)/check.log 2>&1; \
 	status=$$?; \
 	grep -E '^(FAIL|wire-estimate)' $(WIRE_ESTIMATE_CASE)/check.log; \

@@ -98,9 +98,9 @@ def layer_mix(def_file, tech_lef, rc_script):
 
 
 # BUSES
-def bus_hops(build, def_file):
-    """Each traced bit of the top's long buses: its load pin and the driver-to-load pin pairs along it"""
-    data = bus_repeaters.load_design(types.SimpleNamespace(level="marina_trg", build=build, def_file=def_file))
+def bus_hops(build, level, def_file):
+    """Each traced bit of a top's long buses: its load pin and the driver-to-load pin pairs along it"""
+    data = bus_repeaters.load_design(types.SimpleNamespace(level=level, build=build, def_file=def_file))
     repeaters = {name: ends for name, macro in data["library"].macros.items()
                  if (ends := bus_repeaters.repeater_pins(macro)) is not None}
     buses = {}
@@ -121,6 +121,10 @@ def bus_hops(build, def_file):
 
 
 # SESSIONS
+def signoff_folder(arguments, level):
+    return arguments.runs.get(level, os.path.join(arguments.signoff, level))
+
+
 def run_session(arguments, level, source, endpoints, worst, wire_rc=None):
     data = os.path.join(arguments.out, f"{level}_{source}.txt")
     log = os.path.join(arguments.out, f"{level}_{source}.log")
@@ -128,7 +132,7 @@ def run_session(arguments, level, source, endpoints, worst, wire_rc=None):
         os.remove(data)
     environment = dict(os.environ, LEVEL=level, BUILD_ROOT=arguments.build, THREADS=str(arguments.threads),
                        SOURCE=source, DATA=data, ENDPOINTS=endpoints, WORST=str(worst),
-                       SPEF=os.path.join(arguments.signoff, level, "parasitics", f"{CORNER}.spef"))
+                       SPEF=os.path.join(signoff_folder(arguments, level), "parasitics", f"{CORNER}.spef"))
     if wire_rc is not None:
         environment["WIRE_RC"] = " ".join(f"{value:.6e}" for value in wire_rc)
     command = shlex.split(arguments.layout) + [os.path.join(os.path.dirname(os.path.abspath(__file__)),
@@ -365,7 +369,7 @@ def net_classes(arguments, level, def_file, names):
             if instance in names:
                 nets_of[instance].append(net)
     on_bus = {}
-    if level == "marina_trg":
+    if level in arguments.tops:
         data = bus_repeaters.load_design(types.SimpleNamespace(level=level, build=arguments.build,
                                                                def_file=def_file))
         repeaters = {name: ends for name, macro in data["library"].macros.items()
@@ -558,6 +562,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--signoff", help="sign-off's run folder, by default BUILD/signoff")
+    parser.add_argument("--run", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="a level's sign-off run in a folder of its own, in place of SIGNOFF/LEVEL")
+    parser.add_argument("--tops", default="marina_trg", help="the levels that are tops, whose long buses are traced")
     parser.add_argument("--out", required=True)
     parser.add_argument("--rc-script", required=True, help="the platform's wire values")
     parser.add_argument("--levels", default=" ".join(LEVELS))
@@ -568,6 +575,8 @@ def main():
     arguments = parser.parse_args()
     arguments.signoff = arguments.signoff or os.path.join(arguments.build, "signoff")
     arguments.layout = os.environ.get("LAYOUT", "")
+    arguments.runs = dict(item.split("=", 1) for item in arguments.run)
+    arguments.tops = arguments.tops.split()
     levels = arguments.levels.split()
     report_file = os.path.join(arguments.out, "report.rst")
     os.makedirs(arguments.out, exist_ok=True)
@@ -581,7 +590,7 @@ def main():
     for level in levels:
         needed = [os.path.join(arguments.build, level, f"{stage}.{kind}") for stage in ("9_final",)
                   for kind in ("odb", "def")]
-        needed += [os.path.join(arguments.signoff, level, "parasitics", f"{CORNER}.spef")]
+        needed += [os.path.join(signoff_folder(arguments, level), "parasitics", f"{CORNER}.spef")]
         needed += [os.path.join(arguments.build, level, f"{stage}.def") for stage in STAGES]
         for path in needed:
             if not os.path.isfile(path):
@@ -598,8 +607,8 @@ def main():
             mixes[level] = (lengths, directions, used)
             print(f"{level} layer mix: horizontal {used[0]:.4e} kohm/um {used[1]:.4e} pF/um, vertical "
                   f"{used[2]:.4e} kohm/um {used[3]:.4e} pF/um")
-        buses = {level: bus_hops(arguments.build, os.path.join(arguments.build, level, "9_final.def"))
-                 if level == "marina_trg" else None for level in levels}
+        buses = {level: bus_hops(arguments.build, level, os.path.join(arguments.build, level, "9_final.def"))
+                 if level in arguments.tops else None for level in levels}
 
         # Sign-off's parasitics first, which choose the worst endpoints
         with ThreadPoolExecutor(max_workers=arguments.sessions) as pool:
