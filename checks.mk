@@ -367,35 +367,42 @@ path-classes:
 
 # POWER AND AREA BY GROUP
 # Where each level's power on sign-off's workload goes by group of cells, and where its cell area goes by class on
-# its final layout. The groups must add up to sign-off's power and cell area within 0.1%.
+# its final layout, with the tops side by side. The groups must add up to sign-off's power and cell area within
+# 0.1%. Each level's run is POWER_AREA_RUN/LEVEL unless SIGNOFF_RUNS gives it another folder.
 POWER_AREA := $(CHECKS)/power_area
 POWER_AREA_RUN ?= $(BUILD)/signoff
+power_area_runs = $(foreach level,$(LEVELS),--run $(level)=$(call signoff_run,$(level),$(1)))
 
 power-area:
 	@mkdir -p $(POWER_AREA)
 	@rm -f $(POWER_AREA)/report.txt
-	$(PYTHON) scripts/power_area.py --build $(BUILD) --signoff $(POWER_AREA_RUN) --out $(POWER_AREA)/report.txt $(LEVELS)
+	$(PYTHON) scripts/power_area.py --build $(BUILD) --signoff $(POWER_AREA_RUN) $(call power_area_runs,$(POWER_AREA_RUN)) \
+		--out $(POWER_AREA)/report.txt $(LEVELS)
 
-# The report must fail on a copy of the partition's power table without the root buffer of its clk tree
+# The report must fail on a copy of the partition's power table without the root buffer of its clk tree, and on
+# one of the derivative's without the row of its first SRAM
 POWER_AREA_CASE := tests/cases/power_area_row.sed
+POWER_AREA_DERIVATIVE_CASE := tests/cases/power_area_sram_row.sed
 power-area-case:
 	@rm -rf $(POWER_AREA)/case
-	@for level in $(LEVELS); do \
-		mkdir -p $(POWER_AREA)/case/$$level/power $(POWER_AREA)/case/$$level/activity; \
-		cp $(POWER_AREA_RUN)/$$level/report.json $(POWER_AREA)/case/$$level/; \
-		cp $(POWER_AREA_RUN)/$$level/power/instances.tsv $(POWER_AREA)/case/$$level/power/; \
-		cp $(POWER_AREA_RUN)/$$level/activity/activity.tcl $(POWER_AREA)/case/$$level/activity/; \
-	done
+	@$(foreach level,$(LEVELS),mkdir -p $(POWER_AREA)/case/$(level)/power $(POWER_AREA)/case/$(level)/activity; \
+		cp $(call signoff_run,$(level),$(POWER_AREA_RUN))/report.json $(POWER_AREA)/case/$(level)/; \
+		cp $(call signoff_run,$(level),$(POWER_AREA_RUN))/power/instances.tsv $(POWER_AREA)/case/$(level)/power/; \
+		cp $(call signoff_run,$(level),$(POWER_AREA_RUN))/activity/activity.tcl $(POWER_AREA)/case/$(level)/activity/;)
 	@sed -i -f $(POWER_AREA_CASE) $(POWER_AREA)/case/trg_group/power/instances.tsv
-	@if cmp -s $(POWER_AREA_RUN)/trg_group/power/instances.tsv $(POWER_AREA)/case/trg_group/power/instances.tsv; then \
-		echo "power-area-case: FAIL, the case changed nothing in the power table"; exit 1; fi
+	@sed -i -f $(POWER_AREA_DERIVATIVE_CASE) $(POWER_AREA)/case/marina_trg_d256/power/instances.tsv
+	@if cmp -s $(call signoff_run,trg_group,$(POWER_AREA_RUN))/power/instances.tsv $(POWER_AREA)/case/trg_group/power/instances.tsv \
+			|| cmp -s $(call signoff_run,marina_trg_d256,$(POWER_AREA_RUN))/power/instances.tsv \
+				$(POWER_AREA)/case/marina_trg_d256/power/instances.tsv; then \
+		echo "power-area-case: FAIL, the case changed nothing in a power table"; exit 1; fi
 	@$(PYTHON) scripts/power_area.py --build $(BUILD) --signoff $(POWER_AREA)/case --out $(POWER_AREA)/case/report.txt \
 		$(LEVELS) > $(POWER_AREA)/case/report.log; \
 	status=$$?; \
 	grep '^FAIL' $(POWER_AREA)/case/report.log; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL power-area: trg_group power does not reconcile' $(POWER_AREA)/case/report.log \
+			&& grep -q '^FAIL power-area: marina_trg_d256: 1 cell(s) of the layout without a row' $(POWER_AREA)/case/report.log \
 			&& [ ! -e $(POWER_AREA)/case/report.txt ]; then \
-		echo "power-area-case: PASS, the report failed on the missing row"; \
+		echo "power-area-case: PASS, the report failed on the missing rows of the partition and the derivative"; \
 	else \
 		echo "power-area-case: FAIL, the report ended with $$status"; \
 		exit 1; \

@@ -232,6 +232,7 @@ def clock_network(level, design, kinds, nets, clock_ports):
 class Level:
     def __init__(self, name, build, signoff, config_root):
         self.name = name
+        self.signoff = signoff
         self.settings = read_settings(name, build)
         self.library = layout.Library(lef_files(self.settings))
         path = os.path.join(build, name, "final.def")
@@ -239,9 +240,9 @@ class Level:
             path = os.path.join(build, name, latest_stage(build, name) + ".def")
         self.def_path = path
         self.design = layout.Design(path, self.library, routes=False)
-        self.report_path = os.path.join(signoff, name, "report.json")
+        self.report_path = os.path.join(signoff, "report.json")
         self.report = read_json(self.report_path)
-        self.table_path = os.path.join(signoff, name, "power", "instances.tsv")
+        self.table_path = os.path.join(signoff, "power", "instances.tsv")
         self.table = read_power_table(self.table_path)
         self.config = read_config(os.path.join(config_root, name + ".toml"))
         design_file = self.config.get("design")
@@ -263,7 +264,7 @@ class Level:
         nets = read_connections(path)
         self.clock_cells, self.endpoints, self.clock_children = clock_network(name, self.design, self.kinds, nets,
                                                                               self.clock_ports)
-        self.activity_path = os.path.join(signoff, name, "activity", "activity.tcl")
+        self.activity_path = os.path.join(signoff, "activity", "activity.tcl")
 
     def lockup(self, name):
         return self.kinds[name] == "latch" and any(fnmatch.fnmatchcase(name, pattern)
@@ -299,7 +300,7 @@ GROUP_ORDER = ("clock network", "registers", "combinational logic", "spare cells
 
 
 # POWER
-def power_report(level, levels, signoff, lines, failures):
+def power_report(level, levels, runs, lines, failures):
     report = level.report
     total_mw = figure(report, "power_mw", level.report_path)
     groups = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
@@ -341,9 +342,10 @@ def power_report(level, levels, signoff, lines, failures):
         rows.extend(("  " + line, entry) for line, entry in parts if line)
     notes = []
     macro_total = 0.0
+    summary = {group: entry[4] for group, entry in rows if not group.startswith(" ")}
     for master, entry in sorted(blocks.items()):
         count = entry[0]
-        own = os.path.join(signoff, master, "report.json")
+        own = os.path.join(runs(master), "report.json")
         if master in macro_mw:
             label = "SRAMs" if "sram" in master else master
             rows.append((f"{label}, typical Liberty ({count} x {master})", entry))
@@ -351,9 +353,10 @@ def power_report(level, levels, signoff, lines, failures):
             macro_total += entry[4] + count * adder
             rows.append((f"{label}, power.macro_mw ({count} x {adder:.3f} mW)",
                          [count, None, None, None, count * adder]))
+            summary[f"{label} with power.macro_mw"] = entry[4] + count * adder
             notes.append(f"{master}: {entry[4] / count:.3f} mW each from its typical-only Liberty, plus "
                          f"{adder:.3f} mW of power.macro_mw, so {entry[4] / count + adder:.3f} mW each (estimate)")
-        elif os.path.exists(own):
+        elif os.path.exists(own) and not liberty_only(report, master):
             block = levels[master].report if master in levels else read_json(own)
             parts = [figure(block, f"{part}_power_mw", own) for part in ("internal", "switching", "leakage")]
             own_mw = figure(block, "power_mw", own)
@@ -363,11 +366,17 @@ def power_report(level, levels, signoff, lines, failures):
                                 f"{level.table_path} besides their run's")
             rows.append((f"partitions ({count} x {own_mw:.3f} mW of {master}'s own run)",
                          [count] + [count * value for value in parts] + [count * own_mw]))
+            summary["partitions"] = count * own_mw
             notes.append(f"{master}: every instance counts with the {own_mw:.3f} mW of {own}")
         else:
             rows.append((f"{master}, Liberty only ({count})", entry))
+            summary[master] = entry[4]
             macro_total += entry[4]
-            notes.append(f"{master}: no power.macro_mw and no run of its own, only its Liberty power counts")
+            if os.path.exists(own):
+                notes.append(f"{master}: sign-off counted only its Liberty power, as its note says, so its own run "
+                             f"({own}) is left out here too")
+            else:
+                notes.append(f"{master}: no power.macro_mw and no run of its own, only its Liberty power counts")
 
     summed = sum(row[1][4] for row in rows if not row[0].startswith(" "))
     difference = summed - total_mw
@@ -409,6 +418,15 @@ def power_report(level, levels, signoff, lines, failures):
     if abs(difference) > TOLERANCE * total_mw:
         failures.append(f"{level.name} power does not reconcile: the groups sum to {summed:.3f} mW against "
                         f"sign-off's {total_mw:.3f} mW ({100 * difference / total_mw:+.3f}%)")
+    summary["sign-off power_mw"] = total_mw
+    return summary
+
+
+def liberty_only(report, master):
+    """Whether sign-off's power check counted a block by its Liberty alone, which it notes where the block's own run
+    does not judge the layout's GDS"""
+    return any("only what Liberty" in note and re.search(rf"\b{re.escape(master)}\b", note)
+               for note in report.get("checks", {}).get("power", {}).get("notes", []))
 
 
 def check_text(report, check, item):
@@ -501,12 +519,17 @@ def area_report(level, lines, failures):
                  "SRAM and partition clock pins")
     lines.append("hold: cells named holdN and hold_port_N, and port buffers resized to delay cells")
     lines.append("")
+    summary = {name: classes[name][1] for name in ("registers", "scan", "clock", "hold", "logic", "spares")}
+    summary["cell area"] = cell_area
+    summary.update({f"macros: {master}": area for master, (count, area) in sorted(macros.items())})
+    summary["core"] = core_area
     if abs(cell_area - signoff_area) > TOLERANCE * signoff_area:
         failures.append(f"{level.name} cell area does not reconcile: {cell_area:,.1f} um2 against sign-off's "
                         f"{signoff_area:,.1f} um2")
     if abs(core_area - signoff_core) > TOLERANCE * signoff_core:
         failures.append(f"{level.name} core area does not reconcile: {core_area:,.1f} um2 against sign-off's "
                         f"{signoff_core:,.1f} um2")
+    return summary
 
 
 # REGISTERS BY GROUP
@@ -660,26 +683,63 @@ def lockup_area(level):
                if level.lockup(component.name.replace("\\", "")))
 
 
+TOTALS = ("sign-off power_mw", "core")
+
+
+def side_by_side(tops, power, area):
+    """Power by group and cell area by class of every top, and each top's change against the first"""
+    lines = ["TOPS SIDE BY SIDE", ""]
+    for title, figures, form in (("power on the workload (mW)", power, "{:.3f}"),
+                                 ("cell area and macros (um2)", area, "{:,.1f}")):
+        rows = []
+        for top in tops:
+            rows += [name for name in figures[top] if name not in rows]
+        rows = [name for name in rows if name not in TOTALS] + [name for name in rows if name in TOTALS]
+        lines.append(f"{title:<48}" + "".join(f" {top:>16}" for top in tops) +
+                     "".join(f" {'change ' + top.split('_')[-1]:>16}" for top in tops[1:]))
+        for name in rows:
+            values = [figures[top].get(name) for top in tops]
+            shown = [form.format(value) if value is not None else "-" for value in values]
+            shown += [form.replace("{:", "{:+").format(value - values[0])
+                      if value is not None and values[0] is not None else "-"
+                      for value in values[1:]]
+            lines.append(f"{name:<48}" + "".join(f" {text:>16}" for text in shown))
+        lines.append("")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--signoff", help="sign-off's output folder, with LEVEL/report.json; by default BUILD/signoff")
+    parser.add_argument("--run", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="a level's sign-off run in a folder of its own, in place of SIGNOFF/LEVEL")
     parser.add_argument("--config", default="signoff", help="the sign-off configurations, LEVEL.toml")
     parser.add_argument("--out", required=True, help="the report to write")
     parser.add_argument("levels", nargs="*", default=["trg_group", "marina_trg"])
     arguments = parser.parse_args()
     signoff = arguments.signoff or os.path.join(arguments.build, "signoff")
+    own_runs = dict(item.split("=", 1) for item in arguments.run)
+
+    def runs(name):
+        return own_runs.get(name, os.path.join(signoff, name))
+
     lines = []
     failures = []
+    power = {}
+    area = {}
     try:
-        levels = {name: Level(name, arguments.build, signoff, arguments.config) for name in arguments.levels}
+        levels = {name: Level(name, arguments.build, runs(name), arguments.config) for name in arguments.levels}
         for level in levels.values():
-            power_report(level, levels, signoff, lines, failures)
+            power[level.name] = power_report(level, levels, runs, lines, failures)
             register_groups(level, lines, failures)
-            area_report(level, lines, failures)
+            area[level.name] = area_report(level, lines, failures)
     except (ReportError, layout.LayoutError, SettingsError, OSError, KeyError, ValueError) as error:
         print(f"FAIL power-area: cannot report: {error}")
         return 1
+    tops = [name for name, level in levels.items() if "block" in level.kinds.values()]
+    if len(tops) > 1:
+        lines += side_by_side(tops, power, area)
     print("\n".join(lines))
     for failure in failures:
         print(f"FAIL power-area: {failure}")
