@@ -530,33 +530,42 @@ sram-pin-slew:
 
 # SUPPLY CURRENT DENSITY
 # The currents of sign-off's IR drop run of each level against the technology LEF's average current limits, and
-# the current that each top takes in at its west and east strap ends
+# the current that each top takes in at its west and east strap ends. Each level's run is POWER_IR/LEVEL unless
+# SIGNOFF_RUNS gives it another folder.
 POWER_TLEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 POWER_IR ?= $(BUILD)/signoff
 power-current:
 	@status=0; \
-	for level in $(LEVELS); do \
-		$(PYTHON) scripts/power_current.py --level $$level --ir $(POWER_IR)/$$level/ir --def $(BUILD)/$$level/final.def \
-			--tlef $(POWER_TLEF) --sources signoff/$$level.sources.toml \
-			$$(case " $(TOPS) " in *" $$level "*) echo --edges;; esac) || status=1; \
-	done; \
+	$(foreach level,$(LEVELS),$(PYTHON) scripts/power_current.py --level $(level) \
+		--ir $(call signoff_run,$(level),$(POWER_IR))/ir --def $(BUILD)/$(level)/final.def --tlef $(POWER_TLEF) \
+		--sources signoff/$(level).sources.toml $(if $(filter $(TOPS),$(level)),--edges) || status=1;) \
 	exit $$status
 
-# The check must fail on a copy of the top's VDD currents with 3 mA through one via4 cut
+# The check must fail on a copy of each top's VDD currents with 3 mA a cut through one via4 array, the one that
+# carries the most current a cut in sign-off's run, so that the fault lands on a via of the current layout
 POWER_CURRENT_CASE := $(CHECKS)/power_current_case
 power-current-case:
 	@rm -rf $(POWER_CURRENT_CASE)
-	@mkdir -p $(POWER_CURRENT_CASE)/marina_trg/ir
-	@sed -f tests/cases/power_current_via.sed $(POWER_IR)/marina_trg/ir/VDD.current.csv > $(POWER_CURRENT_CASE)/marina_trg/ir/VDD.current.csv
-	@cp $(POWER_IR)/marina_trg/ir/VSS.current.csv $(POWER_CURRENT_CASE)/marina_trg/ir/
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-current LEVELS=marina_trg \
-		POWER_IR=$(POWER_CURRENT_CASE) > $(POWER_CURRENT_CASE)/check.log 2>&1; \
+	@status=0; \
+	$(foreach top,$(TOPS),mkdir -p $(POWER_CURRENT_CASE)/$(top)/ir; \
+		$(PYTHON) tests/cases/power_current_via.py --def $(BUILD)/$(top)/final.def --tlef $(POWER_TLEF) \
+			$(call signoff_run,$(top),$(POWER_IR))/ir/VDD.current.csv $(POWER_CURRENT_CASE)/$(top)/ir/VDD.current.csv \
+			> $(POWER_CURRENT_CASE)/$(top)/planted.txt || status=1; \
+		cp $(call signoff_run,$(top),$(POWER_IR))/ir/VSS.current.csv $(POWER_CURRENT_CASE)/$(top)/ir/;) \
+	if [ $$status -ne 0 ]; then echo "power-current-case: FAIL, no via4 segment to plant the fault on"; exit 1; fi
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-current LEVELS="$(TOPS)" \
+		POWER_IR=$(POWER_CURRENT_CASE) SIGNOFF_RUNS= > $(POWER_CURRENT_CASE)/check.log 2>&1; \
 	status=$$?; \
 	grep '^FAIL' $(POWER_CURRENT_CASE)/check.log; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL marina_trg VDD via4: 3.0000 mA/cut (limit 2.49)' $(POWER_CURRENT_CASE)/check.log; then \
-		echo "power-current-case: PASS, the check failed on the via over its limit"; \
+	found=0; \
+	$(foreach top,$(TOPS),read x y cuts before < $(POWER_CURRENT_CASE)/$(top)/planted.txt; \
+		echo "$(top): planted at ($$x, $$y), $$before mA a cut in sign-off's run"; \
+		grep -q "^FAIL $(top) VDD via4: 3.0000 mA/cut (limit 2.49) at ($$x, $$y)" $(POWER_CURRENT_CASE)/check.log \
+			&& found=$$((found + 1));) \
+	if [ $$status -ne 0 ] && [ $$found -eq $(words $(TOPS)) ]; then \
+		echo "power-current-case: PASS, the check failed on the via over its limit at every top"; \
 	else \
-		echo "power-current-case: FAIL, the check ended with $$status"; \
+		echo "power-current-case: FAIL, the check ended with $$status and failed at $$found of $(words $(TOPS)) tops"; \
 		exit 1; \
 	fi
 
