@@ -257,10 +257,16 @@ drop analysis made of it. At the top it also sums the current taken in at the we
 that lies in no via array of the DEF, a layer without a limit or width, and an unreadable line fail. It runs last
 in ``make checks``, after sign-off has written the IR folders.
 
-Bad input (``make power-current-case``: the top's ``VDD`` currents with 3 mA through one via4 cut)::
+Bad input (``make power-current-case``: each top's ``VDD`` currents with 3 mA a cut through one via4 array)::
 
-    FAIL marina_trg VDD via4: 3.0000 mA/cut (limit 2.49) at (1009.70, 824.16), 3.000 mA over 1.0 cuts
-    power-current-case: PASS, the check failed on the via over its limit
+    FAIL marina_trg VDD via4: 3.0000 mA/cut (limit 2.49) at (2583.82, 693.60), 3.000 mA over 1.0 cuts
+    FAIL marina_trg_d256 VDD via4: 3.0000 mA/cut (limit 2.49) at (2529.54, 1183.20), 3.000 mA over 1.0 cuts
+    power-current-case: PASS, the check failed on the via over its limit at every top
+
+The case used to rewrite one segment given by its coordinates, (1009.70, 824.16), which the IR runs of release
+3.0's layouts no longer hold. Its copy then equalled sign-off's, the check passed on it and the case reported FAIL.
+``tests/cases/power_current_via.py`` now reads the top's own IR run and DEF as the check does, takes the via4 array
+that carries the most current a cut and sets it to 3 mA a cut, so that the fault lands on the current layout.
 
 Open items
 ----------
@@ -427,24 +433,87 @@ release 2.2's layout it fails on ``ring_root_out`` (10.5 um on met3) and ``clock
 Reports and the hand-off
 ------------------------
 
-Seven more targets report figures that the run records quote. Each fails on a missing or unparsed input.
+Eight more targets report figures that the run records quote. Each runs on both tops, and the partition where it
+did before, with every line naming its level and the derivative's records in ``build/checks/marina_trg_d256/``. Each
+fails on a missing or unparsed input.
 
 =======================  ==========================================================  ============================
 Target                   What it gives                                               Bad input seen failing
 =======================  ==========================================================  ============================
-``hold-classes``         the top's hold need before repair at ff and ss and its      a data line cut short:
+``hold-classes``         each top's hold need before repair at ff and ss and its     a data line cut short:
                          routed hold cells, by path class, in both modes             ``unparsed line``
 ``level-slack``          worst slack of each level alone at flip-flops, SRAM pins    ``make level-slack-case``
-                         and output ports, per mode and corner, latches left out     (1.0 ns setup uncertainty)
+                         and output ports, per mode and corner, latches left out     (1.0 ns setup uncertainty at
+                                                                                     the partition, 1.5 ns at the
+                                                                                     derivative)
 ``flat-report``          flat timing by class of path, worst ten paths of each       ``make flat-report-case``
                          class, tap spread                                           (a truncated data file)
 ``handoff-check``        each hand-off SDC alone against sign-off's slack, and each  ``make handoff-check-cases``
                          GDS against its LEF
-``sram-pin-slew``        the routed top's worst transition at the SRAM address and   a build folder without the
-                         mask pins at each corner, and how many exceed 0.04 ns       routed top: ``no figure``
+``sram-pin-slew``        each routed top's worst transition at the SRAM address and  a build folder without the
+                         mask pins at each corner, and how many exceed 0.04 ns       routed tops: ``no figure``
 ``path-classes``         the worst setup path of each pair of register groups on a   a sign-off folder without
                          sign-off run's parasitics, with its depth and wire share    layout or parasitics
 ``power-area``           each level's workload power by group of cells (clock        ``make power-area-case``
-                         network, registers, logic, SRAMs, partitions), summed to    (the partition's power table
-                         sign-off's total, and each level's cell area by class       without one cell's row)
+                         network, registers, logic, SRAMs, partitions), summed to    (the partition's table
+                         sign-off's total, each level's cell area by class, and      without one cell's row, the
+                         the tops side by side                                       derivative's without its
+                                                                                     first SRAM's)
+``bus-repeaters``        each top's capture, sample, read and trace buses bit by     a missing sign-off or
+                         bit: repeaters, places, layers, slew, load, slack, power    hand-off file: ``inputs``
 =======================  ==========================================================  ============================
+
+The derivative's excerpts are ``runs/flat_timing_d256.rst``, ``doc/budgets_flat_d256.inc`` and
+``runs/level_slack_d256.rst``, beside marina_trg's files, which keep their names. A report that reads sign-off's
+output takes each level's run from ``build/signoff/LEVEL`` unless ``SIGNOFF_RUNS`` gives it another folder
+(``LEVEL=FOLDER``), such as a run of some groups alone. The derivative's constraints source marina_trg's from beside
+them, so the timing views, the hand-off SDC, the hand-off check and the bus report read that file in place.
+``handoff-check-cases`` plants its faults in marina_trg's hand-off alone, since both tops' SDC and GDS come from the
+same scripts.
+
+Reports on both tops
+--------------------
+
+We ran every report on both tops of release 3.0's first layouts, the build of commit 09faeca, in which both tops
+had just been routed again. Sign-off's figures come from runs of the groups ``power``, ``ir``,
+``parasitics``, ``slack``, ``placement`` and ``levels`` alone, one for each top, since the stored full run of
+``marina_trg`` judged the layout before the delay line's macros moved into blocks of their own. In these runs the
+check ``levels`` fails, because the partition's own run judged a GDS that the flow has since written again, so
+sign-off counts the partitions by their Liberty alone (0 mW) in power and in the IR drop. The power below leaves them
+out, and with them each top draws 21.05 mW more (4 x 5.262 mW). The figures of marina_trg are those of this build,
+not those of release 2.2.
+
+=============================================  ==================  ==================
+Figure                                         ``marina_trg``      ``marina_trg_d256``
+=============================================  ==================  ==================
+power on the workload, without partitions      195.80 mW           171.28 mW
+SRAMs with power.macro_mw                      134.35 mW           115.29 mW
+clock network                                  11.39 mW            10.28 mW
+registers                                      14.01 mW            14.11 mW
+combinational logic                            35.88 mW            31.43 mW
+cell area                                      182,714 um2         173,301 um2
+registers, scan, clock cells                   69,168, 19,854,     69,059, 19,802,
+                                               10,946 um2          9,539 um2
+hold cells, other logic, spares                3,697, 77,135,      1,550, 71,437,
+                                               1,914 um2           1,914 um2
+capture bus repeaters                          960, three a bit    960, three a bit
+capture bus wire on met5                       95%                 95%
+capture bus worst slew and load at ss          0.609 ns, 35.0 fF   0.590 ns, 35.4 fF
+flat setup at ss, ``func`` and ``shift``       +0.499, +2.175 ns   +0.797, +1.983 ns
+flat hold at ff, ``func`` and ``shift``        +0.042, +0.042 ns   +0.024, +0.024 ns
+flat hold at ss                                +0.218 ns           +0.169 ns
+top alone, flip-flops setup ss, hold ff        +0.495, +0.051 ns   +0.797, +0.035 ns
+top alone, SRAM pins setup ss, hold ff         +1.252, +0.042 ns   +2.391, +0.097 ns
+hold need before repair at ff                  38 inputs, -0.075   11 inputs, -0.057
+hold cells in the routed top                   985, 3,698 um2      413, 1,550 um2
+SRAM address and mask pins at ss               0.556 ns, 162 of    0.551 ns, 144 of
+                                               198 over 0.04 ns    180 over 0.04 ns
+worst via4 current                             1.376 mA a cut      1.298 mA a cut
+=============================================  ==================  ==================
+
+The derivative's worst flat hold is an input bit at ff (input port to register), as in its first layout, and its
+worst flat setup at ss is inside the top, from the event plane to the sequencer. The hand-off check passed on all
+three levels, with each of the derivative's 12 slack figures within 0.003 ns of sign-off's. ``bus-repeaters`` fails
+on both tops on its estimate of a new capture plan (``no plan meets the limits with their margins``), while the
+chains as built keep the limits. The flat and level excerpts of marina_trg were not
+written again, so they still show run 26.

@@ -115,9 +115,9 @@ cache folder.
 | `make equiv` | the flow's last netlist proved equal to the RTL at each level |
 | `make checks` | the project's own checks on both tops and the partition (floorplan, scan shift, four-state reset, clocks, flat timing, hold buffers, supply current, the bench's `capture,scan` on each top's netlists, bench lists, the H-tree's layers) |
 | `make power-sources` | the IR run's feed points from the final layouts, of which `signoff/` holds committed copies |
-| `make hold-classes level-slack flat-report path-classes power-area` | the reports that the run records quote: hold by path class, each level's slack by endpoint, flat timing by class, the worst path of each class of register pair, power and cell area by group |
+| `make hold-classes level-slack flat-report path-classes power-area bus-repeaters` | the reports that the run records quote, on both tops: hold by path class, each level's slack by endpoint, flat timing by class, the worst path of each class of register pair, power and cell area by group with the tops side by side, the long buses' repeaters; `SIGNOFF_RUNS="LEVEL=FOLDER ..."` names a level's sign-off run where it is not in `build/signoff/LEVEL` |
 | `make tree-layers` | each top's H-tree nets by routed layer, failing on wire off the tree's layers away from its pins |
-| `make wire-estimate` | the flow's wire estimates against sign-off's extraction, on the long buses and each level's worst endpoints, and the repeaters that each stage added |
+| `make wire-estimate` | the flow's wire estimates against sign-off's extraction, on each top's long buses and each level's worst endpoints, and the repeaters that each stage added |
 | `make mutant-bench MUTANT=tests/cases/mutants/NAME.patch` | one mutant applied to a copy of the RTL and run against the bench |
 | `make handoff-check` | each hand-off SDC timed alone against sign-off, each GDS against its LEF |
 | `make macro-pin-sides` | a kit macro's pins by the face they take after a turn, its supply segments and open met4 (the 1 KB SRAM at R270 unless `MACRO_LEF` and `MACRO_ORIENT` say otherwise) |
