@@ -207,6 +207,40 @@ section Delay line.
 The register ring is driven by the chip's configuration host at 25 MHz with the frames and spacing of the
 interface specification, section Register ring.
 
+The derivative ``marina_trg_d256``
+----------------------------------
+
+Release 3.0 adds a second block for a lower-cost analyzer, ``marina_trg_d256``. It is the same RTL, register map,
+ports, pin order, budgets and modes as ``marina_trg``, with a delay line of 256 words on nine
+``sky130_sram_1kbyte_1rw1r_32x256_8`` in place of 512 on the 2 KB macro, around the same four partitions (the same
+``trg_group`` layout and views). The interface specification, section Line depth, gives what the depth changes:
+``DELAY`` is 8 bits from 6 to 255 and resets to 128, so the trace stream lags the trigger decision by at most 260
+cycles, and software tells the two blocks apart by ``DELAY``'s value after reset.
+
+``make handoff`` writes its views into ``build/handoff/marina_trg_d256/`` under the names of the table above with
+``marina_trg_d256`` for ``LEVEL``. The GDS cell, the LEF macro, the Liberty cell and the netlist's module keep the
+RTL's name, ``marina_trg``, so a chip that holds both blocks must rename one of them. Its SPEF, Liberty and SDC
+files are made and checked as ``marina_trg``'s are.
+
+=========================  =====================================  =====================================
+                           ``marina_trg``                         ``marina_trg_d256``
+=========================  =====================================  =====================================
+outline                    3030 x 2330 um (7.06 mm2)              2665.5 x 2230 um (5.94 mm2)
+partitions                 x 80, y 30.6 + 549.44 k                the same
+delay-line macros          nine 2 KB, bank at (1023, 20)          nine 1 KB, bank at (1023, 110)
+``clk`` pin                south edge, x = 1515                   south edge, x = 1332.75 (mid-edge)
+other pins                 as in the ports table                  the same edges, order and heights on
+                                                                  the west and east edges; the same
+                                                                  spans on the south edge
+met5 straps                22 pairs per bank row of 803.1 um      16 pairs per bank row of 599.78 um
+=========================  =====================================  =====================================
+
+The derivative's west and east pins stand at the heights of ``marina_trg``'s, since they follow the partitions,
+which stand where they stand in ``marina_trg``, and the capture bus's tracks cross it at the heights that its own
+bus plan chose. Its met5 straps run from x = 5.52 um to x = 2659.72 um, ending on the west and east edges, and are joined there, as
+``marina_trg``'s are. Its figures for timing, clocks, power and currents are in its run record and the README;
+everything else in these notes holds for both blocks.
+
 Changes in metal
 ----------------
 
