@@ -12,26 +12,19 @@ if {![llength $tracks]} {
     error "no $capture_layer tracks free of straps: the bus plan needs the power grid"
 }
 
-# Rows of the tree: the partitions' clock pins, which the H-tree's branches reach across, the middle of their
-# heights, where the hubs are fed, and the die's middle, where the root stands
-set clock_rows [list [expr {$die_height / 2}]]
-set clock_heights {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "trg_group"} {
-        continue
-    }
-    foreach pin {clk ring_clk} {
-        set box [[$inst findITerm $pin] getBBox]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        lappend clock_rows $y
-        if {$pin eq "clk"} {
-            lappend clock_heights $y
-        }
-    }
+# Rows of the tree: the global-route rows that the tree's horizontal runs may take round each of its tracks
+# (tree_rows in flow/common.tcl), so that a tree wire on any track of its guides keeps the clearance to every bus wire
+set cell [expr {round($global_route_cell * $dbu)}]
+set clock_bands {}
+set out [open $build/clock_rows.txt w]
+foreach row [tree_rows] {
+    lassign $row name height track route_row
+    lappend clock_bands [list [expr {($route_row - $clock_row_margin) * $cell / double($dbu)}] \
+        [expr {($route_row + $clock_row_margin + 1) * $cell / double($dbu)}]]
+    puts $out [format "%-20s %9.3f %9.3f %5d" $name $height $track $route_row]
+    puts [format "capture bus: tree row %-20s at %8.2f um on track %8.2f um, route row %d" $name $height $track $route_row]
 }
-lappend clock_rows [expr {([tcl::mathfunc::min {*}$clock_heights] + [tcl::mathfunc::max {*}$clock_heights]) / 2}]
-# and the rows where the trunk runs across to the root's column
-lappend clock_rows {*}$clock_trunk_rows
+close $out
 
 # Places of the repeaters in x, and the placement blockages that they can't stand in
 set blocked_rows {}
@@ -50,8 +43,9 @@ foreach {x master} $capture_repeaters {
 set free_tracks {}
 foreach y $tracks {
     set free 1
-    foreach row $clock_rows {
-        if {abs($y - $row) < $capture_clock_clearance} {
+    foreach band $clock_bands {
+        lassign $band low high
+        if {$y > $low - $capture_clock_clearance && $y < $high + $capture_clock_clearance} {
             set free 0
         }
     }

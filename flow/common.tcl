@@ -272,6 +272,96 @@ proc clock_tree_nets {} {
     return $nets
 }
 
+# The tree's layer of a direction among clock_tree_layers, the upper one where both run that way
+proc tree_layer {direction} {
+    global clock_tree_layers
+    set tech [[ord::get_db] getTech]
+    lassign [split $clock_tree_layers -] low high
+    set bottom [[$tech findLayer $low] getRoutingLevel]
+    set top [[$tech findLayer [expr {$high eq "" ? $low : $high}]] getRoutingLevel]
+    set found ""
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $bottom && [$layer getRoutingLevel] <= $top &&
+                [$layer getDirection] eq $direction} {
+            set found [$layer getName]
+        }
+    }
+    if {$found eq ""} {
+        error "no [string tolower $direction] layer in $clock_tree_layers"
+    }
+    return $found
+}
+
+# TREE ROWS
+# Heights at which the H-tree runs east-west: the partitions' clk and ring_clk pins, the die's middle (the root),
+# the middle of the clk pins (the hubs), the middle of the ring_clk pins (the ring root), the ring clock's trunk
+# and the level's trunk rows. Each takes the strap-free track of the tree's horizontal layer nearest it, and its
+# global-route row is the one that the tree's guides give its runs, and that the capture bus keeps clear of. The
+# bus plan calls this at placement, before the tree exists, so every height comes from the floorplan and the
+# partitions' pins. Returns {name height track route_row} for each row.
+proc tree_rows {} {
+    global die_height clock_trunk_rows ring_trunk_y global_route_cell
+    if {[info exists ::tree_row_list]} {
+        return $::tree_row_list
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cell [expr {round($global_route_cell * $dbu)}]
+    set rows {}
+    set heights {clk {} ring_clk {}}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach pin {clk ring_clk} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL"} {
+                continue
+            }
+            set box [$iterm getBBox]
+            set y [expr {([$box yMin] + [$box yMax]) / 2 / double($dbu)}]
+            lappend rows [list [$inst getName]/$pin $y]
+            dict lappend heights $pin $y
+        }
+    }
+    foreach pin {clk ring_clk} {
+        if {![llength [dict get $heights $pin]]} {
+            error "tree rows: no partition $pin pin"
+        }
+    }
+    lappend rows [list die_middle [expr {$die_height / 2.0}]]
+    lappend rows [list clk_middle [middle_of [dict get $heights clk]]]
+    lappend rows [list ring_clk_middle [middle_of [dict get $heights ring_clk]]]
+    lappend rows [list ring_trunk $ring_trunk_y]
+    set index 0
+    foreach y $clock_trunk_rows {
+        lappend rows [list trunk_$index $y]
+        incr index
+    }
+
+    set tracks [strap_free_tracks [tree_layer HORIZONTAL]]
+    set result {}
+    foreach row $rows {
+        lassign $row name y
+        set best ""
+        foreach track $tracks {
+            if {$best eq "" || abs($track - $y) < abs($best - $y)} {
+                set best $track
+            }
+        }
+        if {$best eq ""} {
+            error "tree rows: no [tree_layer HORIZONTAL] track free of straps"
+        }
+        lappend result [list $name $y $best [expr {round($best * $dbu) / $cell}]]
+    }
+    set ::tree_row_list $result
+    return $result
+}
+
+proc middle_of {values} {
+    expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}
+}
+
 # Guides of a tree net from the router's: its boxes on the tree's layers, and in the cell of each pin every layer up
 # to the tree's for the via stack. A box below the tree's layers elsewhere is lifted to the tree's layer of its
 # direction, or to all of them where it is a single cell, and each lifted run's end cells get all of them for the

@@ -226,7 +226,7 @@ foreach iterm $ring_registers {
 }
 
 lassign [center [$block findBTerm ring_clk]] ring_pin_x
-set net [clock_buffer ring_trunk_0 $clock_trunk_buffer [list $ring_pin_x [expr {$core_margin + 5.0}]] $ring_net]
+set net [clock_buffer ring_trunk_0 $clock_trunk_buffer [list $ring_pin_x $ring_trunk_y] $ring_net]
 set net [clock_buffer ring_root $clock_trunk_buffer [list $ring_x $ring_center_y] $net]
 foreach pair {0 1} {
     set low [lindex $ring_heights [expr {2 * $pair}]]

@@ -232,6 +232,12 @@ set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_tap_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_partition_tap_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_tree_layers met4-met5
+# The ring clock's first buffer stands just above its pin on the south edge
+set ring_trunk_y [expr {$core_margin + 5.0}]
+# A tree row's runs may take this many global-route rows on either side of its track's row. West of each branch end
+# the partition's feed, the local feed and the ring tap run side by side, two of them with double spacing, which
+# the row's two met5 tracks cannot hold (run 29).
+set clock_row_margin 1
 set clock_tap_offset 8.0
 set sram_clock_offset 5.0
 set ring_tap_offset 30.0
