@@ -140,6 +140,33 @@ proc set_route_adjustments {{whole 0}} {
     if {[dict size $rows]} {
         puts "global route: the held nets' share of [dict size $rows] rows of cells kept back"
     }
+
+    # The tree's east-west runs keep their rows whole along their stretch. A net that crossed a partition on the
+    # other track of a tree row pushed the tree's run a row off, towards the capture bus (run 29).
+    global clock_tree_layers
+    if {![info exists clock_tree_layers]} {
+        return
+    }
+    set layer [tree_layer HORIZONTAL]
+    set spans {}
+    foreach net [clock_tree_nets] {
+        set run [tree_run [$net getName]]
+        if {[llength $run]} {
+            set columns [lmap pin [tree_pins [$net getName]] { lindex $pin 0 }]
+            dict lappend spans [lindex $run 0] [tcl::mathfunc::min {*}$columns] [tcl::mathfunc::max {*}$columns]
+        }
+    }
+    global clock_row_margin
+    dict for {row columns} $spans {
+        set region [list [expr {[tcl::mathfunc::min {*}$columns] * $global_route_cell}] \
+            [expr {($row - $clock_row_margin) * $global_route_cell}] \
+            [expr {([tcl::mathfunc::max {*}$columns] + 1) * $global_route_cell}] \
+            [expr {($row + $clock_row_margin + 1) * $global_route_cell}]]
+        set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+    }
+    if {[dict size $spans]} {
+        puts "global route: [dict size $spans] rows of cells of the clock tree's runs kept back on $layer"
+    }
 }
 
 # The run of global-routing cells that each net held to a single layer takes: the layer, the driver's row of cells,
@@ -362,70 +389,298 @@ proc middle_of {values} {
     expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}
 }
 
-# Guides of a tree net from the router's: its boxes on the tree's layers, and in the cell of each pin every layer up
-# to the tree's for the via stack. A box below the tree's layers elsewhere is lifted to the tree's layer of its
-# direction, or to all of them where it is a single cell, and each lifted run's end cells get all of them for the
-# turns. The global router does not keep a net's layers (run 27).
-proc tree_guides {name lines} {
-    global clock_tree_layers global_route_cell
-    set tech [[ord::get_db] getTech]
-    set block [ord::get_db_block]
-    set cell [expr {round($global_route_cell * [$block getDbUnitsPerMicron])}]
-    lassign [split $clock_tree_layers -] low high
-    if {$high eq ""} {
-        set high $low
+# The tree row nearest a height as {route_row track}, or "" where none lies within clock_row_reach
+proc tree_row_near {y} {
+    global clock_row_reach
+    set best ""
+    foreach row [tree_rows] {
+        lassign $row name height track route_row
+        if {abs($height - $y) <= $clock_row_reach && ($best eq "" || abs($height - $y) < [lindex $best 0])} {
+            set best [list [expr {abs($height - $y)}] $route_row $track]
+        }
     }
-    set bottom [[$tech findLayer $low] getRoutingLevel]
-    set top [[$tech findLayer $high] getRoutingLevel]
-    set own {}
+    lrange $best 1 end
+}
+
+# GUIDES OF THE TREE
+# Each tree net is routed as the tree script lays it out, not where the global router put it. A net whose loads all
+# lie within clock_column_reach of its driver's global-route column runs straight up or down that column on the
+# vertical layer. Any other net whose driver lies on a tree row runs east-west on the horizontal layer in that row, and from
+# there on the vertical layer in each load's column. The global router does not keep a net's layers (run 27), and
+# left to itself it ran tree nets up to 94 um off their rows, beside the capture bus (run 29).
+
+# A tree net's pins as {column row height x}, the driver first, in global-route cells and database units
+proc tree_pins {name} {
+    global global_route_cell
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cell [expr {round($global_route_cell * $dbu)}]
+    set driver ""
+    set loads {}
+    foreach iterm [[$block findNet $name] getITerms] {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set pin [list [expr {$x / $cell}] [expr {$y / $cell}] [expr {$y / double($dbu)}] $x]
+        if {[$iterm isOutputSignal]} {
+            set driver $pin
+        } else {
+            lappend loads $pin
+        }
+    }
+    if {$driver eq "" || ![llength $loads]} {
+        error "tree net $name has no driver or no load"
+    }
+    concat [list $driver] $loads
+}
+
+# A tree net's east-west run as {route_row track}, or "" for a net that runs north or south from its driver
+proc tree_run {name} {
+    global clock_column_reach
+    set loads [lassign [tree_pins $name] driver]
+    lassign $driver driver_column driver_row driver_y
+    foreach pin $loads {
+        if {abs([lindex $pin 0] - $driver_column) > $clock_column_reach} {
+            return [tree_row_near $driver_y]
+        }
+    }
+    return ""
+}
+
+# Every pin's cell gets every layer up to the tree's for the via stack, and so do the cells where a north-south run
+# turns into the column of a load beside it. A net whose driver lies on no tree row (a branch feeding its branch
+# ends, the trunk's top inverter feeding the root) runs north or south in the driver's column, and turns east or west
+# to a load farther than a column off in the load's own tree row.
+proc tree_guides {name} {
+    global global_route_cell clock_row_margin clock_column_reach
+    set tech [[ord::get_db] getTech]
+    set cell [expr {round($global_route_cell * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set vertical [tree_layer VERTICAL]
+    set horizontal [tree_layer HORIZONTAL]
+    set top [expr {max([[$tech findLayer $vertical] getRoutingLevel], [[$tech findLayer $horizontal] getRoutingLevel])}]
     set stack {}
     foreach layer [$tech getLayers] {
-        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top} {
-            continue
-        }
-        lappend stack [$layer getName]
-        if {[$layer getRoutingLevel] >= $bottom} {
-            dict set own [$layer getName] [$layer getDirection]
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top} {
+            lappend stack [$layer getName]
         }
     }
 
-    set held {}
-    set net [$block findNet $name]
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [$iterm getBBox]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getBBox]
-    }
-    foreach box $pins {
-        set x [expr {([$box xMin] + [$box xMax]) / 2 / $cell * $cell}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2 / $cell * $cell}]
+    set pins [tree_pins $name]
+    set guides {}
+    foreach pin $pins {
+        lassign $pin column row
         foreach layer $stack {
-            lappend held [list $x $y [expr {$x + $cell}] [expr {$y + $cell}] $layer]
+            lappend guides [list $column $row $column $row $layer]
         }
     }
-    foreach line $lines {
-        lassign $line x1 y1 x2 y2 layer
-        if {[dict exists $own $layer]} {
-            lappend held $line
+    set loads [lassign $pins driver]
+    lassign $driver driver_column driver_row
+    set run [tree_run $name]
+    if {[llength $run]} {
+        set low [expr {[lindex $run 0] - $clock_row_margin}]
+        set high [expr {[lindex $run 0] + $clock_row_margin}]
+        foreach pin $pins {
+            lassign $pin column row
+            lappend guides [list $column [expr {min($row, $low)}] $column [expr {max($row, $high)}] $vertical] \
+                [list $column $low $column $high $horizontal]
+        }
+        set columns [lmap pin $pins { lindex $pin 0 }]
+        lappend guides [list [tcl::mathfunc::min {*}$columns] $low [tcl::mathfunc::max {*}$columns] $high $horizontal]
+    } else {
+        foreach pin $loads {
+            lassign $pin column row y
+            if {abs($column - $driver_column) <= $clock_column_reach} {
+                lappend guides [list $driver_column [expr {min($row, $driver_row)}] $driver_column \
+                    [expr {max($row, $driver_row)}] $vertical]
+                foreach layer $stack {
+                    lappend guides [list [expr {min($column, $driver_column)}] $row [expr {max($column, $driver_column)}] \
+                        $row $layer]
+                }
+                continue
+            }
+            set turn [tree_row_near $y]
+            if {![llength $turn]} {
+                error "tree net $name: neither its driver nor its load at [format %.1f $y] um lies on a tree row"
+            }
+            set low [expr {[lindex $turn 0] - $clock_row_margin}]
+            set high [expr {[lindex $turn 0] + $clock_row_margin}]
+            lappend guides [list $driver_column [expr {min($driver_row, $low)}] $driver_column \
+                [expr {max($driver_row, $high)}] $vertical]
+            lappend guides [list [expr {min($column, $driver_column)}] $low [expr {max($column, $driver_column)}] $high \
+                $horizontal]
+            lappend guides [list $column [expr {min($row, $low)}] $column [expr {max($row, $high)}] $vertical]
+        }
+    }
+    lsort -unique [lmap guide $guides {
+        lassign $guide first_column first_row last_column last_row layer
+        list [expr {$first_column * $cell}] [expr {$first_row * $cell}] [expr {($last_column + 1) * $cell}] \
+            [expr {($last_row + 1) * $cell}] $layer
+    }]
+}
+
+proc nearest_of {values target} {
+    set best ""
+    foreach value $values {
+        if {$best eq "" || abs($value - $target) < abs($best - $target)} {
+            set best $value
+        }
+    }
+    return $best
+}
+
+# The detailed router keeps the guides' layers but not their rows: given only guides, it ran the tree's east-west
+# runs up to 3 rows off them, and it took up runs laid as routed wire and put them 17 um off their row (run 29).
+# Each run is therefore laid as fixed wire before detailed routing, from a cell inside its westmost pin to a cell
+# inside its eastmost one, and the router joins the pins to it. Laid to the pins, the runs kept ends beyond the
+# router's vias (19 dead ends in check_wiring), and a run shorter than two cells is left to the router. Longer runs first, each takes the strap-free track nearest its row's own,
+# within its guides' rows, that leaves a free track to every run beside it (or failing that, none), since most tree
+# nets have double spacing. A net that already has wire keeps it.
+proc lay_tree_runs {} {
+    global global_route_cell clock_row_margin
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cell [expr {round($global_route_cell * $dbu)}]
+    set layer [[[ord::get_db] getTech] findLayer [tree_layer HORIZONTAL]]
+    set pitch [$layer getPitch]
+    set tracks [lmap y [strap_free_tracks [$layer getName]] { expr {round($y * $dbu)} }]
+    # A run ends on a track of the vertical layer, where its via stands. Ends at the pins' middles were off the
+    # manufacturing grid, and the router took such a run up as a new route anywhere (run 29).
+    set columns [[$block findTrackGrid [[[ord::get_db] getTech] findLayer [tree_layer VERTICAL]]] getGridX]
+
+    set runs {}
+    foreach net [clock_tree_nets] {
+        set run [tree_run [$net getName]]
+        if {![llength $run] || [$net getWire] ne "NULL"} {
             continue
         }
-        set direction [expr {$x2 - $x1 > $y2 - $y1 ? "HORIZONTAL" : ($y2 - $y1 > $x2 - $x1 ? "VERTICAL" : "")}]
-        dict for {name way} $own {
-            if {$direction eq "" || $way eq $direction} {
-                lappend held [list $x1 $y1 $x2 $y2 $name]
+        set xs [lmap pin [tree_pins [$net getName]] { lindex $pin 3 }]
+        set low [nearest_of $columns [expr {[tcl::mathfunc::min {*}$xs] + $cell}]]
+        set high [nearest_of $columns [expr {[tcl::mathfunc::max {*}$xs] - $cell}]]
+        if {$high - $low < 2 * $cell} {
+            continue
+        }
+        lappend runs [list [expr {$high - $low}] $net $low $high {*}$run]
+    }
+
+    set laid {}
+    foreach run [lsort -integer -decreasing -index 0 $runs] {
+        lassign $run length net low high route_row track
+        set own [expr {round($track * $dbu)}]
+        set candidates [lmap y $tracks {
+            expr {abs($y / $cell - $route_row) <= $clock_row_margin ? [list [expr {abs($y - $own)}] $y] : [continue]}
+        }]
+        set chosen ""
+        foreach gap [list [expr {2 * $pitch}] $pitch] {
+            foreach candidate [lsort -integer -index 0 $candidates] {
+                set y [lindex $candidate 1]
+                set free 1
+                foreach other $laid {
+                    lassign $other other_y other_low other_high
+                    if {abs($other_y - $y) < $gap && $other_low <= $high && $low <= $other_high} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    set chosen $y
+                    break
+                }
             }
-            foreach {x y} [list $x1 $y1 [expr {$x2 - $cell}] [expr {$y2 - $cell}]] {
-                lappend held [list $x $y [expr {$x + $cell}] [expr {$y + $cell}] $name]
+            if {$chosen ne ""} {
+                break
             }
         }
+        if {$chosen eq ""} {
+            error "clock tree: no free [$layer getName] track for [$net getName] in route rows\
+                [expr {$route_row - $clock_row_margin}] to [expr {$route_row + $clock_row_margin}]"
+        }
+        lappend laid [list $chosen $low $high]
+        set wire [odb::dbWire_create $net]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+        $encoder newPath $layer FIXED
+        $encoder addPoint $low $chosen
+        $encoder addPoint $high $chosen
+        $encoder end
+        puts [format "clock tree: %-36s laid on %s at %8.2f um from %7.1f to %7.1f um" [$net getName] [$layer getName] \
+            [expr {$chosen / double($dbu)}] [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
     }
-    lsort -unique $held
+    puts "clock tree: [llength $laid] east-west runs laid on their rows"
+}
+
+# After detailed routing each laid run is cut back to the outermost points where the router joined it, since the
+# router's vias lie off the vertical layer's tracks and a run that reaches past them ends in a stub (6 to 8 dead
+# ends in check_wiring per top, run 29). A run that the router did not join at all is taken out. The nets so changed
+# are routed again on their cut runs. Returns the number of nets changed.
+proc trim_tree_runs {} {
+    set block [ord::get_db_block]
+    set horizontal [tree_layer HORIZONTAL]
+    set layer [[[ord::get_db] getTech] findLayer $horizontal]
+    set changed 0
+    foreach net [clock_tree_nets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set run {}
+        set joins {}
+        set path_layer ""
+        set path_type ""
+        set last {}
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+                set path_layer [[$decoder getLayer] getName]
+                set path_type [$decoder getWireType]
+            } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+                set last [lrange [$decoder getPoint] 0 1]
+                if {$path_layer eq $horizontal && $path_type eq "FIXED"} {
+                    lappend run $last
+                } elseif {$path_layer eq $horizontal} {
+                    lappend joins $last
+                }
+            } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+                set via [$decoder getTechVia]
+                if {$horizontal in [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]} {
+                    lappend joins $last
+                }
+            }
+        }
+        if {[llength $run] != 2} {
+            continue
+        }
+        lassign $run first second
+        set y [lindex $first 1]
+        set low [expr {min([lindex $first 0], [lindex $second 0])}]
+        set high [expr {max([lindex $first 0], [lindex $second 0])}]
+        set xs [lmap point $joins {
+            lassign $point x point_y
+            expr {$point_y == $y && $x >= $low && $x <= $high ? $x : [continue]}
+        }]
+        if {[llength $xs] && [tcl::mathfunc::min {*}$xs] == $low && [tcl::mathfunc::max {*}$xs] == $high} {
+            continue
+        }
+        odb::dbWire_destroy $wire
+        incr changed
+        if {[llength $xs] < 2 || [tcl::mathfunc::min {*}$xs] == [tcl::mathfunc::max {*}$xs]} {
+            puts "clock tree: [$net getName]'s run at [expr {$y / 1000.0}] um not joined, taken out"
+            continue
+        }
+        set wire [odb::dbWire_create $net]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+        $encoder newPath $layer FIXED
+        $encoder addPoint [tcl::mathfunc::min {*}$xs] $y
+        $encoder addPoint [tcl::mathfunc::max {*}$xs] $y
+        $encoder end
+    }
+    puts "clock tree: $changed laid runs cut back to the router's joins"
+    return $changed
 }
 
 # A global route that precedes a detailed one, as in the trim's rounds, gives the tree's nets the router's guides.
-# They are given the tree's guides again through a guide file.
+# They are given the tree's own guides again through a guide file.
 proc hold_tree_guides {file nets} {
     set tree [lmap net [clock_tree_nets] { $net getName }]
     if {![llength [lmap name $nets { expr {$name in $tree ? $name : [continue]} }]]} {
@@ -444,7 +699,7 @@ proc hold_tree_guides {file nets} {
         }
         if {$line eq ")"} {
             if {$name in $tree} {
-                set lines [tree_guides $name $lines]
+                set lines [tree_guides $name]
             }
             puts $out $name
             puts $out "("
@@ -460,7 +715,7 @@ proc hold_tree_guides {file nets} {
     }
     close $out
     read_guides $file
-    puts "guides of the clock tree's nets held to their layers"
+    puts "guides of the clock tree's nets laid out again on the tree's rows"
 }
 
 # A stage that does not run the port repair leaves the hold of the ports that it alone serves out of its checks,
@@ -499,14 +754,21 @@ proc crossing_held {report held} {
 # Detailed routing, the held nets first so that the others make way for them on their layer. A net that the global
 # router put on the held layer in a held net's row, as its last resort where the die was full, is then routed again
 # from the global route up below the held layer, with the held nets' rows kept back whole. Such nets ran off the
-# tracks of met5 beside the capture bus over the macros, and routed again on met5 came back there (run 24).
+# tracks of met5 beside the capture bus over the macros, and routed again on met5 came back there (run 24). The
+# scripted tree's runs are laid on their rows first (lay_tree_runs).
 proc route_in_detail {report} {
-    global detailed_route_options reroute_options signal_layers
+    global detailed_route_options reroute_options signal_layers clock_tree_layers
     set corridors [held_corridors]
     set held [dict keys $corridors]
     set first [concat $held [lmap net [clock_tree_nets] { $net getName }]]
+    if {[info exists clock_tree_layers]} {
+        lay_tree_runs
+    }
     detailed_route -output_drc $report -verbose 1 {*}$detailed_route_options {*}[routed_first $first]
     if {![llength $held]} {
+        if {[info exists clock_tree_layers] && [trim_tree_runs]} {
+            detailed_route -output_drc $report -verbose 1 {*}$detailed_route_options {*}[routed_first $first]
+        }
         return
     }
     set_route_adjustments 1
@@ -528,6 +790,9 @@ proc route_in_detail {report} {
         }
         keep_net_layers [get_nets $nets] $lowest-$below
         global_route -end_incremental {*}$reroute_options
+        detailed_route -output_drc $report -verbose 1 {*}$detailed_route_options {*}[routed_first $first]
+    }
+    if {[info exists clock_tree_layers] && [trim_tree_runs]} {
         detailed_route -output_drc $report -verbose 1 {*}$detailed_route_options {*}[routed_first $first]
     }
 }

@@ -102,7 +102,8 @@ dict for {name corridor} $held {
     dict set held_rows "$layer $row" 1
 }
 
-# The scripted clock tree's nets keep the router's runs on their own layers (tree_guides in flow/common.tcl)
+# The scripted clock tree's nets take the guides of the tree's own layout (tree_guides in flow/common.tcl). The
+# router still routes them for the repairs' estimates, round their rows, which it keeps back.
 set tree [lmap net [clock_tree_nets] { $net getName }]
 if {[dict size $held_guides] || [llength $tree]} {
     set in [open $build/7_groute_router.guide]
@@ -130,7 +131,9 @@ if {[dict size $held_guides] || [llength $tree]} {
             continue
         }
         if {$name in $tree} {
-            set lines [tree_guides $name $lines]
+            set name ""
+            set lines {}
+            continue
         }
         puts $out $name
         puts $out "("
@@ -158,8 +161,14 @@ if {[dict size $held_guides] || [llength $tree]} {
         puts $out [join $lines \n]
         puts $out ")"
     }
+    foreach name $tree {
+        puts $out $name
+        puts $out "("
+        puts $out [join [tree_guides $name] \n]
+        puts $out ")"
+    }
     close $out
     read_guides $build/7_groute.guide
-    puts "7_groute: guides of [dict size $held_guides] held nets written anew, [llength $tree] of the clock tree's nets kept to its layers"
+    puts "7_groute: guides of [dict size $held_guides] held nets and [llength $tree] of the clock tree's nets written anew"
 }
 write_checkpoint 7_groute

@@ -234,6 +234,12 @@ set clock_partition_tap_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_tree_layers met4-met5
 # The ring clock's first buffer stands just above its pin on the south edge
 set ring_trunk_y [expr {$core_margin + 5.0}]
+# A tree net runs east-west in the row of the tree row nearest its driver, or failing that its loads, which must lie
+# within this of it
+set clock_row_reach 8.0
+# A net whose loads all lie within this many global-route columns of its driver runs straight north or south. Two
+# cells placed at one point are legalized up to two columns apart.
+set clock_column_reach 2
 # A tree row's runs may take this many global-route rows on either side of its track's row. West of each branch end
 # the partition's feed, the local feed and the ring tap run side by side, two of them with double spacing, which
 # the row's two met5 tracks cannot hold (run 29).
