@@ -262,7 +262,7 @@ eco-signoff: $(ECO_ROOT)/marina_trg/final.def $(ECO_ROOT)/marina_trg/1_synth.v
 
 .PHONY: eco-checks
 eco-checks:
-	@for file in 5_place.def scan_chains.txt; do ln -sfn ../../../marina_trg/$$file $(ECO_ROOT)/marina_trg/$$file; done
+	@for file in 5_place.def scan_chains.txt clock_rows.txt; do ln -sfn ../../../marina_trg/$$file $(ECO_ROOT)/marina_trg/$$file; done
 	@mkdir -p $(ECO_ROOT)/signoff
 	@ln -sfn ../../../signoff/marina_trg-$(ECO) $(ECO_ROOT)/signoff/marina_trg
 	@ln -sfn ../../../signoff/trg_group $(ECO_ROOT)/signoff/trg_group

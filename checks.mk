@@ -18,7 +18,7 @@ ROUTED_STAGES ?= 8_route 9_final
 .PHONY: check-gatesim check-gatesim-case path-classes check-levels check-parasitics check-flat-timing flat-report flat-report-case level-slack level-slack-case hold-classes sram-pin-slew power-current power-current-case
 .PHONY: power-area power-area-case check-bench-lists check-bench-lists-case check-bench-lists-derivative-case wire-estimate wire-estimate-case
 .PHONY: macro-pin-sides macro-pin-sides-case bus-repeaters
-.PHONY: tree-layers tree-layers-case
+.PHONY: tree-layers tree-layers-case tree-rows-case
 
 # Every check runs, also after one has failed
 checks:
@@ -665,7 +665,9 @@ macro-pin-sides-case:
 # CLOCK TREE LAYERS
 # Each net of a top's scripted clock tree, its routed length by layer in the final DEF. Wire off the tree's own
 # layers (clock_tree_layers) must lie within one global-route cell of one of the net's pins, where the flow's guides
-# allow the lower layers for the way into the pin.
+# allow the lower layers for the way into the pin. A net's met5 wire must lie within one global-route row of the row
+# of its tree row (the rows that the bus plan wrote to clock_rows.txt), and no capture-bus wire may run within
+# capture_clock_clearance of a tree wire for over 20 um.
 TREE_LEVELS ?= $(filter-out trg_group,$(LEVELS))
 TREE_LAYERS := $(CHECKS)/tree_layers
 
@@ -695,3 +697,28 @@ tree-layers-case:
 		echo "tree-layers-case: FAIL, the report ended with $$status"; \
 		exit 1; \
 	fi
+
+# The report must fail on copies of the top's final DEF with the capture-bus wire that runs longest beside the tree's
+# longest met5 wire moved to the next track beside it, and with that tree wire moved four global-route rows up
+tree-rows-case:
+	@rm -rf $(TREE_LAYERS)/rows_case
+	@mkdir -p $(TREE_LAYERS)/rows_case
+	@status=0; \
+	for move in bus tree; do \
+		$(PYTHON) tests/cases/tree_row_moved.py --build $(BUILD) --level marina_trg --move $$move $(BUILD)/marina_trg/final.def \
+			$(TREE_LAYERS)/rows_case/$$move.def > $(TREE_LAYERS)/rows_case/$$move.txt || { echo "tree-rows-case: FAIL, no $$move copy made"; exit 1; }; \
+		read net tree height < $(TREE_LAYERS)/rows_case/$$move.txt; \
+		$(PYTHON) scripts/tree_layers.py --build $(BUILD) --level marina_trg --def $(TREE_LAYERS)/rows_case/$$move.def \
+			> $(TREE_LAYERS)/rows_case/$$move.log; \
+		result=$$?; \
+		if [ $$move = bus ]; then pattern="^FAIL tree-layers marina_trg $$net: .* within .* um of $$tree,"; \
+		else pattern="^FAIL tree-layers marina_trg $$net: .* more than 1 route row off its row"; fi; \
+		grep "$$pattern" $(TREE_LAYERS)/rows_case/$$move.log; \
+		if [ $$result -eq 1 ] && grep -q "$$pattern" $(TREE_LAYERS)/rows_case/$$move.log; then \
+			echo "tree-rows-case: PASS, the report failed on $$net's wire moved to $$height um"; \
+		else \
+			echo "tree-rows-case: FAIL, the report ended with $$result on the $$move copy"; \
+			status=1; \
+		fi; \
+	done; \
+	exit $$status

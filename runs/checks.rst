@@ -27,7 +27,8 @@ Target                  What it reads                                        Run
                         database                                             ``check-flat``
 ``check-flat``          the same                                             as above
 ``check-hold-buffers``  the latest DEF of each level                         2 s
-``tree-layers``         each top's ``final.def`` and settings                 2 s
+``tree-layers``         each top's ``final.def``, settings and               2 s
+                        ``clock_rows.txt``
 ======================  ===================================================  ====================================
 
 The parasitics are extracted from a routed level's DEF by OpenROAD's extractor with the kit's maximum and minimum
@@ -421,6 +422,15 @@ loads the net). It gives each net's routed length per layer and the part off the
 in the pin's cell. The report fails on any other off-layer wire, and when it finds no tree net or a tree net without
 wires.
 
+It also holds the tree to its rows (the plan's section Tree rows). It reads the rows that the bus plan wrote at
+placement (``clock_rows.txt``: name, height, track and global-route row) and gives each net the row of its run as
+the flow's guides do: none for a net whose loads lie within one column of its driver, else the tree row nearest the
+driver within ``clock_row_reach`` (8 um), or the one nearest all its loads. The report fails where a net's met5
+wire lies more than ``clock_row_margin`` (one) global-route row off that row, or for a straight net more than one
+column off its driver's column, beyond one cell of a pin. It fails where a capture-bus wire on met5 runs within
+``capture_clock_clearance`` (12 um) of a tree net's met5 wire for more than 20 um in x, and when the rows file or
+every capture-bus wire is missing.
+
 Bad input (``tree_layer_moved.py`` moves the longest met5 wire of a tree net to met3 in a copy of the final DEF,
 ``make tree-layers-case``)::
 
@@ -429,6 +439,22 @@ Bad input (``tree_layer_moved.py`` moves the longest met5 wire of a tree net to 
 
 On run 28's top it passes with 85 nets, 172.8 um of their 21,884 um off met4 and met5, all of it at pins. On
 release 2.2's layout it fails on ``ring_root_out`` (10.5 um on met3) and ``clock_branch_west_1_out`` (3.7 um).
+
+Bad inputs (``tree_row_moved.py`` moves, in a copy of the top's final DEF, the capture-bus wire that runs beside the
+tree's longest met5 wire the longest to the track next to it, or that tree wire four global-route rows up,
+``make tree-rows-case``)::
+
+    FAIL tree-layers marina_trg capture_bus_0_1: 1275.1 um on met5 within 3.4 um of clock_branch_east_local_1_out, against a clearance of 12 um
+    tree-rows-case: PASS, the report failed on capture_bus_0_1's wire moved to 1392.3 um
+    FAIL tree-layers marina_trg clock_branch_east_local_1_out: 1275.1 um on met5 more than 1 route row off its row u_group2/clk at 1388.9 um
+    tree-rows-case: PASS, the report failed on clock_branch_east_local_1_out's wire moved to 1416.5 um
+
+On the build before run 29 the report fails 16 times on ``marina_trg`` (8 of them bus wires within 12 um of the
+tree) and 32 times on the derivative (18), among them ``capture_bus_180_0`` 763.2 um within 3.4 um of
+``clock_branch_west_local_1_out``. On run
+29's build no capture-bus wire comes within 12 um of a tree wire, and six and seven short pieces of met5 (2.5 to
+43 um, on the ring clock's trunk and root, the ring taps and two partition feeds) still lie off their rows, so the
+report fails (run 29).
 
 Reports and the hand-off
 ------------------------

@@ -14,7 +14,7 @@ set names {
     scan_chains place_density design_top
 }
 foreach name {group_x group_channel group_size group_sites sram_column_gap sram_row_gap sram_size sram_sites bank_x bank_y
-        clock_tree_layers global_route_cell sram_pin_sides sram_cell} {
+        clock_tree_layers global_route_cell sram_pin_sides sram_cell clock_row_reach clock_row_margin clock_column_reach capture_layer capture_clock_clearance} {
     if {[info exists $name]} {
         lappend names $name
     }

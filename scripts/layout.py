@@ -102,6 +102,8 @@ def read_lef(path, layers, macros, vias):
                     layers["kind"][in_layer_block] = kind
             elif key == "WIDTH" and len(words) > 1:
                 layers["width"].setdefault(in_layer_block, float(words[1].rstrip(";")))
+            elif key == "DIRECTION" and len(words) > 1:
+                layers.setdefault("direction", {}).setdefault(in_layer_block, words[1].rstrip(";"))
             elif key == "END" and len(words) > 1 and words[1] == in_layer_block:
                 in_layer_block = None
             continue
@@ -174,7 +176,7 @@ def read_lef(path, layers, macros, vias):
 
 class Library:
     def __init__(self, paths):
-        self.layers = {"order": [], "kind": {}, "width": {}, "sites": {}}
+        self.layers = {"order": [], "kind": {}, "width": {}, "direction": {}, "sites": {}}
         self.macros = {}
         self.vias = {}
         for path in paths:

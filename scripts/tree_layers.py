@@ -9,9 +9,12 @@ from settings import SettingsError, lef_files, read_settings
 # A tree net's wire off its own layers counts as the way into a pin where it lies within this many global-route cells
 # of the pin's shapes. The flow's guides give such a net the lower layers only in the cell of each pin.
 PIN_REACH_CELLS = 1
+# A capture-bus wire may pass within the clearance of a tree wire for this long in x, as at a via stack
+BUS_OVERLAP = 20.0
 
 STATEMENT = re.compile(r"^\s*-\s+(\S+)(.*?);\s*$", re.S | re.M)
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+WIRING = re.compile(r"\+\s*(?:ROUTED|FIXED|COVER)\b")
 
 
 class TreeError(Exception):
@@ -30,8 +33,8 @@ def connections(body):
     nets = {}
     for match in STATEMENT.finditer(body):
         name, rest = match.groups()
-        head, _, routes = rest.partition("+ ROUTED")
-        nets[name] = (CONNECTION.findall(head), routes)
+        parts = WIRING.split(rest, maxsplit=1)
+        nets[name] = (CONNECTION.findall(parts[0]), parts[1] if len(parts) > 1 else "")
     return nets
 
 
@@ -42,7 +45,7 @@ def input_ports(body):
 def segments(routes, units):
     """Wire segments of a net's routes as (layer, x1, y1, x2, y2) in microns, vias and patches left out"""
     found = []
-    for part in re.split(r"\bNEW\b", routes):
+    for part in re.split(r"\bNEW\b|" + WIRING.pattern, routes):
         words = part.replace("(", " ( ").replace(")", " ) ").split()
         if not words:
             continue
@@ -152,6 +155,65 @@ def pin_zones(design, components, pins, reach):
     return zones
 
 
+def read_rows(path):
+    """The tree's rows as the bus plan wrote them: name, height, track and global-route row"""
+    rows = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words:
+                rows.append((words[0], float(words[1]), float(words[2]), int(words[3])))
+    if not rows:
+        raise TreeError(f"{path} holds no tree row")
+    return rows
+
+
+def pin_places(design, components, library, pins, units, cell):
+    """Driver and loads of a net as (column, row, height), each from the middle of its pin's shapes"""
+    driver = None
+    loads = []
+    for owner, pin in pins:
+        if owner == "PIN":
+            continue
+        shapes = design.pin_shapes(components[owner], pin)
+        if not shapes:
+            raise TreeError(f"pin {owner}/{pin} has no shape")
+        x = (round(min(r[0] for _, r in shapes) * units) + round(max(r[2] for _, r in shapes) * units)) // 2
+        y = (round(min(r[1] for _, r in shapes) * units) + round(max(r[3] for _, r in shapes) * units)) // 2
+        place = (x // cell, y // cell, y / units)
+        if library.master(components[owner].master).directions.get(pin) == "OUTPUT":
+            driver = place
+        else:
+            loads.append(place)
+    return driver, loads
+
+
+def near_row(rows, y, reach):
+    best = min(rows, key=lambda row: abs(row[1] - y))
+    return best if abs(best[1] - y) <= reach else None
+
+
+def run_rows(name, driver, loads, rows, reach, columns):
+    """The tree rows of a net's east-west runs as the flow's guides give them (tree_guides in flow/common.tcl): the
+    driver's row for a net that runs along it, else the rows of the loads more than a column off the driver's
+    column, to which it turns from its north-south run, and whether it has that north-south run"""
+    if driver is None or not loads:
+        raise TreeError(f"tree net {name} has no driver or no load")
+    if all(abs(column - driver[0]) <= columns for column, _, _ in loads):
+        return [], True
+    row = near_row(rows, driver[2], reach)
+    if row is not None:
+        return [row], False
+    turns = []
+    for column, _, y in loads:
+        if abs(column - driver[0]) > columns:
+            turn = near_row(rows, y, reach)
+            if turn is None:
+                raise TreeError(f"tree net {name}: neither its driver nor its load at {y:.1f} um lies on a tree row")
+            turns.append(turn)
+    return turns, True
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
@@ -164,14 +226,26 @@ def main():
 
     try:
         settings = read_settings(level, arguments.build)
-        if not settings.get("clock_tree_layers") or not settings.get("global_route_cell"):
-            raise TreeError(f"flow/{level}.tcl sets no clock_tree_layers or global_route_cell")
+        for name in ("clock_tree_layers", "global_route_cell", "clock_row_reach", "clock_row_margin",
+                     "clock_column_reach", "capture_layer", "capture_clock_clearance"):
+            if not settings.get(name):
+                raise TreeError(f"flow/{level}.tcl sets no {name}")
         library = layout.Library(lef_files(settings))
         order = [layer for layer in library.layers["order"] if library.layers["kind"][layer] == "ROUTING"]
         low, _, high = settings["clock_tree_layers"].partition("-")
         own = order[order.index(low):order.index(high or low) + 1]
+        across = [layer for layer in own if library.layers["direction"].get(layer) == "HORIZONTAL"]
+        if not across:
+            raise TreeError(f"no horizontal layer in {settings['clock_tree_layers']}")
+        horizontal = across[-1]
+        bus_layer = settings["capture_layer"]
+        clearance = float(settings["capture_clock_clearance"])
         reach = PIN_REACH_CELLS * float(settings["global_route_cell"])
+        margin = int(settings["clock_row_margin"])
+        columns = int(settings["clock_column_reach"])
+        tree_rows = read_rows(f"{arguments.build}/{level}/clock_rows.txt")
         design = layout.Design(path, library, routes=False)
+        cell = round(float(settings["global_route_cell"]) * design.units)
         with open(path) as handle:
             text = handle.read()
         nets = connections(section(text, "NETS"))
@@ -179,54 +253,121 @@ def main():
         tree, components = tree_nets(design, library, nets, ports)
         if not tree:
             raise TreeError(f"{path} has no net of a scripted clock tree")
-        rows = []
+
+        # Each net's length by layer, its wire off its layers away from its pins, and its horizontal wire away from
+        # its run's row, or for a straight net away from the cells round its pins
+        records = []
+        tree_runs = []
         for name in tree:
             pins, routes = nets[name]
             wires = segments(routes, design.units)
             if not wires:
                 raise TreeError(f"tree net {name} has no routed wire")
             zones = pin_zones(design, components, pins, reach)
+            driver, loads = pin_places(design, components, library, pins, design.units, cell)
+            runs, climbs = run_rows(name, driver, loads, tree_rows, float(settings["clock_row_reach"]), columns)
+            allowed = zones + [(-1e9, (row[3] - margin) * cell / design.units,
+                                1e9, (row[3] + 1 + margin) * cell / design.units) for row in runs]
+            if climbs:
+                allowed.append(((driver[0] - columns) * cell / design.units, -1e9,
+                                (driver[0] + 1 + columns) * cell / design.units, 1e9))
             lengths = {layer: 0.0 for layer in order}
             beyond = {}
+            off_row = 0.0
             for wire in wires:
                 layer, x1, y1, x2, y2 = wire
                 lengths[layer] += abs(x2 - x1) + abs(y2 - y1)
                 if layer not in own:
                     beyond[layer] = beyond.get(layer, 0.0) + outside(wire, zones)
-            rows.append((name, lengths, beyond))
+                if layer == horizontal:
+                    off_row += outside(wire, allowed)
+                    if y1 == y2 and x1 != x2:
+                        tree_runs.append((name, y1, min(x1, x2), max(x1, x2)))
+            records.append((name, lengths, beyond, runs, climbs, off_row))
+
+        # Capture-bus wires beside tree wires
+        bus_runs = []
+        for name, (_, routes) in nets.items():
+            if name.startswith("capture_bus_"):
+                for layer, x1, y1, x2, y2 in segments(routes, design.units):
+                    if layer == bus_layer and y1 == y2 and x1 != x2:
+                        bus_runs.append((name, y1, min(x1, x2), max(x1, x2)))
+        if not bus_runs:
+            raise TreeError(f"{path} has no capture-bus wire on {bus_layer}")
+        beside = {}
+        nearest = None
+        for tree_name, tree_y, tree_low, tree_high in tree_runs:
+            for bus_name, bus_y, bus_low, bus_high in bus_runs:
+                overlap = min(tree_high, bus_high) - max(tree_low, bus_low)
+                if overlap <= BUS_OVERLAP:
+                    continue
+                distance = abs(bus_y - tree_y)
+                if nearest is None or distance < nearest[0]:
+                    nearest = (distance, bus_name, tree_name)
+                if distance < clearance:
+                    key = (bus_name, tree_name)
+                    if key not in beside or overlap > beside[key][1]:
+                        beside[key] = (distance, overlap)
     except (OSError, SettingsError, layout.LayoutError, TreeError, ValueError) as error:
         print(f"FAIL tree-layers {level}: cannot report: {error}")
         return 1
 
     lines = [f"{level}: routed length of the clock tree's nets by layer in um, own layers "
-             f"{settings['clock_tree_layers']}, off-layer wire beyond {reach:g} um of a pin",
-             f"{'net':44s}" + "".join(f"{layer:>10s}" for layer in order) + f"{'off':>10s}{'beyond':>10s}"]
+             f"{settings['clock_tree_layers']}, off-layer wire beyond {reach:g} um of a pin, {horizontal} wire more "
+             f"than {margin} route row off the net's row",
+             f"{'net':44s}" + "".join(f"{layer:>10s}" for layer in order) + f"{'off':>10s}{'beyond':>10s}"
+             f"{'row':>10s}{'off row':>10s}"]
     totals = {layer: 0.0 for layer in order}
     failed = 0
-    for name, lengths, beyond in rows:
+    for name, lengths, beyond, runs, climbs, off_row in records:
         off = sum(length for layer, length in lengths.items() if layer not in own)
+        track = f"{runs[0][2]:.1f}" if len(runs) == 1 and not climbs else "turns" if runs else "-"
         lines.append(f"{name:44s}" + "".join(f"{lengths[layer]:10.1f}" for layer in order) +
-                     f"{off:10.1f}{sum(beyond.values()):10.1f}")
+                     f"{off:10.1f}{sum(beyond.values()):10.1f}{track:>10s}{off_row:10.1f}")
         for layer in order:
             totals[layer] += lengths[layer]
     off_total = sum(length for layer, length in totals.items() if layer not in own)
-    lines.append(f"{'all ' + str(len(rows)) + ' nets':44s}" + "".join(f"{totals[layer]:10.1f}" for layer in order) +
-                 f"{off_total:10.1f}{sum(sum(b.values()) for _, _, b in rows):10.1f}")
+    off_row_total = sum(record[5] for record in records)
+    lines.append(f"{'all ' + str(len(records)) + ' nets':44s}" + "".join(f"{totals[layer]:10.1f}" for layer in order) +
+                 f"{off_total:10.1f}{sum(sum(r[2].values()) for r in records):10.1f}{'':>10s}{off_row_total:10.1f}")
+    lines.append("")
+    lines.append(f"{'tree row':20s}{'height':>10s}{'track':>10s}{'route row':>10s}")
+    for name, height, track, route_row in tree_rows:
+        lines.append(f"{name:20s}{height:10.2f}{track:10.2f}{route_row:10d}")
     print("\n".join(lines))
     if arguments.table:
         with open(arguments.table, "w") as handle:
             handle.write("\n".join(lines) + "\n")
 
-    for name, lengths, beyond in rows:
+    for name, lengths, beyond, runs, climbs, off_row in records:
         for layer, length in sorted(beyond.items()):
             if length > 0.0:
                 print(f"FAIL tree-layers {level} {name}: {length:.1f} um on {layer} beyond {reach:g} um of its pins")
                 failed += 1
+        if off_row > 0.0:
+            if runs and not climbs:
+                where = f"{margin} route row off its row {runs[0][0]} at {runs[0][2]:.1f} um"
+            elif runs:
+                where = f"{margin} route row off " + ", ".join(row[0] for row in runs) + \
+                    f" and {columns} columns off its driver's column"
+            else:
+                where = f"{columns} route columns off its straight run"
+            print(f"FAIL tree-layers {level} {name}: {off_row:.1f} um on {horizontal} more than {where}")
+            failed += 1
+    for (bus_name, tree_name), (distance, overlap) in sorted(beside.items()):
+        print(f"FAIL tree-layers {level} {bus_name}: {overlap:.1f} um on {bus_layer} within {distance:.1f} um of "
+              f"{tree_name}, against a clearance of {clearance:g} um")
+        failed += 1
     if failed:
-        print(f"tree-layers {level}: FAIL, {failed} layers of tree nets off {settings['clock_tree_layers']}")
+        print(f"tree-layers {level}: FAIL, {failed} faults of the tree's layers, rows or clearance to the capture bus")
         return 1
-    print(f"tree-layers {level}: PASS, {len(rows)} nets, {off_total:.1f} um off {settings['clock_tree_layers']}, "
+    print(f"tree-layers {level}: PASS, {len(records)} nets, {off_total:.1f} um off {settings['clock_tree_layers']}, "
           f"all of it within {reach:g} um of a pin")
+    print(f"tree-layers {level}: PASS, every {horizontal} wire within {margin} route row of its net's row, and "
+          f"the nearest capture-bus wire {nearest[0]:.1f} um from a tree wire beside it for over {BUS_OVERLAP:g} um "
+          f"({nearest[1]}, {nearest[2]})" if nearest else
+          f"tree-layers {level}: PASS, every {horizontal} wire within {margin} route row of its net's row, and "
+          f"no capture-bus wire beside a tree wire for over {BUS_OVERLAP:g} um")
     return 0
 
 
