@@ -463,8 +463,8 @@ section Release 3.0 as written, K1 to K6.
      - The tree's rows are shared by the bus plan and the tree's routing: each nominal row takes the strap-free met5
        track nearest it, the tree's nets get guides along the routes that the tree script designs (a run along
        the driver's row, then up or down the load's column), and the bus keeps 12 um from the whole guide row.
-     - ``make tree-layers`` (tree wire off its row, bus wire within 12 um of a tree wire) and its case on both
-       tops' release layouts
+     - ``make tree-layers`` (tree wire off its row, bus wire within 12 um of a tree wire) and ``make tree-rows-case``
+       on both tops' layouts (run 30)
    * - K2
      - The section gave the partition's budgets as 5.5 ns, 1.3's figure, and claimed the same wires as in 2.2. The
        budgets are 4.4 ns in, 4.0 and 3.9 ns out, and ``sample_out`` runs to the write registers beside the

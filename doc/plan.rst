@@ -438,9 +438,47 @@ ss with maximum wires. The SRAM clock pins are taken off before the tree builder
 the macro, fed from the nearest leaf net that drives registers only. A net that also feeds clock buffers or clock
 gates lies ahead of the registers that it serves, and with one of those the first 1.3 builds clocked
 ``sample_bank[0]``'s write port 0.8 ns ahead of the mean, 1.11 ns of skew. The nets above the taps are held to met4
-and met5 through routing, with guides of their own, and those to the partition pins get double spacing. The partition pins arrive within 59 ps of each other
-at ss and 18 ps at ff. After the turn each macro has ``clk0`` on its north edge 41.5 um from its west corner and
-``clk1`` on its east edge 29 um above its south corner.
+and met5 and routed on the tree's rows (below), and those to the partition pins get double spacing. The partition
+pins arrive within 59 ps of each other at ss and 18 ps at ff. After the turn each macro has ``clk0`` on its north
+edge 41.5 um from its west corner and ``clk1`` on its east edge 29 um above its south corner.
+
+Tree rows
+~~~~~~~~~
+
+The tree runs east-west on met5 and north-south on met4. Its east-west runs lie at a few heights only, which the
+bus plan and the tree's routes take from one definition:
+
+- the partitions' ``clk`` and ``ring_clk`` pins, along which the branch ends feed the taps,
+- the die's middle (the root's run to the hubs) and the middle of the ``clk`` pins (the hubs),
+- the middle of the ``ring_clk`` pins (the ring root's run to its local branch),
+- the ring clock's trunk, 5 um above the core's edge, and a top's own trunk rows (the derivative's at 22 um).
+
+Each row takes the met5 track free of straps that lies nearest its height. The capture bus keeps 12 um from the
+global-route rows (6.9 um high) in which the row's runs are guided, so that any track that the router takes inside
+the tree's guides is at least 12 um from every bus wire.
+
+Each tree net is routed as the tree script draws it, with guides of its own:
+
+- A net whose loads all lie within one global-route column of its driver (trunk, hub to branches, ring branches,
+  a tap's delay cells) runs straight on met4 in the driver's column.
+- A net whose driver lies within 8 um of a tree row runs on met5 in that row and on met4 in each load's column
+  (root to hubs, branch ends to taps, ring root, the derivative's trunk below the bank).
+- A net whose driver lies on no row (a branch feeding its branch ends, whose two inverters stand side by side at
+  each pin height, and the trunk's top inverter feeding the root's two) runs on met4 in the driver's column, and
+  turns on met5 to a load more than a column off in that load's own row, which must lie within 8 um of it.
+- Every pin's cell has every layer up to met5, for the via stack, and so does the cell where a north-south run
+  turns into the column of a load beside it.
+
+A row's runs are guided in the global-route row of its track and the row on either side of it, and the bus keeps
+its 12 um from all three. West of each branch end the partition's feed, the local feed and the ring tap run side by
+side, two of them with double spacing, which one global-route row (two met5 tracks) cannot hold.
+
+The detailed router keeps the guides' layers but not their rows, so the global router keeps the tree's rows back on
+met5 along its runs, and each run longer than two cells is laid as fixed wire before detailed routing, longer runs
+first, each on the free track nearest its row's with a free track to every run beside it. The router then joins the
+pins to the runs, and each run is cut back to the router's outermost joins, so that no stub is left (run 30). ``make tree-layers`` fails a tree net's met5 wire more than one global-route row off its row (or more
+than one column off the column of a north-south net), and a bus wire within 12 um of a tree wire for more than
+20 um in x.
 
 Insertion delay and hold at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1100,10 +1138,12 @@ global-routing cells that holds it, so that each stage is one straight wire with
 
 - Tracks. The placement finds the met5 tracks that keep a wire's spacing to every strap (run 20 counted 436 by
   another rule), leaves out those within
-  12 um of the H-tree's met5 rows and those whose repeaters would stand in the bank's blockages, and gives each
+  12 um of the global-route rows of the H-tree's runs (Tree rows) and those whose repeaters would stand in the
+  bank's blockages, and gives each
   bit, in the order of its pins, the track that keeps the total distance from the pins least. The power grid keeps
   them: its met5 straps go from 29 to 22 pairs per bank row, which leaves 491 tracks free of straps against 441, and
-  393 for the bus once the tree's rows and the blockages are left out.
+  374 for the bus once the tree's rows and the blockages are left out (393 while the bus kept 12 um from the
+  rows' nominal heights alone, before run 30).
 - Route. The global router takes no part in the bus: the bus's nets are set aside while it routes, its share of met5
   is taken off the router's capacity along each bit's row, and each stage gets guides of its own, its pins' cells on
   every layer and the run on met5. Detailed routing routes the bus first. A net that crosses the bank and that it
@@ -1255,7 +1295,8 @@ Power grid and the capture bus's tracks
 The grid is 2.2's, with the met5 straps set per bank row. A 1 KB row is 599.78 um, so 2.2's 22 pairs a row would
 put a pair every 27.3 um and leave too few free met5 tracks. At 16 pairs a row the pitch is 37.49 um, near 2.2's
 36.5 um, and one more pair a row lies on each macro's top ring pair as before. Run 29's placement found 468 met5
-tracks free of straps and 375 of them clear of the tree's rows and the bank's blockages, for the bus's 320 bits
+tracks free of straps and 375 of them clear of the tree's rows and the bank's blockages (351 since the bus keeps
+clear of the rows' global-route rows, run 30), for the bus's 320 bits
 (2.2: 393). Each strap carries about the current of 2.2's, and sign-off's ``grid`` and ``ir`` checks and
 ``make power-current`` judge the drop and the via current on this grid.
 
@@ -1278,10 +1319,11 @@ below the bank to the second, in the west column gap at the south row's middle (
 root at the die's centre (1,495.5, 1,115). From the root up, the tree is 2.2's: hubs at equal distance west
 (x 901.8, the logic column) and east (x 2,089.2, the east column gap), branches at the partitions' pin heights and
 six inverters from pin to tap. The trunk's run below the bank is a tree row that the capture bus's tracks keep
-12 um from, as they do from the tree's other rows.
+12 um from, as they do from the tree's other rows. The ``clk`` pin of ``u_group2`` (1,389.58 um) lies 0.69 um from
+a strap, so its row takes the track at 1,395.7 um, with the ``ring_clk`` row above it.
 
-The tree's nets above the taps are held to met4 and met5 through global and detailed routing, and a report gives
-each tree net's length per layer on the routed DEF.
+The tree's nets above the taps are held to met4 and met5 and to their rows through global and detailed routing,
+and a report gives each tree net's length per layer and its wire off its row on the routed DEF.
 
 Partition budgets in the new top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

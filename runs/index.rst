@@ -99,6 +99,8 @@ Records
   through routing (run 28)
 - Release 3.0 derivative: the first layouts of ``marina_trg_d256``, on 2.2's partition views and on the hand-off's,
   its first whole sign-off run, and the review's finding on the tree's rows (run 29)
+- Release 3.0 tree rows: one definition of the H-tree's rows for the bus plan and the tree's routes, the tree's
+  own guides and laid runs, no capture-bus wire within 12 um of the tree on either top (run 30)
 - Flat timing of run 26 by class of path, and the worst ten paths of each class (generated)
 - Each level of run 26 alone, worst slack by kind of endpoint (generated)
 - Own checks, with the bad input each was seen to fail on

@@ -86,7 +86,8 @@ Open items and known weaknesses:
   builds); the release's 1.70% has 0.1 points to the 1.8% target.
 - The H-tree's nets keep met4 and met5 through routing from run 28 on, with guides of their own, and `make
   tree-layers` fails where one leaves them away from its pins. In 2.2 the global router gave them runs on met1 to
-  met3, and two nets kept met3 jogs of 10.5 and 3.7 um in the release layout (run 28).
+  met3, and two nets kept met3 jogs of 10.5 and 3.7 um in the release layout (run 28). From run 30 on they are
+  routed on the tree's own rows, from which the capture bus keeps 12 um.
 - The flow's wire estimate is within 10% of sign-off's extraction on few nets: no value per length fits both the
   long met5 stages and the short nets (runs 23 and 25).
 - Mutants that survive: the busy state's end (both levels) and a clock gate's inverted clock (partition), as in
@@ -116,7 +117,7 @@ cache folder.
 | `make checks` | the project's own checks on both tops and the partition (floorplan, scan shift, four-state reset, clocks, flat timing, hold buffers, supply current, the bench's `capture,scan` on each top's netlists, bench lists, the H-tree's layers) |
 | `make power-sources` | the IR run's feed points from the final layouts, of which `signoff/` holds committed copies |
 | `make hold-classes level-slack flat-report path-classes power-area bus-repeaters` | the reports that the run records quote, on both tops: hold by path class, each level's slack by endpoint, flat timing by class, the worst path of each class of register pair, power and cell area by group with the tops side by side, the long buses' repeaters; `SIGNOFF_RUNS="LEVEL=FOLDER ..."` names a level's sign-off run where it is not in `build/signoff/LEVEL` |
-| `make tree-layers` | each top's H-tree nets by routed layer, failing on wire off the tree's layers away from its pins |
+| `make tree-layers` | each top's H-tree nets by routed layer and row, failing on wire off the tree's layers away from its pins, on met5 off the tree's rows, and on a capture-bus wire within 12 um of a tree wire |
 | `make wire-estimate` | the flow's wire estimates against sign-off's extraction, on each top's long buses and each level's worst endpoints, and the repeaters that each stage added |
 | `make mutant-bench MUTANT=tests/cases/mutants/NAME.patch` | one mutant applied to a copy of the RTL and run against the bench |
 | `make handoff-check` | each hand-off SDC timed alone against sign-off, each GDS against its LEF |
