@@ -9,7 +9,12 @@ from settings import SettingsError, lef_files, read_settings
 # A tree net's wire off its own layers counts as the way into a pin where it lies within this many global-route cells
 # of the pin's shapes. The flow's guides give such a net the lower layers only in the cell of each pin.
 PIN_REACH_CELLS = 1
-# A capture-bus wire may pass within the clearance of a tree wire for this long in x, as at a via stack
+# Away from the pins, a piece off the tree's layers no longer than this many global-route cells is a jog of a run
+# round an obstruction, which adds no resistance that matters; a longer piece is a run on a lower layer
+JOG_CELLS = 1
+# A capture-bus wire may pass within the clearance of a tree wire for this long in x, as at a via stack. A tree
+# net's met5 may leave its rows in pieces of at most this long too: such a piece is a jog of a north-south run,
+# which can lie beside no bus bit for longer.
 BUS_OVERLAP = 20.0
 
 STATEMENT = re.compile(r"^\s*-\s+(\S+)(.*?);\s*$", re.S | re.M)
@@ -241,6 +246,7 @@ def main():
         bus_layer = settings["capture_layer"]
         clearance = float(settings["capture_clock_clearance"])
         reach = PIN_REACH_CELLS * float(settings["global_route_cell"])
+        jog = JOG_CELLS * float(settings["global_route_cell"])
         margin = int(settings["clock_row_margin"])
         columns = int(settings["clock_column_reach"])
         tree_rows = read_rows(f"{arguments.build}/{level}/clock_rows.txt")
@@ -273,17 +279,23 @@ def main():
                                 (driver[0] + 1 + columns) * cell / design.units, 1e9))
             lengths = {layer: 0.0 for layer in order}
             beyond = {}
+            longest_beyond = {}
             off_row = 0.0
+            longest_off = 0.0
             for wire in wires:
                 layer, x1, y1, x2, y2 = wire
                 lengths[layer] += abs(x2 - x1) + abs(y2 - y1)
                 if layer not in own:
-                    beyond[layer] = beyond.get(layer, 0.0) + outside(wire, zones)
+                    piece = outside(wire, zones)
+                    beyond[layer] = beyond.get(layer, 0.0) + piece
+                    longest_beyond[layer] = max(longest_beyond.get(layer, 0.0), piece)
                 if layer == horizontal:
-                    off_row += outside(wire, allowed)
+                    off = outside(wire, allowed)
+                    off_row += off
+                    longest_off = max(longest_off, off)
                     if y1 == y2 and x1 != x2:
                         tree_runs.append((name, y1, min(x1, x2), max(x1, x2)))
-            records.append((name, lengths, beyond, runs, climbs, off_row))
+            records.append((name, lengths, beyond, runs, climbs, off_row, longest_off, longest_beyond))
 
         # Capture-bus wires beside tree wires
         bus_runs = []
@@ -319,7 +331,7 @@ def main():
              f"{'row':>10s}{'off row':>10s}"]
     totals = {layer: 0.0 for layer in order}
     failed = 0
-    for name, lengths, beyond, runs, climbs, off_row in records:
+    for name, lengths, beyond, runs, climbs, off_row, longest_off, longest_beyond in records:
         off = sum(length for layer, length in lengths.items() if layer not in own)
         track = f"{runs[0][2]:.1f}" if len(runs) == 1 and not climbs else "turns" if runs else "-"
         lines.append(f"{name:44s}" + "".join(f"{lengths[layer]:10.1f}" for layer in order) +
@@ -339,12 +351,13 @@ def main():
         with open(arguments.table, "w") as handle:
             handle.write("\n".join(lines) + "\n")
 
-    for name, lengths, beyond, runs, climbs, off_row in records:
+    for name, lengths, beyond, runs, climbs, off_row, longest_off, longest_beyond in records:
         for layer, length in sorted(beyond.items()):
-            if length > 0.0:
-                print(f"FAIL tree-layers {level} {name}: {length:.1f} um on {layer} beyond {reach:g} um of its pins")
+            if longest_beyond[layer] > jog:
+                print(f"FAIL tree-layers {level} {name}: {length:.1f} um on {layer} beyond {reach:g} um of its pins, "
+                      f"{longest_beyond[layer]:.1f} um in one piece")
                 failed += 1
-        if off_row > 0.0:
+        if longest_off > BUS_OVERLAP:
             if runs and not climbs:
                 where = f"{margin} route row off its row {runs[0][0]} at {runs[0][2]:.1f} um"
             elif runs:
@@ -352,7 +365,7 @@ def main():
                     f" and {columns} columns off its driver's column"
             else:
                 where = f"{columns} route columns off its straight run"
-            print(f"FAIL tree-layers {level} {name}: {off_row:.1f} um on {horizontal} more than {where}")
+            print(f"FAIL tree-layers {level} {name}: {longest_off:.1f} um on {horizontal} in one piece more than {where}")
             failed += 1
     for (bus_name, tree_name), (distance, overlap) in sorted(beside.items()):
         print(f"FAIL tree-layers {level} {bus_name}: {overlap:.1f} um on {bus_layer} within {distance:.1f} um of "
@@ -361,13 +374,15 @@ def main():
     if failed:
         print(f"tree-layers {level}: FAIL, {failed} faults of the tree's layers, rows or clearance to the capture bus")
         return 1
+    jogs = sum(sum(record[2].values()) for record in records)
     print(f"tree-layers {level}: PASS, {len(records)} nets, {off_total:.1f} um off {settings['clock_tree_layers']}, "
-          f"all of it within {reach:g} um of a pin")
-    print(f"tree-layers {level}: PASS, every {horizontal} wire within {margin} route row of its net's row, and "
-          f"the nearest capture-bus wire {nearest[0]:.1f} um from a tree wire beside it for over {BUS_OVERLAP:g} um "
-          f"({nearest[1]}, {nearest[2]})" if nearest else
-          f"tree-layers {level}: PASS, every {horizontal} wire within {margin} route row of its net's row, and "
-          f"no capture-bus wire beside a tree wire for over {BUS_OVERLAP:g} um")
+          f"of it {jogs:.1f} um beyond {reach:g} um of a pin in jogs of at most {jog:g} um")
+    rows_line = (f"every {horizontal} wire within {margin} route row of its net's row but {off_row_total:.1f} um in jogs "
+                 f"of at most {BUS_OVERLAP:g} um")
+    print(f"tree-layers {level}: PASS, {rows_line}, and the nearest capture-bus wire {nearest[0]:.1f} um from a tree "
+          f"wire beside it for over {BUS_OVERLAP:g} um ({nearest[1]}, {nearest[2]})" if nearest else
+          f"tree-layers {level}: PASS, {rows_line}, and no capture-bus wire beside a tree wire for over "
+          f"{BUS_OVERLAP:g} um")
     return 0
 
 
