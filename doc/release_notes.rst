@@ -1,6 +1,29 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 adds a derivative block, ``marina_trg_d256``, for a lower-cost analyzer: the same RTL, ports, pins,
+register map, modes and partition as ``marina_trg``, with a delay line of 256 words on nine 1 KB SRAMs, in an
+outline of 2,665.5 x 2,230 um (5.94 mm2 against 7.06 mm2). ``marina_trg`` stays the main product and is signed off
+again, rebuilt on the partition's hand-off views with its H-tree routed on the rows that the tree script designs.
+The partition's layout is release 2.2's byte for byte.
+
+For integration, for both blocks:
+
+- The tops are built and signed off on the partition's hand-off views, timed on OpenROAD's extraction, in place of
+  views on the layout tool's own extraction, which differed by up to 0.088 ns in clock-to-output at ss.
+- The H-tree's nets run on met4 and met5 along the rows and columns that the tree script designs, and the capture
+  bus keeps 12 um from the tree's rows. ``make tree-layers`` checks both on the routed layout.
+- ``marina_trg``'s RTL is 2.2's at a line depth of 512 words. Its synthesized netlist differs from 2.2's only in the
+  macros' instance paths (``u_delay_line.sample_bank[N].line_macro.u_sram.u_macro`` and
+  ``u_delay_line.tag_macro.u_tag_sram.u_macro``) and in what the new partition views change, and the equivalence
+  checker proves 2.2's final netlist equal to the new RTL.
+- The interface specification withdraws a promise: without the reset that test mode asks for, the delay line's
+  rules no longer hold, since a shift leaves the write address and the timestamp unrelated. Functional operation
+  after test mode must start with that reset, as before.
+
 Release 2.2
 -----------
 
