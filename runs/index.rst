@@ -56,8 +56,8 @@ Run    Level            Stage       Clocks        WNS (ns)  TNS (ns)  Hold (ns) 
 29     marina_trg_d256  sign-off    extracted     +0.73     0.00      +0.04      none      0          174,400 (build a, layout groups only)
 29     marina_trg       sign-off    extracted     +0.47     0.00      +0.04      none      0          build b, timing and clocks only
 29     marina_trg_d256  sign-off    extracted     +0.79     0.00      +0.03      none      0          173,301 (build b, 29 passed)
-30     marina_trg       final       extracted     +0.59     0.00      +0.03      none      0          tree on its rows, hold cells 1.26%
-30     marina_trg_d256  final       extracted     +0.67     0.00      +0.04      none      0          tree on its rows, hold cells 1.55%
+30     marina_trg       final       extracted     0.00      0.00      +0.03      none      0          tree on its rows, clk +0.59, hold cells 1.26%
+30     marina_trg_d256  final       extracted     0.00      0.00      +0.04      none      0          tree on its rows, clk +0.67, hold cells 1.55%
 =====  ===============  ==========  ============  ========  ========  =========  ========  =========  ==========================
 
 Records
