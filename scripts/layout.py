@@ -462,6 +462,10 @@ class Design:
                     continue
                 if word == "+" and i + 1 < len(words):
                     key = words[i + 1]
+                    # A net's second routing statement, such as its routed wire after fixed runs, starts anew
+                    if key in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+                        i += 1
+                        continue
                     if key == "RECT" and special:
                         rect_layer = words[i + 2]
                         values = [int(v) / self.units for v in words[i + 3:i + 11] if v not in ("(", ")")]
