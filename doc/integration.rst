@@ -64,8 +64,9 @@ Ports and budgets
 -----------------
 
 The budgets are those of the block's constraints. They count from the mean clock arrival at the block's
-registers, which in run 26 was 4.385 ns after the ``clk`` pin at ss and 1.653 ns at ff (``ring_clk``: 2.919 ns and
-1.050 ns), so an input budget of 3.17 ns means the data may arrive at the pin up to 3.17 ns after that mean arrival.
+registers, which in release 3.0 (run 31) was 4.241 ns after the ``clk`` pin at ss and 1.601 ns at ff (``ring_clk``:
+3.504 ns and 1.248 ns), and 4.343 and 1.633 ns in ``marina_trg_d256`` (``ring_clk``: 3.562 and 1.266 ns), so an input
+budget of 3.17 ns means the data may arrive at the pin up to 3.17 ns after that mean arrival.
 The hand-off SDC writes each budget with that arrival added. Outside ``func`` budgets, and every port in
 ``shift``, get 40% of their clock's period each way.
 
@@ -93,8 +94,9 @@ south, logic column      ``scan_out[7:0]``, ``scan_ring_in``,                in,
 
 The chip drives inputs from ``sky130_fd_sc_hd__buf_4`` (the clocks from ``clkbuf_8``) and loads outputs with
 20 fF, as the constraints assume. Every input bit meets hold with 0 ns input delay against the mean arrival, with
-at least 0.045 ns to spare at ff at sign-off (run 26; release 2.1 had 0.059 ns, release 1.2 0.008 ns), which the chip may spend on its
-own wiring to the pin, so its registers may sit at the mean arrival with no extra hold delay. The partition budgets that the top was built with are in the partition budgets document.
+at least 0.042 ns to spare at ff at sign-off (run 31; 0.048 ns in ``marina_trg_d256``; release 2.2 had 0.045 ns,
+release 1.2 0.008 ns), which the chip may spend on its own wiring to the pin, so its registers may sit at the mean
+arrival with no extra hold delay. The partition budgets that the top was built with are in the partition budgets document.
 
 Clocks
 ------
@@ -106,9 +108,10 @@ Pin            Place                                 ``func``                ``s
 ``ring_clk``   south edge, under the logic column    25 MHz, asynchronous    40 ns shift clock
 =============  ====================================  ======================  ======================
 
-The insertion delay from the ``clk`` pin to the latest flop or SRAM clock pin was 4.594 ns at ss and 1.736 ns at
-ff in run 26 (limit 7.0 ns), the skew across both levels 0.464 ns at ss (limit 0.7 ns) and the four partition
-pins within 46 ps. The Liberty view carries the insertion delay as clock tree paths. The chip's tree should meet
+The insertion delay from the ``clk`` pin to the latest flop or SRAM clock pin was 4.444 ns at ss and 1.683 ns at
+ff in run 31 (limit 7.0 ns), the skew across both levels 0.425 ns at ss (limit 0.7 ns) and the four partition
+pins within 70 ps; in ``marina_trg_d256`` 4.522 and 1.698 ns, 0.491 ns and 36 ps. The tree's nets run on met4
+and met5 along the rows that the tree script designs, and the capture bus keeps 12 um from those rows. The Liberty view carries the insertion delay as clock tree paths. The chip's tree should meet
 the pin with the driver assumed in the constraints (``sky130_fd_sc_hd__clkbuf_8``). The block's tree is built by
 ``flow/htree.tcl``, which the hand-off carries.
 
@@ -126,8 +129,8 @@ Scan and test
 The block has eight ``clk`` chains on ``scan_in[7:0]`` and ``scan_out[7:0]`` and one ``ring_clk`` chain on
 ``scan_ring_in`` and ``scan_ring_out``. Every chain end that leaves the block has a lockup latch
 (``sky130_fd_sc_hd__dlxtn``), so the chip may join the chains directly to its own. The shift count of the ring
-chain is its number of rising-edge flops, which the scan check reports. In release 2.2 (run 26) the ``clk`` chains
-are 2,402 to 2,407 flops long and the ring chain 1,250, and every register is on a chain; the spare flip-flops
+chain is its number of rising-edge flops, which the scan check reports. In release 3.0 (run 31) the ``clk`` chains
+are 2,402 to 2,407 flops long (2,401 to 2,406 in ``marina_trg_d256``) and the ring chain 1,250, and every register is on a chain; the spare flip-flops
 stay off them, unused. The chains change with every release, since the RTL and the placement change.
 
 ==========  ===========  ==============  ==============================================================
@@ -150,20 +153,23 @@ ends.
 
 The block keeps its static IR drop within 3% per rail and splits it 2% for the top and 1% inside a partition.
 Fed at both ends of every strap, the top drops 0.93% on ``VDD`` and 0.96% on ``VSS`` and a partition 0.009%
-(run 26), so 2.03% of the 3% is left to the chip's grid up to the strap ends. Each SRAM is fed from met5 pairs
+(run 31; ``marina_trg_d256`` 0.75% and 0.73%), so at least 2.03% of the 3% is left to the chip's grid up to the
+strap ends. The partition's figure is taken with ``marina_trg``'s feed points; in the derivative its straps cross
+the partitions at 37.49 um in place of 36.5 um, which was not run through the IR check. Each SRAM is fed from met5 pairs
 over both its lower and its upper ring segments.
 
-==================================  ======================================
-Current at the strap ends (run 26)  ``VDD`` / ``VSS``
-==================================  ======================================
-west edge                           63.53 mA / 63.84 mA
-east edge                           57.13 mA / 56.82 mA
-largest at one strap end            1.46 mA / 1.45 mA (0.91 mA/um of width)
-largest through one via4 cut        1.39 mA / 1.27 mA (limit 2.49 mA)
-==================================  ======================================
+==================================  ======================================  ======================================
+Current at the strap ends (run 31)  ``marina_trg`` ``VDD`` / ``VSS``        ``marina_trg_d256`` ``VDD`` / ``VSS``
+==================================  ======================================  ======================================
+west edge                           63.42 mA / 63.72 mA                     52.84 mA / 52.82 mA
+east edge                           56.93 mA / 56.63 mA                     54.13 mA / 54.16 mA
+largest at one strap end            1.46 mA / 1.46 mA (0.91 mA/um)          1.40 mA / 1.40 mA (0.88 mA/um)
+largest through one via4 cut        1.39 mA / 1.27 mA (limit 2.49 mA)       1.20 mA / 1.31 mA (limit 2.49 mA)
+==================================  ======================================  ======================================
 
 The currents come from the workload run at the typical corner with ``clk`` at 8.0 ns, in which the block drew
-217.2 mW (217.7 mW in release 2.1, 226.1 mW in 2.0.1, 204.9 mW at 9.09 ns in release 1.3). That figure takes each SRAM at its own
+216.6 mW (``marina_trg_d256`` 192.6 mW; 217.2 mW in release 2.2, 226.1 mW in 2.0.1, 204.9 mW at 9.09 ns in release
+1.3). That figure takes each SRAM at its own
 typical Liberty power on the workload (6.9 mW) plus the 8 mW that sign-off adds to each, about 14.9 mW, and is an
 estimate. Each partition counts with 5.3 mW. Within the block every layer is held to the technology LEF's average
 current limits (``make power-current``). The chip's electromigration check of its own wires to the strap ends
@@ -180,18 +186,19 @@ The trace memory controller's capture bus passes through the block from ``captur
 reset and no enable. The controller keeps a register on each side within the capture bus budgets of the
 constraints.
 
-From release 2.2 each bit of the bus runs on a met5 track of its own between the stations, and 283 of the 320
-tracks cross the partitions. The table gives the heights of the tracks over each partition (y of the track's
-centre, runs 25 and 26). The rest cross the channels between the partitions and the strips above and below them.
+From release 2.2 each bit of the bus runs on a met5 track of its own between the stations. The table gives the
+heights of the bus's long met5 wires over each partition in release 3.0 (y of the wire's centre, run 31), for both
+blocks. A few bits move by a track or two on their way across, so the counts add up to slightly more than the
+bits. The rest cross the channels between the partitions and the strips above and below them.
 
-============  ====================  ======  ========================
-Partition     Outline in y (um)     Tracks  Lowest to highest (um)
-============  ====================  ======  ========================
-``u_group0``  30.60 to 550.12       75      32.3 to 549.1
-``u_group1``  580.04 to 1099.56     61      583.1 to 1096.5
-``u_group2``  1129.48 to 1649.00    58      1130.5 to 1647.3
-``u_group3``  1678.92 to 2198.44    89      1681.3 to 2198.1
-============  ====================  ======  ========================
+============  ====================  ==========================  ==========================
+Partition     Outline in y (um)     ``marina_trg``              ``marina_trg_d256``
+============  ====================  ==========================  ==========================
+``u_group0``  30.60 to 550.12       76, 35.7 to 549.1           88, 49.3 to 549.1
+``u_group1``  580.04 to 1099.56     64, 583.1 to 1089.7         74, 719.1 to 1082.9
+``u_group2``  1129.48 to 1649.00    56, 1137.3 to 1647.3        69, 1137.3 to 1643.9
+``u_group3``  1678.92 to 2198.44    91, 1681.3 to 2198.1        73, 1681.3 to 2198.1
+============  ====================  ==========================  ==========================
 
 Neighbours
 ----------
@@ -276,3 +283,11 @@ draws 217.1 mW on the workload. The flat run's worst input hold at ff is -0.001 
 from the mean clock arrival over both levels, where sign-off's top-level figure is +0.05 ns, so the chip's side must give that bit at least 0.001 ns of hold delay
 of its own until a later release mends it. The hand-off views, SDC
 files, budgets and reports are those of the 2.2 layout.
+
+Release 3.0 is a full rebuild of ``marina_trg``, so its masks change, while the ports, pins, outline, supply straps
+and partition places stay those of 2.2, and the partition's layout is 2.2's byte for byte. The top is built on the
+partition's hand-off views, its H-tree runs on the tree's own rows, and the capture bus's tracks keep 12 um from
+them, so some bits moved by a few tracks (table above). The macros' instance paths gain a level
+(``u_delay_line.sample_bank[N].line_macro.u_sram.u_macro``, ``u_delay_line.tag_macro.u_tag_sram.u_macro``), which a
+chip's scripts that name them must follow. It also adds the derivative ``marina_trg_d256`` (section above). The
+hand-off views, SDC files, budgets and reports of both blocks are those of the 3.0 layouts.
