@@ -1564,6 +1564,13 @@ same data, and the interface specification (Operations) leaves free the cycle at
 the register loads on every falling edge instead of every rising one, and a shift may leave any value. No port can
 show the mutant within the specification.
 
+A mutant that holds ``test_mode`` at 0 at the read chip select (``csb1``) of one sample macro survives at the top
+from release 3.0, where the macros' new instance paths moved the draw onto it (sign-off's survivor 12 at
+``marina_trg``). It lets that macro read while ``test_mode`` is 1. In test mode the trace outputs are undefined
+until the first word taken after the reset leaves (interface specification, section Test mode), no other output
+reads the macro, and the RTL has no scan chains that could capture its data, so no port shows the mutant within
+the specification. Sign-off's mutant bars are met with it (28 of 30).
+
 No test shows the RTL breaking a rule of the interface specification, so no miss is listed.
 
 The project's own checks cover what the sign-off command does not measure:

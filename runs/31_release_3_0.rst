@@ -1,0 +1,70 @@
+Release 3.0: the release run
+============================
+
+A clean clone of commit 46a0afa with an empty build folder ran ``make route-all`` at 8 threads (609 s), which built
+the partition, ``marina_trg`` and ``marina_trg_d256``. The three final DEF files are byte for byte those of run
+30's build, and the partition's is release 2.2's (run 26). ``make power-sources`` gave the committed feed points of
+all three levels unchanged. Whole sign-off runs with ``--record`` on that build, the partition first, renewed
+``runs/signoff.csv`` with the derivative's first rows (commit 88b36af, which also lists ``marina_trg``'s gate-level
+``capture,scan`` again as a ``tool:`` row, below). The clone then ran ``make handoff`` and ``make signoff``.
+
+The first ``make signoff`` (1,515 s) failed one own check: the floorplan check could not read the routed DEF files,
+since the layout reader took the ``+ ROUTED`` that follows the H-tree's fixed runs inside one net for a via named
+after its layer. Commit 9074e5d mends the reader, and the check passes on the same files. The clone moved to that
+commit, whose change is to a script alone, and ran ``make signoff`` again (@@SO2TIME@@ s, the stages up to date)::
+
+@@SO2LINES@@
+
+Figures
+-------
+
+======================================================  =====================  =====================  ====================
+Figure                                                  ``marina_trg`` run 26  ``marina_trg`` run 31  ``marina_trg_d256``
+======================================================  =====================  =====================  ====================
+sign-off setup at ss, every mode                        +0.377 ns              0.000 ns (latch)       0.000 ns (latch)
+sign-off hold at ff, every mode                         +0.036 ns              +0.042 ns              +0.048 ns
+power on the workload (partitions 21.05 mW)             217.19 mW              216.62 mW              192.57 mW
+of it the SRAMs as sign-off counts them                 134.4 mW               134.35 mW              115.29 mW
+cell area (sign-off)                                    n/a                    178,601 um2            176,161 um2
+hold cells                                              1.70% (816)            1.26% (594)            1.55% (719)
+``clk`` insertion at ss, ff                             4.594, 1.736 ns        4.444, 1.683 ns        4.522, 1.698 ns
+``clk`` skew at ss                                      0.464 ns               0.425 ns               0.491 ns
+``ring_clk`` skew at ss                                 0.616 ns               0.389 ns               0.294 ns
+partition ``clk`` taps at ss, ff                        46, 14 ps              70, 25 ps              36, 11 ps
+top port registers from the mean at ss                  0.255 ns               0.222 ns               0.312 ns
+flat worst hold at ff                                   +0.039 ns (``din0``)   +0.052 ns (input)      +0.039 ns (input)
+IR drop ``VDD``, ``VSS``                                0.93%, 0.96%           0.93%, 0.96%           0.75%, 0.73%
+worst via4 cut                                          1.39 mA                1.39 mA                1.31 mA
+``clk`` chains                                          2,402 to 2,407         2,402 to 2,407         2,401 to 2,406
+mutants, control                                        29 of 30, 20 of 20     28 of 30, 20 of 20     29 of 30, 20 of 20
+die                                                     7.06 mm2               7.06 mm2               5.944 mm2
+======================================================  =====================  =====================  ====================
+
+The worst setup of both tops at sign-off is now the ring chain's exit lockup latch (``scan_lockup_8``), which
+borrows from its falling-edge launch (``u_ring_node.ring_out_valid``) and meets exactly, as the partition's lockup
+latches do. The tree's routes on their rows moved the ``ring_clk`` arrivals at the top's ring node so that the
+latch opens before its data arrives. Sign-off reads a latch that borrows as meeting.
+
+@@REPORTS@@
+
+Gate-level run of ``marina_trg``
+--------------------------------
+
+Sign-off's gate-level check fails ``capture,scan`` on both of ``marina_trg``'s netlists from every start, at edge
+10871, as it did on releases 2.0 to 2.2's first run. Synthesis, now on the partition's hand-off views, built the
+``clk`` and ``cfg`` reset bypasses from non-inverting multiplexers again (``_03389_`` ``mux2_2``, ``_03390_``
+``mux2_1`` synthesized and ``mux2_2`` final), where 2.2's netlist had an inverting ``mux2i_1`` on the ``clk``
+bypass. Runs 17, 22 and 25 traced the failure to sign-off's simulator, which puts out 0 from those cells with 1 on
+both data inputs and on the select; the probe was not repeated here. The derivative's netlists (an inverting
+``cfg`` bypass) pass. ``make check-gatesim`` runs ``capture,scan`` on the synthesized and final netlists of both
+tops in the project's simulator and passes, and stands in. ``marina_trg`` therefore ends in SIGNOFF OPEN, on that
+``tool:`` row alone.
+
+Not run or not judged
+---------------------
+
+- The partition's IR drop with the derivative's feed points: the partition's sign-off takes ``marina_trg``'s.
+- Crosstalk on the tree's nets and the capture bus: no check measures it. The tree report holds the bus 12 um from
+  the tree's wires.
+- The bus tracer's search for a new capture-bus plan ends in FAIL on both tops, as in runs 25 and 26: no plan
+  within its margins exists, and the built bus keeps its limits (its table above).
