@@ -11,9 +11,27 @@ all three levels unchanged. Whole sign-off runs with ``--record`` on that build,
 The first ``make signoff`` (1,515 s) failed one own check: the floorplan check could not read the routed DEF files,
 since the layout reader took the ``+ ROUTED`` that follows the H-tree's fixed runs inside one net for a via named
 after its layer. Commit 9074e5d mends the reader, and the check passes on the same files. The clone moved to that
-commit, whose change is to a script alone, and ran ``make signoff`` again (@@SO2TIME@@ s, the stages up to date)::
+commit, whose change is to a script alone, and ran ``make signoff`` again (1,452 s, the stages up to date)::
 
-@@SO2LINES@@
+    SIGNOFF PASS trg_group: 30 passed; not applicable: frozen, macros, levels, faults
+    SIGNOFF OPEN marina_trg (not signed off): 31 passed; open: gatesim; not applicable: frozen, faults
+    SIGNOFF PASS marina_trg_d256: 32 passed; not applicable: frozen, faults
+    check-floorplan: PASS, 0 failures, 0 open
+    check-scan: PASS, 0 failures
+    check-reset marina_trg: PASS
+    check-reset marina_trg_d256: PASS
+    check-clocks marina_trg: PASS, 0 failures
+    check-clocks marina_trg_d256: PASS, 0 failures
+    check-flat marina_trg: PASS, 0 failures
+    check-flat marina_trg_d256: PASS, 0 failures
+    check-hold-buffers: PASS, 0 failures, 0 open
+    check-gatesim: PASS
+    check-bench-lists: PASS
+    tree-layers marina_trg: PASS, 88 nets, 160.9 um off met4-met5, of it 3.7 um beyond 6.9 um of a pin in jogs of at most 6.9 um
+    tree-layers marina_trg_d256: PASS, 90 nets, 148.0 um off met4-met5, of it 0.0 um beyond 6.9 um of a pin in jogs of at most 6.9 um
+    eco-case: PASS, the metal-only stage refused the new cell
+    eco-empty-check: PASS, the empty change gave back the base DEF byte for byte
+    make signoff: PASS
 
 Figures
 -------
