@@ -8,9 +8,27 @@ Release 3.0 adds a derivative block, ``marina_trg_d256``, for a lower-cost analy
 register map, modes and partition as ``marina_trg``, with a delay line of 256 words on nine 1 KB SRAMs, in an
 outline of 2,665.5 x 2,230 um (5.94 mm2 against 7.06 mm2). ``marina_trg`` stays the main product and is signed off
 again, rebuilt on the partition's hand-off views with its H-tree routed on the rows that the tree script designs.
-The partition's layout is release 2.2's byte for byte.
+The partition's layout is release 2.2's byte for byte. A clean clone with an empty build folder built all three
+levels, and ``make signoff`` on commit 9074e5d (run 31) ended in SIGNOFF PASS for the partition and the derivative
+and in SIGNOFF OPEN for ``marina_trg``, on a ``tool:`` row alone: sign-off's gate-level simulator reads the
+non-inverting reset bypasses of its 3.0 netlists wrong, as it did in 2.0 and 2.1, and the project's simulator passes
+the same run. Every own check on both tops, both ECO cases and ``make handoff-check`` passed. The derivative is
+signed off; release 2.2 stays the signed-off ``marina_trg``.
 
-For integration, for both blocks:
+For integration of ``marina_trg_d256``:
+
+- It is ``marina_trg`` at a line depth of 256 words: ``DELAY`` is 8 bits from 6 to 255 and resets to 128, a write
+  of 256 or more is refused with ``VALUE``, and the trace outputs lag the word by at most 260 cycles. Software
+  tells the blocks apart by ``DELAY``'s value after reset (interface specification, section Line depth).
+- Its outline is 2,665.5 x 2,230 um, with the same partitions at the same places, the same west and east pin
+  heights and the south pins in their spans, and the clock pin at mid-edge, x 1,332.75 um. Its GDS cell, LEF
+  macro, Liberty cell and netlist module are named ``marina_trg``, and its views ``marina_trg_d256.*``.
+- It draws 192.6 mW on the workload at tt (the 1 KB macros at 115.3 mW as sign-off counts them), with about
+  53 mA per net at each edge's strap ends, an IR drop of 0.75% and a worst via4 cut of 1.31 mA.
+- Its timing and clocks at sign-off: setup met (a lockup latch borrows at 0.000 ns), hold +0.048 ns at ff, ``clk``
+  insertion 4.52 ns at ss and skew 0.49 ns, every input bit with 0.048 ns of hold to spare at ff.
+
+For integration of ``marina_trg``, against 2.2:
 
 - The tops are built and signed off on the partition's hand-off views, timed on OpenROAD's extraction, in place of
   views on the layout tool's own extraction, which differed by up to 0.088 ns in clock-to-output at ss.
@@ -23,6 +41,11 @@ For integration, for both blocks:
 - The interface specification withdraws a promise: without the reset that test mode asks for, the delay line's
   rules no longer hold, since a shift leaves the write address and the timestamp unrelated. Functional operation
   after test mode must start with that reset, as before.
+- ``marina_trg`` draws 216.6 mW on the workload at tt against 217.2 mW, its ``clk`` insertion is 4.44 ns at ss
+  against 4.59 ns and its skew 0.43 ns against 0.46 ns. Every input bit meets hold with 0.042 ns to spare at ff
+  (0.045 ns in 2.2). Its straps, pins, outline and partition places are 2.2's. The hand-off views, SDC files,
+  budgets and reports of both blocks are regenerated from the 3.0 layouts.
+- Release 2.2 is rebuilt with ``make signoff`` in a clean checkout of commit 2d852cf.
 
 Release 2.2
 -----------

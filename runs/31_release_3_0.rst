@@ -63,7 +63,27 @@ borrows from its falling-edge launch (``u_ring_node.ring_out_valid``) and meets 
 latches do. The tree's routes on their rows moved the ``ring_clk`` arrivals at the top's ring node so that the
 latch opens before its data arrives. Sign-off reads a latch that borrows as meeting.
 
-@@REPORTS@@
+``make handoff-check`` passed for all three levels (every hand-off SDC within 0.003 ns of sign-off, every GDS
+against its LEF), and the reports ran on the same build: ``power-area``, ``flat-report``, ``level-slack``,
+``hold-classes``, ``path-classes``, ``wire-estimate`` and ``sram-pin-slew`` passed, and the bus tracer gave its
+tables and failed, as before, on its search for a new capture-bus plan.
+
+=================================================  =====================  =====================
+Report                                             ``marina_trg``         ``marina_trg_d256``
+=================================================  =====================  =====================
+power: clock network, registers, logic             10.94, 14.05, 36.05    10.40, 14.19, 31.47
+power: SRAMs, partitions (mW)                      134.35, 21.05          115.29, 21.05
+cell area: registers, scan, clock (um2)            69,081, 19,837, 10,434 69,060, 19,804, 10,221
+cell area: hold, logic, spares (um2)               2,230, 75,106, 1,914   2,699, 72,463, 1,914
+cell area in all (um2)                             178,601                176,161
+capture bus: repeaters, wire on met5               960, 95%               960, 95%
+capture bus: worst slew, load at ss                0.598 ns, 35.1 fF      0.583 ns, 36.0 fF
+each top alone, flip-flops: setup ss, hold ff      +0.435, +0.043 ns      +0.700, +0.049 ns
+=================================================  =====================  =====================
+
+The derivative's flat timing by class and its level slack are in ``runs/flat_timing_d256.rst`` and
+``runs/level_slack_d256.rst``, ``marina_trg``'s in ``runs/flat_timing.rst`` and ``runs/level_slack.rst``, all
+generated from this build.
 
 Gate-level run of ``marina_trg``
 --------------------------------

@@ -3,103 +3,113 @@
 Marina-TRG is the trigger path of a 256-channel state analyzer in sky130hd at 125 MHz. Every sample-clock cycle
 it takes a 256-bit state word, qualifies it in four copies of one hardened partition (`trg_group`, 14 qualifier
 units and a product-term plane each), combines the partial terms into 16 events and steps an eight-level trigger
-sequencer. The word leaves east through a delay line of nine 512x32 SRAMs that carries its trigger mark and
+sequencer. The word leaves east through a delay line of nine SRAMs that carries its trigger mark and
 store-qualify bit, and a 320-bit capture bus passes through in two cycles. Configuration goes over an 8-bit
 register ring on its own clock.
 
+The design is built as two blocks from one RTL and one flow. `marina_trg`, the main product, holds a delay line of
+512 words on nine 512x32 SRAMs in 3030 x 2330 um. `marina_trg_d256`, the derivative for a lower-cost analyzer,
+holds 256 words on nine 256x32 SRAMs in 2665.5 x 2230 um (`TRG_LINE_DEPTH=256`). Both use the same hardened
+partition and are the same at their ports, in their registers and in both modes, but for the offset range
+(interface specification, section Line depth).
+
 ![Routed top level: the partition column in the west, the logic column, the SRAM bank and the east region](doc/images/marina_trg_routed.png)
 
-The picture is the routed top of release 2.2 (run 26), drawn by `flow/layout_image.py` from its DEF (registers
-orange, logic blue, clock cells red, macros and partitions grey). It is a generated file; `make` draws the same
-picture at full size as `build/marina_trg/9_final.png`.
+The picture is the routed `marina_trg` of release 3.0 (run 31), drawn by `flow/layout_image.py` from its DEF
+(registers orange, logic blue, clock cells red, macros and partitions grey). It is a generated file, as is the
+derivative's (`doc/images/marina_trg_d256_routed.png`); `make` draws both at full size as
+`build/LEVEL/9_final.png`.
 
 ## Status
 
-**Signed off**, release 2.2 (run 26, commit 2d852cf): release 2.1 with the capture bus on met5 tracks of its own,
-in the same outline, pins, function, ring timing and scan modes. Each bit runs straight east on its own track with
-three repeaters; the wire estimate of the top follows its layers and sign-off's extraction; the input bits' hold
-cells are mended at two causes (plan, section Release 2.2). A clean clone with an empty build folder built both
-levels, and `make signoff` on that build, with the record check renewed, gave SIGNOFF PASS for both levels, and
-every own check and both ECO cases passed. On this top netlist sign-off's gate-level simulator ran the bench's
-`capture,scan` test right: synthesis built the reset bypasses from inverting multiplexers, which the simulator reads
-right, where releases 2.0 to run 25 had the non-inverting kind that it reads wrong (runs 17, 22 and 25). The
-simulator's fault is not mended, and `make check-gatesim` still runs that test in the project's simulator. Three of
-2.2's own targets are missed (below and in `signoff/pending`).
+**Release 3.0** (run 31, commit 9074e5d for the layouts and the sign-off runs). A clean clone with an empty build
+folder built all three levels, and `make signoff` on that build, with the record renewed, gave SIGNOFF PASS for the
+partition and for `marina_trg_d256`, and SIGNOFF OPEN for `marina_trg`, whose only open item is a `tool:` row:
+sign-off's gate-level simulator reads the non-inverting reset bypass multiplexers of its 3.0 netlists wrong (as in
+releases 2.0 and 2.1), and `make check-gatesim` passes the same run in the project's simulator and stands in. Every
+own check on both tops and both ECO cases passed, and `make handoff-check` passed for all three levels. So the
+derivative is signed off, and `marina_trg` 3.0 is not, by that fault of the command alone; release 2.2 (run 26,
+commit 2d852cf) stays the signed-off `marina_trg`, and 3.0's layout of it meets every target that 2.2 met.
+The partition's layout is 2.2's byte for byte. The figures below come from run 31.
 
-Release 2.1 (run 22, commit 8b1df8b) is rebuilt with `make signoff` in a clean checkout of that commit, as are
-release 2.0.1 (run 19, commit 12f1e94) and release 1.3 (run 15, commit 10f25a7), the signed-off 110 MHz release.
-The figures below come from run 26.
+| Target | Limit | `marina_trg` | `marina_trg_d256` | Source | State |
+|---|---|---|---|---|---|
+| Sign-off command | SIGNOFF PASS at every level | OPEN (`tool:` row, gate-level simulator) | PASS (partition PASS) | `make signoff`, run 31 | open for `marina_trg` |
+| Setup, every mode and corner | no negative slack | 0.000 ns (the ring chain's exit lockup latch borrowing); flip-flops +0.435 ns at ss | 0.000 ns (the same latch); flip-flops +0.700 ns | sign-off, `level-slack` | met |
+| Hold, every mode and corner | no negative slack | +0.042 ns | +0.048 ns | sign-off | met |
+| Flat timing of both levels, both modes and corners | no negative slack | worst hold +0.052 ns at ff (an input bit) | +0.039 ns at ff (an input bit) | `check-flat`, `flat-report` | met |
+| Flat run's worst input hold at ff | back at 2.0.1's +0.059 ns (2.2) | +0.052 ns (2.2: +0.063) | +0.039 ns | `check-flat` | missed for `marina_trg` (`signoff/pending`) |
+| Insertion delay | at most 7.0 ns | 4.444 ns at ss, 1.683 ns at ff | 4.522 ns, 1.698 ns | `check-clocks` | met |
+| Skew across both levels | within 0.7 ns | `clk` 0.425 ns, `ring_clk` 0.389 ns at ss | 0.491 ns, 0.294 ns | `check-clocks` | met |
+| Port registers | 0.4 ns top, 0.25 ns partition | top 0.222 ns, partition 0.135 ns at ss | 0.312 ns, 0.135 ns | `check-clocks` | met |
+| Partition tap arrivals | within 100 ps | 70 ps at ss, 25 ps at ff | 36 ps, 11 ps | `check-clocks` | met |
+| Hold buffers | top at most 1.8% (2.2), under 2% | 1.26% (594 cells; 1.26% to 2.04% over 3.0's builds) | 1.55% (0.90% to 1.55%) | `check-hold-buffers` | met |
+| Throughput | at least 31.9 Gb/s | 31.98 Gb/s | 31.98 Gb/s | bench `workload` at 8.0 ns | met |
+| Event latency | at most 8 cycles | 6 cycles | 6 cycles | bench `workload` | met |
+| Outline | `marina_trg` frozen; derivative at most 6.25 mm2, 1.1:1 to 1.3:1 | 3030 x 2330 um (7.06 mm2) | 2665.5 x 2230 um (5.944 mm2, 1.195:1) | sign-off goals, `check-floorplan` | met |
+| Channels between partitions | at most 30 um | 29.92 um | 29.92 um | `check-floorplan` | met |
+| Top power on the workload, SRAMs as sign-off counts them | at most 210.0 mW (2.2, `marina_trg`) | 216.62 mW (2.2: 217.19) | 192.57 mW | sign-off, `power-area` | missed for `marina_trg` (`signoff/pending`) |
+| Partition power on the workload | at most 5.262 mW (2.2) | 5.2625 mW, 0.0005 mW over, from the six hold cells on the `ring_rst_n` removal paths that 2.2 added | the same partition | sign-off | missed by 0.0005 mW (`signoff/pending`) |
+| Top cell area | at most 175,000 um2 (2.2, `marina_trg`) | 178,601 um2 (2.2: 182,161) | 176,161 um2 | `power-area` | missed for `marina_trg` (`signoff/pending`) |
+| Capture bus on met5 between its stations | at least 80% of its wire | 95% | 95% | `bus-repeaters` | met |
+| Capture bus repeaters | at most three a bit | 960, three a bit | 960, three a bit | `bus-repeaters` | met |
+| Capture bus slew and load at ss | within the limits and the plan's margins | worst slew 0.598 ns of 0.75 (plan 0.6), load 35.1 of 102.5 fF | 0.583 ns, 36.0 fF | `bus-repeaters`, sign-off | met |
+| H-tree on its layers and rows | tree nets on met4 and met5, the bus 12 um clear | met5 off the rows only in jogs of at most 20 um, nearest bus wire 17.0 um | jogs only, nearest bus wire 20.4 um | `tree-layers` | met |
+| Partition's worst removal from `ring_rst_n` at ff | back at +0.073 ns (2.2) | +0.114 ns (2.2's partition) | the same | sign-off | met |
+| Partition utilization | 59.0 to 60.0% placed (2.2), at most 70% routed | 59.62% placed without spare cells, 62.41% routed | the same | `check-floorplan`, sign-off | met |
+| Static IR drop, fed where the chip joins | 1% partition, 2% top | partition 0.009%, top 0.96% (`VSS`) | top 0.75% (`VDD`) | sign-off | met |
+| Supply current | within the technology LEF's limits | worst via4 cut 1.39 mA of 2.49 mA | 1.31 mA | `power-current` | met |
+| Scan | 8 `clk` chains within 5%, every chain shifts | `clk` chains 2,402 to 2,407 (0.21%), ring chain 1,250 | 2,401 to 2,406 (0.21%), 1,250 | `check-scan` | met |
+| Coverage | 90% of lines and branches | 99.7% and 98.4% (partition 100% and 100%) | 99.7% and 98.4% | sign-off | met |
+| Mutants | 85% of all, 70% of control | 28 of 30 and 20 of 20 (partition 28 of 30, 20 of 20) | 29 of 30 and 20 of 20 | sign-off | met |
+| Gate-level runs of the bench | every run passes | 22 of 24 in sign-off (`tool:` row), 24 of 24 with `check-gatesim` standing in | 24 of 24 | sign-off, `check-gatesim` | open for `marina_trg` |
+| DRC, LVS, antennas, routing | clean | clean | clean | sign-off | met |
+| Own checks and the ECO stage's cases | every one passes | every one passes | every one passes | `make signoff`, run 31 | met |
 
-| Target | Limit | Measured | Source | State |
-|---|---|---|---|---|
-| Top power on the workload, SRAMs as sign-off counts them | at most 210.0 mW (2.2) | 217.19 mW (217.66 in 2.1) | sign-off, `power-area` | missed (`signoff/pending`) |
-| Partition power on the workload | at most 5.262 mW (2.2) | 5.2625 mW, 0.0005 mW over the target (5.2623 in 2.1); the six hold cells on the `ring_rst_n` removal paths that 2.2 added | sign-off | missed by 0.0005 mW (`signoff/pending`) |
-| Capture bus on met5 between its stations | at least 80% of its wire | 95% (21% in 2.1) | `bus_repeaters.py` | met |
-| Capture bus repeaters | at most 960 | 960, three a bit (2,114 in 2.1) | `bus_repeaters.py` | met |
-| Capture bus slew and load at ss | within the limits and the plan's margins | worst slew 0.619 ns of 0.75, load 35.6 of 102.5 fF at a station | `bus_repeaters.py`, sign-off | met |
-| Top cell area | at most 175,000 um2 (2.2) | 182,161 um2 (186,142 in 2.1) | `power-area` | missed (`signoff/pending`) |
-| Hold buffers | top at most 1.8% (2.2), under 2% | top 1.70% (816 cells; 2.2's other full builds 1.25% to 1.71%), partition 0.02% | `check-hold-buffers` | met |
-| Partition's worst removal from `ring_rst_n` at ff | back at +0.073 ns (2.2) | +0.114 ns (+0.055 in 2.1) | sign-off | met |
-| Flat run's worst input hold at ff | back at 2.0.1's +0.059 ns (2.2) | +0.063 ns on sign-off's extraction (2.0.1: +0.070); +0.023 ns on the layout database's, on which 2.0.1 read +0.059 | `check-flat` | missed (`signoff/pending`) |
-| Throughput | at least 31.9 Gb/s | 31.98 Gb/s | bench `workload` at 8.0 ns | met |
-| Event latency | at most 8 cycles | 6 cycles | bench `workload` | met |
-| Setup, every mode and corner | no negative slack | partition 0.000 ns (lockup latches borrowing), top +0.377 ns | sign-off | met |
-| Hold, every mode and corner | no negative slack | partition +0.070 ns, top +0.036 ns | sign-off | met |
-| Flat timing of both levels, both modes and corners | no negative slack | worst hold +0.039 ns at ff, at an SRAM `din0` pin | `check-flat`, `flat-report` | met |
-| Insertion delay | at most 7.0 ns | latest 4.594 ns at ss, 1.736 ns at ff | `check-clocks` | met |
-| Skew across both levels | within 0.7 ns | `clk` 0.464 ns, `ring_clk` 0.616 ns at ss | `check-clocks` | met |
-| Port registers | 0.4 ns top, 0.25 ns partition | top 0.255 ns, partition 0.135 ns at ss | `check-clocks` | met |
-| Partition tap arrivals | within 100 ps | 46 ps at ss, 14 ps at ff | `check-clocks` | met |
-| Partition utilization | 59.0 to 60.0% placed (2.2), at most 70% routed | 59.62% placed without spare cells, 62.41% routed | `check-floorplan`, sign-off | met |
-| Outline | about 1.3:1, frozen | 3030 x 2330 um, partition 700.58 x 519.52 um | sign-off goals | met |
-| Static IR drop, fed where the chip joins | 1% partition, 2% top | partition 0.009%, top 0.96% (`VSS`; `VDD` 0.93%) | sign-off | met |
-| Supply current | within the technology LEF's limits | worst via4 cut 1.39 mA of 2.49 mA | `power-current` | met |
-| Scan | 8 `clk` chains within 5%, every chain shifts | every chain shifts at both levels, `clk` chains 2,402 to 2,407 (0.21%) | `check-scan` | met |
-| Coverage | 90% of lines and branches | top 99.7% and 98.4%, partition 100% and 100% | sign-off | met |
-| Mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20, partition 28 of 30 and 20 of 20 | sign-off | met |
-| Gate-level runs of the bench | every run passes | 24 of 24 at each level | sign-off, `check-gatesim` | met |
-| DRC, LVS, antennas, routing | clean | clean at both levels | sign-off | met |
-| Sign-off command | SIGNOFF PASS at every level | PASS at both levels | `make signoff`, run 26 | met |
-| Own checks and the ECO stage's cases | every one passes | every one passes | `make signoff`, run 26 | met |
-
-Release 2.2 against release 2.1 (runs 22 and 26): the top's power went from 217.66 to 217.19 mW, of which the capture
-bus with its repeaters 22.53 mW (24.72 mW in run 20); its cell area from 186,142 to 182,161 um2; its hold cells from
-1.98% to 1.70% of its cell area; the capture bus from 2,114 repeaters and 21% of its wire on met5 to 960 and 95%,
-and the `sample_out` and trace buses from 897 and 1,210 repeaters to 767 and 794. The partition's reset removal went
-from +0.055 to +0.114 ns. The own checks read the routed levels on sign-off's extraction from run 26 on, so their
-clock and flat figures are not comparable with 2.1's. Run 23 gives where 2.1 stood, run 24 the trial builds, run 25
-the first release run and run 26 the release.
+`marina_trg` 3.0 against 2.2 (runs 26 and 31): the top is built on the partition's hand-off views, timed on
+OpenROAD's extraction (run 28), and its H-tree is routed on its own rows, clear of the capture bus (runs 28 to 30).
+Its power went from 217.19 to 216.62 mW and its hold cells from 1.70% to 1.26%; insertion fell by 0.15 ns and
+`clk` skew from 0.464 to 0.425 ns. The flat run's worst input hold at ff fell from +0.063 to +0.052 ns, which
+2.2 already missed against 2.0.1's +0.059 ns. The derivative draws 192.57 mW (the SRAMs 115.29 mW as sign-off
+counts them, the partitions 21.05 mW), has 176,161 um2 of top cells, and keeps every target. Run 27 measures
+the 1 KB macro, run 28 the hand-off views and the tree's layers, run 29 the derivative's first layouts, run 30 the
+tree's rows and run 31 the release.
 
 Open items and known weaknesses:
 
-- Missed targets of 2.2, each with its attempts and cause in `signoff/pending` and runs 24 and 26: the top's power
-  (217.19 against 210.0 mW; the SRAMs as sign-off counts them, the partitions and the capture bus's wire take most
-  of it), the top's cell area (182,161 against 175,000 um2; the bus's repeaters and the repairs' buffers on the
-  final places) and the flat run's worst input hold at ff (below 2.0.1's on either extraction; more input margin
-  costs a hold cell on about half the input bits for each 0.01 ns).
-- Sign-off's gate-level simulator reads non-inverting reset bypass multiplexers wrong once `test_mode` rises (runs
-  17, 22 and 25). This netlist has inverting ones and passes; a later netlist may not. `make check-gatesim` runs the
-  same test in the project's simulator on every release.
-- The `ring_clk` skew is 0.616 ns at ss against 0.7 ns, set by the top ring node's gated branch, which the tree
-  builder places without a trim.
-- The top's hold cells and cell area move by about 0.45 points and 3,000 um2 from one placement to the next (2.2's
-  builds); the release's 1.70% has 0.1 points to the 1.8% target.
-- The H-tree's nets keep met4 and met5 through routing from run 28 on, with guides of their own, and `make
-  tree-layers` fails where one leaves them away from its pins. In 2.2 the global router gave them runs on met1 to
-  met3, and two nets kept met3 jogs of 10.5 and 3.7 um in the release layout (run 28). From run 30 on they are
-  routed on the tree's own rows, from which the capture bus keeps 12 um.
-- The flow's wire estimate is within 10% of sign-off's extraction on few nets: no value per length fits both the
-  long met5 stages and the short nets (runs 23 and 25).
-- Mutants that survive: the busy state's end (both levels) and a clock gate's inverted clock (partition), as in
-  2.1. The plan (section Verification) shows why neither can be seen at the ports within the interface
-  specification, and `make mutant-bench` runs each against the bench from its patch in `tests/cases/mutants/`.
-- The sign-off command's frozen check cannot judge an empty change (a `tool:` row, tried again in run 26); `make
-  eco-empty-check` compares the DEF files in its place.
+- `marina_trg` 3.0 is not signed off: sign-off's gate-level simulator reads non-inverting reset bypass
+  multiplexers wrong once `test_mode` rises (runs 17, 22, 25 and 31; a `tool:` row in `signoff/pending`). 2.2's
+  netlist had an inverting one and passed; 3.0's, synthesized on the hand-off views, has not. `make check-gatesim`
+  runs the same test in the project's simulator on both tops' netlists and passes.
+- Missed targets of 2.2 that 3.0 does not reach either, each with its attempts and cause in `signoff/pending`:
+  `marina_trg`'s power (216.62 against 210.0 mW), its cell area (against 175,000 um2), the flat run's worst input
+  hold at ff (+0.052 against 2.0.1's +0.059 ns) and the partition's power (0.0005 mW over).
+- The top's hold cells move from one placement to the next: 3.0's builds of `marina_trg` gave 2.04% (run 29's
+  build b, over the 2% limit), 1.48% and 1.26%, and the derivative's 0.90% to 1.55%. The input bits' hold cells
+  follow the strip's arrival against the top's mean at ff within a few picoseconds.
+- The worst setup of both tops is a lockup latch that borrows (0.000 ns), so sign-off's setup figure no longer shows
+  the flip-flops' margin (+0.435 ns at `marina_trg`, +0.700 ns at the derivative at ss, each top timed alone by
+  `make level-slack`).
+- After a scan shift without the reset that test mode asks for, the delay line's write address and timestamp are
+  unrelated, so tags can land at other words (review K3). The specification now requires the reset; no test loads
+  such a state, since the RTL has no chains.
+- The partition's IR drop is judged with `marina_trg`'s feed points; the derivative's straps cross it at a slightly
+  wider pitch, which was not run.
+- The H-tree's met5 leaves its rows in jogs of up to 20 um, and `marina_trg` keeps one met3 jog of 3.7 um away from
+  a pin; `make tree-layers` allows jogs of those lengths (runs/checks.rst).
+- Mutants that survive: the busy state's end (both levels and both tops), a clock gate's inverted clock
+  (partition), and from 3.0 a sample macro's read chip select held in test mode (`marina_trg`). The plan (section
+  Verification) shows why none can be seen at the ports within the interface specification.
+- The sign-off command's frozen check cannot judge an empty change (a `tool:` row); `make eco-empty-check` compares
+  the DEF files in its place.
 - The SRAM address and mask pins are held to the design's 0.75 ns slew limit under a listed exception, not to the
-  macro's 0.04 ns.
-- SRAM timing and power rest on the kit's typical-only view and are estimates. Sign-off counts each SRAM at about
-  14.9 mW at 8.0 ns. The top is fed at the ends of its met5 straps, the partition where the top's straps cross its
-  own.
+  macros' 0.04 ns.
+- SRAM timing and power rest on the kit's typical-only views and are estimates. Sign-off counts each 2 KB macro at
+  about 14.9 mW and each 1 KB macro at about 12.8 mW at 8.0 ns. The tops are fed at the ends of their met5 straps,
+  the partition where the top's straps cross its own.
+- The flow's wire estimate is within 10% of sign-off's extraction on few nets (runs 23 and 25).
+- CI builds and routes all three levels and runs the derivative's bench, coverage and mutants; its layout is not
+  signed off in CI.
 
 ## Building
 
@@ -109,10 +119,10 @@ cache folder.
 
 | Command | Result |
 |---|---|
-| `make` | both levels from RTL to routed databases, GDS and pictures |
-| `make place-all` | both levels to placement |
+| `make` | every level (the partition and both tops) from RTL to routed databases, GDS and pictures |
+| `make place-all` | every level to placement |
 | `make views` | the partition's abstract and timing views, on which the tops are built and which the hand-off delivers |
-| `make handoff` | the hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
+| `make handoff` | the hand-off views of every level: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
 | `make equiv` | the flow's last netlist proved equal to the RTL at each level |
 | `make checks` | the project's own checks on both tops and the partition (floorplan, scan shift, four-state reset, clocks, flat timing, hold buffers, supply current, the bench's `capture,scan` on each top's netlists, bench lists, the H-tree's layers) |
 | `make power-sources` | the IR run's feed points from the final layouts, of which `signoff/` holds committed copies |
@@ -125,23 +135,29 @@ cache folder.
 | `make -f tb/bench.mk bench BENCH_PERIOD_NS=8.0` | every testbench run in the simulator, at the design's period (the bench's own default is 9.09 ns; `make signoff` and CI pass the period from `design.json`); `BENCH_DEPTH=256` runs them on the 256-word line of `marina_trg_d256` |
 | `make bench` | every testbench run at both line depths, 512 words in `build/bench` and 256 in `build/bench_d256` |
 | `make ci` | the continuous-integration set (the test command) |
-| `make signoff` | every level rebuilt and signed off in full, with the own checks and the ECO stage's two cases, then each ECO that has a sign-off configuration |
+| `make signoff` | every level rebuilt and signed off in full, the bench at both depths, the own checks on both tops and the ECO stage's two cases, then each ECO that has a sign-off configuration |
 | `make eco ECO=NAME LEVEL=LEVEL` | a change file `eco/NAME/LEVEL.tcl` applied to the level's final database, in `build/eco/NAME/` |
 | `make eco-signoff ECO=NAME` | the ECO's top signed off against its patched RTL and the base, with its bench and the own checks |
 
 The test command is `make ci`.
 
-`make` builds release 2.2 from the RTL in `rtl/`, at 8 threads (`THREADS`, which every stage pins, so that a
-rebuild gives the same database). Release 2.1 is rebuilt and signed off by `make signoff` in a clean checkout of commit
-8b1df8b (run 22), release 2.0.1 in one of commit 12f1e94 (run 19), and release 1.3 in one of commit 10f25a7 (run 15). Release 1.2, the 1.1 layout with the re-arm made in metal, is rebuilt and signed
-off by `make signoff` in a clean checkout of commit 31a048c (run 13), where `make eco ECO=rearm LEVEL=marina_trg`
-applies its change file; commit 5307a3d builds release 1.1 alone. The sources carry no change file since 1.3: the
-ECO stage keeps its empty change (`eco/empty`) and its two cases, which CI and `make signoff` run.
+`make` builds release 3.0 from the RTL in `rtl/`, at 8 threads (`THREADS`, which every stage pins, so that a
+rebuild gives the same database); `make LEVEL=marina_trg_d256 final` builds the derivative alone, and every stage
+target takes `LEVEL`. Release 2.2 is rebuilt and signed off by `make signoff` in a clean checkout of commit 2d852cf
+(run 26). With that build in `OLD`, `make equiv-marina_trg EQUIV_STAGE=9_final BUILD=OLD -o OLD/marina_trg/9_final.odb
+-o OLD/marina_trg/1_synth.v` proves 2.2's final netlist equal to this RTL at 512 words (run 31). Release 2.1 is
+rebuilt in a clean checkout of commit 8b1df8b (run 22), release 2.0.1 in one of 12f1e94 (run 19) and release 1.3 in
+one of 10f25a7 (run 15), the signed-off 110 MHz release. Release 1.2, the 1.1 layout with the re-arm made in metal,
+is rebuilt and signed off by `make signoff` in a clean checkout of commit 31a048c (run 13), where `make eco
+ECO=rearm LEVEL=marina_trg` applies its change file; commit 5307a3d builds release 1.1 alone. The sources carry no
+change file since 1.3: the ECO stage keeps its empty change (`eco/empty`) and its two cases, which CI and `make
+signoff` run.
 
 ## Sign-off
 
 The project needs the installed `signoff` command; only its verdict SIGNOFF PASS is a sign-off. Each level is
-configured in `signoff/` (`trg_group.toml`, `marina_trg.toml`, each including its locked limits), and open items
+configured in `signoff/` (`trg_group.toml`, `marina_trg.toml`, `marina_trg_d256.toml`, each including its locked
+limits), and open items
 stand in `signoff/pending` with their reasons. The project's own scripts in `scripts/` cover what the command
 does not measure, as the plan lists in its section Verification.
 
