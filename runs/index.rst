@@ -58,6 +58,9 @@ Run    Level            Stage       Clocks        WNS (ns)  TNS (ns)  Hold (ns) 
 29     marina_trg_d256  sign-off    extracted     +0.79     0.00      +0.03      none      0          173,301 (build b, 29 passed)
 30     marina_trg       final       extracted     0.00      0.00      +0.03      none      0          tree on its rows, clk +0.59, hold cells 1.26%
 30     marina_trg_d256  final       extracted     0.00      0.00      +0.04      none      0          tree on its rows, clk +0.67, hold cells 1.55%
+31     trg_group        sign-off    extracted     0.00      0.00      +0.07      none      0          215,799 (SIGNOFF PASS)
+31     marina_trg       sign-off    extracted     0.00      0.00      +0.04      none      0          178,601 (SIGNOFF OPEN, tool row)
+31     marina_trg_d256  sign-off    extracted     0.00      0.00      +0.05      none      0          176,161 (SIGNOFF PASS)
 =====  ===============  ==========  ============  ========  ========  =========  ========  =========  ==========================
 
 Records
@@ -103,6 +106,8 @@ Records
   its first whole sign-off run, and the review's finding on the tree's rows (run 29)
 - Release 3.0 tree rows: one definition of the H-tree's rows for the bus plan and the tree's routes, the tree's
   own guides and laid runs, no capture-bus wire within 12 um of the tree on either top (run 30)
-- Flat timing of run 26 by class of path, and the worst ten paths of each class (generated)
-- Each level of run 26 alone, worst slack by kind of endpoint (generated)
+- Release 3.0: the release run from a clean clone, the derivative signed off, ``marina_trg`` open on the gate-level
+  tool row alone (run 31)
+- Flat timing of run 31 by class of path, and the worst ten paths of each class, for each top (generated)
+- Each level of run 31 alone, worst slack by kind of endpoint, for each top (generated)
 - Own checks, with the bad input each was seen to fail on
