@@ -29,7 +29,8 @@ sign-off's gate-level simulator reads the non-inverting reset bypass multiplexer
 releases 2.0 and 2.1), and `make check-gatesim` passes the same run in the project's simulator and stands in. Every
 own check on both tops and both ECO cases passed, and `make handoff-check` passed for all three levels. So the
 derivative is signed off, and `marina_trg` 3.0 is not, by that fault of the command alone; release 2.2 (run 26,
-commit 2d852cf) stays the signed-off `marina_trg`, and 3.0's layout of it meets every target that 2.2 met.
+commit 2d852cf) stays the signed-off `marina_trg`. 3.0's layout of it meets every design target that 2.2 met;
+only sign-off's verdict and its gate-level item are open, through that fault.
 The partition's layout is 2.2's byte for byte. The figures below come from run 31.
 
 | Target | Limit | `marina_trg` | `marina_trg_d256` | Source | State |
@@ -108,6 +109,8 @@ Open items and known weaknesses:
   about 14.9 mW and each 1 KB macro at about 12.8 mW at 8.0 ns. The tops are fed at the ends of their met5 straps,
   the partition where the top's straps cross its own.
 - The flow's wire estimate is within 10% of sign-off's extraction on few nets (runs 23 and 25).
+- The bus tracer (`make bus-repeaters`) ends in FAIL on both tops on its search for a new capture-bus plan, which
+  finds none within its margins, as in runs 25 and 26; the built bus keeps its limits (table above).
 - CI builds and routes all three levels and runs the derivative's bench, coverage and mutants; its layout is not
   signed off in CI.
 
