@@ -85,6 +85,11 @@ The derivative's flat timing by class and its level slack are in ``runs/flat_tim
 ``runs/level_slack_d256.rst``, ``marina_trg``'s in ``runs/flat_timing.rst`` and ``runs/level_slack.rst``, all
 generated from this build.
 
+CI (``.ci/run``, which calls ``make ci``) from a clean clone of commit b7c8d7d, with an empty build folder and an
+empty ``HOME``, passed in 1,325 s: the function checks of all three levels, the flow of all three to detailed
+routing with the flow gate, the early sign-off of each placement, the own checks' cases and the equivalence of
+every level's final netlist. The commits after it change documents only.
+
 Gate-level run of ``marina_trg``
 --------------------------------
 
