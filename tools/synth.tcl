@@ -28,7 +28,8 @@ foreach define $synth_defines {
 }
 read_rtl -top $design_top {*}$read_options {*}$::env(RTL)
 link_design
-set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
+# Kit cells that the RTL instantiates (clock gates, reset bypasses) stay as they are
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__*"]
 read_sdc -read_dir /opt/signoff constraints/${level}_flow.sdc
 if {[llength $synth_unstitched_pins]} {
     set_false_path -through [get_pins $synth_unstitched_pins]
