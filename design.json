@@ -3,6 +3,7 @@
   "files": [
     "rtl/trg_clock_gate.sv",
     "rtl/trg_sync.sv",
+    "rtl/trg_reset_bypass.sv",
     "rtl/trg_reset_sync.sv",
     "rtl/trg_ring_node.sv",
     "rtl/trg_qualifier_unit.sv",

@@ -42,6 +42,7 @@
   "bench": {
     "top": "marina_trg_tb",
     "files": [
+      "rtl/trg_reset_bypass.sv",
       "rtl/trg_reset_sync.sv",
       "rtl/trg_sram_512x32.sv",
       "rtl/trg_capture_station.sv",

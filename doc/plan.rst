@@ -39,7 +39,8 @@ Wrapper                  Contents
 ``trg_sram_512x32``      one ``sky130_sram_2kbyte_1rw1r_32x512_8``
 ``trg_clock_gate``       one ``sky130_fd_sc_hd__sdlclkp``
 ``trg_sync``             two-flop synchronizer with asynchronous clear
-``trg_reset_sync``       reset synchronizer with a ``test_mode`` bypass
+``trg_reset_sync``       two-flop reset synchronizer and its ``trg_reset_bypass``
+``trg_reset_bypass``     one ``sky130_fd_sc_hd__mux2_2``, the ``test_mode`` bypass
 =======================  =========================================================
 
 Pipeline
@@ -321,6 +322,38 @@ state while the same node finishes a frame on that edge. A frame in flight could
 left busy with no request behind it. Asserted on a ring edge it acts on every node at one edge and is timed like
 any other ring path. Its release follows the ``clk`` domain's own release through the synchronizer, so no write
 reaches the ``clk`` domain while it is still in reset.
+
+Test-mode bypass
+~~~~~~~~~~~~~~~~
+
+Each released reset passes through a multiplexer that gives the pin's own reset in place of the synchronizer's
+output while ``test_mode`` is 1: in ``trg_reset_sync`` for the ``clk`` and ring domains, and beside
+``u_cfg_reset_sync`` for ``cfg_rst_n``. Each output is the root of an asynchronous reset tree (1,141 clears and
+sets in the top's ``clk`` domain alone, and every partition). Up to release 3.0 the multiplexer was the RTL's
+``?:`` operator, and synthesis chose its cells at every run: an inverting ``mux2i_1`` with an inverter for the
+``clk`` bypass in 2.2, a ``mux2_2`` in 3.0, an inverting one for the derivative's ``cfg`` bypass. From release
+3.0.1 it is one kit cell, ``sky130_fd_sc_hd__mux2_2``, in the wrapper ``trg_reset_bypass``, as the clock gate is.
+Synthesis keeps every kit cell that the RTL instantiates, and the layout flow marks the three cells
+(``u_clk_reset_sync.u_bypass.u_mux``, ``u_ring_reset_sync.u_bypass.u_mux``, ``u_cfg_reset_bypass.u_mux``) so that
+no repair resizes or rebuilds them. We chose this for three reasons.
+
+- ``test_mode`` changes while both data inputs are high, at every entry to and exit from test mode after a
+  functional reset has been released. A multiplexer built from separate gates takes the select through two paths
+  of opposite polarity, and one built as NAND-NAND with an inverter on the select gives a low pulse when the
+  select falls in that state, for the inverter's delay. On a reset tree that pulse clears every register it
+  reaches. In the kit's ``mux2`` (its SPICE netlist) the select and its complement drive one complex gate whose
+  pull-up network is off while both data inputs are high. On a rising select its two pull-down branches overlap,
+  and on a falling one the internal node floats for the inverter's delay with nothing to pull it up, so the
+  output holds. An inferred multiplexer gives no such assurance, since synthesis and repair may build it from
+  any cells.
+- The structure is then the same at every build and in both tops, under the same instance names, so that a
+  netlist can be compared with another build's and the checks find the cells by name.
+- The checks read what they read before. The scan check finds no flip-flop in the wrapper, and the chains keep
+  the synchronizers' stages in the same places. The reset check's four-state run sees the same function. Sign-off's
+  crossing entries name the synchronizer flops, which keep their names, and ``make check-gatesim-case`` breaks the
+  ``clk`` bypass by its ``A0`` pin as before.
+
+The function is unchanged, and the equivalence checker proves each top's final netlist equal to the RTL (run 33).
 
 Minimum lengths
 ~~~~~~~~~~~~~~~

@@ -132,4 +132,13 @@ if {[llength $unplaced]} {
     error "ports without a pin place: $unplaced"
 }
 
+# KEPT CELLS
+# The reset bypass multiplexers are kit cells that the RTL instantiates. Repair keeps them as they are, so that
+# every build drives the asynchronous reset trees from the cell that the RTL names.
+set kept_cells [get_cells -quiet *bypass.u_mux]
+if {[llength $kept_cells]} {
+    set_dont_touch $kept_cells
+}
+puts "kept cells: [llength $kept_cells]"
+
 write_checkpoint 2_floorplan

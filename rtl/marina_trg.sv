@@ -102,7 +102,12 @@ module marina_trg #(
     .q     (cfg_reset_sync_n)
   );
 
-  assign cfg_reset_n = test_mode ? rst_n : cfg_reset_sync_n;
+  trg_reset_bypass u_cfg_reset_bypass (
+    .test_mode  (test_mode),
+    .rst_n      (rst_n),
+    .rst_n_sync (cfg_reset_sync_n),
+    .rst_n_out  (cfg_reset_n)
+  );
 
   // INPUT STAGE
   always_ff @(posedge clk) begin

@@ -19,6 +19,11 @@ module trg_reset_sync (
     end
   end
 
-  assign rst_n_out = test_mode ? rst_n : sync_second;
+  trg_reset_bypass u_bypass (
+    .test_mode  (test_mode),
+    .rst_n      (rst_n),
+    .rst_n_sync (sync_second),
+    .rst_n_out  (rst_n_out)
+  );
 
 endmodule
