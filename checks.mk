@@ -270,8 +270,9 @@ level-slack-case: check-parasitics
 	fi
 
 # BENCH ON THE TOP'S NETLISTS IN TEST MODE
-# Sign-off's gate-level runs of capture,scan fail on the 8.0 ns top netlists because its simulator holds the reset
-# bypass multiplexers low once test_mode rises while both their inputs are high (signoff/pending). The same run of
+# Sign-off's gate-level runs of capture,scan fail on both tops' netlists because its simulator holds the product
+# that the clk and cfg reset bypasses share at its value from time zero once test_mode rises (signoff/pending,
+# run 32). The same run of
 # the bench goes here through the synthesized and the final top, with the partition's RTL under each instance as
 # sign-off takes it, in the project's simulator, every register of the netlist from a random known state.
 GATESIM_RUN ?= capture,scan

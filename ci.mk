@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 8
 CI := $(BUILD)/ci
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-flow ci-early ci-checks ci-equiv signoff
+.PHONY: ci ci-function ci-flow ci-early ci-checks ci-equiv signoff partition-ir-d256
 
 ci: ci-function ci-flow ci-early ci-checks ci-equiv
 
@@ -49,6 +49,7 @@ signoff: route-all power-sources
 	$(SIGNOFF) run signoff/trg_group.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/marina_trg.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/marina_trg_d256.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory partition-ir-d256 || status=1; \
 	$(BENCH_MAKE) BENCH_BUILD=$(BUILD)/bench || status=1; \
 	$(BENCH_MAKE_D256) BENCH_BUILD=$(BUILD)/bench_d256 || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -56,3 +57,21 @@ signoff: route-all power-sources
 	for eco in $(SIGNOFF_ECOS); do $(MAKE) --no-print-directory eco-signoff ECO=$$eco || status=1; done; \
 	echo "make signoff: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL, see the steps above)"; \
 	exit $$status
+
+# The partition is signed off with the crossings of marina_trg's met5 straps as its feed points. This runs sign-off's
+# IR group on it with the crossings of the derivative's straps in their place, from a copy of its configuration
+# that names them, in a folder of its own.
+PARTITION_IR_D256 := $(BUILD)/partition_ir_d256
+partition-ir-d256: $(BUILD)/marina_trg_d256/final.def $(BUILD)/trg_group/final.def
+	@mkdir -p $(PARTITION_IR_D256)
+	$(PYTHON) scripts/power_sources.py --top $(BUILD)/marina_trg_d256/final.def --partition $(BUILD)/trg_group/final.def \
+		--output $(PARTITION_IR_D256)/sources.toml
+	sed -e 's#"signoff/trg_group.sources.toml"#"$(PARTITION_IR_D256)/sources.toml"#' -e '1a name = "trg_group"' \
+		signoff/trg_group.toml > $(PARTITION_IR_D256)/trg_group.toml
+	@if cmp -s signoff/trg_group.toml $(PARTITION_IR_D256)/trg_group.toml; then \
+		echo "partition-ir-d256: FAIL, the configuration names no feed points to replace"; exit 1; fi
+	$(SIGNOFF) run $(PARTITION_IR_D256)/trg_group.toml --only ir -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/trg_group_d256_feed \
+		> $(PARTITION_IR_D256)/signoff.log 2>&1; \
+	grep -E '^(PASS|FAIL) +ir ' $(PARTITION_IR_D256)/signoff.log; \
+	if grep -qE '^PASS +ir ' $(PARTITION_IR_D256)/signoff.log; then echo "partition-ir-d256: PASS"; \
+	else echo "partition-ir-d256: FAIL, log in $(PARTITION_IR_D256)/signoff.log"; exit 1; fi
