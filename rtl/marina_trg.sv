@@ -102,9 +102,10 @@ module marina_trg #(
     .q     (cfg_reset_sync_n)
   );
 
+  // In test mode the bypass takes the synchronizer's own input, which is then rst_n
   trg_reset_bypass u_cfg_reset_bypass (
     .test_mode  (test_mode),
-    .rst_n      (rst_n),
+    .rst_n      (clk_reset_n),
     .rst_n_sync (cfg_reset_sync_n),
     .rst_n_out  (cfg_reset_n)
   );
