@@ -12,7 +12,8 @@ F2. A reading of release 2.1 (the plan's section Release 2.1, the ring node's cl
 the capture bus's planned repeaters) added G1 to G8. A reading of release 2.2 (the plan's section Release 2.2,
 the capture bus on its own met5 tracks, the wire estimate and the hold mends) added H1 to H6. A first reading of
 the derivative of release 3.0 (outline, straps, clock trunk and the 1 KB macro's pins) added J1 to J3, and a reading of the plan's
-section Release 3.0 as written, K1 to K6.
+section Release 3.0 as written, K1 to K6. A reading of release 3.0.1's test-mode bypass (the plan's section
+Test-mode bypass, the wrapper and the flow's kept cells) added L1 to L4.
 
 .. list-table::
    :header-rows: 1
@@ -499,3 +500,32 @@ section Release 3.0 as written, K1 to K6.
      - minor
      - The figures come from the layout and the release build.
      - Reading; the tree script's placement report
+   * - L1
+     - The section gave every bypass output as the root of an asynchronous reset tree, but ``cfg_rst_n`` is
+       sampled on ring edges only. With the ``clk`` and ``cfg`` bypasses both kit ``mux2`` cells reading
+       ``rst_n`` and ``test_mode``, sign-off's simulator failed ``capture,scan`` on both tops from every start by
+       the fault of run 32, so the derivative, signed off in 3.0, would no longer pass.
+     - serious
+     - The section states how ``cfg_rst_n`` is used. The ``cfg`` bypass takes the ``clk`` domain's released reset,
+       its synchronizer's own input, which is ``rst_n`` in test mode, so the function is the same and no product
+       is shared.
+     - Sign-off's bench, gate-level runs and crossings on both tops, the equivalence checker (run 33)
+   * - L2
+     - The floorplan stage marked whatever cells matched ``*bypass.u_mux`` and went on with none, so a renamed
+       wrapper or another hierarchy separator would leave the bypasses free for repair.
+     - minor
+     - The stage stops unless a top holds three such cells and the partition none.
+     - The floorplan logs (3, 3 and 0 cells), and the stage seen to stop on a netlist with one bypass renamed
+       (run 33)
+   * - L3
+     - The section said that ``test_mode`` changes with both data inputs high at every entry and exit. After a
+       shift the synchronizers hold what the chains left, so at the exit ``A0`` may be 0 and the bypass output
+       falls cleanly.
+     - minor
+     - The section says so. The interface specification asks for a reset after test mode.
+     - Reading
+   * - L4
+     - The plan and the pending list cited run 33 before it had a record.
+     - minor
+     - Run 33 records the release.
+     - Reading

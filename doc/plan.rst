@@ -326,26 +326,32 @@ reaches the ``clk`` domain while it is still in reset.
 Test-mode bypass
 ~~~~~~~~~~~~~~~~
 
-Each released reset passes through a multiplexer that gives the pin's own reset in place of the synchronizer's
-output while ``test_mode`` is 1: in ``trg_reset_sync`` for the ``clk`` and ring domains, and beside
-``u_cfg_reset_sync`` for ``cfg_rst_n``. Each output is the root of an asynchronous reset tree (1,141 clears and
-sets in the top's ``clk`` domain alone, and every partition). Up to release 3.0 the multiplexer was the RTL's
-``?:`` operator, and synthesis chose its cells at every run: an inverting ``mux2i_1`` with an inverter for the
-``clk`` bypass in 2.2, a ``mux2_2`` in 3.0, an inverting one for the derivative's ``cfg`` bypass. From release
-3.0.1 it is one kit cell, ``sky130_fd_sc_hd__mux2_2``, in the wrapper ``trg_reset_bypass``, as the clock gate is.
-Synthesis keeps every kit cell that the RTL instantiates, and the layout flow marks the three cells
-(``u_clk_reset_sync.u_bypass.u_mux``, ``u_ring_reset_sync.u_bypass.u_mux``, ``u_cfg_reset_bypass.u_mux``) so that
-no repair resizes or rebuilds them. We chose this for three reasons.
+Each released reset passes through a multiplexer that gives its synchronizer's own input in place of the
+synchronizer's output while ``test_mode`` is 1: the pin's reset in ``trg_reset_sync`` for the ``clk`` and ring
+domains, and the ``clk`` domain's released reset beside ``u_cfg_reset_sync`` for ``cfg_rst_n``. In test mode that
+released reset is ``rst_n`` itself, so ``cfg_rst_n`` follows ``rst_n`` as before. The ``clk`` and ring outputs are
+the roots of asynchronous reset trees (1,141 clears and sets in the top's ``clk`` domain alone, and the
+partitions' clears). ``cfg_rst_n`` is sampled on ring edges only.
 
-- ``test_mode`` changes while both data inputs are high, at every entry to and exit from test mode after a
-  functional reset has been released. A multiplexer built from separate gates takes the select through two paths
-  of opposite polarity, and one built as NAND-NAND with an inverter on the select gives a low pulse when the
-  select falls in that state, for the inverter's delay. On a reset tree that pulse clears every register it
-  reaches. In the kit's ``mux2`` (its SPICE netlist) the select and its complement drive one complex gate whose
-  pull-up network is off while both data inputs are high. On a rising select its two pull-down branches overlap,
-  and on a falling one the internal node floats for the inverter's delay with nothing to pull it up, so the
-  output holds. An inferred multiplexer gives no such assurance, since synthesis and repair may build it from
-  any cells.
+Up to release 3.0 the multiplexer was the RTL's ``?:`` operator, and synthesis chose its cells at every run: an
+inverting ``mux2i_1`` with an inverter for the ``clk`` bypass in 2.2, a ``mux2_2`` in 3.0, an inverting one for the
+derivative's ``cfg`` bypass. From release 3.0.1 each is one kit cell, ``sky130_fd_sc_hd__mux2_2``, in the wrapper
+``trg_reset_bypass``, as the clock gate is. Synthesis keeps every kit cell that the RTL instantiates, and the
+floorplan stage marks the three cells (``u_clk_reset_sync.u_bypass.u_mux``, ``u_ring_reset_sync.u_bypass.u_mux``,
+``u_cfg_reset_bypass.u_mux``) so that no repair resizes or rebuilds them. It stops if a top holds other than three
+or the partition any. We chose this for three reasons.
+
+- ``test_mode`` rises while both data inputs are high at every entry to test mode after a functional reset has
+  been released, and falls in that state at an exit without a shift (after a shift the synchronizers hold
+  whatever the chains left, and the interface specification asks for a reset). A multiplexer built from separate
+  gates takes the select through two paths of opposite polarity, and one built as NAND-NAND with an inverter on
+  the select gives a low pulse when the select falls in that state, for the inverter's delay. On an asynchronous
+  reset tree that pulse clears every register that it reaches. In the kit's ``mux2`` (its SPICE netlist) the
+  select and its complement drive one complex gate whose pull-up network is off while both data inputs are high.
+  On a rising select its two pull-down branches overlap, and on a falling one the internal node floats for the
+  inverter's delay with nothing to pull it up, so the output holds. An inferred multiplexer gives no such
+  assurance, since synthesis and repair may build it from any cells. ``cfg_rst_n`` is sampled on ring edges, so
+  a pulse there matters only where it meets one, and its bypass is built like the others for the next reason.
 - The structure is then the same at every build and in both tops, under the same instance names, so that a
   netlist can be compared with another build's and the checks find the cells by name.
 - The checks read what they read before. The scan check finds no flip-flop in the wrapper, and the chains keep
@@ -354,6 +360,10 @@ no repair resizes or rebuilds them. We chose this for three reasons.
   ``clk`` bypass by its ``A0`` pin as before.
 
 The function is unchanged, and the equivalence checker proves each top's final netlist equal to the RTL (run 33).
+The ``cfg`` bypass first took ``rst_n`` as before. With two kit multiplexers reading ``rst_n`` and ``test_mode``,
+sign-off's simulator then failed the RTL bench of both tops in ``capture,scan`` by the fault of run 32, and with
+it coverage and mutants. Taken from the ``clk`` domain's released reset, the input that its synchronizer already
+has, the ``cfg`` bypass keeps the same function and shares no product with the ``clk`` bypass (run 33).
 
 Minimum lengths
 ~~~~~~~~~~~~~~~

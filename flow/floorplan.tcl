@@ -134,8 +134,13 @@ if {[llength $unplaced]} {
 
 # KEPT CELLS
 # The reset bypass multiplexers are kit cells that the RTL instantiates. Repair keeps them as they are, so that
-# every build drives the asynchronous reset trees from the cell that the RTL names.
+# every build drives the reset trees from the cells that the RTL names. A top holds three (the clk, ring and cfg
+# resets), the partition none.
 set kept_cells [get_cells -quiet *bypass.u_mux]
+set kept_expected [dict get {marina_trg 3 trg_group 0} $design_top]
+if {[llength $kept_cells] != $kept_expected} {
+    error "[llength $kept_cells] reset bypass cells found, $kept_expected expected"
+}
 if {[llength $kept_cells]} {
     set_dont_touch $kept_cells
 }

@@ -87,5 +87,4 @@ Not done
 
 The reading was not repeated for the three random starts in the project's simulator, which starts every register
 of the netlist's top from one random value of its own and not from sign-off's. The bypass's structure changes in
-this release on its own grounds (the plan's section Test-mode bypass), and both tops then have two non-inverting
-bypasses that share the product, so the same failure is to be expected on both tops' netlists.
+this release on its own grounds (the plan's section Test-mode bypass, run 33).
