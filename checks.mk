@@ -17,7 +17,7 @@ ROUTED_STAGES ?= 8_route 9_final
 .PHONY: checks check-floorplan check-floorplan-case check-scan check-reset check-clocks check-flat check-hold-buffers pending-rows-case
 .PHONY: check-gatesim check-gatesim-case path-classes check-levels check-parasitics check-flat-timing flat-report flat-report-case level-slack level-slack-case hold-classes sram-pin-slew power-current power-current-case
 .PHONY: power-area power-area-case check-bench-lists check-bench-lists-case check-bench-lists-derivative-case wire-estimate wire-estimate-case
-.PHONY: macro-pin-sides macro-pin-sides-case bus-repeaters
+.PHONY: macro-pin-sides macro-pin-sides-case bus-repeaters bus-repeaters-case
 .PHONY: tree-layers tree-layers-case tree-rows-case
 
 # Every check runs, also after one has failed
@@ -621,7 +621,8 @@ wire-estimate-case:
 # LONG BUSES AND THEIR REPEATERS
 # Each routed top's capture, sample, read and trace buses traced bit by bit through their repeaters: repeaters per
 # bit, where they sit, the routed layers, slew, load, slack and power, on sign-off's timing and power of the top and
-# its own sessions with the hand-off SDC of each corner. Each top's run is BUS_REPEATERS_SIGNOFF/TOP unless
+# its own sessions with the hand-off SDC of each corner. The report fails where no repeater plan of a bus, the
+# chains as built among them, keeps the limits with their margins. Each top's run is BUS_REPEATERS_SIGNOFF/TOP unless
 # SIGNOFF_RUNS gives it another folder, and the report goes to bus_repeaters/report.md in the top's folder of checks.
 BUS_REPEATERS_SIGNOFF ?= $(BUILD)/signoff
 
@@ -637,6 +638,31 @@ bus-repeaters:
 		grep -E '^(FAIL|bus-repeaters)' $(call top_checks,$(top))/bus_repeaters/report.log | sed 's/^/$(top) /'; \
 		[ $$code -eq 0 ] || status=1;) \
 	exit $$status
+
+# The report must fail on marina_trg when a plan has to keep 90% of the slew limit free (0.075 ns), which neither
+# the built chains nor any repeater across a long met5 stage reach
+BUS_REPEATERS_CASE := $(CHECKS)/bus_repeaters_case
+BUS_REPEATERS_CASE_MARGIN ?= 0.9
+bus-repeaters-case:
+	@rm -rf $(BUS_REPEATERS_CASE)
+	@mkdir -p $(BUS_REPEATERS_CASE)
+	@$(PYTHON) scripts/bus_repeaters.py --build $(BUILD) --level marina_trg \
+		--power $(call signoff_run,marina_trg,$(BUS_REPEATERS_SIGNOFF))/power/instances.tsv \
+		--timing $(call signoff_run,marina_trg,$(BUS_REPEATERS_SIGNOFF))/timing/func --openroad $(OPENROAD) \
+		--threads $(THREADS) --time-limit $(CHECK_TIME_LIMIT) --work $(BUS_REPEATERS_CASE) \
+		--slew-margin $(BUS_REPEATERS_CASE_MARGIN) --report $(BUS_REPEATERS_CASE)/report.md \
+		> $(BUS_REPEATERS_CASE)/report.log 2>&1; \
+	status=$$?; \
+	grep -E '^(FAIL|bus-repeaters)' $(BUS_REPEATERS_CASE)/report.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL capture as built: the chains as built miss .*slew on 320 bits' \
+			$(BUS_REPEATERS_CASE)/report.log && grep -q \
+			'^FAIL capture plan: no plan meets the limits with their margins inside the floorplan' \
+			$(BUS_REPEATERS_CASE)/report.log; then \
+		echo "bus-repeaters-case: PASS, the report failed on the capture bus as built and on its plans under a $(BUS_REPEATERS_CASE_MARGIN) slew margin"; \
+	else \
+		echo "bus-repeaters-case: FAIL, the report ended with $$status"; \
+		exit 1; \
+	fi
 
 # MACRO PIN SIDES
 # The pin sides, supply ring and open met4 of a kit macro after the bank's turn

@@ -33,16 +33,16 @@ def stage_bit(instance, pin):
 LINE_MACRO = r"(?:line_macro\.)?"
 TAG_MACRO = r"(?:tag_macro\.)?"
 
-# The capture bus runs over the partitions and the bank with its repeaters in the logic column and the column gaps
-# only. The other buses may also take one in the east region. The row gaps are placement blockages.
-CAPTURE_REGIONS = {"logic column", "column gap 1", "column gap 2"}
-CELL_REGIONS = CAPTURE_REGIONS | {"east region"}
+# Repeaters stand in the logic column, the column gaps and the east region. The capture bus may also take one beside
+# its west station in the west strip, where the built bus has its first. The row gaps are placement blockages.
+CELL_REGIONS = {"logic column", "column gap 1", "column gap 2", "east region"}
+CAPTURE_REGIONS = CELL_REGIONS | {"west strip"}
 
 BUSES = [
     {"name": "capture", "title": "capture bus, west station to east station", "width": 320,
      "drivers": [(rf"u_capture_west\.bus_out{REGISTER}", r"Q", register_bit)],
      "loads": [(rf"u_capture_east\.bus_out{REGISTER}", r"D", register_bit)],
-     "repeater_regions": CAPTURE_REGIONS},
+     "repeater_regions": CAPTURE_REGIONS, "built_in_margins": True},
     {"name": "sample", "title": "partition sample_out to the delay line's write registers", "width": 256,
      "drivers": [(r"u_group(\d)", r"sample_out\[(\d+)\]", lambda instance, pin: 64 * int(instance[1]) + int(pin[1]))],
      "loads": [(rf"u_delay_line\.sample_write_data{REGISTER}", r"D", register_bit)],
@@ -538,14 +538,23 @@ PATH_ROW = re.compile(r"^\s*(?:(\d+)\s+)?(?:(-?[\d.]+)\s+)?(-?[\d.]+)\s+(-?[\d.]
                       r"(\S+)\s+\((\S+)\)")
 
 
-def run_sta(arguments, design, endpoints, corner, delay):
+def escaped(pin):
+    return pin.replace("[", "\\[").replace("]", "\\]")
+
+
+def run_sta(arguments, design, endpoints, corner, delay, pins=()):
     listing = os.path.join(arguments.work, "endpoints.txt")
     with open(listing, "w") as handle:
         for bus, pin in endpoints:
-            handle.write(f"{bus}\t{pin.replace('[', chr(92) + '[').replace(']', chr(92) + ']')}\n")
+            handle.write(f"{bus}\t{escaped(pin)}\n")
     files = arguments.corner_files[corner]
     environment = dict(os.environ, LEFS=" ".join(lef_files(design["settings"])), LIBERTY=" ".join(files["liberty"]),
                        DEF=arguments.def_file, SPEF=files["spef"], SDC=files["sdc"], ENDPOINTS=listing, DELAY=delay)
+    environment.pop("PINS", None)
+    if pins:
+        environment["PINS"] = os.path.join(arguments.work, "pins.txt")
+        with open(environment["PINS"], "w") as handle:
+            handle.writelines(f"{escaped(instance)}/{pin}\n" for instance, pin in pins)
     log = os.path.join(arguments.work, f"sta_{corner}.log")
     command = [arguments.openroad, "-no_splash", "-no_init", "-exit", "-threads", str(arguments.threads),
                os.path.join(os.path.dirname(os.path.abspath(__file__)), "bus_repeaters.tcl")]
@@ -557,16 +566,25 @@ def run_sta(arguments, design, endpoints, corner, delay):
             raise RuntimeError(f"the timing session did not run: {error}")
     if result.returncode:
         raise RuntimeError(f"the timing session ended with {result.returncode}, see {log}")
-    return parse_sta(log, len(endpoints))
+    return parse_sta(log, len(endpoints), len(pins))
 
 
-def parse_sta(log, expected):
+def parse_sta(log, expected, expected_pins):
     paths = {}
     clocks = {}
+    slews = {}
     current = None
     done = None
+    slew_count = 0 if not expected_pins else None
     after_arrival = False
     for line in open(log):
+        if line.startswith("bus_repeaters slew\t"):
+            _, name, value = line.rstrip("\n").split("\t")
+            slews[plain(name)] = float(value)
+            continue
+        if line.startswith("bus_repeaters slews\t"):
+            slew_count = int(line.split("\t")[1])
+            continue
         if line.startswith("bus_repeaters endpoint\t"):
             current = {"rows": [], "check": None, "slack": None, "required": None}
             paths[plain(line.rstrip("\n").split("\t")[2])] = current
@@ -608,13 +626,15 @@ def parse_sta(log, expected):
                                     "slew": float(slew), "delay": float(delay), "time": float(time)})
     if done != expected:
         raise RuntimeError(f"the timing session reported {done} of {expected} endpoints, see {log}")
+    if slew_count != expected_pins or len(slews) != expected_pins:
+        raise RuntimeError(f"the timing session reported the slew of {slew_count} of {expected_pins} pins, see {log}")
     for name, path in paths.items():
         if path["slack"] is None or path["check"] is None or not path["rows"] or path.get("clock") not in clocks:
             raise RuntimeError(f"the timing session gave no path to {name}, see {log}")
         path["period"] = clocks[path["clock"]]
         path["launch"] = path["rows"][0]["time"]
         path["reference"] = path["required"] - path["check"]
-    return paths
+    return paths, slews
 
 
 # DESIGN
@@ -990,6 +1010,52 @@ def model_present(context, result, corner, clock_slew):
     return edges, stages
 
 
+def chain_pins(data, result):
+    """Driver pin, each repeater's input and output, and load pin of one bit"""
+    pins = [result["driver"]]
+    for name in result["repeaters"]:
+        ends = repeater_ends(data, name)
+        pins += [(name, ends[0]), (name, ends[1])]
+    return pins + [result["load"]]
+
+
+def present_stages(context, result, stages):
+    """The present chain's modelled stages in a plan's form, each with the pin it drives and its length"""
+    pins = chain_pins(context["data"], result)
+    points = result["points"]
+    plan_form = []
+    for k, (instance, cell, out_pin, related, inputs, stage) in enumerate(stages):
+        next_instance, next_pin = pins[2 * k + 1]
+        segment = (abs(points[k][0] - points[k + 1][0]), abs(points[k][1] - points[k + 1][1]))
+        plan_form.append((cell, out_pin, related, inputs, stage, (master_of(context, next_instance), next_pin),
+                          segment))
+    return plan_form
+
+
+def session_worst(context, result):
+    """Worst slew and load of the present chain in the timing session against the limits of the model's stages:
+    each stage's slew is the larger of those at its driver and at the pin it drives, each over rise and fall"""
+    pins = chain_pins(context["data"], result)
+    rows = {row["pin"]: row for row in result["path"]["rows"]}
+    slews = context["slews"]
+    worst_slew = worst_cap = None
+    for k in range(len(pins) // 2):
+        driver, driven = pins[2 * k], pins[2 * k + 1]
+        cell = master_of(context, driver[0])
+        limit, cap_limit = stage_limits(context, cell, driver[1], (master_of(context, driven[0]), driven[1]))
+        slew = max(slews["/".join(driver)], slews["/".join(driven)])
+        if worse(worst_slew, slew, limit):
+            worst_slew = (slew, limit, "/".join(driven if slews["/".join(driven)] > slews["/".join(driver)]
+                                                else driver))
+        row = rows.get("/".join(driver))
+        if row is None or row["cap"] is None:
+            raise RuntimeError(f"the timing session's path to {'/'.join(result['load'])} gives no load at "
+                               f"{'/'.join(driver)}")
+        if worse(worst_cap, row["cap"], cap_limit):
+            worst_cap = (row["cap"], cap_limit, "/".join(driver))
+    return worst_slew, worst_cap
+
+
 # PLANS
 def bit_segments(result, chosen):
     """The x and y extent of each stage of a bit with repeaters at the chosen places, each a name and an x"""
@@ -1067,21 +1133,44 @@ def evaluate_plan(context, wire, result, plan, segments, corner, clock_slew):
     return stages
 
 
+def stage_limits(context, cell, out_pin, next_pin):
+    """Slew limit of a stage, at its driver and at the pin it drives, and its driver's load limit"""
+    lib = lib_for(context, cell, "slow")
+    slew_limit = min(context["slew_limit_sdc"], lib.max_transition(cell, out_pin),
+                     lib_for(context, next_pin[0], "slow").max_transition(*next_pin))
+    return slew_limit, lib.max_capacitance(cell, out_pin)
+
+
+def worse(worst, value, limit):
+    return worst is None or value / limit > worst[0] / worst[1]
+
+
 def judge_stages(context, stages):
     """Worst slew against its limit and worst load against its driver's limit"""
     worst_slew = None
     worst_cap = None
     for cell, out_pin, related, inputs, stage, next_pin, segment in stages:
-        lib = lib_for(context, cell, "slow")
-        limit = min(context["slew_limit_sdc"], lib.max_transition(cell, out_pin),
-                    lib_for(context, next_pin[0], "slow").max_transition(*next_pin))
+        limit, cap_limit = stage_limits(context, cell, out_pin, next_pin)
         slew = max(stage.slew, stage.far_slew)
-        if worst_slew is None or slew / limit > worst_slew[0] / worst_slew[1]:
+        if worse(worst_slew, slew, limit):
             worst_slew = (slew, limit, cell.split("__")[-1])
-        cap_limit = lib.max_capacitance(cell, out_pin)
-        if worst_cap is None or stage.load / cap_limit > worst_cap[0] / worst_cap[1]:
+        if worse(worst_cap, stage.load, cap_limit):
             worst_cap = (stage.load, cap_limit, cell.split("__")[-1])
     return worst_slew, worst_cap
+
+
+def anchored(worst, offset, present_cell):
+    """A modelled worst slew or load moved by the bit's offset, a share of its limit. An offset that lowers the
+    figure is taken only where the worst stage has the same driving cell as the present chain's worst, since the
+    model's error on one kind of stage says little about another."""
+    value, limit, cell = worst
+    if not math.isfinite(limit) or offset < 0 and cell != present_cell:
+        return worst
+    return (value + offset * limit, limit, cell)
+
+
+def ratio(worst):
+    return worst[0] / worst[1] if math.isfinite(worst[1]) else 0.0
 
 
 def plan_options(context, bits, wires, regions_allowed):
@@ -1098,8 +1187,9 @@ def plan_options(context, bits, wires, regions_allowed):
                 drivers.append(name)
     outside = any(region_of(context["floorplan"], beside_point(result)) not in regions_allowed
                   for result in bits.values())
-    options = [{"wire": wire, "cell": None, "driver": driver, "anywhere": False} for wire in wires
-               for driver in drivers]
+    options = [{"wire": "as built", "cell": None, "driver": None, "anywhere": False, "built": True}]
+    options += [{"wire": wire, "cell": None, "driver": driver, "anywhere": False} for wire in wires
+                for driver in drivers]
     for wire in wires:
         for cell in PLAN_CELLS:
             for driver in drivers:
@@ -1110,6 +1200,9 @@ def plan_options(context, bits, wires, regions_allowed):
 
 def plan_name(item):
     plan = item["plan"]
+    if plan.get("built"):
+        places = ", ".join(f"{place} {count}" for place, count in item["places"].most_common())
+        return f"as built: {places or 'no repeater'}; extracted wire"
     if plan["cell"] and item["count"]:
         places = ", ".join(f"{place} {count}" for place, count in item["places"].most_common())
         text = f"{plan['cell'].split('__')[-1]}: {places}"
@@ -1120,21 +1213,27 @@ def plan_name(item):
     return f"{text}; {plan['wire']} wire"
 
 
-def try_places(context, wire, result, plan, chosen, arguments):
+def try_places(context, wire, result, plan, chosen, arguments, bar=None):
+    """One bit's outcome with repeaters at the chosen places. Where the slow corner alone already misses a limit
+    and falls short of the bar, the fast corner is left out and None returned."""
     slow = context["libraries"]["slow"]
-    segments = bit_segments(result, chosen)
-    stages = evaluate_plan(context, wire, result, plan, segments, "slow", result["clock_slew"])
-    slew, cap = judge_stages(context, stages)
-    edges = stages[-1][4].edges
     load = result["load"]
-    shift = required_shift(slow, master_of(context, load[0]), load[1], edges, result["clock_slew"])
+    if plan.get("built"):
+        chosen = result["built_places"]
+        stages = result["present_stages"]
+        segments = [stage[6] for stage in stages]
+        shift = result["model_shift"]
+    else:
+        segments = bit_segments(result, chosen)
+        stages = evaluate_plan(context, wire, result, plan, segments, "slow", result["clock_slew"])
+        shift = required_shift(slow, master_of(context, load[0]), load[1], stages[-1][4].edges,
+                               result["clock_slew"])
+    edges = stages[-1][4].edges
+    slew, cap = judge_stages(context, stages)
+    slew = anchored(slew, result["slew_offset"], result["model_slew"][2])
+    cap = anchored(cap, result["cap_offset"], result["model_cap"][2])
     slack = min(result["path"]["slack"] - (shift - result["model_shift"]),
                 result["path"]["reference"] - result["path"]["launch"] - shift)
-    fast = evaluate_plan(context, wire, result, plan, segments, "fast", result["clock_slew_fast"])
-    early = hold_shift(context["libraries"]["fast"], master_of(context, load[0]), load[1], fast[-1][4].edges,
-                       result["clock_slew_fast"])
-    hold = min(result["path_min"]["slack"] + (early - result["model_hold"]),
-               result["path_min"]["launch"] + early - result["path_min"]["reference"])
     misses = set()
     if slew[0] > (1 - arguments.slew_margin) * slew[1]:
         misses.add("slew")
@@ -1142,6 +1241,18 @@ def try_places(context, wire, result, plan, chosen, arguments):
         misses.add("capacitance")
     if slack < arguments.setup_margin:
         misses.add("setup")
+    if misses and bar is not None and (len(misses), max(ratio(slew), ratio(cap))) >= bar:
+        return None
+
+    # Hold at the fast corner
+    if plan.get("built"):
+        early = result["model_hold"]
+    else:
+        fast = evaluate_plan(context, wire, result, plan, segments, "fast", result["clock_slew_fast"])
+        early = hold_shift(context["libraries"]["fast"], master_of(context, load[0]), load[1], fast[-1][4].edges,
+                           result["clock_slew_fast"])
+    hold = min(result["path_min"]["slack"] + (early - result["model_hold"]),
+               result["path_min"]["launch"] + early - result["path_min"]["reference"])
     if hold < arguments.hold_margin:
         misses.add("hold")
     return {"chosen": chosen, "slew": slew, "cap": cap, "slack": slack, "hold": hold, "misses": misses,
@@ -1150,18 +1261,33 @@ def try_places(context, wire, result, plan, chosen, arguments):
 
 
 def shortfall(outcome):
-    return len(outcome["misses"]), max(outcome["slew"][0] / outcome["slew"][1], outcome["cap"][0] / outcome["cap"][1])
+    return len(outcome["misses"]), max(ratio(outcome["slew"]), ratio(outcome["cap"]))
 
 
 def assess_bit(context, wire, result, plan, sites, regions_allowed, arguments):
     """The fewest of a plan's places that keep one bit inside every limit, or else the nearest miss"""
+    if plan.get("built"):
+        return try_places(context, wire, result, plan, (), arguments)
     places = bit_places(context, result, sites, plan, regions_allowed) if plan["cell"] else {}
+    # A plan let anywhere has the same places as its kept twin on most bits
+    key = (id(result), plan["wire"], plan["cell"], plan["driver"],
+           tuple((name, tuple(choices)) for name, choices in places.items()))
+    if key not in ASSESSED:
+        ASSESSED[key] = nearest_places(context, wire, result, plan, places, arguments)
+    return ASSESSED[key]
+
+
+def nearest_places(context, wire, result, plan, places, arguments):
     fallback = None
     for count in range(len(places) + 1):
         passing = []
         for names in itertools.combinations(places, count):
             for chosen in itertools.product(*[places[name] for name in names]):
-                outcome = try_places(context, wire, result, plan, chosen, arguments)
+                # A combination that cannot pass, or beat the nearest miss, needs no hold estimate
+                bar = (0, -math.inf) if passing else shortfall(fallback) if fallback else None
+                outcome = try_places(context, wire, result, plan, chosen, arguments, bar)
+                if outcome is None:
+                    continue
                 if not outcome["misses"]:
                     passing.append(outcome)
                 elif fallback is None or shortfall(outcome) < shortfall(fallback):
@@ -1171,21 +1297,32 @@ def assess_bit(context, wire, result, plan, sites, regions_allowed, arguments):
     return fallback
 
 
-# The plans are assessed in forked workers, which find the design and the jobs here
+# The plans are assessed in forked workers, which find the design and the jobs here. The plans that differ only
+# in where a repeater beside the driver may stand go to the same worker, which keeps their bits' outcomes.
 SHARED = {}
+ASSESSED = {}
 
 
-def assess_job(index):
-    return assess_plan(SHARED["context"], *SHARED["jobs"][index])
+def assess_group(indices):
+    ASSESSED.clear()
+    return [assess_plan(SHARED["context"], *SHARED["jobs"][index]) for index in indices]
 
 
 def assess_all(context, jobs, threads):
     SHARED["context"] = context
     SHARED["jobs"] = jobs
+    groups = defaultdict(list)
+    for index, job in enumerate(jobs):
+        plan = job[2]
+        groups[(plan["wire"], plan["cell"], plan["driver"])].append(index)
+    groups = list(groups.values())
     if threads <= 1:
-        return [assess_job(index) for index in range(len(jobs))]
-    with multiprocessing.get_context("fork").Pool(threads) as pool:
-        return pool.map(assess_job, range(len(jobs)))
+        assessed = [assess_group(group) for group in groups]
+    else:
+        with multiprocessing.get_context("fork").Pool(threads) as pool:
+            assessed = pool.map(assess_group, groups, chunksize=1)
+    by_index = {index: item for group, items in zip(groups, assessed) for index, item in zip(group, items)}
+    return [by_index[index] for index in range(len(jobs))]
 
 
 def assess_plan(context, wire, bits, plan, sites, regions_allowed, arguments):
@@ -1204,6 +1341,8 @@ def assess_plan(context, wire, bits, plan, sites, regions_allowed, arguments):
         if "beside the driver" in dict(outcome["chosen"]) and \
                 region_of(context["floorplan"], beside_point(result)) not in regions_allowed:
             outside = True
+        if plan.get("built") and any(name not in regions_allowed for name, x in outcome["chosen"]):
+            outside = True
         if outcome["slew"][0] / outcome["slew"][1] > worst["slew"][0] / worst["slew"][1]:
             worst["slew"] = outcome["slew"]
         if outcome["cap"][0] / outcome["cap"][1] > worst["cap"][0] / worst["cap"][1]:
@@ -1213,7 +1352,12 @@ def assess_plan(context, wire, bits, plan, sites, regions_allowed, arguments):
         worst["stage"] = max(worst["stage"], outcome["stage"])
         worst["hold"] = min(worst["hold"], outcome["hold"])
         binding.update(outcome["misses"])
-    area = count * float(context["libraries"]["slow"].cell(plan["cell"]).attrs["area"]) if plan["cell"] else 0.0
+    slow = context["libraries"]["slow"]
+    if plan.get("built"):
+        area = sum(float(slow.cell(master_of(context, name)).attrs["area"]) for result in bits.values()
+                   for name in result["repeaters"])
+    else:
+        area = count * float(slow.cell(plan["cell"]).attrs["area"]) if plan["cell"] else 0.0
     return {"plan": plan, "count": count, "area": area, "worst": worst, "binding": binding, "places": places,
             "chosen": chosen, "in_floorplan": not outside, "ok": not binding}
 
@@ -1221,9 +1365,11 @@ def assess_plan(context, wire, bits, plan, sites, regions_allowed, arguments):
 def plan_power(context, wire, bits, item, sites):
     """Internal, input-pin switching and leakage power of a plan's repeaters at the typical corner, in W, and the
     change of internal power and leakage of an upsized driver"""
+    plan = item["plan"]
+    if plan.get("built"):
+        return present_power(context, bits)[:3] + (0.0,)
     typical = context["libraries"]["typical"]
     voltage = typical.voltage
-    plan = item["plan"]
     internal = switching = leakage = driver = 0.0
     for bit, result in bits.items():
         rate = result.get("toggle_rate")
@@ -1335,6 +1481,13 @@ def write_report(context, traced, measures):
             result["clock_slew_fast"] = fast_path["rows"][0]["slew"]
             load_cell = master_of(context, result["load"][0])
             edges, stages = model_present(context, result, "slow", result["clock_slew"])
+            result["present_stages"] = present_stages(context, result, stages)
+            result["built_places"] = [(region_of(floorplan, point), point[0]) for point in result["points"][1:-1]]
+            model_slew, model_cap = judge_stages(context, result["present_stages"])
+            result["session_slew"], result["session_cap"] = session_worst(context, result)
+            result["model_slew"], result["model_cap"] = model_slew, model_cap
+            result["slew_offset"] = ratio(result["session_slew"]) - ratio(model_slew)
+            result["cap_offset"] = ratio(result["session_cap"]) - ratio(model_cap)
             result["model_delay"] = max(arrival for arrival, _ in edges.values())
             result["sta_delay"] = path["arrival"] - path["launch"]
             result["model_shift"] = required_shift(slow, load_cell, result["load"][1], edges, result["clock_slew"])
@@ -1443,9 +1596,10 @@ def write_report(context, traced, measures):
     hold_rows = []
     lines += ["", "## Timing at the slow corner in func", "",
               "Setup slack (ns) of the bus's load registers: sign-off's figure, and that of the own timing session "
-              "on the same layout with the hand-off SDC. Slew and load are the worst along each bit's worst path "
-              f"in the own session, against the SDC's {context['slew_limit_sdc']} ns and each driver pin's "
-              "Liberty limit.", ""]
+              "on the same layout with the hand-off SDC. Slew is the worst in the own session at any pin of a "
+              "bit's chain, driver, repeater or load, the larger of rise and fall, against the SDC's "
+              f"{context['slew_limit_sdc']} ns. Load is the worst along each bit's worst path against each driver "
+              "pin's Liberty limit.", ""]
     rows = []
     for bus in BUSES:
         bits = traced[bus["name"]]
@@ -1455,8 +1609,8 @@ def write_report(context, traced, measures):
         own = [result["path"]["slack"] for result in bits.values()]
         gap = max(abs(result["path"]["slack"] - result["signoff_slack"]) for result in bits.values()
                   if result["signoff_slack"] is not None)
-        worst_slew = max((row["slew"], row["pin"]) for result in bits.values()
-                         for row in result["path"]["rows"][1:])
+        worst_slew = max((result["session_slew"][0], result["session_slew"][2]) for result in bits.values())
+        slew_error = [result["model_slew"][0] - result["session_slew"][0] for result in bits.values()]
         worst_cap = (0.0, 1.0, "")
         for result in bits.values():
             for row in result["path"]["rows"][1:]:
@@ -1475,15 +1629,18 @@ def write_report(context, traced, measures):
         rows.append([bus["name"], f"{min(signoff):.3f}", f"{min(own):.3f}", f"{gap:.3f}",
                      f"{worst_slew[0]:.3f} at {worst_slew[1]}",
                      f"{1000 * worst_cap[0]:.1f} of {1000 * worst_cap[1]:.1f} fF at {worst_cap[2]}",
-                     f"{median(model_error):+.3f} ({min(model_error):+.3f} to {max(model_error):+.3f})"])
+                     f"{median(model_error):+.3f} ({min(model_error):+.3f} to {max(model_error):+.3f})",
+                     f"{median(slew_error):+.3f} ({min(slew_error):+.3f} to {max(slew_error):+.3f})"])
     lines += table(["bus", "sign-off WNS", "own WNS", "largest difference", "worst slew (ns)", "worst load",
-                    "stage model minus the session's data delay"], rows)
+                    "stage model minus the session's data delay", "stage model minus the session's worst slew"],
+                   rows)
     lines += ["", "Hold slack (ns) of the same registers at the fast corner in func, from sign-off and from the own "
               "session with the hand-off SDC of that corner:", ""]
     lines += table(["bus", "sign-off", "own", "stage model minus the session's data delay"], hold_rows)
     lines += ["", "The stage model (Liberty tables at the total load of each net, Elmore delay of its extracted "
               "wire, the SDC's derates) is the one the plans below are estimated with. It is applied to the "
-              "change of each bit's path only, so its offset against the timing session cancels.", ""]
+              "change of each bit's path only, for its slack, slew and load, so its offset against the timing "
+              "session cancels.", ""]
     for bus in BUSES:
         bits = traced[bus["name"]]
         if not bits:
@@ -1563,8 +1720,9 @@ def write_report(context, traced, measures):
         lines += ["", "## Capture bus without repeaters", "",
                   f"One straight met5 wire of {length:.0f} um (the median driver-to-load distance), {met5_width} um "
                   "wide, driven from the west station's register, with the capacitance per um of the technology LEF "
-                  "or of the extracted bus. Slack is that of the bit of this length with its chain replaced. Loads "
-                  "beyond a Liberty table's last point are extrapolated from its last two points.", ""]
+                  "or of the extracted bus. Slack is that of the bit of this length with its chain replaced. The "
+                  "slews are the stage model's own, without the session's offset. Loads beyond a Liberty table's "
+                  "last point are extrapolated from its last two points.", ""]
         lines += table(["capacitance", "driver", "wire R (ohm)", "wire C (fF)", "load (fF)", "driver's limit",
                         "slew at driver (ns)", "slew at load (ns)", "wire delay (ps)", "clock to D (ns)",
                         "slack (ns)"], rows)
@@ -1572,11 +1730,12 @@ def write_report(context, traced, measures):
     # Plans
     sites = site_positions(floorplan)
     lines += ["", "## Smallest repeater plans", "",
-              "A plan is one repeater cell on one kind of wire, with the driving register as built or upsized. For "
+              "A plan is either the chains as built, on their extracted wires, or one repeater cell on one kind of "
+              "wire, with the driving register as built or upsized. For "
               "each bit it takes the fewest repeaters that keep the limits, placed beside the driver or at the west "
               "edge, middle or east edge of a site between the bit's driver and load, where the floorplan allows "
-              "them: the logic column and the column gaps for the capture bus, and the east region as well for the "
-              "other buses. The wire is either as "
+              "them: the logic column, the column gaps and the east region, and for the capture bus also beside "
+              "its west station in the west strip. The wire is either as "
               "routed now (each bit's routed-to-direct ratio, the bus's extracted R and C per um) or straight on "
               "met5 across and met4 along (technology LEF resistance, the larger of the platform's met5 capacitance "
               "and the bus's extracted one). A plan must keep "
@@ -1584,7 +1743,16 @@ def write_report(context, traced, measures):
               f"driver's load limit, {arguments.setup_margin} ns of setup slack at the slow corner and "
               f"{arguments.hold_margin} ns of hold slack at the fast one on every bit, and put its repeaters where "
               "the floorplan allows them. Each slack is the lower of the own session's slack changed by the "
-              "model's difference between plan and present chain, and the model's own slack.", ""]
+              "model's difference between plan and present chain, and the model's own slack. Each bit's worst "
+              "slew and load are anchored the same way, on the session's figures for the present chain (the "
+              "table above), moved by the model's difference between plan and present chain as a share of the "
+              "limit. Where the model reads the present chain high, the plan's figure is lowered only if its "
+              "worst stage has the same driving cell as the present chain's. Sign-off's slew report lists only "
+              "the pins over their limits, so the session's slew at every pin of the chain stands in for it. The "
+              "chains as built thus keep the session's figures, and the capture bus as built must keep the margins "
+              "itself. The search does not estimate the antenna rule, which a long met5 stage must meet at the "
+              "input it ends on (plan, Release 2.2, Capture bus), so a new plan must still be checked against "
+              "it.", ""]
     rows = []
     for bus in BUSES:
         bits = traced[bus["name"]]
@@ -1592,7 +1760,7 @@ def write_report(context, traced, measures):
             continue
         bus_wires = wires[bus["name"]]
         allowed = bus["repeater_regions"]
-        jobs = [(bus_wires[plan["wire"]], bits, plan, sites, allowed, arguments)
+        jobs = [(bus_wires.get(plan["wire"]), bits, plan, sites, allowed, arguments)
                 for plan in plan_options(context, bits, list(bus_wires), allowed)]
         assessed = assess_all(context, jobs, arguments.threads)
         order = (lambda item: (item["count"], bool(item["plan"]["driver"]), item["area"],
@@ -1602,6 +1770,12 @@ def write_report(context, traced, measures):
         bus["assessed"] = assessed
         bus["good"] = good
         bus["wires"] = list(bus_wires)
+        built = next(item for item in assessed if item["plan"].get("built"))
+        bus["built"] = built
+        # The capture bus as built must keep the margins itself, not only leave room for a plan that would
+        if bus.get("built_in_margins") and not (built["ok"] and built["in_floorplan"]):
+            fail(f"{bus['name']} as built", "the chains as built miss " + (", ".join(
+                f"{limit} on {count} bits" for limit, count in sorted(built["binding"].items())) or "the floorplan"))
         if not good:
             fail(f"{bus['name']} plan", "no plan meets the limits with their margins inside the floorplan")
             bus["near"] = distinct(sorted(assessed, key=lambda item: (not item["in_floorplan"],
@@ -1613,13 +1787,14 @@ def write_report(context, traced, measures):
         # The three smallest, the smallest for each wire and driver size, and the one of each wire that saves most
         present = sum(present_power(context, bits)[:3])
         for item in good:
-            item["saved"] = present - sum(plan_power(context, bus_wires[item["plan"]["wire"]], bits, item, sites))
+            item["saved"] = present - sum(plan_power(context, bus_wires.get(item["plan"]["wire"]), bits, item, sites))
         chosen = good[:3]
         for wire in bus_wires:
             on_wire = [item for item in good if item["plan"]["wire"] == wire]
             for driver in {item["plan"]["driver"] for item in on_wire}:
                 chosen.append(next(item for item in on_wire if item["plan"]["driver"] == driver))
             chosen += sorted(on_wire, key=lambda item: -item["saved"])[:1]
+        chosen += [item for item in good if item["plan"].get("built")]
         bus["ranked"] = distinct(sorted(chosen, key=order))
         smaller = [item for item in assessed if not item["ok"] and item["count"] < best["count"]]
         bus["smaller"] = distinct(sorted(smaller, key=lambda item: (sum(item["binding"].values()),
@@ -1632,7 +1807,7 @@ def write_report(context, traced, measures):
         bus["outside"] = distinct(sorted([item for item in assessed if item["ok"] and not item["in_floorplan"] and
                                           item["count"] < best["count"]], key=order))[:2]
         bus["power"] = (present_power(context, bits),
-                        plan_power(context, bus_wires[best["plan"]["wire"]], bits, best, sites))
+                        plan_power(context, bus_wires.get(best["plan"]["wire"]), bits, best, sites))
         worst = best["worst"]
         rows.append([bus["name"], plan_name(best), f"{best['count']} ({present_count})",
                      f"{worst['slew'][0]:.3f} of {worst['slew'][1]:.2f} at {worst['slew'][2]}",
@@ -1649,6 +1824,9 @@ def write_report(context, traced, measures):
         if "best" not in bus:
             lines += ["No plan meets every limit inside the floorplan. The nearest ones:", ""]
             lines += plan_table(bus["near"])
+            if not any(item is bus["built"] for item in bus["near"]):
+                lines += ["", "The chains as built, with the limits they miss:", ""]
+                lines += plan_table([bus["built"]])
             continue
         lines += ["Plans that meet every limit inside the floorplan, smallest first: the three smallest, the "
                   "smallest for each wire and driver size, and the one on each wire that saves the most power.", ""]
@@ -1674,6 +1852,9 @@ def write_report(context, traced, measures):
             lines += ["", "Smaller plans that meet the limits only with a repeater outside the floorplan's places:",
                       ""]
             lines += plan_table(bus["outside"])
+        if not any(item is bus["built"] for item in bus["good"]):
+            lines += ["", "The chains as built, with the limits they miss:", ""]
+            lines += plan_table([bus["built"]])
         (internal, switching, leakage, modelled), (new_internal, new_switching, new_leakage, driver) = bus["power"]
         saved = internal + switching + leakage - new_internal - new_switching - new_leakage - driver
         lines += ["", "Power of the repeaters at the typical corner with the workload's activity (uW), without the "
@@ -1848,11 +2029,13 @@ def measure(arguments):
 
     # Timing: sign-off's slack and the own sessions' paths, setup at the slow corner and hold at the fast one
     endpoints = []
+    pins = []
     for bus in BUSES:
         for bit, result in sorted(traced[bus["name"]].items()):
             endpoints.append((bus["name"], "/".join(result["load"])))
-    paths = run_sta(arguments, data, endpoints, "slow", "max")
-    fast_paths = run_sta(arguments, data, endpoints, "fast", "min")
+            pins.extend(chain_pins(data, result))
+    paths, slews = run_sta(arguments, data, endpoints, "slow", "max", list(dict.fromkeys(pins)))
+    fast_paths, _ = run_sta(arguments, data, endpoints, "fast", "min")
     setup = read_signoff_slack(arguments.corner_files["slow"]["signoff"], "setup")
     hold = read_signoff_slack(arguments.corner_files["fast"]["signoff"], "hold")
     for bus in BUSES:
@@ -1866,7 +2049,7 @@ def measure(arguments):
             result["path_min"] = fast_paths[pin]
 
     context = {"data": data, "floorplan": floorplan, "libraries": libraries, "derates": derates,
-               "slew_limit_sdc": slew_limit_sdc, "power": power, "arguments": arguments,
+               "slew_limit_sdc": slew_limit_sdc, "power": power, "arguments": arguments, "slews": slews,
                "spef_slow": spefs["slow"], "spef_typical": spefs["typical"], "spef_fast": spefs["fast"]}
     return write_report(context, traced, measures)
 

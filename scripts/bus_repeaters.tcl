@@ -32,3 +32,21 @@ while {[gets $listed line] >= 0} {
 }
 close $listed
 puts "bus_repeaters done\t$count"
+
+# PIN SLEWS
+# The larger of the rise and fall slew at each listed pin, as a slew check reads it
+if {[info exists ::env(PINS)]} {
+    set listed [open $::env(PINS)]
+    set count 0
+    while {[gets $listed name] >= 0} {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            puts "bus_repeaters missing\tpin\t$name"
+            continue
+        }
+        puts "bus_repeaters slew\t$name\t[get_property $pin slew_max]"
+        incr count
+    }
+    close $listed
+    puts "bus_repeaters slews\t$count"
+}
