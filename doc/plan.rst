@@ -1198,6 +1198,9 @@ global-routing cells that holds it, so that each stage is one straight wire with
   chain lies over 100 um off (a chain's end at its lockup latch beside the scan output pins, or a turn of the
   chain's order). Such a station, 23 of 320, takes ``sdfxtp_4`` once the chains are stitched, since the slew repair
   otherwise puts a buffer ahead of both loads and the bus passes a fourth cell.
+  The bus report (``make bus-repeaters``) reads each bit's slew at every pin of its chain and counts the built
+  chains among the repeater plans that it weighs, so it fails when the bus no longer keeps 20% of the slew limit
+  and of each driver's load limit, 1.0 ns of setup slack at ss and 0.1 ns of hold slack at ff.
 - Antennas. A long stage ends on a ``buf_12`` input and a diode beside it. Straight, a stage of 1,431 um has
   3,430 um2 of met5 side wall against 3,630 um2 that a ``buf_12`` input behind a ``buf_12`` allows, but the router
   takes some stages up to 120 um past their straight length round other wires (run 24), and it does not cure the

@@ -490,7 +490,9 @@ Target                   What it gives                                          
                          the tops side by side                                       derivative's without its
                                                                                      first SRAM's)
 ``bus-repeaters``        each top's capture, sample, read and trace buses bit by     a missing sign-off or
-                         bit: repeaters, places, layers, slew, load, slack, power    hand-off file: ``inputs``
+                         bit: repeaters, places, layers, slew, load, slack, power,   hand-off file: ``inputs``;
+                         and the smallest repeater plans within the margins          ``make bus-repeaters-case``
+                                                                                     (a 90% slew margin)
 =======================  ==========================================================  ============================
 
 The derivative's excerpts are ``runs/flat_timing_d256.rst``, ``doc/budgets_flat_d256.inc`` and
@@ -500,6 +502,42 @@ output takes each level's run from ``build/signoff/LEVEL`` unless ``SIGNOFF_RUNS
 them, so the timing views, the hand-off SDC, the hand-off check and the bus report read that file in place.
 ``handoff-check-cases`` plants its faults in marina_trg's hand-off alone, since both tops' SDC and GDS come from the
 same scripts.
+
+The bus report weighs repeater plans for each bus against 20% of the slew limit and of each driver's load limit,
+1.0 ns of setup slack at ss and 0.1 ns of hold slack at ff, and fails on a bus for which no plan keeps them. The
+chains as built are one of the plans, and the capture bus as built must keep the margins itself. A plan's slack,
+slew and load start from the own timing session's figures for the built chain of each bit and move by the stage
+model's difference between plan and built chain. The slew is read at every pin of the chain, rise and fall, since
+sign-off's slew report lists only the pins over their limits. Where the model reads the built chain high, a plan's
+slew or load is lowered only if its worst stage has the same driving cell. Before, the search weighed only new
+plans, in places that left out the built bus's first and last repeaters, on the model alone, which reads marina_trg's
+built capture bus at 0.601 ns against the 0.6 ns that the margin allows. The report then failed on both tops as its
+normal state. On release 3.0's build it passes on both tops (``make bus-repeaters``, 2 min 18 s to 2 min 22 s with
+``THREADS=4``):
+
+=============================================  ==================  ==================
+Capture bus                                    ``marina_trg``      ``marina_trg_d256``
+=============================================  ==================  ==================
+worst slew at ss, the session                  0.599 ns            0.584 ns
+stage model minus the session, per bit (ns)    +0.001 to +0.006    -0.002 to +0.005
+smallest plan within the margins               as built, 960       two ``buf_12`` a bit, 640
+=============================================  ==================  ==================
+
+The derivative's two-a-bit plans end a met5 stage of about 1,200 um on the east station's ``D``, which the antenna
+rule forbids (plan, Release 2.2, Capture bus); the search does not estimate antennas. On marina_trg two west stations
+stand just east of the west strip, and smaller plans keep the slew margin on their bits only with a repeater beside
+the station, outside the floorplan's places. With 25% of
+the slew limit kept free (0.5625 ns) the derivative's report fails on its capture bus as built (``the chains as
+built miss slew on 6 bits``) while its two-a-bit plans still pass, which the search alone would have let through.
+
+Bad input (``make bus-repeaters-case``: marina_trg with 90% of the slew limit kept free, 0.075 ns)::
+
+    FAIL capture as built: the chains as built miss slew on 320 bits
+    FAIL capture plan: no plan meets the limits with their margins inside the floorplan
+    FAIL sample plan: no plan meets the limits with their margins inside the floorplan
+    FAIL trace plan: no plan meets the limits with their margins inside the floorplan
+    bus-repeaters: FAIL, 4 failures
+    bus-repeaters-case: PASS, the report failed on the capture bus as built and on its plans under a 0.9 slew margin
 
 Reports on both tops
 --------------------
@@ -543,7 +581,8 @@ worst via4 current                             1.376 mA a cut      1.298 mA a cu
 
 The derivative's worst flat hold is an input bit at ff (input port to register), as in its first layout, and its
 worst flat setup at ss is inside the top, from the event plane to the sequencer. The hand-off check passed on all
-three levels, with each of the derivative's 12 slack figures within 0.003 ns of sign-off's. ``bus-repeaters`` fails
+three levels, with each of the derivative's 12 slack figures within 0.003 ns of sign-off's. ``bus-repeaters`` failed
 on both tops on its estimate of a new capture plan (``no plan meets the limits with their margins``), while the
-chains as built keep the limits. The flat and level excerpts of marina_trg were not
+chains as built kept the limits. Its plans now start from the session's figures for the built chains (section
+Reports and the hand-off). The flat and level excerpts of marina_trg were not
 written again, so they still show run 26.
