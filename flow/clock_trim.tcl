@@ -124,13 +124,21 @@ set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
 puts [format "clock trim: group pins from %.3f to %.3f ns, mean %.3f ns" \
     [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $mean]
 
+# The earliest that a group's pins may lie: a region named in clock_trim_early_spreads has a bound of its own
+proc early_bound {name} {
+    global taps mean clock_trim_spread clock_trim_early_spreads
+    set region [dict get $taps $name]
+    set spread [expr {[dict exists $clock_trim_early_spreads $region] ? [dict get $clock_trim_early_spreads $region] : $clock_trim_spread}]
+    expr {$mean - $spread}
+}
+
 # A group that already lies beyond the bound may move towards it.
 proc move_allowed {name shift} {
     global extremes mean clock_trim_spread
     set lows [lmap {group range} $extremes { lindex $range 0 }]
     set highs [lmap {group range} $extremes { lindex $range 1 }]
     lassign [dict get $extremes $name] low high
-    set earliest [expr {min($mean - $clock_trim_spread, $low)}]
+    set earliest [expr {min([early_bound $name], $low)}]
     set latest [expr {max($mean + $clock_trim_spread, $high)}]
     set low [expr {$low + $shift}]
     set high [expr {$high + $shift}]
@@ -143,12 +151,12 @@ proc move_allowed {name shift} {
 proc better_within {name shift best} {
     global extremes mean clock_trim_spread
     lassign [dict get $extremes $name] low high
-    set within [expr {$low + $shift >= $mean - $clock_trim_spread && $high + $shift <= $mean + $clock_trim_spread}]
+    set within [expr {$low + $shift >= [early_bound $name] && $high + $shift <= $mean + $clock_trim_spread}]
     if {$best eq ""} {
         return 1
     }
     set other [expr {$shift < 0 ? -[lindex $best 1] : [lindex $best 1]}]
-    set best_within [expr {$low + $other >= $mean - $clock_trim_spread && $high + $other <= $mean + $clock_trim_spread}]
+    set best_within [expr {$low + $other >= [early_bound $name] && $high + $other <= $mean + $clock_trim_spread}]
     if {$within != $best_within} {
         return $within
     }
@@ -163,7 +171,7 @@ proc beyond {name side} {
     global extremes mean clock_trim_spread
     lassign [dict get $extremes $name] low high
     if {$side eq "early"} {
-        return [expr {$low < $mean - $clock_trim_spread}]
+        return [expr {$low < [early_bound $name]}]
     }
     return [expr {$high > $mean + $clock_trim_spread}]
 }

@@ -494,6 +494,26 @@ foreach net [$block getNets] {
 # Clock inputs keep their tree's root.
 with_static_ports_free {buffer_ports -inputs -outputs -buffer_cell $port_buffer}
 
+# The buffers of the named inputs stand at their pins, so that each drives the wire to its register and gives its bit
+# part of the hold delay that the bit needs at ff. Left to the placer, they sat beside their registers 45 to 60 um
+# in, and the chip's own driver took the wire (run 33).
+set pin_buffers {}
+if {[info exists port_buffers_at_pins]} {
+    foreach port [get_ports -quiet $port_buffers_at_pins] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        set loads [[$bterm getNet] getITerms]
+        if {[llength $loads] != 1} {
+            error "[get_full_name $port] meets [llength $loads] cells, not its buffer alone"
+        }
+        set buffer [[lindex $loads 0] getInst]
+        lassign [center $bterm] x y
+        set master [$buffer getMaster]
+        $buffer setLocation [$core xMin] [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        lappend pin_buffers $buffer
+    }
+}
+puts "buffers at pins: [llength $pin_buffers]"
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 with_static_ports_free repair_design
@@ -502,7 +522,7 @@ detailed_placement
 
 # The latches keep their legal places beside the scan output pins while the rest is improved, and the registers
 # at pins keep theirs for good
-foreach inst [concat $latches $pin_registers] {
+foreach inst [concat $latches $pin_registers $pin_buffers] {
     $inst setPlacementStatus FIRM
 }
 improve_placement

@@ -187,6 +187,7 @@ set padded_masters [list $tie_cell sky130_fd_sc_hd__o21ai_0]
 # strip's east side beside the partitions' pins, it needed as much delay again on its paths into them.
 set pin_register_patterns {u_capture_west.* u_capture_east.*}
 set pin_register_depth {west 60.0}
+set port_buffers_at_pins {sample_in* sample_valid_in capture_in*}
 
 set pin_register_macros [list $sram_cell {din0* dout1*}]
 
@@ -285,6 +286,11 @@ set clock_trim_no_gain {strip}
 # Every group's clock pins are held within this of the mean: a group beyond it is moved back whatever its aim, and
 # no move takes one beyond it. Twice this is the skew that the trim leaves among its groups with 0.1 ns to spare.
 set clock_trim_spread 0.3
+# The strip's registers are input port registers, held within 0.4 ns of the mean at ss. A strip tap that the trim
+# delays to keep 0.1 ns of that gains a whole clock buffer, 0.17 ns at ss and about 0.06 ns at ff, and every input bit
+# behind it then needs one more hold cell. Its pins may lie up to 0.35 ns early, with 0.05 ns to spare, and the skew
+# the trim leaves is then at most 0.65 ns.
+set clock_trim_early_spreads {strip 0.35}
 # Test mode is held low in functional operation and high in shift mode
 set static_ports {test_mode 0}
 set setup_margin 0.05
