@@ -603,7 +603,7 @@ release 1.3 a move must also keep the group's registers within the earliest and 
 the checks judge the extremes and not the means: in the first 1.3 builds a cell gained by an east group 0.09 ns
 early put its latest output register 0.418 ns after the mean and the skew at 0.771 ns. A group's pins are its
 registers and the SRAM clock pins that its leaves feed, the bounds follow each move, and no move takes a pin more
-than 0.35 ns (the port-register budget less 0.05 ns) from the mean of all groups' pins. The partitions' registers
+than 0.3 ns from the mean of all groups' pins, or the strip's more than 0.35 ns early (from release 3.0.1, below). The partitions' registers
 are not among the pins, since the trim knows only their mean. The stage then repairs slew and hold on the extracted
 wires, where the estimates had read a few long nets light (0.79 ns against the 0.75 ns limit), with the constraints'
 5% derates, and repairs the input bits again, since the moves shift the mean arrival from which their budgets count.
@@ -1391,6 +1391,60 @@ The derivative has its own sign-off configuration (``signoff/marina_trg_d256.tom
 ``marina_trg`` but for the 1 KB macro's 8 mW and the goal of 6.25 mm2 on the die's area, and every own check of
 ``marina_trg`` runs on it too: floorplan, scan, reset, clocks, flat timing, hold cells, supply current and the
 gate-level stand-in. The bench runs at both depths.
+
+Release 3.0.1
+-------------
+
+Release 3.0.1 keeps the function, ports, pins, outlines, straps and partition of 3.0, and changes three things.
+
+- Sign-off's gate-level run ``capture,scan`` failed on ``marina_trg``'s 3.0 netlists through a fault of its
+  simulator, which holds a product that two reset bypasses share at its value from time zero (run 32). The
+  bypasses are now kit cells (section Resets, Test-mode bypass), and the ``cfg`` bypass takes the ``clk`` domain's
+  released reset, so no product is shared and the run passes on both tops.
+- The west inputs' port buffers stand at their pins, and the strip's taps have an early bound of their own. Both
+  follow from the hold cells of the first 3.0.1 builds, below.
+- The bus report anchors its repeater plans on the built chains (section Release 2.2, Capture bus).
+
+Hold cells
+~~~~~~~~~~
+
+Every hold cell of a top sits on an input bit of the west edge (``sample_in``, ``sample_valid_in``, ``capture_in``,
+577 bits), between its port buffer and its register in the strip, and serves the 0.05 ns port margin at ff. Three
+things set their number in a build:
+
+- The strip's arrival at ff against the mean from which the input budgets count. The trim aims the strip's taps
+  0.3 ns early at ss and delays a tap by a whole ``clkbuf_1`` (0.17 ns at ss, about 0.06 ns at ff) when one of its
+  pins lies beyond the early bound, so each bit behind that tap needs about one more cell.
+- Where the port buffer and the cells stand on the 45 to 60 um from the pin to the register. Beside the register,
+  the chip's driver takes that wire and each ``clkbuf_1`` gives about 0.045 ns at ff. At the pin, the buffer and
+  the cells drive it.
+- The step of one cell. The bits behind one tap need nearly the same delay, so a few picoseconds move a whole
+  quarter of the strip (about 140 bits) across a step.
+
+==================================================  ==================  ==================
+3.0.1 build                                         ``marina_trg``      ``marina_trg_d256``
+==================================================  ==================  ==================
+first, ``cfg`` bypass from ``rst_n``                1.23% (590)         1.51% (697)
+``cfg`` bypass from the released ``clk`` reset      1.01% (477)         2.73% (1,262)
+and buffers at the pins (trial)                     1.46% (697)         1.20% (554)
+and the strip's early bound (release, run 33)       1.12% (532)         1.06% (491)
+==================================================  ==================  ==================
+
+The second build's derivative took 1,261 cells on its inputs: two strip taps had each gained a ``clkbuf_1`` and
+its port buffers sat beside their registers, so its bits needed two or three cells. Its strip taps lay up to
+0.346 ns before the mean at ss, inside the port-register budget of 0.4 ns, so the strip's early bound is 0.35 ns
+(0.05 ns to spare) where the other groups keep 0.3 ns (0.1 ns to spare). The skew that the trim leaves is then at
+most 0.65 ns. With the buffers at the pins alone, three of ``marina_trg``'s four strip taps gained a cell and its
+share rose to 1.46%. The release build takes both, and keeps about 0.7 points below the 1.8% aim on both tops.
+
+Partition IR drop with the derivative's feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is signed off with the crossings of ``marina_trg``'s met5 straps as its feed points. The derivative's
+straps cross it at 16 pairs a bank row, so ``make partition-ir-d256`` runs sign-off's IR group on the partition with
+the crossings of the derivative's straps over the instance whose straps end farthest from one (``u_group2``, 31.97
+um against 26.33 um). ``make signoff`` runs it. The drop is 0.0094% on ``VDD`` and 0.0073% on ``VSS`` against the
+limit of 1% (``marina_trg``'s feed points: 0.0093% and 0.0075%).
 
 Verification
 ------------
