@@ -491,8 +491,16 @@ foreach net [$block getNets] {
 
 # PORT BUFFERS
 # Every port that switches meets a buffer of its own, the scan ports that the stitching has just wired included.
-# Clock inputs keep their tree's root.
+# Clock inputs keep their tree's root. The resizer does not buffer a port ahead of a held cell, so the reset bypass
+# cells are free while the buffers go in: held, they left ring_rst_n without one (sign-off's port_buffers, run 33).
+set kept_cells [lmap inst [$block getInsts] { expr {[$inst isDoNotTouch] && [string match *bypass.u_mux [$inst getName]] ? $inst : [continue]} }]
+foreach inst $kept_cells {
+    $inst setDoNotTouch 0
+}
 with_static_ports_free {buffer_ports -inputs -outputs -buffer_cell $port_buffer}
+foreach inst $kept_cells {
+    $inst setDoNotTouch 1
+}
 
 # The buffers of the named inputs stand at their pins, so that each drives the wire to its register and gives its bit
 # part of the hold delay that the bit needs at ff. Left to the placer, they sat beside their registers 45 to 60 um
