@@ -64,13 +64,13 @@ signoff: route-all power-sources
 PARTITION_IR_D256 := $(BUILD)/partition_ir_d256
 partition-ir-d256: $(BUILD)/marina_trg_d256/final.def $(BUILD)/trg_group/final.def
 	@mkdir -p $(PARTITION_IR_D256)
-	$(PYTHON) scripts/power_sources.py --top $(BUILD)/marina_trg_d256/final.def --partition $(BUILD)/trg_group/final.def \
+	@$(PYTHON) scripts/power_sources.py --top $(BUILD)/marina_trg_d256/final.def --partition $(BUILD)/trg_group/final.def \
 		--output $(PARTITION_IR_D256)/sources.toml
-	sed -e 's#"signoff/trg_group.sources.toml"#"$(PARTITION_IR_D256)/sources.toml"#' -e '1a name = "trg_group"' \
+	@sed -e 's#"signoff/trg_group.sources.toml"#"$(PARTITION_IR_D256)/sources.toml"#' -e '1a name = "trg_group"' \
 		signoff/trg_group.toml > $(PARTITION_IR_D256)/trg_group.toml
 	@if cmp -s signoff/trg_group.toml $(PARTITION_IR_D256)/trg_group.toml; then \
 		echo "partition-ir-d256: FAIL, the configuration names no feed points to replace"; exit 1; fi
-	$(SIGNOFF) run $(PARTITION_IR_D256)/trg_group.toml --only ir -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/trg_group_d256_feed \
+	@$(SIGNOFF) run $(PARTITION_IR_D256)/trg_group.toml --only ir -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/trg_group_d256_feed \
 		> $(PARTITION_IR_D256)/signoff.log 2>&1; \
 	grep -E '^(PASS|FAIL) +ir ' $(PARTITION_IR_D256)/signoff.log; \
 	if grep -qE '^PASS +ir ' $(PARTITION_IR_D256)/signoff.log; then echo "partition-ir-d256: PASS"; \
