@@ -430,7 +430,11 @@ pending-rows-case:
 	$(PYTHON) flow/flow_gate.py --build $(BUILD) --pending $(PENDING_CASE) > $(CHECKS)/pending_case/flow_gate.log; \
 	[ $$? -eq 1 ] && grep -q '^FAIL pending row marina_trg:slack:hold/fast: nothing fails under it' \
 		$(CHECKS)/pending_case/flow_gate.log || status=1; \
-	grep -h '^FAIL pending row' $(CHECKS)/pending_case/*.log; \
+	$(PYTHON) scripts/tree_layers.py --build $(BUILD) --level marina_trg --pending $(PENDING_CASE) \
+		> $(CHECKS)/pending_case/tree_layers.log; \
+	[ $$? -eq 1 ] && grep -q '^FAIL tree-layers marina_trg pending row tree_layers_bus_clearance_marina_trg: nothing fails under it' \
+		$(CHECKS)/pending_case/tree_layers.log || status=1; \
+	grep -h '^FAIL .*pending row' $(CHECKS)/pending_case/*.log; \
 	if [ $$status -eq 0 ]; then \
 		echo "pending-rows-case: PASS, each check failed on its row under which nothing fails"; \
 	else \

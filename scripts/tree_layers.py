@@ -4,6 +4,7 @@ import re
 import sys
 
 import layout
+from pending_rows import PendingRows
 from settings import SettingsError, lef_files, read_settings
 
 # A tree net's wire off its own layers counts as the way into a pin where it lies within this many global-route cells
@@ -225,6 +226,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="design", help="routed DEF, by default the level's final.def")
     parser.add_argument("--table", help="file for the table of lengths")
+    parser.add_argument("--pending", default="signoff/pending", help="the open items")
     arguments = parser.parse_args()
     path = arguments.design or f"{arguments.build}/{arguments.level}/final.def"
     level = arguments.level
@@ -367,9 +369,22 @@ def main():
                 where = f"{columns} route columns off its straight run"
             print(f"FAIL tree-layers {level} {name}: {longest_off:.1f} um on {horizontal} in one piece more than {where}")
             failed += 1
+    # A level's capture-bus wires beside the tree stay open where signoff/pending lists them as
+    # tree_layers_bus_clearance_LEVEL, and such a row under which nothing fails is a fault itself
+    pending = PendingRows(arguments.pending, "tree_layers_")
+    pending_key = f"tree_layers_bus_clearance_{level}"
+    held = 0
     for (bus_name, tree_name), (distance, overlap) in sorted(beside.items()):
-        print(f"FAIL tree-layers {level} {bus_name}: {overlap:.1f} um on {bus_layer} within {distance:.1f} um of "
-              f"{tree_name}, against a clearance of {clearance:g} um")
+        text = (f"{bus_name}: {overlap:.1f} um on {bus_layer} within {distance:.1f} um of {tree_name}, against a "
+                f"clearance of {clearance:g} um")
+        if pending.reason(pending_key) is not None:
+            print(f"OPEN tree-layers {level} {text}; pending: {pending_key}")
+            held += 1
+        else:
+            print(f"FAIL tree-layers {level} {text}")
+            failed += 1
+    if pending_key in pending.rows and not held:
+        print(f"FAIL tree-layers {level} pending row {pending_key}: nothing fails under it, so it must be removed")
         failed += 1
     if failed:
         print(f"tree-layers {level}: FAIL, {failed} faults of the tree's layers, rows or clearance to the capture bus")
@@ -383,6 +398,8 @@ def main():
           f"wire beside it for over {BUS_OVERLAP:g} um ({nearest[1]}, {nearest[2]})" if nearest else
           f"tree-layers {level}: PASS, {rows_line}, and no capture-bus wire beside a tree wire for over "
           f"{BUS_OVERLAP:g} um")
+    if held:
+        print(f"tree-layers {level}: {held} capture-bus wires beside the tree open under {pending_key}")
     return 0
 
 
