@@ -1,6 +1,36 @@
 Release notes
 =============
 
+Release 3.0.1
+-------------
+
+Release 3.0.1 signs off both blocks of release 3.0, ``marina_trg`` and ``marina_trg_d256``, with the same function,
+ports, pins, outlines, supply straps and partition. A clean clone with an empty build folder built all three levels,
+and whole sign-off runs on that build (commit 73719a7 for the layouts, c840a8d for the record, run 33) ended in
+SIGNOFF PASS for the partition, ``marina_trg`` and ``marina_trg_d256``, and ``make handoff-check`` passed. One own
+check stays open: two of the derivative's capture-bus bits run within 12 um of the tree's feeds at one row
+(``signoff/pending``). Release 3.0's only open
+item, sign-off's gate-level run of ``marina_trg``, was traced to a fault of sign-off's simulator (run 32), and the
+reset bypasses that met it are now kit cells built so that the run passes.
+
+For integration of both blocks, against 3.0:
+
+- The three test-mode reset bypasses are one ``sky130_fd_sc_hd__mux2_2`` each, under fixed names
+  (``u_clk_reset_sync.u_bypass.u_mux``, ``u_ring_reset_sync.u_bypass.u_mux``, ``u_cfg_reset_bypass.u_mux``). The
+  function at the ports is unchanged; in test mode ``cfg_rst_n`` follows ``rst_n`` through the ``clk`` bypass.
+- Both tops are laid out again, so their masks, netlists, SPEF, timing views and hand-off SDC change. The ports,
+  pins, outlines, straps, partition places and the partition's views and GDS are 3.0's.
+- The west input bits' port buffers stand at their pins. The chip's driver now sees a buffer input at the pin in
+  place of a 45 to 60 um wire, and the top takes fewer hold cells (0.99% of its cell area on both tops, against
+  1.26% and 1.55%).
+- ``marina_trg`` draws 216.7 mW on the workload at tt (216.6 mW in 3.0), has 181,313 um2 of cells (178,601), and
+  its ``clk`` insertion is 4.66 ns at ss with a skew of 0.63 ns (4.44 and 0.43 ns). Every input bit meets hold with
+  0.042 ns to spare at ff at sign-off, as in 3.0.
+- ``marina_trg_d256`` draws 192.2 mW (192.6 mW), has 174,076 um2 of cells (176,161), and its ``clk`` insertion is
+  4.48 ns at ss with a skew of 0.51 ns. Every input bit meets hold with 0.040 ns to spare at ff.
+- The hand-off views, SDC files, budgets and reports of both tops are regenerated from the 3.0.1 layouts.
+- Release 3.0's layouts are rebuilt with ``make signoff`` in a clean checkout of commit 9074e5d.
+
 Release 3.0
 -----------
 

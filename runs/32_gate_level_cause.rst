@@ -34,20 +34,18 @@ its expression, and each register whose clear is asserted (1,116) against its cl
 differences, in all four starts, are these two cells, from the falling edge after the rise of ``test_mode``
 (86,886 ns, edge 10861) to the end of the run:
 
-=============  ================  ===================================  ======================  ====================
-Cell           Kit cell          Inputs at a falling edge              Output in sign-off's    Output in the
-                                                                       simulation              project's simulator
-=============  ================  ===================================  ======================  ====================
-``_03389_``    ``mux2_2``        A0 ``u_clk_reset_sync.sync_second``   X = 0                   X = 1
-(``clk``)                        = 1, A1 ``rst_n`` = 1,
-                                 S ``test_mode`` = 1
-``_03390_``    ``mux2_2``        A0 ``u_cfg_reset_sync.sync_second``   X = 0                   X = 1
-(``cfg``)                        = 1, A1 ``rst_n`` = 1,
-                                 S ``test_mode`` = 1
-``_03391_``    ``mux2_1``        A0 ``u_ring_reset_sync.sync_second``  X = 1                   X = 1
-(ring)                           = 1, A1 ``ring_rst_n`` = 1,
-                                 S ``test_mode`` = 1
-=============  ================  ===================================  ======================  ====================
+======================  ==========  ==============================================  ================  ================
+Cell                    Kit cell    Inputs at a falling edge                        Output in sign-   Output in the
+                                                                                    off's simulation  project's
+                                                                                                      simulator
+======================  ==========  ==============================================  ================  ================
+``_03389_`` (``clk``)   ``mux2_2``  A0 ``u_clk_reset_sync.sync_second`` = 1, A1     X = 0             X = 1
+                                    ``rst_n`` = 1, S ``test_mode`` = 1
+``_03390_`` (``cfg``)   ``mux2_2``  A0 ``u_cfg_reset_sync.sync_second`` = 1, A1     X = 0             X = 1
+                                    ``rst_n`` = 1, S ``test_mode`` = 1
+``_03391_`` (ring)      ``mux2_1``  A0 ``u_ring_reset_sync.sync_second`` = 1, A1    X = 1             X = 1
+                                    ``ring_rst_n`` = 1, S ``test_mode`` = 1
+======================  ==========  ==============================================  ================  ================
 
 Both simulators ran the same netlist (sign-off's copy of the final netlist) and the same bench from all ones, and
 ``test_mode`` rose at 86,882 ns in both. The project's simulator read the three cells as in the last column at

@@ -61,6 +61,11 @@ Run    Level            Stage       Clocks        WNS (ns)  TNS (ns)  Hold (ns) 
 31     trg_group        sign-off    extracted     0.00      0.00      +0.07      none      0          215,799 (SIGNOFF PASS)
 31     marina_trg       sign-off    extracted     0.00      0.00      +0.04      none      0          178,601 (SIGNOFF OPEN, tool row)
 31     marina_trg_d256  sign-off    extracted     0.00      0.00      +0.05      none      0          176,161 (SIGNOFF PASS)
+32     marina_trg       gate-level  n/a           n/a       n/a       n/a        n/a       n/a        run 31's netlists, simulator fault
+33     marina_trg_d256  final       extracted     n/a       n/a       n/a        none      0          build b, hold cells 2.73% (over 2%)
+33     trg_group        sign-off    extracted     0.00      0.00      +0.07      none      0          215,799 (SIGNOFF PASS)
+33     marina_trg       sign-off    extracted     +0.19     0.00      +0.04      none      0          181,313 (SIGNOFF PASS)
+33     marina_trg_d256  sign-off    extracted     +0.38     0.00      +0.04      none      0          174,076 (SIGNOFF PASS)
 =====  ===============  ==========  ============  ========  ========  =========  ========  =========  ==========================
 
 Records
@@ -108,6 +113,10 @@ Records
   own guides and laid runs, no capture-bus wire within 12 um of the tree on either top (run 30)
 - Release 3.0: the release run from a clean clone, the derivative signed off, ``marina_trg`` open on the gate-level
   tool row alone (run 31)
-- Flat timing of run 31 by class of path, and the worst ten paths of each class, for each top (generated)
-- Each level of run 31 alone, worst slack by kind of endpoint, for each top (generated)
+- Release 3.0.1 gate-level failure: sign-off's failing ``capture,scan`` of 3.0's ``marina_trg`` traced at settled
+  times to its simulator's shared product of the two reset bypasses (run 32)
+- Release 3.0.1: the reset bypasses as kit cells, the west port buffers at their pins, five builds and the release
+  run, every level SIGNOFF PASS, the derivative's bus beside the tree open (run 33)
+- Flat timing of run 33 by class of path, and the worst ten paths of each class, for each top (generated)
+- Each level of run 33 alone, worst slack by kind of endpoint, for each top (generated)
 - Own checks, with the bad input each was seen to fail on
