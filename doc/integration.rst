@@ -64,8 +64,8 @@ Ports and budgets
 -----------------
 
 The budgets are those of the block's constraints. They count from the mean clock arrival at the block's
-registers, which in release 3.0 (run 31) was 4.241 ns after the ``clk`` pin at ss and 1.601 ns at ff (``ring_clk``:
-3.504 ns and 1.248 ns), and 4.343 and 1.633 ns in ``marina_trg_d256`` (``ring_clk``: 3.562 and 1.266 ns), so an input
+registers, which in release 3.0.1 (run 33) was 4.341 ns after the ``clk`` pin at ss and 1.633 ns at ff (``ring_clk``:
+3.572 ns and 1.270 ns), and 4.274 and 1.601 ns in ``marina_trg_d256`` (``ring_clk``: 3.537 and 1.269 ns), so an input
 budget of 3.17 ns means the data may arrive at the pin up to 3.17 ns after that mean arrival.
 The hand-off SDC writes each budget with that arrival added. Outside ``func`` budgets, and every port in
 ``shift``, get 40% of their clock's period each way.
@@ -94,8 +94,8 @@ south, logic column      ``scan_out[7:0]``, ``scan_ring_in``,                in,
 
 The chip drives inputs from ``sky130_fd_sc_hd__buf_4`` (the clocks from ``clkbuf_8``) and loads outputs with
 20 fF, as the constraints assume. Every input bit meets hold with 0 ns input delay against the mean arrival, with
-at least 0.042 ns to spare at ff at sign-off (run 31; 0.048 ns in ``marina_trg_d256``; release 2.2 had 0.045 ns,
-release 1.2 0.008 ns), which the chip may spend on its own wiring to the pin, so its registers may sit at the mean
+at least 0.042 ns to spare at ff at sign-off (run 33; 0.040 ns in ``marina_trg_d256``; release 3.0 had 0.042 and
+0.048 ns, release 2.2 0.045 ns, release 1.2 0.008 ns), which the chip may spend on its own wiring to the pin, so its registers may sit at the mean
 arrival with no extra hold delay. The partition budgets that the top was built with are in the partition budgets document.
 
 Clocks
@@ -108,10 +108,12 @@ Pin            Place                                 ``func``                ``s
 ``ring_clk``   south edge, under the logic column    25 MHz, asynchronous    40 ns shift clock
 =============  ====================================  ======================  ======================
 
-The insertion delay from the ``clk`` pin to the latest flop or SRAM clock pin was 4.444 ns at ss and 1.683 ns at
-ff in run 31 (limit 7.0 ns), the skew across both levels 0.425 ns at ss (limit 0.7 ns) and the four partition
-pins within 70 ps; in ``marina_trg_d256`` 4.522 and 1.698 ns, 0.491 ns and 36 ps. The tree's nets run on met4
-and met5 along the rows that the tree script designs, and the capture bus keeps 12 um from those rows. The Liberty view carries the insertion delay as clock tree paths. The chip's tree should meet
+The insertion delay from the ``clk`` pin to the latest flop or SRAM clock pin was 4.655 ns at ss and 1.727 ns at
+ff in run 33 (limit 7.0 ns), the skew across both levels 0.626 ns at ss (limit 0.7 ns) and the four partition
+pins within 65 ps; in ``marina_trg_d256`` 4.481 and 1.680 ns, 0.508 ns and 52 ps. The tree's nets run on met4
+and met5 along the rows that the tree script designs, and the capture bus keeps 12 um from those rows, except in
+``marina_trg_d256`` for bits 112 and 118, which pass within 3.4 um of the tree's partition feed at ``u_group1``'s
+``clk`` row (``make tree-layers``, run 33). The Liberty view carries the insertion delay as clock tree paths. The chip's tree should meet
 the pin with the driver assumed in the constraints (``sky130_fd_sc_hd__clkbuf_8``). The block's tree is built by
 ``flow/htree.tcl``, which the hand-off carries.
 
@@ -129,7 +131,7 @@ Scan and test
 The block has eight ``clk`` chains on ``scan_in[7:0]`` and ``scan_out[7:0]`` and one ``ring_clk`` chain on
 ``scan_ring_in`` and ``scan_ring_out``. Every chain end that leaves the block has a lockup latch
 (``sky130_fd_sc_hd__dlxtn``), so the chip may join the chains directly to its own. The shift count of the ring
-chain is its number of rising-edge flops, which the scan check reports. In release 3.0 (run 31) the ``clk`` chains
+chain is its number of rising-edge flops, which the scan check reports. In release 3.0.1 (run 33) the ``clk`` chains
 are 2,402 to 2,407 flops long (2,401 to 2,406 in ``marina_trg_d256``) and the ring chain 1,250, and every register is on a chain; the spare flip-flops
 stay off them, unused. The chains change with every release, since the RTL and the placement change.
 
@@ -152,24 +154,25 @@ joins the straps only at their ends, on the west and east edges, on met5. Every 
 ends.
 
 The block keeps its static IR drop within 3% per rail and splits it 2% for the top and 1% inside a partition.
-Fed at both ends of every strap, the top drops 0.93% on ``VDD`` and 0.96% on ``VSS`` and a partition 0.009%
-(run 31; ``marina_trg_d256`` 0.75% and 0.73%), so at least 2.03% of the 3% is left to the chip's grid up to the
+Fed at both ends of every strap, the top drops 0.93% on ``VDD`` and 0.96% on ``VSS`` and a partition 0.0093%
+(run 33; ``marina_trg_d256`` 0.75% and 0.73%), so at least 2.03% of the 3% is left to the chip's grid up to the
 strap ends. The partition's figure is taken with ``marina_trg``'s feed points; in the derivative its straps cross
-the partitions at 37.49 um in place of 36.5 um, which was not run through the IR check. Each SRAM is fed from met5 pairs
+the partitions at 37.49 um in place of 36.5 um, and with those feed points the partition drops 0.0094%
+(``make partition-ir-d256``). Each SRAM is fed from met5 pairs
 over both its lower and its upper ring segments.
 
 ==================================  ======================================  ======================================
-Current at the strap ends (run 31)  ``marina_trg`` ``VDD`` / ``VSS``        ``marina_trg_d256`` ``VDD`` / ``VSS``
+Current at the strap ends (run 33)  ``marina_trg`` ``VDD`` / ``VSS``        ``marina_trg_d256`` ``VDD`` / ``VSS``
 ==================================  ======================================  ======================================
-west edge                           63.42 mA / 63.72 mA                     52.84 mA / 52.82 mA
-east edge                           56.93 mA / 56.63 mA                     54.13 mA / 54.16 mA
-largest at one strap end            1.46 mA / 1.46 mA (0.91 mA/um)          1.40 mA / 1.40 mA (0.88 mA/um)
-largest through one via4 cut        1.39 mA / 1.27 mA (limit 2.49 mA)       1.20 mA / 1.31 mA (limit 2.49 mA)
+west edge                           63.48 mA / 63.79 mA                     52.78 mA / 52.76 mA
+east edge                           56.90 mA / 56.60 mA                     53.99 mA / 54.01 mA
+largest at one strap end            1.46 mA / 1.46 mA (0.91 mA/um)          1.40 mA / 1.39 mA (0.87 mA/um)
+largest through one via4 cut        1.390 mA / 1.275 mA (limit 2.49 mA)     1.202 mA / 1.305 mA (limit 2.49 mA)
 ==================================  ======================================  ======================================
 
 The currents come from the workload run at the typical corner with ``clk`` at 8.0 ns, in which the block drew
-216.6 mW (``marina_trg_d256`` 192.6 mW; 217.2 mW in release 2.2, 226.1 mW in 2.0.1, 204.9 mW at 9.09 ns in release
-1.3). That figure takes each SRAM at its own
+216.7 mW (``marina_trg_d256`` 192.2 mW; 216.6 and 192.6 mW in release 3.0, 217.2 mW in release 2.2, 226.1 mW in
+2.0.1, 204.9 mW at 9.09 ns in release 1.3). That figure takes each SRAM at its own
 typical Liberty power on the workload (6.9 mW) plus the 8 mW that sign-off adds to each, about 14.9 mW, and is an
 estimate. Each partition counts with 5.3 mW. Within the block every layer is held to the technology LEF's average
 current limits (``make power-current``). The chip's electromigration check of its own wires to the strap ends
@@ -187,17 +190,17 @@ reset and no enable. The controller keeps a register on each side within the cap
 constraints.
 
 From release 2.2 each bit of the bus runs on a met5 track of its own between the stations. The table gives the
-heights of the bus's long met5 wires over each partition in release 3.0 (y of the wire's centre, run 31), for both
-blocks. A few bits move by a track or two on their way across, so the counts add up to slightly more than the
-bits. The rest cross the channels between the partitions and the strips above and below them.
+heights of the bus's long met5 wires (700 um or more) over each partition in release 3.0.1 (y of the wire's centre,
+run 33), for both blocks. In ``marina_trg_d256`` a few bits move by a track or two on their way across, so its
+counts add up to slightly more than the bits. The rest cross the channels between the partitions and the strips above and below them.
 
 ============  ====================  ==========================  ==========================
 Partition     Outline in y (um)     ``marina_trg``              ``marina_trg_d256``
 ============  ====================  ==========================  ==========================
 ``u_group0``  30.60 to 550.12       76, 35.7 to 549.1           88, 49.3 to 549.1
-``u_group1``  580.04 to 1099.56     64, 583.1 to 1089.7         74, 719.1 to 1082.9
+``u_group1``  580.04 to 1099.56     64, 583.1 to 1089.7         76, 719.1 to 1082.9
 ``u_group2``  1129.48 to 1649.00    56, 1137.3 to 1647.3        69, 1137.3 to 1643.9
-``u_group3``  1678.92 to 2198.44    91, 1681.3 to 2198.1        73, 1681.3 to 2198.1
+``u_group3``  1678.92 to 2198.44    90, 1681.3 to 2198.1        72, 1681.3 to 2198.1
 ============  ====================  ==========================  ==========================
 
 Neighbours
@@ -291,3 +294,11 @@ them, so some bits moved by a few tracks (table above). The macros' instance pat
 (``u_delay_line.sample_bank[N].line_macro.u_sram.u_macro``, ``u_delay_line.tag_macro.u_tag_sram.u_macro``), which a
 chip's scripts that name them must follow. It also adds the derivative ``marina_trg_d256`` (section above). The
 hand-off views, SDC files, budgets and reports of both blocks are those of the 3.0 layouts.
+
+Release 3.0.1 lays out both tops again, so their masks, netlists, SPEF, timing views and hand-off SDC change, while
+the ports, pins, outlines, supply straps and partition places stay those of 3.0, and so do the partition's views
+and GDS. Each of the three test-mode reset bypasses is one ``sky130_fd_sc_hd__mux2_2`` under a fixed name
+(``u_clk_reset_sync.u_bypass.u_mux``, ``u_ring_reset_sync.u_bypass.u_mux``, ``u_cfg_reset_bypass.u_mux``), and
+their function is unchanged. The port buffers of the west input bits (``sample_in``, ``sample_valid_in``,
+``capture_in``) stand at their pins, so the chip's driver sees a buffer input at the pin in place of a 45 to 60 um
+wire. The hand-off views, SDC files, budgets and reports of both blocks are those of the 3.0.1 layouts.
