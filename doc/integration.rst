@@ -43,7 +43,8 @@ as sign-off extracts it, and the Liberty is timed on it, one corner per session.
 on the partition's hand-off views themselves (run 28); until then they read views on the layout tool's own
 extraction, which differed from the hand-off's by up to 0.088 ns in clock-to-output at ss. The top's hold at ff on its hand-off views read +0.038 ns
 against sign-off's +0.036 ns in run 26 (run 22: +0.042 against +0.058 ns). ``make handoff-check`` passed on the
-views of release 2.2 (run 26).
+views of release 3.0.1 (run 33): each hand-off SDC's worst slack within 0.018 ns of sign-off's (``marina_trg``'s
+setup at ss, +0.193 against +0.186 ns) and its slack from the inputs and to the outputs within 0.013 ns.
 
 The SRAM macro is characterized at the typical corner only. The ss and ff figures of paths through the macros use
 the typical view with a cell derate of 10%, so they are estimates. This holds for the top's ss and ff models and

@@ -84,7 +84,11 @@ their rows, bit 118 on the tracks at 817.7, 821.1, 831.3 and 838.1 um, within 3.
 and 10.2 um of the local feed (841.5 um) that the tree lays as fixed wire west of its branch at ``u_group1``'s
 ``clk`` row. Build b, before the flow's 3.0.1 changes, failed the report as well (bit 108 of the derivative, and a
 ring tap of ``marina_trg`` off its row), while release 3.0 passed: the tree's rows and the bus's tracks are planned
-apart, but the router is not held to a bus bit's planned track where that track is hard to reach. Sign-off's timing,
+apart, but the router is not held to a bus bit's planned track where that track is hard to reach. The final DEF
+shows bits 112 to 118 each one to three tracks above their places over the first partition column, and a guide's
+route row holds the planned track and the next one up (817.7 um for bit 118), which is already within 12 um of the
+tree's band. A rule that kept each bit's whole route row 12 um from the tree would take about four tracks at each
+of the tree's bands from the derivative's 31 to spare (351 clear tracks for 320 bits), which was not tried. Sign-off's timing,
 crosstalk aside, passes on these wires. So ``make signoff`` fails on this report alone, and 3.0.1 is not signed off
 in the sense of the requirements, although every level gives SIGNOFF PASS.
 
