@@ -270,11 +270,10 @@ level-slack-case: check-parasitics
 	fi
 
 # BENCH ON THE TOP'S NETLISTS IN TEST MODE
-# Sign-off's gate-level runs of capture,scan fail on both tops' netlists because its simulator holds the product
-# that the clk and cfg reset bypasses share at its value from time zero once test_mode rises (signoff/pending,
-# run 32). The same run of
-# the bench goes here through the synthesized and the final top, with the partition's RTL under each instance as
-# sign-off takes it, in the project's simulator, every register of the netlist from a random known state.
+# Sign-off's gate-level runs of capture,scan failed on the top's netlists from 2.0 to 3.0, whose clk and cfg reset
+# bypasses shared a product that its simulator held at its value from time zero once test_mode rose (run 32). The
+# same run of the bench goes here through the synthesized and the final top, with the partition's RTL under each
+# instance as sign-off takes it, in the project's simulator, every register of the netlist from a random known state.
 GATESIM_RUN ?= capture,scan
 GATESIM_TOPS ?= $(TOPS)
 GATESIM := $(CHECKS)/gatesim

@@ -1681,9 +1681,9 @@ The project's own checks cover what the sign-off command does not measure:
   instances,
 - a clock report with insertion delay, tap spread, skew and port-register spread at ss and ff,
 - a floorplan check of utilization, channel widths, pin sides, macro orientation, chains and routing layers,
-- the bench's ``capture,scan`` run on the top's synthesized and final netlists in the project's simulator, which
-  stands in for the sign-off command's gate-level run of it on the 2.0 netlists, where its simulator holds the
-  reset bypass multiplexers low in test mode (run 17).
+- the bench's ``capture,scan`` run on both tops' synthesized and final netlists in the project's simulator, which
+  stood in for the sign-off command's gate-level run of it from 2.0 to 3.0, where that simulator held a product
+  of the reset bypasses at its value from time zero (run 32), and is kept as a second simulator's reading.
 
 RTL freeze
 ----------

@@ -310,10 +310,10 @@ Gate-level run in test mode
 
 ``check-gatesim`` runs the bench's ``capture,scan`` on the top's synthesized netlist and on the netlist of its
 latest database, each with the partition's RTL under the four instances as the sign-off command takes it, in the
-project's simulator, every register of the netlist from a random known value, at the design's period. It stands
-in for sign-off's gate-level run of that test on the 2.0 netlists, which its own simulator cannot judge
-(``signoff/pending``, run 17). A run passes only if the simulator ends with 0 and the bench's last verdict is
-BENCH PASS.
+project's simulator, every register of the netlist from a random known value, at the design's period. It stood
+in for sign-off's gate-level run of that test on the netlists of 2.0 to 3.0, which sign-off's simulator misread
+(run 32), and from 3.0.1, where that run passes, it is a second simulator's reading of both tops. A run passes only
+if the simulator ends with 0 and the bench's last verdict is BENCH PASS.
 
 Each top's runs take the SRAM model that its sign-off bench names (``tb/`` and the macro's name) and the defines of
 its design description, and a missing model fails the run.
