@@ -1427,7 +1427,8 @@ things set their number in a build:
 first, ``cfg`` bypass from ``rst_n``                1.23% (590)         1.51% (697)
 ``cfg`` bypass from the released ``clk`` reset      1.01% (477)         2.73% (1,262)
 and buffers at the pins (trial)                     1.46% (697)         1.20% (554)
-and the strip's early bound (release, run 33)       1.12% (532)         1.06% (491)
+and the strip's early bound                         1.12% (532)         1.06% (491)
+and every input buffered (release, run 33)          0.99% (471)         0.99% (453)
 ==================================================  ==================  ==================
 
 The second build's derivative took 1,261 cells on its inputs: two strip taps had each gained a ``clkbuf_1`` and
@@ -1435,7 +1436,9 @@ its port buffers sat beside their registers, so its bits needed two or three cel
 0.346 ns before the mean at ss, inside the port-register budget of 0.4 ns, so the strip's early bound is 0.35 ns
 (0.05 ns to spare) where the other groups keep 0.3 ns (0.1 ns to spare). The skew that the trim leaves is then at
 most 0.65 ns. With the buffers at the pins alone, three of ``marina_trg``'s four strip taps gained a cell and its
-share rose to 1.46%. The release build takes both, and keeps about 0.7 points below the 1.8% aim on both tops.
+share rose to 1.46%. The release build takes both, and the bypass cells are free while the port buffers go in, so
+that ``rst_n``, ``ring_rst_n`` and ``test_mode`` get theirs (run 33). It keeps about 0.8 points below the 1.8% aim
+on both tops.
 
 Partition IR drop with the derivative's feed points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
