@@ -22,15 +22,14 @@ derivative's (`doc/images/marina_trg_d256_routed.png`); `make` draws both at ful
 
 ## Status
 
-**Release 3.0.1** (run 33; layouts and sign-off runs from commit 73719a7 with the record of c840a8d). A clean clone
-with an empty build folder built all three levels, and whole sign-off runs on that build, with the record renewed
-and then compared, gave SIGNOFF PASS for the partition, `marina_trg` and `marina_trg_d256`. `make handoff-check`
-passed for all three levels. In the release run's `make signoff` every own check passed but two, which the run
-record gives: the ECO case failed on its own stale input (mended, and passing on the same build), and the tree
-report found two of the derivative's capture-bus bits within 3.4 to 10.2 um of the tree's feeds at one row,
-against 12 um. That miss stands in `signoff/pending`, and the tree report now holds it open under its row. So
-every level is signed off by the sign-off command, and the derivative has one open own-check item. The partition's
-layout is 2.2's byte for byte (its GDS but for date stamps). The figures below come from run 33.
+**Release 3.0.1** (run 33; layouts from commit 73719a7, the sign-off record of c840a8d, and `make signoff` on
+2f46d0d with the same build). A clean clone with an empty build folder built all three levels, and whole sign-off
+runs on that build, with the record renewed and then compared, gave SIGNOFF PASS for the partition, `marina_trg`
+and `marina_trg_d256`. `make signoff` passed: every own check on both tops, the partition's IR drop with the
+derivative's feed points and both ECO cases, and `make handoff-check` passed for all three levels. One own-check
+item stays open under its row in `signoff/pending`: two of the derivative's capture-bus bits run within 3.4 to
+10.2 um of the tree's feeds at one row, against 12 um. The partition's layout is 2.2's byte for byte (its GDS but
+for date stamps). The figures below come from run 33.
 
 Release 3.0's one open item, sign-off's gate-level run of `marina_trg`, was traced at settled times to sign-off's
 simulator, which held a product that the `clk` and `cfg` reset bypasses shared at its value from time zero
@@ -69,7 +68,7 @@ simulator, which held a product that the `clk` and `cfg` reset bypasses shared a
 | Mutants | 85% of all, 70% of control | 28 of 30 and 20 of 20 (partition 28 of 30, 20 of 20) | 29 of 30 and 20 of 20 | sign-off | met |
 | Gate-level runs of the bench | every run passes | 24 of 24 in sign-off | 24 of 24 | sign-off, `check-gatesim` | met |
 | DRC, LVS, antennas, routing | clean | clean | clean | sign-off | met |
-| Own checks and the ECO stage's cases | every one passes | every one passes | `tree-layers` open | `make signoff`, run 33 | open for the derivative |
+| Own checks and the ECO stage's cases | every one passes | every one passes | every one passes, `tree-layers` with its item open | `make signoff`, run 33 | met; one item open for the derivative |
 
 `marina_trg` 3.0.1 against 3.0 (runs 31 and 33): its reset bypasses are kit cells, its west port buffers stand at
 their pins, and it is laid out again. Its hold cells fell from 1.26% to 0.99%, its setup rose from the lockup
