@@ -28,6 +28,9 @@ driver took that wire, and the trim had delayed two strip taps by a ``clkbuf_1``
 up to 0.346 ns before the mean at ss against the trim's bound of 0.3 ns. The repair's own session read
 ``sample_in[200]`` at -0.049 ns before its first cell and gave it three.
 
+The floorplan stage, which marks the three bypass cells against repair, stopped as it must on a copy of build b's
+synthesized netlist with one of them renamed (``Error: floorplan.tcl, 143 2 reset bypass cells found, 3 expected``).
+
 Build d's sign-off failed one item on both tops::
 
     FAIL  electrical   18 of 19 items passed
