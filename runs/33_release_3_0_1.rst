@@ -146,6 +146,12 @@ plan's 0.6 ns, 80% of the 0.75 ns limit, where 3.0 kept 0.598 and 0.583 ns. No p
 Sign-off's frozen check, tried again on this base with a configuration that names the empty change's final DEF and
 the base's and with ``--only frozen``, stopped as before with ``frozen.start is the final layout itself``.
 
+CI (``.ci/run``, which calls ``make ci``) from a clean clone of commit 99f2366, with an empty build folder and an
+empty ``HOME``, passed in 1,389 s: the function checks of all three levels, the flow of all three to detailed
+routing with the flow gate, the early sign-off of each placement, the own checks' cases (the tree report with the
+derivative's four wires open) and the equivalence of every level's final netlist. A first CI run on commit cfa62fe
+passed in 1,340 s. The commits after 99f2366 change documents only.
+
 Not run or not judged
 ---------------------
 

@@ -29,7 +29,8 @@ and `marina_trg_d256`. `make signoff` passed: every own check on both tops, the 
 derivative's feed points and both ECO cases, and `make handoff-check` passed for all three levels. One own-check
 item stays open under its row in `signoff/pending`: two of the derivative's capture-bus bits run within 3.4 to
 10.2 um of the tree's feeds at one row, against 12 um. The partition's layout is 2.2's byte for byte (its GDS but
-for date stamps). The figures below come from run 33.
+for date stamps). CI (`.ci/run`) passed from a clean clone of commit 99f2366 with an empty `HOME` in 1,389 s. The
+figures below come from run 33.
 
 Release 3.0's one open item, sign-off's gate-level run of `marina_trg`, was traced at settled times to sign-off's
 simulator, which held a product that the `clk` and `cfg` reset bypasses shared at its value from time zero
