@@ -156,12 +156,20 @@ proc set_route_adjustments {{whole 0}} {
             dict lappend spans [lindex $run 0] [tcl::mathfunc::min {*}$columns] [tcl::mathfunc::max {*}$columns]
         }
     }
-    global clock_row_margin
+    # The rows kept back reach as far as the blockages beside the runs (block_tree_runs), which the detailed router
+    # must obey, so that the global router leaves no route there
+    global clock_row_margin capture_clock_clearance
+    set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set reach [expr {$clock_row_margin + int(ceil(($capture_clock_clearance - ([$tech_layer getWidth] / 2.0 +
+        [$tech_layer getSpacing]) / $dbu) / $global_route_cell))}]
+    set die [[ord::get_db_block] getDieArea]
+    set top_edge [expr {[$die yMax] / double($dbu)}]
     dict for {row columns} $spans {
         set region [list [expr {[tcl::mathfunc::min {*}$columns] * $global_route_cell}] \
-            [expr {($row - $clock_row_margin) * $global_route_cell}] \
+            [expr {max(0.0, ($row - $reach) * $global_route_cell)}] \
             [expr {([tcl::mathfunc::max {*}$columns] + 1) * $global_route_cell}] \
-            [expr {($row + $clock_row_margin + 1) * $global_route_cell}]]
+            [expr {min($top_edge, ($row + $reach + 1) * $global_route_cell)}]]
         set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
     }
     if {[dict size $spans]} {
@@ -532,7 +540,8 @@ proc nearest_of {values target} {
 # runs up to 3 rows off them, and it took up runs laid as routed wire and put them 17 um off their row (run 29).
 # Each run is therefore laid as fixed wire before detailed routing, from a cell inside its westmost pin to a cell
 # inside its eastmost one, and the router joins the pins to it. Laid to the pins, the runs kept ends beyond the
-# router's vias (19 dead ends in check_wiring), and a run shorter than two cells is left to the router. Longer runs first, each takes the strap-free track nearest its row's own,
+# router's vias (19 dead ends in check_wiring), and a run shorter than one cell is left to the router (two until run 34, which left a ring tap of 13.5 um in the
+# feeds' blockages). Longer runs first, each takes the strap-free track nearest its row's own,
 # within its guides' rows, that leaves a free track to every run beside it (or failing that, none), since most tree
 # nets have double spacing. A net that already has wire keeps it.
 proc lay_tree_runs {} {
@@ -556,7 +565,7 @@ proc lay_tree_runs {} {
         set xs [lmap pin [tree_pins [$net getName]] { lindex $pin 3 }]
         set low [nearest_of $columns [expr {[tcl::mathfunc::min {*}$xs] + $cell}]]
         set high [nearest_of $columns [expr {[tcl::mathfunc::max {*}$xs] - $cell}]]
-        if {$high - $low < 2 * $cell} {
+        if {$high - $low < $cell} {
             continue
         }
         lappend runs [list [expr {$high - $low}] $net $low $high {*}$run]
@@ -679,6 +688,249 @@ proc trim_tree_runs {} {
     return $changed
 }
 
+# TREE BLOCKAGES
+# The detailed router keeps a route's layer but may leave its row, and it ran capture-bus bits one to three tracks
+# off their rows to within 3.4 um of a tree run (run 33). Every laid run therefore gets routing blockages on its
+# layer along its whole length, out to capture_clock_clearance less half a wire's width on either side, so that no
+# signal wire that keeps off them has its middle nearer the run's than the clearance. The tree's own laid runs and
+# the straps are cut out of them with their spacing. Tracks lie 3.4 um apart, so every bus track, 12 um or more
+# from the run's guide rows, lies 13.6 um or more from the run and keeps its spacing to the blockage. The blockages
+# are made again from the runs as they stand before each detailed route, and every routing blockage on that layer is
+# the tree's.
+
+# The laid runs of the tree's nets as {net y low high half spacing west east} in database units, where west and
+# east bound the cells of the net's pins
+proc laid_tree_runs {} {
+    global global_route_cell
+    set layer [[[ord::get_db] getTech] findLayer [tree_layer HORIZONTAL]]
+    set cell [expr {round($global_route_cell * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set runs {}
+    foreach net [clock_tree_nets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set spacing [$layer getSpacing]
+        set half [expr {[$layer getWidth] / 2}]
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [set layer_rule [$rule getLayerRule $layer]] ne "NULL"} {
+            set spacing [expr {max($spacing, [$layer_rule getSpacing])}]
+            set half [expr {max($half, [$layer_rule getWidth] / 2)}]
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set points {}
+        set path_layer ""
+        set path_type ""
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+                set path_layer [[$decoder getLayer] getName]
+                set path_type [$decoder getWireType]
+            } elseif {($op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT) &&
+                      $path_layer eq [$layer getName] && $path_type eq "FIXED"} {
+                lappend points [lrange [$decoder getPoint] 0 1]
+            }
+        }
+        if {[llength $points] == 2} {
+            lassign $points first second
+            set xs [lmap pin [tree_pins [$net getName]] { lindex $pin 3 }]
+            lappend runs [list [$net getName] [lindex $first 1] [expr {min([lindex $first 0], [lindex $second 0])}] \
+                [expr {max([lindex $first 0], [lindex $second 0])}] $half $spacing \
+                [expr {([tcl::mathfunc::min {*}$xs] / $cell) * $cell}] [expr {([tcl::mathfunc::max {*}$xs] / $cell + 1) * $cell}]]
+        }
+    }
+    return $runs
+}
+
+# The shapes of the tree's routed wires on a layer as {x1 y1 x2 y2}: wires widened to their rule's width and
+# reaching half of it past their ends, and via pads
+proc tree_wire_boxes {layer} {
+    set boxes {}
+    foreach net [clock_tree_nets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set path_layer ""
+        set width [$layer getWidth]
+        set last {}
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+                set path_layer [[$decoder getLayer] getName]
+                set width [[$decoder getLayer] getWidth]
+                set last {}
+            } elseif {$op == $odb::dbWireDecoder_RULE} {
+                set width [[$decoder getRule] getWidth]
+            } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+                set point [lrange [$decoder getPoint] 0 1]
+                if {$path_layer eq [$layer getName] && [llength $last]} {
+                    set half [expr {$width / 2}]
+                    lappend boxes [list [expr {min([lindex $last 0], [lindex $point 0]) - $half}] \
+                        [expr {min([lindex $last 1], [lindex $point 1]) - $half}] \
+                        [expr {max([lindex $last 0], [lindex $point 0]) + $half}] \
+                        [expr {max([lindex $last 1], [lindex $point 1]) + $half}]]
+                }
+                set last $point
+            } elseif {($op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA) && [llength $last]} {
+                set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+                foreach box [$via getBoxes] {
+                    if {[$box getTechLayer] eq $layer} {
+                        lappend boxes [list [expr {[lindex $last 0] + [$box xMin]}] [expr {[lindex $last 1] + [$box yMin]}] \
+                            [expr {[lindex $last 0] + [$box xMax]}] [expr {[lindex $last 1] + [$box yMax]}]]
+                    }
+                }
+            }
+        }
+    }
+    return $boxes
+}
+
+# Rectangles of a box that lie outside another, both as {x1 y1 x2 y2}
+proc box_minus {box cut} {
+    lassign $box x1 y1 x2 y2
+    lassign $cut cx1 cy1 cx2 cy2
+    if {$cx1 >= $x2 || $cx2 <= $x1 || $cy1 >= $y2 || $cy2 <= $y1} {
+        return [list $box]
+    }
+    set pieces {}
+    if {$cy1 > $y1} {
+        lappend pieces [list $x1 $y1 $x2 $cy1]
+    }
+    if {$cy2 < $y2} {
+        lappend pieces [list $x1 $cy2 $x2 $y2]
+    }
+    set low [expr {max($y1, $cy1)}]
+    set high [expr {min($y2, $cy2)}]
+    if {$cx1 > $x1} {
+        lappend pieces [list $x1 $low $cx1 $high]
+    }
+    if {$cx2 < $x2} {
+        lappend pieces [list $cx2 $low $x2 $high]
+    }
+    return $pieces
+}
+
+# With closed set, once the tree's nets are routed, the cuts hug their wires as routed, so that no stretch that a
+# cut run or a join left free stays open; a run cut back by the trim otherwise left 21 um of its cut open (run 34).
+proc block_tree_runs {{closed 0}} {
+    global capture_clock_clearance
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set layer [[[ord::get_db] getTech] findLayer [tree_layer HORIZONTAL]]
+    foreach obstruction [$block getObstructions] {
+        if {[[$obstruction getBBox] getTechLayer] eq $layer} {
+            odb::dbObstruction_destroy $obstruction
+        }
+    }
+    set runs [laid_tree_runs]
+    set reach [expr {round($capture_clock_clearance * $dbu) - [$layer getWidth] / 2}]
+
+    # A run's cut reaches the cells of its net's pins, where the router joins the pins to it along its track
+    set cuts {}
+    set straps {}
+    set strips {}
+    set run_cuts {}
+    if {$closed} {
+        set spacing [$layer getSpacing]
+        foreach box [tree_wire_boxes $layer] {
+            lassign $box x1 y1 x2 y2
+            lappend cuts [list [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]
+        }
+    } else {
+        foreach run $runs {
+            lassign $run name y low high half spacing west east
+            set cut [list [expr {min($low, $west)}] [expr {$y - $half - $spacing}] [expr {max($high, $east)}] \
+                [expr {$y + $half + $spacing}]]
+            lappend cuts $cut
+            lappend run_cuts $name $cut
+        }
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box getTechLayer] eq $layer && ![$box isVia]} {
+                    set strap [list [$box xMin] [expr {[$box yMin] - [$layer getSpacing]}] [$box xMax] \
+                        [expr {[$box yMax] + [$layer getSpacing]}]]
+                    lappend cuts $strap
+                    lappend straps $strap
+                }
+            }
+        }
+    }
+
+    # Two runs whose cuts meet can leave a free track between them, and the router keeps only the layer's spacing
+    # to a fixed wire, whatever its net's rule. Such a gap keeps a strip of blockage the layer's spacing from both,
+    # less the cuts of any other run and the straps.
+    set boxes {}
+    foreach run $runs {
+        lassign $run name y low high
+        lappend boxes [list $low [expr {$y - $reach}] $high [expr {$y + $reach}]]
+    }
+    foreach run [expr {$closed ? {} : $runs}] {
+        lassign $run name y low high half spacing west east
+        set low [expr {min($low, $west)}]
+        set high [expr {max($high, $east)}]
+        foreach other $runs {
+            lassign $other other_name other_y other_low other_high other_half other_spacing other_west other_east
+            set other_low [expr {min($other_low, $other_west)}]
+            set other_high [expr {max($other_high, $other_east)}]
+            set from [expr {$y + $half + [$layer getSpacing]}]
+            set to [expr {$other_y - $other_half - [$layer getSpacing]}]
+            if {$other_y > $y && $other_y - $y <= 2 * $reach && $to - $from >= [$layer getWidth] &&
+                    min($high, $other_high) > max($low, $other_low)} {
+                lappend strips [list [list [expr {max($low, $other_low)}] $from [expr {min($high, $other_high)}] $to] \
+                    [list $name $other_name]]
+            }
+        }
+    }
+
+    set count 0
+    foreach box $boxes {
+        set pieces [list $box]
+        foreach cut $cuts {
+            set kept {}
+            foreach piece $pieces {
+                lappend kept {*}[box_minus $piece $cut]
+            }
+            set pieces $kept
+        }
+        foreach piece $pieces {
+            lassign $piece x1 y1 x2 y2
+            odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+            incr count
+        }
+    }
+    foreach strip $strips {
+        lassign $strip box pair
+        set pieces [list $box]
+        set strip_cuts $straps
+        foreach {name cut} $run_cuts {
+            if {$name ni $pair} {
+                lappend strip_cuts $cut
+            }
+        }
+        foreach cut $strip_cuts {
+            set kept {}
+            foreach piece $pieces {
+                lappend kept {*}[box_minus $piece $cut]
+            }
+            set pieces $kept
+        }
+        foreach piece $pieces {
+            lassign $piece x1 y1 x2 y2
+            odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+            incr count
+        }
+    }
+    puts "clock tree: [llength $strips] strips between runs, $count routing blockages on [$layer getName] beside [llength $runs] laid runs, out to\
+        [format %.1f [expr {$reach / double($dbu)}]] um from each[expr {$closed ? ", closed on the routed wires" : ""}]"
+}
+
 # A global route that precedes a detailed one, as in the trim's rounds, gives the tree's nets the router's guides.
 # They are given the tree's own guides again through a guide file.
 proc hold_tree_guides {file nets} {
@@ -763,11 +1015,16 @@ proc route_in_detail {report} {
     set first [concat $held [lmap net [clock_tree_nets] { $net getName }]]
     if {[info exists clock_tree_layers]} {
         lay_tree_runs
+        block_tree_runs
     }
     detailed_route -output_drc $report -verbose 1 {*}$detailed_route_options {*}[routed_first $first]
     if {![llength $held]} {
         if {[info exists clock_tree_layers] && [trim_tree_runs]} {
+            block_tree_runs
             detailed_route -output_drc $report -verbose 1 {*}$detailed_route_options {*}[routed_first $first]
+        }
+        if {[info exists clock_tree_layers]} {
+            block_tree_runs 1
         }
         return
     }
@@ -793,7 +1050,11 @@ proc route_in_detail {report} {
         detailed_route -output_drc $report -verbose 1 {*}$detailed_route_options {*}[routed_first $first]
     }
     if {[info exists clock_tree_layers] && [trim_tree_runs]} {
+        block_tree_runs
         detailed_route -output_drc $report -verbose 1 {*}$detailed_route_options {*}[routed_first $first]
+    }
+    if {[info exists clock_tree_layers]} {
+        block_tree_runs 1
     }
 }
 

@@ -100,8 +100,13 @@ def read_lef(path, layers, macros, vias):
                 if kind in ("ROUTING", "CUT") and in_layer_block not in layers["order"]:
                     layers["order"].append(in_layer_block)
                     layers["kind"][in_layer_block] = kind
+            elif key == "WIDTH" and len(words) > 2 and words[2] != ";":
+                # The first row of a spacing table: the spacing of wires of any width
+                layers.setdefault("spacing", {}).setdefault(in_layer_block, float(words[2].rstrip(";")))
             elif key == "WIDTH" and len(words) > 1:
                 layers["width"].setdefault(in_layer_block, float(words[1].rstrip(";")))
+            elif key == "SPACING" and len(words) > 1 and re.fullmatch(r"[\d.]+", words[1].rstrip(";")):
+                layers.setdefault("spacing", {}).setdefault(in_layer_block, float(words[1].rstrip(";")))
             elif key == "DIRECTION" and len(words) > 1:
                 layers.setdefault("direction", {}).setdefault(in_layer_block, words[1].rstrip(";"))
             elif key == "END" and len(words) > 1 and words[1] == in_layer_block:

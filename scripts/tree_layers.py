@@ -39,8 +39,9 @@ def connections(body):
     nets = {}
     for match in STATEMENT.finditer(body):
         name, rest = match.groups()
-        parts = WIRING.split(rest, maxsplit=1)
-        nets[name] = (CONNECTION.findall(parts[0]), parts[1] if len(parts) > 1 else "")
+        wiring = WIRING.search(rest)
+        pins = rest[:wiring.start()] if wiring else rest
+        nets[name] = (CONNECTION.findall(pins), rest[wiring.start():] if wiring else "")
     return nets
 
 
@@ -95,6 +96,106 @@ def outside(segment, zones):
             length -= finish - max(begin, reach)
             reach = finish
     return max(length, 0.0)
+
+
+def fixed_runs(routes, units, layer):
+    """East-west wires of a net's fixed routing statements on a layer as (y, low, high): the flow's laid runs"""
+    found = []
+    for part in re.split(r"\+\s*(?=(?:ROUTED|FIXED|COVER)\b)", routes):
+        if part.startswith("FIXED"):
+            for wire_layer, x1, y1, x2, y2 in segments(part[len("FIXED"):], units):
+                if wire_layer == layer and y1 == y2 and x1 != x2:
+                    found.append((y1, min(x1, x2), max(x1, x2)))
+    return found
+
+
+def net_spacings(text, body, names, units, layer):
+    """Each named net's width and spacing on a layer from its non-default rule, for nets that have one"""
+    rules = {}
+    match = re.search(r"^\s*NONDEFAULTRULES\s+\d+\s*;(.*?)^\s*END\s+NONDEFAULTRULES\b", text, re.M | re.S)
+    if match:
+        for statement in match.group(1).split(";"):
+            words = statement.split()
+            if len(words) < 2 or words[0] != "-":
+                continue
+            for rule in re.finditer(rf"\+\s*LAYER\s+{re.escape(layer)}\s+WIDTH\s+(\d+)(?:\s+SPACING\s+(\d+))?",
+                                    statement):
+                width, spacing = rule.groups()
+                rules[words[1]] = (int(width) / units, int(spacing) / units if spacing else None)
+    found = {}
+    for match in STATEMENT.finditer(body):
+        name, rest = match.groups()
+        if name not in names:
+            continue
+        wiring = WIRING.search(rest)
+        rule = re.search(r"\+\s*NONDEFAULTRULE\s+(\S+)", rest[:wiring.start()] if wiring else rest)
+        if rule:
+            if rule.group(1) not in rules:
+                raise TreeError(f"net {name}'s non-default rule {rule.group(1)} gives {layer} no width")
+            found[name] = rules[rule.group(1)]
+    return found
+
+
+def blockages(text, units, layer):
+    """Routing blockages on a layer as (x1, y1, x2, y2); a DEF without a BLOCKAGES section has none"""
+    match = re.search(r"^\s*BLOCKAGES\s+\d+\s*;(.*?)^\s*END\s+BLOCKAGES\b", text, re.M | re.S)
+    if not match:
+        return []
+    found = []
+    for statement in match.group(1).split(";"):
+        words = statement.split()
+        if len(words) < 3 or words[0] != "-" or words[1] != "LAYER":
+            continue
+        if words[2] != layer:
+            continue
+        if "POLYGON" in words:
+            raise TreeError(f"a blockage on {layer} is a polygon, which this report does not read")
+        values = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+        if len(values) % 4 or not values:
+            raise TreeError(f"unparsed blockage on {layer}: {statement.strip()}")
+        for i in range(0, len(values), 4):
+            x1, y1, x2, y2 = (value / units for value in values[i:i + 4])
+            found.append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+    return found
+
+
+def open_stretches(run, clearance, shapes):
+    """Stretches in x of a laid run at (y, low, high) beside which a signal wire's middle could lie within the
+    clearance of the run's: shapes are (x1, y1, x2, y2) boxes in which no such middle can lie, the blockages and the
+    other nets' wires each widened by what keeps a wire off them. Returns (x1, x2, y1, y2) of each open stretch, with
+    the heights that are left open."""
+    y, low, high = run
+    edges = {low, high}
+    near = []
+    for x1, y1, x2, y2 in shapes:
+        if x2 <= low or x1 >= high or y2 <= y - clearance or y1 >= y + clearance:
+            continue
+        near.append((x1, y1, x2, y2))
+        edges.update(edge for edge in (x1, x2) if low < edge < high)
+    edges = sorted(edges)
+    stretches = []
+    for begin, end in zip(edges, edges[1:]):
+        if end - begin < 1e-6:
+            continue
+        spans = sorted((y1, y2) for x1, y1, x2, y2 in near if x1 <= begin + 1e-6 and x2 >= end - 1e-6)
+        reach = y - clearance
+        gap = None
+        for y1, y2 in spans:
+            if y1 > reach + 1e-3:
+                gap = (reach, y1)
+                break
+            reach = max(reach, y2)
+            if reach >= y + clearance:
+                break
+        if gap is None and reach < y + clearance - 1e-3:
+            gap = (reach, y + clearance)
+        if gap is None:
+            continue
+        if stretches and abs(stretches[-1][1] - begin) < 1e-6:
+            stretches[-1] = (stretches[-1][0], end, stretches[-1][2], stretches[-1][3])
+        else:
+            stretches.append((begin, end, gap[0], gap[1]))
+    return stretches
 
 
 def tree_nets(design, library, nets, ports):
@@ -299,25 +400,67 @@ def main():
                         tree_runs.append((name, y1, min(x1, x2), max(x1, x2)))
             records.append((name, lengths, beyond, runs, climbs, off_row, longest_off, longest_beyond))
 
-        # Capture-bus wires beside tree wires
+        # Signal wires beside tree wires, the capture bus's among them
         bus_runs = []
+        tree_set = set(tree)
         for name, (_, routes) in nets.items():
-            if name.startswith("capture_bus_"):
-                for layer, x1, y1, x2, y2 in segments(routes, design.units):
-                    if layer == bus_layer and y1 == y2 and x1 != x2:
-                        bus_runs.append((name, y1, min(x1, x2), max(x1, x2)))
-        if not bus_runs:
+            if name in tree_set:
+                continue
+            for layer, x1, y1, x2, y2 in segments(routes, design.units):
+                if layer == horizontal and y1 == y2 and x1 != x2:
+                    bus_runs.append((name, y1, min(x1, x2), max(x1, x2)))
+        if not any(name.startswith("capture_bus_") for name, _, _, _ in bus_runs):
             raise TreeError(f"{path} has no capture-bus wire on {bus_layer}")
+
+        # Blockages beside each laid run: no signal wire that keeps off the blockages and its spacing to other
+        # nets' wires can have its middle within the clearance of the run's
+        width = library.layers["width"].get(horizontal)
+        spacing = library.layers.get("spacing", {}).get(horizontal)
+        if not width or not spacing:
+            raise TreeError(f"the LEF gives {horizontal} no width or spacing")
+        half = width / 2
+        kept_off = [(x1, y1 - half, x2, y2 + half) for x1, y1, x2, y2 in blockages(text, design.units, horizontal)]
+        # The router keeps only the layer's spacing to a fixed wire, whatever its net's rule
+        rules = net_spacings(text, section(text, "NETS"), set(tree), design.units, horizontal)
+        for name in tree:
+            reach = rules.get(name, (width, spacing))[0] / 2 + spacing + half
+            for layer, x1, y1, x2, y2 in segments(nets[name][1], design.units):
+                if layer == horizontal:
+                    kept_off.append((min(x1, x2) - half, min(y1, y2) - reach, max(x1, x2) + half, max(y1, y2) + reach))
+        strap_design = layout.Design(path, library, routes=False)
+        strap_design._routes(section(text, "SPECIALNETS"), True)
+        for layer, (x1, y1, x2, y2), _, special in strap_design.wires:
+            if special and layer == horizontal:
+                kept_off.append((x1, y1 - half - spacing, x2, y2 + half + spacing))
+        unguarded = []
+        laid = 0
+        for name in tree:
+            for run in fixed_runs(nets[name][1], design.units, horizontal):
+                laid += 1
+                for x1, x2, y1, y2 in open_stretches(run, clearance, kept_off):
+                    if x2 - x1 > BUS_OVERLAP:
+                        unguarded.append((name, run[0], x1, x2, y1, y2))
+        if not laid:
+            raise TreeError(f"{path} has no laid run of the tree on {horizontal}")
         beside = {}
+        signal_beside = {}
         nearest = None
         for tree_name, tree_y, tree_low, tree_high in tree_runs:
             for bus_name, bus_y, bus_low, bus_high in bus_runs:
+                if abs(bus_y - tree_y) >= clearance and not bus_name.startswith("capture_bus_"):
+                    continue
                 overlap = min(tree_high, bus_high) - max(tree_low, bus_low)
                 if overlap <= BUS_OVERLAP:
                     continue
                 distance = abs(bus_y - tree_y)
                 if nearest is None or distance < nearest[0]:
                     nearest = (distance, bus_name, tree_name)
+                if not bus_name.startswith("capture_bus_"):
+                    if distance < clearance:
+                        key = (bus_name, tree_name)
+                        if key not in signal_beside or overlap > signal_beside[key][1]:
+                            signal_beside[key] = (distance, overlap)
+                    continue
                 if distance < clearance:
                     key = (bus_name, tree_name)
                     if key not in beside or overlap > beside[key][1]:
@@ -369,6 +512,15 @@ def main():
                 where = f"{columns} route columns off its straight run"
             print(f"FAIL tree-layers {level} {name}: {longest_off:.1f} um on {horizontal} in one piece more than {where}")
             failed += 1
+    for name, y, x1, x2, y1, y2 in unguarded:
+        print(f"FAIL tree-layers {level} {name}: its laid run at {y:.2f} um has no blockage from {x1:.1f} to "
+              f"{x2:.1f} um, where a signal wire's middle could lie {min(abs(y1 - y), abs(y2 - y)):.1f} to "
+              f"{max(abs(y1 - y), abs(y2 - y)):.1f} um from the run's, against a clearance of {clearance:g} um")
+        failed += 1
+    for (signal_name, tree_name), (distance, overlap) in sorted(signal_beside.items()):
+        print(f"FAIL tree-layers {level} {signal_name}: {overlap:.1f} um on {horizontal} within {distance:.1f} um of "
+              f"{tree_name}, against a clearance of {clearance:g} um")
+        failed += 1
     # A level's capture-bus wires beside the tree stay open where signoff/pending lists them as
     # tree_layers_bus_clearance_LEVEL, and such a row under which nothing fails is a fault itself
     pending = PendingRows(arguments.pending, "tree_layers_")
@@ -394,7 +546,9 @@ def main():
           f"of it {jogs:.1f} um beyond {reach:g} um of a pin in jogs of at most {jog:g} um")
     rows_line = (f"every {horizontal} wire within {margin} route row of its net's row but {off_row_total:.1f} um in jogs "
                  f"of at most {BUS_OVERLAP:g} um")
-    print(f"tree-layers {level}: PASS, {rows_line}, and the nearest capture-bus wire {nearest[0]:.1f} um from a tree "
+    print(f"tree-layers {level}: PASS, {laid} laid runs on {horizontal} with blockages out to {clearance:g} um on "
+          f"either side")
+    print(f"tree-layers {level}: PASS, {rows_line}, and the nearest signal wire {nearest[0]:.1f} um from a tree "
           f"wire beside it for over {BUS_OVERLAP:g} um ({nearest[1]}, {nearest[2]})" if nearest else
           f"tree-layers {level}: PASS, {rows_line}, and no capture-bus wire beside a tree wire for over "
           f"{BUS_OVERLAP:g} um")
