@@ -18,13 +18,13 @@ ROUTED_STAGES ?= 8_route 9_final
 .PHONY: check-gatesim check-gatesim-case path-classes check-levels check-parasitics check-flat-timing flat-report flat-report-case level-slack level-slack-case hold-classes sram-pin-slew power-current power-current-case
 .PHONY: power-area power-area-case check-bench-lists check-bench-lists-case check-bench-lists-derivative-case wire-estimate wire-estimate-case
 .PHONY: macro-pin-sides macro-pin-sides-case bus-repeaters bus-repeaters-case
-.PHONY: tree-layers tree-layers-case tree-rows-case
+.PHONY: tree-layers tree-layers-case tree-rows-case tree-blockage-case tree-coupling tree-coupling-case
 
 # Every check runs, also after one has failed
 checks:
 	@status=0; \
 	for targets in check-floorplan check-scan check-reset "check-clocks check-flat" check-hold-buffers power-current check-gatesim check-bench-lists \
-		tree-layers; do \
+		tree-layers "tree-coupling tree-coupling-case" bus-repeaters; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $$targets || status=1; \
 	done; \
 	exit $$status
@@ -696,8 +696,9 @@ macro-pin-sides-case:
 # Each net of a top's scripted clock tree, its routed length by layer in the final DEF. Wire off the tree's own
 # layers (clock_tree_layers) must lie within one global-route cell of one of the net's pins, where the flow's guides
 # allow the lower layers for the way into the pin. A net's met5 wire must lie within one global-route row of the row
-# of its tree row (the rows that the bus plan wrote to clock_rows.txt), and no capture-bus wire may run within
-# capture_clock_clearance of a tree wire for over 20 um.
+# of its tree row (the rows that the bus plan wrote to clock_rows.txt), no signal wire may run within
+# capture_clock_clearance of a tree wire for over 20 um, and beside every laid run the blockages, tree wires and
+# straps must leave no stretch over 20 um long where a signal wire could.
 TREE_LEVELS ?= $(filter-out trg_group,$(LEVELS))
 TREE_LAYERS := $(CHECKS)/tree_layers
 
@@ -728,6 +729,31 @@ tree-layers-case:
 		exit 1; \
 	fi
 
+# The report must fail on a copy of the top's final DEF without the blockages beside the tree's longest laid run,
+# and on one with the longest of them narrowed by a track on its far side
+tree-blockage-case:
+	@rm -rf $(TREE_LAYERS)/blockage_case
+	@mkdir -p $(TREE_LAYERS)/blockage_case
+	@status=0; \
+	for mode in removed narrowed; do \
+		$(PYTHON) tests/cases/tree_blockage_removed.py --build $(BUILD) --level marina_trg \
+			$$( [ $$mode = narrowed ] && echo --narrow ) $(BUILD)/marina_trg/final.def $(TREE_LAYERS)/blockage_case/$$mode.def \
+			> $(TREE_LAYERS)/blockage_case/$$mode.txt || { echo "tree-blockage-case: FAIL, no $$mode copy made"; exit 1; }; \
+		read net height count < $(TREE_LAYERS)/blockage_case/$$mode.txt; \
+		$(PYTHON) scripts/tree_layers.py --build $(BUILD) --level marina_trg --def $(TREE_LAYERS)/blockage_case/$$mode.def \
+			> $(TREE_LAYERS)/blockage_case/$$mode.log; \
+		result=$$?; \
+		grep "^FAIL tree-layers marina_trg $$net: its laid run" $(TREE_LAYERS)/blockage_case/$$mode.log; \
+		if [ $$result -eq 1 ] && grep -q "^FAIL tree-layers marina_trg $$net: its laid run at $$height um has no blockage" \
+				$(TREE_LAYERS)/blockage_case/$$mode.log; then \
+			echo "tree-blockage-case: PASS, the report failed on $$net's run at $$height um with $$count blockages $$mode"; \
+		else \
+			echo "tree-blockage-case: FAIL, the report ended with $$result on the $$mode copy"; \
+			status=1; \
+		fi; \
+	done; \
+	exit $$status
+
 # The report must fail on copies of the top's final DEF with the capture-bus wire that runs longest beside the tree's
 # longest met5 wire moved to the next track beside it, and with that tree wire moved four global-route rows up
 tree-rows-case:
@@ -748,6 +774,51 @@ tree-rows-case:
 			echo "tree-rows-case: PASS, the report failed on $$net's wire moved to $$height um"; \
 		else \
 			echo "tree-rows-case: FAIL, the report ended with $$result on the $$move copy"; \
+			status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+# CLOCK TREE COUPLING
+# Each net of a top's scripted clock tree, its capacitance in sign-off's extraction split into grounded, coupling to
+# signal nets and coupling to other tree nets, its largest aggressor, and the signal wire that runs beside it in the
+# final DEF. The report judges none of the figures, but it fails where it cannot read them.
+TREE_COUPLING := $(CHECKS)/tree_coupling
+TREE_COUPLING_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
+
+tree-coupling:
+	@mkdir -p $(TREE_COUPLING)
+	@status=0; \
+	for level in $(TOPS); do \
+		for corner in $(TREE_COUPLING_CORNERS); do \
+			$(PYTHON) scripts/tree_coupling.py --build $(BUILD) --level $$level --corner $$corner \
+				--table $(TREE_COUPLING)/$${level}_$$corner.txt > $(TREE_COUPLING)/$${level}_$$corner.log || status=1; \
+			grep '^FAIL\|^tree-coupling' $(TREE_COUPLING)/$${level}_$$corner.log; \
+		done; \
+	done; \
+	exit $$status
+
+# The report must fail on a copy of the top's slow extraction without the section of the tree's first net, and on
+# one without any coupling capacitance
+tree-coupling-case:
+	@rm -rf $(TREE_COUPLING)/case
+	@mkdir -p $(TREE_COUPLING)/case
+	@status=0; \
+	for cut in net coupling; do \
+		$(PYTHON) tests/cases/tree_coupling_cut.py --build $(BUILD) --level marina_trg --cut $$cut \
+			$(BUILD)/signoff/marina_trg/parasitics/ss_100C_1v60.spef $(TREE_COUPLING)/case/$$cut.spef \
+			> $(TREE_COUPLING)/case/$$cut.txt || { echo "tree-coupling-case: FAIL, no $$cut copy made"; exit 1; }; \
+		read kind name < $(TREE_COUPLING)/case/$$cut.txt; \
+		$(PYTHON) scripts/tree_coupling.py --build $(BUILD) --level marina_trg --corner ss_100C_1v60 \
+			--spef $(TREE_COUPLING)/case/$$cut.spef > $(TREE_COUPLING)/case/$$cut.log; \
+		result=$$?; \
+		if [ $$cut = net ]; then pattern="^FAIL tree-coupling marina_trg: cannot report: tree net $$name has no \*D_NET section"; \
+		else pattern="^FAIL tree-coupling marina_trg: cannot report: .* holds no coupling capacitance at all"; fi; \
+		grep '^FAIL' $(TREE_COUPLING)/case/$$cut.log; \
+		if [ $$result -eq 1 ] && grep -q "$$pattern" $(TREE_COUPLING)/case/$$cut.log; then \
+			echo "tree-coupling-case: PASS, the report failed on the $$cut copy ($$kind $$name removed)"; \
+		else \
+			echo "tree-coupling-case: FAIL, the report ended with $$result on the $$cut copy"; \
 			status=1; \
 		fi; \
 	done; \

@@ -34,7 +34,7 @@ ci-checks: route-all
 	$(MAKE) --no-print-directory pending-rows-case
 	$(MAKE) --no-print-directory check-bench-lists check-bench-lists-case check-bench-lists-derivative-case
 	$(MAKE) --no-print-directory eco-case eco-empty-check
-	$(MAKE) --no-print-directory tree-layers tree-layers-case tree-rows-case
+	$(MAKE) --no-print-directory tree-layers tree-layers-case tree-rows-case tree-blockage-case
 
 # The last netlist of every level against the RTL, each level with its own defines
 ci-equiv: route-all
