@@ -1,8 +1,8 @@
 # CAPTURE BUS
 # Each bit of the capture bus runs straight east on a met5 track of its own, from the west station to the east
 # station, through the repeaters that capture_repeaters places along it. The
-# tracks are those that the power grid leaves free, away from the H-tree's rows and from the rows where a repeater
-# can't stand. Stations and repeaters stand on their bit's track, so that each stage is one straight wire with a
+# tracks are those that the power grid leaves free, away from the H-tree's rows, from the rows where a repeater
+# can't stand and from the channels between the partitions. Stations and repeaters stand on their bit's track, so that each stage is one straight wire with a
 # via stack at each end. Sourced by the placement after the spare cells, whose free_stretches it uses.
 
 set tech [$db getTech]
@@ -38,11 +38,43 @@ foreach {x master} $capture_repeaters {
     }
 }
 
-# A track free of straps is taken where it keeps the tree's rows at their clearance and the repeaters' rows out of
-# the blockages
+# Channels between the partitions. The top's nets between the logic column and the west strip (the scan enable to
+# the west station, scan hops into it, the repairs' buffer chains) run along a channel on met1 and met3, under
+# whichever bus track lies there. In run 33 such runs of 200 to 660 um under one track added 12 to 30 fF to its
+# first stage and took bits 77 and 78 of marina_trg and 90 of the derivative past 0.6 ns of slew at ss, while the
+# same stages over the partitions stayed below 0.57 ns. The bus therefore takes no track whose wire lies over a
+# channel.
+set partition_spans {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ne $sram_cell} {
+        set box [$inst getBBox]
+        lappend partition_spans [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+}
+if {[llength $partition_spans] < 2} {
+    error "capture bus: [llength $partition_spans] partitions placed, no channels between them"
+}
+set partition_spans [lsort -real -index 0 $partition_spans]
+set channels {}
+foreach below [lrange $partition_spans 0 end-1] above [lrange $partition_spans 1 end] {
+    lappend channels [list [lindex $below 1] [lindex $above 0]]
+}
+set half_width [expr {[$track_layer getWidth] / 2.0 / $dbu}]
+
+# A track free of straps is taken where it keeps the tree's rows at their clearance, the repeaters' rows out of
+# the blockages and its wire off the channels
 set free_tracks {}
+set channel_tracks 0
 foreach y $tracks {
     set free 1
+    foreach span $channels {
+        lassign $span low high
+        if {$y + $half_width > $low && $y - $half_width < $high} {
+            set free 0
+            incr channel_tracks
+        }
+    }
     foreach band $clock_bands {
         lassign $band low high
         if {$y > $low - $capture_clock_clearance && $y < $high + $capture_clock_clearance} {
@@ -83,8 +115,8 @@ dict for {bit pair} $stations {
 set bits [lsort -real -index 1 $bits]
 set count [llength $bits]
 set free_count [llength $free_tracks]
-puts [format "capture bus: %d bits, %d %s tracks free of straps, %d of them clear of the tree's rows and the blockages" \
-    $count [llength $tracks] $capture_layer $free_count]
+puts [format "capture bus: %d bits, %d %s tracks free of straps, %d of them over the channels, %d clear of the channels, the tree's rows and the blockages" \
+    $count [llength $tracks] $capture_layer $channel_tracks $free_count]
 if {$count > $free_count} {
     error "capture bus: $count bits for $free_count free tracks"
 }
