@@ -98,9 +98,9 @@ set partition [partition_arrival]
 puts [format "clock trim: partitions at %.3f ns" $partition]
 
 # The earliest and latest clock pin of each group, its registers and the SRAM clock pins that its leaves feed. A
-# move may not take a group's pins beyond the earliest or latest pin of all groups, nor further from their mean
-# than clock_trim_spread, since the skew and port-register checks judge the extremes, not the groups' means. The
-# extremes follow each move.
+# move may not take a group's pins beyond the earliest or latest pin of all groups, nor earlier than
+# clock_trim_spread before their mean or later than clock_trim_late_spread after it, since the skew and
+# port-register checks judge the extremes, not the groups' means. The extremes follow each move.
 proc group_clock_pins {pin} {
     set pins [register_clock_pins $pin]
     foreach end [get_fanout -from $pin -endpoints_only] {
@@ -132,14 +132,24 @@ proc early_bound {name} {
     expr {$mean - $spread}
 }
 
+# The latest that any group's pins may lie
+proc late_bound {} {
+    global mean clock_trim_late_spread
+    expr {$mean + $clock_trim_late_spread}
+}
+puts [format "clock trim: pins held from %.3f to %.3f ns" [expr {$mean - $clock_trim_spread}] [late_bound]]
+dict for {region spread} $clock_trim_early_spreads {
+    puts [format "clock trim: %s pins held from %.3f ns" $region [expr {$mean - $spread}]]
+}
+
 # A group that already lies beyond the bound may move towards it.
 proc move_allowed {name shift} {
-    global extremes mean clock_trim_spread
+    global extremes mean
     set lows [lmap {group range} $extremes { lindex $range 0 }]
     set highs [lmap {group range} $extremes { lindex $range 1 }]
     lassign [dict get $extremes $name] low high
     set earliest [expr {min([early_bound $name], $low)}]
-    set latest [expr {max($mean + $clock_trim_spread, $high)}]
+    set latest [expr {max([late_bound], $high)}]
     set low [expr {$low + $shift}]
     set high [expr {$high + $shift}]
     expr {$low >= [tcl::mathfunc::min {*}$lows] && $high <= [tcl::mathfunc::max {*}$highs] &&
@@ -149,14 +159,14 @@ proc move_allowed {name shift} {
 # For a group beyond the bound, whether a shift is better than the best so far: the smallest that brings the group
 # within, or failing that the largest
 proc better_within {name shift best} {
-    global extremes mean clock_trim_spread
+    global extremes
     lassign [dict get $extremes $name] low high
-    set within [expr {$low + $shift >= [early_bound $name] && $high + $shift <= $mean + $clock_trim_spread}]
+    set within [expr {$low + $shift >= [early_bound $name] && $high + $shift <= [late_bound]}]
     if {$best eq ""} {
         return 1
     }
     set other [expr {$shift < 0 ? -[lindex $best 1] : [lindex $best 1]}]
-    set best_within [expr {$low + $other >= [early_bound $name] && $high + $other <= $mean + $clock_trim_spread}]
+    set best_within [expr {$low + $other >= [early_bound $name] && $high + $other <= [late_bound]}]
     if {$within != $best_within} {
         return $within
     }
@@ -168,12 +178,81 @@ proc better_within {name shift best} {
 
 # Whether a group's pins lie beyond the bound, early or late
 proc beyond {name side} {
-    global extremes mean clock_trim_spread
+    global extremes
     lassign [dict get $extremes $name] low high
     if {$side eq "early"} {
         return [expr {$low < [early_bound $name]}]
     }
-    return [expr {$high > $mean + $clock_trim_spread}]
+    return [expr {$high > [late_bound]}]
+}
+
+# SWAPPED DELAY CELLS
+# A whole delay cell moves a group by 0.17 to 0.9 ns at ss, and a group beyond a bound can lie nearer to it than
+# the smallest of its cells. Such a group may instead have one of its delay cells swapped for another of its
+# region's cells, or the same cell at the other drive strength, which gives steps of about 0.01 to 0.3 ns. Each
+# swap is timed in place at the tap's output and then undone, and the swaps that move the group the way it must
+# go compete with the whole cells.
+proc swap_masters {region} {
+    set masters {}
+    foreach {cell delay} [region_pad_cells $region] {
+        foreach strength {1 2} {
+            set master [[ord::get_db] findMaster [regsub {_\d+$} $cell _$strength]]
+            if {$master ne "NULL" && $master ni $masters} {
+                lappend masters $master
+            }
+        }
+    }
+    return $masters
+}
+
+proc swap_shift {name pad master} {
+    set before [get_property [get_pins $name/X] arrival_max_rise]
+    set old [$pad getMaster]
+    $pad setDoNotTouch 0
+    $pad swapMaster $master
+    set after [get_property [get_pins $name/X] arrival_max_rise]
+    $pad swapMaster $old
+    $pad setDoNotTouch 1
+    expr {$after - $before}
+}
+
+# The swaps of a group's delay cells whose shift has the given sign and which move_allowed passes, as
+# {{pad master} shift}
+proc swap_moves {name sign} {
+    global taps
+    set moves {}
+    foreach pad [tap_pads $name] {
+        foreach master [swap_masters [dict get $taps $name]] {
+            if {$master eq [$pad getMaster]} {
+                continue
+            }
+            set shift [swap_shift $name $pad $master]
+            if {$shift * $sign > 0 && [move_allowed $name $shift]} {
+                lappend moves [list [list $pad $master] $shift]
+            }
+        }
+    }
+    return $moves
+}
+
+# The tree's cells are held against changes by the repairs, so the hold is lifted for the swap. The cell is
+# placed again with the repairs' cells, since the other master can be of another width.
+proc swap_pad {name choice shift} {
+    global added touched
+    lassign $choice pad master
+    set old [[$pad getMaster] getName]
+    $pad setDoNotTouch 0
+    $pad swapMaster $master
+    $pad setDoNotTouch 1
+    $pad setPlacementStatus PLACED
+    lappend added $pad
+    foreach iterm [$pad getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            dict set touched [[$iterm getNet] getName] [$iterm getNet]
+        }
+    }
+    moved $name $shift
+    format "swapped %s of %s for %s (%+.3f ns)" [$pad getName] $old [$master getName] $shift
 }
 
 proc moved {name shift} {
@@ -212,7 +291,17 @@ foreach name [lsort [dict keys $taps]] {
                 set best [list $pad $delay]
             }
         }
-        if {$best ne ""} {
+        if {$late} {
+            foreach move [swap_moves $name -1] {
+                lassign $move choice shift
+                if {[better_within $name $shift $best]} {
+                    set best [list $choice [expr {-$shift}]]
+                }
+            }
+        }
+        if {$best ne "" && [llength [lindex $best 0]] == 2} {
+            set action [swap_pad $name [lindex $best 0] -[lindex $best 1]]
+        } elseif {$best ne ""} {
             lassign $best pad delay
             set input [[$pad findITerm A] getNet]
             set output [[$pad findITerm X] getNet]
@@ -251,7 +340,17 @@ foreach name [lsort [dict keys $taps]] {
                 set best [list $cell $delay]
             }
         }
-        if {$best ne ""} {
+        if {$early} {
+            foreach move [swap_moves $name 1] {
+                lassign $move choice shift
+                if {[better_within $name $shift $best]} {
+                    set best [list $choice $shift]
+                }
+            }
+        }
+        if {$best ne "" && [llength [lindex $best 0]] == 2} {
+            set action [swap_pad $name [lindex $best 0] [lindex $best 1]]
+        } elseif {$best ne ""} {
             lassign $best cell delay
             set tap [$block findInst $name]
             $tap setDoNotTouch 0
@@ -276,7 +375,9 @@ foreach name [lsort [dict keys $taps]] {
             moved $name $delay
         }
     }
-    puts [format "clock trim: %-24s %6.3f ns, %+.3f from its aim, %s" $name $arrival $off $action]
+    lassign [dict get $extremes $name] low high
+    puts [format "clock trim: %-24s %6.3f ns, %+.3f from its aim, %s, pins from %.3f to %.3f ns" $name $arrival $off \
+        $action $low $high]
 }
 
 # REPAIR ON THE ROUTED WIRES

@@ -283,14 +283,18 @@ set clock_balance_rounds 8
 # cell there: a later strip would need more hold delay on every input bit, after hold repair.
 set clock_trim_tolerance 0.05
 set clock_trim_no_gain {strip}
-# Every group's clock pins are held within this of the mean: a group beyond it is moved back whatever its aim, and
-# no move takes one beyond it. Twice this is the skew that the trim leaves among its groups with 0.1 ns to spare.
+# No group's clock pins may lie more than this before the mean: a group beyond it is moved back whatever its aim,
+# and no move takes one beyond it
 set clock_trim_spread 0.3
 # The strip's registers are input port registers, held within 0.4 ns of the mean at ss. A strip tap that the trim
 # delays to keep 0.1 ns of that gains a whole clock buffer, 0.17 ns at ss and about 0.06 ns at ff, and every input bit
-# behind it then needs one more hold cell. Its pins may lie up to 0.35 ns early, with 0.05 ns to spare, and the skew
-# the trim leaves is then at most 0.65 ns.
+# behind it then needs one more hold cell. Its pins may lie up to 0.35 ns early, with 0.05 ns to spare.
 set clock_trim_early_spreads {strip 0.35}
+# No group's clock pins may lie more than this after the mean, so that the trim leaves at most 0.5 ns of skew
+# between the strip and the latest group. At 0.3 ns the logic column's gated configuration registers of 3.0.1
+# stayed 0.30 ns after the mean and the skew rose to 0.626 ns. The partitions' latest registers lie about 0.1 ns
+# after the mean, inside the bound.
+set clock_trim_late_spread 0.15
 # Test mode is held low in functional operation and high in shift mode
 set static_ports {test_mode 0}
 set setup_margin 0.05
