@@ -13,7 +13,8 @@ the capture bus's planned repeaters) added G1 to G8. A reading of release 2.2 (t
 the capture bus on its own met5 tracks, the wire estimate and the hold mends) added H1 to H6. A first reading of
 the derivative of release 3.0 (outline, straps, clock trunk and the 1 KB macro's pins) added J1 to J3, and a reading of the plan's
 section Release 3.0 as written, K1 to K6. A reading of release 3.0.1's test-mode bypass (the plan's section
-Test-mode bypass, the wrapper and the flow's kept cells) added L1 to L4.
+Test-mode bypass, the wrapper and the flow's kept cells) added L1 to L4, and a reading of release 3.1's tree
+clearance (the plan's section Release 3.1, Tree clearance, before its first build) M1 to M6.
 
 .. list-table::
    :header-rows: 1
@@ -529,3 +530,48 @@ Test-mode bypass, the wrapper and the flow's kept cells) added L1 to L4.
      - minor
      - Run 33 records the release.
      - Reading
+   * - M1
+     - Where a partition's ``clk`` and ``ring_clk`` pins meet the logic column, the local feed, the partition feed
+       and the ring tap share one band, and two of them have double spacing (3.2 um on met5), which needs five
+       tracks. In ``marina_trg``'s ``u_group0`` and ``u_group3`` bands and three of the derivative's, the strap-free
+       tracks in the guide rows give no such layout, and 3.0.1 laid the ring tap one track (1.8 um) from both
+       feeds. The router does not check two fixed wires against each other.
+     - serious
+     - None in this release. The faults are between tree nets, over the ring tap's 11 to 16 um beside the partition
+       feed, and give no signal net room. Two more guide rows at these bands would take about four bus tracks a
+       band, more than the derivative's spare. Listed in the README with the coupling figures.
+     - ``make tree-coupling`` (coupling between tree nets) on both tops' release builds
+   * - M2
+     - Each run's cut at its net's spacing (4.0 um from the track) opens the track between two double-spaced runs
+       with one free track between them (``marina_trg``, feed at 848.3 um and ring tap at 855.1 um leave 851.7 um
+       free over 14 um), and the router keeps only the layer's 1.6 um to a fixed wire, whatever its rule.
+     - minor
+     - Such a gap keeps a strip of blockage 1.6 um from both wires, less any other run's cut. The report widens
+       fixed tree wires by the layer's spacing only.
+     - ``make tree-layers`` on every build of run 34
+   * - M3
+     - The tree's rule gives 0.6 um of spacing on met4, not the 1.24 um that the section stated (the tree
+       builder's rule), and ``marina_trg`` has 1,908 um of signal met4 at a 0.93 um edge gap beside tree met4.
+     - minor
+     - The section gives 0.6 um.
+     - ``make tree-coupling`` (nearest signal wire on met4 and its coupling)
+   * - M4
+     - The derivative's ``u_group2`` ring tap run is 13.5 um long, under two cells, so it is neither laid nor cut
+       out, and its track lies inside the feeds' blockages. The Tree rows section and this one also gave
+       different thresholds.
+     - minor
+     - Runs longer than one global-route cell are laid and cut out. One threshold is stated.
+     - ``make tree-layers`` on the derivative's builds of run 34
+   * - M5
+     - The displaced write-data nets cannot all take spare met5 tracks beside their rows. None of the derivative's
+       spare tracks lies over the middle macro row, where 20 of its 36 such nets ran, so they must go through the
+       row gaps, with 146 to 264 um more met4 each.
+     - minor
+     - The section says so. The flat timing report times the ``sample_out`` paths on the new routes.
+     - ``make flat-report`` and sign-off's timing on both tops' release builds (run 34)
+   * - M6
+     - ``make tree-blockage-case`` takes out every blockage beside one run, which a check for any blockage at all
+       would also find.
+     - minor
+     - A second copy narrows one blockage by a track on its far side, which only the report's stretch test finds.
+     - ``make tree-blockage-case``

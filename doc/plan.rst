@@ -517,7 +517,7 @@ its 12 um from all three. West of each branch end the partition's feed, the loca
 side, two of them with double spacing, which one global-route row (two met5 tracks) cannot hold.
 
 The detailed router keeps the guides' layers but not their rows, so the global router keeps the tree's rows back on
-met5 along its runs, and each run longer than two cells is laid as fixed wire before detailed routing, longer runs
+met5 along its runs, and each run longer than one cell (two before release 3.1) is laid as fixed wire before detailed routing, longer runs
 first, each on the free track nearest its row's with a free track to every run beside it. The router then joins the
 pins to the runs, and each run is cut back to the router's outermost joins, so that no stub is left (run 30). ``make tree-layers`` fails a tree net's met5 wire more than one global-route row off its row (or more
 than one column off the column of a north-south net), and a bus wire within 12 um of a tree wire for more than
@@ -603,7 +603,8 @@ release 1.3 a move must also keep the group's registers within the earliest and 
 the checks judge the extremes and not the means: in the first 1.3 builds a cell gained by an east group 0.09 ns
 early put its latest output register 0.418 ns after the mean and the skew at 0.771 ns. A group's pins are its
 registers and the SRAM clock pins that its leaves feed, the bounds follow each move, and no move takes a pin more
-than 0.3 ns from the mean of all groups' pins, or the strip's more than 0.35 ns early (from release 3.0.1, below). The partitions' registers
+than 0.3 ns before the mean of all groups' pins (the strip's 0.35 ns, from release 3.0.1) or more than 0.15 ns after
+it (0.3 ns until release 3.1, below). The partitions' registers
 are not among the pins, since the trim knows only their mean. The stage then repairs slew and hold on the extracted
 wires, where the estimates had read a few long nets light (0.79 ns against the 0.75 ns limit), with the constraints'
 5% derates, and repairs the input bits again, since the moves shift the mean arrival from which their budgets count.
@@ -1181,12 +1182,18 @@ global-routing cells that holds it, so that each stage is one straight wire with
 
 - Tracks. The placement finds the met5 tracks that keep a wire's spacing to every strap (run 20 counted 436 by
   another rule), leaves out those within
-  12 um of the global-route rows of the H-tree's runs (Tree rows) and those whose repeaters would stand in the
-  bank's blockages, and gives each
+  12 um of the global-route rows of the H-tree's runs (Tree rows), those whose repeaters would stand in the
+  bank's blockages and those whose wire lies over a channel between the partitions, and gives each
   bit, in the order of its pins, the track that keeps the total distance from the pins least. The power grid keeps
   them: its met5 straps go from 29 to 22 pairs per bank row, which leaves 491 tracks free of straps against 441, and
-  374 for the bus once the tree's rows and the blockages are left out (393 while the bus kept 12 um from the
-  rows' nominal heights alone, before run 30).
+  362 for the bus once the tree's rows, the blockages and the channels are left out (374 with the channels, 393
+  while the bus kept 12 um from the rows' nominal heights alone, before run 30).
+- Channels. The top's nets between the logic column and the west strip run along the channels on met1 and met3:
+  the scan enable of the west station, scan hops into it and the repairs' buffer chains. On release 3.0.1's
+  layouts (run 33) up to 660 um of them lay under one bus track in the channel above ``u_group0`` and added 12 to
+  30 fF to its first stage, about 5% to 10% of its load. Bits 77 and 78 of ``marina_trg`` then read 0.606 and
+  0.626 ns of slew at ss and bit 90 of the derivative 0.616 ns, against at most 0.567 ns on the first stages over
+  the partitions. Kept off the channels, no bit of either top reads more than 0.588 ns.
 - Route. The global router takes no part in the bus: the bus's nets are set aside while it routes, its share of met5
   is taken off the router's capacity along each bit's row, and each stage gets guides of its own, its pins' cells on
   every layer and the run on met5. Detailed routing routes the bus first. A net that crosses the bank and that it
@@ -1342,7 +1349,8 @@ The grid is 2.2's, with the met5 straps set per bank row. A 1 KB row is 599.78 u
 put a pair every 27.3 um and leave too few free met5 tracks. At 16 pairs a row the pitch is 37.49 um, near 2.2's
 36.5 um, and one more pair a row lies on each macro's top ring pair as before. Run 29's placement found 468 met5
 tracks free of straps and 375 of them clear of the tree's rows and the bank's blockages (351 since the bus keeps
-clear of the rows' global-route rows, run 30), for the bus's 320 bits
+clear of the rows' global-route rows, run 30, and 339 since it also keeps off the channels between the
+partitions), for the bus's 320 bits
 (2.2: 393). Each strap carries about the current of 2.2's, and sign-off's ``grid`` and ``ir`` checks and
 ``make power-current`` judge the drop and the via current on this grid.
 
@@ -1434,8 +1442,8 @@ and every input buffered (release, run 33)          0.99% (471)         0.99% (4
 The second build's derivative took 1,261 cells on its inputs: two strip taps had each gained a ``clkbuf_1`` and
 its port buffers sat beside their registers, so its bits needed two or three cells. Its strip taps lay up to
 0.346 ns before the mean at ss, inside the port-register budget of 0.4 ns, so the strip's early bound is 0.35 ns
-(0.05 ns to spare) where the other groups keep 0.3 ns (0.1 ns to spare). The skew that the trim leaves is then at
-most 0.65 ns. With the buffers at the pins alone, three of ``marina_trg``'s four strip taps gained a cell and its
+(0.05 ns to spare) where the other groups keep 0.3 ns (0.1 ns to spare). The skew that the trim leaves was then at
+most 0.65 ns (0.5 ns from release 3.1). With the buffers at the pins alone, three of ``marina_trg``'s four strip taps gained a cell and its
 share rose to 1.46%. The release build takes both, and the bypass cells are free while the port buffers go in, so
 that ``rst_n``, ``ring_rst_n`` and ``test_mode`` get theirs (run 33). It keeps about 0.8 points below the 1.8% aim
 on both tops.
@@ -1448,6 +1456,150 @@ straps cross it at 16 pairs a bank row, so ``make partition-ir-d256`` runs sign-
 the crossings of the derivative's straps over the instance whose straps end farthest from one (``u_group2``, 31.97
 um against 26.33 um). ``make signoff`` runs it. The drop is 0.0094% on ``VDD`` and 0.0073% on ``VSS`` against the
 limit of 1% (``marina_trg``'s feed points: 0.0093% and 0.0075%).
+
+Release 3.1
+-----------
+
+Release 3.1 keeps the function, ports, pins, outlines, straps, bus plan and partition of 3.0.1. It changes how the
+top's routes keep clear of the clock tree, and it mends the capture bus's slew and the top's ``clk`` skew, both of
+which grew in 3.0.1.
+
+Tree clearance
+~~~~~~~~~~~~~~
+
+The tree's east-west runs lie on met5, which over the partitions and the bank is the only layer that the top's
+signal routes have. In 3.0.1 a run was kept clear only by guides: the capture bus's guides keep its bits 12 um from
+the tree's rows, and the global router keeps the tree's own rows back. The detailed router keeps a route's layer
+but not its row. On the derivative's release build it laid capture-bus bits 112 and 118 one to three tracks off
+their rows, to within 3.4 um of a partition feed. Nothing kept the other signal nets off the tree. On the 3.0.1
+release builds 34 (``marina_trg``) and 36 (derivative) nets ran on met5 within 3.4 to 10.2 um of the tree's runs
+over the bank, most for about 400 um, a macro's width. They are ``sample_out`` write data behind their slew buffers,
+crossing the macros of the middle and east columns beside the east local feeds and the root's run.
+
+The tree's runs must therefore be kept clear by something that the detailed router obeys. We weighed three
+structures. A tree band is one row's laid runs with 12 um on either side.
+
+============================  ============================  ==================================  ====================
+Structure                     Tracks taken at a band        Effect on the tree                  Fault
+============================  ============================  ==================================  ====================
+Routing blockages on met5     about 6 tracks per run,       less capacitance, since no signal   none found
+beside each run (chosen)      all inside the bus's own      wire runs within 12 um
+                              clearance, so none of the
+                              bus's 320
+Non-default rule, met5        the same 6 per run            the same                            9 of 19 runs of
+spacing 10.4 um                                                                                 ``marina_trg`` and
+                                                                                                13 of 20 of the
+                                                                                                derivative lie
+                                                                                                within 10.4 um of
+                                                                                                a strap
+``VSS`` shields on the        2 per run                     more capacitance, since the         a signal wire can
+tracks beside each run                                      shields replace the fringe to       lie one track past
+                                                            ground (a met5 wire with a wire     a shield, 6.8 um
+                                                            on either side reads 0.18 fF/um     from the run
+                                                            against 0.154 alone)
+============================  ============================  ==================================  ====================
+
+The rule binds against every shape, the straps included. The strap pairs stand every 36.5 um (37.5 um in the
+derivative), so most runs could not keep 10.4 um to them. It would also bind at the via stacks at each pin, beside
+the taps and the partition pins. Shields cost fewer tracks but give no clearance, and OpenROAD has no shielding
+command, so they would be special wires with vias to the ``VSS`` straps drawn by script. Blockages cost no bus track,
+and the tree gets less capacitance. In 3.0.1 the tree's nets took 22.8% (``marina_trg``) and 20.5% (derivative) of
+their capacitance at ss from signal nets, and the largest single aggressor gave 36 fF to an east local feed from
+564 um at 3.4 um.
+
+The blockages are built as follows.
+
+- Each laid run gets routing blockages on met5 along its whole length, reaching 11.2 um from its track on either
+  side (the 12 um clearance less half a wire's width). A signal wire that keeps off them has its middle at least
+  12 um from the run's, and 13.6 um once it keeps the layer's spacing of 1.6 um.
+- The straps are cut out with that spacing, so that no blockage stands nearer a strap than 1.6 um.
+- While the tree is routed, each run's own track is cut out with its net's spacing along the run and through the
+  global-route cells of its pins, where the router joins the pins to the run. Two runs with one free track
+  between them (6.8 um apart) keep a strip of blockage 1.6 um from both, because the router keeps only the layer's
+  spacing to a fixed wire, whatever the wire's rule.
+- After the last detailed route of a stage the blockages are drawn again with the cuts on the tree's wires as
+  routed, so that a run that the trim cut back to the router's joins leaves no free stretch of its track.
+- Runs longer than one global-route cell (6.9 um) are laid and blocked. A shorter one is left to the router, and
+  the tree-layers report allows a signal wire 20 um beside a tree wire, which is longer than such a run.
+
+Every met5 track lies on a 3.4 um grid, so every bus track, which keeps 12 um from a band's three guide rows, lies
+13.6 um or more from any track in them, and keeps 1.6 um from the blockage. The global router keeps met5 back over
+the rows that the blockages reach, two global-route rows beyond the guide rows, along each row's runs.
+
+The write-data nets move to met5 tracks that the bus leaves free (42 in ``marina_trg`` and 19 in the derivative,
+once the bus also keeps off the channels, below) or below met5 through the row gaps. None of the derivative's free
+tracks lies over its middle macro row, where 20 of its 36 such nets ran, so those go through the row gaps, with
+146 to 264 um more met4 each. The flat timing report times the ``sample_out`` paths on the new routes.
+
+Where a partition's ``clk`` and ``ring_clk`` pins meet the logic column, the local feed, the partition feed and
+the ring tap share one band, and two of them have double spacing (3.2 um on met5). In some bands the strap-free
+tracks of the guide rows give no layout with double spacing between all three, and the ring tap lies one track
+(1.8 um) from a feed over 11 to 16 um. That is a fault between tree nets, not a signal wire's, and is left as it
+is (review M1). The north-south runs on met4 keep the tree's non-default rule of double spacing (0.6 um on met4,
+for every tree net but the local feeds), which the router obeys, and get no blockage. No bus wire runs on met4, and
+a 12 um blockage beside the logic column's run (x 901.8 um, about 1,650 um long) would take 26 of that column's 226
+met4 tracks over its whole height.
+
+The tree-layers report fails on both kinds of fault:
+
+- a laid run with a stretch of more than 20 um where a signal wire's middle could lie within 12 um of the run's,
+  from the final DEF's blockages, tree wires and straps, each widened by what keeps a wire off it (a blockage by
+  half a wire's width, a tree wire or strap by the layer's spacing and half a wire's width);
+- any signal wire, not only the bus, on met5 within 12 um of a tree wire for more than 20 um.
+
+On 3.0.1's release builds it fails every laid run (no blockages), the 34 and 36 nets, and the derivative's two bus
+bits. ``make tree-blockage-case`` shows it failing on copies of the final DEF with the blockages beside one run
+taken out, and with one of them narrowed by a track on its far side.
+
+``make tree-coupling`` gives each tree net's capacitance at ss and ff from sign-off's extraction, split into
+grounded, coupling to signal nets and coupling to other tree nets, its largest aggressor, and the nearest signal
+wire beside it. It judges no figure, but fails where it cannot read one.
+
+Capture bus slew
+~~~~~~~~~~~~~~~~
+
+On release 3.0.1's builds three bits read more than the plan's 0.6 ns of slew at ss (bits 77 and 78 of
+``marina_trg`` at 0.606 and 0.626 ns, bit 90 of the derivative at 0.616 ns), where 3.0's worst bits read 0.598 and
+0.583 ns. Each of their stages was one straight met5 run within 2 um of its straight length, its repeaters stood at
+their planned sites, and its ground capacitance and its coupling to the neighbouring bits were 3.0's. All three
+tracks lie over the channel between ``u_group0`` and ``u_group1``, along which the top's nets between the logic
+column and the west strip run on met1 and met3. 3.0.1's placement put 200 to 660 um of them under those tracks (the
+scan enable of the west station and scan hops into it), which added 12 to 30 fF of coupling to the first stage,
+about 5% to 9% of its load.
+
+The bus now takes no track whose wire lies over a channel between the partitions (section Release 2.2, Capture
+bus). That leaves 362 tracks for the 320 bits in ``marina_trg`` and 339 in the derivative. The stations, the
+repeaters and their sites are unchanged.
+
+Clock skew
+~~~~~~~~~~
+
+``marina_trg``'s ``clk`` skew at ss rose from 0.425 ns in 3.0 to 0.626 ns in 3.0.1, between the strip's earliest
+register (4.029 ns, about 0.33 ns before the mean) and the logic column's latest gated configuration register
+(4.655 ns). The tap ``clock_tap_logic_2`` drives 1,081 pins, 913 of them configuration registers behind 57 clock
+gates. In 3.0.1 the tree builder gave it one more level of fanout buffers, and routing left its mean 0.237 ns later
+than in 3.0. Its latest pin lay 2 ps inside the trim's late bound of 0.3 ns after the mean, and its only delay cell
+(0.5 ns) could not be taken out without putting its earliest pin ahead of every other group's. The skew therefore
+equalled what the trim's bounds allowed, 0.3 ns late and 0.33 ns early.
+
+Two changes to the trim bring it to at most 0.5 ns:
+
+- No group's pins may lie more than 0.15 ns after the mean (``clock_trim_late_spread``). With the strip's early
+  bound of 0.35 ns the trim leaves at most 0.5 ns among its groups.
+- A group beyond a bound may have one of its delay cells swapped for another of its region's cells, or the same
+  cell at the other drive strength. That gives steps of about 0.01 to 0.3 ns against 0.17 to 0.9 ns for a whole
+  cell. Each swap is timed in place at the tap's output and then undone, and swaps compete with whole cells under
+  the same rule (the smallest move that brings the group within its bounds).
+
+What bounds the skew from build to build:
+
+- The strip aims 0.3 ns early and may lie up to 0.35 ns before the mean, which sets the earliest pin.
+- The latest pin is set by the logic column's gated configuration registers. Their branches behind the clock gates
+  route 0.1 to 0.35 ns later than the placement estimate on which their tap is balanced, and their tree's depth
+  changes from build to build.
+- The trim holds every group's pins within its bounds only in the steps that its cells and swaps give.
+- The partitions' own latest registers, about 0.13 ns after their mean, are not among the trim's pins and set a
+  floor of about 0.48 ns on the derivative, whose strip lies 0.32 ns early.
 
 Verification
 ------------
