@@ -388,6 +388,13 @@ foreach name [lsort [dict keys $taps]] {
 # other cell locked, and only their nets and the trim's are routed again.
 set_route_adjustments
 
+# The constraints place each port's budget at the mean arrival as they found it when read, before the moves. A move
+# of the logic column's largest tap, a third of the top's clock pins, took that mean 0.03 ns later at ff than it
+# now lay, and the port repair left input bits at 0.015 ns of hold at sign-off against its 0.05 ns (run 34). They
+# are read again on the moved taps.
+read_sdc constraints/${level}_flow.sdc
+set_propagated_clock [all_clocks]
+
 # Cells added or resized since the snapshot of masters, with the signal nets on their pins
 proc changed_cells {masters_before} {
     global block touched
