@@ -80,6 +80,14 @@ $(call kit_views,$(1)) &: $(call kit_stamp,$(1))
 endef
 $(foreach top,$(TOPS),$(eval $(call kit_rules,$(sram_$(top)))))
 
+# The tops route on a copy of the technology LEF that gives met3 and met4 their smallest hole
+TOP_TECH_LEF := $(BUILD)/kit/sky130_fd_sc_hd.tlef
+$(BUILD)/kit/tech.inputs: $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef flow/macro_views.tcl FORCE
+	$(stamp)
+
+$(TOP_TECH_LEF): $(BUILD)/kit/tech.inputs
+	tclsh flow/macro_views.tcl tech $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $@
+
 # STAGES OF A LEVEL
 # $(1) level, $(2) macro views the level reads, $(3) its clock tree script, $(4) layouts of its macros, $(5) the clock
 # latency that its partitions measured
@@ -185,7 +193,7 @@ $(BUILD)/$(1)/final_%.spef: $(BUILD)/$(1)/final.def flow/extract.tcl $(filter %.
 endef
 
 $(eval $(call level_rules,trg_group,,flow/clock_tree.tcl,))
-$(foreach top,$(TOPS),$(eval $(call level_rules,$(top),$(call kit_views,$(sram_$(top))) $(GROUP_VIEWS),flow/htree.tcl,$(BUILD)/trg_group/final.gds,$(BUILD)/trg_group/clock_latency.txt)))
+$(foreach top,$(TOPS),$(eval $(call level_rules,$(top),$(call kit_views,$(sram_$(top))) $(TOP_TECH_LEF) $(GROUP_VIEWS),flow/htree.tcl,$(BUILD)/trg_group/final.gds,$(BUILD)/trg_group/clock_latency.txt)))
 
 # ECO
 # An ECO applies its change file eco/NAME/LEVEL.tcl to the level's final database and runs the final stage on the
@@ -221,7 +229,7 @@ $(BUILD)/eco/%/$(1)/final.def $(BUILD)/eco/%/$(1)/final.gds &: $(BUILD)/eco/%/$(
 endef
 
 $(eval $(call eco_rules,trg_group,))
-$(eval $(call eco_rules,marina_trg,$(KIT_VIEWS) $(GROUP_VIEWS)))
+$(eval $(call eco_rules,marina_trg,$(KIT_VIEWS) $(TOP_TECH_LEF) $(GROUP_VIEWS)))
 
 # ECO SOURCES AND SIGN-OFF
 # An ECO's changes to the RTL and the bench are patches in eco/NAME/, applied by make to a copy of the sources in
@@ -352,7 +360,7 @@ $(BUILD)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/timing_$(2).inputs
 endef
 
 $(foreach corner,$(CORNERS),$(eval $(call timing_view_rules,trg_group,$(corner),)))
-$(foreach top,$(TOPS),$(foreach corner,$(CORNERS),$(eval $(call timing_view_rules,$(top),$(corner),$(call kit_views,$(sram_$(top))) $(GROUP_VIEWS)))))
+$(foreach top,$(TOPS),$(foreach corner,$(CORNERS),$(eval $(call timing_view_rules,$(top),$(corner),$(call kit_views,$(sram_$(top))) $(TOP_TECH_LEF) $(GROUP_VIEWS)))))
 
 # HAND-OFF VIEWS
 # Each level's views for chip integration go to build/handoff/LEVEL/. A corner's SPEF is the level's extraction with
@@ -407,7 +415,7 @@ $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF)/$(1)/sdc.inputs $(HANDOFF)/$(1)/$
 endef
 
 $(eval $(call handoff_rules,trg_group,))
-$(foreach top,$(TOPS),$(eval $(call handoff_rules,$(top),$(call kit_views,$(sram_$(top))) $(GROUP_VIEWS))))
+$(foreach top,$(TOPS),$(eval $(call handoff_rules,$(top),$(call kit_views,$(sram_$(top))) $(TOP_TECH_LEF) $(GROUP_VIEWS))))
 $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
 	$(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
 

@@ -28,6 +28,17 @@ switch $kind {
             error "$source has no 0.04 ns slew limit to drop"
         }
     }
+    tech {
+        # The technology LEF gives met1 and met2 their smallest enclosed area (hole) but not met3 and met4, whose
+        # rules m3.7 and m4.7 of the kit's DRC allow 0.2 um2, so the router left a hole of 0.18 um2 in a tree net's
+        # met4 at the derivative's logic column (run 34). The copy gives both.
+        foreach layer {met3 met4} {
+            set pattern "(\nLAYER $layer\n.*?\n\\s*AREA \[^\n\]*\n)"
+            if {![regsub $pattern $text "\\1  MINENCLOSEDAREA 0.2 ;\n" text]} {
+                error "$source: layer $layer has no AREA line to follow"
+            }
+        }
+    }
 }
 
 set out [open $target w]

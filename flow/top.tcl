@@ -9,6 +9,8 @@ set synth_macro_libs [list $sram_lib ${group_views}_$slow_corner.lib]
 set synth_unstitched_pins {u_group*/scan_out* u_group*/scan_ring_out}
 
 # VIEWS
+# A copy of the technology LEF that also gives met3 and met4 their smallest hole (flow/macro_views.tcl)
+set tech_lef $::env(BUILD_ROOT)/kit/sky130_fd_sc_hd.tlef
 set macro_lefs [list $sram_lef $group_views.lef]
 set macro_gds [list $sram_gds $::env(BUILD_ROOT)/trg_group/final.gds]
 set macro_libs {}

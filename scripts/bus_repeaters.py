@@ -1657,7 +1657,7 @@ def write_report(context, traced, measures):
 
     # Wires
     tech_lef = data["settings"]["tech_lef"]
-    rc_script = os.path.join(os.path.dirname(tech_lef), os.pardir, "setRC.tcl")
+    rc_script = os.path.join(data["settings"]["platform_dir"], "setRC.tcl")
     met5_r, met5_c, met5_width = tech_rc(tech_lef, "met5")
     met4_r, met4_c, _ = tech_rc(tech_lef, "met4")
     platform_r, platform_c = platform_rc(rc_script, "met5")

@@ -9,7 +9,7 @@ proc set_thread_count {count} {}
 source flow/common.tcl
 
 set names {
-    tech_lef cell_lef macro_lefs die_width die_height core_margin signal_layers clock_layers macro_groups
+    platform_dir tech_lef cell_lef macro_lefs die_width die_height core_margin signal_layers clock_layers macro_groups
     macro_halo placement_blockages pdn_pin_layers pdn_straps pdn_connections pdn_macro_grids
     scan_chains place_density design_top
 }
