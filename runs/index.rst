@@ -66,6 +66,11 @@ Run    Level            Stage       Clocks        WNS (ns)  TNS (ns)  Hold (ns) 
 33     trg_group        sign-off    extracted     0.00      0.00      +0.07      none      0          215,799 (SIGNOFF PASS)
 33     marina_trg       sign-off    extracted     +0.19     0.00      +0.04      none      0          181,313 (SIGNOFF PASS)
 33     marina_trg_d256  sign-off    extracted     +0.38     0.00      +0.04      none      0          174,076 (SIGNOFF PASS)
+34     marina_trg       sign-off    extracted     0.00      0.00      +0.02      none      0          build d, slack alone
+34     marina_trg_d256  sign-off    extracted     +0.73     0.00      +0.05      none      0          first candidate, DRC m4.7 failed
+34     trg_group        sign-off    extracted     0.00      0.00      +0.07      none      0          215,799 (SIGNOFF PASS)
+34     marina_trg       sign-off    extracted     0.00      0.00      +0.05      none      0          181,976 (SIGNOFF PASS)
+34     marina_trg_d256  sign-off    extracted     +0.73     0.00      +0.05      none      0          175,364 (SIGNOFF PASS)
 =====  ===============  ==========  ============  ========  ========  =========  ========  =========  ==========================
 
 Records
@@ -117,6 +122,10 @@ Records
   times to its simulator's shared product of the two reset bypasses (run 32)
 - Release 3.0.1: the reset bypasses as kit cells, the west port buffers at their pins, five builds and the release
   run, every level SIGNOFF PASS, the derivative's bus beside the tree open (run 33)
-- Flat timing of run 33 by class of path, and the worst ten paths of each class, for each top (generated)
-- Each level of run 33 alone, worst slack by kind of endpoint, for each top (generated)
+- Release 3.1: the tree's runs kept clear of signal wires by routing blockages, the capture bus off the channels,
+  the trim's late bound, the tops on a technology LEF with met3 and met4 holes, five builds and the release run,
+  every level SIGNOFF PASS with nothing open for the tree or the bus (run 34)
+- The tree nets' coupling of runs 33 and 34 side by side, for each top (generated)
+- Flat timing of run 34 by class of path, and the worst ten paths of each class, for each top (generated)
+- Each level of run 34 alone, worst slack by kind of endpoint, for each top (generated)
 - Own checks, with the bad input each was seen to fail on
