@@ -1601,6 +1601,15 @@ What bounds the skew from build to build:
 - The partitions' own latest registers, about 0.13 ns after their mean, are not among the trim's pins and set a
   floor of about 0.48 ns on the derivative, whose strip lies 0.32 ns early.
 
+Smallest hole on met3 and met4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's technology LEF gives met1 and met2 their smallest enclosed area (0.14 um2) but not met3 and met4, whose
+rules m3.7 and m4.7 in the kit's DRC deck ask for 0.2 um2. On the first release candidate of 3.1 the router closed
+a hole of about 0.18 um2 in a tree net's met4 between its M4M5 via and a met4 jog beside the derivative's logic
+column, and sign-off's DRC failed it. The tops now read a run-time copy of the technology LEF that gives met3 and
+met4 that area, so that the router keeps to it. The partition keeps the kit's LEF, and its layout is unchanged.
+
 Verification
 ------------
 

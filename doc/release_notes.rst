@@ -1,6 +1,40 @@
 Release notes
 =============
 
+Release 3.1
+-----------
+
+Release 3.1 signs off both blocks again with the same function, ports, pins, outlines, supply straps and partition
+as 3.0.1, and closes the three layout weaknesses that 3.0.1 listed. A clean clone with an empty build folder built
+all three levels, and ``make signoff`` on that build (commit 2057d5a for the layouts, a7db684 for the record,
+run 34) ended in SIGNOFF PASS for the partition, ``marina_trg`` and ``marina_trg_d256``, with every own check
+passing and no item open in ``signoff/pending`` for the tree or the bus.
+
+For integration of both blocks, against 3.0.1:
+
+- The H-tree's east-west runs on met5 have routing blockages on either side, out to 11.2 um from each run, which
+  keep every signal wire 12 um or more from the tree. The blockages are in the final DEF (``BLOCKAGES``, layer met5)
+  and in the routed database, so an ECO at chip level that reroutes inside the block must keep to them. No signal
+  wire, the capture bus's included, runs on met5 within 12 um of a tree wire for more than 20 um. The tree nets'
+  coupling to signal nets at ss fell from 815 to 339 fF in ``marina_trg`` and from 705 to 256 fF in the derivative
+  (the page Tree coupling of run 34).
+- The capture bus takes no met5 track over the channels between the partitions, so some bits run on other tracks
+  over the partitions (integration notes, the bus's heights). Every bit's slew at ss is within 0.6 ns again.
+- The clock trim holds every tap group within 0.15 ns after the mean arrival, which brings the ``clk`` skew at ss to
+  0.420 ns on ``marina_trg`` (0.626 ns in 3.0.1) and 0.478 ns on the derivative (0.508 ns), and the input bits'
+  hold cells are counted from the mean as the trim leaves it.
+- The tops route on a technology LEF that gives met3 and met4 their smallest hole of 0.2 um2 (kit rules m3.7 and
+  m4.7), which the kit's LEF leaves out.
+- Both tops are laid out again, so their masks, netlists, SPEF, timing views and hand-off SDC change. The ports,
+  pins, outlines, straps, partition places and the partition's views and GDS are 3.0.1's.
+- ``marina_trg`` draws 217.1 mW on the workload at tt (216.7 mW in 3.0.1), has 181,976 um2 of cells (181,313), of
+  them 581 hold cells (471), and its ``clk`` insertion is 4.41 ns at ss. Every input bit meets hold with 0.049 ns to
+  spare at ff at sign-off. Its setup slack reads 0.000 ns, where a scan lockup latch borrows, as in 3.0.
+- ``marina_trg_d256`` draws 192.0 mW (192.2 mW), has 175,364 um2 of cells (174,076), and its ``clk`` insertion is
+  4.41 ns at ss. Every input bit meets hold with 0.052 ns to spare at ff, and setup has 0.734 ns.
+- The hand-off views, SDC files, budgets and reports of both tops are regenerated from the 3.1 layouts.
+- Release 3.0.1's layouts are rebuilt with ``make signoff`` in a clean checkout of commit 2f46d0d.
+
 Release 3.0.1
 -------------
 

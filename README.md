@@ -15,97 +15,100 @@ partition and are the same at their ports, in their registers and in both modes,
 
 ![Routed top level: the partition column in the west, the logic column, the SRAM bank and the east region](doc/images/marina_trg_routed.png)
 
-The picture is the routed `marina_trg` of release 3.0.1 (run 33), drawn by `flow/layout_image.py` from its DEF
+The picture is the routed `marina_trg` of release 3.1 (run 34), drawn by `flow/layout_image.py` from its DEF
 (registers orange, logic blue, clock cells red, macros and partitions grey). It is a generated file, as is the
 derivative's (`doc/images/marina_trg_d256_routed.png`); `make` draws both at full size as
 `build/LEVEL/9_final.png`.
 
 ## Status
 
-**Release 3.0.1** (run 33; layouts from commit 73719a7, the sign-off record of c840a8d, and `make signoff` on
-2f46d0d with the same build). A clean clone with an empty build folder built all three levels, and whole sign-off
-runs on that build, with the record renewed and then compared, gave SIGNOFF PASS for the partition, `marina_trg`
-and `marina_trg_d256`. `make signoff` passed: every own check on both tops, the partition's IR drop with the
-derivative's feed points and both ECO cases, and `make handoff-check` passed for all three levels. One own-check
-item stays open under its row in `signoff/pending`: two of the derivative's capture-bus bits run within 3.4 to
-10.2 um of the tree's feeds at one row, against 12 um. The partition's layout is 2.2's byte for byte (its GDS but
-for date stamps). CI (`.ci/run`) passed from a clean clone of commit 99f2366 with an empty `HOME` in 1,389 s. The
-figures below come from run 33.
+**Release 3.1** (run 34; layouts from commit 2057d5a, the sign-off record of a7db684, and `make signoff` on a7db684
+with the same build). A clean clone with an empty build folder built all three levels, and whole sign-off runs on
+that build, with the record renewed and then compared, gave SIGNOFF PASS for the partition, `marina_trg` and
+`marina_trg_d256`. `make signoff` passed: every own check on both tops with no item open in `signoff/pending` for
+the tree or the capture bus, the partition's IR drop with the derivative's feed points and both ECO cases.
+`make handoff-check` passed for all three levels (each hand-off SDC's worst slack within 0.004 ns of sign-off's),
+and `make equiv EQUIV_STAGE=9_final` proved every level's final netlist equal to the RTL. The partition's layout is
+2.2's byte for byte. CI (`.ci/run`) passed from a clean clone of commit 2057d5a with an empty `HOME` in 1,607 s.
+The figures below come from run 34.
 
-Release 3.0's one open item, sign-off's gate-level run of `marina_trg`, was traced at settled times to sign-off's
-simulator, which held a product that the `clk` and `cfg` reset bypasses shared at its value from time zero
-(run 32). The bypasses are now kit cells behind a wrapper, for their own reasons (plan, section Resets), and the
-`cfg` bypass takes the `clk` domain's released reset, which shares no product, so the run passes on both tops.
+Release 3.1 closes the three layout weaknesses of 3.0.1 at their cause (plan, section Release 3.1). The H-tree's
+met5 runs have routing blockages beside them that the router must obey, so no signal wire runs within 12 um of the
+tree, and its nets' coupling to signal nets fell by more than half. The capture bus keeps off the channels between
+the partitions, where the top's lower-layer nets had loaded three bits past the plan's 0.6 ns of slew. The clock
+trim holds every tap group within 0.15 ns after the mean, which brings the `clk` skew to 0.420 and 0.478 ns.
 
 | Target | Limit | `marina_trg` | `marina_trg_d256` | Source | State |
 |---|---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS at every level | PASS | PASS (partition PASS) | `make signoff`, run 33 | met |
-| Setup, every mode and corner | no negative slack | +0.186 ns at ss | +0.377 ns | sign-off | met |
-| Hold, every mode and corner | no negative slack | +0.042 ns at ff | +0.040 ns | sign-off | met |
-| Flat timing of both levels, both modes and corners | no negative slack | worst hold +0.033 ns at ff (an input bit) | +0.053 ns at ff (an input bit) | `check-flat`, `flat-report` | met |
-| Flat run's worst input hold at ff | back at 2.0.1's +0.059 ns (2.2) | +0.033 ns (3.0: +0.052) | +0.053 ns | `check-flat` | missed for `marina_trg` (`signoff/pending`) |
-| Insertion delay | at most 7.0 ns | 4.655 ns at ss, 1.727 ns at ff | 4.481 ns, 1.680 ns | `check-clocks` | met |
-| Skew across both levels | within 0.7 ns | `clk` 0.626 ns, `ring_clk` 0.272 ns at ss | 0.508 ns, 0.232 ns | `check-clocks` | met |
-| Port registers | 0.4 ns top, 0.25 ns partition | top 0.311 ns, partition 0.135 ns at ss | 0.300 ns, 0.135 ns | `check-clocks` | met |
-| Partition tap arrivals | within 100 ps | `clk` 65 ps at ss, 23 ps at ff; `ring_clk` 69 and 24 ps | 52 and 19 ps; 56 and 20 ps | `check-clocks` | met |
-| Hold buffers | top at most 1.8% (2.2), under 2% | 0.99% (471 cells; 0.99% to 1.46% over 3.0.1's builds) | 0.99% (453; 0.99% to 2.73%) | `check-hold-buffers` | met |
+| Sign-off command | SIGNOFF PASS at every level | PASS | PASS (partition PASS) | `make signoff`, run 34 | met |
+| Setup, every mode and corner | no negative slack | 0.000 ns at ss (a lockup latch that borrows) | +0.734 ns | sign-off | met |
+| Hold, every mode and corner | no negative slack | +0.049 ns at ff | +0.052 ns | sign-off | met |
+| Flat timing of both levels, both modes and corners | no negative slack | worst hold +0.045 ns at ff (an input bit) | +0.064 ns at ff | `check-flat`, `flat-report` | met |
+| Flat run's worst input hold at ff | back at 2.0.1's +0.059 ns (2.2) | +0.045 ns, `ring_in[0]` (3.0.1: +0.033) | +0.064 ns or more | `check-flat` | missed for `marina_trg` (`signoff/pending`) |
+| Insertion delay | at most 7.0 ns | 4.411 ns at ss, 1.662 ns at ff | 4.412 ns, 1.673 ns | `check-clocks` | met |
+| Skew across both levels | within 0.7 ns (3.1: 0.5 ns at ss) | `clk` 0.420 ns, `ring_clk` 0.195 ns at ss | 0.478 ns, 0.238 ns | `check-clocks` | met |
+| Port registers | 0.4 ns top, 0.25 ns partition | top 0.214 ns, partition 0.135 ns at ss | 0.258 ns, 0.135 ns | `check-clocks` | met |
+| Partition tap arrivals | within 100 ps | `clk` 63 ps at ss, 20 ps at ff; `ring_clk` 73 and 25 ps | 40 and 14 ps; 60 and 21 ps | `check-clocks` | met |
+| Hold buffers | top at most 1.8% (2.2), under 2% | 1.21% (581 cells; 0.98% to 1.22% over 3.1's measured builds) | 1.24% (572; 1.18% to 1.25%) | `check-hold-buffers` | met |
 | Throughput | at least 31.9 Gb/s | 31.98 Gb/s | 31.98 Gb/s | bench `workload` at 8.0 ns | met |
 | Event latency | at most 8 cycles | 6 cycles | 6 cycles | bench `workload` | met |
 | Outline | `marina_trg` frozen; derivative at most 6.25 mm2, 1.1:1 to 1.3:1 | 3030 x 2330 um (7.06 mm2) | 2665.5 x 2230 um (5.944 mm2, 1.195:1) | sign-off goals, `check-floorplan` | met |
 | Channels between partitions | at most 30 um | 29.92 um | 29.92 um | `check-floorplan` | met |
-| Top power on the workload, SRAMs as sign-off counts them | at most 210.0 mW (2.2, `marina_trg`) | 216.70 mW (3.0: 216.62) | 192.20 mW | sign-off, `power-area` | missed for `marina_trg` (`signoff/pending`) |
+| Top power on the workload, SRAMs as sign-off counts them | at most 210.0 mW (2.2, `marina_trg`) | 217.07 mW (3.0.1: 216.70) | 191.98 mW | sign-off, `power-area` | missed for `marina_trg` (`signoff/pending`) |
 | Partition power on the workload | at most 5.262 mW (2.2) | 5.2625 mW, 0.0005 mW over, from the six hold cells on the `ring_rst_n` removal paths that 2.2 added | the same partition | sign-off | missed by 0.0005 mW (`signoff/pending`) |
-| Top cell area | at most 175,000 um2 (2.2, `marina_trg`) | 181,313 um2 (3.0: 178,601) | 174,076 um2 | `power-area` | missed for `marina_trg` (`signoff/pending`) |
+| Top cell area | at most 175,000 um2 (2.2, `marina_trg`) | 181,976 um2 (3.0.1: 181,313) | 175,364 um2 | sign-off, `power-area` | missed for `marina_trg` (`signoff/pending`) |
 | Capture bus on met5 between its stations | at least 80% of its wire | 95% | 95% | `bus-repeaters` | met |
 | Capture bus repeaters | at most three a bit | 960, three a bit | 960, three a bit | `bus-repeaters` | met |
-| Capture bus slew and load at ss | within the limits | worst slew 0.626 ns of 0.75, load 35.3 of 102.5 fF | 0.616 ns, 35.8 fF | `bus-repeaters`, sign-off | met; 2 and 1 bits above the plan's 0.6 ns |
-| H-tree on its layers and rows | tree nets on met4 and met5, the bus 12 um clear | met5 off the rows only in jogs of at most 20 um, nearest bus wire 17.0 um | two bus bits 3.4 to 10.2 um from the tree's feeds at one row | `tree-layers` | met; open for the derivative (`signoff/pending`) |
+| Capture bus slew and load at ss | within the limits, slew within the plan's 0.6 ns | worst slew 0.585 ns of 0.75, load 34.4 of 102.5 fF | 0.588 ns, 34.7 fF | `bus-repeaters`, sign-off | met |
+| H-tree on its layers and rows, clear of signal wires | tree nets on met4 and met5, no signal wire within 12 um of a tree run | blockages beside all 19 laid runs, nearest signal wire 17.0 um | all 20 runs, 13.6 um | `tree-layers` | met |
+| Tree nets' coupling to signal nets at ss | reported | 339 fF of 3,246 fF (3.0.1: 815 fF), largest aggressor 9.3 fF | 256 fF of 3,150 fF (705 fF), 12.9 fF | `tree-coupling` | reported |
 | Partition's worst removal from `ring_rst_n` at ff | back at +0.073 ns (2.2) | +0.114 ns (2.2's partition) | the same | sign-off | met |
 | Partition utilization | 59.0 to 60.0% placed (2.2), at most 70% routed | 59.62% placed without spare cells, 62.41% routed | the same | `check-floorplan`, sign-off | met |
-| Static IR drop, fed where the chip joins | 1% partition, 2% top | partition 0.009% (0.009% with the derivative's feed points), top 0.96% (`VSS`) | top 0.75% (`VDD`) | sign-off, `partition-ir-d256` | met |
+| Static IR drop, fed where the chip joins | 1% partition, 2% top | partition 0.009% (0.009% with the derivative's feed points), top 0.97% (`VSS`) | top 0.75% (`VDD`) | sign-off, `partition-ir-d256` | met |
 | Supply current | within the technology LEF's limits | worst via4 cut 1.39 mA of 2.49 mA | 1.31 mA | `power-current` | met |
 | Scan | 8 `clk` chains within 5%, every chain shifts | `clk` chains 2,402 to 2,407 (0.21%), ring chain 1,250 | 2,401 to 2,406 (0.21%), 1,250 | `check-scan` | met |
 | Coverage | 90% of lines and branches | 99.7% and 98.4% (partition 100% and 100%) | 99.7% and 98.4% | sign-off | met |
 | Mutants | 85% of all, 70% of control | 28 of 30 and 20 of 20 (partition 28 of 30, 20 of 20) | 29 of 30 and 20 of 20 | sign-off | met |
 | Gate-level runs of the bench | every run passes | 24 of 24 in sign-off | 24 of 24 | sign-off, `check-gatesim` | met |
 | DRC, LVS, antennas, routing | clean | clean | clean | sign-off | met |
-| Own checks and the ECO stage's cases | every one passes | every one passes | every one passes, `tree-layers` with its item open | `make signoff`, run 33 | met; one item open for the derivative |
+| Own checks and the ECO stage's cases | every one passes | every one passes | every one passes | `make signoff`, run 34 | met |
 
-`marina_trg` 3.0.1 against 3.0 (runs 31 and 33): its reset bypasses are kit cells, its west port buffers stand at
-their pins, and it is laid out again. Its hold cells fell from 1.26% to 0.99%, its setup rose from the lockup
-latch's 0.000 ns to +0.186 ns, and its power is 216.70 mW against 216.62 mW. Its cell area rose by 2,712 um2 (the
-port buffers keep `buf_2` at their pins, where 3.0's repair had made most of them `clkbuf_1`), its `clk` skew from
-0.425 to 0.626 ns and its flat input hold fell from +0.052 to +0.033 ns. The derivative's hold cells fell from 1.55%
-to 0.99%, its power from 192.57 to 192.20 mW and its cell area from 176,161 to 174,076 um2. Run 32 traces the
-gate-level fault and run 33 records the release with its five builds.
+`marina_trg` 3.1 against 3.0.1 (runs 33 and 34): its tree's runs are blocked for signal wires, its bus bits keep
+off the channels, its trim holds groups within 0.15 ns after the mean, and it is laid out again. Its `clk` skew fell
+from 0.626 to 0.420 ns and its insertion from 4.655 to 4.411 ns at ss, its bus's worst slew from 0.626 to 0.585 ns,
+and its tree's coupling to signal nets from 815 to 339 fF. Its hold cells rose from 0.99% to 1.21%, because the
+port repair now counts from the mean as the trim leaves it, its power by 0.37 mW and its cell area by 663 um2. The
+derivative's skew fell from 0.508 to 0.478 ns, its bus's worst slew from 0.616 to 0.588 ns and its setup slack rose
+from +0.377 to +0.734 ns. Run 34 records the release with its builds.
 
 Open items and known weaknesses:
 
-- The derivative's capture bus: bits 112 and 118 run within 3.4 um of the tree's partition feed and 10.2 um of
-  its local feed at `u_group1`'s `clk` row, against the 12 um of review K1. Their guides keep them clear, but the
-  detailed router laid them and two neighbours off their rows. The flow does not hold the router to a bus bit's
-  track (`signoff/pending`, run 33). Sign-off's timing passes; no check judges the coupling.
-- The capture bus keeps its 0.75 ns slew limit, but two bits of `marina_trg` (0.626 ns) and one of the
-  derivative's (0.616 ns) exceed the plan's 0.6 ns, so `make bus-repeaters` fails on the bus as built on both
-  tops (run 33), where 3.0 kept 0.598 and 0.583 ns.
-- Missed targets of 2.2 that 3.0.1 does not reach either, each with its attempts and cause in `signoff/pending`:
-  `marina_trg`'s power (216.70 against 210.0 mW), its cell area (181,313 against 175,000 um2), the flat run's worst
-  input hold at ff (+0.033 against 2.0.1's +0.059 ns, lower than 3.0's +0.052) and the partition's power
-  (0.0005 mW over).
-- The top's hold cells move from one build to the next: 0.99% to 1.46% for `marina_trg` and 0.99% to 2.73% for the
-  derivative over 3.0.1's builds (plan, section Release 3.0.1, which gives what sets the spread).
+- Where a partition's `clk` and `ring_clk` pins meet the logic column, the ring tap's laid run lies one track
+  (1.8 um) from a feed over 11 to 16.6 um, against the tree's double spacing of 3.2 um: at `u_group0` in
+  `marina_trg` and at three partitions in the derivative. The strap-free tracks of those bands hold no layout with
+  double spacing between all three runs, and the router does not check two fixed wires against each other (review
+  M1, run 34). No signal wire runs there; `make tree-coupling` gives the tree nets' coupling to each other.
+- Missed targets of 2.2 that 3.1 does not reach either, each with its attempts and cause in `signoff/pending`:
+  `marina_trg`'s power (217.07 against 210.0 mW), its cell area (181,976 against 175,000 um2), the flat run's worst
+  input hold at ff (+0.045 ns at `ring_in[0]` against 2.0.1's +0.059 ns) and the partition's power (0.0005 mW over).
+- The top's hold cells move from one build to the next: 0.98% to 1.22% for `marina_trg` and 1.18% to 1.25% for the
+  derivative over 3.1's measured builds, against 0.99% to 1.46% and 0.99% to 2.73% over 3.0.1's. The plan (section
+  Release 3.0.1) gives what sets the spread.
 - Sign-off's gate-level simulator (Verilator 5.046) mis-evaluates a product that two cell expressions share once
-  an input changes after time zero (run 32). 3.0.1's netlists no longer meet it, and `make check-gatesim` still
-  runs `capture,scan` on both tops' netlists in the project's simulator.
+  an input changes after time zero (run 32). 3.0.1's and 3.1's netlists do not meet it, and `make check-gatesim`
+  still runs `capture,scan` on both tops' netlists in the project's simulator.
 - After a scan shift without the reset that test mode asks for, the delay line's write address and timestamp are
   unrelated, so tags can land at other words (review K3). The specification now requires the reset; no test loads
   such a state, since the RTL has no chains.
-- The H-tree's met5 leaves its rows in jogs of up to 20 um, and `marina_trg` keeps met3 jogs of up to 6.9 um away
-  from a pin; `make tree-layers` allows jogs of those lengths (runs/checks.rst).
+- The H-tree's met5 leaves its rows in jogs of up to 20 um, and met3 jogs of up to 6.9 um stand away from a pin;
+  `make tree-layers` allows jogs of those lengths, and a signal wire beside a tree wire for up to 20 um (runs/checks.rst).
+  Runs of one global-route cell (6.9 um) or less are left to the router and get no blockage.
+- The tree's north-south runs on met4 keep only the tree's rule of double spacing (0.6 um) from signal wires; no
+  blockage keeps them clear (plan, section Release 3.1).
 - Mutants that survive: the busy state's end (both levels and both tops), a clock gate's inverted clock
   (partition), and a sample macro's read chip select held in test mode (`marina_trg`). The plan (section
   Verification) shows why none can be seen at the ports within the interface specification.
-- The sign-off command's frozen check cannot judge an empty change (a `tool:` row, tried again on the 3.0.1 base);
+- The sign-off command's frozen check cannot judge an empty change (a `tool:` row, tried again on the 3.1 base);
   `make eco-empty-check` compares the DEF files in its place.
 - The SRAM address and mask pins are held to the design's 0.75 ns slew limit under a listed exception, not to the
   macros' 0.04 ns.
@@ -150,9 +153,9 @@ cache folder.
 
 The test command is `make ci`.
 
-`make` builds release 3.0.1 from the RTL in `rtl/`, at 8 threads (`THREADS`, which every stage pins, so that a
+`make` builds release 3.1 from the RTL in `rtl/`, at 8 threads (`THREADS`, which every stage pins, so that a
 rebuild gives the same database); `make LEVEL=marina_trg_d256 final` builds the derivative alone, and every stage
-target takes `LEVEL`. Release 3.0 is rebuilt and signed off by `make signoff` in a clean checkout of commit 9074e5d (run 31), release 2.2
+target takes `LEVEL`. Release 3.0.1 is rebuilt and signed off by `make signoff` in a clean checkout of commit 2f46d0d (run 33), release 3.0 in one of commit 9074e5d (run 31), release 2.2
 in one of commit 2d852cf (run 26). With that build in `OLD`, `make equiv-marina_trg EQUIV_STAGE=9_final BUILD=OLD -o OLD/marina_trg/9_final.odb
 -o OLD/marina_trg/1_synth.v` proves 2.2's final netlist equal to this RTL at 512 words (run 31). Release 2.1 is
 rebuilt in a clean checkout of commit 8b1df8b (run 22), release 2.0.1 in one of 12f1e94 (run 19) and release 1.3 in
