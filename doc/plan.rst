@@ -1601,6 +1601,11 @@ What bounds the skew from build to build:
 - The partitions' own latest registers, about 0.13 ns after their mean, are not among the trim's pins and set a
   floor of about 0.48 ns on the derivative, whose strip lies 0.32 ns early.
 
+Over release 3.1's measured builds (the trim's trial on 3.0.1's layouts, the first release candidate and the
+release build, run 34) the skew at ss was 0.420 to 0.469 ns on ``marina_trg`` and 0.476 to 0.478 ns on the
+derivative, with the port registers at most 0.258 ns from the mean, the partition taps within 73 ps and the hold
+cells at 0.98% to 1.25%.
+
 Smallest hole on met3 and met4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

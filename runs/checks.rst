@@ -460,6 +460,38 @@ two partition feeds (87.9 and 104.4 um in all), and ``ring_branch_1_out`` of ``m
 3.7 um 28 um from its driver's pin. With the rules for jogs above, which came after that build, the report passes on
 both tops.
 
+From release 3.1 the report judges every signal wire on met5, not only the bus, against the 12 um clearance, and
+the blockages beside each laid run: a run fails where a stretch of more than 20 um is left beside it in which a
+signal wire's middle could lie within 12 um of the run's, from the final DEF's met5 blockages (widened by half a
+wire's width), tree wires and straps (widened by the layer's spacing and half a wire's width). It fails when the
+DEF holds no laid run. On release 3.0.1's layouts it fails every laid run, 34 and 36 write-data nets of the two
+tops and the derivative's two bus bits; on run 34's release build it passes on both tops.
+
+Bad inputs (``tree_blockage_removed.py`` takes out, in a copy of the top's final DEF, the blockages beside the
+tree's longest laid run, or narrows the longest of them by a track on its far side, ``make tree-blockage-case``)::
+
+    FAIL tree-layers marina_trg clock_branch_east_local_2_out: its laid run at 841.50 um has no blockage from 1521.2 to 2796.3 um, where a signal wire's middle could lie 3.2 to 9.6 um from the run's, against a clearance of 12 um
+    tree-blockage-case: PASS, the report failed on clock_branch_east_local_2_out's run at 841.50 um with 2 blockages removed
+    FAIL tree-layers marina_trg clock_branch_east_local_2_out: its laid run at 841.50 um has no blockage from 1521.2 to 2796.3 um, where a signal wire's middle could lie 8.6 to 12.0 um from the run's, against a clearance of 12 um
+    tree-blockage-case: PASS, the report failed on clock_branch_east_local_2_out's run at 841.50 um with 1 blockages narrowed
+
+Tree coupling
+-------------
+
+``make tree-coupling`` (``scripts/tree_coupling.py``) finds the tree's nets in each top's final DEF as the layers
+report does, and gives for each at ss and ff, from sign-off's extraction, its capacitance split into grounded,
+coupling to signal nets and coupling to other tree nets, its largest aggressor, and the nearest signal wire beside
+its wires in the DEF. It judges no figure. It fails on a missing file, section or tree net, an unparsed line, totals
+that differ from their parts, a coupling pair that the two nets' sections give differently, and an extraction
+without any coupling.
+
+Bad inputs (``tree_coupling_cut.py`` writes a copy of the slow extraction without the first tree net's section, or
+without any coupling capacitance, ``make tree-coupling-case``)::
+
+    FAIL tree-coupling marina_trg: cannot report: tree net clock_trunk_0_out has no *D_NET section in build/checks/tree_coupling/case/net.spef
+    tree-coupling-case: PASS, the report failed on the net copy (net clock_trunk_0_out removed)
+    tree-coupling-case: PASS, the report failed on the coupling copy (coupling 288246 removed)
+
 Reports and the hand-off
 ------------------------
 
