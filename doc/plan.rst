@@ -1603,7 +1603,7 @@ What bounds the skew from build to build:
 
 Over release 3.1's measured builds (the trim's trial on 3.0.1's layouts, the first release candidate and the
 release build, run 34) the skew at ss was 0.420 to 0.469 ns on ``marina_trg`` and 0.476 to 0.478 ns on the
-derivative, with the port registers at most 0.258 ns from the mean, the partition taps within 73 ps and the hold
+derivative, with the port registers at most 0.291 ns from the mean, the partition taps within 73 ps and the hold
 cells at 0.98% to 1.25%.
 
 Smallest hole on met3 and met4
