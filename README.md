@@ -101,7 +101,8 @@ Open items and known weaknesses:
   unrelated, so tags can land at other words (review K3). The specification now requires the reset; no test loads
   such a state, since the RTL has no chains.
 - The H-tree's met5 leaves its rows in jogs of up to 20 um, and met3 jogs of up to 6.9 um stand away from a pin;
-  `make tree-layers` allows jogs of those lengths, and a signal wire beside a tree wire for up to 20 um (runs/checks.rst).
+  `make tree-layers` allows jogs of those lengths, and a signal wire beside a tree wire for up to 20 um (the own checks'
+  record).
   Runs of one global-route cell (6.9 um) or less are left to the router and get no blockage.
 - The tree's north-south runs on met4 keep only the tree's rule of double spacing (0.6 um) from signal wires; no
   blockage keeps them clear (plan, section Release 3.1).
@@ -138,7 +139,10 @@ cache folder.
 | `make power-sources` | the IR run's feed points from the final layouts, of which `signoff/` holds committed copies |
 | `make partition-ir-d256` | sign-off's IR group on the partition with the derivative's straps as its feed points, in `build/signoff/trg_group_d256_feed` (also run by `make signoff`) |
 | `make hold-classes level-slack flat-report path-classes power-area bus-repeaters` | the reports that the run records quote, on both tops: hold by path class, each level's slack by endpoint, flat timing by class, the worst path of each class of register pair, power and cell area by group with the tops side by side, the long buses' repeaters; `SIGNOFF_RUNS="LEVEL=FOLDER ..."` names a level's sign-off run where it is not in `build/signoff/LEVEL` |
-| `make tree-layers` | each top's H-tree nets by routed layer and row, failing on wire off the tree's layers away from its pins, on met5 off the tree's rows, and on a capture-bus wire within 12 um of a tree wire |
+| `make tree-layers` | each top's H-tree nets by routed layer and row, failing on wire off the tree's layers away from its pins, on met5 off the tree's rows, on any signal wire within 12 um of a tree wire, and on a laid run without blockages beside it |
+| `make tree-blockage-case` | the tree report on copies of `marina_trg`'s final DEF with one run's blockages taken out and narrowed, which must fail |
+| `make tree-coupling tree-coupling-case` | each tree net's capacitance, coupling to signal and tree nets and largest aggressor from sign-off's extraction, and the report failing on two broken copies of the extraction |
+| `make tree-coupling-page TREE_COUPLING_BEFORE=FOLDER` | the run record's page of two builds' tree coupling side by side |
 | `make bus-repeaters-case` | the bus report on `marina_trg` with 90% of the slew limit kept free, which must fail |
 | `make wire-estimate` | the flow's wire estimates against sign-off's extraction, on each top's long buses and each level's worst endpoints, and the repeaters that each stage added |
 | `make mutant-bench MUTANT=tests/cases/mutants/NAME.patch` | one mutant applied to a copy of the RTL and run against the bench |
