@@ -43,8 +43,8 @@ as sign-off extracts it, and the Liberty is timed on it, one corner per session.
 on the partition's hand-off views themselves (run 28); until then they read views on the layout tool's own
 extraction, which differed from the hand-off's by up to 0.088 ns in clock-to-output at ss. The top's hold at ff on its hand-off views read +0.038 ns
 against sign-off's +0.036 ns in run 26 (run 22: +0.042 against +0.058 ns). ``make handoff-check`` passed on the
-views of release 3.0.1 (run 33): each hand-off SDC's worst slack within 0.018 ns of sign-off's (``marina_trg``'s
-setup at ss, +0.193 against +0.186 ns) and its slack from the inputs and to the outputs within 0.013 ns.
+views of release 3.1 (run 34): each hand-off SDC's worst slack within 0.004 ns of sign-off's (the derivative's
+setup in ``shift`` at ff, +3.305 against +3.301 ns) and its slack from the inputs and to the outputs within 0.013 ns.
 
 The SRAM macro is characterized at the typical corner only. The ss and ff figures of paths through the macros use
 the typical view with a cell derate of 10%, so they are estimates. This holds for the top's ss and ff models and
@@ -65,8 +65,8 @@ Ports and budgets
 -----------------
 
 The budgets are those of the block's constraints. They count from the mean clock arrival at the block's
-registers, which in release 3.0.1 (run 33) was 4.341 ns after the ``clk`` pin at ss and 1.633 ns at ff (``ring_clk``:
-3.572 ns and 1.270 ns), and 4.274 and 1.601 ns in ``marina_trg_d256`` (``ring_clk``: 3.537 and 1.269 ns), so an input
+registers, which in release 3.1 (run 34) was 4.206 ns after the ``clk`` pin at ss and 1.590 ns at ff (``ring_clk``:
+3.582 ns and 1.285 ns), and 4.191 and 1.574 ns in ``marina_trg_d256`` (``ring_clk``: 3.469 and 1.236 ns), so an input
 budget of 3.17 ns means the data may arrive at the pin up to 3.17 ns after that mean arrival.
 The hand-off SDC writes each budget with that arrival added. Outside ``func`` budgets, and every port in
 ``shift``, get 40% of their clock's period each way.
@@ -93,11 +93,12 @@ south, logic column      ``scan_out[7:0]``, ``scan_ring_in``,                in,
                          ``scan_ring_out``
 =======================  ==================================================  ===========  =========================
 
-The chip drives inputs from ``sky130_fd_sc_hd__buf_4`` (the clocks from ``clkbuf_8``) and loads outputs with
-20 fF, as the constraints assume. Every input bit meets hold with 0 ns input delay against the mean arrival, with
-at least 0.042 ns to spare at ff at sign-off (run 33; 0.040 ns in ``marina_trg_d256``; release 3.0 had 0.042 and
-0.048 ns, release 2.2 0.045 ns, release 1.2 0.008 ns), which the chip may spend on its own wiring to the pin, so its registers may sit at the mean
-arrival with no extra hold delay. The partition budgets that the top was built with are in the partition budgets document.
+The chip drives inputs from ``sky130_fd_sc_hd__buf_4`` (the clocks from ``clkbuf_8``) and loads outputs with 20 fF,
+as the constraints assume. Every input bit meets hold with 0 ns input delay against the mean arrival, with at least
+0.049 ns to spare at ff at sign-off (run 34; 0.052 ns in ``marina_trg_d256``; release 3.0.1 had 0.042 and 0.040 ns,
+release 3.0 0.042 and 0.048 ns, release 2.2 0.045 ns, release 1.2 0.008 ns), which the chip may spend on its own
+wiring to the pin, so its registers may sit at the mean arrival with no extra hold delay. The partition budgets that
+the top was built with are in the partition budgets document.
 
 Clocks
 ------
@@ -109,14 +110,16 @@ Pin            Place                                 ``func``                ``s
 ``ring_clk``   south edge, under the logic column    25 MHz, asynchronous    40 ns shift clock
 =============  ====================================  ======================  ======================
 
-The insertion delay from the ``clk`` pin to the latest flop or SRAM clock pin was 4.655 ns at ss and 1.727 ns at
-ff in run 33 (limit 7.0 ns), the skew across both levels 0.626 ns at ss (limit 0.7 ns) and the four partition
-pins within 65 ps; in ``marina_trg_d256`` 4.481 and 1.680 ns, 0.508 ns and 52 ps. The tree's nets run on met4
-and met5 along the rows that the tree script designs, and the capture bus keeps 12 um from those rows, except in
-``marina_trg_d256`` for bits 112 and 118, which pass within 3.4 um of the tree's partition feed at ``u_group1``'s
-``clk`` row (``make tree-layers``, run 33). The Liberty view carries the insertion delay as clock tree paths. The chip's tree should meet
-the pin with the driver assumed in the constraints (``sky130_fd_sc_hd__clkbuf_8``). The block's tree is built by
-``flow/htree.tcl``, which the hand-off carries.
+The insertion delay from the ``clk`` pin to the latest flop or SRAM clock pin was 4.411 ns at ss and 1.662 ns at ff
+in run 34 (limit 7.0 ns), the skew across both levels 0.420 ns at ss (limit 0.7 ns) and the four partition pins
+within 63 ps; in ``marina_trg_d256`` 4.412 and 1.673 ns, 0.478 ns and 40 ps. The tree's nets run on met4 and met5
+along the rows that the tree script designs. Each of the tree's laid met5 runs (19 in ``marina_trg``, 20 in
+``marina_trg_d256``) has routing blockages on met5 beside it, so no signal wire of the block, the capture bus
+included, lies within 12 um of it. The nearest signal wire that runs beside a tree wire for more than 20 um is
+17.0 um from it in ``marina_trg`` and 13.6 um in ``marina_trg_d256`` (``make tree-layers``, run 34). The Liberty
+view carries the insertion delay as clock tree paths. The chip's tree should meet the pin with the driver assumed in
+the constraints (``sky130_fd_sc_hd__clkbuf_8``). The block's tree is built by ``flow/htree.tcl``, which the hand-off
+carries.
 
 Resets
 ------
@@ -132,7 +135,7 @@ Scan and test
 The block has eight ``clk`` chains on ``scan_in[7:0]`` and ``scan_out[7:0]`` and one ``ring_clk`` chain on
 ``scan_ring_in`` and ``scan_ring_out``. Every chain end that leaves the block has a lockup latch
 (``sky130_fd_sc_hd__dlxtn``), so the chip may join the chains directly to its own. The shift count of the ring
-chain is its number of rising-edge flops, which the scan check reports. In release 3.0.1 (run 33) the ``clk`` chains
+chain is its number of rising-edge flops, which the scan check reports. In release 3.1 (run 34) the ``clk`` chains
 are 2,402 to 2,407 flops long (2,401 to 2,406 in ``marina_trg_d256``) and the ring chain 1,250, and every register is on a chain; the spare flip-flops
 stay off them, unused. The chains change with every release, since the RTL and the placement change.
 
@@ -155,29 +158,29 @@ joins the straps only at their ends, on the west and east edges, on met5. Every 
 ends.
 
 The block keeps its static IR drop within 3% per rail and splits it 2% for the top and 1% inside a partition.
-Fed at both ends of every strap, the top drops 0.93% on ``VDD`` and 0.96% on ``VSS`` and a partition 0.0093%
-(run 33; ``marina_trg_d256`` 0.75% and 0.73%), so at least 2.03% of the 3% is left to the chip's grid up to the
+Fed at both ends of every strap, the top drops 0.93% on ``VDD`` and 0.97% on ``VSS`` and a partition 0.0093%
+(run 34; ``marina_trg_d256`` 0.75% and 0.73%), so at least 2.02% of the 3% is left to the chip's grid up to the
 strap ends. The partition's figure is taken with ``marina_trg``'s feed points; in the derivative its straps cross
 the partitions at 37.49 um in place of 36.5 um, and with those feed points the partition drops 0.0094%
 (``make partition-ir-d256``). Each SRAM is fed from met5 pairs
 over both its lower and its upper ring segments.
 
 ==================================  ======================================  ======================================
-Current at the strap ends (run 33)  ``marina_trg`` ``VDD`` / ``VSS``        ``marina_trg_d256`` ``VDD`` / ``VSS``
+Current at the strap ends (run 34)  ``marina_trg`` ``VDD`` / ``VSS``        ``marina_trg_d256`` ``VDD`` / ``VSS``
 ==================================  ======================================  ======================================
-west edge                           63.48 mA / 63.79 mA                     52.78 mA / 52.76 mA
-east edge                           56.90 mA / 56.60 mA                     53.99 mA / 54.01 mA
-largest at one strap end            1.46 mA / 1.46 mA (0.91 mA/um)          1.40 mA / 1.39 mA (0.87 mA/um)
-largest through one via4 cut        1.390 mA / 1.275 mA (limit 2.49 mA)     1.202 mA / 1.305 mA (limit 2.49 mA)
+west edge                           63.69 mA / 63.99 mA                     52.63 mA / 52.61 mA
+east edge                           56.91 mA / 56.60 mA                     54.02 mA / 54.05 mA
+largest at one strap end            1.47 mA / 1.47 mA (0.92 mA/um)          1.40 mA / 1.41 mA (0.88 mA/um)
+largest through one via4 cut        1.389 mA / 1.274 mA (limit 2.49 mA)     1.201 mA / 1.307 mA (limit 2.49 mA)
 ==================================  ======================================  ======================================
 
 The currents come from the workload run at the typical corner with ``clk`` at 8.0 ns, in which the block drew
-216.7 mW (``marina_trg_d256`` 192.2 mW; 216.6 and 192.6 mW in release 3.0, 217.2 mW in release 2.2, 226.1 mW in
-2.0.1, 204.9 mW at 9.09 ns in release 1.3). That figure takes each SRAM at its own
-typical Liberty power on the workload (6.9 mW) plus the 8 mW that sign-off adds to each, about 14.9 mW, and is an
-estimate. Each partition counts with 5.3 mW. Within the block every layer is held to the technology LEF's average
-current limits (``make power-current``). The chip's electromigration check of its own wires to the strap ends
-should take the edge currents above.
+217.1 mW (``marina_trg_d256`` 192.0 mW; 216.7 and 192.2 mW in release 3.0.1, 216.6 and 192.6 mW in release 3.0,
+217.2 mW in release 2.2, 226.1 mW in 2.0.1, 204.9 mW at 9.09 ns in release 1.3). That figure takes each SRAM at its
+own typical Liberty power on the workload (6.9 mW) plus the 8 mW that sign-off adds to each, about 14.9 mW, and is
+an estimate. Each partition counts with 5.3 mW. Within the block every layer is held to the technology LEF's average
+current limits (``make power-current``). The chip's electromigration check of its own wires to the strap ends should
+take the edge currents above.
 
 Routing and the capture bus
 ---------------------------
@@ -190,18 +193,21 @@ The trace memory controller's capture bus passes through the block from ``captur
 reset and no enable. The controller keeps a register on each side within the capture bus budgets of the
 constraints.
 
-From release 2.2 each bit of the bus runs on a met5 track of its own between the stations. The table gives the
-heights of the bus's long met5 wires (700 um or more) over each partition in release 3.0.1 (y of the wire's centre,
-run 33), for both blocks. In ``marina_trg_d256`` a few bits move by a track or two on their way across, so its
-counts add up to slightly more than the bits. The rest cross the channels between the partitions and the strips above and below them.
+From release 2.2 each bit of the bus runs on a met5 track of its own between the stations, and from release 3.1
+no planned track lies over a channel between the partitions. The table gives the heights of the bus's long met5
+wires (700 um or more) over each partition in release 3.1 (y of the wire's centre, run 34), for both blocks. The
+other bits cross the strip above the partitions, 22 in ``marina_trg`` and 5 in ``marina_trg_d256``. The one
+exception is bit 81 of ``marina_trg``. Its track is at 583.1 um, but the router laid its first stage one track
+lower, at 579.7 um, from the west station to x = 873 um, so that wire lies over the edge of the channel below
+``u_group1``.
 
 ============  ====================  ==========================  ==========================
 Partition     Outline in y (um)     ``marina_trg``              ``marina_trg_d256``
 ============  ====================  ==========================  ==========================
-``u_group0``  30.60 to 550.12       76, 35.7 to 549.1           88, 49.3 to 549.1
-``u_group1``  580.04 to 1099.56     64, 583.1 to 1089.7         76, 719.1 to 1082.9
-``u_group2``  1129.48 to 1649.00    56, 1137.3 to 1647.3        69, 1137.3 to 1643.9
-``u_group3``  1678.92 to 2198.44    90, 1681.3 to 2198.1        72, 1681.3 to 2198.1
+``u_group0``  30.60 to 550.12       81, 35.7 to 549.1           93, 49.3 to 549.1
+``u_group1``  580.04 to 1099.56     64, 586.5 to 1089.7         74, 719.1 to 1082.9
+``u_group2``  1129.48 to 1649.00    59, 1137.3 to 1647.3        71, 1137.3 to 1643.9
+``u_group3``  1678.92 to 2198.44    93, 1681.3 to 2198.1        77, 1681.3 to 2198.1
 ============  ====================  ==========================  ==========================
 
 Neighbours
@@ -303,3 +309,13 @@ and GDS. Each of the three test-mode reset bypasses is one ``sky130_fd_sc_hd__mu
 their function is unchanged. The port buffers of the west input bits (``sample_in``, ``sample_valid_in``,
 ``capture_in``) stand at their pins, so the chip's driver sees a buffer input at the pin in place of a 45 to 60 um
 wire. The hand-off views, SDC files, budgets and reports of both blocks are those of the 3.0.1 layouts.
+
+Release 3.1 lays out both tops again, so their masks, netlists, SPEF, timing views and hand-off SDC change, while
+the ports, pins, outlines, supply straps and partition places stay those of 3.0.1, and so do the partition's views
+and GDS. The tree's laid met5 runs have routing blockages beside them, reaching 11.2 um from each run, which stay in the final DEF and
+in the routed database. A chip-level ECO on the block therefore sees them, and its router keeps new met5 wires off
+the tree as the block's own router did. The tree's wires and a few of the capture bus's tracks move, since the bus
+keeps off the channels between the partitions (table above), and the clock arrivals, insertion delay and skew change
+with the clock tree's trim (sections Ports and budgets, Clocks). The partition's final DEF is 3.0.1's byte for byte,
+and the ports and views are otherwise unchanged. The hand-off views, SDC files, budgets and reports of both blocks
+are those of the 3.1 layouts.

@@ -158,3 +158,6 @@ Not run or not judged
   and the release build only.
 - The coupling between tree nets (102.5 and 131.8 fF at ss) is reported, not judged.
 - Crosstalk is not timed by any check; the coupling figures are capacitances only.
+- The router laid the first stage of ``marina_trg``'s capture-bus bit 81 one track below its planned track (579.7
+  against 583.1 um) from the west station to x 873 um, over the edge of the channel below ``u_group1``; the bus
+  report passes it (the bus's worst slew is 0.585 ns elsewhere), and no check fails a bus wire over a channel.

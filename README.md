@@ -88,6 +88,10 @@ Open items and known weaknesses:
   `marina_trg` and at three partitions in the derivative. The strap-free tracks of those bands hold no layout with
   double spacing between all three runs, and the router does not check two fixed wires against each other (review
   M1, run 34). No signal wire runs there; `make tree-coupling` gives the tree nets' coupling to each other.
+- The capture bus keeps off the channels between the partitions by its planned tracks, but the router laid the first
+  stage of `marina_trg`'s bit 81 one track below its own (579.7 against 583.1 um) over 820 um, across the edge of the
+  channel below `u_group1`. Its slew stays within the plan's 0.6 ns (`make bus-repeaters`), and no check fails a bus
+  wire over a channel.
 - Missed targets of 2.2 that 3.1 does not reach either, each with its attempts and cause in `signoff/pending`:
   `marina_trg`'s power (217.07 against 210.0 mW), its cell area (181,976 against 175,000 um2), the flat run's worst
   input hold at ff (+0.045 ns at `ring_in[0]` against 2.0.1's +0.059 ns) and the partition's power (0.0005 mW over).
