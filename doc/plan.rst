@@ -1551,6 +1551,11 @@ On 3.0.1's release builds it fails every laid run (no blockages), the 34 and 36 
 bits. ``make tree-blockage-case`` shows it failing on copies of the final DEF with the blockages beside one run
 taken out, and with one of them narrowed by a track on its far side.
 
+On the release build (run 34) the tree nets' capacitance at ss fell from 3,570 to 3,246 fF on ``marina_trg`` and
+from 3,440 to 3,150 fF on the derivative, and their coupling to signal nets from 815 to 339 fF and from 705 to
+256 fF. The insertion delay fell from 4.655 to 4.411 ns and from 4.481 to 4.412 ns at ss, but most of that is the
+trim's late bound (Clock skew, below), so the blockages' own share of it is not separated.
+
 ``make tree-coupling`` gives each tree net's capacitance at ss and ff from sign-off's extraction, split into
 grounded, coupling to signal nets and coupling to other tree nets, its largest aggressor, and the nearest signal
 wire beside it. It judges no figure, but fails where it cannot read one.
