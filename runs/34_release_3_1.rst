@@ -105,6 +105,10 @@ layouts with the trim's change alone), 0.420 and 0.476 ns on the first candidate
 release build (``marina_trg`` and derivative). The hold cells over the same builds: 0.98% and 1.18%, 1.22% and
 1.25%, 1.21% and 1.24%. Builds a to e were not timed flat.
 
+Sign-off's notes on closing (``signoff help closing``) now ask for each corner's timing view of a partition to be
+written in a session of its own; the flow has done so since run 28 (one session per view in ``make views``), and
+the partition's views are those of 3.0.1.
+
 Sign-off's frozen check, tried again on this base with a configuration that names the empty change's final DEF and
 the base's and with ``--only frozen``, stopped as before with ``frozen.start is the final layout itself``.
 
