@@ -151,6 +151,12 @@ from the mean as the trim leaves it (build e), and they stay under the 1.8% aim.
 better (+0.045 ns at ``ring_in[0]`` against 2.0.1's +0.059 ns, 3.0.1's +0.033 ns). The partition's power is the
 same 5.2625 mW. Each row in ``signoff/pending`` is brought up to date.
 
+CI (``.ci/run``, which calls ``make ci``) from a clean clone of commit a3def0d, with an empty build folder and an
+empty ``HOME``, passed in 1,355 s: the function checks of all three levels, the flow of all three to detailed
+routing with the flow gate, the early sign-off of each placement, the own checks' cases (the tree report's blockage
+cases among them) and the equivalence of every level's final netlist. A first CI run on commit 2057d5a passed in
+1,607 s while the release's sign-off ran beside it. The commits after a3def0d change documents only.
+
 Not run or not judged
 ---------------------
 

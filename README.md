@@ -29,7 +29,8 @@ that build, with the record renewed and then compared, gave SIGNOFF PASS for the
 the tree or the capture bus, the partition's IR drop with the derivative's feed points and both ECO cases.
 `make handoff-check` passed for all three levels (each hand-off SDC's worst slack within 0.004 ns of sign-off's),
 and `make equiv EQUIV_STAGE=9_final` proved every level's final netlist equal to the RTL. The partition's layout is
-2.2's byte for byte. CI (`.ci/run`) passed from a clean clone of commit 2057d5a with an empty `HOME` in 1,607 s.
+2.2's byte for byte. CI (`.ci/run`) passed from a clean clone of commit a3def0d with an empty `HOME` in 1,355 s
+(and on 2057d5a in 1,607 s); the commits after a3def0d change documents only.
 The figures below come from run 34.
 
 Release 3.1 closes the three layout weaknesses of 3.0.1 at their cause (plan, section Release 3.1). The H-tree's
