@@ -13,8 +13,10 @@ the capture bus's planned repeaters) added G1 to G8. A reading of release 2.2 (t
 the capture bus on its own met5 tracks, the wire estimate and the hold mends) added H1 to H6. A first reading of
 the derivative of release 3.0 (outline, straps, clock trunk and the 1 KB macro's pins) added J1 to J3, and a reading of the plan's
 section Release 3.0 as written, K1 to K6. A reading of release 3.0.1's test-mode bypass (the plan's section
-Test-mode bypass, the wrapper and the flow's kept cells) added L1 to L4, and a reading of release 3.1's tree
-clearance (the plan's section Release 3.1, Tree clearance, before its first build) M1 to M6.
+Test-mode bypass, the wrapper and the flow's kept cells) added L1 to L4, a reading of release 3.1's tree
+clearance (the plan's section Release 3.1, Tree clearance, before its first build) M1 to M6, and a reading of
+release 3.2's analyses of crosstalk, glitches and wire current (the plan's section Release 3.2, before its first
+build) N1 to N6.
 
 .. list-table::
    :header-rows: 1
@@ -575,3 +577,57 @@ clearance (the plan's section Release 3.1, Tree clearance, before its first buil
      - minor
      - A second copy narrows one blockage by a track on its far side, which only the report's stretch test finds.
      - ``make tree-blockage-case``
+   * - N1
+     - Counting a coupling twice on the late side and not at all on the early side is not a bound. A partition net
+       driven by a buf_2 (25 fF to ground, 20 fF of coupling, an inv_1 load) reached its receiver's output at
+       1.838 ns in ngspice with a clkbuf_8 aggressor switching against it at the worst moment, against 1.742 ns
+       with the coupling counted twice. An aggressor switching with it gave 1.389 ns against 1.469 ns with the
+       coupling left out, 0.08 ns past the early side, more than the 50 ps of hold uncertainty.
+     - serious
+     - A coupling in the victim's window counts three times on the late side and minus once on the early side
+       (1.871 ns and 1.329 ns in the same case). The timing tool reads no negative capacitance, so the early file
+       takes the coupling off the net's grounded capacitance, never below zero, and the report counts the nets
+       where it could not.
+     - ``make crosstalk`` on the 3.1 release build and on every build of release 3.2
+   * - N2
+     - The switching window opened at the net's earliest arrival, its 50% point, and missed the first part of the
+       ramp. On the same net the victim's 20% point lies at 1.320 ns and its 50% point at 1.486 ns, while an
+       aggressor launched at 0.90 ns finished by 1.16 ns. The coupling counted once, yet the receiver moved from
+       1.609 to 1.714 ns.
+     - serious
+     - Windows open at the earliest arrival less the whole ramp (the 20 to 80% slew divided by 0.6) and close at
+       the latest arrival plus the whole ramp.
+     - ``make crosstalk``
+   * - N3
+     - The pulse of the RMS current took the driver's slew at the timing load, where coupling counts once, but its
+       charge counted the coupling twice. ``capture_bus_298_0`` (buf_12, 569 fF so counted) read 1.32 mA on its
+       0.14 um met2 pin wire at ff against 0.854 mA, and 638 capture-bus stages failed, where ngspice with the same
+       charge gave 0.674 mA.
+     - serious
+     - The slew is timed at the load whose charge is counted, with the coupling grounded twice. The stage then
+       reads 0.928 mA on the fastest (falling) slew, still over, so the check keeps that item.
+     - ``make wire-current``
+   * - N4
+     - The glitch bound took only the driver's holding resistance. A top reset net (buf_12, 1.21 kohm) has 732 ohm
+       of wire ahead of the node that carries 55 of its 56 fF of coupling, beside a ``RESET_B`` pin. The bound gave
+       0.451 V, and ngspice 0.499 V.
+     - minor
+     - The victim's resistance is its driver's plus the net's whole wire resistance (0.619 V in this case).
+     - ``make glitch``
+   * - N5
+     - The thresholds were swept at ss only, and the section did not say how they serve ff. Taken as a fraction of
+       the supply, a clock pin's 0.736 V at ss (46%) would allow 0.90 V at ff, where the pin switches at 0.752 V.
+     - minor
+     - Thresholds are kept in volts from the sweep at ss and serve both corners, since the same pins switch at
+       equal or higher input levels at ff.
+     - ``make glitch``
+   * - N6
+     - Currents were under-counted at the partition's edge. The partition's walk saw 6.8 fF on ``term_out[0]``,
+       where the top adds 42.6 fF of wire (24.5 fF of it coupling) and a clkbuf_4 pin. At the top, a partition input
+       pin counted its internal coupling once (19.5 fF of the 94.9 fF on ``clk``), and a net driven from a port had no
+       driver slew.
+     - minor
+     - The partition loads each output pin with the largest top net on it over both tops and the four instances,
+       a top adds the partition's coupling at each input pin once more, and a port's net takes the slew of the
+       constraints' driving cell.
+     - ``make wire-current``

@@ -1620,6 +1620,137 @@ a hole of about 0.18 um2 in a tree net's met4 between its M4M5 via and a met4 jo
 column, and sign-off's DRC failed it. The tops now read a run-time copy of the technology LEF that gives met3 and
 met4 that area, so that the router keeps to it. The partition keeps the kit's LEF, and its layout is unchanged.
 
+Release 3.2
+-----------
+
+Release 3.2 judges crosstalk and the current in every signal and clock wire, at each level, and mends what the
+judgement finds. Three analyses join ``make signoff`` as the project's own checks: crosstalk on timing, glitches on
+the clock, reset and latch-enable nets, and electromigration of signal and clock wires and their vias. Each runs on
+the partition and on both tops from the routed DEF and the parasitics that ``make check-parasitics`` extracts as
+sign-off does, with the coupling capacitances kept (slow rules for ss, fast rules for ff).
+
+Crosstalk on timing
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off and the flat run count each coupling capacitance once, as if it were grounded. An aggressor that switches
+against its victim while the victim switches adds charge through that capacitance, and one that switches with it
+pulls the victim along. Counting the coupling twice on the late side and not at all on the early side is the usual
+rule, but it is not a bound where the aggressor is faster than the victim (review N1): a partition net driven by a
+buf_2 (25 fF to ground, 20 fF of coupling) reached its receiver's output 0.10 ns later in ngspice than with the
+coupling counted twice, and 0.08 ns earlier than with it left out. We therefore count a coupling three times on
+the late side and take it off the victim's grounded capacitance once on the early side (minus one times), which
+covered both simulated cases. The timing tool reads no negative capacitance, so the early file takes each net's
+in-window coupling off its grounded capacitance, spread over its nodes by their share of it and never below zero;
+where a net's coupling exceeds its grounded capacitance the remainder is not taken off, and the report counts those
+nets. Each side of a check is taken at its own worst: launch clock and data late and capture clock early for setup,
+the reverse for hold. The derates (5% OCV, 10% on the SRAMs) and the 300 ps and 50 ps of uncertainty stay as the
+constraints give them, and crosstalk is added to them.
+
+Aggressors are left out only by these rules:
+
+- A net that case analysis holds constant in the mode (``scan_en`` and ``test_mode`` and what they alone drive) does
+  not switch and counts once, as in sign-off.
+- An aggressor counts three times or minus once only where it can switch while its victim does. Each net's
+  switching window runs from its earliest arrival at its driver, less the whole ramp there, to its latest arrival
+  at its loads plus the whole ramp. The whole ramp is the library's 20 to 80% slew divided by 0.6, since a window
+  opened at the 50% point misses the first part of the ramp (review N2). The windows are taken from a bound in
+  which every coupling counts at its worst, whose windows are the widest, so no iteration is needed. A clock net has
+  a window at each edge of its clock. Windows of one clock are compared modulo its period. Nets of different clocks
+  always overlap, since ``clk`` and ``ring_clk`` (``scan_clk`` and ``ring_clk`` in ``shift``) are asynchronous,
+  and so does a net timed from more than one clock or from none, or whose window spans a period. Every other
+  coupling counts once.
+
+The timing tool takes the common clock path's late and early difference out of each check, crosstalk included.
+That is right for hold, where launch and capture are one edge. For setup the two edges can meet different
+aggressors, so the credit can include the common path's crosstalk. We bound that share by the largest growth of
+any clock pin's late-to-early difference from the nominal run to the windowed one, and judge setup slack against
+it in place of zero.
+
+The runs are those of the flat timing report (both tops with the partition's netlist under each instance) and of
+each level alone (the partition alone, and each top with the partition's timing views), in ``func`` and
+``shift`` at ss and ff. Each reports worst setup and hold with crosstalk beside those without, by class of path,
+and the worst flip-flop endpoint apart from the lockup latches. In the flat runs the clock figures are taken again
+under crosstalk, with the early derate set equal to the late one, as the clock check measures them: each clock
+pin's late arrival (couplings twice) and early arrival (couplings out of the windows left out), the trunk up to the
+tree's root removed as common to all pins. Skew is the latest late arrival less the earliest early one, and the
+same for the partition taps; a port register counts the larger of its late and early offsets from its level's mean
+nominal arrival. The targets are those of the specification (insertion 7.0 ns, skew 0.7 ns, taps 100 ps, port
+registers 0.4 ns at the top and 0.25 ns in the partition), and 3.1's 0.5 ns of skew at ss is reported beside them.
+The delta delay of each partition tap and of each top tap's sinks is reported too.
+
+Glitches
+~~~~~~~~
+
+A glitch matters where a net must hold its level. The victims are every net of both clock networks in each mode
+(from the clock ports through buffers, clock gates and lockup-latch enables to every flip-flop, latch and SRAM
+clock pin), every net in the fan-in of an asynchronous reset pin (the reset ports, the synchronizers and their
+test-mode bypass cells, ``cfg_rst_n``), and every latch enable. Every net coupled to a victim is an aggressor at
+its fastest transition, all switching the same way at once, except the nets held constant in the mode.
+
+The peak on a victim held by its driver is bounded, per aggressor a, by
+
+   Vdd * (R_h * Cc_a / t_a) * (1 - exp(-t_a / (R_h * C_v)))
+
+summed over the aggressors and capped at the charge-sharing bound Vdd * sum(Cc_a) / C_v. Cc_a is the coupling to
+the aggressor, C_v the victim's whole capacitance, t_a the aggressor's slew as the library measures it, taken as the
+whole ramp (a shorter ramp gives a higher peak), and R_h the holding resistance of the victim's driver, the slope of
+its output delay against load in its library table at that corner, the weaker of rise and fall, plus the net's
+whole wire resistance, since the coupling can sit at the far end of the wire (review N4: a reset net whose coupling
+lay behind 732 ohm of wire peaked 0.05 V above the bound with the driver alone).
+
+The threshold of each receiving pin is found at ss (1.60 V, 100 C) by a DC sweep in ngspice of the kit's cell
+netlist, read in place, with the cell's other inputs at the values that pass the pin: the input level at which the
+node that the pin's first stage drives has moved by 10% of the supply, from either rail. The thresholds are kept in
+volts and serve both corners, since at ff (1.95 V, -40 C) the same pins switch at equal or higher input levels
+(review N5: a flip-flop's clock pin at 0.736 V at ss and 0.752 V at ff), while a fraction of the supply would allow
+0.90 V there. The SRAM's clock and
+control pins have no cell netlist in the kit, so they take the lowest threshold of the standard cells that receive
+a victim, which is stated as a stand-in. Each victim is judged at both corners, held low and held high, against
+every pin it reaches, with its largest aggressors in the report.
+
+Electromigration
+~~~~~~~~~~~~~~~~
+
+Every routed signal and clock wire and every via at each level is judged against the technology LEF's limits: RMS
+current per micrometre of width on wires, average current per micrometre on wires, and average current per cut on
+vias. The current in a wire segment comes from the capacitance downstream of it, seen from the net's driver: its
+loads' pin capacitance and its share of the net's extracted wire capacitance by routed length, with the coupling
+counted twice, since a neighbour switching the other way doubles the charge. A transition carries Q = C V (1.60 V at
+ss, 1.95 V at ff) in a triangular pulse as long as the driver's fastest 20 to 80% slew at that same load, timed
+with the coupling counted twice (review N3: the slew at the timing load made the pulse too short for its charge and
+failed 638 sound capture-bus stages), and a net with n transitions in a period T then has
+
+   I_rms = Q * sqrt(4 n / (3 t T)),   I_avg = Q n / T
+
+where the average counts both directions as one, which bounds the DC limit from above. Clock nets make two
+transitions a cycle of their clock (``clk`` 8.0 ns, ``ring_clk`` 40 ns). Data nets make one a cycle of the clock
+that launches them, the most that a register's output can make, and no workload activity is read. At the
+partition's edge each level sees the other's wire (review N6): the partition loads each output pin with the largest
+top net on it over both tops and the four instances, and a top adds the partition's own coupling at each input pin
+once more to the pin's capacitance. A net driven from a port takes the slew of the constraints' driving cell.
+
+The LEF gives its limits at a junction temperature of 90 C, and the slow corner is at 100 C. We scale the limits
+at ss by Black's equation from 90 C to 100 C, with an activation energy of 0.9 eV and a current exponent of 2,
+which gives 0.680. The fast corner (-40 C) takes the LEF's values as they are. The report gives the worst wire
+and via of each class (tree trunk and feeds, clock leaves, capture bus, data, scan, reset) with its margin.
+
+Where the checks run
+~~~~~~~~~~~~~~~~~~~~
+
+========================  ==============================================================  ==========================
+Check                     Computed by                                                     In ``make signoff``
+========================  ==============================================================  ==========================
+``make crosstalk``        the layout tool's timer, two sessions a run, and a script that  after the flat timing runs
+                          writes the windowed parasitics
+``make glitch``           a timing session per level for slews and drivers, ngspice for   with the own checks
+                          the thresholds, a script for the peaks
+``make wire-current``     a timing session per level and corner for slews, a script that  with the own checks
+                          walks each net's routed wires from the DEF
+========================  ==============================================================  ==========================
+
+Each prints its worst items and fails where it cannot run or read its input, and each has a case that shows it
+failing on a bad input (``make crosstalk-case``, ``make glitch-case``, ``make wire-current-case``).
+
 Verification
 ------------
 
