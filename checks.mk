@@ -24,7 +24,7 @@ ROUTED_STAGES ?= 8_route 9_final
 checks:
 	@status=0; \
 	for targets in check-floorplan check-scan check-reset "check-clocks check-flat" check-hold-buffers power-current check-gatesim check-bench-lists \
-		tree-layers "tree-coupling tree-coupling-case" bus-repeaters; do \
+		tree-layers "tree-coupling tree-coupling-case" bus-repeaters "wire-current wire-current-case"; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $$targets || status=1; \
 	done; \
 	exit $$status
@@ -841,3 +841,71 @@ tree-coupling-page:
 			--after-name "$(TREE_COUPLING_AFTER_NAME)" || exit 1; \
 	done; } > $(TREE_COUPLING_PAGE).new && mv $(TREE_COUPLING_PAGE).new $(TREE_COUPLING_PAGE)
 	@echo "tree-coupling-page: wrote $(TREE_COUPLING_PAGE)"
+
+.PHONY: wire-current wire-current-case
+
+# WIRE CURRENT
+# Every routed signal and clock wire and every via of each level against the technology LEF's RMS and average
+# current limits at ss and ff in the functional and shift modes, from the final DEF, the parasitics that make
+# check-parasitics leaves (coupling kept) and a timing session of the level in each mode and corner. The partition
+# is judged on the kit's technology LEF, each top on the copy that it was routed with. Each level's report goes to
+# WIRE_CURRENT/LEVEL.txt and every item over its limit to WIRE_CURRENT/LEVEL_over.txt.
+WIRE_CURRENT := $(CHECKS)/wire_current
+wire_current_tech = $(if $(filter $(TOPS),$(1)),$(TOP_TECH_LEF),$(firstword $(LEVEL_LEFS)))
+wire_current_lefs = $(wordlist 2,$(words $(LEVEL_LEFS)),$(LEVEL_LEFS)) \
+	$(if $(filter $(TOPS),$(1)),$(filter %.lef,$(call kit_views,$(sram_$(1))) $(GROUP_VIEWS)))
+# The extractions of level $(1) by corner, each prefixed with $(2)
+wire_current_spefs = $(2)ss_100C_1v60=$(CHECKS)/level/$(1)_max.spef $(2)ff_n40C_1v95=$(CHECKS)/level/$(1)_min.spef
+# A top also reads the partition's extraction for its input pins, and the partition reads each top for the nets on
+# its output pins
+wire_current_views = \
+	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,--group-lib $(corner)=$(BUILD)/trg_group/trg_group_$(corner).lib) \
+	$(if $(filter $(TOPS),$(1)),--tree --sram-lib $(BUILD)/kit/$(sram_$(1)).lib \
+		$(addprefix --group-spef ,$(call wire_current_spefs,trg_group)), \
+	$(foreach top,$(TOPS),--top $(top) --top-netlist $(top)=$(CHECKS)/level/$(top).v \
+		--top-sram-lib $(top)=$(BUILD)/kit/$(sram_$(top)).lib \
+		$(addprefix --top-spef ,$(call wire_current_spefs,$(top),$(top):))))
+
+# The judgement of one level: $(1) level, $(2) its DEF, $(3) folder of its report and sessions
+wire_current_run = LAYOUT="$(LAYOUT)" $(PYTHON) scripts/wire_current.py --build $(BUILD) --level $(1) --def $(2) \
+	--tech-lef $(call wire_current_tech,$(1)) $(addprefix --lef ,$(call wire_current_lefs,$(1))) \
+	--netlist $(CHECKS)/level/$(1).v $(addprefix --spef ,$(call wire_current_spefs,$(1))) \
+	$(call wire_current_views,$(1)) --work $(3)/sessions \
+	--table $(3)/$(1).txt --over $(3)/$(1)_over.txt --threads $(THREADS) --time-limit $(CHECK_TIME_LIMIT)
+
+wire-current:
+	@mkdir -p $(WIRE_CURRENT)
+	@status=0; \
+	$(foreach level,$(LEVELS),$(call wire_current_run,$(level),$(BUILD)/$(level)/9_final.def,$(WIRE_CURRENT)) \
+		> $(WIRE_CURRENT)/$(level).log 2>&1 || status=1; \
+		cat $(WIRE_CURRENT)/$(level).log;) \
+	if [ $$status -eq 0 ]; then echo "wire-current: PASS"; else echo "wire-current: FAIL"; fi; \
+	exit $$status
+
+# The check must fail on a copy of the top's final DEF whose widest tree wire, in the tree net nearest the clock
+# port and nearest that net's driver, is narrowed, and whose via arrays at that wire's ends keep one cut. Every tree
+# wire of release 3.1 already runs at its layer's minimum width on single-cut vias, and the trunk's met5 would carry
+# its current even at met1's width, so the wire is narrowed to WIRE_CURRENT_CASE_WIDTH (um).
+WIRE_CURRENT_CASE := $(WIRE_CURRENT)/case
+WIRE_CURRENT_CASE_WIDTH ?= 0.01
+wire-current-case:
+	@rm -rf $(WIRE_CURRENT_CASE)
+	@mkdir -p $(WIRE_CURRENT_CASE)
+	@$(PYTHON) tests/cases/wire_current_narrowed.py --build $(BUILD) --level marina_trg --width $(WIRE_CURRENT_CASE_WIDTH) \
+		$(BUILD)/marina_trg/9_final.def $(WIRE_CURRENT_CASE)/9_final.def > $(WIRE_CURRENT_CASE)/narrowed.txt \
+		|| { echo "wire-current-case: FAIL, no narrowed copy made"; exit 1; }
+	@if cmp -s $(BUILD)/marina_trg/9_final.def $(WIRE_CURRENT_CASE)/9_final.def; then \
+		echo "wire-current-case: FAIL, the case changed nothing in the DEF"; exit 1; fi
+	@read net layer width x y before cuts < $(WIRE_CURRENT_CASE)/narrowed.txt; \
+	echo "wire-current-case: $$net's $$layer wire at ($$x, $$y) narrowed from $$before to $$width um, $$cuts via array(s) cut"; \
+	$(call wire_current_run,marina_trg,$(WIRE_CURRENT_CASE)/9_final.def,$(WIRE_CURRENT_CASE)) \
+		> $(WIRE_CURRENT_CASE)/check.log 2>&1; \
+	status=$$?; \
+	pattern="^FAIL wire-current marina_trg [^ ]* [^ ]* tree: $$net wire $$layer $$width um at "; \
+	grep "$$pattern" $(WIRE_CURRENT_CASE)/marina_trg_over.txt; \
+	if [ $$status -eq 1 ] && grep -q "$$pattern" $(WIRE_CURRENT_CASE)/marina_trg_over.txt; then \
+		echo "wire-current-case: PASS, the check failed on $$net's narrowed $$layer wire"; \
+	else \
+		echo "wire-current-case: FAIL, the check ended with $$status"; \
+		exit 1; \
+	fi
