@@ -321,6 +321,49 @@ def def_vias(text, design, library):
     return vias
 
 
+def via_pads(text, design, library, vias):
+    """Each via's metal shapes as (layer, rect) in um about its place, None for a generated via that ORIGIN or
+    OFFSET moves"""
+    kinds = library.layers["kind"]
+    moved = set()
+    body = re.search(r"^\s*VIAS\s+\d+\s*;(.*?)^\s*END\s+VIAS\b", text, re.M | re.S)
+    if body:
+        for statement in body.group(1).split(";"):
+            words = statement.split()
+            if len(words) > 1 and words[0] == "-" and "VIARULE" in words and {"ORIGIN", "OFFSET"} & set(words):
+                moved.add(words[1])
+    pads = {}
+    for name in vias:
+        if name in moved:
+            pads[name] = None
+            continue
+        shapes = design.vias[name] if name in design.vias else library.vias[name]
+        pads[name] = [(layer, rect) for layer, rect in shapes if kinds.get(layer) == "ROUTING"]
+    return pads
+
+
+def pad_width(start, end, rects):
+    """The narrowest width across a wire piece of the union of the pads that cover it, each pad crossing its centre
+    line, or 0 where part of its length is bare"""
+    if start[1] == end[1]:
+        along, across, line = 0, 1, start[1]
+    else:
+        along, across, line = 1, 0, start[0]
+    low, high = sorted((start[along], end[along]))
+    spans = [(rect[along], rect[along + 2], rect[across], rect[across + 2]) for rect in rects
+             if rect[across] <= line <= rect[across + 2] and rect[along] < high and rect[along + 2] > low]
+    if not spans:
+        return 0
+    marks = sorted({low, high} | {value for span in spans for value in span[:2] if low < value < high})
+    narrowest = math.inf
+    for a, b in zip(marks, marks[1:]):
+        covering = [span for span in spans if span[0] <= a and span[1] >= b]
+        if not covering:
+            return 0
+        narrowest = min(narrowest, max(span[3] for span in covering) - min(span[2] for span in covering))
+    return narrowest
+
+
 def rule_widths(text, units):
     rules = {}
     body = re.search(r"^\s*NONDEFAULTRULES\s+\d+\s*;(.*?)^\s*END\s+NONDEFAULTRULES\b", text, re.M | re.S)
@@ -556,14 +599,26 @@ def downstream(count, edges, node_load, root):
     return result, order, cut
 
 
-def net_graph(name, pins, wires, placed, vias, design, components):
+def net_graph(name, pins, wires, placed, vias, pads, design, components):
     """A net's wire pieces, vias and pins as edges between numbered nodes: (node, node, length, kind, layer, width
-    or cuts, place). Each pin is a node of its own, joined to every point of the routing that lies on its shapes."""
+    or cuts, place, drawn width). Each pin is a node of its own, joined to every point of the routing that lies on
+    its shapes."""
     points = [(layer, *start) for layer, start, _, _ in wires] + [(layer, *end) for layer, _, end, _ in wires]
     for via, x, y in placed:
         _, _, bottom, top = vias[via]
         points += [(bottom, x, y), (top, x, y)]
     pieces = split_at_points(wires, points)
+
+    # Via pads in database units
+    pad_rects = {}
+    for via, x, y in placed:
+        if pads[via] is None:
+            raise WireError(f"net {name}: via {via} is moved by ORIGIN or OFFSET, which this check does not read")
+        for layer, rect in pads[via]:
+            pad_rects.setdefault(layer, []).append((x + round(rect[0] * design.units),
+                                                    y + round(rect[1] * design.units),
+                                                    x + round(rect[2] * design.units),
+                                                    y + round(rect[3] * design.units)))
     index = {}
 
     def node(key):
@@ -574,10 +629,12 @@ def net_graph(name, pins, wires, placed, vias, design, components):
     edges = []
     for layer, start, end, width in pieces:
         length = (abs(end[0] - start[0]) + abs(end[1] - start[1])) / design.units
-        edges.append((node((layer, *start)), node((layer, *end)), length, "wire", layer, width, start))
+        covered = pad_width(start, end, pad_rects.get(layer, ())) / design.units
+        edges.append((node((layer, *start)), node((layer, *end)), length, "wire", layer, max(width, covered), start,
+                      width))
     for via, x, y in placed:
         cut, cuts, bottom, top = vias[via]
-        edges.append((node((bottom, x, y)), node((top, x, y)), 0.0, "via", cut, cuts, (x, y)))
+        edges.append((node((bottom, x, y)), node((top, x, y)), 0.0, "via", cut, cuts, (x, y), None))
     on_layer = {}
     for layer, x, y in list(index):
         on_layer.setdefault(layer, []).append((x / design.units, y / design.units, index[(layer, x, y)]))
@@ -595,7 +652,7 @@ def net_graph(name, pins, wires, placed, vias, design, components):
         for layer, (x1, y1, x2, y2) in shapes:
             for x, y, other in on_layer.get(layer, ()):
                 if x1 - PIN_REACH <= x <= x2 + PIN_REACH and y1 - PIN_REACH <= y <= y2 + PIN_REACH:
-                    edges.append((pin_node, other, 0.0, "pin", layer, 0, None))
+                    edges.append((pin_node, other, 0.0, "pin", layer, 0, None, None))
                     touched = True
         if touched:
             continue
@@ -608,7 +665,7 @@ def net_graph(name, pins, wires, placed, vias, design, components):
                 if shape_layer == layer and layout.overlap(box, rect):
                     middle = ((rect[0] + rect[2]) / 2 * design.units, (rect[1] + rect[3]) / 2 * design.units)
                     near = min((start, end), key=lambda point: abs(point[0] - middle[0]) + abs(point[1] - middle[1]))
-                    edges.append((pin_node, index[(layer, *near)], 0.0, "pin", layer, 0, None))
+                    edges.append((pin_node, index[(layer, *near)], 0.0, "pin", layer, 0, None, None))
                     touched = True
         if not touched:
             raise WireError(f"pin {full} of net {name} meets none of the net's routing")
@@ -720,6 +777,8 @@ def net_classes(design, library, nets, tree, records, latch_cells):
 def shape(item):
     if item["kind"] == "via":
         return f"{item['layer']} {item['size']} cut{'s' if item['size'] > 1 else ''}"
+    if item["size"] > item["drawn"]:
+        return f"{item['layer']} {item['size']:.3f} um of via pads"
     return f"{item['layer']} {item['size']:.3f} um"
 
 
@@ -814,7 +873,9 @@ def main():
              "method: each output port of the partition also drives the largest top net on it over the tops and "
              "instances (grounded + 2 x coupling + the top's load pins); each partition input pin of a top also "
              "carries the partition's own coupling on the net behind it, in charge and slew",
-             "method: patches (RECT) are metal beside the path and carry no current of their own; pins are not judged",
+             "method: a wire piece that the via pads of its own net cover over its whole length takes the "
+             "narrowest width of their union across it where that is wider than drawn; patches (RECT) are metal "
+             "beside the path and carry no current of their own; pins are not judged",
              f"method: limits at {LIMIT_TEMPERATURE:g} C, scaled to ss_100C_1v60 by Black's equation "
              f"(Ea {ACTIVATION_ENERGY} eV, n {CURRENT_EXPONENT:g}), factor {factor:.3f}; ff_n40C_1v95 takes them "
              f"unscaled"]
@@ -865,6 +926,7 @@ def main():
         if arguments.tree and not tree:
             raise WireError(f"{arguments.design} has no net of a scripted clock tree")
         vias = def_vias(text, design, library)
+        pads = via_pads(text, design, library, vias)
         rules = rule_widths(text, design.units)
         rule_of = {}
         for match in re.finditer(r"^\s*-\s+(\S+)[^;]*?\+\s*NONDEFAULTRULE\s+(\S+)", net_section, re.M):
@@ -977,6 +1039,7 @@ def main():
               for name in CLASSES}
     unjudged_layers = {}
     patches = 0
+    padded = {}
     for name, (pins, routes) in nets.items():
         key = plain(name)
         # A net's own check stops at its first fault, and the others go on
@@ -1011,7 +1074,7 @@ def main():
                 if layer not in limits or limits[layer].get("missing"):
                     unjudged_layers.setdefault(layer, set()).add(name)
 
-            node_count, edges, pin_nodes = net_graph(name, pins, wires, placed, vias, design, components)
+            node_count, edges, pin_nodes = net_graph(name, pins, wires, placed, vias, pads, design, components)
             load_caps = [record["loads"] for record in net_records]
             driver = net_records[0]["driver"]
             if driver not in pin_nodes:
@@ -1049,6 +1112,10 @@ def main():
         except (WireError, layout.LayoutError, KeyError, ValueError) as error:
             failures.append(f"FAIL wire-current {level}: cannot judge: {error}")
             continue
+
+        for edge in edges:
+            if edge[3] == "wire" and edge[5] > edge[7]:
+                padded[edge[4]] = padded.get(edge[4], 0) + 1
 
         # Currents
         net_class = classes[name]
@@ -1103,7 +1170,7 @@ def main():
                     place = (mode, corner, net_class, edge[3], measure)
                     if margin >= 1 and place in worst and worst[place]["margin"] <= margin:
                         continue
-                    item = {"net": name, "kind": edge[3], "layer": layer, "size": edge[5],
+                    item = {"net": name, "kind": edge[3], "layer": layer, "size": edge[5], "drawn": edge[7],
                             "x": edge[6][0] / design.units, "y": edge[6][1] / design.units,
                             "current": current, "limit": bounds[measure], "margin": margin, "cell": record["cell"],
                             "slew": record["slew"], "charge": capacitance}
@@ -1120,6 +1187,8 @@ def main():
                         f"{len(names)} net(s) routed on it are not judged, such as {sorted(names)[0]}")
 
     # REPORT
+    lines.append(f"{sum(padded.values())} wire pieces judged at the width of the via pads that cover them "
+                 f"({', '.join(f'{layer} {count}' for layer, count in sorted(padded.items())) or 'none'})")
     lines.append(f"{sum(1 for c in classes.values() if c == 'tree')} tree nets; {patches} patches left out; "
                  f"{looped} wires and vias on loops, each judged with all that lies beyond its loop")
     lines.append("")
