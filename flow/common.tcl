@@ -1008,8 +1008,39 @@ proc crossing_held {report held} {
 # from the global route up below the held layer, with the held nets' rows kept back whole. Such nets ran off the
 # tracks of met5 beside the capture bus over the macros, and routed again on met5 came back there (run 24). The
 # scripted tree's runs are laid on their rows first (lay_tree_runs).
+# WIDE PIN WIRES
+# The strongest drivers' nets keep double width on met1 and met2, where the whole charge of a long load passes
+# through the piece at the driver's pin. At minimum width that piece carried up to 1.16 times its RMS current limit
+# at ff (capture-bus repeaters, the repairs' largest buffers, two tree inverters; plan, Release 3.2). A net that
+# has a rule of its own keeps it.
+proc widen_strong_nets {} {
+    global strong_driver_masters
+    if {![info exists strong_driver_masters]} {
+        return
+    }
+    set block [ord::get_db_block]
+    if {[$block findNonDefaultRule strong_driver] eq "NULL"} {
+        create_ndr -name strong_driver -width {met1:met2 *2}
+    }
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [regexp $strong_driver_masters [[[$iterm getInst] getMaster] getName]]} {
+                assign_ndr -ndr strong_driver -net [$net getName]
+                incr count
+                break
+            }
+        }
+    }
+    puts "wide pin wires: $count nets of strong drivers"
+}
+
 proc route_in_detail {report} {
     global detailed_route_options reroute_options signal_layers clock_tree_layers
+    widen_strong_nets
     set corridors [held_corridors]
     set held [dict keys $corridors]
     set first [concat $held [lmap net [clock_tree_nets] { $net getName }]]
