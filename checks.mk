@@ -24,7 +24,8 @@ ROUTED_STAGES ?= 8_route 9_final
 checks:
 	@status=0; \
 	for targets in check-floorplan check-scan check-reset "check-clocks check-flat" check-hold-buffers power-current check-gatesim check-bench-lists \
-		tree-layers "tree-coupling tree-coupling-case" bus-repeaters "wire-current wire-current-case"; do \
+		tree-layers "tree-coupling tree-coupling-case" bus-repeaters "wire-current wire-current-case" \
+		"crosstalk crosstalk-case"; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $$targets || status=1; \
 	done; \
 	exit $$status
@@ -907,5 +908,147 @@ wire-current-case:
 		echo "wire-current-case: PASS, the check failed on $$net's narrowed $$layer wire"; \
 	else \
 		echo "wire-current-case: FAIL, the check ended with $$status"; \
+		exit 1; \
+	fi
+
+# CROSSTALK ON TIMING
+# Each flat run of the flat timing report and each level alone of the level slack, in each mode and corner, timed
+# three times: as sign-off counts its couplings, with every coupling at its worst on each side (the bound), and with
+# only the couplings whose aggressor can switch while its victim does (windowed). Each run has a folder under
+# CROSSTALK, flat_TOP/MODE_CORNER for a flat run and LEVEL/MODE_CORNER for a level alone. The inputs are read as
+# check-parasitics and check-flat-timing left them, and no stage is rebuilt. Scopes run side by side in
+# CROSSTALK_JOBS sessions that share THREADS between them.
+.PHONY: crosstalk crosstalk-case crosstalk-sessions
+CROSSTALK := $(CHECKS)/crosstalk
+CROSSTALK_SCOPES ?= $(addprefix flat_,$(TOPS)) $(LEVELS)
+CROSSTALK_RUNS ?= $(FLAT_RUNS)
+CROSSTALK_PARASITICS ?= $(CHECKS)/level
+CROSSTALK_JOBS ?= 2
+CROSSTALK_THREADS := $(shell echo $$(( $(THREADS) / $(CROSSTALK_JOBS) > 0 ? $(THREADS) / $(CROSSTALK_JOBS) : 1 )))
+CROSSTALK_KEEP_PARASITICS ?= 0
+CROSSTALK_REPORT ?= $(CROSSTALK)/report.txt
+CROSSTALK_GROUPS := u_group0 u_group1 u_group2 u_group3
+
+# One session: $(1) its environment, where @PASS@ stands for the pass, $(2) the session script, $(3) the run's folder,
+# $(4) the pass
+crosstalk_session = if [ -z "$$failed" ]; then \
+	env $(subst @PASS@,$(4),$(1)) DATA=$(3)/$(4).txt CROSSTALK_DATA=$(3)/$(4).crosstalk.txt \
+		timeout $(CHECK_TIME_LIMIT) $(LAYOUT) $(2) > $(3)/$(4).log 2>&1; \
+	code=$$?; echo $$code > $(3)/$(4).status; [ $$code -eq 0 ] || failed=$(4); \
+fi;
+
+# One filter of the parasitics: $(1) its inputs, $(2) the run's folder, $(3) the pass, $(4) the session it reads
+crosstalk_filter = if [ -z "$$failed" ]; then \
+	timeout $(CHECK_TIME_LIMIT) $(PYTHON) scripts/crosstalk_windows.py --pass $(3) $(1) --session $(2)/$(4).crosstalk.txt \
+		--out $(2)/$(3) > $(2)/$(3)_filter.log 2>&1; \
+	code=$$?; echo $$code > $(2)/$(3)_filter.status; [ $$code -eq 0 ] || failed=$(3)_filter; \
+fi;
+
+# The three sessions of one run: $(1) the session script, $(2) its environment, $(3) the filter's inputs, $(4) the
+# environment of the late and early parasitics, $(5) the run's folder, $(6) the environment of the clock records
+define crosstalk_passes
+folder=$(strip $(5)); \
+rm -rf $$folder; mkdir -p $$folder; failed=; \
+$(call crosstalk_session,$(2) $(6),$(1),$$folder,nominal) \
+$(call crosstalk_filter,$(3),$$folder,bound,nominal) \
+$(call crosstalk_session,$(2) $(4) CROSSTALK_PINS=all,$(1),$$folder,bound) \
+$(call crosstalk_filter,$(3),$$folder,windowed,bound) \
+$(call crosstalk_session,$(2) $(4) $(6) CROSSTALK_STAGES=1 NOMINAL_RECORDS=$$folder/nominal.crosstalk.txt,$(1),$$folder,windowed) \
+[ -z "$$failed" ] || echo "the $$failed step ended with $$(cat $$folder/$$failed.status), log in $$folder/$$failed.log"; \
+[ "$(CROSSTALK_KEEP_PARASITICS)" = 1 ] || rm -rf $$folder/bound/late $$folder/bound/early $$folder/windowed/late \
+	$$folder/windowed/early;
+endef
+
+# The runs of one top with the partition's netlist under each instance: $(1) top, $(2) the folder of the scopes,
+# $(3) the folder of the parasitics, $(4) the runs
+define crosstalk_flat
+for run in $(4); do \
+	mode=$${run%%_*}; \
+	corner=$${run#*_}; \
+	case $$corner in ss*) bound=max;; *) bound=min;; esac; \
+	echo "crosstalk of $(1) flat in $$mode at $$corner"; \
+	$(call crosstalk_passes,scripts/flat_timing.tcl,\
+		LEVEL=$(1) MODE=$$mode CORNER=$$corner THREADS=$(THREADS) BUILD_ROOT=$(BUILD) \
+		SRAM_LIB=$(BUILD)/kit/$(sram_$(1)).lib CONSTRAINTS=$(FLAT_CONSTRAINTS) GROUP_NETLIST=$(FLAT_GROUP_NETLIST) \
+		TOP_NETLIST=$(call flat_top_netlist,$(1)) GROUP_SPEF=$(3)/trg_group_$$bound.spef \
+		TOP_SPEF=$(3)/$(1)_$$bound.spef CLASS_DATA=$(2)/flat_$(1)/$$run/@PASS@.classes.txt,\
+		--level $(1)=$(3)/$(1)_$$bound.spef \
+		$(foreach group,$(CROSSTALK_GROUPS),--instance $(group)=$(3)/trg_group_$$bound.spef),\
+		SPEF_LATE=$(2)/flat_$(1)/$$run/@PASS@/late SPEF_EARLY=$(2)/flat_$(1)/$$run/@PASS@/early,\
+		$(2)/flat_$(1)/$$run,CROSSTALK_CLOCKS=1) \
+done;
+endef
+
+# The runs of one level alone: $(1) level, $(2) the folder of the scopes, $(3) the folder of the parasitics, $(4) the
+# runs
+define crosstalk_level
+for run in $(4); do \
+	mode=$${run%%_*}; \
+	corner=$${run#*_}; \
+	case $$corner in ss*) bound=max;; *) bound=min;; esac; \
+	echo "crosstalk of $(1) alone in $$mode at $$corner"; \
+	$(call crosstalk_passes,scripts/level_timing.tcl,\
+		LEVEL=$(1) MODE=$$mode CORNER=$$corner THREADS=$(THREADS) BUILD_ROOT=$(BUILD) \
+		NETLIST=$(CHECKS)/level/$(1).v SPEF=$(3)/$(1)_$$bound.spef \
+		GROUP_LIB=$(BUILD)/trg_group/trg_group_$$corner.lib $(if $(sram_$(1)),SRAM_LIB=$(BUILD)/kit/$(sram_$(1)).lib) \
+		CONSTRAINTS=$(LEVEL_CONSTRAINTS),\
+		--level $(1)=$(3)/$(1)_$$bound.spef,\
+		SPEF_LATE=$(2)/$(1)/$$run/@PASS@/late/$(1).spef SPEF_EARLY=$(2)/$(1)/$$run/@PASS@/early/$(1).spef,\
+		$(2)/$(1)/$$run,) \
+done;
+endef
+
+# Scopes go round the lanes in turn, and each lane runs its scopes one after another
+crosstalk_lane = $(foreach number,$(shell seq $(1) $(CROSSTALK_JOBS) $(words $(CROSSTALK_SCOPES))),$(word $(number),$(CROSSTALK_SCOPES)))
+crosstalk_scope = $(if $(filter flat_%,$(1)),$(call crosstalk_flat,$(patsubst flat_%,%,$(1)),$(2),$(3),$(4)),$(call crosstalk_level,$(1),$(2),$(3),$(4)))
+
+crosstalk-sessions: THREADS = $(CROSSTALK_THREADS)
+crosstalk-sessions:
+	@mkdir -p $(CROSSTALK)
+	@$(foreach lane,$(shell seq 1 $(CROSSTALK_JOBS)),( true; $(foreach scope,$(call crosstalk_lane,$(lane)),$(call crosstalk_scope,$(scope),$(CROSSTALK),$(CROSSTALK_PARASITICS),$(CROSSTALK_RUNS))) ) \
+		> $(CROSSTALK)/lane_$(lane).log 2>&1 &) \
+	wait; \
+	cat $(foreach lane,$(shell seq 1 $(CROSSTALK_JOBS)),$(CROSSTALK)/lane_$(lane).log)
+
+crosstalk: crosstalk-sessions
+	@$(PYTHON) scripts/crosstalk_report.py --root $(CROSSTALK) --scopes "$(CROSSTALK_SCOPES)" --runs "$(CROSSTALK_RUNS)" \
+		--levels $(CHECKS)/level/levels.json --tops "$(TOPS)" \
+		$(foreach top,$(TOPS),--flat-record $(top)=$(call flat_data,$(top))) --report $(CROSSTALK_REPORT)
+
+# The check must fail on a copy of the partition's fast parasitics in which the net into the flip-flop with the least
+# setup slack of the partition alone in shift at ff gets 0.3 pF of coupling to a net timed from both clocks, naming
+# that flip-flop. The run's setup must pass on the parasitics as they are.
+CROSSTALK_CASE := $(CROSSTALK)/case
+CROSSTALK_CASE_MODE := shift
+CROSSTALK_CASE_CORNER := ff_n40C_1v95
+CROSSTALK_CASE_RUN := $(CROSSTALK_CASE_MODE)_$(CROSSTALK_CASE_CORNER)
+crosstalk_case_label = crosstalk trg_group $(CROSSTALK_CASE_MODE) $(CROSSTALK_CASE_CORNER)
+crosstalk-case:
+	@rm -rf $(CROSSTALK_CASE)
+	@mkdir -p $(CROSSTALK_CASE)/parasitics
+	@$(call crosstalk_level,trg_group,$(CROSSTALK_CASE)/original,$(CHECKS)/level,$(CROSSTALK_CASE_RUN))
+	@$(PYTHON) scripts/crosstalk_report.py --root $(CROSSTALK_CASE)/original --scopes trg_group \
+		--runs $(CROSSTALK_CASE_RUN) --levels $(CHECKS)/level/levels.json --tops "$(TOPS)" \
+		--report $(CROSSTALK_CASE)/original.txt > $(CROSSTALK_CASE)/original.log; \
+	grep '^crosstalk trg_group' $(CROSSTALK_CASE)/original.log; \
+	grep -q '^$(crosstalk_case_label): [A-Z]*, setup PASS ' $(CROSSTALK_CASE)/original.log || \
+		{ echo "crosstalk-case: FAIL, setup does not pass on the parasitics as they are"; exit 1; }
+	@$(PYTHON) tests/cases/crosstalk_coupling.py --run $(CROSSTALK_CASE)/original/trg_group/$(CROSSTALK_CASE_RUN) \
+		$(CHECKS)/level/trg_group_min.spef $(CROSSTALK_CASE)/parasitics/trg_group_min.spef \
+		> $(CROSSTALK_CASE)/coupled.txt || { echo "crosstalk-case: FAIL, no copy made"; exit 1; }
+	@if cmp -s $(CHECKS)/level/trg_group_min.spef $(CROSSTALK_CASE)/parasitics/trg_group_min.spef; then \
+		echo "crosstalk-case: FAIL, the case changed nothing in the parasitics"; exit 1; fi
+	@$(call crosstalk_level,trg_group,$(CROSSTALK_CASE)/coupled,$(CROSSTALK_CASE)/parasitics,$(CROSSTALK_CASE_RUN))
+	@read endpoint victim aggressor slack < $(CROSSTALK_CASE)/coupled.txt; \
+	$(PYTHON) scripts/crosstalk_report.py --root $(CROSSTALK_CASE)/coupled --scopes trg_group --runs $(CROSSTALK_CASE_RUN) \
+		--levels $(CHECKS)/level/levels.json --tops "$(TOPS)" --report $(CROSSTALK_CASE)/report.txt \
+		> $(CROSSTALK_CASE)/report.log; \
+	status=$$?; \
+	grep '^crosstalk' $(CROSSTALK_CASE)/report.log; \
+	if [ $$status -eq 1 ] && grep '^$(crosstalk_case_label): FAIL, setup FAIL ' $(CROSSTALK_CASE)/report.log \
+			| grep -qF " ns at $$endpoint ("; then \
+		echo "crosstalk-case: PASS, the check failed on $$endpoint (windowed setup $$slack ns on the unchanged parasitics), whose net $$victim was coupled to $$aggressor"; \
+	else \
+		echo "crosstalk-case: FAIL, the check ended with $$status"; \
 		exit 1; \
 	fi

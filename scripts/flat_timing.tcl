@@ -13,9 +13,20 @@ read_liberty $::env(SRAM_LIB)
 read_verilog $::env(GROUP_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design marina_trg
-read_spef $::env(TOP_SPEF)
-foreach group $groups {
-    read_spef -path $group $::env(GROUP_SPEF)
+# SPEF_LATE and SPEF_EARLY, where given, are folders of parasitics for the late and the early side, one file for the
+# top (LEVEL.spef) and one for each instance (u_group0.spef and so on)
+if {[info exists ::env(SPEF_LATE)]} {
+    read_spef -max $::env(SPEF_LATE)/$level.spef
+    read_spef -min $::env(SPEF_EARLY)/$level.spef
+    foreach group $groups {
+        read_spef -max -path $group $::env(SPEF_LATE)/$group.spef
+        read_spef -min -path $group $::env(SPEF_EARLY)/$group.spef
+    }
+} else {
+    read_spef $::env(TOP_SPEF)
+    foreach group $groups {
+        read_spef -path $group $::env(GROUP_SPEF)
+    }
 }
 
 # The top's constraints name its ports, and their port budgets count from the mean arrival over the built tree
@@ -323,3 +334,9 @@ dict for {class delays} $found {
 }
 puts $classes done
 close $classes
+
+# CROSSTALK RECORDS
+if {[info exists ::env(CROSSTALK_DATA)]} {
+    set crosstalk_groups $groups
+    source scripts/crosstalk_records.tcl
+}

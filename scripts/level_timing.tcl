@@ -14,7 +14,13 @@ if {$level ne "trg_group"} {
 }
 read_verilog $::env(NETLIST)
 link_design [expr {$level eq "trg_group" ? $level : "marina_trg"}]
-read_spef $::env(SPEF)
+# SPEF_LATE and SPEF_EARLY, where given, are the parasitics of the late and the early side
+if {[info exists ::env(SPEF_LATE)]} {
+    read_spef -max $::env(SPEF_LATE)
+    read_spef -min $::env(SPEF_EARLY)
+} else {
+    read_spef $::env(SPEF)
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS)/${level}_$mode.sdc
@@ -54,3 +60,9 @@ if {$level eq "trg_group"} {
 }
 puts $out done
 close $out
+
+# CROSSTALK RECORDS
+if {[info exists ::env(CROSSTALK_DATA)]} {
+    set crosstalk_groups {}
+    source scripts/crosstalk_records.tcl
+}
