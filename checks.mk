@@ -414,7 +414,8 @@ check-hold-buffers:
 	$(PYTHON) scripts/check_hold_buffers.py --build $(BUILD) --repair-stage $(CLOCK_TREE_STAGE) --levels $(LEVELS)
 
 # PENDING ROWS
-# Each check that takes rows of signoff/pending must fail on a row under which nothing fails
+# Each check that takes rows of signoff/pending must fail on a row under which nothing fails. The crosstalk check
+# judges the runs that make crosstalk left in CROSSTALK, and the wire-current check the partition's final DEF.
 PENDING_CASE := tests/cases/pending_stale_rows
 pending-rows-case:
 	@mkdir -p $(CHECKS)/pending_case
@@ -434,6 +435,17 @@ pending-rows-case:
 		> $(CHECKS)/pending_case/tree_layers.log; \
 	[ $$? -eq 1 ] && grep -q '^FAIL tree-layers marina_trg pending row tree_layers_bus_clearance_marina_trg: nothing fails under it' \
 		$(CHECKS)/pending_case/tree_layers.log || status=1; \
+	$(PYTHON) scripts/crosstalk_report.py --root $(CROSSTALK) --scopes "$(CROSSTALK_SCOPES)" --runs "$(CROSSTALK_RUNS)" \
+		--levels $(CHECKS)/level/levels.json --tops "$(TOPS)" \
+		$(foreach top,$(TOPS),--flat-record $(top)=$(call flat_data,$(top))) --pending $(PENDING_CASE) \
+		--report $(CHECKS)/pending_case/crosstalk.txt > $(CHECKS)/pending_case/crosstalk.log; \
+	[ $$? -eq 1 ] && grep -q '^FAIL pending row crosstalk_insertion: nothing fails under it' \
+		$(CHECKS)/pending_case/crosstalk.log || status=1; \
+	mkdir -p $(CHECKS)/pending_case/wire_current; \
+	$(call wire_current_run,trg_group,$(BUILD)/trg_group/9_final.def,$(CHECKS)/pending_case/wire_current) \
+		--pending $(PENDING_CASE) > $(CHECKS)/pending_case/wire_current.log 2>&1; \
+	[ $$? -eq 1 ] && grep -q '^FAIL wire-current trg_group pending row wire_current_trg_group_data: nothing fails under it' \
+		$(CHECKS)/pending_case/wire_current.log || status=1; \
 	grep -h '^FAIL .*pending row' $(CHECKS)/pending_case/*.log; \
 	if [ $$status -eq 0 ]; then \
 		echo "pending-rows-case: PASS, each check failed on its row under which nothing fails"; \
@@ -850,7 +862,8 @@ tree-coupling-page:
 # current limits at ss and ff in the functional and shift modes, from the final DEF, the parasitics that make
 # check-parasitics leaves (coupling kept) and a timing session of the level in each mode and corner. The partition
 # is judged on the kit's technology LEF, each top on the copy that it was routed with. Each level's report goes to
-# WIRE_CURRENT/LEVEL.txt and every item over its limit to WIRE_CURRENT/LEVEL_over.txt.
+# WIRE_CURRENT/LEVEL.txt and every item over its limit to WIRE_CURRENT/LEVEL_over.txt. Items of one level and class
+# that signoff/pending lists as wire_current_LEVEL_CLASS stay open.
 WIRE_CURRENT := $(CHECKS)/wire_current
 wire_current_tech = $(if $(filter $(TOPS),$(1)),$(TOP_TECH_LEF),$(firstword $(LEVEL_LEFS)))
 wire_current_lefs = $(wordlist 2,$(words $(LEVEL_LEFS)),$(LEVEL_LEFS)) \
@@ -886,7 +899,8 @@ wire-current:
 # The check must fail on a copy of the top's final DEF whose widest tree wire, in the tree net nearest the clock
 # port and nearest that net's driver, is narrowed, and whose via arrays at that wire's ends keep one cut. Every tree
 # wire of release 3.1 already runs at its layer's minimum width on single-cut vias, and the trunk's met5 would carry
-# its current even at met1's width, so the wire is narrowed to WIRE_CURRENT_CASE_WIDTH (um).
+# its current even at met1's width, so the wire is narrowed to WIRE_CURRENT_CASE_WIDTH (um). The run reads no
+# pending rows, so that no row of signoff/pending can hold the narrowed wire open.
 WIRE_CURRENT_CASE := $(WIRE_CURRENT)/case
 WIRE_CURRENT_CASE_WIDTH ?= 0.01
 wire-current-case:
@@ -899,7 +913,7 @@ wire-current-case:
 		echo "wire-current-case: FAIL, the case changed nothing in the DEF"; exit 1; fi
 	@read net layer width x y before cuts < $(WIRE_CURRENT_CASE)/narrowed.txt; \
 	echo "wire-current-case: $$net's $$layer wire at ($$x, $$y) narrowed from $$before to $$width um, $$cuts via array(s) cut"; \
-	$(call wire_current_run,marina_trg,$(WIRE_CURRENT_CASE)/9_final.def,$(WIRE_CURRENT_CASE)) \
+	$(call wire_current_run,marina_trg,$(WIRE_CURRENT_CASE)/9_final.def,$(WIRE_CURRENT_CASE)) --pending /dev/null \
 		> $(WIRE_CURRENT_CASE)/check.log 2>&1; \
 	status=$$?; \
 	pattern="^FAIL wire-current marina_trg [^ ]* [^ ]* tree: $$net wire $$layer $$width um at "; \
@@ -917,7 +931,8 @@ wire-current-case:
 # only the couplings whose aggressor can switch while its victim does (windowed). Each run has a folder under
 # CROSSTALK, flat_TOP/MODE_CORNER for a flat run and LEVEL/MODE_CORNER for a level alone. The inputs are read as
 # check-parasitics and check-flat-timing left them, and no stage is rebuilt. Scopes run side by side in
-# CROSSTALK_JOBS sessions that share THREADS between them.
+# CROSSTALK_JOBS sessions that share THREADS between them. Misses of one kind of figure (setup, hold, insertion,
+# skew, tap spread or port registers) that signoff/pending lists as crosstalk_KIND stay open in every run.
 .PHONY: crosstalk crosstalk-case crosstalk-sessions
 CROSSTALK := $(CHECKS)/crosstalk
 CROSSTALK_SCOPES ?= $(addprefix flat_,$(TOPS)) $(LEVELS)
@@ -1017,7 +1032,8 @@ crosstalk: crosstalk-sessions
 
 # The check must fail on a copy of the partition's fast parasitics in which the net into the flip-flop with the least
 # setup slack of the partition alone in shift at ff gets 0.3 pF of coupling to a net timed from both clocks, naming
-# that flip-flop. The run's setup must pass on the parasitics as they are.
+# that flip-flop. The run's setup must pass on the parasitics as they are. Both judgements read no pending rows, so
+# that no row of signoff/pending can hold the miss open.
 CROSSTALK_CASE := $(CROSSTALK)/case
 CROSSTALK_CASE_MODE := shift
 CROSSTALK_CASE_CORNER := ff_n40C_1v95
@@ -1028,7 +1044,7 @@ crosstalk-case:
 	@mkdir -p $(CROSSTALK_CASE)/parasitics
 	@$(call crosstalk_level,trg_group,$(CROSSTALK_CASE)/original,$(CHECKS)/level,$(CROSSTALK_CASE_RUN))
 	@$(PYTHON) scripts/crosstalk_report.py --root $(CROSSTALK_CASE)/original --scopes trg_group \
-		--runs $(CROSSTALK_CASE_RUN) --levels $(CHECKS)/level/levels.json --tops "$(TOPS)" \
+		--runs $(CROSSTALK_CASE_RUN) --levels $(CHECKS)/level/levels.json --tops "$(TOPS)" --pending /dev/null \
 		--report $(CROSSTALK_CASE)/original.txt > $(CROSSTALK_CASE)/original.log; \
 	grep '^crosstalk trg_group' $(CROSSTALK_CASE)/original.log; \
 	grep -q '^$(crosstalk_case_label): [A-Z]*, setup PASS ' $(CROSSTALK_CASE)/original.log || \
@@ -1041,7 +1057,7 @@ crosstalk-case:
 	@$(call crosstalk_level,trg_group,$(CROSSTALK_CASE)/coupled,$(CROSSTALK_CASE)/parasitics,$(CROSSTALK_CASE_RUN))
 	@read endpoint victim aggressor slack < $(CROSSTALK_CASE)/coupled.txt; \
 	$(PYTHON) scripts/crosstalk_report.py --root $(CROSSTALK_CASE)/coupled --scopes trg_group --runs $(CROSSTALK_CASE_RUN) \
-		--levels $(CHECKS)/level/levels.json --tops "$(TOPS)" --report $(CROSSTALK_CASE)/report.txt \
+		--levels $(CHECKS)/level/levels.json --tops "$(TOPS)" --pending /dev/null --report $(CROSSTALK_CASE)/report.txt \
 		> $(CROSSTALK_CASE)/report.log; \
 	status=$$?; \
 	grep '^crosstalk' $(CROSSTALK_CASE)/report.log; \

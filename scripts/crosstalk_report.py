@@ -7,6 +7,7 @@ from check_clocks import INSERTION_MAX, PORT_REGISTER_MAX, SCAN_PORT, SKEW_MAX, 
 from crosstalk_windows import Session
 from flat_report import CLASSES, read_classes
 from level_slack import KINDS, kind_of
+from pending_rows import PendingRows
 from timing_data import CLOCK_PORTS, GROUPS, MEASURED, DataError, Run, level_of, load_levels
 
 PASSES = (("nominal", "without crosstalk"), ("bound", "bound"), ("windowed", "windowed"))
@@ -363,7 +364,7 @@ def judge_clocks(corner, figures, before, mode):
         lines.append(f"  {port} insertion {insertion:.3f} ns at {now['latest'][0]} (at most {INSERTION_MAX}; "
                      f"{then['latest'][1]:.3f} without crosstalk)")
         if not ok:
-            problems.append(f"{port} insertion {insertion:.3f} ns (at most {INSERTION_MAX})")
+            problems.append(("insertion", f"{port} insertion {insertion:.3f} ns (at most {INSERTION_MAX})"))
         skew = now["skew"]
         release = "within" if skew <= RELEASE_SKEW else "over"
         lines.append(f"  {port} skew {skew:.3f} ns over {now['count']} pins from root {now['root']}, latest "
@@ -371,12 +372,13 @@ def judge_clocks(corner, figures, before, mode):
                      + (f"; {release} release 3.1's {RELEASE_SKEW} at ss" if corner.startswith("ss") else "")
                      + f"; {then['skew']:.3f} without crosstalk)")
         if skew > SKEW_MAX:
-            problems.append(f"{port} skew {skew:.3f} ns (at most {SKEW_MAX})")
+            problems.append(("skew", f"{port} skew {skew:.3f} ns (at most {SKEW_MAX})"))
         spread = now["spread"]
         lines.append(f"  {port} tap spread {spread * 1000:.0f} ps, late {now['tap_high']}, early {now['tap_low']} "
                      f"(at most {TAP_SPREAD_MAX * 1000:.0f}; {then['spread'] * 1000:.0f} without crosstalk)")
         if spread > TAP_SPREAD_MAX:
-            problems.append(f"{port} tap spread {spread * 1000:.0f} ps (at most {TAP_SPREAD_MAX * 1000:.0f})")
+            problems.append(("tap spread", f"{port} tap spread {spread * 1000:.0f} ps "
+                                           f"(at most {TAP_SPREAD_MAX * 1000:.0f})"))
 
     worst = figures.port_registers(mode)
     for (level, port), (offset, cell, direction, mean) in sorted(worst.items()):
@@ -384,10 +386,10 @@ def judge_clocks(corner, figures, before, mode):
         lines.append(f"  {level} {port} port registers: worst {offset:+.3f} ns at {cell} ({direction}put) from the "
                      f"mean nominal arrival {mean:.3f} (within {limit})")
         if abs(offset) > limit:
-            problems.append(f"{level} {port} port register {offset:+.3f} ns (within {limit})")
+            problems.append(("port registers", f"{level} {port} port register {offset:+.3f} ns (within {limit})"))
     for level in (figures.top,) + GROUPS:
         if not any(key[0] == level for key in worst):
-            problems.append(f"{level} has no port registers")
+            problems.append((None, f"{level} has no port registers"))
 
     taps, groups = figures.deltas()
     lines.append("  delta delay at the partition taps (late, early less nominal, ns): " +
@@ -401,12 +403,19 @@ def judge_clocks(corner, figures, before, mode):
     return lines, problems
 
 
-def judge_run(scope, mode, corner, records):
+def unjudged(text):
+    """The verdict of a run that could not be run or read, which no pending row holds open"""
+    return [(None, text, False)]
+
+
+def judge_run(scope, mode, corner, records, pending):
+    """The run's label, its misses as (kind of figure or None, figure, whether the summary shows it), report lines,
+    summary and worst paths"""
     label = f"crosstalk {scope.name} {mode} {corner}"
     folder = os.path.join(scope.folder, f"{mode}_{corner}")
     problem = read_status(folder)
     if problem:
-        return label, [f"cannot run: {problem}"], [], [], []
+        return label, unjudged(f"cannot run: {problem}"), [], [], []
 
     sessions = {}
     classes = {}
@@ -427,7 +436,7 @@ def judge_run(scope, mode, corner, records):
         problems.append(f"the windowed session's worst slacks {windowed.restored[:2]} became {windowed.restored[2:]} "
                         f"after the nominal parasitics were read and the crosstalk ones read again")
     if problems:
-        return label, [f"cannot judge: {'; '.join(problems)}"], [], [], []
+        return label, unjudged(f"cannot judge: {'; '.join(problems)}"), [], [], []
 
     # Setup corrections
     corrections = Corrections(sessions["nominal"], windowed)
@@ -483,7 +492,7 @@ def judge_run(scope, mode, corner, records):
 
     # Verdict on the windowed pass
     if "flop" not in kinds["windowed"]:
-        return label, ["cannot judge: the windowed session timed no flip-flop"], lines, [], []
+        return label, unjudged("cannot judge: the windowed session timed no flip-flop"), lines, [], []
     for key, name in PASSES + (("corrected", "windowed, setup corrected"),):
         setup = worst_end(kinds[key], "max", ("flop",))
         hold = worst_end(kinds[key], "min", ("flop",))
@@ -514,20 +523,26 @@ def judge_run(scope, mode, corner, records):
                       and item[1] not in windowed.examined)
     setup_ok = setup[0] >= 0 and not unproven
     hold_ok = hold[0] >= 0
-    summary = [f"setup {'PASS' if setup_ok else 'FAIL'} {setup[0]:+.3f} ns at {setup[2]} (slack {start_slack:+.3f} "
+
+    def state(ok, kind):
+        if ok:
+            return "PASS"
+        return "OPEN" if pending.key(kind) in pending.rows else "FAIL"
+    summary = [f"setup {state(setup_ok, 'setup')} {setup[0]:+.3f} ns at {setup[2]} (slack {start_slack:+.3f} "
                f"less {correction:.3f} of common-path crosstalk; worst slack {slack_text(before['windowed'][0])}, "
                f"bound {slack_text(before['bound'][0])}, without crosstalk {slack_text(before['nominal'][0])}"
                + (f"; {len(unproven)} more endpoints not shown to pass, such as {unproven[0][1]} at "
                   f"{unproven[0][0]:+.3f} with the capturing growth" if unproven else "") + ")",
-               f"hold {'PASS' if hold_ok else 'FAIL'} {hold[0]:+.3f} ns at {hold[2]} (bound "
+               f"hold {state(hold_ok, 'hold')} {hold[0]:+.3f} ns at {hold[2]} (bound "
                f"{slack_text(before['bound'][1])}, without crosstalk {slack_text(before['nominal'][1])})"]
     verdict = []
     if not setup_ok:
-        verdict.append("setup")
+        verdict.append(("setup", f"{setup[0]:+.3f} ns at {setup[2]}"
+                        + (f", {len(unproven)} more endpoints not shown to pass" if unproven else ""), True))
     if not hold_ok:
-        verdict.append("hold")
+        verdict.append(("hold", f"{hold[0]:+.3f} ns at {hold[2]}", True))
     if latch[0] is not None and latch[0] < 0:
-        verdict.append(f"lockup latch setup {latch[0]:+.3f} ns at {latch[2]}")
+        verdict.append(("setup", f"lockup latch setup {latch[0]:+.3f} ns at {latch[2]}", False))
     lines.append(f"  worst corrected setup path {setup[1]} -> {setup[2]}: " +
                  (f"growth {launch:+.3f} at the launching clock pin, {capture:+.3f} at the capturing one"
                   if capture is not None else "no common clock path"))
@@ -605,14 +620,15 @@ def judge_run(scope, mode, corner, records):
         before = ClockFigures(sessions["nominal"], record, scope.level)
         clock_lines, clock_problems = judge_clocks(corner, figures, before, mode)
         lines += clock_lines
-        verdict += clock_problems
+        verdict += [(kind, problem, False) for kind, problem in clock_problems]
         mine = sessions["nominal"].ends
         mine_setup = min(entry[0] for entry in mine["max"])
         mine_hold = min(entry[0] for entry in mine["min"])
         if abs(mine_setup - record.summary["setup_wns"]) > 0.0005 \
                 or abs(mine_hold - record.summary["hold_wns"]) > 0.0005:
-            verdict.append(f"the nominal session ({mine_setup:+.3f}/{mine_hold:+.3f}) disagrees with the flat record "
-                           f"{record.path} ({record.summary['setup_wns']:+.3f}/{record.summary['hold_wns']:+.3f})")
+            verdict.append((None, f"the nominal session ({mine_setup:+.3f}/{mine_hold:+.3f}) disagrees with the "
+                                  f"flat record {record.path} ({record.summary['setup_wns']:+.3f}/"
+                                  f"{record.summary['hold_wns']:+.3f})", False))
 
     worst_paths = []
     for key, name in PASSES[1:]:
@@ -641,7 +657,11 @@ def main():
     parser.add_argument("--tops", default="marina_trg marina_trg_d256")
     parser.add_argument("--flat-record", action="append", default=[], help="TOP=FOLDER of the nominal flat records")
     parser.add_argument("--report", required=True, help="the report, with each scope's worst paths beside it")
+    parser.add_argument("--pending", default="signoff/pending", help="the open items")
     arguments = parser.parse_args()
+    # A miss that signoff/pending lists as crosstalk_ and its kind of figure (crosstalk_tap_spread) stays open in
+    # every scope, mode and corner
+    pending = PendingRows(arguments.pending, "crosstalk_")
 
     say(METHOD)
     say()
@@ -667,24 +687,55 @@ def main():
         write_report(arguments.report)
         return 1
 
+    open_runs = 0
+    not_judged = 0
     for scope in scopes:
         table = []
         for mode, corner in runs:
             try:
-                label, verdict, lines, summary, paths = judge_run(scope, mode, corner, records)
+                label, verdict, lines, summary, paths = judge_run(scope, mode, corner, records, pending)
             except DataError as error:
                 label, verdict, lines, summary, paths = (f"crosstalk {scope.name} {mode} {corner}",
-                                                         [f"cannot judge: {error}"], [], [], [])
+                                                         unjudged(f"cannot judge: {error}"), [], [], [])
             table += paths
-            problems = [item for item in verdict if item not in ("setup", "hold")]
-            say(f"{label}: {'FAIL' if verdict else 'PASS'}, "
-                + "; ".join(filter(None, [", ".join(summary)] + problems)))
+            if any(kind is None and problem.startswith("cannot ") for kind, problem, _ in verdict):
+                not_judged += 1
+
+            # Misses held open by their rows
+            held = {}
+            failing = []
+            failed = False
+            for kind, problem, summarized in verdict:
+                reason = pending.reason(pending.key(kind)) if kind else None
+                if reason:
+                    held.setdefault(kind, (reason, []))[1].append(problem)
+                    continue
+                failed = True
+                if not summarized:
+                    failing.append(problem)
+            state = "FAIL" if failed else "OPEN" if held else "PASS"
+            say(f"{label}: {state}, " + "; ".join(filter(None, [", ".join(summary)] + failing)))
+            for kind, (reason, problems) in held.items():
+                say(f"OPEN {label} {kind}: {', '.join(problems)}; pending: {reason}")
             for line in lines:
                 say(line)
-            verdicts.append(not verdict)
+            verdicts.append(not failed)
+            open_runs += bool(held)
         write_paths(os.path.join(scope.folder, "worst_paths.txt"), scope, table)
-    ok = all(verdicts)
-    say(f"crosstalk: {'PASS' if ok else 'FAIL'}, {verdicts.count(False)} of {len(verdicts)} runs failed")
+
+    stale = pending.unused()
+    for key in stale:
+        if not_judged:
+            say(f"FAIL pending row {key}: cannot tell whether anything fails under it, {not_judged} runs not judged")
+        else:
+            say(f"FAIL pending row {key}: nothing fails under it, so it must be removed")
+    ok = all(verdicts) and not stale
+    if ok:
+        say(f"crosstalk: PASS, {open_runs} runs with items open in {arguments.pending}")
+    else:
+        say(f"crosstalk: FAIL, {verdicts.count(False)} of {len(verdicts)} runs failed"
+            + (f", {open_runs} runs with items open in {arguments.pending}" if open_runs else "")
+            + (f", {len(stale)} pending rows with no miss found under them" if stale else ""))
     write_report(arguments.report)
     return 0 if ok else 1
 

@@ -11,6 +11,7 @@ import time
 
 import layout
 import tree_layers
+from pending_rows import PendingRows
 from tree_coupling import CAPACITANCE_UNITS, CouplingError, plain, read_spef
 
 # Supply and junction temperature of each corner
@@ -827,6 +828,7 @@ def main():
     parser.add_argument("--over", help="file for every item over its limit")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--time-limit", type=int, default=600)
+    parser.add_argument("--pending", default="signoff/pending", help="the open items")
     arguments = parser.parse_args()
     arguments.layout = os.environ.get("LAYOUT", "")
     arguments.spef = pairs(arguments.spef)
@@ -839,18 +841,43 @@ def main():
     partition = level == "trg_group"
     started = time.time()
     failures = []
+    failing_over = []
+    opened = []
+
+    # Items over their limits of one level and class stay open where signoff/pending lists them as
+    # wire_current_LEVEL_CLASS (wire_current_marina_trg_capture_bus). A row of this level under which nothing is
+    # over, or one that names no level and class, is a failure itself.
+    pending = PendingRows(arguments.pending, "wire_current_")
+    own_rows = {pending.key(f"{level} {net_class}") for net_class in CLASSES}
+    endings = ["_" + pending.key(net_class)[len(pending.prefix):] for net_class in CLASSES]
+    unknown_rows = sorted(key for key in pending.rows
+                          if not any(key.endswith(ending) and len(key) > len(pending.prefix) + len(ending)
+                                     for ending in endings))
 
     def report(lines):
+        not_judged = len(failures) - len(failing_over)
+        for key in sorted(own_rows & set(pending.rows) - pending.used):
+            if not_judged:
+                failures.append(f"FAIL wire-current {level} pending row {key}: cannot tell whether anything fails "
+                                f"under it, {not_judged} net(s) or input(s) not judged")
+            else:
+                failures.append(f"FAIL wire-current {level} pending row {key}: nothing fails under it, so it must "
+                                f"be removed")
+        for key in unknown_rows:
+            failures.append(f"FAIL wire-current {level} pending row {key}: names no level and class of "
+                            f"{', '.join(CLASSES)}")
         shown = lines + failures[:SHOWN] + ([f"... and {len(failures) - SHOWN} more"] if len(failures) > SHOWN else [])
+        shown += opened[:SHOWN] + ([f"... and {len(opened) - SHOWN} more open"] if len(opened) > SHOWN else [])
         shown.append(f"wire-current {level}: {'FAIL' if failures else 'PASS'}, {len(failures)} failure(s), "
-                     f"{time.time() - started:.0f} s")
+                     + (f"{len(opened)} item(s) open in {arguments.pending}, " if opened else "")
+                     + f"{time.time() - started:.0f} s")
         print("\n".join(shown))
         if arguments.table:
             with open(arguments.table, "w") as handle:
                 handle.write("\n".join(shown) + "\n")
         if arguments.over:
             with open(arguments.over, "w") as handle:
-                handle.write("".join(failure + "\n" for failure in failures))
+                handle.write("".join(line + "\n" for line in failures + opened))
         return 1 if failures else 0
 
     factor = black_factor(CORNERS["ss_100C_1v60"]["temperature"])
@@ -1248,9 +1275,15 @@ def main():
                          f"{max(item['margin'] for item in items):.3f}, slews "
                          f"{min(item['slew'] for item in items):.3f} to {max(item['slew'] for item in items):.3f} ns")
     judged = len(failures)
-    failures[:0] = [line for _, _, line in sorted(over, key=lambda entry: entry[0])]
-    lines.append(f"wire-current {level}: {len(over)} item(s) over their limits, {judged} net(s) or input(s) "
-                 f"not judged")
+    for _, item, line in sorted(over, key=lambda entry: entry[0]):
+        reason = pending.reason(pending.key(f"{level} {item['net_class']}"))
+        if reason:
+            opened.append(f"OPEN{line[len('FAIL'):]}; pending: {reason}")
+        else:
+            failing_over.append(line)
+    failures[:0] = failing_over
+    lines.append(f"wire-current {level}: {len(over)} item(s) over their limits, {len(opened)} of them open, "
+                 f"{judged} net(s) or input(s) not judged")
     return report(lines)
 
 
