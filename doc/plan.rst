@@ -1662,17 +1662,20 @@ Aggressors are left out only by these rules:
 
 The timing tool takes the common clock path's late and early difference out of each check, crosstalk included.
 That is right for hold, where launch and capture are one edge. For setup the two edges can meet different
-aggressors, so the credit can include the common path's crosstalk. We bound that share by the largest growth of
-any clock pin's late-to-early difference from the nominal run to the windowed one, and judge setup slack against
-it in place of zero.
+aggressors, so the credit can include the common path's crosstalk. That share is at most the growth of the late
+less early arrival at the common pin from the nominal run to the crosstalk run, and the growth only increases along
+a clock path, so it is at most the smaller of the growths at the launching and the capturing register's clock pins.
+Each setup endpoint's slack less that correction is judged against zero. A path from an input port has no common
+path and no correction, and an endpoint whose worst path passes only by its correction is checked again over its
+64 worst paths.
 
 The runs are those of the flat timing report (both tops with the partition's netlist under each instance) and of
 each level alone (the partition alone, and each top with the partition's timing views), in ``func`` and
 ``shift`` at ss and ff. Each reports worst setup and hold with crosstalk beside those without, by class of path,
 and the worst flip-flop endpoint apart from the lockup latches. In the flat runs the clock figures are taken again
 under crosstalk, with the early derate set equal to the late one, as the clock check measures them: each clock
-pin's late arrival (couplings twice) and early arrival (couplings out of the windows left out), the trunk up to the
-tree's root removed as common to all pins. Skew is the latest late arrival less the earliest early one, and the
+pin's late arrival (in-window couplings three times) and early arrival (in-window couplings minus once), the trunk
+up to the tree's root removed as common to all pins. Skew is the latest late arrival less the earliest early one, and the
 same for the partition taps; a port register counts the larger of its late and early offsets from its level's mean
 nominal arrival. The targets are those of the specification (insertion 7.0 ns, skew 0.7 ns, taps 100 ps, port
 registers 0.4 ns at the top and 0.25 ns in the partition), and 3.1's 0.5 ns of skew at ss is reported beside them.
