@@ -14,7 +14,7 @@ PLACED_STAGE ?= 5_place
 CLOCK_TREE_STAGE ?= 6_cts
 ROUTED_STAGES ?= 8_route 9_final
 
-.PHONY: checks check-floorplan check-floorplan-case check-scan check-reset check-clocks check-flat check-hold-buffers pending-rows-case
+.PHONY: checks check-floorplan check-floorplan-case check-scan check-reset check-clocks check-flat check-hold-buffers pending-rows-case pending-rows-analysis-case
 .PHONY: check-gatesim check-gatesim-case path-classes check-levels check-parasitics check-flat-timing flat-report flat-report-case level-slack level-slack-case hold-classes sram-pin-slew power-current power-current-case
 .PHONY: power-area power-area-case check-bench-lists check-bench-lists-case check-bench-lists-derivative-case wire-estimate wire-estimate-case
 .PHONY: macro-pin-sides macro-pin-sides-case bus-repeaters bus-repeaters-case
@@ -25,7 +25,7 @@ checks:
 	@status=0; \
 	for targets in check-floorplan check-scan check-reset "check-clocks check-flat" check-hold-buffers power-current check-gatesim check-bench-lists \
 		tree-layers "tree-coupling tree-coupling-case" bus-repeaters "wire-current wire-current-case" \
-		"crosstalk crosstalk-case"; do \
+		"glitch glitch-case" "crosstalk crosstalk-case" pending-rows-analysis-case; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $$targets || status=1; \
 	done; \
 	exit $$status
@@ -435,22 +435,42 @@ pending-rows-case:
 		> $(CHECKS)/pending_case/tree_layers.log; \
 	[ $$? -eq 1 ] && grep -q '^FAIL tree-layers marina_trg pending row tree_layers_bus_clearance_marina_trg: nothing fails under it' \
 		$(CHECKS)/pending_case/tree_layers.log || status=1; \
-	$(PYTHON) scripts/crosstalk_report.py --root $(CROSSTALK) --scopes "$(CROSSTALK_SCOPES)" --runs "$(CROSSTALK_RUNS)" \
-		--levels $(CHECKS)/level/levels.json --tops "$(TOPS)" \
-		$(foreach top,$(TOPS),--flat-record $(top)=$(call flat_data,$(top))) --pending $(PENDING_CASE) \
-		--report $(CHECKS)/pending_case/crosstalk.txt > $(CHECKS)/pending_case/crosstalk.log; \
-	[ $$? -eq 1 ] && grep -q '^FAIL pending row crosstalk_insertion: nothing fails under it' \
-		$(CHECKS)/pending_case/crosstalk.log || status=1; \
-	mkdir -p $(CHECKS)/pending_case/wire_current; \
-	$(call wire_current_run,trg_group,$(BUILD)/trg_group/9_final.def,$(CHECKS)/pending_case/wire_current) \
-		--pending $(PENDING_CASE) > $(CHECKS)/pending_case/wire_current.log 2>&1; \
-	[ $$? -eq 1 ] && grep -q '^FAIL wire-current trg_group pending row wire_current_trg_group_data: nothing fails under it' \
-		$(CHECKS)/pending_case/wire_current.log || status=1; \
 	grep -h '^FAIL .*pending row' $(CHECKS)/pending_case/*.log; \
 	if [ $$status -eq 0 ]; then \
 		echo "pending-rows-case: PASS, each check failed on its row under which nothing fails"; \
 	else \
 		echo "pending-rows-case: FAIL, a check did not fail on its row, logs in $(CHECKS)/pending_case"; \
+		exit 1; \
+	fi
+
+# The same for the checks of crosstalk, wire current and glitches, on the runs that make checks has just made, so it
+# runs there and not in CI
+PENDING_ANALYSIS_CASE := tests/cases/pending_stale_analysis_rows
+pending-rows-analysis-case:
+	@mkdir -p $(CHECKS)/pending_case
+	@status=0; \
+	$(PYTHON) scripts/crosstalk_report.py --root $(CROSSTALK) --scopes "$(CROSSTALK_SCOPES)" --runs "$(CROSSTALK_RUNS)" \
+		--levels $(CHECKS)/level/levels.json --tops "$(TOPS)" \
+		$(foreach top,$(TOPS),--flat-record $(top)=$(call flat_data,$(top))) --pending $(PENDING_ANALYSIS_CASE) \
+		--report $(CHECKS)/pending_case/crosstalk.txt > $(CHECKS)/pending_case/crosstalk.log; \
+	[ $$? -eq 1 ] && grep -q '^FAIL pending row crosstalk_insertion: nothing fails under it' \
+		$(CHECKS)/pending_case/crosstalk.log || status=1; \
+	mkdir -p $(CHECKS)/pending_case/wire_current; \
+	$(call wire_current_run,trg_group,$(BUILD)/trg_group/9_final.def,$(CHECKS)/pending_case/wire_current) \
+		--pending $(PENDING_ANALYSIS_CASE) > $(CHECKS)/pending_case/wire_current.log 2>&1; \
+	[ $$? -eq 1 ] && grep -q '^FAIL wire-current trg_group pending row wire_current_trg_group_data: nothing fails under it' \
+		$(CHECKS)/pending_case/wire_current.log || status=1; \
+	$(PYTHON) scripts/glitch.py judge --sessions $(GLITCH)/sessions $(call glitch_options,trg_group) \
+		--runs func_ss_100C_1v60 $(call glitch_spefs,trg_group) --thresholds $(GLITCH_TABLE) --pending $(PENDING_ANALYSIS_CASE) \
+		> $(CHECKS)/pending_case/glitch.log; \
+	[ $$? -eq 1 ] && grep -q '^FAIL pending row glitch_trg_group_reset: nothing fails under it' \
+		$(CHECKS)/pending_case/glitch.log || status=1; \
+	grep -h '^FAIL .*pending row' $(CHECKS)/pending_case/crosstalk.log $(CHECKS)/pending_case/wire_current.log \
+		$(CHECKS)/pending_case/glitch.log; \
+	if [ $$status -eq 0 ]; then \
+		echo "pending-rows-analysis-case: PASS, each check failed on its row under which nothing fails"; \
+	else \
+		echo "pending-rows-analysis-case: FAIL, a check did not fail on its row, logs in $(CHECKS)/pending_case"; \
 		exit 1; \
 	fi
 
@@ -1066,5 +1086,100 @@ crosstalk-case:
 		echo "crosstalk-case: PASS, the check failed on $$endpoint (windowed setup $$slack ns on the unchanged parasitics), whose net $$victim was coupled to $$aggressor"; \
 	else \
 		echo "crosstalk-case: FAIL, the check ended with $$status"; \
+		exit 1; \
+	fi
+
+# GLITCH ON CLOCK, RESET AND LATCH-ENABLE NETS
+# The peak that coupled aggressors can put on each net of the clock networks, the latch and clock-gate enables and
+# the fan-in of the asynchronous clears and presets while its driver holds it, at ss and ff in both modes, against
+# the input threshold of every cell that the net reaches. Each level is timed alone on the netlist and extractions of
+# check-parasitics, which this check reads and does not run. The thresholds come from DC sweeps of the kit's cell
+# and SRAM netlists and are kept in a table, derived again when the generator changes or a new cell pin appears.
+.PHONY: glitch glitch-sessions glitch-thresholds glitch-case
+
+GLITCH := $(CHECKS)/glitch
+GLITCH_LEVELS ?= $(LEVELS)
+GLITCH_CORNERS := ss_100C_1v60 ff_n40C_1v95
+GLITCH_TABLE := $(GLITCH)/thresholds.txt
+# The whole table takes about 200 s on four threads, and four times that on one
+GLITCH_THRESHOLD_TIME_LIMIT ?= 1800
+KIT_SPICE := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/spice/sky130_fd_sc_hd.spice
+glitch_libs = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib \
+	$(foreach top,$(TOPS),$(BUILD)/kit/$(sram_$(top)).lib) $(BUILD)/trg_group/trg_group_$(1).lib
+# The partition clears its configuration from cfg_rst_n synchronously, so no clear pin lies in its fan-out. It is
+# judged as a reset all the same, with the bypass cell and synchronizer that drive it in each top.
+GLITCH_RESET_PORTS := cfg_rst_n
+glitch_options = --levels $(1) --reset-ports $(GLITCH_RESET_PORTS) \
+	$(foreach corner,$(GLITCH_CORNERS),--liberty "$(corner)=$(call glitch_libs,$(corner))")
+glitch_spefs = $(foreach level,$(1),--spef $(level):ss_100C_1v60=$(CHECKS)/level/$(level)_max.spef \
+	--spef $(level):ff_n40C_1v95=$(CHECKS)/level/$(level)_min.spef)
+
+# The sessions of one level: $(1) level
+define glitch_sessions
+for run in $(FLAT_RUNS); do \
+	mode=$${run%%_*}; \
+	corner=$${run#*_}; \
+	case $$corner in ss*) bound=max;; *) bound=min;; esac; \
+	echo "timing $(1) in $$mode at $$corner for the glitch check"; \
+	LEVEL=$(1) MODE=$$mode CORNER=$$corner THREADS=$(THREADS) BUILD_ROOT=$(BUILD) \
+	DATA=$(GLITCH)/sessions/$(1)_$$run.txt NETLIST=$(CHECKS)/level/$(1).v SPEF=$(CHECKS)/level/$(1)_$$bound.spef \
+	GROUP_LIB=$(BUILD)/trg_group/trg_group_$$corner.lib $(if $(sram_$(1)),SRAM_LIB=$(BUILD)/kit/$(sram_$(1)).lib) \
+	CONSTRAINTS=constraints timeout $(CHECK_TIME_LIMIT) $(LAYOUT) scripts/glitch_nets.tcl \
+		> $(GLITCH)/sessions/$(1)_$$run.log 2>&1 \
+		|| echo "the session ended with $$?, log in $(GLITCH)/sessions/$(1)_$$run.log"; \
+done;
+endef
+
+glitch-sessions:
+	@mkdir -p $(GLITCH)/sessions
+	@rm -f $(GLITCH)/sessions/*.txt $(GLITCH)/sessions/*.sdc
+	@$(foreach level,$(GLITCH_LEVELS),$(call glitch_sessions,$(level)))
+
+# The cell pins that receive a victim net, rewritten only when they change
+$(GLITCH)/receivers.txt: glitch-sessions scripts/glitch.py
+	@timeout $(CHECK_TIME_LIMIT) $(PYTHON) scripts/glitch.py receivers --sessions $(GLITCH)/sessions \
+		$(call glitch_options,$(GLITCH_LEVELS)) --out $@.new \
+		|| { echo "glitch: FAIL, the receiving cells could not be listed"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GLITCH_TABLE): $(GLITCH)/receivers.txt scripts/glitch_threshold.py
+	@timeout $(GLITCH_THRESHOLD_TIME_LIMIT) $(PYTHON) scripts/glitch_threshold.py --receivers $< --netlist $(KIT_SPICE) \
+		$(foreach top,$(TOPS),--netlist $(SRAM_DIR)/spice/$(sram_$(top)).spice) --work $(GLITCH)/thresholds \
+		--table $@ --threads $(THREADS) --time-limit $(CHECK_TIME_LIMIT) \
+		|| { echo "glitch: FAIL, the thresholds could not be derived (ended with $$?)"; exit 1; }
+
+glitch-thresholds: $(GLITCH_TABLE)
+
+glitch: $(GLITCH_TABLE)
+	@timeout $(CHECK_TIME_LIMIT) $(PYTHON) scripts/glitch.py judge --sessions $(GLITCH)/sessions \
+		$(call glitch_options,$(GLITCH_LEVELS)) $(call glitch_spefs,$(GLITCH_LEVELS)) \
+		--thresholds $(GLITCH_TABLE) --out $(GLITCH)/report.txt; \
+	status=$$?; \
+	if [ $$status -gt 1 ]; then echo "FAIL glitch: the judge ended with $$status"; echo "glitch: FAIL"; fi; \
+	exit $$status
+
+# The check must fail on a copy of the partition's slow extraction in which the clock leaf net with the most
+# coupling has every coupling capacitance 40 times as large, and name that net
+GLITCH_CASE := $(GLITCH)/case
+GLITCH_CASE_FACTOR ?= 40
+glitch-case: $(GLITCH_TABLE)
+	@rm -rf $(GLITCH_CASE)
+	@mkdir -p $(GLITCH_CASE)
+	@$(PYTHON) tests/cases/glitch_coupling.py --session $(GLITCH)/sessions/trg_group_func_ss_100C_1v60.txt \
+		--factor $(GLITCH_CASE_FACTOR) $(CHECKS)/level/trg_group_max.spef $(GLITCH_CASE)/trg_group_max.spef \
+		> $(GLITCH_CASE)/scaled.txt || { echo "glitch-case: FAIL, no copy made"; exit 1; }
+	@if cmp -s $(CHECKS)/level/trg_group_max.spef $(GLITCH_CASE)/trg_group_max.spef; then \
+		echo "glitch-case: FAIL, the case changed nothing in the extraction"; exit 1; fi
+	@read net count < $(GLITCH_CASE)/scaled.txt; \
+	$(PYTHON) scripts/glitch.py judge --sessions $(GLITCH)/sessions $(call glitch_options,trg_group) \
+		--runs func_ss_100C_1v60 shift_ss_100C_1v60 --spef trg_group:ss_100C_1v60=$(GLITCH_CASE)/trg_group_max.spef \
+		--thresholds $(GLITCH_TABLE) --pending /dev/null > $(GLITCH_CASE)/report.log; \
+	status=$$?; \
+	grep -E '^(FAIL|glitch( [a-z0-9_]+)?: (PASS|FAIL))' $(GLITCH_CASE)/report.log | head -n 5; \
+	if [ $$status -eq 1 ] && grep -qF "FAIL glitch trg_group func ss_100C_1v60 $$net: peak" $(GLITCH_CASE)/report.log \
+			&& grep -q '^glitch: FAIL$$' $(GLITCH_CASE)/report.log; then \
+		echo "glitch-case: PASS, the check failed on $$net with its $$count couplings $(GLITCH_CASE_FACTOR) times as large"; \
+	else \
+		echo "glitch-case: FAIL, the check ended with $$status"; \
 		exit 1; \
 	fi
