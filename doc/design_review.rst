@@ -618,8 +618,9 @@ build) N1 to N6.
      - The thresholds were swept at ss only, and the section did not say how they serve ff. Taken as a fraction of
        the supply, a clock pin's 0.736 V at ss (46%) would allow 0.90 V at ff, where the pin switches at 0.752 V.
      - minor
-     - Thresholds are kept in volts from the sweep at ss and serve both corners, since the same pins switch at
-       equal or higher input levels at ff.
+     - Each corner has its own sweep, and its peaks are judged against its thresholds in volts. The sweeps then
+       showed that ss volts would not serve ff either: the SRAM's clock pin switches at 0.80 V rising at ss and
+       at 0.68 V at ff.
      - ``make glitch``
    * - N6
      - Currents were under-counted at the partition's edge. The partition's walk saw 6.8 fF on ``term_out[0]``,

@@ -1697,19 +1697,20 @@ The peak on a victim held by its driver is bounded, per aggressor a, by
 summed over the aggressors and capped at the charge-sharing bound Vdd * sum(Cc_a) / C_v. Cc_a is the coupling to
 the aggressor, C_v the victim's whole capacitance, t_a the aggressor's slew as the library measures it, taken as the
 whole ramp (a shorter ramp gives a higher peak), and R_h the holding resistance of the victim's driver, the slope of
-its output delay against load in its library table at that corner, the weaker of rise and fall, plus the net's
+its output transition against load in its library table at that corner (about 1.4 times the slope of its RC
+time), the weaker of rise and fall, plus the net's
 whole wire resistance, since the coupling can sit at the far end of the wire (review N4: a reset net whose coupling
 lay behind 732 ohm of wire peaked 0.05 V above the bound with the driver alone).
 
-The threshold of each receiving pin is found at ss (1.60 V, 100 C) by a DC sweep in ngspice of the kit's cell
-netlist, read in place, with the cell's other inputs at the values that pass the pin: the input level at which the
-node that the pin's first stage drives has moved by 10% of the supply, from either rail. The thresholds are kept in
-volts and serve both corners, since at ff (1.95 V, -40 C) the same pins switch at equal or higher input levels
-(review N5: a flip-flop's clock pin at 0.736 V at ss and 0.752 V at ff), while a fraction of the supply would allow
-0.90 V there. The SRAM's clock and
-control pins have no cell netlist in the kit, so they take the lowest threshold of the standard cells that receive
-a victim, which is stated as a stand-in. Each victim is judged at both corners, held low and held high, against
-every pin it reaches, with its largest aggressors in the report.
+The threshold of each receiving pin is found at each corner (1.60 V and 100 C at ss, 1.95 V and -40 C at ff) by
+a DC sweep in ngspice of the kit's cell netlist, read in place, with the cell's other inputs at the values that
+pass the pin: the input level at which the node that the pin's first stage drives has moved by 10% of the supply or
+reaches unity gain, whichever comes first, from either rail. Each corner's peaks are judged against that corner's
+thresholds in volts (review N5). A fraction of the supply taken at ss would allow too much at ff, and the ss volts
+are not safe there either: the SRAM's clock pin switches at 0.80 V rising from ground at ss but at 0.68 V at ff.
+The SRAM macros' own netlists in the kit give their pins' thresholds, each followed to its first stage. Each
+victim is judged at both corners, held low and held high, against every pin it reaches, with its largest
+aggressors in the report.
 
 Electromigration
 ~~~~~~~~~~~~~~~~
