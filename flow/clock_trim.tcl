@@ -460,6 +460,7 @@ proc route_changes {cells} {
 
 global_route -start_incremental
 set masters_before [masters]
+strengthen_reset_drivers
 with_static_ports_free repair_design
 with_port_trees_held {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_repair_options}
 repair_port_hold {} $port_hold_margin

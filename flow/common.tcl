@@ -1038,6 +1038,56 @@ proc widen_strong_nets {} {
     puts "wide pin wires: $count nets of strong drivers"
 }
 
+# RESET NET DRIVERS
+# A glitch on a net that ends at an asynchronous reset pin, or at a partition's reset pin, clears registers, and its
+# peak falls with the holding resistance of the net's driver. Every buffer and inverter on such a net, back to the
+# first cell of another kind, is brought to at least reset_driver_strength. Returns the cells that it changed.
+proc strengthen_reset_drivers {} {
+    global reset_driver_strength
+    if {![info exists reset_driver_strength]} {
+        return {}
+    }
+    set block [ord::get_db_block]
+    set nets {}
+    foreach inst [$block getInsts] {
+        set macro [[$inst getMaster] isBlock]
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {($pin in {RESET_B SET_B} || ($macro && [string match *rst_n $pin])) && [$iterm getNet] ne "NULL"} {
+                dict set nets [[$iterm getNet] getName] [$iterm getNet]
+            }
+        }
+    }
+    set queue [dict values $nets]
+    set changed {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(.*__(buf|clkbuf|inv|clkinv))_(\d+)$} [[$driver getMaster] getName] -> family kind strength]} {
+            continue
+        }
+        if {$strength < $reset_driver_strength && ![$driver isDoNotTouch]} {
+            set master [[ord::get_db] findMaster ${family}_$reset_driver_strength]
+            if {$master ne "NULL" && [$driver swapMaster $master]} {
+                lappend changed $driver
+            }
+        }
+        set input [[$driver findITerm A] getNet]
+        if {$input ne "NULL" && ![dict exists $nets [$input getName]]} {
+            dict set nets [$input getName] $input
+            lappend queue $input
+        }
+    }
+    puts "reset net drivers: [llength $changed] of the buffers and inverters on [dict size $nets] reset nets strengthened"
+    return $changed
+}
+
 proc route_in_detail {report} {
     global detailed_route_options reroute_options signal_layers clock_tree_layers
     widen_strong_nets

@@ -237,6 +237,8 @@ set clock_partition_tap_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_tree_layers met4-met5
 # Nets of these drivers keep double width on met1 and met2 (proc widen_strong_nets)
 set strong_driver_masters {__(buf|bufbuf|clkbuf|inv|clkinv)_(12|16)$}
+# Buffers and inverters on the reset nets drive at least this strength (proc strengthen_reset_drivers)
+set reset_driver_strength 16
 # The ring clock's first buffer stands just above its pin on the south edge
 set ring_trunk_y [expr {$core_margin + 5.0}]
 # A tree net runs east-west in the row of the tree row nearest its driver, or failing that its loads, which must lie
