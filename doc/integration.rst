@@ -319,3 +319,34 @@ keeps off the channels between the partitions (table above), and the clock arriv
 with the clock tree's trim (sections Ports and budgets, Clocks). The partition's final DEF is 3.0.1's byte for byte,
 and the ports and views are otherwise unchanged. The hand-off views, SDC files, budgets and reports of both blocks
 are those of the 3.1 layouts.
+
+Release 3.2 lays out both tops again, so their masks, netlists, SPEF, timing views and hand-off SDC change, while
+the ports, pins, outlines, supply straps and partition places stay those of 3.1, and so do the partition's views
+and GDS. The nets of the strongest drivers (buffers and inverters of strength 12 and 16, the capture bus's
+repeaters among them) and the H-tree's nets carry a non-default rule of double width on met1 and met2
+(``strong_driver``, and ``clock_tree`` for the tree), which the final DEF keeps. A chip-level ECO that reroutes
+such a net should keep the rule, since at the default width the wire at the driver's pin carries more than its RMS
+current limit. The buffers and inverters on the tops' reset nets now drive at strength 16, which bounds the glitch
+that their neighbours can put on a reset net held low.
+
+Crosstalk, glitches and wire current
+------------------------------------
+
+The block is judged for crosstalk, glitches and the current in its signal and clock wires by the project's own
+checks (plan, section Release 3.2), on the same extraction as sign-off's timing, with coupling kept. None of them is
+part of the sign-off command, and the chip's own analyses should be run on the assembled chip, since coupling
+between the block's wires and the chip's above it, and between a partition and the top's met5 over it, is in
+neither level's extraction.
+
+- Wire current: every wire and via of the partition is within the technology LEF's limits at ss (scaled to 100 C)
+  and ff. At the tops, 21 capture-bus stages and 3 repair buffers of ``marina_trg`` and one bus stage of the
+  derivative carry up to 1.11 times the RMS limit at ff in the 1.4 to 4.2 um of 0.14 um wire at their driver's
+  pin (release 3.2, run 35). Nothing is over at ss.
+- Glitches: no clock, latch-enable or high-held net exceeds its receivers' thresholds. One reset net of
+  ``marina_trg`` and three of the derivative, held low, can peak up to 0.12 V over their first stage's threshold
+  at ff under the bound, in which every coupled net switches at once at its fastest slew.
+- Crosstalk: counting each coupling in its victim's switching window three times on the late side and minus once
+  on the early side, no level meets setup at ss or hold at either corner, and the clock figures exceed the
+  specification's (``clk`` skew 1.84 ns at ss). The bound is far looser than an analysis with the aggressors'
+  slews and per-edge windows, which the chip's sign-off tool should run on the assembled chip. The figures and
+  what was tried stand in ``signoff/pending`` and run 35.

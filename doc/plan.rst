@@ -1738,6 +1738,27 @@ at ss by Black's equation from 90 C to 100 C, with an activation energy of 0.9 e
 which gives 0.680. The fast corner (-40 C) takes the LEF's values as they are. The report gives the worst wire
 and via of each class (tree trunk and feeds, clock leaves, capture bus, data, scan, reset) with its margin.
 
+Pin wires of strong drivers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On 3.1's layouts every wire over its current limit was a 0.14 um piece of met1 or met2 at the pin of a strong
+driver, where the whole charge of its load passes: the capture bus's buf_12 repeaters, each driving about 430 fF
+with its coupling counted twice, the repairs' largest buffers at the SRAM pins, and two of the tree's inverters.
+The nets of buffers and inverters of strength 12 and 16 therefore carry a non-default rule of double width on met1
+and met2, given before each detailed route, and the tree's own rule gains the same widths. The router draws the
+pieces inside a pin's global-route cell at the default width whatever the rule, so the check judges a piece that
+its via pads cover at the pads' width, and the pieces left bare at the pins of the capture bus's first stages stay
+open.
+
+Reset net drivers
+~~~~~~~~~~~~~~~~~
+
+The reset nets that failed the glitch bound were driven by repair buffers of strength 2 to 12 over long wires beside
+switching nets. Before its repairs the trim brings every buffer and inverter on a net that ends at a clear, a preset
+or a partition's reset pin, back to the first cell of another kind, to strength 16, so that the holding
+resistance falls, and the repairs then time the new drivers. The wire's own resistance, which the bound also counts,
+is left as it is.
+
 Where the checks run
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -5,7 +5,7 @@ The project's own checks cover what the sign-off command does not measure. They 
 ``scripts/``, with their testbenches in ``tests/``. Each prints a short report of PASS, FAIL and note lines, and
 ends with an error on a miss or when it cannot run: a missing file, an unparsed line, a crashed or timed-out
 session and a missing section all count as failures. The checks judge the databases that the flow has left in
-``build/`` and never build a stage themselves. ``make checks`` runs all nine and fails if one of them fails.
+``build/`` and never build a stage themselves. ``make checks`` runs all of them and fails if one of them fails.
 
 Every check judges both tops, ``marina_trg`` and the derivative ``marina_trg_d256``, each on the same partition, in
 one ``make checks``. Each line of a report names the level or top that it is about. The records of ``marina_trg``
@@ -491,6 +491,49 @@ without any coupling capacitance, ``make tree-coupling-case``)::
     FAIL tree-coupling marina_trg: cannot report: tree net clock_trunk_0_out has no *D_NET section in build/checks/tree_coupling/case/net.spef
     tree-coupling-case: PASS, the report failed on the net copy (net clock_trunk_0_out removed)
     tree-coupling-case: PASS, the report failed on the coupling copy (coupling 288246 removed)
+
+Crosstalk, glitches and wire current
+------------------------------------
+
+Three checks judge what the sign-off command leaves out, on the parasitics of ``make check-parasitics`` with their
+coupling capacitances (plan, section Release 3.2, which gives their methods). Each prints its method, its worst
+item of each class and every miss, takes ``signoff/pending`` rows of its own prefix (``crosstalk_``,
+``glitch_``, ``wire_current_``), and fails on a missing file or record, an unparsed line, a session that ended
+with an error or without its last line, and a time-out.
+
+======================  ===================================================  ====================================
+Target                  What it reads                                        Run time (8 threads)
+======================  ===================================================  ====================================
+``crosstalk``           every level's netlist and both extractions, the      about 5 minutes: three timing
+                        flat records of ``check-flat-timing``                sessions for each of the 20 runs
+``glitch``              the same, and the kit's cell and SRAM netlists for   about 30 s; the thresholds take
+                        the thresholds                                       about 200 s when their generator or
+                                                                             a receiving cell changes
+``wire-current``        every level's final DEF, its LEFs and both           about 45 s
+                        extractions
+======================  ===================================================  ====================================
+
+Bad inputs. ``make crosstalk-case`` gives the net into the partition's least-slack flip-flop in ``shift`` at ff
+0.3 pF of coupling to a net timed from both clocks in a copy of the fast extraction (``crosstalk_coupling.py``),
+where that endpoint passes with +3.114 ns on the unchanged parasitics; ``make glitch-case`` scales every coupling
+of the partition's clock leaf with the most coupling by 40 in a copy of the slow extraction
+(``glitch_coupling.py``); ``make wire-current-case`` narrows the widest piece of the tree's first net near its
+driver to 0.01 um in a copy of ``marina_trg``'s final DEF (``wire_current_narrowed.py``). Each case runs without
+the pending rows::
+
+    crosstalk trg_group shift ff_n40C_1v95: FAIL, setup FAIL -2.643 ns at u_regs.g_term[22].select_value[8]$_DFF_PN0_/SCD (slack -2.643 less 0.000 of common-path crosstalk; ...)
+    crosstalk-case: PASS, the check failed on u_regs.g_term[22].select_value[8]$_DFF_PN0_/SCD (windowed setup +3.114 ns on the unchanged parasitics), whose net net1424 was coupled to _09270_
+    FAIL glitch trg_group shift ss_100C_1v60 clknet_leaf_15_clk: peak 1.304 V over the low-held threshold 0.680 V of spare_6_dfrtp_1_1/CLK (sky130_fd_sc_hd__dfrtp_1/CLK), margin -0.624 V; clock clk; ...
+    glitch-case: PASS, the check failed on clknet_leaf_15_clk with its 236 couplings 40 times as large
+    FAIL wire-current marina_trg func ff_n40C_1v95 tree: clock_trunk_0_out wire met5 0.010 um at (1518.895, 260.100) rms 0.2810 mA over its limit 0.2234 mA (margin 0.795); ...
+    wire-current-case: PASS, the check failed on clock_trunk_0_out's narrowed met5 wire
+
+``make pending-rows-analysis-case`` runs each of the three on the runs that ``make checks`` has just made with a
+row of its own under which nothing fails (``tests/cases/pending_stale_analysis_rows``), and passes only if each
+fails on it. It runs in ``make checks`` and not in CI, which makes none of the three checks' runs.
+
+Each check was also seen to fail, with a FAIL line naming the cause, on a missing extraction, a session record cut
+short, a garbled line and, for the glitch check, a missing threshold row and an ngspice error.
 
 Reports and the hand-off
 ------------------------
