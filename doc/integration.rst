@@ -323,8 +323,8 @@ are those of the 3.1 layouts.
 Release 3.2 lays out both tops again, so their masks, netlists, SPEF, timing views and hand-off SDC change, while
 the ports, pins, outlines, supply straps and partition places stay those of 3.1, and so do the partition's views
 and GDS. The nets of the strongest drivers (buffers and inverters of strength 12 and 16, the capture bus's
-repeaters among them) and the H-tree's nets carry a non-default rule of double width on met1 and met2
-(``strong_driver``, and ``clock_tree`` for the tree), which the final DEF keeps. A chip-level ECO that reroutes
+repeaters among them) carry a non-default rule of double width on met1 and met2 (``strong_driver``), which the
+final DEF keeps, and the H-tree's nets keep their own rule (``clock_tree``). A chip-level ECO that reroutes
 such a net should keep the rule, since at the default width the wire at the driver's pin carries more than its RMS
 current limit. The buffers and inverters on the tops' reset nets now drive at strength 16, which bounds the glitch
 that their neighbours can put on a reset net held low.

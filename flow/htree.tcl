@@ -418,9 +418,8 @@ set_dont_touch [lmap inst $clock_tree_cells { get_cells [$inst getName] }]
 
 # The nets above the taps keep to the two top layers, which are the least resistive and the least crowded, so
 # that the matched segments stay matched once routed. Those that lead to the partition pins also get double
-# spacing, whatever runs beside them, and double width on met1 and met2 at their pins, for the current of their
-# long loads.
-create_ndr -name clock_tree -spacing *2 -width {met1:met2 *2}
+# spacing, whatever runs beside them.
+create_ndr -name clock_tree -spacing *2
 set tree_nets [clock_tree_nets]
 foreach net $tree_nets {
     set driver [[lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
