@@ -1743,14 +1743,13 @@ Pin wires of strong drivers
 
 On 3.1's layouts every wire over its current limit was a 0.14 um piece of met1 or met2 at the pin of a strong
 driver, where the whole charge of its load passes: the capture bus's buf_12 repeaters, each driving about 430 fF
-with its coupling counted twice, the repairs' largest buffers at the SRAM pins, and two of the tree's inverters.
-The nets of buffers and inverters of strength 12 and 16 therefore carry a non-default rule of double width on met1
-and met2, given before each detailed route. The tree's nets keep their own rule of double spacing: with the same
-widths added to it, the ring clock's root laid 20.3 um of met5 off its row (run 35, build b), and their pin pieces
-lie inside their vias' pads, which carry their current. The router draws the
-pieces inside a pin's global-route cell at the default width whatever the rule, so the check judges a piece that
-its via pads cover at the pads' width, and the pieces left bare at the pins of the capture bus's first stages stay
-open.
+with its coupling counted twice, the repairs' largest buffers at the SRAM pins, and two of the tree's inverters. The
+nets of buffers and inverters of strength 12 and 16 therefore carry a non-default rule of double width on met1 and
+met2, given before each detailed route. The tree's nets keep their own rule of double spacing: with the same widths
+added to it, the ring clock's root laid 20.3 um of met5 off its row (run 35, build b), and their pin pieces lie
+inside their vias' pads, which carry their current. The router draws the pieces inside a pin's global-route cell at
+the default width whatever the rule, so the check judges a piece that its via pads cover at the pads' width, and the
+pieces left bare at the pins of the capture bus's first stages stay open.
 
 Reset net drivers
 ~~~~~~~~~~~~~~~~~
