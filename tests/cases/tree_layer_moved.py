@@ -43,7 +43,8 @@ length, name, x1, y1, x2, y2 = best
 units = design.units
 start = f"( {round(x1 * units)} {round(y1 * units)} )"
 end = f"( * {round(y2 * units)} )" if x1 == x2 else f"( {round(x2 * units)} * )"
-wire = re.compile(rf"(NEW|ROUTED|FIXED) {top}( {re.escape(start)} {re.escape(end)})")
+# A net with a non-default rule has its wires at the default width written with TAPER
+wire = re.compile(rf"(NEW|ROUTED|FIXED) {top}((?: TAPER)? {re.escape(start)} {re.escape(end)})")
 begin = text.index(f"\n    - {name} ")
 finish = text.index(";", begin)
 statement, count = wire.subn(rf"\1 {lower}\2", text[begin:finish], count=1)

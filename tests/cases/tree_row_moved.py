@@ -61,10 +61,11 @@ else:
 # The wire's statement as the DEF writes it, with the second point's repeated y as *
 start = f"( {round(x1 * units)} {round(y1 * units)} )"
 end = f"( {round(x2 * units)} * )"
-wire = re.compile(rf"(NEW|ROUTED|FIXED) {layer} {re.escape(start)} {re.escape(end)}")
+# A net with a non-default rule has its wires at the default width written with TAPER
+wire = re.compile(rf"(NEW|ROUTED|FIXED) {layer}( TAPER)? {re.escape(start)} {re.escape(end)}")
 begin = text.index(f"\n    - {name} ")
 finish = text.index(";", begin)
-statement, count = wire.subn(f"\\1 {layer} ( {round(x1 * units)} {round(new_y * units)} ) {end}", text[begin:finish],
+statement, count = wire.subn(f"\\1 {layer}\\2 ( {round(x1 * units)} {round(new_y * units)} ) {end}", text[begin:finish],
                              count=1)
 if not count:
     sys.exit(f"the wire of {name} at {start} is not written as {start} {end}")
