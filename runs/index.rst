@@ -71,6 +71,14 @@ Run    Level            Stage       Clocks        WNS (ns)  TNS (ns)  Hold (ns) 
 34     trg_group        sign-off    extracted     0.00      0.00      +0.07      none      0          215,799 (SIGNOFF PASS)
 34     marina_trg       sign-off    extracted     0.00      0.00      +0.05      none      0          181,976 (SIGNOFF PASS)
 34     marina_trg_d256  sign-off    extracted     +0.73     0.00      +0.05      none      0          175,364 (SIGNOFF PASS)
+35     marina_trg       final       extracted     +0.69     0.00      +0.03      none      0          build a, clock nets at double spacing
+35     marina_trg       final       extracted     0.00      0.00      +0.04      none      0          build b, wide pin wires
+35     marina_trg       final       extracted     0.00      0.00      +0.03      none      0          build c, vias in pins, not taken
+35     trg_group        final       extracted     0.00      0.00      +0.10      none      0          build d, setup margin 2.0 ns
+35     marina_trg       final       extracted     0.00      0.00      +0.04      none      0          build f, reset drivers at 16
+35     trg_group        sign-off    extracted     0.00      0.00      +0.07      none      0          215,799 (candidate, SIGNOFF PASS)
+35     marina_trg       sign-off    extracted     0.00      0.00      +0.05      none      0          184,258 (candidate, tree row fault)
+35     marina_trg_d256  sign-off    extracted     +0.79     0.00      +0.05      none      0          177,649 (candidate, SIGNOFF PASS)
 =====  ===============  ==========  ============  ========  ========  =========  ========  =========  ==========================
 
 Records
@@ -125,7 +133,10 @@ Records
 - Release 3.1: the tree's runs kept clear of signal wires by routing blockages, the capture bus off the channels,
   the trim's late bound, the tops on a technology LEF with met3 and met4 holes, five builds and the release run,
   every level SIGNOFF PASS with nothing open for the tree or the bus (run 34)
+- Release 3.2: crosstalk, glitches and wire current judged at every level, what they found on 3.1's layouts, the
+  strongest drivers' pin wires widened and the reset nets' drivers strengthened, eight builds, a first candidate
+  and the release run (run 35)
 - The tree nets' coupling of runs 33 and 34 side by side, for each top (generated)
-- Flat timing of run 34 by class of path, and the worst ten paths of each class, for each top (generated)
-- Each level of run 34 alone, worst slack by kind of endpoint, for each top (generated)
+- Flat timing of run 35 by class of path, and the worst ten paths of each class, for each top (generated)
+- Each level of run 35 alone, worst slack by kind of endpoint, for each top (generated)
 - Own checks, with the bad input each was seen to fail on
