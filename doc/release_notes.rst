@@ -1,6 +1,43 @@
 Release notes
 =============
 
+Release 3.2
+-----------
+
+Release 3.2 signs off both blocks again with the same function, ports, pins, outlines, supply straps and partition
+as 3.1, and adds three analyses of the layouts to ``make signoff``: crosstalk on timing, glitches on the clock,
+latch-enable and reset nets, and the current in every signal and clock wire and via. A clean clone with an empty
+build folder built all three levels, and whole sign-off runs on that build (commit dbd32c1 for the layouts, 17e9e3d
+for the record, run 35) ended in SIGNOFF PASS for the partition, ``marina_trg`` and ``marina_trg_d256``. The new
+analyses are not closed: their remaining items stand in ``signoff/pending``, so the release is not signed off for
+crosstalk, glitches and wire current.
+
+For integration of both blocks, against 3.1:
+
+- The nets of the strongest drivers (buffers and inverters of strength 12 and 16, the capture bus's repeaters among
+  them) carry a non-default rule of double width on met1 and met2 (``strong_driver`` in the final DEF's
+  ``NONDEFAULTRULES``); the H-tree's nets keep their own rule (``clock_tree``). A chip-level ECO that reroutes
+  such a net must keep its rule. The router still draws the pieces in a pin's own cell at the default width, and 4
+  such pieces of ``marina_trg`` and 5 of the derivative carry up to 1.11 times their RMS current limit at ff (none
+  at ss).
+- The buffers and inverters on the tops' reset nets, from the synchronizers and the reset ports to every clear and
+  preset and to the partitions' reset pins, drive at strength 16. Three reset nets of ``marina_trg`` and one of the
+  derivative can still glitch up to 0.14 V past their first stage's threshold at ff under the bound, held low.
+- The crosstalk bound of the plan (section Release 3.2) fails setup, hold and the clock figures on every level by
+  far; the figures are in ``signoff/pending`` and the integration notes. Coupling between the block's wires and the
+  chip's above it is in neither.
+- Both tops are laid out again, so their masks, netlists, SPEF, timing views and hand-off SDC change. The ports,
+  pins, outlines, straps, partition places and the partition's views and GDS are 3.1's.
+- ``marina_trg`` draws 213.2 mW on the workload at tt (217.1 mW in 3.1), has 184,829 um2 of cells (181,976), of
+  them 679 hold cells (581), and its ``clk`` insertion is 4.44 ns at ss with 0.428 ns of skew. Every input bit
+  meets hold with 0.048 ns to spare at ff at sign-off. Its setup slack reads 0.000 ns, where a scan lockup latch
+  borrows, and its worst flip-flop endpoint has +0.574 ns.
+- ``marina_trg_d256`` draws 188.7 mW (192.0 mW), has 178,361 um2 of cells (175,364), of them 726 hold cells
+  (572), and its ``clk`` insertion is 4.42 ns at ss with 0.483 ns of skew. Hold at ff has 0.023 ns to spare at
+  sign-off (0.052 ns in 3.1), and setup 0.763 ns.
+- The hand-off views, SDC files, budgets and reports of both tops are regenerated from the 3.2 layouts.
+- Release 3.1's layouts are rebuilt with ``make signoff`` in a clean checkout of commit 2057d5a.
+
 Release 3.1
 -----------
 

@@ -115,3 +115,94 @@ unchanged. The three new checks on this build, with the pending rows as committe
 
 The capture bus's stages of ``marina_trg`` pass on this build; the derivative's tree inverter
 ``clock_hub_east_out`` (clkinv_16 into 277 fF) is over by 1.2% at ff, since the tree's rule lost its widths.
+
+Under the crosstalk bound the partition taps of ``marina_trg`` move by +0.270/-0.265 ns (``clk``, ``u_group0``) to
++0.199/-0.199 ns (``u_group2``) at ss, and the ``ring_clk`` taps by +0.458/-0.468 ns at ``u_group0`` and
+``u_group1`` against +0.413/-0.422 ns at ``u_group2`` and ``u_group3``. ``u_group0``'s band holds the ring tap that
+runs one track from a feed (review M1), so its share is about 0.04 ns of the 0.46 ns; the rest is the coupling of
+the ring tree's own leaves, whose worst net, ``clknet_leaf_2_ring_tap_local_out``, moves its three pins by +0.698
+and -0.723 ns. The tree's met4 runs, which have no blockage, carry the tree nets' largest single aggressor at ss
+(8.6 fF from a signal net on ``ring_root_out``, ``make tree-coupling``).
+
+Whole sign-off runs with ``--record`` on that build, the partition first, renewed ``runs/signoff.csv`` (commit
+17e9e3d). A first run of the derivative's record stopped in its mutants check when the disk filled, and passed when
+run again after old build folders had been removed. The clone then moved to 17e9e3d and ran ``make handoff`` and
+``make signoff``::
+
+    SIGNOFF PASS trg_group: 30 passed; not applicable: frozen, macros, levels, faults
+    SIGNOFF PASS marina_trg: 32 passed; not applicable: frozen, faults
+    SIGNOFF PASS marina_trg_d256: 32 passed; not applicable: frozen, faults
+    partition-ir-d256: PASS
+    check-clocks marina_trg: PASS, 0 failures
+    check-clocks marina_trg_d256: PASS, 0 failures
+    check-hold-buffers: PASS, 0 failures, 0 open
+    tree-layers marina_trg: PASS, 19 laid runs on met5 with blockages out to 12 um on either side
+    tree-layers marina_trg_d256: PASS, 20 laid runs on met5 with blockages out to 12 um on either side
+    wire-current marina_trg: PASS, 0 failure(s), 4 item(s) open in signoff/pending, 12 s
+    wire-current marina_trg_d256: PASS, 0 failure(s), 5 item(s) open in signoff/pending, 12 s
+    wire-current-case: PASS, the check failed on ring_trunk_0_out's narrowed met5 wire
+    glitch marina_trg: PASS, 0 failures, 6 open, worst margin -0.118 V, 4 runs judged in 6.3 s
+    glitch marina_trg_d256: PASS, 0 failures, 2 open, worst margin -0.137 V, 4 runs judged in 6.0 s
+    crosstalk: PASS, 20 runs with items open in signoff/pending
+    pending-rows-analysis-case: PASS, each check failed on its row under which nothing fails
+    eco-empty-check: PASS, the empty change gave back the base DEF byte for byte
+    make signoff: PASS
+
+``make equiv EQUIV_STAGE=9_final`` proved each level's final netlist equal to the RTL (three EQUIVALENT verdicts,
+5 seconds). ``make handoff-check`` passed for all three levels, each hand-off SDC's worst slack within 0.002 ns of
+sign-off's (the partition's hold at ss, 0.211 against 0.209 ns). Every other own check of ``make signoff`` passed as
+well (floorplan, scan, reset, flat timing, gate-level stand-in, bench lists, supply current, bus repeaters, tree
+coupling and the cases), in 35 minutes. CI (``.ci/run``) passed from a clean clone of commit 6794bfa with an empty
+``HOME`` in 1,721 s; an earlier try on that flow had stopped when the disk filled.
+
+Figures
+-------
+
+======================================================  =====================  =====================  =====================  =====================
+Figure                                                  ``marina_trg`` run 34  ``marina_trg`` run 35  derivative run 34      derivative run 35
+======================================================  =====================  =====================  =====================  =====================
+sign-off setup at ss, every mode                        0.000 ns (latch)       0.000 ns (latch)       +0.734 ns              +0.763 ns
+worst flip-flop setup of the top alone at ss            n/a                    +0.574 ns              n/a                    +0.764 ns
+sign-off hold at ff, every mode                         +0.049 ns              +0.048 ns              +0.052 ns              +0.023 ns (scan path)
+power on the workload (partitions 21.05 mW)             217.07 mW              213.22 mW              191.98 mW              188.71 mW
+cell area (sign-off)                                    181,976 um2            184,829 um2            175,364 um2            178,361 um2
+hold cells                                              1.21% (581)            1.39% (679)            1.24% (572)            1.55% (726)
+``clk`` insertion at ss, ff                             4.411, 1.662 ns        4.444, 1.677 ns        4.412, 1.673 ns        4.417, 1.687 ns
+``clk`` skew at ss                                      0.420 ns               0.428 ns               0.478 ns               0.483 ns
+``ring_clk`` skew at ss                                 0.195 ns               0.202 ns               0.238 ns               0.243 ns
+partition ``clk`` taps at ss, ff                        63, 20 ps              73, 24 ps              40, 14 ps              49, 16 ps
+partition ``ring_clk`` taps at ss, ff                   73, 25 ps              80, 28 ps              60, 21 ps              67, 23 ps
+top port registers from the mean at ss                  0.214 ns               0.190 ns               0.258 ns               0.262 ns
+flat worst hold at ff                                   +0.045 ns (input)      +0.055 ns (input)      +0.064 ns              +0.023 ns (scan path)
+IR drop, worst rail                                     0.97%                  0.96%                  0.75%                  0.74%
+worst via4 cut                                          1.39 mA                1.39 mA                1.31 mA                1.31 mA
+capture bus worst slew at ss (own session)              0.585 ns               0.524 ns               0.588 ns               0.530 ns
+tree nets' coupling to signal nets at ss                339 fF                 335 fF                 256 fF                 279 fF
+nearest signal wire beside a tree wire                  17.0 um                17.0 um                13.6 um                13.6 um
+``clk`` chains                                          2,402 to 2,407         2,402 to 2,407         2,401 to 2,406         2,401 to 2,406
+coverage, lines and branches                            99.7%, 98.4%           99.7%, 98.4%           99.7%, 98.4%           99.7%, 98.4%
+wire-current items over their limits                    154 (run 35's check)   4                      83                     5
+glitch failures                                         16                     6                      14                     2
+crosstalk, flat at ss: setup, hold                      -3.181, -0.978 ns      -3.087, -0.903 ns      -3.019, -0.777 ns      -3.015, -0.751 ns
+crosstalk, flat at ss: ``clk`` skew, taps               1.800 ns, 583 ps       1.732 ns, 515 ps       1.639 ns, 424 ps       1.636 ns, 421 ps
+======================================================  =====================  =====================  =====================  =====================
+
+The run 34 columns of the last four rows are the new checks on 3.1's release build, as found above. The partition's
+layout, its sign-off and its own checks are those of runs 34 and 26: wire current and glitches pass there, and its
+crosstalk figures are unchanged.
+
+Not run or not checked
+----------------------
+
+- Coupling between a partition's wires and the top's met5 over it is in neither level's extraction, so none of the
+  new checks sees it.
+- The crosstalk bound takes no aggressor's slew or drive, and its windows are taken over a whole cycle, not per
+  edge; 87% of the couplings stay in their victims' windows. No check compares the bound with a simulation beyond
+  the two nets of review N1 and N2.
+- The glitch bound judges only the first stage of each receiving pin, and the SRAM pins' thresholds come from the
+  kit's macro netlists at their first stage.
+- The wire-current check judges no patch (``RECT``) and credits no metal beside a piece but its own net's via pads;
+  it reads no workload activity.
+- Builds a to h were not signed off, but for one whole run on build e's ``marina_trg`` (every check passed but LVS
+  and levels, which need the partition's run in the same folder, and the record, whose figures had moved). The
+  repairs against the bound ran on 3.1's routed databases without routing their changes.

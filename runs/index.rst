@@ -79,6 +79,10 @@ Run    Level            Stage       Clocks        WNS (ns)  TNS (ns)  Hold (ns) 
 35     trg_group        sign-off    extracted     0.00      0.00      +0.07      none      0          215,799 (candidate, SIGNOFF PASS)
 35     marina_trg       sign-off    extracted     0.00      0.00      +0.05      none      0          184,258 (candidate, tree row fault)
 35     marina_trg_d256  sign-off    extracted     +0.79     0.00      +0.05      none      0          177,649 (candidate, SIGNOFF PASS)
+35     marina_trg       final       extracted     0.00      0.00      +0.01      none      0          build h, tree rule back, 8 threads
+35     trg_group        sign-off    extracted     0.00      0.00      +0.07      none      0          215,799 (SIGNOFF PASS)
+35     marina_trg       sign-off    extracted     0.00      0.00      +0.05      none      0          184,829 (SIGNOFF PASS)
+35     marina_trg_d256  sign-off    extracted     +0.76     0.00      +0.02      none      0          178,361 (SIGNOFF PASS)
 =====  ===============  ==========  ============  ========  ========  =========  ========  =========  ==========================
 
 Records
