@@ -84,8 +84,11 @@ crosstalk bound (a coupling in its victim's window three times late and minus on
 | Own checks and the ECO stage's cases | every one passes | every one passes, the new ones with their items open | the same | `make signoff`, run 35 | met, with open items (`signoff/pending`) |
 
 `marina_trg` 3.2 against 3.1 (runs 34 and 35): its strongest drivers' nets are wider at their pins and its reset
-nets' drivers stronger, and it is laid out again. Its cell area rose by 2,853 um2, about half of it the 132 reset drivers at strength 16 and the rest 98 more hold cells, and its power on the workload fell by 3.9 mW; its skew, insertion and taps moved by a few picoseconds. The derivative's cell area rose by 2,997 um2, its hold cells from 1.24% to 1.55%, and its hold at sign-off fell from +0.052 to +0.023 ns. Run 35 records the release with what the new checks
-found on 3.1, its trial builds and a first release candidate.
+nets' drivers stronger, and it is laid out again. Its cell area rose by 2,853 um2, with 132 reset drivers brought to
+strength 16 and 98 more hold cells, and its power on the workload fell by 3.9 mW; its skew, insertion and taps moved
+by a few picoseconds. The derivative's cell area rose by 2,997 um2, its hold cells from 1.24% to 1.55%, and its hold
+at sign-off fell from +0.052 to +0.023 ns (a scan path). Run 35 records the release with what the new checks found
+on 3.1, its trial builds and a first release candidate.
 
 Open items and known weaknesses:
 
