@@ -34,8 +34,8 @@ closed, so **release 3.2 is not signed off for crosstalk, glitches and wire curr
 with their open items, the partition's IR drop with the derivative's feed points and both ECO cases (35 minutes).
 `make handoff-check` passed for all three levels (each hand-off SDC's worst slack within 0.002 ns of sign-off's),
 and `make equiv EQUIV_STAGE=9_final` proved every level's final netlist equal to the RTL. CI (`.ci/run`) passed
-from a clean clone of commit 6794bfa with an empty `HOME` in 1,721 s; the commits after it change documents and
-the sign-off record only.
+from a clean clone of commit a4df710 with an empty `HOME` in 1,684 s (and on 6794bfa in 1,721 s); the commits after
+a4df710 change the README only.
 The figures below come from run 35.
 
 Release 3.2 mends at their cause what the new checks found on 3.1's layouts. The strongest drivers' nets carry a
