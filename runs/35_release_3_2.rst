@@ -153,7 +153,7 @@ run again after old build folders had been removed. The clone then moved to 17e9
 sign-off's (the partition's hold at ss, 0.211 against 0.209 ns). Every other own check of ``make signoff`` passed as
 well (floorplan, scan, reset, flat timing, gate-level stand-in, bench lists, supply current, bus repeaters, tree
 coupling and the cases), in 35 minutes. CI (``.ci/run``) passed from a clean clone of commit 6794bfa with an empty
-``HOME`` in 1,721 s, and from one of a4df710, this record's commit, in 1,684 s; an earlier try on that flow had
+``HOME`` in 1,721 s, and from one of a4df710, after which only documents changed, in 1,684 s; an earlier try had
 stopped when the disk filled.
 
 Figures
