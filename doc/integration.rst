@@ -136,7 +136,7 @@ Scan and test
 The block has eight ``clk`` chains on ``scan_in[7:0]`` and ``scan_out[7:0]`` and one ``ring_clk`` chain on
 ``scan_ring_in`` and ``scan_ring_out``. Every chain end that leaves the block has a lockup latch
 (``sky130_fd_sc_hd__dlxtn``), so the chip may join the chains directly to its own. The shift count of the ring
-chain is its number of rising-edge flops, which the scan check reports. In release 3.1 (run 34) the ``clk`` chains
+chain is its number of flip-flops of either edge, which the scan check reports, and the lockup latches add none. In release 3.1 (run 34) the ``clk`` chains
 are 2,402 to 2,407 flops long (2,401 to 2,406 in ``marina_trg_d256``) and the ring chain 1,250, and every register is on a chain; the spare flip-flops
 stay off them, unused. The chains change with every release, since the RTL and the placement change.
 

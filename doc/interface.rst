@@ -325,13 +325,14 @@ returns it again.
 Status codes
 ~~~~~~~~~~~~
 
-A node decides a write or read request when it receives the last data byte (byte 9), and a read-data frame when
-it receives the address byte (byte 1). The first status of this list that applies is returned:
+A node decides a write or read request at the ring edge after the one at which it takes the last data byte
+(byte 9), and a read-data frame at the ring edge after the one at which it takes the address byte (byte 1), from
+the reset and busy state just before that edge. The first refusal of this list that applies is returned, and
+``OK`` when none applies:
 
 =====  ===========  ==================================================================================
 Code   Name         Condition
 =====  ===========  ==================================================================================
-0x01   ``OK``       accepted
 0x05   ``RESET``    the node is held by ``cfg_rst_n`` (the ``clk`` domain is in reset)
 0x08   ``OPCODE``   ``op`` = 3
 0x02   ``BUSY``     a transfer of this node to the ``clk`` domain is still under way
@@ -339,6 +340,7 @@ Code   Name         Condition
 0x06   ``ARMED``    a write to a level register or ``LAST_LEVEL`` while the sequencer is armed
 0x04   ``VALUE``    a write to ``DELAY`` with data outside 6 to ``N - 1`` (all 64 bits count)
 0x07   ``NO_DATA``  read data with no held value, or for another address than the held one
+0x01   ``OK``       accepted
 =====  ===========  ==================================================================================
 
 A refused frame has no effect. Bits of write data above a register's width are ignored, and read back as 0.
@@ -346,18 +348,19 @@ A refused frame has no effect. Bits of write data above a register's width are i
 Frame spacing
 ~~~~~~~~~~~~~
 
-A node is busy from the frame that it accepts until its transfer to the ``clk`` domain has completed, at most
-12 ring cycles after that frame's status byte with both clocks running at their nominal frequencies. The host
-leaves at least 12 ring cycles between the status byte of an accepted frame and the first byte of the next frame
-for the same node. A read-data frame that follows any accepted frame of its node with no gap is decided while
-the node is busy and always gets ``BUSY``. A write or read request that follows with no gap is decided at its
-byte 9, ten ring cycles after the previous status byte, and gets ``BUSY`` only if the transfer has not completed
-by then. Frames for other nodes need no spacing. With ``clk`` slower than its nominal frequency the transfer takes
-longer, and the host stretches the spacing with the ``clk`` period: with ``clk`` at 25 MHz a read-data frame after
-a read request needs 13 ring cycles. Sent 12 ring cycles after the read request at that clock, it gets either
-``OK`` with the held value or ``BUSY``, depending on the phase of ``clk`` against ``ring_clk``. A read-data frame
-refused with ``BUSY`` passes its data bytes unchanged and has no effect, so the register, the held value and the
-busy state stay as they were, and a later read-data frame returns the register's value.
+A node is busy from a write or read request that it accepts until its transfer to the ``clk`` domain has
+completed, at most 12 ring cycles after that frame's status byte with both clocks running at their nominal
+frequencies. A read-data frame makes no transfer and leaves the node free. The host leaves at least 12 ring cycles
+between the status byte of an accepted frame and the first byte of the next frame for the same node. A read-data
+frame that follows an accepted write or read request of its node with no gap is decided while the node is busy and
+always gets ``BUSY``. A write or read request that follows with no gap is decided at the edge after its byte 9,
+eleven ring cycles after the previous status byte, and gets ``BUSY`` only if the transfer has not completed by
+then. Frames for other nodes need no spacing. With ``clk`` below 125 MHz, down to 25 MHz, the transfer takes
+longer and the host leaves 13 ring cycles. Sent 12 ring cycles after a read request with ``clk`` at 25 MHz, a
+read-data frame gets either ``OK`` with the held value or ``BUSY``, depending on the phase of ``clk`` against
+``ring_clk``. A read-data frame refused with ``BUSY`` passes its data bytes unchanged and has no effect, so the
+register, the held value and the busy state stay as they were, and a later read-data frame returns the register's
+value.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -394,7 +397,8 @@ Resets
 Reset           Minimum length      Effect
 ==============  ==================  ====================================================================
 ``rst_n``       8 ring cycles       ``clk`` domain: configuration, pipeline, sequencer, write pointer,
-                                    timestamp, deliverable tracking; the ring nodes answer ``RESET``
+                                    timestamp, deliverable tracking; the ring nodes answer ``RESET`` and
+                                    drop their held read values
 ``ring_rst_n``  8 ring cycles       ``ring_clk`` domain: frames in flight, requests, held-read flags
 ==============  ==================  ====================================================================
 
@@ -402,19 +406,21 @@ The minimum lengths hold with both clocks running, and assume ``clk`` is at leas
 resets are asserted asynchronously and released through two-stage synchronizers.
 
 ``rst_n``. Every configuration register returns to its reset value, also behind a clock gate that is off, and
-``CONTROL.REARM`` is cleared with them. The sequencer is disarmed at level 0 with count 0. The
-outputs go to 0 at once: ``event_out``, ``trigger_out``, ``trace_valid_out``, ``trace_mark_out`` and
-``trace_store_out``. The ``clk`` domain leaves reset after the second rising ``clk`` edge at which ``rst_n`` is
-high, and the input stage takes its first word, with timestamp 0, at the third. Inside 3 ring cycles after
-``rst_n`` falls, ``cfg_rst_n`` reaches every ring node, which then drops any request to the ``clk`` domain and
-its busy state and answers ``RESET``. ``cfg_rst_n`` is released at the second or third rising ``ring_clk`` edge
-after the ``clk`` domain leaves reset, so no write lands before the ``clk`` domain is out of reset, and none lands twice. A write frame
-whose first byte arrives at ``ring_in`` in the first ring cycle after ``rst_n`` rises is accepted and lands.
+``CONTROL.REARM`` is cleared with them. The sequencer is disarmed at level 0 with count 0. The outputs go to 0 at
+once: ``event_out``, ``trigger_out``, ``trace_valid_out``, ``trace_mark_out`` and ``trace_store_out``. The ``clk``
+domain leaves reset after the second rising ``clk`` edge at which ``rst_n`` is high, and the input stage takes its
+first word, with timestamp 0, at the third. Inside 3 ring cycles after ``rst_n`` falls, ``cfg_rst_n`` reaches
+every ring node, which then drops any request to the ``clk`` domain, its busy state and its held read value, and
+answers ``RESET``. ``cfg_rst_n`` is released at the second or third rising ``ring_clk`` edge after the ``clk``
+domain leaves reset, so no write lands before the ``clk`` domain is out of reset, and none lands twice. A write
+frame whose first byte arrives at ``ring_in`` in the first ring cycle after ``rst_n`` rises is accepted and lands.
 
 ``ring_rst_n``. ``ring_out_valid`` goes to 0 at once and frames in flight are dropped. The request to the ``clk``
 domain drops. The address and data holding registers are not reset, so a write that was under way completes with
 its own data or not at all. The ring domain leaves reset after the second rising ``ring_clk`` edge at which
-``ring_rst_n`` is high. A frame whose first byte is sampled at the third such edge or later is served.
+``ring_rst_n`` is high. A frame whose first byte is sampled at the third such edge or later is served. In
+functional operation, bytes before that edge are dropped, and the first valid byte from that edge on starts a
+frame.
 ``ring_rst_n`` alone changes no register of the ``clk`` domain: ``CONTROL.REARM`` keeps its value, and the
 sequencer goes on firing and re-arming.
 

@@ -272,9 +272,9 @@ acknowledge arrives, and a read-data frame picks it up there.
 Frame spacing
 ~~~~~~~~~~~~~
 
-The node is busy from the status byte of an accepted frame until it has seen the acknowledge fall. Counting ring
-edges from the edge at which the node takes the status byte (edge 0), with each synchronizer's first stage waiting
-up to one period of its clock for the change:
+The node is busy from the status byte of an accepted write or read request until it has seen the acknowledge
+fall. Counting ring edges from the edge at which the node takes the status byte (edge 0), with each synchronizer's
+first stage waiting up to one period of its clock for the change:
 
 =============================================================  ==============  ==============  ==============
 Step                                                           Counted as      clk at 125 MHz  clk at 25 MHz
