@@ -14,7 +14,7 @@ PLACED_STAGE ?= 5_place
 CLOCK_TREE_STAGE ?= 6_cts
 ROUTED_STAGES ?= 8_route 9_final
 
-.PHONY: checks check-floorplan check-floorplan-case check-scan check-reset check-clocks check-flat check-hold-buffers pending-rows-case pending-rows-analysis-case
+.PHONY: checks check-floorplan check-floorplan-case check-scan check-scan-case check-reset check-clocks check-flat check-hold-buffers pending-rows-case pending-rows-analysis-case
 .PHONY: check-gatesim check-gatesim-case path-classes check-levels check-parasitics check-flat-timing flat-report flat-report-case level-slack level-slack-case hold-classes sram-pin-slew power-current power-current-case
 .PHONY: power-area power-area-case check-bench-lists check-bench-lists-case check-bench-lists-derivative-case wire-estimate wire-estimate-case
 .PHONY: macro-pin-sides macro-pin-sides-case bus-repeaters bus-repeaters-case
@@ -89,6 +89,41 @@ check-scan: check-levels
 		echo $$? > $(CHECKS)/scan/$$level.status; \
 	done
 	$(PYTHON) scripts/check_scan.py judge --out $(CHECKS)/scan
+
+# The check must fail on each kind of broken chain of the partition: a copy of its chain record with a flip-flop
+# left out of chain 5, its netlist with a flip-flop of chain 3 bypassed, and with the lockup latch of chain 3 left out
+SCAN_CASE := $(CHECKS)/scan_case
+SCAN_CASE_NETLIST = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(CHECKS)/level/levels.json"))["trg_group"]["netlist"])')
+check-scan-case: check-levels
+	@rm -rf $(SCAN_CASE)
+	@mkdir -p $(SCAN_CASE)/netlists
+	@$(PYTHON) tests/cases/scan_faults.py $(SCAN_CASE_NETLIST) $(SCAN_CASE)/netlists
+	@cp $(SCAN_CASE_NETLIST) $(SCAN_CASE)/netlists/intact.v
+	@awk '/^chain 5 /{cut=1; print; next} cut && /^  /{cut=0; next} {print}' $(BUILD)/trg_group/scan_chains.txt \
+		> $(SCAN_CASE)/record.txt
+	@if cmp -s $(BUILD)/trg_group/scan_chains.txt $(SCAN_CASE)/record.txt; then \
+		echo "check-scan-case: FAIL, the record copy lost no flip-flop"; exit 1; fi
+	@status=0; \
+	for fault in record:intact bypass:bypass no_latch:no_latch; do \
+		name=$${fault%%:*}; netlist=$(SCAN_CASE)/netlists/$${fault#*:}.v; out=$(SCAN_CASE)/$$name; \
+		record=$$( [ $$name = record ] && echo --chain-record trg_group=$(SCAN_CASE)/record.txt ); \
+		$(PYTHON) scripts/check_scan.py prepare --build $(BUILD) --out $$out --tops --trg_group-netlist $$netlist $$record \
+			> $(SCAN_CASE)/$$name.log 2>&1 && \
+		{ timeout $(CHECK_TIME_LIMIT) $(call SIMULATE_4STATE,$$out/trg_group.f,scan_shift_tb) > $$out/trg_group.log 2>&1; \
+		  echo $$? > $$out/trg_group.status; \
+		  $(PYTHON) scripts/check_scan.py judge --out $$out >> $(SCAN_CASE)/$$name.log 2>&1; }; \
+		case $$name in \
+			record) expected='^FAIL trg_group chain 5 order: .*differs from the flow.s record' ;; \
+			bypass) expected='^FAIL trg_group flip-flops off the chains: .* and 1 others' ;; \
+			no_latch) expected='^FAIL trg_group chain 3 exit latches: 1 exits without a lockup latch' ;; \
+		esac; \
+		if grep -q "$$expected" $(SCAN_CASE)/$$name.log && grep -q '^check-scan: FAIL' $(SCAN_CASE)/$$name.log; then \
+			echo "check-scan-case $$name: PASS, $$(grep -m1 "$$expected" $(SCAN_CASE)/$$name.log | cut -c1-150)"; \
+		else \
+			echo "check-scan-case $$name: FAIL, the check did not fail as expected, log in $(SCAN_CASE)/$$name.log"; status=1; \
+		fi; \
+	done; \
+	exit $$status
 
 # RESET
 # Four-state simulation of each synthesized top with its partitions, from an unknown state through both resets, with

@@ -31,6 +31,7 @@ ci-early: place-all
 
 ci-checks: route-all
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-case
+	$(MAKE) --no-print-directory check-scan check-scan-case
 	$(MAKE) --no-print-directory pending-rows-case
 	$(MAKE) --no-print-directory check-bench-lists check-bench-lists-case check-bench-lists-derivative-case
 	$(MAKE) --no-print-directory eco-case eco-empty-check

@@ -114,6 +114,25 @@ Bad inputs (``scan_faults.py`` on the partition's netlist, given to ``make check
                 510 as if the capture clock had shifted, next pattern after 510
     sync_first  FAIL trg_group chain 2 segment ends: 1 ends before lockup latches, on a synchronizer's first stage
 
+From release 3.3 the check also holds every chain to the scan plan item by item: a lockup latch
+(``sky130_fd_sc_hd__dlxtn``) ahead of every exit from a level (into the next partition and at the scan output),
+exactly one ring chain from ``scan_ring_in`` to ``scan_ring_out``, besides the order against the record, the
+eight ``clk`` chains within 5% and every flip-flop but the spares on a chain. CI runs it after the flow on every
+level, with ``make check-scan-case``, which must see it fail on three broken chains of the partition. On release
+3.2's layouts (this release's flow before its constraint change, rebuilt from a clean checkout) the case read::
+
+    record      FAIL trg_group chain 5 order: 510 flip-flops and 1 latches traced from scan_out[5] back to
+                scan_in[5], differs from the flow's record at position 0 (a copy of the record with the first
+                flip-flop of chain 5 left out)
+    bypass      FAIL trg_group flip-flops off the chains: 48 unused spare flip-flops, 0 taken by a change, and 1
+                others: u_regs.g_unit[8].high_value[58]$_DFF_PN0_
+    no_latch    FAIL trg_group chain 3 exit latches: 1 exits without a lockup latch:
+                u_regs.g_unit[8].high_value[58]$_DFF_PN0_ (sky130_fd_sc_hd__sdfrtp_1) ahead of the scan output
+
+Without its latch chain 3 still shifts at its length, since the latch is transparent for the half period in
+which the next level takes the bit, so only the new item finds that fault. The check and its case took 17 s
+together.
+
 Since release 1.1 the check also lists each level's flip-flops off the chains: unused spare flip-flops, spare
 flip-flops that a change has taken, each noted as an unscanned register, and any other flip-flop, which fails it.
 Bad input (``scan_spare_renamed.sed`` on the top's netlist, a spare flip-flop under another name)::

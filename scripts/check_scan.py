@@ -17,6 +17,7 @@ SRAM_MODELS = "sky130A/libs.ref/sky130_sram_macros/verilog"
 
 FLOP = re.compile(r"__s?e?df")
 SPARE = re.compile(r"^spare_\d+_")
+LOCKUP = re.compile(r"__dlxtn_")
 SPARE_TIE = re.compile(r"^spare_\d+_(low|high)$")
 
 def plain(name):
@@ -185,6 +186,19 @@ def last_flop(elements):
     return None
 
 
+def exits_without_latch(elements):
+    """Places where the chain leaves a level other than through a lockup latch: ahead of each partition after the
+    first element, and at the scan output"""
+    faults = []
+    for index, (kind, name, cell) in enumerate(elements):
+        if kind == "block" and index > 0 and not LOCKUP.search(elements[index - 1][2]):
+            faults.append(f"{elements[index - 1][1]} ({elements[index - 1][2]}) ahead of {name}")
+    if not elements or not LOCKUP.search(elements[-1][2]):
+        last = elements[-1] if elements else ("", "nothing", "")
+        faults.append(f"{last[1]} ({last[2]}) ahead of the scan output")
+    return faults
+
+
 def segment_ends(elements):
     """The last flip-flop before each lockup latch, where a chain leaves a level"""
     ends = []
@@ -208,7 +222,7 @@ def prepare(arguments):
                   for name, macro in library.macros.items()}
     blocks = {}
     for level in levels:
-        record = read_record(os.path.join(arguments.build, level, "scan_chains.txt"))
+        record = read_record(arguments.chain_records.get(level, os.path.join(arguments.build, level, "scan_chains.txt")))
         path = getattr(arguments, f"{level}_netlist")
         modules = netlist.read(path, directions)
         name = settings[level]["design_top"]
@@ -234,7 +248,7 @@ def prepare(arguments):
                      "output": entry["output"], "elements": elements, "inverted": inverted,
                      "netlist_length": length, "record_length": record_length,
                      "record_matches": names == record_names, "last": last_flop(elements),
-                     "ends": segment_ends(elements),
+                     "ends": segment_ends(elements), "exits": exits_without_latch(elements),
                      "flops": sum(1 for kind, _, _ in elements if kind in ("rising", "falling")),
                      "latches": sum(1 for kind, _, _ in elements if kind.startswith("latch"))}
             if not chain["record_matches"]:
@@ -325,6 +339,9 @@ def judge(arguments):
             report(after == chain["record_length"] and changed is not None and changed > 0 and shifted != total,
                    f"{item} capture", f"{changed} of {total} captured bits differ from the loaded ones, {unknown} "
                    f"unknown, {shifted} as if the capture clock had shifted, next pattern after {after}")
+            report(not chain["exits"], f"{item} exit latches",
+                   "every exit from a level passes a lockup latch" if not chain["exits"] else
+                   f"{len(chain['exits'])} exits without a lockup latch: {'; '.join(chain['exits'][:3])}")
             first_stages = [name for name in chain["ends"] if "sync_first" in name]
             report(not first_stages, f"{item} segment ends",
                    f"{len(chain['ends'])} ends before lockup latches" +
@@ -336,6 +353,10 @@ def judge(arguments):
         for name in sorted(off["taken"]):
             print(f"note {level}: unscanned register {name}, a spare flip-flop taken by a metal-only change; "
                   "spare flip-flops stand off the chains, and joining one would reroute its chain")
+        ring = [c for c in chains if c["clock"] == "ring_clk"]
+        report(len(ring) == 1 and ring[0]["input"] == "scan_ring_in" and ring[0]["output"] == "scan_ring_out",
+               f"{level} ring chain", f"{len(ring)} ring_clk chains" +
+               "".join(f", from {c['input']} to {c['output']} with {c['flops']} flip-flops" for c in ring))
         lengths = [c["record_length"] for c in chains if c["clock"] == "clk"]
         if len(lengths) != 8:
             report(False, f"{level} balance", f"{len(lengths)} clk chains, 8 planned")
@@ -354,14 +375,17 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--out", required=True)
     parser.add_argument("--levels", help="the level preparation's record, which names each level's netlist")
-    parser.add_argument("--tops", nargs="+", default=["marina_trg"], help="the top levels, each on the partition")
+    parser.add_argument("--tops", nargs="*", default=["marina_trg"], help="the top levels, each on the partition")
     parser.add_argument("--bench", default="tests/scan_shift_tb.sv")
+    parser.add_argument("--chain-record", action="append", default=[], metavar="LEVEL=FILE",
+                        help="a chain record in place of the flow's")
     known, _ = parser.parse_known_args()
     for level in ["trg_group"] + known.tops:
         parser.add_argument(f"--{level}-netlist", dest=f"{level}_netlist", help="in place of the recorded one")
     arguments = parser.parse_args()
     arguments.record = arguments.levels
     arguments.levels = ["trg_group"] + arguments.tops
+    arguments.chain_records = dict(entry.split("=", 1) for entry in arguments.chain_record)
     try:
         if arguments.step == "prepare":
             os.makedirs(arguments.out, exist_ok=True)

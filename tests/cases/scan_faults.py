@@ -47,3 +47,12 @@ last_q = pin(latch.group(3), "D")
 last = re.search(r"\n (\S+) (\S+)\s+\(([^;]*?\.Q\(" + re.escape(last_q) + r"\s*\)[^;]*?)\);", text, re.S)
 renamed = last.group(0).replace(last.group(2), "\\u_ring_node.u_sync.sync_first ", 1)
 write("sync_first", text.replace(last.group(0), renamed))
+
+# NO LATCH
+# The lockup latch of chain 3 is left out: its output net is driven by the flip-flop that fed it
+latch = instance(r"scan_lockup_3")
+last_q = pin(latch.group(3), "D")
+exit_net = pin(latch.group(3), "Q")
+unhooked = re.sub(r"\.Q\(" + re.escape(exit_net) + r"\s*\)", ".Q(scan_lockup_3_unused)", latch.group(0), count=1)
+hooked = text.replace(latch.group(0), unhooked)
+write("no_latch", hooked.replace("\nendmodule", f"\n assign {exit_net} = {last_q} ;\nendmodule", 1))
