@@ -5,14 +5,23 @@ source [file join [file dirname [info script]] marina_trg_func.sdc]
 # have the 40 ns of the shift clock at sign-off.
 unset_case_analysis [get_ports scan_en]
 
-# The scan enable changes only between shift and capture, and sign-off times it against the 40 ns shift clock.
-# Implementation gives it four sample-clock periods and keeps its hold check at the launching edge.
-set_multicycle_path 4 -setup -from [get_ports scan_en]
-set_multicycle_path 3 -hold -from [get_ports scan_en]
+# The scan enable changes only between shift and capture, and sign-off times it in shift against both 40 ns
+# shift clocks. Implementation gives it four sample-clock periods to the sample clock's registers and keeps its
+# hold check there at the launching edge.
+set_multicycle_path 4 -setup -from [get_ports scan_en] -to [get_clocks clk]
+set_multicycle_path 3 -hold -from [get_ports scan_en] -to [get_clocks clk]
 
-# The crossing bound between the two clocks would take precedence over these multicycles on the scan enable's
-# paths into ring-clock registers, so they get the same four periods as a bound of their own
-set_max_delay [expr {4 * $clk_period}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+# In shift it may change 16 ns after the ring clock's edge, and the ring hops' falling-edge flops, here and in the
+# partitions, take it at the falling edge 20 ns later (plan, section Scan enable). It is timed against the ring
+# clock as sign-off times it in shift, which gives those flops their setup and the ring clock's registers their
+# hold.
+set_input_delay {*}[at_mean_arrival ring_clk] -max $ring_share -add_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0.0 -add_delay [get_ports scan_en]
+
+# Each clock's registers are timed against the scan enable's delay for that clock, so its paths against the other
+# clock are no crossings
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # The reset's input delay counts from the mean clock arrival at the registers, which the bound on its assertion
 # does not leave out, so behind the tree the bound grows by that arrival

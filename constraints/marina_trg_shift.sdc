@@ -6,8 +6,8 @@ create_clock -name ring_clk -period $shift_period [get_ports ring_clk]
 set_clock_uncertainty -setup 0.3 [get_clocks {scan_clk ring_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {scan_clk ring_clk}]
 
-# Shift mode holds the scan enable and test mode high
-set_case_analysis 1 [get_ports scan_en]
+# Test mode is high in both scan modes. The scan enable is left free, so that its change between shift and
+# capture is timed.
 set_case_analysis 1 [get_ports test_mode]
 
 # DERATES
@@ -48,6 +48,13 @@ set_input_delay {*}$ring_edge -max $shift_share $ring_inputs
 set_input_delay {*}$ring_edge -min 0.0 $ring_inputs
 set_output_delay {*}$ring_edge -max $shift_share $ring_outputs
 set_output_delay {*}$ring_edge -min 0.0 $ring_outputs
+
+# SCAN ENABLE
+# The tester drives both shift clocks in phase and changes the scan enable within the same share of the period
+# after their edge, before a capture and after it. It is timed against each clock's edge at that clock's registers
+# and clock gates, setup and hold, and the crossing bounds below take its paths against the other clock.
+set_input_delay {*}$ring_edge -max $shift_share -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_edge -min 0.0 -add_delay [get_ports scan_en]
 
 # RESETS
 # Test mode bypasses the reset synchronizers, so each reset reaches every clear of its domain directly. Assertion

@@ -5,9 +5,6 @@ create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.3 [get_clocks {scan_clk ring_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {scan_clk ring_clk}]
 
-# Shift mode holds the scan enable high
-set_case_analysis 1 [get_ports scan_en]
-
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -44,6 +41,13 @@ set_output_delay {*}$ring_edge -max 16.0 $ring_outputs
 set_output_delay {*}$ring_edge -min 0.0 $ring_outputs
 set_input_delay {*}$ring_edge -max 16.0 [get_ports {cfg_rst_n ring_rst_n}]
 set_input_delay {*}$ring_edge -min 0.0 [get_ports {cfg_rst_n ring_rst_n}]
+
+# SCAN ENABLE
+# The scan enable changes within the same share of the period after the edge of both shift clocks, which run in
+# phase. It is timed against each clock's edge at that clock's registers and clock gates, setup and hold, and the
+# crossing bounds below take its paths against the other clock.
+set_input_delay {*}$ring_edge -max 16.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_edge -min 0.0 -add_delay [get_ports scan_en]
 
 # CROSSINGS
 # Functional paths between the two domains stay in the netlist during shift. One shift period bounds them.

@@ -40,7 +40,9 @@ Partition pins                         Edges             Outside, in ``func``   
 ``sample_in``, ``sample_valid_in``     ``clk``, rise     4.4 ns after the clock           7.7 - 4.4 = 3.3 ns
                                        to rise
 ``rst_n``                              the same          4.4 ns after the clock           3.3 ns
-``scan_en``                            held at 0         4.4 ns after the clock           no timed path
+``scan_en``                            held at 0 in      in ``shift``, 16 ns after the    24 ns to rising-edge
+                                       ``func``          edge of either clock             flops, 4 ns to the ring's
+                                                                                          falling-edge flops
 ``term_out``                           ``clk``, rise     4.0 ns before the next edge      3.7 ns
                                        to rise
 ``sample_out``, ``sample_valid_out``   the same          3.9 ns before the next edge      3.8 ns
@@ -143,4 +145,5 @@ Not covered
   can differ from sign-off's by about 0.2 ns.
 - In the flat run the top's constraints take the mean arrival over the registers of both levels. The top's own
   port budgets are judged by sign-off at the top alone.
-- ``scan_en`` has no timed path in either mode, because case analysis holds it.
+- ``scan_en`` is held at 0 in ``func`` and has no timed path there. In ``shift`` sign-off times it at each level
+  against both clocks (plan, section Scan enable), and the flat run times it across both levels.

@@ -84,7 +84,8 @@ east                     ``trace_data_out[255:0]``, ``trace_time_out``,      out
                          ``trace_store_out``
 south, x = 1515          ``clk``                                             in           clock
 south, logic column      ``ring_clk``, ``rst_n``, ``ring_rst_n``,            in           resets asynchronous,
-                         ``scan_en``, ``test_mode``                                       3.2 ns for ``scan_en``
+                         ``scan_en``, ``test_mode``                                       ``scan_en`` and
+                                                                                          ``test_mode`` held at 0
 south, logic column      ``event_out[15:0]``, ``trigger_out``                out          3.96 ns
 south, logic column      ``ring_in[7:0]``, ``ring_in_valid``,                in, out      16 ns of 40 ns
                          ``ring_out[7:0]``, ``ring_out_valid``
@@ -146,9 +147,16 @@ Mode        ``scan_en``  ``test_mode``   Effect
 ``func``    0            0               normal operation
 ``shift``   1            1               chains shift, clock gates pass, reset synchronizers bypassed,
                                          SRAM chip selects held inactive
+capture     0            1               one capture edge of both shift clocks, as in ``shift`` but for
+                                         the chains
 ==========  ===========  ==============  ==============================================================
 
-Functional operation after a shift starts with a reset.
+In ``shift`` the tester drives both clock pins with the 40 ns shift clock, in phase. ``scan_en`` may change only
+from 0 to 16 ns after their rising edge, counted from the mean clock arrival as every budget is: to 0 after the
+last shift edge, before the capture edge, and back to 1 after it. The ring chain's falling-edge flip-flops take the
+change at the falling edge that follows, so the tester must not change ``scan_en`` later than 16 ns after the
+rising edge. Sign-off times both changes in ``shift``, setup and hold, at every scan flip-flop and clock gate of
+both clocks, at ss and ff. Functional operation after a shift starts with a reset.
 
 Power
 -----

@@ -434,6 +434,31 @@ its write strobe, with ``scan_en`` on the test enable so that every gate passes 
 registers have an asynchronous clear from their level's ``clk`` reset, so a reset clears them while their gate is
 off. The status registers (level, count, triggered) and the pipeline are not gated.
 
+Scan enable
+~~~~~~~~~~~
+
+In ``shift`` the tester drives both clock pins with the 40 ns shift clock, in phase, and changes ``scan_en``
+within 16 ns (40% of the period) after their rising edge: to 0 after the last shift edge and before the capture
+edge, and back to 1 after the capture edge. ``func`` holds it at 0. The ``shift`` constraints leave ``scan_en``
+free, with an input delay of 0 to 16 ns against the mean arrival of each clock, so sign-off times both changes,
+setup and hold, at the scan enable of every scan flip-flop and the test enable of every clock gate of both clocks,
+at ss and ff with the uncertainty and derates of every other path. Against the other clock its paths are bounded
+by the crossing bounds, with no hold check.
+
+Most of these paths have the whole period. The ring hops' falling-edge flops (nine in each ring node) take the
+change at the falling edge 20 ns after the clock edge, so the path from the pin to them keeps what is left of the
+4 ns after the uncertainty, their setup time (0.83 ns at ss) and the difference between the mean ring arrival at
+the top's registers (3.59 ns at ss) and theirs. At the top that left 0.18 ns for the wire to a partition's pin
+when the flow gave the scan enable four sample-clock periods: the top's tree took 5.3 ns to ``u_group0`` and the
+partition 2.1 ns to its flops, and sign-off read -5.14 ns at ss on release 3.2's layout.
+
+The flow's constraints therefore time the scan enable against the ring clock as the ``shift`` constraints do,
+with the same input delay against the mean ring arrival, beside the four sample-clock periods that they give it
+to the sample clock's registers. The partition's flow takes 17.5 ns outside in place of 16, which keeps 1.5 ns
+for the top's wire to its pin. Against the other clock the scan enable's paths are false in the flow, since each
+clock's registers are timed against its own delay. This also gives the ring clock's registers their hold repair,
+which the flow did not have before.
+
 Clocking
 --------
 
@@ -444,9 +469,9 @@ Clock         Port            ``func``                       ``shift``
 ``ring_clk``  ``ring_clk``    40 ns (25 MHz)                 ``ring_clk``, 40 ns
 ============  ==============  =============================  ============================
 
-The two clocks are asynchronous to each other in both modes. There is no clock mux. ``scan_en`` and ``test_mode``
-are held at 0 in ``func`` and at 1 in ``shift`` by case analysis. The uncertainty is 0.3 ns for setup and 0.05 ns
-for hold.
+The two clocks are asynchronous to each other in both modes. There is no clock mux. ``test_mode`` is held at 0 in
+``func`` and at 1 in ``shift`` by case analysis. ``scan_en`` is held at 0 in ``func`` and is timed in ``shift``
+(section Scan enable). The uncertainty is 0.3 ns for setup and 0.05 ns for hold.
 
 Sample clock tree
 ~~~~~~~~~~~~~~~~~
@@ -622,7 +647,12 @@ bits' hold while its arrival at ss is held by the port-register budget. In the f
 
 Each lockup latch of the partition takes, of the clock leaves within 100 um, the one that opens it nearest the
 flip-flops' mean arrival at ss, through its small buffer or straight from the leaf. The nearest leaf alone left the
-``scan_out[7]`` latch 0.26 ns late in that build and its output budget 24 ps short.
+``scan_out[7]`` latch 0.26 ns late in that build and its output budget 24 ps short. A latch with no leaf of its
+clock within 100 um (from release 3.3) gets a ``clkbuf_8`` of its own beside a leaf's driver, on the same net, which
+carries the clock to it and opens it at about the mean arrival. Once the scan enable was timed in ``shift`` the
+ring node's hop flops moved next to the scan enable's pin on the east edge, away from the ring chain's latches at
+the north edge, and a latch taken onto a leaf over 200 um away read 151 to 153 ps at tt after routing, over
+sign-off's 150 ps.
 
 ``ring_clk`` enters under the logic column and has its own small tree: a trunk from its pin, a root at
 (810.2, 1118.3), two branches and one ``clkbuf_8`` tap for each partition pin, and a local tap at the centre of the
@@ -1648,8 +1678,8 @@ constraints give them, and crosstalk is added to them.
 
 Aggressors are left out only by these rules:
 
-- A net that case analysis holds constant in the mode (``scan_en`` and ``test_mode`` and what they alone drive) does
-  not switch and counts once, as in sign-off.
+- A net that case analysis holds constant in the mode (``test_mode``, ``scan_en`` in ``func``, and what they alone
+  drive) does not switch and counts once, as in sign-off.
 - An aggressor counts three times or minus once only where it can switch while its victim does. Each net's
   switching window runs from its earliest arrival at its driver, less the whole ramp there, to its latest arrival
   at its loads plus the whole ramp. The whole ramp is the library's 20 to 80% slew divided by 0.6, since a window
@@ -2006,12 +2036,14 @@ No test shows the RTL breaking a rule of the interface specification, so no miss
 
 The project's own checks cover what the sign-off command does not measure:
 
-- a scan shift simulation through all nine chains,
+- a scan check of every level's stitched chains, in CI and in ``make signoff``: each chain traced in the netlist
+  against the flow's record, the eight ``clk`` chains within 5%, every flip-flop but the spares on a chain, one ring
+  chain, a lockup latch at every exit from a level, and a shift simulation through all nine chains,
 - a four-state reset simulation in which no control output is unknown after reset,
 - flat timing of both levels in both modes at both corners, with tap spread and hold on every path between
   instances,
 - a clock report with insertion delay, tap spread, skew and port-register spread at ss and ff,
-- a floorplan check of utilization, channel widths, pin sides, macro orientation, chains and routing layers,
+- a floorplan check of utilization, channel widths, pin sides, macro orientation and routing layers, in CI,
 - the bench's ``capture,scan`` run on both tops' synthesized and final netlists in the project's simulator, which
   stood in for the sign-off command's gate-level run of it from 2.0 to 3.0, where that simulator held a product
   of the reset bypasses at its value from time zero (run 32), and is kept as a second simulator's reading.

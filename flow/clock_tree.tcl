@@ -58,6 +58,7 @@ foreach net [$block getNets] {
 }
 
 set pad_master [[ord::get_db] findMaster $lockup_clock_pad]
+set far_pad_master [[ord::get_db] findMaster $lockup_far_pad]
 set pads {}
 foreach latch [lmap inst [$block getInsts] { expr {[$inst findITerm GATE_N] ne "NULL" ? $inst : [continue]} }] {
     set gate [$latch findITerm GATE_N]
@@ -163,6 +164,38 @@ foreach entry $pads {
             }
         }
     }
+    # A latch with no leaf of its clock within reach gets a leaf buffer of its own beside a leaf's driver, on the
+    # same net, which carries the clock to it. The ring chain's latches sit at the partition's north edge, while the
+    # ring node's hop flops stand beside the scan enable's pin on the east edge, where its timing in shift puts
+    # them. A latch taken onto a leaf over 200 um away read 151 ps at tt after routing, against 0.226 ns estimated.
+    if {$best eq "" || [lindex $candidates 0 0] > $reach} {
+        set near [$pad getMaster]
+        set far_best ""
+        $pad swapMaster $far_pad_master
+        foreach candidate $candidates {
+            lassign $candidate distance leaf
+            set driver [clock_driver $leaf]
+            set parent [[$driver findITerm A] getNet]
+            $pad setLocation {*}[$driver getLocation]
+            $input disconnect
+            $gate disconnect
+            $input connect $parent
+            $gate connect $padded
+            estimate_parasitics -placement
+            set arrival [expr {[get_property [get_pins [$latch getName]/GATE_N] arrival_max_fall] - $fall_edge}]
+            set slew [expr {max([leaf_slew $parent], [leaf_slew $padded])}]
+            if {$slew <= $lockup_max_slew && ($far_best eq "" || abs($arrival - $mean) < abs([lindex $far_best 2] - $mean))} {
+                set far_best [list $parent 1 $arrival [$pad getLocation]]
+            }
+        }
+        if {$far_best ne ""} {
+            set best $far_best
+            $pad setLocation {*}[lindex $best 3]
+        } else {
+            $pad swapMaster $near
+            $pad setLocation {*}[$latch getLocation]
+        }
+    }
     if {$best eq ""} {
         set best $fallback
         puts [format "lockup latch %s: no leaf within reach keeps the clock slew at %.3f ns, the least is %.3f ns" \
@@ -180,6 +213,6 @@ foreach entry $pads {
         odb::dbNet_destroy $padded
     }
     puts [format "lockup latch %s: on %s%s, opens at %.3f ns against a mean arrival of %.3f ns" [$latch getName] \
-        [$leaf getName] [expr {$through ? " through $lockup_clock_pad" : ""}] $arrival $mean]
+        [$leaf getName] [expr {$through ? " through [[$pad getMaster] getName]" : ""}] $arrival $mean]
 }
 estimate_parasitics -placement

@@ -103,6 +103,7 @@ set clock_max_skew 0.15
 set clock_max_slew 0.18
 set clock_cluster_size 32
 set lockup_clock_pad sky130_fd_sc_hd__clkbuf_1
+set lockup_far_pad sky130_fd_sc_hd__clkbuf_8
 set lockup_leaf_reach 100.0
 # Sign-off holds clock pins to 150 ps at the typical corner. The placement's estimate at the slow corner reads
 # about 1.75 times the routed slew at tt, so 0.24 ns keeps a latch's leaf near 137 ps.
