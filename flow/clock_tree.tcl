@@ -164,10 +164,12 @@ foreach entry $pads {
             }
         }
     }
-    # A latch with no leaf of its clock within reach gets a leaf buffer of its own beside a leaf's driver, on the
-    # same net, which carries the clock to it. The ring chain's latches sit at the partition's north edge, while the
-    # ring node's hop flops stand beside the scan enable's pin on the east edge, where its timing in shift puts
-    # them. A latch taken onto a leaf over 200 um away read 151 ps at tt after routing, against 0.226 ns estimated.
+    # A latch with no leaf of its clock within reach gets a leaf buffer of its own beside the driver of the nearest
+    # leaf that keeps the slew, on that driver's net, which carries the clock to it. The ring chain's latches sit at
+    # the partition's north edge, while the ring node's hop flops stand beside the scan enable's pin on the east
+    # edge, where its timing in shift puts them. A latch taken onto a leaf over 200 um away read 151 ps at tt after
+    # routing, against 0.226 ns estimated, and one whose buffer stood by the leaf 470 um away that opened it nearest
+    # the mean arrival read 161 ps.
     if {$best eq "" || [lindex $candidates 0 0] > $reach} {
         set near [$pad getMaster]
         set far_best ""
@@ -184,8 +186,9 @@ foreach entry $pads {
             estimate_parasitics -placement
             set arrival [expr {[get_property [get_pins [$latch getName]/GATE_N] arrival_max_fall] - $fall_edge}]
             set slew [expr {max([leaf_slew $parent], [leaf_slew $padded])}]
-            if {$slew <= $lockup_max_slew && ($far_best eq "" || abs($arrival - $mean) < abs([lindex $far_best 2] - $mean))} {
+            if {$slew <= $lockup_max_slew} {
                 set far_best [list $parent 1 $arrival [$pad getLocation]]
+                break
             }
         }
         if {$far_best ne ""} {

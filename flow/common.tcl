@@ -745,8 +745,12 @@ proc laid_tree_runs {} {
 # The shapes of the tree's routed wires on a layer as {x1 y1 x2 y2}: wires widened to their rule's width and
 # reaching half of it past their ends, and via pads
 proc tree_wire_boxes {layer} {
+    return [net_wire_boxes [clock_tree_nets] $layer]
+}
+
+proc net_wire_boxes {nets layer} {
     set boxes {}
-    foreach net [clock_tree_nets] {
+    foreach net $nets {
         set wire [$net getWire]
         if {$wire eq "NULL"} {
             continue
@@ -833,8 +837,12 @@ proc block_tree_runs {{closed 0}} {
     set strips {}
     set run_cuts {}
     if {$closed} {
+        # A signal wire that the router laid in a cut while it was open keeps a cut of its own, or the closed
+        # blockage would lie over it: a 1.6 um met5 jog of a partition's output beside its pins' cells (run 36)
+        set tree [clock_tree_nets]
+        set signal [lmap net [$block getNets] { expr {[$net isSpecial] || $net in $tree ? [continue] : $net} }]
         set spacing [$layer getSpacing]
-        foreach box [tree_wire_boxes $layer] {
+        foreach box [concat [tree_wire_boxes $layer] [net_wire_boxes $signal $layer]] {
             lassign $box x1 y1 x2 y2
             lappend cuts [list [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]
         }

@@ -504,7 +504,8 @@ foreach inst $kept_cells {
 
 # The buffers of the named inputs stand at their pins, so that each drives the wire to its register and gives its bit
 # part of the hold delay that the bit needs at ff. Left to the placer, they sat beside their registers 45 to 60 um
-# in, and the chip's own driver took the wire (run 33).
+# in, and the chip's own driver took the wire (run 33). In the partition they keep the wire inside it off the pin,
+# where the top's antenna check adds it to the top's own wire.
 set pin_buffers {}
 if {[info exists port_buffers_at_pins]} {
     foreach port [get_ports -quiet $port_buffers_at_pins] {
@@ -516,7 +517,8 @@ if {[info exists port_buffers_at_pins]} {
         set buffer [[lindex $loads 0] getInst]
         lassign [center $bterm] x y
         set master [$buffer getMaster]
-        $buffer setLocation [$core xMin] [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $buffer setLocation [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+            [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
         lappend pin_buffers $buffer
     }
 }

@@ -81,6 +81,10 @@ set place_keep_resize 1
 set padded_masters [list $tie_cell]
 set pin_register_patterns {}
 set pin_register_depth {}
+# The south inputs come from the partition below across a channel with no rows, where the top can place no diode,
+# so their buffers stand at the pins. With the ring node beside the scan enable's pin, the wire inside from
+# ring_in[6] to its buffer took the top's ratio on met2 to 970 against 400.
+set port_buffers_at_pins {ring_in* scan_ring_in scan_in*}
 
 # Spare clusters on a 6 x 4 grid over the core, among the units, the term plane and the ring node
 set spare_sites {}
