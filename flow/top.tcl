@@ -178,8 +178,10 @@ set place_density 0.60
 # later repairs on the final places, the top came out 3,700 um2 smaller (build n).
 set place_keep_resize 0
 # Cells that keep a free site on each side in every legalization. Beside some cells the tie cell breaks npc.2, and
-# so did an o21ai_0 beside an and2_0 in the logic column of run 24's build p (sign-off's DRC, 0.27 um of npc).
-set padded_masters [list $tie_cell sky130_fd_sc_hd__o21ai_0]
+# so did an o21ai_0 beside an and2_0 in the logic column of run 24's build p (sign-off's DRC, 0.27 um of npc). Of
+# the kit's cells only the tie cell and the and2_0 have nitride poly cut within 0.27 um of a side and not on it, so
+# the and2_0 keeps its sites as well (run 36).
+set padded_masters [list $tie_cell sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0]
 # The capture stations stand at their pins in the west strip and the east region, so that each cycle of the bus
 # reaches from one edge station to the next. The registers that write a macro or take its read data stand at its
 # data pins, in the gap beside it.

@@ -77,8 +77,10 @@ set scan_output_gate {}
 # PLACEMENT
 set place_density 0.70
 set place_keep_resize 1
-# Cells that keep a free site on each side in every legalization: the tie cell breaks npc.2 beside some cells
-set padded_masters [list $tie_cell]
+# Cells that keep a free site on each side in every legalization. Of the kit's cells only the tie cell and the
+# and2_0 have nitride poly cut within 0.27 um of a side and not on it (0.255 and 0.16 um), so beside a cell whose
+# cut meets its side they break npc.2 (sign-off's DRC on an and2_0 beside an o21ai_0, run 36).
+set padded_masters [list $tie_cell sky130_fd_sc_hd__and2_0]
 set pin_register_patterns {}
 set pin_register_depth {}
 # The south inputs come from the partition below across a channel with no rows, where the top can place no diode,
