@@ -60,6 +60,12 @@ modes = ["func"]
 reason = "outside pin, asserted asynchronously and released through the two-flop trg_reset_sync of the ring_clk domain"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so in shift and capture each reset reaches its domain's clears, the partitions' reset pins and the logic behind the released resets at once; the tester holds both resets steady through a shift and its capture, and the shift constraints bound their paths to one shift period with no hold check"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_clk_reset_sync.sync_second"]
 to = ["u_cfg_reset_sync.sync_first"]
