@@ -27,7 +27,8 @@ foreach {clock input output} $scan_chains {
 
 # LOCKUP LATCHES
 # The lockup latches feed only scan inputs of flip-flops, which the held scan enable leaves unread, and the
-# test-mode gates and buffers of the scan outputs, which the copy no longer has. Each is bypassed and removed, so that every register of the copy has a
+# test-mode gates and buffers of the scan outputs (a clkbuf_2 where the repair chose one), which the copy no
+# longer has. Each is bypassed and removed, so that every register of the copy has a
 # partner in the RTL.
 foreach inst [$block getInsts] {
     if {![string match *__dlxtn_* [[$inst getMaster] getName]]} {
@@ -42,7 +43,7 @@ foreach inst [$block getInsts] {
             }
             set master [[$sink getInst] getMaster]
             if {[[$sink getMTerm] getName] ne "SCD" && ![string match *__buf_* [$master getName]] &&
-                    ![string match scan_gate_* [[$sink getInst] getName]]} {
+                    ![string match *__clkbuf_* [$master getName]] && ![string match scan_gate_* [[$sink getInst] getName]]} {
                 error "lockup latch [$inst getName] drives [[$sink getInst] getName]/[[$sink getMTerm] getName], not a scan input"
             }
             $sink disconnect
