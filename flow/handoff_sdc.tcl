@@ -114,14 +114,15 @@ proc ::handoff::arrival {clock pin edge side} {
     expr {$time - [sta::time_sta_ui [[lindex [get_clocks $clock] 0] time $edge]]}
 }
 
-# A port delay counted from the reference register, with its budget as a number
+# A port delay counted from the reference register, with its budget as a number. Flags may stand before the
+# side or between the budget and the objects (-add_delay of a second clock).
 proc ::handoff::port_delay {statement variable} {
     variable references
-    if {![regexp {^(set_(input|output)_delay)\s+\{\*\}\$\w+\s+((?:-\w+\s+)*?)-(max|min)\s+(\S+)\s+([^-].*)$} \
-            $statement -> command direction flags side budget objects]} {
+    if {![regexp {^(set_(input|output)_delay)\s+\{\*\}\$\w+\s+((?:-\w+\s+)*?)-(max|min)\s+(\S+)\s+((?:-\w+\s+)*)([^-].*)$} \
+            $statement -> command direction flags side budget after objects]} {
         error "cannot rewrite the port delay: $statement"
     }
-    list delay $command $direction $flags $side [uplevel #0 [list expr $budget]] $objects {*}[dict get $references $variable]
+    list delay $command $direction $flags$after $side [uplevel #0 [list expr $budget]] $objects {*}[dict get $references $variable]
 }
 
 proc ::handoff::globals {} {
