@@ -43,8 +43,8 @@ as sign-off extracts it, and the Liberty is timed on it, one corner per session.
 on the partition's hand-off views themselves (run 28); until then they read views on the layout tool's own
 extraction, which differed from the hand-off's by up to 0.088 ns in clock-to-output at ss. The top's hold at ff on its hand-off views read +0.038 ns
 against sign-off's +0.036 ns in run 26 (run 22: +0.042 against +0.058 ns). ``make handoff-check`` passed on the
-views of release 3.2 (run 35): each hand-off SDC's worst slack within 0.002 ns of sign-off's (the partition's hold
-in ``func`` at ss, 0.211 against 0.209 ns).
+views of release 3.3 (run 36): each hand-off SDC's worst slack within 0.074 ns of sign-off's, the largest difference
+on ``marina_trg``'s setup in ``shift`` at ss (0.593 against 0.667 ns), the scan enable's path into the ring hop flops.
 
 The SRAM macro is characterized at the typical corner only. The ss and ff figures of paths through the macros use
 the typical view with a cell derate of 10%, so they are estimates. This holds for the top's ss and ff models and
@@ -65,8 +65,9 @@ Ports and budgets
 -----------------
 
 The budgets are those of the block's constraints. They count from the mean clock arrival at the block's
-registers, which in release 3.2 (run 35) was 4.205 ns after the ``clk`` pin at ss and 1.587 ns at ff (``ring_clk``:
-3.592 ns and 1.287 ns), and 4.196 and 1.580 ns in ``marina_trg_d256`` (``ring_clk``: 3.475 and 1.239 ns), so an input
+registers, which in release 3.3 (run 36) was 3.931 ns after the ``clk`` pin at ss and 1.485 ns at ff (``ring_clk``:
+3.268 ns and 1.143 ns), and 3.967 and 1.497 ns in ``marina_trg_d256`` (``ring_clk``: 3.498 and 1.252 ns), late, at
+the register that the hand-off SDC takes for the mean, so an input
 budget of 3.17 ns means the data may arrive at the pin up to 3.17 ns after that mean arrival.
 The hand-off SDC writes each budget with that arrival added. Outside ``func`` budgets, and every port in
 ``shift``, get 40% of their clock's period each way.
@@ -96,7 +97,8 @@ south, logic column      ``scan_out[7:0]``, ``scan_ring_in``,                in,
 
 The chip drives inputs from ``sky130_fd_sc_hd__buf_4`` (the clocks from ``clkbuf_8``) and loads outputs with 20 fF,
 as the constraints assume. Every input bit meets hold with 0 ns input delay against the mean arrival, with at least
-0.048 ns to spare at ff at sign-off (run 35; 0.067 ns in ``marina_trg_d256``; release 3.1 had 0.049 and 0.052 ns,
+0.087 ns to spare at ff in the flat run (run 36; 0.075 ns in ``marina_trg_d256``; release 3.2 had 0.048 and 0.067
+ns at sign-off, release 3.1 0.049 and 0.052 ns,
 release 3.0.1 0.042 and 0.040 ns,
 release 3.0 0.042 and 0.048 ns, release 2.2 0.045 ns, release 1.2 0.008 ns), which the chip may spend on its own
 wiring to the pin, so its registers may sit at the mean arrival with no extra hold delay. The partition budgets that
@@ -112,13 +114,13 @@ Pin            Place                                 ``func``                ``s
 ``ring_clk``   south edge, under the logic column    25 MHz, asynchronous    40 ns shift clock
 =============  ====================================  ======================  ======================
 
-The insertion delay from the ``clk`` pin to the latest flop or SRAM clock pin was 4.444 ns at ss and 1.677 ns at ff
-in run 35 (limit 7.0 ns), the skew across both levels 0.428 ns at ss (limit 0.7 ns) and the four partition pins
-within 73 ps; in ``marina_trg_d256`` 4.417 and 1.687 ns, 0.483 ns and 49 ps. The tree's nets run on met4 and met5
+The insertion delay from the ``clk`` pin to the latest flop or SRAM clock pin was 4.269 ns at ss and 1.612 ns at ff
+in run 36 (limit 7.0 ns), the skew across both levels 0.515 ns at ss (limit 0.7 ns) and the four partition pins
+within 62 ps; in ``marina_trg_d256`` 4.265 and 1.594 ns, 0.533 ns and 54 ps. The tree's nets run on met4 and met5
 along the rows that the tree script designs. Each of the tree's laid met5 runs (19 in ``marina_trg``, 20 in
 ``marina_trg_d256``) has routing blockages on met5 beside it, so no signal wire of the block, the capture bus
 included, lies within 12 um of it. The nearest signal wire that runs beside a tree wire for more than 20 um is
-17.0 um from it in ``marina_trg`` and 13.6 um in ``marina_trg_d256`` (``make tree-layers``, run 35). The Liberty
+13.6 um from it in ``marina_trg`` and in ``marina_trg_d256`` (``make tree-layers``, run 36). The Liberty
 view carries the insertion delay as clock tree paths. The chip's tree should meet the pin with the driver assumed in
 the constraints (``sky130_fd_sc_hd__clkbuf_8``). The block's tree is built by ``flow/htree.tcl``, which the hand-off
 carries.
@@ -137,9 +139,10 @@ Scan and test
 The block has eight ``clk`` chains on ``scan_in[7:0]`` and ``scan_out[7:0]`` and one ``ring_clk`` chain on
 ``scan_ring_in`` and ``scan_ring_out``. Every chain end that leaves the block has a lockup latch
 (``sky130_fd_sc_hd__dlxtn``), so the chip may join the chains directly to its own. The shift count of the ring
-chain is its number of flip-flops of either edge, which the scan check reports, and the lockup latches add none. In release 3.1 (run 34) the ``clk`` chains
-are 2,402 to 2,407 flops long (2,401 to 2,406 in ``marina_trg_d256``) and the ring chain 1,250, and every register is on a chain; the spare flip-flops
-stay off them, unused. The chains change with every release, since the RTL and the placement change.
+chain is its number of flip-flops of either edge, which the scan check reports, and the lockup latches add none. In
+release 3.3 (run 36) the ``clk`` chains are 2,402 to 2,407 flops long (2,401 to 2,406 in ``marina_trg_d256``) and
+the ring chain 1,250, and every register is on a chain; the spare flip-flops stay off them, unused. The chains
+change with every release, since the RTL and the placement change.
 
 ==========  ===========  ==============  ==============================================================
 Mode        ``scan_en``  ``test_mode``   Effect
@@ -156,7 +159,9 @@ from 0 to 16 ns after their rising edge, counted from the mean clock arrival as 
 last shift edge, before the capture edge, and back to 1 after it. The ring chain's falling-edge flip-flops take the
 change at the falling edge that follows, so the tester must not change ``scan_en`` later than 16 ns after the
 rising edge. Sign-off times both changes in ``shift``, setup and hold, at every scan flip-flop and clock gate of
-both clocks, at ss and ff. Functional operation after a shift starts with a reset.
+both clocks, at ss and ff. In release 3.3 (run 36) the worst of these paths had 0.667 ns of setup slack at ss,
+into the ring hop flops of ``u_group3`` through the partition's timing view, and 0.14 ns of hold slack at ff in
+``marina_trg`` (0.688 and 0.19 ns in ``marina_trg_d256``). Functional operation after a shift starts with a reset.
 
 Power
 -----
@@ -338,6 +343,11 @@ such a net should keep the rule, since at the default width the wire at the driv
 current limit. The buffers and inverters on the tops' reset nets now drive at strength 16, which bounds the glitch
 that their neighbours can put on a reset net held low.
 
+Release 3.3 lays out the partition and both tops again, so all their views change, while the ports, pins,
+outlines and supply straps stay those of 3.2. The ``shift`` constraints time the scan enable (section Scan and
+test), and the partition's south inputs have their buffers at their pins, so the top's wires into them carry
+the antenna ratio of their own length.
+
 Crosstalk, glitches and wire current
 ------------------------------------
 
@@ -348,12 +358,12 @@ between the block's wires and the chip's above it, and between a partition and t
 neither level's extraction.
 
 - Wire current: every wire and via of the partition is within the technology LEF's limits at ss (scaled to 100 C)
-  and ff. At the tops, 4 repair buffers of ``marina_trg``, and 4 capture-bus stages and one tree inverter of the
-  derivative, carry up to 1.11 times the RMS limit at ff in the 0.14 um wire at their driver's pin (release 3.2,
-  run 35). Nothing is over at ss.
-- Glitches: no clock, latch-enable or high-held net exceeds its receivers' thresholds. Three reset nets of
-  ``marina_trg`` and one of the derivative, held low, can peak up to 0.14 V over their first stage's threshold at
-  ff under the bound, in which every coupled net switches at once at its fastest slew.
+  and ff. At the tops, 2 repair buffers of ``marina_trg`` and one capture-bus stage of the derivative carry up to
+  1.03 times the RMS limit at ff in the 0.14 um wire at their driver's pin (release 3.3, run 36). Nothing is over
+  at ss.
+- Glitches: no clock, latch-enable or high-held net exceeds its receivers' thresholds. Two reset nets of
+  ``marina_trg`` and two of the derivative, held low, can peak up to 0.25 V over their first stage's threshold at
+  ff under the bound, in which every coupled net switches at once at its fastest slew (run 36).
 - Crosstalk: counting each coupling in its victim's switching window three times on the late side and minus once
   on the early side, no level meets setup at ss or hold at either corner, and the clock figures exceed the
   specification's (``clk`` skew 1.73 ns at ss). The bound is far looser than an analysis with the aggressors'

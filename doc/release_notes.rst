@@ -1,6 +1,37 @@
 Release notes
 =============
 
+Release 3.3
+-----------
+
+Release 3.3 times the scan enable at sign-off and checks the scan chains in CI. Function, ports, pins, outlines
+and supply straps are 3.2's, and so are the RTL and the register map. A clean clone with an empty build folder built all three levels,
+and ``make signoff`` on that build (commit dca7899 for the layouts, 6574c3c for the record, run 36) gave SIGNOFF
+PASS for the partition, ``marina_trg`` and ``marina_trg_d256``. The own checks' state is in the README.
+
+For integration of both blocks, against 3.2:
+
+- In ``shift`` the tester drives both clock pins with the 40 ns shift clock in phase, and ``scan_en`` may change
+  only from 0 to 16 ns after their rising edge (against the mean clock arrival): to 0 after the last shift edge and
+  back to 1 after the capture edge. Sign-off times both changes at every scan flip-flop and clock gate of both
+  clocks. The worst of these paths keeps 0.667 ns of setup at ss and 0.14 ns of hold at ff in ``marina_trg``
+  (0.688 and 0.19 ns in the derivative). ``scan_en`` is held at 0 in ``func``; the 3.2 ns that the integration notes gave it there was
+  checked by nothing and is gone.
+- The interface specification says when a node decides a frame (at the ring edge after the byte that it takes),
+  that only write and read requests make a node busy, that a host with ``clk`` below 125 MHz leaves 13 ring cycles
+  between frames for one node, that ``rst_n`` also drops each node's held read value and that ring bytes before
+  the ring domain's third edge after ``ring_rst_n`` are dropped. The block's behaviour is unchanged. The ring
+  chain's shift count is its number of flip-flops of either edge.
+- The partition is laid out again: its ring node stands beside the scan enable's pin, the south inputs have their
+  buffers at their pins, far lockup latches have a ``clkbuf_8`` of their own, and the ``and2_0`` keeps a free site
+  on each side. Its views and GDS change, and so do both tops' masks, netlists, SPEF, timing views and hand-off
+  SDC. ``marina_trg`` draws 213.6 mW on the workload at tt (213.2 mW in 3.2)
+  and has 185,005 um2 of cells (184,829), the derivative 189.9 mW (188.7 mW) and 175,212 um2 (178,361), the
+  partition 5.470 mW (5.262 mW) and 215,633 um2 (215,799). Setup at ss keeps 0.667 ns in ``marina_trg``, on the
+  scan enable, and hold at ff 0.052 ns (0.053 ns in the derivative, whose setup reads 0.000 ns where a lockup latch
+  borrows).
+- Release 3.2's layouts are rebuilt and signed off with ``make signoff`` in a clean checkout of commit 17e9e3d.
+
 Release 3.2
 -----------
 

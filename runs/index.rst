@@ -83,6 +83,10 @@ Run    Level            Stage       Clocks        WNS (ns)  TNS (ns)  Hold (ns) 
 35     trg_group        sign-off    extracted     0.00      0.00      +0.07      none      0          215,799 (SIGNOFF PASS)
 35     marina_trg       sign-off    extracted     0.00      0.00      +0.05      none      0          184,829 (SIGNOFF PASS)
 35     marina_trg_d256  sign-off    extracted     +0.76     0.00      +0.02      none      0          178,361 (SIGNOFF PASS)
+36     marina_trg       sign-off    extracted     -5.14     -40.93    +0.05      none      0          3.2's layout, scan_en timed in shift
+36     trg_group        sign-off    extracted     +0.33     0.00      +0.08      none      0          215,633 (SIGNOFF PASS)
+36     marina_trg       sign-off    extracted     +0.67     0.00      +0.05      none      0          185,005 (crossings, then listed)
+36     marina_trg_d256  sign-off    extracted     0.00      0.00      +0.05      none      0          175,212 (SIGNOFF PASS)
 =====  ===============  ==========  ============  ========  ========  =========  ========  =========  ==========================
 
 Records
@@ -140,6 +144,8 @@ Records
 - Release 3.2: crosstalk, glitches and wire current judged at every level, what they found on 3.1's layouts, the
   strongest drivers' pin wires widened and the reset nets' drivers strengthened, eight builds, a first candidate
   and the release run (run 35)
+- Release 3.3: the scan enable timed at sign-off in ``shift`` against both clocks, what that found on 3.2's layout,
+  the flow built for it, eight builds, the scan check in CI and the release run (run 36)
 - The tree nets' coupling of runs 33 and 34 side by side, for each top (generated)
 - Flat timing of run 35 by class of path, and the worst ten paths of each class, for each top (generated)
 - Each level of run 35 alone, worst slack by kind of endpoint, for each top (generated)
