@@ -116,8 +116,9 @@ was committed as 6574c3c, and ``make signoff`` ran on that commit with the same 
 (32) and ``marina_trg_d256`` (32); ``partition-ir-d256`` PASS (0.0098% with the derivative's feed points); the bench
 at both depths. The own checks that had finished when this record was written all passed (floorplan, scan, reset,
 clocks, flat timing, hold buffers, supply current, the simulator's gate-level runs, bench lists, the tree's layers
-and coupling with its case); the capture-bus report, wire current, glitches, crosstalk and the ECO cases were still
-running. The own checks' figures below were also read from a run of the checks on the same
+and coupling with its case, the capture-bus report, wire current and glitches with their cases, the last two with
+their items open in ``signoff/pending``); crosstalk and the ECO cases were still running, so the run's final
+verdict is not recorded here, and crosstalk was not read on this release. The own checks' figures below were also read from a run of the checks on the same
 build before ``make signoff`` reached them. ``make handoff`` (with the hand-off writer of 1e1f200) and ``make
 handoff-check`` passed on the build: every hand-off SDC's worst slack within 0.074 ns of sign-off's, the largest on
 ``marina_trg``'s setup in ``shift`` at ss (0.593 against 0.667 ns). ``make equiv EQUIV_STAGE=9_final`` was run on

@@ -25,10 +25,11 @@ derivative's (`doc/images/marina_trg_d256_routed.png`); `make` draws both at ful
 **Release 3.3** (run 36; layouts from commit dca7899, the sign-off record of 6574c3c, and `make signoff` on
 6574c3c with the same build). A clean clone with an empty build folder built all three levels, and whole sign-off runs on
 that build, with the record renewed and then compared, gave SIGNOFF PASS for the partition, `marina_trg` and
-`marina_trg_d256`. Of `make signoff`'s own checks, every one that has finished passed (floorplan, scan, reset, clocks, flat
-timing, hold buffers, supply current, the simulator's gate-level runs, bench lists, the tree's layers and
-coupling); the capture-bus report, wire current, glitches, crosstalk and the ECO cases were still running when this
-README was written, and their figures below come from a run of the same checks on the same build. Release 3.3 times the scan enable at sign-off: the `shift`
+`marina_trg_d256`. Of `make signoff`'s own checks, every one that had finished when this README was written passed, wire current
+and glitches with their items open (floorplan, scan, reset, clocks, flat timing, hold buffers, supply current,
+the simulator's gate-level runs, bench lists, the tree's layers and coupling, the capture-bus report, wire current
+and glitches with their cases); crosstalk and the ECO cases were still running, so `make signoff`'s final verdict
+is not known here, and the crosstalk row below is release 3.2's. Release 3.3 times the scan enable at sign-off: the `shift`
 constraints no longer hold `scan_en` by case analysis, so sign-off times its change before and after a capture,
 setup and hold, at every scan flip-flop and clock gate of both clocks, at ss and ff (plan, section Scan enable).
 On 3.2's layout this failed at the top by 5.14 ns, since the ring hops' falling-edge flops take the change 20 ns
@@ -70,7 +71,7 @@ glitches and wire current**: the items left stand in `signoff/pending` with thei
 | Top cell area | at most 175,000 um2 (2.2, `marina_trg`) | 185,005 um2 (3.2: 184,829) | 175,212 um2 | sign-off, `power-area` | missed for `marina_trg` (`signoff/pending`) |
 | Capture bus on met5 between its stations | at least 80% of its wire | 95% | 95% | `bus-repeaters` | met |
 | Capture bus repeaters | at most three a bit | 960, three a bit | 960, three a bit | `bus-repeaters` | met |
-| Capture bus slew and load at ss | within the limits, slew within the plan's 0.6 ns | run 35 (3.2): worst slew 0.524 ns of 0.75, load 35.1 of 102.5 fF; not yet read on 3.3 | run 35: 0.530 ns, 35.5 fF | `bus-repeaters`, sign-off | met |
+| Capture bus slew and load at ss | within the limits, slew within the plan's 0.6 ns | worst slew 0.534 ns of 0.75, load 33.3 of 102.5 fF (3.2: 0.524 ns) | 0.550 ns, 34.0 fF (0.530 ns) | `bus-repeaters`, sign-off | met |
 | H-tree on its layers and rows, clear of signal wires | tree nets on met4 and met5, no signal wire within 12 um of a tree run | blockages beside all 19 laid runs, nearest signal wire 13.6 um | all 20 runs, 13.6 um | `tree-layers` | met |
 | Tree nets' coupling to signal nets at ss | reported | 363 fF of 3,288 fF (3.2: 335 fF), largest aggressor 10.8 fF | 356 fF of 3,223 fF (279 fF), 14.1 fF | `tree-coupling` | reported |
 | Partition's worst removal from `ring_rst_n` at ff | back at +0.073 ns (2.2) | +0.114 ns (3.3's partition) | the same | sign-off | met |
@@ -82,7 +83,7 @@ glitches and wire current**: the items left stand in `signoff/pending` with thei
 | Mutants | 85% of all, 70% of control | 28 of 30 and 20 of 20 (partition 28 of 30, 20 of 20) | 29 of 30 and 20 of 20 | sign-off | met |
 | Gate-level runs of the bench | every run passes | 24 of 24 in sign-off | 24 of 24 | sign-off, `check-gatesim` | met |
 | DRC, LVS, antennas, routing | clean | clean | clean | sign-off | met |
-| Own checks and the ECO stage's cases | every one passes | every one that had finished when this was written, the rest running (Status) | the same | `make signoff`, run 36 | running at this commit |
+| Own checks and the ECO stage's cases | every one passes | every one that had finished passed, crosstalk and the ECO cases still running (Status) | the same | `make signoff`, run 36 | not known at this commit |
 
 `marina_trg` 3.2 against 3.1 (runs 34 and 35): its strongest drivers' nets are wider at their pins and its reset
 nets' drivers stronger, and it is laid out again. Its cell area rose by 2,853 um2, with 132 reset drivers brought to
