@@ -50,9 +50,9 @@ set_output_delay {*}$ring_edge -max $shift_share $ring_outputs
 set_output_delay {*}$ring_edge -min 0.0 $ring_outputs
 
 # SCAN ENABLE
-# The tester drives both shift clocks in phase and changes the scan enable within the same share of the period
-# after their edge, before a capture and after it. It is timed against each clock's edge at that clock's registers
-# and clock gates, setup and hold, and the crossing bounds below take its paths against the other clock.
+# The tester drives both shift clocks on one period grid and changes the scan enable within the same share of the
+# period after a rising edge, before a capture and after it. It is timed against each clock's edge at that clock's
+# registers and clock gates, setup and hold, and the crossing bounds below take its paths against the other clock.
 set_input_delay {*}$ring_edge -max $shift_share -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_edge -min 0.0 -add_delay [get_ports scan_en]
 
@@ -67,6 +67,8 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # Functional paths between the two domains stay in the netlist during shift. One shift period bounds them.
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks ring_clk]
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks scan_clk]
-# The two shift clocks are asynchronous, so hold between them has no meaning
+# While the scan enable is 1 every flip-flop takes its chain input, and while it is 0 the tester pulses at most one
+# of the two clocks in a period, so no edge captures what the other clock launched at the same edge. Hold between
+# the two clocks therefore has no meaning.
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks scan_clk]

@@ -43,9 +43,9 @@ set_input_delay {*}$ring_edge -max 16.0 [get_ports {cfg_rst_n ring_rst_n}]
 set_input_delay {*}$ring_edge -min 0.0 [get_ports {cfg_rst_n ring_rst_n}]
 
 # SCAN ENABLE
-# The scan enable changes within the same share of the period after the edge of both shift clocks, which run in
-# phase. It is timed against each clock's edge at that clock's registers and clock gates, setup and hold, and the
-# crossing bounds below take its paths against the other clock.
+# The scan enable changes within the same share of the period after a rising edge of the shift clocks, which run on
+# one period grid. It is timed against each clock's edge at that clock's registers and clock gates, setup and hold,
+# and the crossing bounds below take its paths against the other clock.
 set_input_delay {*}$ring_edge -max 16.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_edge -min 0.0 -add_delay [get_ports scan_en]
 
@@ -53,6 +53,8 @@ set_input_delay {*}$ring_edge -min 0.0 -add_delay [get_ports scan_en]
 # Functional paths between the two domains stay in the netlist during shift. One shift period bounds them.
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks ring_clk]
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks scan_clk]
-# The two shift clocks are asynchronous, so hold between them has no meaning
+# While the scan enable is 1 every flip-flop takes its chain input, and while it is 0 the tester pulses at most one
+# of the two clocks in a period, so no edge captures what the other clock launched at the same edge. Hold between
+# the two clocks therefore has no meaning.
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks scan_clk]

@@ -129,9 +129,9 @@ Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are active low and may be asserted and released asynchronously, because the block
-synchronizes each release itself. Each must stay low for at least 8 ``ring_clk`` cycles, with both clocks running
-and ``clk`` at least as fast as ``ring_clk``. What each reset does alone and together is given in the interface
-specification, section Resets. A ``clk`` reset does not disturb the capture bus.
+synchronizes each release itself in functional operation. Each must stay low for at least 8 ``ring_clk`` cycles,
+with both clocks running and ``clk`` at least as fast as ``ring_clk``. What each reset does alone and together is
+given in the interface specification, section Resets. A ``clk`` reset does not disturb the capture bus.
 
 Scan and test
 -------------
@@ -150,18 +150,22 @@ Mode        ``scan_en``  ``test_mode``   Effect
 ``func``    0            0               normal operation
 ``shift``   1            1               chains shift, clock gates pass, reset synchronizers bypassed,
                                          SRAM chip selects held inactive
-capture     0            1               one capture edge of both shift clocks, as in ``shift`` but for
-                                         the chains
+capture     0            1               one pulse of one shift clock, as in ``shift`` but for the chains
 ==========  ===========  ==============  ==============================================================
 
-In ``shift`` the tester drives both clock pins with the 40 ns shift clock, in phase. ``scan_en`` may change only
-from 0 to 16 ns after their rising edge, counted from the mean clock arrival as every budget is: to 0 after the
-last shift edge, before the capture edge, and back to 1 after it. The ring chain's falling-edge flip-flops take the
-change at the falling edge that follows, so the tester must not change ``scan_en`` later than 16 ns after the
-rising edge. Sign-off times both changes in ``shift``, setup and hold, at every scan flip-flop and clock gate of
-both clocks, at ss and ff. In release 3.3 (run 36) the worst of these paths had 0.667 ns of setup slack at ss,
-into the ring hop flops of ``u_group3`` through the partition's timing view, and 0.14 ns of hold slack at ff in
-``marina_trg`` (0.688 and 0.19 ns in ``marina_trg_d256``). Functional operation after a shift starts with a reset.
+In ``shift`` the tester drives both clock pins with the 40 ns shift clock, in phase, and every shift period pulses
+both. While ``scan_en`` is 0 the tester pulses at most one of the two clocks in a period, so a capture is a pulse
+of ``clk`` or of ``ring_clk``, never of both. A path from one clock's registers to the other's then has a whole
+period, and its hold is not checked. Test mode bypasses the reset synchronizers, so the tester holds ``rst_n`` and
+``ring_rst_n`` steady through each shift and its capture. Functional operation after a shift starts with a reset.
+
+``scan_en`` may change only from 0 to 16 ns after a rising edge of the period grid, counted from the mean clock
+arrival as every budget is: to 0 after the last shift edge, before the capture, and back to 1 after it. The
+ring chain's falling-edge flip-flops take the change at the falling edge that follows, so the tester must not
+change ``scan_en`` later than 16 ns after the rising edge. Sign-off times both changes in ``shift``, setup and
+hold, at every scan flip-flop and clock gate of both clocks, at ss and ff. In release 3.3 (run 36) the worst of
+these paths had 0.667 ns of setup slack at ss, into the ring hop flops of ``u_group3`` through the partition's
+timing view, and 0.14 ns of hold slack at ff in ``marina_trg`` (0.688 and 0.19 ns in ``marina_trg_d256``).
 
 Power
 -----

@@ -438,12 +438,19 @@ Scan enable
 ~~~~~~~~~~~
 
 In ``shift`` the tester drives both clock pins with the 40 ns shift clock, in phase, and changes ``scan_en``
-within 16 ns (40% of the period) after their rising edge: to 0 after the last shift edge and before the capture
-edge, and back to 1 after the capture edge. ``func`` holds it at 0. The ``shift`` constraints leave ``scan_en``
-free, with an input delay of 0 to 16 ns against the mean arrival of each clock, so sign-off times both changes,
-setup and hold, at the scan enable of every scan flip-flop and the test enable of every clock gate of both clocks,
-at ss and ff with the uncertainty and derates of every other path. Against the other clock its paths are bounded
-by the crossing bounds, with no hold check.
+within 16 ns (40% of the period) after a rising edge: to 0 after the last shift edge and before the capture, and
+back to 1 after the capture. ``func`` holds it at 0. The ``shift`` constraints leave ``scan_en`` free, with an
+input delay of 0 to 16 ns against the mean arrival of each clock, so sign-off times both changes, setup and hold,
+at the scan enable of every scan flip-flop and the test enable of every clock gate of both clocks, at ss and ff
+with the uncertainty and derates of every other path. Against the other clock its paths are bounded by the
+crossing bounds, with no hold check.
+
+Every shift period pulses both clocks, and while ``scan_en`` is 0 the tester pulses at most one of them in a
+period, so a capture is a pulse of ``clk`` or of ``ring_clk``, never of both. In shift every flip-flop takes its
+chain input, so no path between the two clocks is launched and captured by one edge, and the ``shift`` constraints
+check no hold between them. Pulsed together, the clocks would need that hold, and the ring node's held write data
+misses it into the configuration registers at ff by up to 0.16 ns (run 37), since ``ring_clk`` reaches the ring
+node about 0.4 ns before ``clk`` reaches those registers.
 
 Most of these paths have the whole period. The ring hops' falling-edge flops (nine in each ring node) take the
 change at the falling edge 20 ns after the clock edge, so the path from the pin to them keeps what is left of the
@@ -1686,9 +1693,9 @@ Aggressors are left out only by these rules:
   opened at the 50% point misses the first part of the ramp (review N2). The windows are taken from a bound in
   which every coupling counts at its worst, whose windows are the widest, so no iteration is needed. A clock net has
   a window at each edge of its clock. Windows of one clock are compared modulo its period. Nets of different clocks
-  always overlap, since ``clk`` and ``ring_clk`` (``scan_clk`` and ``ring_clk`` in ``shift``) are asynchronous,
-  and so does a net timed from more than one clock or from none, or whose window spans a period. Every other
-  coupling counts once.
+  always overlap, since ``clk`` and ``ring_clk`` are asynchronous in ``func`` and the bound takes no phase between
+  ``scan_clk`` and ``ring_clk`` in ``shift``, and so does a net timed from more than one clock or from none, or
+  whose window spans a period. Every other coupling counts once.
 
 The timing tool takes the common clock path's late and early difference out of each check, crosstalk included.
 That is right for hold, where launch and capture are one edge. For setup the two edges can meet different

@@ -1,4 +1,4 @@
-// Shifts known bits through every scan chain of a netlist, captures once and unloads.
+// Shifts known bits through every scan chain of a netlist, captures on each clock in turn and unloads.
 `timescale 1ns / 1ps
 
 module scan_shift_tb;
@@ -9,12 +9,15 @@ module scan_shift_tb;
   localparam int DEPTH = LONGEST + 2 * PATTERN;
 
   // CLOCKS
-  // Both clocks run at the 40 ns shift period and in phase, each chain on its own clock
-  logic clk = 1'b0;
-  always #20 clk = ~clk;
+  // Both clocks run on one 40 ns period grid and in phase, each chain on its own clock. A shift period pulses both,
+  // and a capture period only one of them, as the tester does.
+  logic period = 1'b0;
+  always #20 period = ~period;
 
-  logic ring_clk;
-  assign ring_clk = clk;
+  logic clk_on = 1'b1;
+  logic ring_on = 1'b1;
+  wire  clk = period & clk_on;
+  wire  ring_clk = period & ring_on;
 
   // STIMULUS AND RESPONSE
   logic         scan_en;
@@ -103,8 +106,10 @@ module scan_shift_tb;
 
   // One shift clock: the inputs change after the falling edge, and the outputs are read before the rising edge
   task automatic drive(bit [CHAINS-1:0] bits);
-    @(negedge clk);
+    @(negedge period);
     #5;
+    clk_on = 1'b1;
+    ring_on = 1'b1;
     scan_en = 1'b1;
     scan_in = bits[7:0];
     scan_ring_in = bits[8];
@@ -178,9 +183,15 @@ module scan_shift_tb;
     end
 
     // CAPTURE
-    @(negedge clk);
+    // clk captures in the first period and ring_clk in the second
+    @(negedge period);
     #5;
     scan_en = 1'b0;
+    ring_on = 1'b0;
+    @(negedge period);
+    #5;
+    clk_on = 1'b0;
+    ring_on = 1'b1;
 
     // UNLOAD
     // The captured bits leave first, and the next pattern follows exactly one chain length behind them

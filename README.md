@@ -155,9 +155,12 @@ Open items and known weaknesses:
 - CI builds and routes all three levels and runs the derivative's bench, coverage and mutants; its layout is not
   signed off in CI.
 - The scan enable is timed in `shift` against a tester that drives both clock pins in phase and changes `scan_en`
-  within 16 ns after their rising edge (integration notes, Scan and test). The ring hop flops take the change at
+  within 16 ns after a rising edge (integration notes, Scan and test). The ring hop flops take the change at
   the next falling edge, so the top keeps 0.67 ns of setup there at ss; a tester that changes it later, or drives
   the two clocks apart, is not covered.
+- No hold is checked between the two shift clocks, since a capture pulses only one of them (integration notes,
+  Scan and test). A tester that pulses both at one capture races the ring node's held write data into the
+  configuration registers: flat timing with that hold check read up to -0.16 ns at ff on both tops (run 37).
 - The tops of one commit built twice, once in a checkout whose stages reran as their inputs changed and once from a
   clean clone, differed (327,077 against 327,076 components in `marina_trg`), while the partitions were identical
   (run 36). The cause was not looked for; the release's figures come from the clean clone's build.
