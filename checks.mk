@@ -1086,7 +1086,7 @@ crosstalk: crosstalk-sessions
 		$(foreach top,$(TOPS),--flat-record $(top)=$(call flat_data,$(top))) --report $(CROSSTALK_REPORT)
 
 # The check must fail on a copy of the partition's fast parasitics in which the net into the flip-flop with the least
-# setup slack of the partition alone in shift at ff gets 0.3 pF of coupling to a net timed from both clocks, naming
+# setup slack of the partition alone in shift at ff gets 1 pF of coupling to a net timed from both clocks, naming
 # that flip-flop. The run's setup must pass on the parasitics as they are. Both judgements read no pending rows, so
 # that no row of signoff/pending can hold the miss open.
 CROSSTALK_CASE := $(CROSSTALK)/case

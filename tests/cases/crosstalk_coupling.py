@@ -13,7 +13,9 @@ from timing_data import DataError  # noqa: E402
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True, help="folder of the level's run on the unchanged parasitics")
-    parser.add_argument("--capacitance", type=float, default=0.3, help="the coupling added, in pF")
+    # 0.3 pF failed an SCD net of 3.2's partition by 5.8 ns but took the strongly driven reset net into 3.3's ring
+    # hop flop (+3.03 ns) only to +1.36 ns, so the case adds 1 pF
+    parser.add_argument("--capacitance", type=float, default=1.0, help="the coupling added, in pF")
     parser.add_argument("spef")
     parser.add_argument("copy")
     arguments = parser.parse_args()
