@@ -78,21 +78,21 @@ margins added. Hops launched on the falling edge have half a period of hold marg
 Measured slack
 --------------
 
-The tables below come from run 26, the sign-off of release 2.2. Those of ``trg_group`` alone, from ``make
+The tables below come from run 37, on the layouts of release 3.3. Those of ``trg_group`` alone, from ``make
 level-slack``, give the slack at each group of its pins, which is what the partition leaves of its own share. Those
 of the flat timing, from ``make flat-report``, give the worst slack of any path through each group with the top and
 the four partitions timed together, which is the margin of the whole crossing, and the last table gives the spread
 of the partition clock pins. Both targets take each level's extracted parasitics, maximum at ss and minimum at ff,
 and write these tables again from another build, with ``REPORT_RUN`` naming the run. The notes after the tables
 give run 22's figures, the layouts of release 2.1 on the layout database's own extraction; they were not read again
-on run 26's layouts, whose figures are in the tables.
+on later layouts, whose figures are in the tables.
 
 .. include:: budgets_partition.inc
 
 .. include:: budgets_flat.inc
 
 The derivative ``marina_trg_d256`` places the same four partitions at the same pitch with its own bank and tree.
-Its flat tables come from its own sessions on release 3.0's first layout and are written by the same target.
+Its flat tables come from its own sessions on the same run and are written by the same target.
 
 .. include:: budgets_flat_d256.inc
 
