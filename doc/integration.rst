@@ -370,6 +370,7 @@ neither level's extraction.
   ff under the bound, in which every coupled net switches at once at its fastest slew (run 36).
 - Crosstalk: counting each coupling in its victim's switching window three times on the late side and minus once
   on the early side, no level meets setup at ss or hold at either corner, and the clock figures exceed the
-  specification's (``clk`` skew 1.73 ns at ss). The bound is far looser than an analysis with the aggressors'
-  slews and per-edge windows, which the chip's sign-off tool should run on the assembled chip. The figures and
-  what was tried stand in ``signoff/pending`` and run 35.
+  specification's (``clk`` skew 1.70 ns at ss in ``marina_trg`` and 1.71 ns in the derivative, release 3.3, run
+  37). The bound is far looser than an analysis with the aggressors' slews and per-edge windows, which the chip's
+  sign-off tool should run on the assembled chip. The figures stand in ``signoff/pending``, and what was tried in
+  run 35.

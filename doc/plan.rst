@@ -445,13 +445,6 @@ at the scan enable of every scan flip-flop and the test enable of every clock ga
 with the uncertainty and derates of every other path. Against the other clock its paths are bounded by the
 crossing bounds, with no hold check.
 
-Every shift period pulses both clocks, and while ``scan_en`` is 0 the tester pulses at most one of them in a
-period, so a capture is a pulse of ``clk`` or of ``ring_clk``, never of both. In shift every flip-flop takes its
-chain input, so no path between the two clocks is launched and captured by one edge, and the ``shift`` constraints
-check no hold between them. Pulsed together, the clocks would need that hold, and the ring node's held write data
-misses it into the configuration registers at ff by up to 0.16 ns (run 37), since ``ring_clk`` reaches the ring
-node about 0.4 ns before ``clk`` reaches those registers.
-
 Most of these paths have the whole period. The ring hops' falling-edge flops (nine in each ring node) take the
 change at the falling edge 20 ns after the clock edge, so the path from the pin to them keeps what is left of the
 4 ns after the uncertainty, their setup time (0.83 ns at ss) and the difference between the mean ring arrival at
@@ -466,6 +459,17 @@ for the top's wire to its pin. Against the other clock the scan enable's paths a
 clock's registers are timed against its own delay. This also gives the ring clock's registers their hold repair,
 which the flow did not have before.
 
+Capture
+~~~~~~~
+
+Every shift period pulses both clocks, and while ``scan_en`` is 0 the tester pulses at most one of them in a
+period, so a capture is a pulse of ``clk`` or of ``ring_clk``, never of both. In shift every flip-flop takes its
+chain input, so no path between the two clocks is launched and captured by one edge, and the ``shift`` constraints
+check no hold between them. Pulsed together at a capture, the clocks would need that hold, and the ring nodes'
+held write data misses it into the configuration registers at ff by up to 0.16 ns (run 37), since ``ring_clk``
+reaches a ring node about 0.4 ns before ``clk`` reaches those registers. The tester also holds both resets steady
+through a shift and its capture, since test mode bypasses their synchronizers.
+
 Clocking
 --------
 
@@ -476,7 +480,8 @@ Clock         Port            ``func``                       ``shift``
 ``ring_clk``  ``ring_clk``    40 ns (25 MHz)                 ``ring_clk``, 40 ns
 ============  ==============  =============================  ============================
 
-The two clocks are asynchronous to each other in both modes. There is no clock mux. ``test_mode`` is held at 0 in
+The two clocks are asynchronous to each other in ``func``. In ``shift`` the tester drives them in phase on one
+period grid (section Capture). There is no clock mux. ``test_mode`` is held at 0 in
 ``func`` and at 1 in ``shift`` by case analysis. ``scan_en`` is held at 0 in ``func`` and is timed in ``shift``
 (section Scan enable). The uncertainty is 0.3 ns for setup and 0.05 ns for hold.
 

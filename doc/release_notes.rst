@@ -1,6 +1,23 @@
 Release notes
 =============
 
+Release 3.3.1
+-------------
+
+Release 3.3.1 keeps 3.3's layouts, byte for byte in their DEF, and states two rules of the tester that 3.3's
+constraints already assumed. ``make signoff`` ran to its end on those layouts (run 37).
+
+For integration of both blocks, against 3.3:
+
+- While ``scan_en`` is 0 the tester pulses at most one of the two shift clocks in a period, so a capture is a
+  pulse of ``clk`` or of ``ring_clk``, never of both. Every shift period pulses both, in phase, as before. No hold
+  is checked between the two clocks. Pulsed together at a capture, they would race the ring nodes' held write data
+  into the configuration registers (up to -0.16 ns at ff). The window of ``scan_en`` is unchanged, counted from a
+  rising edge of the period grid.
+- Test mode bypasses the reset synchronizers, so the tester holds ``rst_n`` and ``ring_rst_n`` steady through each
+  shift and its capture. The block synchronizes a reset's release itself in functional operation only.
+- The hand-off SDC of ``shift`` carries these reasons. Its timing is unchanged.
+
 Release 3.3
 -----------
 
