@@ -87,6 +87,9 @@ Run    Level            Stage       Clocks        WNS (ns)  TNS (ns)  Hold (ns) 
 36     trg_group        sign-off    extracted     +0.33     0.00      +0.08      none      0          215,633 (SIGNOFF PASS)
 36     marina_trg       sign-off    extracted     +0.67     0.00      +0.05      none      0          185,005 (crossings, then listed)
 36     marina_trg_d256  sign-off    extracted     0.00      0.00      +0.05      none      0          175,212 (SIGNOFF PASS)
+37     trg_group        sign-off    extracted     +0.33     0.00      +0.08      none      0          215,633 (SIGNOFF PASS)
+37     marina_trg       sign-off    extracted     +0.67     0.00      +0.05      none      0          185,005 (SIGNOFF PASS)
+37     marina_trg_d256  sign-off    extracted     0.00      0.00      +0.05      none      0          175,212 (SIGNOFF PASS)
 =====  ===============  ==========  ============  ========  ========  =========  ========  =========  ==========================
 
 Records
@@ -147,6 +150,8 @@ Records
 - Release 3.3: the scan enable timed at sign-off in ``shift`` against both clocks, what that found on 3.2's layout,
   the flow built for it, eight builds, the scan check in CI and the release run (run 36)
 - The tree nets' coupling of runs 33 and 34 side by side, for each top (generated)
-- Flat timing of run 35 by class of path, and the worst ten paths of each class, for each top (generated)
-- Each level of run 35 alone, worst slack by kind of endpoint, for each top (generated)
+- Release 3.3.1: ``make signoff`` run to its end on 3.3's layouts, crosstalk read on them, and the tester's
+  capture rule that makes hold between the two shift clocks meaningless (run 37)
+- Flat timing of run 37 by class of path, and the worst ten paths of each class, for each top (generated)
+- Each level of run 37 alone, worst slack by kind of endpoint, for each top (generated)
 - Own checks, with the bad input each was seen to fail on

@@ -15,44 +15,41 @@ partition and are the same at their ports, in their registers and in both modes,
 
 ![Routed top level: the partition column in the west, the logic column, the SRAM bank and the east region](doc/images/marina_trg_routed.png)
 
-The picture is the routed `marina_trg` of release 3.3 (run 36), drawn by `flow/layout_image.py` from its DEF
-(registers orange, logic blue, clock cells red, macros and partitions grey). It is a generated file, as is the
-derivative's (`doc/images/marina_trg_d256_routed.png`); `make` draws both at full size as
-`build/LEVEL/9_final.png`.
+The picture is the routed `marina_trg` of release 3.3 (run 36), whose layout release 3.3.1 keeps, drawn by
+`flow/layout_image.py` from its DEF (registers orange, logic blue, clock cells red, macros and partitions grey). It
+is a generated file, as is the derivative's (`doc/images/marina_trg_d256_routed.png`); `make` draws both at full
+size as `build/LEVEL/9_final.png`.
 
 ## Status
 
-**Release 3.3** (run 36; layouts from commit dca7899, the sign-off record of 6574c3c, and `make signoff` on
-6574c3c with the same build). A clean clone with an empty build folder built all three levels, and whole sign-off runs on
-that build, with the record renewed and then compared, gave SIGNOFF PASS for the partition, `marina_trg` and
-`marina_trg_d256`. Of `make signoff`'s own checks, every one that had finished when this README was written passed, wire current
-and glitches with their items open (floorplan, scan, reset, clocks, flat timing, hold buffers, supply current,
-the simulator's gate-level runs, bench lists, the tree's layers and coupling, the capture-bus report, wire current
-and glitches with their cases); crosstalk and the ECO cases were still running, so `make signoff`'s final verdict
-is not known here, and the crosstalk row below is release 3.2's. Release 3.3 times the scan enable at sign-off: the `shift`
-constraints no longer hold `scan_en` by case analysis, so sign-off times its change before and after a capture,
-setup and hold, at every scan flip-flop and clock gate of both clocks, at ss and ff (plan, section Scan enable).
-On 3.2's layout this failed at the top by 5.14 ns, since the ring hops' falling-edge flops take the change 20 ns
-after the edge and the flow had given the scan enable four sample-clock periods; the flow now times it against the
-ring clock as sign-off does, and the partition is laid out again around it. CI now also runs `make check-scan`,
-which holds every level's stitched chains to the scan plan, with a case of three broken chains. The interface
-specification was corrected in seven places where it did not describe the block; the block is unchanged.
-CI (`.ci/run`, empty `HOME`) on a clean clone of dca7899 passed every step but equivalence, which stopped on
-the partition's `clkbuf_2` scan-output buffer; with that mended (f108ca7) the same build's final netlists were
-proved equal to the RTL at every level. CI was not run again on the later commits before this landing.
-The figures below come from run 36.
+**Release 3.3.1** (run 37) keeps the layouts of release 3.3, built from a clean clone of dca7899 in run 36, with
+their final DEFs byte for byte, and states two rules of the tester that the `shift` constraints assume: a capture
+pulses one of the two shift clocks, never both, so no hold is checked between them, and both resets stay steady
+through a shift and its capture (integration notes, Scan and test). `make signoff` on commit 5a347d1 with that
+build ran to its end: SIGNOFF PASS for the partition, `marina_trg` and `marina_trg_d256`, the partition's IR drop
+with the derivative's feed points, the bench at both depths, and every own check and both ECO cases, crosstalk,
+glitches and wire current with their items open in `signoff/pending`. A first run on 9dfa0fa had failed only the
+crosstalk check's case, whose 0.3 pF of coupling no longer made the check fail on 3.3's partition (it now adds 1
+pF). CI (`.ci/run`, empty `HOME`) passed on a clean clone of 9dfa0fa in 63 minutes; the later commits change the
+crosstalk case, generated tables, pending rows' text and documents.
+
+Release 3.3 timed the scan enable at sign-off: the `shift` constraints no longer hold `scan_en` by case analysis,
+so sign-off times its change before and after a capture, setup and hold, at every scan flip-flop and clock gate of
+both clocks, at ss and ff (plan, section Scan enable), and CI runs `make check-scan`, which holds every level's
+stitched chains to the scan plan, with a case of three broken chains. The figures below come from run 37, on run
+36's layouts.
 
 Release 3.2's own checks stay as they were: crosstalk, glitches and wire current are judged on every level in
-`make signoff`, and what they find is only partly closed, so **release 3.3 is not signed off for crosstalk,
+`make signoff`, and what they find is only partly closed, so **release 3.3.1 is not signed off for crosstalk,
 glitches and wire current**: the items left stand in `signoff/pending` with their figures and attempts.
 
 | Target | Limit | `marina_trg` | `marina_trg_d256` | Source | State |
 |---|---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS at every level | PASS | PASS (partition PASS) | `make signoff`, run 36 | met |
+| Sign-off command | SIGNOFF PASS at every level | PASS | PASS (partition PASS) | `make signoff`, run 37 | met |
 | Setup, every mode and corner | no negative slack | +0.667 ns at ss (the scan enable into `u_group3`'s ring hop flops in `shift`; +0.726 ns in `func`), partition +0.326 ns | 0.000 ns at ss, a lockup latch that borrows | sign-off | met |
 | Hold, every mode and corner | no negative slack | +0.052 ns at ff (partition +0.078 ns) | +0.053 ns | sign-off | met |
 | Scan enable in `shift`, both changes, both clocks | no negative slack at every scan flip-flop and clock gate, ss and ff | setup +0.667 ns at ss, hold +0.14 ns at ff (3.2's layout: -5.14 ns); partition +2.31 and +0.36 ns | +0.688 and +0.19 ns | sign-off (`report_checks -from scan_en` on its sessions) | met |
-| Crosstalk, flat and each level alone, both modes and corners | no negative slack and the clock targets kept under the bound (plan, section Release 3.2) | run 35 (3.2): flat at ss setup -3.087 ns, hold -0.903 ns, `clk` skew 1.732 ns, taps 515 ps; not yet read on 3.3 | run 35: -3.015 ns, -0.751 ns, 1.636 ns, 421 ps | `crosstalk` | open, every run (`signoff/pending`) |
+| Crosstalk, flat and each level alone, both modes and corners | no negative slack and the clock targets kept under the bound (plan, section Release 3.2) | flat at ss setup -3.747 ns, hold -0.721 ns, `clk` skew 1.695 ns, taps 396 ps (3.2: -3.087 ns, -0.903 ns, 1.732 ns, 515 ps) | -3.769 ns, -1.152 ns, 1.711 ns, 413 ps (3.2: -3.015 ns, -0.751 ns, 1.636 ns, 421 ps) | `crosstalk` | open, every run (`signoff/pending`) |
 | Glitches on clock, latch-enable and reset nets, every level | within the receiving pins' thresholds | partition: worst margin +0.142 V; top: two reset nets, worst -0.126 V at ff (3.2: three, -0.118 V) | two reset nets, -0.247 V (3.2: one, -0.137 V) | `glitch` | open for the tops (`signoff/pending`) |
 | Current in signal and clock wires and vias, every level | within the technology LEF's limits, scaled to 100 C at ss | partition: none over; top: 2 pin wires of repair buffers at ff, up to 1.03 times their RMS limit (3.2: 4, up to 1.11) | one capture-bus stage, 1.01 times (3.2: 5) | `wire-current` | open for the tops (`signoff/pending`) |
 | Flat timing of both levels, both modes and corners | no negative slack | worst hold +0.055 ns at ff (a scan path in the delay line), worst setup +0.259 ns at ss in `shift` | hold +0.075 ns at ff (an input bit), setup 0.000 ns (a lockup latch that borrows) | `check-flat` | met |
@@ -83,7 +80,7 @@ glitches and wire current**: the items left stand in `signoff/pending` with thei
 | Mutants | 85% of all, 70% of control | 28 of 30 and 20 of 20 (partition 28 of 30, 20 of 20) | 29 of 30 and 20 of 20 | sign-off | met |
 | Gate-level runs of the bench | every run passes | 24 of 24 in sign-off | 24 of 24 | sign-off, `check-gatesim` | met |
 | DRC, LVS, antennas, routing | clean | clean | clean | sign-off | met |
-| Own checks and the ECO stage's cases | every one passes | every one that had finished passed, crosstalk and the ECO cases still running (Status) | the same | `make signoff`, run 36 | not known at this commit |
+| Own checks and the ECO stage's cases | every one passes | every one passed, crosstalk, glitches and wire current with their items open | the same | `make signoff`, run 37 | met, items open (`signoff/pending`) |
 
 `marina_trg` 3.2 against 3.1 (runs 34 and 35): its strongest drivers' nets are wider at their pins and its reset
 nets' drivers stronger, and it is laid out again. Its cell area rose by 2,853 um2, with 132 reset drivers brought to
@@ -142,7 +139,8 @@ Open items and known weaknesses:
 - Mutants that survive: the busy state's end (both levels and both tops), a clock gate's inverted clock
   (partition), and a sample macro's read chip select held in test mode (`marina_trg`). The plan (section
   Verification) shows why none can be seen at the ports within the interface specification.
-- The sign-off command's frozen check cannot judge an empty change (a `tool:` row, tried again on the 3.1 base);
+- The sign-off command's frozen check cannot judge an empty change (a `tool:` row, tried again on the 3.3 base in
+  run 37);
   `make eco-empty-check` compares the DEF files in its place.
 - The SRAM address and mask pins are held to the design's 0.75 ns slew limit under a listed exception, not to the
   macros' 0.04 ns.
@@ -161,9 +159,13 @@ Open items and known weaknesses:
 - No hold is checked between the two shift clocks, since a capture pulses only one of them (integration notes,
   Scan and test). A tester that pulses both at one capture races the ring node's held write data into the
   configuration registers: flat timing with that hold check read up to -0.16 ns at ff on both tops (run 37).
-- The tops of one commit built twice, once in a checkout whose stages reran as their inputs changed and once from a
-  clean clone, differed (327,077 against 327,076 components in `marina_trg`), while the partitions were identical
-  (run 36). The cause was not looked for; the release's figures come from the clean clone's build.
+- The tops' layouts do not repeat exactly from one build to the next. CI's clean build of 9dfa0fa, whose flow
+  inputs are 3.3's, gave the partition byte for byte and both tops identical to the release's up to global
+  routing, but different from detailed routing on (DEF components 326,594 against 326,612 in `marina_trg`). The
+  clock trim of `marina_trg`, run twice more on the release's own routed database and extraction, also gave two
+  other results: in both, the met5 run of one capture-bus wire (`capture_bus_254_0`) and its via stack start
+  3.1 um further east, and in one the four port hold buffers have their names in another order (run 37). No cause
+  inside the router was looked for; the figures of 3.3 and 3.3.1 come from the release's clean build.
 
 ## Building
 
@@ -203,9 +205,9 @@ cache folder.
 
 The test command is `make ci`.
 
-`make` builds release 3.3 from the RTL in `rtl/`, at 8 threads (`THREADS`, which every stage pins, so that a
-rebuild gives the same database); `make LEVEL=marina_trg_d256 final` builds the derivative alone, and every stage
-target takes `LEVEL`. Release 3.2 is rebuilt and signed off by `make signoff` in a clean checkout of commit 17e9e3d (run 35), release 3.1 in one of commit 2057d5a (run 34), release 3.0.1 in one of 2f46d0d (run 33), release 3.0 in one of commit 9074e5d (run 31), release 2.2
+`make` builds release 3.3.1 from the RTL in `rtl/`, at 8 threads (`THREADS`, which every stage pins, so that a
+rebuild gives the same database up to the tops' detailed routing, see the known weaknesses); `make LEVEL=marina_trg_d256 final` builds the derivative alone, and every stage
+target takes `LEVEL`. Release 3.3's layouts come from a clean checkout of commit dca7899 (run 36), release 3.2 is rebuilt and signed off by `make signoff` in a clean checkout of commit 17e9e3d (run 35), release 3.1 in one of commit 2057d5a (run 34), release 3.0.1 in one of 2f46d0d (run 33), release 3.0 in one of commit 9074e5d (run 31), release 2.2
 in one of commit 2d852cf (run 26). With that build in `OLD`, `make equiv-marina_trg EQUIV_STAGE=9_final BUILD=OLD -o OLD/marina_trg/9_final.odb
 -o OLD/marina_trg/1_synth.v` proves 2.2's final netlist equal to this RTL at 512 words (run 31). Release 2.1 is
 rebuilt in a clean checkout of commit 8b1df8b (run 22), release 2.0.1 in one of 12f1e94 (run 19) and release 1.3 in
