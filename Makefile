@@ -313,7 +313,7 @@ eco-case:
 	@LEVEL=marina_trg BUILD_ROOT=$(BUILD)/eco/case THREADS=$(THREADS) ECO_CHANGES=tests/cases/eco_new_cell.tcl ECO_MODE=metal \
 		ECO_BASE=$(BUILD) $(LAYOUT) flow/eco.tcl > $(BUILD)/eco/case/marina_trg/logs/8_eco.log 2>&1; \
 	status=$$?; \
-	grep -m1 'metal-only change' $(BUILD)/eco/case/marina_trg/logs/8_eco.log; \
+	grep -m1 'metal-only change' $(BUILD)/eco/case/marina_trg/logs/8_eco.log | sed 's/^/$@, from the check: /'; \
 	if [ $$status -ne 0 ] && grep -q 'metal-only change: eco_case_buffer needs a new cell' $(BUILD)/eco/case/marina_trg/logs/8_eco.log \
 			&& [ ! -e $(BUILD)/eco/case/marina_trg/8_eco.odb ]; then \
 		echo "eco-case: PASS, the metal-only stage refused the new cell"; \
@@ -512,7 +512,7 @@ handoff-check-cases:
 		--signoff $(HANDOFF_SIGNOFF) --report marina_trg=$(HANDOFF_CASE)/report.json --levels marina_trg \
 		--modes $(HANDOFF_MODES) --corners $(CORNERS) > $(HANDOFF_CASE)/timing.log; \
 	status=$$?; \
-	grep '^FAIL' $(HANDOFF_CASE)/timing.log; \
+	grep '^FAIL' $(HANDOFF_CASE)/timing.log | sed 's/^/$@, from the check: /'; \
 	if [ $$status -eq 1 ] && \
 			grep -q '^FAIL marina_trg func ss_100C_1v60 hold: hand-off SDC -.* ns from sign-off' $(HANDOFF_CASE)/timing.log && \
 			grep -q '^FAIL marina_trg func ff_n40C_1v95 hold: .*no sign-off figure hold_slack_func_ff_n40C_1v95_ns' \
@@ -528,7 +528,7 @@ handoff-check-cases:
 		--instances trg_group=4:$(HANDOFF)/trg_group/trg_group.lef:$(HANDOFF)/trg_group/trg_group.gds \
 		--instances $(sram_marina_trg)=9:$(BUILD)/kit/$(sram_marina_trg).lef > $(HANDOFF_CASE)/layout.log; \
 	status=$$?; \
-	grep '^FAIL' $(HANDOFF_CASE)/layout.log; \
+	grep '^FAIL' $(HANDOFF_CASE)/layout.log | sed 's/^/$@, from the check: /'; \
 	if [ $$status -eq 1 ] && [ $$(grep -c -e '^FAIL marina_trg pin names: .*no label for 1 (scan_en), no LEF pin for 1 (scan_enable)' \
 			-e '^FAIL marina_trg pin positions and layers: 1 labels off their LEF pin, first clk ' \
 			-e '^FAIL marina_trg instances of $(sram_marina_trg): 8 (expected 9)' \

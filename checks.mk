@@ -49,7 +49,7 @@ check-floorplan-case:
 	@$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --flow-root $(FLOORPLAN_SCRATCH) \
 		marina_trg_d256:placed:$(BUILD)/marina_trg_d256/$(PLACED_STAGE).def > $(FLOORPLAN_SCRATCH)/check.log; \
 	status=$$?; \
-	grep '^FAIL' $(FLOORPLAN_SCRATCH)/check.log; \
+	grep '^FAIL' $(FLOORPLAN_SCRATCH)/check.log | sed 's/^/$@, from the check: /'; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL marina_trg_d256 SRAM pin sides: .*/clk0 on west, not north' \
 			$(FLOORPLAN_SCRATCH)/check.log && grep -q '^FAIL marina_trg_d256 bank rows: ' $(FLOORPLAN_SCRATCH)/check.log; then \
 		echo "check-floorplan-case: PASS, the check failed on the 1 KB macro's pin sides and the bank rows"; \
@@ -434,7 +434,7 @@ power-area-case:
 	@$(PYTHON) scripts/power_area.py --build $(BUILD) --signoff $(POWER_AREA)/case --out $(POWER_AREA)/case/report.txt \
 		$(LEVELS) > $(POWER_AREA)/case/report.log; \
 	status=$$?; \
-	grep '^FAIL' $(POWER_AREA)/case/report.log; \
+	grep '^FAIL' $(POWER_AREA)/case/report.log | sed 's/^/$@, from the check: /'; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL power-area: trg_group power does not reconcile' $(POWER_AREA)/case/report.log \
 			&& grep -q '^FAIL power-area: marina_trg_d256: 1 cell(s) of the layout without a row' $(POWER_AREA)/case/report.log \
 			&& [ ! -e $(POWER_AREA)/case/report.txt ]; then \
@@ -470,7 +470,7 @@ pending-rows-case:
 		> $(CHECKS)/pending_case/tree_layers.log; \
 	[ $$? -eq 1 ] && grep -q '^FAIL tree-layers marina_trg pending row tree_layers_bus_clearance_marina_trg: nothing fails under it' \
 		$(CHECKS)/pending_case/tree_layers.log || status=1; \
-	grep -h '^FAIL .*pending row' $(CHECKS)/pending_case/*.log; \
+	grep -h '^FAIL .*pending row' $(CHECKS)/pending_case/*.log | sed 's/^/$@, from the check: /'; \
 	if [ $$status -eq 0 ]; then \
 		echo "pending-rows-case: PASS, each check failed on its row under which nothing fails"; \
 	else \
@@ -501,7 +501,7 @@ pending-rows-analysis-case:
 	[ $$? -eq 1 ] && grep -q '^FAIL pending row glitch_trg_group_reset: nothing fails under it' \
 		$(CHECKS)/pending_case/glitch.log || status=1; \
 	grep -h '^FAIL .*pending row' $(CHECKS)/pending_case/crosstalk.log $(CHECKS)/pending_case/wire_current.log \
-		$(CHECKS)/pending_case/glitch.log; \
+		$(CHECKS)/pending_case/glitch.log | sed 's/^/$@, from the check: /'; \
 	if [ $$status -eq 0 ]; then \
 		echo "pending-rows-analysis-case: PASS, each check failed on its row under which nothing fails"; \
 	else \
@@ -628,7 +628,7 @@ power-current-case:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-current LEVELS="$(TOPS)" \
 		POWER_IR=$(POWER_CURRENT_CASE) SIGNOFF_RUNS= > $(POWER_CURRENT_CASE)/check.log 2>&1; \
 	status=$$?; \
-	grep '^FAIL' $(POWER_CURRENT_CASE)/check.log; \
+	grep '^FAIL' $(POWER_CURRENT_CASE)/check.log | sed 's/^/$@, from the check: /'; \
 	found=0; \
 	$(foreach top,$(TOPS),read x y cuts before < $(POWER_CURRENT_CASE)/$(top)/planted.txt; \
 		echo "$(top): planted at ($$x, $$y), $$before mA a cut in sign-off's run"; \
@@ -680,7 +680,7 @@ wire-estimate-case:
 		--rc-script $(PLATFORM_DIR)/setRC.tcl --threads $(THREADS) --sessions $(WIRE_ESTIMATE_SESSIONS) \
 		--time-limit $(CHECK_TIME_LIMIT) > $(WIRE_ESTIMATE_CASE)/check.log 2>&1; \
 	status=$$?; \
-	grep -E '^(FAIL|wire-estimate)' $(WIRE_ESTIMATE_CASE)/check.log; \
+	grep -E '^(FAIL|wire-estimate)' $(WIRE_ESTIMATE_CASE)/check.log | sed 's/^/$@, from the check: /'; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL wire-estimate: cannot measure: marina_trg: [0-9]* measured nets have no' \
 			$(WIRE_ESTIMATE_CASE)/check.log && [ ! -e $(WIRE_ESTIMATE_CASE)/report.rst ]; then \
 		echo "wire-estimate-case: PASS, the check failed on the cut SPEF"; \
@@ -696,6 +696,11 @@ wire-estimate-case:
 # chains as built among them, keeps the limits with their margins. Each top's run is BUS_REPEATERS_SIGNOFF/TOP unless
 # SIGNOFF_RUNS gives it another folder, and the report goes to bus_repeaters/report.md in the top's folder of checks.
 BUS_REPEATERS_SIGNOFF ?= $(BUILD)/signoff
+# The report times each corner on the final layout's own extraction and the hand-off SDC, which make signoff builds
+# ahead of the checks
+BUS_REPEATERS_CORNERS := ss_100C_1v60 ff_n40C_1v95
+BUS_REPEATERS_INPUTS := $(foreach top,$(TOPS),$(foreach corner,$(CORNERS),$(BUILD)/$(top)/final_$(corner).spef) \
+	$(foreach corner,$(BUS_REPEATERS_CORNERS),$(HANDOFF)/$(top)/$(top)_func_$(corner).sdc))
 
 bus-repeaters:
 	@status=0; \
@@ -724,7 +729,7 @@ bus-repeaters-case:
 		--slew-margin $(BUS_REPEATERS_CASE_MARGIN) --report $(BUS_REPEATERS_CASE)/report.md \
 		> $(BUS_REPEATERS_CASE)/report.log 2>&1; \
 	status=$$?; \
-	grep -E '^(FAIL|bus-repeaters)' $(BUS_REPEATERS_CASE)/report.log; \
+	grep -E '^(FAIL|bus-repeaters)' $(BUS_REPEATERS_CASE)/report.log | sed 's/^/$@, from the check: /'; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL capture as built: the chains as built miss .*slew on 320 bits' \
 			$(BUS_REPEATERS_CASE)/report.log && grep -q \
 			'^FAIL capture plan: no plan meets the limits with their margins inside the floorplan' \
@@ -789,7 +794,7 @@ tree-layers-case:
 	$(PYTHON) scripts/tree_layers.py --build $(BUILD) --level marina_trg --def $(TREE_LAYERS)/case/final.def \
 		> $(TREE_LAYERS)/case/report.log; \
 	status=$$?; \
-	grep '^FAIL' $(TREE_LAYERS)/case/report.log; \
+	grep '^FAIL' $(TREE_LAYERS)/case/report.log | sed 's/^/$@, from the check: /'; \
 	if [ $$status -eq 1 ] && grep -q "^FAIL tree-layers marina_trg $$net: .* um on $$layer beyond" $(TREE_LAYERS)/case/report.log; then \
 		echo "tree-layers-case: PASS, the report failed on $$net's wire moved to $$layer"; \
 	else \
@@ -882,7 +887,7 @@ tree-coupling-case:
 		result=$$?; \
 		if [ $$cut = net ]; then pattern="^FAIL tree-coupling marina_trg: cannot report: tree net $$name has no \*D_NET section"; \
 		else pattern="^FAIL tree-coupling marina_trg: cannot report: .* holds no coupling capacitance at all"; fi; \
-		grep '^FAIL' $(TREE_COUPLING)/case/$$cut.log; \
+		grep '^FAIL' $(TREE_COUPLING)/case/$$cut.log | sed 's/^/$@, from the check: /'; \
 		if [ $$result -eq 1 ] && grep -q "$$pattern" $(TREE_COUPLING)/case/$$cut.log; then \
 			echo "tree-coupling-case: PASS, the report failed on the $$cut copy ($$kind $$name removed)"; \
 		else \
@@ -972,7 +977,7 @@ wire-current-case:
 		> $(WIRE_CURRENT_CASE)/check.log 2>&1; \
 	status=$$?; \
 	pattern="^FAIL wire-current marina_trg [^ ]* [^ ]* tree: $$net wire $$layer $$width um at "; \
-	grep "$$pattern" $(WIRE_CURRENT_CASE)/marina_trg_over.txt; \
+	grep "$$pattern" $(WIRE_CURRENT_CASE)/marina_trg_over.txt | sed 's/^/$@, from the check: /'; \
 	if [ $$status -eq 1 ] && grep -q "$$pattern" $(WIRE_CURRENT_CASE)/marina_trg_over.txt; then \
 		echo "wire-current-case: PASS, the check failed on $$net's narrowed $$layer wire"; \
 	else \
@@ -1210,7 +1215,7 @@ glitch-case: $(GLITCH_TABLE)
 		--runs func_ss_100C_1v60 shift_ss_100C_1v60 --spef trg_group:ss_100C_1v60=$(GLITCH_CASE)/trg_group_max.spef \
 		--thresholds $(GLITCH_TABLE) --pending /dev/null > $(GLITCH_CASE)/report.log; \
 	status=$$?; \
-	grep -E '^(FAIL|glitch( [a-z0-9_]+)?: (PASS|FAIL))' $(GLITCH_CASE)/report.log | head -n 5; \
+	grep -E '^(FAIL|glitch( [a-z0-9_]+)?: (PASS|FAIL))' $(GLITCH_CASE)/report.log | head -n 5 | sed 's/^/$@, from the check: /'; \
 	if [ $$status -eq 1 ] && grep -qF "FAIL glitch trg_group func ss_100C_1v60 $$net: peak" $(GLITCH_CASE)/report.log \
 			&& grep -q '^glitch: FAIL$$' $(GLITCH_CASE)/report.log; then \
 		echo "glitch-case: PASS, the check failed on $$net with its $$count couplings $(GLITCH_CASE_FACTOR) times as large"; \

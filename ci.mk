@@ -44,8 +44,9 @@ ci-equiv: route-all
 # Every level rebuilt and signed off in full, the partition first and then both tops, then the project's own checks, then the ECO
 # stage's two cases on the base just signed off, and each ECO that has a sign-off configuration of its own
 SIGNOFF_ECOS := $(patsubst signoff/marina_trg-%.toml,%,$(wildcard signoff/marina_trg-*.toml))
-# Every step runs, also after one has failed, and the target fails at the end if any did.
-signoff: route-all power-sources
+# Every step runs, also after one has failed, and the target fails at the end if any did. The checks build nothing,
+# so the views that they read beyond the routed levels are built first.
+signoff: route-all power-sources $(BUS_REPEATERS_INPUTS)
 	@status=0; \
 	$(SIGNOFF) run signoff/trg_group.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/marina_trg.toml -j $(SIGNOFF_JOBS) || status=1; \
