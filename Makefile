@@ -295,7 +295,7 @@ eco-empty-check-case:
 		$(BUILD)/eco/empty/marina_trg/final.def > $(BUILD)/eco/empty/moved.def
 	@$(MAKE) --no-print-directory eco-empty-check ECO_EMPTY_DEF=$(BUILD)/eco/empty/moved.def > $(BUILD)/eco/empty/case.log 2>&1; \
 	status=$$?; \
-	grep '^eco-empty-check' $(BUILD)/eco/empty/case.log; \
+	grep '^eco-empty-check' $(BUILD)/eco/empty/case.log | sed 's/^/$@, from the check: /'; \
 	if [ $$status -ne 0 ] && grep -q 'eco-empty-check: FAIL, the result differs from the base: .*spare_0_nand2_1_2' $(BUILD)/eco/empty/case.log; then \
 		echo "eco-empty-check-case: PASS, the check failed on the moved spare cell"; \
 	else \
@@ -581,7 +581,7 @@ flow-gate-case:
 	@$(PYTHON) flow/flow_gate.py --build $(BUILD) --levels marina_trg \
 		--report marina_trg/reports/9_final_setup_slow.rpt=$(FLOW_GATE_CASE) > $(BUILD)/flow_gate/case.log; \
 	status=$$?; \
-	grep -v '^PASS' $(BUILD)/flow_gate/case.log; \
+	grep -v '^PASS' $(BUILD)/flow_gate/case.log | sed 's/^/$@, from the check: /'; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL marina_trg:slack:setup/slow: worst setup slack -0.141 ns' $(BUILD)/flow_gate/case.log; then \
 		echo "flow-gate-case: PASS, the gate failed on the negative slack"; \
 	else \

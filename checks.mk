@@ -235,7 +235,7 @@ flat-report-case: check-flat-timing
 		--out $(FLAT_REPORT)/case --rst $(FLAT_REPORT)/case/flat_timing.rst \
 		--budget-rst $(FLAT_REPORT)/case/budgets_flat.inc > $(FLAT_REPORT)/case/report.log; \
 	status=$$?; \
-	cat $(FLAT_REPORT)/case/report.log; \
+	cat $(FLAT_REPORT)/case/report.log | sed 's/^/$@, from the check: /'; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL flat-report marina_trg: cannot report: .*shift_ff_n40C_1v95.classes.txt ends early' \
 			$(FLAT_REPORT)/case/report.log && [ ! -e $(FLAT_REPORT)/case/flat_timing.rst ]; then \
 		echo "flat-report-case: PASS, the report failed on the truncated record"; \
@@ -296,7 +296,7 @@ level-slack-case: check-parasitics
 		LEVEL_BUDGET_RST=$(LEVEL_SLACK)/case/budgets_partition.inc \
 		> $(LEVEL_SLACK)/case/check.log 2>&1; \
 	status=$$?; \
-	grep -E '^(FAIL|level-slack)' $(LEVEL_SLACK)/case/check.log; \
+	grep -E '^(FAIL|level-slack)' $(LEVEL_SLACK)/case/check.log | sed 's/^/$@, from the check: /'; \
 	if [ $$status -ne 0 ] && grep -q '^FAIL trg_group func ss_100C_1v60 flip-flops: .*setup -' $(LEVEL_SLACK)/case/check.log \
 			&& grep -q '^FAIL marina_trg_d256 func ss_100C_1v60 flip-flops: .*setup -' $(LEVEL_SLACK)/case/check.log; then \
 		echo "level-slack-case: PASS, the check failed on the negative setup slack of the partition and the derivative"; \
@@ -529,7 +529,7 @@ check-bench-lists-case:
 	@$(PYTHON) scripts/check_bench_lists.py --top design.json --partition $(BENCH_LISTS_SCRATCH)/trg_group.json \
 		> $(BENCH_LISTS_SCRATCH)/check.log; \
 	status=$$?; \
-	cat $(BENCH_LISTS_SCRATCH)/check.log; \
+	cat $(BENCH_LISTS_SCRATCH)/check.log | sed 's/^/$@, from the check: /'; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL bench plusargs: +test=qualifier is in design.json only$$' \
 			$(BENCH_LISTS_SCRATCH)/check.log && grep -q '^check-bench-lists: FAIL$$' $(BENCH_LISTS_SCRATCH)/check.log; then \
 		echo "check-bench-lists-case: PASS, the check failed on the missing run"; \
@@ -551,7 +551,7 @@ check-bench-lists-derivative-case:
 		--derivative marina_trg_d256=$(BENCH_LISTS_SCRATCH)/marina_trg_d256/design.json \
 		> $(BENCH_LISTS_SCRATCH)/marina_trg_d256/check.log; \
 	status=$$?; \
-	cat $(BENCH_LISTS_SCRATCH)/marina_trg_d256/check.log; \
+	cat $(BENCH_LISTS_SCRATCH)/marina_trg_d256/check.log | sed 's/^/$@, from the check: /'; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL marina_trg_d256 bench plusargs: +test=qualifier is in design.json only$$' \
 			$(BENCH_LISTS_SCRATCH)/marina_trg_d256/check.log && grep -q \
 			'^FAIL marina_trg_d256 bench files: the delay-line wrapper is rtl/trg_sram_512x32.sv in ' \
@@ -757,7 +757,7 @@ macro-pin-sides-case:
 		> $(MACRO_PIN_SIDES_CASE)/macro.lef
 	@$(PYTHON) scripts/macro_pin_sides.py $(MACRO_PIN_SIDES_CASE)/macro.lef > $(MACRO_PIN_SIDES_CASE)/check.log 2>&1; \
 	status=$$?; \
-	cat $(MACRO_PIN_SIDES_CASE)/check.log; \
+	cat $(MACRO_PIN_SIDES_CASE)/check.log | sed 's/^/$@, from the check: /'; \
 	if [ $$status -eq 1 ] && grep -q '^macro-pin-sides: FAIL, pin clk0 reaches no edge of the outline' $(MACRO_PIN_SIDES_CASE)/check.log; then \
 		echo "macro-pin-sides-case: PASS, the report failed on the pin off every edge"; \
 	else \
@@ -816,7 +816,7 @@ tree-blockage-case:
 		$(PYTHON) scripts/tree_layers.py --build $(BUILD) --level marina_trg --def $(TREE_LAYERS)/blockage_case/$$mode.def \
 			> $(TREE_LAYERS)/blockage_case/$$mode.log; \
 		result=$$?; \
-		grep "^FAIL tree-layers marina_trg $$net: its laid run" $(TREE_LAYERS)/blockage_case/$$mode.log; \
+		grep "^FAIL tree-layers marina_trg $$net: its laid run" $(TREE_LAYERS)/blockage_case/$$mode.log | sed 's/^/$@, from the check: /'; \
 		if [ $$result -eq 1 ] && grep -q "^FAIL tree-layers marina_trg $$net: its laid run at $$height um has no blockage" \
 				$(TREE_LAYERS)/blockage_case/$$mode.log; then \
 			echo "tree-blockage-case: PASS, the report failed on $$net's run at $$height um with $$count blockages $$mode"; \
@@ -842,7 +842,7 @@ tree-rows-case:
 		result=$$?; \
 		if [ $$move = bus ]; then pattern="^FAIL tree-layers marina_trg $$net: .* within .* um of $$tree,"; \
 		else pattern="^FAIL tree-layers marina_trg $$net: .* more than 1 route row off its row"; fi; \
-		grep "$$pattern" $(TREE_LAYERS)/rows_case/$$move.log; \
+		grep "$$pattern" $(TREE_LAYERS)/rows_case/$$move.log | sed 's/^/$@, from the check: /'; \
 		if [ $$result -eq 1 ] && grep -q "$$pattern" $(TREE_LAYERS)/rows_case/$$move.log; then \
 			echo "tree-rows-case: PASS, the report failed on $$net's wire moved to $$height um"; \
 		else \
@@ -1106,7 +1106,7 @@ crosstalk-case:
 	@$(PYTHON) scripts/crosstalk_report.py --root $(CROSSTALK_CASE)/original --scopes trg_group \
 		--runs $(CROSSTALK_CASE_RUN) --levels $(CHECKS)/level/levels.json --tops "$(TOPS)" --pending /dev/null \
 		--report $(CROSSTALK_CASE)/original.txt > $(CROSSTALK_CASE)/original.log; \
-	grep '^crosstalk trg_group' $(CROSSTALK_CASE)/original.log; \
+	grep '^crosstalk trg_group' $(CROSSTALK_CASE)/original.log | sed 's/^/$@, from the check: /'; \
 	grep -q '^$(crosstalk_case_label): [A-Z]*, setup PASS ' $(CROSSTALK_CASE)/original.log || \
 		{ echo "crosstalk-case: FAIL, setup does not pass on the parasitics as they are"; exit 1; }
 	@$(PYTHON) tests/cases/crosstalk_coupling.py --run $(CROSSTALK_CASE)/original/trg_group/$(CROSSTALK_CASE_RUN) \
@@ -1120,7 +1120,7 @@ crosstalk-case:
 		--levels $(CHECKS)/level/levels.json --tops "$(TOPS)" --pending /dev/null --report $(CROSSTALK_CASE)/report.txt \
 		> $(CROSSTALK_CASE)/report.log; \
 	status=$$?; \
-	grep '^crosstalk' $(CROSSTALK_CASE)/report.log; \
+	grep '^crosstalk' $(CROSSTALK_CASE)/report.log | sed 's/^/$@, from the check: /'; \
 	if [ $$status -eq 1 ] && grep '^$(crosstalk_case_label): FAIL, setup FAIL ' $(CROSSTALK_CASE)/report.log \
 			| grep -qF " ns at $$endpoint ("; then \
 		echo "crosstalk-case: PASS, the check failed on $$endpoint (windowed setup $$slack ns on the unchanged parasitics), whose net $$victim was coupled to $$aggressor"; \
