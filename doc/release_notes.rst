@@ -1,6 +1,16 @@
 Release notes
 =============
 
+Release 3.3.2
+-------------
+
+Release 3.3.2 changes only the build. ``make signoff`` on a clean checkout now builds the final layouts' own
+extraction and the ``func`` hand-off SDCs that the capture-bus report reads, which it had found only in build
+folders where the hand-off was already made. A case that must fail now prints its check's lines after its own name.
+On a clean checkout the partition and ``marina_trg_d256`` come out byte for byte as 3.3's, and ``marina_trg`` with
+other routing and the same figures (run 38). For integration nothing changes against 3.3.1: ports, pins, outlines
+and constraints are the same. ``make handoff`` was not run on run 38's build.
+
 Release 3.3.1
 -------------
 

@@ -90,6 +90,9 @@ Run    Level            Stage       Clocks        WNS (ns)  TNS (ns)  Hold (ns) 
 37     trg_group        sign-off    extracted     +0.33     0.00      +0.08      none      0          215,633 (SIGNOFF PASS)
 37     marina_trg       sign-off    extracted     +0.67     0.00      +0.05      none      0          185,005 (SIGNOFF PASS)
 37     marina_trg_d256  sign-off    extracted     0.00      0.00      +0.05      none      0          175,212 (SIGNOFF PASS)
+38     trg_group        sign-off    extracted     +0.33     0.00      +0.08      none      0          215,633 (SIGNOFF PASS)
+38     marina_trg       sign-off    extracted     +0.67     0.00      +0.05      none      0          185,005 (SIGNOFF PASS)
+38     marina_trg_d256  sign-off    extracted     0.00      0.00      +0.05      none      0          175,212 (SIGNOFF PASS)
 =====  ===============  ==========  ============  ========  ========  =========  ========  =========  ==========================
 
 Records
@@ -154,4 +157,6 @@ Records
   capture rule that makes hold between the two shift clocks meaningless (run 37)
 - Flat timing of run 37 by class of path, and the worst ten paths of each class, for each top (generated)
 - Each level of run 37 alone, worst slack by kind of endpoint, for each top (generated)
+- Release 3.3.2: ``make signoff`` from a clean checkout, the views that the bus report reads, and the router's
+  wall-time limit as the cause of the tops' differences between builds (run 38)
 - Own checks, with the bad input each was seen to fail on

@@ -15,14 +15,27 @@ partition and are the same at their ports, in their registers and in both modes,
 
 ![Routed top level: the partition column in the west, the logic column, the SRAM bank and the east region](doc/images/marina_trg_routed.png)
 
-The picture is the routed `marina_trg` of release 3.3 (run 36), whose layout release 3.3.1 keeps, drawn by
+The picture is the routed `marina_trg` of release 3.3 (run 36), whose layout release 3.3.1 keeps and from which
+the clean build of release 3.3.2 differs only in its routing (run 38), drawn by
 `flow/layout_image.py` from its DEF (registers orange, logic blue, clock cells red, macros and partitions grey). It
 is a generated file, as is the derivative's (`doc/images/marina_trg_d256_routed.png`); `make` draws both at full
 size as `build/LEVEL/9_final.png`.
 
 ## Status
 
-**Release 3.3.1** (run 37) keeps the layouts of release 3.3, built from a clean clone of dca7899 in run 36, with
+**Release 3.3.2** (run 38) mends `make signoff` on a clean checkout, which failed on release 3.3.1 in one own check:
+the bus report reads the final layouts' own extraction and each top's `func` hand-off SDCs, which only `make
+views` and `make handoff` had built, so it could not run in an empty build folder. `make signoff` now builds them
+ahead of the checks, and every case that must fail prints its check's lines after its own name, so that a line of
+the run that starts with `FAIL` or `Error` is a failure. On another machine, a clean checkout of 8a9c1ec with an
+empty build folder failed in that check, and `make signoff` on a29f5c7 in that build, where no layout stage changed,
+passed: SIGNOFF PASS for the partition, `marina_trg` and `marina_trg_d256`, the bench at both depths, and every own
+check and both ECO cases, crosstalk, glitches and wire current with their items open. The partition and the
+derivative came out byte for byte as release 3.3's. `marina_trg` differs from it in its routing, since the
+router's time limit is wall time (known weaknesses), and gave the same sign-off, power, area, clock, hold-cell,
+crosstalk, glitch and wire-current figures as run 37 to the digits in the table.
+
+Release 3.3.1 (run 37) keeps the layouts of release 3.3, built from a clean clone of dca7899 in run 36, with
 their final DEFs byte for byte, and states two rules of the tester that the `shift` constraints assume: a capture
 pulses one of the two shift clocks, never both, so no hold is checked between them, and both resets stay steady
 through a shift and its capture (integration notes, Scan and test). `make signoff` on commit 5a347d1 with that
@@ -40,12 +53,12 @@ stitched chains to the scan plan, with a case of three broken chains. The figure
 36's layouts.
 
 Release 3.2's own checks stay as they were: crosstalk, glitches and wire current are judged on every level in
-`make signoff`, and what they find is only partly closed, so **release 3.3.1 is not signed off for crosstalk,
+`make signoff`, and what they find is only partly closed, so **release 3.3.2 is not signed off for crosstalk,
 glitches and wire current**: the items left stand in `signoff/pending` with their figures and attempts.
 
 | Target | Limit | `marina_trg` | `marina_trg_d256` | Source | State |
 |---|---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS at every level | PASS | PASS (partition PASS) | `make signoff`, run 37 | met |
+| Sign-off command | SIGNOFF PASS at every level | PASS | PASS (partition PASS) | `make signoff`, runs 37 and 38 | met |
 | Setup, every mode and corner | no negative slack | +0.667 ns at ss (the scan enable into `u_group3`'s ring hop flops in `shift`; +0.726 ns in `func`), partition +0.326 ns | 0.000 ns at ss, a lockup latch that borrows | sign-off | met |
 | Hold, every mode and corner | no negative slack | +0.052 ns at ff (partition +0.078 ns) | +0.053 ns | sign-off | met |
 | Scan enable in `shift`, both changes, both clocks | no negative slack at every scan flip-flop and clock gate, ss and ff | setup +0.667 ns at ss, hold +0.14 ns at ff (3.2's layout: -5.14 ns); partition +2.31 and +0.36 ns | +0.688 and +0.19 ns | sign-off (`report_checks -from scan_en` on its sessions) | met |
@@ -80,7 +93,7 @@ glitches and wire current**: the items left stand in `signoff/pending` with thei
 | Mutants | 85% of all, 70% of control | 28 of 30 and 20 of 20 (partition 28 of 30, 20 of 20) | 29 of 30 and 20 of 20 | sign-off | met |
 | Gate-level runs of the bench | every run passes | 24 of 24 in sign-off | 24 of 24 | sign-off, `check-gatesim` | met |
 | DRC, LVS, antennas, routing | clean | clean | clean | sign-off | met |
-| Own checks and the ECO stage's cases | every one passes | every one passed, crosstalk, glitches and wire current with their items open | the same | `make signoff`, run 37 | met, items open (`signoff/pending`) |
+| Own checks and the ECO stage's cases | every one passes | every one passed, crosstalk, glitches and wire current with their items open | the same | `make signoff`, runs 37 and 38 | met, items open (`signoff/pending`) |
 
 `marina_trg` 3.2 against 3.1 (runs 34 and 35): its strongest drivers' nets are wider at their pins and its reset
 nets' drivers stronger, and it is laid out again. Its cell area rose by 2,853 um2, with 132 reset drivers brought to
@@ -159,13 +172,14 @@ Open items and known weaknesses:
 - No hold is checked between the two shift clocks, since a capture pulses only one of them (integration notes,
   Scan and test). A tester that pulses both at one capture races the ring node's held write data into the
   configuration registers: flat timing with that hold check read up to -0.16 ns at ff on both tops (run 37).
-- The tops' layouts do not repeat exactly from one build to the next. CI's clean build of 9dfa0fa, whose flow
-  inputs are 3.3's, gave the partition byte for byte and both tops identical to the release's up to global
-  routing, but different from detailed routing on (DEF components 326,594 against 326,612 in `marina_trg`). The
-  clock trim of `marina_trg`, run twice more on the release's own routed database and extraction, also gave two
-  other results: in both, the met5 run of one capture-bus wire (`capture_bus_254_0`) and its via stack start
-  3.1 um further east, and in one the four port hold buffers have their names in another order (run 37). No cause
-  inside the router was looked for; the figures of 3.3 and 3.3.1 come from the release's clean build.
+- The tops' layouts do not repeat exactly from one build to the next, because the detailed router's time limit
+  (5 minutes) is wall time: both tops' first routes end on it, and the clock trim's routes after them can. Where
+  they stop depends on the machine's speed and load. Builds of 3.3's flow inputs gave the partition byte for byte
+  every time, and the tops identical up to global routing but not always from detailed routing on (runs 36 to 38).
+  Run 38's clean build gave the derivative byte for byte and `marina_trg` with other routing and the same figures.
+  Without the limit, `marina_trg`'s route ran 22 minutes instead of 5 and gave the same DEF twice (run 38,
+  `tools/logs/route_time_limit.txt`); it stays in 3.3.2, since taking it out lays both tops out again. The
+  figures of 3.3.1 come from the release's own build (run 37) and match run 38's where compared.
 
 ## Building
 
@@ -199,13 +213,13 @@ cache folder.
 | `make -f tb/bench.mk bench BENCH_PERIOD_NS=8.0` | every testbench run in the simulator, at the design's period (the bench's own default is 9.09 ns; `make signoff` and CI pass the period from `design.json`); `BENCH_DEPTH=256` runs them on the 256-word line of `marina_trg_d256` |
 | `make bench` | every testbench run at both line depths, 512 words in `build/bench` and 256 in `build/bench_d256` |
 | `make ci` | the continuous-integration set (the test command) |
-| `make signoff` | every level rebuilt and signed off in full, the bench at both depths, the own checks on both tops and the ECO stage's two cases, then each ECO that has a sign-off configuration |
+| `make signoff` | every level rebuilt and signed off in full, with the final extraction and `func` hand-off SDCs that the bus report reads, the bench at both depths, the own checks on both tops and the ECO stage's two cases, then each ECO that has a sign-off configuration |
 | `make eco ECO=NAME LEVEL=LEVEL` | a change file `eco/NAME/LEVEL.tcl` applied to the level's final database, in `build/eco/NAME/` |
 | `make eco-signoff ECO=NAME` | the ECO's top signed off against its patched RTL and the base, with its bench and the own checks |
 
 The test command is `make ci`.
 
-`make` builds release 3.3.1 from the RTL in `rtl/`, at 8 threads (`THREADS`, which every stage pins, so that a
+`make` builds release 3.3.2 from the RTL in `rtl/`, at 8 threads (`THREADS`, which every stage pins, so that a
 rebuild gives the same database up to the tops' detailed routing, see the known weaknesses); `make LEVEL=marina_trg_d256 final` builds the derivative alone, and every stage
 target takes `LEVEL`. Release 3.3's layouts come from a clean checkout of commit dca7899 (run 36), release 3.2 is rebuilt and signed off by `make signoff` in a clean checkout of commit 17e9e3d (run 35), release 3.1 in one of commit 2057d5a (run 34), release 3.0.1 in one of 2f46d0d (run 33), release 3.0 in one of commit 9074e5d (run 31), release 2.2
 in one of commit 2d852cf (run 26). With that build in `OLD`, `make equiv-marina_trg EQUIV_STAGE=9_final BUILD=OLD -o OLD/marina_trg/9_final.odb
