@@ -1,10 +1,9 @@
 Release 3.3.2: make signoff from a clean checkout, with the views that the bus report reads
 ==========================================================================================
 
-``make signoff`` on a clean checkout of 8a9c1ec (release 3.3.1) failed on two machines other than the one that
-built 3.3. We ran the same on a third, with 15 cores and an empty build folder: the whole run took 134 minutes and
-failed in the same place. Every level gave SIGNOFF PASS, and so did ``partition-ir-d256``, the bench at both depths
-and every own check but one::
+``make signoff`` on a clean checkout of 8a9c1ec (release 3.3.1), with an empty build folder on a machine other
+than the one that built 3.3 (15 cores), took 134 minutes and failed. Every level gave SIGNOFF PASS, and so did
+``partition-ir-d256``, the bench at both depths and every own check but one::
 
     SIGNOFF PASS trg_group: 30 passed; not applicable: frozen, macros, levels, faults
     SIGNOFF PASS marina_trg: 32 passed; not applicable: frozen, faults
