@@ -85,8 +85,9 @@ minutes::
 
 The bench passed every run at both depths (31.98 Gb/s, 6 cycles to the event register), and every own check passed
 with the figures of the first run. The crosstalk case still printed its check's ``crosstalk: FAIL, 1 of 1 runs
-failed`` bare, as did the other cases that ff7422c changed; that commit changes only those printed lines, and of
-its cases only the crosstalk case runs in ``make signoff``.
+failed`` bare, as did the other cases that ff7422c changed. That commit changes only those printed lines; on the
+same build the crosstalk case (the only one of them in ``make signoff``) and the empty-ECO case passed with the
+new lines, and the flat and level slack cases were not run again.
 
 Not run in this release: ``make handoff`` and ``make handoff-check`` on this build (only the files that the bus
 report reads were made), ``make equiv`` on this build (sign-off's ``rtl`` and ``equiv`` groups passed at every
